@@ -13,9 +13,9 @@ PNR_SEED    := 1
 PNR_SEEDS   := $(PNR_SEED) 2 3 4
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static
 
-# A congested placement can keep the router busy for hours; past this many
-# seconds the run counts as failed.
-PNR_TIMEOUT := 5400
+# A routed build takes about 6,300 s; a congested placement can keep the
+# router busy for hours, so past this many seconds the run counts as failed.
+PNR_TIMEOUT := 10800
 
 # core clock and the DCC copies of it, timed against one core period
 CORE_CLOCKS := clk_core,core.clk_lms
@@ -80,10 +80,19 @@ pins-check:
 # ============================================================================
 
 # Assertions in the silicon RTL are kept for simulation and removed here.
-SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f --top $(TOP); \
+# The branches stay separate modules through synth_ecp5, because flattened
+# yosys merges their identical time-multiplex decode into one copy whose
+# selects reach all four branches and congest the die centre.
+SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f --top $(TOP) --best-effort-hierarchy; \
                chformal -remove; \
-               synth_ecp5 -nowidelut -top $(TOP) -json $(FLOW)/alavus.json; \
-               tee -q -o $(FLOW)/synth_stat.json stat -json
+               hierarchy -top $(TOP); \
+               setattr -mod -set keep_hierarchy 1 pim_branch\$$*; \
+               synth_ecp5 -nowidelut -top $(TOP); \
+               setattr -mod -unset keep_hierarchy pim_branch\$$*; \
+               flatten; \
+               opt_clean; \
+               tee -q -o $(FLOW)/synth_stat.json stat -json; \
+               write_json $(FLOW)/alavus.json
 SYNTH_INPUTS = scripts/filelist_fpga.f $(shell cat scripts/filelist_fpga.f) $(wildcard rtl/core/*.hex) \
                scripts/absorb_lsr_inverters.py
 SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)"
