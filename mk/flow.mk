@@ -8,9 +8,9 @@ LPF         := constraints/alavus.lpf
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 STAGE       := $(PYTHON) scripts/stage_hash.py
 
-# committed seed; pnr-seeds adds three others
-PNR_SEED    := 1
-PNR_SEEDS   := $(PNR_SEED) 2 3 4
+# committed seed (the first that routed); pnr-seeds adds three others
+PNR_SEED    := 2
+PNR_SEEDS   := $(PNR_SEED) 1 3 4
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static
 
 # A routed build takes about 6,300 s; a congested placement can keep the
