@@ -11,7 +11,8 @@ STAGE       := $(PYTHON) scripts/stage_hash.py
 # committed seed (the first that routed); pnr-seeds adds three others
 PNR_SEED    := 2
 PNR_SEEDS   := $(PNR_SEED) 1 3 4
-PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static
+PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router router1 \
+               --pre-place scripts/floorplan.py
 
 # A routed build takes about 6,300 s; a congested placement can keep the
 # router busy for hours, so past this many seconds the run counts as failed.
@@ -115,7 +116,7 @@ synth:
 # place and route
 # ============================================================================
 
-PNR_INPUTS = $(FLOW)/alavus.json $(LPF)
+PNR_INPUTS = $(FLOW)/alavus.json $(LPF) scripts/floorplan.py
 PNR_TAG    = "$$(nextpnr-ecp5 --version 2>&1)" --tag "$(PNR_FLAGS) --seed $(PNR_SEED)"
 
 # A timing failure stops nextpnr before the config is written, but its
@@ -139,6 +140,8 @@ pnr: synth
 	    [ $$status -eq 0 ] || { echo "pnr: nextpnr exit $$status"; exit 1; }; \
 	    $(STAGE) write $(FLOW)/pnr.hash --tag $(PNR_TAG) $(PNR_INPUTS); \
 	fi
+	@{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"; \
+	   echo "rtl/core digest $$(cat $$(ls rtl/core/* | sort) | sha1sum | cut -c1-12)"; } > $(FLOW)/pnr_inputs.txt
 	$(PYTHON) scripts/pnr_report.py $(FLOW)/pnr_report.json $(FLOW)/pnr.log \
 	    --core-derived $(CORE_CLOCKS) --out $(FLOW)/pnr_summary.txt > /dev/null
 	$(PYTHON) scripts/place_png.py $(FLOW)/alavus_routed.json $(FLOW)/placement.png
