@@ -5,8 +5,10 @@
 # Run by nextpnr-ecp5 --pre-place. The command compare and bypass rule of
 # every branch (u_ctrl) feed the LMS scheduler in the tick cycle, so the four
 # controls, the stager, the register file and the scheduler share one box at
-# the die centre. The branch datapaths stay free around it. With
-# ALAVUS_FLOORPLAN=quadrants each datapath is also held in its own quadrant.
+# the die centre. Each branch datapath is held in its own quadrant around
+# the box, so one branch does not spread through another and the link
+# groups keep room beside their banks. ALAVUS_FLOORPLAN=control leaves the
+# datapaths free.
 
 import os
 
@@ -23,15 +25,6 @@ CONTROL_CELLS = (
     "core.u_regs.",
 )
 
-# each link group beside its bank: TXA bank 7 and RX bank 6 on the left,
-# TXB bank 2 and OUT bank 3 on the right
-LINK_BOXES = {
-    "links.rx_group[0].": (1, 1, 22, 46),
-    "links.rx_group[2].": (1, 48, 22, 94),
-    "links.rx_group[1].": (104, 1, 125, 46),
-    "links.out_port.":    (104, 48, 125, 94),
-}
-
 QUADRANTS = {
     "core.g_branch[0].": (1, 1, 62, 47),
     "core.g_branch[1].": (1, 48, 62, 94),
@@ -39,8 +32,8 @@ QUADRANTS = {
     "core.g_branch[3].": (64, 48, 125, 94),
 }
 
-mode = os.environ.get("ALAVUS_FLOORPLAN", "control")
-if mode not in ("control", "quadrants", "links"):
+mode = os.environ.get("ALAVUS_FLOORPLAN", "quadrants")
+if mode not in ("control", "quadrants"):
     raise SystemExit("floorplan: unknown mode %s" % mode)
 
 counts = {"control": 0}
@@ -51,11 +44,6 @@ if mode == "quadrants":
         ctx.createRectangularRegion("branch%d" % number, *box)
         counts["branch%d" % number] = 0
 
-if mode == "links":
-    for number, box in enumerate(LINK_BOXES.values()):
-        ctx.createRectangularRegion("link%d" % number, *box)
-        counts["link%d" % number] = 0
-
 for name, cell in ctx.cells:
     if name.startswith(CONTROL_CELLS):
         ctx.constrainCellToRegion(name, "control")
@@ -65,11 +53,6 @@ for name, cell in ctx.cells:
             if name.startswith(prefix):
                 ctx.constrainCellToRegion(name, "branch%d" % number)
                 counts["branch%d" % number] += 1
-    elif mode == "links":
-        for number, prefix in enumerate(LINK_BOXES):
-            if name.startswith(prefix):
-                ctx.constrainCellToRegion(name, "link%d" % number)
-                counts["link%d" % number] += 1
 
 for region, count in sorted(counts.items()):
     print("floorplan: %d cells in %s" % (count, region))
