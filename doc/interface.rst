@@ -152,7 +152,7 @@ and are ignored on write. Addresses below 0x0010 are served by the bridge
 in the usb domain and are always reachable. All other addresses are in the
 core domain and get status 1 while the core is in reset. An unmapped
 address, a write to a read-only register and a CMD_ISSUE with a type of 0
-or 8 to 15 get status 1 and change nothing. A branch register access that
+or 11 to 15 get status 1 and change nothing. A branch register access that
 the branch does not answer within 255 core cycles gets status 1.
 Addresses 0x0040 to 0x004F are reserved for trace capture, which is not
 connected in this release, and get status 1.
@@ -186,15 +186,17 @@ Address        Name            Access  Content
 0x0012-0x0015  LINK_ERR_g      R       retrain count [31:16], CRC error count [15:0], TXA to OUT
 0x0016         LINK_EPOCH      R       epoch of TXA [7:0], TXB [15:8], RX [23:16]
 0x0018         BRANCH_STATUS   R       bypass [3:0], present [7:4], force [11:8], LMS enable [15:12]
-0x0020         LMS_CTRL        RW      bit 0 global LMS enable. Reset 0
-0x0021         LMS_MU          RW      step size, 16 bits, 2^16 = 1.0. Reset 0
-0x0022         LMS_C           RW      regularization constant, 20 bits, 2^16 = 1.0. Reset 0
+0x0020         LMS_CTRL        R       bit 0 global LMS enable in effect. Reset 0
+0x0021         LMS_MU          R       step size in effect, 16 bits, 2^16 = 1.0. Reset 0
+0x0022         LMS_C           R       regularization constant in effect, 20 bits, 2^16 = 1.0.
+                                       Reset 0
 0x0023         LMS_STATUS      R       discarded blocks [31:16], applied blocks [15:0]
 0x0030         CMD_INDEX       RW      requested sample index of the next command
 0x0031         CMD_DATA0       RW      first argument
 0x0032         CMD_DATA1       RW      second argument
 0x0033         CMD_ISSUE       W       type [3:0], branch [5:4], plan [11:6], sequence number
                                        [31:24]; pushes the command. Status 1 if the queue is full
+                                       or the type is 0 or 11 to 15
 0x0034         CMD_STATUS      R/W1C   queue entries [4:0], log entries [13:8], late sticky bit 16,
                                        log overflow sticky bit 17 (write 1 to clear 16 and 17)
 0x0035         CMD_LOG         R       pops the oldest entry: valid [31], late [30], sequence
@@ -223,6 +225,14 @@ Address                             Name           Access  Content
 + k) + i                                                   sign-extended. Write to the active plan: status 1
 ==================================  =============  ======  ===============================================
 
+LMS_CTRL, LMS_MU and LMS_C are set only by the staged commands of the
+same names (types 10, 8 and 9), which take effect at a sample index. A
+write to 0x0020, 0x0021 or 0x0022 gets status 1 and changes nothing. A
+read returns the value of the last command of its type applied at or
+before the sample the datapath is on, which trails SAMPLE_INDEX by less
+than one sample, so a read that follows the command's log entry returns
+the new value.
+
 A BANK read of the active plan returns the coefficients stored when the
 plan was last selected. LMS updates and COMMIT change the active set only,
 which is written back to the bank when the branch switches away. A read of
@@ -239,6 +249,26 @@ whose requested index has already passed, or is too close to be popped in
 time, is applied at the first index the rule allows and sets the late
 flag. The host reads CMD_LOG and CMD_LOG_INDEX to learn the index at which
 every command took effect.
+
+The type codes of CMD_ISSUE are listed below. The global types ignore the
+branch and plan fields.
+
+=====  ===========  =======  ====================================
+Code   Type         Scope    CMD_DATA0, CMD_DATA1
+=====  ===========  =======  ====================================
+1      PLAN_SELECT  branch   none (plan in CMD_ISSUE)
+2      COMMIT       branch   none
+3      DELAY        branch   D
+4      PHASE        branch   IM3 offset, IM5 offset
+5      BYPASS       branch   bit 0 force
+6      LMS_EN       branch   bit 0 enable
+7      ESTIMATE     branch   nominal delay
+8      LMS_MU       global   step size [15:0]
+9      LMS_C        global   constant [19:0]
+10     LMS_CTRL     global   bit 0 global LMS enable
+0, 11  reserved     n/a      refused with status 1
+to 15
+=====  ===========  =======  ====================================
 
 Concurrent Requests
 ===================
@@ -279,7 +309,22 @@ Core reset during a register       Status 1 to the host. The request reached the
 request in flight                  are reset anyway, a bank or plan table write may have taken effect.
 Access in the first cycle after a  Served normally: the bridge sends a core request only when the
 core reset ends                    synchronized reset status shows the core out of reset.
-LMS_MU, LMS_C, LMS_CTRL written    Sampled at the start of each block's compute, at an index the host
-while the LMS runs                 does not control. For a bit-exact comparison they are changed
-                                   while every branch's LMS enable is clear.
+LMS_MU or LMS_C command applied    The block computes with the values in effect at its first history
+while the LMS runs                 sample n0 - 7. A command applied at n0 - 7 or earlier is used by the
+                                   block, a later one from the next block. No block is discarded.
+LMS_CTRL command applied while     The block whose window n0 - 7 to A_j holds the applied index is
+the LMS runs                       discarded and counted, whatever the value written. Blocks whose
+                                   window lies after it run if the value is 1.
+LMS_MU, LMS_C or LMS_CTRL while    Queued by type: the second is popped only after the first is applied,
+one of the same type is pending    for any branch fields, and is late if that moves it past its index.
+                                   Different global types at one index are applied on time, in queue
+                                   order.
+Write to LMS_CTRL, LMS_MU or       Status 1, no change. The command in flight is not affected.
+LMS_C
+Register read of LMS_CTRL, LMS_MU  Returns the value in effect at the datapath's current sample. A read
+or LMS_C around a command          after the command's log entry returns the new value, a read before
+                                   its applied index the old one.
+lms domain reset with LMS          The block in progress is discarded. LMS_MU, LMS_C and the global
+commands pending                   enable are core registers and keep their values, and pending
+                                   commands apply at their indices.
 =================================  =====================================================================

@@ -314,25 +314,38 @@ of a plan occupy the bank's port for about three samples. A command whose
 applied index differs from its requested index is late: it sets the late
 flag of its log entry and the sticky late bit of CMD_STATUS. A command is
 not popped while a command of the same class is pending on the same
-branch. The classes are {PLAN_SELECT, COMMIT}, {DELAY}, {PHASE},
+branch. The branch classes are {PLAN_SELECT, COMMIT}, {DELAY}, {PHASE},
 {BYPASS}, {LMS_EN} and {ESTIMATE}. Commands applied at the same index
 take effect in queue order. Every applied command writes an entry
 {sequence number, late, applied index} to a 32-entry log that the host
 reads. The testbench gives the model the logged indices.
 
-The command types are listed below.
+The command types are listed below. Codes 0 and 11 to 15 are refused at
+CMD_ISSUE.
 
-===========  ====  ===============================================
-Type         Code  Arguments
-===========  ====  ===============================================
-PLAN_SELECT  1     plan
-COMMIT       2     none
-DELAY        3     DATA0 = D
-PHASE        4     DATA0 = IM3 offset, DATA1 = IM5 offset (18 bits each)
-BYPASS       5     DATA0 bit 0 = force
-LMS_EN       6     DATA0 bit 0 = enable
-ESTIMATE     7     DATA0 = nominal delay
-===========  ====  ===============================================
+===========  ====  =======  ===============================================
+Type         Code  Scope    Arguments
+===========  ====  =======  ===============================================
+PLAN_SELECT  1     branch   plan
+COMMIT       2     branch   none
+DELAY        3     branch   DATA0 = D
+PHASE        4     branch   DATA0 = IM3 offset, DATA1 = IM5 offset (18 bits each)
+BYPASS       5     branch   DATA0 bit 0 = force
+LMS_EN       6     branch   DATA0 bit 0 = enable
+ESTIMATE     7     branch   DATA0 = nominal delay
+LMS_MU       8     global   DATA0[15:0] = step size LMS_MU
+LMS_C        9     global   DATA0[19:0] = constant LMS_C
+LMS_CTRL     10    global   DATA0 bit 0 = global LMS enable
+===========  ====  =======  ===============================================
+
+The three global types set the parameters of the shared LMS engine, which
+the registers of the same names only read back. They ignore the branch
+and plan fields of CMD_ISSUE and the unused bits of DATA0 and DATA1. Each
+global type is a class of its own across all branches. A second LMS_MU
+is therefore not popped while an earlier LMS_MU is pending, even with
+other branch fields, while an LMS_MU and an LMS_C for the same index are
+both applied on time. A global command takes effect from its applied
+index on and is logged like a branch command.
 
 Block LMS Engine
 ================
@@ -382,11 +395,32 @@ The model figures show the canceller meets its suppression target over
 the measurement span without it. Orthogonalization raises the worst
 window of the IM3 plan, which is listed as a known weakness.
 
-A block is valid when all of the following hold from n0 - 7 to A_j: the
-global and the branch LMS enables are set and unchanged, the branch is not
-in bypass, no PLAN_SELECT, COMMIT, DELAY, PHASE, BYPASS or LMS_EN command
-is applied to the branch, and the lms domain is not reset. An invalid
-block is discarded without a write and counted in LMS_STATUS.
+The step size, the constant and the global enable change only through
+the staged commands LMS_MU, LMS_C and LMS_CTRL, so the model knows the
+sample from which each value holds. A block computes with the LMS_MU and
+LMS_C in effect at its first history sample n0 - 7. A command applied at
+or before n0 - 7 is used by that block, and one applied at n0 - 6 or later
+is used first by the next block whose first history sample is at or after
+its applied index. Neither command makes a block invalid.
+
+A block is valid when all of the following hold at every sample from
+n0 - 7 to A_j, both included:
+
+* the global LMS enable and the branch's LMS enable are set,
+* the branch is not in bypass,
+* no PLAN_SELECT, COMMIT, DELAY, PHASE, BYPASS or LMS_EN command is
+  applied to the branch,
+* no LMS_CTRL command is applied, whatever its value,
+* the lms domain is not in reset.
+
+An LMS_CTRL command therefore discards the block in whose window it is
+applied (the windows of consecutive slots tile the index, so there is
+exactly one), even when it writes the value already in effect. An invalid
+block is discarded without a write. A block's capture starts at n0 - 7
+when both enables were set at n0 - 8 and the lms domain is out of reset.
+Every started block is counted in LMS_STATUS, as applied when its update
+was written and as discarded otherwise. A block whose capture did not
+start is not counted.
 
 The basis-to-error latency is exactly 48 core cycles (six samples): the
 basis sample u(n) enters the FIR at core cycle c and its residual r(n)
@@ -709,11 +743,12 @@ transfers. The effect of each reset alone is listed below.
 Domain     Effect of its reset alone
 =========  ===========================================================================
 core       Sample index to 0, datapath state, A, H, plan parameters, delays, offsets
-           and LMS enables to their reset values, forced bypass, command queue and
-           log emptied. Every receive FIFO is reset as a unit, so each receive group
+           LMS enables, LMS_MU and LMS_C to their reset values (zero), forced
+           bypass, command queue and log emptied. Every receive FIFO is reset as a unit, so each receive group
            retrains under a new epoch. Core register accesses get an error response.
 lms        The engine's block is discarded and counted, the capture restarts at the
-           next slot. The datapath is not affected.
+           next slot. The datapath is not affected, and LMS_MU, LMS_C and the
+           global enable, which are held in the core domain, keep their values.
 txa, txb,  The port's PHY, deframer and FIFO write side reset. The FIFO is reset as a
 rx         unit, the group is down (its branches bypass) and retrains under a new
            epoch. The port sends no credit for the group while in reset.

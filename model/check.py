@@ -112,7 +112,7 @@ def find_races(writes, commands, branches):
             hits = [c for c in near if c.branch == branch and c.kind == host.COMMIT]
         elif kind in ("plan_table", "bank"):
             hits = [c for c in near if c.branch == branch and c.kind == host.PLAN_SELECT]
-        elif addr in (host.REG_LMS_CTRL, host.REG_LMS_MU, host.REG_LMS_C, host.REG_RESET_CTRL):
+        elif addr == host.REG_RESET_CTRL:
             hits = []
             for b, model in branches.items():
                 for j in range(b, (model.samples + fixed.LMS_SLOT) // fixed.LMS_SLOT, 4):
@@ -144,6 +144,9 @@ def check(case_dir, script_path, out_dir, report=print):
     if len(present) < length:
         raise CheckError("presence.txt ends at %d, residual.txt reaches %d" % (len(present) - 1, length - 1))
     commands, problems = match_commands(issued, cmdlog, length - 1)
+    for index, addr, data, number in writes:
+        if addr in host.LMS_READ_ONLY:
+            problems.append("script line %d: write %04x accepted, the register is read-only" % (number, addr))
     for problem in problems:
         report("command log: " + problem)
 

@@ -82,8 +82,9 @@ def measure_branches(scenario, residual, start, stop, band=None):
 # ----------------------------------------------------------------------------
 
 def _with_lms_c(setup, variant):
-    writes = [w for w in setup.writes if w[1] != host.REG_LMS_C] + [(0, host.REG_LMS_C, lms_c(variant))]
-    return fixed.Setup(writes, list(setup.commands))
+    commands = [c for c in setup.commands if c.kind != host.LMS_C]
+    commands.insert(0, host.Command(0, host.LMS_C, 0, data0=lms_c(variant)))
+    return fixed.Setup(list(setup.writes), commands)
 
 
 def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift_period=DRIFT_PERIOD,
@@ -92,7 +93,7 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
     sources = sources_for(seed, drift_period)
     scenario = sc.build("suppression_" + plan_name, samples, [[plan]] * 4, sources)
     sc.write_plan_tables(scenario)
-    sc.write_lms_registers(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=LMS_MU)
     start_branches(scenario, sources)
     if freeze_at is not None:
         for b in range(4):
@@ -139,7 +140,7 @@ def orthogonalization(plan_name, variant="specification", samples=SUPPRESSION_SA
     sources = sources_for(seed)
     scenario = sc.build("orthogonal_" + plan_name, samples, [[plan]] * 4, sources)
     sc.write_plan_tables(scenario)
-    sc.write_lms_registers(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=LMS_MU)
     start_branches(scenario, sources)
     options = fixed.Options(estimator=True, **VARIANTS[variant])
     start = samples - MEASURE_SAMPLES

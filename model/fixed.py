@@ -543,16 +543,11 @@ class Branch:
 
     def _register_write(self, n, addr, data):
         kind, branch, fields = host.decode_address(addr)
+        if kind == "lms_read_only":
+            self.write_errors.append((n, addr))
+            return
         if kind == "global":
-            if addr == host.REG_LMS_CTRL:
-                self.lms_global = data & 1
-            elif addr == host.REG_LMS_MU:
-                self.lms_mu = data & 0xFFFF
-                self.lms_regs.append((n, self.lms_mu, self.lms_c))
-            elif addr == host.REG_LMS_C:
-                self.lms_c = data & 0xFFFFF
-                self.lms_regs.append((n, self.lms_mu, self.lms_c))
-            elif addr == host.REG_RESET_CTRL:
+            if addr == host.REG_RESET_CTRL:
                 self.lms_reset = 1 if data & host.RESET_LMS else 0
             return
         if branch != self.branch:
@@ -592,6 +587,14 @@ class Branch:
             self.force = cmd.data0 & 1
         elif cmd.kind == host.LMS_EN:
             self.lms_en = cmd.data0 & 1
+        elif cmd.kind == host.LMS_MU:
+            self.lms_mu = cmd.data0 & 0xFFFF
+            self.lms_regs.append((n, self.lms_mu, self.lms_c))
+        elif cmd.kind == host.LMS_C:
+            self.lms_c = cmd.data0 & 0xFFFFF
+            self.lms_regs.append((n, self.lms_mu, self.lms_c))
+        elif cmd.kind == host.LMS_CTRL:
+            self.lms_global = cmd.data0 & 1
         elif cmd.kind == host.ESTIMATE and self.options.estimator:
             self._estimate_start(n, _delay_value(cmd.data0), forced=True)
         self.history.append((n, self.delay, tuple(self.offset), self.plan))
@@ -621,6 +624,7 @@ class Branch:
         entry.update(info)
 
     def _lms_registers(self, n):
+        """LMS_MU and LMS_C in effect at sample n, the block's first history sample."""
         mu, c = 0, 0
         for index, value_mu, value_c in self.lms_regs:
             if index <= n:
@@ -742,7 +746,7 @@ def branch_events(setup, branch):
     for index, addr, data in setup.writes:
         events.append((index, 0, ("write", addr, data)))
     for cmd in setup.commands:
-        if cmd.branch == branch:
+        if cmd.branch == branch or host.is_global(cmd.kind):
             events.append((cmd.index, 1, ("command", cmd)))
     return events
 

@@ -16,6 +16,9 @@ PHASE = 4
 BYPASS = 5
 LMS_EN = 6
 ESTIMATE = 7
+LMS_MU = 8
+LMS_C = 9
+LMS_CTRL = 10
 
 COMMAND_NAMES = {
     PLAN_SELECT: "PLAN_SELECT",
@@ -25,10 +28,17 @@ COMMAND_NAMES = {
     BYPASS:      "BYPASS",
     LMS_EN:      "LMS_EN",
     ESTIMATE:    "ESTIMATE",
+    LMS_MU:      "LMS_MU",
+    LMS_C:       "LMS_C",
+    LMS_CTRL:    "LMS_CTRL",
 }
 
-# commands that discard an LMS block whose window they fall in
-LMS_INVALIDATING = (PLAN_SELECT, COMMIT, DELAY, PHASE, BYPASS, LMS_EN)
+# global commands ignore the branch and plan fields and reach every branch
+GLOBAL_COMMANDS = (LMS_MU, LMS_C, LMS_CTRL)
+
+# commands that discard an LMS block whose window they fall in; the branch
+# ones only on their own branch, LMS_CTRL on whichever branch the slot serves
+LMS_INVALIDATING = (PLAN_SELECT, COMMIT, DELAY, PHASE, BYPASS, LMS_EN, LMS_CTRL)
 
 
 @dataclass
@@ -104,10 +114,19 @@ def sign_extend(value, width):
     return value - (1 << width) if value >> (width - 1) else value
 
 
+# set by the LMS_CTRL, LMS_MU and LMS_C commands only; a write is refused
+LMS_READ_ONLY = (REG_LMS_CTRL, REG_LMS_MU, REG_LMS_C)
+
+
+def is_global(kind):
+    return kind in GLOBAL_COMMANDS
+
+
 def decode_address(addr):
     """Returns (kind, branch, fields) for a register address."""
-    if addr in (REG_LMS_CTRL, REG_LMS_MU, REG_LMS_C, REG_RESET_CTRL,
-                REG_CMD_INDEX, REG_CMD_DATA0, REG_CMD_DATA1, REG_CMD_ISSUE):
+    if addr in LMS_READ_ONLY:
+        return ("lms_read_only", None, addr)
+    if addr in (REG_RESET_CTRL, REG_CMD_INDEX, REG_CMD_DATA0, REG_CMD_DATA1, REG_CMD_ISSUE):
         return ("global", None, addr)
     if BRANCH_BASE <= addr < BRANCH_BASE + 4 * BRANCH_STRIDE:
         branch, offset = divmod(addr - BRANCH_BASE, BRANCH_STRIDE)

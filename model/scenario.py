@@ -332,10 +332,10 @@ def write_plan_tables(scenario, index=0):
                 scenario.setup.write(index, host.plan_table_address(b, number, t), word)
 
 
-def write_lms_registers(scenario, mu=LMS_MU, c=LMS_C, index=0):
-    scenario.setup.write(index, host.REG_LMS_MU, mu)
-    scenario.setup.write(index, host.REG_LMS_C, c)
-    scenario.setup.write(index, host.REG_LMS_CTRL, 1)
+def lms_commands(scenario, mu=LMS_MU, c=LMS_C, index=0):
+    scenario.setup.command(index, host.LMS_MU, 0, data0=mu)
+    scenario.setup.command(index, host.LMS_C, 0, data0=c)
+    scenario.setup.command(index, host.LMS_CTRL, 0, data0=1)
 
 
 def nominal_delay(source):
@@ -471,10 +471,12 @@ def ci_short(samples=6144):
     program.comment("the active plan's bank refuses writes")
     program.write_error(host.bank_address(0, 0, 0, 0, 0), 0x00001)
 
+    # a lead of 64 samples covers the three register writes of each command
     program.comment("LMS")
-    program.write(host.REG_LMS_MU, LMS_MU)
-    program.write(host.REG_LMS_C, LMS_C)
-    program.write(host.REG_LMS_CTRL, 1)
+    program.command(64, host.LMS_MU, 0, data0=LMS_MU, relative=True)
+    program.command(64, host.LMS_C, 0, data0=LMS_C, relative=True)
+    last = program.command(64, host.LMS_CTRL, 0, data0=1, relative=True)
+    program.wait_applied(last)
 
     program.comment("start every branch")
     for b in range(4):

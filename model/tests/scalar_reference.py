@@ -67,13 +67,9 @@ class ScalarBranch:
     # host
 
     def write(self, n, addr, data):
-        if addr == 0x20:
-            self.glob = data & 1
-        elif addr == 0x21:
-            self.mu = data & 0xFFFF
-        elif addr == 0x22:
-            self.c = data & 0xFFFFF
-        elif 0x100 + 0x40 * self.b + 0x10 <= addr < 0x100 + 0x40 * self.b + 0x40:
+        if addr in (0x20, 0x21, 0x22):
+            return
+        if 0x100 + 0x40 * self.b + 0x10 <= addr < 0x100 + 0x40 * self.b + 0x40:
             off = addr - (0x100 + 0x40 * self.b + 0x10)
             t, k, im = off // 16, (off // 2) % 8, off % 2
             old = self.H[t][k]
@@ -89,11 +85,17 @@ class ScalarBranch:
             if p < 64 and p != self.plan:
                 old = self.B.get((p, t, k), (0, 0))
                 self.B[(p, t, k)] = (old[0], sext(data, 18)) if im else (sext(data, 18), old[1])
-        self.regs_at.append((n, self.mu, self.c))
 
     def command(self, n, kind, plan, d0, d1):
-        if kind in (1, 2, 3, 4, 5, 6):
+        if kind in (1, 2, 3, 4, 5, 6, 10):
             self.marks.append(n)
+        if kind == 8:
+            self.mu = d0 & 0xFFFF
+        elif kind == 9:
+            self.c = d0 & 0xFFFFF
+        elif kind == 10:
+            self.glob = d0 & 1
+        self.regs_at.append((n, self.mu, self.c))
         if kind == 1:
             for t in range(3):
                 for k in range(8):
@@ -243,7 +245,7 @@ class ScalarBranch:
 
 
 def simulate(branch, tx, rx, present, writes, commands, samples):
-    """writes: (index, addr, data); commands: (index, kind, plan, data0, data1) for this branch."""
+    """writes: (index, addr, data); commands: (index, kind, plan, data0, data1), this branch's and the global ones."""
     model = ScalarBranch(branch, tx, rx, present)
     for n in range(samples):
         for index, addr, data in writes:

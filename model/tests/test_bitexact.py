@@ -41,9 +41,12 @@ def setup_for(branch):
                             int(rng.integers(-40000, 40000)) & 0x3FFFF)
                 setup.write(0, host.bank_address(branch, 2, term, tap, imag),
                             int(rng.integers(-131072, 131072)) & 0x3FFFF)
-    setup.write(0, host.REG_LMS_MU, 0xC000)
-    setup.write(0, host.REG_LMS_C, 3)
-    setup.write(0, host.REG_LMS_CTRL, 1)
+    # direct writes of the LMS registers are refused; the commands set them
+    setup.write(0, host.REG_LMS_MU, 0x7FFF)
+    setup.write(0, host.REG_LMS_CTRL, 0)
+    setup.command(0, host.LMS_MU, 3 - branch, data0=0xC000)
+    setup.command(0, host.LMS_C, 0, data0=3)
+    setup.command(0, host.LMS_CTRL, 2, data0=1)
     # a bank write to the active plan is refused
     setup.write(5, host.bank_address(branch, 0, 0, 0, 0), 0x1FFFF)
 
@@ -62,14 +65,33 @@ def setup_for(branch):
     setup.command(base + 2700, host.DELAY, branch, data0=0)
     setup.command(base + 3400, host.BYPASS, branch, data0=1)
     setup.command(base + 3410, host.BYPASS, branch, data0=0)
+
+    # step size and constant mid-run: at a first history sample, one sample
+    # after it, and inside a window that a global enable rewrite discards
+    setup.command(256 * (branch + 4) - 7, host.LMS_MU, 0, data0=0x3000)
+    setup.command(256 * (branch + 4) - 6, host.LMS_C, 1, data0=0x800)
+    setup.command(256 * (branch + 8) + 100, host.LMS_MU, 2, data0=0xFFFF)
+    setup.command(256 * (branch + 8) + 30, host.LMS_CTRL, 3, data0=1)
     return setup
+
+
+def parameters_at(setup, n):
+    """LMS_MU and LMS_C of the last commands applied at or before n."""
+    mu = c = 0
+    for cmd in sorted(setup.commands, key=lambda cmd: cmd.index):
+        if cmd.index <= n and cmd.kind == host.LMS_MU:
+            mu = cmd.data0
+        elif cmd.index <= n and cmd.kind == host.LMS_C:
+            c = cmd.data0
+    return mu, c
 
 
 def scalar_run(stim, setup, branch):
     tx = [((int(s[0, 0]), int(s[0, 1])), (int(s[1, 0]), int(s[1, 1]))) for s in stim.tx[:, branch]]
     rx = [(int(s[0]), int(s[1])) for s in stim.rx[:, branch]]
     present = list(fixed.branch_presence(stim.presence(), branch))
-    commands = [(c.index, c.kind, c.plan, c.data0, c.data1) for c in setup.commands if c.branch == branch]
+    commands = [(c.index, c.kind, c.plan, c.data0, c.data1) for c in setup.commands
+                if c.branch == branch or host.is_global(c.kind)]
     return scalar_reference.simulate(branch, tx, rx, present, setup.writes, commands, len(rx))
 
 
@@ -93,5 +115,22 @@ def test_residual_matches_scalar_reference(branch):
     # the run must have exercised LMS updates, bypass and saturation
     applied = [entry for entry in model.lms_log if entry["valid"]]
     assert len(applied) >= 2
+    assert model.write_errors[:2] == [(0, host.REG_LMS_MU), (0, host.REG_LMS_CTRL)]
+
+    # every block used the step size and constant of its first history sample
+    used = set()
+    for entry in applied:
+        mu, c = parameters_at(setup, fixed.LMS_SLOT * entry["slot"] - fixed.LMS_HISTORY)
+        den = min(max((entry["energy"] >> 18) + c, 1), (1 << 24) - 1)
+        assert entry["den"] == den
+        assert entry["kk"] == (min((1 << 30) // den, (1 << 24) - 1) * mu) >> 16
+        used.add((mu, c))
+    # branch 3's block at the first change falls in the receive gap at 1800
+    assert (0xFFFF, 0x800) in used
+    assert branch == 3 or (0x3000, 3) in used
+
+    # the enable rewrite discarded the block it fell in
+    rewritten = {entry["slot"]: entry["valid"] for entry in model.lms_log}
+    assert rewritten[branch + 8] is False
     assert model.bypass.any() and not model.bypass.all()
     assert np.any(np.abs(got) == 32767) or np.any(got == -32768)

@@ -49,7 +49,8 @@ def test_case_files(case):
     with open(script) as handle:
         lines = host.parse_script(handle.read())
     kinds = {line.kind for line in lines if line.op == "C"}
-    assert {host.PLAN_SELECT, host.COMMIT, host.DELAY, host.PHASE, host.BYPASS, host.LMS_EN} <= kinds
+    assert {host.PLAN_SELECT, host.COMMIT, host.DELAY, host.PHASE, host.BYPASS, host.LMS_EN,
+            host.LMS_MU, host.LMS_C, host.LMS_CTRL} <= kinds
     assert any(line.relative for line in lines if line.op == "C")
     assert any(line.op == "E" for line in lines)
 
@@ -97,7 +98,7 @@ def test_check_fails_on_moved_command(case, tmp_path):
     entries = caseio.read_cmdlog(path)
     moved = []
     for seq, late, applied in entries:
-        if seq == 30:                       # branch 3 DELAY
+        if seq == 33:                       # branch 3 DELAY
             applied, late = applied + 1, True
         moved.append((seq, late, applied))
     caseio.write_cmdlog(path, moved)
@@ -134,7 +135,7 @@ def test_check_fails_on_bad_outputs(case, tmp_path, damage):
 def test_check_flags_racing_shadow_write(case, tmp_path):
     out = copy_out(case, tmp_path)
     entries = caseio.read_cmdlog(os.path.join(out, "cmdlog.txt"))
-    commit = next(applied for seq, late, applied in entries if seq == 31)
+    commit = next(applied for seq, late, applied in entries if seq == 34)
     log = caseio.read_script_log(os.path.join(out, "script.log"))
     # move the last shadow write of branch 3 next to its COMMIT
     position = max(i for i, (_, text) in enumerate(log) if text.startswith("W 01df"))
@@ -145,8 +146,24 @@ def test_check_flags_racing_shadow_write(case, tmp_path):
     assert "ambiguous" in result.stdout
 
 
+def test_check_fails_on_accepted_lms_register_write(case, tmp_path):
+    out = copy_out(case, tmp_path)
+    script = str(tmp_path / "setup.script")
+    lines = open(case[1]).read().splitlines()
+    log = caseio.read_script_log(os.path.join(out, "script.log"))
+    # a direct write of LMS_MU that the core took with status 0
+    position = next(i for i, (_, text) in enumerate(log) if text.startswith("C ")) - 1
+    lines.insert(next(i for i, text in enumerate(lines) if text.startswith("C ")), "W 0021 00001000")
+    log.insert(position + 1, (log[position][0], "W 0021 00001000"))
+    open(script, "w").write("\n".join(lines) + "\n")
+    caseio.write_script_log(os.path.join(out, "script.log"), log)
+    result = run_check(case[0], script, out)
+    assert result.returncode == 1
+    assert "read-only" in result.stdout
+
+
 def test_script_parser_rejects_bad_lines():
-    for text in ["X 1 2", "W 12 zz", "C 100 9 0 0 0 0 1", "C 100 1 0 0 0 0", "R 10", "A x"]:
+    for text in ["X 1 2", "W 12 zz", "C 100 11 0 0 0 0 1", "C 100 1 0 0 0 0", "R 10", "A x"]:
         with pytest.raises(host.ScriptError):
             host.parse_script(text)
     line = host.parse_script("C +25 3 1 0 1f 0 9")[0]

@@ -58,9 +58,9 @@ def test_fixed_follows_float(short_scenario, variant):
     setup = fixed.Setup(list(scenario.setup.writes), [])
     sc.write_plan_tables(scenario)
     setup.writes = list(scenario.setup.writes)
-    setup.write(0, host.REG_LMS_MU, 0xE000)
-    setup.write(0, host.REG_LMS_C, 16)
-    setup.write(0, host.REG_LMS_CTRL, 1)
+    setup.command(0, host.LMS_MU, 0, data0=0xE000)
+    setup.command(0, host.LMS_C, 0, data0=16)
+    setup.command(0, host.LMS_CTRL, 0, data0=1)
     for b in range(4):
         delay = sc.nominal_delay(sources[b]) - 3
         A = sc.fit_coefficients(scenario, b, 0, delay, (0, 0), stop=12000)
@@ -100,8 +100,8 @@ def test_300k_samples_run_quickly(short_scenario):
         setup.command(0, host.PLAN_SELECT, b, 0)
         setup.command(0, host.BYPASS, b, data0=0)
         setup.command(0, host.LMS_EN, b, data0=1)
-    setup.write(0, host.REG_LMS_MU, 0x4000)
-    setup.write(0, host.REG_LMS_CTRL, 1)
+    setup.command(0, host.LMS_MU, 0, data0=0x4000)
+    setup.command(0, host.LMS_CTRL, 0, data0=1)
     start = time.time()
     fixed.run(fixed.Stimulus(tx, rx), setup)
     assert time.time() - start < 30
