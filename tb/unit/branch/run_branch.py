@@ -85,6 +85,10 @@ class Plan:
     def model_write(self, index, addr, data):
         self.model.append((index, 0, ("write", addr, data)))
 
+    def model_command(self, index, kind, data0=0):
+        """A global LMS command, which the core keeps and the branch never sees."""
+        self.model.append((index, 1, ("command", host.Command(index, kind, self.branch, 0, data0))))
+
     # delivery lead in samples and phase, cycled; (2, 7) is the latest the
     # stager can deliver: nine cycles before the tick of the applied index
     LEADS = ((2, 7), (4, 0), (3, 5), (2, 3))
@@ -139,10 +143,10 @@ def build_case(samples, seed, scale):
 
     plan = Plan(rng)
 
-    # LMS registers of the model (the engine's; the RTL test plays the engine)
-    plan.model_write(0, host.REG_LMS_MU, scenario.LMS_MU)
-    plan.model_write(0, host.REG_LMS_C, scenario.LMS_C)
-    plan.model_write(0, host.REG_LMS_CTRL, 1)
+    # LMS parameters of the model (the engine's; the RTL test plays the engine)
+    plan.model_command(0, host.LMS_MU, scenario.LMS_MU)
+    plan.model_command(0, host.LMS_C, scenario.LMS_C)
+    plan.model_command(0, host.LMS_CTRL, 1)
 
     # setup through the branch bus
     s = 2
@@ -251,6 +255,10 @@ def build_scenario_case(name, samples, branch):
                 host_time += 1
         elif line.op == "C":
             index = host_time + line.index if line.relative else line.index
+            if host.is_global(line.kind):
+                applied_of[line.seq] = max(index, host_time + 2)
+                plan.model_command(applied_of[line.seq], line.kind, line.data0)
+                continue
             if line.branch != branch:
                 continue
             cls = COMMAND_CLASS[line.kind]
