@@ -163,7 +163,9 @@ module pim_core #(
     logic [3:0]              res_valid;
     logic [3:0][31:0]        res_index, res_word;
     logic [3:0]              cmd_valid;
-    logic [2:0]              cmd_type;
+    logic                    cmd_global;
+    logic [3:0]              cmd_type;
+    logic [2:0]              lms_cmd_busy;
     logic [31:0]             cmd_index, cmd_data0, cmd_data1;
     logic [5:0]              cmd_plan;
     logic [3:0][5:0]         cmd_busy;
@@ -209,7 +211,7 @@ module pim_core #(
             .res_index         (res_index[b]),
             .res_word          (res_word[b]),
             .cmd_valid         (cmd_valid[b]),
-            .cmd_type          (cmd_type),
+            .cmd_type          (cmd_type[2:0]),
             .cmd_index         (cmd_index),
             .cmd_plan          (cmd_plan),
             .cmd_data0         (cmd_data0),
@@ -299,7 +301,7 @@ module pim_core #(
     logic [19:0] lms_c;
     logic        push, queue_full, clear_late, clear_overflow, late_sticky, overflow_sticky;
     logic [31:0] push_index, push_data0, push_data1;
-    logic [2:0]  push_type;
+    logic [3:0]  push_type;
     logic [1:0]  push_branch;
     logic [5:0]  push_plan;
     logic [7:0]  push_seq;
@@ -378,12 +380,14 @@ module pim_core #(
         .queue_full      (queue_full),
         .queue_count     (queue_count),
         .cmd_valid       (cmd_valid),
+        .cmd_global      (cmd_global),
         .cmd_type        (cmd_type),
         .cmd_index       (cmd_index),
         .cmd_plan        (cmd_plan),
         .cmd_data0       (cmd_data0),
         .cmd_data1       (cmd_data1),
         .cmd_busy        (cmd_busy),
+        .global_busy     (lms_cmd_busy),
         .log_pop         (log_pop),
         .log_valid       (log_valid),
         .log_late        (log_late),
@@ -401,6 +405,8 @@ module pim_core #(
     // ------------------------------------------------------------------------
 
     logic         u_we, r_we, lms_start, lms_bank, engine_done, engine_delta_we;
+    logic [15:0]  block_mu;
+    logic [19:0]  block_c;
     logic [7:0]   u_waddr;
     logic [6:0]   r_waddr, u_fill, r_fill;
     logic [107:0] u_wdata;
@@ -415,7 +421,14 @@ module pim_core #(
         .lms_in_reset      (lms_in_reset),
         .tick              (datapath_tick),
         .index             (datapath_index),
+        .cmd_global        (cmd_global),
+        .cmd_type          (cmd_type),
+        .cmd_index         (cmd_index),
+        .cmd_data0         (cmd_data0),
+        .cmd_busy          (lms_cmd_busy),
         .global_enable     (lms_enable),
+        .mu                (lms_mu),
+        .offset_c          (lms_c),
         .branch_enable     (st_lms_en),
         .block_ok          (lms_block_ok),
         .fir_in_strobe     (fir_in_strobe),
@@ -434,6 +447,8 @@ module pim_core #(
         .r_fill            (r_fill),
         .start             (lms_start),
         .bank              (lms_bank),
+        .block_mu          (block_mu),
+        .block_c           (block_c),
         .engine_done       (engine_done),
         .engine_delta_we   (engine_delta_we),
         .engine_delta_addr (engine_delta_addr),
@@ -462,8 +477,8 @@ module pim_core #(
         .r_fill     (r_fill),
         .start      (lms_start),
         .bank       (lms_bank),
-        .mu         (lms_mu),
-        .offset_c   (lms_c),
+        .mu         (block_mu),
+        .offset_c   (block_c),
         .done       (engine_done),
         .delta_we   (engine_delta_we),
         .delta_addr (engine_delta_addr),

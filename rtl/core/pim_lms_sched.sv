@@ -12,8 +12,19 @@ module pim_lms_sched (
     input  logic                   tick,
     input  logic [31:0]            index,
 
-    // enables and block validity
-    input  logic                   global_enable,
+    // staged LMS_MU, LMS_C and LMS_CTRL commands
+    input  logic                   cmd_global,
+    input  logic [3:0]             cmd_type,
+    input  logic [31:0]            cmd_index,
+    input  logic [31:0]            cmd_data0,
+    output logic [2:0]             cmd_busy,
+
+    // parameters in effect at the last sample, for the register file
+    output logic                   global_enable,
+    output logic [15:0]            mu,
+    output logic [19:0]            offset_c,
+
+    // branch enables and block validity
     input  logic [3:0]             branch_enable,
     input  logic [3:0]             block_ok,
 
@@ -36,6 +47,8 @@ module pim_lms_sched (
     output logic [6:0]             r_fill,
     output logic                   start,
     output logic                   bank,
+    output logic [15:0]            block_mu,
+    output logic [19:0]            block_c,
     input  logic                   engine_done,
     input  logic                   engine_delta_we,
     input  logic [4:0]             engine_delta_addr,
@@ -60,6 +73,86 @@ module pim_lms_sched (
     localparam int COMMIT_POINT = 254;   // slot offset of A_j - 1
 
     // ------------------------------------------------------------------------
+    // Staged parameters
+    // ------------------------------------------------------------------------
+
+    localparam int P_MU   = 0;
+    localparam int P_C    = 1;
+    localparam int P_CTRL = 2;
+
+    logic [2:0]        param_pending, param_due;
+    logic [2:0][31:0]  param_index, param_lead;
+    logic [15:0]       mu_value, mu_now;
+    logic [19:0]       c_value, c_now;
+    logic              enable_value, enable_now;
+    logic              global_ok, ctrl_next;
+
+    for (genvar p = 0; p < 3; p++) begin : g_param
+        assign param_lead[p] = index - param_index[p];
+        assign param_due[p]  = tick && param_pending[p] && !param_lead[p][31];
+    end
+
+    assign mu_now     = param_due[P_MU]   ? mu_value     : mu;
+    assign c_now      = param_due[P_C]    ? c_value      : offset_c;
+    assign enable_now = param_due[P_CTRL] ? enable_value : global_enable;
+
+    // Any LMS_CTRL command discards the block it lands in. The branch checks
+    // the apply index A_j itself, but the commit is decided at A_j - 1, so an
+    // LMS_CTRL due at the next sample vetoes it here. It is always pending by
+    // then, because the stager hands a command over at least two samples
+    // ahead of the datapath (asserted below).
+    assign global_ok = enable_now && !param_due[P_CTRL];
+    assign ctrl_next = param_pending[P_CTRL] && (!param_lead[P_CTRL][31] || &param_lead[P_CTRL]);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            param_pending <= '0;
+            param_index   <= '0;
+            mu_value      <= '0;
+            c_value       <= '0;
+            enable_value  <= 1'b0;
+            mu            <= '0;
+            offset_c      <= '0;
+            global_enable <= 1'b0;
+        end else begin
+            param_pending <= param_pending & ~param_due;
+
+            if (cmd_global)
+                case (cmd_type)
+                    4'd8: begin
+                        param_pending[P_MU] <= 1'b1;
+                        param_index[P_MU]   <= cmd_index;
+                        mu_value            <= cmd_data0[15:0];
+                    end
+                    4'd9: begin
+                        param_pending[P_C] <= 1'b1;
+                        param_index[P_C]   <= cmd_index;
+                        c_value            <= cmd_data0[19:0];
+                    end
+                    4'd10: begin
+                        param_pending[P_CTRL] <= 1'b1;
+                        param_index[P_CTRL]   <= cmd_index;
+                        enable_value          <= cmd_data0[0];
+                    end
+                    default: ;
+                endcase
+
+            if (tick) begin
+                mu            <= mu_now;
+                offset_c      <= c_now;
+                global_enable <= enable_now;
+            end
+        end
+
+    assign cmd_busy = param_pending;
+
+    always @(posedge clk)
+        if (cmd_global)
+            assert ($signed(cmd_index - index) >= 2)
+            else $error("LMS command for index %0d reached the schedule at datapath index %0d",
+                        cmd_index, index);
+
+    // ------------------------------------------------------------------------
     // Slot position
     // ------------------------------------------------------------------------
 
@@ -78,11 +171,15 @@ module pim_lms_sched (
     logic [31:0] window_start, block_start;
     logic        opening, deciding, valid_now, commit_now, discard_now;
 
+    // a capture starts on the enables of the sample before n0 - 7
+    logic started;
+
     assign trouble     = lms_in_reset || reset_seen;
     assign opening     = tick && offset == 8'd0;
+    assign started     = global_enable && branch_enable[slot_branch] && !trouble;
     assign deciding    = tick && active && offset == 8'(COMMIT_POINT);
-    assign valid_now   = valid && global_enable && block_ok[branch] && !trouble;
-    assign commit_now  = deciding && valid_now && engine_done;
+    assign valid_now   = valid && global_ok && block_ok[branch] && !trouble;
+    assign commit_now  = deciding && valid_now && !ctrl_next && engine_done;
     assign discard_now = deciding && !commit_now;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -93,6 +190,8 @@ module pim_lms_sched (
             reset_seen   <= 1'b0;
             branch       <= '0;
             bank         <= 1'b0;
+            block_mu     <= '0;
+            block_c      <= '0;
             window_start <= '0;
             block_start  <= '0;
         end else begin
@@ -102,12 +201,13 @@ module pim_lms_sched (
                 reset_seen <= 1'b1;
 
             if (opening) begin
-                active       <= global_enable && branch_enable[slot_branch] && !trouble;
-                valid        <= global_enable && branch_enable[slot_branch] && !trouble &&
-                                block_ok[slot_branch];
+                active       <= started;
+                valid        <= started && global_ok && block_ok[slot_branch];
                 clean        <= !trouble;
                 branch       <= slot_branch;
                 bank         <= position[8];
+                block_mu     <= mu_now;
+                block_c      <= c_now;
                 window_start <= index;
                 block_start  <= index + 32'(HISTORY);
             end else if (tick && active) begin
@@ -187,7 +287,7 @@ module pim_lms_sched (
     // engine sees it exactly once; engine outputs are taken in the first
     // core cycle after their lms edge.
     logic start_pending, start_event;
-    assign start_event = opening && global_enable && branch_enable[slot_branch] && !trouble;
+    assign start_event = opening && started;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin

@@ -27,10 +27,10 @@ module pim_regs #(
     input  logic [3:0]       st_force,
     input  logic [3:0]       st_lms_en,
 
-    // LMS
-    output logic             lms_enable,
-    output logic [15:0]      lms_mu,
-    output logic [19:0]      lms_c,
+    // LMS parameters in effect, set by staged commands only
+    input  logic             lms_enable,
+    input  logic [15:0]      lms_mu,
+    input  logic [19:0]      lms_c,
     input  logic [15:0]      lms_applied,
     input  logic [15:0]      lms_discarded,
 
@@ -39,7 +39,7 @@ module pim_regs #(
     output logic [31:0]      cmd_index,
     output logic [31:0]      cmd_data0,
     output logic [31:0]      cmd_data1,
-    output logic [2:0]       cmd_type,
+    output logic [3:0]       cmd_type,
     output logic [1:0]       cmd_branch,
     output logic [5:0]       cmd_plan,
     output logic [7:0]       cmd_seq,
@@ -153,13 +153,12 @@ module pim_regs #(
         endcase
     end
 
-    // CMD_ISSUE refuses a full queue and a type code outside 1 to 7
+    // CMD_ISSUE refuses a full queue and a type code outside 1 to 10
     always_comb begin
         case (reg_addr)
-            A_LMS_CTRL, A_LMS_MU, A_LMS_C,
             A_CMD_INDEX, A_CMD_DATA0, A_CMD_DATA1,
             A_CMD_STATUS: write_ok = 1'b1;
-            A_CMD_ISSUE:  write_ok = !queue_full && issue_type != 4'd0 && !issue_type[3];
+            A_CMD_ISSUE:  write_ok = !queue_full && issue_type != 4'd0 && issue_type <= 4'd10;
             default:      write_ok = 1'b0;
         endcase
     end
@@ -171,7 +170,7 @@ module pim_regs #(
     assign cmd_index      = cmd_index_q;
     assign cmd_data0      = cmd_data0_q;
     assign cmd_data1      = cmd_data1_q;
-    assign cmd_type       = issue_type[2:0];
+    assign cmd_type       = issue_type;
     assign cmd_branch     = reg_wdata[5:4];
     assign cmd_plan       = reg_wdata[11:6];
     assign cmd_seq        = reg_wdata[31:24];
@@ -181,9 +180,6 @@ module pim_regs #(
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            lms_enable  <= 1'b0;
-            lms_mu      <= '0;
-            lms_c       <= '0;
             cmd_index_q <= '0;
             cmd_data0_q <= '0;
             cmd_data1_q <= '0;
@@ -191,9 +187,6 @@ module pim_regs #(
         end else if (local_req) begin
             if (reg_we)
                 case (reg_addr)
-                    A_LMS_CTRL:  lms_enable  <= reg_wdata[0];
-                    A_LMS_MU:    lms_mu      <= reg_wdata[15:0];
-                    A_LMS_C:     lms_c       <= reg_wdata[19:0];
                     A_CMD_INDEX: cmd_index_q <= reg_wdata;
                     A_CMD_DATA0: cmd_data0_q <= reg_wdata;
                     A_CMD_DATA1: cmd_data1_q <= reg_wdata;

@@ -21,21 +21,23 @@ module pim_stager #(
     input  logic [31:0]       push_index,
     input  logic [31:0]       push_data0,
     input  logic [31:0]       push_data1,
-    input  logic [2:0]        push_type,
+    input  logic [3:0]        push_type,
     input  logic [1:0]        push_branch,
     input  logic [5:0]        push_plan,
     input  logic [7:0]        push_seq,
     output logic              queue_full,
     output logic [4:0]        queue_count,
 
-    // commands to the branches
+    // commands to the branches and to the LMS parameters
     output logic [3:0]        cmd_valid,
-    output logic [2:0]        cmd_type,
+    output logic              cmd_global,
+    output logic [3:0]        cmd_type,
     output logic [31:0]       cmd_index,
     output logic [5:0]        cmd_plan,
     output logic [31:0]       cmd_data0,
     output logic [31:0]       cmd_data1,
     input  logic [3:0][5:0]   cmd_busy,
+    input  logic [2:0]        global_busy,
 
     // applied-index log
     input  logic              log_pop,
@@ -50,10 +52,10 @@ module pim_stager #(
     output logic              overflow_sticky
 );
 
-    localparam int QUEUE_WIDTH = 32 + 32 + 32 + 3 + 2 + 6 + 8;
+    localparam int QUEUE_WIDTH = 32 + 32 + 32 + 4 + 2 + 6 + 8;
     localparam int ENTRY_WIDTH = 1 + 8 + 32;
 
-    localparam logic [2:0] TYPE_PLAN_SELECT = 3'd1;
+    localparam logic [3:0] TYPE_PLAN_SELECT = 4'd1;
 
     // ------------------------------------------------------------------------
     // Command queue
@@ -62,7 +64,7 @@ module pim_stager #(
     logic                   head_valid, pop;
     logic [QUEUE_WIDTH-1:0] head_word;
     logic [31:0]            head_index, head_data0, head_data1;
-    logic [2:0]             head_type;
+    logic [3:0]             head_type;
     logic [1:0]             head_branch;
     logic [5:0]             head_plan;
     logic [7:0]             head_seq;
@@ -87,22 +89,24 @@ module pim_stager #(
     // Pop rule
     // ------------------------------------------------------------------------
 
-    function automatic logic [2:0] class_of(input logic [2:0] code);
+    // branch classes 0 to 5, global classes 8 to 10 (one per type)
+    function automatic logic [3:0] class_of(input logic [3:0] code);
         case (code)
-            3'd1, 3'd2: class_of = 3'd0;
-            3'd3:       class_of = 3'd1;
-            3'd4:       class_of = 3'd2;
-            3'd5:       class_of = 3'd3;
-            3'd6:       class_of = 3'd4;
-            default:    class_of = 3'd5;
+            4'd1, 4'd2: class_of = 4'd0;
+            4'd3:       class_of = 4'd1;
+            4'd4:       class_of = 4'd2;
+            4'd5:       class_of = 4'd3;
+            4'd6:       class_of = 4'd4;
+            4'd7:       class_of = 4'd5;
+            default:    class_of = code;
         endcase
     endfunction
 
     logic [31:0] lead;
     logic        lead_negative, lead_low, lead_due;
     logic [4:0]  base_offset, offset;
-    logic [2:0]  head_class;
-    logic        class_busy, guarded, pending_full, head_late;
+    logic [3:0]  head_class;
+    logic        head_global, class_busy, guarded, pending_full, head_late;
     logic [3:0][4:0] plan_holdoff;
 
     // Only the low bits of the lead matter once the head is due: the offset
@@ -122,21 +126,27 @@ module pim_stager #(
     assign head_late  = lead_negative || (offset != {2'b00, lead[2:0]});
     // busy bits spread to eight per branch, selected by {branch, class}
     logic [31:0] busy_bits;
+    logic [3:0]  global_bits;
 
-    assign head_class = class_of(head_type);
-    assign busy_bits  = {2'b00, cmd_busy[3], 2'b00, cmd_busy[2], 2'b00, cmd_busy[1], 2'b00, cmd_busy[0]};
-    assign class_busy = busy_bits[{head_branch, head_class}];
+    assign global_bits = {1'b0, global_busy};
+
+    assign head_class  = class_of(head_type);
+    assign head_global = head_class[3];
+    assign busy_bits   = {2'b00, cmd_busy[3], 2'b00, cmd_busy[2], 2'b00, cmd_busy[1], 2'b00, cmd_busy[0]};
+    assign class_busy  = head_global ? global_bits[head_class[1:0]]
+                                     : busy_bits[{head_branch, head_class[2:0]}];
 
     // The branch raises its busy bit a few cycles after the command reaches
     // it, so the last pops are remembered to cover that gap.
     logic [BUSY_GUARD-1:0]      guard_valid;
     logic [BUSY_GUARD-1:0][1:0] guard_branch;
-    logic [BUSY_GUARD-1:0][2:0] guard_class;
+    logic [BUSY_GUARD-1:0][3:0] guard_class;
 
     always_comb begin
         guarded = 1'b0;
         for (int g = 0; g < BUSY_GUARD; g++)
-            if (guard_valid[g] && guard_branch[g] == head_branch && guard_class[g] == head_class)
+            if (guard_valid[g] && guard_class[g] == head_class &&
+                (head_global || guard_branch[g] == head_branch))
                 guarded = 1'b1;
     end
 
@@ -177,14 +187,16 @@ module pim_stager #(
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            cmd_valid <= '0;
-            cmd_type  <= '0;
-            cmd_index <= '0;
-            cmd_plan  <= '0;
-            cmd_data0 <= '0;
-            cmd_data1 <= '0;
+            cmd_valid  <= '0;
+            cmd_global <= 1'b0;
+            cmd_type   <= '0;
+            cmd_index  <= '0;
+            cmd_plan   <= '0;
+            cmd_data0  <= '0;
+            cmd_data1  <= '0;
         end else begin
-            cmd_valid <= pop ? (4'b0001 << head_branch) : 4'b0000;
+            cmd_valid  <= (pop && !head_global) ? (4'b0001 << head_branch) : 4'b0000;
+            cmd_global <= pop && head_global;
             if (pop) begin
                 cmd_type  <= head_type;
                 cmd_index <= applied_index;

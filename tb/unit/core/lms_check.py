@@ -44,6 +44,9 @@ def slot_plan(rng, slots):
         if j >= 7 and j % 5 == 2:
             kind = (KIND_BLOCK_OK, KIND_GLOBAL, KIND_RESET, KIND_NOT_STARTED)[(j // 5) % 4]
             at = int(rng.integers(0, 241 if kind == KIND_RESET else 255))
+            if kind == KIND_GLOBAL:
+                # the window's edges: A_j, decided a sample ahead, and n0 - 7
+                at = (255, 0)[(j // 20) % 2]
         mu = int(rng.integers(0, 1 << 16))
         c = int(rng.integers(0, 1 << 20))
         if j % 6 == 1:

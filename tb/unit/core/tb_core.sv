@@ -262,7 +262,7 @@ module tb_core;
     localparam logic [15:0] CMD_LOG_INDEX = 16'h0036;
 
     localparam int PLAN_SELECT = 1, COMMIT = 2, DELAY = 3, PHASE = 4, BYPASS = 5, LMS_EN = 6,
-                   ESTIMATE = 7;
+                   ESTIMATE = 7, SET_MU = 8, SET_C = 9, SET_CTRL = 10;
 
     task automatic issue(input logic [31:0] index, input int kind, input int branch, input int plan,
                          input logic [31:0] data0, input int seq, input bit want_err = 0);
@@ -314,11 +314,12 @@ module tb_core;
 
     // recorded at the pop, checked again when the command reaches the branch
     always @(negedge clk) begin
-        if (dut.cmd_valid != 4'b0000) begin
+        if (dut.cmd_valid != 4'b0000 || dut.cmd_global) begin
             checks++;
-            if (dut.cmd_valid != (4'b0001 << last_pop.branch) || int'(dut.cmd_type) != last_pop.kind ||
-                dut.cmd_index !== last_pop.applied)
-                fail("command reaching the branch differs from the one popped");
+            if ((dut.cmd_global ? (dut.cmd_valid != 4'b0000 || last_pop.kind < SET_MU)
+                                : dut.cmd_valid != (4'b0001 << last_pop.branch)) ||
+                int'(dut.cmd_type) != last_pop.kind || dut.cmd_index !== last_pop.applied)
+                fail("command reaching the branch or the LMS differs from the one popped");
         end
         if (dut.u_stager.pop) begin
             last_pop.branch       = int'(dut.u_stager.head_branch);
@@ -348,6 +349,8 @@ module tb_core;
     // ------------------------------------------------------------------------
 
     int blocks_file, commits;
+    int block_mu [int];
+    int block_c [int];
 
     for (genvar b = 0; b < 4; b++) begin : g_commit
         always @(negedge clk)
@@ -357,6 +360,8 @@ module tb_core;
                 checks++;
                 if (b != int'((dut.delta_apply_index >> 8) % 4))
                     fail($sformatf("commit of index %0d sent to branch %0d", dut.delta_apply_index, b));
+                block_mu[int'(dut.delta_apply_index >> 8)] = int'(dut.u_lms.mu_q);
+                block_c[int'(dut.delta_apply_index >> 8)]  = int'(dut.u_lms.offset_q);
                 $fwrite(blocks_file, "block %0d %0d %0d %0d", dut.delta_apply_index >> 8, b,
                         dut.u_lms.mu_q, dut.u_lms.offset_q);
                 for (int a = 0; a < 24; a++)
@@ -416,13 +421,12 @@ module tb_core;
         // read/write registers and field widths
         // --------------------------------------------------------------------
 
-        write(LMS_CTRL, 32'hFFFF_FFFF);
-        read_check(LMS_CTRL, 32'h1);
-        write(LMS_CTRL, 32'h0);
-        write(LMS_MU, 32'hFFFF_FFFF);
-        read_check(LMS_MU, 32'h0000_FFFF);
-        write(LMS_C, 32'hFFFF_FFFF);
-        read_check(LMS_C, 32'h000F_FFFF);
+        write(LMS_CTRL, 32'hFFFF_FFFF, 1);
+        read_check(LMS_CTRL, 32'h0);
+        write(LMS_MU, 32'hFFFF_FFFF, 1);
+        read_check(LMS_MU, 32'h0);
+        write(LMS_C, 32'hFFFF_FFFF, 1);
+        read_check(LMS_C, 32'h0);
         write(CMD_INDEX, 32'hDEAD_BEEF);
         read_check(CMD_INDEX, 32'hDEAD_BEEF);
         write(CMD_DATA0, 32'h1234_5678);
@@ -451,7 +455,7 @@ module tb_core;
         write(CMD_LOG_INDEX, 32'h0, 1);
         write(16'h0003, 32'h0, 1);
         write(CMD_ISSUE, 32'h0000_0000, 1);            // type 0
-        write(CMD_ISSUE, 32'h0000_0008, 1);            // type 8
+        write(CMD_ISSUE, 32'h0000_000B, 1);            // type 11
         write(CMD_ISSUE, 32'h0000_000F, 1);            // type 15
         read_check(CMD_STATUS, 32'h0);
         read(CMD_LOG);
@@ -582,6 +586,58 @@ module tb_core;
         expect_eq("PLAN of branch 2", rdata, 32'd6);
 
         // --------------------------------------------------------------------
+        // staged LMS parameters: field widths, value in effect, global classes
+        // --------------------------------------------------------------------
+
+        deliveries.delete();
+        n0 = dut.sample_index + 30;
+        issue(n0, SET_MU, 3, 9, 32'hFFFF_FFFF, 30);
+        issue(n0, SET_C, 0, 0, 32'hFFFF_FFFF, 31);
+        issue(n0, SET_CTRL, 1, 0, 32'hFFFF_FFFF, 32);
+        wait_index(n0 - 1);
+        read_check(LMS_MU, 32'h0);
+        read_check(LMS_CTRL, 32'h0);
+        wait_log(3);
+        expect_delivery(3, SET_MU, n0);
+        expect_delivery(0, SET_C, n0);
+        expect_delivery(1, SET_CTRL, n0);
+        log_expect(30, 0, n0);
+        log_expect(31, 0, n0);
+        log_expect(32, 0, n0);
+        read_check(LMS_MU, 32'h0000_FFFF);
+        read_check(LMS_C, 32'h000F_FFFF);
+        read_check(LMS_CTRL, 32'h1);
+        write(LMS_MU, 32'h0000_1234, 1);
+        read_check(LMS_MU, 32'h0000_FFFF);
+
+        // one class across branches: the second LMS_MU waits for the first
+        n0 = dut.sample_index + 40;
+        issue(n0, SET_MU, 0, 0, 32'd5, 33);
+        issue(n0, SET_MU, 2, 0, 32'd6, 34);
+        issue(n0, SET_CTRL, 2, 0, 32'hFFFF_FFFE, 35);
+        wait_log(3);
+        expect_delivery(0, SET_MU, n0);
+        begin
+            delivery_t second, behind;
+            second = deliveries[0];
+            checks++;
+            if (second.popped_at < n0)
+                fail($sformatf("second LMS_MU popped at %0d before the first was applied at %0d",
+                               second.popped_at, n0));
+            expect_delivery(2, SET_MU, second.popped_at + 2);
+            // the LMS_CTRL waited in the queue behind it, so it is late too
+            behind = deliveries[0];
+            expect_delivery(2, SET_CTRL, behind.popped_at + 2);
+            log_expect(33, 0, n0);
+            log_expect(34, 1, second.popped_at + 2);
+            log_expect(35, 1, behind.popped_at + 2);
+        end
+        read_check(LMS_MU, 32'd6);
+        read_check(LMS_CTRL, 32'h0);
+        write(CMD_STATUS, 32'h0001_0000);
+        deliveries.delete();
+
+        // --------------------------------------------------------------------
         // queue full and log overflow
         // --------------------------------------------------------------------
 
@@ -619,10 +675,10 @@ module tb_core;
         // LMS through the core: enable, run a few slots
         // --------------------------------------------------------------------
 
-        write(LMS_MU, 32'd40000);
-        write(LMS_C, 32'd3000);
-        write(LMS_CTRL, 32'd1);
         n0 = dut.sample_index + 20;
+        issue(n0, SET_MU, 0, 0, 32'd40000, 196);
+        issue(n0, SET_C, 0, 0, 32'd3000, 197);
+        issue(n0, SET_CTRL, 0, 0, 32'd1, 198);
         for (int b = 0; b < 4; b++) begin
             issue(n0, BYPASS, b, 0, 32'd0, 200 + b);
             issue(n0, LMS_EN, b, 0, 32'd1, 204 + b);
@@ -646,6 +702,42 @@ module tb_core;
             expect_eq("LMS blocks discarded after a DELAY", 32'(rdata[31:16]), 32'd1);
         end
 
+        // LMS_MU at a block's first history sample is used by that block,
+        // LMS_C one sample later only by the next one
+        begin
+            logic [31:0] slot_start;
+            int          slot;
+            slot_start = ((dut.sample_index >> 8) + 2) << 8;
+            slot       = int'(slot_start >> 8);
+            issue(slot_start - 7, SET_MU, 0, 0, 32'd21000, 221);
+            issue(slot_start - 6, SET_C, 0, 0, 32'd777, 222);
+            wait_index(slot_start + 256 + 250);
+            checks++;
+            if (!block_mu.exists(slot) || !block_mu.exists(slot + 1))
+                fail($sformatf("no block recorded for slots %0d and %0d", slot, slot + 1));
+            else begin
+                expect_eq("LMS_MU of the block starting with it", 32'(block_mu[slot]), 32'd21000);
+                expect_eq("LMS_C of that block", 32'(block_c[slot]), 32'd3000);
+                expect_eq("LMS_C of the next block", 32'(block_c[slot + 1]), 32'd777);
+            end
+        end
+
+        // an LMS_CTRL rewrite of 1 discards the block it lands in, at A_j too
+        begin
+            logic [31:0] slot_start, discarded_before;
+            read(LMS_STATUS);
+            discarded_before = 32'(rdata[31:16]);
+            slot_start = ((dut.sample_index >> 8) + 1) << 8;
+            issue(slot_start + 248, SET_CTRL, 0, 0, 32'd1, 223);
+            wait_index(slot_start + 256 + 250);
+            read(LMS_STATUS);
+            expect_eq("LMS blocks discarded after an LMS_CTRL at A_j", 32'(rdata[31:16]),
+                      discarded_before + 1);
+            checks++;
+            if (block_mu.exists(int'(slot_start >> 8)))
+                fail("the block under an LMS_CTRL rewrite was committed");
+        end
+
         // an lms reset alone in mid-block discards that block
         begin
             logic [31:0] slot_start;
@@ -657,7 +749,7 @@ module tb_core;
             read(LMS_CTRL);
             wait_index(slot_start + 256 + 256);
             read(LMS_STATUS);
-            expect_eq("LMS blocks discarded after an lms reset", 32'(rdata[31:16]), 32'd2);
+            expect_eq("LMS blocks discarded after an lms reset", 32'(rdata[31:16]), 32'd3);
         end
 
         // --------------------------------------------------------------------
@@ -666,7 +758,7 @@ module tb_core;
         // --------------------------------------------------------------------
 
         issue(dut.sample_index + 500, DELAY, 0, 0, 32'd9, 240);
-        write(LMS_MU, 32'd1234);
+        read_check(LMS_MU, 32'd21000);
         read(CMD_STATUS);
         expect_eq("queue entries before the reset", rdata & 32'h1F, 32'd1);
         @(negedge clk);

@@ -228,12 +228,11 @@ module tb_core_branch;
             for (int a = 0; a < 48; a++)
                 write(16'h4000 + 16'(b * 4096) + 16'd48 + 16'(a), 32'h0);
         end
-        write(16'h0021, 32'd30000);
-        write(16'h0022, 32'd2000);
-        write(16'h0020, 32'd1);
-
         read(16'h0010, n0);
         n0 = n0 + 60;
+        issue(n0, 8, 0, 0, 32'd30000, 20);
+        issue(n0, 9, 0, 0, 32'd2000, 21);
+        issue(n0, 10, 0, 0, 32'h1, 22);
         for (int b = 0; b < 4; b++) begin
             issue(n0, 1, b, 1, 32'h0, 3 * b);
             issue(n0, 5, b, 0, 32'h0, 3 * b + 1);

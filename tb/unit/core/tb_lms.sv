@@ -109,9 +109,6 @@ module tb_lms;
     // Enables and invalidating events
     // ------------------------------------------------------------------------
 
-    logic [15:0] mu;
-    logic [19:0] c_value;
-    logic        global_enable;
     logic [3:0]  branch_enable, block_ok;
     logic [7:0]  kind, at;
     logic        energy_override;
@@ -120,16 +117,13 @@ module tb_lms;
     assign at              = slot < MAX_SLOTS ? slot_mem[slot][47:40] : 8'd0;
     assign energy_override = slot < MAX_SLOTS ? slot_mem[slot][56] : 1'b0;
 
-    // kind 1 block_ok low, 2 global enable low, 3 lms reset, 4 branch enable
-    // low at the window start (block never starts)
+    // kind 1 block_ok low, 2 LMS_CTRL rewrite (below), 3 lms reset, 4 branch
+    // enable low at the window start (block never starts)
     always_comb begin
-        global_enable = 1'b1;
         branch_enable = 4'b1111;
         block_ok      = 4'b1111;
         if (kind == 8'd1 && offset == at)
             block_ok = 4'b0000;
-        if (kind == 8'd2 && offset == at)
-            global_enable = 1'b0;
         if (kind == 8'd4 && offset == 8'd0)
             branch_enable = 4'b0000;
     end
@@ -152,12 +146,58 @@ module tb_lms;
                 release u_engine.energy;
         end
 
-    // mu and c of the next slot are loaded half way through the current one
-    always_ff @(posedge clk)
-        if (tick && offset == 8'd128 && slot + 1 < MAX_SLOTS) begin
-            mu      <= slot_mem[slot + 1][15:0];
-            c_value <= slot_mem[slot + 1][35:16];
+    // ------------------------------------------------------------------------
+    // Staged LMS commands, one per cycle
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+        logic [3:0]  kind;
+        logic [31:0] index;
+        logic [31:0] data;
+    } command_t;
+
+    command_t    commands [$];
+    logic        cmd_global;
+    logic [3:0]  cmd_type;
+    logic [31:0] cmd_index, cmd_data0;
+    logic [2:0]  cmd_busy;
+    logic        enable_started;
+
+    // Half way through a slot come LMS_MU and LMS_C for the next slot's first
+    // history sample, and its LMS_CTRL rewrite where it plans one. Right after
+    // each window opens, a decoy LMS_MU for two samples later must not reach
+    // the block; the next slot's own LMS_MU replaces it.
+    always @(posedge clk) begin
+        command_t next;
+        if (!rst_n)
+            enable_started <= 1'b0;
+        else if (tick && !enable_started) begin
+            commands.push_back('{4'd10, index + 32'd2, 32'd1});
+            enable_started <= 1'b1;
         end
+        if (tick && offset == 8'd128 && slot + 1 < MAX_SLOTS) begin
+            commands.push_back('{4'd8, index + 32'd128, 32'(slot_mem[slot + 1][15:0])});
+            commands.push_back('{4'd9, index + 32'd128, 32'(slot_mem[slot + 1][35:16])});
+            if (slot_mem[slot + 1][55:48] == 8'd2)
+                commands.push_back('{4'd10, index + 32'd128 + 32'(slot_mem[slot + 1][47:40]), 32'd1});
+        end
+        if (tick && offset == 8'd0 && slot >= 1)
+            commands.push_back('{4'd8, index + 32'd2, 32'(slot_mem[slot][15:0] ^ 16'h5A5A)});
+
+        if (cmd_global && cmd_busy[cmd_type - 4'd8]) begin
+            $display("ERROR: LMS command type %0d sent while one is pending", cmd_type);
+            errors++;
+        end
+
+        cmd_global <= 1'b0;
+        if (commands.size() > 0) begin
+            next = commands.pop_front();
+            cmd_global <= 1'b1;
+            cmd_type   <= next.kind;
+            cmd_index  <= next.index;
+            cmd_data0  <= next.data;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -173,6 +213,8 @@ module tb_lms;
     logic [3:0]   delta_we, delta_commit, delta_applied, delta_dropped;
     logic [31:0]  delta_apply_index;
     logic [15:0]  applied_count, discarded_count;
+    logic [15:0]  block_mu;
+    logic [19:0]  block_c;
 
     pim_lms_sched u_sched (
         .clk               (clk),
@@ -181,7 +223,14 @@ module tb_lms;
         .lms_in_reset      (lms_in_reset),
         .tick              (tick),
         .index             (index),
-        .global_enable     (global_enable),
+        .cmd_global        (cmd_global),
+        .cmd_type          (cmd_type),
+        .cmd_index         (cmd_index),
+        .cmd_data0         (cmd_data0),
+        .cmd_busy          (cmd_busy),
+        .global_enable     (),
+        .mu                (),
+        .offset_c          (),
         .branch_enable     (branch_enable),
         .block_ok          (block_ok),
         .fir_in_strobe     (fir_in_strobe),
@@ -200,6 +249,8 @@ module tb_lms;
         .r_fill            (r_fill),
         .start             (start),
         .bank              (bank),
+        .block_mu          (block_mu),
+        .block_c           (block_c),
         .engine_done       (engine_done),
         .engine_delta_we   (engine_delta_we),
         .engine_delta_addr (engine_delta_addr),
@@ -228,8 +279,8 @@ module tb_lms;
         .r_fill     (r_fill),
         .start      (start),
         .bank       (bank),
-        .mu         (mu),
-        .offset_c   (c_value),
+        .mu         (block_mu),
+        .offset_c   (block_c),
         .done       (engine_done),
         .delta_we   (engine_delta_we),
         .delta_addr (engine_delta_addr),
@@ -311,8 +362,6 @@ module tb_lms;
         $readmemh(stim_u, u_mem);
         $readmemh(stim_r, r_mem);
         $readmemh(stim_slots, slot_mem);
-        mu      = slot_mem[1][15:0];
-        c_value = slot_mem[1][35:16];
         out_file = $fopen(out_path, "w");
         if (out_file == 0)
             $fatal(1, "cannot write %s", out_path);
