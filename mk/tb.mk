@@ -69,15 +69,18 @@ $(TB_SIM): $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL
 # ============================================================================
 # Cases from the model
 # ============================================================================
-# config.script is the scenario's configuration, everything before its
-# first staged command; the tests add their own commands to it.
+# config.script is the scenario's configuration with its LMS commands,
+# everything before it starts the branches; the tests add their own
+# commands to it.
 $(TB_BUILD)/cases/short/config.script:
 	$(PYTHON) -m model.gen_case --scenario ci_short --samples 5120 --out $(TB_BUILD)/cases/short
-	sed '/^C /,$$d' $(TB_BUILD)/cases/short/setup.script > $@
+	grep -q '^# start every branch' $(TB_BUILD)/cases/short/setup.script
+	sed '/^# start every branch/,$$d' $(TB_BUILD)/cases/short/setup.script > $@
 
 $(TB_BUILD)/cases/long/config.script:
 	$(PYTHON) -m model.gen_case --scenario ci_short --samples 16384 --out $(TB_BUILD)/cases/long
-	sed '/^C /,$$d' $(TB_BUILD)/cases/long/setup.script > $@
+	grep -q '^# start every branch' $(TB_BUILD)/cases/long/setup.script
+	sed '/^# start every branch/,$$d' $(TB_BUILD)/cases/long/setup.script > $@
 
 # ============================================================================
 # Tests
@@ -135,9 +138,11 @@ $(eval $(call tb_test,late,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_l
   $(TB_RUN) +samples=3400 +expect_late=76,))
 $(eval $(call tb_test,bank-refused,short,$(TB_CONFIG_SHORT) $(TB_LMS_OFF) $(TB_START) \
   $(TB_CASES)/tb_bank_refused.script,$(TB_RUN) +samples=3400,))
+$(eval $(call tb_test,lms-staged,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lms_staged.script,\
+  $(TB_RUN) +samples=4160 +expect_late=none,))
 
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
-  r8 c2 c4 late bank-refused
+  r8 c2 c4 late bank-refused lms-staged
 
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs

@@ -408,11 +408,13 @@ class HostProgram:
         text = "R %04x %08x" % (addr, expected)
         self.lines.append(text if mask is None else text + " %08x" % mask)
 
-    def command(self, index, kind, branch, plan=0, data0=0, data1=0, relative=False):
-        self.seq = (self.seq + 1) & 0xFF
+    def command(self, index, kind, branch, plan=0, data0=0, data1=0, relative=False, seq=None):
+        if seq is None:
+            self.seq = (self.seq + 1) & 0xFF
+            seq = self.seq
         where = ("+%d" % index) if relative else ("%d" % index)
-        self.lines.append("C %s %d %d %d %x %x %d" % (where, kind, branch, plan, data0, data1, self.seq))
-        return self.seq
+        self.lines.append("C %s %d %d %d %x %x %d" % (where, kind, branch, plan, data0, data1, seq))
+        return seq
 
     def wait_applied(self, seq):
         self.lines.append("A %d" % seq)
@@ -449,6 +451,13 @@ def ci_short(samples=6144):
     program.comment("identity")
     program.read(host.REG_ID, 0x50494D31)
 
+    # A lead of 64 samples covers the four register writes of each command.
+    # Their sequence numbers are kept clear of those the tests start from.
+    program.comment("LMS step size, constant and global enable")
+    program.command(64, host.LMS_MU, 0, data0=LMS_MU, relative=True, seq=250)
+    program.command(64, host.LMS_C, 0, data0=LMS_C, relative=True, seq=251)
+    program.command(64, host.LMS_CTRL, 0, data0=1, relative=True, seq=252)
+
     program.comment("plan tables")
     for b in range(4):
         for number, plan in enumerate(branch_plans[b]):
@@ -471,12 +480,6 @@ def ci_short(samples=6144):
     program.comment("the active plan's bank refuses writes")
     program.write_error(host.bank_address(0, 0, 0, 0, 0), 0x00001)
 
-    # a lead of 64 samples covers the three register writes of each command
-    program.comment("LMS")
-    program.command(64, host.LMS_MU, 0, data0=LMS_MU, relative=True)
-    program.command(64, host.LMS_C, 0, data0=LMS_C, relative=True)
-    last = program.command(64, host.LMS_CTRL, 0, data0=1, relative=True)
-    program.wait_applied(last)
 
     program.comment("start every branch")
     for b in range(4):

@@ -98,7 +98,7 @@ def test_check_fails_on_moved_command(case, tmp_path):
     entries = caseio.read_cmdlog(path)
     moved = []
     for seq, late, applied in entries:
-        if seq == 33:                       # branch 3 DELAY
+        if seq == 30:                       # branch 3 DELAY
             applied, late = applied + 1, True
         moved.append((seq, late, applied))
     caseio.write_cmdlog(path, moved)
@@ -135,7 +135,7 @@ def test_check_fails_on_bad_outputs(case, tmp_path, damage):
 def test_check_flags_racing_shadow_write(case, tmp_path):
     out = copy_out(case, tmp_path)
     entries = caseio.read_cmdlog(os.path.join(out, "cmdlog.txt"))
-    commit = next(applied for seq, late, applied in entries if seq == 34)
+    commit = next(applied for seq, late, applied in entries if seq == 31)
     log = caseio.read_script_log(os.path.join(out, "script.log"))
     # move the last shadow write of branch 3 next to its COMMIT
     position = max(i for i, (_, text) in enumerate(log) if text.startswith("W 01df"))
