@@ -313,8 +313,9 @@ LMS_MU or LMS_C command applied    The block computes with the values in effect 
 while the LMS runs                 sample n0 - 7. A command applied at n0 - 7 or earlier is used by the
                                    block, a later one from the next block. No block is discarded.
 LMS_CTRL command applied while     The block whose window n0 - 7 to A_j holds the applied index is
-the LMS runs                       discarded and counted, whatever the value written. Blocks whose
-                                   window lies after it run if the value is 1.
+the LMS runs                       discarded whatever the value written, and counted if its capture
+                                   had started. Blocks whose window lies after it run if the value
+                                   is 1.
 LMS_MU, LMS_C or LMS_CTRL while    Queued by type: the second is popped only after the first is applied,
 one of the same type is pending    for any branch fields, and is late if that moves it past its index.
                                    Different global types at one index are applied on time, in queue

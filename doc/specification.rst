@@ -318,7 +318,10 @@ branch. The branch classes are {PLAN_SELECT, COMMIT}, {DELAY}, {PHASE},
 {BYPASS}, {LMS_EN} and {ESTIMATE}. Commands applied at the same index
 take effect in queue order. Every applied command writes an entry
 {sequence number, late, applied index} to a 32-entry log that the host
-reads. The testbench gives the model the logged indices.
+reads. The entry is written when the datapath reaches the applied index,
+at the clock edge at which the command takes effect or later, never at
+the pop, so a register read that follows the entry returns the new value.
+The testbench gives the model the logged indices.
 
 The command types are listed below. Codes 0 and 11 to 15 are refused at
 CMD_ISSUE.
