@@ -190,6 +190,10 @@ Address        Name            Access  Content
 0x0021         LMS_MU          RW      step size, 16 bits, 2^16 = 1.0. Reset 0
 0x0022         LMS_C           RW      regularization constant, 20 bits, 2^16 = 1.0. Reset 0
 0x0023         LMS_STATUS      R       discarded blocks [31:16], applied blocks [15:0]
+0x0024         EST_LAMBDA      RW      lock threshold, 16 bits, 2^16 = 1.0, taken at each grant.
+                                       Reset 0x0800
+0x0025         EST_STATUS      R       estimator busy [0], running branch [2:1], pending requests
+                                       of branches 0 to 3 [7:4], grants since the reset [31:16]
 0x0030         CMD_INDEX       RW      requested sample index of the next command
 0x0031         CMD_DATA0       RW      first argument
 0x0032         CMD_DATA1       RW      second argument
@@ -215,6 +219,11 @@ Address                             Name           Access  Content
 0x0101 + 0x40 b                     PHASE_IM3      R       IM3 phase offset, 18 bits
 0x0102 + 0x40 b                     PHASE_IM5      R       IM5 phase offset, 18 bits
 0x0103 + 0x40 b                     PLAN           R       active plan
+0x0104 + 0x40 b                     EST_BRANCH     R       estimate state of the branch (table below)
+0x0105 + 0x40 b                     EST_GRANT      R       grant index g of the running or last estimate
+0x0106 + 0x40 b                     EST_END        R       end index of the last ended estimate
+0x0107 + 0x40 b                     EST_LAG        R       peak lag k* of the last measured estimate,
+                                                           sign-extended, 0 if refused or cancelled
 0x0110 + 0x40 b + 2 (8 t + k) + i   SHADOW         RW      shadow set H, term t, tap k, i = 0 re, 1 im,
                                                            18 bits sign-extended
 0x1000 + 0x100 b + 4 p + t          PLAN_TABLE     RW      enable [31], side [30], gain [27:24], NCO word
@@ -222,6 +231,28 @@ Address                             Name           Access  Content
 0x4000 + 0x1000 b + 2 (24 p + 8 t   BANK           RW      B[p][t][k], i = 0 re, 1 im, 18 bits
 + k) + i                                                   sign-extended. Write to the active plan: status 1
 ==================================  =============  ======  ===============================================
+
+The fields of EST_BRANCH are listed below. The outcome codes are those of
+the specification, section Delay and Phase Estimator.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+0        request pending
+1        estimate running
+2        retry waiting
+3        bypass forced by a host request
+6:4      outcome of the last ended estimate: 0 none, 1 applied, 2 no lock,
+         3 refused, 4 cancelled, 5 capture missed
+9:8      source of the last ended estimate: 0 host, 1 relock, 2 retry
+15:10    dropped requests, modulo 64
+31:16    ended estimates, modulo 2^16
+=======  ==================================================================
+
+Outcome 5 is never expected: the capture lead leaves the estimator at
+least DEPTH samples to start, and a missed capture ends like no lock.
+Addresses 0x0026 to 0x002F and branch offsets 0x08 to 0x0F are reserved
+for the estimator and get status 1.
 
 A BANK read of the active plan returns the coefficients stored when the
 plan was last selected. LMS updates and COMMIT change the active set only,
@@ -268,9 +299,23 @@ Two commands of one class for one  The second is popped only after the first is 
 branch close together              if that moves it past its index.
 PLAN_SELECT within 8 samples of    Applied 8 samples after the earlier one, late flag set.
 the previous one on a branch
-Estimator request while busy       Queued by class: the ESTIMATE class waits until the running
-                                   estimate ends (estimator not built: the command is applied and
-                                   logged with no effect).
+Estimate requests of two branches  Both pending. The lower-numbered branch is granted first, the other
+at once                            at the end of that estimate (at the earliest 16,384 samples later).
+                                   A RX relock raises four requests at one index.
+ESTIMATE for a branch whose        Applied and logged as a command, the request is dropped and counted
+estimate is pending or running     in EST_BRANCH. No bypass is forced. The host waits for EST_BRANCH
+                                   bits 1:0 clear before a new request.
+ESTIMATE while another branch's    Pending until the estimator is free, with its forced bypass in
+estimate runs                      effect from the sample after its applied index.
+DELAY, PHASE or PLAN_SELECT on a   The estimate is cancelled at the command's applied index (if after
+branch with a running estimate     its grant, up to and including its result index), the command
+                                   stands. No retry.
+Link outage during an estimate     Cancelled at the first absent sample. A relock request follows when
+                                   the branch has 16 present samples again.
+Estimate result and LMS update at  The result is applied, the LMS block is discarded and counted.
+one index
+EST_LAMBDA written near a grant    Order free: the grant takes the value in force at its index. For a
+                                   bit-exact comparison it is not written within 8 samples of a grant.
 Trace arm or readout during        Readout is refused (status 1) while capture runs. Arm while armed
 capture                            restarts capture (trace capture not built: block read status 2).
 Register access to a domain in     Core registers: status 1, no effect. Bridge registers are always

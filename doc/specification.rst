@@ -75,9 +75,8 @@ Trace capture and SDRAM controller             1      shell               core, 
 Host bridge and register bus                   1      shell, silicon      usb, core
 =============================================  =====  ==================  =====================
 
-The estimator and trace capture with its SDRAM controller are specified
-here and are not built in release 1 of the RTL (see the README's
-known-issues list). The reference model contains the estimator.
+Trace capture with its SDRAM controller is specified here and is not
+connected in release 1 of the RTL (see the README's known-issues list).
 
 Clocks and Rates
 ================
@@ -400,45 +399,129 @@ Delay and Phase Estimator
 
 The estimator follows the thesis, Sections 3.1.1, 4.2.2 and 4.2.3: the
 integer delay is found by correlation and the constant phase is measured
-and removed. It runs on a staged ESTIMATE command and after a relock. It
-captures N = 512 receive samples and N + W - 1 samples of the reference
-term of one branch, starting at a given sample index, and correlates them
+and removed. One estimator is shared by the four branches and runs one
+estimate at a time. An estimate captures N = 512 receive samples and N +
+W - 1 samples of the reference term of one branch and correlates them
 over W = 256 lags.
+
+Measurement
+-----------
 
 The reference term is T0 if the active plan enables it, else T1, else T2,
 so that a plan with only the IM5 term in the receive channel still aligns.
-A plan with no enabled term refuses the request. The window starts at
-D0 = min(max(Dnom - W/2, 0), DEPTH - W), so it is clipped to the delay
-range and a peak can never wrap the delay. The terms are captured from the
-live datapath at the current delay D, so the lags k' run from D0 - D to
-D0 - D + W - 1::
+The window starts at D0 = min(max(Dnom - W/2, 0), DEPTH - W), so it is
+clipped to the delay range and a peak can never wrap the delay. The terms
+are captured from the live datapath at the FIR input, at the delay D in
+force at the grant, so the lags k' run from D0 - D to D0 - D + W - 1. The
+receive samples are the branch's receive input rx, before the subtraction.
+With the capture start n0::
 
     R(k') = sum over i = 0..N-1 of rx(n0 + i) conj(u_ref(n0 + i - k'))
     k*    = the lag of the largest |R|^2 (the smallest lag on a tie)
     D_new = min(max(D + k* - 3, 0), DEPTH - 1)
-    lock  = abs(R(k*))^2 2^16 >= LAMBDA Erx Eu  and  abs(R(k*))^2 > 0
+    lock  = abs(R(k*))^2 2^16 >= EST_LAMBDA Erx Eu  and  abs(R(k*))^2 > 0
 
 Erx and Eu are the energies of the receive block and of the reference term
 at k*. The new delay places the correlation peak at FIR tap 3, so that the
 FIR has three taps ahead of the peak for the fractional part of the
 passive delay. With the peak at tap 0 the LMS has to build those
-precursor taps from its slowest modes. The phase offsets are measured separately for the IM3 and the IM5
-terms, because a change of the path delay turns each spur by its own RF
-frequency times the change (10 MHz between the spurs and one sample of
-delay are 117 degrees). The IM3 offset is taken from the angle of the
-reference IM3 term's correlation at k*, and the IM5 offset from T2's own
-correlation at k*, each corrected for the NCO's phase ramp over the lag::
+precursor taps from its slowest modes. The phase offsets are measured
+separately for the IM3 and the IM5 terms, because a change of the path
+delay turns each spur by its own RF frequency times the change (10 MHz
+between the spurs and one sample of delay are 117 degrees). The IM3 offset
+is taken from the angle of the reference IM3 term's correlation at k*, and
+the IM5 offset from T2's own correlation at k*, each corrected for the
+NCO's phase ramp over the lag::
 
     O_new = O + angle(R(k*)) - 2 W (D_new - D)      (mod 2^18)
 
 The angle is computed by a 22-step CORDIC in 2^24 turns and rounded to
-2^18 turns, within one LSB of the exact angle.
+2^18 turns, within one LSB of the exact angle. An offset whose group has
+no enabled term is left unchanged.
 
-Without lock, the delay and offsets are left unchanged and the estimate is
-retried after 4,096 samples. The branch does not wait for the estimator to
-leave bypass: it leaves bypass with its held delay, offsets and
-coefficients once its delay lines are full (section `Presence, Bypass and
-Relock`_).
+Requests and Grants
+-------------------
+
+A request for branch b is raised at sample index n by one of three
+sources, listed below in priority order. At most one request is raised per
+branch and index, by the first source that applies.
+
+=========  ==============================================  =================
+Source     Raised at                                       Nominal delay
+=========  ==============================================  =================
+host       the applied index a of an ESTIMATE command      DATA0, clipped as
+                                                           for DELAY
+relock     the index at which run(n) reaches 16, unless    the delay D at n
+           this is the first time since the core reset
+retry      4,096 samples after an estimate of the branch   the nominal delay
+           ended without lock                              of that estimate
+=========  ==============================================  =================
+
+A branch holds at most one request, pending or running. A request raised
+while the branch's own request is pending or running is dropped and has no
+other effect. A request that is accepted clears a waiting retry of its
+branch. A grant takes the lowest-numbered branch with a pending request
+when the estimator is free, at most one grant per index. The grant index g
+fixes what the estimate measures: the delay D, both offsets, the plan
+parameters and EST_LAMBDA in force at g, after the commands applied at g.
+A plan with no enabled term refuses the request at g: the estimate ends at
+once and the next grant can follow at g + 1.
+
+Capture starts at n0 = g + DEPTH. The earliest reference sample needed is
+u(n0 - (D0 - D + W - 1)), and D0 - D + W - 1 reaches DEPTH - 1 for D0 =
+DEPTH - W and D = 0, so DEPTH is the smallest fixed lead at which every
+lag's reference samples are captured live after the grant. The last
+captured sample is u(n0 + N - 1 + D - D0) at most, that is g + 2 DEPTH + N
+- 2.
+
+Results
+-------
+
+The result index of an estimate granted at g is R = g + 16,384. The
+estimate's outcome is one of the following.
+
+==========  ==================================================================
+Outcome     Effect at its end index
+==========  ==================================================================
+applied     Lock. At R the delay becomes D_new and the offsets O_new, as if a
+            DELAY and a PHASE command were applied at R. An LMS block whose
+            span from n0 - 7 to its apply index contains R is invalid.
+no lock     At R nothing changes. A retry is raised at R + 4,096.
+refused     At g nothing changes. No retry.
+cancelled   At the cancelling index nothing changes. No retry.
+==========  ==================================================================
+
+An estimate is cancelled at the first index n with g < n <= R at which a
+DELAY, PHASE or PLAN_SELECT command is applied to its branch or the branch
+is absent. The host's command then stands, and an outage leads to a relock
+request once the branch is present again. Within one index the events are
+taken in the order listed below.
+
+1. Staged commands and presence of index n, and a result due at n unless
+   step 1 cancels it.
+2. The end of the running estimate (R = n, or a cancel at n).
+3. Requests raised at n, accepted or dropped.
+4. A grant at n, if the estimator is free after step 2.
+
+The RTL takes 12,892 to 13,922 samples from the grant to the end of the
+computation in release 1 and up to 15,188 samples in release 2 (``make
+est-test``, the longest capture), so the fixed result index leaves at
+least 1,196 samples of margin. Because the index does not depend on the
+computation time, the model follows every result at the same sample
+without a log entry. The host reads the grant and end indices of the last
+estimate of each branch in its EST_GRANT and EST_END registers.
+
+A host request also forces bypass from the sample after its applied index
+up to and including the end index of its estimate, because the estimate
+is asked for when the alignment is in doubt and a misaligned canceller can
+be worse than bypass. A dropped request forces nothing. Relock and retry
+requests never force bypass: without lock the branch runs with its held
+delay, offsets and coefficients, and leaves bypass by the presence rule
+alone (section `Presence, Bypass and Relock`_).
+
+Sharing one estimator makes a relock of the RX group costly: its four
+requests are granted one after the other, so the last result arrives
+4 x 16,384 samples after the relock.
 
 Presence, Bypass and Relock
 ===========================
@@ -448,13 +531,14 @@ branch is present at n when the sample of both its carriers and its
 receive sample are present. With run(n) the number of consecutive present
 samples ending at n, the branch is in bypass when::
 
-    bypass(n) = force(n) or run(n) < D(n) + 16
+    bypass(n) = force(n) or efor(n) or run(n) < D(n) + 16
 
 so that after an outage the branch leaves bypass only when its delay line
-and every filter history hold valid samples again. In bypass the residual
-equals the receive sample, the LMS engine skips the branch, the
-coefficients, the delay and the phase offsets are held, and the datapath
-keeps running on what it receives.
+and every filter history hold valid samples again. efor(n) is the bypass
+forced by a host estimate request (section `Delay and Phase Estimator`_).
+In bypass the residual equals the receive sample, the LMS engine skips the
+branch, the coefficients, the delay and the phase offsets are held, and
+the datapath keeps running on what it receives.
 
 A link error (section `Errors and Retraining`_) makes the group's samples
 absent from the first sample tick after the core sees the error, so every
@@ -463,6 +547,13 @@ cycles) of the error. Loss of RX affects the four branches, loss of TXA
 branches 0 and 1, and loss of TXB branches 2 and 3. The port then retrains
 without the host, and the branch leaves bypass by the rule above, with its
 held coefficients.
+
+An outage cancels a running estimate of the branch. When run(n) reaches
+16 again, the branch raises a relock request, so an estimate follows every
+relock. A plan with no enabled term refuses it. Without lock the branch
+keeps its held delay, offsets and coefficients, having left bypass once
+its delay lines were full, and the estimate is retried 4,096 samples after
+its result index until one locks or another request replaces it.
 
 Links
 =====
