@@ -15,6 +15,11 @@ RACE_MARGIN = 8          # samples of uncertainty on a logged register write
 MAX_REPORT = 20
 
 
+ESTIMATE_SOURCES = {fixed.EST_HOST: "host", fixed.EST_RELOCK: "relock", fixed.EST_RETRY_SOURCE: "retry"}
+ESTIMATE_OUTCOMES = {fixed.EST_APPLIED: "applied", fixed.EST_NO_LOCK: "no-lock", fixed.EST_REFUSED: "refused",
+                     fixed.EST_CANCELLED: "cancelled"}
+
+
 class CheckError(Exception):
     pass
 
@@ -121,6 +126,9 @@ def find_races(writes, commands, branches):
                     low, high = max(0, index - RACE_MARGIN), min(model.samples, index + RACE_MARGIN + 1)
                     if any(abs(edge - index) <= RACE_MARGIN for edge in edges) and model.lms_en_trace[low:high].any():
                         hits.append(j)
+        elif addr == host.REG_EST_LAMBDA:
+            hits = [e for model in branches.values() for e in model.est_log
+                    if abs(e["grant"] - index) <= RACE_MARGIN]
         else:
             hits = []
         if hits:
@@ -175,6 +183,12 @@ def check(case_dir, script_path, out_dir, report=print):
         lms = branches[b].lms_log
         report("branch %d: %d samples compared (%d outside bypass), LMS blocks applied %d, discarded %d"
                % (b, compared, active, sum(e["valid"] for e in lms), sum(not e["valid"] for e in lms)))
+    for b in range(4):
+        for entry in branches[b].est_log:
+            report("branch %d: estimate %s granted %d ended %d %s%s"
+                   % (b, ESTIMATE_SOURCES[entry["source"]], entry["grant"], entry["result_index"],
+                      ESTIMATE_OUTCOMES[entry["outcome"]],
+                      " delay %d lag %d" % (entry["applied"][0], entry["k"]) if "applied" in entry else ""))
     if compared == 0:
         report("no residual line after the first %d samples" % SETTLE)
 

@@ -55,14 +55,18 @@ def sources_for(seed, drift_period=DRIFT_PERIOD, **extra):
 
 
 def start_branches(scenario, sources, lms_at=None, nominal_error=20):
-    """Plan 0 selected, estimate requested with a nominal delay 20 samples off, then LMS on."""
+    """Plan 0 selected, estimate requested with a nominal delay 20 samples off, then LMS on.
+
+    The four requests share the estimator, so branch b's result comes (b + 1) EST_LATENCY
+    samples after the request, and its LMS starts 64 samples later unless lms_at is given.
+    """
     setup = scenario.setup
-    lms_at = ESTIMATE_AT + fixed.EST_LATENCY + 64 if lms_at is None else lms_at
     for b in range(4):
+        start = ESTIMATE_AT + (b + 1) * fixed.EST_LATENCY + 64 if lms_at is None else lms_at
         setup.command(16, host.PLAN_SELECT, b, 0)
         setup.command(16, host.BYPASS, b, data0=0)
         setup.command(ESTIMATE_AT, host.ESTIMATE, b, data0=sc.nominal_delay(sources[b]) + nominal_error)
-        setup.command(lms_at, host.LMS_EN, b, data0=1)
+        setup.command(start, host.LMS_EN, b, data0=1)
 
 
 def measure_branches(scenario, residual, start, stop, band=None):
@@ -220,8 +224,8 @@ def review_t2_only(samples=98304, seed=31):
         "lock": lock, "no_lock": no_lock, "retry": retry,
         "reference": lock["reference"],
         "delay_expected": sc.nominal_delay(source),
-        "bypass_during": bool(model.bypass[second_request:result_index].all()),
-        "bypass_after": int(np.argmax(~model.bypass[result_index:])),
+        "bypass_during": bool(model.bypass[second_request + 1:result_index + 1].all()),
+        "bypass_after": int(np.argmax(~model.bypass[result_index + 1:])),
         "delay_held": int(model.delay),
         "A_held": bool(np.array_equal(model.A, A)),
         "suppression_before": _suppression(scenario, residual, 20500, quiet[0]),
@@ -394,7 +398,7 @@ def record_review(data_a, data_b, data_c, command):
         "| coefficients held | %s |" % ("yes" if a["A_held"] else "no"),
         "| suppression with held values, PIM back | %.1f dB |" % a["suppression_held"],
         "| retry | %d samples after the result, lock %s, D %d |"
-        % (a["retry"]["n0"] - a["no_lock"]["result_index"], a["retry"]["lock"], a["retry"]["delay"]), ""]
+        % (a["retry"]["grant"] - a["no_lock"]["result_index"], a["retry"]["lock"], a["retry"]["delay"]), ""]
     b = data_b
     lines += [
         "## 2 Plan A, plan B for 1008 samples, plan A again", "",

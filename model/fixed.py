@@ -31,9 +31,14 @@ BYPASS_MARGIN = 16
 
 EST_LENGTH = 512         # N
 EST_WINDOW = 256         # W
-EST_LATENCY = 16384      # request index to result index
+EST_LATENCY = 16384      # grant index to result index
 EST_RETRY = 4096
-EST_LAMBDA = 0x0800      # lock threshold, |rho|^2 >= LAMBDA / 2^16
+EST_LAMBDA = 0x0800      # EST_LAMBDA reset value, lock when |rho|^2 >= LAMBDA / 2^16
+EST_RELOCK_RUN = 16      # present samples before a relock request
+
+# estimate request sources, in priority order, and outcomes
+EST_HOST, EST_RELOCK, EST_RETRY_SOURCE = 0, 1, 2
+EST_NONE, EST_APPLIED, EST_NO_LOCK, EST_REFUSED, EST_CANCELLED = 0, 1, 2, 3, 4
 
 IM3, IM5 = 0, 1
 
@@ -339,14 +344,14 @@ class PlanParams:
 
 @dataclass
 class Options:
-    estimator: bool = False          # ESTIMATE runs the estimator (model only)
+    estimator: bool = True           # comparison only when False: ESTIMATE has no effect
     accumulator_nco: bool = False    # comparison only: phase accumulator instead of absolute index
     common_offset: bool = False      # comparison only: IM5 offset follows the IM3 estimate
     peak_tap: int = 3                # estimator puts the correlation peak at this FIR tap
     grad_shift: int = 8              # LMS gradient rounding (other values: comparison only)
     rec_bits: int = 30               # LMS reciprocal numerator (other values: comparison only)
     energy_shift: int = 18           # LMS block energy scale (other values: comparison only)
-    lam: int = EST_LAMBDA
+    lam: int = EST_LAMBDA            # EST_LAMBDA after reset
     est_latency: int = EST_LATENCY
     est_retry: int = EST_RETRY
 
@@ -392,8 +397,8 @@ class Branch:
         self.lms_c = 0
         self.lms_reset = 0
         self.nco_acc = [0, 0, 0]
-        self.est_force_until = -1
-        self.est_generation = 0
+        self.est_force = False
+        self.est_lambda = self.options.lam
 
         # logs
         self.invalid_marks = []
@@ -406,8 +411,19 @@ class Branch:
 
         self.events = []
         self.event_count = 0
+        self.position = 0
+        self.estimator = None
         for index, order, item in events:
             self._push(index, order, item)
+
+        # relock requests: run(n) reaching 16 again after the first time
+        reached = np.flatnonzero(self.run == EST_RELOCK_RUN)
+        for index in reached[1:]:
+            self._push(int(index), 1, ("relock",))
+
+        # commands that cancel a running estimate of the branch
+        self.est_disturb = sorted(index for index, _, item in events if item[0] == "command"
+                                  and item[1].kind in (host.DELAY, host.PHASE, host.PLAN_SELECT))
         for j in range(branch, (length + LMS_SLOT) // LMS_SLOT + 1, 4):
             apply_index = LMS_SLOT * j + LMS_APPLY
             if apply_index < length:
@@ -438,17 +454,29 @@ class Branch:
     # main loop
 
     def simulate(self):
-        position = 0
-        while position < self.samples:
-            next_index = self.events[0][0] if self.events else self.samples
-            next_index = min(max(next_index, position), self.samples)
-            if next_index > position:
-                self._segment(position, next_index)
-                position = next_index
-            while self.events and self.events[0][0] <= position and position < self.samples:
-                index, order, _, item = heapq.heappop(self.events)
-                self._event(position, item)
+        self.advance(self.samples)
         return self
+
+    def advance(self, stop):
+        """Computes the samples up to stop - 1, with every event before stop."""
+        stop = min(stop, self.samples)
+        while self.position < stop:
+            if self.events and self.events[0][0] <= self.position:
+                _, _, _, item = heapq.heappop(self.events)
+                self._event(self.position, item)
+                continue
+            next_index = min(self.events[0][0], stop) if self.events else stop
+            self._segment(self.position, next_index)
+            self.position = next_index
+
+    def events_at(self, n):
+        """Takes the events of index n; the samples before n are computed."""
+        while self.events and self.events[0][0] <= n:
+            _, _, _, item = heapq.heappop(self.events)
+            self._event(n, item)
+
+    def next_event(self):
+        return self.events[0][0] if self.events else None
 
     def _event(self, n, item):
         kind = item[0]
@@ -458,16 +486,18 @@ class Branch:
             self._command(n, item[1])
         elif kind == "lms":
             self._lms_slot(n, item[1])
-        elif kind == "est_start":
-            self._estimate_start(n, item[1], forced=False)
-        elif kind == "est_result":
-            self._estimate_result(n, item[1])
+        elif kind == "relock":
+            if self.estimator is not None:
+                self.estimator.request(self.branch, n, EST_RELOCK, self.delay)
+        elif kind == "est_force":
+            self.est_force = item[1]
+        elif kind == "est_apply":
+            self._estimate_apply(n, item[1])
 
     # segment of samples with constant state
 
     def _bypass_at(self, n):
-        est_force = n < self.est_force_until
-        return (self.force == 1) | est_force | (self.run[n] < self.delay + BYPASS_MARGIN)
+        return (self.force == 1) | self.est_force | (self.run[n] < self.delay + BYPASS_MARGIN)
 
     def _segment(self, start, stop):
         n = np.arange(start, stop)
@@ -554,6 +584,8 @@ class Branch:
                 self.lms_regs.append((n, self.lms_mu, self.lms_c))
             elif addr == host.REG_RESET_CTRL:
                 self.lms_reset = 1 if data & host.RESET_LMS else 0
+            elif addr == host.REG_EST_LAMBDA:
+                self.est_lambda = data & 0xFFFF
             return
         if branch != self.branch:
             return
@@ -592,8 +624,8 @@ class Branch:
             self.force = cmd.data0 & 1
         elif cmd.kind == host.LMS_EN:
             self.lms_en = cmd.data0 & 1
-        elif cmd.kind == host.ESTIMATE and self.options.estimator:
-            self._estimate_start(n, _delay_value(cmd.data0), forced=True)
+        elif cmd.kind == host.ESTIMATE and self.estimator is not None:
+            self.estimator.request(self.branch, n, EST_HOST, _delay_value(cmd.data0))
         self.history.append((n, self.delay, tuple(self.offset), self.plan))
 
     # block LMS
@@ -627,24 +659,16 @@ class Branch:
                 mu, c = value_mu, value_c
         return mu, c
 
-    # estimator (model only)
+    # estimator: the shared Estimator grants, this branch measures and applies
 
-    def _estimate_start(self, n, nominal, forced):
-        reference = self.params.reference_term()
-        self.est_generation += 1
-        request = {"n0": n, "nominal": nominal, "reference": reference, "forced": forced,
-                   "generation": self.est_generation, "delay": self.delay,
-                   "offset": tuple(self.offset), "params": self.params}
-        if reference is None:
-            self.est_log.append({"n0": n, "refused": True})
-            return
-        if forced:
-            self.est_force_until = n + self.options.est_latency
-        self._push(n + self.options.est_latency, 2, ("est_result", request))
+    def estimate_request(self, grant, nominal):
+        """What a grant at this index measures: delay, offsets, plan and lambda in force now."""
+        return {"grant": grant, "n0": grant + DEPTH, "nominal": nominal, "delay": self.delay,
+                "offset": tuple(self.offset), "params": self.params,
+                "reference": self.params.reference_term(), "lambda": self.est_lambda}
 
-    def _estimate_result(self, n, request):
-        if request["generation"] != self.est_generation:
-            return
+    def estimate_result(self, request):
+        """Correlation of the captured block; "applied" holds the new delay and offsets on lock."""
         params = request["params"]
         reference = request["reference"]
         ref_group = IM5 if reference == 2 else IM3
@@ -652,10 +676,7 @@ class Branch:
         if ref_group == IM3 and params.enable[2]:
             im5_at = self._u_reader(2)
         result = self._estimate(request, reference, ref_group, im5_at, params)
-        result.update({"n0": request["n0"], "result_index": n, "reference": reference})
-        self.est_log.append(result)
-        self.est_force_until = -1
-
+        result["reference"] = reference
         if result["lock"]:
             shift = self.options.peak_tap
             word3 = params.word[reference] if ref_group == IM3 else params.word[0]
@@ -669,14 +690,23 @@ class Branch:
             if self.options.common_offset and ref_group == IM3:
                 change = (offset3 - request["offset"][0]) % PHASE_MOD
                 offset5 = (request["offset"][1] + change) % PHASE_MOD
-            self.delay = new_delay
-            self.offset = [offset3, offset5]
             result["applied"] = (new_delay, offset3, offset5)
-            self.invalid_marks.append(n)
-            self.history.append((n, self.delay, tuple(self.offset), self.plan))
-        else:
-            retry = n + self.options.est_retry
-            self._push(retry, 2, ("est_start", request["nominal"]))
+        return result
+
+    def _estimate_apply(self, n, applied):
+        self.delay, offset3, offset5 = applied
+        self.offset = [offset3, offset5]
+        self.invalid_marks.append(n)
+        self.history.append((n, self.delay, tuple(self.offset), self.plan))
+
+    def estimate_cancel_index(self, grant, result_index):
+        """First index in (grant, result_index] with a DELAY, PHASE or PLAN_SELECT, or absent."""
+        candidates = [i for i in self.est_disturb if grant < i <= result_index]
+        stop = min(result_index + 1, self.samples)
+        absent = np.flatnonzero(~self.present[grant + 1:stop])
+        if len(absent):
+            candidates.append(grant + 1 + int(absent[0]))
+        return min(candidates) if candidates else None
 
     def _u_reader(self, term):
         array = self.u[term]
@@ -693,7 +723,146 @@ class Branch:
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=self.options.lam, ref_group=ref_group)
+                        lam=request["lambda"], ref_group=ref_group)
+
+
+# ----------------------------------------------------------------------------
+# Shared estimator
+# ----------------------------------------------------------------------------
+
+class Estimator:
+    """Requests, grants and results of the one estimator of the four branches."""
+
+    def __init__(self, models, options=None):
+        self.options = options or Options()
+        self.models = {model.branch: model for model in models}
+        self.pending = {}          # branch -> request
+        self.raised = []           # requests raised at the current index
+        self.retry = {}            # branch -> (index, nominal)
+        self.running = None
+        self.log = []
+        self.dropped = {b: 0 for b in self.models}
+        for model in models:
+            model.estimator = self
+
+    def request(self, branch, n, source, nominal):
+        self.raised.append({"branch": branch, "raised": n, "source": source, "nominal": nominal})
+
+    def wakeup(self, n):
+        """Next index after n at which the estimator acts by itself."""
+        times = [index for index, _ in self.retry.values()]
+        if self.running is not None:
+            times.append(self.running["end"])
+        elif self.pending:
+            times.append(n + 1)
+        times = [t for t in times if t > n]
+        return min(times) if times else None
+
+    def prepare(self, n):
+        """A result due at n is measured and handed to its branch before the branch's events at n."""
+        job = self.running
+        if job is None or job["end"] != n or job["cancelled"]:
+            return
+        model = self.models[job["branch"]]
+        result = model.estimate_result(job["request"])
+        job["result"] = result
+        if result["lock"]:
+            model._push(n, -1, ("est_apply", result["applied"]))
+
+    def step(self, n):
+        """Steps 2 to 4 of an index: end, requests, grant."""
+        job = self.running
+        if job is not None and job["end"] == n:
+            self._end(n, job)
+
+        for branch, (index, nominal) in list(self.retry.items()):
+            if index == n:
+                del self.retry[branch]
+                self.request(branch, n, EST_RETRY_SOURCE, nominal)
+
+        chosen = {}
+        for item in self.raised:
+            best = chosen.get(item["branch"])
+            if best is None or item["source"] < best["source"]:
+                chosen[item["branch"]] = item
+        self.raised = []
+        for branch in sorted(chosen):
+            item = chosen[branch]
+            busy = self.running is not None and self.running["branch"] == branch
+            if branch in self.pending or busy:
+                self.dropped[branch] += 1
+                self.log.append(dict(item, outcome="dropped"))
+                continue
+            self.pending[branch] = item
+            self.retry.pop(branch, None)
+            if item["source"] == EST_HOST:
+                self.models[branch]._push(n + 1, 0, ("est_force", True))
+
+        if self.running is None and self.pending:
+            self._grant(n, min(self.pending))
+
+    def _grant(self, n, branch):
+        item = self.pending.pop(branch)
+        model = self.models[branch]
+        request = model.estimate_request(n, item["nominal"])
+        job = {"branch": branch, "item": item, "request": request, "grant": n,
+               "result_index": n + self.options.est_latency, "cancelled": False}
+        if request["reference"] is None:
+            job["end"] = n
+            self._end(n, job, EST_REFUSED)
+            return
+        cancel = model.estimate_cancel_index(n, job["result_index"])
+        job["cancelled"] = cancel is not None
+        job["end"] = cancel if cancel is not None else job["result_index"]
+        self.running = job
+
+    def _end(self, n, job, outcome=None):
+        model = self.models[job["branch"]]
+        result = job.get("result", {})
+        if outcome is None:
+            if job["cancelled"]:
+                outcome = EST_CANCELLED
+            else:
+                outcome = EST_APPLIED if result.get("lock") else EST_NO_LOCK
+        entry = dict(result)
+        entry.update({"branch": job["branch"], "source": job["item"]["source"],
+                      "raised": job["item"]["raised"], "grant": job["grant"], "n0": job["request"]["n0"],
+                      "nominal": job["item"]["nominal"], "result_index": n, "outcome": outcome,
+                      "refused": outcome == EST_REFUSED})
+        model.est_log.append(entry)
+        self.log.append(entry)
+        self.running = None
+        if job["item"]["source"] == EST_HOST:
+            model._push(n + 1, 0, ("est_force", False))
+        if outcome == EST_NO_LOCK:
+            self.retry[job["branch"]] = (n + self.options.est_retry, job["item"]["nominal"])
+
+
+def run_branches(models, options=None):
+    """Runs the branches side by side, sharing one estimator, or each alone without it."""
+    options = options or Options()
+    if not options.estimator:
+        for model in models:
+            model.simulate()
+        return None
+    estimator = Estimator(models, options)
+    samples = min(model.samples for model in models)
+    n = 0
+    while n < samples:
+        for model in models:
+            model.advance(n)
+        estimator.prepare(n)
+        for model in models:
+            model.events_at(n)
+        estimator.step(n)
+        times = [t for t in (model.next_event() for model in models) if t is not None]
+        wake = estimator.wakeup(n)
+        if wake is not None:
+            times.append(wake)
+        n = max(n + 1, min(times)) if times else samples
+    for model in models:
+        model.advance(samples)
+    return estimator
 
 
 def _delay_value(data):
@@ -756,11 +925,9 @@ def run(stimulus, setup, options=None, branches=range(4), model=Branch):
     """Runs every branch; returns the residual (N, 4, 2) and the branch objects."""
     present = stimulus.presence()
     residual = np.zeros(stimulus.rx.shape, dtype=np.int64)
-    results = {}
-    for b in branches:
-        branch = model(b, stimulus.tx[:, b], stimulus.rx[:, b], branch_presence(present, b),
-                       branch_events(setup, b), options)
-        branch.simulate()
+    results = {b: model(b, stimulus.tx[:, b], stimulus.rx[:, b], branch_presence(present, b),
+                        branch_events(setup, b), options) for b in branches}
+    run_branches(list(results.values()), options)
+    for b, branch in results.items():
         residual[:, b] = branch.r
-        results[b] = branch
     return residual, results

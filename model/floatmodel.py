@@ -180,7 +180,7 @@ class FloatBranch(fixed.Branch):
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=self.options.lam, ref_group=ref_group)
+                        lam=request["lambda"], ref_group=ref_group)
 
 
 def run(stimulus, setup, options=None, branches=range(4), orthogonal=None):
@@ -193,7 +193,8 @@ def run(stimulus, setup, options=None, branches=range(4), orthogonal=None):
         branch = FloatBranch(b, stimulus.tx[:, b], stimulus.rx[:, b], fixed.branch_presence(present, b),
                              fixed.branch_events(setup, b), options)
         branch.orthogonal = orthogonal.get(b)
-        branch.simulate()
-        residual[:, b] = branch.r
         results[b] = branch
+    fixed.run_branches(list(results.values()), options)
+    for b, branch in results.items():
+        residual[:, b] = branch.r
     return residual, results

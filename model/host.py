@@ -55,6 +55,8 @@ REG_LMS_CTRL = 0x0020
 REG_LMS_MU = 0x0021
 REG_LMS_C = 0x0022
 REG_LMS_STATUS = 0x0023
+REG_EST_LAMBDA = 0x0024
+REG_EST_STATUS = 0x0025
 REG_CMD_INDEX = 0x0030
 REG_CMD_DATA0 = 0x0031
 REG_CMD_DATA1 = 0x0032
@@ -106,7 +108,7 @@ def sign_extend(value, width):
 
 def decode_address(addr):
     """Returns (kind, branch, fields) for a register address."""
-    if addr in (REG_LMS_CTRL, REG_LMS_MU, REG_LMS_C, REG_RESET_CTRL,
+    if addr in (REG_LMS_CTRL, REG_LMS_MU, REG_LMS_C, REG_EST_LAMBDA, REG_RESET_CTRL,
                 REG_CMD_INDEX, REG_CMD_DATA0, REG_CMD_DATA1, REG_CMD_ISSUE):
         return ("global", None, addr)
     if BRANCH_BASE <= addr < BRANCH_BASE + 4 * BRANCH_STRIDE:

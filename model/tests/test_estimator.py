@@ -126,19 +126,24 @@ def estimator_branch(samples, commands, estimator=True, enable=(1, 0, 0)):
 def test_estimate_request_forces_bypass_until_result():
     model = estimator_branch(40000, [(2000, host.ESTIMATE, 40)])
     result = model.est_log[0]
+    assert result["grant"] == 2000 and result["n0"] == 2000 + fixed.DEPTH
     assert result["result_index"] == 2000 + fixed.EST_LATENCY
-    assert model.bypass[2000:result["result_index"]].all()
-    assert not model.bypass[result["result_index"]:result["result_index"] + 100].any()
-    assert not result["lock"]
+    assert not model.bypass[2000]
+    assert model.bypass[2001:result["result_index"] + 1].all()
+    assert not model.bypass[result["result_index"] + 1:result["result_index"] + 100].any()
+    assert not result["lock"] and result["outcome"] == fixed.EST_NO_LOCK
     retry = model.est_log[1]
-    assert retry["n0"] == result["result_index"] + fixed.EST_RETRY
+    assert retry["source"] == fixed.EST_RETRY_SOURCE
+    assert retry["grant"] == result["result_index"] + fixed.EST_RETRY
     # retries do not force bypass
-    assert not model.bypass[retry["n0"]:retry["n0"] + 1000].any()
+    assert not model.bypass[retry["grant"]:retry["grant"] + 1000].any()
 
 
 def test_estimate_refused_without_enabled_term():
     model = estimator_branch(20000, [(2000, host.ESTIMATE, 40)], enable=(0, 0, 0))
-    assert model.est_log == [{"n0": 2000, "refused": True}]
+    assert len(model.est_log) == 1
+    entry = model.est_log[0]
+    assert entry["refused"] and entry["grant"] == 2000 and entry["result_index"] == 2000
     assert not model.bypass[2000:2100].any() or model.force
 
 
@@ -147,3 +152,60 @@ def test_estimate_command_has_no_effect_without_estimator():
     without = estimator_branch(20000, [], estimator=False)
     assert with_cmd.est_log == []
     assert np.array_equal(with_cmd.r, without.r)
+
+
+# ----------------------------------------------------------------------------
+# Shared estimator: grants, drops, cancels and relock requests
+# ----------------------------------------------------------------------------
+
+def shared_run(samples, commands, absent=(), branches=(0, 1)):
+    rng = np.random.default_rng(10)
+    tx = np.round(rng.normal(0, 5000, (samples, 4, 2, 2))).astype(np.int64)
+    rx = np.round(rng.normal(0, 100, (samples, 4, 2))).astype(np.int64)
+    present = np.ones((samples, 3), dtype=bool)
+    for group, start, stop in absent:
+        present[start:stop, group] = False
+    setup = fixed.Setup()
+    for b in branches:
+        setup.write(0, host.plan_table_address(b, 0, 0), host.plan_word(1, 0, 4, 0x100))
+        setup.command(10, host.PLAN_SELECT, b, 0)
+        setup.command(10, host.BYPASS, b, data0=0)
+    for index, kind, branch, data0 in commands:
+        setup.command(index, kind, branch, data0=data0)
+    _, models = fixed.run(fixed.Stimulus(tx, rx, present), setup, branches=list(branches))
+    return models
+
+
+def test_two_requests_at_once_are_granted_in_branch_order():
+    models = shared_run(36000, [(2000, host.ESTIMATE, 1, 40), (2000, host.ESTIMATE, 0, 40)])
+    first, second = models[0].est_log[0], models[1].est_log[0]
+    assert first["grant"] == 2000
+    assert second["grant"] == first["result_index"] == 2000 + fixed.EST_LATENCY
+    assert models[1].bypass[2001:second["result_index"] + 1].all()
+
+
+def test_request_during_its_own_estimate_is_dropped():
+    models = shared_run(20000, [(2000, host.ESTIMATE, 0, 40), (3000, host.ESTIMATE, 0, 60)])
+    hosts = [e for e in models[0].est_log if e["source"] == fixed.EST_HOST]
+    assert len(hosts) == 1 and hosts[0]["nominal"] == 40
+    assert models[0].estimator.dropped[0] == 1
+
+
+def test_delay_command_cancels_the_running_estimate():
+    models = shared_run(30000, [(2000, host.ESTIMATE, 0, 40), (5000, host.DELAY, 0, 7)])
+    entry = models[0].est_log[0]
+    assert entry["outcome"] == fixed.EST_CANCELLED and entry["result_index"] == 5000
+    assert models[0].bypass[2001:5001].all() and not models[0].bypass[5001:5100].any()
+    assert len(models[0].est_log) == 1 and models[0].delay == 7
+
+
+def test_relock_requests_an_estimate_and_an_outage_cancels_it():
+    # TXA absent twice: the first return raises a relock request, the second outage cancels it
+    models = shared_run(24000, [], absent=[(0, 3000, 3100), (0, 9000, 9010)], branches=(0, 2))
+    log = models[0].est_log
+    assert log[0]["source"] == fixed.EST_RELOCK and log[0]["grant"] == 3100 + 15
+    assert log[0]["outcome"] == fixed.EST_CANCELLED and log[0]["result_index"] == 9000
+    running = models[0].estimator.running
+    assert running["item"]["source"] == fixed.EST_RELOCK and running["grant"] == 9010 + 15
+    assert not models[0].bypass[3100 + 16 + models[0].delay:8990].any()
+    assert models[2].est_log == []

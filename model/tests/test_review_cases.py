@@ -30,7 +30,7 @@ def test_t2_only_no_lock_holds_and_retries(t2_only):
     assert t2_only["A_held"]
     assert t2_only["suppression_held"] > 30
     retry = t2_only["retry"]
-    assert retry["n0"] - t2_only["no_lock"]["result_index"] == 4096
+    assert retry["grant"] - t2_only["no_lock"]["result_index"] == 4096
     assert retry["lock"] and retry["delay"] == t2_only["lock"]["delay"]
 
 

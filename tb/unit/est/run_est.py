@@ -43,27 +43,25 @@ def branch_class(depth, window):
             return fixed.estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                                   request["n0"], request["delay"], request["nominal"],
                                   (params.word[reference], params.word[2]), request["offset"],
-                                  lam=self.options.lam, window=window, depth=depth, ref_group=ref_group)
+                                  lam=request["lambda"], window=window, depth=depth, ref_group=ref_group)
     return Branch
 
 
 def model_result(u, rx, n0, delay, nominal, words, offsets, depth, window):
-    """Runs the branch model's estimate request and result on the given u and rx arrays."""
+    """The branch model's measurement of a request granted at n0 - DEPTH, on the given u and rx."""
     samples = len(rx)
     with model_depth(depth):
         branch = branch_class(depth, window)(0, np.zeros((samples, 2, 2), dtype=np.int64), rx,
-                                             np.ones(samples, dtype=bool), [], fixed.Options(estimator=True))
+                                             np.ones(samples, dtype=bool), [], fixed.Options())
         for t in range(fixed.TERMS):
             branch.u[t][fixed.PAD:fixed.PAD + samples] = u[t]
         branch.params = fixed.PlanParams.from_words(words)
         branch.delay = delay
         branch.offset = list(offsets)
-        branch._estimate_start(n0, nominal, forced=True)
-        pending = [item for item in branch.events if item[3][0] == "est_result"]
-        if pending:
-            index, _, _, item = pending[0]
-            branch._estimate_result(index, item[1])
-        return branch.est_log[-1]
+        request = branch.estimate_request(n0 - depth, nominal)
+        if request["reference"] is None:
+            return {"refused": True}
+        return branch.estimate_result(request)
 
 
 def datapath(plan, path, delay, samples, depth, seed, pim=True, enable=None):
