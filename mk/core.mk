@@ -7,7 +7,8 @@ CORE_CELLS  := rtl/cells/sim/cell_sram_1r1w.sv rtl/cells/sim/cell_clkdiv2.sv \
                rtl/cells/sim/cell_rstsync.sv rtl/cells/sim/cell_sync.sv
 CORE_LMS    := rtl/core/pim_lms_sched.sv rtl/core/pim_lms.sv
 CORE_CTL    := rtl/core/pim_ctl_fifo.sv rtl/core/pim_stager.sv rtl/core/pim_regs.sv
-CORE_RTL    := rtl/core/pim_core.sv $(CORE_CTL) $(CORE_LMS)
+CORE_EST    := rtl/core/pim_est_angle.sv rtl/core/pim_est.sv rtl/core/pim_est_ctrl.sv
+CORE_RTL    := rtl/core/pim_core.sv $(CORE_CTL) $(CORE_LMS) $(CORE_EST)
 CORE_VFLAGS := --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style
 
 # checks planted in tb_core; each must make the run fail
@@ -24,6 +25,7 @@ core-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_lms_sched $(CORE_LMS)
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_stager $(CORE_CTL) $(CORE_CELLS)
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_regs $(CORE_CTL)
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_est_ctrl $(CORE_EST) $(CORE_CELLS)
 
 # ============================================================================
 # pim_core with the branch test double

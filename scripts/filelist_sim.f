@@ -23,6 +23,7 @@ rtl/core/pim_branch.sv
 rtl/core/pim_core.sv
 rtl/core/pim_ctl_fifo.sv
 rtl/core/pim_est.sv
+rtl/core/pim_est_ctrl.sv
 rtl/core/pim_est_angle.sv
 rtl/core/pim_lms.sv
 rtl/core/pim_lms_sched.sv

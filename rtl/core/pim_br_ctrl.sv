@@ -38,6 +38,18 @@ module pim_br_ctrl
     output logic          delta_applied,
     output logic          delta_dropped,
 
+    // estimator: events of the sample, one cycle after its tick
+    output logic          est_command,
+    output logic [DW-1:0] est_nominal,
+    output logic          est_disturb,
+    output logic          est_relock,
+    input  logic          est_force,
+    input  logic          est_result_valid,
+    input  logic [31:0]   est_result_index,
+    input  logic [DW-1:0] est_result_delay,
+    input  logic [17:0]   est_result_offset3,
+    input  logic [17:0]   est_result_offset5,
+
     // this sample at the tick
     output logic [DW-1:0] delay_now,
     output logic          present_now,
@@ -79,6 +91,7 @@ module pim_br_ctrl
     logic [17:0]   phase3_value, phase5_value;
     logic          force_value;
     logic          lms_value;
+    logic [DW-1:0] estimate_value;
 
     logic [2:0]    cmd_class;
     logic          cmd_known;
@@ -128,6 +141,7 @@ module pim_br_ctrl
             phase5_value   <= '0;
             force_value    <= 1'b0;
             lms_value      <= 1'b0;
+            estimate_value <= '0;
             table_step     <= '0;
             for (int c = 0; c < 6; c++)
                 due_index[c] <= '0;
@@ -152,6 +166,7 @@ module pim_br_ctrl
                     end
                     CMD_BYPASS:   force_value <= cmd_data0[0];
                     CMD_LMS_EN:   lms_value   <= cmd_data0[0];
+                    CMD_ESTIMATE: estimate_value <= cmd_delay;
                     default: ;
                 endcase
             end
@@ -173,16 +188,27 @@ module pim_br_ctrl
     logic          force_now, lms_now;
     logic [RW-1:0] run, run_now;
     logic          bypass_now, invalid_now, ok_now;
+    logic          disturb_now, result_due, result_now;
+
+    // estimate result held for its index
+    logic          result_pending;
+    logic [31:0]   result_index;
+    logic [DW-1:0] result_delay;
+    logic [17:0]   result_offset3, result_offset5;
 
     assign select_now  = due[CLASS_PLAN] && plan_is_select;
     assign commit_now  = due[CLASS_PLAN] && !plan_is_select;
-    assign delay_now   = due[CLASS_DELAY]  ? delay_value : delay;
+    assign present_now = tx_present && rx_present;
+    assign disturb_now = due[CLASS_DELAY] || due[CLASS_PHASE] || select_now || !present_now;
+    assign result_due  = tick && result_pending && index == result_index;
+    assign result_now  = result_due && !disturb_now;
+    assign delay_now   = due[CLASS_DELAY] ? delay_value : result_now ? result_delay : delay;
     assign force_now   = due[CLASS_BYPASS] ? force_value : force_bypass;
     assign lms_now     = due[CLASS_LMS_EN] ? lms_value   : lms_enable;
-    assign present_now = tx_present && rx_present;
     assign run_now     = !present_now ? '0 : (&run) ? run : run + 1'b1;
-    assign bypass_now  = force_now || ({1'b0, run_now} < {1'b0, RW'(delay_now)} + (RW+1)'(16));
-    assign invalid_now = |due[CLASS_LMS_EN:CLASS_PLAN];
+    assign bypass_now  = force_now || est_force
+                      || ({1'b0, run_now} < {1'b0, RW'(delay_now)} + (RW+1)'(16));
+    assign invalid_now = (|due[CLASS_LMS_EN:CLASS_PLAN]) || result_now;
     assign ok_now      = !bypass_now && lms_now && !invalid_now;
 
     assign lms_block_ok = tick && ok_now;
@@ -212,6 +238,9 @@ module pim_br_ctrl
             if (due[CLASS_PHASE]) begin
                 offset_im3 <= phase3_value;
                 offset_im5 <= phase5_value;
+            end else if (result_now) begin
+                offset_im3 <= result_offset3;
+                offset_im5 <= result_offset5;
             end
             if (select_now) begin
                 plan <= plan_target;
@@ -308,6 +337,50 @@ module pim_br_ctrl
 
     assign hold = pending[CLASS_PLAN] || moves_plan(update_1.kind) || moves_plan(update_2.kind)
                || moves_plan(update_3.kind);
+
+    // ------------------------------------------------------------------------
+    // Estimator: result at its index, events of the sample
+    // ------------------------------------------------------------------------
+
+    // A result is dropped by anything that cancels its estimate up to and
+    // including its index; the estimator sees the same event and ends it.
+    logic present_once;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            result_pending <= 1'b0;
+            result_index   <= '0;
+            result_delay   <= '0;
+            result_offset3 <= '0;
+            result_offset5 <= '0;
+            present_once  <= 1'b0;
+            est_command    <= 1'b0;
+            est_disturb    <= 1'b0;
+            est_relock     <= 1'b0;
+        end else begin
+            if (est_result_valid) begin
+                result_pending <= 1'b1;
+                result_index   <= est_result_index;
+                result_delay   <= est_result_delay;
+                result_offset3 <= est_result_offset3;
+                result_offset5 <= est_result_offset5;
+            end else if (tick && result_pending && (result_due || disturb_now))
+                result_pending <= 1'b0;
+
+            if (tick && run_now == RW'(16))
+                present_once <= 1'b1;
+
+            est_command <= tick && due[CLASS_ESTIMATE];
+            est_disturb <= tick && disturb_now;
+            est_relock  <= tick && run_now == RW'(16) && present_once;
+        end
+
+    assign est_nominal = estimate_value;
+
+    always @(posedge clk)
+        if (tick && result_pending)
+            assert ($signed(index - result_index) <= 0)
+            else $error("estimate result for index %0d still held at %0d", result_index, index);
 
     // ------------------------------------------------------------------------
     // Command status

@@ -58,6 +58,18 @@ module pim_branch
     output logic             delta_applied,
     output logic             delta_dropped,
 
+    // estimator
+    output logic             est_command,
+    output logic [DW-1:0]    est_nominal,
+    output logic             est_disturb,
+    output logic             est_relock,
+    input  logic             est_force,
+    input  logic             est_result_valid,
+    input  logic [31:0]      est_result_index,
+    input  logic [DW-1:0]    est_result_delay,
+    input  logic [17:0]      est_result_offset3,
+    input  logic [17:0]      est_result_offset5,
+
     // branch register bus
     input  logic             bus_req,
     input  logic             bus_we,
@@ -72,6 +84,8 @@ module pim_branch
     output logic [17:0]      st_phase3,
     output logic [17:0]      st_phase5,
     output logic [5:0]       st_plan,
+    output logic [2:0]       st_enable,
+    output logic [2:0][17:0] st_word,
     output logic             st_bypass,
     output logic             st_present,
     output logic             st_force,
@@ -136,6 +150,16 @@ module pim_branch
         .delta_apply_index (delta_apply_index),
         .delta_applied     (delta_applied),
         .delta_dropped     (delta_dropped),
+        .est_command       (est_command),
+        .est_nominal       (est_nominal),
+        .est_disturb       (est_disturb),
+        .est_relock        (est_relock),
+        .est_force         (est_force),
+        .est_result_valid  (est_result_valid),
+        .est_result_index  (est_result_index),
+        .est_result_delay  (est_result_delay),
+        .est_result_offset3(est_result_offset3),
+        .est_result_offset5(est_result_offset5),
         .delay_now         (delay_now),
         .present_now       (present_now),
         .delay             (delay),
@@ -161,6 +185,8 @@ module pim_branch
     assign st_phase3  = offset_im3;
     assign st_phase5  = offset_im5;
     assign st_plan    = plan;
+    assign st_enable  = enable;
+    assign st_word    = {word[2], word[1], word[0]};
     assign st_bypass  = bypass;
     assign st_present = present;
     assign st_force   = force_bypass;

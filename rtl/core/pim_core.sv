@@ -4,6 +4,7 @@
 
 module pim_core #(
     parameter int DEPTH        = 1024,
+    parameter int WINDOW       = 256,
     parameter int LOOP_LATENCY = 48,
     parameter int DW           = $clog2(DEPTH)
 ) (
@@ -186,6 +187,14 @@ module pim_core #(
     logic [3:0][17:0]        st_phase3, st_phase5;
     logic [3:0][5:0]         st_plan;
     logic [3:0]              st_bypass, st_present, st_force, st_lms_en;
+    logic [3:0][2:0]         st_enable;
+    logic [3:0][2:0][17:0]   st_word;
+    logic [3:0]              est_command, est_disturb, est_relock, est_force, est_result_valid;
+    logic [3:0][DW-1:0]      est_nominal;
+    logic [31:0]             est_result_index;
+    logic [DW-1:0]           est_result_delay;
+    logic [17:0]             est_result_offset3, est_result_offset5;
+    logic [3:0][31:0]        est_rx;
 
     for (genvar b = 0; b < 4; b++) begin : g_branch
         localparam int GROUP  = (b < 2) ? TXA : TXB;
@@ -231,6 +240,16 @@ module pim_core #(
             .delta_apply_index (delta_apply_index),
             .delta_applied     (delta_applied[b]),
             .delta_dropped     (delta_dropped[b]),
+            .est_command       (est_command[b]),
+            .est_nominal       (est_nominal[b]),
+            .est_disturb       (est_disturb[b]),
+            .est_relock        (est_relock[b]),
+            .est_force         (est_force[b]),
+            .est_result_valid  (est_result_valid[b]),
+            .est_result_index  (est_result_index),
+            .est_result_delay  (est_result_delay),
+            .est_result_offset3(est_result_offset3),
+            .est_result_offset5(est_result_offset5),
             .bus_req           (bus_req[b]),
             .bus_we            (bus_we),
             .bus_addr          (bus_addr),
@@ -242,11 +261,15 @@ module pim_core #(
             .st_phase3         (st_phase3[b]),
             .st_phase5         (st_phase5[b]),
             .st_plan           (st_plan[b]),
+            .st_enable         (st_enable[b]),
+            .st_word           (st_word[b]),
             .st_bypass         (st_bypass[b]),
             .st_present        (st_present[b]),
             .st_force          (st_force[b]),
             .st_lms_en         (st_lms_en[b])
         );
+
+        assign est_rx[b] = stream[RX][b];
 
         always @(posedge clk_core)
             if (cmd_applied[b])
@@ -308,6 +331,8 @@ module pim_core #(
     logic        log_pop, log_valid, log_late;
     logic [7:0]  log_seq;
     logic [31:0] log_index;
+    logic        est_hit, est_write_ok, est_write;
+    logic [31:0] est_rdata;
 
     pim_regs u_regs (
         .clk              (clk_core),
@@ -332,6 +357,10 @@ module pim_core #(
         .lms_c            (lms_c),
         .lms_applied      (lms_applied),
         .lms_discarded    (lms_discarded),
+        .est_hit          (est_hit),
+        .est_write_ok     (est_write_ok),
+        .est_rdata        (est_rdata),
+        .est_write        (est_write),
         .cmd_push         (push),
         .cmd_index        (push_index),
         .cmd_data0        (push_data0),
@@ -394,6 +423,46 @@ module pim_core #(
         .clear_overflow  (clear_overflow),
         .late_sticky     (late_sticky),
         .overflow_sticky (overflow_sticky)
+    );
+
+    // ------------------------------------------------------------------------
+    // Delay and phase estimator
+    // ------------------------------------------------------------------------
+
+    pim_est_ctrl #(
+        .DEPTH  (DEPTH),
+        .WINDOW (WINDOW),
+        .DW     (DW)
+    ) u_est_ctrl (
+        .clk            (clk_core),
+        .rst_n          (rst_core_n),
+        .tick           (datapath_tick),
+        .index          (datapath_index),
+        .est_command    (est_command),
+        .est_nominal    (est_nominal),
+        .est_disturb    (est_disturb),
+        .est_relock     (est_relock),
+        .st_delay       (st_delay),
+        .st_phase3      (st_phase3),
+        .st_phase5      (st_phase5),
+        .st_enable      (st_enable),
+        .st_word        (st_word),
+        .fir_in_strobe  (fir_in_strobe),
+        .fir_in_index   (fir_in_index),
+        .fir_in_u       (fir_in_u),
+        .rx_sample      (est_rx),
+        .est_force      (est_force),
+        .result_valid   (est_result_valid),
+        .result_index   (est_result_index),
+        .result_delay   (est_result_delay),
+        .result_offset3 (est_result_offset3),
+        .result_offset5 (est_result_offset5),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_write      (est_write),
+        .reg_hit        (est_hit),
+        .reg_write_ok   (est_write_ok),
+        .reg_rdata      (est_rdata)
     );
 
     // ------------------------------------------------------------------------

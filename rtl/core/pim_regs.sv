@@ -34,6 +34,12 @@ module pim_regs #(
     input  logic [15:0]      lms_applied,
     input  logic [15:0]      lms_discarded,
 
+    // estimator registers
+    input  logic             est_hit,
+    input  logic             est_write_ok,
+    input  logic [31:0]      est_rdata,
+    output logic             est_write,
+
     // stager
     output logic             cmd_push,
     output logic [31:0]      cmd_index,
@@ -99,7 +105,7 @@ module pim_regs #(
         to_branch  = 1'b0;
         target     = 2'd0;
         local_addr = '0;
-        if (reg_addr[15:8] == 8'h01) begin
+        if (reg_addr[15:8] == 8'h01 && !est_hit) begin
             to_branch  = 1'b1;
             target     = reg_addr[7:6];
             local_addr = {10'h000, reg_addr[5:0]};
@@ -149,7 +155,10 @@ module pim_regs #(
             A_CMD_LOG:       read_value = {log_valid, log_valid & log_late, 6'h00,
                                            log_valid ? log_seq : 8'h00, 16'h0000};
             A_CMD_LOG_INDEX: read_value = log_index_q;
-            default:         read_ok = 1'b0;
+            default: begin
+                read_value = est_rdata;
+                read_ok    = est_hit;
+            end
         endcase
     end
 
@@ -160,7 +169,7 @@ module pim_regs #(
             A_CMD_INDEX, A_CMD_DATA0, A_CMD_DATA1,
             A_CMD_STATUS: write_ok = 1'b1;
             A_CMD_ISSUE:  write_ok = !queue_full && issue_type != 4'd0 && !issue_type[3];
-            default:      write_ok = 1'b0;
+            default:      write_ok = est_hit && est_write_ok;
         endcase
     end
 
@@ -178,6 +187,7 @@ module pim_regs #(
     assign clear_late     = local_req && reg_we && reg_addr == A_CMD_STATUS && reg_wdata[16];
     assign clear_overflow = local_req && reg_we && reg_addr == A_CMD_STATUS && reg_wdata[17];
     assign log_pop        = local_req && !reg_we && reg_addr == A_CMD_LOG && log_valid;
+    assign est_write      = local_req && reg_we && est_hit && est_write_ok;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin

@@ -48,6 +48,16 @@ module pim_branch #(
     input  logic [31:0]           delta_apply_index,
     output logic                  delta_applied,
     output logic                  delta_dropped,
+    output logic                  est_command,
+    output logic [DW-1:0]         est_nominal,
+    output logic                  est_disturb,
+    output logic                  est_relock,
+    input  logic                  est_force,
+    input  logic                  est_result_valid,
+    input  logic [31:0]           est_result_index,
+    input  logic [DW-1:0]         est_result_delay,
+    input  logic [17:0]           est_result_offset3,
+    input  logic [17:0]           est_result_offset5,
     input  logic                  bus_req,
     input  logic                  bus_we,
     input  logic [15:0]           bus_addr,
@@ -59,6 +69,8 @@ module pim_branch #(
     output logic [17:0]           st_phase3,
     output logic [17:0]           st_phase5,
     output logic [5:0]            st_plan,
+    output logic [2:0]            st_enable,
+    output logic [2:0][17:0]      st_word,
     output logic                  st_bypass,
     output logic                  st_present,
     output logic                  st_force,
@@ -328,5 +340,16 @@ module pim_branch #(
                     bus_err <= 1'b1;
             end
         end
+
+    // ------------------------------------------------------------------------
+    // Estimator: the double never requests an estimate
+    // ------------------------------------------------------------------------
+
+    assign est_command = 1'b0;
+    assign est_nominal = '0;
+    assign est_disturb = 1'b0;
+    assign est_relock  = 1'b0;
+    assign st_enable   = '0;
+    assign st_word     = '0;
 
 endmodule

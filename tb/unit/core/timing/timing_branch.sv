@@ -46,6 +46,16 @@ module pim_branch #(
     input  logic [31:0]      delta_apply_index,
     output logic             delta_applied,
     output logic             delta_dropped,
+    output logic             est_command,
+    output logic [DW-1:0]    est_nominal,
+    output logic             est_disturb,
+    output logic             est_relock,
+    input  logic             est_force,
+    input  logic             est_result_valid,
+    input  logic [31:0]      est_result_index,
+    input  logic [DW-1:0]    est_result_delay,
+    input  logic [17:0]      est_result_offset3,
+    input  logic [17:0]      est_result_offset5,
     input  logic             bus_req,
     input  logic             bus_we,
     input  logic [15:0]      bus_addr,
@@ -57,6 +67,8 @@ module pim_branch #(
     output logic [17:0]      st_phase3,
     output logic [17:0]      st_phase5,
     output logic [5:0]       st_plan,
+    output logic [2:0]       st_enable,
+    output logic [2:0][17:0] st_word,
     output logic             st_bypass,
     output logic             st_present,
     output logic             st_force,
@@ -90,6 +102,12 @@ module pim_branch #(
         st_present        <= rx_present;
         st_force          <= tx1[31];
         st_lms_en         <= rx[31];
+        st_enable         <= cmd_data1[2:0] ^ {3{est_force}};
+        st_word           <= {cmd_data0[17:0], cmd_data1[17:0], rx[17:0] ^ est_result_offset3};
+        est_command       <= est_result_valid ^ cmd_valid;
+        est_nominal       <= est_result_delay ^ tx1[DW-1:0];
+        est_disturb       <= ^est_result_index;
+        est_relock        <= ^est_result_offset5;
     end
 
 endmodule
