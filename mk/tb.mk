@@ -136,8 +136,16 @@ $(eval $(call tb_test,late,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_l
 $(eval $(call tb_test,bank-refused,short,$(TB_CONFIG_SHORT) $(TB_LMS_OFF) $(TB_START) \
   $(TB_CASES)/tb_bank_refused.script,$(TB_RUN) +samples=3400,))
 
+# estimates: the result lands 16,384 samples after the grant
+$(TB_BUILD)/cases/est/config.script:
+	$(PYTHON) -m model.gen_case --scenario ci_short --samples 19200 --out $(TB_BUILD)/cases/est
+	sed '/^C /,$$d' $(TB_BUILD)/cases/est/setup.script > $@
+
+$(eval $(call tb_test,est,est,$(TB_BUILD)/cases/est/config.script $(TB_START) $(TB_CASES)/tb_est.script,\
+  +timeout_us=3600 +samples=18900 +expect_late=none,branch 0: estimate host granted 2000 ended 18384 applied))
+
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
-  r8 c2 c4 late bank-refused
+  r8 c2 c4 late bank-refused est
 
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs
@@ -167,7 +175,7 @@ TB_CI_TESTS += $(TB_CEX)
 # Each target list runs in parallel, the long runs first so that the short
 # ones fill the slots at the end; the summary fails if any test failed or
 # left no result.
-TB_CI_SLOW  = $(filter r8 $(TB_CEX),$(TB_CI_TESTS))
+TB_CI_SLOW  = $(filter r8 est $(TB_CEX),$(TB_CI_TESTS))
 TB_CI_ORDER = $(TB_CI_SLOW) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 
 tb: tb-build $(TB_CONFIG_SHORT) $(TB_CONFIG_LONG)
