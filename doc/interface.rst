@@ -222,8 +222,8 @@ Address                             Name           Access  Content
 0x0104 + 0x40 b                     EST_BRANCH     R       estimate state of the branch (table below)
 0x0105 + 0x40 b                     EST_GRANT      R       grant index g of the running or last estimate
 0x0106 + 0x40 b                     EST_END        R       end index of the last ended estimate
-0x0107 + 0x40 b                     EST_LAG        R       peak lag k* of the last measured estimate,
-                                                           sign-extended, 0 if refused or cancelled
+0x0107 + 0x40 b                     EST_LAG        R       peak lag k* of the last ended estimate,
+                                                           sign-extended, 0 unless applied or no lock
 0x0110 + 0x40 b + 2 (8 t + k) + i   SHADOW         RW      shadow set H, term t, tap k, i = 0 re, 1 im,
                                                            18 bits sign-extended
 0x1000 + 0x100 b + 4 p + t          PLAN_TABLE     RW      enable [31], side [30], gain [27:24], NCO word
@@ -243,14 +243,15 @@ Bits     Field
 2        retry waiting
 3        bypass forced by a host request
 6:4      outcome of the last ended estimate: 0 none, 1 applied, 2 no lock,
-         3 refused, 4 cancelled, 5 capture missed
+         3 refused, 4 cancelled, 5 capture missed or result late
 9:8      source of the last ended estimate: 0 host, 1 relock, 2 retry
 15:10    dropped requests, modulo 64
 31:16    ended estimates, modulo 2^16
 =======  ==================================================================
 
-Outcome 5 is never expected: the capture lead leaves the estimator at
-least DEPTH samples to start, and a missed capture ends like no lock.
+Outcome 5 is never expected. It marks a capture that began late or a
+computation that did not finish two samples before the result index, and it
+ends like no lock, with a retry.
 Addresses 0x0026 to 0x002F and branch offsets 0x08 to 0x0F are reserved
 for the estimator and get status 1.
 
@@ -299,9 +300,10 @@ Two commands of one class for one  The second is popped only after the first is 
 branch close together              if that moves it past its index.
 PLAN_SELECT within 8 samples of    Applied 8 samples after the earlier one, late flag set.
 the previous one on a branch
-Estimate requests of two branches  Both pending. The lower-numbered branch is granted first, the other
-at once                            at the end of that estimate (at the earliest 16,384 samples later).
-                                   A RX relock raises four requests at one index.
+Estimate requests of two branches  Both pending. The first in rotating order after the last granted
+at once                            branch is granted first, the other at the index at which that
+                                   estimate ends (its result index, the index after a refusal, or the
+                                   cancelling index). A RX relock raises four requests at one index.
 ESTIMATE for a branch whose        Applied and logged as a command, the request is dropped and counted
 estimate is pending or running     in EST_BRANCH. No bypass is forced. The host waits for EST_BRANCH
                                    bits 1:0 clear before a new request.

@@ -460,8 +460,12 @@ retry      4,096 samples after an estimate of the branch   the nominal delay
 A branch holds at most one request, pending or running. A request raised
 while the branch's own request is pending or running is dropped and has no
 other effect. A request that is accepted clears a waiting retry of its
-branch. A grant takes the lowest-numbered branch with a pending request
-when the estimator is free, at most one grant per index. The grant index g
+branch. A grant takes the first branch with a pending request in rotating
+order, starting after the branch of the last grant (after a core reset, at
+branch 0), when the estimator is free, at most one grant per index. A
+request therefore waits for the running estimate and for at most two
+others, and is granted within 3 x 16,384 samples of being raised. Two
+branches that never lock cannot hold off a third. The grant index g
 fixes what the estimate measures: the delay D, both offsets, the plan
 parameters and EST_LAMBDA in force at g, after the commands applied at g.
 A plan with no enabled term refuses the request at g: the estimate ends at
@@ -483,9 +487,10 @@ estimate's outcome is one of the following.
 ==========  ==================================================================
 Outcome     Effect at its end index
 ==========  ==================================================================
-applied     Lock. At R the delay becomes D_new and the offsets O_new, as if a
-            DELAY and a PHASE command were applied at R. An LMS block whose
-            span from n0 - 7 to its apply index contains R is invalid.
+applied     Lock. At R the delay becomes D_new and the offsets the values given
+            below, as if a DELAY and a PHASE command were applied at R. An LMS
+            block whose span from n0 - 7 to its apply index contains R is
+            invalid.
 no lock     At R nothing changes. A retry is raised at R + 4,096.
 refused     At g nothing changes. No retry.
 cancelled   At the cancelling index nothing changes. No retry.
@@ -510,6 +515,32 @@ least 1,196 samples of margin. Because the index does not depend on the
 computation time, the model follows every result at the same sample
 without a log entry. The host reads the grant and end indices of the last
 estimate of each branch in its EST_GRANT and EST_END registers.
+
+An applied result changes the delay, and the offsets by source, as listed
+below. A retry is applied as the request it repeats.
+
+========  ===================================================================
+Source    Offsets at R, each group with an enabled term
+========  ===================================================================
+host      O_new = O + angle(R(k*)) - 2 W (D_new - D), the measured phase
+relock    O - 2 W (D_new - D), the NCO's phase ramp over the delay change only
+========  ===================================================================
+
+The active set A is never changed by a result. A relock estimate keeps the
+measured phase out, because the LMS has tracked the drift of the PIM phase
+into A since the last estimate, and turning the reference by that phase as
+well would turn the estimate twice (0.25 rad of drift costs 28 dB of
+suppression down to 12 dB). Its delay change with the ramp correction
+leaves every term at its old alignment when the link latency is unchanged
+(k* = 3 gives D_new = D and no change at all) and restores it when the
+latency has changed, because the PIM path behind the links is the same. A
+host request re-frames the reference on the measured path, and the host
+then owns A (it commits a set fitted to the new frame, or lets the LMS
+converge). A relock estimate is exact only in the estimator's frame: on a
+branch whose delay was set by hand one tap off, with the LMS having moved A
+by that tap, it moves the delay by the tap and leaves A misaligned by one
+tap until the LMS moves it back. A host ESTIMATE after a delay set by hand
+avoids that case.
 
 A host request also forces bypass from the sample after its applied index
 up to and including the end index of its estimate, because the estimate

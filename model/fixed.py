@@ -667,8 +667,12 @@ class Branch:
                 "offset": tuple(self.offset), "params": self.params,
                 "reference": self.params.reference_term(), "lambda": self.est_lambda}
 
-    def estimate_result(self, request):
-        """Correlation of the captured block; "applied" holds the new delay and offsets on lock."""
+    def estimate_result(self, request, measured_phase=True):
+        """Correlation of the captured block; "applied" holds the new delay and offsets on lock.
+
+        Without measured_phase (relock requests) the offsets take the NCO ramp over the delay
+        change only.
+        """
         params = request["params"]
         reference = request["reference"]
         ref_group = IM5 if reference == 2 else IM3
@@ -690,6 +694,13 @@ class Branch:
             if self.options.common_offset and ref_group == IM3:
                 change = (offset3 - request["offset"][0]) % PHASE_MOD
                 offset5 = (request["offset"][1] + change) % PHASE_MOD
+            if not measured_phase:
+                step = new_delay - request["delay"]
+                offset3, offset5 = request["offset"]
+                if ref_group == IM3:
+                    offset3 = (offset3 - 2 * word3 * step) % PHASE_MOD
+                if params.enable[2]:
+                    offset5 = (offset5 - 2 * params.word[2] * step) % PHASE_MOD
             result["applied"] = (new_delay, offset3, offset5)
         return result
 
@@ -740,17 +751,22 @@ class Estimator:
         self.raised = []           # requests raised at the current index
         self.retry = {}            # branch -> (index, nominal)
         self.running = None
+        self.last_grant = 3
         self.log = []
         self.dropped = {b: 0 for b in self.models}
         for model in models:
             model.estimator = self
 
-    def request(self, branch, n, source, nominal):
-        self.raised.append({"branch": branch, "raised": n, "source": source, "nominal": nominal})
+    def request(self, branch, n, source, nominal, measured_phase=None):
+        """A host request and its retries apply the measured phase, a relock request and its retries not."""
+        if measured_phase is None:
+            measured_phase = source == EST_HOST
+        self.raised.append({"branch": branch, "raised": n, "source": source, "nominal": nominal,
+                            "measured_phase": measured_phase})
 
     def wakeup(self, n):
         """Next index after n at which the estimator acts by itself."""
-        times = [index for index, _ in self.retry.values()]
+        times = [retry[0] for retry in self.retry.values()]
         if self.running is not None:
             times.append(self.running["end"])
         elif self.pending:
@@ -764,7 +780,7 @@ class Estimator:
         if job is None or job["end"] != n or job["cancelled"]:
             return
         model = self.models[job["branch"]]
-        result = model.estimate_result(job["request"])
+        result = model.estimate_result(job["request"], job["item"]["measured_phase"])
         job["result"] = result
         if result["lock"]:
             model._push(n, -1, ("est_apply", result["applied"]))
@@ -775,10 +791,10 @@ class Estimator:
         if job is not None and job["end"] == n:
             self._end(n, job)
 
-        for branch, (index, nominal) in list(self.retry.items()):
+        for branch, (index, nominal, measured_phase) in list(self.retry.items()):
             if index == n:
                 del self.retry[branch]
-                self.request(branch, n, EST_RETRY_SOURCE, nominal)
+                self.request(branch, n, EST_RETRY_SOURCE, nominal, measured_phase)
 
         chosen = {}
         for item in self.raised:
@@ -799,10 +815,12 @@ class Estimator:
                 self.models[branch]._push(n + 1, 0, ("est_force", True))
 
         if self.running is None and self.pending:
-            self._grant(n, min(self.pending))
+            order = [(self.last_grant + step) % 4 for step in range(1, 5)]
+            self._grant(n, next(b for b in order if b in self.pending))
 
     def _grant(self, n, branch):
         item = self.pending.pop(branch)
+        self.last_grant = branch
         model = self.models[branch]
         request = model.estimate_request(n, item["nominal"])
         job = {"branch": branch, "item": item, "request": request, "grant": n,
@@ -835,7 +853,8 @@ class Estimator:
         if job["item"]["source"] == EST_HOST:
             model._push(n + 1, 0, ("est_force", False))
         if outcome == EST_NO_LOCK:
-            self.retry[job["branch"]] = (n + self.options.est_retry, job["item"]["nominal"])
+            self.retry[job["branch"]] = (n + self.options.est_retry, job["item"]["nominal"],
+                                         job["item"]["measured_phase"])
 
 
 def run_branches(models, options=None):

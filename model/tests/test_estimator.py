@@ -209,3 +209,32 @@ def test_relock_requests_an_estimate_and_an_outage_cancels_it():
     assert running["item"]["source"] == fixed.EST_RELOCK and running["grant"] == 9010 + 15
     assert not models[0].bypass[3100 + 16 + models[0].delay:8990].any()
     assert models[2].est_log == []
+
+
+def test_grants_rotate_so_two_failing_branches_cannot_starve_a_third():
+    # branches 0 and 1 never lock (receive noise only) and retry; branch 2 is
+    # granted third, not after every retry of 0 and 1
+    models = shared_run(60000, [(1000, host.ESTIMATE, b, 40) for b in (0, 1, 2)], branches=(0, 1, 2))
+    grants = sorted((e["grant"], e["branch"]) for m in models.values() for e in m.est_log)
+    assert [b for _, b in grants[:3]] == [0, 1, 2]
+    assert grants[2][0] == 1000 + 2 * fixed.EST_LATENCY
+
+
+def test_relock_result_keeps_the_measured_phase_out():
+    rng = np.random.default_rng(11)
+    samples = 24000
+    model = fixed.Branch(0, np.zeros((samples, 2, 2), dtype=np.int64), np.zeros((samples, 2), dtype=np.int64),
+                         np.ones(samples, dtype=bool), [])
+    u = rng.integers(-20000, 20000, (samples, 2))
+    model.u[0][fixed.PAD:fixed.PAD + samples] = u
+    shifted = np.zeros_like(u)
+    shifted[5:] = u[:-5]
+    model.rx = (shifted * 0.3).astype(np.int64)[:, ::-1] * np.array([1, -1])   # turned by 90 degrees
+    model.params = fixed.PlanParams.from_words([host.plan_word(1, 0, 0, 0x1234), 0, 0])
+    model.delay, model.offset = 100, [1000, 2000]
+    request = model.estimate_request(2000, 100)
+    full = model.estimate_result(request)["applied"]
+    ramp = model.estimate_result(request, measured_phase=False)["applied"]
+    assert full[0] == ramp[0] == 102
+    assert ramp[1] == (1000 - 2 * 0x1234 * 2) % fixed.PHASE_MOD and ramp[2] == 2000
+    assert full[1] != ramp[1]

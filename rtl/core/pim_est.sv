@@ -45,6 +45,8 @@ module pim_est #(
     output logic [DW-1:0]    res_delay,
     output logic [17:0]      res_offset3,
     output logic [17:0]      res_offset5,
+    output logic [17:0]      res_ramp3,
+    output logic [17:0]      res_ramp5,
     output logic [DW:0]      res_lag
 );
 
@@ -589,7 +591,7 @@ module pim_est #(
     // ------------------------------------------------------------------------
 
     logic        angle_start, angle_done;
-    logic [17:0] angle_base, angle_offset, offset3_new, offset5_new;
+    logic [17:0] angle_base, angle_offset, offset3_new, offset5_new, ramp3_new, ramp5_new;
 
     always_ff @(posedge clk)
         if (xstate == X_RAMP && ser_finished)
@@ -813,6 +815,11 @@ module pim_est #(
             offset3_new <= angle_offset;
         if (xstate == X_ANGLE_WAIT && angle_done && group)
             offset5_new <= angle_offset;
+        // the ramp alone, O - 2 W (D_new - D), for results that keep the phase
+        if (xstate == X_ANGLE && !group)
+            ramp3_new <= angle_base;
+        if (xstate == X_ANGLE && group)
+            ramp5_new <= angle_base;
     end
 
     // ========================================================================
@@ -847,6 +854,8 @@ module pim_est #(
             res_delay   <= '0;
             res_offset3 <= '0;
             res_offset5 <= '0;
+            res_ramp3   <= '0;
+            res_ramp5   <= '0;
             res_lag     <= '0;
         end else if (cancel) begin
             state     <= M_IDLE;
@@ -907,6 +916,8 @@ module pim_est #(
                     res_delay   <= locked ? delay_new : delay_q;
                     res_offset3 <= (locked && im3_q) ? offset3_new : offset3_q;
                     res_offset5 <= (locked && im5_q) ? offset5_new : offset5_q;
+                    res_ramp3   <= (locked && im3_q) ? ramp3_new : offset3_q;
+                    res_ramp5   <= (locked && im5_q) ? ramp5_new : offset5_q;
                     res_lag     <= measured ? lag_star : '0;
                 end
 

@@ -83,12 +83,13 @@ module pim_est_ctrl #(
     logic [3:0]           pending;
     logic [3:0][DW-1:0]   pend_nominal;
     logic [3:0][1:0]      pend_source;
+    logic [3:0]           pend_phase, retry_phase;
     logic [3:0]           retry_wait;
     logic [3:0][31:0]     retry_index;
     logic [3:0][DW-1:0]   retry_nominal;
 
-    logic                 running, start_est;
-    logic [1:0]           run_branch, run_source;
+    logic                 running, start_est, run_phase;
+    logic [1:0]           run_branch, run_source, last_grant;
     logic [DW-1:0]        run_nominal;
     logic [31:0]          run_grant, run_end;
     logic                 run_measured, run_lock, run_missed;
@@ -130,6 +131,7 @@ module pim_est_ctrl #(
     logic [3:0]          raise, retry_due, busy;
     logic [3:0][1:0]     raise_source;
     logic [3:0][DW-1:0]  raise_nominal;
+    logic [3:0]          raise_phase;
 
     // one request per branch and index: host, then relock, then retry
     always_comb
@@ -139,28 +141,31 @@ module pim_est_ctrl #(
             if (est_command[b]) begin
                 raise_source[b]  = SRC_HOST;
                 raise_nominal[b] = est_nominal[b];
+                raise_phase[b]   = 1'b1;
             end else if (est_relock[b]) begin
                 raise_source[b]  = SRC_RELOCK;
                 raise_nominal[b] = st_delay[b];
+                raise_phase[b]   = 1'b0;
             end else begin
                 raise_source[b]  = SRC_RETRY;
                 raise_nominal[b] = retry_nominal[b];
+                raise_phase[b]   = retry_phase[b];
             end
             busy[b] = pending[b] || (running && run_branch == 2'(b) && !end_now);
         end
 
     // ========================================================================
-    // Step 2: grant to the lowest pending branch
+    // Step 2: grant in rotating order after the last granted branch
     // ========================================================================
 
     logic       grant_now;
     logic [1:0] grant_branch;
 
     always_comb begin
-        grant_branch = 2'd0;
-        for (int b = 3; b >= 0; b--)
-            if (pending[b])
-                grant_branch = 2'(b);
+        grant_branch = last_grant;
+        for (int step = 3; step >= 1; step--)
+            if (pending[2'(last_grant + 2'(step))])
+                grant_branch = 2'(last_grant + 2'(step));
     end
 
     assign grant_now = step2 && !running && (pending != '0);
@@ -174,7 +179,7 @@ module pim_est_ctrl #(
     logic [31:0]           res_start;
     logic                  res_refused, res_late, res_lock;
     logic [DW-1:0]         res_delay;
-    logic [17:0]           res_offset3, res_offset5;
+    logic [17:0]           res_offset3, res_offset5, res_ramp3, res_ramp5;
     logic [DW:0]           res_lag;
 
     // An end that is not a measured result stops the estimator where it is.
@@ -215,6 +220,8 @@ module pim_est_ctrl #(
         .res_delay   (res_delay),
         .res_offset3 (res_offset3),
         .res_offset5 (res_offset5),
+        .res_ramp3   (res_ramp3),
+        .res_ramp5   (res_ramp5),
         .res_lag     (res_lag)
     );
 
@@ -231,11 +238,15 @@ module pim_est_ctrl #(
             pending        <= '0;
             pend_nominal   <= '0;
             pend_source    <= '0;
+            pend_phase     <= '0;
+            retry_phase    <= '0;
             retry_wait     <= '0;
             retry_index    <= '0;
             retry_nominal  <= '0;
             running        <= 1'b0;
             start_est      <= 1'b0;
+            run_phase      <= 1'b0;
+            last_grant     <= 2'd3;
             run_branch     <= '0;
             run_source     <= '0;
             run_nominal    <= '0;
@@ -277,6 +288,7 @@ module pim_est_ctrl #(
                     retry_wait[run_branch]    <= 1'b1;
                     retry_index[run_branch]   <= index + 32'(RETRY);
                     retry_nominal[run_branch] <= run_nominal;
+                    retry_phase[run_branch]   <= run_phase;
                 end
             end
 
@@ -292,6 +304,7 @@ module pim_est_ctrl #(
                             pending[b]      <= 1'b1;
                             pend_nominal[b] <= raise_nominal[b];
                             pend_source[b]  <= raise_source[b];
+                            pend_phase[b]   <= raise_phase[b];
                             retry_wait[b]   <= 1'b0;
                             if (raise_source[b] == SRC_HOST)
                                 est_force[b] <= 1'b1;
@@ -302,6 +315,7 @@ module pim_est_ctrl #(
             // grant; a plan with no enabled term refuses at once
             if (grant_now) begin
                 pending[grant_branch]     <= 1'b0;
+                last_grant                <= grant_branch;
                 grant_index[grant_branch] <= index;
                 grants                    <= grants + 1'b1;
                 if (st_enable[grant_branch] == 3'b000) begin
@@ -317,6 +331,7 @@ module pim_est_ctrl #(
                     start_est    <= 1'b1;
                     run_branch   <= grant_branch;
                     run_source   <= pend_source[grant_branch];
+                    run_phase    <= pend_phase[grant_branch];
                     run_nominal  <= pend_nominal[grant_branch];
                     run_grant    <= index;
                     run_end      <= index + 32'(LATENCY);
@@ -339,8 +354,8 @@ module pim_est_ctrl #(
                     result_valid[run_branch] <= 1'b1;
                     result_index             <= run_end;
                     result_delay             <= res_delay;
-                    result_offset3           <= res_offset3;
-                    result_offset5           <= res_offset5;
+                    result_offset3           <= run_phase ? res_offset3 : res_ramp3;
+                    result_offset5           <= run_phase ? res_offset5 : res_ramp5;
                 end
             end
         end

@@ -47,7 +47,7 @@ def branch_class(depth, window):
     return Branch
 
 
-def model_result(u, rx, n0, delay, nominal, words, offsets, depth, window):
+def model_result(u, rx, n0, delay, nominal, words, offsets, depth, window, measured_phase=True):
     """The branch model's measurement of a request granted at n0 - DEPTH, on the given u and rx."""
     samples = len(rx)
     with model_depth(depth):
@@ -61,7 +61,7 @@ def model_result(u, rx, n0, delay, nominal, words, offsets, depth, window):
         request = branch.estimate_request(n0 - depth, nominal)
         if request["reference"] is None:
             return {"refused": True}
-        return branch.estimate_result(request)
+        return branch.estimate_result(request, measured_phase)
 
 
 def datapath(plan, path, delay, samples, depth, seed, pim=True, enable=None):
@@ -231,7 +231,8 @@ def write_case(case, path, depth, window, corrupt, u_lag):
 
 
 def expected(case, req, depth, window):
-    unchanged = {"late": 0, "lock": 0, "delay": req.delay, "offset3": OFFSETS[0], "offset5": OFFSETS[1]}
+    unchanged = {"late": 0, "lock": 0, "delay": req.delay, "offset3": OFFSETS[0], "offset5": OFFSETS[1],
+                 "ramp3": OFFSETS[0], "ramp5": OFFSETS[1]}
     if req.late:
         return dict(unchanged, refused=0, late=1), None
     result = model_result(case.u, case.rx, req.start, req.delay, req.nominal, case.words, OFFSETS, depth, window)
@@ -240,8 +241,12 @@ def expected(case, req, depth, window):
     want = {"refused": 0, "late": 0, "lock": int(result["lock"]), "lag": result["k"], "start": req.start}
     if result["lock"]:
         want["delay"], want["offset3"], want["offset5"] = result["applied"]
+        ramp = model_result(case.u, case.rx, req.start, req.delay, req.nominal, case.words, OFFSETS, depth,
+                            window, measured_phase=False)
+        _, want["ramp3"], want["ramp5"] = ramp["applied"]
     else:
         want["delay"], want["offset3"], want["offset5"] = req.delay, OFFSETS[0], OFFSETS[1]
+        want["ramp3"], want["ramp5"] = OFFSETS
     return want, result
 
 

@@ -190,9 +190,11 @@ int main(int argc, char **argv) {
             }
             tick();
             if (issued > 0 && dut->res_valid) {
-                printf("result refused=%d late=%d lock=%d delay=%u offset3=%u offset5=%u lag=%u branch=%u start=%u\n",
+                printf("result refused=%d late=%d lock=%d delay=%u offset3=%u offset5=%u ramp3=%u ramp5=%u "
+                       "lag=%u branch=%u start=%u\n",
                        dut->res_refused, dut->res_late, dut->res_lock, (unsigned)dut->res_delay,
-                       (unsigned)dut->res_offset3, (unsigned)dut->res_offset5, (unsigned)dut->res_lag,
+                       (unsigned)dut->res_offset3, (unsigned)dut->res_offset5, (unsigned)dut->res_ramp3,
+                       (unsigned)dut->res_ramp5, (unsigned)dut->res_lag,
                        (unsigned)dut->res_branch, (unsigned)dut->res_start);
                 printf("timing request_index=%" PRId64 " result_index=%" PRId64 " cycles=%" PRIu64 "\n",
                        requests[issued - 1].index, n, cycles - request_cycle);
