@@ -529,8 +529,12 @@ relock    O - 2 W (D_new - D), the NCO's phase ramp over the delay change only
 The active set A is never changed by a result. A relock estimate keeps the
 measured phase out, because the LMS has tracked the drift of the PIM phase
 into A since the last estimate, and turning the reference by that phase as
-well would turn the estimate twice (0.25 rad of drift costs 28 dB of
-suppression down to 12 dB). Its delay change with the ramp correction
+well would turn the estimate twice (0.25 rad of drift takes 28 dB of
+suppression down to 12 dB). In the model case of a branch whose PIM phase
+drifts about 1 rad between its host estimate and a TXA relock
+(``review_relock_drift``, run by ``make model-test``), suppression is 16.6
+dB before the relock result and 16.5 dB after it, against -2.8 dB with the
+measured phase. Its delay change with the ramp correction
 leaves every term at its old alignment when the link latency is unchanged
 (k* = 3 gives D_new = D and no change at all) and restores it when the
 latency has changed, because the PIM path behind the links is the same. A

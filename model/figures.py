@@ -233,6 +233,40 @@ def review_t2_only(samples=98304, seed=31):
     }
 
 
+def review_relock_drift(samples=73728, seed=34, outage=(44000, 44040)):
+    """Converged branch, PIM phase drifting, a TXA outage and its relock estimate, with the
+    relock result's offsets from the NCO ramp only (specified) or from the measured phase."""
+    source = sc.PimSource(seed=seed, delay=8 * 130 + 3, drift_gain=0, drift_phase=1.5)
+    scenario = _single_branch(["im3"], source, samples, "review_relock_drift")
+    sc.write_lms_registers(scenario, mu=LMS_MU)
+    setup = scenario.setup
+    setup.command(16, host.PLAN_SELECT, 0, 0)
+    setup.command(16, host.BYPASS, 0, data0=0)
+    setup.command(ESTIMATE_AT, host.ESTIMATE, 0, data0=sc.nominal_delay(source) + 20)
+    setup.command(ESTIMATE_AT + fixed.EST_LATENCY + 64, host.LMS_EN, 0, data0=1)
+
+    # the LMS stops 1,088 samples ahead of the relock result, so both windows see one A
+    result_index = outage[1] + fixed.EST_RELOCK_RUN - 1 + fixed.EST_LATENCY
+    setup.command(result_index - 1088, host.LMS_EN, 0, data0=0)
+    stimulus = scenario.stimulus()
+    present = np.ones((samples, 3), dtype=bool)
+    present[outage[0]:outage[1], 0] = False
+    stimulus.present = present
+
+    results = {}
+    for name, relock_phase in (("ramp", False), ("measured", True)):
+        options = fixed.Options(relock_phase=relock_phase)
+        residual, models = fixed.run(stimulus, _with_lms_c(setup, "specification"), options, branches=[0])
+        relock = [e for e in models[0].est_log if e["source"] == fixed.EST_RELOCK][0]
+        end = relock["result_index"]
+        results[name] = {
+            "relock": relock,
+            "before": _suppression(scenario, residual, end - 1024, end),
+            "after": _suppression(scenario, residual, end + 1, end + 1025),
+        }
+    return results
+
+
 def review_plan_return(samples=65536, seed=32, gap=1008):
     """Plan A, plan B for `gap` samples, back to A: the restored coefficients still cancel."""
     source = sc.PimSource(seed=seed, delay=8 * 120 + 3, drift_gain=0, drift_phase=0)

@@ -347,6 +347,7 @@ class Options:
     estimator: bool = True           # comparison only when False: ESTIMATE has no effect
     accumulator_nco: bool = False    # comparison only: phase accumulator instead of absolute index
     common_offset: bool = False      # comparison only: IM5 offset follows the IM3 estimate
+    relock_phase: bool = False       # comparison only: relock results apply the measured phase
     peak_tap: int = 3                # estimator puts the correlation peak at this FIR tap
     grad_shift: int = 8              # LMS gradient rounding (other values: comparison only)
     rec_bits: int = 30               # LMS reciprocal numerator (other values: comparison only)
@@ -760,7 +761,7 @@ class Estimator:
     def request(self, branch, n, source, nominal, measured_phase=None):
         """A host request and its retries apply the measured phase, a relock request and its retries not."""
         if measured_phase is None:
-            measured_phase = source == EST_HOST
+            measured_phase = source == EST_HOST or (source == EST_RELOCK and self.options.relock_phase)
         self.raised.append({"branch": branch, "raised": n, "source": source, "nominal": nominal,
                             "measured_phase": measured_phase})
 

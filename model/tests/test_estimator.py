@@ -7,7 +7,7 @@ import math
 import numpy as np
 import pytest
 
-from model import fixed, host
+from model import figures, fixed, host
 
 MOD = fixed.PHASE_MOD
 
@@ -238,3 +238,14 @@ def test_relock_result_keeps_the_measured_phase_out():
     assert full[0] == ramp[0] == 102
     assert ramp[1] == (1000 - 2 * 0x1234 * 2) % fixed.PHASE_MOD and ramp[2] == 2000
     assert full[1] != ramp[1]
+
+
+def test_relock_estimate_keeps_a_converged_branch_cancelling():
+    data = figures.review_relock_drift()
+    ramp, measured = data["ramp"], data["measured"]
+    assert ramp["relock"]["outcome"] == fixed.EST_APPLIED and ramp["relock"]["k"] == 3
+    assert ramp["before"] > 15 and ramp["after"] > ramp["before"] - 0.5
+    # turning the reference by the drift that A already tracks loses the cancellation
+    assert measured["after"] < measured["before"] - 6
+    print("relock drift: ramp %.1f -> %.1f dB, measured phase %.1f -> %.1f dB"
+          % (ramp["before"], ramp["after"], measured["before"], measured["after"]))
