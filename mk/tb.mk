@@ -142,8 +142,8 @@ $(TB_BUILD)/cases/est/config.script:
 	sed '/^C /,$$d' $(TB_BUILD)/cases/est/setup.script > $@
 
 $(eval $(call tb_test,est,est,$(TB_BUILD)/cases/est/config.script $(TB_START) $(TB_CASES)/tb_est.script,\
-  +timeout_us=3600 +samples=18900 +expect_late=none +inject=$(TB_CASES)/tb_est.inject,\
-  branch 0: estimate host granted 2000 ended 18384 applied delay 52))
+  +timeout_us=3600 +samples=18900 +expect_late=none +inject=$(TB_CASES)/tb_est.inject,branch 0: estimate \
+  host granted 2000 ended 18384 applied delay 52 lag 11))
 
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
   r8 c2 c4 late bank-refused est
