@@ -66,6 +66,7 @@ est-sim: $(EST_BUILD)/obj/tb_est $(EST_BUILD)/obj1127/tb_est $(EST_BUILD)/angle/
 EST_OOC     := $(EST_BUILD)/ooc
 EST_OOC_PNR := --85k --package CABGA756 --speed 8 --out-of-context --freq 66 --seed 1
 
+# pim_est alone at both sizes, then with its request and register control
 est-ooc:
 	@mkdir -p $(EST_OOC)
 	@for size in 1024:256 1127:282; do \
@@ -81,3 +82,10 @@ est-ooc:
 	    grep -A30 'Device utilisation' $(EST_OOC)/$${tag}_pnr.log \
 	        | grep -E 'TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D' | sed 's/^Info: */    /'; \
 	done
+	yosys -q -l $(EST_OOC)/pim_est_ctrl_synth.log -p "read_slang $(EST_RTL) rtl/core/pim_est_ctrl.sv $(EST_FPGA) \
+	    --top pim_est_ctrl; synth_ecp5 -nowidelut -top pim_est_ctrl -json $(EST_OOC)/pim_est_ctrl.json; \
+	    tee -q -o $(EST_OOC)/pim_est_ctrl_stat.txt stat"
+	nextpnr-ecp5 $(EST_OOC_PNR) --json $(EST_OOC)/pim_est_ctrl.json --log $(EST_OOC)/pim_est_ctrl_pnr.log -q
+	@echo "pim_est_ctrl: $$(grep 'Max frequency' $(EST_OOC)/pim_est_ctrl_pnr.log | tail -1 | sed 's/^Info: //')"
+	@grep -A30 'Device utilisation' $(EST_OOC)/pim_est_ctrl_pnr.log \
+	    | grep -E 'TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D' | sed 's/^Info: */    /'
