@@ -138,15 +138,18 @@ $(eval $(call tb_test,bank-refused,short,$(TB_CONFIG_SHORT) $(TB_LMS_OFF) $(TB_S
 
 # estimates: the result lands 16,384 samples after the grant
 $(TB_BUILD)/cases/est/config.script:
-	$(PYTHON) -m model.gen_case --scenario ci_short --samples 19200 --out $(TB_BUILD)/cases/est
+	$(PYTHON) -m model.gen_case --scenario ci_short --samples 21504 --out $(TB_BUILD)/cases/est
 	sed '/^C /,$$d' $(TB_BUILD)/cases/est/setup.script > $@
 
 $(eval $(call tb_test,est,est,$(TB_BUILD)/cases/est/config.script $(TB_START) $(TB_CASES)/tb_est.script,\
   +timeout_us=3600 +samples=18900 +expect_late=none +inject=$(TB_CASES)/tb_est.inject,branch 0: estimate \
   host granted 2000 ended 18384 applied delay 52 lag 11))
+$(eval $(call tb_test,est_relock,est,$(TB_BUILD)/cases/est/config.script $(TB_START) \
+  $(TB_CASES)/tb_est_relock.script,+timeout_us=4000 +samples=21000 +expect_late=none \
+  +inject=$(TB_CASES)/tb_est_relock.inject,branch 0: estimate relock granted [0-9]+ ended [0-9]+ applied delay 52))
 
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
-  r8 c2 c4 late bank-refused est
+  r8 c2 c4 late bank-refused est est_relock
 
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs
@@ -176,7 +179,7 @@ TB_CI_TESTS += $(TB_CEX)
 # Each target list runs in parallel, the long runs first so that the short
 # ones fill the slots at the end; the summary fails if any test failed or
 # left no result.
-TB_CI_SLOW  = $(filter r8 est $(TB_CEX),$(TB_CI_TESTS))
+TB_CI_SLOW  = $(filter r8 est est_relock $(TB_CEX),$(TB_CI_TESTS))
 TB_CI_ORDER = $(TB_CI_SLOW) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 
 tb: tb-build $(TB_CONFIG_SHORT) $(TB_CONFIG_LONG)
