@@ -530,17 +530,18 @@ The active set A is never changed by a result. A relock estimate keeps the
 measured phase out, because the LMS has tracked the drift of the PIM phase
 into A since the last estimate, and turning the reference by that phase as
 well would turn the estimate twice (0.25 rad of drift takes 28 dB of
-suppression down to 12 dB). In the model case of a branch whose PIM phase
-drifts about 1 rad between its host estimate and a TXA relock
-(``review_relock_drift``, run by ``make model-test``), suppression is 16.6
-dB before the relock result and 16.5 dB after it, against -2.8 dB with the
-measured phase. Its delay change with the ramp correction
+suppression down to 12 dB). Its delay change with the ramp correction
 leaves every term at its old alignment when the link latency is unchanged
-(k* = 3 gives D_new = D and no change at all) and restores it when the
-latency has changed, because the PIM path behind the links is the same. A
-host request re-frames the reference on the measured path, and the host
-then owns A (it commits a set fitted to the new frame, or lets the LMS
-converge). A relock estimate is exact only in the estimator's frame: on a
+(k* = 3 gives D_new = D and no change at all), and restores the alignment
+when the latency has changed, because the PIM path behind the links is the
+same. In the model case of a branch whose PIM phase drifts about 1 rad
+between its host estimate and a TXA relock (``review_relock_drift``, run
+by ``make model-test``), suppression is 16.6 dB before the relock result
+and 16.5 dB after it, against -2.8 dB with the measured phase.
+
+A host request re-frames the reference on the measured path, and the host
+then owns A: it commits a set fitted to the new frame, or lets the LMS
+converge. A relock estimate is exact only in the estimator's frame. On a
 branch whose delay was set by hand one tap off, with the LMS having moved A
 by that tap, it moves the delay by the tap and leaves A misaligned by one
 tap until the LMS moves it back. A host ESTIMATE after a delay set by hand
