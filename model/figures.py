@@ -239,7 +239,7 @@ def review_relock_drift(samples=73728, seed=34, outage=(44000, 44040)):
     relock result's offsets from the NCO ramp only (specified) or from the measured phase."""
     source = sc.PimSource(seed=seed, delay=8 * 130 + 3, drift_gain=0, drift_phase=1.5)
     scenario = _single_branch(["im3"], source, samples, "review_relock_drift")
-    sc.write_lms_registers(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=LMS_MU)
     setup = scenario.setup
     setup.command(16, host.PLAN_SELECT, 0, 0)
     setup.command(16, host.BYPASS, 0, data0=0)
