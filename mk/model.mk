@@ -25,7 +25,6 @@ model-figures:
 	$(FIGURES) suppression --plan im3
 	$(FIGURES) suppression --plan im5
 	$(FIGURES) suppression --plan im3im5
-	$(FIGURES) drift --plan im3 --variants specification,plan
-	$(FIGURES) orthogonal --plan im3
-	$(FIGURES) orthogonal --plan im3im5
+	$(FIGURES) drift --plan im3 --variants specification,t1_plain
+	$(FIGURES) drift --plan im3im5 --variants specification,t1_plain
 	$(FIGURES) review

@@ -10,7 +10,6 @@ import sys
 import numpy as np
 
 from model import fixed, floatmodel, host, measure, scenario as sc
-from model.floatmodel import im3_terms
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGET_DB = 25.0
@@ -20,19 +19,32 @@ FIXED_FLOAT_DB = 0.5
 # Variants of the update loop
 # ----------------------------------------------------------------------------
 
-# "specification" is the model as specified: the estimator puts the
-# correlation peak at FIR tap 3, and the LMS keeps the block energy at scale
-# 2^16 (E >> 18), rounds the gradient by 8 bits and takes the reciprocal of
-# 2^30 (delta shift 23). "plan" is the first draft of the specification (peak
-# at tap 0, E >> 24, gradient rounded by 16 bits, reciprocal of 2^34), and
-# the other two change one of its rules each. LMS_C is 2^-10 in every variant.
-PLAN = dict(peak_tap=0, grad_shift=16, rec_bits=34, energy_shift=24)
+# "specification" is the model as specified: T1 orthogonalized against T0
+# with the plan's R, the estimator puts the correlation peak at FIR tap 3,
+# and the LMS keeps the block energy at scale 2^16 (E >> 18), rounds the
+# gradient by 8 bits and takes the reciprocal of 2^30 (delta shift 23).
+# "t1_plain" is the same with R = 0. "plan" is the first draft of the
+# specification (plain T1, peak at tap 0, E >> 24, gradient rounded by 16
+# bits, reciprocal of 2^34), and the other two change one of its rules each.
+# LMS_C is 2^-10 in every variant.
+PLAN = dict(orthogonal=False, peak_tap=0, grad_shift=16, rec_bits=34, energy_shift=24)
 VARIANTS = {
     "specification": dict(),
+    "t1_plain": dict(orthogonal=False),
     "plan": dict(PLAN),
     "peak_tap_3": dict(PLAN, peak_tap=3),
     "lms_precision": dict(PLAN, grad_shift=8, rec_bits=30, energy_shift=18),
 }
+DEFAULT_VARIANTS = "specification,t1_plain,plan,peak_tap_3,lms_precision"
+
+
+def options_for(variant):
+    settings = {k: v for k, v in VARIANTS[variant].items() if k != "orthogonal"}
+    return fixed.Options(estimator=True, **settings)
+
+
+def orthogonal_in(variant):
+    return VARIANTS[variant].get("orthogonal", True)
 
 
 def lms_c(variant):
@@ -46,6 +58,7 @@ MEASURE_SAMPLES = 393216
 WINDOW = 16384
 DRIFT_PERIOD = 1 << 20
 ESTIMATE_AT = 2048
+LMS_AT = ESTIMATE_AT + fixed.EST_LATENCY + 64
 
 
 def sources_for(seed, drift_period=DRIFT_PERIOD, **extra):
@@ -57,7 +70,7 @@ def sources_for(seed, drift_period=DRIFT_PERIOD, **extra):
 def start_branches(scenario, sources, lms_at=None, nominal_error=20):
     """Plan 0 selected, estimate requested with a nominal delay 20 samples off, then LMS on."""
     setup = scenario.setup
-    lms_at = ESTIMATE_AT + fixed.EST_LATENCY + 64 if lms_at is None else lms_at
+    lms_at = LMS_AT if lms_at is None else lms_at
     for b in range(4):
         setup.command(16, host.PLAN_SELECT, b, 0)
         setup.command(16, host.BYPASS, b, data0=0)
@@ -81,9 +94,35 @@ def measure_branches(scenario, residual, start, stop, band=None):
 # Suppression per plan
 # ----------------------------------------------------------------------------
 
-def _with_lms_c(setup, variant):
-    writes = [w for w in setup.writes if w[1] != host.REG_LMS_C] + [(0, host.REG_LMS_C, lms_c(variant))]
-    return fixed.Setup(writes, list(setup.commands))
+def _variant_setup(scenario, variant, plain):
+    """The scenario's setup with the variant's LMS_C and, for a plain-T1 variant, R = 0 and its gains."""
+    writes = [w for w in scenario.setup.writes
+              if w[1] != host.REG_LMS_C and host.decode_address(w[1])[0] != "plan_table"]
+    writes.append((0, host.REG_LMS_C, lms_c(variant)))
+    for b in range(4):
+        gains, ortho = (plain[b] if not orthogonal_in(variant)
+                        else (scenario.gains[b][0], scenario.orthos[b][0]))
+        for t, word in enumerate(sc.plan_words(scenario.plans[b][0], gains, ortho)):
+            writes.append((0, host.plan_table_address(b, 0, t), word))
+    return fixed.Setup(writes, list(scenario.setup.commands))
+
+
+def settling(scenario, residual, start, stop):
+    """Per branch, the first window start from which every window meets the target, or None."""
+    result = []
+    for b in range(4):
+        signal = scenario.signals[b]
+        band = (-sc.CHANNEL_HALF, sc.CHANNEL_HALF)
+        windows = measure.windowed_suppression(signal.pim, residual[:, b], signal.noise, start, stop, WINDOW,
+                                               band)
+        settled = None
+        for first, figure in windows:
+            if figure < TARGET_DB:
+                settled = None
+            elif settled is None:
+                settled = first
+        result.append(settled)
+    return result
 
 
 def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift_period=DRIFT_PERIOD,
@@ -91,6 +130,7 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
     plan = sc.PLANS[plan_name]
     sources = sources_for(seed, drift_period)
     scenario = sc.build("suppression_" + plan_name, samples, [[plan]] * 4, sources)
+    plain = [sc.plan_settings(scenario.signals[b].tx, plan, orthogonal=False) for b in range(4)]
     sc.write_plan_tables(scenario)
     sc.write_lms_registers(scenario, mu=LMS_MU)
     start_branches(scenario, sources)
@@ -101,61 +141,21 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
     start = samples - MEASURE_SAMPLES
     results = {}
     for variant in variants:
-        options = fixed.Options(estimator=True, **VARIANTS[variant])
-        setup = _with_lms_c(scenario.setup, variant)
+        options = options_for(variant)
+        setup = _variant_setup(scenario, variant, plain)
         res_fixed, models = fixed.run(scenario.stimulus(), setup, options)
         res_float, _ = floatmodel.run(scenario.stimulus(), setup, options)
+        orthogonal = orthogonal_in(variant)
         results[variant] = {
             "fixed": measure_branches(scenario, res_fixed, start, samples),
             "float": measure_branches(scenario, res_float, start, samples),
+            "settled": settling(scenario, res_fixed, LMS_AT, samples),
             "estimates": [models[b].est_log[0] for b in range(4)],
-            "gains": [scenario.gains[b][0] for b in range(4)],
+            "gains": [scenario.gains[b][0] if orthogonal else plain[b][0] for b in range(4)],
+            "orthos": [scenario.orthos[b][0] if orthogonal else 0 for b in range(4)],
             "saturated_rx": [int(np.sum(np.abs(s.rx) >= 32767)) for s in scenario.signals],
         }
     return results
-
-
-# ----------------------------------------------------------------------------
-# T1 orthogonalized against T0 (floating-point model)
-# ----------------------------------------------------------------------------
-
-def orthogonal_basis(scenario, branch):
-    """rho and a power-of-two scale for T1' = (T1 - rho T0) scale, from the branch's carriers."""
-    plan = scenario.plans[branch][0]
-    gains = scenario.gains[branch][0]
-    tx = scenario.signals[branch].tx
-    x1 = sc._interpolated(tx[:, 0]) * 2 ** 15
-    x2 = sc._interpolated(tx[:, 1]) * 2 ** 15
-    p, q = (x1, x2) if plan.side[0] == sc.UPPER else (x2, x1)
-    t0, t1 = im3_terms(p, q, gains[0], gains[1])
-    rho = np.vdot(t0, t1) / np.vdot(t0, t0)
-    t1o = t1 - rho * t0
-    scale = 2.0 ** np.floor(np.log2(0.8 * 2 ** 17 / np.max(np.abs(t1o))))
-    return rho, scale
-
-
-def orthogonalization(plan_name, variant="specification", samples=SUPPRESSION_SAMPLES, seed=10):
-    plan = sc.PLANS[plan_name]
-    sources = sources_for(seed)
-    scenario = sc.build("orthogonal_" + plan_name, samples, [[plan]] * 4, sources)
-    sc.write_plan_tables(scenario)
-    sc.write_lms_registers(scenario, mu=LMS_MU)
-    start_branches(scenario, sources)
-    options = fixed.Options(estimator=True, **VARIANTS[variant])
-    start = samples - MEASURE_SAMPLES
-    early = (ESTIMATE_AT + fixed.EST_LATENCY + 64, ESTIMATE_AT + fixed.EST_LATENCY + 64 + 131072)
-
-    setup = _with_lms_c(scenario.setup, variant)
-    res_plain, _ = floatmodel.run(scenario.stimulus(), setup, options)
-    orthogonal = {b: orthogonal_basis(scenario, b) for b in range(4)}
-    res_orth, _ = floatmodel.run(scenario.stimulus(), setup, options, orthogonal=orthogonal)
-    return {
-        "plain": measure_branches(scenario, res_plain, start, samples),
-        "orthogonal": measure_branches(scenario, res_orth, start, samples),
-        "plain_early": measure_branches(scenario, res_plain, *early),
-        "orthogonal_early": measure_branches(scenario, res_orth, *early),
-        "rho": [orthogonal[b] for b in range(4)],
-    }
 
 
 # ----------------------------------------------------------------------------
@@ -332,47 +332,31 @@ def record_suppression(plan_name, results, command, seed, samples, drift_period)
     lines = _header("Suppression, plan %s" % plan_name, command, "%d..%d (branches 0..3)" % (seed, seed + 3))
     lines += [
         "The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by "
-        "10 %% in amplitude and 0.25 rad in phase with a period of %d samples. The run has %d samples and the "
-        "figures cover the last %d, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM "
-        "power in the whole measurement span, with the worst %d-sample window after it."
-        % (drift_period, samples, MEASURE_SAMPLES, WINDOW), "",
-        "The table below lists the figures per variant and branch.", "",
+        "10 %% in amplitude and 0.25 rad in phase with a period of %d samples. The LMS starts at sample %d. "
+        "The run has %d samples and the figures cover the last %d, in channel (+-9 MHz). Each figure is the "
+        "PIM power over the residual PIM power in the whole measurement span, with the worst %d-sample window "
+        "after it." % (drift_period, LMS_AT, samples, MEASURE_SAMPLES, WINDOW), "",
+        "The table below lists the figures per variant and branch. Settled is the first window start from "
+        "which every window of the fixed-point run meets 25 dB.", "",
         "| variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window "
-        "| within 0.5 dB |",
-        "|---|---|---|---|---|---|---|---|"]
+        "| within 0.5 dB | settled at |",
+        "|---|---|---|---|---|---|---|---|---|"]
     for variant, data in results.items():
         for b in range(4):
             fx, fl = data["fixed"][b], data["float"][b]
-            lines.append("| %s | %d | %.1f (worst %.1f) | %.1f (worst %.1f) | %+.2f | %s | %s | %s |"
+            settled = data["settled"][b]
+            lines.append("| %s | %d | %.1f (worst %.1f) | %.1f (worst %.1f) | %+.2f | %s | %s | %s | %s |"
                          % (variant, b, fx[0], fx[1], fl[0], fl[1], fx[0] - fl[0], _verdict(fx[0], TARGET_DB),
-                            _verdict(fx[1], TARGET_DB), "yes" if abs(fx[0] - fl[0]) <= FIXED_FLOAT_DB else "no"))
-    first = next(iter(results.values()))
-    lines += ["", "Gains (g0, g1, g2) per branch: %s. Receive samples at full scale: %s." %
-              (first["gains"], first["saturated_rx"]), "",
-              "Estimator results (specification rule, before any tap offset):", ""]
+                            _verdict(fx[1], TARGET_DB), "yes" if abs(fx[0] - fl[0]) <= FIXED_FLOAT_DB else "no",
+                            "never" if settled is None else "%d" % settled))
+    lines += [""]
+    for variant, data in results.items():
+        lines.append("- %s: gains (g0, g1, g2) %s, R %s, receive samples at full scale %s" %
+                     (variant, data["gains"], data["orthos"], data["saturated_rx"]))
+    lines += ["", "Estimator results (specification rule, before any tap offset):", ""]
     for variant, data in results.items():
         lines.append("- %s: %s" % (variant, ", ".join("k=%d lock=%s" % (e["k"], e["lock"])
                                                       for e in data["estimates"])))
-    return "\n".join(lines) + "\n"
-
-
-def record_orthogonal(plan_name, data, command, seed):
-    lines = _header("T1 with and without orthogonalization, plan %s (floating point)" % plan_name, command,
-                    "%d..%d (branches 0..3)" % (seed, seed + 3))
-    lines += [
-        "Floating-point model, variant `specification` otherwise. Orthogonalized means T1' = (T1 - rho T0) s "
-        "with rho from the carriers and s the power of two that puts the peak of T1' at 0.8 of full "
-        "scale. Early is the first 131072 samples after LMS start, late the last %d samples, with the worst "
-        "%d-sample window." % (MEASURE_SAMPLES, WINDOW),
-        "", "The table below compares the two.", "",
-        "| branch | plain early dB | orthogonal early dB | plain late dB | orthogonal late dB | rho | s |",
-        "|---|---|---|---|---|---|---|"]
-    for b in range(4):
-        rho, scale = data["rho"][b]
-        lines.append("| %d | %.1f | %.1f | %.1f (worst %.1f) | %.1f (worst %.1f) | %.3f%+.3fj | %g |"
-                     % (b, data["plain_early"][b][0], data["orthogonal_early"][b][0], data["plain"][b][0],
-                        data["plain"][b][1], data["orthogonal"][b][0], data["orthogonal"][b][1],
-                        rho.real, rho.imag, scale))
     return "\n".join(lines) + "\n"
 
 
@@ -431,9 +415,9 @@ def record_review(data_a, data_b, data_c, command):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="model figures with run records")
-    parser.add_argument("figure", choices=["suppression", "drift", "orthogonal", "review"])
+    parser.add_argument("figure", choices=["suppression", "drift", "review"])
     parser.add_argument("--plan", default="im3", choices=["im3", "im5", "im3im5"])
-    parser.add_argument("--variants", default="specification,plan,peak_tap_3,lms_precision")
+    parser.add_argument("--variants", default=DEFAULT_VARIANTS)
     parser.add_argument("--samples", type=int, default=SUPPRESSION_SAMPLES)
     parser.add_argument("--seed", type=int, default=10)
     parser.add_argument("--out", default=os.path.join(ROOT, "runs", "model"))
@@ -457,10 +441,6 @@ def main(argv=None):
         text += ("\nThe rows marked LMS off use the drift period %d and stop the LMS where the "
                  "measurement starts.\n" % DRIFT_PERIOD)
         path = os.path.join(args.out, "drift_%s.md" % args.plan)
-    elif args.figure == "orthogonal":
-        data = orthogonalization(args.plan, samples=args.samples, seed=args.seed)
-        text = record_orthogonal(args.plan, data, command, args.seed)
-        path = os.path.join(args.out, "orthogonal_%s.md" % args.plan)
     else:
         text = record_review(review_t2_only(), review_plan_return(), review_common_offset(), command)
         path = os.path.join(args.out, "review_cases.md")

@@ -106,8 +106,12 @@ def _square(p):
     return sat(rnd(a * a - b * b, 13), 18), sat(rnd(2 * a * b, 13), 18)
 
 
-def im3_terms(p, q, g0, g1):
-    """T0 = p^2 conj(q) and T1 = T0 (2|p|^2 + 3|q|^2), both Q1.17."""
+def im3_terms(p, q, g0, g1, ortho=0):
+    """T0 = p^2 conj(q) and T1 = T0 (2|p|^2 + 3|q|^2 - R), both Q1.17.
+
+    R (Q4.14, 0 to 2^17 - 1) is the plan's orthogonalization constant, so T1
+    is T1 - rho T0 with rho = R 2^(g1 - 14) in the units of the two terms.
+    """
     a, b = p[:, 0], p[:, 1]
     c, d = q[:, 0], q[:, 1]
     s1r, s1i = _square(p)
@@ -115,7 +119,7 @@ def im3_terms(p, q, g0, g1):
     t0_re = sat(rnd(s1r * c + s1i * d, 15 - g0), 18)
     t0_im = sat(rnd(s1i * c - s1r * d, 15 - g0), 18)
 
-    mm = sat(rnd(2 * (a * a + b * b) + 3 * (c * c + d * d), 16), 18)
+    mm = sat(rnd(2 * (a * a + b * b) + 3 * (c * c + d * d), 16), 18) - ortho
     t1_re = sat(rnd(t0_re * mm, 14 - g1), 18)
     t1_im = sat(rnd(t0_im * mm, 14 - g1), 18)
     return iq((t0_re, t0_im)), iq((t1_re, t1_im))
@@ -146,7 +150,7 @@ def basis(x1, x2, params):
 
     if params.enable[0] or params.enable[1]:
         p, q = (x2, x1) if params.side[0] else (x1, x2)
-        t0, t1 = im3_terms(p, q, params.gain[0], params.gain[1] & 7)
+        t0, t1 = im3_terms(p, q, params.gain[0], params.gain[1] & 7, params.ortho)
         terms[0] = t0 if params.enable[0] else zero
         terms[1] = t1 if params.enable[1] else zero
 
@@ -318,11 +322,13 @@ class PlanParams:
     side: list = field(default_factory=lambda: [0, 0, 0])
     gain: list = field(default_factory=lambda: [0, 0, 0])
     word: list = field(default_factory=lambda: [0, 0, 0])
+    ortho: int = 0
 
     @classmethod
     def from_words(cls, words):
         params = cls()
-        for t, value in enumerate(words):
+        params.ortho = int(words[host.ORTHO_WORD]) & ((1 << host.ORTHO_BITS) - 1)
+        for t, value in enumerate(words[:TERMS]):
             value = int(value)
             params.enable[t] = (value >> 31) & 1
             params.side[t] = (value >> 30) & 1
@@ -380,7 +386,7 @@ class Branch:
         self.A = self._coefficients((TERMS, TAPS))
         self.H = self._coefficients((TERMS, TAPS))
         self.B = self._coefficients((PLANS, TERMS, TAPS))
-        self.PT = np.zeros((PLANS, TERMS), dtype=np.int64)
+        self.PT = np.zeros((PLANS, TERMS + 1), dtype=np.int64)
         self.plan = 0
         self.params = PlanParams()
         self.delay = 0

@@ -20,10 +20,10 @@ def interpolate(e_at):
     return out
 
 
-def im3_terms(p, q, g0, g1):
+def im3_terms(p, q, g0, g1, ortho=0):
     s1 = p * p / 2 ** 13
     t0 = s1 * np.conj(q) / 2 ** (15 - g0)
-    mm = (2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2) / 2 ** 16
+    mm = (2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2) / 2 ** 16 - ortho
     t1 = t0 * mm / 2 ** (14 - g1)
     return t0, t1
 
@@ -35,15 +35,12 @@ def im5_term(p, q, g2):
     return s3 * s2c / 2 ** (17 - g2)
 
 
-def basis(x1, x2, params, orthogonal=None):
+def basis(x1, x2, params):
     zero = np.zeros(len(x1), dtype=complex)
     terms = [zero, zero, zero]
     if params.enable[0] or params.enable[1]:
         p, q = (x2, x1) if params.side[0] else (x1, x2)
-        t0, t1 = im3_terms(p, q, params.gain[0], params.gain[1] & 7)
-        if orthogonal is not None:
-            rho, scale = orthogonal
-            t1 = (t1 - rho * t0) * scale
+        t0, t1 = im3_terms(p, q, params.gain[0], params.gain[1] & 7, params.ortho)
         terms[0] = t0 if params.enable[0] else zero
         terms[1] = t1 if params.enable[1] else zero
     if params.enable[2]:
@@ -125,8 +122,6 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fix
 class FloatBranch(fixed.Branch):
     """Same structure, schedule and control as the bit-exact branch."""
 
-    orthogonal = None   # (rho, scale): T1 <- (T1 - rho T0) scale, comparison only
-
     def _input(self, samples):
         samples = np.array(samples, dtype=np.int64)
         samples[~self.present] = 0
@@ -156,7 +151,7 @@ class FloatBranch(fixed.Branch):
         return interpolate(e_at)
 
     def _basis(self, x1, x2, params):
-        return basis(x1, x2, params, self.orthogonal)
+        return basis(x1, x2, params)
 
     def _nco(self, term, phase):
         return nco(term, phase)
@@ -183,16 +178,14 @@ class FloatBranch(fixed.Branch):
                         lam=self.options.lam, ref_group=ref_group)
 
 
-def run(stimulus, setup, options=None, branches=range(4), orthogonal=None):
-    """Float twin of fixed.run; orthogonal maps a branch to its (rho, scale) for T1."""
-    orthogonal = orthogonal or {}
+def run(stimulus, setup, options=None, branches=range(4)):
+    """Float twin of fixed.run."""
     present = stimulus.presence()
     residual = np.zeros(stimulus.rx.shape[:2], dtype=complex)
     results = {}
     for b in branches:
         branch = FloatBranch(b, stimulus.tx[:, b], stimulus.rx[:, b], fixed.branch_presence(present, b),
                              fixed.branch_events(setup, b), options)
-        branch.orthogonal = orthogonal.get(b)
         branch.simulate()
         residual[:, b] = branch.r
         results[b] = branch

@@ -77,6 +77,8 @@ BANK_STRIDE = 0x1000
 PLANS = 64
 TERMS = 3
 TAPS = 8
+ORTHO_WORD = 3                # plan-table word of the T1 orthogonalization constant
+ORTHO_BITS = 17
 
 
 def shadow_address(branch, term, tap, imag):
@@ -93,6 +95,11 @@ def bank_address(branch, plan, term, tap, imag):
 
 def plan_word(enable, side, gain, word):
     return ((enable & 1) << 31) | ((side & 1) << 30) | ((gain & 0xF) << 24) | (word & 0x3FFFF)
+
+
+def ortho_word(value):
+    """Plan-table word 3: the constant R subtracted from the envelope factor of T1."""
+    return value & ((1 << ORTHO_BITS) - 1)
 
 
 def issue_word(kind, branch, plan, seq):
@@ -119,9 +126,7 @@ def decode_address(addr):
     if PLAN_TABLE_BASE <= addr < PLAN_TABLE_BASE + 4 * PLAN_TABLE_STRIDE:
         branch, offset = divmod(addr - PLAN_TABLE_BASE, PLAN_TABLE_STRIDE)
         plan, term = divmod(offset, 4)
-        if term < TERMS:
-            return ("plan_table", branch, (plan, term))
-        return ("unused", branch, offset)
+        return ("plan_table", branch, (plan, term))
     if BANK_BASE <= addr < BANK_BASE + 4 * BANK_STRIDE:
         branch, offset = divmod(addr - BANK_BASE, BANK_STRIDE)
         index, imag = divmod(offset, 2)

@@ -259,7 +259,27 @@ def _interpolated(samples):
     return out
 
 
-def choose_gains(tx, plan, headroom=0.8):
+ORTHO_SAMPLES = 65536    # carrier samples the host takes rho from
+
+
+def choose_ortho(tx, plan, samples=ORTHO_SAMPLES):
+    """Orthogonalization constant R of T1 (Q4.14) from the first carrier samples.
+
+    rho = <T1, T0> / <T0, T0> is real because T1 is T0 times the real
+    envelope factor, so R is the mean of 2|p|^2 + 3|q|^2 weighted by |T0|^2.
+    For complex Gaussian carriers of powers P1 and P2 it is 6 (P1 + P2).
+    """
+    if not plan.enable[1]:
+        return 0
+    x1, x2 = _interpolated(tx[:samples, 0]), _interpolated(tx[:samples, 1])
+    p, q = (x1, x2) if plan.side[0] == UPPER else (x2, x1)
+    weight = np.abs(p * p * np.conj(q)) ** 2
+    envelope = 2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2
+    rho = np.sum(weight * envelope) / np.sum(weight)
+    return int(min(max(math.floor(rho * (1 << 14) + 0.5), 0), (1 << host.ORTHO_BITS) - 1))
+
+
+def choose_gains(tx, plan, headroom=0.8, ortho=0):
     """Largest g0, g1, g2 that keep every term magnitude below the headroom.
 
     The terms are heavy-tailed (T2 is a fifth power), and a clipped peak costs
@@ -277,16 +297,23 @@ def choose_gains(tx, plan, headroom=0.8):
     p, q = (x1, x2) if plan.side[0] == UPPER else (x2, x1)
     t0 = p * p * np.conj(q)
     gains[0] = shift_for(t0, 0, 15)
-    t1 = t0 * (2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2) * 2.0 ** gains[0]
+    t1 = t0 * (2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2 - ortho / (1 << 14)) * 2.0 ** gains[0]
     gains[1] = shift_for(t1, 0, 7)
     p, q = (x1, x2) if plan.side[2] == UPPER else (x2, x1)
     gains[2] = shift_for(p ** 3 * np.conj(q) ** 2, 0, 15)
     return gains
 
 
-def plan_words(plan, gains):
+def plan_words(plan, gains, ortho=0):
     words = plan.words()
-    return [host.plan_word(plan.enable[t], plan.side[t], gains[t], words[t]) for t in range(3)]
+    return ([host.plan_word(plan.enable[t], plan.side[t], gains[t], words[t]) for t in range(3)]
+            + [host.ortho_word(ortho)])
+
+
+def plan_settings(tx, plan, orthogonal=True):
+    """Gains and R of a plan for the branch's carriers; R = 0 leaves T1 plain."""
+    ortho = choose_ortho(tx, plan) if orthogonal else 0
+    return choose_gains(tx, plan, ortho=ortho), ortho
 
 
 # ----------------------------------------------------------------------------
@@ -304,6 +331,7 @@ class Scenario:
     signals: list                        # BranchSignals per branch
     plans: list                          # per branch: list of FrequencyPlan, plan number = position
     gains: list                          # per branch and plan
+    orthos: list                         # per branch and plan: R of T1
     setup: fixed.Setup = field(default_factory=fixed.Setup)
     sources: list = field(default_factory=list)
     notes: dict = field(default_factory=dict)
@@ -314,21 +342,28 @@ class Scenario:
         return fixed.Stimulus(tx, rx)
 
 
-def build(name, samples, branch_plans, sources):
+def build(name, samples, branch_plans, sources, orthogonal=True):
     """Signals for four branches; branch_plans[b][0] is the plan the PIM is made with."""
-    signals, gains = [], []
+    signals, gains, orthos = [], [], []
     for b in range(4):
         plan = branch_plans[b][0]
         signal = branch_signals(plan, sources[b], samples)
         signals.append(signal)
-        gains.append([choose_gains(signal.tx, p) for p in branch_plans[b]])
-    return Scenario(name, samples, signals, branch_plans, gains, sources=sources)
+        settings = [plan_settings(signal.tx, p, orthogonal) for p in branch_plans[b]]
+        gains.append([g for g, _ in settings])
+        orthos.append([r for _, r in settings])
+    return Scenario(name, samples, signals, branch_plans, gains, orthos, sources=sources)
+
+
+def branch_plan_words(scenario, branch, number):
+    return plan_words(scenario.plans[branch][number], scenario.gains[branch][number],
+                      scenario.orthos[branch][number])
 
 
 def write_plan_tables(scenario, index=0):
     for b in range(4):
-        for number, plan in enumerate(scenario.plans[b]):
-            for t, word in enumerate(plan_words(plan, scenario.gains[b][number])):
+        for number in range(len(scenario.plans[b])):
+            for t, word in enumerate(branch_plan_words(scenario, b, number)):
                 scenario.setup.write(index, host.plan_table_address(b, number, t), word)
 
 
@@ -352,8 +387,8 @@ def fit_coefficients(scenario, branch, plan_number, delay, offsets, start=None, 
     from model import floatmodel
 
     setup = fixed.Setup()
-    for number, plan in enumerate(scenario.plans[branch]):
-        for t, word in enumerate(plan_words(plan, scenario.gains[branch][number])):
+    for number in range(len(scenario.plans[branch])):
+        for t, word in enumerate(branch_plan_words(scenario, branch, number)):
             setup.write(0, host.plan_table_address(branch, number, t), word)
     setup.command(0, host.PLAN_SELECT, branch, plan_number)
     setup.command(0, host.DELAY, branch, data0=delay)
@@ -451,8 +486,8 @@ def ci_short(samples=6144):
 
     program.comment("plan tables")
     for b in range(4):
-        for number, plan in enumerate(branch_plans[b]):
-            for t, word in enumerate(plan_words(plan, scenario.gains[b][number])):
+        for number in range(len(branch_plans[b])):
+            for t, word in enumerate(branch_plan_words(scenario, b, number)):
                 program.write(host.plan_table_address(b, number, t), word)
 
     delays, offsets = [], []

@@ -51,6 +51,7 @@ class ScalarBranch:
         self.PT = {}
         self.plan = 0
         self.par = [(0, 0, 0, 0)] * 3
+        self.ortho = 0
         self.D = 0
         self.O = [0, 0]
         self.force = 1
@@ -80,8 +81,7 @@ class ScalarBranch:
             self.H[t][k] = (old[0], sext(data, 18)) if im else (sext(data, 18), old[1])
         elif 0x1000 + 0x100 * self.b <= addr < 0x1100 + 0x100 * self.b:
             off = addr - (0x1000 + 0x100 * self.b)
-            if off % 4 < 3:
-                self.PT[(off // 4, off % 4)] = data & 0xFFFFFFFF
+            self.PT[(off // 4, off % 4)] = data & 0xFFFFFFFF
         elif 0x4000 + 0x1000 * self.b <= addr < 0x5000 + 0x1000 * self.b:
             off = addr - (0x4000 + 0x1000 * self.b)
             idx, im = off // 2, off % 2
@@ -105,6 +105,7 @@ class ScalarBranch:
                 w = self.PT.get((plan, t), 0)
                 pars.append(((w >> 31) & 1, (w >> 30) & 1, (w >> 24) & 15, w & 0x3FFFF))
             self.par = pars
+            self.ortho = self.PT.get((plan, 3), 0) & 0x1FFFF
         elif kind == 2:
             self.A = [list(row) for row in self.H]
         elif kind == 3:
@@ -147,7 +148,7 @@ class ScalarBranch:
         g0, g1 = self.par[0][2], self.par[1][2] & 7
         s1r, s1i = sat(rnd(a * a - b * b, 13), 18), sat(rnd(2 * a * b, 13), 18)
         t0 = (sat(rnd(s1r * c + s1i * d, 15 - g0), 18), sat(rnd(s1i * c - s1r * d, 15 - g0), 18))
-        mm = sat(rnd(2 * (a * a + b * b) + 3 * (c * c + d * d), 16), 18)
+        mm = sat(rnd(2 * (a * a + b * b) + 3 * (c * c + d * d), 16), 18) - self.ortho
         t1 = (sat(rnd(t0[0] * mm, 14 - g1), 18), sat(rnd(t0[1] * mm, 14 - g1), 18))
         side5 = self.par[2][1]
         p, q = (X2, X1) if side5 else (X1, X2)

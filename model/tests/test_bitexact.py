@@ -34,6 +34,9 @@ def setup_for(branch):
     for plan, row in enumerate(words):
         for term, word in enumerate(row):
             setup.write(0, host.plan_table_address(branch, plan, term), word)
+    # T1 orthogonalization: a typical R on plan 0, the largest on plan 1
+    setup.write(0, host.plan_table_address(branch, 0, host.ORTHO_WORD), host.ortho_word(4424))
+    setup.write(0, host.plan_table_address(branch, 1, host.ORTHO_WORD), 0xFFFE0000 | host.ortho_word(0x1FFFF))
     for term in range(3):
         for tap in range(8):
             for imag in range(2):

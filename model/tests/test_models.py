@@ -105,3 +105,22 @@ def test_300k_samples_run_quickly(short_scenario):
     start = time.time()
     fixed.run(fixed.Stimulus(tx, rx), setup)
     assert time.time() - start < 30
+
+
+def test_orthogonal_t1_is_uncorrelated_with_t0(short_scenario):
+    scenario, _ = short_scenario
+    tx = scenario.signals[0].tx
+    plan = sc.PLANS["im3"]
+    padded = np.concatenate([np.zeros((5, 2, 2), dtype=np.int64), tx])
+    x = [fixed.interpolate(lambda k, c=c: padded[5 - k:len(tx) + 5 - k, c]) for c in range(2)]
+
+    def correlation(orthogonal):
+        gains, ortho = sc.plan_settings(tx, plan, orthogonal)
+        t0, t1 = fixed.im3_terms(x[0], x[1], gains[0], gains[1], ortho)
+        a, b = t0[:, 0] + 1j * t0[:, 1], t1[:, 0] + 1j * t1[:, 1]
+        return ortho, abs(np.vdot(a, b)) / np.sqrt(np.vdot(a, a).real * np.vdot(b, b).real)
+
+    ortho, plain = correlation(False)
+    assert ortho == 0 and plain > 0.8
+    ortho, orthogonal = correlation(True)
+    assert 3000 < ortho < 6000 and orthogonal < 0.05, (ortho, orthogonal)
