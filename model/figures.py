@@ -316,12 +316,16 @@ def git_state():
     return commit + (" (model/ modified)" if dirty else "")
 
 
+# taken when the run starts, so a commit made during a long run is not named
+RUN_COMMIT = None
+
+
 def _header(title, command, seeds):
     return ["# %s" % title, "",
             "| item | value |", "|---|---|",
             "| command | `%s` |" % command,
             "| seeds | %s |" % seeds,
-            "| commit | %s |" % git_state(), ""]
+            "| commit | %s |" % (RUN_COMMIT or git_state()), ""]
 
 
 def _verdict(value, target):
@@ -422,6 +426,8 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=10)
     parser.add_argument("--out", default=os.path.join(ROOT, "runs", "model"))
     args = parser.parse_args(argv)
+    global RUN_COMMIT
+    RUN_COMMIT = git_state()
     command = "python3 -m model.figures " + " ".join(argv if argv is not None else sys.argv[1:])
     os.makedirs(args.out, exist_ok=True)
 
