@@ -218,7 +218,9 @@ Address                             Name           Access  Content
 0x0110 + 0x40 b + 2 (8 t + k) + i   SHADOW         RW      shadow set H, term t, tap k, i = 0 re, 1 im,
                                                            18 bits sign-extended
 0x1000 + 0x100 b + 4 p + t          PLAN_TABLE     RW      enable [31], side [30], gain [27:24], NCO word
-                                                           [17:0] of plan p, term t
+                                                           [17:0] of plan p, term t (0 to 2)
+0x1000 + 0x100 b + 4 p + 3          PLAN_ORTHO     RW      orthogonalization constant R [16:0] of T1 in
+                                                           plan p, 2^14 = 1.0. 0 leaves T1 plain
 0x4000 + 0x1000 b + 2 (24 p + 8 t   BANK           RW      B[p][t][k], i = 0 re, 1 im, 18 bits
 + k) + i                                                   sign-extended. Write to the active plan: status 1
 ==================================  =============  ======  ===============================================

@@ -133,6 +133,7 @@ Interpolated carrier X             16      Q1.15
 Squares s1, s2c, cube s3           18      Q1.17
 Terms T0, T1, T2                   18      Q1.17    after the plan gain
 Envelope factor mm                 18      Q4.14
+Orthogonalization constant R       17      UQ3.14   unsigned, LSB of mm
 NCO table entry C, S               16      Q1.15    32767 = 1.0
 Mixed term v                       18      Q1.17
 FIR input u (basis sample)         18      Q1.17
@@ -195,7 +196,7 @@ frequency.
 Term        Spur   Order  Definition (upper side)
 ==========  =====  =====  ==========================================
 T0          IM3    3      x1^2 x2*
-T1          IM3    5      T0 (2 abs(x1)^2 + 3 abs(x2)^2)
+T1          IM3    5      T0 (2 abs(x1)^2 + 3 abs(x2)^2 - rho)
 T2          IM5    5      x1^3 conj(x2)^2
 ==========  =====  =====  ==========================================
 
@@ -206,7 +207,7 @@ side p = X2 and q = X1. With p = a + jb and q = c + jd, per sub-sample::
     s1    = p^2      s1.re = sat18(rnd(a a - b b, 13))    s1.im = sat18(rnd(2 a b, 13))
     T0raw = s1 q*    re = s1.re c + s1.im d               im = s1.im c - s1.re d
     T0    = sat18(rnd(T0raw, 15 - g0))
-    mm    = sat18(rnd(2 (a a + b b) + 3 (c c + d d), 16))
+    mm    = sat18(rnd(2 (a a + b b) + 3 (c c + d d), 16)) - R
     T1    = sat18(rnd(T0 mm, 14 - g1))
     s3    = sat18(rnd(s1 p, 15))
     s2c   = (q*)^2   s2c.re = sat18(rnd(c c - d d, 13))   s2c.im = sat18(rnd(-2 c d, 13))
@@ -217,6 +218,34 @@ For T2, p and q follow T2's own side bit. The plan gains g0 and g2 (0 to
 15) and the relative gain g1 (0 to 7) scale each term to the 18-bit range
 for the carrier level in use. A term that its plan disables is zero from
 here on.
+
+T1 is orthogonalized against T0 as in the thesis, Section 2.3 (Equation
+2.11), by subtracting its projection rho T0 with rho = <T1, T0> / <T0,
+T0>. T1 is T0 times the real envelope factor, so rho is real and equals
+the mean of that factor weighted by abs(T0)^2. The projection is
+therefore removed by subtracting the constant R from mm before the
+product, which needs one 18-bit subtraction and no multiplier. R is word 3
+of the plan in the plan table, 17 bits unsigned with the LSB of mm (2^-14
+of full-scale power). mm lies in 0 to 2^17 - 1, so mm - R always fits 18
+bits and is not saturated. R = 0 gives the plain T1 of the thesis,
+Equation 2.6.
+
+The host computes R for each plan from its transmit carriers::
+
+    R = floor(2^14 sum(abs(T0)^2 m) / sum(abs(T0)^2) + 1/2)     m = 2 abs(p)^2 + 3 abs(q)^2
+
+with p, q and T0 in full-scale units at the sub-sample rate. For complex
+Gaussian carriers of powers P1 and P2 this is 6 (P1 + P2) 2^14, about
+4,400 for two carriers at -16.5 dBFS. The gain g1 is chosen for T1 with R
+applied, because the orthogonal part has a lower peak than T1. The
+scenario generator takes R from the first 65,536 samples of the carriers.
+
+R is a plan register and not computed in the branch. The projection
+depends only on the carrier levels and statistics of the plan, which the
+host knows, and the thesis notes that it can be held in a table. An
+on-line estimate would need a running correlation and a divider in every
+branch, and a rho that moves while the LMS runs changes the meaning of the
+coefficients that are already trained.
 
 NCO
 ---
@@ -267,7 +296,7 @@ Coefficient Storage and Frequency Plans
 =======================================
 
 A frequency plan holds, per term, an enable bit, the side bit, the gain
-and the 18-bit NCO word. Each branch has a plan table PT of 64 plans and a
+and the 18-bit NCO word, and the orthogonalization constant R of T1. Each branch has a plan table PT of 64 plans and a
 coefficient bank B in SRAM of 64 plans x 3 terms x 8 taps. The bank is the
 store of the plans, not the FIR's source: its single read port gives eight
 words per sample and the FIR needs 24. The FIR reads the active set A of
@@ -377,10 +406,13 @@ rounding. A first draft with Es = E >> 24, a reciprocal of 2^34 and the
 gradient rounded by 16 bits clipped the step in every block of such a plan
 and missed both model targets (section `Model Figures`_).
 
-T1 is not orthogonalized against T0 (thesis Section 2.3, Equation 2.11).
-The model figures show the canceller meets its suppression target over
-the measurement span without it. Orthogonalization raises the worst
-window of the IM3 plan, which is listed as a known weakness.
+The basis generator orthogonalizes T1 against T0 (section `Basis
+Generator`_). The plain T1 has a correlation of about 0.92 with T0, so
+the normalized update converges slowly along their difference, and the
+worst 16,384-sample window of the im3 plan falls to 22.9 dB. With R set
+for the carriers the correlation is below 0.001 in the model test, and
+every window of every plan meets 25 dB after convergence (section `Model
+Figures`_).
 
 A block is valid when all of the following hold from n0 - 7 to A_j: the
 global and the branch LMS enables are set and unchanged, the branch is not
@@ -771,7 +803,7 @@ Memory                             Per         Size                    Ports
 =================================  ==========  ======================  ========
 Carrier delay line                 carrier     1,024 x 32              1R1W
 Coefficient bank                   branch      1,536 x 36              1R1W
-Plan table                         branch      192 x 24                1R1W
+Plan table                         branch      256 x 24                1R1W
 NCO table                          branch      1,024 x 32              ROM, 2R
 LMS capture, double buffered       engine      2 x (L + 7) x 3 x 36    1R1W
                                                and 2 x L x 32
