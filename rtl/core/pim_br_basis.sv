@@ -18,6 +18,7 @@ module pim_br_basis (
     input  logic [3:0]  gain0,
     input  logic [2:0]  gain1,
     input  logic [3:0]  gain2,
+    input  logic [16:0] ortho,
 
     // terms {re, im}, loaded at phase 0 (even) and 4 (odd), held four cycles
     output logic [35:0] term [3]
@@ -40,11 +41,12 @@ module pim_br_basis (
         logic [3:0] gain0;
         logic [2:0] gain1;
         logic [3:0] gain2;
+        logic [16:0] ortho;
     } param_t;
 
     param_t param_in;
 
-    assign param_in = {enable, side_im3, side_im5, gain0, gain1, gain2};
+    assign param_in = {enable, side_im3, side_im5, gain0, gain1, gain2, ortho};
 
     // ------------------------------------------------------------------------
     // Multipliers
@@ -134,6 +136,7 @@ module pim_br_basis (
     logic        [3:0]  gain0_1;
     logic        [2:0]  gain1_1;
     logic        [3:0]  gain2_1;
+    logic        [16:0] ortho1;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -153,6 +156,7 @@ module pim_br_basis (
             gain0_1 <= '0;
             gain1_1 <= '0;
             gain2_1 <= '0;
+            ortho1  <= '0;
         end else if (load) begin
             if (param0.side_im3) begin
                 {s1a_re, s1a_im} <= {sq_re, sq_im};
@@ -178,6 +182,7 @@ module pim_br_basis (
             gain0_1 <= param0.gain0;
             gain1_1 <= param0.gain1;
             gain2_1 <= param0.gain2;
+            ortho1  <= param0.ortho;
         end
 
     // mm = sat18(rnd(2|p|^2 + 3|q|^2, 16)): sum in cycle 0, rounding in 1
@@ -250,11 +255,12 @@ module pim_br_basis (
             gain1_2 <= '0;
             gain2_2 <= '0;
         end else if (load) begin
+            // mm and R both lie in 0 to 2^17 - 1, so mm - R needs no saturation
             t0_2_re <= b_round_re;
             t0_2_im <= b_round_im;
             s2c2_re <= s2c1_re;
             s2c2_im <= s2c1_im;
-            mm2     <= mm1;
+            mm2     <= mm1 - $signed({1'b0, ortho1});
             enable2 <= enable1;
             gain1_2 <= gain1_1;
             gain2_2 <= gain2_1;

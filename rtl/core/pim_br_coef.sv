@@ -140,7 +140,7 @@ module pim_br_coef
             decode_area = AREA_REG;
         else if (bus_addr >= 16'h0010 && bus_addr <= 16'h003F)
             decode_area = AREA_SHADOW;
-        else if (bus_addr[15:8] == 8'h10 && bus_addr[1:0] != 2'd3)
+        else if (bus_addr[15:8] == 8'h10)
             decode_area = AREA_TABLE;
         else if (bus_addr[15:12] == 4'h4 && bus_addr[11:1] < 11'd1536)
             decode_area = AREA_BANK;
@@ -154,7 +154,7 @@ module pim_br_coef
     assign mem_term       = (area == AREA_BANK) ? bank_term : shadow_index[4:3];
     assign mem_tap        = (area == AREA_BANK) ? bank_index[2:0] : shadow_index[2:0];
     assign mem_bank_addr  = {bank_plan, bank_index[2:0]};
-    assign mem_table_addr = {req_addr[7:2], 1'b0} + {2'b0, req_addr[7:2]} + {6'b0, req_addr[1:0]};
+    assign mem_table_addr = req_addr[7:0];
 
     // ------------------------------------------------------------------------
     // Host state machine, read-modify-write on the 36-bit words
@@ -194,7 +194,11 @@ module pim_br_coef
                         area      <= decode_area;
                         req_we    <= bus_we;
                         req_addr  <= bus_addr[11:0];
-                        req_wdata <= {bus_wdata[31:30], bus_wdata[27:24], bus_wdata[17:0]};
+                        // word 3 of a plan holds R alone
+                        if (bus_addr[15:8] == 8'h10 && bus_addr[1:0] == 2'd3)
+                            req_wdata <= {7'b0, bus_wdata[16:0]};
+                        else
+                            req_wdata <= {bus_wdata[31:30], bus_wdata[27:24], bus_wdata[17:0]};
                         if (decode_area == AREA_REG || decode_area == AREA_BAD)
                             state <= HOST_REPLY;
                         else
@@ -217,6 +221,8 @@ module pim_br_coef
                     state   <= HOST_IDLE;
                     if (req_we)
                         bus_rdata <= '0;
+                    else if (area == AREA_TABLE && req_addr[1:0] == 2'd3)
+                        bus_rdata <= {15'b0, pt_rdata[16:0]};
                     else if (area == AREA_TABLE)
                         bus_rdata <= {pt_rdata[23:22], 2'b0, pt_rdata[21:18], 6'b0, pt_rdata[17:0]};
                     else
@@ -325,14 +331,14 @@ module pim_br_coef
     end
 
     // ------------------------------------------------------------------------
-    // Plan table, word 3 p + t of {en, side, gain, W}
+    // Plan table, word 4 p + t of {en, side, gain, W}, word 4 p + 3 of R
     // ------------------------------------------------------------------------
 
     logic table_re;
 
     assign table_re = pt_cmd_re || (area == AREA_TABLE && host_re);
 
-    cell_sram_1r1w #(.DEPTH(192), .WIDTH(24)) u_table (
+    cell_sram_1r1w #(.DEPTH(256), .WIDTH(24)) u_table (
         .clk   (clk),
         .we    (area == AREA_TABLE && host_we),
         .waddr (mem_table_addr),

@@ -58,6 +58,7 @@ module pim_br_ctrl
     output logic [2:0]    gain1,
     output logic [3:0]    gain2,
     output logic [17:0]   word [3],
+    output logic [16:0]   ortho,
 
     // active-set update of sample n - 2, for the FIR window of n - 3
     output update_t       update_next,
@@ -74,7 +75,7 @@ module pim_br_ctrl
     logic [31:0]   due_index [6];
     logic          plan_is_select;
     logic [5:0]    plan_target;
-    logic [23:0]   plan_words [3];
+    logic [23:0]   plan_words [4];
     logic [DW-1:0] delay_value;
     logic [17:0]   phase3_value, phase5_value;
     logic          force_value;
@@ -112,11 +113,11 @@ module pim_br_ctrl
         assign due[c] = tick && pending[c] && ($signed(index - due_index[c]) >= 0);
     end
 
-    // plan-table words 3 p + t, read in the three cycles after the command
+    // plan-table words 4 p + t, read in the four cycles after the command
     logic [2:0] table_step;
 
-    assign pt_cmd_re   = (table_step >= 3'd1) && (table_step <= 3'd3);
-    assign pt_cmd_addr = {plan_target, 1'b0} + {2'b0, plan_target} + 8'(table_step - 3'd1);
+    assign pt_cmd_re   = (table_step >= 3'd1) && (table_step <= 3'd4);
+    assign pt_cmd_addr = {plan_target, 2'(table_step - 3'd1)};
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -131,7 +132,7 @@ module pim_br_ctrl
             table_step     <= '0;
             for (int c = 0; c < 6; c++)
                 due_index[c] <= '0;
-            for (int t = 0; t < 3; t++)
+            for (int t = 0; t < 4; t++)
                 plan_words[t] <= '0;
         end else begin
             pending <= pending & ~due;
@@ -159,7 +160,7 @@ module pim_br_ctrl
             if (cmd_valid && cmd_type == CMD_PLAN_SELECT)
                 table_step <= 3'd1;
             else if (table_step != '0)
-                table_step <= (table_step == 3'd4) ? 3'd0 : table_step + 1'b1;
+                table_step <= (table_step == 3'd5) ? 3'd0 : table_step + 1'b1;
 
             if (table_step >= 3'd2)
                 plan_words[2'(table_step - 3'd2)] <= pt_rdata;
@@ -187,7 +188,7 @@ module pim_br_ctrl
 
     assign lms_block_ok = tick && ok_now;
 
-    logic [23:0] params [3];
+    logic [23:0] params [4];
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -200,7 +201,7 @@ module pim_br_ctrl
             present      <= 1'b0;
             bypass       <= 1'b1;
             run          <= '0;
-            for (int t = 0; t < 3; t++)
+            for (int t = 0; t < 4; t++)
                 params[t] <= '0;
         end else if (tick) begin
             delay        <= delay_now;
@@ -215,7 +216,7 @@ module pim_br_ctrl
             end
             if (select_now) begin
                 plan <= plan_target;
-                for (int t = 0; t < 3; t++)
+                for (int t = 0; t < 4; t++)
                     params[t] <= plan_words[t];
             end
         end
@@ -226,6 +227,7 @@ module pim_br_ctrl
     assign gain0    = params[0][21:18];
     assign gain1    = params[1][20:18];
     assign gain2    = params[2][21:18];
+    assign ortho    = params[3][16:0];
 
     for (genvar t = 0; t < 3; t++) begin : g_word
         assign word[t] = params[t][17:0];

@@ -106,6 +106,7 @@ module pim_branch
     logic [3:0]    gain0, gain2;
     logic [2:0]    gain1;
     logic [17:0]   word [3];
+    logic [16:0]   ortho;
     update_t       update_next;
     logic          hold;
     logic          pt_cmd_re;
@@ -153,6 +154,7 @@ module pim_branch
         .gain1             (gain1),
         .gain2             (gain2),
         .word              (word),
+        .ortho             (ortho),
         .update_next       (update_next),
         .hold              (hold)
     );
@@ -205,6 +207,7 @@ module pim_branch
         .gain0    (gain0),
         .gain1    (gain1),
         .gain2    (gain2),
+        .ortho    (ortho),
         .term     (term)
     );
 

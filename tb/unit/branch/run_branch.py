@@ -123,15 +123,18 @@ def build_case(samples, seed, scale):
     plan_signal = scenario.PLANS["three_nco"]
     source = scenario.PimSource(seed=seed)
     signals = scenario.branch_signals(plan_signal, source, samples)
-    gains = scenario.choose_gains(signals.tx, plan_signal)
+    gains, ortho = scenario.plan_settings(signals.tx, plan_signal)
     delay = scenario.nominal_delay(source)
 
-    # plan 1: the scenario's three-NCO plan; plan 2: lower sides; plan 3:
-    # IM5 upper with T1 on and gains at their ends
+    # plan 1: the scenario's three-NCO plan with its R; plan 2: lower sides
+    # and the largest R; plan 3: IM5 upper with T1 on, gains at their ends
+    # and R written with its reserved bits set
     words = {
-        1: scenario.plan_words(plan_signal, gains),
-        2: [host.plan_word(1, 1, 9, 0x12345), host.plan_word(1, 0, 15, 0x00F00), host.plan_word(1, 1, 3, 0x3FFC0)],
-        3: [host.plan_word(0, 0, 0, 0x20000), host.plan_word(1, 1, 7, 0x1FFFF), host.plan_word(1, 0, 15, 0x01000)],
+        1: scenario.plan_words(plan_signal, gains, ortho),
+        2: [host.plan_word(1, 1, 9, 0x12345), host.plan_word(1, 0, 15, 0x00F00), host.plan_word(1, 1, 3, 0x3FFC0),
+            host.ortho_word(0x1FFFF)],
+        3: [host.plan_word(0, 0, 0, 0x20000), host.plan_word(1, 1, 7, 0x1FFFF), host.plan_word(1, 0, 15, 0x01000),
+            0xFFFE1234],
     }
     banks = {p: random_coefficients(rng, scale) for p in (1, 2, 3)}
     shadow_a = random_coefficients(rng, scale // 2)
@@ -147,7 +150,7 @@ def build_case(samples, seed, scale):
     # setup through the branch bus
     s = 2
     for p in (1, 2, 3):
-        for t in range(3):
+        for t in range(4):
             plan.bus_write(s, host.plan_table_address(BRANCH, p, t), words[p][t])
     for p in (1, 2, 3):
         for t in range(3):
@@ -161,7 +164,8 @@ def build_case(samples, seed, scale):
     plan.bus_read(s, host.plan_table_address(BRANCH, 2, 2), words[2][2] & 0xCF03FFFF)
     plan.bus_read(s, host.shadow_address(BRANCH, 1, 5, 1), sign_word(int(shadow_a[1, 5, 1])))
     plan.bus_read(s, host.bank_address(BRANCH, 3, 2, 7, 0), sign_word(int(banks[3][2, 7, 0])))
-    plan.bus_read(s, host.plan_table_address(BRANCH, 0, 3), None, error=True)
+    plan.bus_read(s, host.plan_table_address(BRANCH, 1, 3), ortho)
+    plan.bus_read(s, host.plan_table_address(BRANCH, 3, 3), 0x1234)
     plan.bus_read(s, None, None, error=True, local=0x0005)
     plan.bus_write(s, host.BRANCH_BASE, 7, error=True)
 
