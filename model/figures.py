@@ -149,7 +149,7 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
         results[variant] = {
             "fixed": measure_branches(scenario, res_fixed, start, samples),
             "float": measure_branches(scenario, res_float, start, samples),
-            "settled": settling(scenario, res_fixed, LMS_AT, samples),
+            "settled": settling(scenario, res_fixed, start - (start - LMS_AT) // WINDOW * WINDOW, samples),
             "estimates": [models[b].est_log[0] for b in range(4)],
             "gains": [scenario.gains[b][0] if orthogonal else plain[b][0] for b in range(4)],
             "orthos": [scenario.orthos[b][0] if orthogonal else 0 for b in range(4)],
@@ -341,7 +341,7 @@ def record_suppression(plan_name, results, command, seed, samples, drift_period)
         "PIM power over the residual PIM power in the whole measurement span, with the worst %d-sample window "
         "after it." % (drift_period, LMS_AT, samples, MEASURE_SAMPLES, WINDOW), "",
         "The table below lists the figures per variant and branch. Settled is the first window start from "
-        "which every window of the fixed-point run meets 25 dB.", "",
+        "which every window of the fixed-point run meets 25 dB, on the grid of the measurement windows.", "",
         "| variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window "
         "| within 0.5 dB | settled at |",
         "|---|---|---|---|---|---|---|---|---|"]
