@@ -296,8 +296,9 @@ Coefficient Storage and Frequency Plans
 =======================================
 
 A frequency plan holds, per term, an enable bit, the side bit, the gain
-and the 18-bit NCO word, and the orthogonalization constant R of T1. Each branch has a plan table PT of 64 plans and a
-coefficient bank B in SRAM of 64 plans x 3 terms x 8 taps. The bank is the
+and the 18-bit NCO word, and the orthogonalization constant R of T1. Each
+branch has a plan table PT of 64 plans and a coefficient bank B in SRAM
+of 64 plans x 3 terms x 8 taps. The bank is the
 store of the plans, not the FIR's source: its single read port gives eight
 words per sample and the FIR needs 24. The FIR reads the active set A of
 24 coefficients. The host writes a shadow set H. A and H are swapped or
@@ -1003,8 +1004,8 @@ output slack to 0.7 ns.
 Model Figures
 =============
 
-.. The figures below come from the model runs in runs/model/, commit 170213a
-   (suppression, drift, orthogonal) and 3208860 (review cases).
+.. The figures below come from the model runs in runs/model/, commit 65f8488
+   (suppression, drift) and 082d9b0 (review cases).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -1012,31 +1013,37 @@ MS/s, a PIM source in the Parallel Hammerstein form of the thesis, Section
 2.2 (orders 3 and 5 with memory) at -40 dBFS in the receive channel, with
 coefficients that drift by 10 % in amplitude and 0.25 rad in phase over
 2^20 samples, a passive delay with a fractional part, a phase and receive
-noise at -80 dBFS. The canceller converges from zero coefficients with
-LMS_MU = 0xE000. The figure is the PIM power over the residual PIM power in
-the receive channel over the last 393,216 of 1,310,720 samples, with the
-worst 16,384-sample window after it. Each run record gives its command,
-seeds and commit.
+noise at -80 dBFS. The estimate is requested at sample 2,048, and the
+canceller converges from zero coefficients with LMS_MU = 0xE000 from
+sample 18,496 on. Convergence is taken to end at sample 917,504. The
+figure is the PIM power over the residual PIM power in the receive
+channel from there to the end of the 1,310,720-sample run, with the worst
+of its 24 windows of 16,384 samples after it. Each run record gives its
+command, seeds and commit.
 
 The smallest figure of the four branches per plan is listed below.
 
 ===========  ==============================  ===========  ============  ===================
 Plan         Terms in the receive channel    Fixed point  Worst window  Fixed minus float
 ===========  ==============================  ===========  ============  ===================
-im3          T0, T1                          27.6 dB      22.9 dB       -0.04 dB or better
+im3          T0, T1                          30.8 dB      28.2 dB       -0.11 dB or better
 im5          T2                              37.2 dB      34.0 dB       -0.05 dB or better
-im3im5       T0, T1, T2 (three NCO words)    29.4 dB      26.5 dB       -0.09 dB or better
+im3im5       T0, T1, T2 (three NCO words)    32.7 dB      30.9 dB       -0.08 dB or better
 ===========  ==============================  ===========  ============  ===================
 
-Every branch of every plan meets the 25 dB target over the span, and the
-fixed-point model stays within 0.5 dB of the floating-point twin. The
-worst window of the im3 plan (branch 2, 22.9 dB) is under 25 dB. With the
-PIM drifting four times faster, the im3 plan gives 26.2 to 27.1 dB over
-the span and 22.2 to 24.3 dB in its worst windows, and with the LMS
-stopped at the start of the measurement 15.1 to 18.2 dB, so tracking is
-what holds the figure. Orthogonalizing T1 against T0 in the floating-point
-model raises the smallest worst window of the im3 plan from 22.9 to 28.2
-dB (``runs/model/orthogonal_im3.md``). It is listed as an open item.
+Every branch of every plan meets the 25 dB target over the span and in
+every window, and the fixed-point model stays within 0.5 dB of the
+floating-point twin. In these runs every window from sample 688,128 on
+meets 25 dB. With T1 plain (R = 0) the im3 plan gives 27.6 dB over the
+span and 22.9 dB in its worst window (branch 2), and im3im5 26.5 dB in
+its worst window.
+
+With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.9
+dB over the span and 24.1 to 27.1 dB in its worst windows (22.2 to 24.3
+dB with T1 plain), so branch 0 misses 25 dB in one window by 0.9 dB.
+im3im5 gives 25.0 to 28.0 dB in its worst windows. With the LMS stopped
+at the start of the measurement both plans fall to 14.4 to 18.0 dB, so
+tracking is what holds the figure.
 
 The first draft of the LMS scaling and an estimator that placed the peak
 at FIR tap 0 missed both targets, with 21.3 dB on im3, 14.1 dB on im5 and
@@ -1052,9 +1059,9 @@ Plan with T2 only                            locks on T2 at the right delay; aft
                                              the delay, offsets and coefficients are held, the
                                              branch leaves bypass at once and the retry 4,096
                                              samples later locks again
-Return to a plan after 1,008 samples         50.9 dB before, 50.6 dB after; a phase accumulator
+Return to a plan after 1,008 samples         50.6 dB before, 50.5 dB after; a phase accumulator
                                              would give -6.0 dB
-IM3 and IM5 in band, path one sample longer  IM3 24.4 dB and IM5 28.7 dB after the estimate with
+IM3 and IM5 in band, path one sample longer  IM3 24.3 dB and IM5 28.5 dB after the estimate with
                                              separate offsets; with one common offset IM5 is
                                              -4.8 dB, worse than bypass
 ===========================================  ======================================================

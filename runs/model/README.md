@@ -1,34 +1,40 @@
 # Model figures
 
-The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit. `make model-figures` runs all of them (about 30 minutes in sequence).
+The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them (about 15 minutes in sequence).
 
 ## 1 Scenario
 
-Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift record). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples. The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, over the last 393,216 samples of a 1,310,720-sample run.
+Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples. The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
 
-The plans are listed below.
+The estimate is requested at sample 2,048 and the LMS starts at sample 18,496. Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
 
-| plan | carriers (MHz) | carrier bandwidth | spur in the channel | terms |
-|---|---|---|---|---|
-| im3 | +17.1, -17.1 | 2.7 MHz | IM3 upper, 1.5 MHz below centre | T0, T1 |
-| im5 | +17.1, -17.1 | 2.7 MHz | IM5 upper, 1.2 MHz above centre | T2 |
-| im3im5 | +4.995, -4.995 | 1.8 MHz | IM3 at -5 MHz and IM5 at +5 MHz | T0, T1, T2 |
-| three_nco | as im3im5 | 1.8 MHz | T1 moved 480 kHz off its spur | datapath test only |
+The plans are listed below. R is the orthogonalization constant of T1 that the scenario takes from the first 65,536 carrier samples of each branch.
+
+| plan | carriers (MHz) | carrier bandwidth | spur in the channel | terms | R |
+|---|---|---|---|---|---|
+| im3 | +17.1, -17.1 | 2.7 MHz | IM3 upper, 1.5 MHz below centre | T0, T1 | 4,188 to 4,506 |
+| im5 | +17.1, -17.1 | 2.7 MHz | IM5 upper, 1.2 MHz above centre | T2 | none |
+| im3im5 | +4.995, -4.995 | 1.8 MHz | IM3 at -5 MHz and IM5 at +5 MHz | T0, T1, T2 | 4,197 to 4,578 |
+| three_nco | as im3im5 | 1.8 MHz | T1 moved 480 kHz off its spur | datapath test only | |
 
 ## 2 Results
 
-The table below gives the smallest figure over the four branches for each plan. "Specification" is the model as specified. "Proposed" places the estimator's correlation peak at FIR tap 3 and widens the LMS normalization and gradient (section 3).
+The table below gives the smallest figure over the four branches for each plan and variant. "Specification" is the model as specified, with T1 orthogonalized against T0. "t1_plain" is the same with R = 0, which was the specification before T1 was orthogonalized. "Plan" is the first draft of the LMS scaling and the estimator rule, with T1 plain.
 
 | plan | variant | fixed, span (dB) | fixed, worst 16k window (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|
-| im3 | specification | 21.3 | 16.9 | 3.24 |
-| im3 | proposed | 27.6 | 22.9 | 0.04 |
-| im5 | specification | 14.1 | 12.7 | 15.73 |
-| im5 | proposed | 37.2 | 34.0 | 0.05 |
-| im3im5 | specification | 23.0 | 20.5 | 2.83 |
-| im3im5 | proposed | 29.4 | 26.5 | 0.09 |
+| im3 | specification | 30.8 | 28.2 | 0.11 |
+| im3 | t1_plain | 27.6 | 22.9 | 0.04 |
+| im3 | plan | 21.3 | 16.9 | 3.24 |
+| im5 | specification | 37.2 | 34.0 | 0.05 |
+| im5 | plan | 14.1 | 12.7 | 15.73 |
+| im3im5 | specification | 32.7 | 30.9 | 0.08 |
+| im3im5 | t1_plain | 29.4 | 26.5 | 0.09 |
+| im3im5 | plan | 23.0 | 20.5 | 2.83 |
 
-As specified, the model misses both targets: suppression falls to 14.1 dB (im5) and the fixed-point model trails the floating-point one by up to 15.7 dB. With both changes of section 3, every branch of every plan meets 25 dB over the measurement span, and fixed point stays within 0.09 dB of floating point. The worst 16,384-sample window still drops to 22.9 dB on im3 (branches 2 and 3). In the drift record, with four times faster drift, the span figures are 26.2 to 27.1 dB and the worst windows 22.2 to 24.3 dB. Stopping the LMS where the measurement starts gives 15.1 to 18.2 dB, so tracking is what holds the figure.
+Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.11 dB of floating point. In the specification rows every window from sample 688,128 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
+
+The records were rerun for this change. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
 
 ## 3 Causes and fixes
 
@@ -43,14 +49,25 @@ The second cause is the LMS arithmetic. With Es = E >> 24, the reciprocal floor(
 
 Rows peak_tap_3 and lms_precision in the suppression records show each change alone.
 
-## 4 T1 orthogonalization
+The third cause is the correlation of the two IM3 terms. T1 is T0 times the envelope factor 2|p|^2 + 3|q|^2, whose mean is about 0.27 at these carrier levels, so the plain T1 has a correlation of about 0.92 with T0. The normalized update moves along the small uncorrelated remainder slowly, and when the drift turns, the worst window falls to 22.9 dB (im3, branch 2). Subtracting R from the envelope factor removes the projection of T1 on T0 (thesis, Section 2.3, Equation 2.11). On im3 the span figures change by -0.2 to +6.5 dB per branch and the smallest worst window rises from 22.9 to 28.2 dB. On im3im5 the smallest worst window rises from 26.5 to 30.9 dB.
 
-The orthogonal records compare T1 with T1' = (T1 - rho T0) s in the floating-point model (proposed variant, rho about 0.27, s the power of two that fills the range). Without orthogonalization the span target is met (27.6 dB worst branch on im3, 29.4 dB on im3im5). With it, the im3 figures rise by up to 6.4 dB (branch 3, 27.7 to 34.1 dB) and the smallest worst window rises from 22.9 to 28.2 dB. On im3im5 the smallest worst window rises from 26.5 to 30.8 dB. The decision not to orthogonalize T1 therefore holds for the span figure only. Meeting 25 dB window by window on the IM3 plans needs the orthogonalized T1, and rho would then be a plan-table parameter.
+## 4 Faster drift
+
+The drift records repeat im3 and im3im5 with the PIM drifting four times faster (period 2^18 samples), and with the LMS stopped where the measurement starts (period 2^20). The table below gives the range over the four branches.
+
+| plan | variant | span (dB) | worst window (dB) | LMS stopped, span (dB) |
+|---|---|---|---|---|
+| im3 | specification | 26.8 to 29.9 | 24.1 to 27.1 | 15.3 to 18.0 |
+| im3 | t1_plain | 26.2 to 27.1 | 22.2 to 24.3 | 15.1 to 18.2 |
+| im3im5 | specification | 28.9 to 30.7 | 25.0 to 28.0 | 14.4 to 17.0 |
+| im3im5 | t1_plain | 28.4 to 29.1 | 21.7 to 25.7 | 14.3 to 16.9 |
+
+With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and im3im5 branch 2 meets it with no margin (25.0 dB). The same branch gives 28.2 dB at the specification's drift, so the loss is tracking lag: each branch's LMS updates once every 1,024 samples. No change of the LMS step was tried.
 
 ## 5 Review cases
 
-review_cases.md covers three cases. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.9 dB before, 50.6 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (24.3 and 29.0 dB before the LMS acts), while one common offset leaves IM5 at -4.8 dB. The 2 to 4 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples.
+review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (24.3 and 28.5 dB after the second estimate, before the LMS acts), while one common offset leaves IM5 at -4.8 dB. The 2 to 4 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples.
 
 ## 6 Not run
 
-The fixed-point model has no orthogonalized T1, so the orthogonalization figures are floating-point only. The drift record was run for im3 only. No run combines the four-times-faster drift with orthogonalization.
+R is taken from the branch's own carriers. No run gives a plan an R computed for other carrier levels, so the loss from a mismatched R is not known. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan.

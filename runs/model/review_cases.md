@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures review` |
 | seeds | 31, 32, 33 |
-| commit | 3208860 |
+| commit | 082d9b0 |
 
 ## 1 Plan with T2 only
 
@@ -30,8 +30,8 @@ The table below compares the absolute-index NCO with a phase accumulator.
 
 | NCO | before switch dB | after return dB | A restored |
 |---|---|---|---|
-| absolute | 50.9 | 50.6 | yes |
-| accumulator | 50.9 | -6.0 | yes |
+| absolute | 50.6 | 50.5 | yes |
+| accumulator | 50.6 | -6.0 | yes |
 
 ## 3 IM3 and IM5 in band, path one sample longer
 
@@ -41,5 +41,5 @@ The table below gives the suppression per spur before the change and after the s
 
 | offsets | second estimate k | IM3 before dB | IM3 after dB | IM5 before dB | IM5 after dB | IM3 offset error deg | IM5 offset error deg |
 |---|---|---|---|---|---|---|---|
-| separate | 4 | 50.9 | 24.4 | 37.1 | 28.7 | 3.6 | 2.1 |
-| common | 4 | 50.8 | 24.4 | 36.8 | -4.8 | 3.6 | 120.7 |
+| separate | 4 | 50.9 | 24.3 | 37.1 | 28.5 | 3.6 | 2.1 |
+| common | 4 | 50.9 | 24.4 | 37.2 | -4.8 | 3.6 | 120.7 |
