@@ -109,7 +109,7 @@ def _square(p):
 def im3_terms(p, q, g0, g1, ortho=0):
     """T0 = p^2 conj(q) and T1 = T0 (2|p|^2 + 3|q|^2 - R), both Q1.17.
 
-    R (Q4.14, 0 to 2^17 - 1) is the plan's orthogonalization constant, so T1
+    R (UQ3.14, 0 to 2^17 - 1) is the plan's orthogonalization constant, so T1
     is T1 - rho T0 with rho = R 2^(g1 - 14) in the units of the two terms.
     """
     a, b = p[:, 0], p[:, 1]

@@ -263,7 +263,7 @@ ORTHO_SAMPLES = 65536    # carrier samples the host takes rho from
 
 
 def choose_ortho(tx, plan, samples=ORTHO_SAMPLES):
-    """Orthogonalization constant R of T1 (Q4.14) from the first carrier samples.
+    """Orthogonalization constant R of T1 (UQ3.14) from the first carrier samples.
 
     rho = <T1, T0> / <T0, T0> is real because T1 is T0 times the real
     envelope factor, so R is the mean of 2|p|^2 + 3|q|^2 weighted by |T0|^2.
