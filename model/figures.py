@@ -159,6 +159,56 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
 
 
 # ----------------------------------------------------------------------------
+# Carrier level step: R set for the first level, kept, or updated by the host
+# ----------------------------------------------------------------------------
+
+LEVEL_STEP_AT = 458752
+LEVEL_UPDATE_AT = LEVEL_STEP_AT + 64
+
+
+def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10):
+    """Both carriers of every branch change level by step_db at LEVEL_STEP_AT.
+
+    "specification" keeps the R of the first level, "r_updated" has the host
+    write the R of the new level into the plan table and select the plan
+    again, and "t1_plain" has R = 0 throughout. Gains are kept in all three.
+    """
+    plan = sc.PLANS[plan_name]
+    sources = sources_for(seed, level_step_at=LEVEL_STEP_AT, level_step_db=step_db)
+    scenario = sc.build("level_" + plan_name, samples, [[plan]] * 4, sources)
+    plain = [sc.plan_settings(scenario.signals[b].tx, plan, orthogonal=False) for b in range(4)]
+    later = [sc.choose_ortho(scenario.signals[b].tx[LEVEL_STEP_AT:], plan) for b in range(4)]
+    sc.write_plan_tables(scenario)
+    sc.write_lms_registers(scenario, mu=LMS_MU)
+    start_branches(scenario, sources)
+
+    start = samples - MEASURE_SAMPLES
+    results = {}
+    for variant in ("specification", "r_updated", "t1_plain"):
+        base = "t1_plain" if variant == "t1_plain" else "specification"
+        setup = _variant_setup(scenario, base, plain)
+        if variant == "r_updated":
+            for b in range(4):
+                setup.write(LEVEL_UPDATE_AT, host.plan_table_address(b, 0, host.ORTHO_WORD),
+                            host.ortho_word(later[b]))
+                setup.command(LEVEL_UPDATE_AT + 8, host.PLAN_SELECT, b, 0)
+        options = options_for(base)
+        res_fixed, models = fixed.run(scenario.stimulus(), setup, options)
+        res_float, _ = floatmodel.run(scenario.stimulus(), setup, options)
+        results[variant] = {
+            "fixed": measure_branches(scenario, res_fixed, start, samples),
+            "float": measure_branches(scenario, res_float, start, samples),
+            "settled": settling(scenario, res_fixed, start - (start - LMS_AT) // WINDOW * WINDOW, samples),
+            "estimates": [models[b].est_log[0] for b in range(4)],
+            "gains": [scenario.gains[b][0] if base == "specification" else plain[b][0] for b in range(4)],
+            "orthos": ([later[b] for b in range(4)] if variant == "r_updated"
+                       else [scenario.orthos[b][0] if base == "specification" else 0 for b in range(4)]),
+            "saturated_rx": [int(np.sum(np.abs(s.rx) >= 32767)) for s in scenario.signals],
+        }
+    return results, [scenario.orthos[b][0] for b in range(4)]
+
+
+# ----------------------------------------------------------------------------
 # Review cases
 # ----------------------------------------------------------------------------
 
@@ -419,11 +469,12 @@ def record_review(data_a, data_b, data_c, command):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="model figures with run records")
-    parser.add_argument("figure", choices=["suppression", "drift", "review"])
+    parser.add_argument("figure", choices=["suppression", "drift", "level", "review"])
     parser.add_argument("--plan", default="im3", choices=["im3", "im5", "im3im5"])
     parser.add_argument("--variants", default=DEFAULT_VARIANTS)
     parser.add_argument("--samples", type=int, default=SUPPRESSION_SAMPLES)
     parser.add_argument("--seed", type=int, default=10)
+    parser.add_argument("--step-db", type=float, default=-3.0)
     parser.add_argument("--out", default=os.path.join(ROOT, "runs", "model"))
     args = parser.parse_args(argv)
     global RUN_COMMIT
@@ -447,6 +498,17 @@ def main(argv=None):
         text += ("\nThe rows marked LMS off use the drift period %d and stop the LMS where the "
                  "measurement starts.\n" % DRIFT_PERIOD)
         path = os.path.join(args.out, "drift_%s.md" % args.plan)
+    elif args.figure == "level":
+        results, first = level_step(args.plan, args.step_db, args.samples, args.seed)
+        text = record_suppression(args.plan, results, command, args.seed, args.samples, DRIFT_PERIOD)
+        text = text.replace("# Suppression, plan %s" % args.plan, "# Carrier level step of %+g dB, plan %s"
+                            % (args.step_db, args.plan), 1)
+        text += ("\nBoth carriers of every branch change level by %+g dB at sample %d. Rows specification keep "
+                 "R of the first level %s; rows r_updated have the host write the R of the new level at "
+                 "sample %d and select the plan again 8 samples later; rows t1_plain have R = 0.\n"
+                 % (args.step_db, LEVEL_STEP_AT, first, LEVEL_UPDATE_AT))
+        path = os.path.join(args.out, "level_%s_%s.md" % (args.plan, ("%+g" % args.step_db).replace("+", "p")
+                                                                      .replace("-", "m")))
     else:
         text = record_review(review_t2_only(), review_plan_return(), review_common_offset(), command)
         path = os.path.join(args.out, "review_cases.md")

@@ -155,6 +155,8 @@ class PimSource:
     phase: float = 2.1              # passive path phase, rad
     delay_step_at: int = -1         # index where the path becomes longer
     delay_step: int = 0             # extra delay after that index, 245.76 MS/s samples
+    level_step_at: int = -1         # index where both carriers change level
+    level_step_db: float = 0.0
     pim_rms: float = PIM_RMS
     noise_rms: float = NOISE_RMS
     seed: int = 1
@@ -220,6 +222,10 @@ def branch_signals(plan, source, samples):
     rng = np.random.default_rng(source.seed)
     tx1 = carrier(rng, samples, plan.bandwidth)
     tx2 = carrier(rng, samples, plan.bandwidth)
+    if source.level_step_at >= 0:
+        gain = 10 ** (source.level_step_db / 20)
+        for tx in (tx1, tx2):
+            tx[source.level_step_at:] = quantize(to_complex(tx[source.level_step_at:]) * gain)
 
     # composite at 245.76 MS/s
     rate = SAMPLE_RATE * OVERSAMPLE
