@@ -247,6 +247,18 @@ on-line estimate would need a running correlation and a divider in every
 branch, and a rho that moves while the LMS runs changes the meaning of the
 coefficients that are already trained.
 
+Because rho is proportional to the carrier power, an R set for one level
+leaves part of the correlation when the level changes: 0.48 at -1 dB, 0.91
+at -3 dB (as much as the plain T1), 0.99 at -6 dB and 0.76 at +3 dB. The
+basis still spans the same space, so only the convergence rate suffers.
+In the model, a step of both carriers by -6, -3 or +3 dB with R kept
+still meets 25 dB in every window after convergence (section `Model
+Figures`_). To follow a lasting change of level, the host writes the new
+R into word 3 of the active plan and stages PLAN_SELECT of the same plan,
+which loads it at a known index and discards one LMS block. The branch
+has no measurement of the carrier level, so the host takes R from the
+configured carrier powers.
+
 NCO
 ---
 
@@ -1005,7 +1017,7 @@ Model Figures
 =============
 
 .. The figures below come from the model runs in runs/model/, commit 65f8488
-   (suppression, drift) and 082d9b0 (review cases).
+   (suppression, drift), 5773d5e (level steps) and 082d9b0 (review cases).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -1037,6 +1049,14 @@ floating-point twin. In these runs every window from sample 688,128 on
 meets 25 dB. With T1 plain (R = 0) the im3 plan gives 27.6 dB over the
 span and 22.9 dB in its worst window (branch 2), and im3im5 26.5 dB in
 its worst window.
+
+With both carriers stepped by -6, -3 or +3 dB at sample 458,752 and R
+kept at the first level, every window after convergence meets 25 dB: at
+least 25.6 dB on im3 (+3 dB step, branch 2) and 30.3 dB on im3im5. R
+written for the new level moves the worst windows by -1.4 to +2.6 dB, and
+the plain T1 misses on im3 at -3 dB (23.6 dB). At -6 dB the fixed-point model
+trails the float twin by up to 0.41 dB, because the gains stay set for the
+first level.
 
 With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.9
 dB over the span and 24.1 to 27.1 dB in its worst windows (22.2 to 24.3

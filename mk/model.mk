@@ -27,4 +27,9 @@ model-figures:
 	$(FIGURES) suppression --plan im3im5
 	$(FIGURES) drift --plan im3 --variants specification,t1_plain
 	$(FIGURES) drift --plan im3im5 --variants specification,t1_plain
+	$(FIGURES) level --plan im3 --step-db -3
+	$(FIGURES) level --plan im3 --step-db -6
+	$(FIGURES) level --plan im3 --step-db 3
+	$(FIGURES) level --plan im3im5 --step-db -3
+	$(FIGURES) level --plan im3im5 --step-db -6
 	$(FIGURES) review

@@ -1,6 +1,6 @@
 # Model figures
 
-The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them (about 15 minutes in sequence).
+The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them (about 25 minutes in sequence).
 
 ## 1 Scenario
 
@@ -64,10 +64,24 @@ The drift records repeat im3 and im3im5 with the PIM drifting four times faster 
 
 With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and im3im5 branch 2 meets it with no margin (25.0 dB). The same branch gives 28.2 dB at the specification's drift, so the loss is tracking lag: each branch's LMS updates once every 1,024 samples. No change of the LMS step was tried.
 
-## 5 Review cases
+## 5 Carrier level steps
+
+rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes (0.48 at -1 dB, 0.91 at -3 dB, 0.99 at -6 dB and 0.76 at +3 dB on the carriers of im3 branch 0). The level records step both carriers of every branch by -6, -3 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 5773d5e). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
+
+| plan | step | specification, span / worst (dB) | r_updated, span / worst (dB) | t1_plain, span / worst (dB) | largest fixed - float gap (dB) |
+|---|---|---|---|---|---|
+| im3 | -3 dB | 31.7 / 28.3 | 32.1 / 28.1 | 27.9 / 23.6 | 0.10 |
+| im3 | -6 dB | 31.8 / 29.7 | 31.4 / 28.3 | 30.2 / 26.9 | 0.36 |
+| im3 | +3 dB | 29.8 / 25.6 | 29.4 / 25.3 | 29.5 / 25.2 | 0.17 |
+| im3im5 | -3 dB | 33.4 / 30.3 | 33.3 / 30.9 | 32.9 / 30.9 | 0.30 |
+| im3im5 | -6 dB | 32.9 / 30.5 | 32.6 / 30.4 | 32.5 / 30.5 | 0.41 |
+
+With R kept, every window after convergence meets 25 dB in all five cases, although the correlation returns to that of the plain T1. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by -1.4 to +2.6 dB per branch, with no consistent gain. The plain T1 misses on im3 at -3 dB, as at the nominal level. The fixed-point gap grows to 0.41 dB at -6 dB because the gains stay set for the higher level.
+
+## 6 Review cases
 
 review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (24.3 and 28.5 dB after the second estimate, before the LMS acts), while one common offset leaves IM5 at -4.8 dB. The 2 to 4 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples.
 
-## 6 Not run
+## 7 Not run
 
-R is taken from the branch's own carriers. No run gives a plan an R computed for other carrier levels, so the loss from a mismatched R is not known. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan.
+R is taken from the branch's own carriers, and the carriers are Gaussian. No run uses carriers after crest-factor reduction, for which rho / (P1 + P2) is below the Gaussian 6. Level steps larger than 6 dB down or 3 dB up, and level changes during fast drift, were not run. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan.
