@@ -327,7 +327,8 @@ class PlanParams:
     @classmethod
     def from_words(cls, words):
         params = cls()
-        params.ortho = int(words[host.ORTHO_WORD]) & ((1 << host.ORTHO_BITS) - 1)
+        if len(words) > host.ORTHO_WORD:
+            params.ortho = int(words[host.ORTHO_WORD]) & ((1 << host.ORTHO_BITS) - 1)
         for t, value in enumerate(words[:TERMS]):
             value = int(value)
             params.enable[t] = (value >> 31) & 1
