@@ -166,6 +166,15 @@ LEVEL_STEP_AT = 458752
 LEVEL_UPDATE_AT = LEVEL_STEP_AT + 64
 
 
+def t1_correlation(tx, plan, ortho):
+    """abs(corr(T1, T0)) over the carriers given, T1 with the envelope factor less R 2^-14."""
+    x1, x2 = sc._interpolated(tx[:, 0]), sc._interpolated(tx[:, 1])
+    p, q = (x1, x2) if plan.side[0] == sc.UPPER else (x2, x1)
+    t0 = p * p * np.conj(q)
+    t1 = t0 * (2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2 - ortho / (1 << 14))
+    return float(abs(np.vdot(t0, t1)) / np.sqrt(np.vdot(t0, t0).real * np.vdot(t1, t1).real))
+
+
 def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10):
     """Both carriers of every branch change level by step_db at LEVEL_STEP_AT.
 
@@ -205,7 +214,11 @@ def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10):
                        else [scenario.orthos[b][0] if base == "specification" else 0 for b in range(4)]),
             "saturated_rx": [int(np.sum(np.abs(s.rx) >= 32767)) for s in scenario.signals],
         }
-    return results, [scenario.orthos[b][0] for b in range(4)]
+    after = slice(LEVEL_STEP_AT, LEVEL_STEP_AT + sc.ORTHO_SAMPLES)
+    correlation = {name: [t1_correlation(scenario.signals[b].tx[after], plan, ortho[b]) for b in range(4)]
+                   for name, ortho in (("specification", [scenario.orthos[b][0] for b in range(4)]),
+                                       ("r_updated", later), ("t1_plain", [0] * 4))}
+    return results, [scenario.orthos[b][0] for b in range(4)], correlation
 
 
 # ----------------------------------------------------------------------------
@@ -499,7 +512,7 @@ def main(argv=None):
                  "measurement starts.\n" % DRIFT_PERIOD)
         path = os.path.join(args.out, "drift_%s.md" % args.plan)
     elif args.figure == "level":
-        results, first = level_step(args.plan, args.step_db, args.samples, args.seed)
+        results, first, correlation = level_step(args.plan, args.step_db, args.samples, args.seed)
         text = record_suppression(args.plan, results, command, args.seed, args.samples, DRIFT_PERIOD)
         text = text.replace("# Suppression, plan %s" % args.plan, "# Carrier level step of %+g dB, plan %s"
                             % (args.step_db, args.plan), 1)
@@ -507,6 +520,9 @@ def main(argv=None):
                  "R of the first level %s; rows r_updated have the host write the R of the new level at "
                  "sample %d and select the plan again 8 samples later; rows t1_plain have R = 0.\n"
                  % (args.step_db, LEVEL_STEP_AT, first, LEVEL_UPDATE_AT))
+        text += ("\nCorrelation abs(corr(T1, T0)) per branch over the %d carrier samples after the step: %s.\n"
+                 % (sc.ORTHO_SAMPLES, "; ".join("%s %s" % (name, ", ".join("%.3f" % c for c in values))
+                                                for name, values in correlation.items())))
         path = os.path.join(args.out, "level_%s_%s.md" % (args.plan, ("%+g" % args.step_db).replace("+", "p")
                                                                       .replace("-", "m")))
     else:
