@@ -220,19 +220,18 @@ for the carrier level in use. A term that its plan disables is zero from
 here on.
 
 T1 is orthogonalized against T0 as in the thesis, Section 2.3 (Equation
-2.11), by subtracting its projection rho T0 with rho = <T1, T0> / <T0,
-T0>. T1 is T0 times the real envelope factor, so rho is real and equals
-the mean of that factor weighted by abs(T0)^2. The projection is
-therefore removed by subtracting the constant R from mm before the
-product, which needs one 18-bit subtraction and no multiplier. R is word 3
-of the plan in the plan table, 17 bits unsigned with the LSB of mm (2^-14
-of full-scale power). mm lies in 0 to 2^17 - 1, so mm - R always fits 18
-bits and is not saturated. R = 0 gives the plain T1 of the thesis,
-Equation 2.6.
+2.11), by subtracting its projection on T0. The plain T1 of Equation 2.6
+is T0 m with the real envelope factor m = 2 abs(p)^2 + 3 abs(q)^2, so its
+projection is rho T0 with rho = <T0 m, T0> / <T0, T0>, the mean of m
+weighted by abs(T0)^2, in units of full-scale power. The projection is
+therefore removed by subtracting the constant R = rho 2^14 from mm before
+the product, which needs one 18-bit subtraction and no multiplier. R is
+word 3 of the plan in the plan table, 17 bits unsigned with the LSB of mm. mm lies in 0 to 2^17 - 1, so mm - R always fits 18
+bits and is not saturated. R = 0 gives the plain T1.
 
 The host computes R for each plan from its transmit carriers::
 
-    R = floor(2^14 sum(abs(T0)^2 m) / sum(abs(T0)^2) + 1/2)     m = 2 abs(p)^2 + 3 abs(q)^2
+    R = floor(2^14 sum(abs(T0)^2 m) / sum(abs(T0)^2) + 1/2)
 
 with p, q and T0 in full-scale units at the sub-sample rate. For complex
 Gaussian carriers of powers P1 and P2 this is 6 (P1 + P2) 2^14, about
@@ -248,10 +247,12 @@ branch, and a rho that moves while the LMS runs changes the meaning of the
 coefficients that are already trained.
 
 Because rho is proportional to the carrier power, an R set for one level
-leaves part of the correlation when the level changes: 0.48 at -1 dB, 0.91
-at -3 dB (as much as the plain T1), 0.99 at -6 dB and 0.76 at +3 dB. The
-basis still spans the same space, so only the convergence rate suffers.
-In the model, a step of both carriers by -6, -3 or +3 dB with R kept
+leaves part of the correlation of T1 with T0 when the level changes. On
+the model's carriers it is 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB
+(about that of the plain T1, 0.90 to 0.92), 0.98 to 0.99 at -6 dB and
+0.74 to 0.76 at +3 dB. The basis still spans the same space, so only the
+convergence rate suffers. In the model, a step of both carriers by -6,
+-3, -1 or +3 dB with R kept
 still meets 25 dB in every window after convergence (section `Model
 Figures`_). To follow a lasting change of level, the host writes the new
 R into word 3 of the active plan and stages PLAN_SELECT of the same plan,
@@ -1017,7 +1018,7 @@ Model Figures
 =============
 
 .. The figures below come from the model runs in runs/model/, commit 65f8488
-   (suppression, drift), 5773d5e (level steps) and 082d9b0 (review cases).
+   (suppression, drift), f5c4e0d (level steps) and 082d9b0 (review cases).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -1050,11 +1051,11 @@ meets 25 dB. With T1 plain (R = 0) the im3 plan gives 27.6 dB over the
 span and 22.9 dB in its worst window (branch 2), and im3im5 26.5 dB in
 its worst window.
 
-With both carriers stepped by -6, -3 or +3 dB at sample 458,752 and R
-kept at the first level, every window after convergence meets 25 dB: at
+With both carriers stepped by -6, -3, -1 or +3 dB at sample 458,752 and
+R kept at the first level, every window after convergence meets 25 dB: at
 least 25.6 dB on im3 (+3 dB step, branch 2) and 30.3 dB on im3im5. R
 written for the new level moves the worst windows by -1.4 to +2.6 dB, and
-the plain T1 misses on im3 at -3 dB (23.6 dB). At -6 dB the fixed-point model
+the plain T1 misses on im3 at -1 and -3 dB (22.7 and 23.6 dB). At -6 dB the fixed-point model
 trails the float twin by up to 0.41 dB, because the gains stay set for the
 first level.
 

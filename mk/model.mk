@@ -27,6 +27,7 @@ model-figures:
 	$(FIGURES) suppression --plan im3im5
 	$(FIGURES) drift --plan im3 --variants specification,t1_plain
 	$(FIGURES) drift --plan im3im5 --variants specification,t1_plain
+	$(FIGURES) level --plan im3 --step-db -1
 	$(FIGURES) level --plan im3 --step-db -3
 	$(FIGURES) level --plan im3 --step-db -6
 	$(FIGURES) level --plan im3 --step-db 3

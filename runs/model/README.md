@@ -66,17 +66,18 @@ With drift four times faster than the specification's, branch 0 of im3 still mis
 
 ## 5 Carrier level steps
 
-rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes (0.48 at -1 dB, 0.91 at -3 dB, 0.99 at -6 dB and 0.76 at +3 dB on the carriers of im3 branch 0). The level records step both carriers of every branch by -6, -3 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 5773d5e). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
+rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit f5c4e0d). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
 
 | plan | step | specification, span / worst (dB) | r_updated, span / worst (dB) | t1_plain, span / worst (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|---|
+| im3 | -1 dB | 32.4 / 28.5 | 32.7 / 28.6 | 27.4 / 22.7 | 0.06 |
 | im3 | -3 dB | 31.7 / 28.3 | 32.1 / 28.1 | 27.9 / 23.6 | 0.10 |
 | im3 | -6 dB | 31.8 / 29.7 | 31.4 / 28.3 | 30.2 / 26.9 | 0.36 |
 | im3 | +3 dB | 29.8 / 25.6 | 29.4 / 25.3 | 29.5 / 25.2 | 0.17 |
 | im3im5 | -3 dB | 33.4 / 30.3 | 33.3 / 30.9 | 32.9 / 30.9 | 0.30 |
 | im3im5 | -6 dB | 32.9 / 30.5 | 32.6 / 30.4 | 32.5 / 30.5 | 0.41 |
 
-With R kept, every window after convergence meets 25 dB in all five cases, although the correlation returns to that of the plain T1. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by -1.4 to +2.6 dB per branch, with no consistent gain. The plain T1 misses on im3 at -3 dB, as at the nominal level. The fixed-point gap grows to 0.41 dB at -6 dB because the gains stay set for the higher level.
+With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by -1.4 to +2.6 dB per branch, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.41 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
 
 ## 6 Review cases
 

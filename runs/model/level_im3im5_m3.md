@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3im5 --step-db -3` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 5773d5e |
+| commit | f5c4e0d |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS starts at sample 18496. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it.
 
@@ -36,3 +36,5 @@ Estimator results (specification rule, before any tap offset):
 - t1_plain: k=195 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
 
 Both carriers of every branch change level by -3 dB at sample 458752. Rows specification keep R of the first level [4578, 4212, 4338, 4197]; rows r_updated have the host write the R of the new level at sample 458816 and select the plan again 8 samples later; rows t1_plain have R = 0.
+
+Correlation abs(corr(T1, T0)) per branch over the 65536 carrier samples after the step: specification 0.941, 0.914, 0.859, 0.867; r_updated 0.000, 0.001, 0.000, 0.000; t1_plain 0.922, 0.920, 0.898, 0.907.

@@ -95,3 +95,44 @@ DSP rows. The branch uses 9,640 LUT4 against the 6,600 of the
 requirements' three per-branch unit estimates (delay lines and basis, NCO
 and half-band, FIR and coefficient store), which the whole-design budget
 must absorb. It uses 21 multipliers against 20 and 10 EBR against 14.
+
+## 5 T1 Orthogonalization
+
+Commit 082d9b0 subtracts the plan constant R from the envelope factor on
+its way into the T1 product and reads a fourth plan-table word at
+PLAN_SELECT. The branch and the basis generator were run again with
+`make branch-ooc` (seed 1), and pim_branch also with seeds 2 and 3 on the
+same netlist. The unchanged RTL of commit dd602ac was synthesized the same
+way for comparison. Both use the EBR bodies of the small SRAMs of commit
+3f65c8d, so the LUT and EBR counts differ from section 2.
+
+The results are listed below.
+
+| Unit | RTL | Seed | Fmax (MHz) | Router1 | TRELLIS_COMB | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| pim_branch | dd602ac | 1 | not routed | stopped after 57 min, 49 overused wires left | 9,151 | 7,859 | 21 | 21 |
+| pim_branch | dd602ac | 2 | 79.42 | 390 s | 9,151 | 7,859 | 21 | 21 |
+| pim_branch | 082d9b0 | 1 | 78.88 | 47 s | 9,111 | 7,927 | 21 | 21 |
+| pim_branch | 082d9b0 | 2 | 78.72 | 362 s | 9,111 | 7,927 | 21 | 21 |
+| pim_branch | 082d9b0 | 3 | not routed | stopped after 25 min, 687 overused wires left | 9,111 | 7,927 | 21 | 21 |
+| pim_br_basis | dd602ac | 1 | 102.56 | | 2,571 | 1,272 | 0 | 5 |
+| pim_br_basis | 082d9b0 | 1 | 100.43 | | 2,584 | 1,306 | 0 | 5 |
+
+The change adds 34 flip-flops to the basis generator (R in two pipeline
+stages) and 68 to the branch, and no multiplier or EBR: the plan table
+grows from 192 to 256 words inside the same block. The branch passes 66
+MHz on both routed seeds with 19 % margin. Its critical path is unchanged
+in kind, from the delta SRAM read through the LMS addition into the bank
+write data:
+
+    Info: Max frequency for clock 'clk': 78.88 MHz (PASS at 66.00 MHz)
+    Info: 6.43 ns logic, 6.24 ns routing
+
+The basis generator is limited by the T0 and s3 rounding (3.50 ns logic,
+6.45 ns routing), not by the new subtraction, which sits alone between two
+registers. The difference between the two versions is within the spread
+between seeds. Router1 did not converge on one seed of each version (seed
+1 of the unchanged RTL, seed 3 of the new one) within the time given on a
+machine loaded with other jobs, so the routability of the branch out of
+context depends on the seed in both versions. Seed 3 of the unchanged RTL
+was not run.
