@@ -258,6 +258,10 @@ Host access to B, H or PT while a  The access is held (its acknowledge delayed) 
 PLAN_SELECT or COMMIT is pending   branch receives the command until the switch is complete, about six
                                    samples, so it never races the load. It then takes effect after the
                                    switch.
+Host write to PLAN_ORTHO of the    Taken at once into the plan table, used from the next PLAN_SELECT of
+active plan                        that plan. A PLAN_SELECT of the same plan loads the new R at its
+                                   applied index and leaves A unchanged, like any PLAN_SELECT it
+                                   discards the LMS block whose window it falls in.
 Host write to B of the active      Refused with status 1, no change. The active set is written back
 plan                               to B when the branch switches away, so a write would be lost.
 Host COMMIT or PLAN_SELECT         The command invalidates the block if it is applied between the

@@ -256,7 +256,8 @@ convergence rate suffers. In the model, a step of both carriers by -6,
 still meets 25 dB in every window after convergence (section `Model
 Figures`_). To follow a lasting change of level, the host writes the new
 R into word 3 of the active plan and stages PLAN_SELECT of the same plan,
-which loads it at a known index and discards one LMS block. The branch
+which loads it at a known index and discards the LMS block whose window
+it falls in. The branch
 has no measurement of the carrier level, so the host takes R from the
 configured carrier powers.
 

@@ -193,6 +193,8 @@ def build_case(samples, seed, scale):
     plan.command(5000, host.DELAY, data0=delay - 5)
     plan.command(5500, host.PHASE, data0=0x3FFFF, data1=77)
     plan.command(6000, host.PLAN_SELECT, plan=3)
+    # a new R for the active plan takes effect with its selection again
+    plan.bus_write(6100, host.plan_table_address(BRANCH, 3, 3), host.ortho_word(0x0A5A5))
     plan.command(6300, host.PLAN_SELECT, plan=3)
     for t in range(3):
         for k in range(8):
