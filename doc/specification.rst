@@ -1056,9 +1056,9 @@ With both carriers stepped by -6, -3, -1 or +3 dB at sample 458,752 and
 R kept at the first level, every window after convergence meets 25 dB: at
 least 25.6 dB on im3 (+3 dB step, branch 2) and 30.3 dB on im3im5. R
 written for the new level moves the worst windows by -1.4 to +2.6 dB, and
-the plain T1 misses on im3 at -1 and -3 dB (22.7 and 23.6 dB). At -6 dB the fixed-point model
-trails the float twin by up to 0.41 dB, because the gains stay set for the
-first level.
+the plain T1 misses on im3 at -1 and -3 dB (22.7 and 23.6 dB). At -6 dB
+the fixed-point model trails the float twin by up to 0.41 dB, probably
+because the gains stay set for the first level.
 
 With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.9
 dB over the span and 24.1 to 27.1 dB in its worst windows (22.2 to 24.3
