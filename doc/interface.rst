@@ -229,7 +229,9 @@ Address                             Name           Access  Content
 0x0110 + 0x40 b + 2 (8 t + k) + i   SHADOW         RW      shadow set H, term t, tap k, i = 0 re, 1 im,
                                                            18 bits sign-extended
 0x1000 + 0x100 b + 4 p + t          PLAN_TABLE     RW      enable [31], side [30], gain [27:24], NCO word
-                                                           [17:0] of plan p, term t
+                                                           [17:0] of plan p, term t (0 to 2)
+0x1000 + 0x100 b + 4 p + 3          PLAN_ORTHO     RW      orthogonalization constant R [16:0] of T1 in
+                                                           plan p, 2^14 = 1.0. 0 leaves T1 plain
 0x4000 + 0x1000 b + 2 (24 p + 8 t   BANK           RW      B[p][t][k], i = 0 re, 1 im, 18 bits
 + k) + i                                                   sign-extended. Write to the active plan: status 1
 ==================================  =============  ======  ===============================================
@@ -318,6 +320,10 @@ Host access to B, H or PT while a  The access is held (its acknowledge delayed) 
 PLAN_SELECT or COMMIT is pending   branch receives the command until the switch is complete, about six
                                    samples, so it never races the load. It then takes effect after the
                                    switch.
+Host write to PLAN_ORTHO of the    Taken at once into the plan table, used from the next PLAN_SELECT of
+active plan                        that plan. A PLAN_SELECT of the same plan loads the new R at its
+                                   applied index and leaves A unchanged, like any PLAN_SELECT it
+                                   discards the LMS block whose window it falls in.
 Host write to B of the active      Refused with status 1, no change. The active set is written back
 plan                               to B when the branch switches away, so a write would be lost.
 Host COMMIT or PLAN_SELECT         The command invalidates the block if it is applied between the

@@ -132,6 +132,7 @@ Interpolated carrier X             16      Q1.15
 Squares s1, s2c, cube s3           18      Q1.17
 Terms T0, T1, T2                   18      Q1.17    after the plan gain
 Envelope factor mm                 18      Q4.14
+Orthogonalization constant R       17      UQ3.14   unsigned, LSB of mm
 NCO table entry C, S               16      Q1.15    32767 = 1.0
 Mixed term v                       18      Q1.17
 FIR input u (basis sample)         18      Q1.17
@@ -194,7 +195,7 @@ frequency.
 Term        Spur   Order  Definition (upper side)
 ==========  =====  =====  ==========================================
 T0          IM3    3      x1^2 x2*
-T1          IM3    5      T0 (2 abs(x1)^2 + 3 abs(x2)^2)
+T1          IM3    5      T0 (2 abs(x1)^2 + 3 abs(x2)^2 - rho)
 T2          IM5    5      x1^3 conj(x2)^2
 ==========  =====  =====  ==========================================
 
@@ -205,7 +206,7 @@ side p = X2 and q = X1. With p = a + jb and q = c + jd, per sub-sample::
     s1    = p^2      s1.re = sat18(rnd(a a - b b, 13))    s1.im = sat18(rnd(2 a b, 13))
     T0raw = s1 q*    re = s1.re c + s1.im d               im = s1.im c - s1.re d
     T0    = sat18(rnd(T0raw, 15 - g0))
-    mm    = sat18(rnd(2 (a a + b b) + 3 (c c + d d), 16))
+    mm    = sat18(rnd(2 (a a + b b) + 3 (c c + d d), 16)) - R
     T1    = sat18(rnd(T0 mm, 14 - g1))
     s3    = sat18(rnd(s1 p, 15))
     s2c   = (q*)^2   s2c.re = sat18(rnd(c c - d d, 13))   s2c.im = sat18(rnd(-2 c d, 13))
@@ -216,6 +217,48 @@ For T2, p and q follow T2's own side bit. The plan gains g0 and g2 (0 to
 15) and the relative gain g1 (0 to 7) scale each term to the 18-bit range
 for the carrier level in use. A term that its plan disables is zero from
 here on.
+
+T1 is orthogonalized against T0 as in the thesis, Section 2.3 (Equation
+2.11), by subtracting its projection on T0. The plain T1 of Equation 2.6
+is T0 m with the real envelope factor m = 2 abs(p)^2 + 3 abs(q)^2, so its
+projection is rho T0 with rho = <T0 m, T0> / <T0, T0>, the mean of m
+weighted by abs(T0)^2, in units of full-scale power. The projection is
+therefore removed by subtracting the constant R = rho 2^14 from mm before
+the product, which needs one 18-bit subtraction and no multiplier. R is
+word 3 of the plan in the plan table, 17 bits unsigned with the LSB of mm. mm lies in 0 to 2^17 - 1, so mm - R always fits 18
+bits and is not saturated. R = 0 gives the plain T1.
+
+The host computes R for each plan from its transmit carriers::
+
+    R = floor(2^14 sum(abs(T0)^2 m) / sum(abs(T0)^2) + 1/2)
+
+with p, q and T0 in full-scale units at the sub-sample rate. For complex
+Gaussian carriers of powers P1 and P2 this is 6 (P1 + P2) 2^14, about
+4,400 for two carriers at -16.5 dBFS. The gain g1 is chosen for T1 with R
+applied, because the orthogonal part has a lower peak than T1. The
+scenario generator takes R from the first 65,536 samples of the carriers.
+
+R is a plan register and not computed in the branch. The projection
+depends only on the carrier levels and statistics of the plan, which the
+host knows, and the thesis notes that it can be held in a table. An
+on-line estimate would need a running correlation and a divider in every
+branch, and a rho that moves while the LMS runs changes the meaning of the
+coefficients that are already trained.
+
+Because rho is proportional to the carrier power, an R set for one level
+leaves part of the correlation of T1 with T0 when the level changes. On
+the model's carriers it is 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB
+(about that of the plain T1, 0.90 to 0.92), 0.98 to 0.99 at -6 dB and
+0.74 to 0.76 at +3 dB. The basis still spans the same space, so only the
+convergence rate suffers. In the model, a step of both carriers by -6,
+-3, -1 or +3 dB with R kept
+still meets 25 dB in every window after convergence (section `Model
+Figures`_). To follow a lasting change of level, the host writes the new
+R into word 3 of the active plan and stages PLAN_SELECT of the same plan,
+which loads it at a known index and discards the LMS block whose window
+it falls in. The branch
+has no measurement of the carrier level, so the host takes R from the
+configured carrier powers.
 
 NCO
 ---
@@ -266,8 +309,9 @@ Coefficient Storage and Frequency Plans
 =======================================
 
 A frequency plan holds, per term, an enable bit, the side bit, the gain
-and the 18-bit NCO word. Each branch has a plan table PT of 64 plans and a
-coefficient bank B in SRAM of 64 plans x 3 terms x 8 taps. The bank is the
+and the 18-bit NCO word, and the orthogonalization constant R of T1. Each
+branch has a plan table PT of 64 plans and a coefficient bank B in SRAM
+of 64 plans x 3 terms x 8 taps. The bank is the
 store of the plans, not the FIR's source: its single read port gives eight
 words per sample and the FIR needs 24. The FIR reads the active set A of
 24 coefficients. The host writes a shadow set H. A and H are swapped or
@@ -392,10 +436,13 @@ rounding. A first draft with Es = E >> 24, a reciprocal of 2^34 and the
 gradient rounded by 16 bits clipped the step in every block of such a plan
 and missed both model targets (section `Model Figures`_).
 
-T1 is not orthogonalized against T0 (thesis Section 2.3, Equation 2.11).
-The model figures show the canceller meets its suppression target over
-the measurement span without it. Orthogonalization raises the worst
-window of the IM3 plan, which is listed as a known weakness.
+The basis generator orthogonalizes T1 against T0 (section `Basis
+Generator`_). The plain T1 has a correlation of about 0.92 with T0, so
+the normalized update converges slowly along their difference, and the
+worst 16,384-sample window of the im3 plan falls to 22.9 dB. With R set
+for the carriers the correlation is below 0.001 in the model test, and
+every window of every plan meets 25 dB after convergence (section `Model
+Figures`_).
 
 The step size, the constant and the global enable change only through
 the staged commands LMS_MU, LMS_C and LMS_CTRL, so the model knows the
@@ -936,7 +983,7 @@ Memory                             Per         Size                    Ports
 =================================  ==========  ======================  ========
 Carrier delay line                 carrier     1,024 x 32              1R1W
 Coefficient bank                   branch      1,536 x 36              1R1W
-Plan table                         branch      192 x 24                1R1W
+Plan table                         branch      256 x 24                1R1W
 NCO table                          branch      1,024 x 32              ROM, 2R
 LMS capture, double buffered       engine      2 x (L + 7) x 3 x 36    1R1W
                                                and 2 x L x 32
@@ -1136,8 +1183,8 @@ output slack to 0.7 ns.
 Model Figures
 =============
 
-.. The figures below come from the model runs in runs/model/, commit 170213a
-   (suppression, drift, orthogonal) and 3208860 (review cases).
+.. The figures below come from the model runs in runs/model/, commit 65f8488
+   (suppression, drift), f5c4e0d (level steps) and 082d9b0 (review cases).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -1145,31 +1192,45 @@ MS/s, a PIM source in the Parallel Hammerstein form of the thesis, Section
 2.2 (orders 3 and 5 with memory) at -40 dBFS in the receive channel, with
 coefficients that drift by 10 % in amplitude and 0.25 rad in phase over
 2^20 samples, a passive delay with a fractional part, a phase and receive
-noise at -80 dBFS. The canceller converges from zero coefficients with
-LMS_MU = 0xE000. The figure is the PIM power over the residual PIM power in
-the receive channel over the last 393,216 of 1,310,720 samples, with the
-worst 16,384-sample window after it. Each run record gives its command,
-seeds and commit.
+noise at -80 dBFS. The estimate is requested at sample 2,048, and the
+canceller converges from zero coefficients with LMS_MU = 0xE000 from
+sample 18,496 on. Convergence is taken to end at sample 917,504. The
+figure is the PIM power over the residual PIM power in the receive
+channel from there to the end of the 1,310,720-sample run, with the worst
+of its 24 windows of 16,384 samples after it. Each run record gives its
+command, seeds and commit.
 
 The smallest figure of the four branches per plan is listed below.
 
 ===========  ==============================  ===========  ============  ===================
 Plan         Terms in the receive channel    Fixed point  Worst window  Fixed minus float
 ===========  ==============================  ===========  ============  ===================
-im3          T0, T1                          27.6 dB      22.9 dB       -0.04 dB or better
+im3          T0, T1                          30.8 dB      28.2 dB       -0.11 dB or better
 im5          T2                              37.2 dB      34.0 dB       -0.05 dB or better
-im3im5       T0, T1, T2 (three NCO words)    29.4 dB      26.5 dB       -0.09 dB or better
+im3im5       T0, T1, T2 (three NCO words)    32.7 dB      30.9 dB       -0.08 dB or better
 ===========  ==============================  ===========  ============  ===================
 
-Every branch of every plan meets the 25 dB target over the span, and the
-fixed-point model stays within 0.5 dB of the floating-point twin. The
-worst window of the im3 plan (branch 2, 22.9 dB) is under 25 dB. With the
-PIM drifting four times faster, the im3 plan gives 26.2 to 27.1 dB over
-the span and 22.2 to 24.3 dB in its worst windows, and with the LMS
-stopped at the start of the measurement 15.1 to 18.2 dB, so tracking is
-what holds the figure. Orthogonalizing T1 against T0 in the floating-point
-model raises the smallest worst window of the im3 plan from 22.9 to 28.2
-dB (``runs/model/orthogonal_im3.md``). It is listed as an open item.
+Every branch of every plan meets the 25 dB target over the span and in
+every window, and the fixed-point model stays within 0.5 dB of the
+floating-point twin. In these runs every window from sample 688,128 on
+meets 25 dB. With T1 plain (R = 0) the im3 plan gives 27.6 dB over the
+span and 22.9 dB in its worst window (branch 2), and im3im5 26.5 dB in
+its worst window.
+
+With both carriers stepped by -6, -3, -1 or +3 dB at sample 458,752 and
+R kept at the first level, every window after convergence meets 25 dB: at
+least 25.6 dB on im3 (+3 dB step, branch 2) and 30.3 dB on im3im5. R
+written for the new level moves the worst windows by -1.4 to +2.6 dB, and
+the plain T1 misses on im3 at -1 and -3 dB (22.7 and 23.6 dB). At -6 dB
+the fixed-point model trails the float twin by up to 0.41 dB, probably
+because the gains stay set for the first level.
+
+With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.9
+dB over the span and 24.1 to 27.1 dB in its worst windows (22.2 to 24.3
+dB with T1 plain), so branch 0 misses 25 dB in one window by 0.9 dB.
+im3im5 gives 25.0 to 28.0 dB in its worst windows. With the LMS stopped
+at the start of the measurement both plans fall to 14.4 to 18.0 dB, so
+tracking is what holds the figure.
 
 The first draft of the LMS scaling and an estimator that placed the peak
 at FIR tap 0 missed both targets, with 21.3 dB on im3, 14.1 dB on im5 and
@@ -1185,9 +1246,9 @@ Plan with T2 only                            locks on T2 at the right delay; aft
                                              the delay, offsets and coefficients are held, the
                                              branch leaves bypass at once and the retry 4,096
                                              samples later locks again
-Return to a plan after 1,008 samples         50.9 dB before, 50.6 dB after; a phase accumulator
+Return to a plan after 1,008 samples         50.6 dB before, 50.5 dB after; a phase accumulator
                                              would give -6.0 dB
-IM3 and IM5 in band, path one sample longer  IM3 24.4 dB and IM5 28.7 dB after the estimate with
+IM3 and IM5 in band, path one sample longer  IM3 24.3 dB and IM5 28.5 dB after the estimate with
                                              separate offsets; with one common offset IM5 is
                                              -4.8 dB, worse than bypass
 ===========================================  ======================================================
