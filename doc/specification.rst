@@ -673,7 +673,8 @@ uses a falling edge. Every port between core and lms carries the lms
 phase signal in the core domain. nextpnr reports paths between these nets
 as cross-domain paths without checking them, so the core-derived domains
 are constrained at the core period and their paths are bounded from the
-routed timing report against one core period, setup and hold.
+routed timing report against one core period, setup and hold, with the lag
+of the derived clock taken from section Clock Gates and the Divided Clock.
 
 Crossings
 ---------
@@ -967,6 +968,41 @@ Input hold slack at the FPGA                               0.8 ns
 
 Without PLL C the insertion delay of a global clock (A: 4 ns) would cut the
 output slack to 0.7 ns.
+
+Clock Gates and the Divided Clock
+---------------------------------
+
+The lms clock and every gated clock leave a DCC whose input is the core
+clock's own global net, so they lag the core clock by one DCC and the hop
+to it. nextpnr 0.11 gives every arc of a global net 0 ns, treats these
+clocks as unrelated to the core clock, and times no DCC enable. Their
+crossings and enables are therefore bounded by ``scripts/clock_bounds.py``
+from the routed data delays (``--detailed-timing-report``), the routed
+clock arcs read back by ``scripts/clock_probe.py``, and the figures below.
+
+================================================  ===============
+Item                                              Value
+================================================  ===============
+Core clock period                                 20.345 ns
+Flip-flop clock to Q, nextpnr model               0.33 to 0.40 ns
+Flip-flop setup and hold (A)                      0.2 and 0.2 ns
+Primary clock insertion, DCC to flip-flop (A)     0 to 4.0 ns
+Skew between sinks of one primary clock (A)       0.3 ns
+DCC delay, CLKI to CLKO (A)                       0 to 0.6 ns
+DCC enable setup before the CLKI rising edge (A)  0.5 ns
+DCC enable hold after the CLKI rising edge (A)    0.5 ns
+================================================  ===============
+
+The lag of a derived clock at its flip-flops runs from the routed lag
+less the skew to the routed lag plus the largest DCC delay and the skew.
+A path into a derived domain must arrive after its hold time plus the
+largest lag, and within one period plus the smallest lag less its setup
+time. A path out of a derived domain is bounded the other way round. The
+DCC enable is launched by a core flip-flop, whose clock arrives after the
+insertion delay of its global while the DCC input does not, and must
+change no earlier than the enable hold and no later than the enable setup
+around the next CLKI rising edge. An enable that does not come straight
+from a flip-flop fails the check, because its logic is not timed.
 
 Model Figures
 =============

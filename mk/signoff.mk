@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# signoff.mk : hold, clock-bound, constraint and netlist-edit checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF       := $(BUILD)/signoff
+SIGNOFF_CASES := tests/cases/signoff
+SIGNOFF_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1
+
+.PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-routed signoff-seeds
+
+test: signoff-test
+
+signoff-test: signoff-hold-planted signoff-clocks-planted
+
+# ============================================================================
+# hold
+# ============================================================================
+
+# nextpnr prints a hold count only above zero. The planted design has a
+# capture clock four LUTs behind its launch clock; nextpnr must report a
+# violation on it, which is the evidence that a clean routed log means
+# something. nextpnr exits with an error on that violation, so its status
+# is not used and the log is judged instead.
+HOLD_BUILD    := $(SIGNOFF)/hold
+HOLD_EVIDENCE := $(HOLD_BUILD)/evidence.json
+
+signoff-hold-planted:
+	@rm -rf $(HOLD_BUILD) && mkdir -p $(HOLD_BUILD)
+	yosys -q -l $(HOLD_BUILD)/synth.log \
+	  -p "read_verilog $(SIGNOFF_CASES)/hold_planted.v; synth_ecp5 -top hold_planted -json $(HOLD_BUILD)/hold_planted.json"
+	$(SIGNOFF_PNR) --json $(HOLD_BUILD)/hold_planted.json --lpf $(SIGNOFF_CASES)/hold_planted.lpf \
+	  --log $(HOLD_BUILD)/pnr.log -q > /dev/null 2>&1 || true
+	$(PYTHON) scripts/hold_check.py planted $(HOLD_BUILD)/pnr.log --clocks "clk,chain[4]" --evidence $(HOLD_EVIDENCE)
+	@if $(PYTHON) scripts/hold_check.py routed $(HOLD_BUILD)/pnr.log --evidence $(HOLD_EVIDENCE) \
+	      > $(HOLD_BUILD)/routed_check.log; then \
+	    echo "signoff-hold-planted: the routed check passed the planted log"; exit 1; fi
+	@grep "FAIL" $(HOLD_BUILD)/routed_check.log
+
+# ============================================================================
+# core-derived clocks and DCC enables
+# ============================================================================
+
+# A small routed design with PLL A, the divide-by-two and a clock gate from
+# the FPGA cell bodies. The clean copy must meet every bound; the planted
+# copy adds a core flop straight into an lms flop and an enable through a
+# LUT, and both must be reported.
+CLOCKS_BUILD := $(SIGNOFF)/clocks
+CLOCKS_RTL   := rtl/shell/shell_clocks.sv rtl/cells/fpga/cell_clkdiv2.sv rtl/cells/fpga/cell_clkgate.sv \
+                $(SIGNOFF_CASES)/clock_pair.sv
+
+# $(1) copy name, $(2) extra read_slang options
+define clocks_route
+	@mkdir -p $(CLOCKS_BUILD)/$(1)
+	yosys -q -l $(CLOCKS_BUILD)/$(1)/synth.log \
+	  -p "read_slang $(ECP5_CELLS) $(CLOCKS_RTL) $(2) --top clock_pair; synth_ecp5 -top clock_pair -json $(CLOCKS_BUILD)/$(1)/clock_pair.json"
+	$(SIGNOFF_PNR) --json $(CLOCKS_BUILD)/$(1)/clock_pair.json --lpf $(SIGNOFF_CASES)/clock_pair.lpf \
+	  --report $(CLOCKS_BUILD)/$(1)/report.json --detailed-timing-report \
+	  --write $(CLOCKS_BUILD)/$(1)/routed.json --log $(CLOCKS_BUILD)/$(1)/pnr.log -q
+	CLOCK_PROBE_OUT=$(CLOCKS_BUILD)/$(1)/probe.json $(SIGNOFF_PNR) --json $(CLOCKS_BUILD)/$(1)/routed.json \
+	  --lpf $(SIGNOFF_CASES)/clock_pair.lpf --run scripts/clock_probe.py --log $(CLOCKS_BUILD)/$(1)/probe.log -q
+endef
+
+CLOCK_BOUNDS = $(PYTHON) scripts/clock_bounds.py $(CLOCKS_BUILD)/$(1)/report.json $(CLOCKS_BUILD)/$(1)/probe.json \
+               --derived clk_lms,clk_gated
+
+signoff-clocks-planted:
+	@rm -rf $(CLOCKS_BUILD)
+	$(call clocks_route,clean,)
+	$(call clocks_route,planted,-D PLANTED_FAULTS)
+	$(call CLOCK_BOUNDS,clean) --out $(CLOCKS_BUILD)/clean/bounds.txt
+	@if $(call CLOCK_BOUNDS,planted) > $(CLOCKS_BUILD)/planted/bounds.txt; then \
+	    cat $(CLOCKS_BUILD)/planted/bounds.txt; echo "signoff-clocks-planted: planted copy passed"; exit 1; fi
+	@grep -E "^clk_core +clk_lms .*VIOLATED" $(CLOCKS_BUILD)/planted/bounds.txt \
+	  || { echo "signoff-clocks-planted: direct core-to-lms flop not reported"; exit 1; }
+	@grep -E "^gate.gate .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
+	  || { echo "signoff-clocks-planted: enable through a LUT not reported"; exit 1; }
+
+# ============================================================================
+# routed run (outside CI)
+# ============================================================================
+
+# ROUTED names a folder with the pnr.log, pnr_report.json (written with
+# --detailed-timing-report) and alavus_routed.json of one run. Every check
+# runs and reports before the verdict.
+ROUTED         ?= $(FLOW)
+ROUTED_BUILD    = $(SIGNOFF)/routed/$(subst /,_,$(ROUTED))
+CORE_CLOCK     := $(firstword $(subst $(comma), ,$(CORE_CLOCKS)))
+DERIVED_CLOCKS  = $(subst $(space),$(comma),$(wordlist 2,99,$(subst $(comma), ,$(CORE_CLOCKS))))
+comma          := ,
+space          := $(subst ,, )
+
+signoff-routed: signoff-hold-planted
+	@mkdir -p $(ROUTED_BUILD)
+	@status=0; \
+	$(PYTHON) scripts/hold_check.py routed $(ROUTED)/pnr.log --evidence $(HOLD_EVIDENCE) || status=1; \
+	if CLOCK_PROBE_OUT=$(ROUTED_BUILD)/probe.json nextpnr-ecp5 $(PNR_FLAGS) --json $(ROUTED)/alavus_routed.json \
+	       --lpf $(LPF) --run scripts/clock_probe.py --log $(ROUTED_BUILD)/probe.log -q; then \
+	    $(PYTHON) scripts/clock_bounds.py $(ROUTED)/pnr_report.json $(ROUTED_BUILD)/probe.json \
+	        --core $(CORE_CLOCK) --derived $(DERIVED_CLOCKS) --out $(ROUTED_BUILD)/bounds.txt || status=1; \
+	else echo "signoff-routed: clock probe failed on $(ROUTED)/alavus_routed.json"; status=1; fi; \
+	exit $$status
+
+# every seed folder of make pnr-seeds, each needing its routed JSON
+signoff-seeds: signoff-hold-planted
+	@status=0; for seed in $(PNR_SEEDS); do \
+	    echo "== seed $$seed"; \
+	    $(MAKE) --no-print-directory ROUTED=$(FLOW)/seed_$$seed signoff-routed || status=1; \
+	done; exit $$status
