@@ -6,11 +6,12 @@ SIGNOFF       := $(BUILD)/signoff
 SIGNOFF_CASES := tests/cases/signoff
 SIGNOFF_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1
 
-.PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-routed signoff-seeds
+.PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-constraints \
+        signoff-routed signoff-seeds
 
 test: signoff-test
 
-signoff-test: signoff-hold-planted signoff-clocks-planted
+signoff-test: signoff-hold-planted signoff-clocks-planted signoff-constraints
 
 # ============================================================================
 # hold
@@ -106,3 +107,19 @@ signoff-seeds: signoff-hold-planted
 	    echo "== seed $$seed"; \
 	    $(MAKE) --no-print-directory ROUTED=$(FLOW)/seed_$$seed signoff-routed || status=1; \
 	done; exit $$status
+
+# ============================================================================
+# constraints as nextpnr reads them
+# ============================================================================
+
+# nextpnr packs the netlist with the constraints applied, io_probe.py writes
+# every I/O cell and the log keeps the clock targets. A planted-fault copy
+# passes SIGNOFF_NETLIST so that it need not synthesize again.
+CONSTRAINTS_BUILD   := $(SIGNOFF)/constraints
+CONSTRAINTS_NETLIST  = $(or $(SIGNOFF_NETLIST),$(FLOW)/alavus.json)
+
+signoff-constraints: $(if $(SIGNOFF_NETLIST),,synth)
+	@rm -rf $(CONSTRAINTS_BUILD) && mkdir -p $(CONSTRAINTS_BUILD)
+	IO_PROBE_OUT=$(CONSTRAINTS_BUILD)/io.json nextpnr-ecp5 $(PNR_FLAGS) --json $(CONSTRAINTS_NETLIST) \
+	  --lpf $(LPF) --run scripts/io_probe.py --log $(CONSTRAINTS_BUILD)/pack.log -q
+	$(PYTHON) scripts/constraints_check.py $(CONSTRAINTS_BUILD)/io.json $(CONSTRAINTS_BUILD)/pack.log
