@@ -5,9 +5,10 @@
 SIGNOFF       := $(BUILD)/signoff
 SIGNOFF_CASES := tests/cases/signoff
 SIGNOFF_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1
+YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
 
 .PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-constraints \
-        signoff-routed signoff-seeds
+        signoff-netlist-edit signoff-netlist-edit-planted signoff-routed signoff-seeds
 
 test: signoff-test
 
@@ -123,3 +124,29 @@ signoff-constraints: $(if $(SIGNOFF_NETLIST),,synth)
 	IO_PROBE_OUT=$(CONSTRAINTS_BUILD)/io.json nextpnr-ecp5 $(PNR_FLAGS) --json $(CONSTRAINTS_NETLIST) \
 	  --lpf $(LPF) --run scripts/io_probe.py --log $(CONSTRAINTS_BUILD)/pack.log -q
 	$(PYTHON) scripts/constraints_check.py $(CONSTRAINTS_BUILD)/io.json $(CONSTRAINTS_BUILD)/pack.log
+
+# ============================================================================
+# netlist edit
+# ============================================================================
+
+# The synthesized netlist as yosys wrote it, kept by make synth before the
+# LSR edit, against the edited one. About 10 s on the whole design.
+NETLIST_BEFORE ?= $(FLOW)/alavus_synth.json
+EDIT_BUILD     := $(SIGNOFF)/netlist_edit
+EDIT_CHECK      = $(PYTHON) scripts/netlist_edit_check.py
+
+signoff-netlist-edit: synth
+	@test -f $(NETLIST_BEFORE) || { echo "signoff-netlist-edit: $(NETLIST_BEFORE) missing, make synth must keep it"; exit 1; }
+	@rm -rf $(EDIT_BUILD)/proof && mkdir -p $(EDIT_BUILD)
+	$(EDIT_CHECK) check $(NETLIST_BEFORE) $(FLOW)/alavus.json --work $(EDIT_BUILD)/proof --yosys-share $(YOSYS_DATDIR)
+
+# wrong edits planted in copies of the edited netlist must each fail
+signoff-netlist-edit-planted: signoff-netlist-edit
+	@for fault in polarity source dangling; do \
+	    $(EDIT_CHECK) plant $(NETLIST_BEFORE) $(FLOW)/alavus.json $(EDIT_BUILD)/$$fault.json --fault $$fault || exit 1; \
+	    if $(EDIT_CHECK) check $(NETLIST_BEFORE) $(EDIT_BUILD)/$$fault.json --work $(EDIT_BUILD)/$$fault \
+	          --yosys-share $(YOSYS_DATDIR) > $(EDIT_BUILD)/$$fault.log; then \
+	        echo "signoff-netlist-edit-planted: $$fault edit passed"; exit 1; fi; \
+	    grep -m1 -E "NOT PROVED|FAIL" $(EDIT_BUILD)/$$fault.log; \
+	done
+	@rm -f $(EDIT_BUILD)/*.json
