@@ -30,12 +30,23 @@ DRAW_COLUMNS = COLUMNS[:-1]
 # File pattern, the make target that must catch a fault in it, its time-out
 # in seconds, and the kind of text (which operators apply).
 CHECKS = [
-    ("rtl/shell/host_*.sv",    "host-test",    60, "rtl"),
-    ("rtl/core/pim_br_*.sv",   "branch-test", 600, "rtl"),
-    ("rtl/core/pim_branch.sv", "branch-test", 600, "rtl"),
-    ("rtl/core/pim_stager.sv", "core-test",   600, "rtl"),
-    ("constraints/*.lpf",      "pins-check",  120, "lpf"),
+    ("rtl/shell/host_*.sv",    "host-test",            60, "rtl"),
+    ("rtl/core/pim_br_*.sv",   "branch-test",         600, "rtl"),
+    ("rtl/core/pim_branch.sv", "branch-test",         600, "rtl"),
+    ("rtl/core/pim_stager.sv", "core-test",           600, "rtl"),
+    ("rtl/core/pim_lms*.sv",   "core-test",           600, "rtl"),
+    ("rtl/core/pim_est*.sv",   "est-test",            600, "rtl"),
+    ("rtl/shell/trace_*.sv",   "trace-test",          600, "rtl"),
+    ("rtl/shell/sdram_*.sv",   "trace-test",          600, "rtl"),
+    ("constraints/*.lpf",      "signoff-constraints", 300, "lpf"),
 ]
+
+# Checks that earlier rows were drawn for and no pattern leads to any more.
+FORMER_CHECKS = {"pins-check": 120}
+
+# Checks that read the synthesized netlist get it from the main build, so
+# that a copy of the tree need not synthesize again.
+NETLIST_CHECKS = {"signoff-constraints"}
 
 RTL_BUILD_FILES = "scripts/filelist_sim.f"
 TOP = "alavus_top"
@@ -420,6 +431,7 @@ IODB = "ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA756"
 
 
+@functools.lru_cache(maxsize=None)
 def package_pins():
     for place in IODB_PLACES:
         path = pathlib.Path(place) / IODB if place else None
@@ -466,6 +478,26 @@ def lpf_pin_move(line, used, rng):
     return [(match.start(2), match.end(2), rng.choice(free))]
 
 
+# the other bank of the same side and supply
+SAME_SIDE = {0: 1, 1: 0, 2: 3, 3: 2, 6: 7, 7: 6}
+
+
+def lpf_pin_bank(line, used, rng):
+    match = LPF_LOCATE.fullmatch(line)
+    if not match:
+        return []
+    pins = package_pins()
+    site = pins.get(match.group(2))
+    if site is None or site[0] not in SAME_SIDE:
+        return []
+    taken = {pins[pin][1:] for pin in used if pin in pins}
+    free = sorted(pin for pin, other in pins.items()
+                  if other[0] == SAME_SIDE[site[0]] and other[1:] not in taken)
+    if not free:
+        return []
+    return [(match.start(2), match.end(2), rng.choice(free))]
+
+
 def lpf_line_drop(line, used, rng):
     if LPF_STATEMENT.fullmatch(line):
         return [(0, len(line), "")]
@@ -476,6 +508,7 @@ LPF_OPERATORS = {
     "frequency":  lpf_frequency,
     "io-type":    lpf_io_type,
     "pin-move":   lpf_pin_move,
+    "pin-bank":   lpf_pin_bank,
     "line-drop":  lpf_line_drop,
 }
 
@@ -491,7 +524,10 @@ def lpf_edits(text):
         found = {}
         for name, operator in LPF_OPERATORS.items():
             # pin-move needs the database only when it is drawn
-            applies = LPF_LOCATE.fullmatch(line) if name == "pin-move" else operator(line, used, probe)
+            if name == "pin-move":
+                applies = LPF_LOCATE.fullmatch(line)
+            else:
+                applies = operator(line, used, probe)
             if applies:
                 found[name] = functools.partial(operator, line, used)
         if found:
@@ -612,6 +648,13 @@ def draw(args):
         if shown.returncode != 0:
             fail("%s is not committed" % relative)
         lines, found = line_edits(relative, shown.stdout)
+        if args.operators:
+            unknown = set(args.operators) - set(RTL_OPERATORS) - set(LPF_OPERATORS)
+            if unknown:
+                fail("unknown operators %s" % ", ".join(sorted(unknown)))
+            found = {number: {name: edit for name, edit in operators.items() if name in args.operators}
+                     for number, operators in found.items()}
+            found = {number: operators for number, operators in found.items() if operators}
         for number in sorted(found):
             if (relative, number) not in taken:
                 candidates.append((relative, number))
@@ -637,6 +680,8 @@ def draw(args):
         next_id += 1
 
     command = "# draw --seed %s --count %d --files %s" % (args.seed, args.count, " ".join(args.files))
+    if args.operators:
+        command += " --operators %s" % " ".join(args.operators)
     if not text.endswith("\n"):
         text += "\n"
     text += command + "\n" + "".join(format_row(r) for r in new_rows)
@@ -739,10 +784,13 @@ def evidence(log):
     return stopped[0].strip()[:160] if stopped else ""
 
 
-def run_check(target, timeout, copy):
+def run_check(target, timeout, copy, netlist=None):
     started = time.monotonic()
     log = copy / "check.log"
-    status = run_logged(["make", "--no-print-directory", "BUILD=build", target], copy, log, timeout)
+    command = ["make", "--no-print-directory", "BUILD=build", target]
+    if target in NETLIST_CHECKS:
+        command.append("SIGNOFF_NETLIST=%s" % netlist)
+    status = run_logged(command, copy, log, timeout)
     return status, time.monotonic() - started, log
 
 
@@ -791,7 +839,12 @@ def run(args):
 
     # ---- the unmutated copy must pass every check used ----------------------
 
-    timeouts = {target: timeout for _, target, timeout, _ in CHECKS}
+    timeouts = dict(FORMER_CHECKS)
+    timeouts.update({target: timeout for _, target, timeout, _ in CHECKS})
+    if any(row["check"] in NETLIST_CHECKS for row, _, _ in live):
+        if not args.netlist or not pathlib.Path(args.netlist).is_file():
+            fail("the constraint checks need the synthesized netlist (--netlist, make synth)")
+    netlist = str(pathlib.Path(args.netlist).resolve()) if args.netlist else None
     work = []
     for target in sorted({row["check"] for row, _, _ in live}):
         copy = build / ("baseline-" + target)
@@ -802,7 +855,7 @@ def run(args):
     # longest checks first, so that the slowest one does not start last
     work.sort(key=lambda item: -timeouts[item[1]])
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [(key, pool.submit(run_check, target, timeouts[target], copy))
+        jobs = [(key, pool.submit(run_check, target, timeouts[target], copy, netlist))
                 for key, target, copy in work]
         results = [(key, job.result()) for key, job in jobs]
 
@@ -890,6 +943,7 @@ def main():
     p.add_argument("--seed", required=True)
     p.add_argument("--count", type=int, required=True)
     p.add_argument("--files", nargs="+", required=True)
+    p.add_argument("--operators", nargs="+", help="draw only lines where one of these applies")
     p.add_argument("--table", default=TABLE)
     p.set_defaults(handler=draw)
 
@@ -897,6 +951,7 @@ def main():
     p.add_argument("--table", default=TABLE)
     p.add_argument("--build", default="build/mutants")
     p.add_argument("--jobs", type=int, default=max(1, min(4, (os.cpu_count() or 1) // 4)))
+    p.add_argument("--netlist", help="synthesized netlist for the checks that read it")
     p.add_argument("--only", nargs="+", help="row ids (skips the three-row rule)")
     p.add_argument("--update", action="store_true", help="write the outcomes into the table")
     p.add_argument("--uncommitted", action="store_true",
