@@ -70,9 +70,9 @@ signoff-clocks-planted:
 	$(call clocks_route,clean,)
 	$(call clocks_route,planted,-D PLANTED_FAULTS)
 	$(call CLOCK_BOUNDS,clean) --out $(CLOCKS_BUILD)/clean/bounds.txt
-	@if $(call CLOCK_BOUNDS,planted) > $(CLOCKS_BUILD)/planted/bounds.txt; then \
+	@if $(call CLOCK_BOUNDS,planted) --out $(CLOCKS_BUILD)/planted/bounds.txt > /dev/null; then \
 	    cat $(CLOCKS_BUILD)/planted/bounds.txt; echo "signoff-clocks-planted: planted copy passed"; exit 1; fi
-	@grep -E "^clk_core +clk_lms .*VIOLATED" $(CLOCKS_BUILD)/planted/bounds.txt \
+	@grep -E "^    hold .* lms_direct_" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: direct core-to-lms flop not reported"; exit 1; }
 	@grep -E "^gate.gate .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: enable through a LUT not reported"; exit 1; }
@@ -84,12 +84,12 @@ signoff-clocks-planted:
 # ROUTED names a folder with the pnr.log, pnr_report.json (written with
 # --detailed-timing-report) and alavus_routed.json of one run. Every check
 # runs and reports before the verdict.
-ROUTED         ?= $(FLOW)
-ROUTED_BUILD    = $(SIGNOFF)/routed/$(subst /,_,$(ROUTED))
-CORE_CLOCK     := $(firstword $(subst $(comma), ,$(CORE_CLOCKS)))
-DERIVED_CLOCKS  = $(subst $(space),$(comma),$(wordlist 2,99,$(subst $(comma), ,$(CORE_CLOCKS))))
 comma          := ,
 space          := $(subst ,, )
+ROUTED         ?= $(FLOW)
+ROUTED_BUILD    = $(SIGNOFF)/routed/$(subst /,_,$(ROUTED))
+CORE_CLOCK      = $(firstword $(subst $(comma), ,$(CORE_CLOCKS)))
+DERIVED_CLOCKS  = $(subst $(space),$(comma),$(wordlist 2,99,$(subst $(comma), ,$(CORE_CLOCKS))))
 
 signoff-routed: signoff-hold-planted
 	@mkdir -p $(ROUTED_BUILD)

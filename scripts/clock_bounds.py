@@ -71,25 +71,19 @@ def clock_of(event):
 
 
 def crossing_delays(report, launch, capture):
-    """(min arrival, its endpoint, max arrival, its endpoint, count)."""
-    low = high = None
-    count = 0
+    """Endpoints of one crossing as (earliest arrival, latest, name)."""
+    ends = {}
     for net in report["detailed_net_timings"]:
         if clock_of(net["event"]) != launch:
             continue
         for end in net["endpoints"]:
             if clock_of(end["event"]) != capture:
                 continue
-            early, late = float(end["delay"][0]), float(end["delay"][1])
             name = "%s.%s" % (end["cell"], end["port"])
-            count += 1
-            if low is None or early < low[0]:
-                low = (early, name)
-            if high is None or late > high[0]:
-                high = (late, name)
-    if not count:
-        return None
-    return low[0], low[1], high[0], high[1], count
+            early, late = float(end["delay"][0]), float(end["delay"][1])
+            old = ends.get(name, (early, late))
+            ends[name] = (min(early, old[0]), max(late, old[1]))
+    return [(early, late, name) for name, (early, late) in sorted(ends.items())]
 
 
 def listed_crossings(report):
@@ -169,28 +163,38 @@ def check_crossings(report, probe, budget, core, derived, out):
     for clock in derived:
         low_lag, high_lag, routed = lag_window(probe, budget, core, clock)
         for launch, capture in ((core, clock), (clock, core)):
-            found = crossing_delays(report, launch, capture)
-            if found is None:
+            ends = crossing_delays(report, launch, capture)
+            if not ends:
                 if (launch, capture) in listed:
                     raise CheckError("%s -> %s is a listed crossing with no detailed timing"
                                      % (launch, capture))
                 out.append("%-14s %-14s %7s  no paths" % (launch[:14], capture[:14], 0))
                 continue
-            early, early_end, late, late_end, count = found
             # the capture clock's lag counts against hold and for setup
             if capture == clock:
-                hold = early - budget["ff_hold"] - high_lag
-                setup = period + low_lag - late - budget["ff_setup"]
+                hold_of = lambda e: e[0] - budget["ff_hold"] - high_lag
+                setup_of = lambda e: period + low_lag - e[1] - budget["ff_setup"]
                 lag = high_lag
             else:
-                hold = early + low_lag - budget["ff_hold"]
-                setup = period - late - high_lag - budget["ff_setup"]
+                hold_of = lambda e: e[0] + low_lag - budget["ff_hold"]
+                setup_of = lambda e: period - e[1] - high_lag - budget["ff_setup"]
                 lag = low_lag
+            early = min(ends, key=hold_of)
+            late = min(ends, key=setup_of)
+            hold, setup = hold_of(early), setup_of(late)
             ok = hold >= 0 and setup >= 0
             out.append("%-14s %-14s %7d %7.3f %7.3f %7.3f %8.3f %8.3f  %s" % (
-                launch[:14], capture[:14], count, early, late, lag, hold, setup,
+                launch[:14], capture[:14], len(ends), early[0], late[1], lag, hold, setup,
                 "met" if ok else "VIOLATED"))
-            out.append("    shortest into %s, longest into %s" % (early_end, late_end))
+            out.append("    shortest into %s, longest into %s" % (early[2], late[2]))
+            short = sorted((e for e in ends if hold_of(e) < 0), key=hold_of)
+            long = sorted((e for e in ends if setup_of(e) < 0), key=setup_of)
+            for end in short[:5]:
+                out.append("    hold %8.3f  %s" % (hold_of(end), end[2]))
+            for end in long[:5]:
+                out.append("    setup %7.3f  %s" % (setup_of(end), end[2]))
+            if len(short) > 5 or len(long) > 5:
+                out.append("    %d hold and %d setup endpoints violated in all" % (len(short), len(long)))
             if not ok:
                 failures.append("%s -> %s" % (launch, capture))
         out.append("    routed lag of %s: %.3f to %.3f ns, with the assumed figures %.3f to %.3f ns"

@@ -257,8 +257,9 @@ def plant(args):
                       for bit in c["connections"].get("DI", [])[:1]
                       if bit in drivers and after["cells"][drivers[bit][0]]["type"] == "LUT4")
         del after["cells"][source]
+        name = source
     json.dump(design, open(args.out, "w"))
-    print("netlist_edit_check: %s fault planted near %s in %s" % (args.fault, name, args.out))
+    print("netlist_edit_check: %s fault planted at %s in %s" % (args.fault, name, args.out))
     return 0
 
 

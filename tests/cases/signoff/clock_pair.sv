@@ -10,7 +10,7 @@ module clock_pair (
     output logic [3:0] q
 );
 
-    logic clk_core, clk_lms, clk_gated, lms_phase;
+    logic clk_core, clk_lms, clk_gated;
 
     shell_clocks clocks (
         .ref_clk         (ref_clk),
@@ -30,7 +30,7 @@ module clock_pair (
         .clk_in  (clk_core),
         .rst_n   (rst_n),
         .clk_out (clk_lms),
-        .phase   (lms_phase)
+        .phase   ()
     );
 
     // ---- core registers ----------------------------------------------------
@@ -74,7 +74,7 @@ module clock_pair (
     logic [7:0] lms_data;
 
     always_ff @(posedge clk_lms)
-        lms_data <= core_late + {7'd0, lms_phase};
+        lms_data <= core_late + 8'd1;
 
 `ifdef PLANTED_FAULTS
     // core flop straight into an lms flop
