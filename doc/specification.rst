@@ -891,128 +891,129 @@ The pin of every top-level port is listed below. The table is written by
 whenever the plan changes. ``make signoff-constraints`` compares the site
 and I/O type of every port, as nextpnr reads them from the constraints,
 with this table, the bank plan above and the port list of the interface
-document. For LVDS25 ports the complement pin is given as the N pin.
+document. For LVDS25 ports the complement pin is given as the N pin. The
+settings are the IOBUF attributes besides the I/O type.
 
-============  =====  ====  =====  ====  ========  =========================================
-Port          Dir    Pin   N pin  Bank  Standard  Note
-============  =====  ====  =====  ====  ========  =========================================
-txa_clk       in     P6    P7     7     LVDS25    forwarded clock, PCLKT7_0
-txa_d[0]      in     N6    N7     7     LVDS25    lane 0
-txa_d[1]      in     N3    N4     7     LVDS25    lane 1
-txa_d[2]      in     L7    L6     7     LVDS25    lane 2
-txa_d[3]      in     K6    K7     7     LVDS25    lane 3
-txa_d[4]      in     K5    L4     7     LVDS25    lane 4
-txa_d[5]      in     H6    H5     7     LVDS25    lane 5
-txa_d[6]      in     L2    L3     7     LVDS25    lane 6
-txa_d[7]      in     J4    K4     7     LVDS25    lane 7
-rx_clk        in     R7    T7     6     LVDS25    forwarded clock, PCLKT6_0
-rx_d[0]       in     P5    P4     6     LVDS25    lane 0
-rx_d[1]       in     R6    T6     6     LVDS25    lane 1
-rx_d[2]       in     U6    U7     6     LVDS25    lane 2
-rx_d[3]       in     R4    T5     6     LVDS25    lane 3
-rx_d[4]       in     T4    U5     6     LVDS25    lane 4
-rx_d[5]       in     V6    V7     6     LVDS25    lane 5
-rx_d[6]       in     P2    P3     6     LVDS25    lane 6
-rx_d[7]       in     R3    T3     6     LVDS25    lane 7
-txb_clk       in     P27   P26    2     LVDS25    forwarded clock, PCLKT2_0
-txb_d[0]      in     N27   N26    2     LVDS25    lane 0
-txb_d[1]      in     N30   N29    2     LVDS25    lane 1
-txb_d[2]      in     L26   L27    2     LVDS25    lane 2
-txb_d[3]      in     K27   K26    2     LVDS25    lane 3
-txb_d[4]      in     K28   L29    2     LVDS25    lane 4
-txb_d[5]      in     H27   H28    2     LVDS25    lane 5
-txb_d[6]      in     L31   L30    2     LVDS25    lane 6
-txb_d[7]      in     J29   K29    2     LVDS25    lane 7
-out_clk       out    P28   P29    3     LVDS25    forwarded clock, PCLKT3_1
-out_d[0]      out    R27   T27    3     LVDS25    lane 0
-out_d[1]      out    R29   T28    3     LVDS25    lane 1
-out_d[2]      out    P31   P30    3     LVDS25    lane 2
-out_d[3]      out    N32   P32    3     LVDS25    lane 3
-out_d[4]      out    R32   T31    3     LVDS25    lane 4
-out_d[5]      out    T32   U32    3     LVDS25    lane 5
-out_d[6]      out    Y26   Y27    3     LVDS25    lane 6
-out_d[7]      out    Y29   W29    3     LVDS25    lane 7
-ref_clk       in     B3           0     LVCMOS33  PLL A reference, 30.72 MHz, ULC_GPLL1T_IN
-usb_clk       in     B29          1     LVCMOS33  PLL C reference, 60 MHz, URC_GPLL1T_IN
-sdram_dq[0]   inout  A2           0     LVCMOS33
-sdram_dq[1]   inout  A3           0     LVCMOS33
-sdram_dq[2]   inout  A4           0     LVCMOS33
-sdram_dq[3]   inout  A5           0     LVCMOS33
-sdram_dq[4]   inout  D7           0     LVCMOS33
-sdram_dq[5]   inout  C7           0     LVCMOS33
-sdram_dq[6]   inout  B7           0     LVCMOS33
-sdram_dq[7]   inout  A7           0     LVCMOS33
-sdram_dq[8]   inout  F8           0     LVCMOS33
-sdram_dq[9]   inout  E8           0     LVCMOS33
-sdram_dq[10]  inout  D8           0     LVCMOS33
-sdram_dq[11]  inout  C8           0     LVCMOS33
-sdram_dq[12]  inout  B8           0     LVCMOS33
-sdram_dq[13]  inout  A8           0     LVCMOS33
-sdram_dq[14]  inout  F9           0     LVCMOS33
-sdram_dq[15]  inout  D9           0     LVCMOS33
-sdram_dq[16]  inout  C9           0     LVCMOS33
-sdram_dq[17]  inout  A9           0     LVCMOS33
-sdram_dq[18]  inout  F10          0     LVCMOS33
-sdram_dq[19]  inout  E10          0     LVCMOS33
-sdram_dq[20]  inout  D10          0     LVCMOS33
-sdram_dq[21]  inout  C10          0     LVCMOS33
-sdram_dq[22]  inout  B10          0     LVCMOS33
-sdram_dq[23]  inout  A10          0     LVCMOS33
-sdram_dq[24]  inout  F11          0     LVCMOS33
-sdram_dq[25]  inout  E11          0     LVCMOS33
-sdram_dq[26]  inout  D11          0     LVCMOS33
-sdram_dq[27]  inout  C11          0     LVCMOS33
-sdram_dq[28]  inout  B11          0     LVCMOS33
-sdram_dq[29]  inout  A11          0     LVCMOS33
-sdram_dq[30]  inout  F13          0     LVCMOS33
-sdram_dq[31]  inout  D13          0     LVCMOS33
-sdram_dqm[0]  out    C13          0     LVCMOS33
-sdram_dqm[1]  out    A13          0     LVCMOS33
-sdram_dqm[2]  out    F14          0     LVCMOS33
-sdram_dqm[3]  out    E14          0     LVCMOS33
-usb_d[0]      inout  A30          1     LVCMOS33
-usb_d[1]      inout  A31          1     LVCMOS33
-usb_d[2]      inout  A28          1     LVCMOS33
-usb_d[3]      inout  A29          1     LVCMOS33
-usb_d[4]      inout  C26          1     LVCMOS33
-usb_d[5]      inout  D26          1     LVCMOS33
-usb_d[6]      inout  A26          1     LVCMOS33
-usb_d[7]      inout  B26          1     LVCMOS33
-usb_rxf_n     in     E25          1     LVCMOS33
-usb_txe_n     in     F25          1     LVCMOS33
-usb_rd_n      out    C25          1     LVCMOS33
-usb_wr_n      out    D25          1     LVCMOS33
-usb_oe_n      out    A25          1     LVCMOS33
-usb_siwu_n    out    B25          1     LVCMOS33
-sdram_clk     out    D24          1     LVCMOS33
-sdram_cke     out    F24          1     LVCMOS33
-sdram_cs_n    out    A24          1     LVCMOS33
-sdram_ras_n   out    C24          1     LVCMOS33
-sdram_cas_n   out    E23          1     LVCMOS33
-sdram_we_n    out    F23          1     LVCMOS33
-sdram_ba[0]   out    C23          1     LVCMOS33
-sdram_ba[1]   out    D23          1     LVCMOS33
-sdram_a[0]    out    A23          1     LVCMOS33
-sdram_a[1]    out    B23          1     LVCMOS33
-sdram_a[2]    out    E22          1     LVCMOS33
-sdram_a[3]    out    F22          1     LVCMOS33
-sdram_a[4]    out    C22          1     LVCMOS33
-sdram_a[5]    out    D22          1     LVCMOS33
-sdram_a[6]    out    A22          1     LVCMOS33
-sdram_a[7]    out    B22          1     LVCMOS33
-sdram_a[8]    out    D20          1     LVCMOS33
-sdram_a[9]    out    F20          1     LVCMOS33
-sdram_a[10]   out    A20          1     LVCMOS33
-sdram_a[11]   out    C20          1     LVCMOS33
-sdram_a[12]   out    E19          1     LVCMOS33
-rst_btn_n     in     AM28         4     LVCMOS33
-trig_in       in     AM29         4     LVCMOS33
-trig_out      out    AL28         4     LVCMOS33
-led[0]        out    AK28         4     LVCMOS33
-led[1]        out    AK32         4     LVCMOS33
-led[2]        out    AJ32         4     LVCMOS33
-led[3]        out    AM30         4     LVCMOS33
-============  =====  ====  =====  ====  ========  =========================================
+============  =====  ====  =====  ====  ========  ===================================  =========================================
+Port          Dir    Pin   N pin  Bank  Standard  Settings                             Note
+============  =====  ====  =====  ====  ========  ===================================  =========================================
+txa_clk       in     P6    P7     7     LVDS25    DIFFRESISTOR=100                     forwarded clock, PCLKT7_0
+txa_d[0]      in     N6    N7     7     LVDS25    DIFFRESISTOR=100                     lane 0
+txa_d[1]      in     N3    N4     7     LVDS25    DIFFRESISTOR=100                     lane 1
+txa_d[2]      in     L7    L6     7     LVDS25    DIFFRESISTOR=100                     lane 2
+txa_d[3]      in     K6    K7     7     LVDS25    DIFFRESISTOR=100                     lane 3
+txa_d[4]      in     K5    L4     7     LVDS25    DIFFRESISTOR=100                     lane 4
+txa_d[5]      in     H6    H5     7     LVDS25    DIFFRESISTOR=100                     lane 5
+txa_d[6]      in     L2    L3     7     LVDS25    DIFFRESISTOR=100                     lane 6
+txa_d[7]      in     J4    K4     7     LVDS25    DIFFRESISTOR=100                     lane 7
+rx_clk        in     R7    T7     6     LVDS25    DIFFRESISTOR=100                     forwarded clock, PCLKT6_0
+rx_d[0]       in     P5    P4     6     LVDS25    DIFFRESISTOR=100                     lane 0
+rx_d[1]       in     R6    T6     6     LVDS25    DIFFRESISTOR=100                     lane 1
+rx_d[2]       in     U6    U7     6     LVDS25    DIFFRESISTOR=100                     lane 2
+rx_d[3]       in     R4    T5     6     LVDS25    DIFFRESISTOR=100                     lane 3
+rx_d[4]       in     T4    U5     6     LVDS25    DIFFRESISTOR=100                     lane 4
+rx_d[5]       in     V6    V7     6     LVDS25    DIFFRESISTOR=100                     lane 5
+rx_d[6]       in     P2    P3     6     LVDS25    DIFFRESISTOR=100                     lane 6
+rx_d[7]       in     R3    T3     6     LVDS25    DIFFRESISTOR=100                     lane 7
+txb_clk       in     P27   P26    2     LVDS25    DIFFRESISTOR=100                     forwarded clock, PCLKT2_0
+txb_d[0]      in     N27   N26    2     LVDS25    DIFFRESISTOR=100                     lane 0
+txb_d[1]      in     N30   N29    2     LVDS25    DIFFRESISTOR=100                     lane 1
+txb_d[2]      in     L26   L27    2     LVDS25    DIFFRESISTOR=100                     lane 2
+txb_d[3]      in     K27   K26    2     LVDS25    DIFFRESISTOR=100                     lane 3
+txb_d[4]      in     K28   L29    2     LVDS25    DIFFRESISTOR=100                     lane 4
+txb_d[5]      in     H27   H28    2     LVDS25    DIFFRESISTOR=100                     lane 5
+txb_d[6]      in     L31   L30    2     LVDS25    DIFFRESISTOR=100                     lane 6
+txb_d[7]      in     J29   K29    2     LVDS25    DIFFRESISTOR=100                     lane 7
+out_clk       out    P28   P29    3     LVDS25                                         forwarded clock, PCLKT3_1
+out_d[0]      out    R27   T27    3     LVDS25                                         lane 0
+out_d[1]      out    R29   T28    3     LVDS25                                         lane 1
+out_d[2]      out    P31   P30    3     LVDS25                                         lane 2
+out_d[3]      out    N32   P32    3     LVDS25                                         lane 3
+out_d[4]      out    R32   T31    3     LVDS25                                         lane 4
+out_d[5]      out    T32   U32    3     LVDS25                                         lane 5
+out_d[6]      out    Y26   Y27    3     LVDS25                                         lane 6
+out_d[7]      out    Y29   W29    3     LVDS25                                         lane 7
+ref_clk       in     B3           0     LVCMOS33  PULLMODE=NONE                        PLL A reference, 30.72 MHz, ULC_GPLL1T_IN
+usb_clk       in     B29          1     LVCMOS33  PULLMODE=NONE                        PLL C reference, 60 MHz, URC_GPLL1T_IN
+sdram_dq[0]   inout  A2           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[1]   inout  A3           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[2]   inout  A4           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[3]   inout  A5           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[4]   inout  D7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[5]   inout  C7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[6]   inout  B7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[7]   inout  A7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[8]   inout  F8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[9]   inout  E8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[10]  inout  D8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[11]  inout  C8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[12]  inout  B8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[13]  inout  A8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[14]  inout  F9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[15]  inout  D9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[16]  inout  C9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[17]  inout  A9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[18]  inout  F10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[19]  inout  E10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[20]  inout  D10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[21]  inout  C10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[22]  inout  B10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[23]  inout  A10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[24]  inout  F11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[25]  inout  E11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[26]  inout  D11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[27]  inout  C11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[28]  inout  B11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[29]  inout  A11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[30]  inout  F13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[31]  inout  D13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dqm[0]  out    C13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_dqm[1]  out    A13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_dqm[2]  out    F14          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_dqm[3]  out    E14          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_d[0]      inout  A30          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[1]      inout  A31          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[2]      inout  A28          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[3]      inout  A29          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[4]      inout  C26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[5]      inout  D26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[6]      inout  A26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[7]      inout  B26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_rxf_n     in     E25          1     LVCMOS33  PULLMODE=UP
+usb_txe_n     in     F25          1     LVCMOS33  PULLMODE=UP
+usb_rd_n      out    C25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_wr_n      out    D25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_oe_n      out    A25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_siwu_n    out    B25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_clk     out    D24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_cke     out    F24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_cs_n    out    A24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_ras_n   out    C24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_cas_n   out    E23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_we_n    out    F23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_ba[0]   out    C23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_ba[1]   out    D23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[0]    out    A23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[1]    out    B23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[2]    out    E22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[3]    out    F22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[4]    out    C22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[5]    out    D22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[6]    out    A22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[7]    out    B22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[8]    out    D20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[9]    out    F20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[10]   out    A20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[11]   out    C20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[12]   out    E19          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+rst_btn_n     in     AM28         4     LVCMOS33  PULLMODE=UP
+trig_in       in     AM29         4     LVCMOS33  PULLMODE=DOWN
+trig_out      out    AL28         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[0]        out    AK28         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[1]        out    AK32         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[2]        out    AJ32         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[3]        out    AM30         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+============  =====  ====  =====  ====  ========  ===================================  =========================================
 
 Interface Timing Budgets
 ========================

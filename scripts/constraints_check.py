@@ -25,6 +25,8 @@ PACKAGE = "CABGA756"
 IO_TYPES = {"LVDS25": "LVDS", "LVCMOS33": "LVCMOS33", "LVCMOS25": "LVCMOS25", "LVCMOS18": "LVCMOS18"}
 VCCIO = {"LVDS": 2.5, "LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVCMOS18": 1.8}
 DIRECTIONS = {"in": "INPUT", "out": "OUTPUT", "inout": "BIDIR"}
+IO_SETTINGS = {"DRIVE", "SLEWRATE", "PULLMODE", "DIFFRESISTOR", "TERMINATION", "HYSTERESIS",
+               "OPENDRAIN", "CLAMP"}
 
 # The board puts 2.5 V banks on the left and right, 3.3 V on top and bottom.
 SIDE_SUPPLY = {"left": 2.5, "right": 2.5, "top": 3.3, "bottom": 3.3}
@@ -189,7 +191,8 @@ def check_pins(cells, device, interface, specification, problems, notes):
             expected[bit] = (direction, standard)
 
     pin_list = {row[0]: row for row in table_with(
-        specification, ["Port", "Dir", "Pin", "N pin", "Bank", "Standard"], "specification pin list")}
+        specification, ["Port", "Dir", "Pin", "N pin", "Bank", "Standard", "Settings"],
+        "specification pin list")}
     banks = table_with(specification, ["Bank", "Side", "VCCIO", "Use"], "specification bank plan")
 
     # ---- every port as nextpnr placed it ------------------------------------
@@ -206,7 +209,9 @@ def check_pins(cells, device, interface, specification, problems, notes):
     sites = {}
     for port in sorted(set(expected) & set(placed)):
         cell = placed[port]
-        attributes, parameters = cell["attributes"], cell["parameters"]
+        # nextpnr pads a string that looks like a number with a space
+        attributes = {k: v.strip() for k, v in cell["attributes"].items()}
+        parameters = {k: v.strip() for k, v in cell["parameters"].items()}
         direction, standard = expected[port]
         site = device.at_bel(attributes.get("BEL", ""))
         if site is None:
@@ -232,6 +237,14 @@ def check_pins(cells, device, interface, specification, problems, notes):
         if row is None:
             problems.append("%s: not in the specification pin list" % port)
         else:
+            listed_settings = dict(item.split("=", 1) for item in row[6].split())
+            actual_settings = {key: attributes.get(key) for key in listed_settings}
+            actual_settings.update({key: value for key, value in attributes.items()
+                                    if key in IO_SETTINGS and key not in listed_settings})
+            if actual_settings != listed_settings:
+                problems.append("%s: settings %s, the pin list gives %s" % (
+                    port, " ".join("%s=%s" % item for item in sorted(actual_settings.items())),
+                    row[6] or "none"))
             other = device.complement(site)
             listed = (row[2], row[3], row[4], row[5])
             actual = (site["pin"], other["pin"] if (other and standard == "LVDS25") else "",

@@ -278,9 +278,10 @@ def write_doc(device, rows, path):
     table = []
     for port, site, io_type, direction, note in rows:
         other = device.complement(site) if io_type == "LVDS25" else None
+        settings = " ".join(io_settings(port, io_type, direction)[1:])
         table.append((port, direction, site["pin"], other["pin"] if other else "",
-                      str(site["bank"]), io_type, note))
-    head = ("Port", "Dir", "Pin", "N pin", "Bank", "Standard", "Note")
+                      str(site["bank"]), io_type, settings, note))
+    head = ("Port", "Dir", "Pin", "N pin", "Bank", "Standard", "Settings", "Note")
     widths = [max(len(r[i]) for r in table + [head]) for i in range(len(head))]
     rule = "  ".join("=" * w for w in widths)
     out = [rule, "  ".join(h.ljust(w) for h, w in zip(head, widths)).rstrip(), rule]
