@@ -18,11 +18,12 @@ signoff-test: signoff-hold-planted signoff-clocks-planted signoff-constraints
 # hold
 # ============================================================================
 
-# nextpnr prints a hold count only above zero. The planted design has a
-# capture clock four LUTs behind its launch clock; nextpnr must report a
-# violation on it, which is the evidence that a clean routed log means
-# something. nextpnr exits with an error on that violation, so its status
-# is not used and the log is judged instead.
+# nextpnr prints a hold count only above zero, so a clean routed log counts
+# only once nextpnr has reported the planted violation: a clock four LUTs
+# behind its source, with a path each way between the two. nextpnr 0.11.1
+# flags the wrong one of the two paths, because it applies the delay
+# between related clocks with the wrong sign. It exits with an error on the
+# violation, so the log is judged and not its status.
 HOLD_BUILD    := $(SIGNOFF)/hold
 HOLD_EVIDENCE := $(HOLD_BUILD)/evidence.json
 
