@@ -51,7 +51,7 @@ planted clocks and writes the nextpnr version as evidence.
 from the same nextpnr, with a timing analysis after `Routing complete`,
 and with no hold line. It refuses the planted log itself
 (`1 hold violations in build/signoff/hold/pnr.log`), a log without routing
-(the integrator's stopped run: `the log has no completed routing`) and a
+(the full-design run stopped at its time limit: `the log has no completed routing`) and a
 missing evidence file.
 
 ## 2. Core-derived clocks and DCC enables
