@@ -6,9 +6,11 @@ SIGNOFF       := $(BUILD)/signoff
 SIGNOFF_CASES := tests/cases/signoff
 SIGNOFF_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1
 YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
+comma         := ,
+space         := $(subst ,, )
 
 .PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-constraints \
-        signoff-netlist-edit signoff-netlist-edit-planted signoff-routed signoff-seeds
+        signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-routed signoff-seeds
 
 test: signoff-test
 
@@ -48,35 +50,42 @@ signoff-hold-planted:
 # copy adds a core flop straight into an lms flop and an enable through a
 # LUT, and both must be reported.
 CLOCKS_BUILD := $(SIGNOFF)/clocks
-CLOCKS_RTL   := rtl/shell/shell_clocks.sv rtl/cells/fpga/cell_clkdiv2.sv rtl/cells/fpga/cell_clkgate.sv \
-                $(SIGNOFF_CASES)/clock_pair.sv
+CLOCKS_RTL   := rtl/shell/shell_clocks.sv rtl/cells/fpga/cell_clkdiv2.sv rtl/cells/fpga/cell_clkgate.sv
 
-# $(1) copy name, $(2) extra read_slang options
-define clocks_route
-	@mkdir -p $(CLOCKS_BUILD)/$(1)
-	yosys -q -l $(CLOCKS_BUILD)/$(1)/synth.log \
-	  -p "read_slang $(ECP5_CELLS) $(CLOCKS_RTL) $(2) --top clock_pair; synth_ecp5 -top clock_pair -json $(CLOCKS_BUILD)/$(1)/clock_pair.json"
-	$(SIGNOFF_PNR) --json $(CLOCKS_BUILD)/$(1)/clock_pair.json --lpf $(SIGNOFF_CASES)/clock_pair.lpf \
-	  --report $(CLOCKS_BUILD)/$(1)/report.json --detailed-timing-report \
-	  --write $(CLOCKS_BUILD)/$(1)/routed.json --log $(CLOCKS_BUILD)/$(1)/pnr.log -q
-	CLOCK_PROBE_OUT=$(CLOCKS_BUILD)/$(1)/probe.json $(SIGNOFF_PNR) --json $(CLOCKS_BUILD)/$(1)/routed.json \
-	  --lpf $(SIGNOFF_CASES)/clock_pair.lpf --run scripts/clock_probe.py --log $(CLOCKS_BUILD)/$(1)/probe.log -q
+# $(1) folder, $(2) top, $(3) sources, $(4) constraints, $(5) more read_slang options
+define routed_case
+	@mkdir -p $(1)
+	yosys -q -l $(1)/synth.log \
+	  -p "read_slang $(ECP5_CELLS) $(3) $(5) --top $(2); chformal -remove; synth_ecp5 -nowidelut -top $(2) -json $(1)/$(2).json"
+	$(SIGNOFF_PNR) --json $(1)/$(2).json --lpf $(4) --report $(1)/report.json --detailed-timing-report \
+	  --write $(1)/routed.json --log $(1)/pnr.log -q
+	CLOCK_PROBE_OUT=$(1)/probe.json $(SIGNOFF_PNR) --json $(1)/routed.json --lpf $(4) \
+	  --run scripts/clock_probe.py --log $(1)/probe.log -q
 endef
 
-CLOCK_BOUNDS = $(PYTHON) scripts/clock_bounds.py $(CLOCKS_BUILD)/$(1)/report.json $(CLOCKS_BUILD)/$(1)/probe.json \
-               --derived clk_lms,clk_gated
+CLOCK_BOUNDS = $(PYTHON) scripts/clock_bounds.py $(1)/report.json $(1)/probe.json --derived $(2) --out $(1)/bounds.txt
 
 signoff-clocks-planted:
 	@rm -rf $(CLOCKS_BUILD)
-	$(call clocks_route,clean,)
-	$(call clocks_route,planted,-D PLANTED_FAULTS)
-	$(call CLOCK_BOUNDS,clean) --out $(CLOCKS_BUILD)/clean/bounds.txt
-	@if $(call CLOCK_BOUNDS,planted) --out $(CLOCKS_BUILD)/planted/bounds.txt > /dev/null; then \
+	$(call routed_case,$(CLOCKS_BUILD)/clean,clock_pair,$(CLOCKS_RTL) $(SIGNOFF_CASES)/clock_pair.sv,$(SIGNOFF_CASES)/clock_pair.lpf,)
+	$(call routed_case,$(CLOCKS_BUILD)/planted,clock_pair,$(CLOCKS_RTL) $(SIGNOFF_CASES)/clock_pair.sv,$(SIGNOFF_CASES)/clock_pair.lpf,-D PLANTED_FAULTS)
+	$(call CLOCK_BOUNDS,$(CLOCKS_BUILD)/clean,clk_lms$(comma)clk_gated)
+	@if $(call CLOCK_BOUNDS,$(CLOCKS_BUILD)/planted,clk_lms$(comma)clk_gated) > /dev/null; then \
 	    cat $(CLOCKS_BUILD)/planted/bounds.txt; echo "signoff-clocks-planted: planted copy passed"; exit 1; fi
 	@grep -E "^    hold .* lms_direct_" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: direct core-to-lms flop not reported"; exit 1; }
 	@grep -E "^gate.gate .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: enable through a LUT not reported"; exit 1; }
+
+# The LMS engine routed between core registers on the real clocks, outside
+# CI (about 2 minutes): the crossing bound on real engine inputs.
+LMS_SLICE_BUILD := $(SIGNOFF)/lms_slice
+
+signoff-lms-slice:
+	@rm -rf $(LMS_SLICE_BUILD)
+	$(call routed_case,$(LMS_SLICE_BUILD),lms_slice,$(CLOCKS_RTL) rtl/cells/fpga/cell_sram_1r1w.sv \
+	  rtl/core/pim_lms.sv $(SIGNOFF_CASES)/lms_slice.sv,$(SIGNOFF_CASES)/lms_slice.lpf,)
+	$(call CLOCK_BOUNDS,$(LMS_SLICE_BUILD),clk_lms)
 
 # ============================================================================
 # routed run (outside CI)
@@ -85,8 +94,6 @@ signoff-clocks-planted:
 # ROUTED names a folder with the pnr.log, pnr_report.json (written with
 # --detailed-timing-report) and alavus_routed.json of one run. Every check
 # runs and reports before the verdict.
-comma          := ,
-space          := $(subst ,, )
 ROUTED         ?= $(FLOW)
 ROUTED_BUILD    = $(SIGNOFF)/routed/$(subst /,_,$(ROUTED))
 CORE_CLOCK      = $(firstword $(subst $(comma), ,$(CORE_CLOCKS)))

@@ -4,8 +4,8 @@
 
 # Sign-off checks, first runs
 
-The checks of `mk/signoff.mk` were run on commit 04d0f38 with nextpnr
-0.11.1 and Yosys 0.69. `make signoff-test` (CI) takes about 25 s after
+The checks of `mk/signoff.mk` were run on commit 04d0f38 (the LMS slice
+on d857771) with nextpnr 0.11.1 and Yosys 0.69. `make signoff-test` (CI) takes about 25 s after
 synthesis: the planted hold design, the clock-bound designs and the
 constraint check. The netlist-edit check takes 5 s and its planted run
 40 s. The routed check (`make signoff-routed`) could not be run on the
@@ -86,9 +86,30 @@ signoff-clocks-planted` (ns):
 A direct flop-to-flop path from the core into the lms domain needs 1.1 ns
 with the assumed lag (0.2 ns hold, 0.6 ns DCC delay, 0.3 ns skew), and the
 planted one misses it by 0.04 ns, so the planted result depends on its
-placement (seed 1). The whole design has many such paths (the LMS capture
-takes core registers); whether they meet the bound is open until a routed
-run with `--detailed-timing-report` exists.
+placement (seed 1).
+
+`make signoff-lms-slice` routes the real LMS engine (`pim_lms` with its
+capture SRAMs) between core-domain registers on PLL A and the divide-by-two
+(`tests/cases/signoff/lms_slice.sv`, seed 1, 68 s). nextpnr passes both
+clocks (clk_lms 127.68 MHz, core 304.04 MHz against 49.15 MHz) and reports
+no hold violation, but the bound fails:
+
+    clk_core       clk_lms           2849   0.698   7.049   0.900   -0.402   12.796  VIOLATED
+        hold   -0.391  engine.u_capture.bypass_q_TRELLIS_FF_Q_81.M
+        153 hold and 0 setup endpoints violated in all
+    clk_lms        clk_core            55   0.698   1.130  -0.300    0.198   18.115  met
+    divider.divider                    clk_core        0.649    0.179   14.496  met
+
+153 of 2,849 endpoints into the engine arrive less than 1.1 ns after the
+core edge, the shortest at 0.698 ns. With no DCC delay (the lag then being
+the 0.3 ns skew alone) every one of them would pass, so the verdict rests
+on the assumed DCC delay, which no Lattice figure has confirmed. The
+divider enable keeps 0.18 ns of hold margin. The full design feeds the
+engine from the same kind of core registers, so the same paths are
+expected there. A fix belongs in the FPGA body of the clock cells, not in
+the silicon RTL: for example, the core clock can pass a second, always
+enabled DCC so that both clocks see the same number of DCCs and the lag
+shrinks to the skew. This has not been tried.
 
 ## 3. Constraints
 
