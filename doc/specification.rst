@@ -884,7 +884,8 @@ uses a falling edge. Every port between core and lms carries the lms
 phase signal in the core domain. nextpnr reports paths between these nets
 as cross-domain paths without checking them, so the core-derived domains
 are constrained at the core period and their paths are bounded from the
-routed timing report against one core period, setup and hold.
+routed timing report against one core period, setup and hold, with the lag
+of the derived clock taken from section Clock Gates and the Divided Clock.
 
 Crossings
 ---------
@@ -1094,6 +1095,138 @@ upper-right PLL fed from B29. The pin of every port, its I/O standard and
 its bank are in ``constraints/alavus.lpf``, generated with its table by
 ``scripts/gen_pins.py`` from the Trellis database.
 
+Pin List
+--------
+
+The pin of every top-level port is listed below. The table is written by
+``scripts/gen_pins.py --doc`` from the Trellis database and pasted here
+whenever the plan changes. ``make signoff-constraints`` compares the site
+and I/O type of every port, as nextpnr reads them from the constraints,
+with this table, the bank plan above and the port list of the interface
+document. For LVDS25 ports the complement pin is given as the N pin. The
+settings are the IOBUF attributes besides the I/O type.
+
+============  =====  ====  =====  ====  ========  ===================================  =========================================
+Port          Dir    Pin   N pin  Bank  Standard  Settings                             Note
+============  =====  ====  =====  ====  ========  ===================================  =========================================
+txa_clk       in     P6    P7     7     LVDS25    DIFFRESISTOR=100                     forwarded clock, PCLKT7_0
+txa_d[0]      in     N6    N7     7     LVDS25    DIFFRESISTOR=100                     lane 0
+txa_d[1]      in     N3    N4     7     LVDS25    DIFFRESISTOR=100                     lane 1
+txa_d[2]      in     L7    L6     7     LVDS25    DIFFRESISTOR=100                     lane 2
+txa_d[3]      in     K6    K7     7     LVDS25    DIFFRESISTOR=100                     lane 3
+txa_d[4]      in     K5    L4     7     LVDS25    DIFFRESISTOR=100                     lane 4
+txa_d[5]      in     H6    H5     7     LVDS25    DIFFRESISTOR=100                     lane 5
+txa_d[6]      in     L2    L3     7     LVDS25    DIFFRESISTOR=100                     lane 6
+txa_d[7]      in     J4    K4     7     LVDS25    DIFFRESISTOR=100                     lane 7
+rx_clk        in     R7    T7     6     LVDS25    DIFFRESISTOR=100                     forwarded clock, PCLKT6_0
+rx_d[0]       in     P5    P4     6     LVDS25    DIFFRESISTOR=100                     lane 0
+rx_d[1]       in     R6    T6     6     LVDS25    DIFFRESISTOR=100                     lane 1
+rx_d[2]       in     U6    U7     6     LVDS25    DIFFRESISTOR=100                     lane 2
+rx_d[3]       in     R4    T5     6     LVDS25    DIFFRESISTOR=100                     lane 3
+rx_d[4]       in     T4    U5     6     LVDS25    DIFFRESISTOR=100                     lane 4
+rx_d[5]       in     V6    V7     6     LVDS25    DIFFRESISTOR=100                     lane 5
+rx_d[6]       in     P2    P3     6     LVDS25    DIFFRESISTOR=100                     lane 6
+rx_d[7]       in     R3    T3     6     LVDS25    DIFFRESISTOR=100                     lane 7
+txb_clk       in     P27   P26    2     LVDS25    DIFFRESISTOR=100                     forwarded clock, PCLKT2_0
+txb_d[0]      in     N27   N26    2     LVDS25    DIFFRESISTOR=100                     lane 0
+txb_d[1]      in     N30   N29    2     LVDS25    DIFFRESISTOR=100                     lane 1
+txb_d[2]      in     L26   L27    2     LVDS25    DIFFRESISTOR=100                     lane 2
+txb_d[3]      in     K27   K26    2     LVDS25    DIFFRESISTOR=100                     lane 3
+txb_d[4]      in     K28   L29    2     LVDS25    DIFFRESISTOR=100                     lane 4
+txb_d[5]      in     H27   H28    2     LVDS25    DIFFRESISTOR=100                     lane 5
+txb_d[6]      in     L31   L30    2     LVDS25    DIFFRESISTOR=100                     lane 6
+txb_d[7]      in     J29   K29    2     LVDS25    DIFFRESISTOR=100                     lane 7
+out_clk       out    P28   P29    3     LVDS25                                         forwarded clock, PCLKT3_1
+out_d[0]      out    R27   T27    3     LVDS25                                         lane 0
+out_d[1]      out    R29   T28    3     LVDS25                                         lane 1
+out_d[2]      out    P31   P30    3     LVDS25                                         lane 2
+out_d[3]      out    N32   P32    3     LVDS25                                         lane 3
+out_d[4]      out    R32   T31    3     LVDS25                                         lane 4
+out_d[5]      out    T32   U32    3     LVDS25                                         lane 5
+out_d[6]      out    Y26   Y27    3     LVDS25                                         lane 6
+out_d[7]      out    Y29   W29    3     LVDS25                                         lane 7
+ref_clk       in     B3           0     LVCMOS33  PULLMODE=NONE                        PLL A reference, 30.72 MHz, ULC_GPLL1T_IN
+usb_clk       in     B29          1     LVCMOS33  PULLMODE=NONE                        PLL C reference, 60 MHz, URC_GPLL1T_IN
+sdram_dq[0]   inout  A2           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[1]   inout  A3           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[2]   inout  A4           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[3]   inout  A5           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[4]   inout  D7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[5]   inout  C7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[6]   inout  B7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[7]   inout  A7           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[8]   inout  F8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[9]   inout  E8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[10]  inout  D8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[11]  inout  C8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[12]  inout  B8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[13]  inout  A8           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[14]  inout  F9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[15]  inout  D9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[16]  inout  C9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[17]  inout  A9           0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[18]  inout  F10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[19]  inout  E10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[20]  inout  D10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[21]  inout  C10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[22]  inout  B10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[23]  inout  A10          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[24]  inout  F11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[25]  inout  E11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[26]  inout  D11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[27]  inout  C11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[28]  inout  B11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[29]  inout  A11          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[30]  inout  F13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dq[31]  inout  D13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+sdram_dqm[0]  out    C13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_dqm[1]  out    A13          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_dqm[2]  out    F14          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_dqm[3]  out    E14          0     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_d[0]      inout  A30          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[1]      inout  A31          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[2]      inout  A28          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[3]      inout  A29          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[4]      inout  C26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[5]      inout  D26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[6]      inout  A26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_d[7]      inout  B26          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST PULLMODE=NONE
+usb_rxf_n     in     E25          1     LVCMOS33  PULLMODE=UP
+usb_txe_n     in     F25          1     LVCMOS33  PULLMODE=UP
+usb_rd_n      out    C25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_wr_n      out    D25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_oe_n      out    A25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+usb_siwu_n    out    B25          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_clk     out    D24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_cke     out    F24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_cs_n    out    A24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_ras_n   out    C24          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_cas_n   out    E23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_we_n    out    F23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_ba[0]   out    C23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_ba[1]   out    D23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[0]    out    A23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[1]    out    B23          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[2]    out    E22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[3]    out    F22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[4]    out    C22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[5]    out    D22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[6]    out    A22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[7]    out    B22          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[8]    out    D20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[9]    out    F20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[10]   out    A20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[11]   out    C20          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+sdram_a[12]   out    E19          1     LVCMOS33  DRIVE=8 SLEWRATE=FAST
+rst_btn_n     in     AM28         4     LVCMOS33  PULLMODE=UP
+trig_in       in     AM29         4     LVCMOS33  PULLMODE=DOWN
+trig_out      out    AL28         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[0]        out    AK28         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[1]        out    AK32         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[2]        out    AJ32         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+led[3]        out    AM30         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
+============  =====  ====  =====  ====  ========  ===================================  =========================================
+
 Interface Timing Budgets
 ========================
 
@@ -1179,6 +1312,41 @@ Input hold slack at the FPGA                               0.8 ns
 
 Without PLL C the insertion delay of a global clock (A: 4 ns) would cut the
 output slack to 0.7 ns.
+
+Clock Gates and the Divided Clock
+---------------------------------
+
+The lms clock and every gated clock leave a DCC whose input is the core
+clock's own global net, so they lag the core clock by one DCC and the hop
+to it. nextpnr 0.11 gives every arc of a global net 0 ns, treats these
+clocks as unrelated to the core clock, and times no DCC enable. Their
+crossings and enables are therefore bounded by ``scripts/clock_bounds.py``
+from the routed data delays (``--detailed-timing-report``), the routed
+clock arcs read back by ``scripts/clock_probe.py``, and the figures below.
+
+================================================  ===============
+Item                                              Value
+================================================  ===============
+Core clock period                                 20.345 ns
+Flip-flop clock to Q, nextpnr model               0.33 to 0.40 ns
+Flip-flop setup and hold (A)                      0.2 and 0.2 ns
+Primary clock insertion, DCC to flip-flop (A)     0 to 4.0 ns
+Skew between sinks of one primary clock (A)       0.3 ns
+DCC delay, CLKI to CLKO (A)                       0 to 0.6 ns
+DCC enable setup before the CLKI rising edge (A)  0.5 ns
+DCC enable hold after the CLKI rising edge (A)    0.5 ns
+================================================  ===============
+
+The lag of a derived clock at its flip-flops runs from the routed lag
+less the skew to the routed lag plus the largest DCC delay and the skew.
+A path into a derived domain must arrive after its hold time plus the
+largest lag, and within one period plus the smallest lag less its setup
+time. A path out of a derived domain is bounded the other way round. The
+DCC enable is launched by a core flip-flop, whose clock arrives after the
+insertion delay of its global while the DCC input does not, and must
+change no earlier than the enable hold and no later than the enable setup
+around the next CLKI rising edge. An enable that does not come straight
+from a flip-flop fails the check, because its logic is not timed.
 
 Model Figures
 =============

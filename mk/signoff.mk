@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# signoff.mk : hold, clock-bound, constraint and netlist-edit checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF       := $(BUILD)/signoff
+SIGNOFF_CASES := tests/cases/signoff
+SIGNOFF_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1
+YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
+comma         := ,
+space         := $(subst ,, )
+
+.PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-constraints \
+        signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-routed signoff-seeds
+
+test: signoff-test
+
+signoff-test: signoff-hold-planted signoff-clocks-planted signoff-constraints
+
+# ============================================================================
+# hold
+# ============================================================================
+
+# nextpnr prints a hold count only above zero, so a clean routed log counts
+# only once nextpnr has reported the planted violation: a clock four LUTs
+# behind its source, with a path each way between the two. nextpnr 0.11.1
+# flags the wrong one of the two paths, because it applies the delay
+# between related clocks with the wrong sign. It exits with an error on the
+# violation, so the log is judged and not its status.
+HOLD_BUILD    := $(SIGNOFF)/hold
+HOLD_EVIDENCE := $(HOLD_BUILD)/evidence.json
+
+signoff-hold-planted:
+	@rm -rf $(HOLD_BUILD) && mkdir -p $(HOLD_BUILD)
+	yosys -q -l $(HOLD_BUILD)/synth.log \
+	  -p "read_verilog $(SIGNOFF_CASES)/hold_planted.v; synth_ecp5 -top hold_planted -json $(HOLD_BUILD)/hold_planted.json"
+	$(SIGNOFF_PNR) --json $(HOLD_BUILD)/hold_planted.json --lpf $(SIGNOFF_CASES)/hold_planted.lpf \
+	  --log $(HOLD_BUILD)/pnr.log -q > /dev/null 2>&1 || true
+	$(PYTHON) scripts/hold_check.py planted $(HOLD_BUILD)/pnr.log --clocks "clk,chain[4]" --evidence $(HOLD_EVIDENCE)
+	@if $(PYTHON) scripts/hold_check.py routed $(HOLD_BUILD)/pnr.log --evidence $(HOLD_EVIDENCE) \
+	      > $(HOLD_BUILD)/routed_check.log; then \
+	    echo "signoff-hold-planted: the routed check passed the planted log"; exit 1; fi
+	@grep "FAIL" $(HOLD_BUILD)/routed_check.log
+
+# ============================================================================
+# core-derived clocks and DCC enables
+# ============================================================================
+
+# A small routed design with PLL A, the divide-by-two and a clock gate from
+# the FPGA cell bodies. The clean copy must meet every bound; the planted
+# copy adds a core flop straight into an lms flop and an enable through a
+# LUT, and both must be reported.
+CLOCKS_BUILD := $(SIGNOFF)/clocks
+CLOCKS_RTL   := rtl/shell/shell_clocks.sv rtl/cells/fpga/cell_clkdiv2.sv rtl/cells/fpga/cell_clkgate.sv
+
+# $(1) folder, $(2) top, $(3) sources, $(4) constraints, $(5) more read_slang options
+define routed_case
+	@mkdir -p $(1)
+	yosys -q -l $(1)/synth.log \
+	  -p "read_slang $(ECP5_CELLS) $(3) $(5) --top $(2); chformal -remove; synth_ecp5 -nowidelut -top $(2) -json $(1)/$(2).json"
+	$(SIGNOFF_PNR) --json $(1)/$(2).json --lpf $(4) --report $(1)/report.json --detailed-timing-report \
+	  --write $(1)/routed.json --log $(1)/pnr.log -q
+	CLOCK_PROBE_OUT=$(1)/probe.json $(SIGNOFF_PNR) --json $(1)/routed.json --lpf $(4) \
+	  --run scripts/clock_probe.py --log $(1)/probe.log -q
+endef
+
+CLOCK_BOUNDS = $(PYTHON) scripts/clock_bounds.py $(1)/report.json $(1)/probe.json --derived $(2) --out $(1)/bounds.txt
+
+signoff-clocks-planted:
+	@rm -rf $(CLOCKS_BUILD)
+	$(call routed_case,$(CLOCKS_BUILD)/clean,clock_pair,$(CLOCKS_RTL) $(SIGNOFF_CASES)/clock_pair.sv,$(SIGNOFF_CASES)/clock_pair.lpf,)
+	$(call routed_case,$(CLOCKS_BUILD)/planted,clock_pair,$(CLOCKS_RTL) $(SIGNOFF_CASES)/clock_pair.sv,$(SIGNOFF_CASES)/clock_pair.lpf,-D PLANTED_FAULTS)
+	$(call CLOCK_BOUNDS,$(CLOCKS_BUILD)/clean,clk_lms$(comma)clk_gated)
+	@if $(call CLOCK_BOUNDS,$(CLOCKS_BUILD)/planted,clk_lms$(comma)clk_gated) > /dev/null; then \
+	    cat $(CLOCKS_BUILD)/planted/bounds.txt; echo "signoff-clocks-planted: planted copy passed"; exit 1; fi
+	@grep -E "^    hold .* lms_direct_" $(CLOCKS_BUILD)/planted/bounds.txt \
+	  || { echo "signoff-clocks-planted: direct core-to-lms flop not reported"; exit 1; }
+	@grep -E "^gate.gate .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
+	  || { echo "signoff-clocks-planted: enable through a LUT not reported"; exit 1; }
+
+# The LMS engine routed between core registers on the real clocks, outside
+# CI (about 2 minutes): the crossing bound on real engine inputs.
+LMS_SLICE_BUILD := $(SIGNOFF)/lms_slice
+
+signoff-lms-slice:
+	@rm -rf $(LMS_SLICE_BUILD)
+	$(call routed_case,$(LMS_SLICE_BUILD),lms_slice,$(CLOCKS_RTL) rtl/cells/fpga/cell_sram_1r1w.sv \
+	  rtl/core/pim_lms.sv $(SIGNOFF_CASES)/lms_slice.sv,$(SIGNOFF_CASES)/lms_slice.lpf,)
+	$(call CLOCK_BOUNDS,$(LMS_SLICE_BUILD),clk_lms)
+
+# ============================================================================
+# routed run (outside CI)
+# ============================================================================
+
+# ROUTED names a folder with the pnr.log, pnr_report.json (written with
+# --detailed-timing-report) and alavus_routed.json of one run. Every check
+# runs and reports before the verdict.
+ROUTED         ?= $(FLOW)
+ROUTED_BUILD    = $(SIGNOFF)/routed/$(subst /,_,$(ROUTED))
+CORE_CLOCK      = $(firstword $(subst $(comma), ,$(CORE_CLOCKS)))
+DERIVED_CLOCKS  = $(subst $(space),$(comma),$(wordlist 2,99,$(subst $(comma), ,$(CORE_CLOCKS))))
+
+signoff-routed: signoff-hold-planted
+	@mkdir -p $(ROUTED_BUILD)
+	@status=0; \
+	$(PYTHON) scripts/hold_check.py routed $(ROUTED)/pnr.log --evidence $(HOLD_EVIDENCE) || status=1; \
+	if CLOCK_PROBE_OUT=$(ROUTED_BUILD)/probe.json nextpnr-ecp5 $(PNR_FLAGS) --json $(ROUTED)/alavus_routed.json \
+	       --lpf $(LPF) --run scripts/clock_probe.py --log $(ROUTED_BUILD)/probe.log -q; then \
+	    $(PYTHON) scripts/clock_bounds.py $(ROUTED)/pnr_report.json $(ROUTED_BUILD)/probe.json \
+	        --core $(CORE_CLOCK) --derived $(DERIVED_CLOCKS) --out $(ROUTED_BUILD)/bounds.txt || status=1; \
+	else echo "signoff-routed: clock probe failed on $(ROUTED)/alavus_routed.json"; status=1; fi; \
+	exit $$status
+
+# every seed folder of make pnr-seeds, each needing its routed JSON
+signoff-seeds: signoff-hold-planted
+	@status=0; for seed in $(PNR_SEEDS); do \
+	    echo "== seed $$seed"; \
+	    $(MAKE) --no-print-directory ROUTED=$(FLOW)/seed_$$seed signoff-routed || status=1; \
+	done; exit $$status
+
+# ============================================================================
+# constraints as nextpnr reads them
+# ============================================================================
+
+# nextpnr packs the netlist with the constraints applied, io_probe.py writes
+# every I/O cell and the log keeps the clock targets. A planted-fault copy
+# passes SIGNOFF_NETLIST so that it need not synthesize again.
+CONSTRAINTS_BUILD   := $(SIGNOFF)/constraints
+CONSTRAINTS_NETLIST  = $(or $(SIGNOFF_NETLIST),$(FLOW)/alavus.json)
+
+signoff-constraints: $(if $(SIGNOFF_NETLIST),,synth)
+	@rm -rf $(CONSTRAINTS_BUILD) && mkdir -p $(CONSTRAINTS_BUILD)
+	IO_PROBE_OUT=$(CONSTRAINTS_BUILD)/io.json nextpnr-ecp5 $(PNR_FLAGS) --json $(CONSTRAINTS_NETLIST) \
+	  --lpf $(LPF) --run scripts/io_probe.py --log $(CONSTRAINTS_BUILD)/pack.log -q
+	$(PYTHON) scripts/constraints_check.py $(CONSTRAINTS_BUILD)/io.json $(CONSTRAINTS_BUILD)/pack.log
+
+# ============================================================================
+# netlist edit
+# ============================================================================
+
+# The synthesized netlist as yosys wrote it, kept by make synth before the
+# LSR edit, against the edited one. About 10 s on the whole design.
+NETLIST_BEFORE ?= $(FLOW)/alavus_synth.json
+EDIT_BUILD     := $(SIGNOFF)/netlist_edit
+EDIT_CHECK      = $(PYTHON) scripts/netlist_edit_check.py
+
+signoff-netlist-edit: synth
+	@test -f $(NETLIST_BEFORE) || { echo "signoff-netlist-edit: $(NETLIST_BEFORE) missing, make synth must keep it"; exit 1; }
+	@rm -rf $(EDIT_BUILD)/proof && mkdir -p $(EDIT_BUILD)
+	$(EDIT_CHECK) check $(NETLIST_BEFORE) $(FLOW)/alavus.json --work $(EDIT_BUILD)/proof --yosys-share $(YOSYS_DATDIR)
+
+# wrong edits planted in copies of the edited netlist must each fail
+signoff-netlist-edit-planted: signoff-netlist-edit
+	@for fault in polarity source dangling; do \
+	    $(EDIT_CHECK) plant $(NETLIST_BEFORE) $(FLOW)/alavus.json $(EDIT_BUILD)/$$fault.json --fault $$fault || exit 1; \
+	    if $(EDIT_CHECK) check $(NETLIST_BEFORE) $(EDIT_BUILD)/$$fault.json --work $(EDIT_BUILD)/$$fault \
+	          --yosys-share $(YOSYS_DATDIR) > $(EDIT_BUILD)/$$fault.log; then \
+	        echo "signoff-netlist-edit-planted: $$fault edit passed"; exit 1; fi; \
+	    grep -m1 -E "NOT PROVED|FAIL" $(EDIT_BUILD)/$$fault.log; \
+	done
+	@rm -f $(EDIT_BUILD)/*.json
