@@ -17,7 +17,8 @@ include $(sort $(wildcard mk/*.mk))
 test: lint docs-check model-test host-test branch-test core-test link-test est-test trace-test mutants tb synth pack pack-planted
 
 # Full-size runs, from a clean checkout
-release: test bit pnr-seeds tb-long coverage icarus-4state netlist-smoke model model-figures
+release: test bit pnr-seeds signoff-seeds signoff-lms-slice tb-long coverage icarus-4state netlist-smoke model \
+         model-figures
 
 clean:
 	rm -rf $(BUILD)/*

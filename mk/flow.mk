@@ -101,12 +101,13 @@ SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)"
 synth:
 	@mkdir -p $(FLOW)
 	@if $(STAGE) check $(FLOW)/synth.hash --out $(FLOW)/alavus.json --out $(FLOW)/synth_stat.json \
-	        --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \
+	        --out $(FLOW)/alavus_synth.json --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \
 	    echo "synth: inputs unchanged, keeping $(FLOW)/alavus.json"; \
 	else \
-	    rm -f $(FLOW)/synth.hash $(FLOW)/alavus.json && \
+	    rm -f $(FLOW)/synth.hash $(FLOW)/alavus.json $(FLOW)/alavus_synth.json && \
 	    echo "yosys: read_slang, synth_ecp5 -nowidelut, log in $(FLOW)/synth.log" && \
 	    yosys -q -l $(FLOW)/synth.log -p "$(SYNTH_SCRIPT)" && \
+	    cp $(FLOW)/alavus.json $(FLOW)/alavus_synth.json && \
 	    $(PYTHON) scripts/absorb_lsr_inverters.py $(FLOW)/alavus.json && \
 	    $(STAGE) write $(FLOW)/synth.hash --tag $(SYNTH_TAG) $(SYNTH_INPUTS); \
 	fi
@@ -129,7 +130,7 @@ pnr: synth
 	    rm -f $(FLOW)/pnr.hash $(FLOW)/alavus.config $(FLOW)/pnr_report.json $(FLOW)/alavus_routed.json; \
 	    echo "nextpnr-ecp5 $(PNR_FLAGS) --seed $(PNR_SEED), log in $(FLOW)/pnr.log"; \
 	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $(PNR_SEED) --json $(FLOW)/alavus.json --lpf $(LPF) \
-	        --report $(FLOW)/pnr_report.json --write $(FLOW)/alavus_routed.json \
+	        --report $(FLOW)/pnr_report.json --detailed-timing-report --write $(FLOW)/alavus_routed.json \
 	        --textcfg $(FLOW)/alavus.config --log $(FLOW)/pnr.log -q; \
 	    status=$$?; \
 	    if [ -f $(FLOW)/pnr_report.json ]; then \
@@ -152,7 +153,8 @@ pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
 	    mkdir -p $(FLOW)/seed_$$seed; \
 	    ( timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $$seed --json $(FLOW)/alavus.json --lpf $(LPF) \
-	          --report $(FLOW)/seed_$$seed/pnr_report.json --log $(FLOW)/seed_$$seed/pnr.log -q; \
+	          --report $(FLOW)/seed_$$seed/pnr_report.json --detailed-timing-report \
+	          --write $(FLOW)/seed_$$seed/alavus_routed.json --log $(FLOW)/seed_$$seed/pnr.log -q; \
 	      echo $$? > $(FLOW)/seed_$$seed/status ) & \
 	done; wait
 	@passed=0; committed=1; for seed in $(PNR_SEEDS); do \

@@ -14,7 +14,8 @@ space         := $(subst ,, )
 
 test: signoff-test
 
-signoff-test: signoff-hold-planted signoff-clocks-planted signoff-constraints
+signoff-test: signoff-hold-planted signoff-clocks-planted signoff-constraints \
+              signoff-netlist-edit signoff-netlist-edit-planted
 
 # ============================================================================
 # hold
