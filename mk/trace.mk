@@ -9,7 +9,7 @@ TRACE_CELLS := rtl/cells/sim/cell_sync.sv rtl/cells/sim/cell_rstsync.sv
 TRACE_RTL   := rtl/shell/trace_afifo.sv rtl/shell/trace_capture.sv rtl/shell/trace_writer.sv \
                rtl/shell/trace_readout.sv rtl/shell/sdram_ctrl.sv rtl/shell/trace_unit.sv
 TRACE_PINS  := rtl/shell/sdram_phy.sv rtl/shell/trace_subsystem.sv
-TRACE_TB    := tb/unit/trace/oddrx1f_model.sv tb/unit/trace/sdram_model.sv tb/unit/trace/sdram_board.sv
+TRACE_TB    := tb/primitives/ODDRX1F.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 
 .PHONY: trace-test trace-lint trace-model trace-ctrl trace-sim trace-bad trace-timing trace-pins trace-long
 
@@ -28,7 +28,7 @@ trace-lint:
 trace-model:
 	@mkdir -p $(TRACE_BUILD)/model
 	$(TRACE_VL) --top-module tb_sdram_model -Mdir $(TRACE_BUILD)/model/obj \
-	  $(abspath tb/unit/trace/sdram_model.sv tb/unit/trace/tb_sdram_model.sv) \
+	  $(abspath tb/models/sdram_model.sv tb/unit/trace/tb_sdram_model.sv) \
 	  > $(TRACE_BUILD)/model/build.log 2>&1 || { tail -30 $(TRACE_BUILD)/model/build.log; exit 1; }
 	timeout 60 $(TRACE_BUILD)/model/obj/Vtb_sdram_model > $(TRACE_BUILD)/model/run.log 2>&1 \
 	  || { tail -30 $(TRACE_BUILD)/model/run.log; exit 1; }

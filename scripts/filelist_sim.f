@@ -47,7 +47,6 @@ rtl/shell/sdram_ctrl.sv
 rtl/shell/sdram_phy.sv
 rtl/shell/shell_clocks.sv
 rtl/shell/shell_resets.sv
-rtl/shell/shell_sdram_idle.sv
 rtl/shell/trace_afifo.sv
 rtl/shell/trace_capture.sv
 rtl/shell/trace_readout.sv

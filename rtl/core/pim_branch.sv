@@ -25,6 +25,7 @@ module pim_branch
     output logic             res_valid,
     output logic [31:0]      res_index,
     output logic [31:0]      res_word,
+    output logic [35:0]      estimate,
 
     // staged commands
     input  logic             cmd_valid,
@@ -335,5 +336,6 @@ module pim_branch
 
     assign res_valid = err_strobe;
     assign res_index = err_index;
+    assign estimate  = est;
 
 endmodule

@@ -23,6 +23,12 @@ module pim_core #(
     output logic [31:0]            out_index,
     output logic [7:0][31:0]       out_words,
 
+    // trace tap
+    output logic                   trace_valid,
+    output logic [31:0]            trace_index,
+    output logic [31:0][31:0]      trace_words,
+    output logic [3:0]             trace_bypass,
+
     // register bus
     input  logic                   reg_req,
     input  logic                   reg_we,
@@ -162,6 +168,7 @@ module pim_core #(
 
     logic [3:0]              res_valid;
     logic [3:0][31:0]        res_index, res_word;
+    logic [3:0][35:0]        estimate;
     logic [3:0]              cmd_valid;
     logic [2:0]              cmd_type;
     logic [31:0]             cmd_index, cmd_data0, cmd_data1;
@@ -208,6 +215,7 @@ module pim_core #(
             .res_valid         (res_valid[b]),
             .res_index         (res_index[b]),
             .res_word          (res_word[b]),
+            .estimate          (estimate[b]),
             .cmd_valid         (cmd_valid[b]),
             .cmd_type          (cmd_type),
             .cmd_index         (cmd_index),
@@ -289,6 +297,31 @@ module pim_core #(
             assert (res_valid == 4'b1111 && res_index[1] == res_index[0] &&
                     res_index[2] == res_index[0] && res_index[3] == res_index[0])
             else $error("branch residuals out of step at index %0d", res_index[0]);
+
+    // ------------------------------------------------------------------------
+    // Trace tap
+    // ------------------------------------------------------------------------
+
+    // Every word is taken at the datapath tick of sample n, when the basis
+    // terms are those of n - 4, the estimate that of n - 6 and the residual
+    // that of n - 10. The terms and the estimate keep their upper 16 bits.
+    assign trace_valid  = datapath_tick;
+    assign trace_index  = datapath_index;
+    assign trace_bypass = st_bypass;
+
+    for (genvar b = 0; b < 4; b++) begin : g_trace
+        localparam int GROUP  = (b < 2) ? TXA : TXB;
+        localparam int STREAM = 2 * (b % 2);
+
+        assign trace_words[8 * b]     = stream[GROUP][STREAM];
+        assign trace_words[8 * b + 1] = stream[GROUP][STREAM + 1];
+        assign trace_words[8 * b + 2] = stream[RX][b];
+        for (genvar t = 0; t < 3; t++) begin : g_term
+            assign trace_words[8 * b + 3 + t] = {fir_in_u[b][t][35:20], fir_in_u[b][t][17:2]};
+        end
+        assign trace_words[8 * b + 6] = {estimate[b][35:20], estimate[b][17:2]};
+        assign trace_words[8 * b + 7] = res_word[b];
+    end
 
     // ------------------------------------------------------------------------
     // Register file and stager

@@ -172,6 +172,25 @@ module alavus_top (
     logic        reg_ack;
     logic [31:0] reg_rdata;
     logic        reg_err;
+    logic        core_ack;
+    logic [31:0] core_rdata;
+    logic        core_err;
+    logic        trace_ack;
+    logic [31:0] trace_rdata;
+    logic        trace_err;
+    logic        trace_sel;
+
+    logic              trace_valid;
+    logic [31:0]       trace_index;
+    logic [31:0][31:0] trace_words;
+    logic [3:0]        trace_bypass;
+
+    // Trace registers 0x0040 to 0x004F answer from the shell. The address
+    // is held from one request to the next, so it also steers the answer.
+    assign trace_sel = reg_addr[15:4] == 12'h004;
+    assign reg_ack   = core_ack | trace_ack;
+    assign reg_rdata = trace_sel ? trace_rdata : core_rdata;
+    assign reg_err   = trace_sel ? trace_err : core_err;
 
     pim_core core (
         .clk_core         (clk_core),
@@ -185,13 +204,17 @@ module alavus_top (
         .out_push         (out_push),
         .out_index        (out_index),
         .out_words        (out_words),
-        .reg_req          (reg_req),
+        .trace_valid      (trace_valid),
+        .trace_index      (trace_index),
+        .trace_words      (trace_words),
+        .trace_bypass     (trace_bypass),
+        .reg_req          (reg_req && !trace_sel),
         .reg_we           (reg_we),
         .reg_addr         (reg_addr),
         .reg_wdata        (reg_wdata),
-        .reg_ack          (reg_ack),
-        .reg_rdata        (reg_rdata),
-        .reg_err          (reg_err),
+        .reg_ack          (core_ack),
+        .reg_rdata        (core_rdata),
+        .reg_err          (core_err),
         .link_status_bits (link_status_bits),
         .link_err_counts  (link_err_counts),
         .link_epoch       (link_epoch)
@@ -201,8 +224,16 @@ module alavus_top (
     // Host bridge
     // ------------------------------------------------------------------------
 
-    logic [7:0] usb_d_out;
-    logic       usb_d_oe;
+    logic [7:0]  usb_d_out;
+    logic        usb_d_oe;
+    logic        blk_start;
+    logic [15:0] blk_addr;
+    logic [15:0] blk_count;
+    logic        blk_answer;
+    logic        blk_ok;
+    logic        ro_valid;
+    logic [31:0] ro_data;
+    logic        ro_ready;
 
     host_bridge host (
         .clk_usb       (clk_usb),
@@ -226,29 +257,72 @@ module alavus_top (
         .reg_wdata     (reg_wdata),
         .reg_ack       (reg_ack),
         .reg_rdata     (reg_rdata),
-        .reg_err       (reg_err)
+        .reg_err       (reg_err),
+        .blk_start     (blk_start),
+        .blk_addr      (blk_addr),
+        .blk_count     (blk_count),
+        .blk_answer    (blk_answer),
+        .blk_ok        (blk_ok),
+        .ro_valid      (ro_valid),
+        .ro_data       (ro_data),
+        .ro_ready      (ro_ready)
     );
 
     assign usb_d = usb_d_oe ? usb_d_out : 'z;
 
     // ------------------------------------------------------------------------
-    // Trace SDRAM, trigger and LEDs
+    // Trace capture and SDRAM
     // ------------------------------------------------------------------------
 
-    shell_sdram_idle sdram (
-        .sdram_clk   (sdram_clk),
-        .sdram_cke   (sdram_cke),
-        .sdram_cs_n  (sdram_cs_n),
-        .sdram_ras_n (sdram_ras_n),
-        .sdram_cas_n (sdram_cas_n),
-        .sdram_we_n  (sdram_we_n),
-        .sdram_ba    (sdram_ba),
-        .sdram_a     (sdram_a),
-        .sdram_dqm   (sdram_dqm),
-        .sdram_dq    (sdram_dq)
+    trace_subsystem #(
+        .SOURCES     (32),
+        .BUFFER_BITS (24)
+    ) trace (
+        .clk_core        (clk_core),
+        .rst_core_n      (rst_core_n),
+        .src_valid       (trace_valid),
+        .src_index       (trace_index),
+        .src_words       (trace_words),
+        .bypass          (trace_bypass),
+        .link_up         (rx_group_up),
+        .trig_in         (trig_in),
+        .trig_out        (trig_out),
+        .reg_req         (reg_req && trace_sel),
+        .reg_we          (reg_we),
+        .reg_addr        (reg_addr[3:0]),
+        .reg_wdata       (reg_wdata),
+        .reg_ack         (trace_ack),
+        .reg_rdata       (trace_rdata),
+        .reg_err         (trace_err),
+        .clk_sdram       (clk_sdram),
+        .clk_sdram_shift (clk_sdram_shift),
+        .rst_sdram_n     (rst_sdram_n),
+        .clk_usb         (clk_usb),
+        .rst_usb_n       (rst_usb_n),
+        .blk_start       (blk_start),
+        .blk_addr        (blk_addr),
+        .blk_count       (blk_count),
+        .blk_answer      (blk_answer),
+        .blk_ok          (blk_ok),
+        .ro_valid        (ro_valid),
+        .ro_data         (ro_data),
+        .ro_ready        (ro_ready),
+        .ro_aborted      (),
+        .sdram_clk       (sdram_clk),
+        .sdram_cke       (sdram_cke),
+        .sdram_cs_n      (sdram_cs_n),
+        .sdram_ras_n     (sdram_ras_n),
+        .sdram_cas_n     (sdram_cas_n),
+        .sdram_we_n      (sdram_we_n),
+        .sdram_ba        (sdram_ba),
+        .sdram_a         (sdram_a),
+        .sdram_dqm       (sdram_dqm),
+        .sdram_dq        (sdram_dq)
     );
 
-    assign trig_out = 1'b0;
+    // ------------------------------------------------------------------------
+    // LEDs
+    // ------------------------------------------------------------------------
 
     // link status bits are in the core domain: bit 0 aligned, bit 1 up
     assign led[0] = lock_a & lock_b;

@@ -33,7 +33,17 @@ module host_bridge #(
     output logic [31:0] reg_wdata,
     input  logic        reg_ack,
     input  logic [31:0] reg_rdata,
-    input  logic        reg_err
+    input  logic        reg_err,
+
+    // trace block reads
+    output logic        blk_start,
+    output logic [15:0] blk_addr,
+    output logic [15:0] blk_count,
+    input  logic        blk_answer,
+    input  logic        blk_ok,
+    input  logic        ro_valid,
+    input  logic [31:0] ro_data,
+    output logic        ro_ready
 );
 
     localparam logic [7:0]  CMD_WRITE      = 8'h57;
@@ -145,6 +155,8 @@ module host_bridge #(
         P_FIELDS,
         P_DECODE,
         P_CORE,
+        P_BLOCK,
+        P_WORD,
         P_REPLY
     } parse_state_t;
 
@@ -153,6 +165,7 @@ module host_bridge #(
     logic [2:0]   field_last;
     logic [47:0]  reply;
     logic [2:0]   reply_left;
+    logic [15:0]  words_left;
 
     wire local_addr = (field_addr[15:4] == 12'h000);
     wire is_write   = (opcode == CMD_WRITE);
@@ -161,6 +174,10 @@ module host_bridge #(
     assign tx_push    = (state == P_REPLY) && !tx_full;
     assign tx_data    = reply[7:0];
     assign core_start = (state == P_DECODE) && opcode != CMD_BLOCK && !local_addr;
+    assign blk_start  = (state == P_DECODE) && opcode == CMD_BLOCK;
+    assign blk_addr   = field_addr;
+    assign blk_count  = fields[31:16];
+    assign ro_ready   = (state == P_WORD);
 
     // Replies go out as {data, status, opcode}, least significant byte first.
     always_ff @(posedge clk_usb or negedge rst_usb_n)
@@ -172,6 +189,7 @@ module host_bridge #(
             field_last    <= '0;
             reply         <= '0;
             reply_left    <= '0;
+            words_left    <= '0;
             reset_request <= '0;
         end else begin
             case (state)
@@ -212,11 +230,11 @@ module host_bridge #(
 
                 P_DECODE: begin
                     reply_left <= is_write ? 3'd2 : 3'd6;
+                    words_left <= '0;
                     state      <= P_REPLY;
 
                     if (opcode == CMD_BLOCK) begin
-                        reply      <= {32'h0, STATUS_UNSUPP, CMD_BLOCK};
-                        reply_left <= 3'd2;
+                        state <= P_BLOCK;
                     end else if (!local_addr) begin
                         state <= P_CORE;
                     end else if (is_write) begin
@@ -245,12 +263,36 @@ module host_bridge #(
                     end
                 end
 
+                // the readout sends exactly the words it accepted, zero
+                // after an sdram reset, so the reply always completes
+                P_BLOCK: begin
+                    if (blk_answer) begin
+                        reply      <= {32'h0, blk_ok ? STATUS_OK : STATUS_ERROR, CMD_BLOCK};
+                        reply_left <= 3'd2;
+                        words_left <= blk_ok ? blk_count : 16'h0;
+                        state      <= P_REPLY;
+                    end
+                end
+
+                P_WORD: begin
+                    if (ro_valid) begin
+                        reply      <= {16'h0, ro_data};
+                        reply_left <= 3'd4;
+                        words_left <= words_left - 1'b1;
+                        state      <= P_REPLY;
+                    end
+                end
+
                 P_REPLY: begin
                     if (!tx_full) begin
                         reply      <= reply >> 8;
                         reply_left <= reply_left - 1'b1;
-                        if (reply_left == 3'd1)
-                            state <= P_COMMAND;
+                        if (reply_left == 3'd1) begin
+                            if (words_left != '0)
+                                state <= P_WORD;
+                            else
+                                state <= P_COMMAND;
+                        end
                     end
                 end
 

@@ -36,6 +36,7 @@ module trace_capture #(
     output logic                     arm_req,
     output logic                     end_req,
     output logic [15:0]              end_words,
+    output logic [4:0]               size_run,
     input  logic                     arm_ack,
     input  logic                     end_ack
 );
@@ -58,6 +59,9 @@ module trace_capture #(
     localparam logic [3:0] R_END_ADDR    = 4'hC;
     localparam logic [3:0] R_HELD        = 4'hD;
     localparam logic [3:0] R_LOST        = 4'hE;
+    localparam logic [3:0] R_SIZE        = 4'hF;
+
+    localparam int MIN_SIZE = 10;
 
     typedef enum logic [2:0] {
         C_IDLE    = 3'd0,
@@ -69,7 +73,7 @@ module trace_capture #(
         C_STOPPED = 3'd6
     } cstate_t;
 
-    // complete samples of k words that fit the buffer, and their words
+    // complete samples of k words that fit the whole buffer
     function automatic logic [31:0] samples_held(input logic [3:0] k);
         case (k)
             4'd1:    return 32'(BUFFER / 1);
@@ -85,25 +89,21 @@ module trace_capture #(
         endcase
     endfunction
 
-    function automatic logic [BUFFER_BITS-1:0] words_held(input logic [3:0] k);
-        case (k)
-            4'd1:    return BUFFER_BITS'(BUFFER / 1 * 1);
-            4'd2:    return BUFFER_BITS'(BUFFER / 2 * 2);
-            4'd3:    return BUFFER_BITS'(BUFFER / 3 * 3);
-            4'd4:    return BUFFER_BITS'(BUFFER / 4 * 4);
-            4'd5:    return BUFFER_BITS'(BUFFER / 5 * 5);
-            4'd6:    return BUFFER_BITS'(BUFFER / 6 * 6);
-            4'd7:    return BUFFER_BITS'(BUFFER / 7 * 7);
-            4'd8:    return BUFFER_BITS'(BUFFER / 8 * 8);
-            4'd9:    return BUFFER_BITS'(BUFFER / 9 * 9);
-            default: return BUFFER_BITS'(BUFFER / 10 * 10);
-        endcase
+    // k times a sample count, as shifts and adds
+    function automatic logic [BUFFER_BITS-1:0] times_streams(input logic [31:0] value, input logic [3:0] k);
+        logic [BUFFER_BITS-1:0] sum;
+        sum = '0;
+        for (int i = 0; i < 4; i++)
+            if (k[i])
+                sum = sum + BUFFER_BITS'(value << i);
+        return sum;
     endfunction
 
     // ========================================================================
     // Configuration registers
     // ========================================================================
 
+    logic [4:0]                      cfg_size;
     logic [3:0]                      cfg_streams;
     logic [MAX_STREAMS-1:0][SW-1:0]  cfg_select;
     logic [2:0]                      cfg_mask;
@@ -164,12 +164,11 @@ module trace_capture #(
                 R_STREAMS:   access_err = reg_wdata[3:0] == 4'd0 || reg_wdata[3:0] > 4'(MAX_STREAMS);
                 R_SELECT0:   access_err = !select_ok0;
                 R_SELECT1:   access_err = !select_ok1;
+                R_SIZE:      access_err = reg_wdata[4:0] < 5'(MIN_SIZE) || reg_wdata[4:0] > 5'(BUFFER_BITS);
                 R_TRIG_MASK,
                 R_POST:      access_err = 1'b0;
                 default:     access_err = 1'b1;
             endcase
-        else
-            access_err = reg_addr == 4'hF;
     end
 
     assign do_arm     = reg_req && reg_we && reg_addr == R_CTRL && !unit_down && reg_wdata[0];
@@ -179,6 +178,7 @@ module trace_capture #(
     always_ff @(posedge clk_core or negedge rst_core_n)
         if (!rst_core_n) begin
             cfg_streams <= 4'd1;
+            cfg_size    <= 5'(BUFFER_BITS);
             for (int i = 0; i < MAX_STREAMS; i++)
                 cfg_select[i] <= SW'(i % SOURCES);
             cfg_mask    <= '0;
@@ -203,6 +203,7 @@ module trace_capture #(
                             cfg_select[6 + i] <= SW'(reg_wdata[5 * i +: 5]);
                     R_TRIG_MASK: cfg_mask <= reg_wdata[2:0];
                     R_POST:      cfg_post <= reg_wdata;
+                    R_SIZE:      cfg_size <= reg_wdata[4:0];
                     default: ;
                 endcase
         end
@@ -216,11 +217,27 @@ module trace_capture #(
     logic [31:0]            start_index;
     logic [BUFFER_BITS-1:0] start_addr;
     logic [31:0]            select0_word, select1_word;
+    logic [31:0]            capacity;
+    logic [BUFFER_BITS-1:0] capacity_words, size_mask;
 
-    assign wrapped     = samples >= samples_held(run_streams);
-    assign held        = wrapped ? samples_held(run_streams) : samples;
+    // The capacity of a smaller buffer is that of the whole one shifted
+    // down, because floor(floor(a / k) / 2^s) = floor(a / (2^s k)). Both
+    // values settle within two cycles of an arm, long before a wrap.
+    always_ff @(posedge clk_core or negedge rst_unit_n)
+        if (!rst_unit_n) begin
+            capacity       <= samples_held(4'd1);
+            capacity_words <= '0;
+            size_mask      <= '1;
+        end else begin
+            capacity       <= samples_held(run_streams) >> (5'(BUFFER_BITS) - size_run);
+            capacity_words <= times_streams(capacity, run_streams);
+            size_mask      <= BUFFER_BITS'((33'd1 << size_run) - 33'd1);
+        end
+
+    assign wrapped     = samples >= capacity;
+    assign held        = wrapped ? capacity : samples;
     assign start_index = wrapped ? last_index - held + 32'd1 : first_index;
-    assign start_addr  = wrapped ? write_addr - words_held(run_streams) : '0;
+    assign start_addr  = wrapped ? (write_addr - capacity_words) & size_mask : '0;
 
     always_comb begin
         select0_word = '0;
@@ -250,6 +267,7 @@ module trace_capture #(
             R_END_ADDR:    read_word = 32'(write_addr);
             R_HELD:        read_word = held;
             R_LOST:        read_word = 32'(lost);
+            R_SIZE:        read_word = 32'(cfg_size);
             default:       read_word = '0;
         endcase
 
@@ -322,6 +340,7 @@ module trace_capture #(
             mask_run        <= '0;
             select_run      <= '0;
             run_streams     <= 4'd1;
+            size_run        <= 5'(BUFFER_BITS);
             triggered       <= 1'b0;
             stopped_by_host <= 1'b0;
             cause           <= '0;
@@ -343,15 +362,17 @@ module trace_capture #(
                 last_index <= src_index;
                 if (samples != '1)
                     samples <= samples + 32'd1;
-                write_addr <= write_addr + BUFFER_BITS'(run_streams);
+                write_addr <= (write_addr + BUFFER_BITS'(run_streams)) & size_mask;
             end
 
             case (state)
 
+                // the size goes to the sdram side with the arm toggle
                 C_IDLE, C_STOPPED:
                     if (do_arm) begin
-                        arm_req <= !arm_req;
-                        state   <= C_ARMING;
+                        arm_req  <= !arm_req;
+                        size_run <= cfg_size;
+                        state    <= C_ARMING;
                     end
 
                 // the sdram side has emptied its previous capture and cleared
@@ -420,9 +441,10 @@ module trace_capture #(
                                 end_req  <= !end_req;
                                 end_step <= 2'd0;
                                 if (rearm || do_arm) begin
-                                    arm_req <= !arm_req;
-                                    rearm   <= 1'b0;
-                                    state   <= C_ARMING;
+                                    arm_req  <= !arm_req;
+                                    size_run <= cfg_size;
+                                    rearm    <= 1'b0;
+                                    state    <= C_ARMING;
                                 end else begin
                                     state <= C_DRAIN;
                                 end
@@ -432,8 +454,9 @@ module trace_capture #(
 
                 C_DRAIN:
                     if (do_arm) begin
-                        arm_req <= !arm_req;
-                        state   <= C_ARMING;
+                        arm_req  <= !arm_req;
+                        size_run <= cfg_size;
+                        state    <= C_ARMING;
                     end else if (end_seen == end_req) begin
                         state <= C_STOPPED;
                     end

@@ -115,6 +115,7 @@ module trace_unit #(
     logic [63:0]           fifo_data;
     logic                  arm_req, end_req, arm_ack, end_ack;
     logic [15:0]           end_words;
+    logic [4:0]            size_run;
     logic                  trace_valid, trace_pop;
     logic [63:0]           trace_data;
     logic [TRACE_BITS:0]   trace_level, trace_w_level;
@@ -146,6 +147,7 @@ module trace_unit #(
         .arm_req     (arm_req),
         .end_req     (end_req),
         .end_words   (end_words),
+        .size_run    (size_run),
         .arm_ack     (arm_ack),
         .end_ack     (end_ack)
     );
@@ -191,6 +193,7 @@ module trace_unit #(
         .arm_req     (arm_req),
         .end_req     (end_req),
         .end_words   (end_words),
+        .buffer_size (size_run),
         .arm_ack     (arm_ack),
         .end_ack     (end_ack),
         .capturing   (capturing),

@@ -17,6 +17,8 @@ module trace_writer #(
     input  logic                 arm_req,
     input  logic                 end_req,
     input  logic [15:0]          end_words,
+    // held stable from its arm toggle on
+    input  logic [4:0]           buffer_size,
     output logic                 arm_ack,
     output logic                 end_ack,
     output logic                 capturing,
@@ -45,7 +47,7 @@ module trace_writer #(
     logic [31:0]            upper;
     logic                   done_q;
     logic [9:0]             burst_left;
-    logic [BUFFER_BITS-1:0] write_addr;
+    logic [BUFFER_BITS-1:0] write_addr, size_mask;
     logic [15:0]            written;
     logic                   take, final_word, finish, start;
 
@@ -133,6 +135,7 @@ module trace_writer #(
             upper        <= '0;
             r_pop        <= 1'b0;
             write_addr   <= '0;
+            size_mask    <= '1;
             written      <= '0;
             wr_req       <= 1'b0;
             wr_addr      <= '0;
@@ -145,6 +148,7 @@ module trace_writer #(
                     arm_ack    <= !arm_ack;
                     half       <= 1'b0;
                     write_addr <= '0;
+                    size_mask  <= BUFFER_BITS'((33'd1 << buffer_size) - 33'd1);
                     written    <= '0;
                 end
             end else if (finish) begin
@@ -168,7 +172,7 @@ module trace_writer #(
             // pulls of a burst that outlived a reset of this side are ignored
             if (take) begin
                 written    <= written + 16'd1;
-                write_addr <= write_addr + 1'b1;
+                write_addr <= (write_addr + 1'b1) & size_mask;
                 burst_left <= burst_left - 1'b1;
                 burst_last <= burst_left == 10'd2;
                 if (burst_last)

@@ -25,6 +25,7 @@ module pim_branch #(
     output logic                  res_valid,
     output logic [31:0]           res_index,
     output logic [31:0]           res_word,
+    output logic [35:0]           estimate,
     input  logic                  cmd_valid,
     input  logic [2:0]            cmd_type,
     input  logic [31:0]           cmd_index,
@@ -122,6 +123,7 @@ module pim_branch #(
     assign res_valid = res_pipe[RES_DELAY];
     assign res_index = res_pipe_index[RES_DELAY];
     assign res_word  = res_pipe_word[RES_DELAY];
+    assign estimate  = '0;
 
     assign fir_in_strobe = fir_pipe[FIR_DELAY];
     assign fir_in_index  = fir_pipe_index[FIR_DELAY];

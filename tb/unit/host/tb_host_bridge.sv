@@ -82,6 +82,11 @@ module tb_host_bridge;
 
     assign usb_d = usb_d_oe ? usb_d_out : 8'hzz;
 
+    logic        blk_start, ro_ready;
+    logic [15:0] blk_addr, blk_count;
+    logic        blk_answer = 1'b0, blk_ok = 1'b0, ro_valid = 1'b0;
+    logic [31:0] ro_data = '0;
+
     host_bridge #(
         .USB_TIMEOUT  (USB_TIMEOUT),
         .CORE_TIMEOUT (CORE_TIMEOUT)
@@ -107,7 +112,15 @@ module tb_host_bridge;
         .reg_wdata     (reg_wdata),
         .reg_ack       (reg_ack),
         .reg_rdata     (reg_rdata),
-        .reg_err       (reg_err)
+        .reg_err       (reg_err),
+        .blk_start     (blk_start),
+        .blk_addr      (blk_addr),
+        .blk_count     (blk_count),
+        .blk_answer    (blk_answer),
+        .blk_ok        (blk_ok),
+        .ro_valid      (ro_valid),
+        .ro_data       (ro_data),
+        .ro_ready      (ro_ready)
     );
 
     ft245_chip chip (
@@ -135,6 +148,55 @@ module tb_host_bridge;
     );
 
     // ------------------------------------------------------------------------
+    // Trace block source
+    // ------------------------------------------------------------------------
+
+    // Blocks from address 0xFF00 up are refused. The words of an accepted
+    // block follow from its address and offset and come with random gaps.
+    function automatic logic [31:0] block_word(input logic [15:0] addr, input int offset);
+        return {addr, 16'(offset)} ^ 32'h5A5A_0F0F;
+    endfunction
+
+    // a bridge reset also resets the readout behind it
+    always @(negedge rst_usb_n) begin
+        disable block_source;
+        blk_answer = 1'b0;
+        ro_valid   = 1'b0;
+    end
+
+    initial forever begin : block_source
+        @(negedge clk_usb);
+        if (blk_start) begin : answer
+            logic [15:0] addr, count;
+            logic        ok, taken;
+            addr  = blk_addr;
+            count = blk_count;
+            ok    = addr < 16'hFF00;
+            repeat ($urandom_range(20, 1)) @(posedge clk_usb);
+            #1;
+            blk_answer = 1'b1;
+            blk_ok     = ok;
+            @(posedge clk_usb);
+            #1;
+            blk_answer = 1'b0;
+            if (ok)
+                for (int i = 0; i < int'(count); i++) begin
+                    repeat ($urandom_range(3, 0)) @(posedge clk_usb);
+                    #1;
+                    ro_valid = 1'b1;
+                    ro_data  = block_word(addr, i);
+                    do begin
+                        @(negedge clk_usb);
+                        taken = ro_ready;
+                        @(posedge clk_usb);
+                    end while (!taken);
+                    #1;
+                    ro_valid = 1'b0;
+                end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Checks and bookkeeping
     // ------------------------------------------------------------------------
 
@@ -143,6 +205,10 @@ module tb_host_bridge;
     logic [7:0]  expected [$];
     logic [31:0] mirror   [65536];
     logic [6:0]  ctrl_mirror = 7'h00;
+
+    // RESET_CTRL returns to 0 with the bridge
+    always @(negedge rst_usb_n)
+        ctrl_mirror = 7'h00;
     string       section = "";
 
     task automatic fail(input string message);
@@ -213,6 +279,23 @@ module tb_host_bridge;
         chip.send(CMD_READ);
         send16(addr);
         expect_bytes(CMD_READ, status, 1'b1, data);
+    endtask
+
+    task automatic put_block(input logic [15:0] addr, input logic [15:0] count);
+        chip.send(CMD_BLOCK);
+        send16(addr);
+        send16(count);
+        if (addr >= 16'hFF00)
+            expect_bytes(CMD_BLOCK, 8'h01, 1'b0, '0);
+        else begin
+            expect_bytes(CMD_BLOCK, 8'h00, 1'b0, '0);
+            for (int i = 0; i < int'(count); i++) begin
+                logic [31:0] word;
+                word = block_word(addr, i);
+                for (int b = 0; b < 4; b++)
+                    expected.push_back(word[8*b +: 8]);
+            end
+        end
     endtask
 
     // Compare every reply byte, then make sure nothing extra follows.
@@ -335,11 +418,10 @@ module tb_host_bridge;
             end else if (kind < 92) begin
                 chip.send(8'($urandom_range('h41, 0)));
                 expect_bytes(8'h3F, 8'h02, 1'b0, '0);
+            end else if (kind < 93) begin
+                put_block(16'hFF00 + 16'($urandom_range(255, 0)), 16'($urandom_range(100, 0)));
             end else if (kind < 95) begin
-                chip.send(CMD_BLOCK);
-                send16(16'h0020);
-                send16(16'($urandom_range(100, 1)));
-                expect_bytes(CMD_BLOCK, 8'h02, 1'b0, '0);
+                put_block(16'($urandom_range(16'hFEFF, 0)), 16'($urandom_range(12, 0)));
             end else begin
                 put_write(16'h0010, data, 8'h01);
             end
@@ -459,7 +541,7 @@ module tb_host_bridge;
         check(target.mem[16'h0021] == 32'hDEAD_BEEF, "core write reached the target");
         check(target.req_count[16'h0021] == 2, "no duplicate request");
 
-        begin_section("unknown command and block read");
+        begin_section("unknown command and block reads");
         chip.send(8'h13);
         expect_bytes(8'h3F, 8'h02, 1'b0, '0);
         put_read(16'h0001, 8'h00, VERSION_VALUE);
@@ -470,10 +552,11 @@ module tb_host_bridge;
         send32(32'hCAFE_F00D);
         expect_bytes(CMD_WRITE, 8'h00, 1'b0, '0);
         mirror[16'h0022] = 32'hCAFE_F00D;
-        chip.send(CMD_BLOCK);
-        send16(16'h0020);
-        send16(16'h0010);
-        expect_bytes(CMD_BLOCK, 8'h02, 1'b0, '0);
+        put_block(16'h0020, 16'd16);
+        put_read(16'h0022, 8'h00, 32'hCAFE_F00D);
+        put_block(16'hFF00, 16'd5);
+        put_block(16'h0031, 16'd0);
+        put_block(16'h1234, 16'd3);
         put_read(16'h0022, 8'h00, 32'hCAFE_F00D);
         collect();
 

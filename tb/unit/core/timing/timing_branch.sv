@@ -23,6 +23,7 @@ module pim_branch #(
     output logic             res_valid,
     output logic [31:0]      res_index,
     output logic [31:0]      res_word,
+    output logic [35:0]      estimate,
     input  logic             cmd_valid,
     input  logic [2:0]       cmd_type,
     input  logic [31:0]      cmd_index,
@@ -67,6 +68,7 @@ module pim_branch #(
         res_valid         <= tick ^ tx_present;
         res_index         <= index ^ {29'h0, phase};
         res_word          <= tx1 ^ tx2 ^ rx;
+        estimate          <= {rx[3:0], tx1 ^ tx2};
         cmd_busy          <= cmd_data0[5:0] ^ {cmd_plan[2:0], cmd_type};
         cmd_applied       <= cmd_valid;
         cmd_applied_index <= cmd_index ^ cmd_data1;

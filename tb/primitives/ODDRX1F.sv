@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// oddrx1f_model.sv : behavioral ODDRX1F for the trace testbenches
+// ODDRX1F.sv : behavioral model of the ECP5 ODDRX1F
 // ----------------------------------------------------------------------------
 `timescale 1ps/1ps
 
