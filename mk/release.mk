@@ -120,7 +120,7 @@ NETLIST_TB = $(TB_MODELS) $(TB_HOST) $(TB_TOP) tb/netlist/tb_netlist_probe.sv \
 define netlist_verilate
 	$(TB_VERILATOR) --binary --timing -O2 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module tb_top \
-	  +define+NO_INCLUDES -I$(YOSYS_SHARE)/ecp5 -Mdir $(1) -o tb_top -j $(TB_JOBS) \
+	  +define+NO_INCLUDES +define+TB_NETLIST -I$(YOSYS_SHARE)/ecp5 -Mdir $(1) -o tb_top -j $(TB_JOBS) \
 	  $(NETLIST_BUILD)/models.vlt $$(cat $(NETLIST_BUILD)/models.f) $(NETLIST_TB) $(2) \
 	  > $(1).new.log 2>&1 || { grep -E "%Error" $(1).new.log | head -20; exit 1; }
 	@if grep -q "sources in 0 modules" $(1).new.log; then \

@@ -7,7 +7,8 @@ TB_VERILATOR ?= verilator
 TB_JOBS      ?= 8
 TB_WALL      ?= 420
 TB_PRIMS     := $(sort $(wildcard tb/primitives/*.sv))
-TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv
+TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/tb_trace_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv \
+                tb/models/sdram_model.sv tb/models/sdram_board.sv
 TB_HOST      := tb/models/ft245_host.sv
 TB_TOP       := tb/top/tb_probes.sv tb/top/tb_top.sv
 TB_FILELIST  := scripts/filelist_sim.f
@@ -181,3 +182,21 @@ tb-cex: tb-build $(TB_CONFIG_LONG)
 tb-long: tb-build $(TB_CONFIG_LONG)
 	-$(MAKE) --no-print-directory -k -j $(TB_JOBS) TB_WALL=1800 $(addprefix tb-,$(TB_LONG_TESTS))
 	@tb/summary.sh $(TB_BUILD)/run $(TB_LONG_TESTS)
+
+# ============================================================================
+# Trace capture
+# ============================================================================
+$(eval $(call tb_test,trace,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace.script,\
+  +timeout_us=2400 +samples=9000,))
+$(eval $(call tb_test,trace_events,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_events.script,\
+  +timeout_us=2400 +samples=9000,))
+
+$(eval $(call tb_test,trace_reset_sdram,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_reset_sdram.script,\
+  +timeout_us=2400 +samples=6500,))
+$(eval $(call tb_test,trace_reset_core,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_reset_core_a.script \
+  $(TB_CASES)/tb_trace_reset_core_b.script $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_reset_core_c.script,\
+  +timeout_us=2400 +samples=3300,))
+$(eval $(call tb_test,trace_button,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_button_a.script \
+  $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_button_b.script,+timeout_us=3200 +samples=3500 +out_gaps=1 +expect_out_crc=-1,))
+
+TB_CI_TESTS += trace trace_events trace_reset_sdram trace_reset_core trace_button

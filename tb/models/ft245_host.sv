@@ -5,6 +5,7 @@
 
 module ft245_host
   import tb_link_pkg::*;
+  import tb_trace_pkg::*;
 (
   input  logic        enable,          // start the script
   input  logic [31:0] core_index,      // testbench view of the core index
@@ -215,6 +216,57 @@ module ft245_host
   endtask
 
   // ==========================================================================
+  // Trace block reads
+  // ==========================================================================
+  localparam byte unsigned CMD_BLOCK = 8'h42;
+
+  task automatic send_block(input logic [15:0] addr, input logic [15:0] count);
+    to_device.push_back(CMD_BLOCK);
+    to_device.push_back(addr[7:0]);
+    to_device.push_back(addr[15:8]);
+    to_device.push_back(count[7:0]);
+    to_device.push_back(count[15:8]);
+  endtask
+
+  task automatic receive_block(input int count, output int status, ref logic [31:0] words [$]);
+    byte unsigned echo, value;
+    next_byte(echo);
+    next_byte(value);
+    status = value;
+    if (echo != CMD_BLOCK) tb_error($sformatf("host: block read answered with %02x", echo));
+    if (status != 0) return;
+    for (int w = 0; w < count; w++) begin
+      logic [31:0] word;
+      for (int b = 0; b < 4; b++) begin
+        next_byte(value);
+        word[8 * b +: 8] = value;
+      end
+      words.push_back(word);
+    end
+  endtask
+
+  // reads count words from word address start (a multiple of 256) into image
+  task automatic trace_read(input int unsigned start, input int unsigned count,
+                            ref logic [31:0] image [int unsigned], output bit ok);
+    ok = 1'b1;
+    while (count > 0) begin
+      logic [31:0] words [$];
+      int unsigned chunk;
+      int          status;
+      chunk = (count > 32'hFF00) ? 32'hFF00 : count;
+      send_block(16'(start >> 8), 16'(chunk));
+      receive_block(int'(chunk), status, words);
+      if (status != 0) begin
+        ok = 1'b0;
+        return;
+      end
+      foreach (words[i]) image[start + i] = words[i];
+      start += chunk;
+      count -= chunk;
+    end
+  endtask
+
+  // ==========================================================================
   // Command log
   // ==========================================================================
   localparam logic [15:0] REG_ID         = 16'h0000;
@@ -226,6 +278,9 @@ module ft245_host
   localparam logic [15:0] REG_CMD_STATUS = 16'h0034;
   localparam logic [15:0] REG_CMD_LOG    = 16'h0035;
   localparam logic [15:0] REG_CMD_LOG_INDEX = 16'h0036;
+  localparam logic [15:0] REG_TRACE_STATUS  = 16'h0041;
+  localparam logic [15:0] REG_TRACE_STREAMS = 16'h0042;
+  localparam logic [15:0] REG_TRACE_SIZE    = 16'h004F;
 
   typedef struct {
     logic [31:0] requested;
@@ -611,9 +666,264 @@ module ft245_host
         note(line, "");
         return;
       end
+      "trace": begin
+        trace_check(line, f);
+        return;
+      end
+      "block": begin
+        // block read that must get the given status
+        logic [31:0] words [$];
+        if (f.size() != 4) begin
+          script_fail(line, "block takes address, count and status");
+          return;
+        end
+        send_block(hex_field(f[1]), hex_field(f[2]));
+        receive_block(int'(hex_field(f[2])), status, words);
+        note(line, $sformatf(" -> status %0d, %0d words", status, words.size()));
+        if (status != f[3].atoi()) script_fail(line, $sformatf("status %0d", status));
+        return;
+      end
+      "pin": begin
+        trigger_pin = f[1].atoi() != 0;
+        note(line, "");
+        return;
+      end
+      "pin_slot": begin
+        // the trigger lands in the last buffer slot or, after a wrap, in the first
+        logic [31:0] size, streams;
+        int          capacity;
+        reg_read(REG_TRACE_SIZE, size, status);
+        reg_read(REG_TRACE_STREAMS, streams, status);
+        capacity = (1 << size) / int'(streams);
+        pin_slot = (f[1] == "first") ? capacity : capacity - 1;
+        note(line, $sformatf(" -> sample %0d of the capture", pin_slot));
+        return;
+      end
+      "stall": begin
+        int cycles;
+        cycles = f[1].atoi();
+        write_stall = 1'b1;
+        note(line, "");
+        fork
+          begin
+            #(cycles * CORE_PS);
+            write_stall = 1'b0;
+          end
+        join_none
+        return;
+      end
+      "button_read": begin
+        button_during_read(line, f);
+        return;
+      end
       default: script_fail(line, "unknown operation");
     endcase
     if (op != "X") executed(normalized(f));
+  endtask
+
+  // ==========================================================================
+  // Trace checks
+  // ==========================================================================
+  function automatic string option(input words_t f, input string key);
+    for (int i = 2; i < f.size(); i++)
+      if (f[i].len() > key.len() && f[i].substr(0, key.len()) == {key, "="})
+        return f[i].substr(key.len() + 1, f[i].len() - 1);
+    return "";
+  endfunction
+
+  // "#! trace <name> [wrapped=0|1] [cause=<hex>] [host=0|1] [overflow=0|1]
+  //  [at=first|last] [slot=first|last] [read=<words>]" waits for the capture
+  // to stop, checks its registers against each other and the options, reads
+  // the held trace back and compares it word for word with the recorded
+  // streams. read= limits the readout to that many words at each end.
+  task automatic trace_check(input string line, input words_t f);
+    logic [31:0] regs [16];
+    logic [31:0] status_word;
+    int          status, streams, size, buffer, capacity, total, limit, compared, first_bad, bad;
+    int unsigned start_addr;
+    int          select [10];
+    logic [31:0] image [int unsigned];
+    string       name, value;
+    bit          ok, stopped;
+
+    name = f[1];
+    stopped = 1'b0;
+    for (int tries = 0; tries < 400 && !stopped; tries++) begin
+      reg_read(REG_TRACE_STATUS, status_word, status);
+      stopped = status == 0 && status_word[2:0] == 3'd6;
+      if (!stopped) repeat (100) @(posedge clk_q);
+    end
+    if (!stopped) begin
+      script_fail(line, $sformatf("capture never stopped, status %08x", status_word));
+      return;
+    end
+    for (int r = 0; r < 16; r++) begin
+      reg_read(16'h0040 + 16'(r), regs[r], status);
+      if (r != 0 && status != 0) script_fail(line, $sformatf("trace register %0d status %0d", r, status));
+    end
+
+    streams  = int'(regs[2]);
+    size     = int'(regs[15]);
+    buffer   = 1 << size;
+    capacity = buffer / streams;
+    // a selection written during the capture is given as an option
+    value = option(f, "select0");
+    if (value != "") regs[3] = hex_field(value);
+    value = option(f, "select1");
+    if (value != "") regs[4] = hex_field(value);
+    for (int i = 0; i < 6; i++) select[i] = int'(regs[3][5 * i +: 5]);
+    for (int i = 0; i < 4; i++) select[6 + i] = int'(regs[4][5 * i +: 5]);
+    total = int'(regs[13]) * streams;
+    note(line, $sformatf(" -> status %08x, %0d streams, buffer %0d words, trigger %0d at %0d, start %0d at %0d, end %0d at %0d, held %0d, lost %0d",
+                         regs[1], streams, buffer, regs[7], regs[8], regs[9], regs[10], regs[11],
+                         regs[12], regs[13], regs[14]));
+
+    // registers against each other
+    if (regs[11] - regs[9] + 1 != regs[13])
+      script_fail(line, "end - start + 1 differs from held");
+    if (int'(regs[13]) > capacity || (regs[1][5] && int'(regs[13]) != capacity))
+      script_fail(line, $sformatf("held %0d, capacity %0d, wrapped %0d", regs[13], capacity, regs[1][5]));
+    if ((regs[10] + regs[13] * streams) % buffer != regs[12])
+      script_fail(line, "start address plus held words differs from the end address");
+    if (!regs[1][5] && regs[10] != 0)
+      script_fail(line, "start address not 0 before a wrap");
+    if (regs[1][4]) begin
+      if (regs[11] != regs[7] + regs[6] - 1 && regs[6] <= 32'(capacity))
+        script_fail(line, $sformatf("end %0d, trigger %0d, post %0d", regs[11], regs[7], regs[6]));
+      if (regs[8] != (regs[10] + (regs[7] - regs[9]) * streams) % buffer && regs[7] >= regs[9])
+        script_fail(line, "trigger address does not follow from the start");
+    end
+
+    // options
+    value = option(f, "wrapped");
+    if (value != "" && regs[1][5] != (value == "1")) script_fail(line, "wrapped bit");
+    value = option(f, "cause");
+    if (value != "" && (!regs[1][4] || regs[1][11:8] != 4'(hex_field(value))))
+      script_fail(line, $sformatf("trigger cause %h", regs[1][11:8]));
+    value = option(f, "host");
+    if (value != "" && regs[1][12] != (value == "1")) script_fail(line, "stopped-by-host bit");
+    value = option(f, "overflow");
+    if (value != "" && (regs[1][6] != (value == "1") || (regs[14] != 0) != (value == "1")))
+      script_fail(line, $sformatf("overflow bit %0d, lost %0d", regs[1][6], regs[14]));
+    if (value == "" && (regs[1][6] || regs[14] != 0))
+      script_fail(line, $sformatf("trace FIFO overflowed, %0d entries lost", regs[14]));
+    value = option(f, "at");
+    if (value == "first" && regs[7] != regs[9]) script_fail(line, "trigger is not the first held sample");
+    if (value == "last" && regs[7] != regs[11]) script_fail(line, "trigger is not the last held sample");
+    value = option(f, "slot");
+    if (value == "first" && regs[8] != 0) script_fail(line, "trigger is not in the first buffer slot");
+    if (value == "last" && regs[8] != 32'((capacity - 1) * streams))
+      script_fail(line, "trigger is not in the last buffer slot");
+
+    // readout
+    value = option(f, "read");
+    limit = (value == "") ? total : value.atoi();
+    start_addr = int'(regs[10]);
+    if (limit >= total) begin
+      read_span(start_addr, total, buffer, image, ok);
+    end else begin
+      read_span(start_addr, limit, buffer, image, ok);
+      if (ok) read_span((start_addr + total - limit) % buffer, limit, buffer, image, ok);
+    end
+    if (!ok) begin
+      script_fail(line, "block read refused");
+      return;
+    end
+
+    compared  = 0;
+    first_bad = -1;
+    bad       = 0;
+    for (int i = 0; i < total; i++) begin
+      logic [31:0] want, got;
+      int unsigned at;
+      int          source;
+      logic [31:0] index;
+      if (i >= limit && i < total - limit) continue;
+      at     = (start_addr + i) % buffer;
+      source = select[i % streams];
+      index  = regs[9] + 32'(i / streams);
+      if (!image.exists(at)) begin
+        script_fail(line, $sformatf("word %0d at %0d not read", i, at));
+        break;
+      end
+      got = image[at];
+      if (!expected_word(source, index, want) || got !== want) begin
+        if (first_bad < 0) first_bad = i;
+        if (option(f, "overflow") == "1") break;
+        script_fail(line, $sformatf("word %0d at %0d: %h, expected %h (%s, trace index %0d)",
+                                    i, at, got, want, source_name(source), index));
+        bad++;
+        if (bad >= 10) break;
+        continue;
+      end
+      compared++;
+    end
+
+    // after an overflow only the words pushed before it are in place
+    if (option(f, "overflow") == "1") begin
+      if (overflow_words < 0 || compared < overflow_words)
+        script_fail(line, $sformatf("%0d words in place before the overflow at word %0d", compared,
+                                    overflow_words));
+      note(line, $sformatf(" -> %0d words compared up to the overflow at word %0d", compared,
+                           overflow_words));
+    end else begin
+      note(line, $sformatf(" -> %0d words read back and compared", compared));
+    end
+    $display("host: trace %s: %0d streams, held %0d, %0d words compared, first difference at %0d",
+             name, streams, regs[13], compared, first_bad);
+  endtask
+
+  // reads the words a to a + count - 1 of a circular buffer
+  task automatic read_span(input int unsigned a, input int unsigned count, input int unsigned buffer,
+                           ref logic [31:0] image [int unsigned], output bit ok);
+    int unsigned from, upto;
+    from = a & ~32'hFF;
+    upto = a + count;
+    if (upto <= buffer) begin
+      trace_read(from, ((upto + 255) & ~32'hFF) - from, image, ok);
+    end else begin
+      trace_read(from, buffer - from, image, ok);
+      if (ok) trace_read(0, (upto - buffer + 255) & ~32'hFF, image, ok);
+    end
+  endtask
+
+  // A block read is sent, and the reset button pressed once after_words of
+  // it have arrived. The bridge and the rest of the reply are lost, so the
+  // host clears its FIFO and waits for the bridge to answer again.
+  task automatic button_during_read(input string line, input words_t f);
+    int          after_words, cycles, status;
+    logic [31:0] id;
+    real         start;
+    if (f.size() != 5) begin
+      script_fail(line, "button_read takes address, count, words before the press and cycles");
+      return;
+    end
+    after_words = f[3].atoi();
+    cycles      = f[4].atoi();
+    from_device.delete();
+    send_block(hex_field(f[1]), hex_field(f[2]));
+    start = $realtime;
+    while (from_device.size() < 2 + 4 * after_words) begin
+      @(posedge clk_q);
+      if ($realtime - start > reply_timeout_ps) begin
+        script_fail(line, "block read never reached the press");
+        return;
+      end
+    end
+    if (from_device[0] != CMD_BLOCK || from_device[1] != 0)
+      script_fail(line, $sformatf("block read answered %02x %02x", from_device[0], from_device[1]));
+    button_request = cycles;
+    note(line, $sformatf(" -> pressed after %0d reply bytes", from_device.size()));
+    wait (button_request == 0);
+    repeat (20) @(posedge clk_q);
+    to_device.delete();
+    from_device.delete();
+    forever begin
+      reg_read(REG_ID, id, status);
+      if (status == 0 && id == 32'h5049_4D31) break;
+      repeat (200) @(posedge clk_q);
+    end
+    note("# bridge answers ID after the button", "");
   endtask
 
   function automatic string normalized(input words_t f);

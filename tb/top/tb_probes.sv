@@ -131,3 +131,86 @@ bind pim_branch tb_branch_probe branch_probe (
   .clk(clk), .rst_n(rst_n), .fir_in_strobe(fir_in_strobe), .fir_in_index(fir_in_index),
   .err_strobe(err_strobe), .err_index(err_index), .st_bypass(st_bypass)
 );
+
+// ============================================================================
+// Trace: the streams at the units that produce them
+// ============================================================================
+module tb_trace_core_probe
+  import tb_trace_pkg::*;
+(
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic                  datapath_tick,
+  input logic [31:0]           datapath_index,
+  input logic [2:0][3:0][31:0] stream,
+  input logic [3:0]            fir_in_strobe,
+  input logic [3:0][31:0]      fir_in_index,
+  input logic [3:0][2:0][35:0] fir_in_u,
+  input logic [3:0]            res_valid,
+  input logic [3:0][31:0]      res_index,
+  input logic [3:0][31:0]      res_word
+);
+
+  always @(negedge rst_n) clear_record();
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (datapath_tick)
+        for (int b = 0; b < 4; b++) begin
+          record(8 * b,     datapath_index, stream[b / 2][2 * (b % 2)]);
+          record(8 * b + 1, datapath_index, stream[b / 2][2 * (b % 2) + 1]);
+          record(8 * b + 2, datapath_index, stream[2][b]);
+        end
+      for (int b = 0; b < 4; b++) begin
+        if (fir_in_strobe[b])
+          for (int t = 0; t < 3; t++)
+            record(8 * b + 3 + t, fir_in_index[b], {fir_in_u[b][t][35:20], fir_in_u[b][t][17:2]});
+        if (res_valid[b])
+          record(8 * b + 7, res_index[b], res_word[b]);
+      end
+    end
+
+endmodule
+
+// the estimate as the subtract reads it back for its residual
+module tb_trace_estimate_probe
+  import tb_trace_pkg::*;
+(
+  input logic        clk,
+  input logic        rst_n,
+  input logic        read_q,
+  input logic [31:0] read_index_q,
+  input logic [35:0] est_rd
+);
+
+  int branch = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = path.len() - 1; i >= 0; i--)
+      if (path[i] == "[") begin
+        branch = path.substr(i + 1, i + 1).atoi();
+        break;
+      end
+    if (branch < 0) $fatal(1, "tb_trace_estimate_probe: no branch number in %s", path);
+  end
+
+  always @(posedge clk)
+    if (rst_n && read_q)
+      record(8 * branch + 6, read_index_q, {est_rd[35:20], est_rd[17:2]});
+
+endmodule
+
+`ifndef TB_NETLIST
+bind pim_core tb_trace_core_probe trace_probe (
+  .clk(clk_core), .rst_n(rst_core_n), .datapath_tick(datapath_tick),
+  .datapath_index(datapath_index), .stream(stream), .fir_in_strobe(fir_in_strobe),
+  .fir_in_index(fir_in_index), .fir_in_u(fir_in_u), .res_valid(res_valid), .res_index(res_index),
+  .res_word(res_word)
+);
+
+bind pim_br_residual tb_trace_estimate_probe estimate_probe (
+  .clk(clk), .rst_n(rst_n), .read_q(read_q), .read_index_q(read_index_q), .est_rd(est_rd)
+);
+`endif

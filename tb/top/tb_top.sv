@@ -5,6 +5,7 @@
 
 module tb_top;
   import tb_link_pkg::*;
+  import tb_trace_pkg::*;
 
   // ==========================================================================
   // Settings
@@ -21,6 +22,8 @@ module tb_top;
   logic [3:0] steady_mask = 4'h0;  // branches that never bypass once started
   logic [3:0] relock_mask = 4'h0;  // branches that must bypass and come back alone
   string out_dir       = ".";
+  string sdram_corner  = "slow";
+  int    trace_keep    = 0;      // samples of recorded streams kept, 0 all
 
   initial begin
     void'($value$plusargs("samples=%d", samples));
@@ -35,6 +38,8 @@ module tb_top;
     void'($value$plusargs("steady=%h", steady_mask));
     void'($value$plusargs("relock=%h", relock_mask));
     void'($value$plusargs("out_dir=%s", out_dir));
+    void'($value$plusargs("sdram_corner=%s", sdram_corner));
+    if ($value$plusargs("trace_keep=%d", trace_keep)) keep_samples = trace_keep;
   end
 
   // ==========================================================================
@@ -61,6 +66,17 @@ module tb_top;
     rst_btn_n = 1'b1;
   end
 
+  // pressed again when the host script asks, at a random instant
+  always @(button_request)
+    if (button_request > 0) begin
+      #($urandom_range(20000));
+      rst_btn_n = 1'b0;
+      $display("tb: reset button pressed at %0t for %0d core cycles", $time, button_request);
+      #(button_request * CORE_PS);
+      rst_btn_n = 1'b1;
+      button_request = 0;
+    end
+
   // ==========================================================================
   // Device
   // ==========================================================================
@@ -85,13 +101,132 @@ module tb_top;
     .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
     .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
-    .trig_in(1'b0), .trig_out(trig_out), .led(led)
+    .trig_in(trigger_pin), .trig_out(trig_out), .led(led)
   );
 
   // the SDRAM data bus floats high while nobody drives it
   for (genvar i = 0; i < 32; i++) begin : g_dq_pull
     pullup (sdram_dq[i]);
   end
+
+  // The netlist has no trace hierarchy to reach into, so its smoke test
+  // runs without the SDRAM model and the trace checks.
+`ifndef TB_NETLIST
+  // ==========================================================================
+  // SDRAM with its timing checks
+  // ==========================================================================
+  sdram_board sdram (
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
+    .fpga_dq(dut.trace.phy.dq_out_q), .fpga_dq_oe(dut.trace.phy.dq_oe_q), .sdram_dq(sdram_dq)
+  );
+
+  // delays in ps, assumed: clock to pad, board trace, input setup 0.5 ns and
+  // hold 0.7 ns, as in the interface budget
+  initial begin
+    if (sdram_corner == "fast") begin
+      sdram.clk_delay         = 1_800;
+      sdram.cmd_delay         = 1_400;
+      sdram.model.valid_delay = 800;
+      sdram.model.hold_delay  = -400;
+    end else begin
+      sdram.clk_delay         = 4_000;
+      sdram.cmd_delay         = 4_400;
+      sdram.model.valid_delay = 1_000;
+      sdram.model.hold_delay  = -400;
+    end
+  end
+
+  // The host can hold off every write burst, as an SDRAM too slow for the
+  // capture would, to overflow the trace FIFO.
+  always @(write_stall)
+    if (write_stall) force dut.trace.unit.ctrl.wr_ack = 1'b0;
+    else release dut.trace.unit.ctrl.wr_ack;
+
+  // ==========================================================================
+  // Trace: pin trigger at a chosen sample and the SDRAM write scoreboard
+  // ==========================================================================
+  // The pin rises right after the capture has taken sample pin_slot - 1, so
+  // its synchronized edge is pending when sample pin_slot is taken.
+  always @(posedge dut.clk_core)
+    if (pin_slot >= 0 && dut.trace.unit.capture.take_sample &&
+        dut.trace.unit.capture.samples == 32'(pin_slot - 1)) begin
+      #1;
+      trigger_pin = 1'b1;
+      pin_slot    = -1;
+    end
+
+  // Every word the controller writes is compared with the recorded stream
+  // it must come from, at the address it must go to, until a FIFO overflow
+  // makes the layout unknown.
+  int          score_streams;
+  int          score_select [10];
+  logic [31:0] score_first_index;
+  logic [23:0] score_mask;
+  longint      score_count;
+  bit          score_armed = 1'b0;
+
+  always @(posedge dut.trace.unit.writer.capturing) begin
+    score_armed    = 1'b1;
+    scoring        = 1'b0;
+    overflow_words = -1;
+  end
+
+  // A reset of the crossing ends the capture, and the controller may still
+  // finish its burst with stale words, which are not scored.
+  always @(negedge dut.trace.unit.capture_sd_n)
+    if (scoring) begin
+      scoring = 1'b0;
+      $display("tb: trace capture reset, scoreboard stopped after %0d words", score_count);
+    end
+
+  always @(posedge dut.trace.unit.capture.overflow)
+    overflow_words = int'(dut.trace.unit.capture.word_count);
+
+  always @(sdram.model.write_count) begin
+    if (score_armed) begin
+      score_armed       = 1'b0;
+      scoring           = 1'b1;
+      score_count       = 0;
+      score_streams     = int'(dut.trace.unit.capture.run_streams);
+      score_first_index = dut.trace.unit.capture.first_index;
+      score_mask        = 24'((32'd1 << dut.trace.unit.capture.size_run) - 1);
+      for (int i = 0; i < 10; i++)
+        score_select[i] = int'(dut.trace.unit.capture.select_run[i]);
+      scored_first = longint'($time);
+    end
+    if (scoring && dut.trace.unit.capture.lost != 0) begin
+      scoring = 1'b0;
+      $display("tb: trace FIFO overflow, scoreboard stopped after %0d words", score_count);
+    end
+    if (scoring) begin
+      logic [31:0] want, index;
+      int          source;
+      source = score_select[int'(score_count % score_streams)];
+      index  = score_first_index + 32'(score_count / score_streams);
+      if (!expected_word(source, index, want)) begin
+        scored_errors++;
+        tb_error($sformatf("SDRAM write %0d: no recorded %s at index %0d", score_count,
+                           source_name(source), index - 32'(source_lag(source))));
+      end else if (sdram.model.write_data !== want) begin
+        scored_errors++;
+        if (scored_errors <= 10)
+          tb_error($sformatf("SDRAM write %0d: %h, expected %h (%s, trace index %0d)", score_count,
+                             sdram.model.write_data, want, source_name(source), index));
+      end
+      if (sdram.model.write_address !== (24'(score_count) & score_mask)) begin
+        scored_errors++;
+        if (scored_errors <= 10)
+          tb_error($sformatf("SDRAM write %0d at %h, expected %h", score_count,
+                             sdram.model.write_address, 24'(score_count) & score_mask));
+      end
+      score_count++;
+      scored_words++;
+      scored_last = longint'($time);
+    end
+  end
+`endif
 
   // ==========================================================================
   // Far end
@@ -321,6 +456,13 @@ module tb_top;
 
   task automatic finish_run();
     out.report();
+`ifndef TB_NETLIST
+    sdram.model.final_check();
+    $display("tb: SDRAM %0d writes scored, %0d errors, %0d refreshes, %0d violations",
+             scored_words, scored_errors, sdram.model.refreshes, sdram.model.errors);
+    if (sdram.model.errors != 0)
+      tb_error($sformatf("SDRAM model reported %0d violations", sdram.model.errors));
+`endif
     $display("tb: far end TXA %0d frames %0d data %0d bursts %0d epochs, TXB %0d %0d %0d %0d, RX %0d %0d %0d %0d",
              txa.stat_frames, txa.stat_data, txa.stat_bursts, txa.stat_epochs,
              txb.stat_frames, txb.stat_data, txb.stat_bursts, txb.stat_epochs,

@@ -1,0 +1,83 @@
+// ----------------------------------------------------------------------------
+// tb_trace_pkg.sv : recorded core streams and trace test controls
+// ----------------------------------------------------------------------------
+`timescale 1ps/1ps
+
+package tb_trace_pkg;
+  import tb_link_pkg::*;
+
+  // ==========================================================================
+  // Sources
+  // ==========================================================================
+  // Source 8 b + k of branch b: carrier 1, carrier 2, receive, T0, T1, T2,
+  // estimate, residual. The tap takes every word at the datapath tick of
+  // sample n, when the terms are those of n - 4, the estimate that of n - 6
+  // and the residual that of n - 10.
+  localparam int SOURCES = 32;
+
+  function automatic int source_lag(input int source);
+    case (source % 8)
+      3, 4, 5: return 4;
+      6:       return 6;
+      7:       return 10;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic string source_name(input int source);
+    string kinds [8] = '{"carrier 1", "carrier 2", "receive", "T0", "T1", "T2", "estimate",
+                         "residual"};
+    return $sformatf("branch %0d %s", source / 8, kinds[source % 8]);
+  endfunction
+
+  // ==========================================================================
+  // Streams as the datapath produced them
+  // ==========================================================================
+  // Each stream is recorded where its own unit hands it on, with that
+  // unit's index, so the tap's alignment is checked and not assumed. A core
+  // reset restarts the index and clears the record. keep_samples bounds the
+  // record for long runs.
+  logic [31:0] recorded [SOURCES][logic [31:0]];
+  int unsigned keep_samples = 0;
+
+  function automatic void record(input int source, input logic [31:0] index,
+                                 input logic [31:0] word);
+    recorded[source][index] = word;
+    if (keep_samples != 0 && index >= keep_samples)
+      recorded[source].delete(index - keep_samples);
+  endfunction
+
+  function automatic void clear_record();
+    for (int s = 0; s < SOURCES; s++) recorded[s].delete();
+  endfunction
+
+  // the word the trace must hold for source s at trace sample n
+  function automatic bit expected_word(input int source, input logic [31:0] index,
+                                       output logic [31:0] word);
+    logic [31:0] at;
+    at = index - 32'(source_lag(source));
+    word = 32'h0;
+    if (!recorded[source].exists(at)) return 1'b0;
+    word = recorded[source][at];
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Controls from the host script
+  // ==========================================================================
+  bit trigger_pin    = 1'b0;  // trig_in
+  int pin_slot       = -1;    // sample number at which the testbench triggers
+  bit write_stall    = 1'b0;  // controller refuses write bursts
+  int overflow_words = -1;    // words pushed before the first lost entry
+  int button_request = 0;     // board reset length in core cycles
+
+  // ==========================================================================
+  // Figures of the SDRAM write scoreboard
+  // ==========================================================================
+  longint scored_words   = 0;
+  longint scored_errors  = 0;
+  longint scored_first   = 0;  // time of the first scored word, ps
+  longint scored_last    = 0;
+  bit     scoring        = 1'b0;
+
+endpackage
