@@ -50,14 +50,15 @@ usb_rd_n        out     1      LVCMOS33     read strobe
 usb_wr_n        out     1      LVCMOS33     write strobe
 usb_oe_n        out     1      LVCMOS33     bridge output enable
 usb_siwu_n      out     1      LVCMOS33     send immediate, held high
-trig_in         in      1      LVCMOS33     external trigger (not built: ignored)
-trig_out        out     1      LVCMOS33     trigger out (not built: held low)
+trig_in         in      1      LVCMOS33     external trace trigger, rising edge
+trig_out        out     1      LVCMOS33     high for seven core cycles at a trace trigger
 led             out     4      LVCMOS33     status LEDs
 ==============  ======  =====  ===========  ==============================================
 
-Until trace capture is built, the SDRAM pins hold a defined idle state:
-CKE low, CS# high, RAS#, CAS# and WE# high (no operation), address, bank
-and masks low, and DQ in high impedance.
+The SDRAM pins are driven by the trace SDRAM controller (specification,
+section Trace Capture). While the sdram domain is in reset and until the
+controller has initialized the SDRAM, CKE is low, CS# is high and DQ is in
+high impedance.
 
 The LED assignment is listed below.
 
@@ -100,14 +101,20 @@ read         0x52, addr[15:0]                   0x52, status, data[31:0]
 block read   0x42, addr[15:0], count[15:0]      0x42, status, then count words when ok
 ===========  =================================  =========================================
 
+A block read returns count words (0 to 65,535) of the trace SDRAM from
+word address 256 addr, each word least significant byte first. A count of
+0 is answered with status 0 and no word. An accepted block is always sent
+in full: words that an sdram reset keeps from the SDRAM are sent as zero.
+
 The status codes are listed below.
 
 ======  ==============================================================
 Status  Meaning
 ======  ==============================================================
 0       ok
-1       error: bad address, refused write, or the target domain in reset
-2       not supported (block read of the trace, not built; unknown command)
+1       error: bad address, refused write, the target domain in reset, or a
+        block read while a capture is armed or runs
+2       unknown command
 ======  ==============================================================
 
 An unknown command byte is answered with 0x3F and status 2, and the
@@ -117,7 +124,7 @@ order, one at a time. A read returns data 0 with status 1.
 The bridge reads a command byte when RXF# is low, with OE# asserted one
 cycle before RD#, and writes a reply byte when TXE# is low. It writes at
 most one byte every two usb cycles (30 MB/s), which is enough for register
-traffic. SIWU# is held high, so a short reply leaves the USB bridge chip
+traffic and reads the whole trace SDRAM in 2.2 s. SIWU# is held high, so a short reply leaves the USB bridge chip
 after its latency timer: the host sets that timer low or pipelines its
 commands. A write's reply is sent only after the core acknowledged it, so
 a following read sees the write. Every command gets exactly one reply
@@ -154,8 +161,8 @@ core domain and get status 1 while the core is in reset. An unmapped
 address, a write to a read-only register and a CMD_ISSUE with a type of 0
 or 8 to 15 get status 1 and change nothing. A branch register access that
 the branch does not answer within 255 core cycles gets status 1.
-Addresses 0x0040 to 0x004F are reserved for trace capture, which is not
-connected in this release, and get status 1.
+Addresses 0x0040 to 0x004F are the trace registers, served by the trace
+unit on the core clock.
 
 Bridge Registers
 ----------------
@@ -168,7 +175,7 @@ Address  Name          Access  Content
 0x0000   ID            R       0x50494D31
 0x0001   VERSION       R       0x00010000
 0x0002   RESET_CTRL    RW      1 holds a domain in reset: bit 0 core, 1 lms, 2 TXA, 3 TXB, 4 RX,
-                               5 OUT, 6 sdram. Reset value 0.
+                               5 OUT, 6 sdram. Bits 7 and up read 0. Reset value 0.
 0x0003   RESET_STATUS  R       Same bits, 1 while the domain is in reset (synchronized)
 =======  ============  ======  ==================================================================
 
@@ -229,6 +236,44 @@ which is written back to the bank when the branch switches away. A read of
 CMD_LOG with the log empty returns bit 31 clear, and its other bits carry
 no meaning.
 
+Trace Registers
+---------------
+
+The trace registers are listed below. The configuration registers return
+to their reset values with the core domain. The status and the positions
+are cleared by a reset of the core or the sdram domain and by an arm. A
+write of a value outside the range given gets status 1 and changes
+nothing, as does a write to a read-only register.
+
+=======  =================  ======  ============================================================
+Address  Name               Access  Content
+=======  =================  ======  ============================================================
+0x0040   TRACE_CTRL         W       bit 0 arm, bit 1 trigger, bit 2 stop. Status 1 while the
+                                    sdram domain is in reset. Reads 0
+0x0041   TRACE_STATUS       R       state [2:0], triggered 4, full 5, overflow 6, trigger cause
+                                    [11:8] (8 host, 9 bypass, 10 group down, 11 pin), stopped by
+                                    the host 12, sdram side in reset 16
+0x0042   TRACE_STREAMS      RW      number of streams k, 1 to 10. Reset 1
+0x0043   TRACE_SELECT0      RW      source of stream i in bits [5i+4:5i], streams 0 to 5.
+                                    Reset: stream i takes source i
+0x0044   TRACE_SELECT1      RW      the same for streams 6 to 9 in bits [19:0]
+0x0045   TRACE_TRIG_MASK    RW      trigger events: bit 0 bypass entry, bit 1 group down,
+                                    bit 2 trig_in rising. Reset 0
+0x0046   TRACE_POST         RW      post-trigger samples P, 32 bits. Reset 0
+0x0047   TRACE_TRIG_INDEX   R       trace index of the trigger sample
+0x0048   TRACE_TRIG_ADDR    R       word address of the trigger sample
+0x0049   TRACE_START_INDEX  R       trace index of the oldest held sample
+0x004A   TRACE_START_ADDR   R       word address of the oldest held sample
+0x004B   TRACE_END_INDEX    R       trace index of the last written sample
+0x004C   TRACE_END_ADDR     R       word address after the last written word
+0x004D   TRACE_HELD         R       samples held
+0x004E   TRACE_LOST         R       trace FIFO entries lost, saturating at 65,535
+0x004F   TRACE_SIZE         RW      buffer of 2^s words, s = 10 to 24. Reset 24 (64 MB)
+=======  =================  ======  ============================================================
+
+The sources, the states and the rules that tie the positions together
+are specified in the specification, section Trace Capture.
+
 Staged Commands
 ===============
 
@@ -271,8 +316,26 @@ the previous one on a branch
 Estimator request while busy       Queued by class: the ESTIMATE class waits until the running
                                    estimate ends (estimator not built: the command is applied and
                                    logged with no effect).
-Trace arm or readout during        Readout is refused (status 1) while capture runs. Arm while armed
-capture                            restarts capture (trace capture not built: block read status 2).
+Block read during a capture        Refused with status 1 while the capture is armed or runs, until it
+                                   is STOPPED. The SDRAM is never read and written at once.
+Arm, stop or trigger during a      Arm in PRE or POST ends the capture and starts a new one. Stop and
+capture                            trigger act in PRE (stop also in POST). All three are ignored in
+                                   ARMING, and a trigger in POST, ENDING or DRAIN is ignored.
+Trace configuration written        Taken at the next arm. The running capture keeps the values
+during a capture                   latched at its own arm.
+Trigger event and trigger          One trigger: the first sample taken at or after either. The cause
+write together                     bits show every source seen up to that sample.
+Trace access while the sdram       Arm gets status 1. Every other trace register is served, and
+domain is in reset                 TRACE_STATUS bit 16 is set. A block read gets status 1.
+Trace access while the core is     Status 1, as for every core register. A block read is served,
+in reset                           because the readout is in the sdram and usb domains.
+Access in the first cycle after    Served: the trace registers show IDLE. An arm right after an
+an sdram reset ends                sdram reset waits in ARMING until the controller has initialized
+                                   the SDRAM (200 us).
+sdram reset during a block read    The reply completes. Words not yet read from the SDRAM are sent
+                                   as zero. The bridge executes commands in order, so a RESET_CTRL
+                                   write never meets a block read. A loss of lock of PLL A resets
+                                   the sdram and core domains during one.
 Register access to a domain in     Core registers: status 1, no effect. Bridge registers are always
 reset                              served. RESET_STATUS shows the domains held in reset.
 Core reset during a register       Status 1 to the host. The request reached the core once. Registers

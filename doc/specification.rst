@@ -43,7 +43,8 @@ synchronizers and synchronizer flops only through cell wrappers
 (``rtl/cells``). Each cell wrapper has a behavioral body of the silicon
 cell and an FPGA body that reproduces it cycle for cycle. The FPGA shell
 (``rtl/shell``) holds the top level, the PLLs and I/O cells, the link
-PHYs and speed bridges, and the host bridge. Timing fixes go into the FPGA
+PHYs and speed bridges, trace capture with its SDRAM controller, and the
+host bridge. Timing fixes go into the FPGA
 bodies, the shell and the floorplan, never into the silicon RTL.
 
 The reference documents are cited by title and section:
@@ -75,9 +76,9 @@ Trace capture and SDRAM controller             1      shell               core, 
 Host bridge and register bus                   1      shell, silicon      usb, core
 =============================================  =====  ==================  =====================
 
-The estimator and trace capture with its SDRAM controller are specified
-here and are not built in release 1 of the RTL (see the README's
-known-issues list). The reference model contains the estimator.
+The estimator is specified here and is not connected in release 1 of the
+RTL (see the README's known-issues list). The reference model contains
+the estimator.
 
 Clocks and Rates
 ================
@@ -692,8 +693,13 @@ core                            out sclk    frame FIFO, Gray pointers via cell_s
 usb                             core        register request toggle, data held stable
 core                            usb         register response toggle, data held stable
 core, link resets               usb         RESET_STATUS via cell_sync
-core                            sdram       trace FIFO, arm and stop handshake (not built)
-sdram                           usb         readout FIFO (not built)
+core                            sdram       trace FIFO, Gray pointers via cell_sync
+core (arm, end, size, count)    sdram       arm and end toggles via cell_sync, fields held
+sdram (arm and end echoes)      core        toggles via cell_sync
+usb (block address, count)      sdram       request toggle via cell_sync, fields held
+sdram (block answer)            usb         answer toggle via cell_sync, result held
+sdram                           usb         readout FIFO, Gray pointers via cell_sync
+core, sdram, usb resets         each other  trace crossing resets, cell_rstsync per side
 ==============================  ==========  ============================================
 
 Resets
@@ -712,6 +718,8 @@ core       Sample index to 0, datapath state, A, H, plan parameters, delays, off
            and LMS enables to their reset values, forced bypass, command queue and
            log emptied. Every receive FIFO is reset as a unit, so each receive group
            retrains under a new epoch. Core register accesses get an error response.
+           Trace capture ends and its registers return to their reset values. The
+           SDRAM keeps its contents and its refresh, and a block read is served.
 lms        The engine's block is discarded and counted, the capture restarts at the
            next slot. The datapath is not affected.
 txa, txb,  The port's PHY, deframer and FIFO write side reset. The FIFO is reset as a
@@ -719,12 +727,24 @@ rx         unit, the group is down (its branches bypass) and retrains under a ne
            epoch. The port sends no credit for the group while in reset.
 out        OUT framer and PHY reset, the far end loses OUT alignment and the
            training rules restore it. The residual frames of that time are lost.
-sdram      Trace capture and the SDRAM controller reset (not built).
-usb        Only by the button: the bridge, its local registers and the host protocol.
+sdram      Trace capture ends (state IDLE, positions cleared) and the trace FIFO is
+           reset as a unit. The controller holds CKE low and then initializes the
+           SDRAM again, which takes 200 us without refresh, so the contents are kept.
+           The trace configuration registers keep their values. Arm and block reads
+           get status 1. A block read in flight is completed with zero words.
+usb        Only by the button: the bridge, its local registers, the host protocol
+           and the readout side of a block read.
 =========  ===========================================================================
 
 An asynchronous FIFO is reset as a unit: a reset on either side holds the
 other side and clears both pointers before either side transfers again.
+
+Trace capture has no reset domain of its own. Its registers and capture
+control belong to the core domain, and its writer, readout and SDRAM
+controller to the sdram domain, so RESET_CTRL bits 7 and up stay unused.
+Each trace crossing is reset whenever either of its domains is. A write
+burst that the controller has started when a core or sdram reset ends a
+capture is finished with stale words.
 
 Latency Pipeline
 ================
@@ -758,6 +778,145 @@ The ring hold is derived from LOOP_LATENCY, and elaboration fails if it is
 too short or overruns the rings. The branch testbench and the top-level
 testbench measure the distance between ``fir_in_strobe`` and
 ``err_strobe`` for every sample of every branch.
+
+Trace Capture
+=============
+
+Trace capture writes up to ten streams of the core into the SDRAM, which
+it uses as a circular buffer, and stops a programmed number of samples
+after a trigger. The host reads the held trace back through the USB bridge
+while capture is stopped. The unit is in the FPGA shell. Its registers and
+capture control run on the core clock, the writer, the readout and the
+SDRAM controller on the shifted 122.88 MHz clock, and the readout hands
+its words to the bridge on the usb clock.
+
+Sources
+-------
+
+The trace tap of pim_core offers 32 sources, eight per branch b. Every
+source is taken at the datapath tick of sample n, the trace index of the
+sample, and holds its stream's value of sample n minus its lag, as listed
+below.
+
+=========  =========  ===  ===========================================================
+Source     Stream     Lag  Word
+=========  =========  ===  ===========================================================
+8 b        carrier 1  0    I [31:16] and Q [15:0] as taken from the link, Q1.15
+8 b + 1    carrier 2  0    as carrier 1
+8 b + 2    receive    0    as carrier 1, zero while the sample is absent
+8 b + 3    T0         4    FIR input u, bits 17:2 of I and of Q (Q1.15, truncated)
+8 b + 4    T1         4    as T0
+8 b + 5    T2         4    as T0
+8 b + 6    estimate   6    est, bits 17:2 of I and of Q (Q3.13, truncated)
+8 b + 7    residual   10   the word sent on OUT, Q1.15
+=========  =========  ===  ===========================================================
+
+The lags follow from the schedule. u(n) enters the FIR 32 core cycles
+after the tick of n, the estimate of n is written 44 cycles after it and
+held for eight, and the residual leaves LOOP_LATENCY after u(n).
+
+Capture and Trigger
+-------------------
+
+The host sets the number of streams k, the source of each stream, the
+buffer size of 2^s words, the trigger sources and the post-trigger count
+P, and then arms the unit. From the first sample after the arm, each
+sample writes its k words in stream order to consecutive word addresses,
+modulo 2^s, from address 0. The configuration is latched at the arm, so a
+register written during a capture takes effect at the next arm.
+
+A trigger is the host's trigger bit, or an enabled event: a branch
+entering bypass, a receive group going down, or a rising edge on the
+trig_in pin (two-flop synchronizer). The trigger sample is the first
+sample taken at or after the event. With P >= 1 it is written as the first
+of P post-trigger samples, and with P = 0 it is not written and the
+sample before it is the last. trig_out is high for seven core cycles from
+the trigger. A host stop ends the capture without a trigger, and an arm
+during a capture ends it and starts a new one. A trigger, stop or event
+that arrives while the unit is ARMING is ignored.
+
+The states of the capture are listed below.
+
+=====  =======  ===========================================================
+Value  State    Meaning
+=====  =======  ===========================================================
+0      IDLE     after a reset, nothing captured
+1      ARMING   waiting for the sdram side to take the arm
+2      PRE      writing samples and waiting for a trigger
+3      POST     writing the post-trigger samples
+4      ENDING   last words into the trace FIFO, word count to the sdram side
+5      DRAIN    the sdram side writes the rest of the trace
+6      STOPPED  trace complete, readout allowed
+=====  =======  ===========================================================
+
+Buffer and Positions
+--------------------
+
+The buffer holds C = floor(2^s / k) samples. Once more samples were
+written, it holds the last C of them and the full bit of TRACE_STATUS is
+set. Because 2^s is not a multiple of k in general, the words of the
+oldest, partly overwritten sample are not counted. P = 0 gives the
+largest pre-trigger depth, C samples ending just before the trigger, and
+P = C the smallest, with the trigger as the first held sample. A P above
+C overwrites the trigger sample itself.
+
+The unit records the positions of the held trace, which obey the rules
+below (word addresses modulo 2^s).
+
+* END_INDEX - START_INDEX + 1 = HELD, and HELD = C when the full bit is set.
+* END_ADDR = START_ADDR + k HELD, the next word address to be written.
+* START_ADDR = 0 until the buffer is full.
+* After a trigger, END_INDEX = TRIG_INDEX + P - 1, and when the trigger
+  sample is held, TRIG_ADDR = START_ADDR + k (TRIG_INDEX - START_INDEX).
+
+Trace FIFO and Overflow
+-----------------------
+
+The core side packs the words of a sample two at a time into the 64-bit
+trace FIFO of 512 entries, five core cycles for ten streams, and the
+writer sends whole 512-word rows to the controller until the end of a
+capture, then the rest. If the writer falls behind, entries are dropped,
+the overflow bit of TRACE_STATUS is set and TRACE_LOST counts them. The
+words after the first lost entry are then out of place, while the
+positions still count every sample. At ten streams the controller's
+capacity leaves a margin of 1.86 Gb/s (section `Trace Bandwidth`_), so an
+overflow needs the writes to be held off, which the top-level testbench
+does to test it.
+
+Readout
+-------
+
+A block read (interface document, section Host Protocol) reads count
+words from word address 256 addr, in chunks of up to 64 words that stop
+at row ends. It is refused with status 1 while a capture is armed or runs
+and while the sdram domain is in reset. The host splits a read at the end
+of the buffer. An sdram reset during a block read ends the SDRAM reads,
+and the rest of the block is sent as zero words, so every accepted block
+is answered in full. At the bridge's 30 MB/s the whole 64 MB takes 2.2 s.
+
+SDRAM Controller
+----------------
+
+The controller drives a 64 MB x32 SDR SDRAM of four banks of 8,192 rows
+of 512 words. The word address is {row, bank, column}, so consecutive
+rows change bank. The settings are listed below.
+
+===========================  ============================================
+Item                         Setting
+===========================  ============================================
+Clock                        122.88 MHz, shifted copy (section `SDRAM`_)
+Mode                         burst length 1, CAS latency 3
+Initialization               200 us with CKE low, PRECHARGE ALL, eight
+                             AUTO REFRESH, MODE REGISTER SET
+Refresh                      one AUTO REFRESH every 936 cycles (7.617 us),
+                             8,192 rows in 62.4 ms, up to 15 owed
+Bursts                       one READ or WRITE a cycle within one row
+tRCD, tRP, tRAS, tRC         3, 3, 6 and 8 cycles
+tWR, tRFC, tMRD              2, 9 and 2 cycles
+===========================  ============================================
+
+Owed refreshes go ahead of every burst, and a write waits until the
+last read word is back, so the SDRAM has released DQ first.
 
 Memories
 ========
@@ -831,27 +990,33 @@ Resources, Pins and Banks
 =========================
 
 The resources of the whole design after packing onto the device
-(``make pack`` at commit 41305f1, without the estimator and trace capture,
-which are not connected yet) are listed below against the plan.
+(``make pack`` on the RTL of commit 4068a06, with trace capture and
+without the estimator, which is not connected yet) are listed below
+against the plan.
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       49,000    50,578      83,640  60 %
+LUT4 and carry       49,000    55,181      83,640  66 %
 (TRELLIS_COMB)
-Flip-flops           n/a       46,172      83,640  55 %
-EBR (DP16KD)         112       96          208     46 %
+Flip-flops           n/a       48,951      83,640  59 %
+EBR (DP16KD)         112       99          208     48 %
 MULT18X18D           106       96          156     62 %
 PLL                  3         3           4
 CLKDIVF              4         4           4
-DCC                  7 or      7           56
+DCC                  7 or      10          56
                      fewer
+SDRAM pin registers  57        57          141
+(SIOLOGIC)
 LVDS pairs           36        36
 ===================  ========  ==========  ======  ======
 
-The packed count is over the plan by 1,600 before the estimator (about
-2,700) and trace capture (about 4,000) are added. Each branch takes 9,640
-against the 6,600 of the unit estimates (``runs/ooc/branch.md``).
+The packed count is over the plan by 6,200 before the estimator (about
+2,700) is added. Trace capture took the count from 50,596 to 55,181,
+about 4,600 against the 4,500 of the unit estimates. The DCC count is
+10, against 7 at commit 41305f1, within the 16 primary clocks. Each branch
+takes 9,640 against the 6,600 of the unit estimates
+(``runs/ooc/branch.md``).
 
 The bank plan is listed below. Each receive group sits in its own bank
 with its forwarded clock on a PCLK pair of that bank, and the OUT group
