@@ -200,3 +200,22 @@ $(eval $(call tb_test,trace_button,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES
   $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_button_b.script,+timeout_us=3200 +samples=3500 +out_gaps=1 +expect_out_crc=-1,))
 
 TB_CI_TESTS += trace trace_events trace_reset_sdram trace_reset_core trace_button
+
+# Ten streams for more than one 64 ms refresh period (outside CI). A 64 MB
+# buffer would take 0.27 s to wrap, so the run uses the 4 MB setting; the
+# stimulus covers the whole run, and the recorded streams are kept for the
+# last 120,000 samples.
+TB_TRACE_LONG      := $(TB_BUILD)/cases/trace_long
+TB_TRACE_LONG_WALL ?= 7200
+
+$(TB_TRACE_LONG)/config.script:
+	$(PYTHON) -m model.gen_case --scenario ci_short --samples 401408 --out $(TB_TRACE_LONG)
+	sed '/^C /,$$d' $(TB_TRACE_LONG)/setup.script > $@
+
+.PHONY: tb-trace_long
+tb-trace_long: $(TB_SIM) $(TB_TRACE_LONG)/config.script
+	TB_EXPECT='' tb/run_test.sh trace_long $(TB_SIM) $(TB_TRACE_LONG) $(TB_BUILD)/run/trace_long \
+	  $(TB_TRACE_LONG_WALL) $(TB_TRACE_LONG)/config.script $(TB_START) $(TB_CASES)/tb_trace_long.script \
+	  -- +timeout_us=70000 +samples=401000 +trace_keep=120000
+
+TB_LONG_TESTS += trace_long

@@ -181,6 +181,12 @@ module tb_top;
       $display("tb: trace capture reset, scoreboard stopped after %0d words", score_count);
     end
 
+  int trace_fifo_peak = 0;
+
+  always @(posedge dut.clk_core)
+    if (scoring && int'(dut.trace.unit.trace_w_level) > trace_fifo_peak)
+      trace_fifo_peak = int'(dut.trace.unit.trace_w_level);
+
   always @(posedge dut.trace.unit.capture.overflow)
     overflow_words = int'(dut.trace.unit.capture.word_count);
 
@@ -460,6 +466,10 @@ module tb_top;
     sdram.model.final_check();
     $display("tb: SDRAM %0d writes scored, %0d errors, %0d refreshes, %0d violations",
              scored_words, scored_errors, sdram.model.refreshes, sdram.model.errors);
+    if (scored_last > scored_first)
+      $display("tb: trace rate %.4f Gb/s over %.3f ms (%0d words), trace FIFO peak %0d of 512 entries",
+               real'(scored_words - 1) * 32.0 / (real'(scored_last - scored_first) * 1.0e-12) * 1.0e-9,
+               real'(scored_last - scored_first) * 1.0e-9, scored_words, trace_fifo_peak);
     if (sdram.model.errors != 0)
       tb_error($sformatf("SDRAM model reported %0d violations", sdram.model.errors));
 `endif
