@@ -219,3 +219,17 @@ tb-trace_long: $(TB_SIM) $(TB_TRACE_LONG)/config.script
 	  -- +timeout_us=70000 +samples=401000 +trace_keep=120000
 
 TB_LONG_TESTS += trace_long
+
+# Planted faults, outside CI: a wrong residual lag and a flipped SDRAM word
+# must each fail the trace test, in the scoreboard and the readout compare.
+TB_TRACE_BAD = TB_EXPECT='' tb/run_test.sh trace_bad_$(1) $(TB_SIM) $(TB_BUILD)/cases/long $(TB_BUILD)/run/trace_bad_$(1) \
+  $(TB_WALL) $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace.script -- +timeout_us=2400 +samples=9000 +trace_bad=$(1)
+
+.PHONY: tb-trace-bad
+tb-trace-bad: $(TB_SIM) $(TB_CONFIG_LONG)
+	! $(call TB_TRACE_BAD,lag)
+	grep -q "SDRAM write .*expected .*residual" $(TB_BUILD)/run/trace_bad_lag/sim.log
+	grep -q "failed: word .*residual" $(TB_BUILD)/run/trace_bad_lag/sim.log
+	! $(call TB_TRACE_BAD,flip)
+	grep -q "trace post0 .* failed: word [0-9]* at 5:" $(TB_BUILD)/run/trace_bad_flip/sim.log
+	@echo "tb-trace-bad: wrong lag and flipped word caught"

@@ -15,11 +15,14 @@ package tb_trace_pkg;
   // and the residual that of n - 10.
   localparam int SOURCES = 32;
 
+  // +trace_bad=lag plants a wrong residual lag, which every check must catch
+  bit bad_lag = 1'b0;
+
   function automatic int source_lag(input int source);
     case (source % 8)
       3, 4, 5: return 4;
       6:       return 6;
-      7:       return 10;
+      7:       return bad_lag ? 9 : 10;
       default: return 0;
     endcase
   endfunction

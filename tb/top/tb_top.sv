@@ -138,6 +138,22 @@ module tb_top;
     end
   end
 
+  // +trace_bad=flip changes one held word in the SDRAM when the first
+  // capture stops, which the readout compare must catch
+  string trace_bad = "";
+
+  initial begin
+    void'($value$plusargs("trace_bad=%s", trace_bad));
+    bad_lag = trace_bad == "lag";
+  end
+
+  always @(dut.trace.unit.capture.state)
+    if (trace_bad == "flip" && dut.trace.unit.capture.state == 3'd6) begin
+      sdram.model.poke(24'd5, sdram.model.peek(24'd5) ^ 32'h0000_0100);
+      $display("tb: bad input, SDRAM word 5 flipped");
+      trace_bad = "";
+    end
+
   // The host can hold off every write burst, as an SDRAM too slow for the
   // capture would, to overflow the trace FIFO.
   always @(write_stall)
