@@ -108,3 +108,35 @@ interface is closed by the budget in the specification and by the
 testbench corners, not by this run. The DQ drive enable has no I/O register
 and its delay to the pads is not reported; the controller raises it a cycle
 before the first word.
+
+## 5 Rerun With Trace Connected
+
+The unit was timed again on the RTL of commit 4068a06, which adds the
+buffer size register (a mask on the writer's and the capture's word
+address, and a shifted capacity) and otherwise leaves the unit as above.
+The run is the same `make trace-timing` on seeds 1 to 4.
+
+| Seed | clk_shift (164) | clk_core (66) | clk_usb (80) |
+|------|-----------------|---------------|--------------|
+| 1    | 169.15          | 115.55        | 196.35       |
+| 2    | 167.93          | 106.27        | 182.58       |
+| 3    | 192.12          | 110.07        | 187.34       |
+| 4    | 188.93          | 112.01        | 166.86       |
+
+The utilisation on seed 1 is 4,421 TRELLIS_COMB, 2,760 TRELLIS_FF and 3
+DP16KD, against 4,039, 2,653 and 3 before. The worst
+shifted-clock path is still the trace FIFO's block RAM into its output
+register, now with more routing:
+
+    Info:   clk-to-q  4.26  4.26 Source trace_fifo.mem.0.1.DOB5
+    Info: 4.26 ns logic, 1.65 ns routing
+    Info: Max frequency for clock 'clk_shift': 169.15 MHz (PASS at 164.02 MHz)
+
+Seeds 1 and 2 keep 3 % over the 164 MHz target, which is itself a third
+above the 122.88 MHz clock. The routed cross-domain paths on seed 1 end as
+before in synchronizers or in registers that sample a field held across
+its toggle: core to sdram 4.72 ns (end word count into the writer's
+remaining count), sdram to core 1.00 ns, sdram to usb 1.51 ns, usb to sdram
+1.43 ns. nextpnr printed no hold analysis. The pin build (`make
+trace-pins`) was not rerun, because sdram_phy and the controller did not
+change.
