@@ -271,8 +271,10 @@ Address  Name               Access  Content
 0x004F   TRACE_SIZE         RW      buffer of 2^s words, s = 10 to 24. Reset 24 (64 MB)
 =======  =================  ======  ============================================================
 
-The sources, the states and the rules that tie the positions together
-are specified in the specification, section Trace Capture.
+The positions refer to the streams and the size latched at the last arm,
+while the configuration registers read back what was last written to
+them. The sources, the states and the rules that tie the positions
+together are specified in the specification, section Trace Capture.
 
 Staged Commands
 ===============
