@@ -7,7 +7,8 @@ TB_VERILATOR ?= verilator
 TB_JOBS      ?= 8
 TB_WALL      ?= 420
 TB_PRIMS     := $(sort $(wildcard tb/primitives/*.sv))
-TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv
+TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/tb_trace_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv \
+                tb/models/sdram_model.sv tb/models/sdram_board.sv
 TB_HOST      := tb/models/ft245_host.sv
 TB_TOP       := tb/top/tb_probes.sv tb/top/tb_top.sv
 TB_FILELIST  := scripts/filelist_sim.f
@@ -199,3 +200,54 @@ tb-cex: tb-build $(TB_CONFIG_LONG)
 tb-long: tb-build $(TB_CONFIG_LONG)
 	-$(MAKE) --no-print-directory -k -j $(TB_JOBS) TB_WALL=1800 $(addprefix tb-,$(TB_LONG_TESTS))
 	@tb/summary.sh $(TB_BUILD)/run $(TB_LONG_TESTS)
+
+# ============================================================================
+# Trace capture
+# ============================================================================
+$(eval $(call tb_test,trace,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace.script,\
+  +timeout_us=2400 +samples=9000,))
+$(eval $(call tb_test,trace_events,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_events.script,\
+  +timeout_us=2400 +samples=9000,))
+
+$(eval $(call tb_test,trace_reset_sdram,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_reset_sdram.script,\
+  +timeout_us=2400 +samples=6500,))
+$(eval $(call tb_test,trace_reset_core,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_reset_core_a.script \
+  $(TB_CASES)/tb_trace_reset_core_b.script $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_reset_core_c.script,\
+  +timeout_us=2400 +samples=3300,))
+$(eval $(call tb_test,trace_button,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_button_a.script \
+  $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_button_b.script,+timeout_us=3200 +samples=3500 +out_gaps=1 +expect_out_crc=-1,))
+
+TB_CI_TESTS += trace trace_events trace_reset_sdram trace_reset_core trace_button
+
+# Ten streams for more than one 64 ms refresh period (outside CI). A 64 MB
+# buffer would take 0.27 s to wrap, so the run uses the 4 MB setting; the
+# stimulus covers the whole run, and the recorded streams are kept for the
+# last 120,000 samples.
+TB_TRACE_LONG      := $(TB_BUILD)/cases/trace_long
+TB_TRACE_LONG_WALL ?= 7200
+
+$(TB_TRACE_LONG)/config.script:
+	$(PYTHON) -m model.gen_case --scenario ci_short --samples 401408 --out $(TB_TRACE_LONG)
+	sed '/^C /,$$d' $(TB_TRACE_LONG)/setup.script > $@
+
+.PHONY: tb-trace_long
+tb-trace_long: $(TB_SIM) $(TB_TRACE_LONG)/config.script
+	TB_EXPECT='' tb/run_test.sh trace_long $(TB_SIM) $(TB_TRACE_LONG) $(TB_BUILD)/run/trace_long \
+	  $(TB_TRACE_LONG_WALL) $(TB_TRACE_LONG)/config.script $(TB_START) $(TB_CASES)/tb_trace_long.script \
+	  -- +timeout_us=70000 +samples=401000 +trace_keep=120000
+
+TB_LONG_TESTS += trace_long
+
+# Planted faults, outside CI: a wrong residual lag and a flipped SDRAM word
+# must each fail the trace test, in the scoreboard and the readout compare.
+TB_TRACE_BAD = TB_EXPECT='' tb/run_test.sh trace_bad_$(1) $(TB_SIM) $(TB_BUILD)/cases/long $(TB_BUILD)/run/trace_bad_$(1) \
+  $(TB_WALL) $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace.script -- +timeout_us=2400 +samples=9000 +trace_bad=$(1)
+
+.PHONY: tb-trace-bad
+tb-trace-bad: $(TB_SIM) $(TB_CONFIG_LONG)
+	! $(call TB_TRACE_BAD,lag)
+	grep -q "SDRAM write .*expected .*residual" $(TB_BUILD)/run/trace_bad_lag/sim.log
+	grep -q "failed: word .*residual" $(TB_BUILD)/run/trace_bad_lag/sim.log
+	! $(call TB_TRACE_BAD,flip)
+	grep -q "trace post0 .* failed: word [0-9]* at 5:" $(TB_BUILD)/run/trace_bad_flip/sim.log
+	@echo "tb-trace-bad: wrong lag and flipped word caught"
