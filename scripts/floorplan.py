@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.py : nextpnr pre-place regions for the core control
+# floorplan.py : nextpnr pre-place regions, core control and quadrants
 # ----------------------------------------------------------------------------
 
 # Run by nextpnr-ecp5 --pre-place. The command compare and bypass rule of
@@ -25,6 +25,14 @@ CONTROL_CELLS = (
     "core.u_regs.",
 )
 
+# SDRAM side of trace capture along the top edge, between banks 0 and 1
+TRACE_BOX = (30, 1, 95, 12)
+
+TRACE_CELLS = (
+    "trace.unit.writer.",
+    "trace.unit.ctrl.",
+)
+
 QUADRANTS = {
     "core.g_branch[0].": (1, 1, 62, 47),
     "core.g_branch[1].": (1, 48, 62, 94),
@@ -36,8 +44,9 @@ mode = os.environ.get("ALAVUS_FLOORPLAN", "quadrants")
 if mode not in ("control", "quadrants"):
     raise SystemExit("floorplan: unknown mode %s" % mode)
 
-counts = {"control": 0}
+counts = {"control": 0, "trace": 0}
 ctx.createRectangularRegion("control", *CONTROL_BOX)
+ctx.createRectangularRegion("trace", *TRACE_BOX)
 
 if mode == "quadrants":
     for number, box in enumerate(QUADRANTS.values()):
@@ -48,6 +57,9 @@ for name, cell in ctx.cells:
     if name.startswith(CONTROL_CELLS):
         ctx.constrainCellToRegion(name, "control")
         counts["control"] += 1
+    elif name.startswith(TRACE_CELLS):
+        ctx.constrainCellToRegion(name, "trace")
+        counts["trace"] += 1
     elif mode == "quadrants":
         for number, prefix in enumerate(QUADRANTS):
             if name.startswith(prefix):
