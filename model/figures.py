@@ -55,14 +55,18 @@ def sources_for(seed, drift_period=DRIFT_PERIOD, **extra):
 
 
 def start_branches(scenario, sources, lms_at=None, nominal_error=20):
-    """Plan 0 selected, estimate requested with a nominal delay 20 samples off, then LMS on."""
+    """Plan 0 selected, estimate requested with a nominal delay 20 samples off, then LMS on.
+
+    The four requests share the estimator, so branch b's result comes (b + 1) EST_LATENCY
+    samples after the request, and its LMS starts 64 samples later unless lms_at is given.
+    """
     setup = scenario.setup
-    lms_at = ESTIMATE_AT + fixed.EST_LATENCY + 64 if lms_at is None else lms_at
     for b in range(4):
+        start = ESTIMATE_AT + (b + 1) * fixed.EST_LATENCY + 64 if lms_at is None else lms_at
         setup.command(16, host.PLAN_SELECT, b, 0)
         setup.command(16, host.BYPASS, b, data0=0)
         setup.command(ESTIMATE_AT, host.ESTIMATE, b, data0=sc.nominal_delay(sources[b]) + nominal_error)
-        setup.command(lms_at, host.LMS_EN, b, data0=1)
+        setup.command(start, host.LMS_EN, b, data0=1)
 
 
 def measure_branches(scenario, residual, start, stop, band=None):
@@ -220,13 +224,47 @@ def review_t2_only(samples=98304, seed=31):
         "lock": lock, "no_lock": no_lock, "retry": retry,
         "reference": lock["reference"],
         "delay_expected": sc.nominal_delay(source),
-        "bypass_during": bool(model.bypass[second_request:result_index].all()),
-        "bypass_after": int(np.argmax(~model.bypass[result_index:])),
+        "bypass_during": bool(model.bypass[second_request + 1:result_index + 1].all()),
+        "bypass_after": int(np.argmax(~model.bypass[result_index + 1:])),
         "delay_held": int(model.delay),
         "A_held": bool(np.array_equal(model.A, A)),
         "suppression_before": _suppression(scenario, residual, 20500, quiet[0]),
         "suppression_held": _suppression(scenario, residual, max(held[0], quiet[1]), quiet[1] + 8192),
     }
+
+
+def review_relock_drift(samples=73728, seed=34, outage=(44000, 44040)):
+    """Converged branch, PIM phase drifting, a TXA outage and its relock estimate, with the
+    relock result's offsets from the NCO ramp only (specified) or from the measured phase."""
+    source = sc.PimSource(seed=seed, delay=8 * 130 + 3, drift_gain=0, drift_phase=1.5)
+    scenario = _single_branch(["im3"], source, samples, "review_relock_drift")
+    sc.write_lms_registers(scenario, mu=LMS_MU)
+    setup = scenario.setup
+    setup.command(16, host.PLAN_SELECT, 0, 0)
+    setup.command(16, host.BYPASS, 0, data0=0)
+    setup.command(ESTIMATE_AT, host.ESTIMATE, 0, data0=sc.nominal_delay(source) + 20)
+    setup.command(ESTIMATE_AT + fixed.EST_LATENCY + 64, host.LMS_EN, 0, data0=1)
+
+    # the LMS stops 1,088 samples ahead of the relock result, so both windows see one A
+    result_index = outage[1] + fixed.EST_RELOCK_RUN - 1 + fixed.EST_LATENCY
+    setup.command(result_index - 1088, host.LMS_EN, 0, data0=0)
+    stimulus = scenario.stimulus()
+    present = np.ones((samples, 3), dtype=bool)
+    present[outage[0]:outage[1], 0] = False
+    stimulus.present = present
+
+    results = {}
+    for name, relock_phase in (("ramp", False), ("measured", True)):
+        options = fixed.Options(relock_phase=relock_phase)
+        residual, models = fixed.run(stimulus, _with_lms_c(setup, "specification"), options, branches=[0])
+        relock = [e for e in models[0].est_log if e["source"] == fixed.EST_RELOCK][0]
+        end = relock["result_index"]
+        results[name] = {
+            "relock": relock,
+            "before": _suppression(scenario, residual, end - 1024, end),
+            "after": _suppression(scenario, residual, end + 1, end + 1025),
+        }
+    return results
 
 
 def review_plan_return(samples=65536, seed=32, gap=1008):
@@ -394,7 +432,7 @@ def record_review(data_a, data_b, data_c, command):
         "| coefficients held | %s |" % ("yes" if a["A_held"] else "no"),
         "| suppression with held values, PIM back | %.1f dB |" % a["suppression_held"],
         "| retry | %d samples after the result, lock %s, D %d |"
-        % (a["retry"]["n0"] - a["no_lock"]["result_index"], a["retry"]["lock"], a["retry"]["delay"]), ""]
+        % (a["retry"]["grant"] - a["no_lock"]["result_index"], a["retry"]["lock"], a["retry"]["delay"]), ""]
     b = data_b
     lines += [
         "## 2 Plan A, plan B for 1008 samples, plan A again", "",
