@@ -86,8 +86,9 @@ def measure_branches(scenario, residual, start, stop, band=None):
 # ----------------------------------------------------------------------------
 
 def _with_lms_c(setup, variant):
-    writes = [w for w in setup.writes if w[1] != host.REG_LMS_C] + [(0, host.REG_LMS_C, lms_c(variant))]
-    return fixed.Setup(writes, list(setup.commands))
+    commands = [c for c in setup.commands if c.kind != host.LMS_C]
+    commands.insert(0, host.Command(0, host.LMS_C, 0, data0=lms_c(variant)))
+    return fixed.Setup(list(setup.writes), commands)
 
 
 def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift_period=DRIFT_PERIOD,
@@ -96,7 +97,7 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
     sources = sources_for(seed, drift_period)
     scenario = sc.build("suppression_" + plan_name, samples, [[plan]] * 4, sources)
     sc.write_plan_tables(scenario)
-    sc.write_lms_registers(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=LMS_MU)
     start_branches(scenario, sources)
     if freeze_at is not None:
         for b in range(4):
@@ -143,7 +144,7 @@ def orthogonalization(plan_name, variant="specification", samples=SUPPRESSION_SA
     sources = sources_for(seed)
     scenario = sc.build("orthogonal_" + plan_name, samples, [[plan]] * 4, sources)
     sc.write_plan_tables(scenario)
-    sc.write_lms_registers(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=LMS_MU)
     start_branches(scenario, sources)
     options = fixed.Options(estimator=True, **VARIANTS[variant])
     start = samples - MEASURE_SAMPLES
@@ -238,7 +239,7 @@ def review_relock_drift(samples=73728, seed=34, outage=(44000, 44040)):
     relock result's offsets from the NCO ramp only (specified) or from the measured phase."""
     source = sc.PimSource(seed=seed, delay=8 * 130 + 3, drift_gain=0, drift_phase=1.5)
     scenario = _single_branch(["im3"], source, samples, "review_relock_drift")
-    sc.write_lms_registers(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=LMS_MU)
     setup = scenario.setup
     setup.command(16, host.PLAN_SELECT, 0, 0)
     setup.command(16, host.BYPASS, 0, data0=0)
