@@ -1,0 +1,399 @@
+# ----------------------------------------------------------------------------
+# est_cases.py : estimator test cases, register and figure checks
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+import numpy as np
+
+from model import caseio, check, fixed, host, measure, scenario as sc
+
+# ----------------------------------------------------------------------------
+# Scenarios
+# ----------------------------------------------------------------------------
+
+BRANCH_PLANS = [
+    ["im3", "im5"],
+    ["im5", "im3"],
+    ["im3im5", "three_nco"],
+    ["three_nco", "im3im5"],
+]
+
+START = (1400, 1400, 1700, 1700)        # branch start, as in the short CI case
+SILENT_FROM = 1300                      # est_silent: branch 0 receive is zero from here
+PATH_STEP_AT = 2800                     # est_path: branch 2 path change
+PATH_STEP = 8 + 3                       # one sample and 3/8 longer (245.76 MS/s samples)
+FRAME_AT = 100                          # estimate that gives a branch its starting frame
+
+
+def short_sources():
+    """The short CI case's PIM sources."""
+    return [sc.PimSource(seed=200 + b, delay=8 * (60 + 23 * b) + (1 + 3 * b) % 8) for b in range(4)]
+
+
+def est_relock(samples):
+    return four_branches("est_relock", samples, short_sources())
+
+
+def est_silent(samples):
+    return four_branches("est_silent", samples, short_sources(), silent={0: SILENT_FROM})
+
+
+def est_ends(samples):
+    """Branch 0 with its correlation peak at delay 2, branch 2 with its peak at delay 1,018."""
+    sources = short_sources()
+    sources[0] = sc.PimSource(seed=200, delay=8 * 7 + 2)
+    sources[2] = sc.PimSource(seed=202, delay=8 * 1023 + 5)
+    return four_branches("est_ends", samples, sources)
+
+
+def est_path(samples):
+    """Branch 2 starts in the estimator's frame, so a later estimate keeps its coefficients valid."""
+    sources = short_sources()
+    sources[2] = sc.PimSource(seed=202, delay=sources[2].delay, delay_step_at=PATH_STEP_AT,
+                              delay_step=PATH_STEP)
+    return four_branches("est_path", samples, sources, fit_stop={2: PATH_STEP_AT}, frame=(2,))
+
+
+SCENARIOS = {
+    "est_relock": est_relock,
+    "est_silent": est_silent,
+    "est_ends": est_ends,
+    "est_path": est_path,
+}
+
+
+def four_branches(name, samples, sources, silent=None, fit_stop=None, frame=()):
+    """Four branches with the short CI case's plans, coefficients fitted before any change.
+
+    silent: {branch: index} from which the branch's receive samples are zero.
+    fit_stop: {branch: index} up to which the starting coefficients are fitted.
+    frame: branches that start with the delay and offsets of an estimate on their first path.
+    """
+    silent = silent or {}
+    fit_stop = dict(fit_stop or {})
+    fit_stop.update({b: index for b, index in silent.items() if b not in fit_stop})
+    plans = [[sc.PLANS[p] for p in names] for names in BRANCH_PLANS]
+    scenario = sc.build(name, samples, plans, sources)
+    delays = [max(sc.nominal_delay(sources[b]) - 3, 0) for b in range(4)]
+    offsets = [((0x9E37 * (b + 1)) % fixed.PHASE_MOD, (0x7F4A * (b + 3)) % fixed.PHASE_MOD)
+               for b in range(4)]
+    for b in frame:
+        delays[b], offsets[b] = estimator_frame(scenario, b, delays[b])
+
+    # coefficients on the receive samples as recorded, then the silent tails
+    fits = []
+    for b in range(4):
+        stop = fit_stop.get(b)
+        fits.append([sc.fit_coefficients(scenario, b, p, delays[b], offsets[b], stop=stop) for p in range(2)])
+    for b, index in silent.items():
+        scenario.signals[b].rx[index:] = 0
+
+    config = sc.HostProgram()
+    config.comment("identity")
+    config.read(host.REG_ID, 0x50494D31)
+    config.comment("LMS step size, constant and global enable")
+    config.command(64, host.LMS_MU, 0, data0=sc.LMS_MU, relative=True, seq=250)
+    config.command(64, host.LMS_C, 0, data0=sc.LMS_C, relative=True, seq=251)
+    config.command(64, host.LMS_CTRL, 0, data0=1, relative=True, seq=252)
+    config.comment("plan tables")
+    for b in range(4):
+        for number, plan in enumerate(plans[b]):
+            for t, word in enumerate(sc.plan_words(plan, scenario.gains[b][number])):
+                config.write(host.plan_table_address(b, number, t), word)
+    config.comment("shadow sets with plan 0 coefficients, bank of plan 1")
+    for b in range(4):
+        config.coefficients(lambda t, k, imag, b=b: host.shadow_address(b, t, k, imag), fits[b][0])
+        config.coefficients(lambda t, k, imag, b=b: host.bank_address(b, 1, t, k, imag), fits[b][1])
+
+    start = sc.HostProgram()
+    start.comment("start every branch: plan 0, delay, offsets, shadow set, out of bypass, LMS on")
+    for pair in ((0, 1), (2, 3)):
+        for b in pair:
+            start.command(START[b], host.PLAN_SELECT, b, 0)
+            start.command(START[b], host.DELAY, b, data0=delays[b])
+            start.command(START[b], host.PHASE, b, data0=offsets[b][0], data1=offsets[b][1])
+        for b in pair:
+            start.command(START[b] + 4, host.COMMIT, b)
+        for b in pair:
+            start.command(START[b] + 8, host.BYPASS, b, data0=0)
+            last = start.command(START[b] + 8, host.LMS_EN, b, data0=1)
+        start.wait_applied(last)
+
+    scenario.notes.update({"config": config, "start": start, "delays": delays, "offsets": offsets})
+    return scenario
+
+
+def estimator_frame(scenario, branch, delay, at=FRAME_AT):
+    """Delay and offsets that an estimate at `at` gives plan 0 of a branch."""
+    setup = fixed.Setup()
+    for number, plan in enumerate(scenario.plans[branch]):
+        for t, word in enumerate(sc.plan_words(plan, scenario.gains[branch][number])):
+            setup.write(0, host.plan_table_address(branch, number, t), word)
+    setup.command(16, host.PLAN_SELECT, branch, 0)
+    setup.command(16, host.DELAY, branch, data0=delay)
+    setup.command(at, host.ESTIMATE, branch, data0=delay + 3)
+    stop = at + fixed.EST_LATENCY + 1
+    stimulus = scenario.stimulus()
+    _, models = fixed.run(fixed.Stimulus(stimulus.tx[:stop], stimulus.rx[:stop]), setup, branches=[branch])
+    entry = models[branch].est_log[0]
+    if entry["outcome"] != fixed.EST_APPLIED:
+        raise ValueError("%s: no lock on branch %d for its starting frame" % (scenario.name, branch))
+    delay, offset3, offset5 = entry["applied"]
+    return delay, (offset3, offset5)
+
+
+def write_case(scenario, out_dir):
+    os.makedirs(out_dir, exist_ok=True)
+    stimulus = scenario.stimulus()
+    samples = len(stimulus.rx)
+    caseio.write_words(os.path.join(out_dir, "tx.hex"), fixed.iq_to_word(stimulus.tx).reshape(samples, 8))
+    caseio.write_words(os.path.join(out_dir, "rx.hex"), fixed.iq_to_word(stimulus.rx))
+    for part in ("config", "start"):
+        with open(os.path.join(out_dir, part + ".script"), "w") as handle:
+            handle.write(scenario.notes[part].text())
+
+
+# ----------------------------------------------------------------------------
+# Model run of a testbench output folder
+# ----------------------------------------------------------------------------
+
+def model_run(case_dir, out_dir):
+    """The model run that model.check compares with; returns the residual and the branches."""
+    tx, rx = check.load_stimulus(case_dir)
+    indices, _ = caseio.read_residual(os.path.join(out_dir, "residual.txt"))
+    present = caseio.read_presence(os.path.join(out_dir, "presence.txt"))
+    cmdlog = caseio.read_cmdlog(os.path.join(out_dir, "cmdlog.txt"))
+    writes, issued = check.script_actions(os.path.join(out_dir, "run.script"),
+                                          os.path.join(out_dir, "script.log"))
+    length = int(indices.max()) + 1
+    commands, problems = check.match_commands(issued, cmdlog, length - 1)
+    if problems:
+        raise check.CheckError("command log: " + problems[0])
+    tx_run = np.zeros((length, 4, 2, 2), dtype=np.int64)
+    rx_run = np.zeros((length, 4, 2), dtype=np.int64)
+    count = min(length, len(tx))
+    tx_run[:count] = tx[:count]
+    rx_run[:count] = rx[:count]
+    stimulus = fixed.Stimulus(tx_run, rx_run, present[:length])
+    setup = fixed.Setup([(i, a, d) for i, a, d, _ in writes], commands)
+    return fixed.run(stimulus, setup)
+
+
+# ----------------------------------------------------------------------------
+# Estimator and branch registers from the model
+# ----------------------------------------------------------------------------
+
+REG_EST_STATUS = 0x0025
+BRANCH_REGS = {0x0: "DELAY", 0x1: "PHASE_IM3", 0x2: "PHASE_IM5", 0x3: "PLAN",
+               0x4: "EST_BRANCH", 0x5: "EST_GRANT", 0x6: "EST_END", 0x7: "EST_LAG"}
+READ_MARGIN = 8          # samples before a read's reply in which its value must not change
+
+
+def _jobs(estimator):
+    """Every request that was accepted, with the indices of its grant and end (None if not reached)."""
+    jobs = []
+    for entry in estimator.log:
+        if entry["outcome"] == "dropped":
+            continue
+        jobs.append({"branch": entry["branch"], "source": entry["source"], "raised": entry["raised"],
+                     "grant": entry["grant"], "end": entry["result_index"], "outcome": entry["outcome"],
+                     "k": entry.get("k", 0)})
+    if estimator.running is not None:
+        job = estimator.running
+        jobs.append({"branch": job["branch"], "source": job["item"]["source"], "raised": job["item"]["raised"],
+                     "grant": job["grant"], "end": None, "outcome": None, "k": 0})
+    for branch, item in estimator.pending.items():
+        jobs.append({"branch": branch, "source": item["source"], "raised": item["raised"],
+                     "grant": None, "end": None, "outcome": None, "k": 0})
+    return jobs
+
+
+def _before(value, n):
+    return value is not None and value <= n
+
+
+def estimator_registers(estimator, branches, n):
+    """Register values after every event of index n, as {address: value}."""
+    jobs = _jobs(estimator)
+    dropped = [e for e in estimator.log if e["outcome"] == "dropped"]
+    values = {}
+    busy, running_branch, pending_bits, grants = 0, 0, 0, 0
+    for b in range(4):
+        own = [j for j in jobs if j["branch"] == b]
+        ended = sorted((j for j in own if _before(j["end"], n)), key=lambda j: j["end"])
+        granted = sorted((j for j in own if _before(j["grant"], n)), key=lambda j: j["grant"])
+        pending = any(j["raised"] <= n and not _before(j["grant"], n) for j in own)
+        running = any(_before(j["grant"], n) and not _before(j["end"], n) for j in own)
+        force = any(j["source"] == fixed.EST_HOST and j["raised"] <= n and not _before(j["end"], n)
+                    for j in own)
+        retry = False
+        if ended and ended[-1]["outcome"] == fixed.EST_NO_LOCK:
+            end = ended[-1]["end"]
+            later = [j for j in own if end < j["raised"] <= n]
+            retry = n < end + estimator.options.est_retry and not later
+        last = ended[-1] if ended else None
+        outcome = last["outcome"] if last else 0
+        word = (int(pending) | int(running) << 1 | int(retry) << 2 | int(force) << 3 | outcome << 4
+                | (last["source"] if last else 0) << 8
+                | (sum(1 for e in dropped if e["branch"] == b and e["raised"] <= n) % 64) << 10
+                | (len(ended) % 65536) << 16)
+        lag = last["k"] if last and outcome in (fixed.EST_APPLIED, fixed.EST_NO_LOCK) else 0
+        base = host.BRANCH_BASE + host.BRANCH_STRIDE * b
+        values[base + 0x4] = word
+        values[base + 0x5] = granted[-1]["grant"] if granted else 0
+        values[base + 0x6] = last["end"] if last else 0
+        values[base + 0x7] = lag & 0xFFFFFFFF
+
+        delay, offsets, plan = 0, (0, 0), 0
+        for index, d, o, p in branches[b].history:
+            if index <= n:
+                delay, offsets, plan = d, o, p
+        values[base + 0x0] = delay
+        values[base + 0x1] = offsets[0]
+        values[base + 0x2] = offsets[1]
+        values[base + 0x3] = plan
+
+        if running:
+            busy, running_branch = 1, b
+        pending_bits |= int(pending) << b
+        grants += len(granted)
+    values[REG_EST_STATUS] = busy | running_branch << 1 | pending_bits << 4 | (grants % 65536) << 16
+    return values
+
+
+READ_LINE = re.compile(r"^(\d+) R ([0-9a-fA-F]+) [0-9a-fA-F]+(?: [0-9a-fA-F]+)? -> ([0-9a-f]{8}) status (\d+)$")
+
+
+def check_registers(case_dir, out_dir, report=print):
+    """Every read of an estimator or branch state register against the model."""
+    _, branches = model_run(case_dir, out_dir)
+    estimator = branches[0].estimator
+    checked, failures = 0, 0
+    with open(os.path.join(out_dir, "host.log")) as handle:
+        lines = handle.read().splitlines()
+    for text in lines:
+        match = READ_LINE.match(text)
+        if not match:
+            continue
+        index, addr, value, status = int(match[1]), int(match[2], 16), int(match[3], 16), int(match[4])
+        branch_reg = host.BRANCH_BASE <= addr < host.BRANCH_BASE + 4 * host.BRANCH_STRIDE \
+            and (addr - host.BRANCH_BASE) % host.BRANCH_STRIDE in BRANCH_REGS
+        if addr != REG_EST_STATUS and not branch_reg:
+            continue
+        expected = estimator_registers(estimator, branches, index)[addr]
+        earlier = estimator_registers(estimator, branches, index - READ_MARGIN)[addr]
+        mask = 0xFFFFFFFF
+        if addr == REG_EST_STATUS and not expected & 1:
+            mask = 0xFFFFFFF9          # the running branch field is defined only while busy
+        checked += 1
+        name = "EST_STATUS" if addr == REG_EST_STATUS else \
+            "%s[%d]" % (BRANCH_REGS[(addr - host.BRANCH_BASE) % host.BRANCH_STRIDE],
+                        (addr - host.BRANCH_BASE) // host.BRANCH_STRIDE)
+        if (expected ^ earlier) & mask:
+            failures += 1
+            report("ambiguous: %s read at index %d changes within %d samples before it (%08x, %08x)"
+                   % (name, index, READ_MARGIN, earlier, expected))
+        elif status != 0 or (value ^ expected) & mask:
+            failures += 1
+            report("register: %s read at index %d gave %08x status %d, model %08x"
+                   % (name, index, value, status, expected))
+    for entry in estimator.log:
+        if entry["outcome"] != "dropped":
+            report("estimate: branch %d source %d raised %d granted %d ended %d outcome %d lag %d"
+                   % (entry["branch"], entry["source"], entry["raised"], entry["grant"],
+                      entry["result_index"], entry["outcome"], entry.get("k", 0)))
+    if checked == 0:
+        report("no estimator or branch register read in host.log")
+    ok = failures == 0 and checked > 0
+    report("%s: %d register reads checked against the model, %d failed" % ("PASS" if ok else "FAIL",
+                                                                            checked, failures))
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# Suppression around the path change
+# ----------------------------------------------------------------------------
+
+SEGMENT = 256
+
+
+def path_figures(case_dir, out_dir, branch, spans, report=print):
+    """Suppression of one branch over named spans of the model run, in dB."""
+    with open(os.path.join(case_dir, "rx.hex")) as handle:
+        samples = sum(1 for line in handle if line.strip())
+    scenario = est_path(samples)
+    residual, _ = model_run(case_dir, out_dir)
+    signal = scenario.signals[branch]
+    figures = {}
+    for name, (start, stop) in spans.items():
+        if stop > len(residual):
+            raise check.CheckError("span %s ends at %d, the run at %d" % (name, stop, len(residual)))
+        before = measure.band_power(signal.pim[start:stop], segment=SEGMENT)
+        after = measure.band_power(measure.residual_pim(residual[start:stop, branch], signal.noise[start:stop]),
+                                   segment=SEGMENT)
+        figures[name] = 10 * np.log10(before / after)
+        report("branch %d %s (%d to %d): suppression %.1f dB" % (branch, name, start, stop - 1, figures[name]))
+    return figures
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+
+def _spans(text):
+    spans = {}
+    for item in text.split(","):
+        name, rest = item.split("=")
+        start, stop = rest.split(":")
+        spans[name] = (int(start), int(stop))
+    return spans
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="estimator test cases and their checks")
+    commands = parser.add_subparsers(dest="command", required=True)
+    case = commands.add_parser("case", help="write tx.hex, rx.hex, config.script and start.script")
+    case.add_argument("--scenario", required=True, choices=sorted(SCENARIOS))
+    case.add_argument("--samples", type=int, required=True)
+    case.add_argument("--out", required=True)
+    regs = commands.add_parser("registers", help="check estimator and branch register reads")
+    regs.add_argument("case_dir")
+    regs.add_argument("out_dir")
+    figure = commands.add_parser("path", help="suppression of the path-change branch")
+    figure.add_argument("case_dir")
+    figure.add_argument("out_dir")
+    figure.add_argument("--branch", type=int, default=2)
+    figure.add_argument("--spans", required=True, help="name=start:stop,...")
+    figure.add_argument("--recovered", required=True, help="span that must recover")
+    figure.add_argument("--against", required=True, help="span it is compared with")
+    figure.add_argument("--gain", type=float, required=True, help="dB it must be better by")
+    args = parser.parse_args(argv)
+
+    try:
+        if args.command == "case":
+            if args.samples < 4096:
+                parser.error("a case needs at least 4096 samples")
+            write_case(SCENARIOS[args.scenario](args.samples), args.out)
+            print("%s: %d samples written to %s" % (args.scenario, args.samples, args.out))
+            return 0
+        if args.command == "registers":
+            return 0 if check_registers(args.case_dir, args.out_dir) else 1
+        spans = _spans(args.spans)
+        figures = path_figures(args.case_dir, args.out_dir, args.branch, spans)
+        gain = figures[args.recovered] - figures[args.against]
+        ok = gain >= args.gain
+        print("%s: %s %.1f dB against %s %.1f dB, %.1f dB better, %.1f dB required"
+              % ("PASS" if ok else "FAIL", args.recovered, figures[args.recovered], args.against,
+                 figures[args.against], gain, args.gain))
+        return 0 if ok else 1
+    except (check.CheckError, caseio.CaseError, host.ScriptError, KeyError, ValueError) as error:
+        print("FAIL: %s" % error)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
