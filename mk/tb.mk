@@ -154,6 +154,9 @@ $(eval $(call tb_test,est,est,$(TB_BUILD)/cases/est/config.script $(TB_START) $(
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
   r8 c2 c4 late bank-refused est lms-staged
 
+# estimator and staged LMS command tests of mk/tb_est.mk
+TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path lms-staged-log
+
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs
 # ============================================================================
@@ -182,7 +185,7 @@ TB_CI_TESTS += $(TB_CEX)
 # Each target list runs in parallel, the long runs first so that the short
 # ones fill the slots at the end; the summary fails if any test failed or
 # left no result.
-TB_CI_SLOW  = $(filter r8 est $(TB_CEX),$(TB_CI_TESTS))
+TB_CI_SLOW  = $(filter r8 est est-% $(TB_CEX),$(TB_CI_TESTS))
 TB_CI_ORDER = $(TB_CI_SLOW) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 
 tb: tb-build $(TB_CONFIG_SHORT) $(TB_CONFIG_LONG)

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# tb_est.mk : top-level estimator and staged LMS command tests
+# ----------------------------------------------------------------------------
+
+EST_CASES := $(PYTHON) -m model.est_cases
+
+# ============================================================================
+# Cases
+# ============================================================================
+# Each estimate ends 16,384 samples after its grant, so these cases are long.
+# $(1) scenario, $(2) samples
+define est_case
+$(TB_BUILD)/cases/$(1)/config.script: model/est_cases.py model/scenario.py
+	$(EST_CASES) case --scenario $(1) --samples $(2) --out $(TB_BUILD)/cases/$(1)
+endef
+
+$(eval $(call est_case,est_relock,20480))
+$(eval $(call est_case,est_silent,23040))
+$(eval $(call est_case,est_ends,18944))
+$(eval $(call est_case,est_path,22528))
+
+# ============================================================================
+# Tests
+# ============================================================================
+# tb_test with every estimator and branch register read checked against the
+# model afterwards, and $(6) as a further check; either failing turns the
+# result into a failure.
+# $(1) name, $(2) case, $(3) test script, $(4) plusargs, $(5) model facts,
+# $(6) further check
+define est_test
+.PHONY: tb-$(1)
+tb-$(1): $(TB_SIM) $(TB_BUILD)/cases/$(2)/config.script
+	TB_EXPECT='$(strip $(5))' tb/run_test.sh $(1) $(TB_SIM) $(TB_BUILD)/cases/$(2) $(TB_BUILD)/run/$(1) \
+	  $(TB_WALL) $(TB_BUILD)/cases/$(2)/config.script $(TB_BUILD)/cases/$(2)/start.script $(3) -- $(4)
+	@run=$(TB_BUILD)/run/$(1); \
+	$(EST_CASES) registers $(TB_BUILD)/cases/$(2) $$$$run > $$$$run/registers.log 2>&1 \
+	  && { [ -z "$(strip $(6))" ] || $(6) > $$$$run/further.log 2>&1; } \
+	  || { echo "FAIL $(1): $$$$(grep -h -m3 -E 'FAIL|register:|ambiguous' $$$$run/registers.log \
+	       $$$$run/further.log 2>/dev/null | tr '\n' ' ')" | tee $$$$run/result.txt; exit 1; }; \
+	sed -i "1s/\$$$$/ $$$$(tail -q -n1 $$$$run/registers.log $$$$run/further.log 2>/dev/null | tr '\n' ' ')/" \
+	  $$$$run/result.txt
+endef
+
+EST_RUN := +expect_late=none
+
+$(eval $(call est_test,est-c1,est_relock,$(TB_CASES)/tb_est_c1.script,\
+  $(EST_RUN) +timeout_us=3600 +samples=19600 +inject=$(TB_CASES)/tb_est_c1.inject +relock=3 +steady=c,\
+  branch 0: estimate host granted 1900 ended [0-9]+ cancelled;branch 1: estimate relock granted [0-9]+ ended [0-9]+ applied delay 76 lag 1\b))
+
+$(eval $(call est_test,est-r9-low,est_ends,$(TB_CASES)/tb_est_r9_low.script,\
+  $(EST_RUN) +timeout_us=3600 +samples=18700 +steady=e,\
+  branch 0: estimate host granted 1910 ended 18294 applied delay 0 lag -38\b))
+
+$(eval $(call est_test,est-r9-high,est_ends,$(TB_CASES)/tb_est_r9_high.script,\
+  $(EST_RUN) +timeout_us=3600 +samples=18700 +steady=b,\
+  branch 2: estimate host granted 1910 ended 18294 applied delay 1015 lag 28\b))
+
+$(eval $(call est_test,est-nopeak,est_silent,$(TB_CASES)/tb_est_nopeak.script,\
+  $(EST_RUN) +timeout_us=4000 +samples=22500 +steady=e,\
+  branch 0: estimate host granted 1900 ended 18284 no-lock))
+
+$(eval $(call est_test,est-collide,est_relock,$(TB_CASES)/tb_est_collide.script,\
+  $(EST_RUN) +timeout_us=3600 +samples=19650 +inject=$(TB_CASES)/tb_est_collide.inject +relock=c +steady=1,\
+  branch 0: estimate host granted 2200 ended 2200 refused;branch 2: estimate host granted 2201 ended 2500 cancelled;branch 3: estimate host granted 2500 ended [0-9]+ cancelled;branch 1: estimate host granted [0-9]+ ended [0-9]+ applied))
+
+# the path change: suppression over the 2,048 samples after the result at
+# least 20 dB better than between the change and the estimate
+EST_PATH_SPANS := before=1792:2800,changed=2816:3328,recovered=19713:21761
+
+$(eval $(call est_test,est-path,est_path,$(TB_CASES)/tb_est_path.script,\
+  $(EST_RUN) +timeout_us=4000 +samples=21800 +steady=b,\
+  branch 2: estimate host granted 3328 ended 19712 applied delay 100 lag 4\b,\
+  $(EST_CASES) path $(TB_BUILD)/cases/est_path $(TB_BUILD)/run/est-path \
+  --spans $(EST_PATH_SPANS) --recovered recovered --against changed --gain 20))
+
+# staged LMS commands on the short case
+$(eval $(call tb_test,lms-staged-log,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lms_staged_log.script,\
+  $(TB_RUN) +samples=4900,branch 0: .*LMS blocks applied 2,;branch 1: .*LMS blocks applied 2,;branch 2: .*LMS blocks applied 2,;branch 3: .*LMS blocks applied 3,))
