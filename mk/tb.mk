@@ -143,16 +143,19 @@ $(eval $(call tb_test,lms-staged,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
 
 # estimates: the result lands 16,384 samples after the grant
 $(TB_BUILD)/cases/est/config.script:
-	$(PYTHON) -m model.gen_case --scenario ci_short --samples 19200 --out $(TB_BUILD)/cases/est
+	$(PYTHON) -m model.gen_case --scenario ci_short --samples 21504 --out $(TB_BUILD)/cases/est
 	grep -q '^# start every branch' $(TB_BUILD)/cases/est/setup.script
 	sed '/^# start every branch/,$$d' $(TB_BUILD)/cases/est/setup.script > $@
 
 $(eval $(call tb_test,est,est,$(TB_BUILD)/cases/est/config.script $(TB_START) $(TB_CASES)/tb_est.script,\
   +timeout_us=3600 +samples=18900 +expect_late=none +inject=$(TB_CASES)/tb_est.inject,branch 0: estimate \
   host granted 2000 ended 18384 applied delay 52 lag 11))
+$(eval $(call tb_test,est_relock,est,$(TB_BUILD)/cases/est/config.script $(TB_START) \
+  $(TB_CASES)/tb_est_relock.script,+timeout_us=4000 +samples=21000 +expect_late=none \
+  +inject=$(TB_CASES)/tb_est_relock.inject,branch 0: estimate relock granted [0-9]+ ended [0-9]+ applied delay 52))
 
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
-  r8 c2 c4 late bank-refused est lms-staged
+  r8 c2 c4 late bank-refused est est_relock lms-staged
 
 # estimator and staged LMS command tests of mk/tb_est.mk
 TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path lms-staged-log
@@ -185,7 +188,7 @@ TB_CI_TESTS += $(TB_CEX)
 # Each target list runs in parallel, the long runs first so that the short
 # ones fill the slots at the end; the summary fails if any test failed or
 # left no result.
-TB_CI_SLOW  = $(filter r8 est est-% $(TB_CEX),$(TB_CI_TESTS))
+TB_CI_SLOW  = $(filter r8 est est_relock est-% $(TB_CEX),$(TB_CI_TESTS))
 TB_CI_ORDER = $(TB_CI_SLOW) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 
 tb: tb-build $(TB_CONFIG_SHORT) $(TB_CONFIG_LONG)
