@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# test_est_cases.py : estimator register values derived from the model
+# ----------------------------------------------------------------------------
+
+from types import SimpleNamespace
+
+from model import est_cases, fixed
+
+# ----------------------------------------------------------------------------
+# Estimator log of a host request without lock, its retry, and a dropped one
+# ----------------------------------------------------------------------------
+
+
+def _estimator():
+    ended = {"branch": 0, "source": fixed.EST_HOST, "raised": 100, "grant": 100, "result_index": 16484,
+             "outcome": fixed.EST_NO_LOCK, "k": -52}
+    dropped = {"branch": 0, "source": fixed.EST_HOST, "raised": 200, "outcome": "dropped"}
+    cancelled = {"branch": 2, "source": fixed.EST_RELOCK, "raised": 150, "grant": 16484,
+                 "result_index": 16600, "outcome": fixed.EST_CANCELLED}
+    retry = {"branch": 0, "grant": 20580, "item": {"source": fixed.EST_RETRY_SOURCE, "raised": 20580}}
+    return SimpleNamespace(log=[ended, dropped, cancelled], running=retry, pending={},
+                           options=fixed.Options())
+
+
+def _branches():
+    history = [(50, 52, (0x9E37, 0x17DDE), 0)]
+    return {b: SimpleNamespace(history=history if b == 0 else []) for b in range(4)}
+
+
+def test_running_host_request_forces_bypass_and_holds_the_other_branch():
+    regs = est_cases.estimator_registers(_estimator(), _branches(), 1000)
+    assert regs[0x0104] == 0x0000040A          # running, bypass forced, one dropped
+    assert regs[0x0184] == 0x00000001          # branch 2 pending behind branch 0
+    assert regs[0x0025] == 0x00010041          # busy on branch 0, branch 2 pending, one grant
+    assert regs[0x0100] == 52 and regs[0x0101] == 0x9E37 and regs[0x0102] == 0x17DDE
+
+
+def test_no_lock_leaves_a_retry_waiting_until_it_is_granted():
+    regs = est_cases.estimator_registers(_estimator(), _branches(), 18000)
+    assert regs[0x0104] == 0x00010424          # no lock, host, retry waiting, one dropped
+    assert regs[0x0105] == 100 and regs[0x0106] == 16484
+    assert regs[0x0107] == (-52) & 0xFFFFFFFF
+    assert regs[0x0184] == 0x00010140          # branch 2 cancelled, relock source
+    assert regs[0x0187] == 0                   # no lag after a cancel
+    regs = est_cases.estimator_registers(_estimator(), _branches(), 20600)
+    assert regs[0x0104] == 0x00010422          # retry running, no bypass forced
+    assert regs[0x0105] == 20580
+    assert regs[0x0025] == 0x00030001
+
+
+def test_an_end_and_the_next_grant_share_their_index():
+    regs = est_cases.estimator_registers(_estimator(), _branches(), 16484)
+    assert regs[0x0104] == 0x00010424 and regs[0x0106] == 16484
+    assert regs[0x0184] == 0x00000002 and regs[0x0185] == 16484
+    assert regs[0x0025] == 0x00020005          # busy on branch 2, two grants
