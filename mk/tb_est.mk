@@ -14,7 +14,7 @@ $(TB_BUILD)/cases/$(1)/config.script: model/est_cases.py model/scenario.py
 	$(EST_CASES) case --scenario $(1) --samples $(2) --out $(TB_BUILD)/cases/$(1)
 endef
 
-$(eval $(call est_case,est_relock,20480))
+$(eval $(call est_case,est_base,20480))
 $(eval $(call est_case,est_silent,23040))
 $(eval $(call est_case,est_ends,18944))
 $(eval $(call est_case,est_path,22528))
@@ -43,7 +43,7 @@ endef
 
 EST_RUN := +expect_late=none
 
-$(eval $(call est_test,est-c1,est_relock,$(TB_CASES)/tb_est_c1.script,\
+$(eval $(call est_test,est-c1,est_base,$(TB_CASES)/tb_est_c1.script,\
   $(EST_RUN) +timeout_us=3600 +samples=19600 +inject=$(TB_CASES)/tb_est_c1.inject +relock=3 +steady=c,\
   branch 0: estimate host granted 1900 ended [0-9]+ cancelled;branch 1: estimate relock granted [0-9]+ ended [0-9]+ applied delay 76 lag 1\b))
 
@@ -59,7 +59,7 @@ $(eval $(call est_test,est-nopeak,est_silent,$(TB_CASES)/tb_est_nopeak.script,\
   $(EST_RUN) +timeout_us=4000 +samples=22500 +steady=e,\
   branch 0: estimate host granted 1900 ended 18284 no-lock))
 
-$(eval $(call est_test,est-collide,est_relock,$(TB_CASES)/tb_est_collide.script,\
+$(eval $(call est_test,est-collide,est_base,$(TB_CASES)/tb_est_collide.script,\
   $(EST_RUN) +timeout_us=3600 +samples=19650 +inject=$(TB_CASES)/tb_est_collide.inject +relock=c +steady=1,\
   branch 0: estimate host granted 2200 ended 2200 refused;branch 2: estimate host granted 2201 ended 2500 cancelled;branch 3: estimate host granted 2500 ended [0-9]+ cancelled;branch 1: estimate host granted [0-9]+ ended [0-9]+ applied))
 

@@ -34,8 +34,8 @@ def short_sources():
     return [sc.PimSource(seed=200 + b, delay=8 * (60 + 23 * b) + (1 + 3 * b) % 8) for b in range(4)]
 
 
-def est_relock(samples):
-    return four_branches("est_relock", samples, short_sources())
+def est_base(samples):
+    return four_branches("est_base", samples, short_sources())
 
 
 def est_silent(samples):
@@ -59,7 +59,7 @@ def est_path(samples):
 
 
 SCENARIOS = {
-    "est_relock": est_relock,
+    "est_base": est_base,
     "est_silent": est_silent,
     "est_ends": est_ends,
     "est_path": est_path,
