@@ -204,3 +204,65 @@ below.
      - Echo-valid bit in the far end's status.
      - make model. link-test (far-end reset).
      - closed, 41305f1
+
+Review of the Architecture Changes
+==================================
+
+Three later changes were reviewed the same way before their RTL was
+accepted: the estimator's connection to the branches (E rows), the
+orthogonalized T1 term (O row) and the staged LMS register writes (L
+rows). The reviewer got the requirements and the changed sections only.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 25 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+
+   * - E1
+     - Branches 0 and 1 never lock and branch 2 has a host request. Retries come every 4,096 samples and an estimate takes 16,384, so with the lowest branch first the grants run 0, 1, 0, 1 and branch 2 stays in forced bypass. An RX relock starves branches 2 and 3 the same way.
+     - serious
+     - Grants rotate, starting after the last granted branch, so a request waits at most 3 x 16,384 samples.
+     - model-test (third branch granted third). tb-est-collide (rotating order after a cancel).
+     - STATUS_A
+
+   * - E2
+     - A converged branch relocks after a short outage. The relock estimate turns the phase offset by the 0.25 rad of drift that the LMS has already tracked into A, and suppression falls from 28 dB to 12 dB without host action.
+     - serious
+     - A relock or retry result applies the new delay with only the NCO ramp correction and keeps out the measured phase. A host estimate applies both, and the host owns A afterwards. A relock on a branch whose delay was set one tap off by hand, with the LMS having absorbed the tap, still misaligns A by one tap (listed weakness).
+     - model-test (relock on a drifting branch: 16.6 dB before, 16.5 dB after, -2.8 dB with the measured phase). est-test (ramp-only offsets). tb-est_relock. tb-est-c1.
+     - STATUS_A
+
+   * - E3
+     - The interface gave the second branch's grant as 16,384 samples after the first at the earliest, but a refused or cancelled first estimate frees the estimator at once.
+     - minor
+     - The row gives the index at which the first estimate ends: its result, the index after a refusal, or the cancelling index.
+     - tb-est-collide (refusal, then the next branch granted one sample later).
+     - STATUS_A
+
+   * - O1
+     - R is fixed per plan, but rho scales with the carrier power. With R kept, a carrier 3 dB below the plan level leaves T1' as correlated with T0 (0.92) as the plain T1, and 6 dB below worse conditioned.
+     - serious
+     - Partly fixed. The model's level steps of -6, -3, -1 and +3 dB with R kept still meet 25 dB in every window after convergence (smallest 25.6 dB), and the host can write a new R and select the plan again. R does not follow the level inside the branch (listed weakness).
+     - make model-figures (level step records in runs/model). branch-test (R written and reloaded).
+     - STATUS_A
+
+   * - L1
+     - The interface says a read after a command's log entry returns the new LMS value, but the log entry was not tied to the applied index, so an entry written at the pop is readable four samples early.
+     - minor
+     - A log entry is written when the datapath reaches the applied index.
+     - core-test (read right after the entry). tb-lms-staged-log.
+     - STATUS_A
+
+   * - L2
+     - An LMS_CTRL write lands in the slot of a branch whose LMS enable is clear. The specification counts nothing, the interface counted a discard.
+     - minor
+     - The discard is counted only if the block's capture had started.
+     - core-test (tb_lms). tb-lms-staged.
+     - STATUS_A
