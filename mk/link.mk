@@ -44,7 +44,10 @@ link-frames:
 	! timeout 120 $(LINK_BUILD)/frames/obj/Vtb_link_frames +good=$(LINK_BUILD)/frames/broken.txt \
 	  +bad=$(LINK_BUILD)/frames/bad.txt > $(LINK_BUILD)/frames/broken.log 2>&1
 	grep -q "tb_link_frames FAILED" $(LINK_BUILD)/frames/broken.log
-	@echo "link-frames: reference frames pass, broken reference caught"
+	! timeout 120 $(LINK_BUILD)/frames/obj/Vtb_link_frames +good=$(LINK_BUILD)/frames/good.txt \
+	  +bad=$(LINK_BUILD)/frames/bad.txt +framer_latency=12 > $(LINK_BUILD)/frames/latency.log 2>&1
+	grep -q "header 11 clocks after its load, 12 specified" $(LINK_BUILD)/frames/latency.log
+	@echo "link-frames: reference frames pass, broken reference and wrong latency caught"
 
 link-fifo:
 	@mkdir -p $(LINK_BUILD)/fifo

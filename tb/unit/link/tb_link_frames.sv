@@ -227,6 +227,80 @@ module tb_link_frames;
             end
         end
 
+    // ------------------------------------------------------------------------
+    // latency of the framing pipeline, in clocks, as specified
+    // ------------------------------------------------------------------------
+
+    int framer_latency   = 11;   // load to the header on the wire
+    int deframer_latency = 3;    // last word to frame_done, any word to the stream
+
+    initial begin
+        void'($value$plusargs("framer_latency=%d", framer_latency));
+        void'($value$plusargs("deframer_latency=%d", deframer_latency));
+    end
+
+    longint cycle = 0;
+    longint load_cycle [$];
+    longint word_cycle [$];
+    longint last_cycle [$];
+    int     in_position = 9;
+    int     latency_errors = 0;
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (!rst_n) begin
+            load_cycle.delete();
+        end else begin
+            if (load)
+                load_cycle.push_back(cycle);
+
+            // the reset frame has no load of its own
+            if (framer_first && !use_bad && wire_frames >= 0) begin
+                if (load_cycle.size() == 0 || cycle - load_cycle[0] != framer_latency) begin
+                    latency_errors++;
+                    fail($sformatf("header %0d clocks after its load, %0d specified",
+                                   (load_cycle.size() == 0) ? -1 : cycle - load_cycle[0],
+                                   framer_latency));
+                end
+                if (load_cycle.size() > 0)
+                    void'(load_cycle.pop_front());
+            end
+
+            // deframer input: payload words and the last word of each frame
+            if (!def_enable)
+                in_position = 9;
+            else if (def_first)
+                in_position = 1;
+            else if (in_position <= 8) begin
+                word_cycle.push_back(cycle);
+                if (in_position == 8)
+                    last_cycle.push_back(cycle);
+                in_position++;
+            end
+
+            if (payload_valid) begin
+                if (word_cycle.size() == 0 || cycle - word_cycle[0] != deframer_latency) begin
+                    latency_errors++;
+                    fail($sformatf("payload word %0d clocks after its input, %0d specified",
+                                   (word_cycle.size() == 0) ? -1 : cycle - word_cycle[0],
+                                   deframer_latency));
+                end
+                if (word_cycle.size() > 0)
+                    void'(word_cycle.pop_front());
+            end
+            if (frame_done) begin
+                if (last_cycle.size() == 0 || cycle - last_cycle[0] != deframer_latency) begin
+                    latency_errors++;
+                    fail($sformatf("frame_done %0d clocks after the last word, %0d specified",
+                                   (last_cycle.size() == 0) ? -1 : cycle - last_cycle[0],
+                                   deframer_latency));
+                end
+                if (last_cycle.size() > 0)
+                    void'(last_cycle.pop_front());
+            end
+        end
+    end
+
     // corrupted frames
     int bad_index = 0;
     always_ff @(posedge clk)
@@ -271,6 +345,8 @@ module tb_link_frames;
             fail($sformatf("only %0d corrupted frames ended", bad_done));
         $display("tb_link_frames: %0d reference frames, %0d corrupted frames (%0d pass CRC-8), %0d errors",
                  good_count, bad_count, accepted, errors);
+        $display("tb_link_frames: latency %0d clocks framer, %0d deframer, %0d misses",
+                 framer_latency, deframer_latency, latency_errors);
         if (errors != 0)
             $fatal(1, "tb_link_frames FAILED");
         $display("tb_link_frames PASSED");
