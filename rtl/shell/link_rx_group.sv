@@ -434,8 +434,8 @@ module link_rx_group
     // link state seen from the core
     // ------------------------------------------------------------------------
 
-    logic aligned_link, up_link, hunting_link;
-    logic ack_seen, aligned_seen, up_seen, hunting_seen, crc_cause_seen;
+    logic aligned_link, up_link, hunting_link, reached_link;
+    logic ack_seen, aligned_seen, up_seen, hunting_seen, crc_cause_seen, reached_seen;
     logic far_valid_seen, far_aligned_seen;
 
     // decoded into registers, so the synchronizers never see a glitch
@@ -444,17 +444,22 @@ module link_rx_group
             aligned_link <= 1'b0;
             up_link      <= 1'b0;
             hunting_link <= 1'b0;
+            reached_link <= 1'b0;
         end else begin
             aligned_link <= (wstate == W_ALIGNED) || (wstate == W_UP);
             up_link      <= (wstate == W_UP);
             hunting_link <= (wstate == W_HUNT);
+            reached_link <= (wstate == W_UP) || (reached_link && wstate != W_HOLD);
         end
 
-    cell_sync #(.WIDTH(7)) state_sync (
+    // reached_link stays set from UP until the port is held, so an up
+    // period too short for up_ok still marks the epoch as echoed
+    cell_sync #(.WIDTH(8)) state_sync (
         .clk   (clk_core),
         .rst_n (rst_core_n),
-        .d     ({ack, aligned_link, up_link, hunting_link, crc_cause, far_valid, far_aligned}),
-        .q     ({ack_seen, aligned_seen, up_seen, hunting_seen, crc_cause_seen, far_valid_seen, far_aligned_seen})
+        .d     ({ack, aligned_link, up_link, hunting_link, crc_cause, far_valid, far_aligned, reached_link}),
+        .q     ({ack_seen, aligned_seen, up_seen, hunting_seen, crc_cause_seen, far_valid_seen, far_aligned_seen,
+                 reached_seen})
     );
 
     // base is written with the step to UP and then held; the core uses it
@@ -584,7 +589,7 @@ module link_rx_group
         if (aligned_ok && !epoch_moved && !down_event && echoed) begin
             epoch_count <= epoch_count + 8'd1;
             echoed      <= 1'b0;
-        end else if (up_ok) begin
+        end else if (running && reached_seen) begin
             echoed <= 1'b1;
         end
 
@@ -648,7 +653,14 @@ module link_rx_group
     // idle frame fields and status
     // ------------------------------------------------------------------------
 
-    assign idle_status     = {6'b0, up_ok, aligned_ok};
+    // Bit 0 drops only while the port hunts with its run acknowledged. A
+    // port held in reset, waiting to restart or without its clock reports
+    // aligned, so the far end's burst, which answers the fall, is never
+    // spent while the port cannot receive it.
+    logic hunt_ok;
+
+    assign hunt_ok         = ack_ok && hunting_seen;
+    assign idle_status     = {6'b0, up_ok, !hunt_ok};
     assign idle_epoch      = epoch_count;
     // no credit before the epoch of this alignment is out, nor while the
     // write side is held or in reset
