@@ -103,7 +103,7 @@ $(eval $(call tb_test,r1,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r1.
 $(eval $(call tb_test,r2,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r2.script,\
   $(TB_RUN) +samples=3900,))
 $(eval $(call tb_test,r3,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r3.script,\
-  $(TB_RUN) +samples=4080 +inject=$(TB_CASES)/tb_r3.inject,))
+  $(TB_RUN) +samples=4080 +inject=$(TB_CASES)/tb_r3.inject +relock_checks=14,))
 $(eval $(call tb_test,r5,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r5.script,\
   $(TB_RUN) +samples=4000 +expect_late=50 +txa_ppm=50 +txb_ppm=-50 +rx_ppm=-20 \
   +txa_wander_ppm=20 +txb_wander_ppm=15 +rx_wander_ppm=25 +ref_ppm=15 +usb_ppm=45 \
@@ -112,10 +112,21 @@ $(eval $(call tb_test,r6,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r6.
   $(TB_RUN) +samples=4080 +inject=$(TB_CASES)/tb_r6.inject,branch 2: .*discarded [1-9];branch 3: .*discarded [1-9]))
 $(eval $(call tb_test,reset_lms,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_lms.script,\
   $(TB_RUN) +samples=4000,branch 2: .*discarded [1-9]))
+# relock times each test must measure (+relock_checks), one per branch
+# that loses its samples
+TB_RELOCKS_txa := 2
+TB_RELOCKS_txb := 2
+TB_RELOCKS_rx  := 4
 $(foreach g,txa txb rx,$(eval $(call tb_test,reset_$(g),short,\
-  $(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_$(g).script,$(TB_RUN) +samples=4650,)))
+  $(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_$(g).script,$(TB_RUN) +samples=4650 \
+  +relock_checks=$(TB_RELOCKS_$(g)),)))
+$(eval $(call tb_test,reset_usb,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_usb.script,\
+  $(TB_RUN) +samples=3450 +usb_resets=1 +exact_requests=1,))
+$(eval $(call tb_test,kept_epoch,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_kept_epoch.script,\
+  $(TB_RUN) +samples=4050 +inject=$(TB_CASES)/tb_kept_epoch.inject +steady=c +kept_epoch=0 \
+  +relock_checks=2,))
 $(eval $(call tb_test,reset_out,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_out.script,\
-  $(TB_RUN) +samples=4650 +out_gaps=1 +expect_out_crc=-1,))
+  $(TB_RUN) +samples=4650 +out_gaps=1 +expect_out_crc=-1 +relock_checks=4,))
 $(eval $(call tb_test,reset_core,short,$(TB_CONFIG_SHORT) $(TB_START) \
   $(TB_CASES)/tb_reset_core_a.script $(TB_CASES)/tb_reset_core_b.script $(TB_CONFIG_SHORT) \
   $(TB_START) $(TB_CASES)/tb_reset_core_c.script,+timeout_us=1800 +samples=3300,))
@@ -126,7 +137,8 @@ $(eval $(call tb_test,reset_core,short,$(TB_CONFIG_SHORT) $(TB_START) \
 TB_LMS_OFF := $(TB_CASES)/tb_lms_off.script
 
 $(eval $(call tb_test,r8,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_r8.script,\
-  +timeout_us=2400 +samples=12750 +inject=$(TB_CASES)/tb_r8.inject +steady=c +relock=3,))
+  +timeout_us=2400 +samples=12750 +inject=$(TB_CASES)/tb_r8.inject +steady=c +relock=3 \
+  +relock_checks=2,))
 $(eval $(call tb_test,c2,short,$(TB_CONFIG_SHORT) $(TB_LMS_OFF) $(TB_START) $(TB_CASES)/tb_c2.script,\
   $(TB_RUN) +samples=3750 +expect_late=none,))
 $(eval $(call tb_test,c4,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_c4.script,\
@@ -137,15 +149,25 @@ $(eval $(call tb_test,bank-refused,short,$(TB_CONFIG_SHORT) $(TB_LMS_OFF) $(TB_S
   $(TB_CASES)/tb_bank_refused.script,$(TB_RUN) +samples=3400,))
 
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
-  r8 c2 c4 late bank-refused
+  reset_usb kept_epoch r8 c2 c4 late bank-refused
 
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs
 # ============================================================================
 TB_CEX := $(patsubst $(TB_CASES)/%.inject,%,$(sort $(wildcard $(TB_CASES)/cex_*.inject)))
 
+# cases whose faults fall after start-up and cost samples
+TB_RELOCKS_cex_credit_tail_loss   := 2
+TB_RELOCKS_cex_data_before_echo   := 2
+TB_RELOCKS_cex_epoch_alias        := 4
+TB_RELOCKS_cex_far_end_lead       := 2
+TB_RELOCKS_cex_old_epoch_data     := 4
+TB_RELOCKS_cex_sent_kept          := 4
+TB_RELOCKS_cex_training_edge_lost := 6
+
 $(foreach c,$(TB_CEX),$(eval $(call tb_test,$(c),long,$(TB_CONFIG_LONG) $(TB_START) \
-  $(TB_CASES)/tb_cex.script,+timeout_us=3200 +samples=16000 +inject=$(TB_CASES)/$(c).inject,)))
+  $(TB_CASES)/tb_cex.script,+timeout_us=3200 +samples=16000 +inject=$(TB_CASES)/$(c).inject \
+  +relock_checks=$(or $(TB_RELOCKS_$(c)),0),)))
 
 $(eval $(call tb_test,scenario_long,long,$(TB_BUILD)/cases/long/setup.script,\
   +timeout_us=3200 +samples=16300,))

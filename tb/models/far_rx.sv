@@ -34,6 +34,9 @@ module far_rx
   longint idle_frames     = 0;
   int     index_gaps      = 0;
   int     injected_crc    = 0;    // corrupt events applied on OUT
+  logic [31:0] settle_list [$];   // OUT disturbances, for the relock check
+  int     settle_outage [$];      // samples the far end heard nothing on OUT
+  int     outage          = 0;
   bit     cut_seen        = 1'b0; // an OUT clock cut happened
   bit     gap_expected    = 1'b0; // the next index gap follows an OUT event
   real    min_setup       = 1.0e9;
@@ -125,7 +128,9 @@ module far_rx
   always @(out_clk) begin
     if (!cut_active) check_cut();
     if (cut_active && $realtime >= cut_until) begin
-      cut_active = 1'b0;
+      cut_active   = 1'b0;
+      settle_list.push_back(core_index_now);
+      settle_outage.push_back(outage);
       if (aligned) lose_alignment("forwarded clock back after a cut");
     end
     if (!cut_active) begin
@@ -144,6 +149,7 @@ module far_rx
         cut_seen     = 1'b1;
         gap_expected = 1'b1;
         cut_until  = $realtime + injects[i].arg * SAMPLE_PS;
+        outage     = injects[i].arg;
         $display("far_rx: OUT clock cut for %0d samples at core index %0d", injects[i].arg,
                  core_index_now);
       end
@@ -276,6 +282,8 @@ module far_rx
         $display("far_rx: OUT %s %0d on received frame %0d", injects[i].kind, injects[i].arg,
                  frames);
         gap_expected = 1'b1;
+        settle_list.push_back(core_index_now);
+        settle_outage.push_back(0);
         case (injects[i].kind)
           "corrupt_hdr": frame[0][injects[i].arg % 32] ^= 1'b1;
           "drop":        return;

@@ -114,7 +114,8 @@ module far_tx
   // ==========================================================================
   // Error injection
   // ==========================================================================
-  typedef enum {CORRUPT_DATA, CORRUPT_IDLE, CORRUPT_HDR, DROP, STALL, CLOCK_STOP, NO_CREDIT} kind_t;
+  typedef enum {CORRUPT_DATA, CORRUPT_IDLE, CORRUPT_ECHO, CORRUPT_HDR, DROP, STALL, CLOCK_STOP,
+                NO_CREDIT} kind_t;
 
   typedef struct {
     kind_t  kind;
@@ -148,6 +149,7 @@ module far_tx
         case (event_name)
           "corrupt_data": item.kind = CORRUPT_DATA;
           "corrupt_idle": item.kind = CORRUPT_IDLE;
+          "corrupt_echo": item.kind = CORRUPT_ECHO;
           "corrupt_hdr":  item.kind = CORRUPT_HDR;
           "drop":         item.kind = DROP;
           "stall":        item.kind = STALL;
@@ -176,6 +178,7 @@ module far_tx
   int          burst_left     = 0;
   bit          synced         = 1'b0;
   bit          echo_pending   = 1'b0;
+  bit          resume_due     = 1'b0;   // burst sent, resume at the next OUT idle
   logic [7:0]  echo_epoch     = 8'h00;
   logic [15:0] credit         = 16'h0000;
   logic [15:0] sent           = 16'h0000;
@@ -193,6 +196,7 @@ module far_tx
   longint stat_data          = 0;
   int     stat_bursts        = 0;
   int     stat_epochs        = 0;
+  int     stat_resumes       = 0;
   int     stat_injected      = 0;
   int     stat_no_credit     = 0;
   int     max_window         = 0;
@@ -232,11 +236,13 @@ module far_tx
         burst_left = burst_frames;
         last_burst = frame_number;
         stat_bursts++;
+        $display("far_tx %s: burst for a receiver not aligned at core index %0d", name, core_index);
       end
       partner_was_aligned = aligned;
 
       // new epoch: restart credits and resume at the core index
       if (!synced || epoch != echo_epoch) begin
+        resume_due   = 1'b0;
         synced       = 1'b1;
         echo_epoch   = epoch;
         echo_pending = 1'b1;
@@ -245,6 +251,19 @@ module far_tx
         stat_epochs++;
         $display("far_tx %s: epoch %0d, resume at %0d (core index %0d) at %0t", name, epoch,
                  next_index, partner_frame[4], $time);
+      end else if (resume_due) begin
+        // After a burst the port realigns, under this epoch or a new one. A
+        // far end that has fallen behind the core skips ahead to the core
+        // index, never back. An idle frame goes first, because the port
+        // discards data until it has the echo.
+        resume_due   = 1'b0;
+        echo_pending = 1'b1;
+        if (int'(next_index - partner_frame[4]) <= 0) begin
+          stat_resumes++;
+          $display("far_tx %s: burst done, resume at %0d from %0d (core index %0d) at %0t", name,
+                   (partner_frame[4] + 32 + 1) & ~32'h1, next_index, partner_frame[4], $time);
+          next_index = (partner_frame[4] + 32 + 1) & ~32'h1;
+        end
       end
       credit = group_word[15:0];
 
@@ -268,6 +287,15 @@ module far_tx
     return injects[i].armed;
   endfunction
 
+  // The core index at which the latest disturbance of the link ended, for
+  // the relock time check: the injection itself, or the end of a clock stop
+  // or a stall.
+  logic [31:0] settle_list [$];
+
+  function automatic void note_settle(input logic [31:0] index);
+    settle_list.push_back(index);
+  endfunction
+
   function automatic void note_inject(input string what, input bit link_error = 1'b1);
     stat_injected++;
     last_inject_ps    = $realtime;
@@ -281,7 +309,7 @@ module far_tx
 
   function automatic frame_t next_frame();
     frame_t frame, payload;
-    bit     data, dropped;
+    bit     data, dropped, echo_frame;
 
     payload = '0;
     dropped = 1'b0;
@@ -292,6 +320,7 @@ module far_tx
         stall_until = frame_number + injects[i].arg;
         injects[i].done = 1'b1;
         note_inject($sformatf("stall %0d frames", injects[i].arg), 1'b0);
+        note_settle(core_index + (injects[i].arg * 2 + 4) / 5);
       end
       if (injects[i].kind == CLOCK_STOP && inject_due(i)) begin
         clock_stop_ps = injects[i].arg * SAMPLE_PS;
@@ -300,6 +329,7 @@ module far_tx
         stop_index   = core_index;
         stop_samples = injects[i].arg;
         note_inject($sformatf("clock stop %0d samples", injects[i].arg));
+        note_settle(core_index + injects[i].arg);
       end
       if (injects[i].kind == NO_CREDIT && inject_due(i)) begin
         force_no_credit = 1'b1;
@@ -314,19 +344,23 @@ module far_tx
       last_partner_frame = frame_number;
       last_burst         = frame_number;
       stat_bursts++;
+      $display("far_tx %s: burst after %0d frames of silence at core index %0d", name,
+               partner_period, core_index);
     end
 
     if (burst_left > 0) begin
       burst_left--;
+      if (burst_left == 0 && synced) resume_due = 1'b1;
       return training_frame();
     end
 
-    data = synced && !echo_pending && frame_number >= stall_until && window_open();
-    if (!data && force_no_credit && synced && !echo_pending && frame_number >= stall_until) begin
+    data = synced && !echo_pending && !resume_due && frame_number >= stall_until && window_open();
+    if (!data && force_no_credit && synced && !echo_pending && !resume_due && frame_number >= stall_until) begin
       data = 1'b1;
       force_no_credit = 1'b0;
       stat_no_credit++;
       note_inject("data frame without credit", 1'b0);
+      note_settle(core_index);
     end
 
     if (data) begin
@@ -353,16 +387,19 @@ module far_tx
         if (injects[i].kind == DROP && inject_due(i)) begin
           injects[i].done = 1'b1;
           note_inject($sformatf("drop of data frame %0d", next_index - 2));
+          note_settle(core_index);
           dropped = 1'b1;
           break;
         end
     end
 
+    echo_frame = 1'b0;
     if (!data || dropped) begin
       // status bit1 (echo valid) once an epoch has been adopted
       payload    = '0;
       payload[1] = {6'h0, synced, partner_aligned, echo_epoch, sent};
       frame = idle_frame(payload);
+      echo_frame   = echo_pending;
       echo_pending = 1'b0;
     end
 
@@ -373,14 +410,24 @@ module far_tx
         frame[1 + injects[i].arg / 32][injects[i].arg % 32] ^= 1'b1;
         injects[i].done = 1'b1;
         note_inject($sformatf("payload bit %0d flipped in data frame", injects[i].arg));
+        note_settle(core_index);
       end else if (injects[i].kind == CORRUPT_IDLE && (!data || dropped)) begin
         frame[1 + injects[i].arg / 32][injects[i].arg % 32] ^= 1'b1;
         injects[i].done = 1'b1;
         note_inject($sformatf("payload bit %0d flipped in idle frame", injects[i].arg));
+        note_settle(core_index);
+      end else if (injects[i].kind == CORRUPT_ECHO && echo_frame) begin
+        // the first idle frame under a newly adopted epoch
+        frame[1 + injects[i].arg / 32][injects[i].arg % 32] ^= 1'b1;
+        injects[i].done = 1'b1;
+        note_inject($sformatf("payload bit %0d flipped in the echo of epoch %0d", injects[i].arg,
+                              echo_epoch));
+        note_settle(core_index);
       end else if (injects[i].kind == CORRUPT_HDR) begin
         frame[0][injects[i].arg % 32] ^= 1'b1;
         injects[i].done = 1'b1;
         note_inject($sformatf("header bit %0d flipped", injects[i].arg));
+        note_settle(core_index);
       end
     end
     return frame;
@@ -435,6 +482,7 @@ module far_tx
       burst_left          = burst_frames;
       synced              = 1'b0;
       echo_pending        = 1'b0;
+      resume_due          = 1'b0;
       sent                = 16'h0;
       partner_was_aligned = 1'b1;
       last_partner_frame  = 0;

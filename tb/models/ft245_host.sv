@@ -66,12 +66,24 @@ module ft245_host
   logic rd_s = 1'b1, wr_s = 1'b1, oe_s = 1'b1;
   logic [7:0] d_s = 8'h00;
 
+  // A cut stops the clock low for cut_ps, as the bridge chip does when it
+  // suspends; PLL C then loses lock and the usb domain is reset.
+  real cut_ps  = 0.0;
+  bit  cut_now = 1'b0;
+
   // jitter moves each edge around its ideal time and does not accumulate
   initial begin
     real ideal, next;
     ideal = 10000.0;
     forever begin
       real half;
+      if (cut_ps > 0.0 && !clk_q) begin
+        cut_now = 1'b1;
+        #(cut_ps);
+        ideal   = ideal + cut_ps;
+        cut_ps  = 0.0;
+        cut_now = 1'b0;
+      end
       half  = 1.0e12 / 60.0e6 / 2.0 / (1.0 + usb_ppm * 1.0e-6);
       ideal = ideal + half;
       next  = ideal + real'($urandom_range(2 * jitter_ps)) - jitter_ps;
@@ -157,7 +169,10 @@ module ft245_host
 
   real reply_timeout_ps = 2.0e8;
 
+  int core_commands = 0;   // reads and writes sent to core addresses
+
   task automatic send_write(input logic [15:0] addr, input logic [31:0] data);
+    if (addr >= 16'h0010) core_commands++;
     to_device.push_back(CMD_WRITE);
     to_device.push_back(addr[7:0]);
     to_device.push_back(addr[15:8]);
@@ -165,6 +180,7 @@ module ft245_host
   endtask
 
   task automatic send_read(input logic [15:0] addr);
+    if (addr >= 16'h0010) core_commands++;
     to_device.push_back(CMD_READ);
     to_device.push_back(addr[7:0]);
     to_device.push_back(addr[15:8]);
@@ -598,6 +614,29 @@ module ft245_host
           repeat (60) @(posedge clk_q);
         end
       end
+      "usbcut": begin
+        // a read whose reply the usb reset swallows: the clock stops once
+        // the request is on the core bus, and the next line's bytes wait in
+        // the chip so the bridge meets them in its first cycle
+        int  requests_before;
+        real start;
+        addr   = hex_field(f[1]);
+        requests_before = core_requests;
+        send_read(addr[15:0]);
+        start  = $realtime;
+        while (core_requests == requests_before) begin
+          @(posedge clk_q);
+          if ($realtime - start > reply_timeout_ps) begin
+            script_fail(line, "read never reached the core");
+            return;
+          end
+        end
+        cut_ps = f[2].atoi() * 1.0e6;
+        wait (cut_now);
+        note(line, $sformatf(" -> bridge clock stopped for %0d us with the read on the core bus",
+                             f[2].atoi()));
+        return;
+      end
       "log": begin
         if (f.size() != 4) begin
           script_fail(line, "log takes seq, late and index");
@@ -632,6 +671,7 @@ module ft245_host
   //   #! X <addr> <expected> [mask]   read that may get an error response
   //   #! pipeline                     send the next two lines back to back
   //   #! log <seq> <late> <index|->   declared command log entry, in order
+  //   #! usbcut <addr> <us>           read, then stop the clock with it in flight
   initial begin
     string path, line, trimmed;
     int    fd;

@@ -27,6 +27,7 @@ module tb_core_probe
       presence_count++;
     end
     if (rst_n && cycles_since_release >= 0) cycles_since_release++;
+    if (rst_n && reg_req) core_requests++;
     if (rst_n && reg_req && !first_request_seen) begin
       first_request_seen = 1'b1;
       $display("tb: first core register request %0d cycles after core reset release",
@@ -61,7 +62,8 @@ module tb_branch_probe
   input logic [31:0] fir_in_index,
   input logic        err_strobe,
   input logic [31:0] err_index,
-  input logic        st_bypass
+  input logic        st_bypass,
+  input logic [15:0] st_delay
 );
 
   int     branch = -1;
@@ -118,6 +120,7 @@ module tb_branch_probe
       end
     end
     branch_bypass[branch & 3] = st_bypass;
+    branch_delay[branch & 3]  = st_delay;
   end
 
 endmodule
@@ -129,5 +132,102 @@ bind pim_core tb_core_probe core_probe (
 
 bind pim_branch tb_branch_probe branch_probe (
   .clk(clk), .rst_n(rst_n), .fir_in_strobe(fir_in_strobe), .fir_in_index(fir_in_index),
-  .err_strobe(err_strobe), .err_index(err_index), .st_bypass(st_bypass)
+  .err_strobe(err_strobe), .err_index(err_index), .st_bypass(st_bypass), .st_delay(st_delay)
+);
+
+// ============================================================================
+// Receive group: accepted and taken frames, epochs
+// ============================================================================
+// The port writes frames of one epoch to its FIFO in a single up period
+// and in rising index order, and the core takes them in rising index order.
+// Alignments that keep the epoch are counted for the tests that need one.
+module tb_group_probe
+  import tb_link_pkg::*;
+(
+  input logic        clk_link,
+  input logic        rst_link_n,
+  input logic [2:0]  wstate,
+  input logic [7:0]  epoch_now,
+  input logic        w_commit,
+  input logic [21:0] ev_index,
+  input logic        clk_core,
+  input logic        rst_core_n,
+  input logic        take_hit,
+  input logic        up_ok,
+  input logic [21:0] r_index,
+  input logic        aligned_ok,
+  input logic        epoch_moved,
+  input logic        down_event,
+  input logic        echoed
+);
+
+  localparam logic [2:0] STATE_UP = 3'd3;
+
+  int          group = -1;
+  logic [2:0]  wstate_was = 3'd0;
+  bit          up_seen_once = 1'b0;
+  logic [7:0]  up_epoch;
+  bit          commit_seen = 1'b0;
+  logic [7:0]  commit_epoch;
+  logic [21:0] commit_index;
+  bit          take_seen = 1'b0;
+  logic [21:0] take_index;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = path.len() - 1; i >= 0; i--)
+      if (path[i] == "[") begin
+        group = path.substr(i + 1, i + 1).atoi();
+        break;
+      end
+    if (group < 0 || group > 2) $fatal(1, "tb_group_probe: no group number in %s", path);
+  end
+
+  always @(posedge clk_link) begin
+    if (rst_link_n) begin
+      if (wstate == STATE_UP && wstate_was != STATE_UP) begin
+        if (up_seen_once && epoch_now == up_epoch)
+          tb_error($sformatf("%s: second up period in epoch %0d", group_name(group), epoch_now));
+        up_seen_once = 1'b1;
+        up_epoch     = epoch_now;
+      end
+      if (w_commit) begin
+        if (commit_seen && commit_epoch == epoch_now &&
+            index22_diff(ev_index, commit_index) <= 0)
+          tb_error($sformatf("%s: frame %0d accepted after frame %0d in epoch %0d",
+                             group_name(group), ev_index, commit_index, epoch_now));
+        commit_seen  = 1'b1;
+        commit_epoch = epoch_now;
+        commit_index = ev_index;
+      end
+    end
+    wstate_was = rst_link_n ? wstate : 3'd0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      take_seen = 1'b0;
+    end else begin
+      if (take_hit && up_ok) begin
+        if (take_seen && index22_diff(r_index, take_index) <= 0)
+          tb_error($sformatf("%s: frame %0d taken after frame %0d", group_name(group), r_index,
+                             take_index));
+        take_seen  = 1'b1;
+        take_index = r_index;
+      end
+      if (aligned_ok && !epoch_moved && !down_event) begin
+        if (echoed) epochs_moved[group]++;
+        else        epochs_kept[group]++;
+      end
+    end
+  end
+
+endmodule
+
+bind link_rx_group tb_group_probe group_probe (
+  .clk_link(clk_link), .rst_link_n(rst_link_n), .wstate(wstate), .epoch_now(epoch_now),
+  .w_commit(w_commit), .ev_index(ev_index), .clk_core(clk_core), .rst_core_n(rst_core_n),
+  .take_hit(take_hit), .up_ok(up_ok), .r_index(r_index), .aligned_ok(aligned_ok),
+  .epoch_moved(epoch_moved), .down_event(down_event), .echoed(echoed)
 );

@@ -20,6 +20,11 @@ module tb_top;
   int    bypass_window = 16;     // samples from a link error to bypass
   logic [3:0] steady_mask = 4'h0;  // branches that never bypass once started
   logic [3:0] relock_mask = 4'h0;  // branches that must bypass and come back alone
+  int    relock_lead   = 151;    // relock bound past D + 16, samples
+  int    relock_checks = 0;      // relocks the test must measure
+  int    kept_needed   = -1;     // group that must realign under a kept epoch
+  bit    exact_requests = 1'b0;  // every core command reaches the core exactly once
+  int    usb_resets_needed = 0;  // usb domain resets after the first release
   string out_dir       = ".";
 
   initial begin
@@ -34,6 +39,11 @@ module tb_top;
     void'($value$plusargs("bypass_window=%d", bypass_window));
     void'($value$plusargs("steady=%h", steady_mask));
     void'($value$plusargs("relock=%h", relock_mask));
+    void'($value$plusargs("relock_lead=%d", relock_lead));
+    void'($value$plusargs("relock_checks=%d", relock_checks));
+    void'($value$plusargs("kept_epoch=%d", kept_needed));
+    void'($value$plusargs("exact_requests=%d", exact_requests));
+    void'($value$plusargs("usb_resets=%d", usb_resets_needed));
     void'($value$plusargs("out_dir=%s", out_dir));
   end
 
@@ -190,6 +200,7 @@ module tb_top;
     $fdisplay(fd_presence, "%0d %0d %0d %0d", core_index_now, presence_now[0], presence_now[1],
               presence_now[2]);
     present_run = (presence_now == 3'b111) ? present_run + 1 : 0;
+    track_link_resets();
     check_bypass_entry();
     track_bypass();
   end
@@ -252,6 +263,7 @@ module tb_top;
 
   bit          started    [4] = '{0, 0, 0, 0};
   bit          in_episode [4] = '{0, 0, 0, 0};
+  bit          episode_absent [4] = '{0, 0, 0, 0};
   logic [31:0] episode_from [4];
   episode_t    episodes [4][$];
 
@@ -263,8 +275,9 @@ module tb_top;
         continue;
       end
       if (branch_bypass[b] && !in_episode[b]) begin
-        in_episode[b]   = 1'b1;
-        episode_from[b] = core_index_now;
+        in_episode[b]     = 1'b1;
+        episode_absent[b] = 1'b0;
+        episode_from[b]   = core_index_now;
         $display("tb: branch %0d enters bypass at index %0d", b, core_index_now);
         if (steady_mask[b])
           tb_error($sformatf("branch %0d: bypass at index %0d, never allowed in this test", b,
@@ -273,8 +286,106 @@ module tb_top;
         in_episode[b] = 1'b0;
         episodes[b].push_back('{from: episode_from[b], upto: core_index_now});
         $display("tb: branch %0d leaves bypass at index %0d", b, core_index_now);
+        if (episode_absent[b]) check_relock_time(b);
+      end
+      if (in_episode[b] && !(presence_now[(b < 2) ? 0 : 1] && presence_now[2]))
+        episode_absent[b] = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Relock time
+  // ==========================================================================
+  // A bypass episode in which the branch lost its samples must end within
+  // the relock bound of the specification, counted from the latest
+  // disturbance of a group the branch uses: an injected error, the end of a
+  // clock stop or stall, or the end of a link-domain reset. After OUT the
+  // far end hears nothing until OUT has trained, one more restart and
+  // burst; a group that stayed up through an outage of L samples shorter
+  // than the silence period catches up in (L + relock_lead) / 4 instead of
+  // the lead.
+  localparam int SILENCE_SAMPLES = 1639;
+  localparam int OUT_TRAINING    = 113;
+
+  logic [3:0]  link_reset_was = 4'h0;
+  bit          reset_end_seen  [4] = '{0, 0, 0, 0};
+  logic [31:0] reset_end_index [4];
+  int          reset_length    [4] = '{0, 0, 0, 0};
+  logic [31:0] reset_from      [4];
+  int          relocks_checked = 0;
+  int          relock_worst    = 0;
+
+  function automatic void track_link_resets();
+    for (int g = 0; g < 4; g++) begin
+      if (dut.links.link_in_reset[g] && !link_reset_was[g])
+        reset_from[g] = core_index_now;
+      if (!dut.links.link_in_reset[g] && link_reset_was[g]) begin
+        reset_end_seen[g]  = 1'b1;
+        reset_end_index[g] = core_index_now;
+        reset_length[g]    = int'(core_index_now - reset_from[g]);
+      end
+      link_reset_was[g] = dut.links.link_in_reset[g];
+    end
+  endfunction
+
+  function automatic void check_relock_time(input int b);
+    logic [31:0] leave, latest;
+    bit          found;
+    int          group, outage, limit, elapsed;
+    string       what;
+    leave = core_index_now;
+    found = 1'b0;
+    latest = 32'h0;
+    group = -1;
+    outage = 0;
+    for (int g = 0; g < 4; g++) begin
+      logic [31:0] events [$];
+      int          lengths [$];
+      if (g < 2 && g != ((b < 2) ? 0 : 1)) continue;
+      case (g)
+        0: events = txa.settle_list;
+        1: events = txb.settle_list;
+        2: events = rx.settle_list;
+        default: begin events = out.settle_list; lengths = out.settle_outage; end
+      endcase
+      while (lengths.size() < events.size()) lengths.push_back(0);
+      if (reset_end_seen[g]) begin
+        events.push_back(reset_end_index[g]);
+        lengths.push_back(reset_length[g]);
+      end
+      foreach (events[i]) begin
+        if (events[i] > leave) continue;
+        if (!found || events[i] >= latest) begin
+          found  = 1'b1;
+          latest = events[i];
+          group  = g;
+          outage = lengths[i];
+          what   = (reset_end_seen[g] && i == events.size() - 1) ? "link reset end" : "far-end event";
+        end
       end
     end
+    if (!found) begin
+      tb_error($sformatf("branch %0d: samples lost in the bypass that ended at %0d with no link event before it",
+                         b, leave));
+      return;
+    end
+    limit = int'(branch_delay[b]) + 16 + relock_lead;
+    if (group == GROUP_OUT) begin
+      int catch_up;
+      limit = limit + OUT_TRAINING;
+      catch_up = int'(branch_delay[b]) + 16 + relock_lead - 33 + (outage + relock_lead + 3) / 4;
+      if (outage < SILENCE_SAMPLES && catch_up > limit)
+        limit = catch_up;
+    end
+    elapsed = int'(leave - latest);
+    relocks_checked++;
+    if (elapsed - int'(branch_delay[b]) - 16 > relock_worst)
+      relock_worst = elapsed - int'(branch_delay[b]) - 16;
+    $display("tb: branch %0d relock %0d samples after the %s %s at %0d (D %0d, bound %0d)", b,
+             elapsed, group_name(group), what, latest, branch_delay[b], limit);
+    if (elapsed > limit)
+      tb_error($sformatf("branch %0d: left bypass %0d samples after the %s %s at %0d, bound %0d",
+                         b, elapsed, group_name(group), what, latest, limit));
   endfunction
 
   function automatic void check_relock();
@@ -302,6 +413,50 @@ module tb_top;
                            b, stop_at + bypass_window, stop_at + stop_samples));
     end
   endfunction
+
+  // ==========================================================================
+  // usb domain reset
+  // ==========================================================================
+  // While the usb domain is in reset the bridge strobes nothing and leaves
+  // the data bus alone, and the core half of the register crossing issues
+  // no request. After each release the cycles to the first read strobe
+  // and to the first core request are reported.
+  int     usb_releases     = 0;
+  int     usb_resets_mid   = 0;
+  longint usb_since        = -1;
+  bit     usb_strobe_seen  = 1'b1;
+  int     usb_request_base = 0;
+
+  always @(dut.rst_usb_n) begin
+    if (dut.rst_usb_n) begin
+      usb_releases++;
+      usb_since        = 0;
+      usb_strobe_seen  = 1'b0;
+      usb_request_base = core_requests;
+    end else if (usb_releases > 0) begin
+      usb_resets_mid++;
+      $display("tb: usb domain reset at core index %0d", core_index_now);
+    end
+  end
+
+  always @(posedge usb_clk) begin
+    if (usb_releases > 0 && !dut.rst_usb_n &&
+        (!usb_rd_n || !usb_wr_n || !usb_oe_n || dut.usb_d_oe))
+      tb_error($sformatf("usb port active in reset: RD# %b WR# %b OE# %b drive %b", usb_rd_n,
+                         usb_wr_n, usb_oe_n, dut.usb_d_oe));
+    if (dut.rst_usb_n && usb_since >= 0) begin
+      usb_since++;
+      if (!usb_strobe_seen && !usb_rd_n) begin
+        usb_strobe_seen = 1'b1;
+        if (usb_releases > 1)
+          $display("tb: first read strobe %0d usb cycles after the usb reset release", usb_since);
+      end
+    end
+  end
+
+  always @(posedge dut.clk_core)
+    if (!dut.host.crossing.rst_link_n && dut.reg_req)
+      tb_error("core register request while the bridge crossing is in reset");
 
   // ==========================================================================
   // End of run
@@ -338,6 +493,25 @@ module tb_top;
       tb_error($sformatf("only %0d fully present samples at the end, %0d required", present_run,
                          final_present));
     check_relock();
+    $display("tb: relock times checked %0d, worst %0d samples past D + 16", relocks_checked,
+             relock_worst);
+    $display("tb: alignments that moved the epoch %0d %0d %0d, kept it %0d %0d %0d",
+             epochs_moved[0], epochs_moved[1], epochs_moved[2], epochs_kept[0], epochs_kept[1],
+             epochs_kept[2]);
+    if (kept_needed >= 0 && kept_needed < 3 && epochs_kept[kept_needed] == 0)
+      tb_error($sformatf("%s: no alignment kept its epoch, the test needs one",
+                         group_name(kept_needed)));
+    $display("tb: usb resets in mid-run %0d, core requests %0d for %0d core commands sent",
+             usb_resets_mid, core_requests, host.core_commands);
+    if (usb_resets_mid < usb_resets_needed)
+      tb_error($sformatf("%0d usb domain resets, the test needs %0d", usb_resets_mid,
+                         usb_resets_needed));
+    if (exact_requests && core_requests != host.core_commands)
+      tb_error($sformatf("%0d core register requests for %0d core commands sent", core_requests,
+                         host.core_commands));
+    if (relocks_checked < relock_checks)
+      tb_error($sformatf("%0d relock times measured, the test needs %0d", relocks_checked,
+                         relock_checks));
     if (out.alignments == 0) tb_error("OUT never aligned at the far end");
     // every corrupted OUT frame costs one CRC error; a clock cut costs any
     if (expect_out_crc >= 0 && !out.cut_seen &&
