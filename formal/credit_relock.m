@@ -12,7 +12,7 @@
 -- compare exact.
 
 const
-  VARIANT     : 0;     -- 0 protocol as fixed, 1..9 fault variants
+  VARIANT     : 0;     -- 0 protocol as fixed, 1..11 fault variants
 
   DEPTH       : 2;     -- receive FIFO, data frames
   CREDIT_MOD  : 4;     -- credit and sent counters
@@ -34,6 +34,9 @@ const
 --   7  epoch advances on every alignment (protocol before the fix)
 --   8  far end sends without credit, credit invariant left out
 --   9  either link may swap two frames in flight
+--  10  port keeps its epoch on every alignment after the first
+--  11  port skips its index check and the far end resumes as in 6; the
+--      in-flight order check is off, so the write check alone must catch it
 
 -- ============================================================================
 -- Types
@@ -96,6 +99,7 @@ var
   far_credit    : count_t;
   far_sent      : count_t;
   far_next      : offset_t;
+  far_resume    : boolean;     -- burst sent, resume at the next OUT idle
 
   -- links
   inbound       : link_t;      -- far end to core
@@ -105,6 +109,9 @@ var
   far_current   : boolean;     -- far end holds the core's current epoch
   delivered     : boolean;     -- last tick took a present sample
   faults_on     : boolean;     -- cleared once, never set again
+  port_kept     : boolean;     -- current epoch kept over a realignment
+  last_write    : offset_t;    -- newest frame written in the epoch
+  last_valid    : boolean;     -- last_write still inside the window
 
 -- ============================================================================
 -- Functions
@@ -168,13 +175,17 @@ end;
 -- Core port
 -- ============================================================================
 
--- FIFO reset as a unit; freed count kept until the next epoch
+-- FIFO reset as a unit; freed count kept until the next epoch. The write
+-- check starts over too, because an epoch that reached UP is never written
+-- again (second up period check).
 procedure port_retrain();
 begin
   port_state := HUNT;
   undefine fifo;
   fifo_count := 0;
   undefine expect;
+  last_valid := false;
+  undefine last_write;
 end;
 
 -- An epoch the far end has not echoed is kept, so the echo can never alias.
@@ -186,9 +197,13 @@ begin
   undefine fifo;
   fifo_count := 0;
   undefine expect;
-  if !port_echoed & VARIANT != 7 then
+  if (!port_echoed & VARIANT != 7) | (VARIANT = 10 & port_epoch != 0) then
+    port_kept := true;
     return;
   end;
+  port_kept   := false;
+  last_valid  := false;
+  undefine last_write;
   port_epoch  := (port_epoch + 1) % EPOCH_MOD;
   port_echoed := false;
 
@@ -214,16 +229,21 @@ end;
 -- index gap, then write
 procedure port_write(frame : frame_t);
 begin
-  if !isundefined(expect) & frame.index != expect then
+  if VARIANT != 11 & !isundefined(expect) & frame.index != expect then
     port_retrain();
   else
     if fifo_count = DEPTH then
       error "receive FIFO overflow";
     end;
+    if last_valid & frame.index <= last_write then
+      error "frame accepted twice or out of order in one epoch";
+    end;
     fifo[fifo_count].index := frame.index;
     fifo[fifo_count].fresh := frame.fresh;
     fifo_count := fifo_count + 1;
-    expect := frame.index + 1;
+    expect     := frame.index + 1;
+    last_write := frame.index;
+    last_valid := true;
   end;
 end;
 
@@ -247,6 +267,9 @@ begin
       port_status(frame);
       -- frames sent ahead of the echo never reach the FIFO
       if !isundefined(frame.epoch) & frame.epoch = port_epoch then
+        if port_echoed then
+          error "second up period in one epoch";
+        end;
         if VARIANT != 4 then
           port_freed := frame.sent;
         end;
@@ -306,9 +329,13 @@ begin
     end;
     far_next    := frame.index + RESUME;
     far_current := frame.fresh;
-  elsif VARIANT = 6 then
+  elsif VARIANT = 6 | VARIANT = 11 then
+    far_next := frame.index + RESUME;
+  elsif far_resume & far_next <= frame.index then
+    -- a far end behind the core skips ahead after a burst, never back
     far_next := frame.index + RESUME;
   end;
+  far_resume := false;
   far_credit := frame.credit;
 end;
 
@@ -394,6 +421,7 @@ begin
   undefine far_credit;
   far_sent      := 0;
   undefine far_next;
+  far_resume    := false;
 
   flush(inbound);
   flush(outbound);
@@ -401,6 +429,9 @@ begin
   far_current   := false;
   delivered     := false;
   faults_on     := true;
+  port_kept     := false;
+  last_valid    := false;
+  undefine last_write;
 endstartstate;
 
 -- ============================================================================
@@ -426,6 +457,15 @@ begin
   end;
   if !isundefined(expect) then
     expect := older(expect);
+  end;
+  -- a write that leaves the window is older than any later one
+  if last_valid then
+    if last_write = OLDEST then
+      last_valid := false;
+      undefine last_write;
+    else
+      last_write := last_write - 1;
+    end;
   end;
   if far_active then
     far_next := older(far_next);
@@ -493,7 +533,7 @@ endrule;
 -- A lead past NEWEST needs frames sent without model time passing, which a
 -- retrain of some hundred frames rules out. The guard only waits for a tick.
 rule "far end sends data"
-  far_active & inbound.count < IN_SLOTS & far_next < NEWEST
+  far_active & !far_resume & inbound.count < IN_SLOTS & far_next < NEWEST
   & (VARIANT = 8 | (window() >= 1 & window() <= CREDIT_MOD / 2))
 ==>
 var frame : frame_t;
@@ -533,6 +573,7 @@ begin
   frame.kind := TRAIN;
   push(inbound, frame);
   far_burst_due := false;
+  far_resume    := far_active;
 endrule;
 
 rule "far end receives"
@@ -634,7 +675,7 @@ invariant "credit covers the frames in flight"
 invariant "order kept, no index twice"
   (forall i : 0..DEPTH-2 do
      i + 1 < fifo_count -> fifo[i].index < fifo[i + 1].index endforall)
-  & (forall i : 0..LINK_SLOTS-1 do
+  & (VARIANT = 11 | forall i : 0..LINK_SLOTS-1 do
        (i < inbound.count & inbound.frames[i].kind = DATA
         & inbound.frames[i].fresh)
        -> ((forall j : 0..LINK_SLOTS-1 do
@@ -644,6 +685,10 @@ invariant "order kept, no index twice"
                 (j < fifo_count & fifo[j].fresh)
                 -> fifo[j].index < inbound.frames[i].index endforall))
      endforall);
+
+-- the case of a retrain before the echo must be reached and deliver
+cover "sample taken in an epoch kept over a realignment"
+  port_kept & delivered;
 
 liveness "link delivers again once faults stop"
   faults_on | delivered;

@@ -31,9 +31,10 @@ if ! grep -q "^  VARIANT     : $variant;" "$build/$name.m"; then
     exit 2
 fi
 
-# single thread for variants, so the first error found is the same every run
+# Single thread for variants with a safety error, so the first error found
+# is the same every run. A liveness miss needs the whole space either way.
 threads=0
-[ "$expect" != pass ] && threads=1
+[ "$expect" != pass ] && [[ "$expect" != *liveness* ]] && threads=1
 
 rumur --pack-state off --threads $threads --output "$build/$name.c" "$build/$name.m" || exit 2
 gcc -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 2

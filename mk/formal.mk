@@ -33,3 +33,5 @@ model-faults:
 	$(FORMAL_RUN) $(FORMAL_MODEL) 7 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'data of an old epoch after the echo'
 	$(FORMAL_RUN) $(FORMAL_MODEL) 8 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'receive FIFO overflow'
 	$(FORMAL_RUN) $(FORMAL_MODEL) 9 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'invariant "order kept, no index twice" failed'
+	$(FORMAL_RUN) $(FORMAL_MODEL) 10 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'second up period in one epoch'
+	$(FORMAL_RUN) $(FORMAL_MODEL) 11 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'frame accepted twice or out of order in one epoch'

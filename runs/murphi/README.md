@@ -29,12 +29,22 @@ The checks are listed below.
 |-----------------------------------------|----------------------|
 | credit covers the frames in flight      | invariant            |
 | order kept, no index twice              | invariant            |
+| frame accepted twice or out of order in one epoch | error in the write |
+| second up period in one epoch           | error at the echo    |
+| sample taken in an epoch kept over a realignment | cover (must be reached) |
 | receive FIFO overflow                   | error in the write   |
 | sample of an old epoch taken as present | assertion at the take |
 | data of an old epoch after the echo     | unexpected frame     |
 | stale echo after the new one            | unexpected frame     |
 | OUT idle of an old epoch after a newer one | unexpected frame  |
 | link delivers again once faults stop    | liveness             |
+
+After every training burst a far end that is not ahead of the core index
+of the first idle OUT frame that follows resumes there, and never goes
+back. A burst is one frame
+in the model. A retrain before the echo keeps the epoch, and the cover
+property requires a sample to be taken in such a kept epoch, so a run that
+never reaches the case fails.
 
 Rumur's `liveness` is used. It requires that a state satisfying the property
 can be reached from every reachable state. Faults are switched off for good by
@@ -80,6 +90,43 @@ unexpected-frame check, so each check in section 1 has been seen to fail.
 `make model MODEL_TIMEOUT=3` failed with a time-out, and a run with rumur
 off the path failed with the install message.
 
+### 3.1 Resumption after a burst
+
+The table above is the protocol before the far end resumed after a burst.
+The model was then extended by that rule, the check that an epoch has one
+up period, the write-order check and the cover of a kept epoch, and run
+again with the same tools on the same machine, shared with other jobs. The
+liveness variants now run on every thread, because a liveness miss is
+found only after the whole space either way.
+
+| Run                 | Result                         | States     | Rules fired  | Wall  |
+|---------------------|--------------------------------|------------|--------------|-------|
+| `make model`        | No error found, cover hit 1,995,920 times | 14,461,042 | 93,524,806 | 162 s |
+| variant 1           | credit covers the frames in flight failed | 812,041 | 4,279,989 | 7 s |
+| variant 2           | sample of an old epoch taken as present | 8,081 | 32,206 | 1 s |
+| variant 3           | liveness violated              | 7,625,788  | 48,011,116   | 134 s |
+| variant 4           | liveness violated              | 12,609,974 | 81,558,820   | 136 s |
+| variant 5           | liveness violated              | 14,612,062 | 94,476,998   | 101 s |
+| variant 6           | order kept, no index twice failed | 2,667   | 10,525       | 0 s   |
+| variant 7           | data of an old epoch after the echo | 56,164 | 243,655    | 0 s   |
+| variant 8           | receive FIFO overflow          | 102,992    | 469,766      | 0 s   |
+| variant 9           | order kept, no index twice failed | 2,725   | 11,706       | 0 s   |
+| variant 10          | second up period in one epoch  | 66,860     | 298,515      | 0 s   |
+| variant 11          | frame accepted twice or out of order in one epoch | 69,990 | 308,491 | 0 s |
+
+The machine carried a load of 20 to 40 from other jobs during these runs.
+An earlier version of the extended model, which kept the write check over
+a retrain, passed with 16,718,482 states in 121 s on a quieter machine and
+in 292 s under load, so the check now starts over at each retrain (an
+epoch that reached UP is never written again). The cover was hit 2,253,192
+times in that version.
+
+Variant 9 with `--max-errors 5000` (380,199 states) again reported the
+unexpected-frame checks and the two invariants, but never the write-order
+check, because the port's index check stops every swapped frame before it
+is written. Variant 11 turns that index check and the in-flight order
+clause off, and the write-order check then fails on its own.
+
 ## 4. Counterexamples and decisions
 
 Each counterexample has a test case in `tests/cases/`. The cases state the
@@ -95,8 +142,11 @@ trace they reproduce and what the testbench must check.
 | credit tail loss (variants 4, 5) | protocol before the fix | two data frames lost with no later frame to show the gap, the group stayed up with no credit | port retrains when an idle frame's sent count differs from frames received | `cex_credit_tail_loss` |
 | sent count kept (variant 1) | fault variant | far end kept its sent count on a new epoch | confirms the rule to zero it | `cex_sent_kept` |
 | old-epoch data taken (variant 2) | fault variant | port accepted data before the echo | confirms the discard rule | `cex_old_epoch_data` |
-| index sent twice (variant 6) | fault variant | far end resumed on an idle frame of the same epoch | confirms resumption on a new epoch only | `cex_resume_twice` |
+| index sent twice (variant 6) | fault variant | far end resumed on an idle frame of the same epoch | confirms resumption on a new epoch, or after a burst and forwards only | `cex_resume_twice` |
 | FIFO overflow (variant 8) | fault variant | far end sent without credit | confirms overflow as a retrain error | `cex_no_credit` |
+| far end behind after a retrain before the echo | relock-time check in the testbench | the epoch was kept and the far end caught up through stale drops | resume at the core index after every burst when behind, idle frame first | `tb_kept_epoch`, `cex_credit_tail_loss` |
+| index sent twice after a burst | development, resumption rule | resuming at the core index after every burst went back in the index and sent an index twice in one epoch, and a stale OUT idle could leave the far end at the oldest index without credit to send, which stopped model time | resume only forwards, and only when not ahead of the core | `make model` |
+| second up period in one epoch (variant 10) | receive-group probe in the testbench, then the model | the core set its echoed flag from up_ok only and missed short up periods | flag held from UP until the port is held | `cex_credit_tail_loss` |
 
 Variant 9 lets a link swap two frames. It exists only to exercise the checks
 and has no test case, because a link keeps order.
@@ -127,4 +177,6 @@ The model has one receive group and no OUT data frames. A training burst is
 one frame and the 4096-frame timers fire at any time their condition holds.
 Corruption is always detected (no CRC escape), and the 22-bit index wrap is
 not modeled. Resets of the far end and of single domains appear only as
-retrains. Sizes beyond those in section 1 were not run.
+retrains. The port's restart hold and its status report while held or in
+reset are not modeled, nor is any time, so the relock time is checked by the
+testbench alone. Sizes beyond those in section 1 were not run.
