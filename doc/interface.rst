@@ -82,6 +82,10 @@ specified in the specification, section Links. The far end must:
 * on a new epoch for its group, zero its sent count, echo the epoch in its
   idle frames and resume at the core sample index of the latest idle OUT
   frame plus 32, rounded up to even;
+* after every training burst it sends, send an idle frame before the next
+  data frame, and if its next index is not ahead of the core sample index
+  of the first idle OUT frame that follows, resume at that index plus 32,
+  rounded up to even, keeping its epoch and sent count;
 * send consecutive pairs after resuming, so that a gap is an error.
 
 Host Protocol
@@ -138,7 +142,8 @@ No acknowledge for 4,096 core cycles   status 1  a late acknowledge is absorbed
 No core clock for 65,536 usb cycles    status 1  later core requests get status 1 unsent until
                                                  the outstanding answer returns
 Bridge reset with a request            none      the first request after the reset waits for
-outstanding                                      the outstanding acknowledge
+outstanding                                      the outstanding acknowledge. The host resends
+                                                 the command after the bridge is back
 =====================================  ========  ===============================================
 
 A failed read still sends its four data bytes as zero. Addresses 0x0004
@@ -168,7 +173,8 @@ Address  Name          Access  Content
 0x0000   ID            R       0x50494D31
 0x0001   VERSION       R       0x00010000
 0x0002   RESET_CTRL    RW      1 holds a domain in reset: bit 0 core, 1 lms, 2 TXA, 3 TXB, 4 RX,
-                               5 OUT, 6 sdram. Reset value 0.
+                               5 OUT, 6 sdram. Reset value 0, so a usb domain reset releases
+                               every domain it held.
 0x0003   RESET_STATUS  R       Same bits, 1 while the domain is in reset (synchronized)
 =======  ============  ======  ==================================================================
 

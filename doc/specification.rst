@@ -508,6 +508,65 @@ RX     in         receive branch 0    receive branch 1    receive branch 2    re
 OUT    out        residual branch 0   residual branch 1   residual branch 2   residual branch 3
 =====  =========  ==================  ==================  ==================  ==================
 
+Framing Pipeline
+----------------
+
+The framer and the deframer run on the link system clock at 138.24 MHz.
+Both CRCs are linear, so every CRC step is split in two: the contribution
+of a 32-bit word is formed into a register a clock ahead, and the step
+itself only advances the state and adds that contribution. Each result bit
+is the parity of a masked state and word, a balanced XOR tree, with the
+masks taken from the bit-serial form in ``link_pkg``.
+
+The framer takes the next frame when its load strobe is high, at phase 0
+of the nine-clock frame period, and builds it while the previous frame
+leaves. Its stages are listed below.
+
+=======  =====================================================  ========================
+Stage    Holds                                                  Clocks
+=======  =====================================================  ========================
+Build    type, index and payload of the next frame, the         phases 1 to 8 and 0
+         payload rotated one word per clock, both CRC states
+         and the contributions of the word in hand
+Send     the finished frame with P7 replaced by the CRC-16 of   next phases 1 to 8 and 0
+         an idle frame, the header and the contribution of P7
+         to the CRC-8
+Output   the group word and its first-word flag                 one clock
+=======  =====================================================  ========================
+
+The CRC-8 takes the header at phase 1 and P0 to P6 at phases 2 to 8, as
+does the CRC-16 for P0 to P6. The contribution of P7 is added from the send
+stage in the clock that registers the header, so the header carries the
+CRC-8 over all 280 bits without a further stage. A frame's header is on the
+framer output 11 clocks after the clock that loaded the frame, and its P7
+19 clocks after it.
+
+The deframer's stages are listed below. Its CRC registers step every clock
+and only their start is selected, from the header for the CRC-8 and from
+P0 for the CRC-16.
+
+===============  =========================================================  ============================
+Stage            Holds                                                      Clocks after the input word
+===============  =========================================================  ============================
+Input            word position, header, P0, P7, the contributions of the    1
+                 word to both CRCs (each in two halves), the training
+                 pattern match of the word
+CRC state        CRC-8 and CRC-16 of the frame so far                       2
+Frame end        header, CRC-8 with P7 added, CRC-16 compare, training      2 after the last word
+                 flag and P0 (``last_index``, ``last_p0``)
+Result           ``frame_done`` with type, index, training flag, both CRC   3 after the last word
+                 results and P0
+Payload stream   each payload word with the type and slot of its frame      3
+===============  =========================================================  ============================
+
+``frame_done`` is high three clocks after the frame's last word, in the
+clock in which P7 leaves the payload stream and two clocks before the next
+frame's first payload word does. The receive port registers the aligned
+word once ahead of the deframer and registers the frame-end events once
+more before its state machine takes them, which still leaves a clock before
+the next frame's first payload word reaches the FIFO. The unit test of the
+framing (``make link-frames``) checks both latencies on every frame.
+
 Training
 --------
 
@@ -526,6 +585,14 @@ would come. The silence rule ends the case in which both directions are
 down and neither side can hear the other's request. The core's OUT
 transmitter counts valid idle frames from any receive group, so one failed
 group does not retrain OUT and disturb the other two.
+
+A receive port reports its receiver as not aligned only while it hunts.
+While it is held in reset, waits to restart after an error or has lost its
+forwarded clock, it reports aligned, so the status falls when the port
+starts to hunt and the burst that answers the fall is not spent while the
+port cannot receive it. Without this rule the burst after a link-domain
+reset fell into the reset, and the port waited 4,096 frames for the next
+one (about 1,640 samples).
 
 A receive port has three states. In HUNT only training frames are
 decoded. In ALIGNED the lanes are aligned, training frames are tolerated
@@ -580,7 +647,9 @@ count.
 
 A retrain restarts the group's credit at 16 and resets its FIFO as a
 unit. The 8-bit epoch of the group advances when the port aligns again,
-and only if the port reached UP in the current epoch. An alignment that
+and only if the port reached UP in the current epoch. An up period counts
+however short it was, because the link side holds a flag from UP until
+the port is held, so an epoch never has two up periods. An alignment that
 follows a retrain before the echo keeps the epoch. The far end's echo is
 therefore always the port's epoch or the one before, and the epoch can
 never wrap back to a stale echo, however many alignments fail in a row.
@@ -614,6 +683,17 @@ even sample tick when its index equals n. The index is compared modulo
 2^22 as a signed 22-bit difference. The same rule aligns the groups at
 start-up, whatever order they finish training in.
 
+After every training burst it sends, the far end sends an idle frame
+first, because the port discards data frames until it has the echo. If its
+next index is then not ahead of the core sample index of the first idle
+OUT frame that follows the burst, it resumes at that index plus 32,
+rounded up to even. It keeps its epoch and sent count and never goes back,
+so no index is sent twice in an epoch. A burst means that the port will
+align again, so a retrain before the echo, which keeps the epoch, still
+resumes the far end at the core index instead of leaving it to catch up
+through stale drops. A far end that adopted a new epoch during the burst
+is ahead of the core and keeps its resumption point.
+
 Errors and Retraining
 ---------------------
 
@@ -641,6 +721,71 @@ Lost forwarded clock                 core domain, activity monitor: no toggle fo
 The port then retrains without the host: bit alignment, word alignment,
 lane deskew, credit resynchronization under a new epoch, resumption at the
 core sample index, and a refill of the delay lines.
+
+Relock Time
+-----------
+
+A branch leaves bypass within D + 167 samples of a link error on a group
+it uses, of the end of a link-domain reset of that group, or of the return
+of its lost forwarded clock, when no further fault follows. The bound is
+the sum of the terms listed below, in samples of 162.76 ns (a frame is 0.4
+samples).
+
+===================  =========  =====================================================
+Term                 Samples    Made of
+===================  =========  =====================================================
+Restart and request  10         detection, synchronizers and the 8-cycle hold (0.5
+                                us), the PHY restart after a lost clock (0.6 us), the
+                                idle-field handshake into the OUT domain, the next
+                                idle OUT frame, the framer, far-end decode (A: 100
+                                ns) and the next frame slot (0.62 us)
+Training burst       102.4      256 frames, within which the port aligns
+Resumption           5          new epoch or burst end to the far end's resumption
+Lead                 33         32, rounded up to even
+First frame          1          FIFO pointer crossing into the core
+Refill               D + 15     first present sample to run(n) >= D + 16
+Total                D + 166.4
+===================  =========  =====================================================
+
+The terms up to the first frame bound the time to the first present sample
+at 151.4 samples. The port aligns about 200 frames into the burst, so the
+far end adopts the new epoch before the burst ends. A retrain before the
+echo keeps the epoch, and the far end's resumption after the burst
+(section `Resumption`_) gives the same bound. A burst that is lost to a
+further fault adds the repeat period of 4,096 frames (1,638.4 samples) for
+each loss.
+
+An OUT outage delays every group, because the far end hears no credit,
+epoch or status until OUT has trained again, which takes one more restart
+and burst (113 samples) after OUT returns. A group that must train after
+that leaves bypass within D + 280 samples of OUT's return. A group that
+stayed up through an outage of L samples shorter than the far end's
+silence period of 4,096 frames (1,638 samples) keeps its epoch and has no
+credit during the outage, so its far end continues from the frame its
+credit stopped at and catches up through stale drops, four samples of lag
+per sample. Its bound is D + 134 + (L + 151) / 4 where that is larger.
+
+The testbench measures every bypass episode in which a branch lost its
+samples, from the latest such event on the branch's groups to the first
+sample out of bypass, and fails a test above the bound. The worst figures
+over the four branches (D = 52, 76, 99 and 121) are listed below, from
+``make tb`` at commit 9fbab80.
+
+=========================  ===========================================  ========  =======
+Test                       Event                                        Measured  Bound
+=========================  ===========================================  ========  =======
+tb-reset_txa, txb, rx      link-domain reset of 20 samples              D + 136   D + 167
+tb-r8                      TXA clock back after 10,000 samples          D + 132   D + 167
+tb-r3, tb-r6, cex cases    CRC, header and index errors, lost frames    D + 136   D + 167
+tb-kept_epoch              retrain before the echo                      D + 153   D + 167
+tb-reset_out               OUT link-domain reset of 20 samples          D + 156   D + 280
+cex_training_edge_lost     OUT clock cut for 200 samples                D + 194   D + 280
+cex_epoch_alias            OUT cut for 3,000 samples, TXA errors        D + 254   D + 280
+=========================  ===========================================  ========  =======
+
+Before the status rule, a TXA reset of 20 samples took D + 1,722 samples
+(tb-reset_txa at commit dd602ac). Before the echo flag and the resumption
+after a burst, cex_credit_tail_loss took D + 175 after its last error.
 
 Clocks, Crossings and Resets
 ============================
@@ -701,9 +846,11 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released
 synchronously by cell_rstsync. The board reset button resets every domain.
-The host resets a domain alone through RESET_CTRL (every domain but usb).
-While a domain is in reset, every port that leads into it refuses
-transfers. The effect of each reset alone is listed below.
+The host resets a domain alone through RESET_CTRL (every domain but usb),
+and the usb domain is reset alone when PLL C loses lock, which happens when
+the bridge chip stops its clock. While a domain is in reset, every port
+that leads into it refuses transfers. The effect of each reset alone is
+listed below.
 
 =========  ===========================================================================
 Domain     Effect of its reset alone
@@ -716,11 +863,19 @@ lms        The engine's block is discarded and counted, the capture restarts at 
            next slot. The datapath is not affected.
 txa, txb,  The port's PHY, deframer and FIFO write side reset. The FIFO is reset as a
 rx         unit, the group is down (its branches bypass) and retrains under a new
-           epoch. The port sends no credit for the group while in reset.
+           epoch. The port sends no credit for the group while in reset and reports
+           its receiver aligned, so the far end's burst follows the release. The
+           branches leave bypass within the relock time (section `Relock Time`_).
 out        OUT framer and PHY reset, the far end loses OUT alignment and the
            training rules restore it. The residual frames of that time are lost.
 sdram      Trace capture and the SDRAM controller reset (not built).
-usb        Only by the button: the bridge, its local registers and the host protocol.
+usb        The bridge, its byte FIFOs, RESET_CTRL and both halves of the register
+           crossing reset, the core half through its own synchronizer. A domain held
+           by RESET_CTRL is released. A command in flight gets no reply. A request
+           already on the core bus completes there, and the next request waits
+           until its acknowledge has been absorbed. While in reset the bridge holds
+           RD#, WR# and OE# high and drives no data, and the crossing issues no
+           core request. The core, the links and the datapath run on.
 =========  ===========================================================================
 
 An asynchronous FIFO is reset as a unit: a reset on either side holds the
@@ -1037,13 +1192,32 @@ its read side, the OUT link back to the far end, both receivers with their
 training rules, and links that lose frames, corrupt them (the receiver
 retrains) and lose their clock. A message that a state does not expect is
 an error. The model checks that no FIFO overflows, that no sample is lost
-or taken twice, that order is kept, that no old-epoch sample is taken, and
-that the group delivers again once faults stop (rumur's liveness, which is
-reachability from every state and not a bound on recovery time).
+or taken twice, that order is kept, that no old-epoch sample is taken,
+that an epoch has at most one up period, that every frame written to the
+FIFO is newer than those written before it in the same up period,
+and that the group delivers again once faults stop (rumur's liveness,
+which is reachability from every state and not a bound on recovery time).
+
+A retrain before the far end's echo keeps the epoch, so one epoch can span
+several alignments. The model covers that case: a cover property requires
+a sample to be taken in an epoch that was kept over a realignment, and the
+passing run reaches it. The port writes to its FIFO only in UP, and UP is
+reached at most once per epoch, so the frames accepted in a kept epoch all
+follow its single echo. Their order is then held by the port's index check
+and by the far end's rule never to resume backwards within an epoch. The
+time the case takes is bounded in section `Relock Time`_ and measured by
+the testbench, which the model does not do.
 
 The run record is ``runs/murphi/README.md``. The first runs found four
-faults in the protocol of the plan, each fixed as listed below. Each fix has
-a model variant that removes it, and each variant fails.
+faults in the protocol of the plan, and the relock-time measurement a
+fifth, each fixed as listed below. Each of P1 to P4 has a model variant
+that removes its fix, and each variant fails. P5 is a matter of time,
+which the model does not have, so its fix is covered by the relock-time
+check of ``tb-kept_epoch`` and ``tb-cex_credit_tail_loss``. Two further
+variants show the new checks failing: a port that keeps its epoch on every
+alignment has a second up period in one epoch, and a port without its
+index check, fed by a far end that resumes on every idle OUT frame, writes
+a frame out of order.
 
 =====  ============================================================  =========================================
 Fault  Failing case                                                  Fix
@@ -1059,6 +1233,9 @@ P3     After 256 failed alignments the epoch wraps to the far end's  The epoch a
        stale echo, and old frames are accepted.                      echoed.
 P4     The far end echoes its reset value before adopting an epoch,  Echo-valid bit in the far end's status.
        and the value matches the port's epoch.
+P5     A retrain before the echo keeps the epoch, so the far end     The far end resumes at the core index
+       does not resume and catches up through stale drops, four      after every burst, never backwards.
+       samples of lag per sample, past the relock time.
 =====  ============================================================  =========================================
 
 The model is cut down to stay under five minutes: a FIFO of two frames,
@@ -1066,13 +1243,14 @@ credits modulo 4, an epoch modulo 2, two frames in flight towards the core
 and one on OUT. It leaves out the other two receive groups and their
 sharing of OUT, OUT data frames, the length of a training burst and the
 steps of alignment, CRC escapes, the 22-bit index wrap (the far end must
-stay within 2^21 samples of the core) and single-domain resets other than
-as a lost clock. A larger model (credits modulo 8, epoch modulo 4) passed
+stay within 2^21 samples of the core), single-domain resets other than
+as a lost clock, and time: the port's restart hold, its status report
+while it is held or in reset, and the relock time, which the testbench
+checks. A larger model (credits modulo 8, epoch modulo 4) passed
 its safety checks over 124.6 million states, and its liveness pass did not
 finish within five minutes. Every counterexample is a test case in
-``tests/cases/cex_*.inject``. One known weakness remains: after a retrain
-before the echo, the epoch is kept, so the far end does not resume at a
-new index and catches up by the core's stale drops alone.
+``tests/cases/cex_*.inject``, and the retrain before the echo has its own
+directed test (``tb-kept_epoch``).
 
 Release 2
 =========
