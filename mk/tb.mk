@@ -30,6 +30,9 @@ tb-prim:
 
 TB_LINK_SKEW := +txa_skew_bits=0,1,2,3,0,1,2,3 +txa_skew_frac=0,0,0,0,0,0,0,0 +txa_clk_skew=0
 
+# The far end resumes at the core index after its start-up burst, about
+# index 136 here, so the loopback is checked from 140.
+
 tb-link:
 	@mkdir -p $(TB_BUILD)/link/clean $(TB_BUILD)/link/errors
 	$(PYTHON) tb/selftest/random_case.py --samples 4000 --out $(TB_BUILD)/link/case
@@ -41,13 +44,13 @@ tb-link:
 	  +rx_hex=$(TB_BUILD)/link/case/rx.hex +out_dir=$(TB_BUILD)/link/clean +samples=3000 \
 	  $(TB_LINK_SKEW) > $(TB_BUILD)/link/clean.log
 	grep -q "LINK SELFTEST PASSED" $(TB_BUILD)/link/clean.log
-	$(PYTHON) tb/selftest/check_loopback.py $(TB_BUILD)/link/case $(TB_BUILD)/link/clean 40 2900
+	$(PYTHON) tb/selftest/check_loopback.py $(TB_BUILD)/link/case $(TB_BUILD)/link/clean 140 2900
 	timeout 120 $(TB_BUILD)/link/obj/link_selftest +tx_hex=$(TB_BUILD)/link/case/tx.hex \
 	  +rx_hex=$(TB_BUILD)/link/case/rx.hex +out_dir=$(TB_BUILD)/link/errors +samples=3000 \
 	  $(TB_LINK_SKEW) +inject=$(TB_CASES)/tb_link_errors.inject +expect_crc_errors=3 \
 	  +min_data=1400 > $(TB_BUILD)/link/errors.log
 	grep -q "LINK SELFTEST PASSED" $(TB_BUILD)/link/errors.log
-	$(PYTHON) tb/selftest/check_loopback.py $(TB_BUILD)/link/case $(TB_BUILD)/link/errors 40 2900 6
+	$(PYTHON) tb/selftest/check_loopback.py $(TB_BUILD)/link/case $(TB_BUILD)/link/errors 140 2900 6
 
 # ============================================================================
 # Top level build
@@ -121,7 +124,7 @@ $(foreach g,txa txb rx,$(eval $(call tb_test,reset_$(g),short,\
   $(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_$(g).script,$(TB_RUN) +samples=4650 \
   +relock_checks=$(TB_RELOCKS_$(g)),)))
 $(eval $(call tb_test,reset_usb,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_usb.script,\
-  $(TB_RUN) +samples=3450 +usb_resets=1 +exact_requests=1,))
+  $(TB_RUN) +samples=3450 +usb_resets=2 +exact_requests=1,))
 $(eval $(call tb_test,kept_epoch,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_kept_epoch.script,\
   $(TB_RUN) +samples=4050 +inject=$(TB_CASES)/tb_kept_epoch.inject +steady=c +kept_epoch=0 \
   +relock_checks=2,))
