@@ -184,6 +184,8 @@ package tb_link_pkg;
   logic [3:0]  branch_bypass    = 4'hF;
   logic [15:0] branch_delay [4] = '{0, 0, 0, 0};
   int          core_requests    = 0;
+  logic [3:0]  links_in_reset   = 4'h0;
+  int          usb_resets_mid   = 0;
   int          epochs_moved [3] = '{0, 0, 0};
   int          epochs_kept  [3] = '{0, 0, 0};
   int          branch_probes    = 0;

@@ -231,3 +231,80 @@ bind link_rx_group tb_group_probe group_probe (
   .take_hit(take_hit), .up_ok(up_ok), .r_index(r_index), .aligned_ok(aligned_ok),
   .epoch_moved(epoch_moved), .down_event(down_event), .echoed(echoed)
 );
+
+// ============================================================================
+// Link subsystem: link-domain resets
+// ============================================================================
+module tb_links_probe
+  import tb_link_pkg::*;
+(
+  input logic [3:0] link_in_reset
+);
+
+  always @(link_in_reset) links_in_reset = link_in_reset;
+
+endmodule
+
+bind link_subsystem tb_links_probe links_probe (.link_in_reset(link_in_reset));
+
+// ============================================================================
+// Host bridge: usb domain reset
+// ============================================================================
+// While the usb domain is in reset the bridge strobes nothing and leaves
+// the data bus alone, and the core half of the register crossing issues no
+// request. After each release the cycles to the first read strobe are
+// reported.
+module tb_host_probe
+  import tb_link_pkg::*;
+(
+  input logic clk_usb,
+  input logic rst_usb_n,
+  input logic usb_rd_n,
+  input logic usb_wr_n,
+  input logic usb_oe_n,
+  input logic usb_d_oe,
+  input logic clk_core,
+  input logic core_half_rst_n,
+  input logic reg_req
+);
+
+  int     releases    = 0;
+  longint since       = -1;
+  bit     strobe_seen = 1'b1;
+
+  always @(rst_usb_n) begin
+    if (rst_usb_n) begin
+      releases++;
+      since       = 0;
+      strobe_seen = 1'b0;
+    end else if (releases > 0) begin
+      usb_resets_mid++;
+      $display("tb: usb domain reset at core index %0d", core_index_now);
+    end
+  end
+
+  always @(posedge clk_usb) begin
+    if (releases > 0 && !rst_usb_n && (!usb_rd_n || !usb_wr_n || !usb_oe_n || usb_d_oe))
+      tb_error($sformatf("usb port active in reset: RD# %b WR# %b OE# %b drive %b", usb_rd_n,
+                         usb_wr_n, usb_oe_n, usb_d_oe));
+    if (rst_usb_n && since >= 0) begin
+      since++;
+      if (!strobe_seen && !usb_rd_n) begin
+        strobe_seen = 1'b1;
+        if (releases > 1)
+          $display("tb: first read strobe %0d usb cycles after the usb reset release", since);
+      end
+    end
+  end
+
+  always @(posedge clk_core)
+    if (!core_half_rst_n && reg_req)
+      tb_error("core register request while the bridge crossing is in reset");
+
+endmodule
+
+bind host_bridge tb_host_probe host_probe (
+  .clk_usb(clk_usb), .rst_usb_n(rst_usb_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
+  .usb_oe_n(usb_oe_n), .usb_d_oe(usb_d_oe), .clk_core(clk_core),
+  .core_half_rst_n(crossing.rst_link_n), .reg_req(reg_req)
+);

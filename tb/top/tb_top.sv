@@ -317,14 +317,14 @@ module tb_top;
 
   function automatic void track_link_resets();
     for (int g = 0; g < 4; g++) begin
-      if (dut.links.link_in_reset[g] && !link_reset_was[g])
+      if (links_in_reset[g] && !link_reset_was[g])
         reset_from[g] = core_index_now;
-      if (!dut.links.link_in_reset[g] && link_reset_was[g]) begin
+      if (!links_in_reset[g] && link_reset_was[g]) begin
         reset_end_seen[g]  = 1'b1;
         reset_end_index[g] = core_index_now;
         reset_length[g]    = int'(core_index_now - reset_from[g]);
       end
-      link_reset_was[g] = dut.links.link_in_reset[g];
+      link_reset_was[g] = links_in_reset[g];
     end
   endfunction
 
@@ -413,50 +413,6 @@ module tb_top;
                            b, stop_at + bypass_window, stop_at + stop_samples));
     end
   endfunction
-
-  // ==========================================================================
-  // usb domain reset
-  // ==========================================================================
-  // While the usb domain is in reset the bridge strobes nothing and leaves
-  // the data bus alone, and the core half of the register crossing issues
-  // no request. After each release the cycles to the first read strobe
-  // and to the first core request are reported.
-  int     usb_releases     = 0;
-  int     usb_resets_mid   = 0;
-  longint usb_since        = -1;
-  bit     usb_strobe_seen  = 1'b1;
-  int     usb_request_base = 0;
-
-  always @(dut.rst_usb_n) begin
-    if (dut.rst_usb_n) begin
-      usb_releases++;
-      usb_since        = 0;
-      usb_strobe_seen  = 1'b0;
-      usb_request_base = core_requests;
-    end else if (usb_releases > 0) begin
-      usb_resets_mid++;
-      $display("tb: usb domain reset at core index %0d", core_index_now);
-    end
-  end
-
-  always @(posedge usb_clk) begin
-    if (usb_releases > 0 && !dut.rst_usb_n &&
-        (!usb_rd_n || !usb_wr_n || !usb_oe_n || dut.usb_d_oe))
-      tb_error($sformatf("usb port active in reset: RD# %b WR# %b OE# %b drive %b", usb_rd_n,
-                         usb_wr_n, usb_oe_n, dut.usb_d_oe));
-    if (dut.rst_usb_n && usb_since >= 0) begin
-      usb_since++;
-      if (!usb_strobe_seen && !usb_rd_n) begin
-        usb_strobe_seen = 1'b1;
-        if (usb_releases > 1)
-          $display("tb: first read strobe %0d usb cycles after the usb reset release", usb_since);
-      end
-    end
-  end
-
-  always @(posedge dut.clk_core)
-    if (!dut.host.crossing.rst_link_n && dut.reg_req)
-      tb_error("core register request while the bridge crossing is in reset");
 
   // ==========================================================================
   // End of run
