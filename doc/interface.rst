@@ -285,6 +285,9 @@ Core reset during a register       Status 1 to the host. The request reached the
 request in flight                  are reset anyway, a bank or plan table write may have taken effect.
 Access in the first cycle after a  Served normally: the bridge sends a core request only when the
 core reset ends                    synchronized reset status shows the core out of reset.
+Access in the first cycle after a  Served: the bridge reads a waiting command at once. A core request
+usb reset ends                     waits until the acknowledge of a request cut off by the reset has
+                                   been absorbed, and the cut request gets no reply.
 LMS_MU, LMS_C, LMS_CTRL written    Sampled at the start of each block's compute, at an index the host
 while the LMS runs                 does not control. For a bit-exact comparison they are changed
                                    while every branch's LMS enable is clear.
