@@ -769,7 +769,7 @@ The testbench measures every bypass episode in which a branch lost its
 samples, from the latest such event on the branch's groups to the first
 sample out of bypass, and fails a test above the bound. The worst figures
 over the four branches (D = 52, 76, 99 and 121) are listed below, from
-``make tb`` at commit 9fbab80.
+``make tb`` at commit 9fbab80, repeated with the same figures at ddd4d2b.
 
 =========================  ===========================================  ========  =======
 Test                       Event                                        Measured  Bound

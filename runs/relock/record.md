@@ -48,7 +48,7 @@ The worst relock times over the four branches, from the event to the
 first sample out of bypass, are listed below. "Before" is the branch tip
 (dd602ac) for tb-reset_txa and tb-r8, and the first run of the check for
 the rest, "after" is
-`make tb` at commit 9fbab80 (29 of 29 tests passed). D is 52, 76, 99 and 121
+`make tb` at commit 9fbab80 and again at ddd4d2b (29 of 29 tests passed, same figures). D is 52, 76, 99 and 121
 on branches 0 to 3.
 
 | Test | Event | Before | After | Bound |
