@@ -83,6 +83,10 @@ specified in the specification, section Links. The far end must:
 * on a new epoch for its group, zero its sent count, echo the epoch in its
   idle frames and resume at the core sample index of the latest idle OUT
   frame plus 32, rounded up to even;
+* after every training burst it sends, send an idle frame before the next
+  data frame, and if its next index is not ahead of the core sample index
+  of the first idle OUT frame that follows, resume at that index plus 32,
+  rounded up to even, keeping its epoch and sent count;
 * send consecutive pairs after resuming, so that a gap is an error.
 
 Host Protocol
@@ -145,7 +149,8 @@ No acknowledge for 4,096 core cycles   status 1  a late acknowledge is absorbed
 No core clock for 65,536 usb cycles    status 1  later core requests get status 1 unsent until
                                                  the outstanding answer returns
 Bridge reset with a request            none      the first request after the reset waits for
-outstanding                                      the outstanding acknowledge
+outstanding                                      the outstanding acknowledge. The host resends
+                                                 the command after the bridge is back
 =====================================  ========  ===============================================
 
 A failed read still sends its four data bytes as zero. Addresses 0x0004
@@ -175,7 +180,8 @@ Address  Name          Access  Content
 0x0000   ID            R       0x50494D31
 0x0001   VERSION       R       0x00010000
 0x0002   RESET_CTRL    RW      1 holds a domain in reset: bit 0 core, 1 lms, 2 TXA, 3 TXB, 4 RX,
-                               5 OUT, 6 sdram. Bits 7 and up read 0. Reset value 0.
+                               5 OUT, 6 sdram. Bits 7 and up read 0. Reset value 0, so a usb
+                               domain reset releases every domain it held.
 0x0003   RESET_STATUS  R       Same bits, 1 while the domain is in reset (synchronized)
 =======  ============  ======  ==================================================================
 
@@ -446,4 +452,7 @@ or LMS_C around a command          after the command's log entry returns the new
 lms domain reset with LMS          The block in progress is discarded. LMS_MU, LMS_C and the global
 commands pending                   enable are core registers and keep their values, and pending
                                    commands apply at their indices.
+Access in the first cycle after a  Served: the bridge reads a waiting command at once. A core request
+usb reset ends                     waits until the acknowledge of a request cut off by the reset has
+                                   been absorbed, and the cut request gets no reply.
 =================================  =====================================================================
