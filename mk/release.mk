@@ -87,7 +87,8 @@ icarus-4state-planted:
 # Netlist smoke test
 # ============================================================================
 # The netlist comes from the synthesis script of flow.mk, with only its
-# output folder changed, and is written as Verilog. Yosys' ECP5 models are
+# output folder changed, and gets the same reset edit as the netlist that
+# make pnr places before it is written as Verilog. Yosys' ECP5 models are
 # read where they are installed; NO_INCLUDES keeps cells_sim.v from reading
 # its flip-flop and I/O wrappers twice.
 NETLIST_BUILD  := $(REL_BUILD)/netlist
@@ -95,7 +96,7 @@ NETLIST        := $(NETLIST_BUILD)/alavus_netlist.v
 NETLIST_SIM    := $(NETLIST_BUILD)/obj/tb_top
 NETLIST_WALL   ?= 14400
 YOSYS_SHARE    := $(shell yosys-config --datdir 2>/dev/null)
-NETLIST_SCRIPT  = $(subst $(FLOW)/,$(NETLIST_BUILD)/,$(SYNTH_SCRIPT)); write_verilog -noattr $(NETLIST)
+NETLIST_SCRIPT  = $(subst $(FLOW)/,$(NETLIST_BUILD)/,$(SYNTH_SCRIPT))
 NETLIST_TAG     = "$$(yosys -V)" --tag "$(NETLIST_SCRIPT)"
 
 netlist-synth:
@@ -107,6 +108,8 @@ netlist-synth:
 	    rm -f $(NETLIST_BUILD)/synth.hash $(NETLIST) && \
 	    echo "yosys: synthesis script of make synth, log in $(NETLIST_BUILD)/synth.log" && \
 	    yosys -q -l $(NETLIST_BUILD)/synth.log -p "$(NETLIST_SCRIPT)" && \
+	    $(PYTHON) scripts/absorb_lsr_inverters.py $(NETLIST_BUILD)/alavus.json && \
+	    yosys -q -p "read_json $(NETLIST_BUILD)/alavus.json; write_verilog -noattr $(NETLIST)" && \
 	    $(STAGE) write $(NETLIST_BUILD)/synth.hash --tag $(NETLIST_TAG) $(SYNTH_INPUTS); \
 	fi
 
