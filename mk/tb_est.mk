@@ -41,26 +41,26 @@ tb-$(1): $(TB_SIM) $(TB_BUILD)/cases/$(2)/config.script
 	  $$$$run/result.txt
 endef
 
-EST_RUN := +expect_late=none
+TB_EST_PLUSARGS := +expect_late=none
 
 $(eval $(call est_test,est-c1,est_base,$(TB_CASES)/tb_est_c1.script,\
-  $(EST_RUN) +timeout_us=3600 +samples=19600 +inject=$(TB_CASES)/tb_est_c1.inject +relock=3 +steady=c,\
+  $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=19600 +inject=$(TB_CASES)/tb_est_c1.inject +relock=3 +steady=c,\
   branch 0: estimate host granted 1900 ended [0-9]+ cancelled;branch 1: estimate relock granted [0-9]+ ended [0-9]+ applied delay 76 lag 1\b))
 
 $(eval $(call est_test,est-r9-low,est_ends,$(TB_CASES)/tb_est_r9_low.script,\
-  $(EST_RUN) +timeout_us=3600 +samples=18700 +steady=e,\
+  $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=e,\
   branch 0: estimate host granted 1910 ended 18294 applied delay 0 lag -38\b))
 
 $(eval $(call est_test,est-r9-high,est_ends,$(TB_CASES)/tb_est_r9_high.script,\
-  $(EST_RUN) +timeout_us=3600 +samples=18700 +steady=b,\
+  $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=b,\
   branch 2: estimate host granted 1910 ended 18294 applied delay 1015 lag 28\b))
 
 $(eval $(call est_test,est-nopeak,est_silent,$(TB_CASES)/tb_est_nopeak.script,\
-  $(EST_RUN) +timeout_us=4000 +samples=22500 +steady=e,\
+  $(TB_EST_PLUSARGS) +timeout_us=4000 +samples=22500 +steady=e,\
   branch 0: estimate host granted 1900 ended 18284 no-lock))
 
 $(eval $(call est_test,est-collide,est_base,$(TB_CASES)/tb_est_collide.script,\
-  $(EST_RUN) +timeout_us=3600 +samples=19650 +inject=$(TB_CASES)/tb_est_collide.inject +relock=c +steady=1,\
+  $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=19650 +inject=$(TB_CASES)/tb_est_collide.inject +relock=c +steady=1,\
   branch 0: estimate host granted 2200 ended 2200 refused;branch 2: estimate host granted 2201 ended 2500 cancelled;branch 3: estimate host granted 2500 ended [0-9]+ cancelled;branch 1: estimate host granted [0-9]+ ended [0-9]+ applied))
 
 # the path change: suppression over the 2,048 samples after the result at
@@ -68,7 +68,7 @@ $(eval $(call est_test,est-collide,est_base,$(TB_CASES)/tb_est_collide.script,\
 EST_PATH_SPANS := before=1792:2800,changed=2816:3328,recovered=19713:21761
 
 $(eval $(call est_test,est-path,est_path,$(TB_CASES)/tb_est_path.script,\
-  $(EST_RUN) +timeout_us=4000 +samples=21800 +steady=b,\
+  $(TB_EST_PLUSARGS) +timeout_us=4000 +samples=21800 +steady=b,\
   branch 2: estimate host granted 3328 ended 19712 applied delay 100 lag 4\b,\
   $(EST_CASES) path $(TB_BUILD)/cases/est_path $(TB_BUILD)/run/est-path \
   --spans $(EST_PATH_SPANS) --recovered recovered --against changed --gain 20))
