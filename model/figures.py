@@ -443,10 +443,11 @@ def record_suppression(plan_name, results, command, seed, samples, drift_period)
     lines = _header("Suppression, plan %s" % plan_name, command, "%d..%d (branches 0..3)" % (seed, seed + 3))
     lines += [
         "The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by "
-        "10 %% in amplitude and 0.25 rad in phase with a period of %d samples. The LMS starts at sample %d. "
+        "10 %% in amplitude and 0.25 rad in phase with a period of %d samples. The LMS of branch b starts at "
+        "sample %d + %d b, 64 samples after its own estimate, because the four estimates share the estimator. "
         "The run has %d samples and the figures cover the last %d, in channel (+-9 MHz). Each figure is the "
         "PIM power over the residual PIM power in the whole measurement span, with the worst %d-sample window "
-        "after it." % (drift_period, LMS_AT, samples, MEASURE_SAMPLES, WINDOW), "",
+        "after it." % (drift_period, LMS_AT, fixed.EST_LATENCY, samples, MEASURE_SAMPLES, WINDOW), "",
         "The table below lists the figures per variant and branch. Settled is the first window start from "
         "which every window of the fixed-point run meets 25 dB, on the grid of the measurement windows.", "",
         "| variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window "
