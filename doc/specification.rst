@@ -973,6 +973,13 @@ eight core cycles exceed a 32-bit write per cycle (1.57 Gb/s), so the
 trace FIFO is written 64 bits wide. 64 MB at 1.966 Gb/s hold 0.27 s of
 prototype time.
 
+With whole-row bursts the controller writes 3.83 Gb/s in its unit test
+(``make trace-test``), so the measured margin is 1.86 Gb/s. The top-level
+run ``make tb-trace_long`` sustained 1.9663 Gb/s of ten streams for 64.1
+ms, over one full refresh period and 3.8 wraps of a 4 MB buffer, with the
+trace FIFO at most 261 of 512 entries full and no entry lost
+(``runs/release/trace_long.md``).
+
 Delay Line
 ----------
 
