@@ -263,7 +263,9 @@ module sdram_ctrl #(
                         a          <= burst_row;
                         wait_count <= WAIT_BITS'(T_RCD - 1);
                         wait_done  <= T_RCD == 1;
-                        state      <= write_next ? S_WRITE : S_READ;
+                        state      <= S_READ;
+                        if (write_next)
+                            state <= S_WRITE;
                         writing    <= write_next;
                         reading    <= !write_next;
                         // The bus is driven from the cycle after ACTIVE, so the

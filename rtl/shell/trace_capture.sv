@@ -409,7 +409,9 @@ module trace_capture #(
                         trig_addr    <= write_addr;
                         trig_stretch <= '1;
                         post_left    <= post_run - 32'd1;
-                        state        <= (post_run <= 32'd1) ? C_ENDING : C_POST;
+                        state        <= C_POST;
+                        if (post_run <= 32'd1)
+                            state <= C_ENDING;
                     end else if (trigger_event) begin
                         pending       <= 1'b1;
                         pending_cause <= pending_cause | event_cause;

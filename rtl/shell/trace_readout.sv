@@ -153,7 +153,9 @@ module trace_readout #(
                         blk_answer <= 1'b1;
                         blk_ok     <= reply_ok;
                         words_left <= req_count;
-                        ustate     <= (reply_ok && req_count != '0) ? U_STREAM : U_IDLE;
+                        ustate     <= U_IDLE;
+                        if (reply_ok && req_count != '0)
+                            ustate <= U_STREAM;
                     end
 
                 U_STREAM: begin

@@ -50,3 +50,25 @@ The 277 notices are Icarus warnings that an `always_comb` reading a constant par
     icarus-4state-planted: undriven trig_out caught
 
 Before faad51c the planted target failed as well, reporting that the undriven pin was not seen, since nothing compiled.
+
+## 4 Rerun With Trace Capture Connected
+
+With trace capture connected (commit bf638cf) the run failed at
+compilation again. The trace RTL, which Icarus had not seen before, gave
+a state register the value of a conditional expression in three places,
+and Icarus 13 requires a cast there:
+
+    icarus-4state: iverilog rejects rtl/shell/trace_capture.sv:412: error: This assignment requires an explicit cast.
+    icarus-4state: iverilog rejects rtl/shell/trace_readout.sv:156: error: This assignment requires an explicit cast.
+    (and rtl/shell/sdram_ctrl.sv:266)
+
+The three assignments are now written as `if` statements with the same
+effect. trace-test and the top-level tests trace and trace_reset_sdram
+pass on the rewritten RTL, and the four-state run passes with the SDRAM
+pins now driven by the controller. The planted check still fails on the
+undriven trig_out, which now comes from the trace unit:
+
+    tb: 4096 core cycles checked, 22903 OUT clock edges, 3 USB bytes sent, 6 received
+    icarus-4state: PASS, 4096 core cycles without an unknown output
+    ICARUS ERROR at 2024919 ps: trig_out has an unknown bit (x)
+    icarus-4state-planted: undriven trig_out caught
