@@ -801,9 +801,10 @@ below.
 =========  =========  ===  ===========================================================
 Source     Stream     Lag  Word
 =========  =========  ===  ===========================================================
-8 b        carrier 1  0    I [31:16] and Q [15:0] as taken from the link, Q1.15
+8 b        carrier 1  0    I [31:16] and Q [15:0] as taken from the link, Q1.15, zero
+                           while the sample is absent
 8 b + 1    carrier 2  0    as carrier 1
-8 b + 2    receive    0    as carrier 1, zero while the sample is absent
+8 b + 2    receive    0    as carrier 1
 8 b + 3    T0         4    FIR input u, bits 17:2 of I and of Q (Q1.15, truncated)
 8 b + 4    T1         4    as T0
 8 b + 5    T2         4    as T0
@@ -852,9 +853,9 @@ Value  State    Meaning
 Buffer and Positions
 --------------------
 
-The buffer holds C = floor(2^s / k) samples. Once more samples were
-written, it holds the last C of them and the full bit of TRACE_STATUS is
-set. Because 2^s is not a multiple of k in general, the words of the
+The buffer holds C = floor(2^s / k) samples. Once C samples are written,
+the full bit of TRACE_STATUS is set, and from then on the buffer holds the
+last C samples. Because 2^s is not a multiple of k in general, the words of the
 oldest, partly overwritten sample are not counted. P = 0 gives the
 largest pre-trigger depth, C samples ending just before the trigger, and
 P = C the smallest, with the trigger as the first held sample. A P above
