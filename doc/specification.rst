@@ -998,14 +998,14 @@ Resources, Pins and Banks
 =========================
 
 The resources of the whole design after packing onto the device
-(``make pack`` on the RTL of commit 4068a06, with trace capture and
+(``make pack`` on the RTL of commit 50c9fba, with trace capture and
 without the estimator, which is not connected yet) are listed below
 against the plan.
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       49,000    55,181      83,640  66 %
+LUT4 and carry       49,000    55,104      83,640  66 %
 (TRELLIS_COMB)
 Flip-flops           n/a       48,951      83,640  59 %
 EBR (DP16KD)         112       99          208     48 %
@@ -1019,9 +1019,9 @@ SDRAM pin registers  57        57          141
 LVDS pairs           36        36
 ===================  ========  ==========  ======  ======
 
-The packed count is over the plan by 6,200 before the estimator (about
-2,700) is added. Trace capture took the count from 50,596 to 55,181,
-about 4,600 against the 4,500 of the unit estimates. The DCC count is
+The packed count is over the plan by 6,100 before the estimator (about
+2,700) is added. Trace capture took the count from 50,596 to 55,104,
+about 4,500 as in the unit estimates. The DCC count is
 10, against 7 at commit 41305f1, within the 16 primary clocks. Each branch
 takes 9,640 against the 6,600 of the unit estimates
 (``runs/ooc/branch.md``).
