@@ -1165,9 +1165,10 @@ below.
 =========  =========  ===  ===========================================================
 Source     Stream     Lag  Word
 =========  =========  ===  ===========================================================
-8 b        carrier 1  0    I [31:16] and Q [15:0] as taken from the link, Q1.15
+8 b        carrier 1  0    I [31:16] and Q [15:0] as taken from the link, Q1.15, zero
+                           while the sample is absent
 8 b + 1    carrier 2  0    as carrier 1
-8 b + 2    receive    0    as carrier 1, zero while the sample is absent
+8 b + 2    receive    0    as carrier 1
 8 b + 3    T0         4    FIR input u, bits 17:2 of I and of Q (Q1.15, truncated)
 8 b + 4    T1         4    as T0
 8 b + 5    T2         4    as T0
@@ -1216,9 +1217,9 @@ Value  State    Meaning
 Buffer and Positions
 --------------------
 
-The buffer holds C = floor(2^s / k) samples. Once more samples were
-written, it holds the last C of them and the full bit of TRACE_STATUS is
-set. Because 2^s is not a multiple of k in general, the words of the
+The buffer holds C = floor(2^s / k) samples. Once C samples are written,
+the full bit of TRACE_STATUS is set, and from then on the buffer holds the
+last C samples. Because 2^s is not a multiple of k in general, the words of the
 oldest, partly overwritten sample are not counted. P = 0 gives the
 largest pre-trigger depth, C samples ending just before the trigger, and
 P = C the smallest, with the trigger as the first held sample. A P above
@@ -1337,6 +1338,13 @@ eight core cycles exceed a 32-bit write per cycle (1.57 Gb/s), so the
 trace FIFO is written 64 bits wide. 64 MB at 1.966 Gb/s hold 0.27 s of
 prototype time.
 
+With whole-row bursts the controller writes 3.83 Gb/s in its unit test
+(``make trace-test``), so the measured margin is 1.86 Gb/s. The top-level
+run ``make tb-trace_long`` sustained 1.9663 Gb/s of ten streams for 64.1
+ms, over one full refresh period and 3.8 wraps of a 4 MB buffer, with the
+trace FIFO at most 261 of 512 entries full and no entry lost
+(``runs/release/trace_long.md``).
+
 Delay Line
 ----------
 
@@ -1354,14 +1362,14 @@ Resources, Pins and Banks
 =========================
 
 The resources of the whole design after packing onto the device
-(``make pack`` on the RTL of commit 4068a06, with trace capture and
+(``make pack`` on the RTL of commit 50c9fba, with trace capture and
 without the estimator, which is not connected yet) are listed below
 against the plan.
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       49,000    55,181      83,640  66 %
+LUT4 and carry       49,000    55,104      83,640  66 %
 (TRELLIS_COMB)
 Flip-flops           n/a       48,951      83,640  59 %
 EBR (DP16KD)         112       99          208     48 %
@@ -1375,9 +1383,9 @@ SDRAM pin registers  57        57          141
 LVDS pairs           36        36
 ===================  ========  ==========  ======  ======
 
-The packed count is over the plan by 6,200 before the estimator (about
-2,700) is added. Trace capture took the count from 50,596 to 55,181,
-about 4,600 against the 4,500 of the unit estimates. The DCC count is
+The packed count is over the plan by 6,100 before the estimator (about
+2,700) is added. Trace capture took the count from 50,596 to 55,104,
+about 4,500 as in the unit estimates. The DCC count is
 10, against 7 at commit 41305f1, within the 16 primary clocks. Each branch
 takes 9,640 against the 6,600 of the unit estimates
 (``runs/ooc/branch.md``).
