@@ -110,6 +110,7 @@ def match_commands(issued, cmdlog, last_index):
 
 def find_races(writes, commands, branches):
     races = []
+    reset_ctrl = 0
     for index, addr, data, number in writes:
         kind, branch, _ = host.decode_address(addr)
         near = [c for c in commands if abs(c.index - index) <= RACE_MARGIN]
@@ -118,13 +119,17 @@ def find_races(writes, commands, branches):
         elif kind in ("plan_table", "bank"):
             hits = [c for c in near if c.branch == branch and c.kind == host.PLAN_SELECT]
         elif addr == host.REG_RESET_CTRL:
+            # only a change of the lms bit can discard a block
             hits = []
+            lms_changed = (data ^ reset_ctrl) & host.RESET_LMS
+            reset_ctrl = data
             for b, model in branches.items():
                 for j in range(b, (model.samples + fixed.LMS_SLOT) // fixed.LMS_SLOT, 4):
                     n0 = fixed.LMS_SLOT * j
                     edges = (n0 - fixed.LMS_HISTORY, n0 + fixed.LMS_APPLY)
                     low, high = max(0, index - RACE_MARGIN), min(model.samples, index + RACE_MARGIN + 1)
-                    if any(abs(edge - index) <= RACE_MARGIN for edge in edges) and model.lms_en_trace[low:high].any():
+                    if (lms_changed and any(abs(edge - index) <= RACE_MARGIN for edge in edges)
+                            and model.lms_en_trace[low:high].any()):
                         hits.append(j)
         elif addr == host.REG_EST_LAMBDA:
             hits = [e for model in branches.values() for e in model.est_log

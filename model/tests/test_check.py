@@ -10,7 +10,7 @@ import sys
 import numpy as np
 import pytest
 
-from model import caseio, check, gen_case, host
+from model import caseio, check, fixed, gen_case, host
 from model.tests import ideal_bench
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -177,3 +177,20 @@ def test_check_main_reports_missing_case(tmp_path):
 def test_gen_case_rejects_short_runs(tmp_path):
     with pytest.raises(SystemExit):
         gen_case.main(["--scenario", "ci_short", "--samples", "100", "--out", str(tmp_path)])
+
+
+class _LmsOnBranch:
+    samples = 4096
+    lms_en_trace = np.ones(4096, dtype=bool)
+    est_log = []
+
+
+def test_reset_ctrl_race_needs_a_change_of_the_lms_bit():
+    edge = 8 * fixed.LMS_SLOT - fixed.LMS_HISTORY
+    branches = {0: _LmsOnBranch()}
+    sdram_only = [(edge, host.REG_RESET_CTRL, 0x40, 1)]
+    assert check.find_races(sdram_only, [], branches) == []
+    lms_set = [(edge, host.REG_RESET_CTRL, 0x02, 1)]
+    assert len(check.find_races(lms_set, [], branches)) == 1
+    lms_kept = [(edge - 300, host.REG_RESET_CTRL, 0x02, 1), (edge, host.REG_RESET_CTRL, 0x42, 2)]
+    assert check.find_races(lms_kept, [], branches) == []
