@@ -9,4 +9,4 @@
 # are packed with the synthesized netlist of this tree, which the copies
 # share.
 mutants: synth
-	$(PYTHON) scripts/mutants.py run --build $(BUILD)/mutants --jobs 4 --netlist $(FLOW)/alavus.json
+	$(PYTHON) scripts/mutants.py run --build $(BUILD)/mutants --jobs 8 --netlist $(FLOW)/alavus.json
