@@ -6,7 +6,7 @@ The figures in this folder come from the bit-exact model (model/fixed.py) and it
 
 Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples. The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
 
-The estimate is requested at sample 2,048 and the LMS starts at sample 18,496. Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
+The estimates of the four branches are requested at sample 2,048 and share the estimator, so the result of branch b comes 16,384 (b + 1) samples after the request and its LMS starts 64 samples later (branch 0 at 18,496). Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
 
 The plans are listed below. R is the orthogonalization constant of T1 that the scenario takes from the first 65,536 carrier samples of each branch.
 
@@ -24,17 +24,17 @@ The table below gives the smallest figure over the four branches for each plan a
 | plan | variant | fixed, span (dB) | fixed, worst 16k window (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|
 | im3 | specification | 30.8 | 28.2 | 0.11 |
-| im3 | t1_plain | 27.6 | 22.9 | 0.04 |
-| im3 | plan | 21.3 | 16.9 | 3.24 |
-| im5 | specification | 37.2 | 34.0 | 0.05 |
-| im5 | plan | 14.1 | 12.7 | 15.73 |
-| im3im5 | specification | 32.7 | 30.9 | 0.08 |
-| im3im5 | t1_plain | 29.4 | 26.5 | 0.09 |
-| im3im5 | plan | 23.0 | 20.5 | 2.83 |
+| im3 | t1_plain | 27.6 | 22.9 | 0.01 |
+| im3 | plan | 21.2 | 16.8 | 3.25 |
+| im5 | specification | 37.1 | 33.9 | 0.07 |
+| im5 | plan | 14.1 | 12.7 | 15.87 |
+| im3im5 | specification | 32.6 | 30.8 | 0.08 |
+| im3im5 | t1_plain | 29.3 | 26.5 | 0.08 |
+| im3im5 | plan | 22.0 | 20.0 | 2.70 |
 
 Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.11 dB of floating point. In the specification rows every window from sample 688,128 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
 
-The records were rerun for this change. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
+The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
 
 ## 3 Causes and fixes
 
@@ -57,27 +57,27 @@ The drift records repeat im3 and im3im5 with the PIM drifting four times faster 
 
 | plan | variant | span (dB) | worst window (dB) | LMS stopped, span (dB) |
 |---|---|---|---|---|
-| im3 | specification | 26.8 to 29.9 | 24.1 to 27.1 | 15.3 to 18.0 |
+| im3 | specification | 26.8 to 29.8 | 24.1 to 27.1 | 15.3 to 18.0 |
 | im3 | t1_plain | 26.2 to 27.1 | 22.2 to 24.3 | 15.1 to 18.2 |
-| im3im5 | specification | 28.9 to 30.7 | 25.0 to 28.0 | 14.4 to 17.0 |
-| im3im5 | t1_plain | 28.4 to 29.1 | 21.7 to 25.7 | 14.3 to 16.9 |
+| im3im5 | specification | 28.9 to 30.7 | 25.0 to 28.2 | 14.5 to 17.0 |
+| im3im5 | t1_plain | 28.4 to 29.1 | 21.7 to 25.6 | 14.3 to 16.9 |
 
 With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and im3im5 branch 2 meets it with no margin (25.0 dB). The same branch gives 28.2 dB at the specification's drift, so the loss is tracking lag: each branch's LMS updates once every 1,024 samples. No change of the LMS step was tried.
 
 ## 5 Carrier level steps
 
-rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit f5c4e0d). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
+rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 4a20eba). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
 
 | plan | step | specification, span / worst (dB) | r_updated, span / worst (dB) | t1_plain, span / worst (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|---|
-| im3 | -1 dB | 32.4 / 28.5 | 32.7 / 28.6 | 27.4 / 22.7 | 0.06 |
-| im3 | -3 dB | 31.7 / 28.3 | 32.1 / 28.1 | 27.9 / 23.6 | 0.10 |
-| im3 | -6 dB | 31.8 / 29.7 | 31.4 / 28.3 | 30.2 / 26.9 | 0.36 |
-| im3 | +3 dB | 29.8 / 25.6 | 29.4 / 25.3 | 29.5 / 25.2 | 0.17 |
-| im3im5 | -3 dB | 33.4 / 30.3 | 33.3 / 30.9 | 32.9 / 30.9 | 0.30 |
-| im3im5 | -6 dB | 32.9 / 30.5 | 32.6 / 30.4 | 32.5 / 30.5 | 0.41 |
+| im3 | -1 dB | 32.3 / 28.3 | 32.6 / 28.5 | 27.3 / 22.6 | 0.07 |
+| im3 | -3 dB | 31.6 / 28.2 | 32.0 / 28.0 | 27.7 / 23.4 | 0.10 |
+| im3 | -6 dB | 31.7 / 29.6 | 31.2 / 28.1 | 30.0 / 26.7 | 0.37 |
+| im3 | +3 dB | 29.8 / 25.6 | 29.4 / 25.2 | 29.5 / 25.2 | 0.20 |
+| im3im5 | -3 dB | 33.3 / 30.4 | 33.2 / 30.9 | 32.9 / 30.8 | 0.27 |
+| im3im5 | -6 dB | 32.9 / 30.5 | 32.6 / 30.4 | 32.5 / 30.5 | 0.43 |
 
-With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by -1.4 to +2.6 dB per branch, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.41 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
+With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by a few tenths to about 2 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.43 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
 
 ## 6 Review cases
 
