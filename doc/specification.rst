@@ -1684,9 +1684,9 @@ MS/s, a PIM source in the Parallel Hammerstein form of the thesis, Section
 2.2 (orders 3 and 5 with memory) at -40 dBFS in the receive channel, with
 coefficients that drift by 10 % in amplitude and 0.25 rad in phase over
 2^20 samples, a passive delay with a fractional part, a phase and receive
-noise at -80 dBFS. The estimate is requested at sample 2,048, and the
-canceller converges from zero coefficients with LMS_MU = 0xE000 from
-sample 18,496 on. Convergence is taken to end at sample 917,504. The
+noise at -80 dBFS. The estimates are requested at sample 2,048 and share
+the estimator, so branch b converges from zero coefficients with LMS_MU =
+0xE000 from sample 18,496 + 16,384 b on. Convergence is taken to end at sample 917,504. The
 figure is the PIM power over the residual PIM power in the receive
 channel from there to the end of the 1,310,720-sample run, with the worst
 of its 24 windows of 16,384 samples after it. Each run record gives its
@@ -1698,8 +1698,8 @@ The smallest figure of the four branches per plan is listed below.
 Plan         Terms in the receive channel    Fixed point  Worst window  Fixed minus float
 ===========  ==============================  ===========  ============  ===================
 im3          T0, T1                          30.8 dB      28.2 dB       -0.11 dB or better
-im5          T2                              37.2 dB      34.0 dB       -0.05 dB or better
-im3im5       T0, T1, T2 (three NCO words)    32.7 dB      30.9 dB       -0.08 dB or better
+im5          T2                              37.1 dB      33.9 dB       -0.07 dB or better
+im3im5       T0, T1, T2 (three NCO words)    32.6 dB      30.8 dB       -0.08 dB or better
 ===========  ==============================  ===========  ============  ===================
 
 Every branch of every plan meets the 25 dB target over the span and in
@@ -1711,17 +1711,17 @@ its worst window.
 
 With both carriers stepped by -6, -3, -1 or +3 dB at sample 458,752 and
 R kept at the first level, every window after convergence meets 25 dB: at
-least 25.6 dB on im3 (+3 dB step, branch 2) and 30.3 dB on im3im5. R
-written for the new level moves the worst windows by -1.4 to +2.6 dB, and
-the plain T1 misses on im3 at -1 and -3 dB (22.7 and 23.6 dB). At -6 dB
-the fixed-point model trails the float twin by up to 0.41 dB, probably
+least 25.6 dB on im3 (+3 dB step) and 30.4 dB on im3im5. R written for
+the new level brings no consistent gain, and the plain T1 misses on im3 at
+-1 and -3 dB (22.6 and 23.4 dB). At -6 dB the fixed-point model trails
+the float twin by up to 0.43 dB, probably
 because the gains stay set for the first level.
 
-With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.9
+With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.8
 dB over the span and 24.1 to 27.1 dB in its worst windows (22.2 to 24.3
 dB with T1 plain), so branch 0 misses 25 dB in one window by 0.9 dB.
-im3im5 gives 25.0 to 28.0 dB in its worst windows. With the LMS stopped
-at the start of the measurement both plans fall to 14.4 to 18.0 dB, so
+im3im5 gives 25.0 to 28.2 dB in its worst windows. With the LMS stopped
+at the start of the measurement both plans fall to 14.5 to 18.0 dB, so
 tracking is what holds the figure.
 
 The first draft of the LMS scaling and an estimator that placed the peak
