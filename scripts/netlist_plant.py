@@ -12,6 +12,7 @@ import sys
 CELL = re.compile(r"^  (\\?\S+) (?:#\((.*?)\n  \) )?(\\\S+ |\S+) \((.*?)\n  \);\n",
                   re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?:,\n|\n|$)", re.S)
+ALIAS = re.compile(r"^  assign (.+?) = (.+?);$", re.M)
 
 
 def fail(message):
@@ -39,9 +40,22 @@ def main():
         elif kind == "LUT4" and "Z" in pins:
             luts[pins["Z"]] = match
 
+    # A register bit that another unit also reads (the trace tap of res_word)
+    # can be written under that unit's net name, with the register's own name
+    # left as an assign, so names are followed to the flop output.
+    aliases = dict((left.strip(), right.strip()) for left, right in ALIAS.findall(text))
+
+    def flop_output(name):
+        seen = set()
+        while name not in flops and name in aliases and name not in seen:
+            seen.add(name)
+            name = aliases[name]
+        return name
+
     # the first bit of the register whose D input comes straight from a LUT
     for bit in range(32):
-        data = flops.get(f"\\{args.net} [{bit}]")
+        output = flop_output(f"\\{args.net} [{bit}]")
+        data = flops.get(output)
         if data and data in luts:
             break
     else:
@@ -64,7 +78,7 @@ def main():
     if result is not None:
         with open(args.out, "w") as handle:
             handle.write(result)
-    print(f"netlist-plant: {args.net} [{bit}] is loaded from LUT4 {lut.group(3).strip()}, "
+    print(f"netlist-plant: {args.net} [{bit}] (flop output {output}) is loaded from LUT4 {lut.group(3).strip()}, "
           f"INIT {init.group(1)} inverted to {inverted}")
 
 
