@@ -72,3 +72,36 @@ undriven trig_out, which now comes from the trace unit:
     icarus-4state: PASS, 4096 core cycles without an unknown output
     ICARUS ERROR at 2024919 ps: trig_out has an unknown bit (x)
     icarus-4state-planted: undriven trig_out caught
+
+## 5 Release Run
+
+The run was repeated on a fresh clone of commit 9a57527, with the estimator and trace capture connected and the SDRAM pins driven by the controller. Both targets ran beside the coverage run on a shared machine.
+
+| item | `make icarus-4state` | `make icarus-4state-planted` |
+|---|---|---|
+| commit | 9a57527 | 9a57527 |
+| compilation | passes, 291 whole-vector sensitivity notices | the same sources with trig_out left undriven |
+| PLL lock and resets released | 2.025 us | 2.025 us |
+| core cycles checked | 4096 | 512 |
+| OUT clock edges | 22,903 | 2,743 |
+| USB ID read | 6 bytes, as expected | 6 bytes |
+| unknown output | none | trig_out from the first checked edge, 12,535 errors |
+| wall time | 54 s | 6 s |
+| verdict | **pass** | fails as designed |
+
+    icarus-4state: compiled, 291 whole-vector sensitivity notices
+    tb: 4096 core cycles checked, 22903 OUT clock edges, 3 USB bytes sent, 6 received
+    icarus-4state: PASS, 4096 core cycles without an unknown output
+    ICARUS ERROR at 2024919 ps: trig_out has an unknown bit (x)
+    icarus-4state-planted: undriven trig_out caught
+
+The notices now include 15 in the estimator (pim_est.sv, pim_est_ctrl.sv) and 4 in trace_capture.sv, all of the same kind as those of section 2.
+
+The 4,096 checked core cycles end at 85 us, inside the 200 us power-up wait of the SDRAM controller, so the SDRAM pins were checked only while the controller issues NOP. A second run with `make icarus-4state ICARUS_CYCLES=12288` checks to 252 us and passed in 203 s of wall time:
+
+    tb: 12288 core cycles checked, 68983 OUT clock edges, 3 USB bytes sent, 6 received
+    icarus-4state: PASS, 12288 core cycles without an unknown output
+
+A watch module compiled beside the testbench for this run only, and not kept in the repository, counted the SDRAM commands on the pins. It saw CKE go high at 2,037 ns, the MODE REGISTER SET at 202.6 us and 14 AUTO REFRESH commands (the eight of the initialization and six periodic ones), so the longer run checks the pins through the end of the initialization and into normal refresh. Neither run arms trace capture or starts an estimate, so the trace write and read paths and the estimator are checked only for unknown values on the pins they drive, at rest.
+
+The watch showed a difference between the RTL and the documents. The specification (SDRAM Controller settings) and the interface document (Top-level Ports) state that CKE is low during the 200 us power-up wait and until initialization ends, with CS# high. sdram_ctrl.sv drives CKE high from the first sdram cycle after the reset and issues NOP (CS# low) for the whole wait, and the testbench's SDRAM model takes the wait from the rise of CKE, so every test passes with this behaviour. The RTL follows the usual SDR SDRAM power-up rule (NOP or COMMAND INHIBIT with CKE high at least through the end of the wait). The documents or the RTL must be brought into line, and rtl/ was not changed here.
