@@ -2,7 +2,7 @@
 
 ## 1 Method
 
-`make netlist-smoke` synthesizes the whole design with the synthesis script of `make synth` (read_slang of scripts/filelist_fpga.f, `synth_ecp5 -nowidelut`), changing only its output folder to build/release/netlist, and writes the result with `write_verilog -noattr`. The netlist is simulated under Verilator with the top-level testbench unchanged, running the smoke test through tb/run_test.sh with the same host script, plusargs and model comparison as `make tb-smoke`.
+`make netlist-smoke` synthesizes the whole design with the synthesis script of `make synth` (read_slang of scripts/filelist_fpga.f, the branches kept apart through `synth_ecp5 -nowidelut` and then flattened), changing only its output folder to build/release/netlist. The netlist then gets the same reset edit as the netlist that `make pnr` places: scripts/absorb_lsr_inverters.py moves the LSR pins behind the reset inverters onto the global reset nets with `LSRMUX` set to `INV`. It is written with `write_verilog -noattr` and simulated under Verilator with the top-level testbench, running the smoke test through tb/run_test.sh with the same host script, plusargs and model comparison as `make tb-smoke`. The TRELLIS_FF model of Yosys applies `LSRMUX`, so the edited reset polarity is simulated.
 
 Each cell type takes its model from the first place below that has one. scripts/netlist_prepare.py lists the choice for every run and stops on a cell without a model.
 
@@ -10,10 +10,10 @@ Each cell type takes its model from the first place below that has one. scripts/
 |---|---|
 | yosys ecp5/cells_sim.v, read where installed | LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 |
 | yosys simcells.v | $_TBUF_ (the USB data bus) |
-| tb/primitives | EHXPLLL, DCCA, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, IDDRX2F, ODDRX2F, DELAYF |
+| tb/primitives | EHXPLLL, DCCA, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, IDDRX2F, ODDRX2F, ODDRX1F, DELAYF |
 | tb/netlist | DP16KD, MULT18X18D |
 
-Yosys ships DP16KD only as an empty blackbox and MULT18X18D only as a port list, and tb/primitives has neither, so tb/netlist holds models of the modes synth_ecp5 uses: the x18 true dual-port and x36 pseudo dual-port block RAM without output registers, and the multiplier with every register bypassed. Any other mode stops the simulation. A read and a write of the same word on the two ports in one time step give random data, because the device does not define the result. cells_sim.v reads its flip-flop and I/O wrappers twice, so it is read with `NO_INCLUDES`; the blackbox DP16KD in it is waived for the duplicate-module warning and every other duplicate fails the build.
+Yosys ships DP16KD only as an empty blackbox and MULT18X18D only as a port list, and tb/primitives has neither, so tb/netlist holds models of the modes synth_ecp5 uses: the x18 true dual-port and x36 pseudo dual-port block RAM without output registers, and the multiplier with every register bypassed. Any other mode stops the simulation. A read and a write of the same word on the two ports in one time step give random data, because the device does not define the result. cells_sim.v reads its flip-flop and I/O wrappers twice, so it is read with `NO_INCLUDES`. The blackbox DP16KD in it is waived for the duplicate-module warning, and every other duplicate fails the build.
 
 ## 2 Observation without the strobes
 
@@ -31,34 +31,84 @@ The capture latency covers only the LMS windows, 64 samples of each 256-sample s
 
 ## 3 Result
 
-The run below was made on a clean export of the commit named.
+The first run was made on a clean export of 0aabd9b, before the reset edit and before the estimator and trace capture were connected. The release run was made on a fresh clone of 9a57527 with an empty build folder. Synthesis was started alone with `make netlist-synth` beside the coverage run, and `make netlist-smoke TB_JOBS=6` then found it up to date. The two runs are compared below.
 
-| item | value |
-|---|---|
-| command | `make netlist-smoke TB_JOBS=6` |
-| commit | 0aabd9b |
-| synthesis | 5 min 8 s, 89,528 cells (35,274 LUT4, 47,496 TRELLIS_FF, 5,873 CCU2C, 666 TRELLIS_DPR16X4, 44 DP16KD, 96 MULT18X18D) |
-| Verilator build of the netlist | about 30 min, most of it one C++ file |
-| simulation | 611 us of simulated time in 59 s (10.4 us/s against 30 us/s for the RTL) |
-| model comparison | PASS, 3634 residual lines, 0 mismatching words |
-| latency | 48 cycles on all 128 capture pairs of each branch |
-| testbench checks | TB PASSED, 24 commands applied on time, OUT link 0 CRC errors |
-| verdict | **pass** |
+| item | commit 0aabd9b | commit 9a57527 |
+|---|---|---|
+| command | `make netlist-smoke TB_JOBS=6` | `make netlist-synth`, then `make netlist-smoke TB_JOBS=6` |
+| reset edit | none | 33,954 LSR pins moved onto 2 global nets, 5 inverters removed |
+| synthesis | 5 min 8 s | 5 min 46 s |
+| cells simulated | 89,528 | 104,022 |
+| LUT4 | 35,274 | 42,962 |
+| TRELLIS_FF | 47,496 | 53,412 |
+| CCU2C | 5,873 | 7,041 |
+| TRELLIS_DPR16X4 | 666 | 284 |
+| DP16KD | 44 | 104 |
+| MULT18X18D | 96 | 102 |
+| RTL reference run (`make netlist-reference`) | not recorded | 51 s build, smoke in 29 s |
+| Verilator build of the netlist | about 30 min | 15 min 13 s (913 s, 6 threads) |
+| simulation | 611 us in 59 s | 611 us in 96.5 s (6.3 us/s) |
+| `make netlist-smoke` wall time after synthesis | not recorded | 18 min 15 s |
+| model comparison | PASS, 3634 residual lines, 0 mismatching words | PASS, 3634 residual lines, 0 mismatching words |
+| latency | 48 cycles on all 128 capture pairs of each branch | 48 cycles on all 128 capture pairs of each branch |
+| testbench checks | TB PASSED, 24 commands applied on time | TB PASSED, 27 commands applied on time |
+| verdict | **pass** | **pass** |
 
-    tb: latency checked 128 128 128 128, commands applied 24 (late 0), present run 3596
-    PASS smoke (59 s): PASS: 3634 residual lines, 0 mismatching words
+The cell counts of 9a57527 are those of the written netlist after the reset edit (the synthesis statistics give 42,967 LUT4 before it). The netlist is larger and the simulation shared the machine with other jobs, so the two speeds are not a like-for-like comparison.
+
+    tb: netlist probe against the RTL: 3741 presence samples, latency pairs 128 128 128 128, 0 mismatches
+    tb: latency checked 128 128 128 128, commands applied 27 (late 0), present run 3602
+    TB PASSED
+    - Verilator: $finish at 611us; walltime 96.502 s; speed 6.330 us/s
+    PASS smoke (98 s): PASS: 3634 residual lines, 0 mismatching words
+
+The applied-command log and the presence record of the netlist run equal those of the RTL reference run line for line, and host.log holds the same 456 commands with the same replies. The sample at which the host model sent a command differs by up to nine samples between the two runs. The cause was not traced. Every staged command is applied at its written index in both runs, so the difference does not reach the datapath.
 
 ## 4 Check of the check
 
-`make netlist-smoke-planted` runs two bad inputs, and each must fail the test for its own reason. The runs below used the netlist of section 3, with mk/release.mk as of commit ec9881c.
+`make netlist-smoke-planted` runs two bad inputs, and each must fail the test for its own reason. Both runs stop at sample 2700, once every branch has had an LMS window, because the testbench requires a latency check on each branch, and the end-of-run presence rule is off.
 
-| planted input | result |
-|---|---|
-| netlist run told to expect 47 cycles (`+latency=47`) | `netlist probe: branch 3: r at address 40 48 cycles after its u, 47 expected` |
-| netlist copy with the LUT in front of bit 0 of branch 0's residual register inverted (scripts/netlist_plant.py, INIT f3c0 to 0c3f) | testbench passes, then `model.check ...: mismatch index 94 branch 0 expected 00000000 got 00000001`, 2634 mismatching words |
+| planted input | 0aabd9b (mk/release.mk of ec9881c) | 9a57527 |
+|---|---|---|
+| netlist run told to expect 47 cycles (`+latency=47`) | `netlist probe: branch 3: r at address 40 48 cycles after its u, 47 expected` | the same line, run failed after 76 s |
+| netlist copy with the LUT in front of bit 0 of branch 0's residual register inverted (scripts/netlist_plant.py, INIT f3c0 to 0c3f) | testbench passes, then `model.check ...: mismatch index 94 branch 0 expected 00000000 got 00000001`, 2634 mismatching words | the same, 2634 of 2634 residual words mismatch, run failed after 62 s |
 
-Both runs stop at sample 2700, once every branch has had an LMS window, because the testbench requires a latency check on each branch. A first version of the second run stopped after the configuration script and failed for that reason instead (`branch 0: latency never checked`), so the model comparison was never reached. The target was changed to run both to sample 2700 and then caught both faults. The planted netlist needs its own Verilator build, so the target takes about 30 minutes (latency run 41 s, residual run 44 s).
+On 9a57527 the target first stopped in scripts/netlist_plant.py, after the latency run had failed as designed:
 
-## 5 Not covered
+    netlist-plant: FAIL: no bit of core.g_branch[0].u_branch.u_residual.res_word is loaded from a LUT4
 
-Only the smoke test runs on the netlist. The reset, error-injection and drifting-clock tests, the Icarus four-state run and any timing are not run on it, since the netlist has zero delay. The trace subsystem and the estimator are not instantiated under alavus_top at this commit, so they are not in the netlist.
+Trace capture now taps res_word, and write_verilog names the register's flops after the trace net (bit 0 is `trace_words[224]`), keeping `core.g_branch[0].u_branch.u_residual.res_word` only as an assign. The script looked the name up among flop outputs and found none, so the model comparison was never reached. The script now follows assign aliases to the flop output. It finds the same LUT with the same INIT as on 0aabd9b, still fails on a register name that does not exist, and the rerun of the target caught both faults:
+
+    netlist-plant: core.g_branch[0].u_branch.u_residual.res_word [0] (flop output trace_words[224]) is loaded from LUT4 ..., INIT f3c0 inverted to 0c3f
+    FAIL residual_lut (62 s): model.check build/release/netlist/planted/residual_lut: mismatch index 94 branch 0 expected 00000000 got 00000001 ...
+    netlist-smoke-planted: both planted faults caught
+
+The planted netlist needs its own Verilator build (974 s), so the rerun took 18 min 39 s in all, with `TB_JOBS=6`.
+
+## 5 Estimator Test on the Netlist
+
+The smoke test sends no ESTIMATE command and has no relock, so the estimator is in the netlist but idle during it. To see it work, the estimator test of the CI list was run once on the same netlist simulator, outside any make target of the release:
+
+    make TB_BUILD=build/release/netlist TB_SIM=build/release/netlist/obj/tb_top TB_WALL=14400 tb-est
+
+It failed in the testbench after 450 s, on the relock bound alone:
+
+    tb: branch 3 relock 257 samples after the TXB far-end event at 2700 (D 0, bound 167)
+    TB ERROR 483386230 ps: branch 3: left bypass 257 samples after the TXB far-end event at 2700, bound 167
+
+The bound is D + 16 + 151 samples, where D is the branch's delay as read by the branch probe of tb/top. That probe is not bound in the flattened netlist, so D reads 0 and the bound is 121 samples too small. The RTL run of the same test in the coverage run above left bypass at the same index with D = 121 and a bound of 288:
+
+    tb: branch 3 relock 257 samples after the TXB far-end event at 2700 (D 121, bound 288)
+
+model.check, run by hand on the netlist run's output because run_test.sh stops at the testbench error, passed with the estimate the test requires:
+
+    branch 0: estimate host granted 2000 ended 18384 applied delay 52 lag 11
+    PASS: 18840 residual lines, 0 mismatching words
+
+The estimator of the netlist therefore gives the RTL's result on this case, and bypass entry and exit fall on the same indices. The relock bound cannot be checked on the netlist until the probe can supply D there. The run is not part of `make netlist-smoke`.
+
+## 6 Not covered
+
+Only the smoke test is part of the target. The reset, error-injection and drifting-clock tests, the Icarus four-state run and any timing are not run on the netlist, since the netlist has zero delay.
+
+Under `TB_NETLIST` the testbench leaves out the SDRAM model with its timing checks, the trace scoreboard and the trace probes bound into pim_core and pim_br_residual, because the flattened netlist has no trace hierarchy to reach into. The SDRAM data bus then floats to its pull-ups, so trace capture is in the netlist but never armed or read, and its SDRAM controller runs only its initialization and refresh against no device. The probes bound into host_bridge, link_rx_group and pim_branch do not reach the netlist either. The netlist run reports 0 core requests for 849 commands, no epoch alignments and D = 0 for every branch, and the checks that rely on them (`+exact_requests`, `+kept_epoch` and the relock bound, which needs D) cannot be used on the netlist. The smoke test uses none of them.
