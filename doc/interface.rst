@@ -56,9 +56,10 @@ led             out     4      LVCMOS33     status LEDs
 ==============  ======  =====  ===========  ==============================================
 
 The SDRAM pins are driven by the trace SDRAM controller (specification,
-section Trace Capture). While the sdram domain is in reset and until the
-controller has initialized the SDRAM, CKE is low, CS# is high and DQ is in
-high impedance.
+section Trace Capture). While the sdram domain is in reset, CKE is low,
+CS# is high and DQ is in high impedance. From the first cycle after the
+reset CKE is high and the controller sends NOP until it has initialized
+the SDRAM (200 us).
 
 The LED assignment is listed below.
 

@@ -1087,8 +1087,9 @@ rx         unit, the group is down (its branches bypass) and retrains under a ne
 out        OUT framer and PHY reset, the far end loses OUT alignment and the
            training rules restore it. The residual frames of that time are lost.
 sdram      Trace capture ends (state IDLE, positions cleared) and the trace FIFO is
-           reset as a unit. The controller holds CKE low and then initializes the
-           SDRAM again, which takes 200 us without refresh, so the contents are kept.
+           reset as a unit. The controller holds CKE low while in reset, then
+           raises it with NOP and initializes the SDRAM again, which takes 200 us
+           without refresh, so the contents are kept.
            The trace configuration registers keep their values. Arm and block reads
            get status 1. A block read in flight is completed with zero words.
 usb        The bridge, its byte FIFOs, RESET_CTRL and both halves of the register
@@ -1271,8 +1272,9 @@ Item                         Setting
 ===========================  ============================================
 Clock                        122.88 MHz, shifted copy (section `SDRAM`_)
 Mode                         burst length 1, CAS latency 3
-Initialization               200 us with CKE low, PRECHARGE ALL, eight
-                             AUTO REFRESH, MODE REGISTER SET
+Initialization               CKE high from the first cycle after reset, 200 us
+                             of NOP, PRECHARGE ALL, eight AUTO REFRESH, MODE
+                             REGISTER SET
 Refresh                      one AUTO REFRESH every 936 cycles (7.617 us),
                              8,192 rows in 62.4 ms, up to 15 owed
 Bursts                       one READ or WRITE a cycle within one row
