@@ -15,6 +15,9 @@ TB_FILELIST  := scripts/filelist_sim.f
 TB_SIM       := $(TB_BUILD)/top/obj/tb_top
 TB_CASES     := tests/cases
 
+# cases are generated again when the model changes
+TB_MODEL_SOURCES := $(wildcard model/*.py)
+
 .PHONY: tb tb-long tb-build tb-prim tb-link tb-cex
 
 # ============================================================================
@@ -76,12 +79,12 @@ $(TB_SIM): $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL
 # config.script is the scenario's configuration with its LMS commands,
 # everything before it starts the branches; the tests add their own
 # commands to it.
-$(TB_BUILD)/cases/short/config.script:
+$(TB_BUILD)/cases/short/config.script: $(TB_MODEL_SOURCES)
 	$(PYTHON) -m model.gen_case --scenario ci_short --samples 5120 --out $(TB_BUILD)/cases/short
 	grep -q '^# start every branch' $(TB_BUILD)/cases/short/setup.script
 	sed '/^# start every branch/,$$d' $(TB_BUILD)/cases/short/setup.script > $@
 
-$(TB_BUILD)/cases/long/config.script:
+$(TB_BUILD)/cases/long/config.script: $(TB_MODEL_SOURCES)
 	$(PYTHON) -m model.gen_case --scenario ci_short --samples 16384 --out $(TB_BUILD)/cases/long
 	grep -q '^# start every branch' $(TB_BUILD)/cases/long/setup.script
 	sed '/^# start every branch/,$$d' $(TB_BUILD)/cases/long/setup.script > $@
@@ -158,7 +161,7 @@ $(eval $(call tb_test,lms-staged,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
   $(TB_RUN) +samples=4160 +expect_late=none,))
 
 # estimates: the result lands 16,384 samples after the grant
-$(TB_BUILD)/cases/est/config.script:
+$(TB_BUILD)/cases/est/config.script: $(TB_MODEL_SOURCES)
 	$(PYTHON) -m model.gen_case --scenario ci_short --samples 21504 --out $(TB_BUILD)/cases/est
 	grep -q '^# start every branch' $(TB_BUILD)/cases/est/setup.script
 	sed '/^# start every branch/,$$d' $(TB_BUILD)/cases/est/setup.script > $@
@@ -254,7 +257,7 @@ TB_CI_TESTS += trace trace_events trace_reset_sdram trace_reset_core trace_butto
 TB_TRACE_LONG      := $(TB_BUILD)/cases/trace_long
 TB_TRACE_LONG_WALL ?= 7200
 
-$(TB_TRACE_LONG)/config.script:
+$(TB_TRACE_LONG)/config.script: $(TB_MODEL_SOURCES)
 	$(PYTHON) -m model.gen_case --scenario ci_short --samples 401408 --out $(TB_TRACE_LONG)
 	sed '/^C /,$$d' $(TB_TRACE_LONG)/setup.script > $@
 

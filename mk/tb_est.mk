@@ -10,7 +10,7 @@ EST_CASES := $(PYTHON) -m model.est_cases
 # Each estimate ends 16,384 samples after its grant, so these cases are long.
 # $(1) scenario, $(2) samples
 define est_case
-$(TB_BUILD)/cases/$(1)/config.script: model/est_cases.py model/scenario.py
+$(TB_BUILD)/cases/$(1)/config.script: $(TB_MODEL_SOURCES)
 	$(EST_CASES) case --scenario $(1) --samples $(2) --out $(TB_BUILD)/cases/$(1)
 endef
 
