@@ -5,7 +5,10 @@ core reset on a global, RTL of commit 1012905, rtl/core unchanged since
 5a28fad) was placed and routed with four floorplans. The estimator and
 trace capture are not in this netlist. A box for the core control at the
 die centre, with each branch datapath in its own quadrant, meets every
-clock on seed 2, the seed that missed the core clock without a floorplan.
+clock on all four seeds, including seed 2, which missed the core clock
+without a floorplan. The floorplan of these runs is that of commit
+39e8612; later commits added a box for the trace writer and narrowed the
+quadrants for the complete design (../2026-12-21-complete).
 
 ## 1. Commands
 
@@ -63,15 +66,30 @@ that reads it:
 
     Info:    routing  2.90  4.92 Net links.rx_group[1].port.group.up_state (116,32) -> (98,68)
 
-## 4. Runs that did not finish
+## 4. Other seeds and runs that did not finish
+
+The quadrants mode was then run on seeds 1, 3 and 4 with the same netlist.
+Every seed meets every clock, and no run printed a hold violation line
+(scripts/hold_check.py was not yet in the flow, so hold is not counted as
+checked). The routed Fmax of each seed is listed below in MHz.
+
+| Clock             | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-------------------|--------|--------|--------|--------|--------|
+| clk_core          | 49.15  | 56.31  | 58.44  | 57.42  | 56.86  |
+| core.clk_lms      | 49.15  | 91.00  | 89.66  | 106.64 | 104.84 |
+| rx_group[0] (TXA) | 138.27 | 192.23 | 183.96 | 189.93 | 169.06 |
+| rx_group[1] (TXB) | 138.27 | 190.80 | 175.69 | 177.59 | 197.86 |
+| rx_group[2] (RX)  | 138.27 | 174.61 | 163.96 | 180.47 | 160.80 |
+| out_port (OUT)    | 138.27 | 195.20 | 214.59 | 206.36 | 202.88 |
+| clk_usb           | 60.00  | 131.82 | 136.30 | 135.15 | 122.53 |
+| wall time         |        | 45 min | 41 min | 39 min | 38 min |
 
 The control mode on seed 1 was stopped after 2,431 s of routing with
 156,663 arcs left (router1 was not converging). Both links-mode runs
 (seeds 2 and 3) spent more than 18 minutes in the placer's strict
-legalisation of 66,650 cells without progress and were stopped; the link
-boxes of 22 columns leave too little room for the groups' distributed RAM
-next to the I/O columns. The links mode was dropped. The quadrants mode
-on seeds 1, 3 and 4 was started on the same netlist after these results.
+legalisation of 66,650 cells without progress and were stopped. The link
+boxes also held each group's ECLKSYNCB and CLKDIVF, whose sites lie in
+the edge column outside the boxes. The links mode was dropped.
 
 ## 5. Cause and fix
 
@@ -86,6 +104,6 @@ changed (rtl/core digest bff5e71b56aa of commit 1012905).
 
 ## 6. Not checked
 
-Hold (the report check is not yet in the flow), the clock-gate enables,
+Hold (the report check was not yet in the flow), the clock-gate enables,
 the bitstream, and the netlist with the estimator and trace capture
-connected.
+connected (../2026-12-21-complete).
