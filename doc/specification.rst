@@ -1553,6 +1553,31 @@ led[2]        out    AJ32         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
 led[3]        out    AM30         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
 ============  =====  ====  =====  ====  ========  ===================================  =========================================
 
+Floorplan
+---------
+
+Place and route keep the timing-critical control together and each branch
+datapath apart from the others, with the regions below. They are set by
+``scripts/floorplan.py`` before placement, in tile columns and rows of the
+126 by 95 tile grid.
+
+=======================================  ===========  ========  ============================================
+Cells                                    Columns      Rows      Reason
+=======================================  ===========  ========  ============================================
+Branch controls, stager, register file,  49 to 76     35 to 58  command compare and bypass rule feed the
+LMS scheduler                                                   LMS scheduler in the tick cycle
+Branch 0 datapath                        12 to 62     1 to 47   beside TXA, bank 7
+Branch 1 datapath                        12 to 62     48 to 94  beside RX, bank 6
+Branch 2 datapath                        64 to 114    1 to 47   beside TXB, bank 2
+Branch 3 datapath                        64 to 114    48 to 94  beside OUT, bank 3
+Trace writer and SDRAM controller        30 to 95     1 to 12   between SDRAM banks 0 and 1
+=======================================  ===========  ========  ============================================
+
+The outer eleven columns on each side are left to the link groups, whose
+clock cells sit on fixed sites in the edge columns. The estimator, the LMS
+engine and the core side of trace capture read every branch and have no
+region. The routed results of the floorplan are in the run records.
+
 Interface Timing Budgets
 ========================
 
