@@ -30,7 +30,8 @@ Findings
 
 The plan review's nine findings (R1 to R9), the four cases of the second
 reading (C1 to C4), the faults found while writing the specification (S1
-to S6) and the faults found by the protocol model (P1 to P4) are listed
+to S6) and the faults found by the protocol model and the relock-time check
+(P1 to P6) are listed
 below.
 
 .. list-table::
@@ -69,8 +70,8 @@ below.
      - Ten trace streams give ten words every eight core cycles, and a 32-bit trace FIFO takes eight: 1.57 against 1.97 Gb/s.
      - serious
      - Trace FIFO written 64 bits wide.
-     - trace-test (standalone unit, sustained rate against the SDRAM model). The full-length run in the top level waits for trace capture to be integrated.
-     - open: trace capture not connected
+     - trace-test. tb-trace (top level, read-back words equal to the streams). make tb-long (trace_long: ten streams at 1.9663 Gb/s for 64.1 ms, 3.8 wraps of a 4 MB buffer, no overflow, runs/release/trace_long.md).
+     - closed, a444c59 (tb-long at bf638cf)
 
    * - R5
      - A host command crossing from 60 MHz lands in one sample or the next as the clocks drift, so model and RTL apply it at different samples. The LMS schedule moves with link training the same way.
@@ -90,7 +91,7 @@ below.
      - A core reset alone clears the read pointer and freed count while the write pointer and the far end keep theirs: 22 frames read from a 16-frame FIFO, 26 sent into 16 slots.
      - serious
      - Each asynchronous FIFO is reset as a unit. A core or link reset retrains the group under a new epoch with its credit restarted.
-     - tb-reset_core, tb-reset_lms, tb-reset_txa, tb-reset_txb, tb-reset_rx, tb-reset_out: each domain reset alone in mid-traffic, an access in the first cycle after it ends. link-test.
+     - tb-reset_core, tb-reset_lms, tb-reset_txa, tb-reset_txb, tb-reset_rx, tb-reset_out, tb-reset_usb, tb-trace_reset_sdram, tb-trace_reset_core, tb-trace_button: each domain reset alone in mid-traffic, an access in the first cycle after it ends. link-test.
      - closed, 41305f1
 
    * - R8
@@ -104,15 +105,15 @@ below.
      - With a nominal delay of 1,000 the window reaches 1,127, and a peak at 1,060 in a 10-bit delay becomes 36.
      - minor
      - Window clipped to the delay range.
-     - model-test (estimator near 0 and near the maximum). est-test (standalone estimator unit).
+     - model-test (estimator near 0 and near the maximum). est-test (standalone estimator unit). tb-est-r9-low, tb-est-r9-high (top level, window clipped at each end).
      - closed, 41305f1
 
    * - C1
      - A plan with only T2 enabled: the estimator correlates with T0, finds no peak, leaves the delay unchanged, and the branch stays in bypass until the host acts.
      - serious
      - Reference term is the first enabled of T0, T1, T2. The branch leaves bypass by the presence rule with its held delay and offsets, and a no-lock estimate is retried after 4,096 samples.
-     - model-test (IM5-only plan locks). est-test. The relock-triggered estimate waits for the estimator's integration.
-     - open: estimator not connected
+     - model-test (IM5-only plan locks). est-test. tb-est-c1 (T2-only plan, clock loss, relock estimate, leaves bypass, RTL equal to the model). tb-est-nopeak (no lock, values held, retry after 4,096 samples).
+     - closed, a444c59
 
    * - C2
      - Plan A converged, plan B selected, A selected again after 1,008 samples: an accumulator NCO is 31.5 turns off, a half turn, and the PIM rises by 6 dB.
@@ -132,7 +133,7 @@ below.
      - IM3 and IM5 both in band, carriers 10 MHz apart, path one sample longer. One common phase offset leaves T2 117 degrees off, 4.6 dB worse than bypass.
      - serious
      - Separate IM3 and IM5 phase offsets, the IM5 offset measured with T2's own correlation at the chosen lag.
-     - model-test (both spurs cancelled after the delay change). branch-test (PHASE sets both offsets). est-test.
+     - model-test (both spurs cancelled after the delay change). branch-test (PHASE sets both offsets). est-test. tb-est-path (top level: path 1 3/8 samples longer, estimate, branch 2 from -4.8 dB back to 23.3 dB in 2,048 samples).
      - closed, 41305f1
 
    * - S1
@@ -205,6 +206,20 @@ below.
      - make model. link-test (far-end reset).
      - closed, 41305f1
 
+   * - P5
+     - An up period cut short by the next error (data frames lost right after each echo) is not seen by the core, which needs up for three core cycles. The epoch is kept although the far end echoed it, the far end does not resume and the relock takes D + 175 samples.
+     - serious
+     - A flag holds "reached up" until the port is held in reset or retrains.
+     - make model (variant 10). tb-cex (cex_credit_tail_loss, receive-group probe). Relock bound asserted in every relock test.
+     - closed, a444c59
+
+   * - P6
+     - The port reports "not aligned" as soon as it enters a link-domain reset. The far end answers with its training burst while the port is still in reset, and the next burst comes 4,096 frames later, a relock of about 1,640 samples. A retrain before the echo also left the far end catching up through stale drops.
+     - serious
+     - Status bit 0 drops only when the port starts to hunt. The far end resumes at the core index + 32 after each burst it sends if it has fallen behind, keeping its epoch and sent count.
+     - tb-reset_txa, tb-reset_txb, tb-reset_rx (D + 136 against the D + 167 bound). tb-kept_epoch and make model (variant 11: no frame accepted twice or out of order).
+     - closed, a444c59
+
 Review of the Architecture Changes
 ==================================
 
@@ -230,39 +245,39 @@ The findings are listed below.
      - serious
      - Grants rotate, starting after the last granted branch, so a request waits at most 3 x 16,384 samples.
      - model-test (third branch granted third). tb-est-collide (rotating order after a cancel).
-     - STATUS_A
+     - closed, a444c59
 
    * - E2
      - A converged branch relocks after a short outage. The relock estimate turns the phase offset by the 0.25 rad of drift that the LMS has already tracked into A, and suppression falls from 28 dB to 12 dB without host action.
      - serious
      - A relock or retry result applies the new delay with only the NCO ramp correction and keeps out the measured phase. A host estimate applies both, and the host owns A afterwards. A relock on a branch whose delay was set one tap off by hand, with the LMS having absorbed the tap, still misaligns A by one tap (listed weakness).
      - model-test (relock on a drifting branch: 16.6 dB before, 16.5 dB after, -2.8 dB with the measured phase). est-test (ramp-only offsets). tb-est_relock. tb-est-c1.
-     - STATUS_A
+     - closed, a444c59
 
    * - E3
      - The interface gave the second branch's grant as 16,384 samples after the first at the earliest, but a refused or cancelled first estimate frees the estimator at once.
      - minor
      - The row gives the index at which the first estimate ends: its result, the index after a refusal, or the cancelling index.
      - tb-est-collide (refusal, then the next branch granted one sample later).
-     - STATUS_A
+     - closed, a444c59
 
    * - O1
      - R is fixed per plan, but rho scales with the carrier power. With R kept, a carrier 3 dB below the plan level leaves T1' as correlated with T0 (0.92) as the plain T1, and 6 dB below worse conditioned.
      - serious
      - Partly fixed. The model's level steps of -6, -3, -1 and +3 dB with R kept still meet 25 dB in every window after convergence (smallest 25.6 dB), and the host can write a new R and select the plan again. R does not follow the level inside the branch (listed weakness).
      - make model-figures (level step records in runs/model). branch-test (R written and reloaded).
-     - STATUS_A
+     - closed, a444c59
 
    * - L1
      - The interface says a read after a command's log entry returns the new LMS value, but the log entry was not tied to the applied index, so an entry written at the pop is readable four samples early.
      - minor
      - A log entry is written when the datapath reaches the applied index.
      - core-test (read right after the entry). tb-lms-staged-log.
-     - STATUS_A
+     - closed, a444c59
 
    * - L2
      - An LMS_CTRL write lands in the slot of a branch whose LMS enable is clear. The specification counts nothing, the interface counted a discard.
      - minor
      - The discard is counted only if the block's capture had started.
      - core-test (tb_lms). tb-lms-staged.
-     - STATUS_A
+     - closed, a444c59

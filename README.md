@@ -44,19 +44,22 @@ It checks the documents, lints the RTL (including the check that the
 silicon RTL holds no FPGA primitive, shown failing on planted cases), runs
 the model's tests, the unit tests of every area and the planted-fault
 checks, runs the top-level testbench against the model, synthesizes the
-whole design with `synth_ecp5` and packs it for the device with
-`nextpnr-ecp5 --pack-only`. The full-size runs are outside CI:
+whole design with `synth_ecp5`, proves the flow's netlist edit equivalent,
+packs the design for the device with `nextpnr-ecp5 --pack-only` and checks
+the constraints as nextpnr read them, and shows on a planted design that
+nextpnr's hold analysis runs. The full-size runs are outside CI:
 
 | target | what it does |
 |---|---|
 | `make pnr`, `make bit` | place and route on the committed seed, no allow-fail option, then ecppack |
 | `make pnr-seeds` | place and route on four seeds side by side |
+| `make signoff-routed`, `make signoff-seeds` | hold report check and bounds of the core-derived clocks and clock-gate enables on routed runs |
 | `make model` | Murphi model of the credit and relock protocol (rumur) |
 | `make model-figures` | long model runs that write the suppression figures |
-| `make tb-long` | full-length top-level runs |
+| `make tb-long` | full-length top-level runs, trace capture of ten streams over one refresh period |
 | `make coverage` | RTL line coverage of the CI test list |
 | `make icarus-4state` | four-state Icarus run, no unknown control output after reset |
-| `make netlist-smoke` | top-level smoke test on the synthesized netlist |
+| `make netlist-smoke` | top-level smoke test on the netlist that make pnr places |
 | `make release` | every full-size run from a clean checkout |
 
 `build/` holds every product and is not committed. Each stage reruns when
@@ -65,112 +68,152 @@ the content of its inputs changes.
 ## Status
 
 Every figure below names the run or commit that made it. The test
-results are from `.ci/run` on a clean clone of commit 309d58a (15.5
-minutes, empty HOME) unless a row says otherwise.
+results are from `.ci/run` on a clean clone of commit a444c59
+(26.4 minutes, empty HOME, no other job on the machine) unless a row says otherwise.
 
 ### Built
 
 | unit | layer | state |
 |---|---|---|
-| four branch datapaths (delay lines, interpolator, basis T0/T1/T2, NCOs, half-band, FIR with active, shadow and bank sets, subtract, bypass) | silicon | built, matches the model |
+| four branch datapaths (delay lines, interpolator, basis T0, orthogonalized T1' and T2, NCOs, half-band, FIR with active, shadow and bank sets, subtract, bypass) | silicon | built, matches the model |
 | core control: sample index, stager with applied-index log, register file, presence and OUT framing | silicon | built |
-| block LMS engine on the divided clock | silicon | built, matches the model |
+| block LMS engine on the divided clock, its step size, constant and enable set by staged commands | silicon | built, matches the model |
+| delay and phase estimator, shared by the four branches (host, relock and retry requests, rotating grants) | silicon | built, connected, matches the model |
 | link framing (CRC-8, CRC-16, framer, deframer) | silicon | built |
 | cell wrappers: SRAM, ROM, clock gate, divide-by-two, reset synchronizer, synchronizer | cells | both bodies built, compared under Icarus |
-| top level: pins, PLL A, B and C, per-domain resets, SDRAM pins idle | shell | built |
+| top level: pins, PLL A, B and C, per-domain resets | shell | built |
 | link PHYs (IDDRX2F, ODDRX2F, DELAYF, ECLKSYNCB, CLKDIVF), deskew, speed bridges with credits, epochs and relock | shell | built |
-| USB host bridge and register crossing | shell | built |
-| delay and phase estimator | silicon | built and unit-tested alone, not connected |
-| trace capture and SDRAM controller | shell | built and unit-tested alone, not connected |
+| USB host bridge, register crossing and trace block read | shell | built |
+| trace capture of 32 internal streams and the SDRAM controller | shell | built, connected |
 
 ### Met
 
 | item | figure | source |
 |---|---|---|
-| RTL equal to the model, all four branches, every residual by index | 27 of 27 top-level tests, 0 mismatching words | `make tb` |
-| basis-to-error latency | 48 core cycles on every sample of every branch | `make tb`, `make netlist-smoke` |
-| bypass after a link error | within 16 samples on every injected error; TXA clock stopped 10,000 samples, branches 0 and 1 relock without the host | `make tb` (tb-r8) |
-| suppression, model, with drift | 27.6 dB (im3), 37.2 dB (im5), 29.4 dB (im3im5), smallest branch over the span | runs/model/suppression_*.md, commit 170213a |
-| fixed point against floating point | within 0.09 dB | same records |
-| credit and relock protocol | Murphi: no error in 5,490,572 states, every planted variant caught | runs/murphi/README.md |
-| RTL line coverage | 97.6 % | runs/release/coverage.md, commit 0aabd9b |
-| four-state run, no unknown control output | 4,096 core cycles after reset | `make icarus-4state`, commit faad51c |
-| smoke test on the synthesized netlist | 0 mismatching words, 48-cycle latency | runs/release/netlist_smoke.md, commit 0aabd9b |
-| planted faults caught by CI | 7 of 7 live rows, 2 of them in the constraints | runs/mutants/README.md |
-| out-of-context timing, core units (66 MHz) | branch 85.6 MHz, core control 84.4 MHz, LMS 128.6 MHz, estimator 95.0 MHz | runs/ooc/branch.md, runs/ooc/estimator.md, `make core-timing` at commit 8c8104c |
-| out-of-context timing, link logic (184 MHz) | receive group 199 to 205 MHz, OUT 229 to 241 MHz | `make link-timing` |
-| out-of-context timing, host bridge (80 MHz), SDRAM controller (164 MHz) | 180 to 195 MHz, 182 to 193 MHz | `make host-timing`, runs/ooc/trace.md |
-| device fit (pack) | 50,596 TRELLIS_COMB (60 %), 96 DP16KD, 96 MULT18X18D, 3 PLL, 4 CLKDIVF | `make pack` |
+| RTL equal to the model, all four branches, every residual by index | 44 of 44 top-level tests, 0 mismatching words | `make tb`, commit a444c59 |
+| basis-to-error latency | 48 core cycles on every sample of every branch | `make tb` |
+| bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
+| relock time | D + 167 samples after a receive-group error, link-domain reset or clock return, D + 280 after an OUT outage; worst measured D + 156 against D + 280 and D + 136 against D + 167 | every relock test asserts the bound; runs/relock/record.md |
+| estimator at the top level | a plan with only T2, relock estimate, leaves bypass (tb-est-c1); window clipped at each end (tb-est-r9-low, -high); no lock, retry after 4,096 samples (tb-est-nopeak); concurrent requests (tb-est-collide); path change, branch 2 from -4.8 dB back to 23.3 dB (tb-est-path) | `make tb` |
+| staged LMS commands | step size and constant changed mid-run with LMS on in all four branches, RTL equal to the model, applied indices from the log | `make tb` (tb-lms-staged, tb-lms-staged-log) |
+| trace capture at the top level | read-back words equal to the streams the RTL produced: pre- and post-trigger extremes, first and last buffer slot, wrap, selection change, overflow with its status bit, sdram, core and board resets in mid-traffic | `make tb` (tb-trace, tb-trace_events, tb-trace_reset_sdram, tb-trace_reset_core, tb-trace_button) |
+| trace rate | ten streams at 1.9663 Gb/s sustained for 64.1 ms (one refresh period) over 3.8 wraps of a 4 MB buffer, no overflow, 0 SDRAM model violations | `make tb-long` (trace_long), runs/release/trace_long.md |
+| domain resets alone | core, lms, TXA, TXB, RX, OUT, usb, sdram and the board reset, each in mid-traffic with an access in the first cycle after it ends | `make tb` |
+| suppression, model, with drift, smallest branch | 30.8 dB over the span and 28.2 dB in the worst window (im3), 37.1 and 33.9 dB (im5), 32.6 and 30.8 dB (im3im5) | runs/model/suppression_*.md, commit 4a20eba |
+| fixed point against floating point | within 0.11 dB | same records |
+| credit and relock protocol | Murphi: no error in 14,461,042 states, eleven planted variants each caught | runs/murphi/README.md |
+| planted faults caught by CI | 16 of 16 live rows caught and 2 shown equivalent, 5 of the rows in the constraints (caught by the constraint check that reads what nextpnr packed) | runs/mutants/README.md |
+| netlist edit of the flow | 31,739 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, runs/signoff/README.md |
+| constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database | `make signoff-constraints` |
+| RTL line coverage | 97.1 % (3,984 of 4,105 lines, 44 tests) | runs/release/coverage.md, commit 9a57527 |
+| four-state run, no unknown control output | 4,096 core cycles after reset | `make icarus-4state`, runs/release/icarus_4state.md, commit 9a57527 |
+| smoke test on the netlist that make pnr places (reset edit applied) | 0 mismatching words, 48-cycle latency on every capture pair; planted latency and residual faults caught | runs/release/netlist_smoke.md, commit 9a57527 |
+| out-of-context timing, estimator with its control (66 MHz) | 87.07 MHz | runs/ooc/estimator_connected.md |
+| out-of-context timing, branch with T1' (66 MHz) | 78.9 MHz | runs/ooc/branch.md |
+| out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
+| device fit | 61,334 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 10 DCCA, 3 PLL, 4 CLKDIVF | `make pack`, commit a444c59 |
 
 ### Open
 
 | item | figure | source |
 |---|---|---|
-| full place and route | routed completely with seed 2 (branches kept apart in synthesis); every clock passes except the core clock, 48.09 MHz against 49.15 MHz; earlier flat runs did not route in 90 minutes | runs/pnr/2026-12-20-routed-seed2/record.md, runs/pnr/2026-12-20-first-full/ |
-| cross-domain paths | core to lms 7.30 ns and lms to core 5.85 ns against one core period; every other crossing ends in a synchronizer | same record |
-| four seeds, hold, bitstream | not met: seed 3 also routed and misses the core clock (44.86 MHz) and two link clocks (124.7 and 130.7 MHz), seed 4 had not finished, nextpnr prints no hold analysis, no bitstream was packed after the timing error | same record |
+| place and route of the complete design | not routed: with the estimator and trace capture (73 % of TRELLIS_COMB) router1 stopped converging after 20 minutes on every seed and router2 diverged, with three floorplans; placed estimates clk_core 41 to 45 MHz, link groups 94 to 140 MHz | runs/pnr/2026-12-21-complete/record.md |
+| place and route of the main path (no estimator, no trace capture) | every clock met on all four seeds with the quadrant floorplan: core 56.3 to 58.4 MHz, link groups 160.8 to 214.6 MHz, lms 89.7 to 106.6 MHz, usb 122.5 to 136.3 MHz | runs/pnr/2026-12-20-floorplan/record.md, netlist of commit 1012905 |
+| hold, clock-gate enable bounds, bitstream | not checked on a routed complete design; the hold check is shown to run on a planted design, and the edit and constraint checks pass | runs/signoff/README.md |
+| out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the full device meets 49.152 MHz with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
+| core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
+| suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
 
 ## Known issues
 
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **Full-device timing is not closed.** The first routed build (seed 2,
-   runs/pnr/2026-12-20-routed-seed2/) meets every clock except the core
-   clock, 48.09 MHz against 49.152 MHz. Its critical path runs from the
-   sample index through a branch's command compare and bypass rule into the
-   LMS scheduler, 70 % of it routing. The committed flow (`make pnr`, seed
-   1) does not yet carry the synthesis setting that keeps the branches
-   apart, and the flat runs did not route within 90 minutes. Four seeds,
-   hold (not reported by nextpnr) and the bitstream are open.
-2. **Size is over the plan.** The design packs to 50,596 TRELLIS_COMB
-   without the estimator and trace capture, which add about 7,000. Each
-   branch takes 9,640 against the 6,600 of the unit estimates. The design
-   is neither padded nor cut to meet the estimates.
-3. **The estimator is not connected.** pim_est is built and matches the
-   model bit for bit in its unit test, but pim_core and pim_branch do not
-   instantiate it. An ESTIMATE command is applied and logged with no effect,
-   and no estimate runs after a relock. Connecting it needs a model change
-   (capture lead of DEPTH samples, one estimate at a time across branches).
-4. **Trace capture and the SDRAM controller are not connected.** The unit
-   passes its tests with an SDRAM model (1.97 Gb/s sustained, 3.83 Gb/s
-   measured capacity), but the SDRAM pins hold their idle state and a block
-   read answers status 2. The full-length top-level run with ten streams
-   (review R4) waits for it.
-5. **Worst-window suppression on the im3 plan is 22.9 dB** (branch 2, one
-   16,384-sample window), under 25 dB, while the span figure is 27.6 dB.
-   Orthogonalizing T1 against T0 lifts it to 28.2 dB in the float model and
-   is not implemented.
-6. **LMS register writes are not staged.** LMS_MU, LMS_C and LMS_CTRL take
-   effect at an index the host does not control, so a bit-exact comparison
-   changes them only while every branch's LMS is off.
-7. **Relock after a link-domain reset takes about 1,640 samples,** because
-   the far end's first burst can fall while the port is still in reset and
-   the next comes 4,096 frames later. A retrain before the echo keeps the
-   epoch, so the far end catches up by the core's stale drops instead of
-   resuming at the core index. Training uses about 210 of the 256 burst
-   frames (estimate, not measured).
-8. **The protocol model is cut down.** One receive group, a FIFO of two
+1. **Timing is not closed on the complete design.** With the estimator
+   and trace capture connected the design fills 73 % of the TRELLIS_COMB
+   sites, and neither router finished on any of four seeds with three
+   floorplans (runs/pnr/2026-12-21-complete/record.md). router1 still had
+   116,000 to 255,000 arcs to route when the runs were stopped after up to
+   52 minutes of routing, with its progress slowing, so `make pnr` is not
+   expected to finish within its 10,800 s limit. No hold report, enable
+   bound, cross-domain table or bitstream exists for the complete design.
+   The main path alone meets every clock on four seeds with the same
+   kind of floorplan. Three well-founded attempts have missed, so the
+   target stays open with the placed estimates as its best figures.
+2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
+   against the 48,900 LUTs of the unit estimates. Each branch takes about
+   9,700 against 6,600, and the estimator with its control about 5,000
+   against 2,500 (runs/ooc/estimator_connected.md). The design is neither
+   padded nor cut to meet the estimates.
+3. **pim_core misses 66 MHz out of context** (60.35 MHz with the
+   estimator, runs/ooc/core.md). The path runs from the stager's command
+   queue to its pending table, both in block RAM, and the EBR output alone
+   costs 4.26 ns. The full device meets the core clock with the floorplan,
+   so only the margin of a third is missed.
+4. **Hold between clk_core and clk_lms rests on assumed figures.** nextpnr
+   gives every global-net arc 0 ns and no DCC delay, and clk_lms passes one
+   DCC more than clk_core (the divider's DCC is fed from the core clock's
+   global). With an assumed 0.6 ns DCC delay, 153 of 2,849 core-to-lms
+   endpoints of a routed LMS slice miss the hold bound, worst by 0.40 ns
+   (runs/signoff/README.md). A second always-on DCC for the core flops
+   cannot be added without a second clock input to pim_core, and was not
+   tried. nextpnr 0.11.1 also applies the delay between related clocks with
+   the wrong sign, so its own hold verdict holds only inside each clock net.
+5. **Suppression with four-times-faster drift misses on one branch:** im3
+   branch 0 worst window 24.1 dB, im3im5 branch 2 25.0 dB with no margin
+   (runs/model/drift_*.md). The loss is tracking lag (each branch updates
+   once every 1,024 samples). No change of the LMS step was tried. At the
+   specification's drift every window after convergence meets 25 dB.
+6. **R does not follow the carrier level.** The orthogonalization constant
+   is a plan-table value the host computes. With R kept after a level step
+   of -6 to +3 dB every window still meets 25 dB in the model (smallest
+   25.6 dB), but the correlation of T1' with T0 rises to that of the plain
+   T1 at -3 dB. The host can write a new R and select the plan again.
+7. **A relock estimate keeps the measured phase out.** A relock or retry
+   result applies the new delay with the NCO ramp correction only, because
+   the LMS has already tracked the drift into the coefficients. On a branch
+   whose delay was set one tap off by hand and absorbed by the LMS, the
+   relock result misaligns the coefficients by one tap.
+8. **Relock bound assumptions.** The bound of D + 167 samples assumes that
+   the port aligns within one training burst and the far end reacts within
+   100 ns. A burst lost to a further fault adds 1,638 samples and is not
+   tested. A link-domain reset within about three core cycles of the port
+   reaching up can still lose the echo flag (not seen in any test).
+9. **The protocol model is cut down.** One receive group, a FIFO of two
    frames, credits modulo 4 and epoch modulo 2, and liveness as
    reachability, not a recovery-time bound.
-9. **Interface timing is closed on paper only.** The LVDS, SDRAM and USB
-   budgets rest on assumed figures, and nextpnr models no pad delay.
-10. **DCCA clock-enable behaviour is assumed** to match the silicon latch
-    gate. No Lattice document confirming it was found, and nextpnr does not
-    time the enable.
-11. **The constraint rows of the planted-fault table are caught only by the
-    generated-file comparison** (pins-check), not by a tool that reads the
-    constraints.
-12. **Line coverage counts procedural code only.** Continuous assignments
+10. **Interface timing is closed on paper only.** The LVDS, SDRAM and USB
+    budgets, the DCC enable setup and hold and the global insertion delays
+    rest on assumed figures, and nextpnr models no pad delay.
+11. **Trace capture limits.** A trigger, stop or event that arrives while
+    the unit is arming is ignored. A core reset clears the trace positions,
+    so a capture cut by it cannot be located. The last burst written after
+    a core or sdram reset holds stale words. The overflow test forces the
+    controller's write grant low. The long run read back 4,096 of the
+    1,048,560 words held over USB (the rest is covered by the write
+    scoreboard). A full 64 MB readout takes 2.2 s at the bridge's 30 MB/s.
+12. **The USB bridge writes 30 MB/s** and holds SIWU# high, which leaves
+    short replies to the bridge chip's latency timer.
+13. **Line coverage counts procedural code only.** Continuous assignments
     and instances are outside the figure.
-13. **The USB bridge writes 30 MB/s** and holds SIWU# high, which halves a
-    future trace readout and leaves short replies to the bridge chip's
-    latency timer.
-14. **The netlist smoke test predates the last flow change.** It passed
-    on commit 0aabd9b; commit bcd6416 moved the core reset onto a global
-    and edits the synthesized netlist (scripts/absorb_lsr_inverters.py),
-    and the smoke test has not been rerun on that netlist.
+14. **Estimator test gaps.** An estimate result and an LMS update at one
+    index, an EST_LAMBDA write and four relock requests at one index are
+    not tested at the top level, and the lower window clip cannot be seen
+    while a peak exists. The estimator's internal assertions run only in the
+    core unit tests.
 15. **Release 2 is not closed.** DEPTH and W are parameters. The branch
-    lints and times out of context at DEPTH = 1,127 (87.9 MHz), and the
-    estimator passes its unit test at 1,127 and 282 lags. The full design
-    has not been built or simulated at those sizes.
+    lints and times out of context at DEPTH = 1,127 and the estimator
+    passes its unit test at 1,127 and 282 lags, but the full design has not
+    been built or simulated at those sizes.
+16. **The netlist smoke test leaves parts idle.** It sends no estimate
+    and has no relock, and under the netlist build the SDRAM model and the
+    trace checks are left out, so the estimator and trace capture are not
+    exercised on the netlist (runs/release/netlist_smoke.md).
+17. **Coverage gaps at the top level.** No top-level test runs an estimate
+    with an unclipped search window (the unit test does), arms or stops a
+    capture in its post-trigger, ending or drain states, or resets the
+    sdram domain during a block read (runs/release/coverage.md).
+18. **CI takes 26.4 minutes**, above the 20-minute aim. The test list grew
+    to 44 top-level tests, eight of them estimator tests of about 19,000
+    samples each, because an estimate result lands 16,384 samples after its
+    grant.
