@@ -94,7 +94,7 @@ results are from `.ci/run` on a clean clone of commit a444c59
 | basis-to-error latency | 48 core cycles on every sample of every branch | `make tb` |
 | bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
 | relock time | D + 167 samples after a receive-group error, link-domain reset or clock return, D + 280 after an OUT outage; worst measured D + 156 against D + 280 and D + 136 against D + 167 | every relock test asserts the bound; runs/relock/record.md |
-| estimator at the top level | a plan with only T2, relock estimate, leaves bypass (tb-est-c1); window clipped at each end (tb-est-r9-low, -high); no lock, retry after 4,096 samples (tb-est-nopeak); concurrent requests (tb-est-collide); path change, branch 2 from -4.8 dB back to 23.3 dB (tb-est-path) | `make tb` |
+| estimator at the top level | a plan with only T2, relock estimate, leaves bypass (tb-est-c1); window clipped at each end (tb-est-r9-low, -high); no lock, retry after 4,096 samples (tb-est-nopeak); concurrent requests (tb-est-collide); path change, branch 2 from -4.8 dB back to 15.2 dB in the 2,048 samples after the result (tb-est-path) | `make tb` |
 | staged LMS commands | step size and constant changed mid-run with LMS on in all four branches, RTL equal to the model, applied indices from the log | `make tb` (tb-lms-staged, tb-lms-staged-log) |
 | trace capture at the top level | read-back words equal to the streams the RTL produced: pre- and post-trigger extremes, first and last buffer slot, wrap, selection change, overflow with its status bit, sdram, core and board resets in mid-traffic | `make tb` (tb-trace, tb-trace_events, tb-trace_reset_sdram, tb-trace_reset_core, tb-trace_button) |
 | trace rate | ten streams at 1.9663 Gb/s sustained for 64.1 ms (one refresh period) over 3.8 wraps of a 4 MB buffer, no overflow, 0 SDRAM model violations | `make tb-long` (trace_long), runs/release/trace_long.md |
@@ -103,7 +103,7 @@ results are from `.ci/run` on a clean clone of commit a444c59
 | fixed point against floating point | within 0.11 dB | same records |
 | credit and relock protocol | Murphi: no error in 14,461,042 states, eleven planted variants each caught | runs/murphi/README.md |
 | planted faults caught by CI | 16 of 16 live rows caught and 2 shown equivalent, 5 of the rows in the constraints (caught by the constraint check that reads what nextpnr packed) | runs/mutants/README.md |
-| netlist edit of the flow | 31,739 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, runs/signoff/README.md |
+| netlist edit of the flow | 33,954 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, commit a444c59 |
 | constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database | `make signoff-constraints` |
 | RTL line coverage | 97.1 % (3,984 of 4,105 lines, 44 tests) | runs/release/coverage.md, commit 9a57527 |
 | four-state run, no unknown control output | 4,096 core cycles after reset | `make icarus-4state`, runs/release/icarus_4state.md, commit 9a57527 |
@@ -120,7 +120,7 @@ results are from `.ci/run` on a clean clone of commit a444c59
 | place and route of the complete design | not routed: with the estimator and trace capture (73 % of TRELLIS_COMB) router1 stopped converging after 20 minutes on every seed and router2 diverged, with three floorplans; placed estimates clk_core 41 to 45 MHz, link groups 94 to 140 MHz | runs/pnr/2026-12-21-complete/record.md |
 | place and route of the main path (no estimator, no trace capture) | every clock met on all four seeds with the quadrant floorplan: core 56.3 to 58.4 MHz, link groups 160.8 to 214.6 MHz, lms 89.7 to 106.6 MHz, usb 122.5 to 136.3 MHz | runs/pnr/2026-12-20-floorplan/record.md, netlist of commit 1012905 |
 | hold, clock-gate enable bounds, bitstream | not checked on a routed complete design; the hold check is shown to run on a planted design, and the edit and constraint checks pass | runs/signoff/README.md |
-| out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the full device meets 49.152 MHz with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
+| out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
 
@@ -200,7 +200,10 @@ yet built are all here.
     index, an EST_LAMBDA write and four relock requests at one index are
     not tested at the top level, and the lower window clip cannot be seen
     while a peak exists. The estimator's internal assertions run only in the
-    core unit tests.
+    core unit tests. tb-est-path requires 20 dB of recovery after the path
+    change and measures 20.0 dB at a444c59 (15.2 dB against -4.8 dB), so it
+    passes with no margin; its figure was 23.3 dB before the orthogonalized
+    T1 was merged, and the cause of the drop was not examined.
 15. **Release 2 is not closed.** DEPTH and W are parameters. The branch
     lints and times out of context at DEPTH = 1,127 and the estimator
     passes its unit test at 1,127 and 282 lags, but the full design has not
