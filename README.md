@@ -68,8 +68,9 @@ the content of its inputs changes.
 ## Status
 
 Every figure below names the run or commit that made it. The test
-results are from `.ci/run` on a clean clone of commit a444c59
-(26.4 minutes, empty HOME, no other job on the machine) unless a row says otherwise.
+results are from `.ci/run` on a clean clone of commit fae09ef (21.7
+minutes, empty HOME, no other job on the machine) unless a row says
+otherwise.
 
 ### Built
 
@@ -90,7 +91,7 @@ results are from `.ci/run` on a clean clone of commit a444c59
 
 | item | figure | source |
 |---|---|---|
-| RTL equal to the model, all four branches, every residual by index | 44 of 44 top-level tests, 0 mismatching words | `make tb`, commit a444c59 |
+| RTL equal to the model, all four branches, every residual by index | 44 of 44 top-level tests, 0 mismatching words | `make tb`, commit fae09ef |
 | basis-to-error latency | 48 core cycles on every sample of every branch | `make tb` |
 | bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
 | relock time | D + 167 samples after a receive-group error, link-domain reset or clock return, D + 280 after an OUT outage; worst measured D + 156 against D + 280 and D + 136 against D + 167 | every relock test asserts the bound; runs/relock/record.md |
@@ -216,7 +217,8 @@ yet built are all here.
     with an unclipped search window (the unit test does), arms or stops a
     capture in its post-trigger, ending or drain states, or resets the
     sdram domain during a block read (runs/release/coverage.md).
-18. **CI takes 26.4 minutes**, above the 20-minute aim. The test list grew
+18. **CI takes 21.7 minutes** (26.4 on an earlier run), above the
+    20-minute aim. The test list grew
     to 44 top-level tests, eight of them estimator tests of about 19,000
     samples each, because an estimate result lands 16,384 samples after its
     grant.
