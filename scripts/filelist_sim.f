@@ -49,7 +49,6 @@ rtl/shell/sdram_phy.sv
 rtl/shell/shell_clocks.sv
 rtl/shell/shell_resets.sv
 rtl/shell/trace_afifo.sv
-rtl/shell/trace_tap.sv
 rtl/shell/trace_capture.sv
 rtl/shell/trace_readout.sv
 rtl/shell/trace_subsystem.sv

@@ -477,42 +477,18 @@ module trace_capture #(
 
     // All sources are held for the sample, and two selected words a cycle
     // are picked from the copy, so a sample of ten words takes five cycles.
-    // Each branch's eight words are held and picked in a tap of their own,
-    // which the floorplan places beside the branch, so only the two picked
-    // words of each tap cross the die.
-    localparam int TAP_WORDS = 8;
-    localparam int TAPS      = SOURCES / TAP_WORDS;
-
+    logic [SOURCES-1:0][31:0]        snapshot;
     logic [MAX_STREAMS-1:0][SW-1:0]  queue;
     logic [3:0]                      seq_left;
     logic [31:0]                     word_first, word_second, carry_word;
     logic [63:0]                     push_data;
-    logic [TAPS-1:0][31:0]           tap_first, tap_second;
 
-    for (genvar t = 0; t < TAPS; t++) begin : g_tap
-        trace_tap #(
-            .WORDS (TAP_WORDS),
-            .GROUP (t),
-            .SW    (SW)
-        ) tap (
-            .clk_core    (clk_core),
-            .take        (take_sample),
-            .words       (src_words[TAP_WORDS * t +: TAP_WORDS]),
-            .pick_first  (queue[0]),
-            .pick_second (queue[1]),
-            .first       (tap_first[t]),
-            .second      (tap_second[t])
-        );
-    end
+    assign word_first  = snapshot[queue[0]];
+    assign word_second = snapshot[queue[1]];
 
-    always_comb begin
-        word_first  = '0;
-        word_second = '0;
-        for (int t = 0; t < TAPS; t++) begin
-            word_first  = word_first | tap_first[t];
-            word_second = word_second | tap_second[t];
-        end
-    end
+    always_ff @(posedge clk_core)
+        if (take_sample)
+            snapshot <= src_words;
 
     always_ff @(posedge clk_core or negedge rst_unit_n)
         if (!rst_unit_n) begin
