@@ -12,7 +12,7 @@ STAGE       := $(PYTHON) scripts/stage_hash.py
 PNR_SEED    := 2
 PNR_SEEDS   := $(PNR_SEED) 1 3 4
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router router1 \
-               --pre-place scripts/floorplan.py
+               --pre-place scripts/floorplan.py --pre-route scripts/global_order.py
 
 # A routed build takes about 6,300 s; a congested placement can keep the
 # router busy for hours, so past this many seconds the run counts as failed.
@@ -117,7 +117,7 @@ synth:
 # place and route
 # ============================================================================
 
-PNR_INPUTS = $(FLOW)/alavus.json $(LPF) scripts/floorplan.py
+PNR_INPUTS = $(FLOW)/alavus.json $(LPF) scripts/floorplan.py scripts/global_order.py
 PNR_TAG    = "$$(nextpnr-ecp5 --version 2>&1)" --tag "$(PNR_FLAGS) --seed $(PNR_SEED)"
 
 # A timing failure stops nextpnr before the config is written, but its

@@ -9,12 +9,12 @@ YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
 comma         := ,
 space         := $(subst ,, )
 
-.PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-constraints \
+.PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
         signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-routed signoff-seeds
 
 test: signoff-test
 
-signoff-test: signoff-hold-planted signoff-clocks-planted signoff-constraints \
+signoff-test: signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
               signoff-netlist-edit signoff-netlist-edit-planted
 
 # ============================================================================
@@ -87,6 +87,36 @@ signoff-lms-slice:
 	$(call routed_case,$(LMS_SLICE_BUILD),lms_slice,$(CLOCKS_RTL) rtl/cells/fpga/cell_sram_1r1w.sv \
 	  rtl/core/pim_lms.sv $(SIGNOFF_CASES)/lms_slice.sv,$(SIGNOFF_CASES)/lms_slice.lpf,)
 	$(call CLOCK_BOUNDS,$(LMS_SLICE_BUILD),clk_lms)
+
+# ============================================================================
+# global networks
+# ============================================================================
+
+# Ten global clocks, of which the two last in nextpnr's order have fabric
+# loads. Routed as nextpnr leaves them, both nets must be reported
+# unrouted; routed with scripts/global_order.py before routing, every DCC
+# net must be routed.
+GLOBAL_BUILD := $(SIGNOFF)/global_order
+
+signoff-global-order:
+	@rm -rf $(GLOBAL_BUILD) && mkdir -p $(GLOBAL_BUILD)
+	yosys -q -l $(GLOBAL_BUILD)/synth.log \
+	  -p "read_verilog $(SIGNOFF_CASES)/global_order.v; synth_ecp5 -top global_order -json $(GLOBAL_BUILD)/global_order.json"
+	@for mode in plain ordered; do \
+	    extra=""; [ $$mode = plain ] || extra="--pre-route scripts/global_order.py"; \
+	    $(SIGNOFF_PNR) --json $(GLOBAL_BUILD)/global_order.json --lpf $(SIGNOFF_CASES)/global_order.lpf $$extra \
+	        --write $(GLOBAL_BUILD)/$$mode.json --log $(GLOBAL_BUILD)/$$mode.log -q > $(GLOBAL_BUILD)/$$mode.out 2>&1 \
+	        || { cat $(GLOBAL_BUILD)/$$mode.out; echo "signoff-global-order: nextpnr failed ($$mode)"; exit 1; }; \
+	    CLOCK_PROBE_OUT=$(GLOBAL_BUILD)/$$mode.probe.json $(SIGNOFF_PNR) --json $(GLOBAL_BUILD)/$$mode.json \
+	        --lpf $(SIGNOFF_CASES)/global_order.lpf --run scripts/clock_probe.py --log $(GLOBAL_BUILD)/$$mode.probe.log -q \
+	        || { echo "signoff-global-order: clock probe failed ($$mode)"; exit 1; }; \
+	done
+	@if $(PYTHON) scripts/clock_bounds.py - $(GLOBAL_BUILD)/plain.probe.json --dcc-only > $(GLOBAL_BUILD)/plain.check; then \
+	    cat $(GLOBAL_BUILD)/plain.check; echo "signoff-global-order: the unordered run passed"; exit 1; fi
+	@grep -q "gclk_a not routed" $(GLOBAL_BUILD)/plain.check && grep -q "gclk_b not routed" $(GLOBAL_BUILD)/plain.check \
+	  || { cat $(GLOBAL_BUILD)/plain.check; echo "signoff-global-order: the skipped nets were not both reported"; exit 1; }
+	$(PYTHON) scripts/clock_bounds.py - $(GLOBAL_BUILD)/ordered.probe.json --dcc-only
+	@echo "signoff-global-order: both skipped nets caught unordered, every DCC net routed in order"
 
 # ============================================================================
 # routed run (outside CI)

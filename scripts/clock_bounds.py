@@ -240,17 +240,48 @@ def check_enables(probe, budget, out):
     return failures
 
 
+# nextpnr 0.11.1 can leave a DCC without a global network and its net
+# unrouted with no message (see scripts/global_order.py)
+def check_dcc_nets(probe, out):
+    failures = []
+    out.append("DCC output nets")
+    for dcc in probe["dccs"]:
+        net = dcc["pins"]["CLKO"]
+        routed = net is not None and net in probe["nets"] and probe["nets"][net]["routed"]
+        out.append("  %-45s %-45s %s" % (dcc["cell"], net, "routed" if routed else "NOT ROUTED"))
+        if not routed:
+            failures.append("%s not routed" % net)
+    out.append("")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("probe", help="clock_probe.py output")
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--core", default="clk_core")
-    parser.add_argument("--derived", required=True, help="comma-separated DCC copies of the core clock")
+    parser.add_argument("--derived", help="comma-separated DCC copies of the core clock")
     parser.add_argument("--out")
+    parser.add_argument("--dcc-only", action="store_true", help="check only that every DCC net is routed")
     args = parser.parse_args()
 
     out = []
+    if not args.dcc_only and args.derived is None:
+        parser.error("--derived is needed unless --dcc-only is given")
+    if args.dcc_only:
+        try:
+            failures = check_dcc_nets(json.load(open(args.probe)), out)
+        except (OSError, ValueError, KeyError) as error:
+            print("clock_bounds: FAIL: %s" % error)
+            return 1
+        sys.stdout.write("\n".join(out) + "\n")
+        if failures:
+            print("clock_bounds: FAIL: %s" % ", ".join(failures))
+            return 1
+        print("clock_bounds: PASS")
+        return 0
+
     try:
         budget = read_budget(args.spec)
         report = json.load(open(args.report))
@@ -259,7 +290,10 @@ def main():
             raise CheckError("%s has no detailed_net_timings (run nextpnr with --detailed-timing-report)"
                              % args.report)
         derived = [c for c in args.derived.split(",") if c]
-        failures = check_crossings(report, probe, budget, args.core, derived, out)
+        failures = check_dcc_nets(probe, out)
+        if failures:
+            raise CheckError(", ".join(failures))
+        failures += check_crossings(report, probe, budget, args.core, derived, out)
         failures += check_enables(probe, budget, out)
     except (OSError, ValueError, KeyError, CheckError) as error:
         print("clock_bounds: FAIL: %s" % error)
