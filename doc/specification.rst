@@ -1556,27 +1556,35 @@ led[3]        out    AM30         4     LVCMOS33  DRIVE=8 SLEWRATE=SLOW
 Floorplan
 ---------
 
-Place and route keep the timing-critical control together and each branch
-datapath apart from the others, with the regions below. They are set by
-``scripts/floorplan.py`` before placement, in tile columns and rows of the
-126 by 95 tile grid.
+Place and route keep the timing-critical control together, each branch
+datapath apart from the others and the shared units beside the control,
+with the regions below. They are set by ``scripts/floorplan.py`` before
+placement, in tile columns and rows of the 126 by 95 tile grid.
 
 =======================================  ===========  ========  ============================================
 Cells                                    Columns      Rows      Reason
 =======================================  ===========  ========  ============================================
 Branch controls, stager, register file,  49 to 76     35 to 58  command compare and bypass rule feed the
 LMS scheduler                                                   LMS scheduler in the tick cycle
-Branch 0 datapath                        12 to 62     1 to 47   beside TXA, bank 7
-Branch 1 datapath                        12 to 62     48 to 94  beside RX, bank 6
-Branch 2 datapath                        64 to 114    1 to 47   beside TXB, bank 2
-Branch 3 datapath                        64 to 114    48 to 94  beside OUT, bank 3
+LMS engine and estimator logic           38 to 88     26 to 68  read all four branches
+LMS, estimator and stager multipliers    40 to 86     34 to 46  DSP row 34 and EBR row 46 at the centre
+and RAMs
+Branch 0 datapath                        1 to 62      1 to 47   beside TXA, bank 7
+Branch 1 datapath                        1 to 62      48 to 94  beside RX, bank 6
+Branch 2 datapath                        64 to 125    1 to 47   beside TXB, bank 2
+Branch 3 datapath                        64 to 125    48 to 94  beside OUT, bank 3
+Branch 0 multipliers and RAMs            1 to 39      1 to 47   outer sites of DSP rows 10 and 34, EBR
+                                                                rows 22 and 46
+Branch 2 multipliers and RAMs            87 to 125    1 to 47   as branch 0, on the right
 Trace writer and SDRAM controller        30 to 95     1 to 12   between SDRAM banks 0 and 1
 =======================================  ===========  ========  ============================================
 
-The outer eleven columns on each side are left to the link groups, whose
-clock cells sit on fixed sites in the edge columns. The estimator, the LMS
-engine and the core side of trace capture read every branch and have no
-region. The routed results of the floorplan are in the run records.
+The multipliers and RAMs of branches 1 and 3 stay in their quadrants,
+whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
+site regions the LMS engine and the estimator take whatever DSP and EBR
+sites the branches leave and spread across the die. The link groups and
+the core side of trace capture have no region. The routed results of the
+floorplan are in the run records.
 
 Interface Timing Budgets
 ========================

@@ -7,6 +7,12 @@
 # controls, the stager, the register file and the scheduler share one box at
 # the die centre. Each branch datapath is held in its own quadrant around
 # the box, so one branch does not spread through another.
+#
+# The LMS engine and the estimator read all four branches. Their
+# multipliers and RAMs are held on the central stretch of DSP row 34 and
+# EBR row 46, and the branches' own on the outer stretches of those rows,
+# because otherwise the shared units take whatever sites the branches leave
+# and spread across the whole die.
 # ALAVUS_FLOORPLAN=control leaves the datapaths free.
 
 import os
@@ -24,6 +30,15 @@ CONTROL_CELLS = (
     "core.u_regs.",
 )
 
+# shared units around the control box, their DSP and EBR sites in the middle
+SHARED_BOX  = (38, 26, 88, 68)
+SHARED_HARD = (40, 34, 86, 46)
+
+SHARED_CELLS = (
+    "core.u_lms.",
+    "core.u_est_ctrl.",
+)
+
 # SDRAM side of trace capture along the top edge, between banks 0 and 1
 TRACE_BOX = (30, 1, 95, 12)
 
@@ -32,42 +47,54 @@ TRACE_CELLS = (
     "trace.unit.ctrl.",
 )
 
-# The quadrants leave the outer eleven columns free, so the link groups
-# stay beside their banks without a region of their own. Link boxes
-# stalled the placer's strict legalisation.
+# branch logic, and the sites of its multipliers and RAMs
 QUADRANTS = {
-    "core.g_branch[0].": (12, 1, 62, 47),
-    "core.g_branch[1].": (12, 48, 62, 94),
-    "core.g_branch[2].": (64, 1, 114, 47),
-    "core.g_branch[3].": (64, 48, 114, 94),
+    "core.g_branch[0].": ((1, 1, 62, 47),    (1, 1, 39, 47)),
+    "core.g_branch[1].": ((1, 48, 62, 94),   (1, 48, 62, 94)),
+    "core.g_branch[2].": ((64, 1, 125, 47),  (87, 1, 125, 47)),
+    "core.g_branch[3].": ((64, 48, 125, 94), (64, 48, 125, 94)),
 }
+
+HARD_TYPES = ("MULT18X18D", "DP16KD")
 
 
 mode = os.environ.get("ALAVUS_FLOORPLAN", "quadrants")
 if mode not in ("control", "quadrants"):
     raise SystemExit("floorplan: unknown mode %s" % mode)
 
-counts = {"control": 0, "trace": 0}
+counts = {"control": 0, "trace": 0, "shared": 0, "shared_hard": 0}
 ctx.createRectangularRegion("control", *CONTROL_BOX)
 ctx.createRectangularRegion("trace", *TRACE_BOX)
+ctx.createRectangularRegion("shared", *SHARED_BOX)
+ctx.createRectangularRegion("shared_hard", *SHARED_HARD)
 
 if mode == "quadrants":
-    for number, box in enumerate(QUADRANTS.values()):
+    for number, (box, hard) in enumerate(QUADRANTS.values()):
         ctx.createRectangularRegion("branch%d" % number, *box)
+        ctx.createRectangularRegion("branch%d_hard" % number, *hard)
         counts["branch%d" % number] = 0
+        counts["branch%d_hard" % number] = 0
+
+
+def constrain(name, region):
+    ctx.constrainCellToRegion(name, region)
+    counts[region] += 1
+
 
 for name, cell in ctx.cells:
-    if name.startswith(CONTROL_CELLS):
-        ctx.constrainCellToRegion(name, "control")
-        counts["control"] += 1
+    hard = cell.type in HARD_TYPES
+    if name.startswith(CONTROL_CELLS) and not hard:
+        constrain(name, "control")
     elif name.startswith(TRACE_CELLS):
-        ctx.constrainCellToRegion(name, "trace")
-        counts["trace"] += 1
+        constrain(name, "trace")
+    elif name.startswith(SHARED_CELLS + ("core.u_stager.",)) and hard:
+        constrain(name, "shared_hard")
+    elif name.startswith(SHARED_CELLS):
+        constrain(name, "shared")
     elif mode == "quadrants":
         for number, prefix in enumerate(QUADRANTS):
             if name.startswith(prefix):
-                ctx.constrainCellToRegion(name, "branch%d" % number)
-                counts["branch%d" % number] += 1
+                constrain(name, "branch%d%s" % (number, "_hard" if hard else ""))
 
 for region, count in sorted(counts.items()):
     print("floorplan: %d cells in %s" % (count, region))
