@@ -1707,6 +1707,14 @@ change no earlier than the enable hold and no later than the enable setup
 around the next CLKI rising edge. An enable that does not come straight
 from a flip-flop fails the check, because its logic is not timed.
 
+The design uses ten DCCs, one per global network. Only networks 0 to 7
+reach LSR, LUT and EBR clock pins, and five of the nets need them
+(clk_core, clk_usb, clk_sdram_shift, the lms clock and the core reset).
+nextpnr 0.11.1 hands out the networks in its own order and leaves a DCC
+unrouted, with no message, once those eight are taken, so
+``scripts/global_order.py`` gives the nets with such loads to the first
+DCCs in that order before routing and stops the run otherwise.
+
 Model Figures
 =============
 

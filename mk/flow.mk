@@ -14,8 +14,9 @@ PNR_SEEDS   := $(PNR_SEED) 1 3 4
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router router1 \
                --pre-place scripts/floorplan.py --pre-route scripts/global_order.py
 
-# A routed build takes about 6,300 s; a congested placement can keep the
-# router busy for hours, so past this many seconds the run counts as failed.
+# A routed build of the complete design takes 7,500 to 8,300 s; a
+# congested placement can keep the router busy for hours, so past this
+# many seconds the run counts as failed.
 PNR_TIMEOUT := 10800
 
 # core clock and the DCC copies of it, timed against one core period

@@ -207,20 +207,23 @@ def check_enables(probe, budget, out):
     period = budget["period"]
     out.append("")
     out.append("DCC enables (ns)")
-    out.append("%-34s %-12s %8s %8s %8s  %s" % ("DCC", "enable from", "route", "hold", "setup", "result"))
-    for dcc in sorted(probe["dccs"], key=lambda d: d["cell"]):
+    out.append("%-34s %-12s %8s %8s %8s  %s" % ("DCC output net", "enable from", "route", "hold", "setup", "result"))
+    # named by the net, because scripts/global_order.py may move a net to
+    # another DCC cell
+    for dcc in sorted(probe["dccs"], key=lambda d: str(d["pins"]["CLKO"])):
+        label = re.sub(r"^\$glbnet\$", "", dcc["pins"]["CLKO"] or dcc["cell"])[:34]
         enable = dcc["pins"]["CE"]
         if enable is None:
-            out.append("%-34s %-12s  no enable pin in use" % (dcc["cell"][:34], "-"))
+            out.append("%-34s %-12s  no enable pin in use" % (label, "-"))
             continue
         driver = probe["nets"][enable]["driver"]
         if driver is None or driver[2] in ("VCC", "GND") or driver[0].startswith("$PACKER_"):
-            out.append("%-34s %-12s  constant" % (dcc["cell"][:34], "-"))
+            out.append("%-34s %-12s  constant" % (label, "-"))
             continue
         if driver[2] != "TRELLIS_FF" or driver[1] != "Q":
             out.append("%-34s %-12s  NOT FROM A FLOP (%s.%s, %s)" % (
-                dcc["cell"][:34], "-", driver[0], driver[1], driver[2]))
-            failures.append(dcc["cell"])
+                label, "-", driver[0], driver[1], driver[2]))
+            failures.append(label)
             continue
         route = route_to(probe, enable, dcc["cell"], "CE")
         clock_in = route_to(probe, dcc["pins"]["CLKI"], dcc["cell"], "CLKI")
@@ -234,9 +237,9 @@ def check_enables(probe, budget, out):
         setup = period + clock_in - late - budget["ce_setup"]
         ok = hold >= 0 and setup >= 0
         out.append("%-34s %-12s %8.3f %8.3f %8.3f  %s" % (
-            dcc["cell"][:34], re.sub(r"^\$glbnet\$", "", launch_net)[:12], route, hold, setup, "met" if ok else "VIOLATED"))
+            label, re.sub(r"^\$glbnet\$", "", launch_net)[:12], route, hold, setup, "met" if ok else "VIOLATED"))
         if not ok:
-            failures.append(dcc["cell"])
+            failures.append(label)
     return failures
 
 

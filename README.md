@@ -70,7 +70,10 @@ the content of its inputs changes.
 Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
 minutes, empty HOME, no other job on the machine) unless a row says
-otherwise.
+otherwise. `.ci/run` also passed on a clean clone of commit d024eef (44
+top-level tests, 29.3 minutes at the lowest priority while eight place
+and route runs shared the machine, so that time says nothing about the
+20-minute aim).
 
 ### Built
 
@@ -118,9 +121,10 @@ otherwise.
 
 | item | figure | source |
 |---|---|---|
-| place and route of the complete design | not routed: with the estimator and trace capture (73 % of TRELLIS_COMB) router1 stopped converging after 20 minutes on every seed and router2 diverged, with three floorplans; placed estimates clk_core 41 to 45 MHz, link groups 94 to 140 MHz | runs/pnr/2026-12-21-complete/record.md |
+| core clock on the complete design | routed on seeds 2, 1 and 3 of four with the committed floorplan and every other clock met (link groups 139.8 to 175.5 MHz, lms 123.7 to 127.2, usb 132.6 to 137.0, SDRAM shifted clock 169.5 to 181.9 MHz), but clk_core reaches only 44.41 to 45.84 MHz against 49.152; seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, netlist of commit 83cd690 |
+| hold and bounds on the routed complete design | no hold violation reported by nextpnr (analysis shown to run on a planted design); all ten DCC nets routed; the LMS clock's DCC enable met; clk_core to clk_lms misses the hold bound on 51 to 55 of 5,306 paths by up to 0.391 ns with the assumed DCC figures | same record, `make signoff-routed` |
+| bitstream | ecppack packs the configuration of each routed seed (2,168,797 bytes); `make bit` does not run because `make pnr` fails on the core clock | same record |
 | place and route of the main path (no estimator, no trace capture) | every clock met on all four seeds with the quadrant floorplan: core 56.3 to 58.4 MHz, link groups 160.8 to 214.6 MHz, lms 89.7 to 106.6 MHz, usb 122.5 to 136.3 MHz | runs/pnr/2026-12-20-floorplan/record.md, netlist of commit 1012905 |
-| hold, clock-gate enable bounds, bitstream | not checked on a routed complete design; the hold check is shown to run on a planted design, and the edit and constraint checks pass | runs/signoff/README.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
@@ -130,17 +134,23 @@ otherwise.
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **Timing is not closed on the complete design.** With the estimator
-   and trace capture connected the design fills 73 % of the TRELLIS_COMB
-   sites, and neither router finished on any of four seeds with three
-   floorplans (runs/pnr/2026-12-21-complete/record.md). router1 still had
-   116,000 to 255,000 arcs to route when the runs were stopped after up to
-   52 minutes of routing, with its progress slowing, so `make pnr` is not
-   expected to finish within its 10,800 s limit. No hold report, enable
-   bound, cross-domain table or bitstream exists for the complete design.
-   The main path alone meets every clock on four seeds with the same
-   kind of floorplan. Three well-founded attempts have missed, so the
-   target stays open with the placed estimates as its best figures.
+1. **The core clock is not met on the complete design.** With the
+   estimator and trace capture connected (73 % of the TRELLIS_COMB sites)
+   the committed floorplan routes on three of four seeds in 7,555 to
+   8,233 s and meets every other clock, but clk_core reaches 44.41 to
+   45.84 MHz against 49.152 MHz, and seed 4 had 19,600 arcs left after
+   about 8,000 s (runs/pnr/2026-12-21-shared-sites/record.md). The
+   critical path on every seed runs from the core's sample index across
+   the die to branch 2's command compare and back through the stager to
+   the LMS scheduler, with about 16 ns of its 22 ns in routing. Before the
+   shared units' multipliers and RAMs were given central sites, no
+   floorplan routed at all (runs/pnr/2026-12-21-complete/record.md). A
+   floorplan that also holds the branch controls' flip-flops and the
+   sample counters in a wider control box (ctrlsrc in the record) was
+   still routing at the time of this commit. Well over three founded
+   attempts have missed, so the target stays open with 45.84 MHz (seed 2)
+   as its best figure, `make pnr` fails on it and `make bit` does not run.
+   No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
    against the 48,900 LUTs of the unit estimates. Each branch takes about
    9,700 against 6,600, and the estimator with its control about 5,000
@@ -156,7 +166,9 @@ yet built are all here.
    DCC more than clk_core (the divider's DCC is fed from the core clock's
    global). With an assumed 0.6 ns DCC delay, 153 of 2,849 core-to-lms
    endpoints of a routed LMS slice miss the hold bound, worst by 0.40 ns
-   (runs/signoff/README.md). A second always-on DCC for the core flops
+   (runs/signoff/README.md). On the routed complete design 51 to 55 of
+   5,306 core-to-lms paths miss it, worst by 0.391 ns
+   (runs/pnr/2026-12-21-shared-sites/record.md). A second always-on DCC for the core flops
    cannot be added without a second clock input to pim_core, and was not
    tried. nextpnr 0.11.1 also applies the delay between related clocks with
    the wrong sign, so its own hold verdict holds only inside each clock net.
@@ -222,3 +234,12 @@ yet built are all here.
     to 44 top-level tests, eight of them estimator tests of about 19,000
     samples each, because an estimate result lands 16,384 samples after its
     grant.
+19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
+    sixteen global networks to the DCCs in its own order and skips, with no
+    message, a DCC whose net has fabric loads once networks 0 to 7 are
+    taken. With ten DCCs this left the LMS clock and the core reset
+    unrouted in the first routed complete design. scripts/global_order.py
+    moves those nets to the first DCC cells before routing and stops the
+    run if any DCC would still be skipped, and the routed check fails on
+    any unrouted DCC net. A later nextpnr that changes its order is caught
+    by these checks, not handled.
