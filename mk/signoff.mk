@@ -75,7 +75,7 @@ signoff-clocks-planted:
 	    cat $(CLOCKS_BUILD)/planted/bounds.txt; echo "signoff-clocks-planted: planted copy passed"; exit 1; fi
 	@grep -E "^    hold .* lms_direct_" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: direct core-to-lms flop not reported"; exit 1; }
-	@grep -E "^gate.gate .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
+	@grep -E "^clk_gated .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: enable through a LUT not reported"; exit 1; }
 
 # The LMS engine routed between core registers on the real clocks, outside
