@@ -8,9 +8,11 @@ The checks of `mk/signoff.mk` were run on commit 04d0f38 (the LMS slice
 on d857771) with nextpnr 0.11.1 and Yosys 0.69. `make signoff-test` (CI) takes about 25 s after
 synthesis: the planted hold design, the clock-bound designs and the
 constraint check. The netlist-edit check takes 5 s and its planted run
-40 s. The routed check (`make signoff-routed`) could not be run on the
-whole design, because no routed run with its routed netlist and a
-detailed timing report exists yet.
+40 s. The routed check (`make signoff-routed`) was later run on three routed
+seeds of the complete design; its results are in
+../pnr/2026-12-21-shared-sites/record.md, section 5. On its first routed
+run it found the LMS clock and the core reset unrouted (section 4 there),
+which led to scripts/global_order.py.
 
 ## 1. Hold
 
