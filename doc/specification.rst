@@ -1564,8 +1564,9 @@ placement, in tile columns and rows of the 126 by 95 tile grid.
 =======================================  ===========  ========  ============================================
 Cells                                    Columns      Rows      Reason
 =======================================  ===========  ========  ============================================
-Branch controls, stager, register file,  49 to 76     35 to 58  command compare and bypass rule feed the
-LMS scheduler                                                   LMS scheduler in the tick cycle
+Branch controls, stager, register file,  46 to 79     32 to 61  command compare and bypass rule feed the
+LMS scheduler, sample counters                                  LMS scheduler in the tick cycle, and the
+                                                                sample index reaches every command compare
 LMS engine and estimator logic           38 to 88     26 to 68  read all four branches
 LMS, estimator and stager multipliers    40 to 86     34 to 46  DSP row 34 and EBR row 46 at the centre
 and RAMs
@@ -1579,7 +1580,10 @@ Branch 2 multipliers and RAMs            87 to 125    1 to 47   as branch 0, on 
 Trace writer and SDRAM controller        30 to 95     1 to 12   between SDRAM banks 0 and 1
 =======================================  ===========  ========  ============================================
 
-The multipliers and RAMs of branches 1 and 3 stay in their quadrants,
+Synthesis names much of a branch control's logic after the branch, so
+the control box takes every flip-flop whose source is pim_br_ctrl.sv as
+well as the cells named after the controls. The multipliers and RAMs of
+branches 1 and 3 stay in their quadrants,
 whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
 site regions the LMS engine and the estimator take whatever DSP and EBR
 sites the branches leave and spread across the die. The link groups and

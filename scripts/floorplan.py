@@ -18,7 +18,7 @@
 import os
 
 # columns x0..x1, rows y0..y1 (126 by 95 tiles)
-CONTROL_BOX = (49, 35, 76, 58)
+CONTROL_BOX = (46, 32, 79, 61)
 
 CONTROL_CELLS = (
     "core.g_branch[0].u_branch.u_ctrl.",
@@ -28,7 +28,13 @@ CONTROL_CELLS = (
     "core.u_lms_sched.",
     "core.u_stager.",
     "core.u_regs.",
+    "core.datapath_",
+    "core.sample_index",
 )
+
+# Synthesis names much of a branch control's logic after the branch, so
+# its flops are also found by their source file.
+CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
 
 # shared units around the control box, their DSP and EBR sites in the middle
 SHARED_BOX  = (38, 26, 88, 68)
@@ -81,9 +87,17 @@ def constrain(name, region):
     counts[region] += 1
 
 
+def source(cell):
+    try:
+        return str(cell.attrs["src"]).split("|")[0]
+    except KeyError:
+        return ""
+
+
 for name, cell in ctx.cells:
     hard = cell.type in HARD_TYPES
-    if name.startswith(CONTROL_CELLS) and not hard:
+    control_flop = cell.type == "TRELLIS_FF" and source(cell).startswith(CONTROL_SOURCE)
+    if (name.startswith(CONTROL_CELLS) or control_flop) and not hard:
         constrain(name, "control")
     elif name.startswith(TRACE_CELLS):
         constrain(name, "trace")
