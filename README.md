@@ -116,15 +116,17 @@ and route runs shared the machine, so that time says nothing about the
 | out-of-context timing, branch with T1' (66 MHz) | 78.9 MHz | runs/ooc/branch.md |
 | out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
 | device fit | 61,334 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 10 DCCA, 3 PLL, 4 CLKDIVF | `make pack`, commit a444c59 |
+| every clock on the complete design, committed seed and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
+| global clock networks | all ten DCC nets routed on every routed seed; the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
+| DCC enable of the LMS clock | setup 12.97 to 13.51 ns, hold 1.17 to 1.70 ns on the routed seeds, with assumed DCC enable figures | same record |
+| bitstream | ecppack packs the configuration of seeds 2 and 3 (2,168,797 bytes each) | same record |
 
 ### Open
 
 | item | figure | source |
 |---|---|---|
-| core clock on the complete design | routed on seeds 2, 1 and 3 of four with the committed floorplan and every other clock met (link groups 139.8 to 175.5 MHz, lms 123.7 to 127.2, usb 132.6 to 137.0, SDRAM shifted clock 169.5 to 181.9 MHz), but clk_core reaches only 44.41 to 45.84 MHz against 49.152; seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, netlist of commit 83cd690 |
-| hold and bounds on the routed complete design | no hold violation reported by nextpnr (analysis shown to run on a planted design); all ten DCC nets routed; the LMS clock's DCC enable met; clk_core to clk_lms misses the hold bound on 51 to 55 of 5,306 paths by up to 0.391 ns with the assumed DCC figures | same record, `make signoff-routed` |
-| bitstream | ecppack packs the configuration of each routed seed (2,168,797 bytes); `make bit` does not run because `make pnr` fails on the core clock | same record |
-| place and route of the main path (no estimator, no trace capture) | every clock met on all four seeds with the quadrant floorplan: core 56.3 to 58.4 MHz, link groups 160.8 to 214.6 MHz, lms 89.7 to 106.6 MHz, usb 122.5 to 136.3 MHz | runs/pnr/2026-12-20-floorplan/record.md, netlist of commit 1012905 |
+| core to lms hold on the routed complete design | nextpnr reports no hold violation (analysis shown to run on a planted design), but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, `make signoff-routed` |
+| `make pnr` from a clean checkout | not run after the committed floorplan and global order; the recorded runs used its flags and scripts byte for byte on the netlist make synth writes | same record, section 6 |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
@@ -134,23 +136,17 @@ and route runs shared the machine, so that time says nothing about the
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **The core clock is not met on the complete design.** With the
-   estimator and trace capture connected (73 % of the TRELLIS_COMB sites)
-   the committed floorplan routes on three of four seeds in 7,555 to
-   8,233 s and meets every other clock, but clk_core reaches 44.41 to
-   45.84 MHz against 49.152 MHz, and seed 4 had 19,600 arcs left after
-   about 8,000 s (runs/pnr/2026-12-21-shared-sites/record.md). The
-   critical path on every seed runs from the core's sample index across
-   the die to branch 2's command compare and back through the stager to
-   the LMS scheduler, with about 16 ns of its 22 ns in routing. Before the
-   shared units' multipliers and RAMs were given central sites, no
-   floorplan routed at all (runs/pnr/2026-12-21-complete/record.md). A
-   floorplan that also holds the branch controls' flip-flops and the
-   sample counters in a wider control box (ctrlsrc in the record) was
-   still routing at the time of this commit. Well over three founded
-   attempts have missed, so the target stays open with 45.84 MHz (seed 2)
-   as its best figure, `make pnr` fails on it and `make bit` does not run.
-   No file under rtl/core changed for timing.
+1. **Timing closure of the complete design is thin.** With the estimator
+   and trace capture connected (73 % of the TRELLIS_COMB sites) the
+   committed floorplan meets every clock on seeds 2 and 3, but the RX group
+   clock has only 1.2 to 2.4 MHz of margin and the core clock 2.0 to
+   2.4 MHz. Seed 1 misses the RX group clock (128.57 MHz, a reset flag
+   placed across the die from the RX bank) and seed 4 did not finish
+   routing in 9,454 s. A run takes 2.6 to 2.9 hours of wall time, under
+   the 4-hour limit of `make pnr` (runs/pnr/2026-12-21-shared-sites/record.md).
+   `make pnr` and `make bit` were not run from a clean checkout after the
+   floorplan was committed; the recorded runs used the same flags and
+   scripts on the same netlist. No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
    against the 48,900 LUTs of the unit estimates. Each branch takes about
    9,700 against 6,600, and the estimator with its control about 5,000
@@ -166,8 +162,8 @@ yet built are all here.
    DCC more than clk_core (the divider's DCC is fed from the core clock's
    global). With an assumed 0.6 ns DCC delay, 153 of 2,849 core-to-lms
    endpoints of a routed LMS slice miss the hold bound, worst by 0.40 ns
-   (runs/signoff/README.md). On the routed complete design 51 to 55 of
-   5,306 core-to-lms paths miss it, worst by 0.391 ns
+   (runs/signoff/README.md). On the routed complete design 29 and 33 of
+   5,306 core-to-lms paths miss it, worst by 0.402 ns (seeds 2 and 3)
    (runs/pnr/2026-12-21-shared-sites/record.md). A second always-on DCC for the core flops
    cannot be added without a second clock input to pim_core, and was not
    tried. nextpnr 0.11.1 also applies the delay between related clocks with

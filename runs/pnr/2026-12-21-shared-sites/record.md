@@ -6,7 +6,9 @@ sha1 c65e8c50e73d, rtl/core digest 37842e04da00 as in
 floorplans, each chosen from the reports of the run before. The first
 floorplan that routed is described in section 3, the global network fault
 it exposed in section 4 and the runs with that fault fixed in section 5.
-No file under rtl/core changed.
+With the committed floorplan the design meets every clock on seed 2 (the
+committed seed) and seed 3, misses the RX group clock on seed 1 and did
+not finish routing on seed 4. No file under rtl/core changed.
 
 ## 1. Commands
 
@@ -132,9 +134,10 @@ DCC nets, for example on seed 2:
     global_order:   $gbuf$links.rx_group[0].port.clk_link    rst_core_n    4
 
 The routed Fmax of each clock of the centre floorplan is listed below in
-MHz. The placement is the same as in section 4 for the same seed.
+MHz. The placement is the same as in section 4 for the same seed. This
+floorplan is no longer the committed one.
 
-| Clock                  | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+| Clock                  | Target | Seed 2             | Seed 1 | Seed 3 | Seed 4 |
 |------------------------|--------|--------------------|--------|--------|--------|
 | clk_core               | 49.15  | 45.84              | 44.41  | 44.75  | not routed |
 | core.clk_lms           | 49.15  | 123.67             | 124.30 | 127.16 | - |
@@ -174,6 +177,8 @@ to branch 2's command compare at about (76,22).
   reset's DCC enable is constant.
 
 The check ends with `clock_bounds: FAIL: clk_core -> core.clk_lms`.
+The ctrlsrc runs below took up to 10,413 s of wall time, so the time limit
+of make pnr was raised from 10,800 to 14,400 s.
 ecppack packed the configuration of each of the three seeds
 (2,168,797 bytes). The asynchronous crossings in the summary of
 scripts/pnr_report.py all start at synchronizers or at quasi-static
@@ -182,23 +187,81 @@ registers, for example:
     clk_usb -> clk_core        2.30  asynchronous
         host.crossing.usb_state_... -> resets.core_sync.stage_TRELLIS_FF_Q
 
-Seed 4 still had 19,614 arcs to route after 7,958 s of routing and was
-stopped. The ctrlsrc runs were still routing when this record was
-written (seed 2 with under 600 arcs left after 7,849 s, seeds 1, 3 and 4
-with 16,000 to 32,000); their placed clk_core estimates were 43.5 to
-44.9 MHz against 37.1 to 40.3 MHz for the centre floorplan.
+Seed 4 still had 19,331 arcs to route after 8,224 s of routing and was
+stopped.
 
-The placement of seed 2 of section 4 is shown in placement_centre_s2.png
-(scripts/place_png.py, branches in four shades of red, link groups in
-blue, host bridge in green).
+The ctrlsrc floorplan (committed in 1be087c as scripts/floorplan.py, sha1
+90a9c88ebbae) brings the sample counters and the branch controls' flip-flops into the
+control box. Its seed 2 meets every clock. The routed Fmax of each clock
+is listed below in MHz.
+
+| Clock                  | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|------------------------|--------|--------------------|--------|--------|--------|
+| clk_core               | 49.15  | 51.14              | 52.14 | 51.58 | not routed |
+| core.clk_lms           | 49.15  | 122.29             | 121.26 | 107.03 | - |
+| rx_group[0] (TXA)      | 138.27 | 168.04             | 176.90 | 173.91 | - |
+| rx_group[1] (TXB)      | 138.27 | 166.42             | 179.66 | 169.78 | - |
+| rx_group[2] (RX)       | 138.27 | 140.63             | 128.57 | 139.43 | - |
+| out_port (OUT)         | 138.27 | 165.02             | 171.85 | 157.70 | - |
+| clk_usb                | 60.00  | 139.51             | 139.47 | 129.10 | - |
+| clk_sdram_shift        | 122.88 | 182.95             | 180.47 | 188.25 | - |
+| clk_sdram              | 122.88 | 1282.05            | 1406.47 | 1282.05 | - |
+| wall time              |        | 9,217 s            | 10,413 s | 9,806 s | - |
+
+nextpnr exits with status 0 on seeds 2 and 3, with no hold line. The core
+clock's critical path now starts inside the control box and has 6.47 ns
+of logic and 13.09 ns of routing (19.56 ns against 20.35 ns):
+
+    Info:    routing  1.78  2.18 Net trace_index[1] (62,54) -> (73,44)
+    Info:    routing  1.32 13.44 Net core.lms_block_ok[2] (65,44) -> (56,54)
+    Info:    routing  1.25 16.06 Net core.u_lms_sched.commit_now (56,55) -> (66,48)
+    Info: 6.47 ns logic, 13.09 ns routing
+
+`make signoff-routed` on seed 2: no hold line, all ten DCC nets routed,
+clk_lms to clk_core met (hold 0.205 ns), the LMS clock's DCC enable met
+(route 1.639 ns, hold 1.169 ns, setup 13.506 ns), and clk_core to
+clk_lms missing the assumed-figure hold bound on 29 of 5,306 paths by up
+to 0.395 ns (known issue 4 of the README). ecppack packed its
+configuration (2,168,797 bytes). The RX group meets its clock by 2.4 MHz
+only.
+
+Seed 3 meets every clock too (critical path 6.55 ns of logic and
+12.84 ns of routing). `make signoff-routed` on it gives the same picture:
+no hold line, all DCC nets routed, the enable met (hold 1.703 ns, setup
+12.972 ns), clk_lms to clk_core met, and clk_core to clk_lms missing the
+assumed-figure bound on 33 paths by up to 0.402 ns. Its configuration
+packs as well. The RX group has 1.2 MHz of margin on seed 3.
+
+Seed 1 meets the core clock (52.14 MHz) and every other clock but the RX
+group, 128.57 MHz against 138.27. Its critical path is one net: the
+group's link-reset flag, placed at (64,20) near the top centre, fans out
+to the bit aligner beside the RX bank at (5,84):
+
+    Info:    routing  6.07  7.49 Net link_in_reset[2] (64,20) -> (5,84)
+    Info: 0.86 ns logic, 6.92 ns routing
+
+The flag also feeds the host status and the trace trigger, which pull it
+towards the centre. A register copy of the flag for the aligner in the
+shell, or a region for the group's control, would remove the path; neither
+was tried. Seed 4 still had 25,143 arcs to route after 9,454 s and was
+stopped. So the committed seed and seed 3 meet every clock, seed 1 misses
+one and seed 4 did not route.
+
+The placements of seed 2 are shown in placement_centre_s2.png (centre,
+section 4) and placement_ctrlsrc_s2.png (ctrlsrc), drawn by
+scripts/place_png.py with the branches in four shades of red, the link
+groups in blue and the host bridge in green.
 
 ## 6. Not checked
 
-The core clock is not met on any seed, so the flow's pnr target fails
-and `make bit` does not run from it. The bitstreams above were packed by
-hand from each run's configuration. The clk_core to clk_lms hold bound
-rests on assumed DCC figures and misses. Seed 4 did not finish routing.
-make pnr itself was not run after the floorplan and the global order
-were committed, so these runs stand for it: they used its flags and
-scripts byte for byte on the netlist that make synth writes at commit
-83cd690 and later.
+make pnr itself was not run from a clean checkout after the floorplan
+and the global order were committed. The runs above used its flags and
+scripts byte for byte (floorplan sha1 90a9c88ebbae, global order sha1
+9392183a2d26) on the netlist that make synth writes at commit 83cd690 and
+later (sha1 c65e8c50e73d), and nextpnr gave the same placement for the
+same inputs in sections 4 and 5, so make pnr is expected to reproduce
+seed 2. The bitstreams were packed by hand with ecppack from each run's
+configuration, not by make bit. The clk_core to clk_lms hold bound rests
+on assumed DCC figures and misses on every routed seed. The RX group's
+margin is 1.2 to 2.4 MHz on seeds 2 and 3, and seed 1 misses it. The
+routed netlist was not simulated.
