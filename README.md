@@ -46,14 +46,15 @@ the model's tests, the unit tests of every area and the planted-fault
 checks, runs the top-level testbench against the model, synthesizes the
 whole design with `synth_ecp5`, proves the flow's netlist edit equivalent,
 packs the design for the device with `nextpnr-ecp5 --pack-only` and checks
-the constraints as nextpnr read them, and shows on a planted design that
-nextpnr's hold analysis runs. The full-size runs are outside CI:
+the constraints as nextpnr read them, and shows on planted designs that
+nextpnr's hold analysis runs and that a DCC skipped by its global router
+is caught. The full-size runs are outside CI:
 
 | target | what it does |
 |---|---|
 | `make pnr`, `make bit` | place and route on the committed seed, no allow-fail option, then ecppack |
 | `make pnr-seeds` | place and route on four seeds side by side |
-| `make signoff-routed`, `make signoff-seeds` | hold report check and bounds of the core-derived clocks and clock-gate enables on routed runs |
+| `make signoff-routed`, `make signoff-seeds` | hold report check, every DCC net routed, bounds of the core-derived clocks and clock-gate enables on routed runs |
 | `make model` | Murphi model of the credit and relock protocol (rumur) |
 | `make model-figures` | long model runs that write the suppression figures |
 | `make tb-long` | full-length top-level runs, trace capture of ten streams over one refresh period |
