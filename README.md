@@ -71,10 +71,12 @@ the content of its inputs changes.
 Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
 minutes, empty HOME, no other job on the machine) unless a row says
-otherwise. `.ci/run` also passed on a clean clone of commit d024eef (44
-top-level tests, 29.3 minutes at the lowest priority while eight place
-and route runs shared the machine, so that time says nothing about the
-20-minute aim).
+otherwise. `.ci/run` also passed on clean clones of commits d024eef and
+cf92ade (44 top-level tests each, 29.3 and 26.3 minutes at the lowest
+priority while place and route runs shared the machine, so those times
+say nothing about the 20-minute aim). The later commits change documents,
+run records, the floorplan and the place-and-route time limit, none of
+which CI reads.
 
 ### Built
 
