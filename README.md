@@ -74,9 +74,9 @@ minutes, empty HOME, no other job on the machine) unless a row says
 otherwise. `.ci/run` also passed on clean clones of commits d024eef and
 cf92ade (44 top-level tests each, 29.3 and 26.3 minutes at the lowest
 priority while place and route runs shared the machine, so those times
-say nothing about the 20-minute aim). The later commits change documents,
-run records, the floorplan and the place-and-route time limit, none of
-which CI reads.
+say nothing about the 20-minute aim). The later commits change documents
+(their check, `make docs-check`, passes on the last commit), run records,
+the floorplan and the place-and-route time limit, which CI does not read.
 
 ### Built
 
