@@ -14,10 +14,11 @@ PNR_SEEDS   := $(PNR_SEED) 1 3 4
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router router1 \
                --pre-place scripts/floorplan.py --pre-route scripts/global_order.py
 
-# A routed build of the complete design takes 9,200 to 10,400 s; a
+# A routed build of the complete design takes 9,200 to 10,400 s on a
+# machine of its own and up to about 14,400 s beside other runs; a
 # congested placement can keep the router busy for longer, so past this
 # many seconds the run counts as failed.
-PNR_TIMEOUT := 14400
+PNR_TIMEOUT := 18000
 
 # core clock and the DCC copies of it, timed against one core period
 CORE_CLOCKS := clk_core,core.clk_lms

@@ -76,7 +76,8 @@ cf92ade (44 top-level tests each, 29.3 and 26.3 minutes at the lowest
 priority while place and route runs shared the machine, so those times
 say nothing about the 20-minute aim). The later commits change documents
 (their check, `make docs-check`, passes on the last commit), run records,
-the floorplan and the place-and-route time limit, which CI does not read.
+the floorplan and the place-and-route time limit, which no CI target
+uses. The place-and-route figures name their run records and commits.
 
 ### Built
 
@@ -120,16 +121,16 @@ the floorplan and the place-and-route time limit, which CI does not read.
 | out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
 | device fit | 61,334 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 10 DCCA, 3 PLL, 4 CLKDIVF | `make pack`, commit a444c59 |
 | every clock on the complete design, committed seed and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
+| `make pnr` and `make bit` from a clean checkout | seed 2 routed in 13,823 s with every Fmax above equal, configuration packed (2,168,797 bytes); `make pnr-seeds` reproduced seed 3 the same way | runs/pnr/2026-12-21-clean-checkout/record.md, commit 2819e85 |
 | global clock networks | all ten DCC nets routed on every routed seed; the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
 | DCC enable of the LMS clock | setup 12.97 to 13.51 ns, hold 1.17 to 1.70 ns on the routed seeds, with assumed DCC enable figures | same record |
-| bitstream | ecppack packs the configuration of seeds 2 and 3 (2,168,797 bytes each) | same record |
+| bitstream | ecppack packs the configuration of seeds 2 and 3 (2,168,797 bytes each), and `make bit` that of `make pnr` | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 
 ### Open
 
 | item | figure | source |
 |---|---|---|
-| core to lms hold on the routed complete design | nextpnr reports no hold violation (analysis shown to run on a planted design), but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, `make signoff-routed` |
-| `make pnr` from a clean checkout | not run after the committed floorplan and global order; the recorded runs used its flags and scripts byte for byte on the netlist make synth writes | same record, section 6 |
+| core to lms hold on the routed complete design | nextpnr reports no hold violation (analysis shown to run on a planted design), but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3, again on the clean-checkout runs) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md, `make signoff-routed` |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
@@ -145,11 +146,16 @@ yet built are all here.
    clock has only 1.2 to 2.4 MHz of margin and the core clock 2.0 to
    2.4 MHz. Seed 1 misses the RX group clock (128.57 MHz, a reset flag
    placed across the die from the RX bank) and seed 4 did not finish
-   routing in 9,454 s. A run takes 2.6 to 2.9 hours of wall time, under
-   the 4-hour limit of `make pnr` (runs/pnr/2026-12-21-shared-sites/record.md).
-   `make pnr` and `make bit` were not run from a clean checkout after the
-   floorplan was committed; the recorded runs used the same flags and
-   scripts on the same netlist. No file under rtl/core changed for timing.
+   routing in 9,454 s. A run takes 2.6 to 2.9 hours of wall time on a
+   machine of its own (runs/pnr/2026-12-21-shared-sites/record.md) and
+   3.8 to 4.0 hours beside 16 other runs: `make pnr` from a clean checkout
+   reproduced seed 2 in 13,823 s and seed 3 finished within about a
+   minute of the 14,400 s limit, while seeds 1 and 4 were stopped by it
+   (runs/pnr/2026-12-21-clean-checkout/record.md). The limit was raised
+   to 18,000 s. One flop per unit for each receive group's link reset
+   raised the RX group's placed estimate by 17 to 29 MHz, but six of eight
+   runs with it never left nextpnr's strict legalisation, so it was
+   dropped. No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
    against the 48,900 LUTs of the unit estimates. Each branch takes about
    9,700 against 6,600, and the estimator with its control about 5,000
@@ -168,8 +174,14 @@ yet built are all here.
    (runs/signoff/README.md). On the routed complete design 29 and 33 of
    5,306 core-to-lms paths miss it, worst by 0.402 ns (seeds 2 and 3)
    (runs/pnr/2026-12-21-shared-sites/record.md). A second always-on DCC for the core flops
-   cannot be added without a second clock input to pim_core, and was not
-   tried. nextpnr 0.11.1 also applies the delay between related clocks with
+   cannot be added without a second clock input to pim_core. Feeding the
+   LMS clock's DCC from the input of an always-enabled core-clock DCC
+   instead (a shell DCC and a netlist edit, so both copies pass one DCC)
+   met the bound on the routed LMS slice with 0.1 ns to spare, but on the
+   complete design it lowered the placed core clock estimate to 39.8 to
+   42.7 MHz on five seeds and none of them finished routing beside the
+   other runs, so it is not in the design
+   (runs/pnr/2026-12-21-clean-checkout/record.md, section 4). nextpnr 0.11.1 also applies the delay between related clocks with
    the wrong sign, so its own hold verdict holds only inside each clock net.
 5. **Suppression with four-times-faster drift misses on one branch:** im3
    branch 0 worst window 24.1 dB, im3im5 branch 2 25.0 dB with no margin
