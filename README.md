@@ -179,8 +179,8 @@ yet built are all here.
    instead (a shell DCC and a netlist edit, so both copies pass one DCC)
    met the bound on the routed LMS slice with 0.1 ns to spare, but on the
    complete design it lowered the placed core clock estimate to 39.8 to
-   42.7 MHz on five seeds and none of them finished routing beside the
-   other runs, so it is not in the design
+   42.7 MHz on five seeds, and their routing stalled with 31,500 to
+   55,700 arcs left after about 9,500 s, so it is not in the design
    (runs/pnr/2026-12-21-clean-checkout/record.md, section 4). nextpnr 0.11.1 also applies the delay between related clocks with
    the wrong sign, so its own hold verdict holds only inside each clock net.
 5. **Suppression with four-times-faster drift misses on one branch:** im3

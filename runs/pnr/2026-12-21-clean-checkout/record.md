@@ -143,8 +143,22 @@ would have replaced a flow that closes with one that is not shown to.
 
 ## 5. How the runs with the clock edit ended
 
-The five runs were still routing when the sections above were written,
-with the 14,400 s limit of make pnr at that time.
+The five runs were stopped by hand after 9,466 to 9,686 s of routing,
+with make pnr's limit still 54 minutes away. Their arc counts had stopped
+falling: over the last 20 minutes seed 4 went from 32,236 to 31,531 arcs
+left and the others by 4,200 to 4,800, where the committed netlist's
+make pnr went from 32,317 to 19,594 over its corresponding half hour.
+
+| | Seed 2 (make pnr) | Seed 1 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|
+| routing time when stopped | 9,551 s | 9,686 s | 9,667 s | 9,466 s | 9,468 s |
+| arcs left | 53,199 | 41,668 | 50,259 | 31,531 | 55,727 |
+| final placer wirelength | 548,417 | 548,220 | 543,524 | 543,706 | 551,152 |
+
+The placer's wirelength was within 2 % of the committed netlist's
+(540,340 on seed 2), so the congestion that held the router is not read
+from the wirelength. Where it lay was not examined: the runs wrote no
+routed result to draw.
 
 ## 6. Not checked
 
