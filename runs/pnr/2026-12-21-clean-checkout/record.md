@@ -144,10 +144,11 @@ would have replaced a flow that closes with one that is not shown to.
 ## 5. How the runs with the clock edit ended
 
 The five runs were stopped by hand after 9,466 to 9,686 s of routing,
-with make pnr's limit still 54 minutes away. Their arc counts had stopped
-falling: over the last 20 minutes seed 4 went from 32,236 to 31,531 arcs
-left and the others by 4,200 to 4,800, where the committed netlist's
-make pnr went from 32,317 to 19,594 over its corresponding half hour.
+with make pnr's limit still about 53 minutes away. Their arc counts had
+almost stopped falling: over the last 21 minutes seed 4 went from 32,236
+to 31,531 arcs left and the others fell by 2,600 to 4,800, where the
+committed netlist's make pnr went from 32,317 to 19,594 in 26 minutes at
+a like stage (8,465 to 10,004 s of routing).
 
 | | Seed 2 (make pnr) | Seed 1 | Seed 3 | Seed 4 | Seed 5 |
 |---|---|---|---|---|---|
