@@ -71,8 +71,10 @@ the content of its inputs changes.
 Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
 minutes, empty HOME, no other job on the machine) unless a row says
-otherwise. `.ci/run` also passed on clean clones of commits d024eef and
-cf92ade (44 top-level tests each, 29.3 and 26.3 minutes at the lowest
+otherwise. `.ci/run` also passed on clean clones of commits d024eef,
+cf92ade and 4bbd80d (44 top-level tests each; the last took 40.8 minutes
+at the lowest priority, beside five place-and-route runs for its first
+21 minutes; the others 29.3 and 26.3 minutes at the lowest
 priority while place and route runs shared the machine, so those times
 say nothing about the 20-minute aim). The later commits change documents
 (their check, `make docs-check`, passes on the last commit), run records,
