@@ -109,6 +109,7 @@ netlist-synth:
 	    echo "yosys: synthesis script of make synth, log in $(NETLIST_BUILD)/synth.log" && \
 	    yosys -q -l $(NETLIST_BUILD)/synth.log -p "$(NETLIST_SCRIPT)" && \
 	    $(PYTHON) scripts/absorb_lsr_inverters.py $(NETLIST_BUILD)/alavus.json && \
+	    $(PYTHON) scripts/clock_enable_edit.py $(NETLIST_BUILD)/alavus.json && \
 	    yosys -q -p "read_json $(NETLIST_BUILD)/alavus.json; write_verilog -noattr $(NETLIST)" && \
 	    $(STAGE) write $(NETLIST_BUILD)/synth.hash --tag $(NETLIST_TAG) $(SYNTH_INPUTS); \
 	fi

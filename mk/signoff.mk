@@ -137,7 +137,7 @@ signoff-routed: signoff-hold-planted
 	if CLOCK_PROBE_OUT=$(ROUTED_BUILD)/probe.json nextpnr-ecp5 $(PNR_FLAGS) --json $(ROUTED)/alavus_routed.json \
 	       --lpf $(LPF) --run scripts/clock_probe.py --log $(ROUTED_BUILD)/probe.log -q; then \
 	    $(PYTHON) scripts/clock_bounds.py $(ROUTED)/pnr_report.json $(ROUTED_BUILD)/probe.json \
-	        --core $(CORE_CLOCK) --derived $(DERIVED_CLOCKS) --out $(ROUTED_BUILD)/bounds.txt || status=1; \
+	        --core $(CORE_CLOCK) --derived "$(DERIVED_CLOCKS)" --out $(ROUTED_BUILD)/bounds.txt || status=1; \
 	else echo "signoff-routed: clock probe failed on $(ROUTED)/alavus_routed.json"; status=1; fi; \
 	exit $$status
 
@@ -169,20 +169,23 @@ signoff-constraints: $(if $(SIGNOFF_NETLIST),,synth)
 # ============================================================================
 
 # The synthesized netlist as yosys wrote it, kept by make synth before the
-# LSR edit, against the edited one. About 10 s on the whole design.
+# LSR edit, against the netlist after that edit (kept before the clock
+# enable edit). About 10 s on the whole design.
 NETLIST_BEFORE ?= $(FLOW)/alavus_synth.json
+NETLIST_LSR    ?= $(FLOW)/alavus_lsr.json
 EDIT_BUILD     := $(SIGNOFF)/netlist_edit
 EDIT_CHECK      = $(PYTHON) scripts/netlist_edit_check.py
 
 signoff-netlist-edit: synth
 	@test -f $(NETLIST_BEFORE) || { echo "signoff-netlist-edit: $(NETLIST_BEFORE) missing, make synth must keep it"; exit 1; }
+	@test -f $(NETLIST_LSR) || { echo "signoff-netlist-edit: $(NETLIST_LSR) missing, make synth must keep it"; exit 1; }
 	@rm -rf $(EDIT_BUILD)/proof && mkdir -p $(EDIT_BUILD)
-	$(EDIT_CHECK) check $(NETLIST_BEFORE) $(FLOW)/alavus.json --work $(EDIT_BUILD)/proof --yosys-share $(YOSYS_DATDIR)
+	$(EDIT_CHECK) check $(NETLIST_BEFORE) $(NETLIST_LSR) --work $(EDIT_BUILD)/proof --yosys-share $(YOSYS_DATDIR)
 
 # wrong edits planted in copies of the edited netlist must each fail
 signoff-netlist-edit-planted: signoff-netlist-edit
 	@for fault in polarity source dangling; do \
-	    $(EDIT_CHECK) plant $(NETLIST_BEFORE) $(FLOW)/alavus.json $(EDIT_BUILD)/$$fault.json --fault $$fault || exit 1; \
+	    $(EDIT_CHECK) plant $(NETLIST_BEFORE) $(NETLIST_LSR) $(EDIT_BUILD)/$$fault.json --fault $$fault || exit 1; \
 	    if $(EDIT_CHECK) check $(NETLIST_BEFORE) $(EDIT_BUILD)/$$fault.json --work $(EDIT_BUILD)/$$fault \
 	          --yosys-share $(YOSYS_DATDIR) > $(EDIT_BUILD)/$$fault.log; then \
 	        echo "signoff-netlist-edit-planted: $$fault edit passed"; exit 1; fi; \
