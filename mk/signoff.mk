@@ -49,7 +49,8 @@ signoff-hold-planted:
 # A small routed design with PLL A, the divide-by-two and a clock gate from
 # the FPGA cell bodies. The clean copy must meet every bound; the planted
 # copy adds a core flop straight into an lms flop and an enable through a
-# LUT, and both must be reported.
+# LUT, and both must be reported, as must the clean copy checked with one
+# DCC copy left out.
 CLOCKS_BUILD := $(SIGNOFF)/clocks
 CLOCKS_RTL   := rtl/shell/shell_clocks.sv rtl/cells/fpga/cell_clkdiv2.sv rtl/cells/fpga/cell_clkgate.sv
 
@@ -77,6 +78,10 @@ signoff-clocks-planted:
 	  || { echo "signoff-clocks-planted: direct core-to-lms flop not reported"; exit 1; }
 	@grep -E "^clk_gated .*NOT FROM A FLOP" $(CLOCKS_BUILD)/planted/bounds.txt \
 	  || { echo "signoff-clocks-planted: enable through a LUT not reported"; exit 1; }
+	@if $(call CLOCK_BOUNDS,$(CLOCKS_BUILD)/clean,clk_lms) > $(CLOCKS_BUILD)/clean/undeclared.txt; then \
+	    echo "signoff-clocks-planted: a DCC copy left out of --derived passed"; exit 1; fi
+	@grep "not named in --derived: clk_gated" $(CLOCKS_BUILD)/clean/undeclared.txt \
+	  || { echo "signoff-clocks-planted: undeclared DCC copy not reported"; exit 1; }
 
 # The LMS engine routed between core registers on the real clocks, outside
 # CI (about 2 minutes): the crossing bound on real engine inputs.

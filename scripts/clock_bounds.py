@@ -202,6 +202,16 @@ def check_crossings(report, probe, budget, core, derived, out):
     return failures
 
 
+def check_copies(probe, core, derived):
+    """Every DCC fed from the core clock's global must be bounded."""
+    core_net = net_named(probe, core)
+    named = {net_named(probe, clock) for clock in derived}
+    loose = [dcc["pins"]["CLKO"] for dcc in probe["dccs"]
+             if dcc["pins"]["CLKI"] == core_net and dcc["pins"]["CLKO"] not in named]
+    if loose:
+        raise CheckError("DCC copies of %s not named in --derived: %s" % (core, ", ".join(loose)))
+
+
 def check_enables(probe, budget, out):
     failures = []
     period = budget["period"]
@@ -296,6 +306,7 @@ def main():
         failures = check_dcc_nets(probe, out)
         if failures:
             raise CheckError(", ".join(failures))
+        check_copies(probe, args.core, derived)
         failures += check_crossings(report, probe, budget, args.core, derived, out)
         failures += check_enables(probe, budget, out)
     except (OSError, ValueError, KeyError, CheckError) as error:

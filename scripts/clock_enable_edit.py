@@ -112,6 +112,7 @@ def edit(top, dcc_name):
             continue
         params = cell["parameters"]
         conns = cell["connections"]
+        directions = cell["port_directions"]
         if cell["type"] == "TRELLIS_FF":
             if pins != ["CLK"] or text(params.get("CLKMUX", "CLK")) != "CLK":
                 raise EditError("%s uses the divided clock on %s" % (name, "/".join(pins)))
@@ -120,6 +121,7 @@ def edit(top, dcc_name):
             if mux in ("1", "CE", "INV"):
                 source = "1" if mux == "1" else conns["CE"][0]
                 conns["CE"] = [gated_signal(source, mux == "INV")]
+                directions["CE"] = "input"
                 params["CEMUX"] = "CE"
             elif mux != "0":
                 raise EditError("%s: CEMUX %r" % (name, mux))
@@ -130,6 +132,7 @@ def edit(top, dcc_name):
                 if lsr_mux not in ("LSR", "INV"):
                     raise EditError("%s: LSRMUX %r" % (name, lsr_mux))
                 conns["LSR"] = [gated_signal(lsr, lsr_mux == "INV")]
+                directions["LSR"] = "input"
                 params["LSRMUX"] = "LSR"
                 counts["synchronous resets"] += 1
             counts["flip-flops"] += 1
@@ -144,6 +147,7 @@ def edit(top, dcc_name):
                 conns[pin] = [clock]
                 for enable_pin in ("CE" + port, "OCE" + port):
                     conns[enable_pin] = [gated_signal(conns.get(enable_pin, ["1"])[0], False)]
+                    directions[enable_pin] = "input"
                 counts["EBR ports"] += 1
         else:
             raise EditError("%s (%s) uses the divided clock" % (name, cell["type"]))

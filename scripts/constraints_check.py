@@ -51,12 +51,11 @@ BANK_USES = [
 ]
 
 # clock nets and the row of the specification's clock table that sets
-# their target; the lms copy is held at the core period by the rule of the
-# Clocks section
+# their target; the flow turns the lms clock into an enable on the core
+# clock, so a net of that name here means the edit was not applied
 CLOCK_NETS = [
     (r"^ref_clk$",                         "Reference"),
     (r"^clk_core$",                        "Core clock"),
-    (r"(^|\.)clk_lms$",                    "Core clock"),
     (r"^(txa|txb|rx)_clk$",                "Link edge clock"),
     (r"\.phy\.eclk",                       "Link edge clock"),
     (r"^clk_link(_shift)?$",               "Link edge clock"),
@@ -66,7 +65,7 @@ CLOCK_NETS = [
     (r"^(usb_clk|clk_usb)$",               "USB bridge clock"),
 ]
 REQUIRED_CLOCKS = [r"^ref_clk$", r"^usb_clk$", r"^txa_clk$", r"^txb_clk$", r"^rx_clk$",
-                   r"^clk_core$", r"(^|\.)clk_lms$", r"^clk_sdram$", r"^clk_sdram_shift$",
+                   r"^clk_core$", r"^clk_sdram$", r"^clk_sdram_shift$",
                    r"^clk_link$", r"^clk_usb$", r"out_port\.clk_sys$",
                    r"rx_group\[0\]\.port\.clk_link$", r"rx_group\[1\]\.port\.clk_link$",
                    r"rx_group\[2\]\.port\.clk_link$"]
