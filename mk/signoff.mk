@@ -10,12 +10,13 @@ comma         := ,
 space         := $(subst ,, )
 
 .PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
-        signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-routed signoff-seeds
+        signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable \
+        signoff-clock-enable-planted signoff-routed signoff-seeds
 
 test: signoff-test
 
 signoff-test: signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
-              signoff-netlist-edit signoff-netlist-edit-planted
+              signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable signoff-clock-enable-planted
 
 # ============================================================================
 # hold
@@ -197,3 +198,39 @@ signoff-netlist-edit-planted: signoff-netlist-edit
 	    grep -m1 -E "NOT PROVED|FAIL" $(EDIT_BUILD)/$$fault.log; \
 	done
 	@rm -f $(EDIT_BUILD)/*.json
+
+# ============================================================================
+# clock enable edit
+# ============================================================================
+
+# The netlist after the LSR edit against the netlist after the clock enable
+# edit. Each distinct flip-flop configuration is proved with sby, two proofs
+# at a time, and the EBR ports are compared on their enables. About 15 s on
+# the whole design.
+CLOCK_ENABLE_BUILD  := $(SIGNOFF)/clock_enable
+CLOCK_ENABLE_CHECK   = $(PYTHON) scripts/clock_enable_check.py
+CLOCK_ENABLE_FAULTS := polarity ungated-reset enable clock ebr
+
+signoff-clock-enable: synth
+	@test -f $(NETLIST_LSR) || { echo "signoff-clock-enable: $(NETLIST_LSR) missing, make synth must keep it"; exit 1; }
+	@rm -rf $(CLOCK_ENABLE_BUILD)/proof && mkdir -p $(CLOCK_ENABLE_BUILD)
+	$(CLOCK_ENABLE_CHECK) check $(NETLIST_LSR) $(FLOW)/alavus.json --work $(CLOCK_ENABLE_BUILD)/proof \
+	  --yosys-share $(YOSYS_DATDIR)
+
+# Wrong edits planted in copies of the edited netlist must each fail. The
+# logical ones must fail in a proof, the clock and EBR ones in the structure.
+signoff-clock-enable-planted: signoff-clock-enable
+	@for fault in $(CLOCK_ENABLE_FAULTS); do \
+	    case $$fault in clock|ebr) caught="structure:";; *) caught="NOT PROVED";; esac; \
+	    $(CLOCK_ENABLE_CHECK) plant $(NETLIST_LSR) $(FLOW)/alavus.json $(CLOCK_ENABLE_BUILD)/$$fault.json \
+	        --fault $$fault || exit 1; \
+	    rm -rf $(CLOCK_ENABLE_BUILD)/$$fault; \
+	    if $(CLOCK_ENABLE_CHECK) check $(NETLIST_LSR) $(CLOCK_ENABLE_BUILD)/$$fault.json \
+	          --work $(CLOCK_ENABLE_BUILD)/$$fault --yosys-share $(YOSYS_DATDIR) > $(CLOCK_ENABLE_BUILD)/$$fault.log; then \
+	        echo "signoff-clock-enable-planted: $$fault edit passed"; exit 1; fi; \
+	    grep -q "$$caught" $(CLOCK_ENABLE_BUILD)/$$fault.log \
+	      || { cat $(CLOCK_ENABLE_BUILD)/$$fault.log; echo "signoff-clock-enable-planted: $$fault not caught as expected"; exit 1; }; \
+	    grep -m1 "$$caught" $(CLOCK_ENABLE_BUILD)/$$fault.log; \
+	    grep -m1 "FAIL" $(CLOCK_ENABLE_BUILD)/$$fault.log; \
+	done
+	@rm -f $(CLOCK_ENABLE_BUILD)/*.json

@@ -141,12 +141,19 @@ def edit(top, dcc_name):
                 raise EditError("%s uses the divided clock on %s" % (name, "/".join(pins)))
             for pin in pins:
                 port = pin[-1]
+                if text(params.get("CLK%sMUX" % port, "CLK" + port)) != "CLK" + port:
+                    raise EditError("%s: port %s clock inverted" % (name, port))
+
+                # a reset released on the clock would now see core edges
                 reset = conns.get("RST" + port, ["0"])[0]
-                if reset != "0" and text(params.get("RESETMODE", "SYNC")) != "ASYNC":
-                    raise EditError("%s: synchronous reset on port %s" % (name, port))
+                if reset != "0" and (text(params.get("RESETMODE", "SYNC")) != "ASYNC" or
+                                     text(params.get("ASYNC_RESET_RELEASE", "SYNC")) != "ASYNC"):
+                    raise EditError("%s: reset on port %s acts on the clock" % (name, port))
                 conns[pin] = [clock]
                 for enable_pin in ("CE" + port, "OCE" + port):
-                    conns[enable_pin] = [gated_signal(conns.get(enable_pin, ["1"])[0], False)]
+                    if enable_pin not in conns:
+                        raise EditError("%s: %s not connected" % (name, enable_pin))
+                    conns[enable_pin] = [gated_signal(conns[enable_pin][0], False)]
                     directions[enable_pin] = "input"
                 counts["EBR ports"] += 1
         else:
