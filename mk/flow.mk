@@ -26,7 +26,7 @@ PNR_TIMEOUT := 18000
 CORE_CLOCKS := clk_core
 
 .PHONY: lint lint-silicon lint-filelists lint-verilator cell-check pins pins-check \
-        synth pnr bit pnr-seeds
+        synth pnr bit pnr-seeds bit-seeds
 
 # ============================================================================
 # lint
@@ -160,7 +160,8 @@ pnr-seeds: synth
 	    mkdir -p $(FLOW)/seed_$$seed; \
 	    ( timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $$seed --json $(FLOW)/alavus.json --lpf $(LPF) \
 	          --report $(FLOW)/seed_$$seed/pnr_report.json --detailed-timing-report \
-	          --write $(FLOW)/seed_$$seed/alavus_routed.json --log $(FLOW)/seed_$$seed/pnr.log -q; \
+	          --write $(FLOW)/seed_$$seed/alavus_routed.json --textcfg $(FLOW)/seed_$$seed/alavus.config \
+	          --log $(FLOW)/seed_$$seed/pnr.log -q; \
 	      echo $$? > $(FLOW)/seed_$$seed/status ) & \
 	done; wait
 	@passed=0; committed=1; for seed in $(PNR_SEEDS); do \
@@ -180,6 +181,16 @@ pnr-seeds: synth
 # ============================================================================
 # bitstream
 # ============================================================================
+
+# nextpnr 0.11.1 cannot read a routed design back, so each seed of
+# pnr-seeds writes its configuration as it finishes and is packed here
+bit-seeds:
+	@status=0; for seed in $(PNR_SEEDS); do \
+	    config=$(FLOW)/seed_$$seed/alavus.config; \
+	    if [ "$$(cat $(FLOW)/seed_$$seed/status 2>/dev/null)" = 0 ] && [ -f $$config ]; then \
+	        ecppack $$config $(FLOW)/seed_$$seed/alavus.bit && echo "bit-seeds: seed $$seed packed" || status=1; \
+	    else echo "bit-seeds: seed $$seed has no configuration"; status=1; fi; \
+	done; exit $$status
 
 bit: pnr
 	@if $(STAGE) check $(FLOW)/bit.hash --out $(FLOW)/alavus.bit --tag "$$(ecppack --help 2>&1 | head -n 3)" \
