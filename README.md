@@ -44,7 +44,9 @@ It checks the documents, lints the RTL (including the check that the
 silicon RTL holds no FPGA primitive, shown failing on planted cases), runs
 the model's tests, the unit tests of every area and the planted-fault
 checks, runs the top-level testbench against the model, synthesizes the
-whole design with `synth_ecp5`, proves the flow's netlist edit equivalent,
+whole design with `synth_ecp5`, proves that the flow's two netlist edits
+(the reset polarity, and the LMS clock made a core clock enable) keep
+the logic,
 packs the design for the device with `nextpnr-ecp5 --pack-only` and checks
 the constraints as nextpnr read them, and shows on planted designs that
 nextpnr's hold analysis runs and that a DCC skipped by its global router
@@ -53,8 +55,8 @@ is caught. The full-size runs are outside CI:
 | target | what it does |
 |---|---|
 | `make pnr`, `make bit` | place and route on the committed seed, no allow-fail option, then ecppack |
-| `make pnr-seeds` | place and route on four seeds side by side |
-| `make signoff-routed`, `make signoff-seeds` | hold report check, every DCC net routed, bounds of the core-derived clocks and clock-gate enables on routed runs |
+| `make pnr-seeds`, `make bit-seeds` | place and route on four seeds side by side, then ecppack on each seed that met its clocks |
+| `make signoff-routed`, `make signoff-seeds` | hold report check, every DCC net routed, no unbounded DCC copy of the core clock, clock-gate enables on routed runs |
 | `make model` | Murphi model of the credit and relock protocol (rumur) |
 | `make model-figures` | long model runs that write the suppression figures |
 | `make tb-long` | full-length top-level runs, trace capture of ten streams over one refresh period |
