@@ -107,7 +107,33 @@ model.check, run by hand on the netlist run's output because run_test.sh stops a
 
 The estimator of the netlist therefore gives the RTL's result on this case, and bypass entry and exit fall on the same indices. The relock bound cannot be checked on the netlist until the probe can supply D there. The run is not part of `make netlist-smoke`.
 
-## 6 Not covered
+## 6 Run with the clock enable edit
+
+The flow now also applies scripts/clock_enable_edit.py, which removes the
+LMS clock's DCC and clocks its 4,069 flip-flops and 8 EBR ports from the
+core clock with the divider's phase in front of their enables and
+synchronous resets. `make netlist-smoke TB_JOBS=4` and `make
+netlist-smoke-planted TB_JOBS=4` were run on a fresh clone of 2a8e7de
+beside five place-and-route runs. That commit's edit left the new CE and
+LSR pins without a port direction, which only nextpnr reads; its netlist
+has the same cells, parameters and connections as the one of 0654d68 that
+was placed.
+
+| item | commit 2a8e7de |
+|---|---|
+| edits | reset edit as before; clock enable edit, 30 LUT4 added, the DCC removed |
+| synthesis | 5 min 48 s |
+| cells simulated | 104,051 (1 DCCA, the core reset buffer) |
+| simulation | 611 us in 108.3 s (5.6 us/s) |
+| model comparison | PASS, 3634 residual lines, 0 mismatching words |
+| latency | 48 cycles on all 128 capture pairs of each branch |
+| testbench checks | TB PASSED, 27 commands applied on time |
+| planted latency and residual faults | both caught |
+
+The LMS windows of all four branches ran on the enabled flip-flops, and
+their coefficient updates reach every residual the model compares.
+
+## 7 Not covered
 
 Only the smoke test is part of the target. The reset, error-injection and drifting-clock tests, the Icarus four-state run and any timing are not run on the netlist, since the netlist has zero delay.
 
