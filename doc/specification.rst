@@ -1026,7 +1026,13 @@ so its rising edges coincide with every second core edge. No silicon RTL
 uses a falling edge. Every port between core and lms carries the lms
 phase signal in the core domain.
 
-The FPGA build does not keep the lms clock as a clock. After synthesis,
+nextpnr reports paths between the core clock and a DCC copy of it as
+cross-domain paths without checking them, so the core-derived domains are
+constrained at the core period and their paths are bounded from the
+routed timing report against one core period, setup and hold, with the lag
+of the derived clock taken from section Clock Gates and the Divided Clock.
+
+The FPGA build can instead drop the lms clock. After synthesis,
 ``scripts/clock_enable_edit.py`` removes the divider's DCC and clocks its
 loads from the core clock, with the divider's phase flip-flop ANDed into
 each load's enable and into each synchronous reset. Asynchronous resets
@@ -1035,9 +1041,8 @@ edges that the DCC would pass, because the DCC also samples its enable
 before the rising edge. The lms flip-flops then share the core clock's
 global net, and nextpnr times every path between the two domains as a
 core path of one period, hold included. ``scripts/clock_enable_check.py``
-checks the edit against the netlist before it. Any other copy of the core
-clock taken through a DCC is bounded as given in section Clock Gates and
-the Divided Clock.
+checks the edit against the netlist before it. make synth always writes
+the edited netlist, and ``make CLOCK_ENABLE=1`` places it.
 
 Crossings
 ---------
@@ -1688,9 +1693,9 @@ output slack to 0.7 ns.
 Clock Gates and the Divided Clock
 ---------------------------------
 
-A gated clock, and the lms clock in a build without the clock enable
-edit, leaves a DCC whose input is the core clock's own global net, so it
-lags the core clock by one DCC and the hop to it. nextpnr 0.11 gives every arc of a global net 0 ns, treats these
+The lms clock and every gated clock leave a DCC whose input is the core
+clock's own global net, so they lag the core clock by one DCC and the hop
+to it. nextpnr 0.11 gives every arc of a global net 0 ns, treats these
 clocks as unrelated to the core clock, and times no DCC enable. Their
 crossings and enables are therefore bounded by ``scripts/clock_bounds.py``
 from the routed data delays (``--detailed-timing-report``), the routed
@@ -1720,12 +1725,13 @@ change no earlier than the enable hold and no later than the enable setup
 around the next CLKI rising edge. An enable that does not come straight
 from a flip-flop fails the check, because its logic is not timed. A DCC
 fed from the core clock's global that is not named as a derived clock
-also fails the check. The complete design has no such DCC once the lms
-clock is an enable.
+also fails the check. With the clock enable edit the complete design has
+no such DCC.
 
-The design uses nine DCCs, one per global network. Only networks 0 to 7
-reach LSR, LUT and EBR clock pins, and four of the nets need them
-(clk_core, clk_usb, clk_sdram_shift and the core reset).
+The design uses ten DCCs, one per global network (nine with the clock
+enable edit). Only networks 0 to 7 reach LSR, LUT and EBR clock pins, and
+five of the nets need them (clk_core, clk_usb, clk_sdram_shift, the lms
+clock and the core reset).
 nextpnr 0.11.1 hands out the networks in its own order and leaves a DCC
 unrouted, with no message, once those eight are taken, so
 ``scripts/global_order.py`` gives the nets with such loads to the first

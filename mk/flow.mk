@@ -20,10 +20,20 @@ PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router route
 # many seconds the run counts as failed.
 PNR_TIMEOUT := 18000
 
-# core clock and the DCC copies of it, timed against one core period;
-# scripts/clock_enable_edit.py turns the divided LMS clock into an enable
-# on the core clock, so no DCC copy is left
+# The LMS clock's DCC lags the core clock by one DCC delay, which the hold
+# bound of the core-to-LMS paths does not cover. make synth always writes
+# the netlist in which scripts/clock_enable_edit.py has made that clock an
+# enable on the core clock (alavus_enable.json, proved in CI), and
+# CLOCK_ENABLE=1 places it. It is not the default until a routed run of it
+# closes every clock.
+CLOCK_ENABLE ?= 0
+
+# core clock and the DCC copies of it, timed against one core period
+ifeq ($(CLOCK_ENABLE),1)
 CORE_CLOCKS := clk_core
+else
+CORE_CLOCKS := clk_core,core.clk_lms
+endif
 
 .PHONY: lint lint-silicon lint-filelists lint-verilator cell-check pins pins-check \
         synth pnr bit pnr-seeds bit-seeds
@@ -100,21 +110,24 @@ SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f --top $(TOP) 
                write_json $(FLOW)/alavus.json
 SYNTH_INPUTS = scripts/filelist_fpga.f $(shell cat scripts/filelist_fpga.f) $(wildcard rtl/core/*.hex) \
                scripts/absorb_lsr_inverters.py scripts/clock_enable_edit.py
-SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)"
+SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)"
 
 synth:
 	@mkdir -p $(FLOW)
 	@if $(STAGE) check $(FLOW)/synth.hash --out $(FLOW)/alavus.json --out $(FLOW)/synth_stat.json \
-	        --out $(FLOW)/alavus_synth.json --out $(FLOW)/alavus_lsr.json --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \
+	        --out $(FLOW)/alavus_synth.json --out $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json \
+	        --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \
 	    echo "synth: inputs unchanged, keeping $(FLOW)/alavus.json"; \
 	else \
-	    rm -f $(FLOW)/synth.hash $(FLOW)/alavus.json $(FLOW)/alavus_synth.json $(FLOW)/alavus_lsr.json && \
+	    rm -f $(FLOW)/synth.hash $(FLOW)/alavus.json $(FLOW)/alavus_synth.json $(FLOW)/alavus_lsr.json \
+	          $(FLOW)/alavus_enable.json && \
 	    echo "yosys: read_slang, synth_ecp5 -nowidelut, log in $(FLOW)/synth.log" && \
 	    yosys -q -l $(FLOW)/synth.log -p "$(SYNTH_SCRIPT)" && \
 	    cp $(FLOW)/alavus.json $(FLOW)/alavus_synth.json && \
 	    $(PYTHON) scripts/absorb_lsr_inverters.py $(FLOW)/alavus.json && \
 	    cp $(FLOW)/alavus.json $(FLOW)/alavus_lsr.json && \
-	    $(PYTHON) scripts/clock_enable_edit.py $(FLOW)/alavus.json && \
+	    $(PYTHON) scripts/clock_enable_edit.py $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json && \
+	    { [ "$(CLOCK_ENABLE)" != 1 ] || cp $(FLOW)/alavus_enable.json $(FLOW)/alavus.json; } && \
 	    $(STAGE) write $(FLOW)/synth.hash --tag $(SYNTH_TAG) $(SYNTH_INPUTS); \
 	fi
 	$(PYTHON) scripts/synth_report.py $(FLOW)/synth_stat.json --out $(FLOW)/synth_util.txt

@@ -204,7 +204,7 @@ signoff-netlist-edit-planted: signoff-netlist-edit
 # ============================================================================
 
 # The netlist after the LSR edit against the netlist after the clock enable
-# edit. Each distinct flip-flop configuration is proved with sby, two proofs
+# edit, which make synth writes whether or not it is placed. Each distinct flip-flop configuration is proved with sby, two proofs
 # at a time, and the EBR ports are compared on their enables. About 15 s on
 # the whole design.
 CLOCK_ENABLE_BUILD  := $(SIGNOFF)/clock_enable
@@ -214,7 +214,7 @@ CLOCK_ENABLE_FAULTS := polarity ungated-reset enable clock ebr
 signoff-clock-enable: synth
 	@test -f $(NETLIST_LSR) || { echo "signoff-clock-enable: $(NETLIST_LSR) missing, make synth must keep it"; exit 1; }
 	@rm -rf $(CLOCK_ENABLE_BUILD)/proof && mkdir -p $(CLOCK_ENABLE_BUILD)
-	$(CLOCK_ENABLE_CHECK) check $(NETLIST_LSR) $(FLOW)/alavus.json --work $(CLOCK_ENABLE_BUILD)/proof \
+	$(CLOCK_ENABLE_CHECK) check $(NETLIST_LSR) $(FLOW)/alavus_enable.json --work $(CLOCK_ENABLE_BUILD)/proof \
 	  --yosys-share $(YOSYS_DATDIR)
 
 # Wrong edits planted in copies of the edited netlist must each fail. The
@@ -222,7 +222,7 @@ signoff-clock-enable: synth
 signoff-clock-enable-planted: signoff-clock-enable
 	@for fault in $(CLOCK_ENABLE_FAULTS); do \
 	    case $$fault in clock|ebr) caught="structure:";; *) caught="NOT PROVED";; esac; \
-	    $(CLOCK_ENABLE_CHECK) plant $(NETLIST_LSR) $(FLOW)/alavus.json $(CLOCK_ENABLE_BUILD)/$$fault.json \
+	    $(CLOCK_ENABLE_CHECK) plant $(NETLIST_LSR) $(FLOW)/alavus_enable.json $(CLOCK_ENABLE_BUILD)/$$fault.json \
 	        --fault $$fault || exit 1; \
 	    rm -rf $(CLOCK_ENABLE_BUILD)/$$fault; \
 	    if $(CLOCK_ENABLE_CHECK) check $(NETLIST_LSR) $(CLOCK_ENABLE_BUILD)/$$fault.json \

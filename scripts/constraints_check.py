@@ -51,11 +51,12 @@ BANK_USES = [
 ]
 
 # clock nets and the row of the specification's clock table that sets
-# their target; the flow turns the lms clock into an enable on the core
-# clock, so a net of that name here means the edit was not applied
+# their target; the lms copy is held at the core period by the rule of the
+# Clocks section, and a build with the clock enable edit has none
 CLOCK_NETS = [
     (r"^ref_clk$",                         "Reference"),
     (r"^clk_core$",                        "Core clock"),
+    (r"(^|\.)clk_lms$",                    "Core clock"),
     (r"^(txa|txb|rx)_clk$",                "Link edge clock"),
     (r"\.phy\.eclk",                       "Link edge clock"),
     (r"^clk_link(_shift)?$",               "Link edge clock"),
