@@ -74,14 +74,14 @@ Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
 minutes, empty HOME, no other job on the machine) unless a row says
 otherwise. `.ci/run` also passed on clean clones of commits d024eef,
-cf92ade and 4bbd80d (44 top-level tests each; the last took 40.8 minutes
-at the lowest priority, beside five place-and-route runs for its first
-21 minutes; the others 29.3 and 26.3 minutes at the lowest
-priority while place and route runs shared the machine, so those times
-say nothing about the 20-minute aim). The later commits change documents
-(their check, `make docs-check`, passes on the last commit), run records,
-the floorplan and the place-and-route time limit, which no CI target
-uses. The place-and-route figures name their run records and commits.
+cf92ade, 4bbd80d, bf88892 and eb97644 (44 top-level tests each). The last
+took 46.4 minutes at the lowest priority with `TB_JOBS=6`, beside five
+place-and-route runs, and the others 26.3 to 64.2 minutes in the same way,
+so those times say nothing about the 20-minute aim. The later commits
+change only the README and run records (their check, `make docs-check`,
+passes on the last commit). The place-and-route figures name their run
+records and commits. The default flow still makes the netlist of commit
+2819e85 (sha1 c65e8c50e73d), so its routed figures stand.
 
 ### Built
 
@@ -116,16 +116,19 @@ uses. The place-and-route figures name their run records and commits.
 | credit and relock protocol | Murphi: no error in 14,461,042 states, eleven planted variants each caught | runs/murphi/README.md |
 | planted faults caught by CI | 16 of 16 live rows caught and 2 shown equivalent, 5 of the rows in the constraints (caught by the constraint check that reads what nextpnr packed) | runs/mutants/README.md |
 | netlist edit of the flow | 33,954 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, commit a444c59 |
-| constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database | `make signoff-constraints` |
+| clock enable edit (LMS clock made a core clock enable, placed with `CLOCK_ENABLE=1`) | 4,069 flip-flops in 8 configurations each proved equal to the gated-clock flop with sby, 8 EBR ports compared on clock and enables; five planted wrong edits fail | `make signoff-clock-enable`, `make signoff-clock-enable-planted`, commit 6b83ad1; runs/pnr/2026-12-21-clock-enable/record.md |
+| constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database (26 with the clock enable edit) | `make signoff-constraints` |
 | RTL line coverage | 97.1 % (3,984 of 4,105 lines, 44 tests) | runs/release/coverage.md, commit 9a57527 |
 | four-state run, no unknown control output | 4,096 core cycles after reset | `make icarus-4state`, runs/release/icarus_4state.md, commit 9a57527 |
 | smoke test on the netlist that make pnr places (reset edit applied) | 0 mismatching words, 48-cycle latency on every capture pair; planted latency and residual faults caught | runs/release/netlist_smoke.md, commit 9a57527 |
+| the same with the clock enable edit | 0 mismatching words, 48-cycle latency on every capture pair; both planted faults caught | runs/release/netlist_smoke.md, commit 2a8e7de |
 | out-of-context timing, estimator with its control (66 MHz) | 87.07 MHz | runs/ooc/estimator_connected.md |
 | out-of-context timing, branch with T1' (66 MHz) | 78.9 MHz | runs/ooc/branch.md |
 | out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
 | device fit | 61,334 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 10 DCCA, 3 PLL, 4 CLKDIVF | `make pack`, commit a444c59 |
 | every clock on the complete design, committed seed and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
 | `make pnr` and `make bit` from a clean checkout | seed 2 routed in 13,823 s with every Fmax above equal, configuration packed (2,168,797 bytes); `make pnr-seeds` reproduced seed 3 the same way | runs/pnr/2026-12-21-clean-checkout/record.md, commit 2819e85 |
+| every clock with the clock enable edit (`CLOCK_ENABLE=1`), one seed | seed 5: clk_core 50.61, TXA 177.90, TXB 154.46, RX 160.62, OUT 153.85, usb 133.40, SDRAM shifted clock 187.02 MHz; no hold violation, the core-LMS paths timed by nextpnr inside clk_core; `make signoff-routed` passes | runs/pnr/2026-12-21-clock-enable/record.md, commit 0654d68 |
 | global clock networks | all ten DCC nets routed on every routed seed; the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
 | DCC enable of the LMS clock | setup 12.97 to 13.51 ns, hold 1.17 to 1.70 ns on the routed seeds, with assumed DCC enable figures | same record |
 | bitstream | ecppack packs the configuration of seeds 2 and 3 (2,168,797 bytes each), and `make bit` that of `make pnr` | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
@@ -134,7 +137,7 @@ uses. The place-and-route figures name their run records and commits.
 
 | item | figure | source |
 |---|---|---|
-| core to lms hold on the routed complete design | nextpnr reports no hold violation (analysis shown to run on a planted design), but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3, again on the clean-checkout runs) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md, `make signoff-routed` |
+| core to lms hold on the routed complete design | nextpnr reports no hold violation (analysis shown to run on a planted design), but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3, again on the clean-checkout runs); the clock enable edit removes these paths and meets every clock on seed 5, but only that seed finished and its configuration was not packed | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md, runs/pnr/2026-12-21-clock-enable/record.md, `make signoff-routed` |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
@@ -185,8 +188,23 @@ yet built are all here.
    complete design it lowered the placed core clock estimate to 39.8 to
    42.7 MHz on five seeds, and their routing stalled with 31,500 to
    55,700 arcs left after about 9,500 s, so it is not in the design
-   (runs/pnr/2026-12-21-clean-checkout/record.md, section 4). nextpnr 0.11.1 also applies the delay between related clocks with
-   the wrong sign, so its own hold verdict holds only inside each clock net.
+   (runs/pnr/2026-12-21-clean-checkout/record.md, section 4). A third
+   attempt removes the crossing instead: scripts/clock_enable_edit.py
+   deletes the LMS clock's DCC after synthesis and clocks its loads from
+   the core clock with the divider's phase gating their enables and
+   synchronous resets, so nextpnr times every core-LMS path as one clock,
+   hold included. The edit is proved per flip-flop configuration and
+   passes the netlist smoke test, and its placed estimates (clk_core 41.96
+   to 44.83 MHz on five seeds) are close to those without it. Seed 5
+   with it routed in 15,542 s and meets every clock (clk_core 50.61 MHz)
+   with no hold violation, no DCC copy of the core clock left and every
+   DCC net routed. Seeds 1 and 4 still had 12,595 and 11,112 arcs to
+   route after about 16,600 s, seed 3 was stopped by the time limit and
+   seed 2 stalled at 128,126 arcs, and no configuration of seed 5 was
+   packed, so the edit is an option, `make CLOCK_ENABLE=1`, and not the
+   default (runs/pnr/2026-12-21-clock-enable/record.md). nextpnr 0.11.1 also
+   applies the delay between related clocks with the wrong sign, so its
+   own hold verdict holds only inside each clock net.
 5. **Suppression with four-times-faster drift misses on one branch:** im3
    branch 0 worst window 24.1 dB, im3im5 branch 2 25.0 dB with no margin
    (runs/model/drift_*.md). The loss is tracking lag (each branch updates

@@ -109,12 +109,12 @@ The estimator of the netlist therefore gives the RTL's result on this case, and 
 
 ## 6 Run with the clock enable edit
 
-The flow now also applies scripts/clock_enable_edit.py, which removes the
-LMS clock's DCC and clocks its 4,069 flip-flops and 8 EBR ports from the
-core clock with the divider's phase in front of their enables and
-synchronous resets. `make netlist-smoke TB_JOBS=4` and `make
-netlist-smoke-planted TB_JOBS=4` were run on a fresh clone of 2a8e7de
-beside five place-and-route runs. That commit's edit left the new CE and
+With `CLOCK_ENABLE=1` the flow also applies scripts/clock_enable_edit.py,
+which removes the LMS clock's DCC and clocks its 4,069 flip-flops and 8
+EBR ports from the core clock with the divider's phase in front of their
+enables and synchronous resets. `make netlist-smoke TB_JOBS=4` and `make
+netlist-smoke-planted TB_JOBS=4` were run on a fresh clone of 2a8e7de,
+where the edit was always applied, beside five place-and-route runs. That commit's edit left the new CE and
 LSR pins without a port direction, which only nextpnr reads; its netlist
 has the same cells, parameters and connections as the one of 0654d68 that
 was placed.
