@@ -13,7 +13,7 @@ from the FPGA build. No file under rtl/core changed (rtl/core digest
 The runs were made on commit 0654d68, in which the edit was always
 applied. Since commit eb97644 make synth writes the edited netlist beside
 the placed one and CI proves it, but only `make CLOCK_ENABLE=1` places it,
-because no routed run of it had finished when this record was written.
+because only one routed run of it finished and none was packed.
 
 ## 1. Change
 
@@ -35,10 +35,12 @@ nextpnr as core paths of one period, hold included, and the LMS DCC enable
 bound is no longer needed because the enable is an ordinary flip-flop
 input.
 
-make synth keeps three netlists: alavus_synth.json (yosys),
-alavus_lsr.json (after the LSR edit) and alavus.json (placed). The
-netlist of commit 0654d68 has sha1 285c594b9b80; commit 6b83ad1 only
-added refusals to the edit script and gives the same file.
+make synth keeps alavus_synth.json (yosys) and alavus_lsr.json (after
+the LSR edit) beside the placed alavus.json, and since eb97644 also
+alavus_enable.json (after this edit). The edited netlist of commit
+0654d68 has sha1 285c594b9b80; commit 6b83ad1 only added refusals to the
+edit script, and the alavus_enable.json of eb97644 in CI is the same
+file.
 
 ## 2. Checks of the edit
 
@@ -48,7 +50,7 @@ added refusals to the edit script and gives the same file.
 | `make signoff-clock-enable-planted` | polarity, ungated-reset and enable faults fail in the proof (counterexample); clock and EBR faults fail in the structure |
 | `make signoff-netlist-edit` | LSR edit unchanged: 33,954 flip-flops in 5 cones equivalent |
 | `make netlist-smoke` (commit 2a8e7de, same cells and connections as 0654d68) | PASS, 3634 residual lines, 0 mismatching words; latency checked on 128 capture pairs of each branch; 27 commands applied on time |
-| `make signoff-constraints` | 116 ports, 26 clock constraints (the clk_lms constraint is gone); the netlist of 2819e85 now fails with `clock core.clk_lms (49.2 MHz) is not in the specification's clock table` |
+| `make signoff-constraints` | 116 ports, 26 clock constraints (the clk_lms constraint is gone); at 0654d68 the netlist of 2819e85 failed with `clock core.clk_lms (49.2 MHz) is not in the specification's clock table`, and since eb97644 the check accepts both netlists (27 and 26 clock constraints) |
 | `make signoff-clocks-planted` | unchanged cases pass, and the clean test design checked with one DCC copy left out of `--derived` fails |
 
 The smoke test simulates the netlist with no DCC on the LMS logic, so the
