@@ -198,8 +198,8 @@ yet built are all here.
    to 44.83 MHz on five seeds) are close to those without it. Seed 5
    with it routed in 15,542 s and meets every clock (clk_core 50.61 MHz)
    with no hold violation, no DCC copy of the core clock left and every
-   DCC net routed. Seeds 1 and 4 still had 12,595 and 11,112 arcs to
-   route after about 16,600 s, seed 3 was stopped by the time limit and
+   DCC net routed. Seeds 1 and 4 still had 8,240 and 7,206 arcs to route
+   after about 17,000 s, seed 3 was stopped by the time limit and
    seed 2 stalled at 128,126 arcs, and no configuration of seed 5 was
    packed, so the edit is an option, `make CLOCK_ENABLE=1`, and not the
    default (runs/pnr/2026-12-21-clock-enable/record.md). nextpnr 0.11.1 also

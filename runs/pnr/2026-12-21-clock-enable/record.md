@@ -102,7 +102,7 @@ Remaining arcs during routing:
 | 7,200 s | stopped | 62,521 | 78,957 | 57,554 | 33,121 |
 | 10,800 s | | 47,850 | 57,341 | 36,921 | 23,603 |
 | 14,400 s | | 24,277 | 48,027 | 22,577 | 6,576 |
-| end | stopped at 6,086 s | 12,595 at 16,546 s, stopped at landing | 43,697 at 16,552 s, stopped | 11,112 at 16,650 s, stopped at landing | routed at 15,542 s |
+| end | stopped at 6,086 s | 8,240 at 17,018 s, stopped at landing | 43,697 at 16,552 s, stopped | 7,206 at 17,089 s, stopped at landing | routed at 15,542 s |
 
 The committed netlist's seed 2 had 68,183 arcs left at 3,609 s and
 finished at 12,338 s on a like load (../2026-12-21-clean-checkout).
