@@ -7,14 +7,30 @@ BUILD     ?= build
 PYTHON    ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test release clean
+.PHONY: all test test-rtl test-netlist release clean
 
 all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-# CI entry point
-test: lint docs-check model-test host-test branch-test core-test link-test est-test trace-test mutants tb synth pack pack-planted
+# CI entry point. The netlist checks (synthesis, its edits and their
+# proofs, pack, planted faults) share no file with the RTL checks, so they
+# run beside them; their output follows in one piece, and test fails if
+# either chain fails.
+TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb
+TEST_NETLIST = synth signoff-test pack pack-planted mutants
+
+test:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory test-netlist > $(BUILD)/test_netlist.log 2>&1 & netlist=$$!; \
+	$(MAKE) --no-print-directory test-rtl; rtl=$$?; \
+	wait $$netlist; net=$$?; \
+	echo "==== netlist checks (log $(BUILD)/test_netlist.log)"; cat $(BUILD)/test_netlist.log; \
+	echo "test: RTL checks exit $$rtl, netlist checks exit $$net"; \
+	[ $$rtl -eq 0 ] && [ $$net -eq 0 ]
+
+test-rtl: $(TEST_RTL)
+test-netlist: $(TEST_NETLIST)
 
 # Full-size runs, from a clean checkout
 release: test bit pnr-seeds signoff-seeds signoff-lms-slice tb-long coverage icarus-4state netlist-smoke model \

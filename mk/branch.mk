@@ -16,8 +16,6 @@ BRANCH_RUN   := $(PYTHON) tb/unit/branch/run_branch.py
 
 .PHONY: branch-test branch-lint branch-sim branch-ooc
 
-test: branch-test
-
 branch-test: branch-lint branch-sim
 
 # ============================================================================

@@ -16,8 +16,6 @@ CORE_PLANTED := presence out regerr pop full
 
 .PHONY: core-test core-lint core-tb core-lms core-branch core-timing
 
-test: core-test
-
 core-test: core-lint core-tb core-lms core-branch
 
 core-lint:

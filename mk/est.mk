@@ -10,8 +10,6 @@ EST_RUN   := $(PYTHON) tb/unit/est/run_est.py
 
 .PHONY: est-test est-lint est-sim est-ooc
 
-test: est-test
-
 est-test: est-lint est-sim
 
 # ============================================================================

@@ -16,7 +16,6 @@ LINK_PORTS  := rtl/shell/link_rx_phy.sv rtl/shell/link_rx_port.sv \
 .PHONY: link-test link-frames link-fifo link-bridge link-phy link-lint
 
 # CI entry
-test: link-test
 
 link-test: link-lint link-frames link-fifo link-bridge link-phy
 

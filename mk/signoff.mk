@@ -13,8 +13,6 @@ space         := $(subst ,, )
         signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable \
         signoff-clock-enable-planted signoff-routed signoff-seeds
 
-test: signoff-test
-
 signoff-test: signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
               signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable signoff-clock-enable-planted
 

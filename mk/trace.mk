@@ -14,7 +14,6 @@ TRACE_TB    := tb/primitives/ODDRX1F.sv tb/models/sdram_model.sv tb/models/sdram
 .PHONY: trace-test trace-lint trace-model trace-ctrl trace-sim trace-bad trace-timing trace-pins trace-long
 
 # CI entry
-test: trace-test
 
 trace-test: trace-lint trace-model trace-ctrl trace-sim trace-bad
 
