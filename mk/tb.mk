@@ -232,6 +232,18 @@ tb-long: tb-build $(TB_CONFIG_LONG)
 	-$(MAKE) --no-print-directory -k -j $(TB_JOBS) TB_WALL=1800 $(addprefix tb-,$(TB_LONG_TESTS))
 	@tb/summary.sh $(TB_BUILD)/run $(TB_LONG_TESTS)
 
+# Directed cases outside CI: windows that need no clipping, the capture's
+# ending states, a lock loss during readout, and results that meet an LMS
+# update or an EST_LAMBDA write. The estimator cases run past 300 s on a
+# loaded machine, so the wall limit is raised as for tb-long.
+TB_GAP_TESTS := est-window-first est-window-last
+TB_GAP_WALL  ?= 1800
+
+.PHONY: tb-gaps
+tb-gaps: tb-build
+	-$(MAKE) --no-print-directory -k -j $(TB_JOBS) TB_WALL=$(TB_GAP_WALL) $(addprefix tb-,$(TB_GAP_TESTS))
+	@tb/summary.sh $(TB_BUILD)/run $(TB_GAP_TESTS)
+
 # ============================================================================
 # Trace capture
 # ============================================================================

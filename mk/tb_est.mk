@@ -76,3 +76,18 @@ $(eval $(call est_test,est-path,est_path,$(TB_CASES)/tb_est_path.script,\
 # staged LMS commands on the short case
 $(eval $(call tb_test,lms-staged-log,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lms_staged_log.script,\
   $(TB_RUN) +samples=4900,branch 0: .*LMS blocks applied 2,;branch 1: .*LMS blocks applied 2,;branch 2: .*LMS blocks applied 2,;branch 3: .*LMS blocks applied 3,))
+
+# ============================================================================
+# Windows that need no clipping
+# ============================================================================
+# The correlation peak sits on the first lag of one window and on the last
+# lag of the other, so a window moved by one lag either way changes the lag
+# found.
+$(eval $(call est_test,est-window-first,est_base,$(TB_CASES)/tb_est_window_first.script,\
+  $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=e,\
+  branch 0: estimate host granted 1910 ended 18294 applied delay 52 lag 8\b))
+
+$(eval $(call est_test,est-window-last,est_ends,$(TB_CASES)/tb_est_window_last.script,\
+  $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=b,\
+  branch 2: estimate host granted 1910 ended 18294 applied delay 1015 lag 28\b))
+
