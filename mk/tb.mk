@@ -236,7 +236,7 @@ tb-long: tb-build $(TB_CONFIG_LONG)
 # ending states, a lock loss during readout, and results that meet an LMS
 # update or an EST_LAMBDA write. The estimator cases run past 300 s on a
 # loaded machine, so the wall limit is raised as for tb-long.
-TB_GAP_TESTS := est-window-first est-window-last
+TB_GAP_TESTS := est-window-first est-window-last trace_states trace_lock_read
 TB_GAP_WALL  ?= 1800
 
 .PHONY: tb-gaps
@@ -294,3 +294,12 @@ tb-trace-bad: $(TB_SIM) $(TB_CONFIG_LONG)
 	! $(call TB_TRACE_BAD,flip)
 	grep -q "trace post0 .* failed: word [0-9]* at 5:" $(TB_BUILD)/run/trace_bad_flip/sim.log
 	@echo "tb-trace-bad: wrong lag and flipped word caught"
+
+# ============================================================================
+# Trace capture: ending states and a lock loss during readout
+# ============================================================================
+$(eval $(call tb_test,trace_states,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_states.script,\
+  +timeout_us=2400 +samples=9000,))
+$(eval $(call tb_test,trace_lock_read,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_lock_read_a.script \
+  $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_lock_read_b.script,+timeout_us=3200 +samples=3500 +out_gaps=1 \
+  +expect_out_crc=-1,))

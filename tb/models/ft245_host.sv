@@ -755,6 +755,24 @@ module ft245_host
         button_during_read(line, f);
         return;
       end
+      "landed": begin
+        // state the latest TRACE_CTRL write found at the capture unit
+        if (ctrl_writes == landed_seen)
+          script_fail(line, "no TRACE_CTRL write reached the capture unit");
+        else if (ctrl_state != f[1].atoi())
+          script_fail(line, $sformatf("TRACE_CTRL write landed in state %0d", ctrl_state));
+        note(line, $sformatf(" -> state %0d", ctrl_state));
+        landed_seen = ctrl_writes;
+        return;
+      end
+      "ending": begin
+        ending_write(line, f);
+        return;
+      end
+      "lock_read": begin
+        lock_during_read(line, f);
+        return;
+      end
       default: script_fail(line, "unknown operation");
     endcase
     if (op != "X") executed(normalized(f));
@@ -826,9 +844,15 @@ module ft245_host
       script_fail(line, "start address plus held words differs from the end address");
     if (!regs[1][5] && regs[10] != 0)
       script_fail(line, "start address not 0 before a wrap");
+    // cut=1: a stop ended the post-trigger count early
     if (regs[1][4]) begin
-      if (regs[11] != regs[7] + regs[6] - 1 && regs[6] <= 32'(capacity))
+      if (option(f, "cut") == "1") begin
+        if (regs[11] < regs[7] || regs[11] >= regs[7] + regs[6] - 1)
+          script_fail(line, $sformatf("end %0d not inside the post-trigger count of %0d from trigger %0d",
+                                      regs[11], regs[6], regs[7]));
+      end else if (regs[11] != regs[7] + regs[6] - 1 && regs[6] <= 32'(capacity)) begin
         script_fail(line, $sformatf("end %0d, trigger %0d, post %0d", regs[11], regs[7], regs[6]));
+      end
       if (regs[8] != (regs[10] + (regs[7] - regs[9]) * streams) % buffer && regs[7] >= regs[9])
         script_fail(line, "trigger address does not follow from the start");
     end
@@ -963,6 +987,175 @@ module ft245_host
       repeat (200) @(posedge clk_q);
     end
     note("# bridge answers ID after the button", "");
+  endtask
+
+  // ==========================================================================
+  // Trace control writes timed against the capture state
+  // ==========================================================================
+  int          landed_seen = 0;
+
+  // waits until the capture is in one of the states set in mask
+  task automatic wait_capture(input string line, input int mask, output bit ok);
+    real start;
+    start = $realtime;
+    ok = 1'b1;
+    while (!mask[capture_state]) begin
+      @(posedge clk_q);
+      if ($realtime - start > reply_timeout_ps) begin
+        script_fail(line, $sformatf("capture stuck in state %0d", capture_state));
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // The first six bytes of a write go out at once and the last one waits
+  // for release_held, so the write reaches the core a fixed time later.
+  task automatic send_held(input logic [15:0] addr, input logic [31:0] data);
+    core_commands++;
+    to_device.push_back(CMD_WRITE);
+    to_device.push_back(addr[7:0]);
+    to_device.push_back(addr[15:8]);
+    for (int b = 0; b < 3; b++) to_device.push_back(data[8 * b +: 8]);
+    while (to_device.size() > 0) @(posedge clk_q);
+  endtask
+
+  task automatic release_held(input logic [31:0] data, output real latency);
+    real start;
+    int  writes_before, status;
+    writes_before = ctrl_writes;
+    start = $realtime;
+    to_device.push_back(data[31:24]);
+    receive_write(status);
+    latency = (ctrl_writes == writes_before) ? -1.0 : real'(ctrl_at_ps) - start;
+  endtask
+
+  // ENDING lasts about ten core cycles, too short to hit from a script.
+  // Each attempt arms, triggers and releases the write so that it reaches
+  // the core a few cycles into ENDING, from the latency of the trigger
+  // write and the samples left in POST, and moves the aim by two cycles
+  // after a miss. The capture must be set up with at least 16
+  // post-trigger samples, so the held write is placed before POST ends.
+  localparam real ENDING_AIM = 4.5 * CORE_PS;
+
+  task automatic ending_write(input string line, input words_t f);
+    logic [31:0] data;
+    int          tries, status;
+    real         latency, bias, target;
+    bit          ok, hit;
+    data  = hex_field(f[1]);
+    tries = (f.size() > 2) ? f[2].atoi() : 8;
+    bias  = 0.0;
+    hit   = 1'b0;
+    for (int attempt = 1; attempt <= tries && !hit; attempt++) begin
+      // a capture in PRE
+      wait_capture(line, 32'b100_0101, ok);
+      if (!ok) return;
+      if (capture_state != 2) begin
+        reg_write(16'h0040, 32'h1, status);
+        wait_capture(line, 32'b100, ok);
+        if (!ok) return;
+      end
+      repeat (600) @(posedge clk_q);
+
+      // trigger, then the write held until the post-trigger count is low
+      post_take_ps = 0;
+      send_held(16'h0040, 32'h2);
+      release_held(32'h2, latency);
+      if (latency < 0.0) begin
+        script_fail(line, "trigger write never reached the capture unit");
+        return;
+      end
+      send_held(16'h0040, data);
+      wait_capture(line, 32'b1000, ok);
+      if (!ok) return;
+      while (post_take_ps == 0 || post_left_now > 3) begin
+        @(posedge clk_q);
+        if (capture_state != 3) begin
+          script_fail(line, $sformatf("post-trigger count ended before the write was placed, state %0d",
+                                      capture_state));
+          return;
+        end
+      end
+      target = real'(post_take_ps) + post_left_now * SAMPLE_PS + ENDING_AIM + bias - latency;
+      if (target > $realtime) #(target - $realtime);
+      release_held(data, latency);
+      note(line, $sformatf(" -> attempt %0d landed in state %0d, latency %0.0f ps, aim %0.0f ps",
+                           attempt, ctrl_state, latency, bias));
+      if (latency < 0.0) begin
+        script_fail(line, "write never reached the capture unit");
+        return;
+      end
+      hit = ctrl_state == 4;
+      if (ctrl_state == 3) bias += 2.0 * CORE_PS;
+      else if (!hit) bias -= 2.0 * CORE_PS;
+    end
+    landed_seen = ctrl_writes;
+    if (!hit) script_fail(line, $sformatf("no write landed in ENDING in %0d attempts", tries));
+  endtask
+
+  // ==========================================================================
+  // sdram reset during a block read
+  // ==========================================================================
+  // The block is read once as held, then again with the reference clock
+  // stopped once after_words of it have arrived. PLL A loses lock, which
+  // resets the sdram and core domains while the usb domain runs on. The
+  // reply must come in full: the held words up to some point at or after
+  // after_words, then zero words only.
+  task automatic lock_during_read(input string line, input words_t f);
+    logic [31:0] reference [$];
+    logic [31:0] words [$];
+    logic [31:0] value;
+    int          count, after_words, status, cut;
+    real         start;
+    if (f.size() != 5) begin
+      script_fail(line, "lock_read takes address, count, words before the stop and ns");
+      return;
+    end
+    count       = int'(hex_field(f[2]));
+    after_words = f[3].atoi();
+    send_block(hex_field(f[1]), 16'(count));
+    receive_block(count, status, reference);
+    if (status != 0 || reference.size() != count) begin
+      script_fail(line, $sformatf("first read: status %0d, %0d words", status, reference.size()));
+      return;
+    end
+
+    send_block(hex_field(f[1]), 16'(count));
+    start = $realtime;
+    while (from_device.size() < 2 + 4 * after_words) begin
+      @(posedge clk_q);
+      if ($realtime - start > reply_timeout_ps) begin
+        script_fail(line, "block read never reached the stop");
+        return;
+      end
+    end
+    ref_stop_ns = f[4].atoi();
+    receive_block(count, status, words);
+    if (status != 0 || words.size() != count) begin
+      script_fail(line, $sformatf("read with the stop: status %0d, %0d words", status, words.size()));
+      return;
+    end
+    cut = 0;
+    while (cut < count && words[cut] == reference[cut]) cut++;
+    for (int i = cut; i < count; i++)
+      if (words[i] != 32'h0) begin
+        script_fail(line, $sformatf("word %0d is %h after the cut at word %0d", i, words[i], cut));
+        break;
+      end
+    if (cut < after_words)
+      script_fail(line, $sformatf("word %0d differs before the stop: %h, held %h", cut, words[cut],
+                                  reference[cut]));
+    if (cut == count) script_fail(line, "no word was cut by the reset");
+    note(line, $sformatf(" -> %0d words as held, then %0d zero words", cut, count - cut));
+
+    // core and sdram domains back
+    forever begin
+      reg_read(16'h0003, value, status);
+      if (status == 0 && value[6] == 1'b0 && value[0] == 1'b0) break;
+      repeat (200) @(posedge clk_q);
+    end
+    note("# core and sdram out of reset", "");
   endtask
 
   function automatic string normalized(input words_t f);

@@ -73,6 +73,20 @@ package tb_trace_pkg;
   bit write_stall    = 1'b0;  // controller refuses write bursts
   int overflow_words = -1;    // words pushed before the first lost entry
   int button_request = 0;     // board reset length in core cycles
+  int ref_stop_ns    = 0;     // reference clock held low this long
+
+  // ==========================================================================
+  // Capture state as the testbench sees it
+  // ==========================================================================
+  // Each TRACE_CTRL write that reaches the capture unit is counted with the
+  // state it found. post_take_ps is the time of the latest sample taken in
+  // POST, after which post_left samples remain.
+  int     ctrl_writes    = 0;
+  int     ctrl_state     = -1;
+  longint ctrl_at_ps     = 0;
+  int     capture_state  = 0;
+  int     post_left_now  = 0;
+  longint post_take_ps   = 0;
 
   // ==========================================================================
   // Figures of the SDRAM write scoreboard

@@ -58,10 +58,18 @@ module tb_top;
   logic ref_clk   = 1'b0;
   logic rst_btn_n = 1'b1;
 
+  // A stop holds the reference low, so PLL A and PLL B lose lock and reset
+  // the core, sdram and OUT domains.
   initial begin
     real next;
     next = 0.0;
     forever begin
+      if (ref_stop_ns > 0 && !ref_clk) begin
+        $display("tb: reference clock stopped at %0t for %0d ns", $time, ref_stop_ns);
+        #(ref_stop_ns * 1000.0);
+        next = $realtime;
+        ref_stop_ns = 0;
+      end
       next = next + 1.0e12 / 30.72e6 / 2.0 / (1.0 + ref_ppm * 1.0e-6);
       if (next - $realtime >= 0.5) #(next - $realtime);
       ref_clk = ~ref_clk;
@@ -169,6 +177,23 @@ module tb_top;
   always @(write_stall)
     if (write_stall) force dut.trace.unit.ctrl.wr_ack = 1'b0;
     else release dut.trace.unit.ctrl.wr_ack;
+
+  // ==========================================================================
+  // Trace: capture state for the host script
+  // ==========================================================================
+  always @(posedge dut.clk_core) begin
+    if (dut.trace.unit.capture.reg_req && dut.trace.unit.capture.reg_we &&
+        dut.trace.unit.capture.reg_addr == 4'h0) begin
+      ctrl_writes++;
+      ctrl_state = int'(dut.trace.unit.capture.state);
+      ctrl_at_ps = longint'($realtime);
+    end
+    if (dut.trace.unit.capture.take_sample && dut.trace.unit.capture.state == 3'd3)
+      post_take_ps = longint'($realtime);
+    #1;
+    capture_state = int'(dut.trace.unit.capture.state);
+    post_left_now = int'(dut.trace.unit.capture.post_left);
+  end
 
   // ==========================================================================
   // Trace: pin trigger at a chosen sample and the SDRAM write scoreboard
