@@ -234,9 +234,9 @@ tb-long: tb-build $(TB_CONFIG_LONG)
 
 # Directed cases outside CI: windows that need no clipping, the capture's
 # ending states, a lock loss during readout, and results that meet an LMS
-# update or an EST_LAMBDA write. The estimator cases run past 300 s on a
-# loaded machine, so the wall limit is raised as for tb-long.
-TB_GAP_TESTS := est-window-first est-window-last trace_states trace_lock_read
+# update or an EST_LAMBDA write, the longest first. The estimator cases run
+# past 300 s on a loaded machine, so the wall limit is raised as for tb-long.
+TB_GAP_TESTS := est-lms est-lambda est-window-first est-window-last trace_states trace_lock_read
 TB_GAP_WALL  ?= 1800
 
 .PHONY: tb-gaps

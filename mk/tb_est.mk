@@ -91,3 +91,19 @@ $(eval $(call est_test,est-window-last,est_ends,$(TB_CASES)/tb_est_window_last.s
   $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=b,\
   branch 2: estimate host granted 1910 ended 18294 applied delay 1015 lag 28\b))
 
+# ============================================================================
+# Results that meet an LMS update or an EST_LAMBDA write
+# ============================================================================
+# A relock estimate that waits for another branch's estimate ends two
+# estimate lengths after the first grant, so these cases are longer still.
+$(TB_BUILD)/cases/est_base_long/config.script: $(TB_MODEL_SOURCES)
+	$(EST_CASES) case --scenario est_base --samples 36864 --out $(TB_BUILD)/cases/est_base_long
+
+$(eval $(call est_test,est-lms,est_base_long,$(TB_CASES)/tb_est_lms.script,\
+  $(TB_EST_PLUSARGS) +timeout_us=6400 +samples=35250 +inject=$(TB_CASES)/tb_est_lms.inject +relock=3 +steady=4,\
+  branch 3: estimate host granted 2296 ended 18680 applied;branch 0: estimate relock granted 18680 ended 35064 applied delay 52 lag 11\b))
+
+$(eval $(call est_test,est-lambda,est_base_long,$(TB_CASES)/tb_est_lambda.script,\
+  $(TB_EST_PLUSARGS) +timeout_us=6400 +samples=35650 +inject=$(TB_CASES)/tb_est_lambda.inject +relock=f \
+  +relock_checks=4,\
+  order: script line [0-9]+ .EST_LAMBDA ffff. taken (before|after) the grant;branch 1: estimate relock granted [0-9]+ ended [0-9]+ no-lock))

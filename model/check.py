@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import os
 import sys
 
@@ -108,11 +109,13 @@ def match_commands(issued, cmdlog, last_index):
 # Races between logged register writes and the events they feed
 # ----------------------------------------------------------------------------
 
-def find_races(writes, commands, branches):
+def find_races(writes, commands, branches, settled=()):
     races = []
     reset_ctrl = 0
     for index, addr, data, number in writes:
         kind, branch, _ = host.decode_address(addr)
+        if number in settled:
+            continue
         near = [c for c in commands if abs(c.index - index) <= RACE_MARGIN]
         if kind == "shadow":
             hits = [c for c in near if c.branch == branch and c.kind == host.COMMIT]
@@ -140,6 +143,47 @@ def find_races(writes, commands, branches):
             races.append("script line %d (write %04x at about index %d) is within %d samples of an event it feeds"
                          % (number, addr, index, RACE_MARGIN))
     return races
+
+
+def lambda_near_grants(writes, branches):
+    """EST_LAMBDA writes within RACE_MARGIN of exactly one grant: (position in writes, grant index)."""
+    grants = sorted({e["grant"] for model in branches.values() for e in model.est_log})
+    near = []
+    for position, (index, addr, _, _) in enumerate(writes):
+        close = [g for g in grants if abs(g - index) <= RACE_MARGIN]
+        if addr == host.REG_EST_LAMBDA and len(close) == 1:
+            near.append((position, close[0]))
+    return near
+
+
+def lambda_orders(stimulus, writes, commands, indices, words):
+    """Model runs of every order of the EST_LAMBDA writes near a grant that matches the residual.
+
+    The order of such a write and the grant is free, so each is tried at the grant index (before
+    the grant) and one index later. Yields (writes, residual, branches, settled), settled naming
+    the script lines placed. With no such write, or no order that matches, the one run at the
+    logged indices is yielded.
+    """
+    def model_run(trial):
+        return fixed.run(stimulus, fixed.Setup([(i, a, d) for i, a, d, _ in trial], commands))
+
+    residual, branches = model_run(writes)
+    near = lambda_near_grants(writes, branches)
+    matched = False
+    for choice in itertools.product((0, 1), repeat=len(near)) if near else ():
+        trial = list(writes)
+        settled = {}
+        for (position, grant), after in zip(near, choice):
+            _, addr, data, number = trial[position]
+            trial[position] = (grant + after, addr, data, number)
+            settled[number] = "script line %d (EST_LAMBDA %04x) taken %s the grant at %d" \
+                % (number, data & 0xFFFF, "after" if after else "before", grant)
+        trial_residual, trial_branches = model_run(trial)
+        if np.array_equal(fixed.iq_to_word(trial_residual[indices]), words):
+            matched = True
+            yield trial, trial_residual, trial_branches, settled
+    if not matched:
+        yield writes, residual, branches, {}
 
 
 # ----------------------------------------------------------------------------
@@ -170,10 +214,14 @@ def check(case_dir, script_path, out_dir, report=print):
     tx_run[:count] = tx[:count]
     rx_run[:count] = rx[:count]
     stimulus = fixed.Stimulus(tx_run, rx_run, present[:length])
-    setup = fixed.Setup([(i, a, d) for i, a, d, _ in writes], commands)
-    residual, branches = fixed.run(stimulus, setup)
+    orders = list(lambda_orders(stimulus, writes, commands, indices, words))
+    writes, residual, branches, settled = orders[0]
+    for text in settled.values():
+        report("order: " + text)
+    if len(orders) > 1:
+        report("order: %d orders match the residual" % len(orders))
 
-    races = find_races(writes, commands, branches)
+    races = find_races(writes, commands, branches, settled)
     for race in races:
         report("ambiguous: " + race)
 

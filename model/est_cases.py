@@ -161,10 +161,10 @@ def write_case(scenario, out_dir):
 # Model run of a testbench output folder
 # ----------------------------------------------------------------------------
 
-def model_run(case_dir, out_dir):
-    """The model run that model.check compares with; returns the residual and the branches."""
+def model_runs(case_dir, out_dir):
+    """The model runs that model.check accepts, as (residual, branches), the first the one it compares."""
     tx, rx = check.load_stimulus(case_dir)
-    indices, _ = caseio.read_residual(os.path.join(out_dir, "residual.txt"))
+    indices, words = caseio.read_residual(os.path.join(out_dir, "residual.txt"))
     present = caseio.read_presence(os.path.join(out_dir, "presence.txt"))
     cmdlog = caseio.read_cmdlog(os.path.join(out_dir, "cmdlog.txt"))
     writes, issued = check.script_actions(os.path.join(out_dir, "run.script"),
@@ -179,8 +179,12 @@ def model_run(case_dir, out_dir):
     tx_run[:count] = tx[:count]
     rx_run[:count] = rx[:count]
     stimulus = fixed.Stimulus(tx_run, rx_run, present[:length])
-    setup = fixed.Setup([(i, a, d) for i, a, d, _ in writes], commands)
-    return fixed.run(stimulus, setup)
+    return [(residual, branches) for _, residual, branches, _ in
+            check.lambda_orders(stimulus, writes, commands, indices, words)]
+
+
+def model_run(case_dir, out_dir):
+    return model_runs(case_dir, out_dir)[0]
 
 
 # ----------------------------------------------------------------------------
@@ -269,8 +273,25 @@ READ_LINE = re.compile(r"^(\d+) R ([0-9a-fA-F]+) [0-9a-fA-F]+(?: [0-9a-fA-F]+)? 
 
 
 def check_registers(case_dir, out_dir, report=print):
-    """Every read of an estimator or branch state register against the model."""
-    _, branches = model_run(case_dir, out_dir)
+    """Every read of an estimator or branch state register against the model.
+
+    Where the residual leaves the order of an EST_LAMBDA write and a grant open, the reads are
+    checked against each order that the residual allows, and the first that they match is kept.
+    """
+    runs = model_runs(case_dir, out_dir)
+    for number, (_, branches) in enumerate(runs):
+        lines = []
+        ok = _check_register_reads(branches, out_dir, lines.append)
+        if ok or number == len(runs) - 1:
+            if len(runs) > 1:
+                report("order %d of the %d that the residual allows" % (number + 1, len(runs)))
+            for text in lines:
+                report(text)
+            return ok
+    return False
+
+
+def _check_register_reads(branches, out_dir, report):
     estimator = branches[0].estimator
     checked, failures = 0, 0
     with open(os.path.join(out_dir, "host.log")) as handle:

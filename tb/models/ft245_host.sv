@@ -294,6 +294,7 @@ module ft245_host
   localparam logic [15:0] REG_CMD_STATUS = 16'h0034;
   localparam logic [15:0] REG_CMD_LOG    = 16'h0035;
   localparam logic [15:0] REG_CMD_LOG_INDEX = 16'h0036;
+  localparam logic [15:0] REG_EST_LAMBDA    = 16'h0024;
   localparam logic [15:0] REG_TRACE_STATUS  = 16'h0041;
   localparam logic [15:0] REG_TRACE_STREAMS = 16'h0042;
   localparam logic [15:0] REG_TRACE_SIZE    = 16'h004F;
@@ -769,8 +770,29 @@ module ft245_host
         ending_write(line, f);
         return;
       end
+      "lambda_at_relock": begin
+        lambda_at_relock(line, f);
+        return;
+      end
       "lock_read": begin
         lock_during_read(line, f);
+        return;
+      end
+      "count": begin
+        // difference from the previous count read of the same register
+        addr = hex_field(f[1]);
+        reg_read(addr[15:0], value, status);
+        if (status != 0) script_fail(line, $sformatf("status %0d", status));
+        if (count_seen.exists(addr[15:0])) begin
+          note(line, $sformatf(" -> %08x, %08x since the last count", value,
+                               value - count_seen[addr[15:0]]));
+          if (value - count_seen[addr[15:0]] != hex_field(f[2]))
+            script_fail(line, $sformatf("%08x, %08x since the last count", value,
+                                        value - count_seen[addr[15:0]]));
+        end else begin
+          note(line, $sformatf(" -> %08x, first count", value));
+        end
+        count_seen[addr[15:0]] = value;
         return;
       end
       default: script_fail(line, "unknown operation");
@@ -993,6 +1015,7 @@ module ft245_host
   // Trace control writes timed against the capture state
   // ==========================================================================
   int          landed_seen = 0;
+  logic [31:0] count_seen [logic [15:0]];
 
   // waits until the capture is in one of the states set in mask
   task automatic wait_capture(input string line, input int mask, output bit ok);
@@ -1092,6 +1115,63 @@ module ft245_host
     end
     landed_seen = ctrl_writes;
     if (!hit) script_fail(line, $sformatf("no write landed in ENDING in %0d attempts", tries));
+  endtask
+
+  // ==========================================================================
+  // EST_LAMBDA written in the sample of a relock grant
+  // ==========================================================================
+  // A held write of the value in force gives the latency, then the new value
+  // is held until every group is present again after an outage. run(n)
+  // reaches 16 fifteen samples after the first present sample, where the
+  // relock requests are raised and one is granted, and the write is
+  // released to reach the estimator in that sample. The write is recorded
+  // for the model like a script line.
+  task automatic lambda_at_relock(input string line, input words_t f);
+    logic [31:0] data, value, first_present;
+    int          status, writes_before, samples;
+    real         start, latency, target, seen_at;
+    bit          absent;
+    data = hex_field(f[1]);
+    reg_read(REG_EST_LAMBDA, value, status);
+    send_held(REG_EST_LAMBDA, value);
+    writes_before = lambda_writes;
+    start = $realtime;
+    to_device.push_back(value[31:24]);
+    receive_write(status);
+    if (status != 0 || lambda_writes == writes_before) begin
+      script_fail(line, "EST_LAMBDA write never reached the estimator");
+      return;
+    end
+    latency = real'(lambda_write_ps) - start;
+
+    send_held(REG_EST_LAMBDA, data);
+    absent  = 1'b0;
+    samples = 0;
+    forever begin
+      @(presence_count);
+      seen_at = $realtime;
+      if (presence_now != 3'b111) absent = 1'b1;
+      else if (absent) break;
+      if (++samples > 20000) begin
+        script_fail(line, "no outage and return within 20,000 samples");
+        return;
+      end
+    end
+    first_present = core_index_now;
+    target = seen_at + 15.0 * SAMPLE_PS + 4.0 * CORE_PS - latency;
+    if (target > $realtime) #(target - $realtime);
+    writes_before = lambda_writes;
+    to_device.push_back(data[31:24]);
+    receive_write(status);
+    note(line, $sformatf(" -> status %0d, present again at %0d, written at %0d, last grant at %0d",
+                         status, first_present, lambda_write_index, grant_seen_index));
+    if (status != 0) script_fail(line, $sformatf("status %0d", status));
+    executed($sformatf("W %04x %08x", REG_EST_LAMBDA, data));
+    if (lambda_writes == writes_before)
+      script_fail(line, "EST_LAMBDA write never reached the estimator");
+    else if (grant_seen_index != lambda_write_index || lambda_write_index != first_present + 15)
+      script_fail(line, $sformatf("EST_LAMBDA written at %0d, grant at %0d, relock index %0d",
+                                  lambda_write_index, grant_seen_index, first_present + 15));
   endtask
 
   // ==========================================================================

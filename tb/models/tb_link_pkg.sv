@@ -194,6 +194,13 @@ package tb_link_pkg;
   bit          link_reset_pending [3] = '{0, 0, 0};
   logic [31:0] link_reset_index   [3];
 
+  // estimator: the latest EST_LAMBDA write and the latest grant
+  int          lambda_writes      = 0;
+  logic [31:0] lambda_write_index = 32'h0;
+  longint      lambda_write_ps    = 0;
+  int          grants_seen        = 0;
+  logic [31:0] grant_seen_index   = 32'h0;
+
   // ==========================================================================
   // Failure reporting
   // ==========================================================================

@@ -136,6 +136,44 @@ bind pim_branch tb_branch_probe branch_probe (
 );
 
 // ============================================================================
+// Estimator: EST_LAMBDA writes and grants
+// ============================================================================
+module tb_est_probe
+  import tb_link_pkg::*;
+(
+  input logic        clk,
+  input logic        rst_n,
+  input logic [31:0] index,
+  input logic        reg_write,
+  input logic [15:0] reg_addr,
+  input logic        grant_now,
+  input logic [1:0]  grant_branch
+);
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (reg_write && reg_addr == 16'h0024) begin
+        lambda_writes++;
+        lambda_write_index = index;
+        lambda_write_ps    = longint'($realtime);
+      end
+      if (grant_now) begin
+        grants_seen++;
+        grant_seen_index = index;
+        $display("tb: estimator grant to branch %0d at index %0d", grant_branch, index);
+      end
+    end
+
+endmodule
+
+`ifndef TB_NETLIST
+bind pim_est_ctrl tb_est_probe est_probe (
+  .clk(clk), .rst_n(rst_n), .index(index), .reg_write(reg_write), .reg_addr(reg_addr),
+  .grant_now(grant_now), .grant_branch(grant_branch)
+);
+`endif
+
+// ============================================================================
 // Receive group: accepted and taken frames, epochs
 // ============================================================================
 // The port writes frames of one epoch to its FIFO in a single up period
