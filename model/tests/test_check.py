@@ -194,3 +194,41 @@ def test_reset_ctrl_race_needs_a_change_of_the_lms_bit():
     assert len(check.find_races(lms_set, [], branches)) == 1
     lms_kept = [(edge - 300, host.REG_RESET_CTRL, 0x02, 1), (edge, host.REG_RESET_CTRL, 0x42, 2)]
     assert check.find_races(lms_kept, [], branches) == []
+
+
+class _Granted:
+    def __init__(self, grants):
+        self.est_log = [{"grant": g} for g in grants]
+
+
+def test_lambda_write_is_near_a_grant_only_within_the_margin():
+    branches = {0: _Granted([2533]), 1: _Granted([18917])}
+    writes = [(2536, host.REG_EST_LAMBDA, 0xFFFF, 1), (2533 + check.RACE_MARGIN + 1, host.REG_EST_LAMBDA, 1, 2),
+              (2533, host.REG_CMD_DATA0, 1, 3)]
+    assert check.lambda_near_grants(writes, branches) == [(0, 2533)]
+    both = {0: _Granted([2530, 2533])}
+    assert check.lambda_near_grants(writes, both) == []
+
+
+def test_lambda_order_is_kept_only_where_the_residual_matches(monkeypatch):
+    # the fake model's residual is 1 when the threshold was written before the grant
+    grant, indices = 2533, np.arange(4)
+
+    def fake_run(stimulus, setup):
+        before = any(addr == host.REG_EST_LAMBDA and index <= grant for index, addr, _ in setup.writes)
+        residual = np.zeros((4, 4, 2), dtype=np.int64)
+        residual[:, 0, 0] = 1 if before else 0
+        return residual, {0: _Granted([grant])}
+
+    monkeypatch.setattr(check.fixed, "run", fake_run)
+    writes = [(grant + 3, host.REG_EST_LAMBDA, 0xFFFF, 7)]
+    for before in (True, False):
+        words = fixed.iq_to_word(fake_run(None, fixed.Setup([(grant if before else grant + 1,
+                                                                host.REG_EST_LAMBDA, 0xFFFF)]))[0])
+        orders = list(check.lambda_orders(None, writes, [], indices, words))
+        assert len(orders) == 1
+        assert orders[0][0][0][0] == (grant if before else grant + 1)
+        assert ("before" if before else "after") in orders[0][3][7]
+    words = np.full((4, 4), 5, dtype=np.int64)
+    orders = list(check.lambda_orders(None, writes, [], indices, words))
+    assert len(orders) == 1 and orders[0][0] == writes and orders[0][3] == {}
