@@ -60,6 +60,7 @@ is caught. The full-size runs are outside CI:
 | `make model` | Murphi model of the credit and relock protocol (rumur) |
 | `make model-figures` | long model runs that write the suppression figures |
 | `make tb-long` | full-length top-level runs, trace capture of ten streams over one refresh period |
+| `make tb-gaps` | six directed top-level tests outside CI: estimator windows that need no clipping, an estimate result on an LMS apply index, EST_LAMBDA written at an RX relock grant, trace arm and stop in POST, ENDING and DRAIN, a PLL A lock loss during a block read |
 | `make coverage` | RTL line coverage of the CI test list |
 | `make icarus-4state` | four-state Icarus run, no unknown control output after reset |
 | `make netlist-smoke` | top-level smoke test on the netlist that make pnr places |
@@ -107,6 +108,7 @@ records and commits. The default flow still makes the netlist of commit
 | bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
 | relock time | D + 167 samples after a receive-group error, link-domain reset or clock return, D + 280 after an OUT outage; worst measured D + 156 against D + 280 and D + 136 against D + 167 | every relock test asserts the bound; runs/relock/record.md |
 | estimator at the top level | a plan with only T2, relock estimate, leaves bypass (tb-est-c1); window clipped at each end (tb-est-r9-low, -high); no lock, retry after 4,096 samples (tb-est-nopeak); concurrent requests (tb-est-collide); path change, branch 2 from -4.8 dB back to 15.2 dB in the 2,048 samples after the result (tb-est-path) | `make tb` |
+| estimator and trace cases outside CI | 6 of 6 top-level tests, 0 mismatching words, every register read equal to the model (794 s with `TB_JOBS=3` beside five place-and-route runs) | `make tb-gaps`, commit 7f5ea67 |
 | staged LMS commands | step size and constant changed mid-run with LMS on in all four branches, RTL equal to the model, applied indices from the log | `make tb` (tb-lms-staged, tb-lms-staged-log) |
 | trace capture at the top level | read-back words equal to the streams the RTL produced: pre- and post-trigger extremes, first and last buffer slot, wrap, selection change, overflow with its status bit, sdram, core and board resets in mid-traffic | `make tb` (tb-trace, tb-trace_events, tb-trace_reset_sdram, tb-trace_reset_core, tb-trace_button) |
 | trace rate | ten streams at 1.9663 Gb/s sustained for 64.1 ms (one refresh period) over 3.8 wraps of a 4 MB buffer, no overflow, 0 SDRAM model violations | `make tb-long` (trace_long), runs/release/trace_long.md |
@@ -242,11 +244,15 @@ yet built are all here.
     short replies to the bridge chip's latency timer.
 13. **Line coverage counts procedural code only.** Continuous assignments
     and instances are outside the figure.
-14. **Estimator test gaps.** An estimate result and an LMS update at one
-    index, an EST_LAMBDA write and four relock requests at one index are
-    not tested at the top level, and the lower window clip cannot be seen
-    while a peak exists. The estimator's internal assertions run only in the
-    core unit tests. tb-est-path requires 20 dB of recovery after the path
+14. **Estimator test gaps.** The lower window clip cannot be seen while a
+    peak exists, and the estimator's internal assertions run only in the
+    core unit tests. Windows that need no clipping (tb-est-window-first,
+    -last), an estimate result and an LMS update at one index (tb-est-lms)
+    and an EST_LAMBDA write in the sample of an RX relock grant
+    (tb-est-lambda) are tested at the top level only by `make tb-gaps`,
+    outside CI. The order of that write and the grant is free, so the
+    comparison accepts each order that the residual allows and checks the
+    register reads against it. tb-est-path requires 20 dB of recovery after the path
     change and measures 20.0 dB at a444c59 (15.2 dB against -4.8 dB), so it
     passes with no margin; its figure was 23.3 dB before the orthogonalized
     T1 was merged, and the cause of the drop was not examined.
@@ -258,10 +264,16 @@ yet built are all here.
     and has no relock, and under the netlist build the SDRAM model and the
     trace checks are left out, so the estimator and trace capture are not
     exercised on the netlist (runs/release/netlist_smoke.md).
-17. **Coverage gaps at the top level.** No top-level test runs an estimate
-    with an unclipped search window (the unit test does), arms or stops a
-    capture in its post-trigger, ending or drain states, or resets the
-    sdram domain during a block read (runs/release/coverage.md).
+17. **Trace states and readout reset run outside CI.** Arm and stop in
+    POST, ENDING and DRAIN (tb-trace_states) and an sdram reset during a
+    block read (tb-trace_lock_read) run only in `make tb-gaps`, and the line
+    coverage figure (runs/release/coverage.md) includes neither them nor
+    the estimator tests of that target. ENDING lasts about ten core cycles,
+    so the testbench releases those writes against the post-trigger count,
+    and DRAIN is held by forcing the controller's write grant low. The
+    bridge never runs a RESET_CTRL write during a block read, so the sdram
+    reset comes from a 2 us stop of the board reference, which also resets
+    the core and OUT domains.
 18. **CI takes 21.7 minutes** (26.4 on an earlier run), above the
     20-minute aim. The test list grew
     to 44 top-level tests, eight of them estimator tests of about 19,000
