@@ -1042,7 +1042,8 @@ before the rising edge. The lms flip-flops then share the core clock's
 global net, and nextpnr times every path between the two domains as a
 core path of one period, hold included. ``scripts/clock_enable_check.py``
 checks the edit against the netlist before it. make synth always writes
-the edited netlist, and ``make CLOCK_ENABLE=1`` places it.
+the edited netlist and the flow places it; ``make CLOCK_ENABLE=0`` places
+the netlist with the lms clock's DCC instead.
 
 Crossings
 ---------
@@ -1377,34 +1378,34 @@ runs: 1,127 samples and 282 lags, clipped to 0 to 1,126.
 Resources, Pins and Banks
 =========================
 
-The resources of the whole design after packing onto the device
-(``make pack`` on the RTL of commit 50c9fba, with trace capture and
-without the estimator, which is not connected yet) are listed below
-against the plan.
+The resources of the whole design as the flow places it (the netlist with
+the clock enable edit, packed by nextpnr at commit 0654d68 with the
+estimator and trace capture connected) are listed below against the plan.
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       49,000    55,104      83,640  66 %
+LUT4 and carry       49,000    61,364      83,640  73 %
 (TRELLIS_COMB)
-Flip-flops           n/a       48,951      83,640  59 %
-EBR (DP16KD)         112       99          208     48 %
-MULT18X18D           106       96          156     62 %
+Flip-flops           n/a       53,328      83,640  64 %
+EBR (DP16KD)         112       104         208     50 %
+MULT18X18D           106       102         156     65 %
 PLL                  3         3           4
 CLKDIVF              4         4           4
-DCC                  7 or      10          56
+DCC                  7 or      9           56
                      fewer
 SDRAM pin registers  57        57          141
 (SIOLOGIC)
 LVDS pairs           36        36
 ===================  ========  ==========  ======  ======
 
-The packed count is over the plan by 6,100 before the estimator (about
-2,700) is added. Trace capture took the count from 50,596 to 55,104,
-about 4,500 as in the unit estimates. The DCC count is
-10, against 7 at commit 41305f1, within the 16 primary clocks. Each branch
-takes 9,640 against the 6,600 of the unit estimates
-(``runs/ooc/branch.md``).
+The packed count is over the plan by 12,400. Trace capture took the count
+from 50,596 to 55,104 (commit 50c9fba), about 4,500 as in the unit
+estimates, and the estimator with its control adds about 5,000 against
+2,500 (``runs/ooc/estimator_connected.md``). The DCC count is 9 (10
+without the clock enable edit, against 7 at commit 41305f1), within the 16
+primary clocks. Each branch takes 9,640 against the 6,600 of the unit
+estimates (``runs/ooc/branch.md``).
 
 The bank plan is listed below. Each receive group sits in its own bank
 with its forwarded clock on a PCLK pair of that bank, and the OUT group
@@ -1728,10 +1729,10 @@ fed from the core clock's global that is not named as a derived clock
 also fails the check. With the clock enable edit the complete design has
 no such DCC.
 
-The design uses ten DCCs, one per global network (nine with the clock
-enable edit). Only networks 0 to 7 reach LSR, LUT and EBR clock pins, and
-five of the nets need them (clk_core, clk_usb, clk_sdram_shift, the lms
-clock and the core reset).
+The placed design uses nine DCCs, one per global network (ten without the
+clock enable edit). Only networks 0 to 7 reach LSR, LUT and EBR clock
+pins, and four of the nets need them (clk_core, clk_usb, clk_sdram_shift
+and the core reset; without the edit also the lms clock).
 nextpnr 0.11.1 hands out the networks in its own order and leaves a DCC
 unrouted, with no message, once those eight are taken, so
 ``scripts/global_order.py`` gives the nets with such loads to the first

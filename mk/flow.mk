@@ -8,8 +8,9 @@ LPF         := constraints/alavus.lpf
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 STAGE       := $(PYTHON) scripts/stage_hash.py
 
-# committed seed (the first that routed); pnr-seeds adds three others
-PNR_SEED    := 2
+# committed seed (the first that routed with the clock enable edit);
+# pnr-seeds adds three others
+PNR_SEED    := 5
 PNR_SEEDS   := $(PNR_SEED) 1 3 4
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router router1 \
                --pre-place scripts/floorplan.py --pre-route scripts/global_order.py
@@ -23,10 +24,9 @@ PNR_TIMEOUT := 18000
 # The LMS clock's DCC lags the core clock by one DCC delay, which the hold
 # bound of the core-to-LMS paths does not cover. make synth always writes
 # the netlist in which scripts/clock_enable_edit.py has made that clock an
-# enable on the core clock (alavus_enable.json, proved in CI), and
-# CLOCK_ENABLE=1 places it. It is not the default until a routed run of it
-# closes every clock.
-CLOCK_ENABLE ?= 0
+# enable on the core clock (alavus_enable.json, proved in CI), and the flow
+# places it. CLOCK_ENABLE=0 places the netlist with the LMS clock's DCC.
+CLOCK_ENABLE ?= 1
 
 # core clock and the DCC copies of it, timed against one core period
 ifeq ($(CLOCK_ENABLE),1)
