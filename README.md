@@ -75,14 +75,17 @@ Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
 minutes, empty HOME, no other job on the machine) unless a row says
 otherwise. `.ci/run` also passed on clean clones of commits d024eef,
-cf92ade, 4bbd80d, bf88892 and eb97644 (44 top-level tests each). The last
-took 46.4 minutes at the lowest priority with `TB_JOBS=6`, beside five
-place-and-route runs, and the others 26.3 to 64.2 minutes in the same way,
-so those times say nothing about the 20-minute aim. The later commits
-change only the README and run records (their check, `make docs-check`,
-passes on the last commit). The place-and-route figures name their run
-records and commits. The default flow still makes the netlist of commit
-2819e85 (sha1 c65e8c50e73d), so its routed figures stand.
+cf92ade, 4bbd80d, bf88892, eb97644, 6928cb1 and c8b86e0 (44 top-level
+tests each). The last two took 34.8 and 31.0 minutes at the lowest
+priority with `TB_JOBS=6`, beside five place-and-route runs, and the
+others 26.3 to 64.2 minutes in the same way, so those times say nothing
+about the 20-minute aim. The later commits change only the README and run
+records (their check, `make docs-check`, passes on the last commit).
+Since commit c8b86e0 the flow places the netlist with the clock enable
+edit (sha1 285c594b9b80, the same file in CI at c8b86e0 and in the routed
+runs of a7a2cc2) on seed 5. `make CLOCK_ENABLE=0` places the netlist of
+commit 2819e85 (sha1 c65e8c50e73d), whose routed figures are kept below
+for comparison.
 
 ### Built
 
@@ -118,30 +121,32 @@ records and commits. The default flow still makes the netlist of commit
 | credit and relock protocol | Murphi: no error in 14,461,042 states, eleven planted variants each caught | runs/murphi/README.md |
 | planted faults caught by CI | 16 of 16 live rows caught and 2 shown equivalent, 5 of the rows in the constraints (caught by the constraint check that reads what nextpnr packed) | runs/mutants/README.md |
 | netlist edit of the flow | 33,954 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, commit a444c59 |
-| clock enable edit (LMS clock made a core clock enable, placed with `CLOCK_ENABLE=1`) | 4,069 flip-flops in 8 configurations each proved equal to the gated-clock flop with sby, 8 EBR ports compared on clock and enables; five planted wrong edits fail | `make signoff-clock-enable`, `make signoff-clock-enable-planted`, commit 6b83ad1; runs/pnr/2026-12-21-clock-enable/record.md |
+| clock enable edit (LMS clock made a core clock enable, placed by the flow since c8b86e0) | 4,069 flip-flops in 8 configurations each proved equal to the gated-clock flop with sby, 8 EBR ports compared on clock and enables; five planted wrong edits fail | `make signoff-clock-enable`, `make signoff-clock-enable-planted`, commit 6b83ad1; runs/pnr/2026-12-21-clock-enable/record.md |
 | constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database (26 with the clock enable edit) | `make signoff-constraints` |
 | RTL line coverage | 97.1 % (3,984 of 4,105 lines, 44 tests) | runs/release/coverage.md, commit 9a57527 |
 | four-state run, no unknown control output | 4,096 core cycles after reset | `make icarus-4state`, runs/release/icarus_4state.md, commit 9a57527 |
-| smoke test on the netlist that make pnr places (reset edit applied) | 0 mismatching words, 48-cycle latency on every capture pair; planted latency and residual faults caught | runs/release/netlist_smoke.md, commit 9a57527 |
-| the same with the clock enable edit | 0 mismatching words, 48-cycle latency on every capture pair; both planted faults caught | runs/release/netlist_smoke.md, commit 2a8e7de |
+| smoke test on the netlist without the clock enable edit (reset edit applied) | 0 mismatching words, 48-cycle latency on every capture pair; planted latency and residual faults caught | runs/release/netlist_smoke.md, commit 9a57527 |
+| the same on the netlist that make pnr places, with the clock enable edit | 0 mismatching words, 48-cycle latency on every capture pair; both planted faults caught | runs/release/netlist_smoke.md, commit 2a8e7de |
 | out-of-context timing, estimator with its control (66 MHz) | 87.07 MHz | runs/ooc/estimator_connected.md |
 | out-of-context timing, branch with T1' (66 MHz) | 78.9 MHz | runs/ooc/branch.md |
 | out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
-| device fit | 61,334 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 10 DCCA, 3 PLL, 4 CLKDIVF | `make pack`, commit a444c59 |
-| every clock on the complete design, committed seed and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
-| `make pnr` and `make bit` from a clean checkout | seed 2 routed in 13,823 s with every Fmax above equal, configuration packed (2,168,797 bytes); `make pnr-seeds` reproduced seed 3 the same way | runs/pnr/2026-12-21-clean-checkout/record.md, commit 2819e85 |
-| every clock with the clock enable edit (`CLOCK_ENABLE=1`), one seed | seed 5: clk_core 50.61, TXA 177.90, TXB 154.46, RX 160.62, OUT 153.85, usb 133.40, SDRAM shifted clock 187.02 MHz; no hold violation, the core-LMS paths timed by nextpnr inside clk_core; `make signoff-routed` passes | runs/pnr/2026-12-21-clock-enable/record.md, commit 0654d68 |
-| global clock networks | all ten DCC nets routed on every routed seed; the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
-| DCC enable of the LMS clock | setup 12.97 to 13.51 ns, hold 1.17 to 1.70 ns on the routed seeds, with assumed DCC enable figures | same record |
-| bitstream | ecppack packs the configuration of seeds 2 and 3 (2,168,797 bytes each), and `make bit` that of `make pnr` | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
+| device fit | 61,364 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 9 DCCA, 3 PLL, 4 CLKDIVF (61,334 and 10 DCCA with `CLOCK_ENABLE=0`, commit a444c59) | `make pack` in CI, commit c8b86e0 |
+| without the clock enable edit (`CLOCK_ENABLE=0`), every clock on the complete design, seed 2 and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
+| `make pnr` and `make bit` from a clean checkout, the flow's defaults (clock enable edit, seed 5) | routed in 13,371 s with every clock met (seed 5 figures below), configuration packed (2,168,797 bytes) and equal byte for byte to that of seed 5 in `make pnr-seeds` | runs/pnr/2026-12-22-clock-enable-default/record.md, commit a7a2cc2 with `CLOCK_ENABLE=1 PNR_SEED=5`, the defaults since c8b86e0 |
+| the same without the edit (`CLOCK_ENABLE=0`, seed 2) | seed 2 routed in 13,823 s with every Fmax above equal, configuration packed (2,168,797 bytes); `make pnr-seeds` reproduced seed 3 the same way | runs/pnr/2026-12-21-clean-checkout/record.md, commit 2819e85 |
+| every clock on the complete design, hold included, committed seed and one other (the flow's defaults, clock enable edit) | seed 5: clk_core 50.61, TXA 177.90, TXB 154.46, RX 160.62, OUT 153.85, usb 133.40, SDRAM shifted clock 187.02 MHz (the same on three runs); seed 1: 49.55, 177.78, 170.30, 138.77, 153.07, 127.53, 165.73 MHz; no hold violation with the analysis shown to run, the core-LMS paths timed by nextpnr inside clk_core, `make signoff-routed` passes on both; seed 4 misses the RX group (126.55 MHz) and seed 3 did not finish routing | runs/pnr/2026-12-22-clock-enable-default/record.md (commit a7a2cc2), runs/pnr/2026-12-21-clock-enable/record.md (commit 0654d68) |
+| global clock networks | every DCC net routed on every routed seed (ten, nine with the clock enable edit); the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
+| DCC enable of the LMS clock (`CLOCK_ENABLE=0` only) | setup 12.97 to 13.51 ns, hold 1.17 to 1.70 ns on the routed seeds, with assumed DCC enable figures | same record |
+| bitstream | `make bit` packs seed 5 of the flow's defaults and `make bit-seeds` seeds 5 and 1 (2,168,797 bytes each); without the edit ecppack packed seeds 2 and 3 and `make bit` that of `make pnr` | runs/pnr/2026-12-22-clock-enable-default/record.md, runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 
 ### Open
 
 | item | figure | source |
 |---|---|---|
-| core to lms hold on the routed complete design | nextpnr reports no hold violation (analysis shown to run on a planted design), but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3, again on the clean-checkout runs); the clock enable edit removes these paths and meets every clock on seed 5, but only that seed finished and its configuration was not packed | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md, runs/pnr/2026-12-21-clock-enable/record.md, `make signoff-routed` |
+| seeds 3 and 4 of the flow's defaults | seed 4 misses the RX group clock (126.55 MHz, the group's link reset flag placed across the die from its bank); seed 3 had 39,471 arcs left after 15,792 s of routing | runs/pnr/2026-12-22-clock-enable-default/record.md |
+| core to lms hold without the clock enable edit (`CLOCK_ENABLE=0`) | nextpnr reports no hold violation, but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
-| core to lms hold | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
+| core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
 
 ## Known issues
@@ -150,21 +155,20 @@ Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
 1. **Timing closure of the complete design is thin.** With the estimator
-   and trace capture connected (73 % of the TRELLIS_COMB sites) the
-   committed floorplan meets every clock on seeds 2 and 3, but the RX group
-   clock has only 1.2 to 2.4 MHz of margin and the core clock 2.0 to
-   2.4 MHz. Seed 1 misses the RX group clock (128.57 MHz, a reset flag
-   placed across the die from the RX bank) and seed 4 did not finish
-   routing in 9,454 s. A run takes 2.6 to 2.9 hours of wall time on a
-   machine of its own (runs/pnr/2026-12-21-shared-sites/record.md) and
-   3.8 to 4.0 hours beside 16 other runs: `make pnr` from a clean checkout
-   reproduced seed 2 in 13,823 s and seed 3 finished within about a
-   minute of the 14,400 s limit, while seeds 1 and 4 were stopped by it
-   (runs/pnr/2026-12-21-clean-checkout/record.md). The limit was raised
-   to 18,000 s. One flop per unit for each receive group's link reset
-   raised the RX group's placed estimate by 17 to 29 MHz, but six of eight
-   runs with it never left nextpnr's strict legalisation, so it was
-   dropped. No file under rtl/core changed for timing.
+   and trace capture connected (73 % of the TRELLIS_COMB sites) the flow's
+   defaults meet every clock on seeds 5 and 1, with 1.46 and 0.40 MHz of
+   margin on the core clock and 0.50 MHz on seed 1's RX group clock. Seed 4
+   misses the RX group clock (126.55 MHz) and seed 3 had not finished
+   routing after 15,792 s (runs/pnr/2026-12-22-clock-enable-default/record.md).
+   Both RX group paths start at the group's link reset flag, placed near
+   the die centre and routed about 5.5 ns to the bit aligner beside the RX
+   bank, the cause of the miss on seed 1 without the edit too. One flop per
+   unit for each receive group's link reset raised the RX group's placed
+   estimate by 17 to 29 MHz, but six of eight runs with it never left
+   nextpnr's strict legalisation, so it was dropped. Routing took 13,046 to
+   15,855 s with four runs and short CI runs beside it, within the
+   18,000 s limit, and `make bit` took 4.3 hours from a clean checkout.
+   No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
    against the 48,900 LUTs of the unit estimates. Each branch takes about
    9,700 against 6,600, and the estimator with its control about 5,000
@@ -175,38 +179,31 @@ yet built are all here.
    queue to its pending table, both in block RAM, and the EBR output alone
    costs 4.26 ns. The full device meets the core clock with the floorplan,
    so only the margin of a third is missed.
-4. **Hold between clk_core and clk_lms rests on assumed figures.** nextpnr
-   gives every global-net arc 0 ns and no DCC delay, and clk_lms passes one
-   DCC more than clk_core (the divider's DCC is fed from the core clock's
-   global). With an assumed 0.6 ns DCC delay, 153 of 2,849 core-to-lms
-   endpoints of a routed LMS slice miss the hold bound, worst by 0.40 ns
-   (runs/signoff/README.md). On the routed complete design 29 and 33 of
-   5,306 core-to-lms paths miss it, worst by 0.402 ns (seeds 2 and 3)
-   (runs/pnr/2026-12-21-shared-sites/record.md). A second always-on DCC for the core flops
-   cannot be added without a second clock input to pim_core. Feeding the
-   LMS clock's DCC from the input of an always-enabled core-clock DCC
-   instead (a shell DCC and a netlist edit, so both copies pass one DCC)
-   met the bound on the routed LMS slice with 0.1 ns to spare, but on the
-   complete design it lowered the placed core clock estimate to 39.8 to
-   42.7 MHz on five seeds, and their routing stalled with 31,500 to
-   55,700 arcs left after about 9,500 s, so it is not in the design
-   (runs/pnr/2026-12-21-clean-checkout/record.md, section 4). A third
-   attempt removes the crossing instead: scripts/clock_enable_edit.py
-   deletes the LMS clock's DCC after synthesis and clocks its loads from
-   the core clock with the divider's phase gating their enables and
-   synchronous resets, so nextpnr times every core-LMS path as one clock,
-   hold included. The edit is proved per flip-flop configuration and
-   passes the netlist smoke test, and its placed estimates (clk_core 41.96
-   to 44.83 MHz on five seeds) are close to those without it. Seed 5
-   with it routed in 15,542 s and meets every clock (clk_core 50.61 MHz)
-   with no hold violation, no DCC copy of the core clock left and every
-   DCC net routed. Seeds 1 and 4 still had 8,240 and 7,206 arcs to route
-   after about 17,000 s, seed 3 was stopped by the time limit and
-   seed 2 stalled at 128,126 arcs, and no configuration of seed 5 was
-   packed, so the edit is an option, `make CLOCK_ENABLE=1`, and not the
-   default (runs/pnr/2026-12-21-clock-enable/record.md). nextpnr 0.11.1 also
-   applies the delay between related clocks with the wrong sign, so its
-   own hold verdict holds only inside each clock net.
+4. **Hold between clk_core and clk_lms is closed by a netlist edit, not
+   in the DCC structure.** The silicon RTL divides the LMS clock with a
+   gated DCC fed from the core clock's global, so the LMS flops see the
+   clock one DCC delay after the core flops. nextpnr gives every
+   global-net arc 0 ns and no DCC delay, so with that structure hold rests
+   on assumed figures: with an assumed 0.6 ns DCC delay 153 of 2,849
+   core-to-lms endpoints of a routed LMS slice miss the bound, worst by
+   0.40 ns (runs/signoff/README.md), and 29 and 33 of 5,306 paths of the
+   routed complete design (seeds 2 and 3,
+   runs/pnr/2026-12-21-shared-sites/record.md). Feeding the LMS clock's
+   DCC from an always-enabled core-clock DCC met the bound on the slice but
+   stalled the complete design's routing
+   (runs/pnr/2026-12-21-clean-checkout/record.md, section 4). The flow
+   therefore applies scripts/clock_enable_edit.py after synthesis: it
+   deletes the LMS clock's DCC and clocks its loads from the core clock
+   with the divider's phase gating their enables and synchronous resets,
+   so nextpnr times every core-LMS path as one clock, hold included. The
+   edit is proved per flip-flop configuration (EBR ports compared
+   structurally only) and passes the netlist smoke test, and seeds 5 and 1
+   meet every clock with it. The FPGA build thus no longer has the
+   silicon's clock structure, the ASIC's clock tree must still balance the
+   gated LMS clock against the core clock, and `make CLOCK_ENABLE=0` keeps
+   the structure with its assumed-figure bound. nextpnr 0.11.1 also applies
+   the delay between related clocks with the wrong sign, so its own hold
+   verdict holds only inside each clock net.
 5. **Suppression with four-times-faster drift misses on one branch:** im3
    branch 0 worst window 24.1 dB, im3im5 branch 2 25.0 dB with no margin
    (runs/model/drift_*.md). The loss is tracking lag (each branch updates
@@ -274,11 +271,14 @@ yet built are all here.
     bridge never runs a RESET_CTRL write during a block read, so the sdram
     reset comes from a 2 us stop of the board reference, which also resets
     the core and OUT domains.
-18. **CI takes 21.7 minutes** (26.4 on an earlier run), above the
-    20-minute aim. The test list grew
-    to 44 top-level tests, eight of them estimator tests of about 19,000
-    samples each, because an estimate result lands 16,384 samples after its
-    grant.
+18. **CI took 21.7 minutes** at commit fae09ef (26.4 on an earlier run),
+    above the 20-minute aim. The test list grew to 44 top-level tests,
+    eight of them estimator tests of about 19,000 samples each, because an
+    estimate result lands 16,384 samples after its grant. Since commit
+    6928cb1 the netlist checks (synthesis of about 7 minutes, the edit
+    proofs, pack and the planted faults) run beside the RTL checks, but
+    no CI run since then had the machine to itself, so the gain is not
+    measured.
 19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
     sixteen global networks to the DCCs in its own order and skips, with no
     message, a DCC whose net has fabric loads once networks 0 to 7 are
