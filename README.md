@@ -143,7 +143,7 @@ for comparison.
 
 | item | figure | source |
 |---|---|---|
-| seeds 3 and 4 of the flow's defaults | seed 4 misses the RX group clock (126.55 MHz, the group's link reset flag placed across the die from its bank); seed 3 had 39,471 arcs left after 15,792 s of routing | runs/pnr/2026-12-22-clock-enable-default/record.md |
+| seeds 3 and 4 of the flow's defaults | seed 4 misses the RX group clock (126.55 MHz, the group's link reset flag placed across the die from its bank); seed 3 was stopped by the 18,000 s limit with 39,193 arcs left; `make pnr-seeds` reports "committed seed met, 1 of 3 others met" | runs/pnr/2026-12-22-clock-enable-default/record.md |
 | core to lms hold without the clock enable edit (`CLOCK_ENABLE=0`) | nextpnr reports no hold violation, but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
@@ -158,8 +158,8 @@ yet built are all here.
    and trace capture connected (73 % of the TRELLIS_COMB sites) the flow's
    defaults meet every clock on seeds 5 and 1, with 1.46 and 0.40 MHz of
    margin on the core clock and 0.50 MHz on seed 1's RX group clock. Seed 4
-   misses the RX group clock (126.55 MHz) and seed 3 had not finished
-   routing after 15,792 s (runs/pnr/2026-12-22-clock-enable-default/record.md).
+   misses the RX group clock (126.55 MHz) and seed 3 was stopped by the
+   time limit (runs/pnr/2026-12-22-clock-enable-default/record.md).
    Both RX group paths start at the group's link reset flag, placed near
    the die centre and routed about 5.5 ns to the bit aligner beside the RX
    bank, the cause of the miss on seed 1 without the edit too. One flop per

@@ -11,7 +11,7 @@ time they need. No file under rtl/core changed (rtl/core digest
 ## 1. Commands
 
 Two fresh clones of commit a7a2cc2, each with an empty build folder,
-started at 23:42:
+started at 23:42 on 2026-12-21:
 
     make CLOCK_ENABLE=1 PNR_SEED=5 bit            # clone 1
     make CLOCK_ENABLE=1 PNR_SEED=5 pnr-seeds      # clone 2, seeds 5 1 3 4
@@ -21,8 +21,10 @@ Both syntheses wrote the same edited netlist as before (sha1
 lowest priority with `TB_JOBS=6` (00:00 to 00:35 and 02:45 to 03:16) and
 a set of directed top-level tests with `TB_JOBS=3` (00:58 to 01:12).
 
-Since commit c8b86e0 these settings are the flow's defaults, so `make
-bit` and `make pnr-seeds` alone give the same runs.
+Since commit c8b86e0 these settings are the flow's defaults. CI at
+c8b86e0 synthesized the same netlist (sha1 285c594b9b80), and the place
+and route settings are unchanged, so `make bit` and `make pnr-seeds`
+there repeat these runs.
 
 ## 2. Seed 5 and its bitstream
 
@@ -68,7 +70,7 @@ Remaining arcs during routing:
 | 7,200 s | 52,088 | 58,047 | 40,031 | 26,622 |
 | 10,800 s | 27,557 | 51,857 | 26,832 | 8,070 |
 | 14,400 s | 10,468 | 43,613 | 7,158 | routed at 13,046 s |
-| end | routed at 15,482 s | 39,471 at 15,792 s, still routing | routed at 15,855 s | |
+| end | routed at 15,482 s | 39,193 at 16,505 s, stopped by the limit | routed at 15,855 s | |
 
 Seed 1 meets every clock and seed 4 misses the RX group clock. Routed
 Fmax in MHz:
@@ -95,10 +97,20 @@ centre and routed to the bit aligner beside the RX bank:
     seed 4:  routing  5.71  7.61 Net link_in_reset[2] (55,23) -> (6,93)
     seed 4:  0.86 ns logic, 7.04 ns routing
 
-`make signoff-routed ROUTED=build/flow/seed_1` passed as for seed 5: no
-hold violation, every DCC net routed and no DCC copy of the core clock.
+`make signoff-routed` with `ROUTED=build/flow/seed_1` and with
+`ROUTED=build/flow/seed_4` passed as for seed 5: no hold violation, every
+DCC net routed and no DCC copy of the core clock.
 `make bit-seeds PNR_SEEDS="5 1"` packed both configurations (2,168,797
 bytes each). Placements: placement_s1.png, placement_s4.png.
+
+make pnr-seeds ended after 18,473 s, when the 18,000 s limit stopped
+seed 3 (exit 124), with its own verdict:
+
+    == seed 5: nextpnr exit 0
+    == seed 1: nextpnr exit 0
+    == seed 3: nextpnr exit 124
+    == seed 4: nextpnr exit 1
+    pnr-seeds: committed seed met, 1 of 3 others met
 
 ## 4. Reading
 
@@ -112,7 +124,7 @@ group. Seed 4's RX group miss has the cause that known issue 1 of the
 README gives for seed 1 of the netlist without the edit: the RX group's
 link reset flag is placed about 45 columns and 70 rows from its bank.
 Routing stays slow: 13,046 to 15,855 s for the three seeds that finished,
-and seed 3 had not finished after 15,792 s.
+and seed 3 was stopped by the limit with 39,193 arcs left.
 
 ## 5. Not checked
 
