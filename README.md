@@ -79,7 +79,9 @@ cf92ade, 4bbd80d, bf88892, eb97644, 6928cb1 and c8b86e0 (44 top-level
 tests each). The last two took 34.8 and 31.0 minutes at the lowest
 priority with `TB_JOBS=6`, beside five place-and-route runs, and the
 others 26.3 to 64.2 minutes in the same way, so those times say nothing
-about the 20-minute aim. The later commits change only the README and run
+about the 20-minute aim. On a clean clone of commit 75e5051 with no
+other job on the machine `.ci/run` passed in 22.1 minutes (44 of 44
+top-level tests). The later commits change only the README and run
 records (their check, `make docs-check`, passes on the last commit).
 Since commit c8b86e0 the flow places the netlist with the clock enable
 edit (sha1 285c594b9b80, the same file in CI at c8b86e0 and in the routed
@@ -271,14 +273,14 @@ yet built are all here.
     bridge never runs a RESET_CTRL write during a block read, so the sdram
     reset comes from a 2 us stop of the board reference, which also resets
     the core and OUT domains.
-18. **CI took 21.7 minutes** at commit fae09ef (26.4 on an earlier run),
-    above the 20-minute aim. The test list grew to 44 top-level tests,
-    eight of them estimator tests of about 19,000 samples each, because an
-    estimate result lands 16,384 samples after its grant. Since commit
-    6928cb1 the netlist checks (synthesis of about 7 minutes, the edit
-    proofs, pack and the planted faults) run beside the RTL checks, but
-    no CI run since then had the machine to itself, so the gain is not
-    measured.
+18. **CI takes 22.1 minutes** on a machine of its own (commit 75e5051;
+    21.7 at fae09ef), above the 20-minute aim. The test list grew to 44
+    top-level tests, eight of them estimator tests of about 19,000 samples
+    each, because an estimate result lands 16,384 samples after its grant.
+    Since commit 6928cb1 the netlist checks (synthesis of about 7 minutes,
+    the edit proofs, pack and the planted faults) run beside the RTL
+    checks, which made up for the clock enable proofs added since fae09ef
+    but not more, so the top-level tests set the time.
 19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
     sixteen global networks to the DCCs in its own order and skips, with no
     message, a DCC whose net has fabric loads once networks 0 to 7 are
