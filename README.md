@@ -279,8 +279,9 @@ yet built are all here.
     each, because an estimate result lands 16,384 samples after its grant.
     Since commit 6928cb1 the netlist checks (synthesis of about 7 minutes,
     the edit proofs, pack and the planted faults) run beside the RTL
-    checks, which made up for the clock enable proofs added since fae09ef
-    but not more, so the top-level tests set the time.
+    checks. In that run they ended 17.0 minutes after the start and the
+    RTL checks at 22.1, so the RTL chain with the top-level tests sets the
+    time.
 19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
     sixteen global networks to the DCCs in its own order and skips, with no
     message, a DCC whose net has fabric loads once networks 0 to 7 are
