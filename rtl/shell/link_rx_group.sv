@@ -55,7 +55,13 @@ module link_rx_group
         .rst_n  (rst_link_n)
     );
 
-    assign link_in_reset = !rst_link_n;
+    // RESET_STATUS copy. The host's synchronizer is far from the bank, and
+    // a flop of its own keeps that load off the group's reset net.
+    always_ff @(posedge clk_link or negedge rst_link_n)
+        if (!rst_link_n)
+            link_in_reset <= 1'b1;
+        else
+            link_in_reset <= 1'b0;
 
     // ------------------------------------------------------------------------
     // clock activity, counted in the core domain

@@ -48,7 +48,13 @@ module link_tx_group
         .rst_n  (rst_link_n)
     );
 
-    assign link_in_reset = !rst_link_n;
+    // RESET_STATUS copy. The host's synchronizer is far from the bank, and
+    // a flop of its own keeps that load off the group's reset net.
+    always_ff @(posedge clk_link or negedge rst_link_n)
+        if (!rst_link_n)
+            link_in_reset <= 1'b1;
+        else
+            link_in_reset <= 1'b0;
 
     logic [3:0] activity_count = 4'd0;
 
