@@ -43,10 +43,6 @@ module shell_resets (
     assign arst_core_n     = rst_btn_n & lock_a & ~reset_request[0];
     assign arst_sdram_n    = rst_btn_n & lock_a & ~reset_request[6];
 
-    // A core reset restarts the sample index the LMS schedule is anchored
-    // to, so it resets the lms domain too.
-    assign rst_lms_n_async = arst_core_n & ~reset_request[1];
-
     assign rst_txa_n_async = rst_btn_n & ~reset_request[2];
     assign rst_txb_n_async = rst_btn_n & ~reset_request[3];
     assign rst_rx_n_async  = rst_btn_n & ~reset_request[4];
@@ -85,6 +81,22 @@ module shell_resets (
         .arst_n (rst_btn_n & lock_c),
         .rst_n  (rst_usb_n)
     );
+
+    // The host's lms request is taken into the core domain before it
+    // asserts, so the lms flops clear just after a core edge and never in
+    // the setup window of a core flop that reads them. A core reset
+    // restarts the sample index the LMS schedule is anchored to, so it
+    // resets the lms domain too.
+    logic lms_request;
+
+    cell_sync lms_request_sync (
+        .clk   (clk_core),
+        .rst_n (core_sync_n),
+        .d     (reset_request[1]),
+        .q     (lms_request)
+    );
+
+    assign rst_lms_n_async = arst_core_n & ~lms_request;
 
     // The core releases its own lms reset inside; this copy only reports it.
     cell_rstsync lms_sync (
