@@ -126,7 +126,8 @@ synth:
 	    cp $(FLOW)/alavus.json $(FLOW)/alavus_synth.json && \
 	    $(PYTHON) scripts/absorb_lsr_inverters.py $(FLOW)/alavus.json && \
 	    cp $(FLOW)/alavus.json $(FLOW)/alavus_lsr.json && \
-	    $(PYTHON) scripts/clock_enable_edit.py $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json && \
+	    { $(PYTHON) scripts/clock_enable_edit.py $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json \
+	      || [ "$(CLOCK_ENABLE)" != 1 ]; } && \
 	    { [ "$(CLOCK_ENABLE)" != 1 ] || cp $(FLOW)/alavus_enable.json $(FLOW)/alavus.json; } && \
 	    $(STAGE) write $(FLOW)/synth.hash --tag $(SYNTH_TAG) $(SYNTH_INPUTS); \
 	fi

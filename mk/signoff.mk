@@ -207,10 +207,11 @@ signoff-netlist-edit-planted: signoff-netlist-edit
 # the whole design.
 CLOCK_ENABLE_BUILD  := $(SIGNOFF)/clock_enable
 CLOCK_ENABLE_CHECK   = $(PYTHON) scripts/clock_enable_check.py
-CLOCK_ENABLE_FAULTS := polarity ungated-reset enable clock ebr
+CLOCK_ENABLE_FAULTS := polarity ungated-reset enable clock ebr ebr-mux
 
 signoff-clock-enable: synth
 	@test -f $(NETLIST_LSR) || { echo "signoff-clock-enable: $(NETLIST_LSR) missing, make synth must keep it"; exit 1; }
+	@test -f $(FLOW)/alavus_enable.json || { echo "signoff-clock-enable: the clock enable edit refused the netlist"; exit 1; }
 	@rm -rf $(CLOCK_ENABLE_BUILD)/proof && mkdir -p $(CLOCK_ENABLE_BUILD)
 	$(CLOCK_ENABLE_CHECK) check $(NETLIST_LSR) $(FLOW)/alavus_enable.json --work $(CLOCK_ENABLE_BUILD)/proof \
 	  --yosys-share $(YOSYS_DATDIR)
@@ -219,7 +220,7 @@ signoff-clock-enable: synth
 # logical ones must fail in a proof, the clock and EBR ones in the structure.
 signoff-clock-enable-planted: signoff-clock-enable
 	@for fault in $(CLOCK_ENABLE_FAULTS); do \
-	    case $$fault in clock|ebr) caught="structure:";; *) caught="NOT PROVED";; esac; \
+	    case $$fault in clock|ebr|ebr-mux) caught="structure:";; *) caught="NOT PROVED";; esac; \
 	    $(CLOCK_ENABLE_CHECK) plant $(NETLIST_LSR) $(FLOW)/alavus_enable.json $(CLOCK_ENABLE_BUILD)/$$fault.json \
 	        --fault $$fault || exit 1; \
 	    rm -rf $(CLOCK_ENABLE_BUILD)/$$fault; \

@@ -287,7 +287,12 @@ class Edit:
             if reset != "0" and (values.get("RESETMODE") != "ASYNC" or values.get("ASYNC_RESET_RELEASE") != "ASYNC"):
                 self.problems.append("%s: port %s has a reset that is synchronous or released on the clock"
                                      % (name, port))
+            new_values = parameters(new)
             for key in ("CE" + port, "OCE" + port):
+                # the comparison below holds for the plain pin only
+                for side, mux in (("before", values.get(key + "MUX", key)), ("after", new_values.get(key + "MUX", key))):
+                    if mux != key:
+                        self.problems.append("%s: %sMUX is %s %s the edit" % (name, key, mux, side))
                 if not self.gated_like(pin(old, key), pin(new, key)):
                     self.problems.append("%s: %s is not the DCC enable AND its old value" % (name, key))
         return [key + port for key in EBR_PORT_PINS for port in ports]
@@ -580,6 +585,12 @@ def plant(args):
             raise CheckError("no EBR port on the divided clock")
         name, port = sorted(edit.ebr_ports)[0]
         cells[name]["connections"]["CE" + port] = list(old_cells[name]["connections"]["CE" + port])
+    elif args.fault == "ebr-mux":
+        # an EBR port whose gated enable is inverted by its mux
+        if not edit.ebr_ports:
+            raise CheckError("no EBR port on the divided clock")
+        name, port = sorted(edit.ebr_ports)[0]
+        cells[name]["parameters"]["CE%sMUX" % port] = "INV"
     json.dump(design, open(args.out, "w"))
     print("clock_enable_check: %s fault planted at %s in %s" % (args.fault, name, args.out))
     return 0
@@ -601,7 +612,7 @@ def main():
     p.add_argument("after")
     p.add_argument("out")
     p.add_argument("--dcc", default=DEFAULT_DCC)
-    p.add_argument("--fault", required=True, choices=("polarity", "ungated-reset", "clock", "enable", "ebr"))
+    p.add_argument("--fault", required=True, choices=("polarity", "ungated-reset", "clock", "enable", "ebr", "ebr-mux"))
     p.set_defaults(handler=plant)
     args = parser.parse_args()
     try:

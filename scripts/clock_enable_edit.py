@@ -153,6 +153,10 @@ def edit(top, dcc_name):
                 for enable_pin in ("CE" + port, "OCE" + port):
                     if enable_pin not in conns:
                         raise EditError("%s: %s not connected" % (name, enable_pin))
+                    # an inverting enable mux would turn phase AND enable into its complement
+                    mux = text(params.get(enable_pin + "MUX", enable_pin))
+                    if mux != enable_pin:
+                        raise EditError("%s: %sMUX %r" % (name, enable_pin, mux))
                     conns[enable_pin] = [gated_signal(conns[enable_pin][0], False)]
                     directions[enable_pin] = "input"
                 counts["EBR ports"] += 1
