@@ -33,7 +33,7 @@ test-rtl: $(TEST_RTL)
 test-netlist: $(TEST_NETLIST)
 
 # Full-size runs, from a clean checkout
-release: test bit pnr-seeds signoff-seeds signoff-lms-slice tb-long tb-gaps coverage icarus-4state netlist-smoke model \
+release: test pnr-seeds bit signoff-seeds signoff-lms-slice tb-long tb-gaps coverage icarus-4state netlist-smoke model \
          model-figures
 
 clean:

@@ -28,6 +28,12 @@ PNR_TIMEOUT := 18000
 # places it. CLOCK_ENABLE=0 places the netlist with the LMS clock's DCC.
 CLOCK_ENABLE ?= 1
 
+# Flip-flops broadcast to several branches get a copy per branch
+# (scripts/replicate_edit.py, checked in CI), because their single nets
+# crossed the die centre and were among the most congested in routing.
+# REPLICATE=0 places the netlist without the copies.
+REPLICATE ?= 1
+
 # core clock and the DCC copies of it, timed against one core period
 ifeq ($(CLOCK_ENABLE),1)
 CORE_CLOCKS := clk_core
@@ -109,18 +115,19 @@ SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f --top $(TOP) 
                tee -q -o $(FLOW)/synth_stat.json stat -json; \
                write_json $(FLOW)/alavus.json
 SYNTH_INPUTS = scripts/filelist_fpga.f $(shell cat scripts/filelist_fpga.f) $(wildcard rtl/core/*.hex) \
-               scripts/absorb_lsr_inverters.py scripts/clock_enable_edit.py
-SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)"
+               scripts/absorb_lsr_inverters.py scripts/clock_enable_edit.py scripts/replicate_edit.py
+SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)" \
+               --tag "replicate $(REPLICATE)"
 
 synth:
 	@mkdir -p $(FLOW)
 	@if $(STAGE) check $(FLOW)/synth.hash --out $(FLOW)/alavus.json --out $(FLOW)/synth_stat.json \
 	        --out $(FLOW)/alavus_synth.json --out $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json \
-	        --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \
+	        --out $(FLOW)/alavus_unreplicated.json --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \
 	    echo "synth: inputs unchanged, keeping $(FLOW)/alavus.json"; \
 	else \
 	    rm -f $(FLOW)/synth.hash $(FLOW)/alavus.json $(FLOW)/alavus_synth.json $(FLOW)/alavus_lsr.json \
-	          $(FLOW)/alavus_enable.json && \
+	          $(FLOW)/alavus_enable.json $(FLOW)/alavus_unreplicated.json && \
 	    echo "yosys: read_slang, synth_ecp5 -nowidelut, log in $(FLOW)/synth.log" && \
 	    yosys -q -l $(FLOW)/synth.log -p "$(SYNTH_SCRIPT)" && \
 	    cp $(FLOW)/alavus.json $(FLOW)/alavus_synth.json && \
@@ -129,6 +136,8 @@ synth:
 	    { $(PYTHON) scripts/clock_enable_edit.py $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json \
 	      || [ "$(CLOCK_ENABLE)" != 1 ]; } && \
 	    { [ "$(CLOCK_ENABLE)" != 1 ] || cp $(FLOW)/alavus_enable.json $(FLOW)/alavus.json; } && \
+	    cp $(FLOW)/alavus.json $(FLOW)/alavus_unreplicated.json && \
+	    { [ "$(REPLICATE)" != 1 ] || $(PYTHON) scripts/replicate_edit.py edit $(FLOW)/alavus.json --out $(FLOW)/alavus.json; } && \
 	    $(STAGE) write $(FLOW)/synth.hash --tag $(SYNTH_TAG) $(SYNTH_INPUTS); \
 	fi
 	$(PYTHON) scripts/synth_report.py $(FLOW)/synth_stat.json --out $(FLOW)/synth_util.txt
@@ -138,31 +147,44 @@ synth:
 # ============================================================================
 
 PNR_INPUTS = $(FLOW)/alavus.json $(LPF) scripts/floorplan.py scripts/global_order.py
-PNR_TAG    = "$$(nextpnr-ecp5 --version 2>&1)" --tag "$(PNR_FLAGS) --seed $(PNR_SEED)"
 
-# A timing failure stops nextpnr before the config is written, but its
-# report is still parsed so the failing clocks are on record.
-pnr: synth
-	@if $(STAGE) check $(FLOW)/pnr.hash --out $(FLOW)/alavus.config --out $(FLOW)/pnr_report.json \
-	        --out $(FLOW)/alavus_routed.json --tag $(PNR_TAG) $(PNR_INPUTS); then \
-	    echo "pnr: inputs unchanged, keeping $(FLOW)/alavus.config"; \
+# One routed result per seed in seed_<n>, made once for its inputs: make pnr
+# takes the committed seed's folder and make pnr-seeds runs the others
+# beside it, so neither routes a seed that the other has routed. A timing
+# failure stops nextpnr before the config is written, but its report is
+# still parsed so the failing clocks are on record.
+pnr-seed-%: synth
+	@dir=$(FLOW)/seed_$*; mkdir -p $$dir; \
+	tag="$$(nextpnr-ecp5 --version 2>&1)"; \
+	if [ "$$(cat $$dir/status 2>/dev/null)" = 0 ] && $(STAGE) check $$dir/pnr.hash --out $$dir/alavus.config \
+	        --out $$dir/pnr_report.json --out $$dir/alavus_routed.json --tag "$$tag" --tag "$(PNR_FLAGS) --seed $*" \
+	        $(PNR_INPUTS); then \
+	    echo "pnr: seed $* inputs unchanged, keeping $$dir"; \
 	else \
-	    rm -f $(FLOW)/pnr.hash $(FLOW)/alavus.config $(FLOW)/pnr_report.json $(FLOW)/alavus_routed.json; \
-	    echo "nextpnr-ecp5 $(PNR_FLAGS) --seed $(PNR_SEED), log in $(FLOW)/pnr.log"; \
-	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $(PNR_SEED) --json $(FLOW)/alavus.json --lpf $(LPF) \
-	        --report $(FLOW)/pnr_report.json --detailed-timing-report --write $(FLOW)/alavus_routed.json \
-	        --textcfg $(FLOW)/alavus.config --log $(FLOW)/pnr.log -q; \
-	    status=$$?; \
-	    if [ -f $(FLOW)/pnr_report.json ]; then \
-	        $(PYTHON) scripts/pnr_report.py $(FLOW)/pnr_report.json $(FLOW)/pnr.log \
-	            --core-derived $(CORE_CLOCKS) --out $(FLOW)/pnr_summary.txt; \
-	    fi; \
-	    [ $$status -ne 124 ] || echo "pnr: stopped after $(PNR_TIMEOUT) s"; \
-	    [ $$status -eq 0 ] || { echo "pnr: nextpnr exit $$status"; exit 1; }; \
-	    $(STAGE) write $(FLOW)/pnr.hash --tag $(PNR_TAG) $(PNR_INPUTS); \
+	    rm -f $$dir/pnr.hash $$dir/status $$dir/alavus.config $$dir/pnr_report.json $$dir/alavus_routed.json; \
+	    echo "nextpnr-ecp5 $(PNR_FLAGS) --seed $*, log in $$dir/pnr.log"; \
+	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(FLOW)/alavus.json --lpf $(LPF) \
+	        --report $$dir/pnr_report.json --detailed-timing-report --write $$dir/alavus_routed.json \
+	        --textcfg $$dir/alavus.config --log $$dir/pnr.log -q; \
+	    status=$$?; echo $$status > $$dir/status; \
+	    [ $$status -ne 124 ] || echo "pnr: seed $* stopped after $(PNR_TIMEOUT) s"; \
+	    [ $$status -eq 0 ] && $(STAGE) write $$dir/pnr.hash --tag "$$tag" --tag "$(PNR_FLAGS) --seed $*" $(PNR_INPUTS); \
+	fi; \
+	{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"; \
+	  echo "rtl/core digest $$(cat $$(ls rtl/core/* | sort) | sha1sum | cut -c1-12)"; \
+	  echo "netlist sha1 $$(sha1sum < $(FLOW)/alavus.json | cut -c1-12)"; } > $$dir/pnr_inputs.txt; \
+	if [ -f $$dir/pnr_report.json ]; then \
+	    $(PYTHON) scripts/pnr_report.py $$dir/pnr_report.json $$dir/pnr.log \
+	        --core-derived $(CORE_CLOCKS) --out $$dir/pnr_summary.txt > /dev/null || true; \
 	fi
-	@{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"; \
-	   echo "rtl/core digest $$(cat $$(ls rtl/core/* | sort) | sha1sum | cut -c1-12)"; } > $(FLOW)/pnr_inputs.txt
+
+# the committed seed, linked into $(FLOW) for the bitstream and sign-off
+pnr: pnr-seed-$(PNR_SEED)
+	@dir=$(FLOW)/seed_$(PNR_SEED); \
+	[ "$$(cat $$dir/status)" = 0 ] || { echo "pnr: seed $(PNR_SEED), nextpnr exit $$(cat $$dir/status)"; exit 1; }; \
+	for file in alavus.config pnr_report.json alavus_routed.json pnr.log pnr_inputs.txt; do \
+	    ln -f $$dir/$$file $(FLOW)/$$file || exit 1; \
+	done
 	$(PYTHON) scripts/pnr_report.py $(FLOW)/pnr_report.json $(FLOW)/pnr.log \
 	    --core-derived $(CORE_CLOCKS) --out $(FLOW)/pnr_summary.txt > /dev/null
 	$(PYTHON) scripts/place_png.py $(FLOW)/alavus_routed.json $(FLOW)/placement.png
@@ -170,18 +192,11 @@ pnr: synth
 # four seeds side by side; passes when the committed seed and at least one
 # other meet every clock
 pnr-seeds: synth
-	@for seed in $(PNR_SEEDS); do \
-	    mkdir -p $(FLOW)/seed_$$seed; \
-	    ( timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $$seed --json $(FLOW)/alavus.json --lpf $(LPF) \
-	          --report $(FLOW)/seed_$$seed/pnr_report.json --detailed-timing-report \
-	          --write $(FLOW)/seed_$$seed/alavus_routed.json --textcfg $(FLOW)/seed_$$seed/alavus.config \
-	          --log $(FLOW)/seed_$$seed/pnr.log -q; \
-	      echo $$? > $(FLOW)/seed_$$seed/status ) & \
-	done; wait
+	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix pnr-seed-,$(PNR_SEEDS))
 	@passed=0; committed=1; for seed in $(PNR_SEEDS); do \
 	    dir=$(FLOW)/seed_$$seed; \
-	    echo "== seed $$seed: nextpnr exit $$(cat $$dir/status)"; \
-	    if [ -f $$dir/pnr_report.json ] && [ "$$(cat $$dir/status)" = 0 ] && \
+	    echo "== seed $$seed: nextpnr exit $$(cat $$dir/status 2>/dev/null || echo none)"; \
+	    if [ -f $$dir/pnr_report.json ] && [ "$$(cat $$dir/status 2>/dev/null)" = 0 ] && \
 	       $(PYTHON) scripts/pnr_report.py $$dir/pnr_report.json $$dir/pnr.log \
 	           --core-derived $(CORE_CLOCKS) --out $$dir/pnr_summary.txt; then \
 	        [ $$seed = $(PNR_SEED) ] || passed=$$((passed + 1)); \
@@ -196,8 +211,7 @@ pnr-seeds: synth
 # bitstream
 # ============================================================================
 
-# nextpnr 0.11.1 cannot read a routed design back, so each seed of
-# pnr-seeds writes its configuration as it finishes and is packed here
+# each seed writes its configuration as it finishes and is packed here
 bit-seeds:
 	@status=0; for seed in $(PNR_SEEDS); do \
 	    config=$(FLOW)/seed_$$seed/alavus.config; \

@@ -97,7 +97,8 @@ NETLIST_SIM    := $(NETLIST_BUILD)/obj/tb_top
 NETLIST_WALL   ?= 14400
 YOSYS_SHARE    := $(shell yosys-config --datdir 2>/dev/null)
 NETLIST_SCRIPT  = $(subst $(FLOW)/,$(NETLIST_BUILD)/,$(SYNTH_SCRIPT))
-NETLIST_TAG     = "$$(yosys -V)" --tag "$(NETLIST_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)"
+NETLIST_TAG     = "$$(yosys -V)" --tag "$(NETLIST_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)" \
+                  --tag "replicate $(REPLICATE)"
 
 netlist-synth:
 	@test -d "$(YOSYS_SHARE)/ecp5" || { echo "netlist-synth: yosys share folder not found"; exit 1; }
@@ -110,6 +111,8 @@ netlist-synth:
 	    yosys -q -l $(NETLIST_BUILD)/synth.log -p "$(NETLIST_SCRIPT)" && \
 	    $(PYTHON) scripts/absorb_lsr_inverters.py $(NETLIST_BUILD)/alavus.json && \
 	    { [ "$(CLOCK_ENABLE)" != 1 ] || $(PYTHON) scripts/clock_enable_edit.py $(NETLIST_BUILD)/alavus.json; } && \
+	    { [ "$(REPLICATE)" != 1 ] || $(PYTHON) scripts/replicate_edit.py edit $(NETLIST_BUILD)/alavus.json \
+	          --out $(NETLIST_BUILD)/alavus.json; } && \
 	    yosys -q -p "read_json $(NETLIST_BUILD)/alavus.json; write_verilog -noattr $(NETLIST)" && \
 	    $(STAGE) write $(NETLIST_BUILD)/synth.hash --tag $(NETLIST_TAG) $(SYNTH_INPUTS); \
 	fi

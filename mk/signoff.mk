@@ -11,10 +11,11 @@ space         := $(subst ,, )
 
 .PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
         signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable \
-        signoff-clock-enable-planted signoff-routed signoff-seeds
+        signoff-clock-enable-planted signoff-replicate signoff-replicate-planted signoff-routed signoff-seeds
 
 signoff-test: signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
-              signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable signoff-clock-enable-planted
+              signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable signoff-clock-enable-planted \
+              signoff-replicate signoff-replicate-planted
 
 # ============================================================================
 # hold
@@ -196,6 +197,33 @@ signoff-netlist-edit-planted: signoff-netlist-edit
 	    grep -m1 -E "NOT PROVED|FAIL" $(EDIT_BUILD)/$$fault.log; \
 	done
 	@rm -f $(EDIT_BUILD)/*.json
+
+# ============================================================================
+# branch copies of broadcast flip-flops
+# ============================================================================
+
+# Every copy has its original's inputs and every moved load reads a copy of
+# the flop it read before. About 30 s on the whole design.
+REPLICATE_BUILD := $(SIGNOFF)/replicate
+REPLICATE_EDIT   = $(PYTHON) scripts/replicate_edit.py
+
+signoff-replicate: synth
+	@test -f $(FLOW)/alavus_unreplicated.json || { echo "signoff-replicate: $(FLOW)/alavus_unreplicated.json missing"; exit 1; }
+	@if [ "$(REPLICATE)" = 1 ]; then \
+	    $(REPLICATE_EDIT) check $(FLOW)/alavus_unreplicated.json $(FLOW)/alavus.json; \
+	else echo "signoff-replicate: REPLICATE=0, nothing to check"; fi
+
+signoff-replicate-planted: signoff-replicate
+	@mkdir -p $(REPLICATE_BUILD)
+	@[ "$(REPLICATE)" = 1 ] || { echo "signoff-replicate-planted: needs REPLICATE=1"; exit 1; }
+	@for fault in input load; do \
+	    $(REPLICATE_EDIT) plant $(FLOW)/alavus.json $(REPLICATE_BUILD)/$$fault.json --fault $$fault || exit 1; \
+	    if $(REPLICATE_EDIT) check $(FLOW)/alavus_unreplicated.json $(REPLICATE_BUILD)/$$fault.json \
+	          > $(REPLICATE_BUILD)/$$fault.log; then \
+	        echo "signoff-replicate-planted: $$fault fault passed"; exit 1; fi; \
+	    grep -m1 "FAIL" $(REPLICATE_BUILD)/$$fault.log; \
+	done
+	@rm -f $(REPLICATE_BUILD)/*.json
 
 # ============================================================================
 # clock enable edit

@@ -63,6 +63,17 @@ QUADRANTS = {
 
 HARD_TYPES = ("MULT18X18D", "DP16KD")
 
+# Each link group spreads from its bank to the core side of its FIFO. Its
+# reset synchronizer and RESET_STATUS flop are held at the middle of the
+# group's logic, because left free they follow the host's reset request to
+# the top of the die and the reset route to the bank sets the group's Fmax.
+RESET_BOXES = {
+    "links.rx_group[0].port.group.": (9, 22, 14, 27),
+    "links.rx_group[1].port.group.": (111, 29, 116, 34),
+    "links.rx_group[2].port.group.": (18, 79, 23, 84),
+    "links.out_port.group.":         (70, 63, 75, 68),
+}
+
 
 mode = os.environ.get("ALAVUS_FLOORPLAN", "quadrants")
 if mode not in ("control", "quadrants"):
@@ -94,8 +105,41 @@ def source(cell):
         return ""
 
 
+def loads(cell, port):
+    net = cell.ports[port].net
+    users = net.users if net else []
+    return [users[index].cell for index in range(len(users))]
+
+
+# stage and output flops of the synchronizer, the LSR inverter that the
+# output drives when the group's flops need an active-high reset, and the
+# status flop on that reset
+reset_cells = {}
+for number, (prefix, box) in enumerate(RESET_BOXES.items()):
+    region = "link_reset%d" % number
+    ctx.createRectangularRegion(region, *box)
+    counts[region] = 0
+    chain = [ctx.cells[prefix + "link_reset_sync.stage_TRELLIS_FF_Q"]]
+    outputs = [c for c in loads(chain[0], "Q") if c.type == "TRELLIS_FF"]
+    if len(outputs) != 1:
+        raise SystemExit("floorplan: %s reset synchronizer has %d output flops" % (prefix, len(outputs)))
+    chain += outputs
+    reset_loads = loads(outputs[0], "Q")
+    if len(reset_loads) == 1 and reset_loads[0].type == "TRELLIS_COMB":
+        chain += reset_loads
+        reset_loads = loads(reset_loads[0], "F")
+    status = [c for c in reset_loads if c.name.startswith(prefix + "link_in_reset")]
+    if len(status) != 1:
+        raise SystemExit("floorplan: %s has %d status flops" % (prefix, len(status)))
+    for cell in chain + status:
+        reset_cells[cell.name] = region
+
+
 for name, cell in ctx.cells:
     hard = cell.type in HARD_TYPES
+    if name in reset_cells:
+        constrain(name, reset_cells[name])
+        continue
     control_flop = cell.type == "TRELLIS_FF" and source(cell).startswith(CONTROL_SOURCE)
     if (name.startswith(CONTROL_CELLS) or control_flop) and not hard:
         constrain(name, "control")
