@@ -260,4 +260,11 @@ signoff-clock-enable-planted: signoff-clock-enable
 	    grep -m1 "$$caught" $(CLOCK_ENABLE_BUILD)/$$fault.log; \
 	    grep -m1 "FAIL" $(CLOCK_ENABLE_BUILD)/$$fault.log; \
 	done
+	@$(CLOCK_ENABLE_CHECK) plant-input $(NETLIST_LSR) $(CLOCK_ENABLE_BUILD)/ram.json
+	@if $(PYTHON) scripts/clock_enable_edit.py $(CLOCK_ENABLE_BUILD)/ram.json --out $(CLOCK_ENABLE_BUILD)/ram_edit.json \
+	      > $(CLOCK_ENABLE_BUILD)/ram.log; then \
+	    echo "signoff-clock-enable-planted: the edit took a distributed RAM on the divided clock"; exit 1; fi
+	@grep -q "TRELLIS_DPR16X4) uses the divided clock" $(CLOCK_ENABLE_BUILD)/ram.log \
+	  || { cat $(CLOCK_ENABLE_BUILD)/ram.log; echo "signoff-clock-enable-planted: refusal not reported"; exit 1; }
+	@cat $(CLOCK_ENABLE_BUILD)/ram.log
 	@rm -f $(CLOCK_ENABLE_BUILD)/*.json

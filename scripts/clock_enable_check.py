@@ -596,6 +596,21 @@ def plant(args):
     return 0
 
 
+def plant_input(args):
+    """A netlist before the edit with a distributed RAM written on the divided clock."""
+    design, before = load(args.before)
+    dcc = before["cells"].get(args.dcc)
+    if dcc is None:
+        raise CheckError("no DCCA named %s" % args.dcc)
+    rams = sorted(n for n, c in before["cells"].items() if c["type"] == "TRELLIS_DPR16X4")
+    if not rams:
+        raise CheckError("no distributed RAM to plant on")
+    before["cells"][rams[0]]["connections"]["WCK"] = [pin(dcc, "CLKO")]
+    json.dump(design, open(args.out, "w"))
+    print("clock_enable_check: %s written on the divided clock in %s" % (rams[0], args.out))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -614,6 +629,11 @@ def main():
     p.add_argument("--dcc", default=DEFAULT_DCC)
     p.add_argument("--fault", required=True, choices=("polarity", "ungated-reset", "clock", "enable", "ebr", "ebr-mux"))
     p.set_defaults(handler=plant)
+    p = sub.add_parser("plant-input", help="write a netlist that the edit must refuse")
+    p.add_argument("before")
+    p.add_argument("out")
+    p.add_argument("--dcc", default=DEFAULT_DCC)
+    p.set_defaults(handler=plant_input)
     args = parser.parse_args()
     try:
         return args.handler(args)
