@@ -281,3 +281,50 @@ The findings are listed below.
      - The discard is counted only if the block's capture had started.
      - core-test (tb_lms). tb-lms-staged.
      - closed, a444c59
+
+Review of the Clock Enable Edit
+===============================
+
+The flow's removal of the lms clock's DCC after synthesis, with the
+divider's phase gating every load's enable and synchronous reset, changes
+the clock structure that the FPGA build places. It was reviewed the same
+way, by a reviewer who had only the requirements, the sections Clocks,
+Clock Gates and the Divided Clock and Resets, and the edit and its check.
+The cases worked through were an lms reset alone in mid-block, a core
+reset and the phase flip-flop after it, the first access after each, EBR
+ports, asynchronous resets, flip-flops that already had an enable or a
+synchronous reset, multipliers, distributed RAM, and the difference
+between the simulated RTL and the placed netlist. Every case that is not
+listed below was worked to a safe outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 25 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+
+   * - K1
+     - An EBR port on the lms clock with an inverting enable mux (CEBMUX set to INV). The edit writes phase AND enable on the pin, the RAM inverts it, and the port is enabled on every core edge with the phase low, an extra read or a write of whatever is on the port. The check compared only the enable nets and passed. The committed netlist has no such mux.
+     - serious
+     - The edit refuses an EBR port whose CE or OCE mux is not the plain pin, and the check fails on a mux other than the pin before or after the edit.
+     - signoff-clock-enable-planted (planted inverted CE mux, caught as a structural difference)
+     - closed, 92696c0
+
+   * - K2
+     - Distributed RAM or a registered multiplier on the lms clock makes the edit refuse the netlist, and because the edit sat in the synthesis chain, make synth with CLOCK_ENABLE=0 failed too, so the DCC flow was not a fallback.
+     - minor
+     - The edit's refusal stops synthesis only when its output is placed (CLOCK_ENABLE=1). signoff-clock-enable fails when the edited netlist is missing.
+     - signoff-clock-enable-planted (a distributed RAM written on the lms clock is refused, with the cell named). signoff-clock-enable (fails on a missing edited netlist). A full CLOCK_ENABLE=0 synthesis of such a netlist was not run.
+     - closed, bd1ba81
+
+   * - K3
+     - The host's lms reset came from a usb flop and cleared the lms flops at any time relative to the core clock. A core flop that samples an lms output (block done, delta write) in that window can resolve differently from its neighbours, so a block is applied and also counted as discarded, or a partly cleared delta word is stored. The fault predates the edit.
+     - minor
+     - The RESET_CTRL lms bit is synchronized to the core clock before it asserts the lms reset, so the lms flops clear just after a core edge.
+     - tb-reset_lms (RTL equal to the model). The assertion path after a core edge is not timed by nextpnr, because it ends on asynchronous resets.
+     - closed, 58bfa18
