@@ -1116,6 +1116,13 @@ usb        The bridge, its byte FIFOs, RESET_CTRL and both halves of the registe
            core request. The core, the links and the datapath run on.
 =========  ===========================================================================
 
+The host's lms reset passes a two-flop synchronizer on the core clock
+before it asserts. The lms flops then clear just after a core edge, never
+in the setup window of a core flop that reads them. Every other reset
+asserts asynchronously. A link group's RESET_STATUS bit comes from a flop
+of its own, set by the group's reset and cleared on the first link clock
+after the release.
+
 An asynchronous FIFO is reset as a unit: a reset on either side holds the
 other side and clears both pointers before either side transfers again.
 
@@ -1593,6 +1600,11 @@ Branch 0 multipliers and RAMs            1 to 39      1 to 47   outer sites of D
                                                                 rows 22 and 46
 Branch 2 multipliers and RAMs            87 to 125    1 to 47   as branch 0, on the right
 Trace writer and SDRAM controller        30 to 95     1 to 12   between SDRAM banks 0 and 1
+TXA group reset synchronizer and         9 to 14      22 to 27  middle of the group's logic, which spreads
+RESET_STATUS flop                                               from bank 7 to its FIFO near the centre
+TXB group, the same                      111 to 116   29 to 34  as TXA, from bank 2
+RX group, the same                       18 to 23     79 to 84  as TXA, from bank 6
+OUT group, the same                      70 to 75     63 to 68  as TXA, from bank 3
 =======================================  ===========  ========  ============================================
 
 Synthesis names much of a branch control's logic after the branch, so
@@ -1602,8 +1614,26 @@ branches 1 and 3 stay in their quadrants,
 whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
 site regions the LMS engine and the estimator take whatever DSP and EBR
 sites the branches leave and spread across the die. The link groups and
-the core side of trace capture have no region. The routed results of the
-floorplan are in the run records.
+the core side of trace capture have no region, except for each group's
+reset synchronizer, the inverter after it and its RESET_STATUS flop. Left
+free, these followed the host's reset request to the top of the die, and
+the group's reset route from there to its bank (5.7 ns) set the RX
+group's Fmax. The boxes are at the point that minimizes the longest
+distance to the group's reset loads in three routed seeds, so no reset
+route spans more than about 50 tiles.
+
+Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
+drives at least four loads in each of two or more branch datapaths, once
+per branch, and moves the branch's loads to its copy. Loads in the branch
+controls and outside the branches stay on the original, which is deleted
+when none are left. The sample index, the slot phase, the sample strobe,
+the staged command fields, the register bus address and the LMS delta bus
+are copied this way, 479 copies in all. Their single nets had run from
+the control box to all four quadrants and were the most congested nets in
+routing. A copy has its original's inputs, so it holds the same value in
+every cycle, and ``make signoff-replicate`` checks this for every copy
+and every moved load. The routed results of the floorplan are in the run
+records.
 
 Interface Timing Budgets
 ========================
