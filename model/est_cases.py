@@ -101,8 +101,8 @@ def four_branches(name, samples, sources, silent=None, fit_stop=None, frame=()):
     config.command(64, host.LMS_CTRL, 0, data0=1, relative=True, seq=252)
     config.comment("plan tables")
     for b in range(4):
-        for number, plan in enumerate(plans[b]):
-            for t, word in enumerate(sc.plan_words(plan, scenario.gains[b][number])):
+        for number in range(len(plans[b])):
+            for t, word in enumerate(sc.branch_plan_words(scenario, b, number)):
                 config.write(host.plan_table_address(b, number, t), word)
     config.comment("shadow sets with plan 0 coefficients, bank of plan 1")
     for b in range(4):
@@ -130,8 +130,8 @@ def four_branches(name, samples, sources, silent=None, fit_stop=None, frame=()):
 def estimator_frame(scenario, branch, delay, at=FRAME_AT):
     """Delay and offsets that an estimate at `at` gives plan 0 of a branch."""
     setup = fixed.Setup()
-    for number, plan in enumerate(scenario.plans[branch]):
-        for t, word in enumerate(sc.plan_words(plan, scenario.gains[branch][number])):
+    for number in range(len(scenario.plans[branch])):
+        for t, word in enumerate(sc.branch_plan_words(scenario, branch, number)):
             setup.write(0, host.plan_table_address(branch, number, t), word)
     setup.command(16, host.PLAN_SELECT, branch, 0)
     setup.command(16, host.DELAY, branch, data0=delay)

@@ -4,7 +4,9 @@
 
 from types import SimpleNamespace
 
-from model import est_cases, fixed
+import pytest
+
+from model import est_cases, fixed, host
 
 # ----------------------------------------------------------------------------
 # Estimator log of a host request without lock, its retry, and a dropped one
@@ -53,3 +55,25 @@ def test_an_end_and_the_next_grant_share_their_index():
     assert regs[0x0104] == 0x00010424 and regs[0x0106] == 16484
     assert regs[0x0184] == 0x00000002 and regs[0x0185] == 16484
     assert regs[0x0025] == 0x00020005          # busy on branch 2, two grants
+
+
+# ----------------------------------------------------------------------------
+# Plan tables of the estimator cases
+# ----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def path_case():
+    return est_cases.est_path(22528)
+
+
+def test_plan_tables_carry_the_r_the_coefficients_are_fitted_with(path_case):
+    writes = {}
+    for line in path_case.notes["config"].lines:
+        fields = line.split()
+        if fields[0] == "W":
+            writes[int(fields[1], 16)] = int(fields[2], 16)
+    for b in range(4):
+        for number in range(len(path_case.plans[b])):
+            address = host.plan_table_address(b, number, host.ORTHO_WORD)
+            assert writes[address] == path_case.orthos[b][number]
+    assert path_case.orthos[2][0] > 0
