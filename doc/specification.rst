@@ -641,6 +641,45 @@ Sharing one estimator makes a relock of the RX group costly: its four
 requests are granted one after the other, so the last result arrives
 4 x 16,384 samples after the relock.
 
+Recovery after a Path Change
+----------------------------
+
+When the passive path changes, the coefficients of a branch stay aligned
+to the old path, and the branch can cancel worse than bypass. A host
+estimate realigns the reference on whole samples and measures the phase
+of each spur, while the host keeps A. The fractional part of the change
+stays in A as a delay error, which the LMS takes up at its own rate.
+
+The suppression target of 25 dB applies to steady state only (section
+`Model Figures`_). The figure that an estimate must restore is derived
+from the steady-state suppression of the held coefficients on the changed
+path. In the model case of the top-level test (plan im3im5, path 1 3/8
+samples longer) the held coefficients give 42 to 53 dB before the change
+over 32 seeds of the PIM source. Realigned exactly on the best whole
+sample, with the phase of each spur set by search, they give 20.2 to 24.1
+dB after it, because the 3/8 sample stays in them. A delay error d leaves
+(2 pi f d)^2 of the power of a spur whose rms bandwidth about its centre
+is f. For the IM3 spur of this case (f = 0.86 MHz, d = 12.2 ns) that is
+-23.6 dB, in line with those runs. An estimate must restore the lowest
+of the realigned figures, rounded down to 20 dB.
+
+The span starts at R + 1, where the forced bypass ends. It is 2,048
+samples long, enough for eight 256-point spectra, and the branch gets two
+LMS updates in it, so the figure is that of the estimate and not of the
+LMS. The figures are listed below. The first row is the condition for the
+second, and the top-level test of the path change checks both on the RTL
+run.
+
+=================  ==================  ===========
+Item               Span                Suppression
+=================  ==================  ===========
+Before the change  steady state        25 dB
+After the result   R + 1 to R + 2,048  20 dB
+=================  ==================  ===========
+
+The phase of a single lag over 512 samples limits how often an estimate
+meets the figure (section `Model Figures`_).
+
 Presence, Bypass and Relock
 ===========================
 

@@ -63,15 +63,16 @@ $(eval $(call est_test,est-collide,est_base,$(TB_CASES)/tb_est_collide.script,\
   $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=19650 +inject=$(TB_CASES)/tb_est_collide.inject +relock=c +steady=1,\
   branch 0: estimate host granted 2200 ended 2200 refused;branch 2: estimate host granted 2201 ended 2500 cancelled;branch 3: estimate host granted 2500 ended [0-9]+ cancelled;branch 1: estimate host granted [0-9]+ ended [0-9]+ applied))
 
-# the path change: suppression over the 2,048 samples after the result at
-# least 20 dB better than between the change and the estimate
-EST_PATH_SPANS := before=1792:2800,changed=2816:3328,recovered=19713:21761
+# the path change: suppression before it and after the estimate's result
+# against the specification's recovery table, which also sets the span
+# after the result
+EST_PATH_SPANS := before=1792:2800,changed=2816:3328
 
 $(eval $(call est_test,est-path,est_path,$(TB_CASES)/tb_est_path.script,\
   $(TB_EST_PLUSARGS) +timeout_us=4000 +samples=21800 +steady=b,\
   branch 2: estimate host granted 3328 ended 19712 applied delay 100 lag 4\b,\
   $(EST_CASES) path $(TB_BUILD)/cases/est_path $(TB_BUILD)/run/est-path \
-  --spans $(EST_PATH_SPANS) --recovered recovered --against changed --gain 20))
+  --spans $(EST_PATH_SPANS) --spec doc/specification.rst))
 
 # staged LMS commands on the short case
 $(eval $(call tb_test,lms-staged-log,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lms_staged_log.script,\

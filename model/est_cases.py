@@ -50,12 +50,13 @@ def est_ends(samples):
     return four_branches("est_ends", samples, sources)
 
 
-def est_path(samples):
+def est_path(samples, seed=202, lms_mu=sc.LMS_MU):
     """Branch 2 starts in the estimator's frame, so a later estimate keeps its coefficients valid."""
     sources = short_sources()
-    sources[2] = sc.PimSource(seed=202, delay=sources[2].delay, delay_step_at=PATH_STEP_AT,
+    sources[2] = sc.PimSource(seed=seed, delay=sources[2].delay, delay_step_at=PATH_STEP_AT,
                               delay_step=PATH_STEP)
-    return four_branches("est_path", samples, sources, fit_stop={2: PATH_STEP_AT}, frame=(2,))
+    return four_branches("est_path", samples, sources, fit_stop={2: PATH_STEP_AT}, frame=(2,),
+                         lms_mu=lms_mu)
 
 
 SCENARIOS = {
@@ -66,7 +67,7 @@ SCENARIOS = {
 }
 
 
-def four_branches(name, samples, sources, silent=None, fit_stop=None, frame=()):
+def four_branches(name, samples, sources, silent=None, fit_stop=None, frame=(), lms_mu=sc.LMS_MU):
     """Four branches with the short CI case's plans, coefficients fitted before any change.
 
     silent: {branch: index} from which the branch's receive samples are zero.
@@ -96,7 +97,7 @@ def four_branches(name, samples, sources, silent=None, fit_stop=None, frame=()):
     config.comment("identity")
     config.read(host.REG_ID, 0x50494D31)
     config.comment("LMS step size, constant and global enable")
-    config.command(64, host.LMS_MU, 0, data0=sc.LMS_MU, relative=True, seq=250)
+    config.command(64, host.LMS_MU, 0, data0=lms_mu, relative=True, seq=250)
     config.command(64, host.LMS_C, 0, data0=sc.LMS_C, relative=True, seq=251)
     config.command(64, host.LMS_CTRL, 0, data0=1, relative=True, seq=252)
     config.comment("plan tables")
@@ -155,6 +156,32 @@ def write_case(scenario, out_dir):
     for part in ("config", "start"):
         with open(os.path.join(out_dir, part + ".script"), "w") as handle:
             handle.write(scenario.notes[part].text())
+
+
+def script_setup(scenario, script_path, commands=()):
+    """Model setup of a case with a test script, for runs without the testbench.
+
+    The configuration's writes are taken at index 0 and its relative commands 64 samples later,
+    before any branch starts. commands adds (index, kind, branch, data0, data1) after the script's.
+    """
+    texts = [scenario.notes["config"].text(), scenario.notes["start"].text()]
+    with open(script_path) as handle:
+        texts.append(handle.read())
+    setup = fixed.Setup()
+    for text in texts:
+        for line in host.parse_script(text):
+            if line.op == "W":
+                if host.decode_address(line.addr)[0] == "global" and line.addr != host.REG_EST_LAMBDA:
+                    raise ValueError("%s line %d: write %04x has no model setup" % (script_path, line.number,
+                                                                                  line.addr))
+                setup.write(0, line.addr, line.data)
+            elif line.op == "C":
+                setup.command(64 + line.index if line.relative else line.index, line.kind, line.branch,
+                              line.plan, line.data0, line.data1, line.seq)
+    for index, kind, branch, data0, data1 in commands:
+        setup.command(index, kind, branch, data0=data0, data1=data1)
+    setup.commands.sort(key=lambda c: c.index)
+    return setup
 
 
 # ----------------------------------------------------------------------------
@@ -340,25 +367,91 @@ def _check_register_reads(branches, out_dir, report):
 # ----------------------------------------------------------------------------
 
 SEGMENT = 256
+RECOVERY_HEADER = ["Item", "Span", "Suppression"]
 
 
-def path_figures(case_dir, out_dir, branch, spans, report=print):
-    """Suppression of one branch over named spans of the model run, in dB."""
+def recovery_figures(spec_path):
+    """The specification's path-change figures: {"before": dB, "after": dB, "span": (first, last)}.
+
+    The span of the after figure is counted from the result index R, both ends included.
+    """
+    with open(spec_path) as handle:
+        lines = handle.read().splitlines()
+    rows = None
+    rule = re.compile(r"=+( +=+)+")
+    for number, line in enumerate(lines[:-2]):
+        if rule.fullmatch(line.strip()) and re.split(r"\s{2,}", lines[number + 1].strip()) == RECOVERY_HEADER:
+            rows = []
+            for text in lines[number + 3:]:
+                if rule.fullmatch(text.strip()):
+                    break
+                rows.append(re.split(r"\s{2,}", text.strip()))
+            break
+    if rows is None:
+        raise ValueError("%s: no table headed %s" % (spec_path, ", ".join(RECOVERY_HEADER)))
+    figures = {}
+    for row in rows:
+        if len(row) != 3:
+            raise ValueError("%s: recovery row %r has %d cells" % (spec_path, " ".join(row), len(row)))
+        value = re.fullmatch(r"(\d+(?:\.\d+)?) dB", row[2])
+        if not value:
+            raise ValueError("%s: recovery figure %r is not in dB" % (spec_path, row[2]))
+        if row[0] == "Before the change":
+            figures["before"] = float(value[1])
+        elif row[0] == "After the result":
+            span = re.fullmatch(r"R \+ ([\d,]+) to R \+ ([\d,]+)", row[1])
+            if not span:
+                raise ValueError("%s: recovery span %r is not 'R + a to R + b'" % (spec_path, row[1]))
+            figures["after"] = float(value[1])
+            figures["span"] = (int(span[1].replace(",", "")), int(span[2].replace(",", "")))
+    missing = [name for name in ("before", "after") if name not in figures]
+    if missing:
+        raise ValueError("%s: recovery table lacks %s" % (spec_path, ", ".join(missing)))
+    return figures
+
+
+def suppression_over(scenario, residual, branch, start, stop):
+    signal = scenario.signals[branch]
+    before = measure.band_power(signal.pim[start:stop], segment=SEGMENT)
+    after = measure.band_power(measure.residual_pim(residual[start:stop, branch], signal.noise[start:stop]),
+                               segment=SEGMENT)
+    return 10 * np.log10(before / after)
+
+
+def path_check(case_dir, out_dir, branch, spans, spec_path, report=print):
+    """The run's suppression before the change and after the estimate's result against the specification.
+
+    spans names the case's spans, "before" among them. The span after the result is the
+    specification's, counted from the result index of the branch's last applied estimate. Returns
+    whether both figures are met and a line that gives them.
+    """
+    if "before" not in spans:
+        raise ValueError("the spans need one named before")
+    wanted = recovery_figures(spec_path)
     with open(os.path.join(case_dir, "rx.hex")) as handle:
         samples = sum(1 for line in handle if line.strip())
     scenario = est_path(samples)
-    residual, _ = model_run(case_dir, out_dir)
-    signal = scenario.signals[branch]
+    residual, branches = model_run(case_dir, out_dir)
+    applied = [e for e in branches[branch].est_log if e["outcome"] == fixed.EST_APPLIED]
+    if not applied:
+        raise check.CheckError("branch %d has no applied estimate" % branch)
+    result = applied[-1]["result_index"]
+    spans = dict(spans)
+    spans["after the result"] = (result + wanted["span"][0], result + wanted["span"][1] + 1)
+
     figures = {}
     for name, (start, stop) in spans.items():
         if stop > len(residual):
             raise check.CheckError("span %s ends at %d, the run at %d" % (name, stop, len(residual)))
-        before = measure.band_power(signal.pim[start:stop], segment=SEGMENT)
-        after = measure.band_power(measure.residual_pim(residual[start:stop, branch], signal.noise[start:stop]),
-                                   segment=SEGMENT)
-        figures[name] = 10 * np.log10(before / after)
+        figures[name] = suppression_over(scenario, residual, branch, start, stop)
         report("branch %d %s (%d to %d): suppression %.1f dB" % (branch, name, start, stop - 1, figures[name]))
-    return figures
+
+    verdicts = []
+    for name, key in (("after the result", "after"), ("before", "before")):
+        verdicts.append((figures[name] >= wanted[key],
+                         "%s %.1f dB against the specification's %.1f dB (%+.1f dB)"
+                         % (name, figures[name], wanted[key], figures[name] - wanted[key])))
+    return all(met for met, _ in verdicts), ", ".join(text for _, text in verdicts)
 
 
 # ----------------------------------------------------------------------------
@@ -384,14 +477,12 @@ def main(argv=None):
     regs = commands.add_parser("registers", help="check estimator and branch register reads")
     regs.add_argument("case_dir")
     regs.add_argument("out_dir")
-    figure = commands.add_parser("path", help="suppression of the path-change branch")
+    figure = commands.add_parser("path", help="suppression of the path-change branch against the specification")
     figure.add_argument("case_dir")
     figure.add_argument("out_dir")
     figure.add_argument("--branch", type=int, default=2)
-    figure.add_argument("--spans", required=True, help="name=start:stop,...")
-    figure.add_argument("--recovered", required=True, help="span that must recover")
-    figure.add_argument("--against", required=True, help="span it is compared with")
-    figure.add_argument("--gain", type=float, required=True, help="dB it must be better by")
+    figure.add_argument("--spans", required=True, help="name=start:stop,..., one of them named before")
+    figure.add_argument("--spec", default="doc/specification.rst")
     args = parser.parse_args(argv)
 
     try:
@@ -403,15 +494,10 @@ def main(argv=None):
             return 0
         if args.command == "registers":
             return 0 if check_registers(args.case_dir, args.out_dir) else 1
-        spans = _spans(args.spans)
-        figures = path_figures(args.case_dir, args.out_dir, args.branch, spans)
-        gain = figures[args.recovered] - figures[args.against]
-        ok = gain >= args.gain
-        print("%s: %s %.1f dB against %s %.1f dB, %.1f dB better, %.1f dB required"
-              % ("PASS" if ok else "FAIL", args.recovered, figures[args.recovered], args.against,
-                 figures[args.against], gain, args.gain))
+        ok, summary = path_check(args.case_dir, args.out_dir, args.branch, _spans(args.spans), args.spec)
+        print("%s: %s" % ("PASS" if ok else "FAIL", summary))
         return 0 if ok else 1
-    except (check.CheckError, caseio.CaseError, host.ScriptError, KeyError, ValueError) as error:
+    except (check.CheckError, caseio.CaseError, host.ScriptError, KeyError, ValueError, OSError) as error:
         print("FAIL: %s" % error)
         return 1
 

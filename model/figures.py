@@ -9,7 +9,7 @@ import sys
 
 import numpy as np
 
-from model import fixed, floatmodel, host, measure, scenario as sc
+from model import est_cases, fixed, floatmodel, host, measure, scenario as sc
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGET_DB = 25.0
@@ -409,6 +409,137 @@ def review_common_offset(samples=81920, seed=33):
 
 
 # ----------------------------------------------------------------------------
+# Path change
+# ----------------------------------------------------------------------------
+
+PATH_SCRIPT = os.path.join(ROOT, "tests", "cases", "tb_est_path.script")
+PATH_SAMPLES = 22528                # the CI case's length
+PATH_SEEDS = range(202, 234)        # branch 2's PIM source, 202 is the CI case's
+PATH_BRANCH = 2
+PATH_SPAN = 2048
+PATH_LONG_SAMPLES = 151552
+PATH_LONG_SEEDS = range(202, 210)
+PATH_LONG_SPANS = ((1, 2048), (2049, 4096), (4097, 8192), (8193, 16384), (16385, 32768))
+PATH_BEFORE = (est_cases.PATH_STEP_AT - 1008, est_cases.PATH_STEP_AT)
+
+
+def _path_run(scenario, commands=(), plain_tables=False):
+    setup = est_cases.script_setup(scenario, PATH_SCRIPT, commands)
+    if plain_tables:
+        setup.writes = [(index, addr, 0 if host.decode_address(addr)[0] == "plan_table"
+                         and host.decode_address(addr)[2][1] == host.ORTHO_WORD else data)
+                        for index, addr, data in setup.writes]
+    residual, models = fixed.run(scenario.stimulus(), setup, branches=[PATH_BRANCH])
+    return residual, models[PATH_BRANCH]
+
+
+def _path_result(model):
+    applied = [e for e in model.est_log if e["outcome"] == fixed.EST_APPLIED]
+    if not applied:
+        raise ValueError("branch %d: the estimate did not lock" % PATH_BRANCH)
+    return applied[-1]
+
+
+def _group_estimates(model, start, stop):
+    """FIR output of the IM3 terms and of T2 over a span, full-scale units."""
+    parts = []
+    for t in range(fixed.TERMS):
+        u = model.u[t][fixed.PAD:, 0] + 1j * model.u[t][fixed.PAD:, 1]
+        acc = sum((int(model.A[t, k, 0]) + 1j * int(model.A[t, k, 1])) * u[start - k:stop - k]
+                  for k in range(fixed.TAPS))
+        parts.append(acc / 2.0 ** 32)
+    return parts[0] + parts[1], parts[2]
+
+
+def _best_turns(target, im3, im5):
+    """Turns of the IM3 and IM5 estimates, in radians, that leave the least in-channel residual."""
+    def power(a3, a5):
+        return measure.band_power(target - np.exp(1j * a3) * im3 - np.exp(1j * a5) * im5,
+                                  segment=est_cases.SEGMENT)
+    coarse = np.deg2rad(np.arange(-180.0, 180.0, 3.0))
+    fine = np.deg2rad(np.arange(-3.0, 3.01, 0.25))
+    a3 = a5 = 0.0
+    for grid, relative in ((coarse, False), (coarse, False), (fine, True), (fine, True)):
+        a3 = min(grid + (a3 if relative else 0), key=lambda a: power(a, a5))
+        a5 = min(grid + (a5 if relative else 0), key=lambda a: power(a3, a))
+    return a3, a5, 10 * np.log10(measure.band_power(target, segment=est_cases.SEGMENT) / power(a3, a5))
+
+
+def path_seed(seed, samples=PATH_SAMPLES):
+    """One seed of the path-change case: the estimate and the exact realignment of the held set.
+
+    The exact realignment keeps A and stages DELAY and PHASE at the result index instead of the
+    estimate's result, for the delays around the estimate's, with the phases of both spurs that
+    leave the least residual. The LMS is off from the result index in those runs.
+    """
+    scenario = est_cases.est_path(samples, seed)
+    span = lambda e: (e["result_index"] + 1, e["result_index"] + PATH_SPAN + 1)
+    figure = lambda residual, e: est_cases.suppression_over(scenario, residual, PATH_BRANCH, *span(e))
+
+    residual, model = _path_run(scenario)
+    estimate = _path_result(model)
+    result = estimate["result_index"]
+    data = {"seed": seed, "orthos": scenario.orthos[PATH_BRANCH][0], "k": estimate["k"],
+            "applied": estimate["applied"], "result": result,
+            "before": est_cases.suppression_over(scenario, residual, PATH_BRANCH, *PATH_BEFORE),
+            "changed": est_cases.suppression_over(scenario, residual, PATH_BRANCH, est_cases.PATH_STEP_AT + 16,
+                                                  estimate["grant"]),
+            "estimate": figure(residual, estimate)}
+
+    delay, offset3, offset5 = estimate["applied"]
+    lms_off = (result, host.LMS_EN, PATH_BRANCH, 0, 0)
+    held, model = _path_run(scenario, [lms_off])
+    data["estimate_lms_off"] = figure(held, estimate)
+    signal = scenario.signals[PATH_BRANCH]
+    start, stop = span(estimate)
+    target = measure.complex_samples(signal.rx[start:stop]) - signal.noise[start:stop]
+    best = None
+    for trial in (delay - 1, delay, delay + 1):
+        commands = [lms_off, (result, host.DELAY, PATH_BRANCH, trial, 0),
+                    (result, host.PHASE, PATH_BRANCH, offset3, offset5)]
+        residual, model = _path_run(scenario, commands)
+        a3, a5, value = _best_turns(target, *_group_estimates(model, start, stop))
+        if trial == delay:
+            # staged in place of the result, the estimate's own values give its own residual
+            if not np.array_equal(residual, held):
+                raise ValueError("seed %d: DELAY and PHASE at the result index differ from the result" % seed)
+            data["phase_error_deg"] = (-np.rad2deg(a3), -np.rad2deg(a5))
+        if best is None or value > best[1]:
+            best = (trial, value)
+    data["exact_delay"], data["exact"] = best
+    return data
+
+
+def path_long(seed, mu, samples=PATH_LONG_SAMPLES):
+    """Suppression after the result over later spans, with the LMS step mu."""
+    scenario = est_cases.est_path(samples, seed, lms_mu=mu)
+    residual, model = _path_run(scenario)
+    result = _path_result(model)["result_index"]
+    spans = list(PATH_LONG_SPANS) + [(PATH_LONG_SPANS[-1][1] + 1, samples - 1 - result)]
+    return [(first, last, est_cases.suppression_over(scenario, residual, PATH_BRANCH, result + first,
+                                                     result + last + 1)) for first, last in spans]
+
+
+def path_change():
+    scenario = est_cases.est_path(PATH_SAMPLES)
+    cause = {}
+    for name, plain in (("R in the plan tables", False), ("R = 0 in the plan tables", True)):
+        residual, model = _path_run(scenario, plain_tables=plain)
+        estimate = _path_result(model)
+        result = estimate["result_index"]
+        cause[name] = {
+            "before": est_cases.suppression_over(scenario, residual, PATH_BRANCH, *PATH_BEFORE),
+            "changed": est_cases.suppression_over(scenario, residual, PATH_BRANCH, est_cases.PATH_STEP_AT + 16,
+                                                  estimate["grant"]),
+            "after": est_cases.suppression_over(scenario, residual, PATH_BRANCH, result + 1,
+                                                result + PATH_SPAN + 1),
+            "applied": estimate["applied"], "k": estimate["k"]}
+    seeds = [path_seed(seed) for seed in PATH_SEEDS]
+    long_runs = {(seed, mu): path_long(seed, mu) for mu in (sc.LMS_MU, LMS_MU) for seed in PATH_LONG_SEEDS}
+    return cause, seeds, long_runs
+
+
+# ----------------------------------------------------------------------------
 # Records
 # ----------------------------------------------------------------------------
 
@@ -521,13 +652,81 @@ def record_review(data_a, data_b, data_c, command):
     return "\n".join(lines) + "\n"
 
 
+def record_path(cause, seeds, long_runs, command, spec_path):
+    wanted = est_cases.recovery_figures(spec_path)
+    lines = _header("Path change: recovery after the estimate", command,
+                    "%d..%d (branch 2 PIM source), others as the CI case" % (PATH_SEEDS[0], PATH_SEEDS[-1]))
+    lines += [
+        "The case is est_path (model/est_cases.py) with the commands of tests/cases/tb_est_path.script, run in "
+        "the model alone. Branch 2 carries plan im3im5, starts in the frame of an estimate on its first path "
+        "with coefficients fitted up to the change, and its LMS runs at LMS_MU 0x%04X. Its passive path "
+        "becomes 1 3/8 samples longer at sample %d. The host asks for an estimate at 3,328 (forced bypass up "
+        "to the result index R), and its result moves the delay and both offsets with A held. Each figure is "
+        "the PIM power over the residual PIM power in the channel (+-9 MHz) over the span named: before the "
+        "change %d to %d, changed %d to the grant, after the result R + %d to R + %d."
+        % (sc.LMS_MU, est_cases.PATH_STEP_AT, PATH_BEFORE[0], PATH_BEFORE[1] - 1, est_cases.PATH_STEP_AT + 16,
+           wanted["span"][0], wanted["span"][1]), "",
+        "## 1 Cause", "",
+        "The table below compares the CI case (seed 202, %d samples) with R written into plan-table word 3, "
+        "as the starting coefficients are fitted, and with word 3 left at 0, as the estimator cases wrote "
+        "their plan tables while the fit used R." % PATH_SAMPLES, "",
+        "| plan tables | before dB | changed dB | after the result dB | estimate lag, delay, offsets |",
+        "|---|---|---|---|---|"]
+    for name, data in cause.items():
+        lines.append("| %s | %.1f | %.1f | %.1f | k %d, %s |"
+                     % (name, data["before"], data["changed"], data["after"], data["k"], data["applied"]))
+    estimate = [d["estimate"] for d in seeds]
+    exact = [d["exact"] for d in seeds]
+    below = [d["seed"] for d in seeds if d["estimate"] < wanted["after"]]
+    lines += [
+        "", "## 2 Seeds", "",
+        "The table below repeats the case for %d seeds of branch 2's PIM source. Estimate is the figure with "
+        "the LMS running, as in the test. Held is the same with the LMS off from R. Exact is the held set "
+        "realigned by hand at R instead of the result, at the best of the three delays around the "
+        "estimate's, with the phases of both spurs that leave the least residual (LMS off). Phase error is "
+        "the estimate's offset against those phases." % len(seeds), "",
+        "| seed | R of T1 | lag | delay | before dB | changed dB | estimate dB | held dB | exact dB (delay) "
+        "| phase error IM3, IM5 deg |",
+        "|---|---|---|---|---|---|---|---|---|---|"]
+    for d in seeds:
+        lines.append("| %d | %d | %d | %d | %.1f | %.1f | %.1f | %.1f | %.1f (%d) | %+.1f, %+.1f |"
+                     % (d["seed"], d["orthos"], d["k"], d["applied"][0], d["before"], d["changed"], d["estimate"],
+                        d["estimate_lms_off"], d["exact"], d["exact_delay"], *d["phase_error_deg"]))
+    lines += [
+        "", "Exact realignment gives %.1f to %.1f dB (median %.1f), the estimate %.1f to %.1f dB (median %.1f). "
+        "The specification's figure after the result is %.1f dB. The estimate misses it in %d of %d seeds%s."
+        % (min(exact), max(exact), float(np.median(exact)), min(estimate), max(estimate),
+           float(np.median(estimate)), wanted["after"], len(below), len(seeds),
+           (" (%s)" % ", ".join(str(seed) for seed in below)) if below else ""),
+        "Every seed meets %.1f dB before the change: %s." % (
+            wanted["before"], "yes" if all(d["before"] >= wanted["before"] for d in seeds) else "no"),
+        "", "## 3 LMS after the result", "",
+        "The table below runs the case for %d samples, each length being its own realization, with the CI "
+        "cases' LMS_MU 0x%04X and the model figures' 0x%04X. Each column is a span counted from R."
+        % (PATH_LONG_SAMPLES, sc.LMS_MU, LMS_MU), "",
+        "| seed | LMS_MU | " + " | ".join("R + %d to %d dB" % (first, last) for first, last, _ in
+                                          next(iter(long_runs.values()))) + " | %.0f dB in every later span from |"
+        % TARGET_DB,
+        "|---|---|" + "---|" * (len(next(iter(long_runs.values()))) + 1)]
+    for (seed, mu), spans in long_runs.items():
+        settled = None
+        for first, _, value in spans:
+            if value < TARGET_DB:
+                settled = None
+            elif settled is None:
+                settled = first
+        lines.append("| %d | 0x%04X | %s | %s |" % (seed, mu, " | ".join("%.1f" % value for _, _, value in spans),
+                                                    "never" if settled is None else "R + %d" % settled))
+    return "\n".join(lines) + "\n"
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="model figures with run records")
-    parser.add_argument("figure", choices=["suppression", "drift", "level", "review"])
+    parser.add_argument("figure", choices=["suppression", "drift", "level", "review", "path"])
     parser.add_argument("--plan", default="im3", choices=["im3", "im5", "im3im5"])
     parser.add_argument("--variants", default=DEFAULT_VARIANTS)
     parser.add_argument("--samples", type=int, default=SUPPRESSION_SAMPLES)
@@ -570,6 +769,9 @@ def main(argv=None):
                                                 for name, values in correlation.items())))
         path = os.path.join(args.out, "level_%s_%s.md" % (args.plan, ("%+g" % args.step_db).replace("+", "p")
                                                                       .replace("-", "m")))
+    elif args.figure == "path":
+        text = record_path(*path_change(), command, os.path.join(ROOT, "doc", "specification.rst"))
+        path = os.path.join(args.out, "path_change.md")
     else:
         text = record_review(review_t2_only(), review_plan_return(), review_common_offset(), command)
         path = os.path.join(args.out, "review_cases.md")

@@ -1,12 +1,17 @@
 # ----------------------------------------------------------------------------
-# test_est_cases.py : estimator register values derived from the model
+# test_est_cases.py : estimator cases, their registers and recovery figures
 # ----------------------------------------------------------------------------
 
+import os
 from types import SimpleNamespace
 
 import pytest
 
 from model import est_cases, fixed, host
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SPEC = os.path.join(ROOT, "doc", "specification.rst")
+PATH_SCRIPT = os.path.join(ROOT, "tests", "cases", "tb_est_path.script")
 
 # ----------------------------------------------------------------------------
 # Estimator log of a host request without lock, its retry, and a dropped one
@@ -77,3 +82,37 @@ def test_plan_tables_carry_the_r_the_coefficients_are_fitted_with(path_case):
             address = host.plan_table_address(b, number, host.ORTHO_WORD)
             assert writes[address] == path_case.orthos[b][number]
     assert path_case.orthos[2][0] > 0
+
+
+# ----------------------------------------------------------------------------
+# Path-change case against the specification's recovery table
+# ----------------------------------------------------------------------------
+
+def test_path_case_meets_the_recovery_figures(path_case):
+    wanted = est_cases.recovery_figures(SPEC)
+    setup = est_cases.script_setup(path_case, PATH_SCRIPT)
+    residual, models = fixed.run(path_case.stimulus(), setup, branches=[2])
+    result = [e for e in models[2].est_log if e["outcome"] == fixed.EST_APPLIED][-1]["result_index"]
+    before = est_cases.suppression_over(path_case, residual, 2, 1792, est_cases.PATH_STEP_AT)
+    after = est_cases.suppression_over(path_case, residual, 2, result + wanted["span"][0],
+                                       result + wanted["span"][1] + 1)
+    assert before >= wanted["before"]
+    assert after >= wanted["after"]
+
+
+def test_recovery_table_is_read_from_the_specification(tmp_path):
+    assert est_cases.recovery_figures(SPEC)["span"][0] == 1
+    good = ("=================  ==================  ===========\n"
+            "Item               Span                Suppression\n"
+            "=================  ==================  ===========\n"
+            "Before the change  steady state        25 dB\n"
+            "After the result   R + 1 to R + 2,048  20 dB\n"
+            "=================  ==================  ===========\n")
+    path = tmp_path / "table.rst"
+    path.write_text(good)
+    assert est_cases.recovery_figures(str(path)) == {"before": 25.0, "after": 20.0, "span": (1, 2048)}
+    for bad in (good.replace("20 dB", "20"), good.replace("R + 1 to", "from R + 1 to"),
+                good.replace("After the result ", "After the change")):
+        path.write_text(bad)
+        with pytest.raises(ValueError):
+            est_cases.recovery_figures(str(path))
