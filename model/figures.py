@@ -465,6 +465,13 @@ def _best_turns(target, im3, im5):
     return a3, a5, 10 * np.log10(measure.band_power(target, segment=est_cases.SEGMENT) / power(a3, a5))
 
 
+def _t1_t0_correlation(model, start, stop):
+    """abs(corr(T1, T0)) of the branch's basis samples over a span."""
+    u0, u1 = [model.u[t][fixed.PAD + start:fixed.PAD + stop] for t in (0, 1)]
+    u0, u1 = u0[:, 0] + 1j * u0[:, 1], u1[:, 0] + 1j * u1[:, 1]
+    return float(abs(np.vdot(u0, u1)) / np.sqrt(np.vdot(u0, u0).real * np.vdot(u1, u1).real))
+
+
 def path_seed(seed, samples=PATH_SAMPLES):
     """One seed of the path-change case: the estimate and the exact realignment of the held set.
 
@@ -533,7 +540,9 @@ def path_change():
                                                   estimate["grant"]),
             "after": est_cases.suppression_over(scenario, residual, PATH_BRANCH, result + 1,
                                                 result + PATH_SPAN + 1),
-            "applied": estimate["applied"], "k": estimate["k"]}
+            "applied": estimate["applied"], "k": estimate["k"],
+            "correlation": [_t1_t0_correlation(model, *span) for span in
+                            ((est_cases.PATH_STEP_AT, result + 1), (result + 1, result + PATH_SPAN + 1))]}
     seeds = [path_seed(seed) for seed in PATH_SEEDS]
     long_runs = {(seed, mu): path_long(seed, mu) for mu in (sc.LMS_MU, LMS_MU) for seed in PATH_LONG_SEEDS}
     return cause, seeds, long_runs
@@ -669,12 +678,15 @@ def record_path(cause, seeds, long_runs, command, spec_path):
         "## 1 Cause", "",
         "The table below compares the CI case (seed 202, %d samples) with R written into plan-table word 3, "
         "as the starting coefficients are fitted, and with word 3 left at 0, as the estimator cases wrote "
-        "their plan tables while the fit used R." % PATH_SAMPLES, "",
-        "| plan tables | before dB | changed dB | after the result dB | estimate lag, delay, offsets |",
-        "|---|---|---|---|---|"]
+        "their plan tables while the fit used R. The correlation is that of the basis samples of T1 and T0 "
+        "as the branch forms them." % PATH_SAMPLES, "",
+        "| plan tables | before dB | changed dB | after the result dB | estimate lag, delay, offsets "
+        "| abs(corr(T1, T0)) change to R, after R |",
+        "|---|---|---|---|---|---|"]
     for name, data in cause.items():
-        lines.append("| %s | %.1f | %.1f | %.1f | k %d, %s |"
-                     % (name, data["before"], data["changed"], data["after"], data["k"], data["applied"]))
+        lines.append("| %s | %.1f | %.1f | %.1f | k %d, %s | %.3f, %.3f |"
+                     % (name, data["before"], data["changed"], data["after"], data["k"], data["applied"],
+                        *data["correlation"]))
     estimate = [d["estimate"] for d in seeds]
     exact = [d["exact"] for d in seeds]
     below = [d["seed"] for d in seeds if d["estimate"] < wanted["after"]]
