@@ -133,7 +133,7 @@ below.
      - IM3 and IM5 both in band, carriers 10 MHz apart, path one sample longer. One common phase offset leaves T2 117 degrees off, 4.6 dB worse than bypass.
      - serious
      - Separate IM3 and IM5 phase offsets, the IM5 offset measured with T2's own correlation at the chosen lag.
-     - model-test (both spurs cancelled after the delay change). branch-test (PHASE sets both offsets). est-test. tb-est-path (top level: path 1 3/8 samples longer, estimate, branch 2 from -4.8 dB back to 15.2 dB in 2,048 samples).
+     - model-test (both spurs cancelled after the delay change). branch-test (PHASE sets both offsets). est-test. tb-est-path (top level: path 1 3/8 samples longer, estimate, branch 2 from -4.8 dB back to 23.3 dB in the 2,048 samples after the result, against the specification's 20 dB).
      - closed, 41305f1
 
    * - S1

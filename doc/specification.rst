@@ -1781,7 +1781,8 @@ Model Figures
 =============
 
 .. The figures below come from the model runs in runs/model/, commit 65f8488
-   (suppression, drift), f5c4e0d (level steps) and 082d9b0 (review cases).
+   (suppression, drift), f5c4e0d (level steps), 082d9b0 (review cases) and
+   b857922 (path change).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -1849,6 +1850,35 @@ IM3 and IM5 in band, path one sample longer  IM3 24.3 dB and IM5 28.5 dB after t
                                              separate offsets; with one common offset IM5 is
                                              -4.8 dB, worse than bypass
 ===========================================  ======================================================
+
+The path change of section `Recovery after a Path Change`_ is recorded
+over 32 seeds of branch 2's PIM source, with the case and commands of the
+top-level test run in the model alone. Its figures over R + 1 to R +
+2,048 are listed below.
+
+=========================================  ================  ================
+Run                                        32 seeds          CI case (202)
+=========================================  ================  ================
+Held coefficients realigned exactly        20.2 to 24.1 dB   23.2 dB
+Estimate, LMS running                      10.6 to 24.6 dB   23.3 dB
+Estimate, R = 0 in the plan tables         not run           15.2 dB
+=========================================  ================  ================
+
+The CI case meets the 20 dB of the specification with 3.3 dB of margin,
+but the estimate misses it in 9 of the 32 seeds, by up to 9.4 dB. In
+seven of them its IM3 phase is 4.5 to 17.5 degrees off the best (one also
+has its IM5 phase 24.5 degrees off), and in the other two it places the
+delay one sample after the best realignment. The phase of one lag over
+512 samples varies by that much from block to block, which the exact
+realignment does not suffer. The row with R = 0 is the case as the
+estimator cases wrote their plan tables before. The branch then ran the
+plain T1 on coefficients fitted for the orthogonalized T1 and gave 13.6
+dB before the change, so it missed both rows of the specification.
+
+After the result the LMS takes up the fractional delay. At the LMS_MU of
+the suppression figures (0xE000), every span from R + 8,193 on meets 25 dB in
+8 of 8 seeds (runs of 151,552 samples). At the CI cases' 0x4000, three of
+the eight still miss 25 dB between R + 32,769 and the end of the run.
 
 Protocol Model
 ==============

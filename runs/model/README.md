@@ -83,6 +83,21 @@ With R kept, every window after convergence meets 25 dB in all six cases, althou
 
 review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (24.3 and 28.5 dB after the second estimate, before the LMS acts), while one common offset leaves IM5 at -4.8 dB. The 2 to 4 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples.
 
-## 7 Not run
+## 7 Path change
 
-R is taken from the branch's own carriers, and the carriers are Gaussian. No run uses carriers after crest-factor reduction, for which rho / (P1 + P2) is below the Gaussian 6. Level steps larger than 6 dB down or 3 dB up, and level changes during fast drift, were not run. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan.
+path_change.md (`python3 -m model.figures path`, commit b857922) runs the case of the top-level path-change test, est_path with the commands of tests/cases/tb_est_path.script, in the model alone. Branch 2 carries im3im5, its path becomes 1 3/8 samples longer at sample 2,800, and the host estimate at 3,328 has its result at R = 19,712.
+
+tb-est-path had dropped from 23.3 to 20.0 dB of recovery (from -4.8 to 15.2 dB) when T1 was orthogonalized. The estimator cases (model/est_cases.py) still wrote their plan tables with word 3 at 0, while the scenario fitted their starting coefficients with R. The branch therefore ran the plain T1 on coefficients fitted for the orthogonalized one. The estimate itself was not affected: it correlates against T0, which R does not change, and gave the same lag, delay and offsets in both runs. The table below shows the CI case both ways.
+
+| plan tables | before the change (dB) | changed (dB) | R + 1 to R + 2,048 (dB) |
+|---|---|---|---|
+| R = 0 (as written before) | 13.6 | -4.8 | 15.2 |
+| R written | 43.7 | -4.8 | 23.3 |
+
+With R written into word 3 the figure is back to 23.3 dB. The other candidates were checked in the same record and are not the cause. R depends only on the carriers, which the path change leaves as they are. The LMS adds 0.1 to 2.3 dB in the 2,048 samples (held rows with the LMS off), and the exact realignment of the held coefficients on whole samples gives 23.2 dB in the CI case, so the span measures the estimate.
+
+Over 32 seeds of branch 2's PIM source the exact realignment gives 20.2 to 24.1 dB, limited by the 3/8 sample left in the coefficients. The specification requires the lowest of these, rounded down to 20 dB, after a host estimate. The estimate meets it in 23 of 32 seeds. In the others its IM3 phase is 4.5 to 17.5 degrees off (one seed also 24.5 degrees on IM5), or its delay is one sample after the best realignment (seeds 210 and 212). After the result the LMS at 0xE000 meets 25 dB in every span from R + 8,193 on in 8 of 8 seeds, and at the CI cases' 0x4000 three of eight still miss 25 dB beyond R + 32,768.
+
+## 8 Not run
+
+R is taken from the branch's own carriers, and the carriers are Gaussian. No run uses carriers after crest-factor reduction, for which rho / (P1 + P2) is below the Gaussian 6. Level steps larger than 6 dB down or 3 dB up, and level changes during fast drift, were not run. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan. The path-change record varies only branch 2's PIM source, with one path step (1 3/8 samples), one plan (im3im5) and the CI case's carriers. The estimator's phase error after a path change was not reduced, and no longer capture or multi-lag phase was tried.
