@@ -667,8 +667,8 @@ The span starts at R + 1, where the forced bypass ends. It is 2,048
 samples long, enough for eight 256-point spectra, and the branch gets two
 LMS updates in it, so the figure is that of the estimate and not of the
 LMS. The figures are listed below. The first row is the condition for the
-second, and the top-level test of the path change checks both on the RTL
-run.
+second. The top-level test of the path change checks both on the model
+run that its RTL residual matches word for word.
 
 =================  ==================  ===========
 Item               Span                Suppression

@@ -94,7 +94,7 @@ tb-est-path had dropped from 23.3 to 20.0 dB of recovery (from -4.8 to 15.2 dB) 
 | R = 0 (as written before) | 13.6 | -4.8 | 15.2 |
 | R written | 43.7 | -4.8 | 23.3 |
 
-With R written into word 3 the figure is back to 23.3 dB. The other candidates were checked in the same record and are not the cause. R depends only on the carriers, which the path change leaves as they are. The LMS adds 0.1 to 2.3 dB in the 2,048 samples (held rows with the LMS off), and the exact realignment of the held coefficients on whole samples gives 23.2 dB in the CI case, so the span measures the estimate.
+With R written into word 3 the figure is back to 23.3 dB. The other candidates were checked in the same record and are not the cause. R depends only on the carriers, which the path change leaves as they are, and the correlation of the branch's T1 with its T0 stays at 0.027 between the change and R and 0.001 after R (0.930 and 0.944 with R = 0). The LMS adds 0.1 to 2.3 dB in the 2,048 samples (held rows with the LMS off), and the exact realignment of the held coefficients on whole samples gives 23.2 dB in the CI case, so the span measures the estimate.
 
 Over 32 seeds of branch 2's PIM source the exact realignment gives 20.2 to 24.1 dB, limited by the 3/8 sample left in the coefficients. The specification requires the lowest of these, rounded down to 20 dB, after a host estimate. The estimate meets it in 23 of 32 seeds. In the others its IM3 phase is 4.5 to 17.5 degrees off (one seed also 24.5 degrees on IM5), or its delay is one sample after the best realignment (seeds 210 and 212). After the result the LMS at 0xE000 meets 25 dB in every span from R + 8,193 on in 8 of 8 seeds, and at the CI cases' 0x4000 three of eight still miss 25 dB beyond R + 32,768.
 
