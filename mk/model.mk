@@ -34,3 +34,4 @@ model-figures:
 	$(FIGURES) level --plan im3im5 --step-db -3
 	$(FIGURES) level --plan im3im5 --step-db -6
 	$(FIGURES) review
+	$(FIGURES) path
