@@ -1,6 +1,6 @@
 # Model figures
 
-The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them (about 30 minutes in sequence on an idle machine).
+The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them (about 30 minutes in sequence on an idle machine, and 4 more for the path-change record).
 
 ## 1 Scenario
 
