@@ -641,6 +641,45 @@ Sharing one estimator makes a relock of the RX group costly: its four
 requests are granted one after the other, so the last result arrives
 4 x 16,384 samples after the relock.
 
+Recovery after a Path Change
+----------------------------
+
+When the passive path changes, the coefficients of a branch stay aligned
+to the old path, and the branch can cancel worse than bypass. A host
+estimate realigns the reference on whole samples and measures the phase
+of each spur, while the host keeps A. The fractional part of the change
+stays in A as a delay error, which the LMS takes up at its own rate.
+
+The suppression target of 25 dB applies to steady state only (section
+`Model Figures`_). The figure that an estimate must restore is derived
+from the steady-state suppression of the held coefficients on the changed
+path. In the model case of the top-level test (plan im3im5, path 1 3/8
+samples longer) the held coefficients give 42 to 53 dB before the change
+over 32 seeds of the PIM source. Realigned exactly on the best whole
+sample, with the phase of each spur set by search, they give 20.2 to 24.1
+dB after it, because the 3/8 sample stays in them. A delay error d leaves
+(2 pi f d)^2 of the power of a spur whose rms bandwidth about its centre
+is f. For the IM3 spur of this case (f = 0.86 MHz, d = 12.2 ns) that is
+-23.6 dB, in line with those runs. An estimate must restore the lowest
+of the realigned figures, rounded down to 20 dB.
+
+The span starts at R + 1, where the forced bypass ends. It is 2,048
+samples long, enough for eight 256-point spectra, and the branch gets two
+LMS updates in it, so the figure is that of the estimate and not of the
+LMS. The figures are listed below. The first row is the condition for the
+second. The top-level test of the path change checks both on the model
+run that its RTL residual matches word for word.
+
+=================  ==================  ===========
+Item               Span                Suppression
+=================  ==================  ===========
+Before the change  steady state        25 dB
+After the result   R + 1 to R + 2,048  20 dB
+=================  ==================  ===========
+
+The phase of a single lag over 512 samples limits how often an estimate
+meets the figure (section `Model Figures`_).
+
 Presence, Bypass and Relock
 ===========================
 
@@ -1772,7 +1811,8 @@ Model Figures
 =============
 
 .. The figures below come from the model runs in runs/model/, commit 65f8488
-   (suppression, drift), f5c4e0d (level steps) and 082d9b0 (review cases).
+   (suppression, drift), f5c4e0d (level steps), 082d9b0 (review cases) and
+   b857922 (path change).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -1840,6 +1880,35 @@ IM3 and IM5 in band, path one sample longer  IM3 24.3 dB and IM5 28.5 dB after t
                                              separate offsets; with one common offset IM5 is
                                              -4.8 dB, worse than bypass
 ===========================================  ======================================================
+
+The path change of section `Recovery after a Path Change`_ is recorded
+over 32 seeds of branch 2's PIM source, with the case and commands of the
+top-level test run in the model alone. Its figures over R + 1 to R +
+2,048 are listed below.
+
+=========================================  ================  ================
+Run                                        32 seeds          CI case (202)
+=========================================  ================  ================
+Held coefficients realigned exactly        20.2 to 24.1 dB   23.2 dB
+Estimate, LMS running                      10.6 to 24.6 dB   23.3 dB
+Estimate, R = 0 in the plan tables         not run           15.2 dB
+=========================================  ================  ================
+
+The CI case meets the 20 dB of the specification with 3.3 dB of margin,
+but the estimate misses it in 9 of the 32 seeds, by up to 9.4 dB. In
+seven of them its IM3 phase is 4.5 to 17.5 degrees off the best (one also
+has its IM5 phase 24.5 degrees off), and in the other two it places the
+delay one sample after the best realignment. The phase of one lag over
+512 samples varies by that much from block to block, which the exact
+realignment does not suffer. The row with R = 0 is the case as the
+estimator cases wrote their plan tables before. The branch then ran the
+plain T1 on coefficients fitted for the orthogonalized T1 and gave 13.6
+dB before the change, so it missed both rows of the specification.
+
+After the result the LMS takes up the fractional delay. At the LMS_MU of
+the suppression figures (0xE000), every span from R + 8,193 on meets 25 dB in
+8 of 8 seeds (runs of 151,552 samples). At the CI cases' 0x4000, three of
+the eight still miss 25 dB between R + 32,769 and the end of the run.
 
 Protocol Model
 ==============
