@@ -1049,27 +1049,106 @@ Crossings
 ---------
 
 The asynchronous crossings are listed below, each with its synchronizer.
-The routed bounds are recorded in the run records.
+A FIFO row covers both pointers and the words in its memory.
 
-==============================  ==========  ============================================
-From                            To          Crossing
-==============================  ==========  ============================================
-txa, txb, rx sclk               core        frame FIFO, Gray pointers via cell_sync
-link status and error events    core        cell_sync, event toggles
-forwarded clock activity        core        divided toggle via cell_sync
-core (credits, epochs, status)  out sclk    Gray counts and held fields via cell_sync
-core                            out sclk    frame FIFO, Gray pointers via cell_sync
-usb                             core        register request toggle, data held stable
-core                            usb         register response toggle, data held stable
-core, link resets               usb         RESET_STATUS via cell_sync
-core                            sdram       trace FIFO, Gray pointers via cell_sync
-core (arm, end, size, count)    sdram       arm and end toggles via cell_sync, fields held
-sdram (arm and end echoes)      core        toggles via cell_sync
-usb (block address, count)      sdram       request toggle via cell_sync, fields held
-sdram (block answer)            usb         answer toggle via cell_sync, result held
-sdram                           usb         readout FIFO, Gray pointers via cell_sync
-core, sdram, usb resets         each other  trace crossing resets, cell_rstsync per side
-==============================  ==========  ============================================
+==============================  =================  ==========================================================
+From                            To                 Crossing
+==============================  =================  ==========================================================
+txa, txb, rx sclk               core               frame FIFO, Gray pointers via cell_sync
+link status and error events    core               cell_sync, event toggles, base count held
+forwarded clock activity        core               divided toggle via cell_sync
+core (credits, epochs, status)  out sclk           held fields, snapshot toggle and run request via cell_sync
+core                            out sclk           frame FIFO, Gray pointers via cell_sync
+usb                             core               register request toggle, data held stable
+core                            usb                register response toggle, data held stable
+core, lms, sdram, link resets   usb                RESET_STATUS via cell_sync
+core                            sdram              trace FIFO, Gray pointers via cell_sync
+core (arm, end, size, count)    sdram              arm and end toggles via cell_sync, fields held
+sdram (arm and end echoes)      core               toggles via cell_sync
+usb (block address, count)      sdram              request toggle via cell_sync, fields held
+sdram (block answer)            usb                answer toggle via cell_sync, result held
+sdram                           usb                readout FIFO, Gray pointers via cell_sync
+core, sdram, usb resets         each other         trace crossing resets, cell_rstsync per side
+core (run request, epoch)       txa, txb, rx sclk  run and epoch levels via cell_sync, epoch held
+button, PLL locks, RESET_CTRL   every domain       domain resets, cell_rstsync per domain
+core (PHY start)                link clocks        edge clock stop, divider and gearing resets
+==============================  =================  ==========================================================
+
+Every routed path from a flip-flop, LUT RAM, EBR or I/O register of one
+clock to one of another clock, through any logic, must belong to a row and
+meet the bound of its kind, listed below. The clock of a cell is the net at
+its clock pin traced back through DCCs, so a DCC copy of the core clock
+(the gated clocks, and the lms clock under ``CLOCK_ENABLE=0``) is the core
+domain, bounded in section `Clock Gates and the Divided Clock`_. The delay
+is taken from the launching clock pin without clock insertion: clock to
+output, routed arcs and cell delays. T_launch and T_capture are the periods
+the clocks are constrained to, and t_su is the setup time of the capturing
+cell.
+
+===================================================  ==================================
+Path                                                 Bound
+===================================================  ==================================
+Gray pointer bit to its first synchronizer flop      min(T_launch, T_capture) - t_su
+Spread over the bits of one pointer                  min(T_launch, T_capture) - t_su
+Level or toggle into cell_sync                       T_capture - t_su
+Held field or FIFO word to its capture flop          L T_launch + N T_capture - t_su
+Asynchronous reset assertion                         none, listed with its delay
+===================================================  ==================================
+
+Flip-flop clock to Q and setup are the budget figures of section `Clock
+Gates and the Divided Clock`_, and a DCC on the path adds its largest delay
+from there. Other cell delays and setup times are the slowest corner of the
+Trellis speed-8 database that nextpnr-ecp5 reads (LUT 0.18 ns, carry in to
+sum 0.35 ns, LUT RAM write clock to output 0.72 ns, EBR clock to output
+4.1 ns), and I/O registers take nextpnr's 0.5 ns clock to output and
+0.1 ns setup. Reset release is timed by nextpnr inside each domain.
+
+A held field changes no later than its toggle and stays until the toggle's
+answer has come back. The first synchronizer flop can take a new toggle at
+the first capture edge e0 after it changes, however close to that edge, and
+cell_sync has two stages, so logic sees the toggle after e1 and loads the
+fields at e2. A field must therefore be settled at its capture flop N
+capture periods after e0, N being the edges from e0 to the one that takes
+the field. L is the number of launch periods by which the sender loads the
+fields ahead of the toggle. The toggle's own route is not credited. L and N
+are read from the RTL in rtl/shell and rtl/cells and listed below, with the
+bound at the constrained clocks (link clocks 7.232 ns).
+
+=================  ================================================  ==  ==  ============
+Crossing           Field taken                                       L   N   Bound (ns)
+=================  ================================================  ==  ==  ============
+register request   reg_we, reg_addr, reg_wdata after req_cross       1   2   57.16
+register response  done_err, done_rdata after ack_cross              0   2   33.13
+out held fields    fields_sync, one stage ahead of the toggle's      0   1   7.03
+                   three (request_sync and snap_toggle_late)
+base count         base_sync, read once up_seen has stood for three  1   3   68.07
+                   clocks, up_link following base by one
+epoch              epoch_sync, taken with epoch_ready, which the     1   0   20.15
+                   epoch leads by one core clock
+trace arm and end  size mask and end count after req_sync; the end   0   2   16.08
+                   count's lead of one core clock is not credited
+block request      fill address and count after req_sync             1   2   32.74
+block answer       blk_ok and the usb state after ack_sync           1   2   41.27
+frame FIFO word    read at the third edge after the write pointer's  0   3   60.84 core,
+                   first stage (two stages and the decoded copy)             21.50 out
+=================  ================================================  ==  ==  ============
+
+``scripts/crossing_probe.py`` reads the routed JSON back into nextpnr-ecp5
+and writes every cell and routed arc. ``scripts/crossing_check.py`` finds
+the paths, maps each to a row through ``scripts/crossings.txt`` and writes
+the rows with their paths, worst delay, bound and slack, then the reset
+assertion paths. A rule names the capturing synchronizer instance
+(cell_sync or cell_rstsync), the FIFO memory, or, for held fields whose
+capture registers lose their names in synthesis, the always block of the
+launching register. A path in no row or in two fails the check, as does a
+rule that matches no path or a row that differs from the table above. The
+check also compares its arrival times with nextpnr's detailed report
+wherever nextpnr lists an endpoint once, and fails if nextpnr's is later.
+make signoff-routed and make signoff-seeds run it after make
+signoff-crossings-planted, whose two-clock design must pass clean and fail
+both with a flop taken straight across and with a Gray bit placed across
+the die from its synchronizer. The routed figures are recorded in the run
+records.
 
 Resets
 ------

@@ -11,7 +11,7 @@ space         := $(subst ,, )
 
 .PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
         signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable \
-        signoff-clock-enable-planted signoff-routed signoff-seeds
+        signoff-clock-enable-planted signoff-crossings-planted signoff-routed signoff-seeds
 
 signoff-test: signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
               signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable signoff-clock-enable-planted
@@ -123,6 +123,61 @@ signoff-global-order:
 	@echo "signoff-global-order: both skipped nets caught unordered, every DCC net routed in order"
 
 # ============================================================================
+# asynchronous crossings
+# ============================================================================
+
+# Two clock domains with a Gray count, a toggle with a held field, a level,
+# a reset synchronizer and a divided copy of one clock; the target takes
+# about 16 s.
+# The clean copy must pass. A flop taken straight across without a
+# synchronizer must be reported as in no row of the table, the Gray bit
+# placed across the die from its synchronizer must miss its bound, and a
+# copy of the clean report with one arrival made 1 ns later than the check's
+# must fail the comparison with nextpnr.
+CROSSINGS_BUILD := $(SIGNOFF)/crossings
+CROSSINGS_CASES := tests/cases/crossings
+CROSSINGS_RTL   := rtl/cells/fpga/cell_sync.sv rtl/cells/fpga/cell_rstsync.sv rtl/cells/fpga/cell_clkdiv2.sv
+CROSSING_CHECK   = $(PYTHON) scripts/crossing_check.py
+
+# $(1) folder, $(2) more read_slang options, $(3) more nextpnr options
+define crossing_case
+	@rm -rf $(1) && mkdir -p $(1)
+	yosys -q -l $(1)/synth.log -p "read_slang $(ECP5_CELLS) $(CROSSINGS_RTL) $(CROSSINGS_CASES)/crossing_pair.sv $(2) \
+	  --top crossing_pair; synth_ecp5 -nowidelut -top crossing_pair -json $(1)/crossing_pair.json"
+	$(SIGNOFF_PNR) --json $(1)/crossing_pair.json --lpf $(CROSSINGS_CASES)/crossing_pair.lpf $(3) \
+	  --report $(1)/report.json --detailed-timing-report --write $(1)/routed.json --log $(1)/pnr.log -q
+	CROSSING_PROBE_OUT=$(1)/graph.json $(SIGNOFF_PNR) --json $(1)/routed.json --lpf $(CROSSINGS_CASES)/crossing_pair.lpf \
+	  --run scripts/crossing_probe.py --log $(1)/probe.log -q
+endef
+
+CROSSING_PAIR = $(CROSSING_CHECK) $(1)/graph.json $(1)/report.json --table $(CROSSINGS_CASES)/crossing_pair.txt --out $(1)/crossings.txt
+
+signoff-crossings-planted:
+	$(call crossing_case,$(CROSSINGS_BUILD)/clean,,)
+	$(call crossing_case,$(CROSSINGS_BUILD)/unlisted,-D PLANTED_UNLISTED,)
+	$(call crossing_case,$(CROSSINGS_BUILD)/far,,--pre-place $(CROSSINGS_CASES)/far_apart.py)
+	$(call CROSSING_PAIR,$(CROSSINGS_BUILD)/clean)
+	@if $(call CROSSING_PAIR,$(CROSSINGS_BUILD)/unlisted) > $(CROSSINGS_BUILD)/unlisted/check.log; then \
+	    echo "signoff-crossings-planted: the unlisted crossing passed"; exit 1; fi
+	@grep -q "in no row of the table" $(CROSSINGS_BUILD)/unlisted/check.log \
+	  && grep "stray.M from pattern\[2\]" $(CROSSINGS_BUILD)/unlisted/check.log \
+	  || { cat $(CROSSINGS_BUILD)/unlisted/check.log; echo "signoff-crossings-planted: unlisted crossing not reported"; exit 1; }
+	@if $(call CROSSING_PAIR,$(CROSSINGS_BUILD)/far) > $(CROSSINGS_BUILD)/far/check.log; then \
+	    echo "signoff-crossings-planted: the long Gray route passed"; exit 1; fi
+	@grep -E "FAIL: row 1, gray: gray\[0\] -> gray_sync" $(CROSSINGS_BUILD)/far/check.log \
+	  || { cat $(CROSSINGS_BUILD)/far/check.log; echo "signoff-crossings-planted: long Gray route not reported"; exit 1; }
+	@$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	    entry = next(e for e in report['detailed_net_timings'] if e['net'] == 'gray[1]'); \
+	    entry['endpoints'][0]['delay'][1] += 1.0; json.dump(report, open(sys.argv[2], 'w'))" \
+	    $(CROSSINGS_BUILD)/clean/report.json $(CROSSINGS_BUILD)/clean/report_late.json
+	@if $(CROSSING_CHECK) $(CROSSINGS_BUILD)/clean/graph.json $(CROSSINGS_BUILD)/clean/report_late.json \
+	      --table $(CROSSINGS_CASES)/crossing_pair.txt > $(CROSSINGS_BUILD)/clean/late.log; then \
+	    echo "signoff-crossings-planted: a report later than the check passed"; exit 1; fi
+	@grep "FAIL: nextpnr's arrival at gray_sync" $(CROSSINGS_BUILD)/clean/late.log \
+	  || { cat $(CROSSINGS_BUILD)/clean/late.log; echo "signoff-crossings-planted: later report not caught"; exit 1; }
+	@echo "signoff-crossings-planted: clean copy passed, unlisted crossing, long Gray route and late report caught"
+
+# ============================================================================
 # routed run (outside CI)
 # ============================================================================
 
@@ -134,7 +189,9 @@ ROUTED_BUILD    = $(SIGNOFF)/routed/$(subst /,_,$(ROUTED))
 CORE_CLOCK      = $(firstword $(subst $(comma), ,$(CORE_CLOCKS)))
 DERIVED_CLOCKS  = $(subst $(space),$(comma),$(wordlist 2,99,$(subst $(comma), ,$(CORE_CLOCKS))))
 
-signoff-routed: signoff-hold-planted
+# The crossing check reads the routed design again in nextpnr (about 90 s)
+# and writes crossings.txt beside the clock bounds.
+signoff-routed: signoff-hold-planted signoff-crossings-planted
 	@mkdir -p $(ROUTED_BUILD)
 	@status=0; \
 	$(PYTHON) scripts/hold_check.py routed $(ROUTED)/pnr.log --evidence $(HOLD_EVIDENCE) || status=1; \
@@ -143,10 +200,16 @@ signoff-routed: signoff-hold-planted
 	    $(PYTHON) scripts/clock_bounds.py $(ROUTED)/pnr_report.json $(ROUTED_BUILD)/probe.json \
 	        --core $(CORE_CLOCK) --derived "$(DERIVED_CLOCKS)" --out $(ROUTED_BUILD)/bounds.txt || status=1; \
 	else echo "signoff-routed: clock probe failed on $(ROUTED)/alavus_routed.json"; status=1; fi; \
+	rm -f $(ROUTED_BUILD)/crossings.txt $(ROUTED_BUILD)/graph.json; \
+	if CROSSING_PROBE_OUT=$(ROUTED_BUILD)/graph.json nextpnr-ecp5 $(PNR_FLAGS) --json $(ROUTED)/alavus_routed.json \
+	       --lpf $(LPF) --run scripts/crossing_probe.py --log $(ROUTED_BUILD)/crossing_probe.log -q; then \
+	    $(CROSSING_CHECK) $(ROUTED_BUILD)/graph.json $(ROUTED)/pnr_report.json --spec-rows \
+	        --out $(ROUTED_BUILD)/crossings.txt || status=1; \
+	else echo "signoff-routed: crossing probe failed on $(ROUTED)/alavus_routed.json"; status=1; fi; \
 	exit $$status
 
 # every seed folder of make pnr-seeds, each needing its routed JSON
-signoff-seeds: signoff-hold-planted
+signoff-seeds: signoff-hold-planted signoff-crossings-planted
 	@status=0; for seed in $(PNR_SEEDS); do \
 	    echo "== seed $$seed"; \
 	    $(MAKE) --no-print-directory ROUTED=$(FLOW)/seed_$$seed signoff-routed || status=1; \
