@@ -1101,7 +1101,9 @@ from there. Other cell delays and setup times are the slowest corner of the
 Trellis speed-8 database that nextpnr-ecp5 reads (LUT 0.18 ns, carry in to
 sum 0.35 ns, LUT RAM write clock to output 0.72 ns, EBR clock to output
 4.1 ns), and I/O registers take nextpnr's 0.5 ns clock to output and
-0.1 ns setup. Reset release is timed by nextpnr inside each domain.
+0.1 ns setup. A level or toggle is held to one capture period, so that its
+latency stays within the synchronizer stages that the protocol figures
+count. Reset release is timed by nextpnr inside each domain.
 
 A held field changes no later than its toggle and stays until the toggle's
 answer has come back. The first synchronizer flop can take a new toggle at

@@ -127,8 +127,7 @@ signoff-global-order:
 # ============================================================================
 
 # Two clock domains with a Gray count, a toggle with a held field, a level,
-# a reset synchronizer and a divided copy of one clock; the target takes
-# about 16 s.
+# a reset synchronizer and a divided copy of one clock, about 16 s in all.
 # The clean copy must pass. A flop taken straight across without a
 # synchronizer must be reported as in no row of the table, the Gray bit
 # placed across the die from its synchronizer must miss its bound, and a

@@ -490,7 +490,10 @@ class Rule:
         self.text = "%s %s -> %s" % (kind, source if source != "*" else "", sink if sink != "*" else "")
         self.source_domain, self.sink_domain = glob(source_domain), glob(sink_domain)
         self.source, self.sink = glob(source), glob(sink)
-        self.label = sink if sink != "*" else source
+        if sink in ("*", "register"):
+            self.label = "from " + re.sub(r"^rtl:(.*/)?(.*?)(\.\*)?$", r"\2", source)
+        else:
+            self.label = sink
         self.lead = int(lead) if lead != "-" else None
         self.cycles = int(cycles) if cycles != "-" else None
 
@@ -652,7 +655,7 @@ def judge(crossings, rows, rules, periods, out):
         else:
             matched[hits[0].number].append(crossing)
 
-    out.append("%-4s %-44s %-7s %6s %8s %8s %8s  %s" % (
+    out.append("%-4s %-48s %-7s %6s %8s %8s %8s  %s" % (
         "row", "crossing and check", "kind", "paths", "worst", "bound", "slack", "result"))
     resets = []
     for number in sorted(rows):
@@ -660,22 +663,22 @@ def judge(crossings, rows, rules, periods, out):
         out.append("%-4d %s -> %s (%s)" % (number, source, sink, how))
         for rule in [r for r in rules if r.row == number]:
             arcs = matched[rule.number]
-            label = rule.label.split(":", 1)[-1]
-            if len(label) > 42:
-                label = "..." + label[-39:]
+            label = re.sub(r"^(sync|rstsync):", "", rule.label)
+            if len(label) > 46:
+                label = "..." + label[-43:]
             if not arcs:
-                out.append("     %-42s %-7s %6d %8s %8s %8s  NO PATH" % (label, rule.kind, 0, "-", "-", "-"))
+                out.append("     %-46s %-7s %6d %8s %8s %8s  NO PATH" % (label, rule.kind, 0, "-", "-", "-"))
                 failures.append("rule %d of row %d (%s) matches no path" % (rule.number, number, rule.label))
                 continue
             if rule.kind == "reset":
                 latest = max(a["latest"] for a in arcs)
-                out.append("     %-42s %-7s %6d %8.3f %8s %8s  listed" % (label, rule.kind, len(arcs), latest, "none", "-"))
+                out.append("     %-46s %-7s %6d %8.3f %8s %8s  listed" % (label, rule.kind, len(arcs), latest, "none", "-"))
                 resets.extend((number, a) for a in arcs)
                 continue
             checked = [(bound_of(rule, a, periods) - a["latest"], a) for a in arcs]
             slack, worst = min(checked, key=lambda item: item[0])
             ok = slack >= 0
-            out.append("     %-42s %-7s %6d %8.3f %8.3f %8.3f  %s" % (
+            out.append("     %-46s %-7s %6d %8.3f %8.3f %8.3f  %s" % (
                 label, rule.kind, len(arcs), worst["latest"], bound_of(rule, worst, periods), slack,
                 "met" if ok else "MISSED"))
             if not ok:
@@ -695,7 +698,7 @@ def judge(crossings, rows, rules, periods, out):
                     bound = min(bound_of(rule, a, periods) for a in group)
                     spreads.append((bound - spread, spread, bound, name, len(group)))
                 spare, spread, bound, name, bits = min(spreads)
-                out.append("     %-42s %-7s %6d %8.3f %8.3f %8.3f  %s" % (
+                out.append("     %-46s %-7s %6d %8.3f %8.3f %8.3f  %s" % (
                     "skew over the bits of one pointer", "", len(groups), spread, bound, spare,
                     "met" if spare >= 0 else "MISSED"))
                 if spare < 0:
