@@ -137,36 +137,68 @@ netlist-build: netlist-synth
 	  --yosys-ecp5 $(YOSYS_SHARE)/ecp5 --simcells $(YOSYS_SHARE)/simcells.v --out $(NETLIST_BUILD)
 	$(call netlist_verilate,$(NETLIST_BUILD)/obj,$(NETLIST))
 
-# The probe is first bound into the RTL on its smoke test, where the rebuilt
+# The probe is first bound into the RTL on both tests, where the rebuilt
 # presence is compared with the core's own bits and the capture latency
-# must hold on every pair.
+# must hold on every pair. The RTL run of smoke-units writes the streams
+# its trace capture was compared with, and the netlist run compares its own
+# capture with them.
+NETLIST_REF     = $(NETLIST_BUILD)/reference
+NETLIST_TESTS   = smoke smoke-units
+NETLIST_RECORD  = $(NETLIST_REF)/streams.txt
+NETLIST_PROBE_OK = netlist probe against the RTL: [1-9][0-9]* presence samples, latency pairs( [1-9][0-9]*){4}, 0 mismatches
+
 netlist-reference:
-	$(PYTHON) scripts/netlist_prepare.py --mode rtl --out $(NETLIST_BUILD)/reference
-	$(MAKE) --no-print-directory TB_BUILD=$(NETLIST_BUILD)/reference \
-	  TB_TOP="$(TB_TOP) tb/netlist/tb_netlist_probe.sv $(NETLIST_BUILD)/reference/probe_bind.sv" tb-smoke
-	@grep -E "netlist probe against the RTL: [1-9][0-9]* presence samples, latency pairs( [1-9][0-9]*){4}, 0 mismatches" \
-	  $(NETLIST_BUILD)/reference/run/smoke/sim.log \
-	  || { echo "netlist-reference: rebuilt signals differ from the RTL"; exit 1; }
+	$(PYTHON) scripts/netlist_prepare.py --mode rtl --out $(NETLIST_REF)
+	rm -f $(NETLIST_RECORD)
+	-$(MAKE) --no-print-directory -k -j 2 TB_BUILD=$(NETLIST_REF) TB_WALL=1800 \
+	  TB_TOP="$(TB_TOP) tb/netlist/tb_netlist_probe.sv $(NETLIST_REF)/probe_bind.sv" \
+	  TB_TRACE_RECORD=+trace_record_out=$(NETLIST_RECORD) $(addprefix tb-,$(NETLIST_TESTS))
+	@tb/summary.sh $(NETLIST_REF)/run $(NETLIST_TESTS)
+	@for test in $(NETLIST_TESTS); do \
+	    grep -E "$(NETLIST_PROBE_OK)" $(NETLIST_REF)/run/$$test/sim.log \
+	      || { echo "netlist-reference: rebuilt signals differ from the RTL in $$test"; exit 1; }; \
+	done
+	@test -s $(NETLIST_RECORD) || { echo "netlist-reference: no recorded streams written"; exit 1; }
+
+# Besides the testbench's own checks, smoke-units must show the estimate
+# applied, the capture read back in full against the recorded streams, and
+# an lms release onto a capture write.
+NETLIST_UNITS_OK = "stream words of the RTL run loaded" \
+                   "first capture write in core cycle 1$$" \
+                   "host: trace post0: 10 streams, held 102, 1020 words compared, first difference at -1"
 
 netlist-smoke: netlist-reference netlist-build
-	$(MAKE) --no-print-directory TB_BUILD=$(NETLIST_BUILD) TB_SIM=$(NETLIST_SIM) TB_WALL=$(NETLIST_WALL) tb-smoke
-	@grep -E "^tb: latency checked [1-9][0-9]* [1-9][0-9]* [1-9][0-9]* [1-9][0-9]*," \
-	  $(NETLIST_BUILD)/run/smoke/sim.log || { echo "netlist-smoke: latency not measured"; exit 1; }
-	@grep -h "walltime" $(NETLIST_BUILD)/run/smoke/sim.log
+	-$(MAKE) --no-print-directory -k -j 2 TB_BUILD=$(NETLIST_BUILD) TB_SIM=$(NETLIST_SIM) \
+	  TB_WALL=$(NETLIST_WALL) TB_TRACE_RECORD=+trace_record=$(NETLIST_RECORD) $(addprefix tb-,$(NETLIST_TESTS))
+	@tb/summary.sh $(NETLIST_BUILD)/run $(NETLIST_TESTS)
+	@for test in $(NETLIST_TESTS); do \
+	    grep -E "^tb: latency checked [1-9][0-9]* [1-9][0-9]* [1-9][0-9]* [1-9][0-9]*," \
+	      $(NETLIST_BUILD)/run/$$test/sim.log || { echo "netlist-smoke: latency not measured in $$test"; exit 1; }; \
+	done
+	@for fact in $(NETLIST_UNITS_OK); do \
+	    grep -E "$$fact" $(NETLIST_BUILD)/run/smoke-units/sim.log \
+	      || { echo "netlist-smoke: smoke-units has no line matching '$$fact'"; exit 1; }; \
+	done
+	@grep -h "walltime" $(addsuffix /sim.log,$(addprefix $(NETLIST_BUILD)/run/,$(NETLIST_TESTS)))
 
 # The latency assertion must fire on the netlist when told to expect 47
 # cycles, and the model comparison must fail on a copy of the netlist with
 # the LUT in front of one residual register bit inverted. Both runs stop at
 # sample 2700, once every branch has had an LMS window (the testbench needs
-# a latency check on each), with the end-of-run presence rule off.
+# a latency check on each), with the end-of-run presence rule off. The
+# trace readout of smoke-units must fail on a copy with the LUT in front of
+# one bit of the capture's FIFO word inverted, which nothing else reads.
 NETLIST_PLANTED := $(NETLIST_BUILD)/planted
 NETLIST_SHORT    = $(NETLIST_BUILD)/cases/short
 NETLIST_QUICK    = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) -- \
                    +timeout_us=600 +samples=2700 +final_present=0
+NETLIST_EST      = $(NETLIST_BUILD)/cases/est_base
+TRACE_PLANTED    = $(NETLIST_PLANTED)/trace
 
 netlist-smoke-planted: netlist-build
-	@rm -rf $(NETLIST_PLANTED)/latency_47 $(NETLIST_PLANTED)/residual_lut
-	$(MAKE) --no-print-directory TB_BUILD=$(NETLIST_BUILD) $(NETLIST_SHORT)/config.script
+	@test -s $(NETLIST_RECORD) || { echo "netlist-smoke-planted: run make netlist-smoke first"; exit 1; }
+	@rm -rf $(NETLIST_PLANTED)/latency_47 $(NETLIST_PLANTED)/residual_lut $(TRACE_PLANTED)/run
+	$(MAKE) --no-print-directory TB_BUILD=$(NETLIST_BUILD) $(NETLIST_SHORT)/config.script $(NETLIST_EST)/config.script
 	@if tb/run_test.sh latency_47 $(NETLIST_SIM) $(NETLIST_SHORT) $(NETLIST_PLANTED)/latency_47 \
 	      $(NETLIST_QUICK) +latency=47; then \
 	    echo "netlist-smoke-planted: passed while expecting 47 cycles"; exit 1; fi
@@ -179,4 +211,13 @@ netlist-smoke-planted: netlist-build
 	    echo "netlist-smoke-planted: passed with an inverted residual LUT"; exit 1; fi
 	@grep -m1 "model.check.*mismatch" $(NETLIST_PLANTED)/residual_lut/result.txt \
 	  || { echo "netlist-smoke-planted: inverted LUT not caught by the model comparison"; exit 1; }
-	@echo "netlist-smoke-planted: both planted faults caught"
+	@mkdir -p $(TRACE_PLANTED)
+	$(PYTHON) scripts/netlist_plant.py --net trace.unit.capture.push_data $(NETLIST) $(TRACE_PLANTED)/alavus_netlist.v
+	$(call netlist_verilate,$(TRACE_PLANTED)/obj,$(TRACE_PLANTED)/alavus_netlist.v)
+	@if tb/run_test.sh trace_lut $(TRACE_PLANTED)/obj/tb_top $(NETLIST_EST) $(TRACE_PLANTED)/run $(NETLIST_WALL) \
+	      $(NETLIST_EST)/config.script $(NETLIST_EST)/start.script $(TB_UNITS_SCRIPT) -- \
+	      $(TB_UNITS_ARGS) +trace_record=$(NETLIST_RECORD); then \
+	    echo "netlist-smoke-planted: smoke-units passed with an inverted trace LUT"; exit 1; fi
+	@grep -m1 -E "trace post0 .* failed: word [0-9]+ at" $(TRACE_PLANTED)/run/sim.log \
+	  || { echo "netlist-smoke-planted: inverted trace LUT not caught by the readout compare"; exit 1; }
+	@echo "netlist-smoke-planted: all three planted faults caught"

@@ -107,3 +107,17 @@ $(eval $(call est_test,est-lambda,est_base_long,$(TB_CASES)/tb_est_lambda.script
   $(TB_EST_PLUSARGS) +timeout_us=6400 +samples=35650 +inject=$(TB_CASES)/tb_est_lambda.inject +relock=f \
   +relock_checks=4,\
   order: script line [0-9]+ .EST_LAMBDA ffff. taken (before|after) the grant;branch 1: estimate relock granted [0-9]+ ended [0-9]+ no-lock))
+
+# ============================================================================
+# Estimator, lms reset and trace capture in one run
+# ============================================================================
+# The estimate of tb-est-window-first, lms resets in a capture window and
+# that of tb-reset_lms, and the first capture of tb-trace, for the netlist
+# smoke test. TB_TRACE_RECORD passes the file of recorded streams that the
+# RTL run writes and a netlist run compares its capture with.
+TB_UNITS_SCRIPT := $(TB_CASES)/tb_smoke_units.script
+TB_UNITS_ARGS   := $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=e
+TB_UNITS_FACTS  := branch 0: estimate host granted 1910 ended 18294 applied delay 52 lag 8\b;branch 2: .*discarded [1-9]
+TB_TRACE_RECORD ?=
+
+$(eval $(call est_test,smoke-units,est_base,$(TB_UNITS_SCRIPT),$(TB_UNITS_ARGS) $(TB_TRACE_RECORD),$(TB_UNITS_FACTS)))

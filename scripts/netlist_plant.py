@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# netlist_plant.py : netlist copy with one inverted residual LUT
+# netlist_plant.py : netlist copy with one inverted LUT
 # ----------------------------------------------------------------------------
 
 import argparse

@@ -27,6 +27,10 @@ CORE_NETS = [
     ("u_waddr", "core.u_waddr", 8, "core.u_waddr"),
     ("r_we", "core.r_we", 1, "core.r_we"),
     ("r_waddr", "core.r_waddr", 7, "core.r_waddr"),
+    ("reg_issue", "host.crossing.issue", 1, "host.crossing.issue"),
+    ("lms_reset", "core.u_lms_reset_seen.d", 1, "core.u_lms_reset_seen.d"),
+    ("sdram_dq_out", "trace.phy.dq_out_q", 32, "trace.phy.dq_out_q"),
+    ("sdram_dq_oe", "trace.phy.dq_oe_q", 1, "trace.phy.dq_oe_q"),
 ]
 BRANCH_NETS = [
     ("st_bypass", "core.g_branch[{b}].u_branch.st_bypass", 1),

@@ -778,6 +778,10 @@ module ft245_host
         lock_during_read(line, f);
         return;
       end
+      "lms_release": begin
+        lms_release_capture(line, f);
+        return;
+      end
       "count": begin
         // difference from the previous count read of the same register
         addr = hex_field(f[1]);
@@ -899,6 +903,12 @@ module ft245_host
     if (value == "first" && regs[8] != 0) script_fail(line, "trigger is not in the first buffer slot");
     if (value == "last" && regs[8] != 32'((capacity - 1) * streams))
       script_fail(line, "trigger is not in the last buffer slot");
+
+    // a netlist run holds the RTL run's streams, which must have been loaded
+    if (recorded[select[0]].num() == 0) begin
+      script_fail(line, $sformatf("no recorded %s to compare with", source_name(select[0])));
+      return;
+    end
 
     // readout
     value = option(f, "read");
@@ -1035,7 +1045,7 @@ module ft245_host
   // The first six bytes of a write go out at once and the last one waits
   // for release_held, so the write reaches the core a fixed time later.
   task automatic send_held(input logic [15:0] addr, input logic [31:0] data);
-    core_commands++;
+    if (addr >= 16'h0010) core_commands++;
     to_device.push_back(CMD_WRITE);
     to_device.push_back(addr[7:0]);
     to_device.push_back(addr[15:8]);
@@ -1115,6 +1125,71 @@ module ft245_host
     end
     landed_seen = ctrl_writes;
     if (!hit) script_fail(line, $sformatf("no write landed in ENDING in %0d attempts", tries));
+  endtask
+
+  // ==========================================================================
+  // lms reset released onto a capture write
+  // ==========================================================================
+  // The lms domain has no register of its own. What reaches it is the
+  // capture write of the LMS schedule, held for two core cycles from phase 3
+  // of each sample of a window and taken by the lms edge at the end of the
+  // second. Each attempt holds the lms domain in reset and releases it so
+  // that its first cycle starts with such a write: the last byte of the
+  // release write is sent the measured latency ahead of the write, and the
+  // aim moves by one core cycle after a miss, from an offset in core cycles
+  // that a script may give. Every RESET_CTRL write is recorded for the
+  // model like a script line.
+  localparam real LMS_RELEASE_GUESS = 150.0e3;
+
+  task automatic lms_release_capture(input string line, input words_t f);
+    int  tries, status, releases_before, captures_before;
+    real latency, bias, write_at, sent_at;
+    bit  hit;
+    tries   = (f.size() > 1) ? f[1].atoi() : 8;
+    latency = LMS_RELEASE_GUESS;
+    bias    = (f.size() > 2) ? f[2].atoi() * CORE_PS : 0.0;
+    hit     = 1'b0;
+    for (int attempt = 1; attempt <= tries && !hit; attempt++) begin
+      reg_write(16'h0002, 32'h2, status);
+      note(line, $sformatf(" -> attempt %0d: lms domain in reset, status %0d", attempt, status));
+      executed("W 0002 00000002");
+      if (status != 0) begin
+        script_fail(line, $sformatf("RESET_CTRL write status %0d", status));
+        return;
+      end
+      send_held(16'h0002, 32'h0);
+
+      // the first capture write that the release can still reach
+      write_at = capture_rise_ps;
+      while (write_at - latency + bias < $realtime) write_at += SAMPLE_PS;
+      #(write_at - latency + bias - $realtime);
+      releases_before = lms_releases;
+      captures_before = lms_captures;
+      sent_at = $realtime;
+      to_device.push_back(8'h00);
+      receive_write(status);
+      executed("W 0002 00000000");
+      if (status != 0) begin
+        script_fail(line, $sformatf("RESET_CTRL write status %0d", status));
+        return;
+      end
+      repeat (40) begin
+        if (lms_captures > captures_before) break;
+        @(posedge clk_q);
+      end
+      if (lms_releases == releases_before || lms_captures == captures_before) begin
+        script_fail(line, "no release or no capture write after it seen");
+        return;
+      end
+      latency = lms_release_ps - sent_at;
+      note(line, $sformatf(" -> released %0.0f ps after the last byte, %0.0f ps from the aimed write, first capture write in core cycle %0d",
+                           latency, lms_release_ps - write_at, lms_capture_cycle));
+      hit = lms_capture_cycle == 1;
+
+      // a release past the aimed edge meets the next sample's write
+      if (!hit) bias += (lms_capture_cycle > 3) ? -CORE_PS : CORE_PS;
+    end
+    if (!hit) script_fail(line, $sformatf("no release in the cycle of a capture write in %0d attempts", tries));
   endtask
 
   // ==========================================================================
@@ -1255,6 +1330,7 @@ module ft245_host
   //   #! pipeline                     send the next two lines back to back
   //   #! log <seq> <late> <index|->   declared command log entry, in order
   //   #! usbcut <addr> <us>           read, then stop the clock with it in flight
+  //   #! lms_release [tries] [cycles] lms reset released onto a capture write
   initial begin
     string path, line, trimmed;
     int    fd;

@@ -194,6 +194,16 @@ package tb_link_pkg;
   bit          link_reset_pending [3] = '{0, 0, 0};
   logic [31:0] link_reset_index   [3];
 
+  // lms resets released in mid-run: time of the latest release edge, the
+  // core cycle of the first capture write and the latest core cycle of the
+  // first register request after each; time of the latest capture write
+  int          lms_releases       = 0;
+  real         lms_release_ps     = 0.0;
+  int          lms_captures       = 0;
+  int          lms_capture_cycle  = 0;
+  int          lms_request_latest = 0;
+  real         capture_rise_ps    = 0.0;
+
   // estimator: the latest EST_LAMBDA write and the latest grant
   int          lambda_writes      = 0;
   logic [31:0] lambda_write_index = 32'h0;

@@ -54,6 +54,32 @@ package tb_trace_pkg;
     for (int s = 0; s < SOURCES; s++) recorded[s].delete();
   endfunction
 
+  // The netlist has no stream to record, so its run compares the trace
+  // with the streams of the RTL run of the same test, saved by index.
+  function automatic void save_record(input string path);
+    int fd;
+    fd = $fopen(path, "w");
+    if (fd == 0) $fatal(1, "tb: cannot write %s", path);
+    for (int s = 0; s < SOURCES; s++)
+      foreach (recorded[s][index]) $fdisplay(fd, "%0d %0d %h", s, index, recorded[s][index]);
+    $fclose(fd);
+  endfunction
+
+  function automatic int load_record(input string path);
+    int          fd, source, count;
+    logic [31:0] index, word;
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "tb: cannot read the recorded streams %s", path);
+    count = 0;
+    while ($fscanf(fd, "%d %d %h", source, index, word) == 3) begin
+      if (source < 0 || source >= SOURCES) $fatal(1, "tb: %s: source %0d", path, source);
+      recorded[source][index] = word;
+      count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
   // the word the trace must hold for source s at trace sample n
   function automatic bit expected_word(input int source, input logic [31:0] index,
                                        output logic [31:0] word);
@@ -87,6 +113,10 @@ package tb_trace_pkg;
   int     capture_state  = 0;
   int     post_left_now  = 0;
   longint post_take_ps   = 0;
+
+  // SDRAM DQ output register and drive enable, from the netlist probe
+  logic [31:0] netlist_dq_out = 32'h0;
+  logic        netlist_dq_oe  = 1'b0;
 
   // ==========================================================================
   // Figures of the SDRAM write scoreboard

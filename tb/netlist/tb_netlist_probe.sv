@@ -9,10 +9,13 @@
 // latency is measured where the LMS takes both streams: the capture writes
 // of u(n) and r(n) leave the schedule through the same register stage, so
 // their distance in core cycles is the latency itself.
-// With REFERENCE set the module is bound into the RTL instead, compares what
-// it rebuilds with the RTL's own signals, and drives no probe state.
+// The SDRAM pads are taken from the DQ output register and its drive
+// enable, which the netlist keeps. With REFERENCE set the module is bound
+// into the RTL instead, compares what it rebuilds with the RTL's own
+// signals, and drives no probe state.
 module tb_netlist_probe
   import tb_link_pkg::*;
+  import tb_trace_pkg::*;
 #(
   parameter bit REFERENCE = 1'b0
 ) (
@@ -23,6 +26,10 @@ module tb_netlist_probe
   input logic [2:0]  rx_frame_valid,
   input logic [2:0]  rx_group_up,
   input logic        reg_req,
+  input logic        reg_issue,
+  input logic        lms_reset,
+  input logic [31:0] sdram_dq_out,
+  input logic        sdram_dq_oe,
   input logic [3:0]  st_bypass,
   input logic        u_we,
   input logic [7:0]  u_waddr,
@@ -133,7 +140,17 @@ module tb_netlist_probe
       .present_bits(present_bits), .reg_req(reg_req)
     );
 
+    tb_lms_release_probe lms_release_probe (
+      .clk(clk), .rst_n(rst_n), .lms_reset(lms_reset), .reg_issue(reg_issue),
+      .capture_we(u_we)
+    );
+
     always @(posedge clk) branch_bypass = st_bypass;
+
+    always @(sdram_dq_out, sdram_dq_oe) begin
+      netlist_dq_out = sdram_dq_out;
+      netlist_dq_oe  = sdram_dq_oe;
+    end
   end
 
   // ==========================================================================

@@ -136,6 +136,78 @@ bind pim_branch tb_branch_probe branch_probe (
 );
 
 // ============================================================================
+// lms domain: what reaches it first after a reset in mid-run
+// ============================================================================
+// Each edge samples the cycle that ends there. Cycle 1 is the first core
+// cycle with the lms domain out of reset, and a capture write (u_we) held in
+// it is taken by the first lms edge. The bridge crossing raises reg_req in
+// the cycle after issue. The release at start-up is not counted.
+module tb_lms_release_probe
+  import tb_link_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic lms_reset,
+  input logic reg_issue,
+  input logic capture_we
+);
+
+  longint sampled       = 0;
+  longint issue_cycle   = -2;
+  longint release_cycle = -1;
+  bit     request_open  = 1'b0;
+  bit     capture_open  = 1'b0;
+  logic   lms_reset_q   = 1'b1;
+  logic   capture_q     = 1'b0;
+  real    edge_ps       = 0.0;
+  logic [31:0] release_index;
+
+  always @(posedge clk) begin
+    int cycle;
+    if (rst_n && reg_issue) issue_cycle = sampled;
+    if (rst_n && capture_we && !capture_q) capture_rise_ps = edge_ps;
+    if (rst_n && lms_reset_q && !lms_reset && core_index_now > 0) begin
+      release_cycle  = sampled;
+      request_open   = 1'b1;
+      capture_open   = 1'b1;
+      lms_release_ps = edge_ps;
+      release_index  = core_index_now;
+      lms_releases++;
+    end
+    if (request_open && issue_cycle + 1 >= release_cycle) begin
+      cycle = int'(issue_cycle + 1 - release_cycle) + 1;
+      if (cycle > lms_request_latest) lms_request_latest = cycle;
+      request_open = 1'b0;
+      $display("tb: lms reset released at index %0d, first core register request in core cycle %0d",
+               release_index, cycle);
+    end
+    if (capture_open && capture_we) begin
+      lms_capture_cycle = int'(sampled - release_cycle) + 1;
+      lms_captures++;
+      capture_open = 1'b0;
+      $display("tb: lms reset released at index %0d, first capture write in core cycle %0d",
+               release_index, lms_capture_cycle);
+    end
+    if (lms_reset) begin
+      request_open = 1'b0;
+      capture_open = 1'b0;
+    end
+    lms_reset_q = lms_reset;
+    capture_q   = capture_we;
+    edge_ps     = $realtime;
+    sampled++;
+  end
+
+endmodule
+
+`ifndef TB_NETLIST
+bind alavus_top tb_lms_release_probe lms_release_probe (
+  .clk(clk_core), .rst_n(rst_core_n), .lms_reset(core.u_lms_reset_seen.d),
+  .reg_issue(host.crossing.issue), .capture_we(core.u_we)
+);
+`endif
+
+// ============================================================================
 // Estimator: EST_LAMBDA writes and grants
 // ============================================================================
 module tb_est_probe

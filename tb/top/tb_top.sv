@@ -127,17 +127,23 @@ module tb_top;
     pullup (sdram_dq[i]);
   end
 
-  // The netlist has no trace hierarchy to reach into, so its smoke test
-  // runs without the SDRAM model and the trace checks.
-`ifndef TB_NETLIST
   // ==========================================================================
   // SDRAM with its timing checks
   // ==========================================================================
+  // The netlist probe supplies the DQ register and drive enable there.
+`ifdef TB_NETLIST
+  wire [31:0] fpga_dq    = netlist_dq_out;
+  wire        fpga_dq_oe = netlist_dq_oe;
+`else
+  wire [31:0] fpga_dq    = dut.trace.phy.dq_out_q;
+  wire        fpga_dq_oe = dut.trace.phy.dq_oe_q;
+`endif
+
   sdram_board sdram (
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
-    .fpga_dq(dut.trace.phy.dq_out_q), .fpga_dq_oe(dut.trace.phy.dq_oe_q), .sdram_dq(sdram_dq)
+    .fpga_dq(fpga_dq), .fpga_dq_oe(fpga_dq_oe), .sdram_dq(sdram_dq)
   );
 
   // delays in ps, assumed: clock to pad, board trace, input setup 0.5 ns and
@@ -156,6 +162,23 @@ module tb_top;
     end
   end
 
+  // ==========================================================================
+  // Recorded streams kept for a netlist run
+  // ==========================================================================
+  string record_path = "";
+
+`ifdef TB_NETLIST
+  initial
+    if ($value$plusargs("trace_record=%s", record_path))
+      $display("tb: %0d stream words of the RTL run loaded from %s", load_record(record_path),
+               record_path);
+`else
+  initial void'($value$plusargs("trace_record_out=%s", record_path));
+`endif
+
+  // The netlist has no trace hierarchy to reach into, so its runs leave out
+  // the controls and the write scoreboard below and check the readout alone.
+`ifndef TB_NETLIST
   // +trace_bad=flip changes one held word in the SDRAM when the first
   // capture stops, which the readout compare must catch
   string trace_bad = "";
@@ -614,16 +637,17 @@ module tb_top;
 
   task automatic finish_run();
     out.report();
-`ifndef TB_NETLIST
     sdram.model.final_check();
     $display("tb: SDRAM %0d writes scored, %0d errors, %0d refreshes, %0d violations",
              scored_words, scored_errors, sdram.model.refreshes, sdram.model.errors);
+    if (sdram.model.errors != 0)
+      tb_error($sformatf("SDRAM model reported %0d violations", sdram.model.errors));
+`ifndef TB_NETLIST
     if (scored_last > scored_first)
       $display("tb: trace rate %.4f Gb/s over %.3f ms (%0d words), trace FIFO peak %0d of 512 entries",
                real'(scored_words - 1) * 32.0 / (real'(scored_last - scored_first) * 1.0e-12) * 1.0e-9,
                real'(scored_last - scored_first) * 1.0e-9, scored_words, trace_fifo_peak);
-    if (sdram.model.errors != 0)
-      tb_error($sformatf("SDRAM model reported %0d violations", sdram.model.errors));
+    if (record_path != "") save_record(record_path);
 `endif
     $display("tb: far end TXA %0d frames %0d data %0d bursts %0d epochs, TXB %0d %0d %0d %0d, RX %0d %0d %0d %0d",
              txa.stat_frames, txa.stat_data, txa.stat_bursts, txa.stat_epochs,
@@ -658,6 +682,9 @@ module tb_top;
     if (exact_requests && core_requests != host.core_commands)
       tb_error($sformatf("%0d core register requests for %0d core commands sent", core_requests,
                          host.core_commands));
+    if (lms_releases > 0)
+      $display("tb: lms reset releases in mid-run %0d, first register request by core cycle %0d",
+               lms_releases, lms_request_latest);
     if (relocks_checked < relock_checks)
       tb_error($sformatf("%0d relock times measured, the test needs %0d", relocks_checked,
                          relock_checks));
