@@ -137,6 +137,11 @@ $(eval $(call tb_test,kept_epoch,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
   +relock_checks=2,))
 $(eval $(call tb_test,reset_out,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_out.script,\
   $(TB_RUN) +samples=4650 +out_gaps=1 +expect_out_crc=-1 +relock_checks=4,))
+# link-domain resets swept around the RX port reaching up, on RX itself
+# and on OUT, four relock times in each of 26 cases
+$(eval $(call tb_test,reset_sweep,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_sweep.script,\
+  +timeout_us=4000 +samples=2000 +final_present=128 +relock_checks=104 +kept_epoch=2 +out_gaps=1 \
+  +expect_out_crc=-1,))
 $(eval $(call tb_test,reset_core,short,$(TB_CONFIG_SHORT) $(TB_START) \
   $(TB_CASES)/tb_reset_core_a.script $(TB_CASES)/tb_reset_core_b.script $(TB_CONFIG_SHORT) \
   $(TB_START) $(TB_CASES)/tb_reset_core_c.script,+timeout_us=1800 +samples=3300,))
@@ -174,7 +179,7 @@ $(eval $(call tb_test,est_relock,est,$(TB_BUILD)/cases/est/config.script $(TB_ST
   +inject=$(TB_CASES)/tb_est_relock.inject,branch 0: estimate relock granted [0-9]+ ended [0-9]+ applied delay 52))
 
 TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
-  reset_usb kept_epoch r8 c2 c4 late bank-refused est est_relock lms-staged
+  reset_usb kept_epoch reset_sweep r8 c2 c4 late bank-refused est est_relock lms-staged
 
 # estimator and staged LMS command tests of mk/tb_est.mk
 TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path lms-staged-log
@@ -217,7 +222,7 @@ TB_CI_TESTS += $(TB_CEX)
 # Each target list runs in parallel, the long runs first so that the short
 # ones fill the slots at the end; the summary fails if any test failed or
 # left no result.
-TB_CI_SLOW  = $(filter r8 est est_relock est-% $(TB_CEX),$(TB_CI_TESTS))
+TB_CI_SLOW  = $(filter r8 reset_sweep est est_relock est-% $(TB_CEX),$(TB_CI_TESTS))
 TB_CI_ORDER = $(TB_CI_SLOW) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 
 tb: tb-build $(TB_CONFIG_SHORT) $(TB_CONFIG_LONG)
@@ -243,6 +248,47 @@ TB_GAP_WALL  ?= 1800
 tb-gaps: tb-build
 	-$(MAKE) --no-print-directory -k -j $(TB_JOBS) TB_WALL=$(TB_GAP_WALL) $(addprefix tb-,$(TB_GAP_TESTS))
 	@tb/summary.sh $(TB_BUILD)/run $(TB_GAP_TESTS)
+
+# ============================================================================
+# Reset sweep: planted faults and a tightened bound
+# ============================================================================
+# Outside CI. Each check of the sweep, and the probe's second up period
+# check, must fail on its bad input with its own message: the relock bound
+# cut to D + 146 at offset 0, no lost echo where one is required, the
+# reached flag held low (RX sweep at offset 2, OUT sweep, and TXA in the
+# retrain before the echo), a prediction 10 ns late, and a sweep that
+# cannot run its case.
+TB_SWEEP_BAD_RUN = TB_EXPECT='' tb/run_test.sh sweep_bad_$(1) $(TB_SIM) $(TB_BUILD)/cases/short \
+  $(TB_BUILD)/run/sweep_bad_$(1) $(TB_WALL) $(TB_CONFIG_SHORT) $(TB_START) $(2) -- +timeout_us=1200 $(3)
+
+define tb_sweep_bad
+.PHONY: tb-sweep-bad-$(1)
+tb-sweep-bad-$(1): $(TB_SIM) $(TB_CONFIG_SHORT)
+	! $(call TB_SWEEP_BAD_RUN,$(1),$(2),$(3))
+	grep -q "$(strip $(4))" $(TB_BUILD)/run/sweep_bad_$(1)/sim.log
+	@echo "tb-sweep-bad-$(1): caught"
+endef
+
+$(eval $(call tb_sweep_bad,bound,$(TB_CASES)/tb_sweep_rx_0.script,+samples=2000 +relock_lead=130,\
+  TB ERROR.*left bypass .* after the RX link reset end))
+$(eval $(call tb_sweep_bad,cover,$(TB_CASES)/tb_sweep_rx_2_lost.script,+samples=2000,\
+  TB ERROR.*echo flag lost in 0 cases, the test needs 1))
+$(eval $(call tb_sweep_bad,flag,$(TB_CASES)/tb_sweep_rx_2.script,+samples=2000 +reached_low=RX,\
+  TB ERROR.*RX reset at offset 2 lost the echo flag))
+$(eval $(call tb_sweep_bad,flag_out,$(TB_CASES)/tb_sweep_out_0.script,+samples=2000 +out_gaps=1 \
+  +expect_out_crc=-1 +reached_low=RX,TB ERROR.*RX echo flag clear after the OUT reset))
+$(eval $(call tb_sweep_bad,lead,$(TB_CASES)/tb_sweep_rx_near.script,+samples=2000 +sweep_bad_lead,\
+  TB ERROR.*sweep: predicted up off by))
+$(eval $(call tb_sweep_bad,early,$(TB_CASES)/tb_sweep_rx_early.script,+samples=2000,\
+  TB ERROR.*sweep ran 0 of 1 cases))
+$(eval $(call tb_sweep_bad,second_up,$(TB_CASES)/tb_kept_epoch.script,+samples=4050 \
+  +inject=$(TB_CASES)/tb_kept_epoch.inject +reached_low=TXA,TB ERROR.*TXA: second up period in epoch))
+
+TB_SWEEP_BAD := bound cover flag flag_out lead early second_up
+
+.PHONY: tb-sweep-bad
+tb-sweep-bad: $(addprefix tb-sweep-bad-,$(TB_SWEEP_BAD))
+	@echo "tb-sweep-bad: $(words $(TB_SWEEP_BAD)) of $(words $(TB_SWEEP_BAD)) bad inputs caught"
 
 # ============================================================================
 # Trace capture

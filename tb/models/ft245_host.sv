@@ -778,6 +778,26 @@ module ft245_host
         lock_during_read(line, f);
         return;
       end
+      "sweep": begin
+        // link-domain resets placed by the testbench around a port reaching
+        // up: reset group, receive group, first and last offset, reset
+        // length, and the cases that must lose the echo flag
+        if (f.size() != 7 || group_index(f[1]) < 0 || group_index(f[2]) < 0 ||
+            group_index(f[2]) > GROUP_RX) begin
+          script_fail(line, "sweep takes two groups, two offsets, a length and a count");
+          return;
+        end
+        sweep_target = group_index(f[1]);
+        sweep_anchor = group_index(f[2]);
+        sweep_first  = f[3].atoi();
+        sweep_last   = f[4].atoi();
+        sweep_cycles = f[5].atoi();
+        sweep_lost   = f[6].atoi();
+        note(line, "");
+        sweep_busy = 1'b1;
+        wait (!sweep_busy);
+        return;
+      end
       "count": begin
         // difference from the previous count read of the same register
         addr = hex_field(f[1]);

@@ -194,6 +194,20 @@ package tb_link_pkg;
   bit          link_reset_pending [3] = '{0, 0, 0};
   logic [31:0] link_reset_index   [3];
 
+  // receive ports: entries into UP and the core's echo flag
+  int          up_entries     [3] = '{0, 0, 0};
+  real         up_entered_ps  [3] = '{0.0, 0.0, 0.0};
+  logic [2:0]  echo_flags         = 3'b000;
+
+  // link-domain reset sweep, run by the testbench for the host script
+  bit          sweep_busy         = 1'b0;
+  int          sweep_target       = -1;   // group whose link domain is reset
+  int          sweep_anchor       = -1;   // receive group whose up is the reference
+  int          sweep_first        = 0;    // offsets in core cycles
+  int          sweep_last         = 0;
+  int          sweep_cycles       = 16;   // length of each reset
+  int          sweep_lost         = 0;    // cases that must lose the echo flag
+
   // estimator: the latest EST_LAMBDA write and the latest grant
   int          lambda_writes      = 0;
   logic [31:0] lambda_write_index = 32'h0;

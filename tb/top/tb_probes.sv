@@ -176,9 +176,11 @@ bind pim_est_ctrl tb_est_probe est_probe (
 // ============================================================================
 // Receive group: accepted and taken frames, epochs
 // ============================================================================
-// The port writes frames of one epoch to its FIFO in a single up period
-// and in rising index order, and the core takes them in rising index order.
-// Alignments that keep the epoch are counted for the tests that need one.
+// The port writes frames of one epoch to its FIFO in rising index order,
+// and the core takes them in rising index order. An epoch has one up
+// period, unless a link-domain reset cut the first before the core set its
+// echo flag. Alignments that keep the epoch are counted for the tests that
+// need one.
 module tb_group_probe
   import tb_link_pkg::*;
 (
@@ -205,6 +207,7 @@ module tb_group_probe
   logic [2:0]  wstate_was = 3'd0;
   bit          up_seen_once = 1'b0;
   logic [7:0]  up_epoch;
+  bit          up_cut = 1'b0;
   bit          commit_seen = 1'b0;
   logic [7:0]  commit_epoch;
   logic [21:0] commit_index;
@@ -225,10 +228,18 @@ module tb_group_probe
   always @(posedge clk_link) begin
     if (rst_link_n) begin
       if (wstate == STATE_UP && wstate_was != STATE_UP) begin
-        if (up_seen_once && epoch_now == up_epoch)
-          tb_error($sformatf("%s: second up period in epoch %0d", group_name(group), epoch_now));
+        up_entries[group]++;
+        up_entered_ps[group] = $realtime;
+        if (up_seen_once && epoch_now == up_epoch) begin
+          if (up_cut)
+            $display("tb: %s second up period in epoch %0d, the first cut by a link-domain reset",
+                     group_name(group), epoch_now);
+          else
+            tb_error($sformatf("%s: second up period in epoch %0d", group_name(group), epoch_now));
+        end
         up_seen_once = 1'b1;
         up_epoch     = epoch_now;
+        up_cut       = 1'b0;
       end
       if (w_commit) begin
         if (commit_seen && commit_epoch == epoch_now &&
@@ -239,11 +250,14 @@ module tb_group_probe
         commit_epoch = epoch_now;
         commit_index = ev_index;
       end
+    end else if (wstate_was == STATE_UP && !echo_flags[group]) begin
+      up_cut = 1'b1;
     end
     wstate_was = rst_link_n ? wstate : 3'd0;
   end
 
   always @(posedge clk_core) begin
+    echo_flags[group] = echoed;
     if (!rst_core_n) begin
       take_seen = 1'b0;
     end else begin

@@ -496,6 +496,8 @@ module tb_top;
   logic [31:0] reset_from      [4];
   int          relocks_checked = 0;
   int          relock_worst    = 0;
+  int          relock_case_worst  = 0;       // since the sweep's case began
+  int          relock_case_margin = 1 << 30;
 
   function automatic void track_link_resets();
     for (int g = 0; g < 4; g++) begin
@@ -563,6 +565,10 @@ module tb_top;
     relocks_checked++;
     if (elapsed - int'(branch_delay[b]) - 16 > relock_worst)
       relock_worst = elapsed - int'(branch_delay[b]) - 16;
+    if (elapsed - int'(branch_delay[b]) - 16 > relock_case_worst)
+      relock_case_worst = elapsed - int'(branch_delay[b]) - 16;
+    if (limit - elapsed < relock_case_margin)
+      relock_case_margin = limit - elapsed;
     $display("tb: branch %0d relock %0d samples after the %s %s at %0d (D %0d, bound %0d)", b,
              elapsed, group_name(group), what, latest, branch_delay[b], limit);
     if (elapsed > limit)
@@ -595,6 +601,223 @@ module tb_top;
                            b, stop_at + bypass_window, stop_at + stop_samples));
     end
   endfunction
+
+`ifndef TB_NETLIST
+  // ==========================================================================
+  // Link-domain resets swept around a port reaching up
+  // ==========================================================================
+  // Each case resets the anchor group's link domain to start a relock, then
+  // resets the target group's link domain half a core cycle after core edge
+  // k, where edge 0 is the first core edge after the anchor port reaches up.
+  // Offsets from the last down to 0 wait for the up itself. Negative
+  // offsets come before it, so their up is predicted from a far-end frame a
+  // few frames before the end of its burst (the first idle frame after the
+  // burst carries the echo) and the lead measured in the earlier cases.
+  //
+  // The core samples the port's reached flag through two flops and stops
+  // looking at the first core edge after a link-domain reset, so a reset on
+  // the anchor from edge 2 on must leave the echo flag set. A reset on
+  // another group must leave it set after the relock.
+  localparam int  SWEEP_TRIGGER      = 3;    // training frames still to come
+  localparam int  SWEEP_KEEPS        = 2;    // first offset that must keep the flag
+  localparam real SWEEP_TOLERANCE_PS = CORE_PS / 4.0;
+
+  real   last_core_edge_ps = 0.0;
+  bit    sweep_bad_lead    = 1'b0;
+
+  // Planted faults: +reached_low=<group> holds that port's reached flag low,
+  // +sweep_bad_lead predicts every up 10 ns late.
+  initial begin
+    string group;
+    sweep_bad_lead = $test$plusargs("sweep_bad_lead");
+    if ($value$plusargs("reached_low=%s", group)) begin
+      if (group_index(group) < 0 || group_index(group) > GROUP_RX)
+        $fatal(1, "tb: +reached_low needs TXA, TXB or RX");
+      plant_reached_low(group_index(group));
+    end
+  end
+
+  always @(posedge dut.clk_core) last_core_edge_ps = $realtime;
+
+  function automatic int far_burst_left(input int g);
+    case (g)
+      GROUP_TXA: return txa.burst_left;
+      GROUP_TXB: return txb.burst_left;
+      default:   return rx.burst_left;
+    endcase
+  endfunction
+
+  task automatic wait_burst_left(input int g, input int left);
+    do
+      case (g)
+        GROUP_TXA: @(txa.burst_left);
+        GROUP_TXB: @(txb.burst_left);
+        default:   @(rx.burst_left);
+      endcase
+    while (far_burst_left(g) != left);
+  endtask
+
+  // held low as RESET_CTRL would hold it; the branch check expects bypass
+  task automatic link_reset_pulse(input int g, input int cycles);
+    if (g < 3) begin
+      link_reset_pending[g] = 1'b1;
+      link_reset_index[g]   = core_index_now;
+    end
+    case (g)
+      GROUP_TXA: force dut.rst_txa_n_async = 1'b0;
+      GROUP_TXB: force dut.rst_txb_n_async = 1'b0;
+      GROUP_RX:  force dut.rst_rx_n_async  = 1'b0;
+      default:   force dut.rst_out_n_async = 1'b0;
+    endcase
+    #(cycles * CORE_PS);
+    case (g)
+      GROUP_TXA: release dut.rst_txa_n_async;
+      GROUP_TXB: release dut.rst_txb_n_async;
+      GROUP_RX:  release dut.rst_rx_n_async;
+      default:   release dut.rst_out_n_async;
+    endcase
+  endtask
+
+  task automatic plant_reached_low(input int g);
+    $display("tb: bad input, %s reached flag held low", group_name(g));
+    case (g)
+      GROUP_TXA: force dut.links.rx_group[0].port.group.reached_link = 1'b0;
+      GROUP_TXB: force dut.links.rx_group[1].port.group.reached_link = 1'b0;
+      default:   force dut.links.rx_group[2].port.group.reached_link = 1'b0;
+    endcase
+  endtask
+
+  // a relock that never comes ends the run at its time-out
+  task automatic wait_relocked();
+    while (branch_bypass != 4'h0 || presence_now != 3'b111) @(presence_count);
+  endtask
+
+  task automatic run_sweep();
+    string target, anchor;
+    real   lead_ps, lead_min, lead_max, predict_worst;
+    int    cases, lost, leads;
+    target        = group_name(sweep_target);
+    anchor        = group_name(sweep_anchor);
+    lead_ps       = -1.0;
+    lead_min      = 1.0e9;
+    lead_max      = 0.0;
+    predict_worst = 0.0;
+    cases         = 0;
+    lost          = 0;
+    leads         = 0;
+    $display("tb: sweep of %s link-domain resets around the %s port reaching up, offsets %0d to %0d",
+             target, anchor, sweep_last, sweep_first);
+    wait_relocked();
+
+    for (int k = sweep_last; k >= sweep_first; k--) begin
+      int    ups, kept, moved;
+      real   trigger_ps, up_ps, reset_ps;
+      bit    up_before, flag;
+      string how, up_text, flag_text, align_text;
+
+      // relock of the anchor group, and the far end's frame before the echo
+      ups = up_entries[sweep_anchor];
+      fork link_reset_pulse(sweep_anchor, sweep_cycles); join_none
+      wait_burst_left(sweep_anchor, SWEEP_TRIGGER);
+      trigger_ps = $realtime;
+
+      // Up as seen, then edge k counted from the first core edge after it;
+      // or up as predicted, and edge k found among the edges before it.
+      if (k >= 0) begin
+        int edges;
+        while (up_entries[sweep_anchor] == ups) #1000;
+        up_ps = up_entered_ps[sweep_anchor];
+        if (leads > 0) begin
+          real miss;
+          miss = up_ps - trigger_ps - lead_ps;
+          if (miss < 0.0) miss = -miss;
+          if (miss > predict_worst) predict_worst = miss;
+        end
+        lead_ps  = up_ps - trigger_ps;
+        lead_min = (lead_ps < lead_min) ? lead_ps : lead_min;
+        lead_max = (lead_ps > lead_max) ? lead_ps : lead_max;
+        if (sweep_bad_lead) lead_ps = lead_ps + 10000.0;
+        leads++;
+        how   = "seen";
+        edges = (last_core_edge_ps > up_ps) ? 1 : 0;
+        while (edges < k + 1) begin
+          @(posedge dut.clk_core);
+          edges++;
+        end
+      end else begin
+        int ahead;
+        if (leads == 0) begin
+          $display("tb: sweep stopped, negative offsets need an earlier case at offset 0 or above");
+          break;
+        end
+        up_ps = trigger_ps + lead_ps;
+        how   = "predicted";
+        do begin
+          @(posedge dut.clk_core);
+          ahead = int'($floor((up_ps - $realtime) / CORE_PS)) + 1;
+        end while (ahead > -k);
+        if (ahead != -k) begin
+          $display("tb: sweep stopped, offset %0d is already past at the trigger", k);
+          break;
+        end
+      end
+      reset_ps = $realtime + CORE_PS / 2.0;
+      #(CORE_PS / 2.0);
+      up_before = (up_entries[sweep_anchor] != ups);
+      kept      = epochs_kept[sweep_anchor];
+      moved     = epochs_moved[sweep_anchor];
+      relock_case_worst  = 0;
+      relock_case_margin = 1 << 30;
+      fork link_reset_pulse(sweep_target, sweep_cycles); join_none
+
+      // The echo flag once the anchor's core side has stopped, or after the
+      // relock when the reset is on another group and cannot stop it.
+      if (sweep_target == sweep_anchor) begin
+        repeat (16) @(posedge dut.clk_core);
+        flag = echo_flags[sweep_anchor];
+        wait_relocked();
+        if (up_before && !flag) lost++;
+        if (k >= SWEEP_KEEPS && !(flag && epochs_moved[sweep_anchor] != moved))
+          tb_error($sformatf("sweep: %s reset at offset %0d lost the echo flag", target, k));
+      end else begin
+        wait_relocked();
+        flag = echo_flags[sweep_anchor];
+        if (!flag) begin
+          lost++;
+          tb_error($sformatf("sweep: %s echo flag clear after the %s reset at offset %0d", anchor,
+                             target, k));
+        end
+      end
+      cases++;
+      repeat (2) @(presence_count);
+
+      up_text    = up_before ? "reached" : "not reached";
+      flag_text  = flag ? "set" : "clear";
+      align_text = (epochs_kept[sweep_anchor] != kept)   ? "kept the epoch" :
+                   (epochs_moved[sweep_anchor] != moved) ? "moved the epoch" : "none";
+      $display("tb: sweep %s reset, offset %0d: %.2f ns after the %s up, up %s, echo flag %s, next alignment %s, worst D + %0d, margin %0d samples",
+               target, k, (reset_ps - up_ps) / 1000.0, how, up_text, flag_text, align_text,
+               relock_case_worst, relock_case_margin);
+      repeat (4) @(presence_count);
+    end
+
+    $display("tb: sweep %0d cases, echo flag lost in %0d, far-end lead %.2f to %.2f ns, prediction off by %.2f ns at most",
+             cases, lost, lead_min / 1000.0, lead_max / 1000.0, predict_worst / 1000.0);
+    if (cases != sweep_last - sweep_first + 1)
+      tb_error($sformatf("sweep ran %0d of %0d cases", cases, sweep_last - sweep_first + 1));
+    if (predict_worst > SWEEP_TOLERANCE_PS)
+      tb_error($sformatf("sweep: predicted up off by %.2f ns", predict_worst / 1000.0));
+    if (lost < sweep_lost)
+      tb_error($sformatf("sweep: echo flag lost in %0d cases, the test needs %0d", lost,
+                         sweep_lost));
+  endtask
+
+  initial forever begin
+    wait (sweep_busy);
+    run_sweep();
+    sweep_busy = 1'b0;
+  end
+`endif
 
   // ==========================================================================
   // End of run
