@@ -12,7 +12,7 @@
 -- compare exact.
 
 const
-  VARIANT     : 0;     -- 0 protocol as fixed, 1..11 fault variants
+  VARIANT     : 0;     -- 0 protocol as fixed, 1..13 fault variants
 
   DEPTH       : 2;     -- receive FIFO, data frames
   CREDIT_MOD  : 4;     -- credit and sent counters
@@ -37,6 +37,10 @@ const
 --  10  port keeps its epoch on every alignment after the first
 --  11  port skips its index check and the far end resumes as in 6; the
 --      in-flight order check is off, so the write check alone must catch it
+--  12  far end resumes at the core index after every burst, even when
+--      ahead; the in-flight order check is off, so only the write check
+--      kept over a cut up period can catch it
+--  13  no link reset cuts an up period before the core sees it
 
 -- ============================================================================
 -- Types
@@ -110,6 +114,8 @@ var
   delivered     : boolean;     -- last tick took a present sample
   faults_on     : boolean;     -- cleared once, never set again
   port_kept     : boolean;     -- current epoch kept over a realignment
+  port_cut      : boolean;     -- an up period of the epoch was cut unseen
+  up_fresh      : boolean;     -- UP, with no rebased credit sent, no take
   last_write    : offset_t;    -- newest frame written in the epoch
   last_valid    : boolean;     -- last_write still inside the window
 
@@ -177,15 +183,18 @@ end;
 
 -- FIFO reset as a unit; freed count kept until the next epoch. The write
 -- check starts over too, because an epoch that reached UP is never written
--- again (second up period check).
+-- again (second up period check), unless its up period was cut unseen.
 procedure port_retrain();
 begin
   port_state := HUNT;
   undefine fifo;
   fifo_count := 0;
   undefine expect;
-  last_valid := false;
-  undefine last_write;
+  up_fresh   := false;
+  if !port_cut then
+    last_valid := false;
+    undefine last_write;
+  end;
 end;
 
 -- An epoch the far end has not echoed is kept, so the echo can never alias.
@@ -202,6 +211,7 @@ begin
     return;
   end;
   port_kept   := false;
+  port_cut    := false;
   last_valid  := false;
   undefine last_write;
   port_epoch  := (port_epoch + 1) % EPOCH_MOD;
@@ -275,6 +285,7 @@ begin
         end;
         port_state  := UP;
         port_echoed := true;
+        up_fresh    := true;
       end;
     case DATA:
       if VARIANT = 2 then
@@ -331,7 +342,7 @@ begin
     far_current := frame.fresh;
   elsif VARIANT = 6 | VARIANT = 11 then
     far_next := frame.index + RESUME;
-  elsif far_resume & far_next <= frame.index then
+  elsif far_resume & (far_next <= frame.index | VARIANT = 12) then
     -- a far end behind the core skips ahead after a burst, never back
     far_next := frame.index + RESUME;
   end;
@@ -430,6 +441,8 @@ begin
   delivered     := false;
   faults_on     := true;
   port_kept     := false;
+  port_cut      := false;
+  up_fresh      := false;
   last_valid    := false;
   undefine last_write;
 endstartstate;
@@ -447,6 +460,7 @@ begin
     assert fifo[0].fresh "sample of an old epoch taken as present";
     fifo_pop();
     delivered := true;
+    up_fresh  := false;
   end;
 
   -- age every offset by one pair
@@ -510,6 +524,7 @@ begin
   frame.aligned := port_state != HUNT;
   frame.fresh   := true;
   push(outbound, frame);
+  up_fresh      := false;
 endrule;
 
 -- The silence timer is left out. TXB and RX keep delivering idle frames
@@ -622,6 +637,21 @@ begin
   port_retrain();
 endrule;
 
+-- A link-domain reset within about two core cycles of UP clears the port's
+-- reached flag before the core has sampled it. The core then keeps the
+-- epoch as if the echo had never come, although the far end holds it. By
+-- then the core has neither sent the rebased credit nor taken a sample,
+-- and the reset clears the count it would have sent.
+rule "link reset cuts an up period before the core sees it"
+  VARIANT != 13 & faults_on & port_state = UP & up_fresh
+==>
+begin
+  port_cut    := true;
+  port_echoed := false;
+  port_freed  := 0;
+  port_retrain();
+endrule;
+
 rule "inbound frames swapped"
   VARIANT = 9 & faults_on & inbound.count = 2
 ==>
@@ -675,7 +705,7 @@ invariant "credit covers the frames in flight"
 invariant "order kept, no index twice"
   (forall i : 0..DEPTH-2 do
      i + 1 < fifo_count -> fifo[i].index < fifo[i + 1].index endforall)
-  & (VARIANT = 11 | forall i : 0..LINK_SLOTS-1 do
+  & (VARIANT = 11 | VARIANT = 12 | forall i : 0..LINK_SLOTS-1 do
        (i < inbound.count & inbound.frames[i].kind = DATA
         & inbound.frames[i].fresh)
        -> ((forall j : 0..LINK_SLOTS-1 do
@@ -689,6 +719,10 @@ invariant "order kept, no index twice"
 -- the case of a retrain before the echo must be reached and deliver
 cover "sample taken in an epoch kept over a realignment"
   port_kept & delivered;
+
+-- and so must an epoch whose first up period a link reset cut unseen
+cover "sample taken in an epoch with a cut up period"
+  port_cut & delivered;
 
 liveness "link delivers again once faults stop"
   faults_on | delivered;

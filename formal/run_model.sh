@@ -33,8 +33,9 @@ fi
 
 # Single thread for variants with a safety error, so the first error found
 # is the same every run. A liveness miss needs the whole space either way.
-threads=0
-[ "$expect" != pass ] && [[ "$expect" != *liveness* ]] && threads=1
+# MODEL_THREADS caps the others (0, every core, by default).
+threads=${MODEL_THREADS:-0}
+[ "$expect" != pass ] && [[ "$expect" != *liveness* ]] && [[ "$expect" != *"not hit"* ]] && threads=1
 
 rumur --pack-state off --threads $threads --output "$build/$name.c" "$build/$name.m" || exit 2
 gcc -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 2
@@ -64,7 +65,7 @@ else
     exit 1
 fi
 message=$(grep -A2 'error trace for the error:' "$log" | sed -n '3p' | sed 's/^[[:space:]]*//')
-[ -z "$message" ] && message=$(grep -m1 'violated:' "$log" | sed 's/^[[:space:]]*//')
+[ -z "$message" ] && message=$(grep -m1 -E 'violated:|not hit' "$log" | sed 's/^[[:space:]]*//')
 
 echo "formal: $name: $verdict, $explored (wall $elapsed s)"
 [ "$verdict" = error ] && echo "formal: $name: $message"

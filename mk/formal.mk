@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Runs outside CI. Needs rumur (Debian: apt-get install rumur) and gcc.
+# MODEL_THREADS caps the verifier's threads (0, every core, by default).
 
 FORMAL_BUILD   := $(BUILD)/formal
 FORMAL_MODEL   := formal/credit_relock.m
 FORMAL_RUN     := formal/run_model.sh
-MODEL_TIMEOUT  ?= 300
+MODEL_TIMEOUT  ?= 600
 MODEL_VARIANT  ?= 0
 
 LIVENESS_MISS  := liveness property "link delivers again once faults stop" violated
@@ -35,3 +36,5 @@ model-faults:
 	$(FORMAL_RUN) $(FORMAL_MODEL) 9 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'invariant "order kept, no index twice" failed'
 	$(FORMAL_RUN) $(FORMAL_MODEL) 10 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'second up period in one epoch'
 	$(FORMAL_RUN) $(FORMAL_MODEL) 11 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'frame accepted twice or out of order in one epoch'
+	$(FORMAL_RUN) $(FORMAL_MODEL) 12 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'frame accepted twice or out of order in one epoch'
+	$(FORMAL_RUN) $(FORMAL_MODEL) 13 $(FORMAL_BUILD) $(MODEL_TIMEOUT) 'cover "sample taken in an epoch with a cut up period" not hit'
