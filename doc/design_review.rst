@@ -31,7 +31,7 @@ Findings
 The plan review's nine findings (R1 to R9), the four cases of the second
 reading (C1 to C4), the faults found while writing the specification (S1
 to S6) and the faults found by the protocol model and the relock-time check
-(P1 to P6) are listed
+(P1 to P7) are listed
 below.
 
 .. list-table::
@@ -219,6 +219,13 @@ below.
      - Status bit 0 drops only when the port starts to hunt. The far end resumes at the core index + 32 after each burst it sends if it has fallen behind, keeping its epoch and sent count.
      - tb-reset_txa, tb-reset_txb, tb-reset_rx (D + 136 against the D + 167 bound). tb-kept_epoch and make model (variant 11: no frame accepted twice or out of order).
      - closed, a444c59
+
+   * - P7
+     - A link-domain reset of a receive group asserts within two core cycles and one link clock (47.9 ns) of the port reaching UP. It clears the reached flag before the core has sampled it, and the core stops looking at the next core edge, so the echo flag stays clear although the far end holds the epoch. The next alignment keeps the epoch, and the epoch has a second up period.
+     - minor
+     - No RTL change. The case is the retrain before the echo: the cut up period passes no frame to the core, the far end keeps its sent count and never goes back in the epoch, and it resumes at the core index after its burst. The protocol model lets a link reset cut any up period before the core has sent the rebased credit or taken a sample, and keeps its write check over the cut.
+     - tb-reset_sweep: RX reset at every core cycle from 6 before to 6 after the up, echo flag lost at two offsets, worst relock D + 155 against D + 167, then the same on OUT, D + 145 against D + 280. make model (variant 12: frame written twice across a cut, variant 13: cover of a cut epoch not reached). make tb-sweep-bad.
+     - open
 
 Review of the Architecture Changes
 ==================================

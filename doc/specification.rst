@@ -858,10 +858,22 @@ A retrain restarts the group's credit at 16 and resets its FIFO as a
 unit. The 8-bit epoch of the group advances when the port aligns again,
 and only if the port reached UP in the current epoch. An up period counts
 however short it was, because the link side holds a flag from UP until
-the port is held, so an epoch never has two up periods. An alignment that
-follows a retrain before the echo keeps the epoch. The far end's echo is
-therefore always the port's epoch or the one before, and the epoch can
+the port is held, and the core sets its echo flag from it. An alignment
+that follows a retrain before the echo keeps the epoch. The far end's echo
+is therefore always the port's epoch or the one before, and the epoch can
 never wrap back to a stale echo, however many alignments fail in a row.
+
+A link-domain reset of the group clears the reached flag at once, and the
+core stops looking at it from the next core edge on. The core samples the
+flag through two flops, so a reset that asserts less than one core cycle
+and one link clock (27.6 ns) after the port reaches UP always loses the
+echo flag, and one that asserts two core cycles and one link clock
+(47.9 ns) or more after UP never does. A lost echo flag makes the next
+alignment keep the epoch, as a retrain before the echo does, although the
+far end adopted and echoed it, and the epoch then has a second up period.
+The cut up period passes no frame to the core, which takes frames only
+after three core cycles of UP, and the far end never sends an index twice
+in an epoch. The relock time is that of a retrain before the echo.
 
 On an idle OUT frame with a new epoch for its group, the far end sets its
 sent count to zero, adopts and echoes the epoch, sets the echo-valid bit
@@ -959,10 +971,10 @@ Total                D + 166.4
 The terms up to the first frame bound the time to the first present sample
 at 151.4 samples. The port aligns about 200 frames into the burst, so the
 far end adopts the new epoch before the burst ends. A retrain before the
-echo keeps the epoch, and the far end's resumption after the burst
-(section `Resumption`_) gives the same bound. A burst that is lost to a
-further fault adds the repeat period of 4,096 frames (1,638.4 samples) for
-each loss.
+echo, or a link-domain reset that loses the echo flag, keeps the epoch,
+and the far end's resumption after the burst (section `Resumption`_) gives
+the same bound. A burst that is lost to a further fault adds the repeat
+period of 4,096 frames (1,638.4 samples) for each loss.
 
 An OUT outage delays every group, because the far end hears no credit,
 epoch or status until OUT has trained again, which takes one more restart
@@ -990,7 +1002,16 @@ tb-kept_epoch              retrain before the echo                      D + 153 
 tb-reset_out               OUT link-domain reset of 20 samples          D + 156   D + 280
 cex_training_edge_lost     OUT clock cut for 200 samples                D + 194   D + 280
 cex_epoch_alias            OUT cut for 3,000 samples, TXA errors        D + 254   D + 280
+tb-reset_sweep, RX         RX reset 6 core cycles before to 6 after up  D + 155   D + 167
+tb-reset_sweep, OUT        OUT reset at the same core cycles            D + 145   D + 280
 =========================  ===========================================  ========  =======
+
+The tb-reset_sweep rows are from ``make tb-reset_sweep`` at commit c0c3510.
+Each of its cases starts a relock with an RX link-domain reset and asserts
+a second one at a core cycle counted from the RX port reaching UP. The
+reset on RX lost the echo flag at two offsets (8 and 11 ns after UP), and
+those cases and every reset before UP relocked in D + 154 to D + 155, the
+others in D + 132.
 
 Before the status rule, a TXA reset of 20 samples took D + 1,722 samples
 (tb-reset_txa at commit dd602ac). Before the echo flag and the resumption
@@ -1822,20 +1843,26 @@ training rules, and links that lose frames, corrupt them (the receiver
 retrains) and lose their clock. A message that a state does not expect is
 an error. The model checks that no FIFO overflows, that no sample is lost
 or taken twice, that order is kept, that no old-epoch sample is taken,
-that an epoch has at most one up period, that every frame written to the
-FIFO is newer than those written before it in the same up period,
-and that the group delivers again once faults stop (rumur's liveness,
-which is reachability from every state and not a bound on recovery time).
+that an epoch has at most one up period that the core has seen, that every
+frame written to the FIFO is newer than those written before it in the
+same epoch, and that the group delivers again once faults stop (rumur's
+liveness, which is reachability from every state and not a bound on
+recovery time).
 
 A retrain before the far end's echo keeps the epoch, so one epoch can span
 several alignments. The model covers that case: a cover property requires
 a sample to be taken in an epoch that was kept over a realignment, and the
 passing run reaches it. The port writes to its FIFO only in UP, and UP is
-reached at most once per epoch, so the frames accepted in a kept epoch all
-follow its single echo. Their order is then held by the port's index check
-and by the far end's rule never to resume backwards within an epoch. The
-time the case takes is bounded in section `Relock Time`_ and measured by
-the testbench, which the model does not do.
+reached at most once per epoch unless a link-domain reset cut the first up
+period before the core saw it (section `Credits and Epochs`_). The model
+lets a link reset cut any up period before the core has sent the rebased
+credit or taken a sample, which covers the RTL's window of two core
+cycles and one link clock, and a second cover property requires a sample
+to be taken in an epoch with such a cut. The frames accepted in a kept epoch all follow its
+echo, and their order is held by the port's index check and by the far
+end's rule never to resume backwards within an epoch, which the write
+check confirms over the cut. The time the case takes is bounded in section
+`Relock Time`_ and measured by the testbench, which the model does not do.
 
 The run record is ``runs/murphi/README.md``. The first runs found four
 faults in the protocol of the plan, and the relock-time measurement a
@@ -1846,7 +1873,10 @@ check of ``tb-kept_epoch`` and ``tb-cex_credit_tail_loss``. Two further
 variants show the new checks failing: a port that keeps its epoch on every
 alignment has a second up period in one epoch, and a port without its
 index check, fed by a far end that resumes on every idle OUT frame, writes
-a frame out of order.
+a frame out of order. Two more cover the cut up period: a far end that
+resumes at the core index after every burst, even when ahead, writes a
+frame twice across a cut, and a model without the cut never reaches its
+cover.
 
 =====  ============================================================  =========================================
 Fault  Failing case                                                  Fix

@@ -32,6 +32,7 @@ The checks are listed below.
 | frame accepted twice or out of order in one epoch | error in the write |
 | second up period in one epoch           | error at the echo    |
 | sample taken in an epoch kept over a realignment | cover (must be reached) |
+| sample taken in an epoch with a cut up period | cover (must be reached) |
 | receive FIFO overflow                   | error in the write   |
 | sample of an old epoch taken as present | assertion at the take |
 | data of an old epoch after the echo     | unexpected frame     |
@@ -44,7 +45,9 @@ of the first idle OUT frame that follows resumes there, and never goes
 back. A burst is one frame
 in the model. A retrain before the echo keeps the epoch, and the cover
 property requires a sample to be taken in such a kept epoch, so a run that
-never reaches the case fails.
+never reaches the case fails. A link reset can cut an up period before the
+core has seen it (section 3.2), and a second cover requires a sample in an
+epoch with such a cut.
 
 Rumur's `liveness` is used. It requires that a state satisfying the property
 can be reached from every reachable state. Faults are switched off for good by
@@ -56,13 +59,14 @@ does not bound the recovery time.
 ## 2. Commands
 
     make model                               # protocol as fixed, must pass
-    make model-faults                        # variants 1 to 9, each must fail with its message
+    make model-faults                        # variants 1 to 13, each must fail with its message
     make model-variant MODEL_VARIANT=3       # one variant, any error accepted
 
 `formal/run_model.sh` writes the model with the chosen `VARIANT` to
 `build/formal/`, runs `rumur --pack-state off`, compiles with
-`gcc -std=c11 -O2 -mcx16 -lpthread` and runs the verifier under a 300 s
-time-out (`MODEL_TIMEOUT`). A verifier exits 0 even when it reports an error,
+`gcc -std=c11 -O2 -mcx16 -lpthread` and runs the verifier under a 600 s
+time-out (`MODEL_TIMEOUT`, 300 s before section 3.2), on every core unless
+`MODEL_THREADS` caps the threads. A verifier exits 0 even when it reports an error,
 so the verdict comes from the printed status and state count. A time-out, a
 missing status or state line, or a missing rumur fails the target. Variants
 run on one thread so that the first error found is the same on every run.
@@ -127,6 +131,63 @@ check, because the port's index check stops every swapped frame before it
 is written. Variant 11 turns that index check and the in-flight order
 clause off, and the write-order check then fails on its own.
 
+### 3.2 Link reset that cuts an up period
+
+A link-domain reset of a receive group clears the link side's reached flag
+at once, and the core stops looking at it from the next core edge. A reset
+within two core cycles and one link clock of UP therefore leaves the core's
+echo flag clear although the far end adopted and echoed the epoch, and the
+next alignment keeps the epoch (specification, section Credits and Epochs;
+the top-level sweep is in runs/relock/reset_sweep.md). The model had no
+such case, because it set the echo flag with the step to UP.
+
+The rule "link reset cuts an up period before the core sees it" now lets a
+link reset end any up period before the core has sent an OUT idle frame
+with the rebased credit or taken a sample, which covers the RTL's window.
+It clears the echo flag and the freed count, which the reset clears in the
+RTL as well. The write check then runs on over the cut, so a frame written
+in either up period of the epoch must be newer than every frame written
+before it. Two variants show the new parts failing: 12, a far end that
+resumes at the core index after every burst even when ahead, with the
+in-flight order check off, and 13, the model without the rule, whose new
+cover is never reached.
+
+The first version of the rule kept the rebased freed count. Its credit
+then reached the far end after the cut, the next alignment restarted the
+count, and "credit covers the frames in flight" failed on a window of -1
+(3 modulo 4). The RTL sends no credit while the port is held and restarts
+it at 16 without the far end's sent count until the core sees UP, so the
+rule clears the count.
+
+The runs below used rumur v2025.02.02-1 and gcc on a 15-thread machine
+carrying a load of 7 to 25 from other jobs, with `MODEL_THREADS=3`.
+
+| Run                 | Result                         | States     | Rules fired  | Wall  |
+|---------------------|--------------------------------|------------|--------------|-------|
+| `make model`        | No error found, covers hit 3,720,932 (kept epoch) and 1,701,812 (cut up period) times | 23,163,654 | 150,585,192 | 264 s |
+| variant 1           | credit covers the frames in flight failed | 998,398 | 5,207,456 | 8 s |
+| variant 2           | sample of an old epoch taken as present | 8,102 | 32,229 | 0 s |
+| variant 3           | liveness violated              | 12,052,464 | 75,963,464   | 186 s |
+| variant 4           | liveness violated              | 19,347,686 | 125,661,382  | 228 s |
+| variant 5           | liveness violated              | 23,422,226 | 152,245,838  | 295 s |
+| variant 6           | order kept, no index twice failed | 2,667   | 10,525       | 0 s   |
+| variant 7           | data of an old epoch after the echo | 57,719 | 248,273    | 0 s   |
+| variant 8           | receive FIFO overflow          | 108,306    | 487,842      | 0 s   |
+| variant 9           | order kept, no index twice failed | 2,725   | 11,706       | 0 s   |
+| variant 10          | second up period in one epoch  | 70,017     | 308,767      | 0 s   |
+| variant 11          | frame accepted twice or out of order in one epoch | 72,707 | 316,750 | 0 s |
+| variant 12          | frame accepted twice or out of order in one epoch | 1,073,255 | 5,594,511 | 7 s |
+| variant 13          | cover of a cut up period not hit | 15,176,718 | 98,131,888 | 57 s |
+
+Variant 5 took 295 s, so the time-out was raised to 600 s. The trace of
+variant 12 runs: echo, UP, one data frame written, the cut, a burst, the
+far end back at the core index, a second UP in the same epoch and the same
+index written again. With the write check restarted at every retrain, as
+before the rule, variant 12 found no safety error and failed only on
+liveness (23,522,926 states, 269 s), so the check kept over the cut is the
+one that reports the duplicate. A run of variant 13 that expected another
+message failed, as the judge of `formal/run_model.sh` must.
+
 ## 4. Counterexamples and decisions
 
 Each counterexample has a test case in `tests/cases/`. The cases state the
@@ -147,6 +208,7 @@ trace they reproduce and what the testbench must check.
 | far end behind after a retrain before the echo | relock-time check in the testbench | the epoch was kept and the far end caught up through stale drops | resume at the core index after every burst when behind, idle frame first | `tb_kept_epoch`, `cex_credit_tail_loss` |
 | index sent twice after a burst | development, resumption rule | resuming at the core index after every burst went back in the index and sent an index twice in one epoch, and a stale OUT idle could leave the far end at the oldest index without credit to send, which stopped model time | resume only forwards, and only when not ahead of the core | `make model` |
 | second up period in one epoch (variant 10) | receive-group probe in the testbench, then the model | the core set its echoed flag from up_ok only and missed short up periods | flag held from UP until the port is held | `cex_credit_tail_loss` |
+| up period cut by a link reset (variants 12, 13) | known race of the RTL, top-level sweep | a link-domain reset within two core cycles of UP clears the reached flag before the core samples it, and the epoch is kept | no RTL change, the case is a retrain before the echo; rule added to the model, write check kept over the cut | `tb_reset_sweep` |
 
 Variant 9 lets a link swap two frames. It exists only to exercise the checks
 and has no test case, because a link keeps order.
@@ -177,6 +239,9 @@ The model has one receive group and no OUT data frames. A training burst is
 one frame and the 4096-frame timers fire at any time their condition holds.
 Corruption is always detected (no CRC escape), and the 22-bit index wrap is
 not modeled. Resets of the far end and of single domains appear only as
-retrains. The port's restart hold and its status report while held or in
-reset are not modeled, nor is any time, so the relock time is checked by the
-testbench alone. Sizes beyond those in section 1 were not run.
+retrains, except the link reset that cuts an up period, which may come at
+any point of UP before the core has sent the rebased credit or taken a
+sample, a wider window than the RTL's. The port's restart hold and its
+status report while held or in reset are not modeled, nor is any time, so
+the relock time is checked by the testbench alone. Sizes beyond those in
+section 1 were not run.
