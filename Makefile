@@ -32,9 +32,11 @@ test:
 test-rtl: $(TEST_RTL)
 test-netlist: $(TEST_NETLIST)
 
-# Full-size runs, from a clean checkout
-release: test pnr-seeds bit signoff-seeds signoff-lms-slice tb-long tb-gaps coverage icarus-4state netlist-smoke model \
-         model-figures
+# Full-size runs, from a clean checkout: make test, then the routing lane
+# and the simulation lane side by side; every target runs and its outcome
+# and wall time go to $(BUILD)/release/summary.txt
+release:
+	@BUILD=$(BUILD) MAKE="$(MAKE)" scripts/release_run.sh
 
 clean:
 	rm -rf $(BUILD)/*

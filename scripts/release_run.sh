@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# release_run.sh : make release. Runs make test first (it builds the
+# netlist that the routing lane uses), then two lanes side by side: the
+# routing lane (four seeds, the committed seed's bitstream, every seed's
+# sign-off) and the simulation lane (full-length runs, coverage, four-state
+# run, netlist smoke test, protocol model, model figures). Each target runs
+# on, whatever an earlier one did; its log, exit status and wall time go to
+# $BUILD/release/targets, and the summary to $BUILD/release/summary.txt.
+# Exit status 1 when any target failed.
+set -u
+BUILD=${BUILD:-build}
+MAKE=${MAKE:-make}
+OUT=$BUILD/release/targets
+mkdir -p "$OUT"
+SUMMARY=$BUILD/release/summary.txt
+
+ROUTE_LANE="pnr-seeds bit bit-seeds signoff-seeds signoff-lms-slice"
+SIM_LANE="tb-long tb-gaps coverage icarus-4state netlist-smoke model model-figures"
+
+run_target() {
+    local target=$1 start end status
+    start=$(date +%s)
+    "$MAKE" --no-print-directory "$target" > "$OUT/$target.log" 2>&1
+    status=$?
+    end=$(date +%s)
+    echo "$target $status $((end - start))" > "$OUT/$target.result"
+    echo "release: $target exit $status after $((end - start)) s (log $OUT/$target.log)"
+}
+
+run_lane() {
+    local target
+    for target in "$@"; do run_target "$target"; done
+}
+
+rm -f "$OUT"/*.result "$SUMMARY"
+echo "release: commit $(git rev-parse --short HEAD 2>/dev/null || echo none), started $(date -u +%FT%TZ)"
+begin=$(date +%s)
+run_target test
+run_lane $ROUTE_LANE & route=$!
+run_lane $SIM_LANE
+wait $route
+
+failed=0
+{
+    echo "commit $(git rev-parse --short HEAD 2>/dev/null || echo none)"
+    echo "wall time $(( $(date +%s) - begin )) s"
+    printf '%-20s %6s %8s\n' target exit seconds
+    for target in test $ROUTE_LANE $SIM_LANE; do
+        if [ -f "$OUT/$target.result" ]; then
+            read -r name status seconds < "$OUT/$target.result"
+        else
+            name=$target status=none seconds=-
+        fi
+        [ "$status" = 0 ] || failed=1
+        printf '%-20s %6s %8s\n' "$name" "$status" "$seconds"
+    done
+} > "$SUMMARY"
+cat "$SUMMARY"
+[ $failed = 0 ] && echo "release: every target passed" || echo "release: FAILED, see $SUMMARY"
+exit $failed
