@@ -1111,9 +1111,9 @@ Crossings
 The asynchronous crossings are listed below, each with its synchronizer.
 A FIFO row covers both pointers and the words in its memory.
 
-==============================  =================  ==========================================================
+==============================  =================  ================================================================
 From                            To                 Crossing
-==============================  =================  ==========================================================
+==============================  =================  ================================================================
 txa, txb, rx sclk               core               frame FIFO, Gray pointers via cell_sync
 link status and error events    core               cell_sync, event toggles, base count held
 forwarded clock activity        core               divided toggle via cell_sync
@@ -1130,9 +1130,9 @@ sdram (block answer)            usb                answer toggle via cell_sync, 
 sdram                           usb                readout FIFO, Gray pointers via cell_sync
 core, sdram, usb resets         each other         trace crossing resets, cell_rstsync per side
 core (run request, epoch)       txa, txb, rx sclk  run and epoch levels via cell_sync, epoch held
-button, PLL locks, RESET_CTRL   every domain       domain resets, cell_rstsync per domain
+button, PLL locks, RESET_CTRL   every domain       domain resets, cell_rstsync per domain, lms request via cell_sync
 core (PHY start)                link clocks        edge clock stop, divider and gearing resets
-==============================  =================  ==========================================================
+==============================  =================  ================================================================
 
 Every routed path from a flip-flop, LUT RAM, EBR or I/O register of one
 clock to one of another clock, through any logic, must belong to a row and
