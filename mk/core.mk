@@ -12,11 +12,11 @@ CORE_RTL    := rtl/core/pim_core.sv $(CORE_CTL) $(CORE_LMS) $(CORE_EST)
 CORE_VFLAGS := --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style
 
 # checks planted in tb_core; each must make the run fail
-CORE_PLANTED := presence out regerr pop full
+CORE_PLANTED := presence out regerr pop full sticky
 
-.PHONY: core-test core-lint core-tb core-lms core-branch core-timing
+.PHONY: core-test core-lint core-tb core-lms core-branch core-est-ctrl core-timing
 
-core-test: core-lint core-tb core-lms core-branch
+core-test: core-lint core-tb core-lms core-branch core-est-ctrl
 
 core-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_lms $(CORE_LMS) $(CORE_CELLS)
@@ -48,6 +48,33 @@ core-tb: $(CORE_BUILD)/obj_core/tb_core
 	    grep -q "^ERROR" $(CORE_BUILD)/planted_$$check.log \
 	        || { echo "core-tb: planted $$check failed without a check"; exit 1; }; \
 	done; echo "core-tb: $(words $(CORE_PLANTED)) planted wrong expectations caught"
+
+# ============================================================================
+# estimator requests that meet at one branch: host and relock at one index,
+# relock at the retry index, a request during a retry wait, a core reset
+# with an estimate running
+# ============================================================================
+
+EST_CTRL_PLANTED := host source retry reset
+
+$(CORE_BUILD)/obj_est_ctrl/tb_est_ctrl: tb/unit/core/tb_est_ctrl.sv $(CORE_EST) rtl/cells/sim/cell_sram_1r1w.sv
+	@mkdir -p $(CORE_BUILD)
+	verilator $(CORE_VFLAGS) --top-module tb_est_ctrl -Mdir $(CORE_BUILD)/obj_est_ctrl -o tb_est_ctrl \
+	  $(abspath $^) > $(CORE_BUILD)/tb_est_ctrl_build.log 2>&1 \
+	  || { tail -30 $(CORE_BUILD)/tb_est_ctrl_build.log; exit 1; }
+
+core-est-ctrl: $(CORE_BUILD)/obj_est_ctrl/tb_est_ctrl
+	cd $(CORE_BUILD) && timeout 120 ./obj_est_ctrl/tb_est_ctrl > tb_est_ctrl.log 2>&1 \
+	  || { tail -30 $(CORE_BUILD)/tb_est_ctrl.log; exit 1; }
+	@grep "^tb_est_ctrl:" $(CORE_BUILD)/tb_est_ctrl.log
+	@for check in $(EST_CTRL_PLANTED); do \
+	    if (cd $(CORE_BUILD) && timeout 120 ./obj_est_ctrl/tb_est_ctrl +bad=$$check \
+	          > est_ctrl_planted_$$check.log 2>&1); then \
+	        echo "core-est-ctrl: planted $$check was not caught"; exit 1; \
+	    fi; \
+	    grep -q "^ERROR" $(CORE_BUILD)/est_ctrl_planted_$$check.log \
+	        || { echo "core-est-ctrl: planted $$check failed without a check"; exit 1; }; \
+	done; echo "core-est-ctrl: $(words $(EST_CTRL_PLANTED)) planted wrong expectations caught"
 
 # ============================================================================
 # LMS schedule and engine against model.fixed

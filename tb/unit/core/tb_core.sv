@@ -534,6 +534,42 @@ module tb_core;
         read(CMD_STATUS);
         expect_eq("late sticky after clear", rdata & 32'h3_0000, 32'h0);
 
+        // a clear in the cycle a late entry is logged leaves the bit set
+        begin
+            int          waited;
+            bit          met;
+            delivery_t   d;
+            issue(dut.sample_index - 10, BYPASS, 0, 0, 32'd0, 4);
+            waited = 0;
+            @(negedge clk);
+            while (!(dut.u_stager.pending_done && dut.u_stager.pending_word[40]) && waited < 2000) begin
+                @(negedge clk);
+                waited++;
+            end
+            reg_req   = 1'b1;
+            reg_we    = 1'b1;
+            reg_addr  = CMD_STATUS;
+            reg_wdata = 32'h0001_0000;
+            #1;
+            met = dut.u_stager.clear_late && dut.u_stager.pending_done && dut.u_stager.pending_word[40];
+            @(negedge clk);
+            reg_req = 1'b0;
+            while (!reg_ack)
+                @(negedge clk);
+            checks++;
+            if (!met)
+                fail("the clear did not meet the late entry in one cycle");
+            read(CMD_STATUS);
+            expect_eq("late sticky after a clear in the cycle of a late entry", rdata & 32'h3_0000,
+                      planted("sticky") ? 32'h0 : 32'h1_0000);
+            d = deliveries[0];
+            expect_delivery(0, BYPASS, d.popped_at + 2);
+            log_expect(4, 1, d.popped_at + 2);
+            write(CMD_STATUS, 32'h0001_0000);
+            read(CMD_STATUS);
+            expect_eq("late sticky cleared again", rdata & 32'h3_0000, 32'h0);
+        end
+
         // same index: applied in queue order; same class: waits
         n0 = dut.sample_index + 40;
         issue(n0, LMS_EN, 3, 0, 32'd1, 10);
