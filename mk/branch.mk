@@ -50,7 +50,8 @@ $(BRANCH_BUILD)/obj1127/tb_branch: tb/unit/branch/tb_branch.cpp $(BRANCH_RTL) $(
 	  || { tail -30 $(BRANCH_BUILD)/obj1127_build.log; exit 1; }
 
 # the directed case three ways and the CI scenario on every branch must
-# pass; a flipped receive bit and a wrong latency must fail
+# pass; a flipped receive bit, a wrong latency and writes held by a plan
+# move expected where they were issued must fail
 branch-sim: $(BRANCH_BUILD)/obj/tb_branch $(BRANCH_BUILD)/obj1127/tb_branch
 	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/large --seed 3
 	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/small --seed 5 --scale 64
@@ -68,6 +69,10 @@ branch-sim: $(BRANCH_BUILD)/obj/tb_branch $(BRANCH_BUILD)/obj1127/tb_branch
 	      > $(BRANCH_BUILD)/latency.log 2>&1; then \
 	    echo "branch-sim: a 47-cycle latency expectation passed"; exit 1; \
 	fi; grep -m1 "FAIL latency" $(BRANCH_BUILD)/latency.log
+	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/early_held --seed 3 --early-held \
+	      > $(BRANCH_BUILD)/early_held.log 2>&1; then \
+	    echo "branch-sim: writes held by a plan move expected at their issue passed"; exit 1; \
+	fi; grep -m1 -A1 "^FAIL err_r" $(BRANCH_BUILD)/early_held.log
 
 # ============================================================================
 # out-of-context synthesis and timing (outside CI): the branch, the basis

@@ -70,12 +70,14 @@ class Plan:
         self.writes = []        # (sample, local addr, data, error expected)
         self.held = []          # (local addr, issue sample, earliest reply) of requests a plan move holds
 
-    def bus_write(self, sample, addr, data, error=False):
+    def bus_write(self, sample, addr, data, error=False, lands=None):
+        """lands: the index from which the model sees the write, if a plan
+        move holds it"""
         local = local_address(addr, self.branch)
         self.rtl.append((sample, 0, "W %d %d %04x %08x" % (sample, 0, local, data)))
         self.writes.append((sample, local, data, error))
         if addr >= host.BRANCH_BASE:
-            self.model.append((sample, 0, ("write", addr, data)))
+            self.model.append((sample if lands is None else lands, 0, ("write", addr, data)))
 
     def bus_read(self, sample, addr, expected=None, error=False, local=None):
         local = local if local is not None else local_address(addr, self.branch)
@@ -122,7 +124,7 @@ def random_coefficients(rng, scale):
     return rng.integers(-scale, scale + 1, size=(3, 8, 2))
 
 
-def build_case(samples, seed, scale):
+def build_case(samples, seed, scale, early_held=False):
     rng = np.random.default_rng(seed)
     plan_signal = scenario.PLANS["three_nco"]
     source = scenario.PimSource(seed=seed)
@@ -187,6 +189,11 @@ def build_case(samples, seed, scale):
     plan.bus_write(2199, held, 0x1F00F)
     plan.bus_read(2199, held, sign_word(0x1F00F))
     plan.held.append((local_address(held), 2199, 2203))
+    # a write to the bank of the plan being selected waits too, and is then
+    # refused because that plan is active
+    held = host.bank_address(BRANCH, 2, 0, 1, 0)
+    plan.bus_write(2199, held, 0x00100, error=True, lands=2199 if early_held else 2203)
+    plan.held.append((local_address(held), 2199, 2203))
     plan.bus_read(2500, host.BRANCH_BASE + 0, delay)
     plan.bus_read(2500, host.BRANCH_BASE + 1, 12345)
     plan.bus_read(2500, host.BRANCH_BASE + 2, 200000)
@@ -205,6 +212,11 @@ def build_case(samples, seed, scale):
             for i in range(2):
                 plan.bus_write(7500, host.shadow_address(BRANCH, t, k, i), to18(int(shadow_b[t, k, i])))
     plan.command(7600, host.COMMIT)
+    # a shadow write while the COMMIT is pending waits for its sweep, so the
+    # COMMIT copies the shadow set without it
+    held = host.shadow_address(BRANCH, 1, 2, 0)
+    plan.bus_write(7599, held, 0x0ABCD, lands=7599 if early_held else 7603)
+    plan.held.append((local_address(held), 7599, 7603))
     plan.command(8300, host.ESTIMATE, data0=100)
     plan.command(9000, host.LMS_EN, data0=0)
     plan.command(9200, host.BYPASS, data0=1)
@@ -509,6 +521,8 @@ def main():
     parser.add_argument("--branch", type=int, default=0, help="branch of the scenario to run")
     parser.add_argument("--corrupt", type=int, default=None,
                         help="flip a bit of rx at this index in the RTL's stimulus only")
+    parser.add_argument("--early-held", action="store_true",
+                        help="expect the writes a plan move holds to land when issued (wrong)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -518,7 +532,8 @@ def main():
         signals, plan, plans, tx_present, rx_present = build_scenario_case(args.scenario, args.samples, args.branch)
         written = range(plans)
     else:
-        signals, plan, _banks, _words, tx_present, rx_present = build_case(args.samples, args.seed, args.scale)
+        signals, plan, _banks, _words, tx_present, rx_present = build_case(args.samples, args.seed, args.scale,
+                                                                        args.early_held)
         written = (1, 2, 3)
     present = tx_present & rx_present
 
