@@ -496,6 +496,13 @@ module tb_trace;
         trig_out_last <= trig_out;
     end
 
+    // host and bypass causes raised at one core edge
+    logic trigger_met = 1'b0;
+
+    always @(posedge clk_core)
+        if (dut.unit.capture.event_cause[1:0] == 2'b11)
+            trigger_met <= 1'b1;
+
     always @(posedge clk_core)
         if (sb_active && int'(dut.unit.trace_w_level) > fifo_peak)
             fifo_peak = int'(dut.unit.trace_w_level);
@@ -713,6 +720,36 @@ module tb_trace;
         wait_samples(4);
 
         // --------------------------------------------------------------------
+        // J: host trigger write and bypass event in one core cycle, between
+        // two samples: one trigger at the next sample, both causes shown
+        // --------------------------------------------------------------------
+        configure(4, 31, 32'd40, 3'b001);
+        arm();
+        wait_samples(300);
+        after_sample();
+        repeat (3) @(posedge clk_core);
+        #1;
+        bypass = 4'b0010;
+        reg_access(1'b1, R_CTRL, 32'h2);
+        if (!trigger_met)
+            fail("J: the trigger write and the bypass event fell in different cycles");
+
+        // a second trigger in POST is ignored, so the first one's index stands
+        wait_samples(10);
+        begin
+            logic [31:0] first;
+            first = trig_seen_index;
+            reg_access(1'b1, R_CTRL, 32'h2);
+            wait_samples(2);
+            trig_seen_index = first;
+        end
+        check_capture("J host and bypass trigger in one cycle", 1'b1);
+        reg_read(R_STATUS, value);
+        if (value[11:8] != 4'b0011)
+            fail($sformatf("J: cause %b, expected host and bypass", value[11:8]));
+        bypass = '0;
+
+        // --------------------------------------------------------------------
         // H: sustained ten streams over many refresh intervals, with a usb
         // reset in the middle that must not touch the capture
         // --------------------------------------------------------------------
@@ -737,9 +774,9 @@ module tb_trace;
                 fail($sformatf("H: sustained rate %.4f Gb/s", rate * 1.0e-9));
         end
 
-        // A, B, D, E and H end on a trigger
-        if (trig_pulses != 5)
-            fail($sformatf("%0d trigger pulses seen on trig_out, 5 expected", trig_pulses));
+        // A, B, D, E, J and H end on a trigger
+        if (trig_pulses != 6)
+            fail($sformatf("%0d trigger pulses seen on trig_out, 6 expected", trig_pulses));
 
         board.model.final_check();
         if (board.model.errors != 0)
