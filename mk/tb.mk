@@ -182,7 +182,7 @@ TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb res
   reset_usb kept_epoch reset_sweep r8 c2 c4 late bank-refused est est_relock lms-staged
 
 # estimator and staged LMS command tests of mk/tb_est.mk
-TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path lms-staged-log
+TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path lms-staged-log est-cancel
 
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs

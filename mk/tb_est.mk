@@ -74,6 +74,11 @@ $(eval $(call est_test,est-path,est_path,$(TB_CASES)/tb_est_path.script,\
   $(EST_CASES) path $(TB_BUILD)/cases/est_path $(TB_BUILD)/run/est-path \
   --spans $(EST_PATH_SPANS) --spec doc/specification.rst))
 
+# DELAY and PHASE applied while the branch's own estimate runs
+$(eval $(call est_test,est-cancel,est_base,$(TB_CASES)/tb_est_cancel.script,\
+  $(TB_EST_PLUSARGS) +timeout_us=1200 +samples=2700 +steady=e,\
+  branch 0: estimate host granted 1900 ended 2100 cancelled;branch 0: estimate host granted 2200 ended 2400 cancelled))
+
 # staged LMS commands on the short case
 $(eval $(call tb_test,lms-staged-log,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lms_staged_log.script,\
   $(TB_RUN) +samples=4900,branch 0: .*LMS blocks applied 2,;branch 1: .*LMS blocks applied 2,;branch 2: .*LMS blocks applied 2,;branch 3: .*LMS blocks applied 3,))
