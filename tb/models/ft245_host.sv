@@ -835,7 +835,8 @@ module ft245_host
   endfunction
 
   // "#! trace <name> [wrapped=0|1] [cause=<hex>] [host=0|1] [overflow=0|1]
-  //  [at=first|last] [slot=first|last] [read=<words>]" waits for the capture
+  //  [at=first|last] [slot=first|last] [read=<words>] [streams=<hex>]
+  //  [size=<hex>]" waits for the capture
   // to stop, checks its registers against each other and the options, reads
   // the held trace back and compares it word for word with the recorded
   // streams. read= limits the readout to that many words at each end.
@@ -865,11 +866,16 @@ module ft245_host
       if (r != 0 && status != 0) script_fail(line, $sformatf("trace register %0d status %0d", r, status));
     end
 
+    // A selection, stream count or size written during the capture is
+    // given as an option, because the registers read back the new value.
+    value = option(f, "streams");
+    if (value != "") regs[2] = hex_field(value);
+    value = option(f, "size");
+    if (value != "") regs[15] = hex_field(value);
     streams  = int'(regs[2]);
     size     = int'(regs[15]);
     buffer   = 1 << size;
     capacity = buffer / streams;
-    // a selection written during the capture is given as an option
     value = option(f, "select0");
     if (value != "") regs[3] = hex_field(value);
     value = option(f, "select1");
