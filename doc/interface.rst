@@ -136,23 +136,29 @@ a following read sees the write. Every command gets exactly one reply
 unless the bridge itself is reset.
 
 The outcomes of a core request that meets a reset or a silent core are
-listed below.
+listed below, with the test that shows each (section `Concurrent
+Requests`_).
 
-=====================================  ========  ===============================================
-Situation                              Reply     Core bus
-=====================================  ========  ===============================================
-Core in reset when the command is      status 1  never sent
-decoded
-Core reset while the request is on     status 1  issued once before the reset. Registers are
-the bus                                          reset, an SRAM write (plan table, bank) may
-                                                 have taken effect
-No acknowledge for 4,096 core cycles   status 1  a late acknowledge is absorbed
-No core clock for 65,536 usb cycles    status 1  later core requests get status 1 unsent until
-                                                 the outstanding answer returns
-Bridge reset with a request            none      the first request after the reset waits for
-outstanding                                      the outstanding acknowledge. The host resends
-                                                 the command after the bridge is back
-=====================================  ========  ===============================================
++----------------------------+----------+--------------------------------------------------+-------------------------+
+| Situation                  | Reply    | Core bus                                         | Test                    |
++============================+==========+==================================================+=========================+
+| Core in reset when the     | status 1 | never sent                                       | host-sim, tb-reset_core |
+| command is decoded         |          |                                                  |                         |
++----------------------------+----------+--------------------------------------------------+-------------------------+
+| Core reset while the       | status 1 | issued once before the reset. Registers are      | host-sim                |
+| request is on the bus      |          | reset, an SRAM write (plan table, bank) may have |                         |
+|                            |          | taken effect                                     |                         |
++----------------------------+----------+--------------------------------------------------+-------------------------+
+| No acknowledge for 4,096   | status 1 | a late acknowledge is absorbed                   | host-sim                |
+| core cycles                |          |                                                  |                         |
++----------------------------+----------+--------------------------------------------------+-------------------------+
+| No core clock for 65,536   | status 1 | later core requests get status 1 unsent until    | host-sim                |
+| usb cycles                 |          | the outstanding answer returns                   |                         |
++----------------------------+----------+--------------------------------------------------+-------------------------+
+| Bridge reset with a        | none     | the first request after the reset waits for the  | host-sim, tb-reset_usb  |
+| request outstanding        |          | outstanding acknowledge. The host resends the    |                         |
+|                            |          | command after the bridge is back                 |                         |
++----------------------------+----------+--------------------------------------------------+-------------------------+
 
 A failed read still sends its four data bytes as zero. Addresses 0x0004
 to 0x000F give status 1.
@@ -362,98 +368,258 @@ Concurrent Requests
 ===================
 
 Where two requests can meet on one address or resource, the outcome is
-listed below, or the order is stated to be free.
+listed in the tables below, or the order is stated to be free. The last
+column names the make target of the test that shows the case, top-level
+tests with the prefix tb-. tb-est-lms, tb-est-lambda, tb-trace_states and
+tb-trace_lock_read run in ``make tb-gaps`` only, every other target in
+``make test``. A case that no test shows says so with the reason.
 
-=================================  =====================================================================
-Case                               Outcome
-=================================  =====================================================================
-Host write to H while a COMMIT is  Order free: the COMMIT copies H as it stands at its applied index.
-pending                            To be exact, the host waits for the COMMIT's log entry before
-                                   writing H again.
-Host access to B, H or PT while a  The access is held (its acknowledge delayed) from the moment the
-PLAN_SELECT or COMMIT is pending   branch receives the command until the switch is complete, about six
-                                   samples, so it never races the load. It then takes effect after the
-                                   switch.
-Host write to PLAN_ORTHO of the    Taken at once into the plan table, used from the next PLAN_SELECT of
-active plan                        that plan. A PLAN_SELECT of the same plan loads the new R at its
-                                   applied index and leaves A unchanged, like any PLAN_SELECT it
-                                   discards the LMS block whose window it falls in.
-Host write to B of the active      Refused with status 1, no change. The active set is written back
-plan                               to B when the branch switches away, so a write would be lost.
-Host COMMIT or PLAN_SELECT         The command invalidates the block if it is applied between the
-against the LMS on the active set  block's first history sample and its apply index, inclusive. The
-                                   LMS update is then discarded and the host's values stand.
-Plan switch during an LMS block    As above: the block is discarded and counted, never written into
-                                   the new plan.
-Two commands at the same index     Applied in queue order, one log entry each.
-Two commands of one class for one  The second is popped only after the first is applied, and is late
-branch close together              if that moves it past its index.
-PLAN_SELECT within 8 samples of    Applied 8 samples after the earlier one, late flag set.
-the previous one on a branch
-Estimate requests of two branches  Both pending. The first in rotating order after the last granted
-at once                            branch is granted first, the other at the index at which that
-                                   estimate ends (its result index, the index after a refusal, or the
-                                   cancelling index). A RX relock raises four requests at one index.
-ESTIMATE for a branch whose        Applied and logged as a command, the request is dropped and counted
-estimate is pending or running     in EST_BRANCH. No bypass is forced. The host waits for EST_BRANCH
-                                   bits 1:0 clear before a new request.
-ESTIMATE while another branch's    Pending until the estimator is free, with its forced bypass in
-estimate runs                      effect from the sample after its applied index.
-DELAY, PHASE or PLAN_SELECT on a   The estimate is cancelled at the command's applied index (if after
-branch with a running estimate     its grant, up to and including its result index), the command
-                                   stands. No retry.
-Link outage during an estimate     Cancelled at the first absent sample. A relock request follows when
-                                   the branch has 16 present samples again.
-Estimate result and LMS update at  The result is applied, the LMS block is discarded and counted.
-one index
-EST_LAMBDA written near a grant    Order free: the grant takes the value in force at its index. For a
-                                   bit-exact comparison it is not written within 8 samples of a grant.
-Block read during a capture        Refused with status 1 while the capture is armed or runs, until it
-                                   is STOPPED. The SDRAM is never read and written at once.
-Arm, stop or trigger during a      Arm in PRE or POST ends the capture and starts a new one. Stop and
-capture                            trigger act in PRE (stop also in POST). All three are ignored in
-                                   ARMING, and a trigger in POST, ENDING or DRAIN is ignored.
-Trace configuration written        Taken at the next arm. The running capture keeps the values
-during a capture                   latched at its own arm.
-Trigger event and trigger          One trigger: the first sample taken at or after either. The cause
-write together                     bits show every source seen up to that sample.
-Trace access while the sdram       Arm gets status 1. Every other trace register is served, and
-domain is in reset                 TRACE_STATUS bit 16 is set. A block read gets status 1.
-Trace access while the core is     Status 1, as for every core register. A block read is served,
-in reset                           because the readout is in the sdram and usb domains.
-Access in the first cycle after    Served: the trace registers show IDLE. An arm right after an
-an sdram reset ends                sdram reset waits in ARMING until the controller has initialized
-                                   the SDRAM (200 us).
-sdram reset during a block read    The reply completes. Words not yet read from the SDRAM are sent
-                                   as zero. The bridge executes commands in order, so a RESET_CTRL
-                                   write never meets a block read. A loss of lock of PLL A resets
-                                   the sdram and core domains during one.
-Register access to a domain in     Core registers: status 1, no effect. Bridge registers are always
-reset                              served. RESET_STATUS shows the domains held in reset.
-Core reset during a register       Status 1 to the host. The request reached the core once. Registers
-request in flight                  are reset anyway, a bank or plan table write may have taken effect.
-Access in the first cycle after a  Served normally: the bridge sends a core request only when the
-core reset ends                    synchronized reset status shows the core out of reset.
-LMS_MU or LMS_C command applied    The block computes with the values in effect at its first history
-while the LMS runs                 sample n0 - 7. A command applied at n0 - 7 or earlier is used by the
-                                   block, a later one from the next block. No block is discarded.
-LMS_CTRL command applied while     The block whose window n0 - 7 to A_j holds the applied index is
-the LMS runs                       discarded whatever the value written, and counted if its capture
-                                   had started. Blocks whose window lies after it run if the value
-                                   is 1.
-LMS_MU, LMS_C or LMS_CTRL while    Queued by type: the second is popped only after the first is applied,
-one of the same type is pending    for any branch fields, and is late if that moves it past its index.
-                                   Different global types at one index are applied on time, in queue
-                                   order.
-Write to LMS_CTRL, LMS_MU or       Status 1, no change. The command in flight is not affected.
-LMS_C
-Register read of LMS_CTRL, LMS_MU  Returns the value in effect at the datapath's current sample. A read
-or LMS_C around a command          after the command's log entry returns the new value, a read before
-                                   its applied index the old one.
-lms domain reset with LMS          The block in progress is discarded. LMS_MU, LMS_C and the global
-commands pending                   enable are core registers and keep their values, and pending
-                                   commands apply at their indices.
-Access in the first cycle after a  Served: the bridge reads a waiting command at once. A core request
-usb reset ends                     waits until the acknowledge of a request cut off by the reset has
-                                   been absorbed, and the cut request gets no reply.
-=================================  =====================================================================
+Host Bridge and Register Bus
+----------------------------
+
+The bridge runs one command at a time, so its own requests never overlap.
+The cases of the register bus are listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Two host commands sent back to | Executed in order, one at a time. A write's reply follows the  | host-sim,              |
+| back                           | core's acknowledge, so a following read sees the write, and a  | tb-reset_core          |
+|                                | block read is never interleaved with a register access. A      |                        |
+|                                | RESET_CTRL write therefore never meets a block read or a core  |                        |
+|                                | request of the bridge.                                         |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Register access to a domain in | Core registers: status 1, no effect. Bridge registers are      | host-sim,              |
+| reset                          | always served. RESET_STATUS shows the domains held in reset.   | tb-reset_core          |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset during a register   | Status 1 to the host. The request reached the core once.       | host-sim               |
+| request in flight              | Registers are reset anyway, a bank or plan table write may     |                        |
+|                                | have taken effect.                                             |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Access in the first cycle      | Served normally: the bridge sends a core request only when the | tb-reset_core, core-tb |
+| after a core reset ends        | synchronized reset status shows the core out of reset.         |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Access in the first cycle      | Served: the bridge reads a waiting command at once. A core     | tb-reset_usb           |
+| after a usb reset ends         | request waits until the acknowledge of a request cut off by    |                        |
+|                                | the reset has been absorbed, and the cut request gets no       |                        |
+|                                | reply.                                                         |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Command Queue and Log
+---------------------
+
+The cases of the command queue, the stager and the log are listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Two commands at the same index | Applied in queue order, one log entry each.                    | tb-late, core-tb       |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Two commands of one class for  | The second is popped only after the first is applied, and is   | core-tb                |
+| one branch close together      | late if that moves it past its index.                          |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Command queued behind one that | Held behind it, whatever its own branch and class, and late if | core-tb                |
+| waits for its class            | that moves it past its index.                                  |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| PLAN_SELECT within 8 samples   | Applied 8 samples after the earlier one, late flag set.        | core-tb                |
+| of the previous one on a       |                                                                |                        |
+| branch                         |                                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| CMD_ISSUE while the queue      | Status 1 and the command is not queued. The host reads         | core-tb                |
+| holds 16 commands              | CMD_STATUS and issues it again.                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Command applied while the log  | Not logged. CMD_STATUS bit 17 is set and the 32 entries held   | core-tb                |
+| holds 32 entries               | are kept.                                                      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Late bit cleared in the cycle  | The entry wins: CMD_STATUS bit 16 stays set.                   | core-tb                |
+| a late entry is logged         |                                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset with commands       | Every command is dropped without a log entry. CMD_STATUS reads | core-tb                |
+| queued or pending              | 0 after the reset.                                             |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Coefficient Storage
+-------------------
+
+The cases of the shadow set, the plan table and the bank of a branch are
+listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Host write to H while a COMMIT | Order free. A write that reaches the branch before the COMMIT  | branch-sim (held       |
+| is pending                     | does is copied by it. From the moment the branch holds the     | write)                 |
+|                                | COMMIT, at most four samples before its index, the write is    |                        |
+|                                | held as in the next row and is not copied. To be exact, the    |                        |
+|                                | host waits for the COMMIT's log entry before writing H again.  |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Host access to B, H or PT      | The access is held (its acknowledge delayed) from the moment   | branch-sim             |
+| while a PLAN_SELECT or COMMIT  | the branch receives the command until the switch is complete,  |                        |
+| is pending                     | about six samples, so it never races the load. It is then      |                        |
+|                                | served against the new plan, so a write to B of the plan just  |                        |
+|                                | selected gets status 1.                                        |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Host write to PLAN_ORTHO of    | Taken at once into the plan table, used from the next          | branch-sim             |
+| the active plan                | PLAN_SELECT of that plan. A PLAN_SELECT of the same plan loads |                        |
+|                                | the new R at its applied index and leaves A unchanged, and     |                        |
+|                                | like any PLAN_SELECT it discards the LMS block whose window it |                        |
+|                                | falls in.                                                      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Host write to B of the active  | Refused with status 1, no change. The active set is written    | tb-bank-refused,       |
+| plan                           | back to B when the branch switches away, so a write would be   | branch-sim             |
+|                                | lost.                                                          |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+LMS Engine
+----------
+
+The cases of the LMS engine and its parameters are listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Host COMMIT or PLAN_SELECT     | The command invalidates the block if it is applied between the | tb-r1 (COMMIT), tb-r6  |
+| against the LMS on the active  | block's first history sample and its apply index, inclusive.   | (PLAN_SELECT)          |
+| set                            | The LMS update is then discarded and the host's values stand.  |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Plan switch during an LMS      | As above: the block is discarded and counted, never written    | tb-r6                  |
+| block                          | into the new plan.                                             |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| LMS_MU or LMS_C command        | The block computes with the values in effect at its first      | tb-lms-staged, core-tb |
+| applied while the LMS runs     | history sample n0 - 7. A command applied at n0 - 7 or earlier  |                        |
+|                                | is used by the block, a later one from the next block. No      |                        |
+|                                | block is discarded.                                            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| LMS_CTRL command applied while | The block whose window n0 - 7 to A_j holds the applied index   | tb-lms-staged, core-tb |
+| the LMS runs                   | is discarded whatever the value written, and counted if its    |                        |
+|                                | capture had started. Blocks whose window lies after it run if  |                        |
+|                                | the value is 1.                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| LMS_MU, LMS_C or LMS_CTRL      | Queued by type: the second is popped only after the first is   | tb-lms-staged-log,     |
+| while one of the same type is  | applied, for any branch fields, and is late if that moves it   | core-tb                |
+| pending                        | past its index. Different global types at one index are        |                        |
+|                                | applied on time, in queue order.                               |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Write to LMS_CTRL, LMS_MU or   | Status 1, no change. A pending command of that type is not     | tb-lms-staged          |
+| LMS_C                          | affected.                                                      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Register read of LMS_CTRL,     | Returns the value in effect at the datapath's current sample.  | core-tb                |
+| LMS_MU or LMS_C around a       | A read after the command's log entry returns the new value, a  |                        |
+| command                        | read before its applied index the old one.                     |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| lms domain reset with LMS      | The block in progress is discarded. LMS_MU, LMS_C and the      | tb-reset_lms           |
+| commands pending               | global enable are core registers and keep their values, and    |                        |
+|                                | pending commands apply at their indices.                       |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Estimator
+---------
+
+The cases of the shared estimator, its requests and its grants are listed
+below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Estimate requests of two       | Both pending. The first in rotating order after the last       | tb-est, tb-est-collide |
+| branches at once               | granted branch is granted first, the other at the index at     |                        |
+|                                | which that estimate ends (its result index, the index after a  |                        |
+|                                | refusal, or the cancelling index). A RX relock raises four     |                        |
+|                                | requests at one index.                                         |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Host ESTIMATE and a relock or  | One request, raised by the first source in the order host,     | core-est-ctrl          |
+| retry of one branch at one     | relock, retry. The others are neither raised nor counted as    |                        |
+| index                          | dropped.                                                       |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Request for a branch whose own | Dropped and counted in EST_BRANCH, whatever its source. An     | tb-est, tb-est-collide |
+| request is pending or running  | ESTIMATE is still applied and logged as a command, and forces  |                        |
+|                                | no bypass. The host waits for EST_BRANCH bits 1:0 clear before |                        |
+|                                | a new request.                                                 |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Request for a branch whose     | Accepted, and the waiting retry is cleared.                    | core-est-ctrl          |
+| retry waits                    |                                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| ESTIMATE while another         | Pending until the estimator is free, with its forced bypass in | tb-est, tb-est-collide |
+| branch's estimate runs         | effect from the sample after its applied index.                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| DELAY, PHASE or PLAN_SELECT on | The estimate is cancelled at the command's applied index (if   | tb-est-cancel,         |
+| a branch with a running        | after its grant, up to and including its result index), the    | tb-est-collide         |
+| estimate                       | command stands. No retry.                                      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| DELAY, PHASE or PLAN_SELECT on | The request stands. The estimate measures with the values in   | tb-est-collide (DELAY, |
+| a branch whose request is      | force at its grant index.                                      | request stands). The   |
+| pending                        |                                                                | measurement after such |
+|                                |                                                                | a change is untested   |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Link outage during an estimate | Cancelled at the first absent sample. A relock request follows | tb-est-c1,             |
+|                                | when the branch has 16 present samples again.                  | tb-est-collide         |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Estimate result and LMS update | The result is applied, the LMS block is discarded and counted. | tb-est-lms             |
+| at one index                   |                                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| EST_LAMBDA written near a      | Order free: the grant takes the value in force at its index,   | tb-est-lambda          |
+| grant                          | and a running estimate keeps the value of its grant. For a     |                        |
+|                                | bit-exact comparison it is not written within 8 samples of a   |                        |
+|                                | grant.                                                         |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset with an estimate    | Every request, estimate and waiting retry is dropped without a | core-est-ctrl          |
+| running or pending             | result, and the estimator registers return to their reset      |                        |
+|                                | values.                                                        |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Trace Capture and SDRAM
+-----------------------
+
+The cases of the capture control, the readout and the SDRAM controller
+are listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Block read while a capture is  | Refused with status 1 from the arm until the capture is        | trace-sim,             |
+| armed or runs                  | STOPPED. The SDRAM is never read and written at once.          | tb-trace_events,       |
+|                                |                                                                | tb-trace_reset_sdram   |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Arm, stop or trigger during a  | Arm in PRE or POST ends the capture and starts a new one, and  | tb-trace_states,       |
+| capture                        | arm in ENDING or DRAIN starts one once the last words are      | tb-trace_events,       |
+|                                | written. Stop acts in PRE and POST, trigger in PRE. All three  | tb-trace_reset_sdram,  |
+|                                | are ignored in ARMING, stop in ENDING and DRAIN, and trigger   | trace-sim (trigger in  |
+|                                | in POST, ENDING and DRAIN.                                     | POST). Trigger in      |
+|                                |                                                                | ENDING and DRAIN       |
+|                                |                                                                | untested               |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| TRACE_CTRL written with        | Arm wins over stop and stop over trigger. In PRE, arm with     | tb-trace_events        |
+| several bits set               | stop or with trigger ends the capture and starts a new one,    |                        |
+|                                | and stop with trigger ends it without a trigger.               |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Trace configuration written    | Taken at the next arm. The running capture keeps the values    | tb-trace_events        |
+| during a capture               | latched at its own arm.                                        |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Trace configuration written    | TRACE_SIZE is latched at the arm write and is taken at the     | tb-trace_reset_sdram   |
+| while ARMING                   | next arm. TRACE_STREAMS, TRACE_SELECT0, TRACE_SELECT1,         | (streams and size)     |
+|                                | TRACE_TRIG_MASK and TRACE_POST are latched when ARMING ends,   |                        |
+|                                | so the capture being armed uses them. ARMING lasts a few core  |                        |
+|                                | cycles, and up to 200 us after an sdram reset.                 |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Trigger event and trigger      | One trigger: the first sample taken at or after either. The    | trace-sim              |
+| write together                 | cause bits show every source seen up to that sample.           |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| SDRAM refresh due during a     | The burst runs to its end. Owed refreshes go ahead of the next | trace-ctrl (the limit  |
+| write burst or a block read    | burst, up to 15 owed.                                          | of 15 is never         |
+|                                |                                                                | reached)               |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Trace access while the sdram   | Arm gets status 1. Every other trace register is served, and   | tb-trace_reset_sdram   |
+| domain is in reset             | TRACE_STATUS bit 16 is set. A block read gets status 1.        |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Trace access while the core is | Status 1, as for every core register. A block read is served,  | tb-trace_reset_core    |
+| in reset                       | because the readout is in the sdram and usb domains.           |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Access in the first cycle      | Served: the trace registers show IDLE. An arm right after an   | tb-trace_reset_sdram   |
+| after an sdram reset ends      | sdram reset waits in ARMING until the controller has           |                        |
+|                                | initialized the SDRAM (200 us).                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| sdram reset during a block     | The reply completes. Words not yet read from the SDRAM are     | tb-trace_lock_read,    |
+| read                           | sent as zero. The bridge executes commands in order, so a      | trace-sim              |
+|                                | RESET_CTRL write never meets a block read. A loss of lock of   |                        |
+|                                | PLL A resets the sdram and core domains during one.            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
