@@ -99,6 +99,10 @@ USB bridge clock            n/a               60 MHz
 Reference                   30.72 MHz         30.72 MHz
 ==========================  ================  ================
 
+The LMS engine clock is the core clock with every second edge passed. The
+placed FPGA design has no clock of that rate: the LMS flip-flops run on the
+core clock, enabled on every second cycle (section `Clocks`_).
+
 The core sample index *n* is a 32-bit counter in the core domain. It is 0
 for the first sample after a core reset, advances once every eight core
 cycles and wraps modulo 2^32. The core cycle within a sample is its phase,
@@ -1062,48 +1066,107 @@ Clocks, Crossings and Resets
 Clocks
 ------
 
-The clocks are listed below. PLL A and PLL B both take the 30.72 MHz
-reference. No single VCO in the 400 to 800 MHz range is a common multiple
-of 49.152 and 276.48 MHz, so two PLLs are needed.
+The clocks are listed below, each with its structure in the silicon RTL
+and the shell and the structure that the flow places for it. PLL A and
+PLL B both take the 30.72 MHz reference. No single VCO in the 400 to 800
+MHz range is a common multiple of 49.152 and 276.48 MHz, so two PLLs are
+needed. The placed column is from the packing log of the netlist that
+make synth writes (``make pack`` at commit 20e436b, netlist sha1
+ccbc8f1c7510), which fixes every DCC, PLL, ECLKSYNCB and CLKDIVF to its
+site. A DCC is named by its site (T top, L left, R right of the die).
 
-==============================  ==========  ==========================================
-Clock                           Frequency   Source
-==============================  ==========  ==========================================
-ref                             30.72 MHz   board oscillator on the GPLL input of bank 0
-core                            49.152 MHz  PLL A, VCO 491.52 MHz
-lms                             24.576 MHz  cell_clkdiv2 on core
-sdram, sdram shifted            122.88 MHz  PLL A
-out eclk, out sclk              276.48,     PLL B (VCO 552.96 MHz), ECLKSYNCB, CLKDIVF
-                                138.24 MHz
-txa, txb, rx eclk and sclk      276.48,     forwarded clock pin, ECLKSYNCB, CLKDIVF
-                                138.24 MHz
-usb                             60 MHz      bridge CLKOUT on the GPLL input of bank 1,
-                                            PLL C
-==============================  ==========  ==========================================
+================  ==========  ===========================================  ===========================================
+Clock             Frequency   Silicon RTL and shell                        As placed
+================  ==========  ===========================================  ===========================================
+ref               30.72 MHz   board oscillator on the GPLL input B3 of     PLL A (upper left) from the pin, PLL B
+                              bank 0                                       (lower right) through fabric, no DCC
+core              49.152 MHz  PLL A CLKOS, VCO 491.52 MHz                  TDCC3
+lms               24.576 MHz  cell_clkdiv2 on core: phase flip-flop and    no clock: the loads are on the core DCC,
+                              clock gate passing every second core edge    enabled by the phase flip-flop
+core reset        n/a         core_sync (cell_rstsync), DCC                TDCC0, inverted at every LSR pin
+                              core_reset_buffer
+sdram             122.88 MHz  PLL A CLKOP, the PLL's feedback              TDCC2
+sdram shifted     122.88 MHz  PLL A CLKOS2, 3.05 ns after CLKOP            TDCC1
+usb               60 MHz      bridge CLKOUT on the GPLL input B29 of       PLL C (upper right), TDCC9
+                              bank 1, PLL C (VCO 600 MHz)
+out eclk          276.48 MHz  PLL B CLKOP (data lanes) and CLKOS, 90       bank 3 ECLK1 (data lanes) and ECLK0
+                              degrees later (clock lane), VCO 552.96 MHz,  (clock lane)
+                              two ECLKSYNCB
+out sclk          138.24 MHz  CLKDIVF on the data lanes' edge clock        CLKDIV_R1, RDCC1
+txa eclk, sclk    276.48,     txa_clk (PCLKT7_0), ECLKSYNCB, CLKDIVF       bank 7 ECLK0, CLKDIV_L0, LDCC4
+                  138.24 MHz
+txb eclk, sclk    276.48,     txb_clk (PCLKT2_0), ECLKSYNCB, CLKDIVF       bank 2 ECLK0, CLKDIV_R0, RDCC4
+                  138.24 MHz
+rx eclk, sclk     276.48,     rx_clk (PCLKT6_0), ECLKBRIDGECS,             bank 6 ECLK1 through the left ECLK
+                  138.24 MHz  ECLKSYNCB, CLKDIVF                           bridge, CLKDIV_L1, LDCC1
+================  ==========  ===========================================  ===========================================
 
-The lms clock is a gated copy of the core clock whose enable alternates,
-so its rising edges coincide with every second core edge. No silicon RTL
-uses a falling edge. Every port between core and lms carries the lms
-phase signal in the core domain.
+The placed design has nine DCCs, eight clocks and the core reset, against
+thirteen primary clocks in the plan and sixteen global networks on the
+device. The global network of each DCC is given at routing, by
+``scripts/global_order.py`` (section `Clock Gates and the Divided
+Clock`_).
+
+**Routed global networks of this netlist (sha1 ccbc8f1c7510, committed
+seed 5): not yet recorded. The routed run of this netlist gives the
+network of each DCC here.**
+
+In the silicon RTL the lms clock is a gated copy of the core clock whose
+enable alternates, so its rising edges coincide with every second core
+edge. No silicon RTL uses a falling edge. Every port between core and lms
+carries the lms phase signal in the core domain. The FPGA body of
+cell_clkdiv2 is a DCC on the core clock's global with the phase flip-flop
+as its enable, and the FPGA body of cell_clkgate is a DCC with its enable.
+No unit instantiates cell_clkgate, so the design has no other gated clock.
+
+Netlist Edits
+~~~~~~~~~~~~~
+
+Three edits turn the netlist that yosys writes into the one that the flow
+places. Each is a script run by make synth, and each has its own check in
+make signoff-test. Their effect on the netlist of make synth at commit
+20e436b is listed below, in the order in which they run.
+
+===========================  =================================  ==========================================  ===========================
+Edit                         Script                             Effect                                      Check
+===========================  =================================  ==========================================  ===========================
+LSR inverter absorption      ``absorb_lsr_inverters.py``        33,954 LSR pins moved from 5 LUT            make signoff-netlist-edit
+                                                                inverters onto the core reset's global
+                                                                net with LSRMUX INV, the 5 LUT4 removed
+Clock enable edit            ``clock_enable_edit.py``           lms DCC removed, 4,069 flip-flops (2,617    make signoff-clock-enable
+                                                                with a synchronous reset) and 8 EBR ports
+                                                                moved onto the core clock, 30 LUT4 added
+Per-branch replication       ``replicate_edit.py``              479 copies of broadcast flip-flops, 5,564   make signoff-replicate
+                                                                loads moved, 57 originals deleted
+===========================  =================================  ==========================================  ===========================
+
+After the edits the netlist holds 43,063 LUT4, 53,840 flip-flops and one
+DCC, against 43,038 LUT4, 53,418 flip-flops and two DCCs as yosys wrote
+it. The copies add 422 flip-flops, and the core reset then reaches 34,376
+LSR pins.
+
+The clock enable edit clocks the loads of the lms DCC from the core clock,
+with the divider's phase flip-flop ANDed into each load's enable and into
+each synchronous reset. Asynchronous resets are left as they are. A
+flip-flop enabled in this way takes exactly the edges that the DCC would
+pass, because the DCC also samples its enable before the rising edge. The
+lms flip-flops then share the core clock's global network, and nextpnr
+times every path between the two domains as a core path of one period,
+hold included. ``scripts/clock_enable_check.py`` checks the edit against
+the netlist before it. ``make CLOCK_ENABLE=0`` places the netlist with the
+lms clock's DCC instead, on a tenth global network.
 
 nextpnr reports paths between the core clock and a DCC copy of it as
-cross-domain paths without checking them, so the core-derived domains are
-constrained at the core period and their paths are bounded from the
-routed timing report against one core period, setup and hold, with the lag
-of the derived clock taken from section Clock Gates and the Divided Clock.
+cross-domain paths without checking them. A build with such a copy (the
+lms clock under ``CLOCK_ENABLE=0``) constrains it at the core period and
+bounds its paths from the routed timing report against one core period,
+setup and hold, with the lag of the derived clock taken from section
+`Clock Gates and the Divided Clock`_.
 
-The FPGA build can instead drop the lms clock. After synthesis,
-``scripts/clock_enable_edit.py`` removes the divider's DCC and clocks its
-loads from the core clock, with the divider's phase flip-flop ANDed into
-each load's enable and into each synchronous reset. Asynchronous resets
-are left as they are. A flip-flop enabled in this way takes exactly the
-edges that the DCC would pass, because the DCC also samples its enable
-before the rising edge. The lms flip-flops then share the core clock's
-global net, and nextpnr times every path between the two domains as a
-core path of one period, hold included. ``scripts/clock_enable_check.py``
-checks the edit against the netlist before it. make synth always writes
-the edited netlist and the flow places it; ``make CLOCK_ENABLE=0`` places
-the netlist with the lms clock's DCC instead.
+The replication gives each branch datapath its own copy of every
+flip-flop that drives at least four loads in each of two or more branches
+(section `Floorplan`_). A copy has its original's inputs and clock, so it
+holds the same value in every cycle.
 
 Crossings
 ---------
@@ -1216,20 +1279,71 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously by cell_rstsync. The board reset button resets every domain.
-The host resets a domain alone through RESET_CTRL (every domain but usb),
-and the usb domain is reset alone when PLL C loses lock, which happens when
-the bridge chip stops its clock. While a domain is in reset, every port
-that leads into it refuses transfers. The effect of each reset alone is
-listed below.
+synchronously by cell_rstsync on the domain's own clock. The board reset
+button resets every domain. The host resets a domain alone through
+RESET_CTRL (every domain but usb), and the usb domain is reset alone when
+PLL C loses lock, which happens when the bridge chip stops its clock. The
+sources of each domain's reset, its release and its RESET_STATUS bit are
+listed below, as ``rtl/shell/shell_resets.sv`` and the link groups
+(``rtl/shell/link_rx_group.sv``, ``rtl/shell/link_tx_group.sv``) build them.
+
+=========  ============================  =================================  ================================
+Domain     Asserted by                   Released by                        RESET_STATUS bit
+=========  ============================  =================================  ================================
+core       button, PLL A unlocked,       core_sync on the core clock, then  0, from core_sync
+           RESET_CTRL bit 0              a DCC onto a global network
+lms        every core reset source,      u_lms_reset in pim_core on the     1, from lms_sync, a copy on the
+           RESET_CTRL bit 1 through      lms clock                          core clock
+           lms_request_sync
+txa        button, RESET_CTRL bit 2      link_reset_sync on the TXA         2, from the group's own flop on
+                                         system clock, phy_reset_sync on    its link clock
+                                         the core clock
+txb        button, RESET_CTRL bit 3      as txa, TXB system clock           3, as txa
+rx         button, RESET_CTRL bit 4      as txa, RX system clock            4, as txa
+out        button, PLL B unlocked,       as txa, OUT system clock           5, as txa
+           RESET_CTRL bit 5
+sdram      button, PLL A unlocked,       sdram_sync on the sdram clock      6, from sdram_sync
+           RESET_CTRL bit 6
+usb        button, PLL C unlocked        usb_sync on the usb clock          none
+=========  ============================  =================================  ================================
+
+The receive groups take no PLL lock, because their clocks are forwarded
+from the far end, and a lost forwarded clock is handled by the group's
+activity monitor (section `Relock Time`_). The core side of each link
+group (the activity monitor and the PHY start sequence) is released by its
+own phy_reset_sync on the core clock from the same link-domain reset. The
+seven RESET_STATUS bits cross into the usb domain through one two-stage
+cell_sync (status_cross in the host bridge).
+
+A core reset also resets the lms domain, because the LMS schedule is
+anchored to the sample index that the core reset restarts. The host's lms
+request (RESET_CTRL bit 1) passes the two-flop synchronizer
+lms_request_sync on the core clock before it asserts, so the lms flops
+clear just after a core edge, never in the setup window of a core flop
+that reads them. Every other reset asserts asynchronously. A link group's
+RESET_STATUS bit comes from a flop of its own, set by the group's reset
+and cleared on the first link clock after the release.
+
+The core reset reaches the LSR pins of 34,376 flip-flops in the netlist
+that the flow places, so it leaves core_sync through a DCC
+(core_reset_buffer) onto a global network like a clock. yosys puts a LUT
+inverter in front of the active-low reset, whose output would carry the
+whole fan-out on fabric routing, so ``scripts/absorb_lsr_inverters.py``
+connects the LSR pins to the global net and inverts it in the slice
+(LSRMUX INV, section `Netlist Edits`_). The
+link groups' reset synchronizers and RESET_STATUS flops are placed in the
+boxes of section `Floorplan`_. While a domain is in reset, every port that
+leads into it refuses transfers. The effect of each reset alone is listed
+below.
 
 =========  ===========================================================================
 Domain     Effect of its reset alone
 =========  ===========================================================================
 core       Sample index to 0, datapath state, A, H, plan parameters, delays, offsets
            LMS enables, LMS_MU and LMS_C to their reset values (zero), forced
-           bypass, command queue and log emptied. Every receive FIFO is reset as a unit, so each receive group
-           retrains under a new epoch. Core register accesses get an error response.
+           bypass, command queue and log emptied. The lms domain is reset with it.
+           Every receive FIFO is reset as a unit, so each receive group retrains
+           under a new epoch. Core register accesses get an error response.
            Trace capture ends and its registers return to their reset values. The
            SDRAM keeps its contents and its refresh, and a block read is served.
 lms        The engine's block is discarded and counted, the capture restarts at the
@@ -1256,13 +1370,6 @@ usb        The bridge, its byte FIFOs, RESET_CTRL and both halves of the registe
            RD#, WR# and OE# high and drives no data, and the crossing issues no
            core request. The core, the links and the datapath run on.
 =========  ===========================================================================
-
-The host's lms reset passes a two-flop synchronizer on the core clock
-before it asserts. The lms flops then clear just after a core edge, never
-in the setup window of a core flop that reads them. Every other reset
-asserts asynchronously. A link group's RESET_STATUS bit comes from a flop
-of its own, set by the group's reset and cleared on the first link clock
-after the release.
 
 An asynchronous FIFO is reset as a unit: a reset on either side holds the
 other side and clears both pointers before either side transfers again.
