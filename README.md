@@ -64,7 +64,7 @@ is caught. The full-size runs are outside CI:
 | `make coverage` | RTL line coverage of the CI test list |
 | `make icarus-4state` | four-state Icarus run, no unknown control output after reset |
 | `make netlist-smoke` | top-level smoke test on the netlist that make pnr places |
-| `make release` | every full-size run from a clean checkout |
+| `make release` | every full-size run from a clean checkout: `make test`, then the routing lane and the simulation lane side by side, each target's exit status and wall time in build/release/summary.txt |
 
 `build/` holds every product and is not committed. Each stage reruns when
 the content of its inputs changes.
@@ -88,6 +88,16 @@ edit (sha1 285c594b9b80, the same file in CI at c8b86e0 and in the routed
 runs of a7a2cc2) on seed 5. `make CLOCK_ENABLE=0` places the netlist of
 commit 2819e85 (sha1 c65e8c50e73d), whose routed figures are kept below
 for comparison.
+
+The release run of commit 46db904 (runs/release/2026-12-22-release-run.md)
+did not finish: no seed of the per-branch copy netlist routed within the
+session, and its first targets failed for want of pytest and rumur on a
+replaced machine. Its simulation lane passed tb-gaps, coverage (97.0 %,
+3,989 of 4,113 lines, 45 tests), icarus-4state, the model figures and the
+extended netlist smoke test (estimate, trace readback over USB and an lms
+reset in mid-traffic, 0 mismatching words), and tb-long failed on
+scenario_long. The routed figures below are from the earlier netlist of
+commit a7a2cc2.
 
 ### Built
 
@@ -170,7 +180,12 @@ yet built are all here.
    nextpnr's strict legalisation, so it was dropped. Routing took 13,046 to
    15,855 s with four runs and short CI runs beside it, within the
    18,000 s limit, and `make bit` took 4.3 hours from a clean checkout.
-   No file under rtl/core changed for timing.
+   Per-branch copies of the broadcast flip-flops and reset boxes for the
+   link groups (commit 8058bcc) did not speed routing up: in the release
+   run of 46db904 no seed finished, with 31,705 to 50,877 arcs left after
+   about 14,100 s (runs/pnr/2026-12-22-replicate/record.md), so the routed
+   crossing bounds, the RX group fix and the routed figures of that
+   netlist are not yet known. No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
    against the 48,900 LUTs of the unit estimates. Each branch takes about
    9,700 against 6,600, and the estimator with its control about 5,000
@@ -251,18 +266,19 @@ yet built are all here.
     (tb-est-lambda) are tested at the top level only by `make tb-gaps`,
     outside CI. The order of that write and the grant is free, so the
     comparison accepts each order that the residual allows and checks the
-    register reads against it. tb-est-path requires 20 dB of recovery after the path
-    change and measures 20.0 dB at a444c59 (15.2 dB against -4.8 dB), so it
-    passes with no margin; its figure was 23.3 dB before the orthogonalized
-    T1 was merged, and the cause of the drop was not examined.
+    register reads against it. tb-est-path meets the specification's
+    20 dB recovery with 23.3 dB since the estimator cases' plan tables
+    carry R again (runs/model/path_change.md). Over 32 model seeds the
+    estimate misses 20 dB in 9, by up to 9.4 dB, from its single-lag
+    phase (up to 17.5 degrees off on IM3) or a delay one sample late.
 15. **Release 2 is not closed.** DEPTH and W are parameters. The branch
     lints and times out of context at DEPTH = 1,127 and the estimator
     passes its unit test at 1,127 and 282 lags, but the full design has not
     been built or simulated at those sizes.
-16. **The netlist smoke test leaves parts idle.** It sends no estimate
-    and has no relock, and under the netlist build the SDRAM model and the
-    trace checks are left out, so the estimator and trace capture are not
-    exercised on the netlist (runs/release/netlist_smoke.md).
+16. **The netlist smoke test has no relock.** Since the smoke-units test
+    it runs an estimate, a trace capture read back over USB and an lms
+    reset in mid-traffic on the placed netlist (passed in the release run
+    of 46db904), but no link relock.
 17. **Trace states and readout reset run outside CI.** Arm and stop in
     POST, ENDING and DRAIN (tb-trace_states) and an sdram reset during a
     block read (tb-trace_lock_read) run only in `make tb-gaps`, and the line
@@ -291,3 +307,15 @@ yet built are all here.
     run if any DCC would still be skipped, and the routed check fails on
     any unrouted DCC net. A later nextpnr that changes its order is caught
     by these checks, not handled.
+20. **scenario_long fails in `make tb-long`.** The long scenario's script
+    issues 24 commands for indices 4,096 to 4,104 at once, and the
+    seventeenth gets CMD_ISSUE status 1 from the 16-entry command queue.
+    It fails the same way on commit 8aa058c. The cause is read from the
+    script and the RTL, and no fix was run
+    (runs/release/2026-12-22-release-run.md).
+21. **`make release` has not run to its end.** The run of 46db904 was
+    stopped with its routing lane unfinished; the bitstream, the routed
+    sign-off with crossing bounds and the Murphi model were not run in it.
+22. **CI time.** A change that runs each chain of `make test` in parallel
+    with the longest tests first was written but not measured from a
+    clean clone, and is not merged; item 18 stands.
