@@ -239,8 +239,9 @@ yet built are all here.
 8. **Relock bound assumptions.** The bound of D + 167 samples assumes that
    the port aligns within one training burst and the far end reacts within
    100 ns. A burst lost to a further fault adds 1,638 samples and is not
-   tested. A link-domain reset within about three core cycles of the port
-   reaching up can still lose the echo flag (not seen in any test).
+   tested. A link-domain reset less than 27.6 ns after the port reaches up
+   loses the echo flag, and the port then relocks within the bound
+   (tb-reset_sweep, D + 155 against D + 167, runs/relock/reset_sweep.md).
 9. **The protocol model is cut down.** One receive group, a FIFO of two
    frames, credits modulo 4 and epoch modulo 2, and liveness as
    reachability, not a recovery-time bound.
