@@ -182,8 +182,8 @@ yet built are all here.
    18,000 s limit, and `make bit` took 4.3 hours from a clean checkout.
    Per-branch copies of the broadcast flip-flops and reset boxes for the
    link groups (commit 8058bcc) did not speed routing up: in the release
-   run of 46db904 no seed finished, with 31,705 to 50,877 arcs left after
-   about 14,100 s (runs/pnr/2026-12-22-replicate/record.md), so the routed
+   run of 46db904 every seed hit the 18,000 s limit, with 31,705 to 50,877
+   arcs left after about 14,100 s (runs/pnr/2026-12-22-replicate/record.md), so the routed
    crossing bounds, the RX group fix and the routed figures of that
    netlist are not yet known. No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB

@@ -17,8 +17,9 @@ applied), and rtl/core is unchanged since the previous routed runs.
 | lane | target | exit | wall time | figure |
 |---|---|---|---|---|
 | first | test | 2 | 1,462 s | model-test failed: pytest not installed (`No module named pytest`), so the rest of the RTL chain did not run; the netlist chain passed (synthesis, the three edit checks with their planted faults, pack, planted pack faults, 16 of 16 mutants caught, 2 equivalent) |
-| routing | pnr-seeds | stopped | over 14,100 s | no seed finished; see runs/pnr/2026-12-22-replicate/record.md |
-| routing | bit, bit-seeds, signoff-seeds, signoff-lms-slice | not run | | waited for pnr-seeds |
+| routing | pnr-seeds | 2 | 18,002 s | every seed stopped by the 18,000 s limit (exit 124); see runs/pnr/2026-12-22-replicate/record.md |
+| routing | bit | stopped | | `make bit` started routing seed 5 again because its status was not 0, and was stopped with the release after 1.5 hours |
+| routing | bit-seeds, signoff-seeds, signoff-lms-slice | not run | | |
 | simulation | tb-long | 2 | 7,294 s | trace_long and r3_long pass; scenario_long fails (below) |
 | simulation | tb-gaps | 0 | 677 s | 6 of 6 tests |
 | simulation | coverage | 0 | 962 s | 97.0 % RTL line coverage (3,989 of 4,113 lines, 45 tests) |
@@ -52,8 +53,10 @@ the queue. This reading of the cause comes from the script and the RTL
 parameters and was not confirmed by a fixed run. The test is listed as
 failing in the README.
 
-No seed finished routing within the time the session had. The record of
-that run gives the router's progress.
+No seed finished routing within the 18,000 s limit; the record of that run
+gives the router's progress. `make bit` then routed the committed seed
+again from the start, because a timed-out seed leaves no result to reuse.
+It should stop at once on a seed that `make pnr-seeds` has just failed.
 
 ## Unchecked
 

@@ -50,8 +50,8 @@ Arcs still to route (router1's remaining count) at the elapsed routing time:
 The issue's baseline was 48,000 to 115,000 arcs after an hour and a
 finished route after 9,200 to 15,855 s. At about 14,100 s every seed here
 still had 31,705 to 50,877 arcs left and was falling by about two arcs a
-second, so none would have finished within the 18,000 s limit. The run was
-stopped at about 14,200 s of routing when the session had to land.
+second, and every seed was stopped by the 18,000 s limit (nextpnr exit 124,
+`pnr-seeds: committed seed MISSED, 0 of 3 others met`).
 
 ## Cause and what follows
 
