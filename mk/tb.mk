@@ -5,7 +5,7 @@
 TB_BUILD     := $(BUILD)/tb
 TB_VERILATOR ?= verilator
 TB_JOBS      ?= 12
-TB_WALL      ?= 420
+TB_WALL      ?= 900
 TB_PRIMS     := $(sort $(wildcard tb/primitives/*.sv))
 TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/tb_trace_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv \
                 tb/models/sdram_model.sv tb/models/sdram_board.sv

@@ -317,6 +317,10 @@ yet built are all here.
 21. **`make release` has not run to its end.** The run of 46db904 was
     stopped with its routing lane unfinished; the bitstream, the routed
     sign-off with crossing bounds and the Murphi model were not run in it.
-22. **CI time.** A change that runs each chain of `make test` in parallel
+22. **CI time.** `.ci/run` on a clean clone of commit 2abc7aa took about
+    40 minutes with 46 top-level tests, and est-nopeak hit the 420 s
+    wall-clock guard of a single test while est_relock, est-path and
+    cex_old_epoch_data took 409 to 411 s, so the guard was raised to 900 s.
+    A change that runs each chain of `make test` in parallel
     with the longest tests first was written but not measured from a
     clean clone, and is not merged; item 18 stands.
