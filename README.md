@@ -71,6 +71,10 @@ the content of its inputs changes.
 
 ## Status
 
+`.ci/run` passed on a clean clone of commit f77a846 in 32.3 minutes with
+an empty HOME (46 of 46 top-level tests); later commits change only this
+README. Older figures follow.
+
 Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
 minutes, empty HOME, no other job on the machine) unless a row says
@@ -317,10 +321,11 @@ yet built are all here.
 21. **`make release` has not run to its end.** The run of 46db904 was
     stopped with its routing lane unfinished; the bitstream, the routed
     sign-off with crossing bounds and the Murphi model were not run in it.
-22. **CI time.** `.ci/run` on a clean clone of commit 2abc7aa took about
-    40 minutes with 46 top-level tests, and est-nopeak hit the 420 s
-    wall-clock guard of a single test while est_relock, est-path and
-    cex_old_epoch_data took 409 to 411 s, so the guard was raised to 900 s.
-    A change that runs each chain of `make test` in parallel
+22. **CI time.** `.ci/run` on a clean clone of commit f77a846 passed in
+    32.3 minutes (46 of 46 top-level tests, empty HOME; another job was
+    ending on the machine as it started). On commit 2abc7aa est-nopeak hit
+    the 420 s wall-clock guard of a single test while est_relock, est-path
+    and cex_old_epoch_data took 409 to 411 s, so the guard was raised to
+    900 s. A change that runs each chain of `make test` in parallel
     with the longest tests first was written but not measured from a
     clean clone, and is not merged; item 18 stands.
