@@ -1633,34 +1633,71 @@ runs: 1,127 samples and 282 lags, clipped to 0 to 1,126.
 Resources, Pins and Banks
 =========================
 
-The resources of the whole design as the flow places it (the netlist with
-the clock enable edit, packed by nextpnr at commit 0654d68 with the
-estimator and trace capture connected) are listed below against the plan.
+The resources of the whole design as the flow places it are listed below
+against the plan. The plan gives the LUT, RAM and multiplier totals of the
+requirements' unit estimates, and the packed column is from ``make pack``
+at commit 20e436b (netlist sha1 ccbc8f1c7510, with the netlist edits of
+section `Netlist Edits`_).
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       49,000    61,364      83,640  73 %
+LUT4 and carry       48,900    61,433      83,640  73 %
 (TRELLIS_COMB)
-Flip-flops           n/a       53,328      83,640  64 %
+Flip-flops           n/a       53,756      83,640  64 %
 EBR (DP16KD)         112       104         208     50 %
-MULT18X18D           106       102         156     65 %
+MULT18X18D           98        102         156     65 %
+LUT RAM              n/a       284         10,455  3 %
+(TRELLIS_RAMW)
 PLL                  3         3           4
 CLKDIVF              4         4           4
-DCC                  7 or      9           56
-                     fewer
+Global networks      13        9           16
+(DCC)
+Link I/O registers   n/a       33          224
+(IOLOGIC)
 SDRAM pin registers  57        57          141
 (SIOLOGIC)
+I/O pins             116       116         365
 LVDS pairs           36        36
 ===================  ========  ==========  ======  ======
 
-The packed count is over the plan by 12,400. Trace capture took the count
-from 50,596 to 55,104 (commit 50c9fba), about 4,500 as in the unit
-estimates, and the estimator with its control adds about 5,000 against
-2,500 (``runs/ooc/estimator_connected.md``). The DCC count is 9 (10
-without the clock enable edit, against 7 at commit 41305f1), within the 16
-primary clocks. Each branch takes 9,640 against the 6,600 of the unit
-estimates (``runs/ooc/branch.md``).
+Where the design differs from the unit estimates, the units account for
+it as listed below. The synthesized figures are from ``make synth-units``
+at commit 20e436b, the synthesis of make synth with every unit kept as a
+module. A LUT counts as in TRELLIS_COMB, so a carry cell is two and a
+LUT RAM cell six.
+
+===============================  =================  =================  ===========
+Unit                             Estimate           Synthesized        Difference
+                                 LUT, EBR, mult     LUT, EBR, mult     in LUT
+===============================  =================  =================  ===========
+Link ports (4)                   8,000, 14, 0       9,195, 0, 0        +1,195
+Delay lines and basis (4)        8,800, 32, 12      14,160, 16, 20     +5,360
+NCO and half-band (4)            8,000, 8, 20       8,381, 8, 16       +381
+FIR, coefficients, subtract (4)  9,600, 16, 48      11,788, 60, 48     +2,188
+Branch control (4)               none               1,790, 0, 0        +1,790
+LMS engine                       4,000, 8, 12       3,076, 4, 12       -924
+Estimator                        2,500, 4, 6        4,683, 5, 6        +2,183
+Trace capture and SDRAM          4,500, 24, 0       4,256, 3, 0        -244
+Host bridge, registers, stager   3,500, 6, 0        1,875, 8, 0        -1,625
+Top level, clocks and resets     none               689, 0, 0          +689
+Total                            48,900, 112, 98    59,893, 104, 102   +10,993
+===============================  =================  =================  ===========
+
+The multipliers come to 98 + 8 - 4 = 102, because the basis generator
+takes five multipliers per branch against three and the NCO four against
+five (one for the phase product and three for the mixing). The EBR come
+to 112 - 14 - 16 + 44 - 4 + 1 - 21 + 2 = 104. The link ports hold their
+frame FIFOs in LUT RAM, the delay lines take two blocks per carrier, and
+the FIR group holds 15 blocks per branch because the FPGA body of
+cell_sram_1r1w maps every array of 256 bits or more to EBR. Trace capture
+keeps its FIFOs in three blocks. The LUT count runs from 48,900 to 59,893
+with the units kept apart, to 58,822 in the flat synthesis of make synth,
+to 58,847 after the netlist edits (30 LUT4 added, 5 removed), and to
+61,433 after nextpnr's packing, which adds 2,586. The estimates have no
+branch control or top level, and the basis generator's products and the
+estimator's request and register control take most of the rest
+(``runs/ooc/branch.md``, ``runs/ooc/estimator_connected.md``).
 
 The bank plan is listed below. Each receive group sits in its own bank
 with its forwarded clock on a PCLK pair of that bank, and the OUT group
@@ -1690,6 +1727,12 @@ reach its ECLKs, and the upper-right PLL serves USB), and PLL C the
 upper-right PLL fed from B29. The pin of every port, its I/O standard and
 its bank are in ``constraints/alavus.lpf``, generated with its table by
 ``scripts/gen_pins.py`` from the Trellis database.
+
+``make signoff-constraints`` at commit 20e436b passed on the netlist of
+make synth (116 ports, 26 clock constraints), so the pin list below and
+the bank plan above agree with the constraints as nextpnr read them. The
+ECLK, CLKDIV and PLL sites of the bank plan are those of the packing of
+the same netlist (section `Clocks`_), which that check does not compare.
 
 Pin List
 --------
