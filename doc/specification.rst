@@ -1611,7 +1611,8 @@ trace FIFO is written 64 bits wide. 64 MB at 1.966 Gb/s hold 0.27 s of
 prototype time.
 
 With whole-row bursts the controller writes 3.83 Gb/s in its unit test
-(``make trace-test``), so the measured margin is 1.86 Gb/s. The top-level
+(``make trace-ctrl`` at commit 20e436b, 0.9734 words per cycle at both
+corners), so the measured margin is 1.86 Gb/s. The top-level
 run ``make tb-trace_long`` sustained 1.9663 Gb/s of ten streams for 64.1
 ms, over one full refresh period and 3.8 wraps of a 4 MB buffer, with the
 trace FIFO at most 261 of 512 entries full and no entry lost
@@ -1908,8 +1909,8 @@ sites the branches leave and spread across the die. The link groups and
 the core side of trace capture have no region, except for each group's
 reset synchronizer, the inverter after it and its RESET_STATUS flop. Left
 free, these followed the host's reset request to the top of the die, and
-the group's reset route from there to its bank (5.7 ns) set the RX
-group's Fmax. The boxes are at the point that minimizes the longest
+the group's reset route from there to its bank (5.7 ns in seed 4 of
+``runs/pnr/2026-12-22-clock-enable-default``) set the RX group's Fmax. The boxes are at the point that minimizes the longest
 distance to the group's reset loads in three routed seeds, so no reset
 route spans more than about 50 tiles.
 
@@ -1919,7 +1920,7 @@ per branch, and moves the branch's loads to its copy. Loads in the branch
 controls and outside the branches stay on the original, which is deleted
 when none are left. The sample index, the slot phase, the sample strobe,
 the staged command fields, the register bus address and the LMS delta bus
-are copied this way, 479 copies in all. Their single nets had run from
+are copied this way, 479 copies in all (make synth at commit 20e436b). Their single nets had run from
 the control box to all four quadrants and were the most congested nets in
 routing. A copy has its original's inputs, so it holds the same value in
 every cycle, and ``make signoff-replicate`` checks this for every copy

@@ -57,6 +57,7 @@ is caught. The full-size runs are outside CI:
 | `make pnr`, `make bit` | place and route on the committed seed, no allow-fail option, then ecppack |
 | `make pnr-seeds`, `make bit-seeds` | place and route on four seeds side by side, then ecppack on each seed that met its clocks |
 | `make signoff-routed`, `make signoff-seeds` | hold report check, every DCC net routed, no unbounded DCC copy of the core clock, clock-gate enables on routed runs |
+| `make synth-units` | synthesis with every unit kept, resources per unit of the estimates |
 | `make model` | Murphi model of the credit and relock protocol (rumur) |
 | `make model-figures` | long model runs that write the suppression figures |
 | `make tb-long` | full-length top-level runs, trace capture of ten streams over one refresh period |
@@ -132,7 +133,7 @@ for comparison.
 | out-of-context timing, estimator with its control (66 MHz) | 87.07 MHz | runs/ooc/estimator_connected.md |
 | out-of-context timing, branch with T1' (66 MHz) | 78.9 MHz | runs/ooc/branch.md |
 | out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
-| device fit | 61,364 TRELLIS_COMB (73 %), 53,328 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 9 DCCA, 3 PLL, 4 CLKDIVF (61,334 and 10 DCCA with `CLOCK_ENABLE=0`, commit a444c59) | `make pack` in CI, commit c8b86e0 |
+| device fit | 61,433 TRELLIS_COMB (73 %), 53,756 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 9 DCCA, 3 PLL, 4 CLKDIVF, with the per-branch copies | `make pack`, commit 20e436b |
 | without the clock enable edit (`CLOCK_ENABLE=0`), every clock on the complete design, seed 2 and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
 | `make pnr` and `make bit` from a clean checkout, the flow's defaults (clock enable edit, seed 5) | routed in 13,371 s with every clock met (seed 5 figures below), configuration packed (2,168,797 bytes) and equal byte for byte to that of seed 5 in `make pnr-seeds` | runs/pnr/2026-12-22-clock-enable-default/record.md, commit a7a2cc2 with `CLOCK_ENABLE=1 PNR_SEED=5`, the defaults since c8b86e0 |
 | the same without the edit (`CLOCK_ENABLE=0`, seed 2) | seed 2 routed in 13,823 s with every Fmax above equal, configuration packed (2,168,797 bytes); `make pnr-seeds` reproduced seed 3 the same way | runs/pnr/2026-12-21-clean-checkout/record.md, commit 2819e85 |
@@ -171,11 +172,13 @@ yet built are all here.
    15,855 s with four runs and short CI runs beside it, within the
    18,000 s limit, and `make bit` took 4.3 hours from a clean checkout.
    No file under rtl/core changed for timing.
-2. **Size is over the plan.** The design packs to 61,334 TRELLIS_COMB
-   against the 48,900 LUTs of the unit estimates. Each branch takes about
-   9,700 against 6,600, and the estimator with its control about 5,000
-   against 2,500 (runs/ooc/estimator_connected.md). The design is neither
-   padded nor cut to meet the estimates.
+2. **Size is over the plan.** The design packs to 61,433 TRELLIS_COMB
+   against the 48,900 LUTs of the unit estimates (commit 20e436b). By
+   `make synth-units`, the delay lines and basis take 5,360 more than
+   their estimate, the FIR group 2,188, the estimator 2,183 and the link
+   ports 1,195, and the branch controls (1,790) have no estimate. The
+   specification's resource section gives every unit. The design is
+   neither padded nor cut to meet the estimates.
 3. **pim_core misses 66 MHz out of context** (60.35 MHz with the
    estimator, runs/ooc/core.md). The path runs from the stager's command
    queue to its pending table, both in block RAM, and the EBR output alone
