@@ -73,8 +73,9 @@ the content of its inputs changes.
 ## Status
 
 `.ci/run` passed on a clean clone of commit f77a846 in 32.3 minutes with
-an empty HOME (46 of 46 top-level tests); later commits change only this
-README. Older figures follow.
+an empty HOME (46 of 46 top-level tests). Later commits change the
+README and the specification (`make docs-check` passes on the last) and add
+`make synth-units`, which is outside `make test`. Older figures follow.
 
 Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
