@@ -21,6 +21,10 @@ PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router route
 # many seconds the run counts as failed.
 PNR_TIMEOUT := 18000
 
+# A seed that failed or timed out is not routed again on the same inputs,
+# so make bit after make pnr-seeds reports it instead of spending hours.
+PNR_RETRY ?= 0
+
 # The LMS clock's DCC lags the core clock by one DCC delay, which the hold
 # bound of the core-to-LMS paths does not cover. make synth always writes
 # the netlist in which scripts/clock_enable_edit.py has made that clock an
@@ -160,14 +164,18 @@ pnr-seed-%: synth
 	        --out $$dir/pnr_report.json --out $$dir/alavus_routed.json --tag "$$tag" --tag "$(PNR_FLAGS) --seed $*" \
 	        $(PNR_INPUTS); then \
 	    echo "pnr: seed $* inputs unchanged, keeping $$dir"; \
+	elif [ "$(PNR_RETRY)" != 1 ] && [ -f $$dir/status ] && $(STAGE) check $$dir/tried.hash \
+	        --tag "$$tag" --tag "$(PNR_FLAGS) --seed $*" $(PNR_INPUTS); then \
+	    echo "pnr: seed $* ended with exit $$(cat $$dir/status) on these inputs, not routed again (PNR_RETRY=1 routes it)"; \
 	else \
-	    rm -f $$dir/pnr.hash $$dir/status $$dir/alavus.config $$dir/pnr_report.json $$dir/alavus_routed.json; \
+	    rm -f $$dir/pnr.hash $$dir/tried.hash $$dir/status $$dir/alavus.config $$dir/pnr_report.json $$dir/alavus_routed.json; \
 	    echo "nextpnr-ecp5 $(PNR_FLAGS) --seed $*, log in $$dir/pnr.log"; \
 	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(FLOW)/alavus.json --lpf $(LPF) \
 	        --report $$dir/pnr_report.json --detailed-timing-report --write $$dir/alavus_routed.json \
 	        --textcfg $$dir/alavus.config --log $$dir/pnr.log -q; \
 	    status=$$?; echo $$status > $$dir/status; \
 	    [ $$status -ne 124 ] || echo "pnr: seed $* stopped after $(PNR_TIMEOUT) s"; \
+	    $(STAGE) write $$dir/tried.hash --tag "$$tag" --tag "$(PNR_FLAGS) --seed $*" $(PNR_INPUTS); \
 	    [ $$status -eq 0 ] && $(STAGE) write $$dir/pnr.hash --tag "$$tag" --tag "$(PNR_FLAGS) --seed $*" $(PNR_INPUTS); \
 	fi; \
 	{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"; \

@@ -33,6 +33,10 @@ run_lane() {
 }
 
 rm -f "$OUT"/*.result "$SUMMARY"
+
+# the model needs rumur beside CI's tools
+bash .ci/install release > "$OUT/install.log" 2>&1 \
+    || { echo "release: tool install failed, log $OUT/install.log"; exit 1; }
 echo "release: commit $(git rev-parse --short HEAD 2>/dev/null || echo none), started $(date -u +%FT%TZ)"
 begin=$(date +%s)
 run_target test

@@ -54,7 +54,7 @@ is caught. The full-size runs are outside CI:
 
 | target | what it does |
 |---|---|
-| `make pnr`, `make bit` | place and route on the committed seed, no allow-fail option, then ecppack |
+| `make pnr`, `make bit` | place and route on the committed seed, no allow-fail option, then ecppack; a seed that failed or timed out on the same inputs is reported, not routed again (`PNR_RETRY=1` routes it) |
 | `make pnr-seeds`, `make bit-seeds` | place and route on four seeds side by side, then ecppack on each seed that met its clocks |
 | `make signoff-routed`, `make signoff-seeds` | hold report check, every DCC net routed, no unbounded DCC copy of the core clock, clock-gate enables on routed runs |
 | `make synth-units` | synthesis with every unit kept, resources per unit of the estimates |
