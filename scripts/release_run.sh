@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # release_run.sh : make release. Runs make test first (it builds the
-# netlist that the routing lane uses), then two lanes side by side: the
-# routing lane (four seeds, the committed seed's bitstream, every seed's
-# sign-off) and the simulation lane (full-length runs, coverage, four-state
-# run, netlist smoke test, protocol model, model figures). Each target runs
-# on, whatever an earlier one did; its log, exit status and wall time go to
+# netlist that the routing lane uses), then the routing lane (four seeds,
+# the committed seed's bitstream, every seed's sign-off) beside three
+# simulation lanes (full-length runs, coverage, four-state run, netlist
+# smoke test, protocol model, model figures). Each target runs on, whatever
+# an earlier one did; its log, exit status and wall time go to
 # $BUILD/release/targets, and the summary to $BUILD/release/summary.txt.
 # Exit status 1 when any target failed.
 set -u
@@ -14,8 +14,14 @@ OUT=$BUILD/release/targets
 mkdir -p "$OUT"
 SUMMARY=$BUILD/release/summary.txt
 
+# The simulation targets are split into three lanes of about an hour each
+# (model figures 70 min, netlist smoke 51 min, the rest together about
+# 50 min in the release run of 46db904), so they end before the routing.
 ROUTE_LANE="pnr-seeds bit bit-seeds signoff-seeds signoff-lms-slice"
-SIM_LANE="tb-long tb-gaps coverage icarus-4state netlist-smoke model model-figures"
+SIM_LANE_A="model-figures"
+SIM_LANE_B="netlist-smoke icarus-4state model"
+SIM_LANE_C="tb-long coverage tb-gaps"
+SIM_LANE="$SIM_LANE_A $SIM_LANE_B $SIM_LANE_C"
 
 run_target() {
     local target=$1 start end status
@@ -41,8 +47,10 @@ echo "release: commit $(git rev-parse --short HEAD 2>/dev/null || echo none), st
 begin=$(date +%s)
 run_target test
 run_lane $ROUTE_LANE & route=$!
-run_lane $SIM_LANE
-wait $route
+run_lane $SIM_LANE_A & lane_a=$!
+run_lane $SIM_LANE_B & lane_b=$!
+run_lane $SIM_LANE_C
+wait $route $lane_a $lane_b
 
 failed=0
 {
