@@ -7,28 +7,34 @@ BUILD     ?= build
 PYTHON    ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-rtl test-netlist release clean
+.PHONY: all test test-all test-rtl test-netlist release clean
 
 all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-# CI entry point. The netlist checks (synthesis, its edits and their
-# proofs, pack, planted faults) share no file with the RTL checks, so they
-# run beside them; their output follows in one piece, and test fails if
-# either chain fails.
+# CI entry point. Both chains run as one make with -k, so every check runs
+# and every failure is listed, and -O keeps each check's output in one
+# piece. The top-level model, its cases and the synthesis are started
+# first because the top-level tests and the netlist chain behind the
+# synthesis are the longest paths; the tests then take make's job slots
+# as the unit checks free them (TB_PARALLEL empty).
+TEST_JOBS    ?= $(shell nproc 2>/dev/null || echo 4)
+TEST_FIRST   = tb-build tb-cases synth
 TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb
 TEST_NETLIST = synth signoff-test pack pack-planted mutants
 
 test:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory test-netlist > $(BUILD)/test_netlist.log 2>&1 & netlist=$$!; \
-	$(MAKE) --no-print-directory test-rtl; rtl=$$?; \
-	wait $$netlist; net=$$?; \
-	echo "==== netlist checks (log $(BUILD)/test_netlist.log)"; cat $(BUILD)/test_netlist.log; \
-	echo "test: RTL checks exit $$rtl, netlist checks exit $$net"; \
-	[ $$rtl -eq 0 ] && [ $$net -eq 0 ]
+	@set -o pipefail; \
+	$(MAKE) --no-print-directory -k -O -j $(TEST_JOBS) TB_PARALLEL= test-all 2>&1 | tee $(BUILD)/test.log; \
+	status=$$?; \
+	failed=$$(sed -n 's/^make\[[0-9]*\]: \*\*\* \[[^]]*: \([^]]*\)\] Error [0-9]*$$/\1/p' $(BUILD)/test.log | sort -u | tr '\n' ' '); \
+	if [ $$status -eq 0 ]; then echo "test: every check passed"; \
+	else echo "test: FAILED (make exit $$status): $${failed:-see $(BUILD)/test.log}"; fi; \
+	exit $$status
 
+test-all: $(TEST_FIRST) $(TEST_RTL) $(TEST_NETLIST)
 test-rtl: $(TEST_RTL)
 test-netlist: $(TEST_NETLIST)
 

@@ -219,14 +219,24 @@ TB_CI_TESTS += $(TB_CEX)
 # ============================================================================
 # Entry points
 # ============================================================================
-# Each target list runs in parallel, the long runs first so that the short
-# ones fill the slots at the end; the summary fails if any test failed or
-# left no result.
-TB_CI_SLOW  = $(filter r8 reset_sweep est est_relock est-% $(TB_CEX),$(TB_CI_TESTS))
-TB_CI_ORDER = $(TB_CI_SLOW) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
+# Each target list runs in parallel, the longest first so that the short
+# ones fill the slots at the end: the estimates by their sample count, then
+# the counterexamples (each 125 to 190 s, the others below 105 s, in the
+# run of runs/ci). The summary fails if any test failed or left no result.
+# Every case is made before the tests start, because make starts a test
+# whose case is still being written only after the tests behind it.
+# make test empties TB_PARALLEL, so that the tests share its job slots.
+TB_PARALLEL ?= -j $(TB_JOBS)
+TB_CI_CASES := short long est est_base est_silent est_ends est_path
+TB_CI_SLOW  := est-nopeak est-path est_relock est-collide est-c1 est est-r9-low est-r9-high $(TB_CEX) \
+               trace_events reset_core reset_sweep r8
+TB_CI_ORDER  = $(filter $(TB_CI_TESTS),$(TB_CI_SLOW)) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 
-tb: tb-build $(TB_CONFIG_SHORT) $(TB_CONFIG_LONG)
-	-$(MAKE) --no-print-directory -k -j $(TB_JOBS) $(addprefix tb-,$(TB_CI_ORDER))
+.PHONY: tb-cases
+tb-cases: $(foreach case,$(TB_CI_CASES),$(TB_BUILD)/cases/$(case)/config.script)
+
+tb: tb-build tb-cases
+	-$(MAKE) --no-print-directory -k $(TB_PARALLEL) $(addprefix tb-,$(TB_CI_ORDER))
 	@tb/summary.sh $(TB_BUILD)/run $(TB_CI_TESTS)
 
 tb-cex: tb-build $(TB_CONFIG_LONG)
