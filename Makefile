@@ -15,12 +15,12 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI entry point. Both chains run as one make with -k, so every check runs
 # and every failure is listed, and -O keeps each check's output in one
-# piece. The top-level model, its cases and the synthesis are started
-# first because the top-level tests and the netlist chain behind the
-# synthesis are the longest paths; the tests then take make's job slots
-# as the unit checks free them (TB_PARALLEL empty).
+# piece. The longest paths are started first: the top-level model and its
+# cases, then the synthesis with the planted faults and the clock enable
+# proofs behind it. The top-level tests take make's job slots as the other
+# checks free them (TB_PARALLEL empty).
 TEST_JOBS    ?= $(shell nproc 2>/dev/null || echo 4)
-TEST_FIRST   = tb-build tb-cases synth
+TEST_FIRST   = tb-build tb-cases synth mutants signoff-clock-enable-planted
 TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb
 TEST_NETLIST = synth signoff-test pack pack-planted mutants
 
