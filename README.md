@@ -50,7 +50,9 @@ the logic,
 packs the design for the device with `nextpnr-ecp5 --pack-only` and checks
 the constraints as nextpnr read them, and shows on planted designs that
 nextpnr's hold analysis runs and that a DCC skipped by its global router
-is caught. The full-size runs are outside CI:
+is caught. Every check runs in one make with `-k`, on `TEST_JOBS` job
+slots (every core by default), so a failure stops no other check, and the
+last line names the failed targets. The full-size runs are outside CI:
 
 | target | what it does |
 |---|---|
@@ -72,10 +74,13 @@ the content of its inputs changes.
 
 ## Status
 
-`.ci/run` passed on a clean clone of commit f77a846 in 32.3 minutes with
-an empty HOME (46 of 46 top-level tests). Later commits change the
-README and the specification (`make docs-check` passes on the last) and add
-`make synth-units`, which is outside `make test`. Older figures follow.
+`.ci/run` passed on a clean clone of commit 8997ee3 in 10.1 minutes with
+an empty HOME (46 of 46 top-level tests), beside four place-and-route runs
+of another job. The test rules of f77a846 took 13.4 minutes in the same
+way (runs/ci/2026-12-22-ci-time.md). On a clean clone of f77a846 `.ci/run`
+had passed in 32.3 minutes under a load that was not recorded. Later
+commits change only the README and the run record (`make docs-check`
+passes on the last). Older figures follow.
 
 Every figure below names the run or commit that made it. The test
 results are from `.ci/run` on a clean clone of commit fae09ef (21.7
@@ -298,15 +303,16 @@ yet built are all here.
     bridge never runs a RESET_CTRL write during a block read, so the sdram
     reset comes from a 2 us stop of the board reference, which also resets
     the core and OUT domains.
-18. **CI takes 22.1 minutes** on a machine of its own (commit 75e5051;
-    21.7 at fae09ef), above the 20-minute aim. The test list grew to 44
-    top-level tests, eight of them estimator tests of about 19,000 samples
-    each, because an estimate result lands 16,384 samples after its grant.
-    Since commit 6928cb1 the netlist checks (synthesis of about 7 minutes,
-    the edit proofs, pack and the planted faults) run beside the RTL
-    checks. In that run they ended 17.0 minutes after the start and the
-    RTL checks at 22.1, so the RTL chain with the top-level tests sets the
-    time.
+18. **CI time on an idle machine is not measured since the test
+    rules changed.** On a machine of its own `.ci/run` took 22.1 minutes at
+    commit 75e5051 (44 top-level tests) and 21.7 at fae09ef, with the old
+    rules, which ran the unit checks one after another. Since commit
+    451ad75, `make test` runs every check in one make with `-j` and
+    `-k`. Beside four place-and-route runs it took 10.1 minutes, against
+    13.4 for the old rules (runs/ci/2026-12-22-ci-time.md). The figure of
+    about 7 minutes on an idle machine is derived from the per-target
+    times of that record, where the synthesis (206 s alone) followed by
+    the planted faults (210 s) is the longest path. It was not measured.
 19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
     sixteen global networks to the DCCs in its own order and skips, with no
     message, a DCC whose net has fabric loads once networks 0 to 7 are
@@ -325,11 +331,14 @@ yet built are all here.
 21. **`make release` has not run to its end.** The run of 46db904 was
     stopped with its routing lane unfinished; the bitstream, the routed
     sign-off with crossing bounds and the Murphi model were not run in it.
-22. **CI time.** `.ci/run` on a clean clone of commit f77a846 passed in
-    32.3 minutes (46 of 46 top-level tests, empty HOME; another job was
-    ending on the machine as it started). On commit 2abc7aa est-nopeak hit
-    the 420 s wall-clock guard of a single test while est_relock, est-path
-    and cex_old_epoch_data took 409 to 411 s, so the guard was raised to
-    900 s. A change that runs each chain of `make test` in parallel
-    with the longest tests first was written but not measured from a
-    clean clone, and is not merged; item 18 stands.
+22. **CI time depends on the load of the machine.** `.ci/run` on a clean
+    clone of commit f77a846 passed in 32.3 minutes while another job was
+    ending on the machine, and the last official run took 28.5 minutes.
+    Neither load was recorded. On commit 2abc7aa est-nopeak hit the 420 s
+    wall-clock guard of a single test while est_relock, est-path and
+    cex_old_epoch_data took 409 to 411 s, so the guard was raised to
+    900 s. In the runs of runs/ci/2026-12-22-ci-time.md (four
+    place-and-route runs beside them) the longest top-level test took 191 s
+    at 7c93ce3 and 263 s at 8997ee3. `make test` uses about 88 CPU minutes,
+    so it needs more than 4.4 free cores on average to meet the 20-minute
+    aim, and other jobs on the machine slow it down accordingly.
