@@ -425,7 +425,7 @@ The cases of the command queue, the stager and the log are listed below.
 | of the previous one on a       |                                                                |                        |
 | branch                         |                                                                |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| CMD_ISSUE while the queue      | Status 1 and the command is not queued. The host reads         | core-tb                |
+| CMD_ISSUE while the queue      | Status 1 and the command is not queued. The host reads         | tb-late, core-tb       |
 | holds 16 commands              | CMD_STATUS and issues it again.                                |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Command applied while the log  | Not logged. CMD_STATUS bit 17 is set and the 32 entries held   | core-tb                |

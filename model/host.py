@@ -33,6 +33,9 @@ COMMAND_NAMES = {
     LMS_CTRL:    "LMS_CTRL",
 }
 
+# entries of the stager's command queue; CMD_ISSUE is refused beyond them
+QUEUE_DEPTH = 16
+
 # global commands ignore the branch and plan fields and reach every branch
 GLOBAL_COMMANDS = (LMS_MU, LMS_C, LMS_CTRL)
 
@@ -251,6 +254,23 @@ def parse_script(text):
         if line is not None:
             lines.append(line)
     return lines
+
+
+def queue_overruns(lines):
+    """Script lines whose command could find the queue full.
+
+    A command counts as queued from its C line until an A line waits for it
+    or for one issued after it, because the queue pops in issue order.
+    """
+    queued, overruns = [], []
+    for line in lines:
+        if line.op == "C":
+            if len(queued) >= QUEUE_DEPTH:
+                overruns.append(line)
+            queued.append(line.seq)
+        elif line.op == "A" and line.seq in queued:
+            del queued[:queued.index(line.seq) + 1]
+    return overruns
 
 
 def format_command_line(index, kind, branch, plan, data0, data1, seq):

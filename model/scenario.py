@@ -435,6 +435,7 @@ class HostProgram:
     def __init__(self):
         self.lines = []
         self.seq = 0
+        self.queued = []
 
     def comment(self, text):
         self.lines.append("# " + text)
@@ -453,12 +454,21 @@ class HostProgram:
         if seq is None:
             self.seq = (self.seq + 1) & 0xFF
             seq = self.seq
+
+        # A full queue refuses the issue, so the host first waits for the
+        # oldest command it has not yet seen applied.
+        if len(self.queued) >= host.QUEUE_DEPTH:
+            self.wait_applied(self.queued[0])
+        self.queued.append(seq)
+
         where = ("+%d" % index) if relative else ("%d" % index)
         self.lines.append("C %s %d %d %d %x %x %d" % (where, kind, branch, plan, data0, data1, seq))
         return seq
 
     def wait_applied(self, seq):
         self.lines.append("A %d" % seq)
+        if seq in self.queued:
+            del self.queued[:self.queued.index(seq) + 1]
 
     def wait_index(self, index):
         self.lines.append("T %d" % index)
@@ -531,18 +541,20 @@ def ci_short(samples=6144):
         program.command(start + 8, host.BYPASS, b, data0=0)
         last = program.command(start + 8, host.LMS_EN, b, data0=1)
 
+    # The queue is served in issue order and its head waits for its index,
+    # so these commands are issued in index order.
     later = start + (samples - start) // 3
-    program.comment("plan switch and return on branch 0, new offsets on branch 1")
-    program.command(later, host.PLAN_SELECT, 0, 1)
-    program.command(later + 1008, host.PLAN_SELECT, 0, 0)
-    program.command(later + 300, host.PHASE, 1, data0=(offsets[1][0] + 0x2000) % fixed.PHASE_MOD,
-                    data1=offsets[1][1])
     program.comment("bypass pulse on branch 2, relative to the current index")
     program.command(400, host.BYPASS, 2, data0=1, relative=True)
     program.command(520, host.BYPASS, 2, data0=0, relative=True)
-    program.comment("branch 3: one sample more delay, then a new shadow set")
-    last = program.command(later + 200, host.DELAY, 3, data0=delays[3] + 1)
-    program.wait_applied(last)
+    program.comment("plan switch and return on branch 0, new offsets on branch 1, and on")
+    program.comment("branch 3 one sample more delay, then a new shadow set")
+    program.command(later, host.PLAN_SELECT, 0, 1)
+    delay_step = program.command(later + 200, host.DELAY, 3, data0=delays[3] + 1)
+    program.command(later + 300, host.PHASE, 1, data0=(offsets[1][0] + 0x2000) % fixed.PHASE_MOD,
+                    data1=offsets[1][1])
+    program.command(later + 1008, host.PLAN_SELECT, 0, 0)
+    program.wait_applied(delay_step)
     program.coefficients(lambda t, k, imag: host.shadow_address(3, t, k, imag),
                          np.asarray(scenario.notes["A3"]) // 2)
     last = program.command(later + 1500, host.COMMIT, 3)

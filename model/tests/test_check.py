@@ -55,6 +55,19 @@ def test_case_files(case):
     assert any(line.op == "E" for line in lines)
 
 
+def test_case_script_keeps_within_the_queue(case):
+    with open(case[1]) as handle:
+        text = handle.read()
+    lines = host.parse_script(text)
+    assert host.queue_overruns(lines) == []
+    # the same commands without their waits would overrun the queue
+    commands = [line for line in lines if line.op == "C"]
+    assert len(commands) > host.QUEUE_DEPTH
+    bare = host.parse_script("\n".join(line.text for line in commands))
+    overruns = host.queue_overruns(bare)
+    assert overruns and overruns[0].text == commands[host.QUEUE_DEPTH].text
+
+
 def test_check_passes_on_matching_run(case):
     result = run_check(*case)
     assert result.returncode == 0, result.stdout

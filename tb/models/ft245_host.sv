@@ -573,8 +573,8 @@ module ft245_host
 
   task automatic run_line(input string line, input words_t f);
     logic [31:0] addr, data, value, mask, index, issue;
-    int          status, seq, kind, branch, plan, retries;
-    string       op;
+    int          status, seq, kind, branch, plan, queue_status;
+    string       op, queue_text;
 
     op = f[0];
     if (op != "W" && op != "E") finish_writes();
@@ -624,32 +624,23 @@ module ft245_host
         issued[seq].branch     = branch;
         issued[seq].index_sent = core_index;
         reg_write(REG_CMD_ISSUE, issue, status);
-        retries = 0;
-
-        // a full queue refuses the issue; the host waits for room and retries
-        while (status == 1 && retries < 400) begin
-          reg_read(REG_CMD_STATUS, value, status);
-          if (status != 0 || value[4:0] < 5'd16) begin
-            status = 1;
-            break;
-          end
-          drain_log();
-          repeat (60) @(posedge clk_q);
-          retries++;
-          issued[seq].index_sent = core_index;
-          reg_write(REG_CMD_ISSUE, issue, status);
-        end
         issued[seq].index_acked = core_index;
         if (status == 0) begin
           issued[seq].pending = 1'b1;
           pending_count++;
+          note(line, $sformatf(" -> index %0d status 0", index));
+        end else begin
+          // A script keeps its commands within the queue, so a refusal fails
+          // the test. The entries are read after the refusal, so a pop in
+          // between can show fewer than 16.
+          reg_read(REG_CMD_STATUS, value, queue_status);
+          queue_text = (queue_status == 0) ? $sformatf("%0d", value[4:0]) : "unread";
+          note(line, $sformatf(" -> index %0d status %0d, queue entries %s", index, status, queue_text));
         end
-        note(line, (retries > 0) ? $sformatf(" -> index %0d status %0d after %0d retries (queue full)",
-                                             index, status, retries)
-                                 : $sformatf(" -> index %0d status %0d", index, status));
         executed($sformatf("C %0d %0d %0d %0d %s %s %0d", index, kind, branch, plan, f[5], f[6],
                            seq));
-        if (status != 0) script_fail(line, $sformatf("CMD_ISSUE status %0d", status));
+        if (status != 0)
+          script_fail(line, $sformatf("CMD_ISSUE status %0d, queue entries %s", status, queue_text));
         return;
       end
       "A": begin
