@@ -102,8 +102,9 @@ replaced machine. Its simulation lane passed tb-gaps, coverage (97.0 %,
 3,989 of 4,113 lines, 45 tests), icarus-4state, the model figures and the
 extended netlist smoke test (estimate, trace readback over USB and an lms
 reset in mid-traffic, 0 mismatching words), and tb-long failed on
-scenario_long. The routed figures below are from the earlier netlist of
-commit a7a2cc2.
+scenario_long. That scenario now keeps within the command queue and
+passes (runs/release/scenario_long.md). The routed figures below are from
+the earlier netlist of commit a7a2cc2.
 
 ### Built
 
@@ -316,16 +317,10 @@ yet built are all here.
     run if any DCC would still be skipped, and the routed check fails on
     any unrouted DCC net. A later nextpnr that changes its order is caught
     by these checks, not handled.
-20. **scenario_long fails in `make tb-long`.** The long scenario's script
-    issues 24 commands for indices 4,096 to 4,104 at once, and the
-    seventeenth gets CMD_ISSUE status 1 from the 16-entry command queue.
-    It fails the same way on commit 8aa058c. The cause is read from the
-    script and the RTL, and no fix was run
-    (runs/release/2026-12-22-release-run.md).
-21. **`make release` has not run to its end.** The run of 46db904 was
+20. **`make release` has not run to its end.** The run of 46db904 was
     stopped with its routing lane unfinished; the bitstream, the routed
     sign-off with crossing bounds and the Murphi model were not run in it.
-22. **CI time.** `.ci/run` on a clean clone of commit f77a846 passed in
+21. **CI time.** `.ci/run` on a clean clone of commit f77a846 passed in
     32.3 minutes (46 of 46 top-level tests, empty HOME; another job was
     ending on the machine as it started). On commit 2abc7aa est-nopeak hit
     the 420 s wall-clock guard of a single test while est_relock, est-path
