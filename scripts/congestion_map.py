@@ -18,10 +18,11 @@ SCALE = 4
 # general routing segments; globals, slice pins and muxes are left out
 SEGMENT = re.compile(r"^([HV]0[0126])[NSEW]?\d+$")
 
-# the floorplan's boxes, as in floorplan.py
+# the floorplan's boxes, as in floorplan.py, and the earlier control box
 REGIONS = {
-    "control":  (46, 32, 79, 61),
-    "shared":   (38, 26, 88, 68),
+    "control":  (42, 28, 83, 65),
+    "shared":   (32, 20, 94, 74),
+    "centre":   (46, 32, 79, 61),
     "trace":    (30, 1, 95, 12),
     "branch0":  (1, 1, 62, 47),
     "branch1":  (1, 48, 62, 94),

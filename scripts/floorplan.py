@@ -18,7 +18,11 @@
 import os
 
 # columns x0..x1, rows y0..y1 (126 by 95 tiles)
-CONTROL_BOX = (46, 32, 79, 61)
+# The boxes are held at about 1.6 times the area their cells fill at the
+# placer's density, because the centre carries the traffic between the
+# branches and the shared units and routed at 90 % wire use when the boxes
+# were tight.
+CONTROL_BOX = (42, 28, 83, 65)
 
 CONTROL_CELLS = (
     "core.g_branch[0].u_branch.u_ctrl.",
@@ -37,7 +41,7 @@ CONTROL_CELLS = (
 CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
 
 # shared units around the control box, their DSP and EBR sites in the middle
-SHARED_BOX  = (38, 26, 88, 68)
+SHARED_BOX  = (32, 20, 94, 74)
 SHARED_HARD = (40, 34, 86, 46)
 
 SHARED_CELLS = (
