@@ -1878,10 +1878,10 @@ placement, in tile columns and rows of the 126 by 95 tile grid.
 =======================================  ===========  ========  ============================================
 Cells                                    Columns      Rows      Reason
 =======================================  ===========  ========  ============================================
-Branch controls, stager, register file,  46 to 79     32 to 61  command compare and bypass rule feed the
+Branch controls, stager, register file,  42 to 83     28 to 65  command compare and bypass rule feed the
 LMS scheduler, sample counters                                  LMS scheduler in the tick cycle, and the
                                                                 sample index reaches every command compare
-LMS engine and estimator logic           38 to 88     26 to 68  read all four branches
+LMS engine and estimator logic           32 to 94     20 to 74  read all four branches
 LMS, estimator and stager multipliers    40 to 86     34 to 46  DSP row 34 and EBR row 46 at the centre
 and RAMs
 Branch 0 datapath                        1 to 62      1 to 47   beside TXA, bank 7
@@ -1913,6 +1913,13 @@ the group's reset route from there to its bank (5.7 ns in seed 4 of
 ``runs/pnr/2026-12-22-clock-enable-default``) set the RX group's Fmax. The boxes are at the point that minimizes the longest
 distance to the group's reset loads in three routed seeds, so no reset
 route spans more than about 50 tiles.
+
+The control and shared boxes hold about 1.6 times the area that their
+cells fill at the placer's 70 % target density. The die centre carries
+the traffic between the branches and the shared units, and with boxes
+filled to that density (34 by 30 and 51 by 43 tiles) the control box
+routed at 90 % wire use and the router needed over 13,000 s. With the
+present boxes seed 5 routed in 2,302 s (``runs/pnr/2026-12-22-wide-boxes``).
 
 Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
 drives at least four loads in each of two or more branch datapaths, once

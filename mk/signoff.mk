@@ -200,6 +200,8 @@ signoff-routed: signoff-hold-planted signoff-crossings-planted
 	       --lpf $(LPF) --run scripts/clock_probe.py --log $(ROUTED_BUILD)/probe.log -q; then \
 	    $(PYTHON) scripts/clock_bounds.py $(ROUTED)/pnr_report.json $(ROUTED_BUILD)/probe.json \
 	        --core $(CORE_CLOCK) --derived "$(DERIVED_CLOCKS)" --out $(ROUTED_BUILD)/bounds.txt || status=1; \
+	    $(PYTHON) scripts/global_networks.py $(ROUTED)/alavus_routed.json --probe $(ROUTED_BUILD)/probe.json \
+	        > $(ROUTED_BUILD)/globals.txt || { cat $(ROUTED_BUILD)/globals.txt; status=1; }; \
 	else echo "signoff-routed: clock probe failed on $(ROUTED)/alavus_routed.json"; status=1; fi; \
 	rm -f $(ROUTED_BUILD)/crossings.txt $(ROUTED_BUILD)/graph.json; \
 	if CROSSING_PROBE_OUT=$(ROUTED_BUILD)/graph.json nextpnr-ecp5 $(PNR_FLAGS) --json $(ROUTED)/alavus_routed.json \
