@@ -1107,9 +1107,20 @@ device. The global network of each DCC is given at routing, by
 ``scripts/global_order.py`` (section `Clock Gates and the Divided
 Clock`_).
 
-**Routed global networks of this netlist (sha1 ccbc8f1c7510, committed
-seed 5): not yet recorded. The routed run of this netlist gives the
-network of each DCC here.**
+The routed networks below are those of the netlist of commit 18a26de
+(sha1 ccbc8f1c7510), read from the routed spines by
+``scripts/global_networks.py`` in the release run of that commit. All
+four seeds gave the same networks.
+
+===============  =====  =======  ===============  =====  =======
+Net              DCC    Network  Net              DCC    Network
+===============  =====  =======  ===============  =====  =======
+usb              TDCC9  0        out sclk         RDCC1  5
+sdram shifted    TDCC1  1        txa sclk         LDCC4  6
+core             TDCC3  2        rx sclk          LDCC1  7
+core reset       TDCC0  3        txb sclk         RDCC4  8
+sdram            TDCC2  4
+===============  =====  =======  ===============  =====  =======
 
 In the silicon RTL the lms clock is a gated copy of the core clock whose
 enable alternates, so its rising edges coincide with every second core
@@ -1272,8 +1283,36 @@ wherever nextpnr lists an endpoint once, and fails if nextpnr's is later.
 make signoff-routed and make signoff-seeds run it after make
 signoff-crossings-planted, whose two-clock design must pass clean and fail
 both with a flop taken straight across and with a Gray bit placed across
-the die from its synchronizer. The routed figures are recorded in the run
-records.
+the die from its synchronizer.
+
+The routed figures of the release run of commit 18a26de are given below
+for each row of the crossing table, as the check with the smallest slack
+over the four seeds (make signoff-seeds). Rows of reset assertion give the
+longest listed delay instead. Every row of every seed is met.
+
+====  ==============================  ======  ==========  ==========  ==========  ====
+Row   From, to                        Check   Worst (ns)  Bound (ns)  Slack (ns)  Seed
+====  ==============================  ======  ==========  ==========  ==========  ====
+1     link sclks, core                Gray    1.439       7.032       5.593       4
+2     link status, core               level   1.418       20.145      18.727      5
+3     clock activity, core            level   1.226       20.145      18.919      4
+4     core fields, out sclk           held    1.926       7.032       5.106       5
+5     core, out sclk                  Gray    1.432       7.032       5.600       1
+6     usb, core                       level   2.049       20.145      18.096      3
+7     core, usb                       level   1.136       16.466      15.330      3
+8     resets, usb                     level   2.154       16.466      14.312      5
+9     core, sdram                     Gray    1.586       7.938       6.352       4
+10    core arm and end, sdram         level   1.597       7.938       6.341       1
+11    sdram echoes, core              level   1.242       20.145      18.903      5
+12    usb block request, sdram        level   1.256       7.938       6.682       3
+13    sdram block answer, usb         level   1.273       16.466      15.193      1
+14    sdram, usb                      Gray    1.561       7.938       6.377       1
+15    trace crossing resets           reset   3.335       none        listed      1
+16    core run and epoch, link sclks  level   1.825       7.032       5.207       5
+17    lms request                     level   1.414       20.145      18.731      3
+17    domain resets                   reset   9.289       none        listed      4
+18    PHY start, link clocks          reset   4.652       none        listed      3
+====  ==============================  ======  ==========  ==========  ==========  ====
 
 Resets
 ------

@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures path` |
 | seeds | 202..233 (branch 2 PIM source), others as the CI case |
-| commit | b857922 |
+| commit | 18a26de |
 
 The case is est_path (model/est_cases.py) with the commands of tests/cases/tb_est_path.script, run in the model alone. Branch 2 carries plan im3im5, starts in the frame of an estimate on its first path with coefficients fitted up to the change, and its LMS runs at LMS_MU 0x4000. Its passive path becomes 1 3/8 samples longer at sample 2800. The host asks for an estimate at 3,328 (forced bypass up to the result index R), and its result moves the delay and both offsets with A held. Each figure is the PIM power over the residual PIM power in the channel (+-9 MHz) over the span named: before the change 1792 to 2799, changed 2816 to the grant, after the result R + 1 to R + 2048.
 

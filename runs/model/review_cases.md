@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures review` |
 | seeds | 31, 32, 33 |
-| commit | 4a20eba |
+| commit | 18a26de |
 
 ## 1 Plan with T2 only
 
