@@ -1958,7 +1958,11 @@ cells fill at the placer's 70 % target density. The die centre carries
 the traffic between the branches and the shared units, and with boxes
 filled to that density (34 by 30 and 51 by 43 tiles) the control box
 routed at 90 % wire use and the router needed over 13,000 s. With the
-present boxes seed 5 routed in 2,302 s (``runs/pnr/2026-12-22-wide-boxes``).
+present boxes seed 5 routed in 2,302 s (``runs/pnr/2026-12-22-wide-boxes``),
+and the four seeds of the release run of commit 18a26de in 1,240 to
+1,690 s of routing each. The placement of the committed seed is
+``runs/pnr/2026-12-22-wide-boxes/placement_s5.png``, equal to seed 5 of
+that release run.
 
 Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
 drives at least four loads in each of two or more branch datapaths, once
