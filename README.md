@@ -67,49 +67,62 @@ last line names the failed targets. The full-size runs are outside CI:
 | `make coverage` | RTL line coverage of the CI test list |
 | `make icarus-4state` | four-state Icarus run, no unknown control output after reset |
 | `make netlist-smoke` | top-level smoke test on the netlist that make pnr places |
-| `make release` | every full-size run from a clean checkout: `make test`, then the routing lane and the simulation lane side by side, each target's exit status and wall time in build/release/summary.txt |
+| `make release` | every full-size run from a clean checkout: the tool install of `.ci/install release`, `make test`, then the routing lane beside three simulation lanes, each target's exit status and wall time in build/release/summary.txt |
 
 `build/` holds every product and is not committed. Each stage reruns when
 the content of its inputs changes.
 
 ## Status
 
+### Release 1.0
+
+Release 1.0 is commit 18a26de. `make release` ran to its end once from a
+fresh clone of that commit, with an empty build folder and an empty HOME,
+in 67.6 minutes on a machine with no other job
+(runs/release/2026-12-22-release-18a26de.md). Every target passed except
+signoff-lms-slice, the known miss of the silicon clock structure (known
+issue 4). The release's figures are these.
+
+| item | figure |
+|---|---|
+| `make test` (the CI command) | every check passed in 438 s, 46 of 46 top-level tests, 16 of 16 mutants caught |
+| place and route, four seeds side by side | 2,218 s; every clock met on seeds 5, 1, 3 and 4, hold included, no allow-fail option; routing 1,240 to 1,690 s a seed |
+| core clock (49.15 MHz) | 54.46 (committed seed 5), 50.84, 51.72 and 49.89 MHz |
+| receive groups and OUT (138.27 MHz) | 170.07 to 218.15 MHz on every seed |
+| asynchronous crossings | every routed path maps to a row of the specification's crossing table and meets its bound on every seed; smallest slack 5.106 ns |
+| bitstream | seed 5 packed by `make bit` from the routed result of `make pnr-seeds`, all four by `make bit-seeds` (2,168,797 bytes each) |
+| full-length runs | scenario_long, r3_long and trace_long (ten streams at 1.97 Gb/s over 401,008 samples) with 0 mismatching words |
+| netlist smoke test on the placed netlist | smoke and smoke-units (estimate, trace readback over USB, lms reset in mid-traffic) with 0 mismatching words and 9 register reads checked |
+| RTL line coverage | 97.1 % (3,993 of 4,113 lines, 46 tests) |
+| four-state run | 4,096 core cycles without an unknown control output |
+| protocol model | no error in 23,163,654 states |
+| model figures | every record written again with its figures unchanged |
+| tb-gaps | 6 of 6 directed tests |
+
+Commits after 18a26de add the run records, the routed figures in the
+specification, and a listing of the global network of every DCC net in
+`make signoff-routed` (scripts/global_networks.py, run by hand on the
+release's routed seeds). `.ci/run` on a clean clone of the last commit is
+given in the next paragraph.
+
+### Earlier figures
+
 `.ci/run` passed on a clean clone of commit 8997ee3 in 10.1 minutes with
 an empty HOME (46 of 46 top-level tests), beside four place-and-route runs
 of another job. The test rules of f77a846 took 13.4 minutes in the same
 way (runs/ci/2026-12-22-ci-time.md). On a clean clone of f77a846 `.ci/run`
-had passed in 32.3 minutes under a load that was not recorded. Later
-commits change only the README and the run record (`make docs-check`
-passes on the last). Older figures follow.
+had passed in 32.3 minutes under a load that was not recorded.
 
-Every figure below names the run or commit that made it. The test
-results are from `.ci/run` on a clean clone of commit fae09ef (21.7
-minutes, empty HOME, no other job on the machine) unless a row says
-otherwise. `.ci/run` also passed on clean clones of commits d024eef,
-cf92ade, 4bbd80d, bf88892, eb97644, 6928cb1 and c8b86e0 (44 top-level
-tests each). The last two took 34.8 and 31.0 minutes at the lowest
-priority with `TB_JOBS=6`, beside five place-and-route runs, and the
-others 26.3 to 64.2 minutes in the same way, so those times say nothing
-about the 20-minute aim. On a clean clone of commit 75e5051 with no
-other job on the machine `.ci/run` passed in 22.1 minutes (44 of 44
-top-level tests). The later commits change only the README and run
-records (their check, `make docs-check`, passes on the last commit).
-Since commit c8b86e0 the flow places the netlist with the clock enable
-edit (sha1 285c594b9b80, the same file in CI at c8b86e0 and in the routed
-runs of a7a2cc2) on seed 5. `make CLOCK_ENABLE=0` places the netlist of
-commit 2819e85 (sha1 c65e8c50e73d), whose routed figures are kept below
-for comparison.
-
-The release run of commit 46db904 (runs/release/2026-12-22-release-run.md)
-did not finish: no seed of the per-branch copy netlist routed within the
-session, and its first targets failed for want of pytest and rumur on a
-replaced machine. Its simulation lane passed tb-gaps, coverage (97.0 %,
-3,989 of 4,113 lines, 45 tests), icarus-4state, the model figures and the
-extended netlist smoke test (estimate, trace readback over USB and an lms
-reset in mid-traffic, 0 mismatching words), and tb-long failed on
-scenario_long. That scenario now keeps within the command queue and
-passes (runs/release/scenario_long.md). The routed figures below are from
-the earlier netlist of commit a7a2cc2.
+Every figure below names the run or commit that made it, and the release
+table above supersedes a row where both give the same item. Unless a row
+says otherwise, the test results are from `.ci/run` on a clean clone of
+commit fae09ef (21.7 minutes, no other job on the machine). Since commit
+c8b86e0 the flow places the netlist with the clock enable edit on seed 5;
+`make CLOCK_ENABLE=0` places the netlist without it, whose routed figures
+are kept below for comparison. The release run of commit 46db904
+(runs/release/2026-12-22-release-run.md) did not finish, because no seed
+of its floorplan routed within 18,000 s; the larger centre boxes of
+18a26de fixed that (runs/pnr/2026-12-22-wide-boxes/record.md).
 
 ### Built
 
@@ -142,7 +155,7 @@ the earlier netlist of commit a7a2cc2.
 | domain resets alone | core, lms, TXA, TXB, RX, OUT, usb, sdram and the board reset, each in mid-traffic with an access in the first cycle after it ends | `make tb` |
 | suppression, model, with drift, smallest branch | 30.8 dB over the span and 28.2 dB in the worst window (im3), 37.1 and 33.9 dB (im5), 32.6 and 30.8 dB (im3im5) | runs/model/suppression_*.md, commit 4a20eba |
 | fixed point against floating point | within 0.11 dB | same records |
-| credit and relock protocol | Murphi: no error in 14,461,042 states, eleven planted variants each caught | runs/murphi/README.md |
+| credit and relock protocol | Murphi: no error in 23,163,654 states (release run of 18a26de; 14,461,042 before the cut up periods), eleven planted variants each caught | runs/murphi/README.md |
 | planted faults caught by CI | 16 of 16 live rows caught and 2 shown equivalent, 5 of the rows in the constraints (caught by the constraint check that reads what nextpnr packed) | runs/mutants/README.md |
 | netlist edit of the flow | 33,954 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, commit a444c59 |
 | clock enable edit (LMS clock made a core clock enable, placed by the flow since c8b86e0) | 4,069 flip-flops in 8 configurations each proved equal to the gated-clock flop with sby, 8 EBR ports compared on clock and enables; five planted wrong edits fail | `make signoff-clock-enable`, `make signoff-clock-enable-planted`, commit 6b83ad1; runs/pnr/2026-12-21-clock-enable/record.md |
@@ -156,21 +169,21 @@ the earlier netlist of commit a7a2cc2.
 | out-of-context timing, trace and SDRAM controller (164 MHz shifted clock) | 167.9 to 192.1 MHz over four seeds | runs/ooc/trace.md |
 | device fit | 61,433 TRELLIS_COMB (73 %), 53,756 TRELLIS_FF, 104 DP16KD, 102 MULT18X18D, 9 DCCA, 3 PLL, 4 CLKDIVF, with the per-branch copies | `make pack`, commit 20e436b |
 | without the clock enable edit (`CLOCK_ENABLE=0`), every clock on the complete design, seed 2 and one other | seed 2: clk_core 51.14, clk_lms 122.29, TXA 168.04, TXB 166.42, RX 140.63, OUT 165.02, usb 139.51, SDRAM shifted clock 182.95 MHz; seed 3: 51.58, 107.03, 173.91, 169.78, 139.43, 157.70, 129.10, 188.25 MHz; seed 1 meets all but the RX group (128.57 MHz), seed 4 did not finish routing | runs/pnr/2026-12-21-shared-sites/record.md, floorplan of commit 1be087c, netlist of commit 83cd690 |
-| `make pnr` and `make bit` from a clean checkout, the flow's defaults (clock enable edit, seed 5) | routed in 13,371 s with every clock met (seed 5 figures below), configuration packed (2,168,797 bytes) and equal byte for byte to that of seed 5 in `make pnr-seeds` | runs/pnr/2026-12-22-clock-enable-default/record.md, commit a7a2cc2 with `CLOCK_ENABLE=1 PNR_SEED=5`, the defaults since c8b86e0 |
+| `make pnr-seeds` and `make bit` from a clean checkout, the flow's defaults (clock enable edit, per-branch copies, seed 5) | four seeds routed side by side in 2,218 s with every clock met; `make bit` packed seed 5 from that routed result in 6 s; seed 5's configuration equal byte for byte to that of its single-seed run | runs/release/2026-12-22-release-18a26de.md, runs/pnr/2026-12-22-wide-boxes/record.md, commit 18a26de |
 | the same without the edit (`CLOCK_ENABLE=0`, seed 2) | seed 2 routed in 13,823 s with every Fmax above equal, configuration packed (2,168,797 bytes); `make pnr-seeds` reproduced seed 3 the same way | runs/pnr/2026-12-21-clean-checkout/record.md, commit 2819e85 |
-| every clock on the complete design, hold included, committed seed and one other (the flow's defaults, clock enable edit) | seed 5: clk_core 50.61, TXA 177.90, TXB 154.46, RX 160.62, OUT 153.85, usb 133.40, SDRAM shifted clock 187.02 MHz (the same on three runs); seed 1: 49.55, 177.78, 170.30, 138.77, 153.07, 127.53, 165.73 MHz; no hold violation with the analysis shown to run, the core-LMS paths timed by nextpnr inside clk_core, `make signoff-routed` passes on both; seed 4 misses the RX group (126.55 MHz) and seed 3 did not finish routing | runs/pnr/2026-12-22-clock-enable-default/record.md (commit a7a2cc2), runs/pnr/2026-12-21-clock-enable/record.md (commit 0654d68) |
-| global clock networks | every DCC net routed on every routed seed (ten, nine with the clock enable edit); the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
+| every clock on the complete design, hold included, on all four seeds (the flow's defaults) | seed 5: clk_core 54.46, TXA 180.31, TXB 187.34, RX 171.91, OUT 194.48, usb 129.03, SDRAM shifted clock 168.89 MHz; seed 1: 50.84, 173.58, 177.37, 170.07, 195.31, 129.89, 178.25; seed 3: 51.72, 189.57, 187.97, 170.94, 218.15, 133.98, 182.25; seed 4: 49.89, 176.68, 171.70, 175.22, 208.64, 128.50, 179.34 MHz; no hold violation with the analysis shown to run; `make signoff-seeds` passes on every seed | runs/release/2026-12-22-release-18a26de.md, commit 18a26de |
+| global clock networks | every DCC net routed on every routed seed (ten, nine with the clock enable edit), the same nine networks on all four seeds of the release (specification, Clocks); the silent skip of nextpnr 0.11.1 caught on a planted ten-clock design | `make signoff-routed`, `make signoff-global-order` |
 | DCC enable of the LMS clock (`CLOCK_ENABLE=0` only) | setup 12.97 to 13.51 ns, hold 1.17 to 1.70 ns on the routed seeds, with assumed DCC enable figures | same record |
-| bitstream | `make bit` packs seed 5 of the flow's defaults and `make bit-seeds` seeds 5 and 1 (2,168,797 bytes each); without the edit ecppack packed seeds 2 and 3 and `make bit` that of `make pnr` | runs/pnr/2026-12-22-clock-enable-default/record.md, runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
+| bitstream | `make bit` packs seed 5 of the flow's defaults and `make bit-seeds` seeds 5, 1, 3 and 4 (2,168,797 bytes each); without the edit ecppack packed seeds 2 and 3 | runs/release/2026-12-22-release-18a26de.md, runs/pnr/2026-12-21-shared-sites/record.md |
 
 ### Open
 
 | item | figure | source |
 |---|---|---|
-| seeds 3 and 4 of the flow's defaults | seed 4 misses the RX group clock (126.55 MHz, the group's link reset flag placed across the die from its bank); seed 3 was stopped by the 18,000 s limit with 39,193 arcs left; `make pnr-seeds` reports "committed seed met, 1 of 3 others met" | runs/pnr/2026-12-22-clock-enable-default/record.md |
 | core to lms hold without the clock enable edit (`CLOCK_ENABLE=0`) | nextpnr reports no hold violation, but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
-| core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed | runs/signoff/README.md |
+| core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed, again in the release run of 18a26de (`make signoff-lms-slice` exit 2) | runs/signoff/README.md, runs/release/2026-12-22-release-18a26de.md |
+| core clock margin on seeds 1, 3 and 4 | 1.69, 2.57 and 0.74 MHz above 49.15 MHz; path from the sample index through a branch control | runs/release/2026-12-22-release-18a26de.md |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
 
 ## Known issues
@@ -178,26 +191,18 @@ the earlier netlist of commit a7a2cc2.
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **Timing closure of the complete design is thin.** With the estimator
-   and trace capture connected (73 % of the TRELLIS_COMB sites) the flow's
-   defaults meet every clock on seeds 5 and 1, with 1.46 and 0.40 MHz of
-   margin on the core clock and 0.50 MHz on seed 1's RX group clock. Seed 4
-   misses the RX group clock (126.55 MHz) and seed 3 was stopped by the
-   time limit (runs/pnr/2026-12-22-clock-enable-default/record.md).
-   Both RX group paths start at the group's link reset flag, placed near
-   the die centre and routed about 5.5 ns to the bit aligner beside the RX
-   bank, the cause of the miss on seed 1 without the edit too. One flop per
-   unit for each receive group's link reset raised the RX group's placed
-   estimate by 17 to 29 MHz, but six of eight runs with it never left
-   nextpnr's strict legalisation, so it was dropped. Routing took 13,046 to
-   15,855 s with four runs and short CI runs beside it, within the
-   18,000 s limit, and `make bit` took 4.3 hours from a clean checkout.
-   Per-branch copies of the broadcast flip-flops and reset boxes for the
-   link groups (commit 8058bcc) did not speed routing up: in the release
-   run of 46db904 every seed hit the 18,000 s limit, with 31,705 to 50,877
-   arcs left after about 14,100 s (runs/pnr/2026-12-22-replicate/record.md), so the routed
-   crossing bounds, the RX group fix and the routed figures of that
-   netlist are not yet known. No file under rtl/core changed for timing.
+1. **Core clock margin is thin on one seed.** In the release run of
+   18a26de every seed meets every clock, but the core clock has 5.31 MHz
+   of margin on the committed seed 5 and 1.69, 2.57 and 0.74 MHz on seeds
+   1, 3 and 4 (runs/release/2026-12-22-release-18a26de.md). On those three
+   the critical path starts at the sample index and runs through one
+   branch control into the LMS scheduler, with 13.9 to 14.8 ns of its 19.3
+   to 20.0 ns in routing. The per-branch copies move only the branch
+   datapaths' loads, so the branch controls still share the original
+   flop. Routing time is no longer a problem: the larger centre boxes cut
+   routing from more than 13,000 s (or no finish within 18,000 s) to
+   1,240 to 1,690 s a seed (runs/pnr/2026-12-22-wide-boxes/record.md).
+   No file under rtl/core changed for timing.
 2. **Size is over the plan.** The design packs to 61,433 TRELLIS_COMB
    against the 48,900 LUTs of the unit estimates (commit 20e436b). By
    `make synth-units`, the delay lines and basis take 5,360 more than
@@ -304,16 +309,13 @@ yet built are all here.
     bridge never runs a RESET_CTRL write during a block read, so the sdram
     reset comes from a 2 us stop of the board reference, which also resets
     the core and OUT domains.
-18. **CI time on an idle machine is not measured since the test
-    rules changed.** On a machine of its own `.ci/run` took 22.1 minutes at
-    commit 75e5051 (44 top-level tests) and 21.7 at fae09ef, with the old
-    rules, which ran the unit checks one after another. Since commit
-    451ad75, `make test` runs every check in one make with `-j` and
-    `-k`. Beside four place-and-route runs it took 10.1 minutes, against
-    13.4 for the old rules (runs/ci/2026-12-22-ci-time.md). The figure of
-    about 7 minutes on an idle machine is derived from the per-target
-    times of that record, where the synthesis (206 s alone) followed by
-    the planted faults (210 s) is the longest path. It was not measured.
+18. **CI time is measured only through the release run on an idle
+    machine.** `make test` took 438 s (7.3 minutes) as the first target of
+    the release run of 18a26de, from a clean clone with an empty HOME and
+    no other job on the machine, but with the tools already installed, so
+    the package step of `.ci/run` is not in that figure. Beside four
+    place-and-route runs `.ci/run` took 10.1 minutes at 8997ee3, against
+    13.4 for the earlier rules (runs/ci/2026-12-22-ci-time.md).
 19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
     sixteen global networks to the DCCs in its own order and skips, with no
     message, a DCC whose net has fabric loads once networks 0 to 7 are
@@ -323,9 +325,12 @@ yet built are all here.
     run if any DCC would still be skipped, and the routed check fails on
     any unrouted DCC net. A later nextpnr that changes its order is caught
     by these checks, not handled.
-20. **`make release` has not run to its end.** The run of 46db904 was
-    stopped with its routing lane unfinished; the bitstream, the routed
-    sign-off with crossing bounds and the Murphi model were not run in it.
+20. **make release fails on signoff-lms-slice.** The release run of
+    18a26de ran every target to its end, and only this one failed: the LMS
+    slice with the silicon RTL's DCC clock misses its hold bound with the
+    assumed DCC figures (known issue 4). The flow places the clock enable
+    edit instead, so the release's routed seeds are not affected, and the
+    target stays in the release to keep the miss in view.
 21. **CI time depends on the load of the machine.** `.ci/run` on a clean
     clone of commit f77a846 passed in 32.3 minutes while another job was
     ending on the machine, and the last official run took 28.5 minutes.
