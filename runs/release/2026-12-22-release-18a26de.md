@@ -90,6 +90,33 @@ held fields, seed 5) and the longest listed reset assertion 9.289 ns
 (a link domain reset, seed 4). Every DCC net is routed, and all four seeds
 use the same global networks (specification, Clocks).
 
+The smallest slack of each row on each seed, in ns, from each seed's
+crossings.txt of `make signoff-seeds` (rows as numbered there and in the
+specification's crossing table). A row of reset assertions has no bound
+and gives its longest delay; row 17 gives the slack of the lms request
+synchronizer, and its reset assertions reach 7.028 to 9.289 ns.
+
+| row | seed 5 | seed 1 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 1 | 5.595 | 5.628 | 5.670 | 5.593 |
+| 2 | 18.727 | 18.961 | 18.976 | 18.940 |
+| 3 | 19.033 | 19.218 | 19.029 | 18.919 |
+| 4 | 5.106 | 5.281 | 5.165 | 5.183 |
+| 5 | 5.669 | 5.600 | 5.873 | 5.645 |
+| 6 | 18.392 | 18.421 | 18.096 | 18.280 |
+| 7 | 15.357 | 15.690 | 15.330 | 15.538 |
+| 8 | 14.312 | 14.483 | 14.791 | 14.748 |
+| 9 | 6.374 | 6.366 | 6.459 | 6.352 |
+| 10 | 6.458 | 6.341 | 6.408 | 6.539 |
+| 11 | 18.903 | 19.232 | 19.139 | 19.029 |
+| 12 | 6.915 | 6.780 | 6.682 | 6.997 |
+| 13 | 15.551 | 15.193 | 15.494 | 15.351 |
+| 14 | 6.560 | 6.377 | 6.663 | 6.731 |
+| 15 | listed, 2.692 | listed, 3.335 | listed, 2.440 | listed, 2.630 |
+| 16 | 5.207 | 5.642 | 5.440 | 5.356 |
+| 17 | 18.734 | 19.016 | 18.731 | 19.180 |
+| 18 | listed, 4.484 | listed, 4.072 | listed, 4.652 | listed, 3.856 |
+
 ## 4. What failed and what follows
 
 signoff-lms-slice times a slice of the LMS with the silicon RTL's clock
