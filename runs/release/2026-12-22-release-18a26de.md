@@ -94,7 +94,8 @@ The smallest slack of each row on each seed, in ns, from each seed's
 crossings.txt of `make signoff-seeds` (rows as numbered there and in the
 specification's crossing table). A row of reset assertions has no bound
 and gives its longest delay; row 17 gives the slack of the lms request
-synchronizer, and its reset assertions reach 7.028 to 9.289 ns.
+synchronizer, and the longest of its reset assertions is 7.744 to 9.289 ns
+a seed.
 
 | row | seed 5 | seed 1 | seed 3 | seed 4 |
 |---|---|---|---|---|
