@@ -102,8 +102,10 @@ issue 4). The release's figures are these.
 Commits after 18a26de add the run records, the routed figures in the
 specification, and a listing of the global network of every DCC net in
 `make signoff-routed` (scripts/global_networks.py, run by hand on the
-release's routed seeds). `.ci/run` on a clean clone of the last commit is
-given in the next paragraph.
+release's routed seeds). `.ci/run` passed on a clean clone of commit
+ff19587 in 7.5 minutes with an empty HOME (46 of 46 top-level tests, 16 of
+16 mutants caught), with the tools already installed and one synthesis
+of another job beside it for part of the run.
 
 ### Earlier figures
 
