@@ -35,7 +35,9 @@ CLOCK_ENABLE ?= 1
 # Flip-flops broadcast to several branches get a copy per branch
 # (scripts/replicate_edit.py, checked in CI), because their single nets
 # crossed the die centre and were among the most congested in routing.
-# REPLICATE=0 places the netlist without the copies.
+# Flip-flops read by several branch controls get a copy per control, held
+# in the control box, because the sample index route into the controls
+# set the core clock. REPLICATE=0 places the netlist without the copies.
 REPLICATE ?= 1
 
 # core clock and the DCC copies of it, timed against one core period

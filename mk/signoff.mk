@@ -264,11 +264,13 @@ signoff-netlist-edit-planted: signoff-netlist-edit
 	@rm -f $(EDIT_BUILD)/*.json
 
 # ============================================================================
-# branch copies of broadcast flip-flops
+# branch and control copies of broadcast flip-flops
 # ============================================================================
 
-# Every copy has its original's inputs and every moved load reads a copy of
-# the flop it read before. About 30 s on the whole design.
+# Every copy has its original's inputs, every moved load reads a copy of the
+# flop it read before, every load of a copy sits in the copy's branch
+# datapath or branch control, and no load is left on an original when its
+# group has a copy. About 30 s on the whole design.
 REPLICATE_BUILD := $(SIGNOFF)/replicate
 REPLICATE_EDIT   = $(PYTHON) scripts/replicate_edit.py
 
@@ -281,7 +283,7 @@ signoff-replicate: synth
 signoff-replicate-planted: signoff-replicate
 	@mkdir -p $(REPLICATE_BUILD)
 	@[ "$(REPLICATE)" = 1 ] || { echo "signoff-replicate-planted: needs REPLICATE=1"; exit 1; }
-	@for fault in input load; do \
+	@for fault in input load group; do \
 	    $(REPLICATE_EDIT) plant $(FLOW)/alavus.json $(REPLICATE_BUILD)/$$fault.json --fault $$fault || exit 1; \
 	    if $(REPLICATE_EDIT) check $(FLOW)/alavus_unreplicated.json $(REPLICATE_BUILD)/$$fault.json \
 	          > $(REPLICATE_BUILD)/$$fault.log; then \

@@ -34,8 +34,10 @@ CONTROL_CELLS = (
     "core.u_regs.",
     "core.datapath_",
     "core.sample_index",
+    "replica$c",
 )
 
+# replica$c<n>$ cells are the per-control copies of replicate_edit.py.
 # Synthesis names much of a branch control's logic after the branch, so
 # its flops are also found by their source file.
 CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"

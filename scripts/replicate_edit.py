@@ -6,10 +6,13 @@
 # A flip-flop whose loads sit in several branches (sample index, time-slot
 # phase, staged command index, LMS delta bus) is copied once per branch and
 # each branch's loads are moved to its own copy, so the placer can put each
-# copy beside its branch instead of routing one net across the die. A copy
-# has the original's type, parameters and input nets, so it holds the same
-# value on every cycle. The original keeps its other loads and is deleted
-# when none are left.
+# copy beside its branch instead of routing one net across the die. The
+# branch controls are a second set of groups: a flip-flop read by two or
+# more controls gets one copy per control, which the floorplan holds in the
+# control box, so the first hop into each control's compare is short. A
+# copy has the original's type, parameters and input nets, so it holds the
+# same value on every cycle. The original keeps its other loads and is
+# deleted when none are left.
 
 import argparse
 import collections
@@ -20,13 +23,18 @@ import sys
 
 BRANCH = re.compile(r"^core\.g_branch\[(\d)\]\.")
 
-# branch controls sit together in the floorplan's control box, so their
-# loads stay on the original
+# Branch controls sit in the floorplan's control box, and are found as the
+# floorplan finds them (CONTROL_CELLS and CONTROL_SOURCE in floorplan.py).
 CONTROL = re.compile(r"^core\.g_branch\[\d\]\.u_branch\.u_ctrl\.")
+CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
 
-# a branch takes a copy only if it holds this many loads of the flop
-MIN_LOADS = 4
-PREFIX = "replica$b"
+# loads a group must hold of the flop to take a copy
+MIN_LOADS = {"b": 4, "c": 1}
+
+# copies are named replica$<kind><branch>$<original>, kind b for a branch
+# datapath and c for a branch control
+PREFIX = "replica$"
+COPY = re.compile(r"^replica\$([bc])(\d)\$(.*)$")
 
 
 class EditError(Exception):
@@ -55,15 +63,25 @@ def connectivity(top):
     return drivers, loads
 
 
-def branch_of(name):
-    if CONTROL.match(name):
-        return None
+def source(cell):
+    return str(cell.get("attributes", {}).get("src", "")).split("|")[0]
+
+
+def group_of(name, cell):
     found = BRANCH.match(name)
-    return int(found.group(1)) if found else None
+    if not found:
+        return None
+    control = CONTROL.match(name) or (cell["type"] == "TRELLIS_FF" and source(cell).startswith(CONTROL_SOURCE))
+    return ("c" if control else "b", int(found.group(1)))
 
 
-def copy_name(original, branch):
-    return "%s%d$%s" % (PREFIX, branch, original)
+def copy_name(original, group):
+    return "%s%s%d$%s" % (PREFIX, group[0], group[1], original)
+
+
+def copy_group(name):
+    found = COPY.match(name)
+    return ((found.group(1), int(found.group(2))), found.group(3)) if found else (None, None)
 
 
 def edit(top):
@@ -72,41 +90,52 @@ def edit(top):
     next_bit = max([b for cell in cells.values() for bits in cell["connections"].values()
                     for b in bits if isinstance(b, int)] + [1]) + 1
 
-    copies = deleted = moved = 0
+    # Loads are looked up in the cells as synthesis left them, because an
+    # original deleted earlier in the loop can still be a load of a later flop.
+    synthesized = dict(cells)
+    port_bits = {b for p in top["ports"].values() for b in p["bits"]}
+    copies = collections.Counter()
+    deleted = moved = 0
     for bit, (name, port) in sorted(drivers.items(), key=lambda item: item[1]):
         cell = cells[name]
         if cell["type"] != "TRELLIS_FF" or port != "Q":
             continue
-        by_branch = collections.defaultdict(list)
-        others = []
+        by_group = collections.defaultdict(list)
         for load in loads[bit]:
-            branch = branch_of(load[0])
-            (by_branch[branch] if branch is not None else others).append(load)
-        chosen = sorted(b for b, found in by_branch.items() if len(found) >= MIN_LOADS)
-        if len(chosen) < 2:
+            by_group[group_of(load[0], synthesized[load[0]])].append(load)
+
+        chosen = []
+        for kind in MIN_LOADS:
+            groups = [g for g, found in by_group.items()
+                      if g and g[0] == kind and len(found) >= MIN_LOADS[kind]]
+            if len(groups) >= 2:
+                chosen += sorted(groups)
+        if not chosen:
             continue
-        for branch in chosen:
+
+        for group in chosen:
             replica = copy.deepcopy(cell)
             q_bit = next_bit
             next_bit += 1
             replica["connections"]["Q"] = [q_bit]
             replica.setdefault("attributes", {})["replica_of"] = name
-            cells[copy_name(name, branch)] = replica
-            top["netnames"][copy_name(name, branch) + "$q"] = {"hide_name": 1, "bits": [q_bit], "attributes": {}}
-            for load_name, load_port, position in by_branch[branch]:
-                cells[load_name]["connections"][load_port][position] = q_bit
+            cells[copy_name(name, group)] = replica
+            top["netnames"][copy_name(name, group) + "$q"] = {"hide_name": 1, "bits": [q_bit], "attributes": {}}
+            for load_name, load_port, position in by_group[group]:
+                synthesized[load_name]["connections"][load_port][position] = q_bit
                 moved += 1
-            copies += 1
-        port_bits = {b for p in top["ports"].values() for b in p["bits"]}
-        if not others and all(b in chosen for b in by_branch) and bit not in port_bits:
+            copies[group[0]] += 1
+        if all(g in chosen for g in by_group) and bit not in port_bits:
             del cells[name]
             deleted += 1
     return copies, moved, deleted
 
 
 # ---------------------------------------------------------------------------
-# check: every copy equals its original on every input, and every load that
-# moved now reads a copy of the flop it read before
+# check: every copy equals its original on every input, every load that
+# moved now reads a copy of the flop it read before, every load of a copy
+# sits in the copy's group, and no load of a group that has a copy is left
+# on the original
 # ---------------------------------------------------------------------------
 
 def check(before, after):
@@ -115,23 +144,7 @@ def check(before, after):
     old_drivers, _ = connectivity(before)
     new_drivers, _ = connectivity(after)
 
-    for name, cell in new_cells.items():
-        if not name.startswith(PREFIX):
-            continue
-        original = cell.get("attributes", {}).get("replica_of")
-        if original not in old_cells:
-            problems.append("%s: no original %s" % (name, original))
-            continue
-        old = old_cells[original]
-        if cell["type"] != old["type"] or cell["parameters"] != old["parameters"]:
-            problems.append("%s: type or parameters differ from %s" % (name, original))
-        for port, bits in old["connections"].items():
-            if port != "Q" and cell["connections"].get(port) != bits:
-                problems.append("%s: %s differs from %s" % (name, port, original))
-        if set(cell["connections"]) != set(old["connections"]):
-            problems.append("%s: ports differ from %s" % (name, original))
-
-    def source(cells, drivers, bit):
+    def origin(cells, drivers, bit):
         if isinstance(bit, str):
             return ("const", bit)
         if bit not in drivers:
@@ -139,6 +152,28 @@ def check(before, after):
         name, port = drivers[bit]
         original = cells[name].get("attributes", {}).get("replica_of", name) if name.startswith(PREFIX) else name
         return (original, port)
+
+    for name, cell in new_cells.items():
+        if not name.startswith(PREFIX):
+            continue
+        original = cell.get("attributes", {}).get("replica_of")
+        if original not in old_cells:
+            problems.append("%s: no original %s" % (name, original))
+            continue
+        if copy_group(name)[1] != original:
+            problems.append("%s: name does not give a group and its original %s" % (name, original))
+        old = old_cells[original]
+        if cell["type"] != old["type"] or cell["parameters"] != old["parameters"]:
+            problems.append("%s: type or parameters differ from %s" % (name, original))
+        for port, bits in old["connections"].items():
+            if port == "Q":
+                continue
+            new_bits = cell["connections"].get(port, [])
+            if len(new_bits) != len(bits) or any(origin(old_cells, old_drivers, a) != origin(new_cells, new_drivers, b)
+                                                 for a, b in zip(bits, new_bits)):
+                problems.append("%s: %s differs from %s" % (name, port, original))
+        if set(cell["connections"]) != set(old["connections"]):
+            problems.append("%s: ports differ from %s" % (name, original))
 
     for name, old in old_cells.items():
         new = new_cells.get(name)
@@ -159,12 +194,38 @@ def check(before, after):
                     if old_bit != new_bit:
                         problems.append("%s: output %s changed" % (name, port))
                     continue
-                if source(old_cells, old_drivers, old_bit) != source(new_cells, new_drivers, new_bit):
+                if origin(old_cells, old_drivers, old_bit) != origin(new_cells, new_drivers, new_bit):
                     problems.append("%s: %s[%d] reads %s, was %s" % (
-                        name, port, position, source(new_cells, new_drivers, new_bit)[0],
-                        source(old_cells, old_drivers, old_bit)[0]))
+                        name, port, position, origin(new_cells, new_drivers, new_bit)[0],
+                        origin(old_cells, old_drivers, old_bit)[0]))
     extra = [n for n in new_cells if n not in old_cells and not n.startswith(PREFIX)]
     problems += ["%s: new cell that is not a copy" % n for n in extra]
+
+    # groups of the loads of every copy and of every copied original
+    copied = collections.defaultdict(set)
+    for name in new_cells:
+        group, original = copy_group(name)
+        if group:
+            copied[original].add(group)
+    used = set()
+    for name, cell in new_cells.items():
+        if name.startswith(PREFIX):
+            continue
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input":
+                continue
+            for bit in bits:
+                if isinstance(bit, str) or bit not in new_drivers:
+                    continue
+                driver = new_drivers[bit][0]
+                group, original = copy_group(driver)
+                if group:
+                    used.add(driver)
+                    if group_of(name, cell) != group:
+                        problems.append("%s: %s reads %s, a copy for another group" % (name, port, driver))
+                elif driver in copied and group_of(name, cell) in copied[driver]:
+                    problems.append("%s: %s reads %s, though its group has a copy" % (name, port, driver))
+    problems += ["%s: copy without a load" % n for n in new_cells if n.startswith(PREFIX) and n not in used]
     return problems
 
 
@@ -180,7 +241,7 @@ def main():
     p = sub.add_parser("plant", help="write an edited netlist with one wrong copy")
     p.add_argument("after")
     p.add_argument("out")
-    p.add_argument("--fault", required=True, choices=("input", "load"))
+    p.add_argument("--fault", required=True, choices=("input", "load", "group"))
     args = parser.parse_args()
 
     try:
@@ -188,8 +249,8 @@ def main():
             design = json.load(open(args.netlist))
             copies, moved, deleted = edit(top_module(design))
             json.dump(design, open(args.out, "w"))
-            print("replicate_edit: %d copies, %d loads moved, %d originals left without loads deleted"
-                  % (copies, moved, deleted))
+            print("replicate_edit: %d branch copies, %d control copies, %d loads moved, "
+                  "%d originals left without loads deleted" % (copies["b"], copies["c"], moved, deleted))
             return 0
         if args.command == "check":
             problems = check(top_module(json.load(open(args.before))), top_module(json.load(open(args.after))))
@@ -198,12 +259,14 @@ def main():
             if problems:
                 print("replicate_edit: FAIL: %d differences" % len(problems))
                 return 1
-            copies = sum(1 for n in top_module(json.load(open(args.after)))["cells"] if n.startswith(PREFIX))
-            if not copies:
-                print("replicate_edit: FAIL: no copy to check")
+            kinds = collections.Counter(copy_group(n)[0][0] for n in top_module(json.load(open(args.after)))["cells"]
+                                        if n.startswith(PREFIX))
+            if not kinds["b"] or not kinds["c"]:
+                print("replicate_edit: FAIL: %d branch and %d control copies, a kind is missing"
+                      % (kinds["b"], kinds["c"]))
                 return 1
-            print("replicate_edit: %d copies equal their originals, every moved load reads a copy of its flop"
-                  % copies)
+            print("replicate_edit: %d branch and %d control copies equal their originals, every moved load "
+                  "reads a copy of its flop for its own group" % (kinds["b"], kinds["c"]))
             return 0
         design = json.load(open(args.after))
         top = top_module(design)
@@ -217,9 +280,15 @@ def main():
             port = "CE" if "CE" in cells[name]["connections"] else "DI"
             cells[name]["connections"][port] = ["1" if cells[name]["connections"][port] != ["1"] else "0"]
         else:
-            # a load moved to the copy of another flop
-            first, second = names[0], next(n for n in names if cells[n]["attributes"]["replica_of"] !=
-                                            cells[names[0]]["attributes"]["replica_of"])
+            if args.fault == "group":
+                # a control's load moved to another control's copy of the same flop
+                first = next(n for n in names if copy_group(n)[0][0] == "c")
+                second = next(n for n in names if n != first and copy_group(n)[0][0] == "c" and
+                              copy_group(n)[1] == copy_group(first)[1])
+            else:
+                # a load moved to the copy of another flop
+                first, second = names[0], next(n for n in names if cells[n]["attributes"]["replica_of"] !=
+                                                cells[names[0]]["attributes"]["replica_of"])
             target = cells[first]["connections"]["Q"][0]
             other = cells[second]["connections"]["Q"][0]
             for cell in cells.values():
