@@ -1136,7 +1136,7 @@ Netlist Edits
 Three edits turn the netlist that yosys writes into the one that the flow
 places. Each is a script run by make synth, and each has its own check in
 make signoff-test. Their effect on the netlist of make synth at commit
-20e436b is listed below, in the order in which they run.
+a31675f is listed below, in the order in which they run.
 
 ===========================  =================================  ==========================================  ===========================
 Edit                         Script                             Effect                                      Check
@@ -1147,13 +1147,14 @@ LSR inverter absorption      ``absorb_lsr_inverters.py``        33,954 LSR pins 
 Clock enable edit            ``clock_enable_edit.py``           lms DCC removed, 4,069 flip-flops (2,617    make signoff-clock-enable
                                                                 with a synchronous reset) and 8 EBR ports
                                                                 moved onto the core clock, 30 LUT4 added
-Per-branch replication       ``replicate_edit.py``              479 copies of broadcast flip-flops, 5,564   make signoff-replicate
-                                                                loads moved, 57 originals deleted
+Per-branch replication       ``replicate_edit.py``              380 branch and 880 control copies of        make signoff-replicate
+                                                                broadcast flip-flops, 6,984 loads moved,
+                                                                195 originals deleted
 ===========================  =================================  ==========================================  ===========================
 
-After the edits the netlist holds 43,063 LUT4, 53,840 flip-flops and one
+After the edits the netlist holds 43,063 LUT4, 54,483 flip-flops and one
 DCC, against 43,038 LUT4, 53,418 flip-flops and two DCCs as yosys wrote
-it. The copies add 422 flip-flops, and the core reset then reaches 34,376
+it. The copies add 1,065 flip-flops, and the core reset then reaches 35,019
 LSR pins.
 
 The clock enable edit clocks the loads of the lms DCC from the core clock,
@@ -1363,7 +1364,7 @@ that reads them. Every other reset asserts asynchronously. A link group's
 RESET_STATUS bit comes from a flop of its own, set by the group's reset
 and cleared on the first link clock after the release.
 
-The core reset reaches the LSR pins of 34,376 flip-flops in the netlist
+The core reset reaches the LSR pins of 35,019 flip-flops in the netlist
 that the flow places, so it leaves core_sync through a DCC
 (core_reset_buffer) onto a global network like a clock. yosys puts a LUT
 inverter in front of the active-low reset, whose output would carry the
@@ -1962,16 +1963,28 @@ present boxes seed 5 routed in 2,302 s (``runs/pnr/2026-12-22-wide-boxes``).
 
 Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
 drives at least four loads in each of two or more branch datapaths, once
-per branch, and moves the branch's loads to its copy. Loads in the branch
-controls and outside the branches stay on the original, which is deleted
-when none are left. The sample index, the slot phase, the sample strobe,
-the staged command fields, the register bus address and the LMS delta bus
-are copied this way, 479 copies in all (make synth at commit 20e436b). Their single nets had run from
-the control box to all four quadrants and were the most congested nets in
-routing. A copy has its original's inputs, so it holds the same value in
-every cycle, and ``make signoff-replicate`` checks this for every copy
-and every moved load. The routed results of the floorplan are in the run
-records.
+per branch, and moves the branch's loads to its copy. A flip-flop that
+drives loads in two or more branch controls is copied in the same way,
+once per control, and the floorplan holds these copies in the control
+box. The controls are found as the floorplan finds them, by the u_ctrl
+cell names and by flip-flops whose source is pim_br_ctrl.sv. Loads
+outside the branches stay on the original, which is deleted when none are
+left. The sample index, the slot phase, the sample strobe, the staged
+command fields, the register bus address and the LMS delta bus get
+branch copies. The sample index, the slot phase, the sample strobe, the
+present flags, the staged command fields, the LMS apply index and the
+estimator's result fields get control copies. make
+synth at commit a31675f writes 380 branch and 880 control copies
+(``runs/pnr/2026-12-22-control-copies``). The single nets of the branch
+copies had run from the control box to all four quadrants and were the
+most congested nets in routing. The sample index net had set the core
+clock's critical path, with about 2 ns of routing from its flip-flop to
+one control's delay compare. A copy has its original's inputs, so it holds
+the same value in every cycle. ``make signoff-replicate`` checks this for
+every copy and every moved load, and checks that every load of a copy
+sits in the copy's own branch datapath or control and that no load is
+left on an original when its group has a copy. The routed results of the
+floorplan are in the run records.
 
 Interface Timing Budgets
 ========================
