@@ -201,7 +201,11 @@ yet built are all here.
    branch control into the LMS scheduler, with 13.9 to 14.8 ns of its 19.3
    to 20.0 ns in routing. The per-branch copies move only the branch
    datapaths' loads, so the branch controls still share the original
-   flop. Routing time is no longer a problem: the larger centre boxes cut
+   flop. A copy per branch control was tried on all four seeds and made
+   it worse (seed 3 at 48.69 MHz), because the compare carry chains of
+   the controls are named after their branch and read the branch copy
+   (runs/pnr/2026-12-22-control-copies/record.md); it was not kept.
+   Routing time is no longer a problem: the larger centre boxes cut
    routing from more than 13,000 s (or no finish within 18,000 s) to
    1,240 to 1,690 s a seed (runs/pnr/2026-12-22-wide-boxes/record.md).
    No file under rtl/core changed for timing.
