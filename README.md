@@ -105,7 +105,9 @@ specification, and a listing of the global network of every DCC net in
 release's routed seeds). `.ci/run` passed on a clean clone of commit
 ff19587 in 7.5 minutes with an empty HOME (46 of 46 top-level tests, 16 of
 16 mutants caught), with the tools already installed and one synthesis
-of another job beside it for part of the run.
+of another job beside it for part of the run. The commits after ff19587
+change only the README and run records, and `make docs-check` passes on
+the last.
 
 ### Earlier figures
 
