@@ -7,7 +7,7 @@ alavus-pim four-branch PIM canceller
 =========================================
 
 -----------------------------------------
-Specification, release 1
+Specification, release 2
 -----------------------------------------
 
 .. sectnum::
@@ -156,7 +156,7 @@ Delay Lines
 -----------
 
 Both carriers of a branch pass a delay line of the same integer delay *D*,
-0 to DEPTH - 1 with DEPTH = 1,024 in release 1. The carrier sample of index
+0 to DEPTH - 1 with DEPTH = 1,127 (1,024 in release 1). The carrier sample of index
 *n* is written at *n*. While the branch is absent at *n* (either of its
 carrier groups or its receive sample missing, section `Presence, Bypass
 and Relock`_), both carriers are written as 0, so a branch's datapath
@@ -488,7 +488,7 @@ integer delay is found by correlation and the constant phase is measured
 and removed. One estimator is shared by the four branches and runs one
 estimate at a time. An estimate captures N = 512 receive samples and N +
 W - 1 samples of the reference term of one branch and correlates them
-over W = 256 lags.
+over W lags (W = 282, 256 in release 1).
 
 Measurement
 -----------
@@ -1666,9 +1666,9 @@ antenna round trip and the receive chain. With a digital and converter
 latency of 28 us (860 samples, assumed figure) and a feeder of 150 m
 (round trip 1.14 us at 0.88 c, 35 samples, assumed figure), the nominal
 delay reaches 895 samples, and the search window must still reach 128
-samples beyond it, which gives 1,023, so DEPTH = 1,024. The next release
-lengthens the delay line and the window by a tenth for longer feeder
-runs: 1,127 samples and 282 lags, clipped to 0 to 1,126.
+samples beyond it, which gives 1,023, so DEPTH = 1,024 in release 1. Release 2 lengthens
+the delay line and the window by a tenth for longer feeder runs, to 1,127
+samples and 282 lags (section `Release 2`_).
 
 Resources, Pins and Banks
 =========================
@@ -2295,8 +2295,110 @@ directed test (``tb-kept_epoch``).
 Release 2
 =========
 
-Release 2 lengthens each carrier delay line to 1,127 samples and the
-search window to 282 lags, clipped to 0 to 1,126, and closes the design
-again. Both are parameters (DEPTH and W) from release 1 on, and no block
-assumes a power of two for DEPTH. The delay lines then need three 512-word
-blocks per carrier instead of two.
+Release 2 lengthens each carrier delay line and the alignment search
+window by a tenth, for longer feeder runs, and closes the design again.
+DEPTH and W are parameters of the RTL and of the model, no block assumes a
+power of two for DEPTH, and release 2 is the default build. Release 1's
+sizes stay buildable for the unit tests of the delay line and the
+estimator.
+
+Sizes
+-----
+
+Release 1 sized the delay line for a nominal passive delay of 895 samples
+with 128 lags of search beyond it (section `Delay Line`_). A passive
+delay longer by a tenth is 984.5 samples, rounded up to 985. That is a
+feeder round trip of 125 samples instead of 35, 4.07 us or a feeder of
+about 537 m at 0.88 c, against 150 m in release 1. The window grows by a
+tenth too, from 256 to 281.6 lags, which is rounded to the even W = 282 so
+that the window is centred on the nominal delay. The largest delay is
+then 985 + 141 = 1,126, so DEPTH = 1,127. The sizes are listed below.
+
+==============================  ===========  ===========
+Item                            Release 1    Release 2
+==============================  ===========  ===========
+DEPTH, delays                   1,024, 0 to  1,127, 0 to
+                                1,023        1,126
+W, lags per estimate            256          282
+Largest nominal delay with an   895          985
+unclipped window
+Window start D0                 0 to 768     0 to 845
+Lag k' = D0 - D + j             -1,023 to    -1,126 to
+                                1,023        1,126
+Delay field                     10 bits      11 bits
+Lag field (EST_LAG)             11 bits      12 bits
+==============================  ===========  ===========
+
+The window start is D0 = min(max(Dnom - 141, 0), 845), and the result
+delay D_new = min(max(D + k* - 3, 0), 1,126) as in release 1 (section
+`Measurement`_). A peak at lag 281 of a window at D0 = 845 asks for
+D + k* - 3 = 1,123 at most, so the upper clip acts only through D0. A
+result D + k* - 3 above 1,126 can only come from a window whose lags run
+past DEPTH - 1 relative to D, which the clip of D0 rules out, and the
+result clip is kept as a guard.
+
+Delay Lines
+-----------
+
+Each carrier's line holds 1,127 words of 32 bits in three 512 x 36
+blocks, 1,536 words of which 409 are never written. The write pointer
+counts 0 to 1,126 and wraps to 0, and the read address is the write
+pointer minus D, plus 1,127 when the difference is negative, so the ring
+never uses the unwritten words and needs no power of two. Both addresses
+cross the block boundaries at 512 and 1,024, and the wrap from 1,126 to 0
+is a step from the third block to the first. A delay of 0 reads the word
+written in the same sample period, as in release 1, and a delay of 1,126
+reads the oldest word of the ring. The four branches take 24 blocks
+against 16 in release 1.
+
+Estimator
+---------
+
+The estimator captures N = 512 receive samples and N + W - 1 = 793 rows of
+the reference term, against 767 in release 1, in its four-block reference
+memory of 1,024 rows, so its memories do not change. Capture starts at n0
+= g + DEPTH = g + 1,127 (the lead derived in section `Requests and
+Grants`_), and the last captured sample is at most g + 2 DEPTH + N - 2 =
+g + 2,764. The correlation over 282 lags takes longer in proportion to the
+lags. The result index stays R = g + 16,384, so the computation must end
+before it at release 2's sizes with margin. The measured times from grant
+to the end of the computation are given in section `Delay and Phase
+Estimator`_ for both sizes.
+
+Requests, grants, the retry at R + 4,096 and the cancel rules do not
+depend on DEPTH. An estimate that meets a relock request and a retry of
+two other branches runs alone, each of them is granted after the running
+estimate ends, and each grant then waits at most two result periods, so a
+request is still granted within 3 x 16,384 samples.
+
+Relock and Refill
+-----------------
+
+After a link error the branch enters bypass within 16 samples whatever
+its delay, because absence acts on the first sample tick after the core
+sees the error. It leaves bypass once run(n) reaches D + 16, so the
+refill term of the relock bound (section `Relock Time`_) grows with D. A
+branch at D = 1,126 leaves bypass within D + 167 = 1,293 samples of the
+error. The relock request is raised at run(n) = 16, and its capture
+starts DEPTH samples after its grant, after the delay line is full again
+for every lag that the window can place at the passive delay.
+
+Registers and Commands
+----------------------
+
+Every register, command field and run record that carries a delay or a
+lag has the width of release 2 (table in section `Sizes`_). DELAY, the
+branch's current delay, is read as bits 10:0. EST_LAG is sign-extended
+from 12 bits. The DATA0 of a DELAY or ESTIMATE command is a 32-bit
+unsigned value, and any value of DEPTH or more is clipped to DEPTH - 1
+(1,126), so that a delay too large for the line is never wrapped into a
+small one. In release 1 the delay kept the low ten bits of DATA0, so
+1,024 became 0. The trace streams carry no delay or lag field.
+
+Resources
+---------
+
+The delay lines take 24 EBR against 16, so the design needs 112 EBR
+against 104 in release 1, the plan's 112 (section `Resources, Pins and
+Banks`_). The counters and compares of the delay lines, the window start
+and the lag grow by one bit each, a few tens of LUTs for the design.
