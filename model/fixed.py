@@ -15,7 +15,7 @@ from model.gen_tables import nco_table
 # Parameters
 # ----------------------------------------------------------------------------
 
-DEPTH = 1024
+DEPTH = 1127           # release 2 (1,024 in release 1)
 TERMS = 3
 TAPS = 8
 PLANS = 64
@@ -30,7 +30,7 @@ LMS_HISTORY = TAPS - 1
 BYPASS_MARGIN = 16
 
 EST_LENGTH = 512         # N
-EST_WINDOW = 256         # W
+EST_WINDOW = 282         # W (256 in release 1)
 EST_LATENCY = 16384      # grant index to result index
 EST_RETRY = 4096
 EST_LAMBDA = 0x0800      # EST_LAMBDA reset value, lock when |rho|^2 >= LAMBDA / 2^16

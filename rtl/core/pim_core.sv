@@ -3,8 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module pim_core #(
-    parameter int DEPTH        = 1024,
-    parameter int WINDOW       = 256,
+    parameter int DEPTH        = 1127,
+    parameter int WINDOW       = 282,
     parameter int LOOP_LATENCY = 48,
     parameter int DW           = $clog2(DEPTH)
 ) (
