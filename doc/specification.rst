@@ -495,8 +495,11 @@ Measurement
 
 The reference term is T0 if the active plan enables it, else T1, else T2,
 so that a plan with only the IM5 term in the receive channel still aligns.
-The window starts at D0 = min(max(Dnom - W/2, 0), DEPTH - W), so it is
-clipped to the delay range and a peak can never wrap the delay. The terms
+The window starts at D0 = min(max(Dnom + 3 - W/2, 0), DEPTH - W + 3). It
+is centred on the new delay that the nominal delay gives (D_new = Dnom at
+the window's lag W/2), and it is clipped so that the new delays it can
+give run from 0 to exactly DEPTH - 1 and a peak can never wrap the delay.
+The terms
 are captured from the live datapath at the FIR input, at the delay D in
 force at the grant, so the lags k' run from D0 - D to D0 - D + W - 1. The
 receive samples are the branch's receive input rx, before the subtraction.
@@ -557,12 +560,12 @@ parameters and EST_LAMBDA in force at g, after the commands applied at g.
 A plan with no enabled term refuses the request at g: the estimate ends at
 once and the next grant can follow at g + 1.
 
-Capture starts at n0 = g + DEPTH. The earliest reference sample needed is
-u(n0 - (D0 - D + W - 1)), and D0 - D + W - 1 reaches DEPTH - 1 for D0 =
-DEPTH - W and D = 0, so DEPTH is the smallest fixed lead at which every
-lag's reference samples are captured live after the grant. The last
-captured sample is u(n0 + N - 1 + D - D0) at most, that is g + 2 DEPTH + N
-- 2.
+Capture starts at n0 = g + DEPTH + 3. The earliest reference sample
+needed is u(n0 - (D0 - D + W - 1)), and D0 - D + W - 1 reaches DEPTH + 2
+for D0 = DEPTH - W + 3 and D = 0, so DEPTH + 3 is the smallest fixed lead
+at which every lag's reference samples are captured live after the grant.
+The last captured sample is u(n0 + N - 1 + D - D0) at most, that is g + 2
+DEPTH + N + 1.
 
 Results
 -------
@@ -594,10 +597,10 @@ taken in the order listed below.
 3. Requests raised at n, accepted or dropped.
 4. A grant at n, if the estimator is free after step 2.
 
-The RTL takes 12,892 to 13,922 samples from the grant to the end of the
-computation in release 1 and up to 15,188 samples in release 2 (``make
-est-test``, the longest capture), so the fixed result index leaves at
-least 1,196 samples of margin. Because the index does not depend on the
+The RTL takes 12,895 to 13,925 samples from the grant to the end of the
+computation in release 1 and up to 15,313 samples in release 2 (``make
+est-test``, the longest capture with the im3im5 plan), so the fixed result
+index leaves at least 1,071 samples of margin. Because the index does not depend on the
 computation time, the model follows every result at the same sample
 without a log entry. The host reads the grant and end indices of the last
 estimate of each branch in its EST_GRANT and EST_END registers.
@@ -1604,7 +1607,7 @@ in the same cycle returns the new data.
 =================================  ==========  ======================  ========
 Memory                             Per         Size                    Ports
 =================================  ==========  ======================  ========
-Carrier delay line                 carrier     1,024 x 32              1R1W
+Carrier delay line                 carrier     1,127 x 32              1R1W
 Coefficient bank                   branch      1,536 x 36              1R1W
 Plan table                         branch      256 x 24                1R1W
 NCO table                          branch      1,024 x 32              ROM, 2R
@@ -2309,10 +2312,12 @@ Release 1 sized the delay line for a nominal passive delay of 895 samples
 with 128 lags of search beyond it (section `Delay Line`_). A passive
 delay longer by a tenth is 984.5 samples, rounded up to 985. That is a
 feeder round trip of 125 samples instead of 35, 4.07 us or a feeder of
-about 537 m at 0.88 c, against 150 m in release 1. The window grows by a
-tenth too, from 256 to 281.6 lags, which is rounded to the even W = 282 so
-that the window is centred on the nominal delay. The largest delay is
-then 985 + 141 = 1,126, so DEPTH = 1,127. The sizes are listed below.
+about 537 m at 0.88 c, against 150 m in release 1. The line grows by the
+same tenth, from 1,024 to 1,126.4 samples, so DEPTH = 1,127, and the
+window from 256 to 281.6 lags, which is rounded to the even W = 282. The
+window covers the new delays Dnom - 141 to Dnom + 140, so the nominal
+delay of 985 is searched up to 1,125 within the line, and the largest
+nominal delay with an unclipped window is 986. The sizes are listed below.
 
 ==============================  ===========  ===========
 Item                            Release 1    Release 2
@@ -2320,22 +2325,25 @@ Item                            Release 1    Release 2
 DEPTH, delays                   1,024, 0 to  1,127, 0 to
                                 1,023        1,126
 W, lags per estimate            256          282
-Largest nominal delay with an   895          985
+Nominal delays with an          125 to 896   138 to 986
 unclipped window
-Window start D0                 0 to 768     0 to 845
+Window start D0                 0 to 771     0 to 848
 Lag k' = D0 - D + j             -1,023 to    -1,126 to
-                                1,023        1,126
+                                1,026        1,129
+Capture lead n0 - g             1,027        1,130
 Delay field                     10 bits      11 bits
-Lag field (EST_LAG)             11 bits      12 bits
+Lag field (EST_LAG)             12 bits      12 bits
 ==============================  ===========  ===========
 
-The window start is D0 = min(max(Dnom - 141, 0), 845), and the result
-delay D_new = min(max(D + k* - 3, 0), 1,126) as in release 1 (section
-`Measurement`_). A peak at lag 281 of a window at D0 = 845 asks for
-D + k* - 3 = 1,123 at most, so the upper clip acts only through D0. A
-result D + k* - 3 above 1,126 can only come from a window whose lags run
-past DEPTH - 1 relative to D, which the clip of D0 rules out, and the
-result clip is kept as a guard.
+The window start is D0 = min(max(Dnom - 138, 0), 848), and the result
+delay D_new = min(max(D + k* - 3, 0), 1,126) = min(max(D0 + j - 3, 0),
+1,126) (section `Measurement`_). A window at D0 = 0 gives new delays from
+0, with the three lowest lags clipped to 0, and a window at D0 = 848 gives
+new delays up to 1,126 at its last lag, so a relock of a branch at D =
+1,126 finds its peak at k* = 3 and keeps the delay. D0 + j - 3 never
+exceeds 1,126, and the upper clip is kept as a guard. The window was
+placed at min(max(Dnom - W/2, 0), DEPTH - W) up to commit 9f70aaf, which
+left the delays 1,124 to 1,126 beyond its reach.
 
 Delay Lines
 -----------
@@ -2357,9 +2365,9 @@ Estimator
 The estimator captures N = 512 receive samples and N + W - 1 = 793 rows of
 the reference term, against 767 in release 1, in its four-block reference
 memory of 1,024 rows, so its memories do not change. Capture starts at n0
-= g + DEPTH = g + 1,127 (the lead derived in section `Requests and
-Grants`_), and the last captured sample is at most g + 2 DEPTH + N - 2 =
-g + 2,764. The correlation over 282 lags takes longer in proportion to the
+= g + DEPTH + 3 = g + 1,130 (the lead derived in section `Requests and
+Grants`_), and the last captured sample is at most g + 2 DEPTH + N + 1 =
+g + 2,767. The correlation over 282 lags takes longer in proportion to the
 lags. The result index stays R = g + 16,384, so the computation must end
 before it at release 2's sizes with margin. The measured times from grant
 to the end of the computation are given in section `Delay and Phase
@@ -2380,7 +2388,7 @@ sees the error. It leaves bypass once run(n) reaches D + 16, so the
 refill term of the relock bound (section `Relock Time`_) grows with D. A
 branch at D = 1,126 leaves bypass within D + 167 = 1,293 samples of the
 error. The relock request is raised at run(n) = 16, and its capture
-starts DEPTH samples after its grant, after the delay line is full again
+starts DEPTH + 3 samples after its grant, after the delay line is full again
 for every lag that the window can place at the passive delay.
 
 Registers and Commands
@@ -2400,5 +2408,7 @@ Resources
 
 The delay lines take 24 EBR against 16, so the design needs 112 EBR
 against 104 in release 1, the plan's 112 (section `Resources, Pins and
-Banks`_). The counters and compares of the delay lines, the window start
-and the lag grow by one bit each, a few tens of LUTs for the design.
+Banks`_). The read multiplexer of three blocks and the wider counters and compares
+add about 170 LUTs per branch (``synth_ecp5`` of pim_br_delay.sv at both
+depths: 991 LUT4 and 149 CCU2C at 1,024, 1,147 and 158 at 1,127), about
+700 for the design.

@@ -31,6 +31,7 @@ BYPASS_MARGIN = 16
 
 EST_LENGTH = 512         # N
 EST_WINDOW = 282         # W (256 in release 1)
+EST_PEAK_TAP = 3         # FIR tap of the correlation peak after a result
 EST_LATENCY = 16384      # grant index to result index
 EST_RETRY = 4096
 EST_LAMBDA = 0x0800      # EST_LAMBDA reset value, lock when |rho|^2 >= LAMBDA / 2^16
@@ -280,10 +281,15 @@ def correlate(rx, u_ref, lags):
     return [(int(a), int(b)) for a, b in zip(re, im)]
 
 
+def window_start(nominal, window=EST_WINDOW, depth=DEPTH, tap=EST_PEAK_TAP):
+    """D0, the window centred on the new delay of the nominal, reaching DEPTH - 1 after the tap."""
+    return min(max(nominal + tap - window // 2, 0), depth - window + tap)
+
+
 def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=EST_LAMBDA,
-             length=EST_LENGTH, window=EST_WINDOW, depth=DEPTH, ref_group=IM3):
+             length=EST_LENGTH, window=EST_WINDOW, depth=DEPTH, ref_group=IM3, tap=EST_PEAK_TAP):
     """Delay and phase estimate; u_ref_at(index array) returns the reference term's u."""
-    start = min(max(nominal - window // 2, 0), depth - window)
+    start = window_start(nominal, window, depth, tap)
     lags = np.arange(start - delay, start - delay + window)
     i = np.arange(length)
     rx_block = rx(n0 + i)
@@ -675,7 +681,7 @@ class Branch:
 
     def estimate_request(self, grant, nominal):
         """What a grant at this index measures: delay, offsets, plan and lambda in force now."""
-        return {"grant": grant, "n0": grant + DEPTH, "nominal": nominal, "delay": self.delay,
+        return {"grant": grant, "n0": grant + DEPTH + self.options.peak_tap, "nominal": nominal, "delay": self.delay,
                 "offset": tuple(self.offset), "params": self.params,
                 "reference": self.params.reference_term(), "lambda": self.est_lambda}
 
@@ -746,7 +752,7 @@ class Branch:
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=request["lambda"], ref_group=ref_group)
+                        lam=request["lambda"], ref_group=ref_group, tap=self.options.peak_tap)
 
 
 # ----------------------------------------------------------------------------

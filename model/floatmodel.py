@@ -87,8 +87,9 @@ def lms_delta(u_block, r_block, mu, c, energy_shift=18):
 
 
 def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fixed.EST_LAMBDA,
-             length=fixed.EST_LENGTH, window=fixed.EST_WINDOW, depth=fixed.DEPTH, ref_group=fixed.IM3):
-    start = min(max(nominal - window // 2, 0), depth - window)
+             length=fixed.EST_LENGTH, window=fixed.EST_WINDOW, depth=fixed.DEPTH, ref_group=fixed.IM3,
+             tap=fixed.EST_PEAK_TAP):
+    start = fixed.window_start(nominal, window, depth, tap)
     lags = np.arange(start - delay, start - delay + window)
     i = np.arange(length)
     rx_block = rx(n0 + i)
@@ -175,7 +176,7 @@ class FloatBranch(fixed.Branch):
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=request["lambda"], ref_group=ref_group)
+                        lam=request["lambda"], ref_group=ref_group, tap=self.options.peak_tap)
 
 
 def run(stimulus, setup, options=None, branches=range(4)):

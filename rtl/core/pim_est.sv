@@ -7,7 +7,8 @@ module pim_est #(
     parameter int WINDOW   = 256,
     parameter int LENGTH   = 512,
     parameter int PEAK_TAP = 3,
-    parameter int DW       = $clog2(DEPTH)
+    parameter int DW       = $clog2(DEPTH),
+    parameter int LW       = $clog2(DEPTH + PEAK_TAP) + 1
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -47,7 +48,7 @@ module pim_est #(
     output logic [17:0]      res_offset5,
     output logic [17:0]      res_ramp3,
     output logic [17:0]      res_ramp5,
-    output logic [DW:0]      res_lag
+    output logic [LW-1:0]    res_lag
 );
 
     localparam int ROWS   = LENGTH + WINDOW - 1;
@@ -61,8 +62,8 @@ module pim_est #(
     localparam int LOW    = 58;                 // serial multiplier, multiplier part
     localparam int STEPS  = LOW;
     localparam int SHIFTS = 16;
-    localparam int FIRST_MAX = DEPTH - WINDOW;
-    localparam int LGW    = $clog2(DW + 1);
+    localparam int FIRST_MAX = DEPTH - WINDOW + PEAK_TAP;
+    localparam int LGW    = $clog2(LW);
 
     // ========================================================================
     // Request
@@ -80,7 +81,7 @@ module pim_est #(
     logic [1:0]         ref_q;
     logic               im3_q, im5_q, ref_t2_q;
     logic [DW-1:0]      first_q;                // D0
-    logic signed [DW:0] lag0_q;                 // D0 - D
+    logic signed [LW-1:0] lag0_q;               // D0 - D
     logic [31:0]        u_start_q;
     logic               refused_q, late_q;
 
@@ -99,11 +100,11 @@ module pim_est #(
             ref_term = 2'd2;
     end
 
-    // window start, min(max(Dnom - W/2, 0), DEPTH - W)
+    // window start, min(max(Dnom + 3 - W/2, 0), DEPTH - W + 3)
     logic signed [DW+1:0] first_raw;
     logic [DW-1:0]        first_clip;
 
-    assign first_raw = $signed({2'b00, nominal_q}) - (DW+2)'(WINDOW / 2);
+    assign first_raw = $signed({2'b00, nominal_q}) - (DW+2)'(WINDOW / 2 - PEAK_TAP);
 
     always_comb begin
         if (first_raw < 0)
@@ -133,7 +134,7 @@ module pim_est #(
         if (state == M_SETUP)
             first_q <= first_clip;
         if (state == M_WINDOW) begin
-            lag0_q <= $signed({1'b0, first_q}) - $signed({1'b0, delay_q});
+            lag0_q <= $signed(LW'(first_q)) - $signed(LW'(delay_q));
         end
     end
 
@@ -477,7 +478,7 @@ module pim_est #(
 
     logic [ACCW-1:0]    hold_value;
     logic signed [ACCW-1:0] multiplicand;
-    logic signed [DW:0] lag_applied;
+    logic signed [LW-1:0] lag_applied;
 
     // operand bus and one bit of it, shared by the multiplier and the angle
     logic [5:0]         bus_index;
@@ -520,8 +521,8 @@ module pim_est #(
             BIT_HOLD:   ser_bit = bus_bit;
             BIT_LAMBDA: ser_bit = (ser_count < 6'd16) ? lambda_q[ser_count[3:0]] : 1'b0;
             BIT_LAG:    ser_bit = (ser_count == '0)         ? 1'b0
-                                : (ser_count <= 6'(DW + 1)) ? lag_applied[lag_bit]
-                                                            : lag_applied[DW];
+                                : (ser_count <= 6'(LW))     ? lag_applied[lag_bit]
+                                                            : lag_applied[LW-1];
             default:    ser_bit = ser_lo[0];
         endcase
     end
@@ -615,7 +616,7 @@ module pim_est #(
 
     logic signed [DW+1:0] delay_raw;
     logic [DW-1:0]        delay_new;
-    logic signed [DW:0]   lag_star;
+    logic signed [LW-1:0] lag_star;
 
     assign delay_raw = $signed({2'b00, first_q}) + $signed({{(DW+2-JW){1'b0}}, jstar})
                        - (DW+2)'(PEAK_TAP);
@@ -623,9 +624,9 @@ module pim_est #(
     always_ff @(posedge clk)
         if (start_final) begin
             delay_new   <= (delay_raw < 0) ? '0 : delay_raw[DW-1:0];
-            lag_applied <= (delay_raw < 0) ? -$signed({1'b0, delay_q})
-                                           : (DW+1)'(delay_raw) - $signed({1'b0, delay_q});
-            lag_star    <= lag0_q + $signed({{(DW+1-JW){1'b0}}, jstar});
+            lag_applied <= (delay_raw < 0) ? -$signed(LW'(delay_q))
+                                           : LW'(delay_raw) - $signed(LW'(delay_q));
+            lag_star    <= lag0_q + $signed(LW'(jstar));
         end
 
     // ------------------------------------------------------------------------

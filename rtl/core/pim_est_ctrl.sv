@@ -8,7 +8,8 @@ module pim_est_ctrl #(
     parameter int LATENCY = 16384,
     parameter int RETRY   = 4096,
     parameter int LAMBDA  = 'h0800,
-    parameter int DW      = $clog2(DEPTH)
+    parameter int DW      = $clog2(DEPTH),
+    parameter int LW      = $clog2(DEPTH + 3) + 1
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -50,6 +51,10 @@ module pim_est_ctrl #(
     output logic                  reg_write_ok,
     output logic [31:0]           reg_rdata
 );
+
+    // capture starts DEPTH + 3 samples after the grant, because the window
+    // reaches lag DEPTH + 2 when it is placed for a new delay of DEPTH - 1
+    localparam int LEAD = DEPTH + 3;
 
     localparam logic [1:0] SRC_HOST   = 2'd0;
     localparam logic [1:0] SRC_RELOCK = 2'd1;
@@ -93,7 +98,7 @@ module pim_est_ctrl #(
     logic [DW-1:0]        run_nominal;
     logic [31:0]          run_grant, run_end;
     logic                 run_measured, run_lock, run_missed;
-    logic [DW:0]          run_lag;
+    logic [LW-1:0]        run_lag;
 
     // per-branch status
     logic [3:0][2:0]      last_outcome;
@@ -101,7 +106,7 @@ module pim_est_ctrl #(
     logic [3:0][5:0]      dropped;
     logic [3:0][15:0]     ended;
     logic [3:0][31:0]     grant_index, end_index;
-    logic [3:0][DW:0]     last_lag;
+    logic [3:0][LW-1:0]   last_lag;
     logic [15:0]          grants;
     logic [15:0]          lambda;
 
@@ -180,7 +185,7 @@ module pim_est_ctrl #(
     logic                  res_refused, res_late, res_lock;
     logic [DW-1:0]         res_delay;
     logic [17:0]           res_offset3, res_offset5, res_ramp3, res_ramp5;
-    logic [DW:0]           res_lag;
+    logic [LW-1:0]         res_lag;
 
     // An end that is not a measured result stops the estimator where it is.
     assign est_cancel = end_now;
@@ -188,14 +193,15 @@ module pim_est_ctrl #(
     pim_est #(
         .DEPTH  (DEPTH),
         .WINDOW (WINDOW),
-        .DW     (DW)
+        .DW     (DW),
+        .LW     (LW)
     ) u_est (
         .clk         (clk),
         .rst_n       (rst_n),
         .req_valid   (start_est),
         .req_ready   (est_ready),
         .req_branch  (run_branch),
-        .req_start   (run_grant + 32'(DEPTH)),
+        .req_start   (run_grant + 32'(LEAD)),
         .req_delay   (st_delay[run_branch]),
         .req_nominal (run_nominal),
         .req_enable  (st_enable[run_branch]),
@@ -365,7 +371,7 @@ module pim_est_ctrl #(
     always @(posedge clk)
         if (result_take)
             assert ($signed(index + 32'd2 - run_end) < 0 && res_branch == run_branch
-                    && res_start == run_grant + 32'(DEPTH) && !res_refused)
+                    && res_start == run_grant + 32'(LEAD) && !res_refused)
             else $error("estimate of branch %0d granted at %0d: result at index %0d, due at %0d",
                         run_branch, run_grant, index, run_end);
 

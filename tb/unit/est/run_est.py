@@ -58,7 +58,7 @@ def model_result(u, rx, n0, delay, nominal, words, offsets, depth, window, measu
         branch.params = fixed.PlanParams.from_words(words)
         branch.delay = delay
         branch.offset = list(offsets)
-        request = branch.estimate_request(n0 - depth, nominal)
+        request = branch.estimate_request(n0 - depth - fixed.EST_PEAK_TAP, nominal)
         if request["reference"] is None:
             return {"refused": True}
         return branch.estimate_result(request, measured_phase)
@@ -102,7 +102,7 @@ class Request:
     start: int                 # n0
     delay: int
     nominal: int
-    lead: int = None           # request index n0 - lead; DEPTH when None
+    lead: int = None           # request index n0 - lead; DEPTH + 3 when None
     late: bool = False
     cancelled: bool = False
 
@@ -164,8 +164,8 @@ def build_cases(depth, window):
             constant_case("silent_u", [(0, 0), (0, 0), (0, 0)], (900, 40), 0b001, 300, 300, depth),
             constant_case("full_scale", [(-131072, -131072), (0, 0), (131071, -131072)], (-32768, -32768),
                           0b101, 700, 650, depth),
-            shifted_case("last_lag", 100, [request(300, 400 - 127)], depth),
-            shifted_case("first_lag", 100, [request(300, 400 + 128)], depth),
+            shifted_case("last_lag", 100, [request(300, 400 - 130)], depth),
+            shifted_case("first_lag", 100, [request(300, 400 + 125)], depth),
             scenario_case("longest_capture", "im3", 300, depth - 1, 0, depth, 18),
             scenario_case("shortest_lead", "im3", 300, 0, depth - 1, depth, 19),
             scenario_case("late", "im3", 300, 280, 300, depth, 11, lead=40),
@@ -179,8 +179,9 @@ def build_cases(depth, window):
         scenario_case("near_max", "im3im5", 1110, 1100, 1126, depth, 21),
         scenario_case("im5_only", "im5", 700, 690, 705, depth, 22),
         scenario_case("near_zero", "im3", 2, 5, 0, depth, 23),
-        shifted_case("last_lag", 100, [request(400, 500 - 140)], depth),
+        shifted_case("last_lag", 100, [request(400, 500 - 143)], depth),
         scenario_case("longest_capture", "im3", 300, depth - 1, 0, depth, 24),
+        scenario_case("longest_capture_im3im5", "im3im5", 300, depth - 1, 0, depth, 26),
         scenario_case("shortest_lead", "im3", 300, 0, depth - 1, depth, 25),
     ]
 
@@ -194,12 +195,12 @@ def rx_word(sample):
 
 
 def window_first(nominal, depth, window):
-    return min(max(nominal - window // 2, 0), depth - window)
+    return fixed.window_start(nominal, window, depth)
 
 
 def request_span(req, depth, window, u_lag):
     """Request index, first u index, index of the last captured sample."""
-    lead = depth if req.lead is None else req.lead
+    lead = depth + fixed.EST_PEAK_TAP if req.lead is None else req.lead
     first_lag = window_first(req.nominal, depth, window) - req.delay
     u_first = req.start - (first_lag + window - 1)
     u_last = req.start + LENGTH - 1 - first_lag
@@ -252,7 +253,7 @@ def expected(case, req, depth, window):
 
 def parse_results(text, depth):
     results = []
-    lag_bits = (depth - 1).bit_length() + 1
+    lag_bits = (depth + fixed.EST_PEAK_TAP - 1).bit_length() + 1
     for line in text.splitlines():
         fields = line.split()
         if fields and fields[0] == "result":
