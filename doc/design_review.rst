@@ -335,3 +335,79 @@ listed below was worked to a safe outcome.
      - The RESET_CTRL lms bit is synchronized to the core clock before it asserts the lms reset, so the lms flops clear just after a core edge.
      - tb-reset_lms (RTL equal to the model). The assertion path after a core edge is not timed by nextpnr, because it ends on asynchronous resets.
      - closed, 58bfa18
+
+Review of Release 2
+===================
+
+The release 2 sections of the specification (sizes, delay lines,
+estimator, relock and refill, registers, resources) were reviewed before
+the design work by a reviewer who had only the requirements and those
+sections, with the RTL and the model read to make a case concrete. The
+cases worked through were delays of 0 and 1,126, the window clipped at
+each end with its peak at lags 0 and 281, a new delay above 1,126, the
+ring read address wrapping from 1,126 to 0 across the third block, a
+relock at D = 1,126 with its refill and bound, an estimate, a relock
+request and two retries meeting at the longer capture, the retry after
+4,096 samples, DELAY data of 1,127 or more, every field that carries a
+delay or a lag, and the estimator's computation time at 282 lags. Every
+case that is not listed below held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 25 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+
+   * - V1
+     - DELAY or ESTIMATE data of 2,048 or more still wraps: the branch control compares only the low 11 bits of DATA0 with 1,126, and only 18 bits reach it, so 2,048 gives a delay of 0, 3,000 gives 952 and an ESTIMATE of 2,048 places the window at D0 = 0. The model did the same.
+     - serious
+     - The full 32-bit DATA0 is compared, and any value of DEPTH or more gives DEPTH - 1 at both sizes, in the model and the RTL.
+     - tb-r2-delay-range (DELAY data 1,127, 2,048, 3,000 and 0xFFFFFFFF read back as 1,126)
+     - open
+
+   * - V2
+     - The window could not reach the new delays 1,124 to 1,126. It started at min(max(Dnom - 141, 0), 845), so its last lag gives D_new = 845 + 281 - 3 = 1,123. A relock of a branch at D = 1,126 finds its peak outside the window, at k* = 0 with about 0.67 of the peak's correlation, and locks the delay three samples short without the host, or never locks and retries every 20,480 samples.
+     - serious
+     - The window is centred on the new delay of the nominal, D0 = min(max(Dnom + 3 - W/2, 0), DEPTH - W + 3), and the capture lead grows to DEPTH + 3 so that the lag DEPTH + 2 is still captured after the grant. A relock at D = 1,126 now finds k* = 3 at the window's last lag.
+     - est-test (the shortest-lead case reaches lag DEPTH + 2 at both sizes), tb-r2-relock-max (relock at D = 1,126)
+     - open
+
+   * - V3
+     - doc/interface.rst gave no width for DELAY and EST_LAG and no range or clip for the DATA0 of DELAY and ESTIMATE, so a verification engineer had no expected value for 1,127 or 2,048.
+     - serious
+     - The register and command tables give DELAY bits 10:0, EST_LAG sign-extended from 12 bits and the clip of DATA0.
+     - make docs-check (document build); tb-r2-delay-range
+     - open
+
+   * - V4
+     - The plan put the cost of the longer line at a few tens of LUTs. synth_ecp5 of the delay line gives 991 LUT4 and 149 CCU2C at 1,024 and 1,147 and 158 at 1,127, about 170 LUTs per branch for the read multiplexer of three blocks, about 700 for the design.
+     - minor
+     - The specification gives about 700 LUTs, and the design is closed again on four seeds with it.
+     - make pnr-seeds (release 2 run record)
+     - open
+
+   * - V5
+     - The longest computation time was quoted for a single-group plan (15,188 samples). The longest capture with the im3im5 plan needs 12,540 samples after the capture instead of 12,418, so the margin to the result index was smaller than stated.
+     - minor
+     - A longest-capture case with the im3im5 plan was added to the unit test. It takes 15,313 samples with the lead of V2, 1,071 samples of margin.
+     - est-test (longest_capture_im3im5)
+     - closed, d587376
+
+   * - V6
+     - The size derivation was off by one: with the window of the plan the largest nominal delay with an unclipped window was 986, not 985, and an even window cannot be centred, 141 lags on one side and 140 on the other.
+     - minor
+     - The sizes table gives the nominal range of an unclipped window at both sizes, and the derivation states that the window covers Dnom - 141 to Dnom + 140.
+     - make docs-check
+     - closed, d587376
+
+   * - V7
+     - The memory table still listed the carrier delay line as 1,024 x 32.
+     - minor
+     - 1,127 x 32.
+     - make docs-check
+     - closed, d587376
