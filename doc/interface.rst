@@ -237,7 +237,7 @@ base.
 ==================================  =============  ======  ===============================================
 Address                             Name           Access  Content
 ==================================  =============  ======  ===============================================
-0x0100 + 0x40 b                     DELAY          R       current delay D
+0x0100 + 0x40 b                     DELAY          R       current delay D [10:0]
 0x0101 + 0x40 b                     PHASE_IM3      R       IM3 phase offset, 18 bits
 0x0102 + 0x40 b                     PHASE_IM5      R       IM5 phase offset, 18 bits
 0x0103 + 0x40 b                     PLAN           R       active plan
@@ -245,7 +245,8 @@ Address                             Name           Access  Content
 0x0105 + 0x40 b                     EST_GRANT      R       grant index g of the running or last estimate
 0x0106 + 0x40 b                     EST_END        R       end index of the last ended estimate
 0x0107 + 0x40 b                     EST_LAG        R       peak lag k* of the last ended estimate,
-                                                           sign-extended, 0 unless applied or no lock
+                                                           sign-extended from 12 bits, 0 unless
+                                                           applied or no lock
 0x0110 + 0x40 b + 2 (8 t + k) + i   SHADOW         RW      shadow set H, term t, tap k, i = 0 re, 1 im,
                                                            18 bits sign-extended
 0x1000 + 0x100 b + 4 p + t          PLAN_TABLE     RW      enable [31], side [30], gain [27:24], NCO word
@@ -352,17 +353,21 @@ Code   Type         Scope    CMD_DATA0, CMD_DATA1
 =====  ===========  =======  ====================================
 1      PLAN_SELECT  branch   none (plan in CMD_ISSUE)
 2      COMMIT       branch   none
-3      DELAY        branch   D
+3      DELAY        branch   D (clipped)
 4      PHASE        branch   IM3 offset, IM5 offset
 5      BYPASS       branch   bit 0 force
 6      LMS_EN       branch   bit 0 enable
-7      ESTIMATE     branch   nominal delay
+7      ESTIMATE     branch   nominal delay (clipped)
 8      LMS_MU       global   step size [15:0]
 9      LMS_C        global   constant [19:0]
 10     LMS_CTRL     global   bit 0 global LMS enable
 0, 11  reserved     n/a      refused with status 1
 to 15
 =====  ===========  =======  ====================================
+
+The CMD_DATA0 of a DELAY or ESTIMATE command is taken as a 32-bit
+unsigned value. Any value of DEPTH (1,127) or more is clipped to 1,126, so
+a delay too long for the delay line is never wrapped into a short one.
 
 Concurrent Requests
 ===================

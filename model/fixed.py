@@ -897,7 +897,8 @@ def run_branches(models, options=None):
 
 
 def _delay_value(data):
-    return min(data & ((1 << max(1, (DEPTH - 1).bit_length())) - 1), DEPTH - 1)
+    """DATA0 of a DELAY or ESTIMATE command, a 32-bit value clipped to DEPTH - 1."""
+    return min(data & 0xFFFFFFFF, DEPTH - 1)
 
 
 def _run_length(present):

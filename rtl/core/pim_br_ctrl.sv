@@ -20,7 +20,7 @@ module pim_br_ctrl
     input  logic [2:0]    cmd_type,
     input  logic [31:0]   cmd_index,
     input  logic [5:0]    cmd_plan,
-    input  logic [17:0]   cmd_data0,
+    input  logic [31:0]   cmd_data0,
     input  logic [17:0]   cmd_data1,
     output logic [5:0]    cmd_busy,
     output logic          cmd_applied,
@@ -112,12 +112,9 @@ module pim_br_ctrl
         endcase
     end
 
-    // the delay keeps its low clog2(DEPTH) bits and is clipped to DEPTH - 1
-    if (DEPTH == (1 << DW)) begin : g_delay_full
-        assign cmd_delay = cmd_data0[DW-1:0];
-    end else begin : g_delay_clip
-        assign cmd_delay = (cmd_data0[DW-1:0] > DW'(DEPTH - 1)) ? DW'(DEPTH - 1) : cmd_data0[DW-1:0];
-    end
+    // A DATA0 of DEPTH or more is clipped to DEPTH - 1 on all 32 bits, so a
+    // delay too long for the line is never wrapped into a short one.
+    assign cmd_delay = (cmd_data0 > 32'(DEPTH - 1)) ? DW'(DEPTH - 1) : cmd_data0[DW-1:0];
 
     // a command is due at the first tick at or after its index
     logic [5:0] due;

@@ -139,7 +139,7 @@ module pim_branch
         .cmd_type          (cmd_type),
         .cmd_index         (cmd_index),
         .cmd_plan          (cmd_plan),
-        .cmd_data0         (cmd_data0[17:0]),
+        .cmd_data0         (cmd_data0),
         .cmd_data1         (cmd_data1[17:0]),
         .cmd_busy          (cmd_busy),
         .cmd_applied       (cmd_applied),

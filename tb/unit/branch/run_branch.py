@@ -222,7 +222,13 @@ def build_case(samples, seed, scale, early_held=False):
     plan.command(9200, host.BYPASS, data0=1)
     plan.command(9400, host.BYPASS, data0=0)
     plan.command(9600, host.LMS_EN, data0=1)
-    plan.command(10000, host.DELAY, data0=0xFFFFF)       # clipped to DEPTH - 1
+    # out-of-range delays clip to DEPTH - 1 on all 32 bits of DATA0
+    plan.command(9800, host.DELAY, data0=0x80000005)
+    plan.bus_read(9900, host.BRANCH_BASE + 0, fixed.DEPTH - 1)
+    plan.command(10000, host.DELAY, data0=fixed.DEPTH)
+    plan.bus_read(10100, host.BRANCH_BASE + 0, fixed.DEPTH - 1)
+    plan.command(10200, host.DELAY, data0=fixed.DEPTH - 2)
+    plan.bus_read(10250, host.BRANCH_BASE + 0, fixed.DEPTH - 2)
     plan.command(10300, host.DELAY, data0=0)
     plan.command(10800, host.PLAN_SELECT, plan=2)
 
