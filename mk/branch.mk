@@ -49,28 +49,29 @@ $(BRANCH_BUILD)/obj1127/tb_branch: tb/unit/branch/tb_branch.cpp $(BRANCH_RTL) $(
 	  -o tb_branch $(abspath $^) > $(BRANCH_BUILD)/obj1127_build.log 2>&1 \
 	  || { tail -30 $(BRANCH_BUILD)/obj1127_build.log; exit 1; }
 
-# the directed case three ways and the CI scenario on every branch must
-# pass; a flipped receive bit, a wrong latency and writes held by a plan
-# move expected where they were issued must fail
+# the directed case three ways (release 2, then release 1 sizes) and the
+# CI scenario on every branch must pass; a flipped receive bit, a wrong
+# latency and writes held by a plan move expected where they were issued
+# must fail
 branch-sim: $(BRANCH_BUILD)/obj/tb_branch $(BRANCH_BUILD)/obj1127/tb_branch
-	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/large --seed 3
-	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/small --seed 5 --scale 64
-	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/depth1127 --seed 7 --depth 1127
+	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/large --seed 3 --depth 1127
+	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/small --seed 5 --scale 64 --depth 1127
+	$(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/depth1024 --seed 7 --depth 1024
 	@for b in 0 1 2 3; do \
 	    echo "$(BRANCH_RUN) --scenario ci_short --branch $$b"; \
-	    $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/ci_short$$b \
-	        --scenario ci_short --branch $$b --samples 6144 || exit 1; \
+	    $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/ci_short$$b \
+	        --scenario ci_short --branch $$b --samples 6144 --depth 1127 || exit 1; \
 	done
-	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/corrupt --corrupt 5000 \
-	      > $(BRANCH_BUILD)/corrupt.log 2>&1; then \
+	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/corrupt --corrupt 5000 \
+	      --depth 1127 > $(BRANCH_BUILD)/corrupt.log 2>&1; then \
 	    echo "branch-sim: a corrupted receive sample passed"; exit 1; \
 	fi; grep -m1 "n=5000" $(BRANCH_BUILD)/corrupt.log
-	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/latency --latency 47 \
-	      > $(BRANCH_BUILD)/latency.log 2>&1; then \
+	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/latency --latency 47 \
+	      --depth 1127 > $(BRANCH_BUILD)/latency.log 2>&1; then \
 	    echo "branch-sim: a 47-cycle latency expectation passed"; exit 1; \
 	fi; grep -m1 "FAIL latency" $(BRANCH_BUILD)/latency.log
-	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj/tb_branch --out $(BRANCH_BUILD)/early_held --seed 3 --early-held \
-	      > $(BRANCH_BUILD)/early_held.log 2>&1; then \
+	@if $(BRANCH_RUN) --sim $(BRANCH_BUILD)/obj1127/tb_branch --out $(BRANCH_BUILD)/early_held --seed 3 --early-held \
+	      --depth 1127 > $(BRANCH_BUILD)/early_held.log 2>&1; then \
 	    echo "branch-sim: writes held by a plan move expected at their issue passed"; exit 1; \
 	fi; grep -m1 -A1 "^FAIL err_r" $(BRANCH_BUILD)/early_held.log
 
