@@ -53,7 +53,7 @@ $(eval $(call est_test,est-r9-low,est_ends,$(TB_CASES)/tb_est_r9_low.script,\
 
 $(eval $(call est_test,est-r9-high,est_ends,$(TB_CASES)/tb_est_r9_high.script,\
   $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=b,\
-  branch 2: estimate host granted 1910 ended 18294 applied delay 1015 lag 28\b))
+  branch 2: estimate host granted 1910 ended 18294 applied delay 1118 lag 28\b))
 
 $(eval $(call est_test,est-nopeak,est_silent,$(TB_CASES)/tb_est_nopeak.script,\
   $(TB_EST_PLUSARGS) +timeout_us=4000 +samples=22500 +steady=e,\
@@ -95,7 +95,7 @@ $(eval $(call est_test,est-window-first,est_base,$(TB_CASES)/tb_est_window_first
 
 $(eval $(call est_test,est-window-last,est_ends,$(TB_CASES)/tb_est_window_last.script,\
   $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=b,\
-  branch 2: estimate host granted 1910 ended 18294 applied delay 1015 lag 28\b))
+  branch 2: estimate host granted 1910 ended 18294 applied delay 1118 lag 28\b))
 
 # ============================================================================
 # Results that meet an LMS update or an EST_LAMBDA write

@@ -43,10 +43,10 @@ def est_silent(samples):
 
 
 def est_ends(samples):
-    """Branch 0 with its correlation peak at delay 2, branch 2 with its peak at delay 1,018."""
+    """Branch 0 with its correlation peak at delay 2, branch 2 with its peak at delay DEPTH - 6."""
     sources = short_sources()
     sources[0] = sc.PimSource(seed=200, delay=8 * 7 + 2)
-    sources[2] = sc.PimSource(seed=202, delay=8 * 1023 + 5)
+    sources[2] = sc.PimSource(seed=202, delay=8 * (fixed.DEPTH - 1) + 5)
     return four_branches("est_ends", samples, sources)
 
 
