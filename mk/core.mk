@@ -24,6 +24,7 @@ core-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_stager $(CORE_CTL) $(CORE_CELLS)
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_regs $(CORE_CTL)
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_est_ctrl $(CORE_EST) $(CORE_CELLS)
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module pim_est_ctrl -GDEPTH=1127 -GWINDOW=282 $(CORE_EST) $(CORE_CELLS)
 
 # ============================================================================
 # pim_core with the branch test double

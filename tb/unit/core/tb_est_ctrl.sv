@@ -2,7 +2,11 @@
 // tb_est_ctrl.sv : estimator requests that meet at one branch
 // ----------------------------------------------------------------------------
 
-module tb_est_ctrl;
+module tb_est_ctrl #(
+    parameter int DEPTH  = 1127,
+    parameter int WINDOW = 282,
+    parameter int DW     = $clog2(DEPTH)
+);
 
     // +bad=<check> plants a wrong expectation so that check must fail
     string bad;
@@ -47,8 +51,8 @@ module tb_est_ctrl;
 
     // branch events of the sample, one cycle after its tick
     logic [3:0]            est_command = '0, est_relock = '0, est_disturb = '0;
-    logic [3:0][9:0]       est_nominal = '0;
-    logic [3:0][9:0]       st_delay;
+    logic [3:0][DW-1:0]    est_nominal = '0;
+    logic [3:0][DW-1:0]    st_delay;
     logic [3:0][17:0]      st_phase3 = '0, st_phase5 = '0;
     logic [3:0][2:0]       st_enable = '0;
     logic [3:0][2:0][17:0] st_word = '0;
@@ -66,7 +70,7 @@ module tb_est_ctrl;
 
     logic [3:0]  est_force, result_valid;
     logic [31:0] result_index;
-    logic [9:0]  result_delay;
+    logic [DW-1:0] result_delay;
     logic [17:0] result_offset3, result_offset5;
     logic [15:0] reg_addr = '0;
     logic        reg_hit, reg_write_ok;
@@ -74,9 +78,9 @@ module tb_est_ctrl;
 
     initial
         for (int b = 0; b < 4; b++)
-            st_delay[b] = 10'd100;
+            st_delay[b] = DW'(100);
 
-    pim_est_ctrl dut (
+    pim_est_ctrl #(.DEPTH(DEPTH), .WINDOW(WINDOW)) dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .tick           (tick),
