@@ -90,13 +90,18 @@ def test_ties_take_the_smallest_lag():
     u = np.zeros((length, 2), dtype=np.int64)
     u[0::2, 0] = 1000
     rx = u.copy()
-    result = run_estimate(u, rx, 1500, 300, 300)
-    start = 300 - fixed.EST_WINDOW // 2
+    # an even window start, so the first lag is one of the peaks
+    nominal = 300 + (fixed.EST_WINDOW // 2) % 2
+    result = run_estimate(u, rx, 1500, 300, nominal)
+    start = nominal - fixed.EST_WINDOW // 2
     assert result["k"] == start - 300
 
 
-@pytest.mark.parametrize("nominal, first_lag", [(0, 0), (100, 0), (1000, 1023 - 255), (1023, 1023 - 255),
-                                               (500, 500 - 128)])
+LAST_START = fixed.DEPTH - fixed.EST_WINDOW
+
+
+@pytest.mark.parametrize("nominal, first_lag", [(0, 0), (100, 0), (1000, LAST_START), (fixed.DEPTH - 1, LAST_START),
+                                               (500, 500 - fixed.EST_WINDOW // 2)])
 def test_window_is_clipped_to_the_delay_range(nominal, first_lag):
     # a flat reference makes every lag equal, so the smallest lag of the window wins
     length = 6000
