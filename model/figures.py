@@ -375,7 +375,8 @@ def review_common_offset(samples=81920, seed=33):
     scenario = _single_branch(["im3im5"], source, samples, "review_common_offset")
     plan = scenario.plans[0][0]
     bands = {"IM3": sc.spur_band(plan, 0), "IM5": sc.spur_band(plan, 2)}
-    second = change + 1024
+    # the second capture starts 2,048 samples after the change at either DEPTH
+    second = change + 2048 - fixed.DEPTH
 
     # one more sample of path turns each spur by -f T, f taken from the composite centre
     physical = [int(round(-plan.spur(t) / sc.SAMPLE_RATE * fixed.PHASE_MOD)) % fixed.PHASE_MOD for t in (0, 2)]
