@@ -376,11 +376,11 @@ Type         Code  Scope    Arguments
 ===========  ====  =======  ===============================================
 PLAN_SELECT  1     branch   plan
 COMMIT       2     branch   none
-DELAY        3     branch   DATA0 = D
+DELAY        3     branch   DATA0 = D, clipped to DEPTH - 1
 PHASE        4     branch   DATA0 = IM3 offset, DATA1 = IM5 offset (18 bits each)
 BYPASS       5     branch   DATA0 bit 0 = force
 LMS_EN       6     branch   DATA0 bit 0 = enable
-ESTIMATE     7     branch   DATA0 = nominal delay
+ESTIMATE     7     branch   DATA0 = nominal delay, clipped to DEPTH - 1
 LMS_MU       8     global   DATA0[15:0] = step size LMS_MU
 LMS_C        9     global   DATA0[19:0] = constant LMS_C
 LMS_CTRL     10    global   DATA0 bit 0 = global LMS enable
@@ -1604,7 +1604,7 @@ in the same cycle returns the new data.
 =================================  ==========  ======================  ========
 Memory                             Per         Size                    Ports
 =================================  ==========  ======================  ========
-Carrier delay line                 carrier     1,024 x 32              1R1W
+Carrier delay line                 carrier     1,127 x 32              1R1W
 Coefficient bank                   branch      1,536 x 36              1R1W
 Plan table                         branch      256 x 24                1R1W
 NCO table                          branch      1,024 x 32              ROM, 2R
