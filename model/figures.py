@@ -61,9 +61,12 @@ ESTIMATE_AT = 2048
 LMS_AT = ESTIMATE_AT + fixed.EST_LATENCY + 64
 
 
+PASSIVE_DELAY = 985         # release 2's nominal passive delay, samples
+
+
 def sources_for(seed, drift_period=DRIFT_PERIOD, **extra):
-    """Four branches: delays with fractions 3/8, 5/8, 7/8 and 1/8 of a sample."""
-    return [sc.PimSource(seed=seed + b, delay=8 * (200 + 37 * b) + (3 + 2 * b) % 8, phase=2.1 + 1.3 * b,
+    """Four branches at the nominal passive delay, with fractions 3/8, 5/8, 7/8 and 1/8 of a sample."""
+    return [sc.PimSource(seed=seed + b, delay=8 * PASSIVE_DELAY + (3 + 2 * b) % 8, phase=2.1 + 1.3 * b,
                          drift_period=drift_period, **extra) for b in range(4)]
 
 
