@@ -61,9 +61,12 @@ ESTIMATE_AT = 2048
 LMS_AT = ESTIMATE_AT + fixed.EST_LATENCY + 64
 
 
+PASSIVE_DELAY = 985         # release 2's nominal passive delay, samples
+
+
 def sources_for(seed, drift_period=DRIFT_PERIOD, **extra):
-    """Four branches: delays with fractions 3/8, 5/8, 7/8 and 1/8 of a sample."""
-    return [sc.PimSource(seed=seed + b, delay=8 * (200 + 37 * b) + (3 + 2 * b) % 8, phase=2.1 + 1.3 * b,
+    """Four branches at the nominal passive delay, with fractions 3/8, 5/8, 7/8 and 1/8 of a sample."""
+    return [sc.PimSource(seed=seed + b, delay=8 * PASSIVE_DELAY + (3 + 2 * b) % 8, phase=2.1 + 1.3 * b,
                          drift_period=drift_period, **extra) for b in range(4)]
 
 
@@ -375,7 +378,8 @@ def review_common_offset(samples=81920, seed=33):
     scenario = _single_branch(["im3im5"], source, samples, "review_common_offset")
     plan = scenario.plans[0][0]
     bands = {"IM3": sc.spur_band(plan, 0), "IM5": sc.spur_band(plan, 2)}
-    second = change + 1024
+    # the second capture starts 2,048 samples after the change at either DEPTH
+    second = change + 2048 - fixed.DEPTH
 
     # one more sample of path turns each spur by -f T, f taken from the composite centre
     physical = [int(round(-plan.spur(t) / sc.SAMPLE_RATE * fixed.PHASE_MOD)) % fixed.PHASE_MOD for t in (0, 2)]
