@@ -91,17 +91,17 @@ def test_ties_take_the_smallest_lag():
     u[0::2, 0] = 1000
     rx = u.copy()
     # an even window start, so the first lag is one of the peaks
-    nominal = 300 + (fixed.EST_WINDOW // 2) % 2
+    nominal = 300 + fixed.window_start(300) % 2
     result = run_estimate(u, rx, 1500, 300, nominal)
-    start = nominal - fixed.EST_WINDOW // 2
+    start = fixed.window_start(nominal)
     assert result["k"] == start - 300
 
 
-LAST_START = fixed.DEPTH - fixed.EST_WINDOW
+LAST_START = fixed.DEPTH - fixed.EST_WINDOW + fixed.EST_PEAK_TAP
 
 
 @pytest.mark.parametrize("nominal, first_lag", [(0, 0), (100, 0), (1000, LAST_START), (fixed.DEPTH - 1, LAST_START),
-                                               (500, 500 - fixed.EST_WINDOW // 2)])
+                                               (500, 500 + fixed.EST_PEAK_TAP - fixed.EST_WINDOW // 2)])
 def test_window_is_clipped_to_the_delay_range(nominal, first_lag):
     # a flat reference makes every lag equal, so the smallest lag of the window wins
     length = 6000
@@ -131,7 +131,7 @@ def estimator_branch(samples, commands, estimator=True, enable=(1, 0, 0)):
 def test_estimate_request_forces_bypass_until_result():
     model = estimator_branch(40000, [(2000, host.ESTIMATE, 40)])
     result = model.est_log[0]
-    assert result["grant"] == 2000 and result["n0"] == 2000 + fixed.DEPTH
+    assert result["grant"] == 2000 and result["n0"] == 2000 + fixed.DEPTH + fixed.EST_PEAK_TAP
     assert result["result_index"] == 2000 + fixed.EST_LATENCY
     assert not model.bypass[2000]
     assert model.bypass[2001:result["result_index"] + 1].all()
