@@ -182,7 +182,8 @@ TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb res
   reset_usb kept_epoch reset_sweep r8 c2 c4 late bank-refused est est_relock lms-staged
 
 # estimator and staged LMS command tests of mk/tb_est.mk
-TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path lms-staged-log est-cancel
+TB_CI_TESTS += est-c1 est-r9-low est-r9-high est-nopeak est-collide est-path est-path-202 lms-staged-log \
+  est-cancel
 
 # ============================================================================
 # Counterexamples of the protocol model and full-length runs
@@ -227,8 +228,8 @@ TB_CI_TESTS += $(TB_CEX)
 # whose case is still being written only after the tests behind it.
 # make test empties TB_PARALLEL, so that the tests share its job slots.
 TB_PARALLEL ?= -j $(TB_JOBS)
-TB_CI_CASES := short long est est_base est_silent est_ends est_path
-TB_CI_SLOW  := est-nopeak est-path est_relock est-collide est-c1 est est-r9-low est-r9-high $(TB_CEX) \
+TB_CI_CASES := short long est est_base est_silent est_ends est_path est_path_202
+TB_CI_SLOW  := est-nopeak est-path est-path-202 est_relock est-collide est-c1 est est-r9-low est-r9-high $(TB_CEX) \
                trace_events reset_core reset_sweep r8
 TB_CI_ORDER  = $(filter $(TB_CI_TESTS),$(TB_CI_SLOW)) $(filter-out $(TB_CI_SLOW),$(TB_CI_TESTS))
 

@@ -18,6 +18,7 @@ $(eval $(call est_case,est_base,20480))
 $(eval $(call est_case,est_silent,23040))
 $(eval $(call est_case,est_ends,18944))
 $(eval $(call est_case,est_path,22528))
+$(eval $(call est_case,est_path_202,22528))
 
 # ============================================================================
 # Tests
@@ -65,14 +66,21 @@ $(eval $(call est_test,est-collide,est_base,$(TB_CASES)/tb_est_collide.script,\
 
 # the path change: suppression before it and after the estimate's result
 # against the specification's recovery table, which also sets the span
-# after the result
+# after the result; est_path is a seed on which the single-lag phase missed
+# the figure, est_path_202 the first seed of the record
 EST_PATH_SPANS := before=1792:2800,changed=2816:3328
 
 $(eval $(call est_test,est-path,est_path,$(TB_CASES)/tb_est_path.script,\
   $(TB_EST_PLUSARGS) +timeout_us=4000 +samples=21800 +steady=b,\
   branch 2: estimate host granted 3328 ended 19712 applied delay 100 lag 4\b,\
   $(EST_CASES) path $(TB_BUILD)/cases/est_path $(TB_BUILD)/run/est-path \
-  --spans $(EST_PATH_SPANS) --spec doc/specification.rst))
+  --spans $(EST_PATH_SPANS) --spec doc/specification.rst --scenario est_path))
+
+$(eval $(call est_test,est-path-202,est_path_202,$(TB_CASES)/tb_est_path_202.script,\
+  $(TB_EST_PLUSARGS) +timeout_us=4000 +samples=21800 +steady=b,\
+  branch 2: estimate host granted 3328 ended 19712 applied delay 100 lag 4\b,\
+  $(EST_CASES) path $(TB_BUILD)/cases/est_path_202 $(TB_BUILD)/run/est-path-202 \
+  --spans $(EST_PATH_SPANS) --spec doc/specification.rst --scenario est_path_202))
 
 # DELAY and PHASE applied while the branch's own estimate runs
 $(eval $(call est_test,est-cancel,est_base,$(TB_CASES)/tb_est_cancel.script,\

@@ -26,6 +26,8 @@ START = (1400, 1400, 1700, 1700)        # branch start, as in the short CI case
 SILENT_FROM = 1300                      # est_silent: branch 0 receive is zero from here
 PATH_STEP_AT = 2800                     # est_path: branch 2 path change
 PATH_STEP = 8 + 3                       # one sample and 3/8 longer (245.76 MS/s samples)
+PATH_SEED = 205                         # est_path: the single-lag phase missed the recovery figure here
+PATH_SEED_SHORT = 202                   # est_path_202
 FRAME_AT = 100                          # estimate that gives a branch its starting frame
 
 
@@ -63,7 +65,8 @@ SCENARIOS = {
     "est_base": est_base,
     "est_silent": est_silent,
     "est_ends": est_ends,
-    "est_path": est_path,
+    "est_path": lambda samples: est_path(samples, PATH_SEED),
+    "est_path_202": lambda samples: est_path(samples, PATH_SEED_SHORT),
 }
 
 
@@ -418,7 +421,7 @@ def suppression_over(scenario, residual, branch, start, stop):
     return 10 * np.log10(before / after)
 
 
-def path_check(case_dir, out_dir, branch, spans, spec_path, report=print):
+def path_check(case_dir, out_dir, branch, spans, spec_path, scenario_name="est_path", report=print):
     """The run's suppression before the change and after the estimate's result against the specification.
 
     spans names the case's spans, "before" among them. The span after the result is the
@@ -430,7 +433,10 @@ def path_check(case_dir, out_dir, branch, spans, spec_path, report=print):
     wanted = recovery_figures(spec_path)
     with open(os.path.join(case_dir, "rx.hex")) as handle:
         samples = sum(1 for line in handle if line.strip())
-    scenario = est_path(samples)
+    scenario = SCENARIOS[scenario_name](samples)
+    _, rx = check.load_stimulus(case_dir)
+    if not np.array_equal(rx, scenario.stimulus().rx):
+        raise check.CheckError("%s: receive samples are not those of scenario %s" % (case_dir, scenario_name))
     residual, branches = model_run(case_dir, out_dir)
     applied = [e for e in branches[branch].est_log if e["outcome"] == fixed.EST_APPLIED]
     if not applied:
@@ -483,6 +489,7 @@ def main(argv=None):
     figure.add_argument("--branch", type=int, default=2)
     figure.add_argument("--spans", required=True, help="name=start:stop,..., one of them named before")
     figure.add_argument("--spec", default="doc/specification.rst")
+    figure.add_argument("--scenario", default="est_path", choices=sorted(SCENARIOS))
     args = parser.parse_args(argv)
 
     try:
@@ -494,7 +501,8 @@ def main(argv=None):
             return 0
         if args.command == "registers":
             return 0 if check_registers(args.case_dir, args.out_dir) else 1
-        ok, summary = path_check(args.case_dir, args.out_dir, args.branch, _spans(args.spans), args.spec)
+        ok, summary = path_check(args.case_dir, args.out_dir, args.branch, _spans(args.spans), args.spec,
+                                 args.scenario)
         print("%s: %s" % ("PASS" if ok else "FAIL", summary))
         return 0 if ok else 1
     except (check.CheckError, caseio.CaseError, host.ScriptError, KeyError, ValueError, OSError) as error:

@@ -243,6 +243,7 @@ def lms_apply(A, delta):
 # ----------------------------------------------------------------------------
 
 CORDIC_STEPS = 22
+EST_SOLVE_BITS = 17      # pair fit operands are cut to 18 bits signed
 CORDIC_TURN_BITS = 24
 CORDIC_ATAN = [math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << CORDIC_TURN_BITS) + 0.5)
                for i in range(CORDIC_STEPS)]
@@ -280,9 +281,37 @@ def correlate(rx, u_ref, lags):
     return [(int(a), int(b)) for a, b in zip(re, im)]
 
 
+def solve_shift(values, bits=EST_SOLVE_BITS):
+    """Right shift that brings every value into bits + 1 bits signed (one's-complement magnitudes)."""
+    magnitude = 0
+    for value in values:
+        magnitude |= value if value >= 0 else ~value
+    return max(magnitude.bit_length() - bits, 0)
+
+
+def pair_numerator(r0, r1, g01, e1):
+    """E1 R0 - G01 R1 on operands cut to 18 bits, the IM3 weight of the T0, T1 least-squares fit.
+
+    R0 and R1 are the correlations of the receive block with T0 and T1 at the peak lag, G01 =
+    sum conj(T0) T1 and E1 = sum abs(T1)^2. The determinant of the 2x2 fit is real and positive,
+    so the numerator has the angle of the T0 weight. None when E1 does not survive the cut.
+    """
+    shift = solve_shift((*r0, *r1))
+    r0r, r0i, r1r, r1i = (value >> shift for value in (*r0, *r1))
+    shift = solve_shift((e1, *g01))
+    e1s, gr, gi = (value >> shift for value in (e1, *g01))
+    if e1s == 0:
+        return None
+    return e1s * r0r + gi * r1i - gr * r1r, e1s * r0i - gr * r1i - gi * r1r
+
+
 def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=EST_LAMBDA,
-             length=EST_LENGTH, window=EST_WINDOW, depth=DEPTH, ref_group=IM3):
-    """Delay and phase estimate; u_ref_at(index array) returns the reference term's u."""
+             length=EST_LENGTH, window=EST_WINDOW, depth=DEPTH, ref_group=IM3, u_pair_at=None):
+    """Delay and phase estimate; u_ref_at(index array) returns the reference term's u.
+
+    u_pair_at reads T1 when the reference is T0 and T1 is enabled; the IM3 phase then comes
+    from the joint fit of T0 and T1 at the peak lag.
+    """
     start = min(max(nominal - window // 2, 0), depth - window)
     lags = np.arange(start - delay, start - delay + window)
     i = np.arange(length)
@@ -301,7 +330,14 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=EST
 
     word_ref, word_im5 = words
     offset3, offset5 = offsets
-    theta = phase_angle(*corr[best])
+    peak = corr[best]
+    if u_pair_at is not None:
+        u1 = u_pair_at(n0 + i - k_star)
+        r1 = correlate(rx_block, u1[None, ...], [k_star])[0]
+        g01 = correlate(u1, u_best[None, ...], [k_star])[0]
+        e1 = int(np.sum(u1.astype(object) ** 2))
+        peak = pair_numerator(peak, r1, g01, e1) or peak
+    theta = phase_angle(*peak)
     result = {"lock": lock, "k": k_star, "delay": delay + k_star, "theta": theta,
               "power": powers[best], "erx": erx, "eu": eu, "offset3": offset3, "offset5": offset5}
 
@@ -742,11 +778,15 @@ class Branch:
             return out
         return read
 
+    def _pair_reader(self, reference, params):
+        return self._u_reader(1) if reference == 0 and params.enable[1] else None
+
     def _estimate(self, request, reference, ref_group, im5_at, params):
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=request["lambda"], ref_group=ref_group)
+                        lam=request["lambda"], ref_group=ref_group,
+                        u_pair_at=self._pair_reader(reference, params))
 
 
 # ----------------------------------------------------------------------------

@@ -87,7 +87,8 @@ def lms_delta(u_block, r_block, mu, c, energy_shift=18):
 
 
 def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fixed.EST_LAMBDA,
-             length=fixed.EST_LENGTH, window=fixed.EST_WINDOW, depth=fixed.DEPTH, ref_group=fixed.IM3):
+             length=fixed.EST_LENGTH, window=fixed.EST_WINDOW, depth=fixed.DEPTH, ref_group=fixed.IM3,
+             u_pair_at=None):
     start = min(max(nominal - window // 2, 0), depth - window)
     lags = np.arange(start - delay, start - delay + window)
     i = np.arange(length)
@@ -106,7 +107,13 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fix
 
     word_ref, word_im5 = words
     offset3, offset5 = offsets
-    theta = angle(corr[best])
+    peak = corr[best]
+    if u_pair_at is not None:
+        u1 = u_pair_at(n0 + i - k_star)
+        e1 = float(np.sum(np.abs(u1) ** 2))
+        if e1 > 0:
+            peak = e1 * peak - np.sum(np.conj(u_rows[best]) * u1) * np.sum(np.conj(u1) * rx_block)
+    theta = angle(peak)
     result = {"lock": bool(lock), "k": k_star, "delay": delay + k_star, "theta": theta,
               "offset3": offset3, "offset5": offset5}
     if ref_group == fixed.IM3:
@@ -175,7 +182,8 @@ class FloatBranch(fixed.Branch):
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=request["lambda"], ref_group=ref_group)
+                        lam=request["lambda"], ref_group=ref_group,
+                        u_pair_at=self._pair_reader(reference, params))
 
 
 def run(stimulus, setup, options=None, branches=range(4)):

@@ -69,7 +69,7 @@ module pim_est #(
     // ========================================================================
 
     typedef enum logic [3:0] {
-        M_IDLE, M_SETUP, M_WINDOW, M_CAPTURE, M_PASS, M_WAIT, M_FINAL, M_FINISH, M_RESULT
+        M_IDLE, M_SETUP, M_WINDOW, M_CAPTURE, M_PASS, M_WAIT, M_PAIR, M_FINAL, M_FINISH, M_RESULT
     } main_t;
 
     main_t              state;
@@ -78,7 +78,7 @@ module pim_est #(
     logic [17:0]        word_ref_q, word_t2_q, offset3_q, offset5_q;
     logic [15:0]        lambda_q;
     logic [1:0]         ref_q;
-    logic               im3_q, im5_q, ref_t2_q;
+    logic               im3_q, im5_q, ref_t2_q, pair_q;
     logic [DW-1:0]      first_q;                // D0
     logic signed [DW:0] lag0_q;                 // D0 - D
     logic [31:0]        u_start_q;
@@ -126,6 +126,7 @@ module pim_est #(
             lambda_q   <= req_lambda;
             ref_q      <= ref_term;
             ref_t2_q   <= (ref_term == 2'd2);
+            pair_q     <= req_enable[0] && req_enable[1];
             im3_q      <= req_enable[0] || req_enable[1];
             im5_q      <= req_enable[2];
             cap_branch <= req_branch;
@@ -152,7 +153,7 @@ module pim_est #(
 
     logic              u_stb_q, rx_stb_q;
     logic [31:0]       u_index_q, rx_index_q, rx_data_q;
-    logic [35:0]       u_ref_q, u_t2_q;
+    logic [35:0]       u_ref_q, u_t1_q, u_t2_q;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -167,6 +168,7 @@ module pim_est #(
         if (u_strobe) begin
             u_index_q <= u_index;
             u_ref_q   <= u_data[ref_q];
+            u_t1_q    <= u_data[1];
             u_t2_q    <= u_data[2];
         end
         if (rx_strobe) begin
@@ -216,20 +218,20 @@ module pim_est #(
         end
 
     // ========================================================================
-    // Capture memories: rows of {u_ref, u_T2}, and rx
+    // Capture memories: rows of {u_ref, u_T2, u_T1}, and rx
     // ========================================================================
 
     logic           u_re, rx_re;
     logic [UAW-1:0] u_raddr;
     logic [RAW-1:0] rx_raddr;
-    logic [71:0]    u_rdata;
+    logic [107:0]   u_rdata;
     logic [31:0]    rx_rdata;
 
-    cell_sram_1r1w #(.DEPTH(ROWS), .WIDTH(72)) u_ram (
+    cell_sram_1r1w #(.DEPTH(ROWS), .WIDTH(108)) u_ram (
         .clk   (clk),
         .we    (u_we),
         .waddr (u_offset[UAW-1:0]),
-        .wdata ({u_ref_q, u_t2_q}),
+        .wdata ({u_ref_q, u_t2_q, u_t1_q}),
         .re    (u_re),
         .raddr (u_raddr),
         .rdata (u_rdata)
@@ -251,9 +253,10 @@ module pim_est #(
 
     // A pass correlates three lags j0, j0+1, j0+2 over the N receive
     // samples, two cycles per sample. Step sc reads u row sc-2+W-1-j0 and rx
-    // sample sc-2; the lanes multiply sample sc-3.
+    // sample sc-2; the lanes multiply sample sc-3. The final pass and the
+    // pair pass run at k* alone.
 
-    logic                 run, phase, final_q;
+    logic                 run, phase, final_q, pair_pass;
     logic [SW-1:0]        sc;
     logic signed [UAW+1:0] row;
     logic [JW:0]          j0, pass_j0;
@@ -272,26 +275,28 @@ module pim_est #(
         first_row = (UAW+2)'(WINDOW - 3) - $signed({{(UAW+1-JW){1'b0}}, lag});
     endfunction
 
-    logic start_passes, start_final;
+    logic start_passes, start_final, start_pair;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             run     <= 1'b0;
             phase   <= 1'b0;
-            final_q <= 1'b0;
-            sc      <= '0;
-            row     <= '0;
-            j0      <= '0;
-            pass_j0 <= '0;
+            final_q   <= 1'b0;
+            pair_pass <= 1'b0;
+            sc        <= '0;
+            row       <= '0;
+            j0        <= '0;
+            pass_j0   <= '0;
         end else if (cancel) begin
             run <= 1'b0;
-        end else if (start_passes || start_final) begin
-            run     <= 1'b1;
-            phase   <= 1'b0;
-            final_q <= start_final;
-            sc      <= '0;
-            j0      <= start_final ? (JW+1)'(jstar) : '0;
-            row     <= first_row(start_final ? (JW+1)'(jstar) : '0);
+        end else if (start_passes || start_final || start_pair) begin
+            run       <= 1'b1;
+            phase     <= 1'b0;
+            final_q   <= start_final || start_pair;
+            pair_pass <= start_pair;
+            sc        <= '0;
+            j0        <= start_passes ? '0 : (JW+1)'(jstar);
+            row       <= first_row(start_passes ? '0 : (JW+1)'(jstar));
         end else if (run) begin
             phase <= !phase;
             if (phase) begin
@@ -312,33 +317,36 @@ module pim_est #(
         end
 
     // ------------------------------------------------------------------------
-    // Operand registers: taps of u_ref for the three lags, u_T2, rx
+    // Operand registers: taps of u_ref for the three lags, u_T2, u_T1, rx
     // ------------------------------------------------------------------------
 
-    logic [35:0] tap0, tap1, tap2, tap_t2;
+    logic [35:0] tap0, tap1, tap2, tap_t2, tap_t1;
     logic [31:0] rx_q;
 
     always_ff @(posedge clk)
         if (run && phase) begin
             if (sc <= SW'(LENGTH + 1)) begin
-                tap0   <= u_rdata[71:36];
+                tap0   <= u_rdata[107:72];
                 tap1   <= tap0;
                 tap2   <= tap1;
-                tap_t2 <= u_rdata[35:0];
+                tap_t2 <= u_rdata[71:36];
+                tap_t1 <= u_rdata[35:0];
             end
             if (sc >= SW'(2))
                 rx_q <= rx_rdata;
         end
 
-    // multiply tags
-    logic mac_valid, mac_first, mac_last;
+    // multiply tags; the pair solve feeds lane 0 four operand sets of its own
+    logic       mac_valid, mac_first, mac_last;
     logic [2:0] tag_valid, tag_first;
     logic [4:0] tag_last;
-    logic [4:0] tag_final;
+    logic [4:0] tag_final, tag_pair, tag_solve;
+    logic       solve_run;
+    logic [1:0] solve_step;
 
-    assign mac_valid = run && (sc >= SW'(3));
-    assign mac_first = run && (sc == SW'(3));
-    assign mac_last  = phase && pass_end;
+    assign mac_valid = (run && (sc >= SW'(3))) || solve_run;
+    assign mac_first = (run && (sc == SW'(3))) || (solve_run && !solve_step[1]);
+    assign mac_last  = (phase && pass_end) || (solve_run && solve_step == 2'd3);
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -346,6 +354,8 @@ module pim_est #(
             tag_first <= '0;
             tag_last  <= '0;
             tag_final <= '0;
+            tag_pair  <= '0;
+            tag_solve <= '0;
         end else if (cancel) begin
             tag_valid <= '0;
             tag_last  <= '0;
@@ -354,6 +364,8 @@ module pim_est #(
             tag_first <= {tag_first[1:0], mac_first};
             tag_last  <= {tag_last[3:0], mac_valid && mac_last};
             tag_final <= {tag_final[3:0], final_q};
+            tag_pair  <= {tag_pair[3:0], pair_pass};
+            tag_solve <= {tag_solve[3:0], solve_run};
         end
 
     // ------------------------------------------------------------------------
@@ -363,18 +375,36 @@ module pim_est #(
     // Cycle A (phase 0) forms u.re rr + u.im ri, cycle B (phase 1)
     // u.re ri - u.im rr, so each lane adds one complex product of R in two
     // cycles. In the final pass lane 0 correlates u_ref at k*, lane 1 u_T2
-    // at k*, and lane 2 squares rx in cycle A and u_ref in cycle B.
+    // at k*, and lane 2 squares rx in cycle A and u_ref in cycle B. In the
+    // pair pass lane 0 correlates u_T1, lane 1 forms sum conj(u_ref) u_T1 and
+    // lane 2 squares u_T1 in cycle A. Cycle B subtracts its second product
+    // rather than negating an operand, because u_T1 can be -2^17.
 
     logic signed [15:0] rx_re_part, rx_im_part;
-    logic signed [17:0] operand_x, operand_y;
+    logic signed [17:0] rx_x, rx_y;
 
     assign rx_re_part = rx_q[31:16];
     assign rx_im_part = rx_q[15:0];
-    assign operand_x  = phase ? 18'(rx_im_part) : 18'(rx_re_part);
-    assign operand_y  = phase ? -18'(rx_re_part) : 18'(rx_im_part);
+    assign rx_x       = phase ? 18'(rx_im_part) : 18'(rx_re_part);
+    assign rx_y       = phase ? 18'(rx_re_part) : 18'(rx_im_part);
+
+    // pair solve operands, cut to 18 bits
+    logic signed [17:0] cut_r0_re, cut_r0_im, cut_r1_re, cut_r1_im, cut_e1, cut_g_re, cut_g_im;
+    logic signed [17:0] solve_a_re, solve_a_im, solve_b_re, solve_b_im;
+    logic               solve_sub;
+
+    // n3 = E1 R0 - G01 R1: re in cycles 0 and 2, im in cycles 1 and 3
+    always_comb begin
+        solve_a_re = solve_step[1] ? 18'sd0 : cut_e1;
+        solve_a_im = (solve_step == 2'd0 || solve_step == 2'd3) ? cut_g_im : cut_g_re;
+        solve_b_re = (solve_step == 2'd0) ? cut_r0_re : ((solve_step == 2'd1) ? cut_r0_im : 18'sd0);
+        solve_b_im = solve_step[1] ? cut_r1_re : cut_r1_im;
+        solve_sub  = (solve_step != 2'd0);
+    end
 
     logic [2:0][ACCW-1:0] acc_front, acc_back;
     logic [5:0][ACCW-1:0] hold;             // re, im of lanes 0, 1, 2
+    logic [4:0][ACCW-1:0] pair_hold;        // R1 re, im, G01 re, im, E1
     logic                 acc_clear;
 
     // the cycle before the first accumulation of a pass
@@ -387,26 +417,50 @@ module pim_est #(
             logic signed [17:0]     a_re_q, b_re_q, a_im_q, b_im_q;
             logic signed [35:0]     p_re, p_im;
             logic signed [SUMW-1:0] sum;
-            logic [35:0]            tap;
+            logic [35:0]            tap, other;
+            logic                   sub, sub_q, sub_qq;
 
             always_comb begin
                 if (lane == 0)
-                    tap = tap0;
+                    tap = (final_q && pair_pass) ? tap_t1 : tap0;
                 else if (lane == 1)
-                    tap = final_q ? tap_t2 : tap1;
+                    tap = final_q ? (pair_pass ? tap0 : tap_t2) : tap1;
                 else
                     tap = tap2;
+                other = tap_t1;
 
-                if (lane == 2 && final_q) begin
-                    a_re = phase ? $signed(tap0[35:18]) : 18'(rx_re_part);
-                    a_im = phase ? $signed(tap0[17:0])  : 18'(rx_im_part);
+                if (lane == 0 && solve_run) begin
+                    a_re = solve_a_re;
+                    a_im = solve_a_im;
+                    b_re = solve_b_re;
+                    b_im = solve_b_im;
+                    sub  = solve_sub;
+                end else if (lane == 2 && final_q) begin
+                    if (phase) begin
+                        a_re = $signed(tap0[35:18]);
+                        a_im = $signed(tap0[17:0]);
+                    end else if (pair_pass) begin
+                        a_re = $signed(tap_t1[35:18]);
+                        a_im = $signed(tap_t1[17:0]);
+                    end else begin
+                        a_re = 18'(rx_re_part);
+                        a_im = 18'(rx_im_part);
+                    end
                     b_re = a_re;
                     b_im = a_im;
+                    sub  = 1'b0;
+                end else if (lane == 1 && final_q && pair_pass) begin
+                    a_re = $signed(tap[35:18]);
+                    a_im = $signed(tap[17:0]);
+                    b_re = phase ? $signed(other[17:0]) : $signed(other[35:18]);
+                    b_im = phase ? $signed(other[35:18]) : $signed(other[17:0]);
+                    sub  = phase;
                 end else begin
                     a_re = $signed(tap[35:18]);
                     a_im = $signed(tap[17:0]);
-                    b_re = operand_x;
-                    b_im = operand_y;
+                    b_re = rx_x;
+                    b_im = rx_y;
+                    sub  = phase;
                 end
             end
 
@@ -415,9 +469,11 @@ module pim_est #(
                 b_re_q <= b_re;
                 a_im_q <= a_im;
                 b_im_q <= b_im;
+                sub_q  <= sub;
                 p_re   <= a_re_q * b_re_q;
                 p_im   <= a_im_q * b_im_q;
-                sum    <= SUMW'(p_re) + SUMW'(p_im);
+                sub_qq <= sub_q;
+                sum    <= sub_qq ? SUMW'(p_re) - SUMW'(p_im) : SUMW'(p_re) + SUMW'(p_im);
             end
 
             // front takes each new sum on top of the total two sums back, so
@@ -432,18 +488,32 @@ module pim_est #(
                 end
 
             always_ff @(posedge clk)
-                if (tag_last[3]) begin
+                if (tag_last[3] && !tag_pair[3] && (lane == 0 || !tag_solve[3])) begin
                     hold[2*lane]     <= acc_back[lane];
                     hold[2*lane + 1] <= acc_front[lane];
                 end
+
+            if (lane < 2) begin : g_pair
+                always_ff @(posedge clk)
+                    if (tag_last[3] && tag_pair[3]) begin
+                        pair_hold[2*lane]     <= acc_back[lane];
+                        pair_hold[2*lane + 1] <= acc_front[lane];
+                    end
+            end else begin : g_pair_energy
+                always_ff @(posedge clk)
+                    if (tag_last[3] && tag_pair[3])
+                        pair_hold[4] <= acc_back[lane];
+            end
         end
     endgenerate
 
-    logic hold_new, hold_final;
+    logic hold_new, hold_final, hold_pair, hold_solved;
     logic [JW:0] hold_j0;
 
-    assign hold_new   = tag_last[4] && !tag_final[4];
-    assign hold_final = tag_last[4] && tag_final[4];
+    assign hold_new    = tag_last[4] && !tag_final[4] && !tag_solve[4];
+    assign hold_final  = tag_last[4] && tag_final[4] && !tag_pair[4] && !tag_solve[4];
+    assign hold_pair   = tag_last[4] && tag_pair[4];
+    assign hold_solved = tag_last[4] && tag_solve[4];
 
     always_ff @(posedge clk)
         if (tag_last[3])
@@ -453,8 +523,9 @@ module pim_est #(
     // Serial multiplier, power, lock, ramp and angle
     // ========================================================================
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         X_IDLE, X_POW_MUL, X_POW_ADD, X_POW_CMP,
+        X_CUT_SHIFT, X_CUT, X_SOLVE, X_SOLVE_WAIT,
         X_LOCK_MUL, X_ENERGY_MUL, X_LOCK_SHIFT, X_LOCK_ADD, X_LOCK_CMP,
         X_RAMP, X_ANGLE, X_ANGLE_WAIT, X_FINISH
     } arith_t;
@@ -629,6 +700,46 @@ module pim_est #(
         end
 
     // ------------------------------------------------------------------------
+    // Cut of the pair fit operands: one shift for R0 and R1, one for E1 and
+    // G01, each the least that leaves every value within 18 bits signed
+    // ------------------------------------------------------------------------
+
+    function automatic logic [4:0] cut_shift(input logic [ACCW-1:0] magnitude);
+        cut_shift = '0;
+        for (int b = 17; b < ACCW; b++)
+            if (magnitude[b])
+                cut_shift = 5'(b - 16);
+    endfunction
+
+    function automatic logic [ACCW-1:0] ones(input logic [ACCW-1:0] value);
+        ones = value ^ {ACCW{value[ACCW-1]}};
+    endfunction
+
+    function automatic logic signed [17:0] cut(input logic [ACCW-1:0] value, input logic [4:0] shift);
+        cut = 18'($signed(value) >>> shift);
+    endfunction
+
+    logic [4:0] shift_r, shift_g;
+
+    always_ff @(posedge clk) begin
+        if (xstate == X_CUT_SHIFT) begin
+            shift_r <= cut_shift(ones(hold[0]) | ones(hold[1]) | ones(pair_hold[0]) | ones(pair_hold[1]));
+            shift_g <= cut_shift(ones(pair_hold[4]) | ones(pair_hold[2]) | ones(pair_hold[3]));
+        end
+        if (xstate == X_CUT) begin
+            cut_r0_re <= cut(hold[0], shift_r);
+            cut_r0_im <= cut(hold[1], shift_r);
+            cut_r1_re <= cut(pair_hold[0], shift_r);
+            cut_r1_im <= cut(pair_hold[1], shift_r);
+            cut_e1    <= cut(pair_hold[4], shift_g);
+            cut_g_re  <= cut(pair_hold[2], shift_g);
+            cut_g_im  <= cut(pair_hold[3], shift_g);
+        end
+    end
+
+    assign solve_run = (xstate == X_SOLVE) && (cut_e1 != '0);
+
+    // ------------------------------------------------------------------------
     // Arithmetic sequencer
     // ------------------------------------------------------------------------
 
@@ -707,11 +818,15 @@ module pim_est #(
             jstar       <= '0;
             lock_q      <= 1'b0;
             finish_done <= 1'b0;
+            solve_step  <= '0;
         end else if (cancel) begin
             xstate      <= X_IDLE;
             ser_started <= 1'b0;
             finish_done <= 1'b0;
+            solve_step  <= '0;
         end else begin
+            if (solve_run)
+                solve_step <= solve_step + 2'd1;
             finish_done <= 1'b0;
             if (ser_go)
                 ser_started <= 1'b1;
@@ -730,6 +845,24 @@ module pim_est #(
                         lane_sel <= '0;
                         part     <= 1'b0;
                     end else if (hold_final && state == M_FINISH)
+                        xstate <= pair_q ? X_CUT_SHIFT : X_LOCK_MUL;
+
+                // T0 and T1 fit: the IM3 angle is taken from E1 R0 - G01 R1,
+                // which replaces R0 in holds 0 and 1, unless E1 is cut to zero
+                X_CUT_SHIFT:
+                    xstate <= X_CUT;
+
+                X_CUT:
+                    xstate <= X_SOLVE;
+
+                X_SOLVE:
+                    if (cut_e1 == '0)
+                        xstate <= X_LOCK_MUL;
+                    else if (solve_step == 2'd3)
+                        xstate <= X_SOLVE_WAIT;
+
+                X_SOLVE_WAIT:
+                    if (hold_solved)
                         xstate <= X_LOCK_MUL;
 
                 X_POW_MUL:
@@ -830,8 +963,11 @@ module pim_est #(
     // pass ends, so the final pass waits out the drain count first.
     logic [2:0] drain;
 
+    logic pair_done;
+
     assign start_passes = (state == M_CAPTURE) && u_full && rx_full;
-    assign start_final  = (state == M_WAIT) && (drain == '0) && (xstate == X_IDLE);
+    assign start_pair   = (state == M_WAIT) && (drain == '0) && (xstate == X_IDLE) && pair_q && !pair_done;
+    assign start_final  = (state == M_WAIT) && (drain == '0) && (xstate == X_IDLE) && (!pair_q || pair_done);
 
     // a refused or late request leaves delay and offsets as they were
     logic measured, locked;
@@ -845,6 +981,7 @@ module pim_est #(
             res_valid   <= 1'b0;
             refused_q   <= 1'b0;
             late_q      <= 1'b0;
+            pair_done   <= 1'b0;
             drain       <= '0;
             res_branch  <= '0;
             res_start   <= '0;
@@ -867,6 +1004,7 @@ module pim_est #(
                     if (accept) begin
                         refused_q <= (req_enable == 3'b000);
                         late_q    <= 1'b0;
+                        pair_done <= 1'b0;
                         if (req_enable == 3'b000)
                             state <= M_RESULT;
                         else
@@ -895,8 +1033,18 @@ module pim_est #(
                 M_WAIT:
                     if (drain != '0)
                         drain <= drain - 3'd1;
+                    else if (start_pair)
+                        state <= M_PAIR;
                     else if (xstate == X_IDLE)
                         state <= M_FINAL;
+
+                // the pair pass writes its own holds, so the final pass can
+                // follow once they are taken
+                M_PAIR:
+                    if (hold_pair) begin
+                        pair_done <= 1'b1;
+                        state     <= M_WAIT;
+                    end
 
                 M_FINAL:
                     state <= M_FINISH;

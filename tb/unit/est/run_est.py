@@ -43,7 +43,8 @@ def branch_class(depth, window):
             return fixed.estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                                   request["n0"], request["delay"], request["nominal"],
                                   (params.word[reference], params.word[2]), request["offset"],
-                                  lam=request["lambda"], window=window, depth=depth, ref_group=ref_group)
+                                  lam=request["lambda"], window=window, depth=depth, ref_group=ref_group,
+                                  u_pair_at=self._pair_reader(reference, params))
     return Branch
 
 
@@ -164,6 +165,11 @@ def build_cases(depth, window):
             constant_case("silent_u", [(0, 0), (0, 0), (0, 0)], (900, 40), 0b001, 300, 300, depth),
             constant_case("full_scale", [(-131072, -131072), (0, 0), (131071, -131072)], (-32768, -32768),
                           0b101, 700, 650, depth),
+            constant_case("full_scale_pair", [(131071, -131072), (-131072, -131072), (0, 0)], (-32768, 32767),
+                          0b011, 700, 650, depth),
+            constant_case("t1_collinear", [(100000, -20000), (1, 0), (0, 0)], (9000, 4000), 0b011, 300, 300,
+                          depth),
+            constant_case("t1_silent", [(100000, -20000), (0, 0), (0, 0)], (9000, 4000), 0b011, 300, 300, depth),
             shifted_case("last_lag", 100, [request(300, 400 - 127)], depth),
             shifted_case("first_lag", 100, [request(300, 400 + 128)], depth),
             scenario_case("longest_capture", "im3", 300, depth - 1, 0, depth, 18),
