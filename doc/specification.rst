@@ -7,7 +7,7 @@ alavus-pim four-branch PIM canceller
 =========================================
 
 -----------------------------------------
-Specification, release 1
+Specification, release 2
 -----------------------------------------
 
 .. sectnum::
@@ -156,7 +156,7 @@ Delay Lines
 -----------
 
 Both carriers of a branch pass a delay line of the same integer delay *D*,
-0 to DEPTH - 1 with DEPTH = 1,024 in release 1. The carrier sample of index
+0 to DEPTH - 1 with DEPTH = 1,127 (1,024 in release 1). The carrier sample of index
 *n* is written at *n*. While the branch is absent at *n* (either of its
 carrier groups or its receive sample missing, section `Presence, Bypass
 and Relock`_), both carriers are written as 0, so a branch's datapath
@@ -488,15 +488,18 @@ integer delay is found by correlation and the constant phase is measured
 and removed. One estimator is shared by the four branches and runs one
 estimate at a time. An estimate captures N = 512 receive samples and N +
 W - 1 samples of the reference term of one branch and correlates them
-over W = 256 lags.
+over W lags (W = 282, 256 in release 1).
 
 Measurement
 -----------
 
 The reference term is T0 if the active plan enables it, else T1, else T2,
 so that a plan with only the IM5 term in the receive channel still aligns.
-The window starts at D0 = min(max(Dnom - W/2, 0), DEPTH - W), so it is
-clipped to the delay range and a peak can never wrap the delay. The terms
+The window starts at D0 = min(max(Dnom + 3 - W/2, 0), DEPTH - W + 3). It
+is centred on the new delay that the nominal delay gives (D_new = Dnom at
+the window's lag W/2), and it is clipped so that the new delays it can
+give run from 0 to exactly DEPTH - 1 and a peak can never wrap the delay.
+The terms
 are captured from the live datapath at the FIR input, at the delay D in
 force at the grant, so the lags k' run from D0 - D to D0 - D + W - 1. The
 receive samples are the branch's receive input rx, before the subtraction.
@@ -557,12 +560,12 @@ parameters and EST_LAMBDA in force at g, after the commands applied at g.
 A plan with no enabled term refuses the request at g: the estimate ends at
 once and the next grant can follow at g + 1.
 
-Capture starts at n0 = g + DEPTH. The earliest reference sample needed is
-u(n0 - (D0 - D + W - 1)), and D0 - D + W - 1 reaches DEPTH - 1 for D0 =
-DEPTH - W and D = 0, so DEPTH is the smallest fixed lead at which every
-lag's reference samples are captured live after the grant. The last
-captured sample is u(n0 + N - 1 + D - D0) at most, that is g + 2 DEPTH + N
-- 2.
+Capture starts at n0 = g + DEPTH + 3. The earliest reference sample
+needed is u(n0 - (D0 - D + W - 1)), and D0 - D + W - 1 reaches DEPTH + 2
+for D0 = DEPTH - W + 3 and D = 0, so DEPTH + 3 is the smallest fixed lead
+at which every lag's reference samples are captured live after the grant.
+The last captured sample is u(n0 + N - 1 + D - D0) at most, that is g + 2
+DEPTH + N + 1.
 
 Results
 -------
@@ -594,10 +597,10 @@ taken in the order listed below.
 3. Requests raised at n, accepted or dropped.
 4. A grant at n, if the estimator is free after step 2.
 
-The RTL takes 12,892 to 13,922 samples from the grant to the end of the
-computation in release 1 and up to 15,188 samples in release 2 (``make
-est-test``, the longest capture), so the fixed result index leaves at
-least 1,196 samples of margin. Because the index does not depend on the
+The RTL takes 12,895 to 13,925 samples from the grant to the end of the
+computation in release 1 and up to 15,313 samples in release 2 (``make
+est-test``, the longest capture with the im3im5 plan), so the fixed result
+index leaves at least 1,071 samples of margin. Because the index does not depend on the
 computation time, the model follows every result at the same sample
 without a log entry. The host reads the grant and end indices of the last
 estimate of each branch in its EST_GRANT and EST_END registers.
@@ -1604,7 +1607,7 @@ in the same cycle returns the new data.
 =================================  ==========  ======================  ========
 Memory                             Per         Size                    Ports
 =================================  ==========  ======================  ========
-Carrier delay line                 carrier     1,024 x 32              1R1W
+Carrier delay line                 carrier     1,127 x 32              1R1W
 Coefficient bank                   branch      1,536 x 36              1R1W
 Plan table                         branch      256 x 24                1R1W
 NCO table                          branch      1,024 x 32              ROM, 2R
@@ -1666,9 +1669,9 @@ antenna round trip and the receive chain. With a digital and converter
 latency of 28 us (860 samples, assumed figure) and a feeder of 150 m
 (round trip 1.14 us at 0.88 c, 35 samples, assumed figure), the nominal
 delay reaches 895 samples, and the search window must still reach 128
-samples beyond it, which gives 1,023, so DEPTH = 1,024. The next release
-lengthens the delay line and the window by a tenth for longer feeder
-runs: 1,127 samples and 282 lags, clipped to 0 to 1,126.
+samples beyond it, which gives 1,023, so DEPTH = 1,024 in release 1. Release 2 lengthens
+the delay line and the window by a tenth for longer feeder runs, to 1,127
+samples and 282 lags (section `Release 2`_).
 
 Resources, Pins and Banks
 =========================
@@ -2295,8 +2298,117 @@ directed test (``tb-kept_epoch``).
 Release 2
 =========
 
-Release 2 lengthens each carrier delay line to 1,127 samples and the
-search window to 282 lags, clipped to 0 to 1,126, and closes the design
-again. Both are parameters (DEPTH and W) from release 1 on, and no block
-assumes a power of two for DEPTH. The delay lines then need three 512-word
-blocks per carrier instead of two.
+Release 2 lengthens each carrier delay line and the alignment search
+window by a tenth, for longer feeder runs, and closes the design again.
+DEPTH and W are parameters of the RTL and of the model, no block assumes a
+power of two for DEPTH, and release 2 is the default build. Release 1's
+sizes stay buildable for the unit tests of the delay line and the
+estimator.
+
+Sizes
+-----
+
+Release 1 sized the delay line for a nominal passive delay of 895 samples
+with 128 lags of search beyond it (section `Delay Line`_). A passive
+delay longer by a tenth is 984.5 samples, rounded up to 985. That is a
+feeder round trip of 125 samples instead of 35, 4.07 us or a feeder of
+about 537 m at 0.88 c, against 150 m in release 1. The line grows by the
+same tenth, from 1,024 to 1,126.4 samples, so DEPTH = 1,127, and the
+window from 256 to 281.6 lags, which is rounded to the even W = 282. The
+window covers the new delays Dnom - 141 to Dnom + 140, so the nominal
+delay of 985 is searched up to 1,125 within the line, and the largest
+nominal delay with an unclipped window is 986. The sizes are listed below.
+
+==============================  ===========  ===========
+Item                            Release 1    Release 2
+==============================  ===========  ===========
+DEPTH, delays                   1,024, 0 to  1,127, 0 to
+                                1,023        1,126
+W, lags per estimate            256          282
+Nominal delays with an          125 to 896   138 to 986
+unclipped window
+Window start D0                 0 to 771     0 to 848
+Lag k' = D0 - D + j             -1,023 to    -1,126 to
+                                1,026        1,129
+Capture lead n0 - g             1,027        1,130
+Delay field                     10 bits      11 bits
+Lag field (EST_LAG)             12 bits      12 bits
+==============================  ===========  ===========
+
+The window start is D0 = min(max(Dnom - 138, 0), 848), and the result
+delay D_new = min(max(D + k* - 3, 0), 1,126) = min(max(D0 + j - 3, 0),
+1,126) (section `Measurement`_). A window at D0 = 0 gives new delays from
+0, with the three lowest lags clipped to 0, and a window at D0 = 848 gives
+new delays up to 1,126 at its last lag, so a relock of a branch at D =
+1,126 finds its peak at k* = 3 and keeps the delay. D0 + j - 3 never
+exceeds 1,126, and the upper clip is kept as a guard. The window was
+placed at min(max(Dnom - W/2, 0), DEPTH - W) up to commit 9f70aaf, which
+left the delays 1,124 to 1,126 beyond its reach.
+
+Delay Lines
+-----------
+
+Each carrier's line holds 1,127 words of 32 bits in three 512 x 36
+blocks, 1,536 words of which 409 are never written. The write pointer
+counts 0 to 1,126 and wraps to 0, and the read address is the write
+pointer minus D, plus 1,127 when the difference is negative, so the ring
+never uses the unwritten words and needs no power of two. Both addresses
+cross the block boundaries at 512 and 1,024, and the wrap from 1,126 to 0
+is a step from the third block to the first. A delay of 0 reads the word
+written in the same sample period, as in release 1, and a delay of 1,126
+reads the oldest word of the ring. The four branches take 24 blocks
+against 16 in release 1.
+
+Estimator
+---------
+
+The estimator captures N = 512 receive samples and N + W - 1 = 793 rows of
+the reference term, against 767 in release 1, in its four-block reference
+memory of 1,024 rows, so its memories do not change. Capture starts at n0
+= g + DEPTH + 3 = g + 1,130 (the lead derived in section `Requests and
+Grants`_), and the last captured sample is at most g + 2 DEPTH + N + 1 =
+g + 2,767. The correlation over 282 lags takes longer in proportion to the
+lags. The result index stays R = g + 16,384, so the computation must end
+before it at release 2's sizes with margin. The measured times from grant
+to the end of the computation are given in section `Delay and Phase
+Estimator`_ for both sizes.
+
+Requests, grants, the retry at R + 4,096 and the cancel rules do not
+depend on DEPTH. An estimate that meets a relock request and a retry of
+two other branches runs alone, each of them is granted after the running
+estimate ends, and each grant then waits at most two result periods, so a
+request is still granted within 3 x 16,384 samples.
+
+Relock and Refill
+-----------------
+
+After a link error the branch enters bypass within 16 samples whatever
+its delay, because absence acts on the first sample tick after the core
+sees the error. It leaves bypass once run(n) reaches D + 16, so the
+refill term of the relock bound (section `Relock Time`_) grows with D. A
+branch at D = 1,126 leaves bypass within D + 167 = 1,293 samples of the
+error. The relock request is raised at run(n) = 16, and its capture
+starts DEPTH + 3 samples after its grant, after the delay line is full again
+for every lag that the window can place at the passive delay.
+
+Registers and Commands
+----------------------
+
+Every register, command field and run record that carries a delay or a
+lag has the width of release 2 (table in section `Sizes`_). DELAY, the
+branch's current delay, is read as bits 10:0. EST_LAG is sign-extended
+from 12 bits. The DATA0 of a DELAY or ESTIMATE command is a 32-bit
+unsigned value, and any value of DEPTH or more is clipped to DEPTH - 1
+(1,126), so that a delay too large for the line is never wrapped into a
+small one. In release 1 the delay kept the low ten bits of DATA0, so
+1,024 became 0. The trace streams carry no delay or lag field.
+
+Resources
+---------
+
+The delay lines take 24 EBR against 16, so the design needs 112 EBR
+against 104 in release 1, the plan's 112 (section `Resources, Pins and
+Banks`_). The read multiplexer of three blocks and the wider counters and compares
+add about 170 LUTs per branch (``synth_ecp5`` of pim_br_delay.sv at both
+depths: 991 LUT4 and 149 CCU2C at 1,024, 1,147 and 158 at 1,127), about
+700 for the design.
