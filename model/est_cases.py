@@ -26,7 +26,7 @@ START = (1400, 1400, 1700, 1700)        # branch start, as in the short CI case
 SILENT_FROM = 1300                      # est_silent: branch 0 receive is zero from here
 PATH_STEP_AT = 2800                     # est_path: branch 2 path change
 PATH_STEP = 8 + 3                       # one sample and 3/8 longer (245.76 MS/s samples)
-PATH_SEED = 205                         # est_path: the single-lag phase missed the recovery figure here
+PATH_SEED = 208                         # est_path: the single-lag phase missed the recovery figure here
 PATH_SEED_SHORT = 202                   # est_path_202
 FRAME_AT = 100                          # estimate that gives a branch its starting frame
 
@@ -52,11 +52,14 @@ def est_ends(samples):
     return four_branches("est_ends", samples, sources)
 
 
-def est_path(samples, seed=202, lms_mu=sc.LMS_MU):
-    """Branch 2 starts in the estimator's frame, so a later estimate keeps its coefficients valid."""
+def est_path(samples, seed=202, lms_mu=sc.LMS_MU, **source):
+    """Branch 2 starts in the estimator's frame, so a later estimate keeps its coefficients valid.
+
+    source overrides fields of branch 2's PIM source (noise or drift taken out for comparisons).
+    """
     sources = short_sources()
     sources[2] = sc.PimSource(seed=seed, delay=sources[2].delay, delay_step_at=PATH_STEP_AT,
-                              delay_step=PATH_STEP)
+                              delay_step=PATH_STEP, **source)
     return four_branches("est_path", samples, sources, fit_stop={2: PATH_STEP_AT}, frame=(2,),
                          lms_mu=lms_mu)
 

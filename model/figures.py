@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import contextlib
 import os
 import subprocess
 import sys
@@ -414,7 +415,8 @@ def review_common_offset(samples=81920, seed=33):
 
 PATH_SCRIPT = os.path.join(ROOT, "tests", "cases", "tb_est_path.script")
 PATH_SAMPLES = 22528                # the CI case's length
-PATH_SEEDS = range(202, 234)        # branch 2's PIM source, 202 is the CI case's
+PATH_SEEDS = range(202, 234)        # branch 2's PIM source, seen while the estimator's method was chosen
+PATH_SEEDS_FURTHER = range(234, 298)    # first run with the method fixed
 PATH_BRANCH = 2
 PATH_SPAN = 2048
 PATH_LONG_SAMPLES = 151552
@@ -472,14 +474,25 @@ def _t1_t0_correlation(model, start, stop):
     return float(abs(np.vdot(u0, u1)) / np.sqrt(np.vdot(u0, u0).real * np.vdot(u1, u1).real))
 
 
-def path_seed(seed, samples=PATH_SAMPLES):
+def _pim_drift_deg(scenario, first, spans):
+    """Turn of branch 2's third-order PIM gain from the capture at first to the span, degrees."""
+    source = scenario.sources[PATH_BRANCH]
+    rng = np.random.default_rng(source.seed)
+    for _ in range(2):
+        sc.carrier(rng, scenario.samples, scenario.plans[PATH_BRANCH][0].bandwidth)
+    gain3, _ = sc._drift(scenario.samples * sc.OVERSAMPLE, source, rng)
+    mean = lambda a, b: np.mean(gain3[a * sc.OVERSAMPLE:b * sc.OVERSAMPLE])
+    return float(np.rad2deg(np.angle(mean(*spans) / mean(first, first + fixed.EST_LENGTH))))
+
+
+def path_seed(seed, samples=PATH_SAMPLES, **source):
     """One seed of the path-change case: the estimate and the exact realignment of the held set.
 
     The exact realignment keeps A and stages DELAY and PHASE at the result index instead of the
     estimate's result, for the delays around the estimate's, with the phases of both spurs that
     leave the least residual. The LMS is off from the result index in those runs.
     """
-    scenario = est_cases.est_path(samples, seed)
+    scenario = est_cases.est_path(samples, seed, **source)
     span = lambda e: (e["result_index"] + 1, e["result_index"] + PATH_SPAN + 1)
     figure = lambda residual, e: est_cases.suppression_over(scenario, residual, PATH_BRANCH, *span(e))
 
@@ -488,6 +501,8 @@ def path_seed(seed, samples=PATH_SAMPLES):
     result = estimate["result_index"]
     data = {"seed": seed, "orthos": scenario.orthos[PATH_BRANCH][0], "k": estimate["k"],
             "applied": estimate["applied"], "result": result,
+            "frame_delay": scenario.notes["delays"][PATH_BRANCH],
+            "drift_deg": _pim_drift_deg(scenario, estimate["n0"], span(estimate)),
             "before": est_cases.suppression_over(scenario, residual, PATH_BRANCH, *PATH_BEFORE),
             "changed": est_cases.suppression_over(scenario, residual, PATH_BRANCH, est_cases.PATH_STEP_AT + 16,
                                                   estimate["grant"]),
@@ -511,6 +526,8 @@ def path_seed(seed, samples=PATH_SAMPLES):
             if not np.array_equal(residual, held):
                 raise ValueError("seed %d: DELAY and PHASE at the result index differ from the result" % seed)
             data["phase_error_deg"] = (-np.rad2deg(a3), -np.rad2deg(a5))
+        if trial == delay:
+            data["exact_at_estimate"] = value
         if best is None or value > best[1]:
             best = (trial, value)
     data["exact_delay"], data["exact"] = best
@@ -544,8 +561,105 @@ def path_change():
             "correlation": [_t1_t0_correlation(model, *span) for span in
                             ((est_cases.PATH_STEP_AT, result + 1), (result + 1, result + PATH_SPAN + 1))]}
     seeds = [path_seed(seed) for seed in PATH_SEEDS]
+    further = [path_seed(seed) for seed in PATH_SEEDS_FURTHER]
     long_runs = {(seed, mu): path_long(seed, mu) for mu in (sc.LMS_MU, LMS_MU) for seed in PATH_LONG_SEEDS}
-    return cause, seeds, long_runs
+    return cause, seeds, further, long_runs
+
+
+# ----------------------------------------------------------------------------
+# Causes of the estimate's misses
+# ----------------------------------------------------------------------------
+
+# Each variant reruns the path case with one rule of the estimate changed in
+# floating point, or with the receive noise or the PIM drift taken out. peak
+# is "largest" (|R|^2) or "ratio" (|R|^2 / Eu); phase is "single" (angle of
+# R at k*), "pair" (T0, T1 fit at k*), "spurs" (T0, T2 fit at k*, both
+# phases) or "three_lags" (R summed over k* - 1 to k* + 1). None is the
+# bit-exact model as it stands.
+CAUSE_VARIANTS = [
+    ("single lag, largest |R|^2", ("largest", "single"), {}),
+    ("single lag, largest |R|^2, no receive noise", ("largest", "single"), {"noise_rms": 0.0}),
+    ("single lag, largest |R|^2, no PIM drift", ("largest", "single"), {"drift_gain": 0.0, "drift_phase": 0.0}),
+    ("T0, T2 fit, largest |R|^2", ("largest", "spurs"), {}),
+    ("R over three lags, largest |R|^2", ("largest", "three_lags"), {}),
+    ("T0, T1 fit, largest |R|^2", ("largest", "pair"), {}),
+    ("single lag, largest |R|^2 / Eu", ("ratio", "single"), {}),
+    ("T0, T1 fit, largest |R|^2 / Eu (model)", None, {}),
+    ("T0, T1 fit, largest |R|^2 / Eu, no PIM drift", None, {"drift_gain": 0.0, "drift_phase": 0.0}),
+]
+
+
+def _complex(samples):
+    samples = np.asarray(samples)
+    return samples[..., 0].astype(float) + 1j * samples[..., 1].astype(float)
+
+
+def _weights(columns, target):
+    basis = np.stack(columns, axis=1)
+    return np.linalg.solve(basis.conj().T @ basis, basis.conj().T @ target)
+
+
+def _variant_estimate(peak, phase):
+    """fixed.estimate with the peak lag and the phases taken by another rule, lock and energies kept."""
+    base = fixed.estimate
+
+    def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fixed.EST_LAMBDA,
+                 length=fixed.EST_LENGTH, window=fixed.EST_WINDOW, depth=fixed.DEPTH, ref_group=fixed.IM3,
+                 tap=fixed.EST_PEAK_TAP, u_pair_at=None):
+        result = base(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam, length, window, depth,
+                      ref_group, tap, u_pair_at)
+        if ref_group != fixed.IM3 or u_im5_at is None:
+            return result
+        start = fixed.window_start(nominal, window, depth, tap)
+        lags = np.arange(start - delay, start - delay + window)
+        i = np.arange(length)
+        target = _complex(rx(n0 + i))
+        rows = _complex(u_ref_at(n0 + i[None, :] - lags[:, None]))
+        corr = rows.conj() @ target
+        score = np.abs(corr) ** 2
+        if peak == "ratio":
+            energy = np.sum(np.abs(rows) ** 2, axis=1)
+            score = np.divide(score, energy, out=np.zeros_like(score), where=energy > 0)
+        best = int(np.argmax(score))
+        k = int(lags[best])
+        t0 = rows[best]
+        t2 = _complex(u_im5_at(n0 + i - k))
+        if phase == "single":
+            z3, z5 = corr[best], np.vdot(t2, target)
+        elif phase == "pair":
+            z3, z5 = _weights([t0, _complex(u_pair_at(n0 + i - k))], target)[0], np.vdot(t2, target)
+        elif phase == "spurs":
+            z3, z5 = _weights([t0, t2], target)
+        else:
+            near = range(max(best - 1, 0), min(best + 2, window))
+            z3 = sum(corr[j] for j in near)
+            z5 = sum(np.vdot(_complex(u_im5_at(n0 + i - int(lags[j]))), target) for j in near)
+        turns = lambda z: int(np.floor(np.angle(z) / (2 * np.pi) * fixed.PHASE_MOD + 0.5)) % fixed.PHASE_MOD
+        theta3, theta5 = turns(z3), turns(z5)
+        result.update({"k": k, "delay": delay + k, "theta": theta3, "theta5": theta5,
+                       "offset3": (offsets[0] + theta3 - 2 * words[0] * k) % fixed.PHASE_MOD,
+                       "offset5": (offsets[1] + theta5 - 2 * words[1] * k) % fixed.PHASE_MOD})
+        return result
+    return estimate
+
+
+@contextlib.contextmanager
+def _estimator_rule(rule):
+    saved = fixed.estimate
+    if rule is not None:
+        fixed.estimate = _variant_estimate(*rule)
+    try:
+        yield
+    finally:
+        fixed.estimate = saved
+
+
+def path_causes():
+    runs = {}
+    for name, rule, source in CAUSE_VARIANTS:
+        with _estimator_rule(rule):
+            runs[name] = [path_seed(seed, **source) for seed in PATH_SEEDS]
+    return runs
 
 
 # ----------------------------------------------------------------------------
@@ -661,10 +775,86 @@ def record_review(data_a, data_b, data_c, command):
     return "\n".join(lines) + "\n"
 
 
-def record_path(cause, seeds, long_runs, command, spec_path):
+def _miss_cause(d):
+    if d["exact_delay"] != d["applied"][0]:
+        return ("delay %d, best %d (frame %d); exact realignment at the estimate's delay gives %.1f dB"
+                % (d["applied"][0], d["exact_delay"], d["frame_delay"], d["exact_at_estimate"]))
+    return "IM3 phase error %+.1f deg with the PIM drifting %+.1f deg" % (d["phase_error_deg"][0], d["drift_deg"])
+
+
+def _seed_table(title, seeds, wanted):
+    lines = [title, "",
+             "| seed | R of T1 | lag | delay | frame | before dB | changed dB | estimate dB | held dB "
+             "| exact dB (delay) | phase error IM3, IM5 deg | drift deg |",
+             "|---|---|---|---|---|---|---|---|---|---|---|---|"]
+    for d in seeds:
+        lines.append("| %d | %d | %d | %d | %d | %.1f | %.1f | %.1f | %.1f | %.1f (%d) | %+.1f, %+.1f | %+.1f |"
+                     % (d["seed"], d["orthos"], d["k"], d["applied"][0], d["frame_delay"], d["before"],
+                        d["changed"], d["estimate"], d["estimate_lms_off"], d["exact"], d["exact_delay"],
+                        *d["phase_error_deg"], d["drift_deg"]))
+    estimate = [d["estimate"] for d in seeds]
+    exact = [d["exact"] for d in seeds]
+    below = [d for d in seeds if d["estimate"] < wanted["after"]]
+    lines += ["", "Exact realignment gives %.1f to %.1f dB (median %.1f), the estimate %.1f to %.1f dB (median "
+              "%.1f). The specification's figure after the result is %.1f dB. The estimate misses it in %d of %d "
+              "seeds%s" % (min(exact), max(exact), float(np.median(exact)), min(estimate), max(estimate),
+                           float(np.median(estimate)), wanted["after"], len(below), len(seeds),
+                           ":" if below else ".")]
+    if below:
+        lines.append("")
+        lines += ["- seed %d: %.1f dB, %s." % (d["seed"], d["estimate"], _miss_cause(d)) for d in below]
+    return lines
+
+
+def record_causes(runs, command, spec_path):
+    wanted = est_cases.recovery_figures(spec_path)
+    lines = _header("Path change: causes of the estimate's misses", command,
+                    "%d..%d (branch 2 PIM source), others as the CI case" % (PATH_SEEDS[0], PATH_SEEDS[-1]))
+    lines += [
+        "The case is that of path_change.md, section 2, at DEPTH %d and W %d. Each variant changes one rule "
+        "of the estimate, in floating point, or takes the receive noise or the drift of the PIM gains out of "
+        "branch 2's source. The last two variants are the bit-exact model. A miss is an estimate below the "
+        "specification's %.1f dB after the result. Delay off counts the seeds whose best whole sample is not "
+        "the estimate's. The phase errors are taken over the other seeds." % (fixed.DEPTH, fixed.EST_WINDOW,
+                                                                              wanted["after"]), "",
+        "## 1 Variants", "",
+        "The table below gives each variant's misses and phase errors over the %d seeds." % len(PATH_SEEDS), "",
+        "| variant | rule | misses | seeds missed | delay off | IM3 error rms, max deg | IM5 error rms deg |",
+        "|---|---|---|---|---|---|---|"]
+    letters = {}
+    for number, (name, data) in enumerate(runs.items()):
+        letters[name] = chr(ord("A") + number)
+        missed = [d["seed"] for d in data if d["estimate"] < wanted["after"]]
+        off = [d["seed"] for d in data if d["exact_delay"] != d["applied"][0]]
+        aligned = [d for d in data if d["exact_delay"] == d["applied"][0]]
+        im3 = np.array([d["phase_error_deg"][0] for d in aligned])
+        im5 = np.array([d["phase_error_deg"][1] for d in aligned])
+        lines.append("| %s | %s | %d | %s | %s | %.1f, %.1f | %.1f |"
+                     % (letters[name], name, len(missed), ", ".join(map(str, missed)) or "none",
+                        ", ".join(map(str, off)) or "none", np.sqrt(np.mean(im3 ** 2)), np.max(np.abs(im3)),
+                        np.sqrt(np.mean(im5 ** 2))))
+    shown = sorted({d["seed"] for data in runs.values() for d in data if d["estimate"] < wanted["after"]})
+    lines += [
+        "", "## 2 Seeds", "",
+        "The table below gives the estimate's figure in dB and its IM3 phase error in degrees for every seed "
+        "that a variant misses, one column per variant.", "",
+        "| seed | " + " | ".join(letters.values()) + " |",
+        "|---|" + "---|" * len(letters)]
+    for seed in shown:
+        cells = []
+        for data in runs.values():
+            d = next(item for item in data if item["seed"] == seed)
+            mark = " (delay)" if d["exact_delay"] != d["applied"][0] else " (%+.1f)" % d["phase_error_deg"][0]
+            cells.append("%.1f%s" % (d["estimate"], mark))
+        lines.append("| %d | %s |" % (seed, " | ".join(cells)))
+    return "\n".join(lines) + "\n"
+
+
+def record_path(cause, seeds, further, long_runs, command, spec_path):
     wanted = est_cases.recovery_figures(spec_path)
     lines = _header("Path change: recovery after the estimate", command,
-                    "%d..%d (branch 2 PIM source), others as the CI case" % (PATH_SEEDS[0], PATH_SEEDS[-1]))
+                    "%d..%d and %d..%d (branch 2 PIM source), others as the CI case"
+                    % (PATH_SEEDS[0], PATH_SEEDS[-1], PATH_SEEDS_FURTHER[0], PATH_SEEDS_FURTHER[-1]))
     lines += [
         "The case is est_path (model/est_cases.py) with the commands of tests/cases/tb_est_path.script, run in "
         "the model alone. Branch 2 carries plan im3im5, starts in the frame of an estimate on its first path "
@@ -687,31 +877,24 @@ def record_path(cause, seeds, long_runs, command, spec_path):
         lines.append("| %s | %.1f | %.1f | %.1f | k %d, %s | %.3f, %.3f |"
                      % (name, data["before"], data["changed"], data["after"], data["k"], data["applied"],
                         *data["correlation"]))
-    estimate = [d["estimate"] for d in seeds]
-    exact = [d["exact"] for d in seeds]
-    below = [d["seed"] for d in seeds if d["estimate"] < wanted["after"]]
     lines += [
         "", "## 2 Seeds", "",
-        "The table below repeats the case for %d seeds of branch 2's PIM source. Estimate is the figure with "
-        "the LMS running, as in the test. Held is the same with the LMS off from R. Exact is the held set "
-        "realigned by hand at R instead of the result, at the best of the three delays around the "
-        "estimate's, with the phases of both spurs that leave the least residual (LMS off). Phase error is "
-        "the estimate's offset against those phases." % len(seeds), "",
-        "| seed | R of T1 | lag | delay | before dB | changed dB | estimate dB | held dB | exact dB (delay) "
-        "| phase error IM3, IM5 deg |",
-        "|---|---|---|---|---|---|---|---|---|---|"]
-    for d in seeds:
-        lines.append("| %d | %d | %d | %d | %.1f | %.1f | %.1f | %.1f | %.1f (%d) | %+.1f, %+.1f |"
-                     % (d["seed"], d["orthos"], d["k"], d["applied"][0], d["before"], d["changed"], d["estimate"],
-                        d["estimate_lms_off"], d["exact"], d["exact_delay"], *d["phase_error_deg"]))
+        "Each table below repeats the case for seeds of branch 2's PIM source, at DEPTH %d and W %d. Estimate "
+        "is the figure with the LMS running, as in the test. Held is the same with the LMS off from R. Exact is "
+        "the held set realigned by hand at R instead of the result, at the best of the three delays around "
+        "the estimate's, with the phases of both spurs that leave the least residual (LMS off). Phase error is "
+        "the estimate's offset against those phases at the estimate's delay. Frame is the delay that the "
+        "estimate on the first path gave, in whose frame the starting coefficients are fitted. Drift is the "
+        "turn of the third-order PIM gain from the estimate's capture to the span after R."
+        % (fixed.DEPTH, fixed.EST_WINDOW), ""]
+    lines += _seed_table("The %d seeds below were run while the estimator's method was chosen." % len(seeds),
+                         seeds, wanted)
+    lines += [""]
+    lines += _seed_table("The %d further seeds below were first run with the method fixed." % len(further),
+                         further, wanted)
     lines += [
-        "", "Exact realignment gives %.1f to %.1f dB (median %.1f), the estimate %.1f to %.1f dB (median %.1f). "
-        "The specification's figure after the result is %.1f dB. The estimate misses it in %d of %d seeds%s."
-        % (min(exact), max(exact), float(np.median(exact)), min(estimate), max(estimate),
-           float(np.median(estimate)), wanted["after"], len(below), len(seeds),
-           (" (%s)" % ", ".join(str(seed) for seed in below)) if below else ""),
-        "Every seed meets %.1f dB before the change: %s." % (
-            wanted["before"], "yes" if all(d["before"] >= wanted["before"] for d in seeds) else "no"),
+        "", "Every seed meets %.1f dB before the change: %s." % (
+            wanted["before"], "yes" if all(d["before"] >= wanted["before"] for d in seeds + further) else "no"),
         "", "## 3 LMS after the result", "",
         "The table below runs the case for %d samples, each length being its own realization, with the CI "
         "cases' LMS_MU 0x%04X and the model figures' 0x%04X. Each column is a span counted from R."
@@ -738,7 +921,7 @@ def record_path(cause, seeds, long_runs, command, spec_path):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="model figures with run records")
-    parser.add_argument("figure", choices=["suppression", "drift", "level", "review", "path"])
+    parser.add_argument("figure", choices=["suppression", "drift", "level", "review", "path", "path-causes"])
     parser.add_argument("--plan", default="im3", choices=["im3", "im5", "im3im5"])
     parser.add_argument("--variants", default=DEFAULT_VARIANTS)
     parser.add_argument("--samples", type=int, default=SUPPRESSION_SAMPLES)
@@ -784,6 +967,9 @@ def main(argv=None):
     elif args.figure == "path":
         text = record_path(*path_change(), command, os.path.join(ROOT, "doc", "specification.rst"))
         path = os.path.join(args.out, "path_change.md")
+    elif args.figure == "path-causes":
+        text = record_causes(path_causes(), command, os.path.join(ROOT, "doc", "specification.rst"))
+        path = os.path.join(args.out, "path_causes.md")
     else:
         text = record_review(review_t2_only(), review_plan_return(), review_common_offset(), command)
         path = os.path.join(args.out, "review_cases.md")

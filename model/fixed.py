@@ -306,6 +306,21 @@ def pair_numerator(r0, r1, g01, e1):
     return e1s * r0r + gi * r1i - gr * r1r, e1s * r0i - gr * r1i - gi * r1r
 
 
+def normalized_peak(powers, energies):
+    """Index of the largest |R|^2 / Eu, the first on a tie; 0 when every |R|^2 is zero.
+
+    The candidate j replaces the best b when |R(j)|^2 Eu(b) > |R(b)|^2 Eu(j), exact in integers.
+    """
+    best = None
+    for j, (power, energy) in enumerate(zip(powers, energies)):
+        if best is None:
+            if power > 0:
+                best = j
+        elif power * energies[best] > powers[best] * energy:
+            best = j
+    return 0 if best is None else best
+
+
 def window_start(nominal, window=EST_WINDOW, depth=DEPTH, tap=EST_PEAK_TAP):
     """D0, the window centred on the new delay of the nominal, reaching DEPTH - 1 after the tap."""
     return min(max(nominal + tap - window // 2, 0), depth - window + tap)
@@ -327,7 +342,8 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=EST
     corr = correlate(rx_block, u_rows, lags)
 
     powers = [a * a + b * b for a, b in corr]
-    best = max(range(window), key=lambda j: (powers[j], -j))
+    energies = [int(e) for e in np.sum(u_rows.astype(np.int64) ** 2, axis=(1, 2))]
+    best = normalized_peak(powers, energies)
     k_star = int(lags[best])
 
     erx = int(np.sum(rx_block.astype(object) ** 2))

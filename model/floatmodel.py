@@ -96,7 +96,9 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fix
     u_rows = u_ref_at(n0 + i[None, :] - lags[:, None])
     corr = np.conj(u_rows) @ rx_block
     powers = np.abs(corr) ** 2
-    best = int(np.argmax(powers))
+    energies = np.sum(np.abs(u_rows) ** 2, axis=1)
+    normalized = np.divide(powers, energies, out=np.zeros_like(powers), where=energies > 0)
+    best = int(np.argmax(normalized))
     k_star = int(lags[best])
     erx = float(np.sum(np.abs(rx_block) ** 2))
     eu = float(np.sum(np.abs(u_rows[best]) ** 2))

@@ -249,6 +249,48 @@ module pim_est #(
     );
 
     // ========================================================================
+    // Prefix energies of u_ref: word r holds the sum of |u_ref|^2 over rows 0
+    // to r, squared by lane 0 while the capture runs
+    // ========================================================================
+
+    localparam int EW = 46;
+
+    logic [SUMW-1:0]      square;
+    logic [2:0]           energy_tag;
+    logic [2:0][UAW-1:0]  energy_row;
+    logic [EW-1:0]        prefix, prefix_next;
+    logic                 e_re;
+    logic [UAW-1:0]       e_raddr;
+    logic [EW-1:0]        e_rdata;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            energy_tag <= '0;
+        else
+            energy_tag <= {energy_tag[1:0], u_we};
+
+    always_ff @(posedge clk)
+        energy_row <= {energy_row[1:0], u_offset[UAW-1:0]};
+
+    assign prefix_next = prefix + EW'(square);
+
+    always_ff @(posedge clk)
+        if (state == M_WINDOW)
+            prefix <= '0;
+        else if (energy_tag[2])
+            prefix <= prefix_next;
+
+    cell_sram_1r1w #(.DEPTH(ROWS), .WIDTH(EW)) e_ram (
+        .clk   (clk),
+        .we    (energy_tag[2]),
+        .waddr (energy_row[2]),
+        .wdata (prefix_next),
+        .re    (e_re),
+        .raddr (e_raddr),
+        .rdata (e_rdata)
+    );
+
+    // ========================================================================
     // Pass engine
     // ========================================================================
 
@@ -430,7 +472,13 @@ module pim_est #(
                     tap = tap2;
                 other = tap_t1;
 
-                if (lane == 0 && solve_run) begin
+                if (lane == 0 && state == M_CAPTURE) begin
+                    a_re = $signed(u_ref_q[35:18]);
+                    a_im = $signed(u_ref_q[17:0]);
+                    b_re = a_re;
+                    b_im = a_im;
+                    sub  = 1'b0;
+                end else if (lane == 0 && solve_run) begin
                     a_re = solve_a_re;
                     a_im = solve_a_im;
                     b_re = solve_b_re;
@@ -475,6 +523,10 @@ module pim_est #(
                 p_im   <= a_im_q * b_im_q;
                 sub_qq <= sub_q;
                 sum    <= sub_qq ? SUMW'(p_re) - SUMW'(p_im) : SUMW'(p_re) + SUMW'(p_im);
+            end
+
+            if (lane == 0) begin : g_square
+                assign square = sum;
             end
 
             // front takes each new sum on top of the total two sums back, so
@@ -525,7 +577,7 @@ module pim_est #(
     // ========================================================================
 
     typedef enum logic [4:0] {
-        X_IDLE, X_POW_MUL, X_POW_ADD, X_POW_CMP,
+        X_IDLE, X_POW_MUL, X_POW_ADD, X_ENERGY_LOW, X_ENERGY_HIGH, X_ENERGY_SUB, X_RATIO, X_POW_CMP,
         X_CUT_SHIFT, X_CUT, X_SOLVE, X_SOLVE_WAIT,
         X_LOCK_MUL, X_ENERGY_MUL, X_LOCK_SHIFT, X_LOCK_ADD, X_LOCK_CMP,
         X_RAMP, X_ANGLE, X_ANGLE_WAIT, X_FINISH
@@ -657,6 +709,47 @@ module pim_est #(
             power <= '0;
         else if (power_load)
             power <= power + product_low + POWW'(power_carry);
+
+    // ------------------------------------------------------------------------
+    // Peak by |R|^2 / Eu: lag j replaces the best b when |R(j)|^2 Eu(b) >
+    // |R(b)|^2 Eu(j). Eu(j) is the prefix energy of its last row less that
+    // of the row before its first. The difference of the two products is
+    // formed exactly, one bit of each energy per cycle from the top.
+    // ------------------------------------------------------------------------
+
+    localparam int RW = POWW + EW + 2;
+
+    logic [JW:0]           lag_j;
+    logic signed [UAW+1:0] row_low;
+    logic [UAW-1:0]        row_high;
+    logic [EW-1:0]         energy_low, energy_lag, best_energy;
+    logic signed [RW-1:0]  ratio_acc;
+    logic [5:0]            ratio_bit;
+    logic                  wins;
+
+    assign lag_j    = hold_j0 + (JW+1)'(lane_sel);
+    assign row_low  = (UAW+2)'(WINDOW - 2) - $signed((UAW+2)'(lag_j));
+    assign row_high = row_low[UAW-1:0] + UAW'(LENGTH);
+
+    assign e_re    = (xstate == X_ENERGY_LOW && row_low >= 0) || (xstate == X_ENERGY_HIGH);
+    assign e_raddr = (xstate == X_ENERGY_LOW) ? row_low[UAW-1:0] : row_high;
+
+    always_ff @(posedge clk) begin
+        if (xstate == X_ENERGY_HIGH)
+            energy_low <= (row_low < 0) ? '0 : e_rdata;
+        if (xstate == X_ENERGY_SUB) begin
+            energy_lag <= e_rdata - energy_low;
+            ratio_acc  <= '0;
+            ratio_bit  <= 6'(EW - 1);
+        end else if (xstate == X_RATIO) begin
+            ratio_acc <= (ratio_acc <<< 1)
+                         + (best_energy[ratio_bit] ? RW'(power) : '0)
+                         - (energy_lag[ratio_bit] ? RW'(best) : '0);
+            ratio_bit <= ratio_bit - 6'd1;
+        end
+    end
+
+    assign wins = any_power ? (!ratio_acc[RW-1] && ratio_acc != '0) : (power != '0);
 
     // ------------------------------------------------------------------------
     // Angle, started from O - 2 W lag so that it returns the new offset
@@ -875,10 +968,23 @@ module pim_est #(
                         part   <= 1'b1;
                         xstate <= X_POW_MUL;
                     end else
+                        xstate <= X_ENERGY_LOW;
+
+                X_ENERGY_LOW:
+                    xstate <= X_ENERGY_HIGH;
+
+                X_ENERGY_HIGH:
+                    xstate <= X_ENERGY_SUB;
+
+                X_ENERGY_SUB:
+                    xstate <= X_RATIO;
+
+                X_RATIO:
+                    if (ratio_bit == '0)
                         xstate <= X_POW_CMP;
 
                 X_POW_CMP: begin
-                    if (greater) begin
+                    if (wins) begin
                         any_power <= 1'b1;
                         jstar     <= JW'(hold_j0) + JW'(lane_sel);
                     end
@@ -941,8 +1047,10 @@ module pim_est #(
         end
 
     always_ff @(posedge clk) begin
-        if (xstate == X_POW_CMP && greater)
-            best <= power;
+        if (xstate == X_POW_CMP && wins) begin
+            best        <= power;
+            best_energy <= energy_lag;
+        end
         else if (start_passes)
             best <= '0;
         if (xstate == X_ANGLE_WAIT && angle_done && !group)

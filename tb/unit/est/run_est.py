@@ -149,6 +149,21 @@ def shifted_case(name, lag, requests, depth, cancels=()):
     return Case(name, words, u, rx, list(requests), list(cancels))
 
 
+def spiked_case(name, lag, req, depth):
+    """u_ref small and white, rx a copy lag samples later, and one full-scale u_ref sample on the
+    newest row of that lag alone: by |R|^2 / Eu the peak lag loses, by |R|^2 or by an energy window
+    one row off it wins."""
+    samples = req.start + LENGTH + depth + 256
+    rng = np.random.default_rng(lag + 7)
+    u0 = rng.integers(-(1 << 9), 1 << 9, (samples, 2))
+    rx = np.zeros((samples, 2), dtype=np.int64)
+    rx[lag:] = u0[:samples - lag] >> 3
+    u0[req.start + LENGTH - 1 - lag] = (131071, -131072)
+    u = [u0, np.zeros_like(u0), np.zeros_like(u0)]
+    words = [host.plan_word(1, 0, 0, 0x2345), 0, 0]
+    return Case(name, words, u, rx, [req])
+
+
 def build_cases(depth, window):
     if depth == 1024:
         return [
@@ -172,6 +187,7 @@ def build_cases(depth, window):
             constant_case("t1_silent", [(100000, -20000), (0, 0), (0, 0)], (9000, 4000), 0b011, 300, 300, depth),
             shifted_case("last_lag", 100, [request(300, 400 - 130)], depth),
             shifted_case("first_lag", 100, [request(300, 400 + 125)], depth),
+            spiked_case("energy_edge", 100, request(300, 400), depth),
             scenario_case("longest_capture", "im3", 300, depth - 1, 0, depth, 18),
             scenario_case("shortest_lead", "im3", 300, 0, depth - 1, depth, 19),
             scenario_case("late", "im3", 300, 280, 300, depth, 11, lead=40),
@@ -186,6 +202,7 @@ def build_cases(depth, window):
         scenario_case("im5_only", "im5", 700, 690, 705, depth, 22),
         scenario_case("near_zero", "im3", 2, 5, 0, depth, 23),
         shifted_case("last_lag", 100, [request(400, 500 - 143)], depth),
+        spiked_case("energy_edge", 100, request(400, 500), depth),
         scenario_case("longest_capture", "im3", 300, depth - 1, 0, depth, 24),
         scenario_case("longest_capture_im3im5", "im3im5", 300, depth - 1, 0, depth, 26),
         scenario_case("shortest_lead", "im3", 300, 0, depth - 1, depth, 25),
