@@ -578,7 +578,7 @@ module pim_est #(
 
     typedef enum logic [4:0] {
         X_IDLE, X_POW_MUL, X_POW_ADD, X_ENERGY_LOW, X_ENERGY_HIGH, X_ENERGY_SUB, X_RATIO, X_POW_CMP,
-        X_CUT_SHIFT, X_CUT, X_SOLVE, X_SOLVE_WAIT,
+        X_CUT_LOAD, X_CUT, X_SOLVE, X_SOLVE_WAIT,
         X_LOCK_MUL, X_ENERGY_MUL, X_LOCK_SHIFT, X_LOCK_ADD, X_LOCK_CMP,
         X_RAMP, X_ANGLE, X_ANGLE_WAIT, X_FINISH
     } arith_t;
@@ -794,42 +794,43 @@ module pim_est #(
         end
 
     // ------------------------------------------------------------------------
-    // Cut of the pair fit operands: one shift for R0 and R1, one for E1 and
-    // G01, each the least that leaves every value within 18 bits signed
+    // Cut of the pair fit operands: R0 and R1 in one group, E1 and G01 in the
+    // other, each group shifted right one bit per cycle until every value
+    // fits 18 bits signed
     // ------------------------------------------------------------------------
 
-    function automatic logic [4:0] cut_shift(input logic [ACCW-1:0] magnitude);
-        cut_shift = '0;
-        for (int b = 17; b < ACCW; b++)
-            if (magnitude[b])
-                cut_shift = 5'(b - 16);
+    // bits 17 and up of the one's-complement magnitude
+    function automatic logic [ACCW-18:0] above(input logic [ACCW-1:0] value);
+        above = value[ACCW-1:17] ^ {(ACCW-17){value[ACCW-1]}};
     endfunction
 
-    function automatic logic [ACCW-1:0] ones(input logic [ACCW-1:0] value);
-        ones = value ^ {ACCW{value[ACCW-1]}};
-    endfunction
+    logic [3:0][ACCW-1:0] cut_r;            // R0 re, im, R1 re, im
+    logic [2:0][ACCW-1:0] cut_g;            // E1, G01 re, im
+    logic                 wide_r, wide_g;
 
-    function automatic logic signed [17:0] cut(input logic [ACCW-1:0] value, input logic [4:0] shift);
-        cut = 18'($signed(value) >>> shift);
-    endfunction
+    assign wide_r = |(above(cut_r[0]) | above(cut_r[1]) | above(cut_r[2]) | above(cut_r[3]));
+    assign wide_g = |(above(cut_g[0]) | above(cut_g[1]) | above(cut_g[2]));
 
-    logic [4:0] shift_r, shift_g;
-
-    always_ff @(posedge clk) begin
-        if (xstate == X_CUT_SHIFT) begin
-            shift_r <= cut_shift(ones(hold[0]) | ones(hold[1]) | ones(pair_hold[0]) | ones(pair_hold[1]));
-            shift_g <= cut_shift(ones(pair_hold[4]) | ones(pair_hold[2]) | ones(pair_hold[3]));
+    always_ff @(posedge clk)
+        if (xstate == X_CUT_LOAD) begin
+            cut_r <= {pair_hold[1], pair_hold[0], hold[1], hold[0]};
+            cut_g <= {pair_hold[3], pair_hold[2], pair_hold[4]};
+        end else if (xstate == X_CUT) begin
+            if (wide_r)
+                for (int v = 0; v < 4; v++)
+                    cut_r[v] <= {cut_r[v][ACCW-1], cut_r[v][ACCW-1:1]};
+            if (wide_g)
+                for (int v = 0; v < 3; v++)
+                    cut_g[v] <= {cut_g[v][ACCW-1], cut_g[v][ACCW-1:1]};
         end
-        if (xstate == X_CUT) begin
-            cut_r0_re <= cut(hold[0], shift_r);
-            cut_r0_im <= cut(hold[1], shift_r);
-            cut_r1_re <= cut(pair_hold[0], shift_r);
-            cut_r1_im <= cut(pair_hold[1], shift_r);
-            cut_e1    <= cut(pair_hold[4], shift_g);
-            cut_g_re  <= cut(pair_hold[2], shift_g);
-            cut_g_im  <= cut(pair_hold[3], shift_g);
-        end
-    end
+
+    assign cut_r0_re = $signed(cut_r[0][17:0]);
+    assign cut_r0_im = $signed(cut_r[1][17:0]);
+    assign cut_r1_re = $signed(cut_r[2][17:0]);
+    assign cut_r1_im = $signed(cut_r[3][17:0]);
+    assign cut_e1    = $signed(cut_g[0][17:0]);
+    assign cut_g_re  = $signed(cut_g[1][17:0]);
+    assign cut_g_im  = $signed(cut_g[2][17:0]);
 
     assign solve_run = (xstate == X_SOLVE) && (cut_e1 != '0);
 
@@ -939,15 +940,16 @@ module pim_est #(
                         lane_sel <= '0;
                         part     <= 1'b0;
                     end else if (hold_final && state == M_FINISH)
-                        xstate <= pair_q ? X_CUT_SHIFT : X_LOCK_MUL;
+                        xstate <= pair_q ? X_CUT_LOAD : X_LOCK_MUL;
 
                 // T0 and T1 fit: the IM3 angle is taken from E1 R0 - G01 R1,
                 // which replaces R0 in holds 0 and 1, unless E1 is cut to zero
-                X_CUT_SHIFT:
+                X_CUT_LOAD:
                     xstate <= X_CUT;
 
                 X_CUT:
-                    xstate <= X_SOLVE;
+                    if (!wide_r && !wide_g)
+                        xstate <= X_SOLVE;
 
                 X_SOLVE:
                     if (cut_e1 == '0)
