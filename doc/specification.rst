@@ -505,28 +505,70 @@ force at the grant, so the lags k' run from D0 - D to D0 - D + W - 1. The
 receive samples are the branch's receive input rx, before the subtraction.
 With the capture start n0::
 
-    R(k') = sum over i = 0..N-1 of rx(n0 + i) conj(u_ref(n0 + i - k'))
-    k*    = the lag of the largest |R|^2 (the smallest lag on a tie)
-    D_new = min(max(D + k* - 3, 0), DEPTH - 1)
-    lock  = abs(R(k*))^2 2^16 >= EST_LAMBDA Erx Eu  and  abs(R(k*))^2 > 0
+    R(k')  = sum over i = 0..N-1 of rx(n0 + i) conj(u_ref(n0 + i - k'))
+    Eu(k') = sum over i = 0..N-1 of abs(u_ref(n0 + i - k'))^2
+    k*     = the lag of the largest abs(R)^2 / Eu (the smallest lag on a tie)
+    D_new  = min(max(D + k* - 3, 0), DEPTH - 1)
+    lock   = abs(R(k*))^2 2^16 >= EST_LAMBDA Erx Eu(k*)  and  abs(R(k*))^2 > 0
 
-Erx and Eu are the energies of the receive block and of the reference term
-at k*. The new delay places the correlation peak at FIR tap 3, so that the
-FIR has three taps ahead of the peak for the fractional part of the
-passive delay. With the peak at tap 0 the LMS has to build those
-precursor taps from its slowest modes. The phase offsets are measured
-separately for the IM3 and the IM5 terms, because a change of the path
-delay turns each spur by its own RF frequency times the change (10 MHz
-between the spurs and one sample of delay are 117 degrees). The IM3 offset
-is taken from the angle of the reference IM3 term's correlation at k*, and
-the IM5 offset from T2's own correlation at k*, each corrected for the
-NCO's phase ramp over the lag::
+Erx is the energy of the receive block. The peak is the largest squared
+correlation coefficient, because the energy of the reference over N
+samples varies strongly from lag to lag: T0 is a product of three carrier
+samples, and at release 2 sizes a burst in it let a lag with a coefficient
+of 0.17 beat the true peak with 0.98 on abs(R)^2 alone (path case of
+section `Recovery after a Path Change`_, seed 225). Lag j replaces the
+best lag b when abs(R(j))^2 Eu(b) > abs(R(b))^2 Eu(j), formed exactly, and
+a lag with abs(R)^2 = 0 never replaces one. The new delay places the
+correlation peak at FIR tap 3, so that the FIR has three taps ahead of the
+peak for the fractional part of the passive delay. With the peak at tap 0
+the LMS has to build those precursor taps from its slowest modes.
 
-    O_new = O + angle(R(k*)) - 2 W (D_new - D)      (mod 2^18)
+The phase offsets are measured separately for the IM3 and the IM5 terms,
+because a change of the path delay turns each spur by its own RF
+frequency times the change (10 MHz between the spurs and one sample of
+delay are 117 degrees). When the reference is T0 and the plan enables T1,
+the IM3 phase is that of the T0 weight a0 of the least-squares fit of T0
+and T1 at k* to the receive block. The determinant of the 2 x 2 normal
+equations is real and positive, so the angle of a0 is that of::
 
+    P3 = E1 R(k*) - G01 R1,   R1 = sum rx conj(T1),  G01 = sum conj(T0) T1,  E1 = sum abs(T1)^2
+
+with every sum over the N samples at lag k*. T1 is orthogonal to T0 only
+in expectation (section `Basis Generator`_), and over 512 samples the
+receive block's T1 part leaks into R(k*) through their sample correlation.
+The fit takes that leak out. R(k*) and R1 are cut to 18 bits signed by one
+right shift, E1 and G01 by another, each the least shift that keeps all of
+its values within 18 bits, and P3 is formed from the cut values. If E1 is
+cut to zero, P3 is R(k*). With any other reference P3 is R(k*) of the
+reference. The IM5 phase is that of T2's own correlation at k*, P5 = sum
+rx conj(T2). Each offset is corrected for the NCO's phase ramp over the
+lag::
+
+    O_new = O + angle(P) - 2 W (D_new - D)      (mod 2^18)
+
+with P = P3 for the IM3 offset and P = P5 for the IM5 offset.
 The angle is computed by a 22-step CORDIC in 2^24 turns and rounded to
 2^18 turns, within one LSB of the exact angle. An offset whose group has
 no enabled term is left unchanged.
+
+The estimator has three lanes of two 18 x 18 multipliers. A pass
+correlates three lags over the N samples in 2 (N + 3) cycles, and the
+serial unit forms each lag's abs(R)^2 and its comparison with the best lag
+behind the next pass (116 cycles for abs(R)^2, 3 for the two prefix reads
+and 46 for the comparison, one energy bit per cycle from the top). The
+capture squares each reference sample in lane 0 and writes the running sum
+to a prefix memory, so Eu(j) is the difference of two of its words. After
+the passes a pair pass at k* forms R1, G01 and E1 when the fit applies, a
+final pass forms R(k*), P5, Erx and Eu(k*), and lane 0 forms P3 in four
+cycles after the cut, which shifts each group right by one bit per cycle
+(at most 29 cycles). The six multipliers are those of the single-lag
+measurement. The fit and the energy comparison add 152 samples to the
+longest estimate, five EBR (the reference capture widens from two terms to
+three, and the prefix memory holds N + W - 1 words of 46 bits) and about
+1,500 LUT4. Synthesized alone at release 2 sizes (yosys synth_ecp5, commit
+f978d0a), pim_est takes 3,023 LUT4, 696 CCU2C, 3,716 flip-flops, 10 DP16KD
+and 6 MULT18X18D, against 1,505, 516, 2,584, 5 and 6 with the single-lag
+measurement (commit d336b4b).
 
 Requests and Grants
 -------------------
@@ -597,10 +639,10 @@ taken in the order listed below.
 3. Requests raised at n, accepted or dropped.
 4. A grant at n, if the estimator is free after step 2.
 
-The RTL takes 12,895 to 13,925 samples from the grant to the end of the
-computation in release 1 and up to 15,313 samples in release 2 (``make
+The RTL takes 12,901 to 14,064 samples from the grant to the end of the
+computation in release 1 and up to 15,465 samples in release 2 (``make
 est-test``, the longest capture with the im3im5 plan), so the fixed result
-index leaves at least 1,071 samples of margin. Because the index does not depend on the
+index leaves at least 919 samples (7,352 core cycles) of margin. Because the index does not depend on the
 computation time, the model follows every result at the same sample
 without a log entry. The host reads the grant and end indices of the last
 estimate of each branch in its EST_GRANT and EST_END registers.
@@ -684,8 +726,45 @@ Before the change  steady state        25 dB
 After the result   R + 1 to R + 2,048  20 dB
 =================  ==================  ===========
 
-The phase of a single lag over 512 samples limits how often an estimate
-meets the figure (section `Model Figures`_).
+An IM3 phase error phi adds phi^2 of the IM3 power to the residual, so on
+the median realignment of 23.1 dB the figure allows phi up to
+sqrt(10^-2.0 - 10^-2.31) = 0.071 rad (4.1 degrees), and on the lowest of
+20.2 dB only 1.2 degrees. The error of the measured phase has these
+parts, measured over the 32 seeds of the method's choice
+(``runs/model/path_causes.md``):
+
+* Receive noise gives 1 / sqrt(2 N SNR) = 0.018 degrees rms at the 40 dB
+  of PIM over noise, and taking the noise out changes no figure.
+* T1 leaks into R(k*) through its sample correlation with T0 over N
+  samples. With the PIM drift taken out, the IM3 error is 4.4 degrees rms
+  from the single lag and 1.4 degrees from the T0 and T1 fit (variants C
+  and I of the record).
+* The PIM coefficients drift between the capture and the span. Their
+  phase moves at up to 0.25 x 2 pi / (1.21 x 262,144) = 4.95 x 10^-6 rad
+  per sample, and the centre of the span lies 16,023 samples after that
+  of the capture, because R is fixed 16,384 samples after the grant. That
+  is up to 0.079 rad (4.5 degrees), 3.2 degrees rms over the drift's
+  phase, which no measurement before R can see. With it the fit leaves
+  3.1 degrees rms, 6.5 at most.
+
+The delay has one part that the estimate cannot remove. The first path
+lies about half a sample past a whole lag, so the estimate that framed the
+starting coefficients takes either neighbour. When it takes the earlier
+one, the coefficients hold the path one sample later in their taps, and
+the new estimate moves the delay by two samples where one is best (5/8
+sample left in them instead of 3/8). The estimate does not know in which
+frame the coefficients were fitted.
+
+Over the 32 seeds on which the method was chosen the estimate meets the
+figure in 26. It misses it in 3 by the frame (17.6 to 19.8 dB) and in 3 by
+the IM3 phase: seeds 213 and 227 (18.2 and 19.8 dB) with the PIM drifting
+4.5 degrees, and seed 205 (18.3 dB) with 5.5 degrees of error, of which
+the drift gives 1.3 (20.2 dB with the drift taken out). Over 64 further
+seeds, first run with the method fixed, it misses in 8: 2 by the frame
+(18.1 and 19.1 dB) and 6 by the IM3 phase with the PIM drifting 4.1 to 4.5
+degrees (17.9 to 19.7 dB). The single-lag measurement with the peak on
+abs(R)^2 misses in 13 of the 32 seeds at release 2 sizes, down to -3.7 dB
+(``runs/model/path_causes.md``), against 9 of 32 at release 1 sizes.
 
 Presence, Bypass and Relock
 ===========================
@@ -1613,7 +1692,8 @@ Plan table                         branch      256 x 24                1R1W
 NCO table                          branch      1,024 x 32              ROM, 2R
 LMS capture, double buffered       engine      2 x (L + 7) x 3 x 36    1R1W
                                                and 2 x L x 32
-Estimator capture                  estimator   N x 32, 2 (N + W) x 36  1R1W
+Estimator capture                  estimator   N x 32, 3 (N + W) x 36  1R1W
+Estimator prefix energies          estimator   (N + W - 1) x 46        1R1W
 Link frame FIFO                    link port   16 frames               async
 Trace FIFO                         shell       512 x 64 in, 32 out     async
 Readout FIFO                       shell       512 x 32                async
@@ -2118,7 +2198,7 @@ Model Figures
 
 .. The figures below come from the model runs in runs/model/, commit 65f8488
    (suppression, drift), f5c4e0d (level steps), 082d9b0 (review cases) and
-   b857922 (path change).
+   65c4d26 (path change and its causes).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -2188,33 +2268,35 @@ IM3 and IM5 in band, path one sample longer  IM3 24.3 dB and IM5 28.5 dB after t
 ===========================================  ======================================================
 
 The path change of section `Recovery after a Path Change`_ is recorded
-over 32 seeds of branch 2's PIM source, with the case and commands of the
-top-level test run in the model alone. Its figures over R + 1 to R +
-2,048 are listed below.
+over 32 seeds of branch 2's PIM source on which the estimator's method was
+chosen and 64 further seeds first run with the method fixed, with the case
+and commands of the top-level test run in the model alone, at DEPTH 1,127
+and W 282. Its figures over R + 1 to R + 2,048 are listed below.
 
-=========================================  ================  ================
-Run                                        32 seeds          CI case (202)
-=========================================  ================  ================
-Held coefficients realigned exactly        20.2 to 24.1 dB   23.2 dB
-Estimate, LMS running                      10.6 to 24.6 dB   23.3 dB
-Estimate, R = 0 in the plan tables         not run           15.2 dB
-=========================================  ================  ================
+=========================================  ===============  ===============  ============  ============
+Run                                        32 seeds         64 seeds         Seed 208      Seed 202
+=========================================  ===============  ===============  ============  ============
+Held coefficients realigned exactly        20.2 to 24.1 dB  20.9 to 25.8 dB  22.4 dB       23.2 dB
+Estimate, LMS running                      17.6 to 24.5 dB  17.9 to 25.9 dB  21.7 dB       21.1 dB
+Estimate, R = 0 in the plan tables         not run          not run          not run       15.7 dB
+=========================================  ===============  ===============  ============  ============
 
-The CI case meets the 20 dB of the specification with 3.3 dB of margin,
-but the estimate misses it in 9 of the 32 seeds, by up to 9.4 dB. In
-seven of them its IM3 phase is 4.5 to 17.5 degrees off the best (one also
-has its IM5 phase 24.5 degrees off), and in the other two it places the
-delay one sample after the best realignment. The phase of one lag over
-512 samples varies by that much from block to block, which the exact
-realignment does not suffer. The row with R = 0 is the case as the
-estimator cases wrote their plan tables before. The branch then ran the
-plain T1 on coefficients fitted for the orthogonalized T1 and gave 13.6
-dB before the change, so it missed both rows of the specification.
+Seeds 208 and 202 are the cases of the two top-level tests. The estimate
+misses the 20 dB of the specification in 6 of the 32 seeds and in 8 of the
+64, by up to 2.4 dB, for the causes given in section `Recovery after a
+Path Change`_ (``runs/model/path_causes.md`` for the comparison of the
+rules). The row with R = 0 is the case as the estimator cases wrote their
+plan tables before. The branch then ran the plain T1 on coefficients
+fitted for the orthogonalized T1 and gave 13.7 dB before the change, so it
+missed both rows of the specification.
 
 After the result the LMS takes up the fractional delay. At the LMS_MU of
-the suppression figures (0xE000), every span from R + 8,193 on meets 25 dB in
-8 of 8 seeds (runs of 151,552 samples). At the CI cases' 0x4000, three of
-the eight still miss 25 dB between R + 32,769 and the end of the run.
+the suppression figures (0xE000), every span from R + 16,385 on meets 25
+dB in 8 of 8 seeds (runs of 151,552 samples). At the CI cases' 0x4000,
+four of the eight still miss 25 dB between R + 32,769 and the end of the
+run. These longer runs are other realizations of the same seeds, and in
+four of them (seeds 204, 205, 207 and 208) the span R + 1 to R + 2,048 is
+below 20 dB at 0x4000 (17.8 to 19.9 dB). Their causes are not separated.
 
 Protocol Model
 ==============

@@ -294,11 +294,14 @@ yet built are all here.
     (tb-est-lambda) are tested at the top level only by `make tb-gaps`,
     outside CI. The order of that write and the grant is free, so the
     comparison accepts each order that the residual allows and checks the
-    register reads against it. tb-est-path meets the specification's
-    20 dB recovery with 23.3 dB since the estimator cases' plan tables
-    carry R again (runs/model/path_change.md). Over 32 model seeds the
-    estimate misses 20 dB in 9, by up to 9.4 dB, from its single-lag
-    phase (up to 17.5 degrees off on IM3) or a delay one sample late.
+    register reads against it. tb-est-path (seed 208) and tb-est-path-202
+    meet the specification's 20 dB recovery with 21.7 and 21.1 dB
+    (runs/model/path_change.md). With the IM3 phase from the T0, T1 fit
+    and the peak on |R|^2 / Eu, the estimate still misses 20 dB in 6 of
+    the 32 model seeds and in 8 of 64 further seeds, by up to 2.4 dB: the
+    delay one sample off where the starting frame took the other
+    neighbour of a half-sample path, or the PIM phase drifting up to 4.5
+    degrees between the capture and the span after R.
 15. **Release 2 is not closed.** DEPTH and W are parameters. The branch
     lints and times out of context at DEPTH = 1,127 and the estimator
     passes its unit test at 1,127 and 282 lags, but the full design has not
