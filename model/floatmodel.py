@@ -88,7 +88,7 @@ def lms_delta(u_block, r_block, mu, c, energy_shift=18):
 
 def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fixed.EST_LAMBDA,
              length=fixed.EST_LENGTH, window=fixed.EST_WINDOW, depth=fixed.DEPTH, ref_group=fixed.IM3,
-             tap=fixed.EST_PEAK_TAP):
+             tap=fixed.EST_PEAK_TAP, u_pair_at=None):
     start = fixed.window_start(nominal, window, depth, tap)
     lags = np.arange(start - delay, start - delay + window)
     i = np.arange(length)
@@ -96,7 +96,9 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fix
     u_rows = u_ref_at(n0 + i[None, :] - lags[:, None])
     corr = np.conj(u_rows) @ rx_block
     powers = np.abs(corr) ** 2
-    best = int(np.argmax(powers))
+    energies = np.sum(np.abs(u_rows) ** 2, axis=1)
+    normalized = np.divide(powers, energies, out=np.zeros_like(powers), where=energies > 0)
+    best = int(np.argmax(normalized))
     k_star = int(lags[best])
     erx = float(np.sum(np.abs(rx_block) ** 2))
     eu = float(np.sum(np.abs(u_rows[best]) ** 2))
@@ -107,7 +109,13 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fix
 
     word_ref, word_im5 = words
     offset3, offset5 = offsets
-    theta = angle(corr[best])
+    peak = corr[best]
+    if u_pair_at is not None:
+        u1 = u_pair_at(n0 + i - k_star)
+        e1 = float(np.sum(np.abs(u1) ** 2))
+        if e1 > 0:
+            peak = e1 * peak - np.sum(np.conj(u_rows[best]) * u1) * np.sum(np.conj(u1) * rx_block)
+    theta = angle(peak)
     result = {"lock": bool(lock), "k": k_star, "delay": delay + k_star, "theta": theta,
               "offset3": offset3, "offset5": offset5}
     if ref_group == fixed.IM3:
@@ -176,7 +184,8 @@ class FloatBranch(fixed.Branch):
         return estimate(lambda index: self.rx[index], self._u_reader(reference), im5_at,
                         request["n0"], request["delay"], request["nominal"],
                         (params.word[reference], params.word[2]), request["offset"],
-                        lam=request["lambda"], ref_group=ref_group, tap=self.options.peak_tap)
+                        lam=request["lambda"], ref_group=ref_group, tap=self.options.peak_tap,
+                        u_pair_at=self._pair_reader(reference, params))
 
 
 def run(stimulus, setup, options=None, branches=range(4)):
