@@ -63,11 +63,11 @@ def r2_delay(samples):
 
 
 def r2_est_sources():
-    """Branch 0 peaks at delay 0, branch 1 at 1,103, branch 2 at DEPTH - 1."""
+    """Branch 0 peaks at delay 0, branch 1 at 1,103, branch 2 at DEPTH + 2, aligned at D = DEPTH - 1."""
     sources = est_cases.short_sources()
     sources[0] = sc.PimSource(seed=200, delay=path_delay(0, 0))
     sources[1] = sc.PimSource(seed=201, delay=path_delay(1103, 0))
-    sources[2] = sc.PimSource(seed=202, delay=path_delay(LAST_DELAY))
+    sources[2] = sc.PimSource(seed=202, delay=path_delay(LAST_DELAY + PEAK_TAP))
     return sources
 
 
