@@ -27,6 +27,8 @@ model-figures:
 	$(FIGURES) suppression --plan im3im5
 	$(FIGURES) drift --plan im3 --variants specification,t1_plain
 	$(FIGURES) drift --plan im3im5 --variants specification,t1_plain
+	$(FIGURES) step --plan im3
+	$(FIGURES) step --plan im3im5
 	$(FIGURES) level --plan im3 --step-db -1
 	$(FIGURES) level --plan im3 --step-db -3
 	$(FIGURES) level --plan im3 --step-db -6

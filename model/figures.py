@@ -52,7 +52,7 @@ def lms_c(variant):
     return 1 << (34 - VARIANTS[variant].get("energy_shift", 18) - 10)
 
 
-LMS_MU = 0xE000
+LMS_MU = 0xFFFF
 SUPPRESSION_SAMPLES = 1310720
 MEASURE_SAMPLES = 393216
 WINDOW = 16384
@@ -136,13 +136,13 @@ def settling(scenario, residual, start, stop):
 
 
 def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift_period=DRIFT_PERIOD,
-                freeze_at=None):
+                freeze_at=None, mu=LMS_MU, keep=False):
     plan = sc.PLANS[plan_name]
     sources = sources_for(seed, drift_period)
     scenario = sc.build("suppression_" + plan_name, samples, [[plan]] * 4, sources)
     plain = [sc.plan_settings(scenario.signals[b].tx, plan, orthogonal=False) for b in range(4)]
     sc.write_plan_tables(scenario)
-    sc.lms_commands(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=mu)
     start_branches(scenario, sources)
     if freeze_at is not None:
         for b in range(4):
@@ -165,6 +165,8 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
             "orthos": [scenario.orthos[b][0] if orthogonal else 0 for b in range(4)],
             "saturated_rx": [int(np.sum(np.abs(s.rx) >= 32767)) for s in scenario.signals],
         }
+        if keep:
+            results[variant].update(scenario=scenario, sources=sources, models=models, residual=res_fixed)
     return results
 
 
@@ -174,6 +176,7 @@ def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift
 
 LEVEL_STEP_AT = 458752
 LEVEL_UPDATE_AT = LEVEL_STEP_AT + 64
+LEVEL_VARIANTS = ("specification", "r_updated", "t1_plain")
 
 
 def t1_correlation(tx, plan, ortho):
@@ -185,7 +188,7 @@ def t1_correlation(tx, plan, ortho):
     return float(abs(np.vdot(t0, t1)) / np.sqrt(np.vdot(t0, t0).real * np.vdot(t1, t1).real))
 
 
-def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10):
+def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10, mu=LMS_MU, variants=LEVEL_VARIANTS):
     """Both carriers of every branch change level by step_db at LEVEL_STEP_AT.
 
     "specification" keeps the R of the first level, "r_updated" has the host
@@ -198,12 +201,12 @@ def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10):
     plain = [sc.plan_settings(scenario.signals[b].tx, plan, orthogonal=False) for b in range(4)]
     later = [sc.choose_ortho(scenario.signals[b].tx[LEVEL_STEP_AT:], plan) for b in range(4)]
     sc.write_plan_tables(scenario)
-    sc.lms_commands(scenario, mu=LMS_MU)
+    sc.lms_commands(scenario, mu=mu)
     start_branches(scenario, sources)
 
     start = samples - MEASURE_SAMPLES
     results = {}
-    for variant in ("specification", "r_updated", "t1_plain"):
+    for variant in variants:
         base = "t1_plain" if variant == "t1_plain" else "specification"
         setup = _variant_setup(scenario, base, plain)
         if variant == "r_updated":
@@ -229,6 +232,128 @@ def level_step(plan_name, step_db, samples=SUPPRESSION_SAMPLES, seed=10):
                    for name, ortho in (("specification", [scenario.orthos[b][0] for b in range(4)]),
                                        ("r_updated", later), ("t1_plain", [0] * 4))}
     return results, [scenario.orthos[b][0] for b in range(4)], correlation
+
+
+# ----------------------------------------------------------------------------
+# LMS step size against tracking lag
+# ----------------------------------------------------------------------------
+
+STEP_MEASURED = (0x8000, 0xE000, 0xFFFF)
+STEP_PREDICTED = (0x4000, 0x8000, 0xC000, 0xE000, 0xFFFF, 0x18000, 0x20000, 0x28000)
+STEP_MODES = 6
+
+
+def drift_gains(source, samples, n):
+    """Order-3 and order-5 drift gains of a PIM source at receive sample n, as scenario.pim draws them."""
+    rng = np.random.default_rng(source.seed)
+    for _ in range(4):
+        rng.normal(size=samples)
+    start = rng.uniform(0, 2 * np.pi, size=4)
+    t = np.asarray(n, dtype=float) - source.delay / sc.OVERSAMPLE
+    gains = []
+    for order in range(2):
+        period = source.drift_period * (1.0 + 0.37 * order)
+        amplitude = 1 + source.drift_gain * np.sin(2 * np.pi * t / period + start[2 * order])
+        angle = source.drift_phase * np.sin(2 * np.pi * t / (1.21 * period) + start[2 * order + 1])
+        gains.append(amplitude * np.exp(1j * angle))
+    return gains
+
+
+def tracking(scenario, sources, model, plan, b, lms_start, steps):
+    """First-order tracking analysis of one branch's LMS from its own basis samples.
+
+    The drifting optimum is a(n) = g3(n) a3 + g5(n) a5, with a3 and a5 fitted
+    to the receive PIM over the run. The recursion a += mu (R_k / E_k)(a(n_k) - a)
+    uses each block's own R_k and E_k and no noise, so it gives the lag alone.
+    """
+    samples = scenario.samples
+    terms = [t for t in range(fixed.TERMS) if plan.enable[t]]
+    size = len(terms) * fixed.TAPS
+    u = [model.u[t][:, 0] + 1j * model.u[t][:, 1] for t in terms]
+
+    def basis_rows(lo, hi):
+        return np.stack([u[i][fixed.PAD + lo - k:fixed.PAD + hi - k] for i in range(len(terms))
+                         for k in range(fixed.TAPS)], axis=1)
+
+    # drifting optimum
+    pim = scenario.signals[b].pim
+    g3, g5 = drift_gains(sources[b], samples, np.arange(samples))
+    first = lms_start + fixed.LMS_BLOCK
+    chunks = [(lo, min(samples, lo + 65536)) for lo in range(first, samples, 65536)]
+    gram = np.zeros((2 * size, 2 * size), dtype=complex)
+    rhs = np.zeros(2 * size, dtype=complex)
+    for lo, hi in chunks:
+        x = basis_rows(lo, hi)
+        z = np.concatenate([x * g3[lo:hi, None], x * g5[lo:hi, None]], axis=1)
+        gram += z.conj().T @ z
+        rhs += z.conj().T @ pim[lo:hi]
+    solution = np.linalg.solve(gram, rhs)
+    a3, a5 = solution[:size], solution[size:]
+    optimum = lambda n: g3[n] * a3 + g5[n] * a5
+    floor = np.zeros(samples, dtype=complex)
+    for lo, hi in chunks:
+        x = basis_rows(lo, hi)
+        floor[lo:hi] = pim[lo:hi] - (x @ a3) * g3[lo:hi] - (x @ a5) * g5[lo:hi]
+
+    # the branch's blocks, as the engine forms them
+    blocks = []
+    for j in range(b, samples // fixed.LMS_SLOT, 4):
+        n0 = fixed.LMS_SLOT * j
+        if n0 - fixed.LMS_HISTORY >= lms_start:
+            x = basis_rows(n0, n0 + fixed.LMS_BLOCK)
+            R = x.conj().T @ x
+            blocks.append((n0, R, float(np.trace(R).real)))
+    energies = np.array([e for _, _, e in blocks])
+    normalized = sum(R / e for _, R, e in blocks) / len(blocks)
+    per_sample = sum(R for _, R, _ in blocks) / (len(blocks) * fixed.LMS_BLOCK)
+    kappa, vectors = np.linalg.eigh(normalized)
+    order = np.argsort(kappa)[::-1]
+    power = np.mean(np.abs(pim[first:]) ** 2)
+    modes = []
+    for i in order[:STEP_MODES]:
+        v = vectors[:, i]
+        weight = float((v.conj() @ per_sample @ v).real)
+        modes.append((float(kappa[i]), weight * abs(v.conj() @ a3) ** 2 / power,
+                      weight * abs(v.conj() @ a5) ** 2 / power))
+
+    windows = range(samples - MEASURE_SAMPLES, samples - WINDOW + 1, WINDOW)
+    reference = [measure.band_power(pim[w:w + WINDOW]) for w in windows]
+    floors = [10 * np.log10(p / measure.band_power(floor[w:w + WINDOW])) for p, w in zip(reference, windows)]
+    predicted = {}
+    for mu in steps:
+        a = optimum(blocks[0][0])
+        error = np.zeros(samples, dtype=complex)
+        for i, (n0, R, e) in enumerate(blocks):
+            if not np.all(np.isfinite(a)) or np.max(np.abs(a)) > 1e12:
+                break
+            a = a + mu / 65536 * (R / e) @ (optimum(n0 + fixed.LMS_BLOCK // 2) - a)
+            apply = n0 + fixed.LMS_APPLY
+            stop = blocks[i + 1][0] + fixed.LMS_APPLY if i + 1 < len(blocks) else samples
+            stop = min(stop, samples)
+            x = basis_rows(apply, stop)
+            error[apply:stop] = x @ a - (x @ a3) * g3[apply:stop] - (x @ a5) * g5[apply:stop]
+        with np.errstate(all="ignore"):
+            lag = [10 * np.log10(p / measure.band_power(error[w:w + WINDOW])) for p, w in zip(reference, windows)]
+        predicted[mu] = min(lag) if np.all(np.isfinite(lag)) else float("-inf")
+    return {"modes": modes, "floor": min(floors), "predicted": predicted,
+            "energy": (float(np.median(energies)) / 2.0 ** 34, float(np.mean(energies) * np.mean(1 / energies)))}
+
+
+def lms_step(plan_name, samples=SUPPRESSION_SAMPLES, seed=10):
+    """The four-times-faster drift case at the steps of STEP_MEASURED, and the lag analysis."""
+    period = DRIFT_PERIOD // 4
+    plan = sc.PLANS[plan_name]
+    measured = {}
+    for mu in STEP_MEASURED:
+        measured[mu] = suppression(plan_name, ["specification"], samples, seed, drift_period=period, mu=mu,
+                                   keep=(mu == STEP_MEASURED[-1]))["specification"]
+    kept = measured[STEP_MEASURED[-1]]
+    analysis = [tracking(kept["scenario"], kept["sources"], kept["models"][b], plan, b,
+                         LMS_AT + b * fixed.EST_LATENCY, STEP_PREDICTED) for b in range(4)]
+    for data in measured.values():
+        for key in ("scenario", "sources", "models", "residual"):
+            data.pop(key, None)
+    return measured, analysis, period
 
 
 # ----------------------------------------------------------------------------
@@ -587,7 +712,8 @@ def record_suppression(plan_name, results, command, seed, samples, drift_period)
         "sample %d + %d b, 64 samples after its own estimate, because the four estimates share the estimator. "
         "The run has %d samples and the figures cover the last %d, in channel (+-9 MHz). Each figure is the "
         "PIM power over the residual PIM power in the whole measurement span, with the worst %d-sample window "
-        "after it." % (drift_period, LMS_AT, fixed.EST_LATENCY, samples, MEASURE_SAMPLES, WINDOW), "",
+        "after it. LMS_MU is 0x%04X." % (drift_period, LMS_AT, fixed.EST_LATENCY, samples, MEASURE_SAMPLES, WINDOW,
+                                          LMS_MU), "",
         "The table below lists the figures per variant and branch. Settled is the first window start from "
         "which every window of the fixed-point run meets 25 dB, on the grid of the measurement windows.", "",
         "| variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window "
@@ -609,6 +735,60 @@ def record_suppression(plan_name, results, command, seed, samples, drift_period)
     for variant, data in results.items():
         lines.append("- %s: %s" % (variant, ", ".join("k=%d lock=%s" % (e["k"], e["lock"])
                                                       for e in data["estimates"])))
+    return "\n".join(lines) + "\n"
+
+
+def record_step(plan_name, measured, analysis, period, command, seed, samples):
+    updates = fixed.LMS_SLOT * 4
+    rates = [2 * np.pi * updates / (period * f) for f in (1.0, 1.21, 1.37, 1.37 * 1.21)]
+    lines = _header("LMS step against tracking lag, plan %s" % plan_name, command,
+                    "%d..%d (branches 0..3)" % (seed, seed + 3))
+    lines += [
+        "The case is that of the drift record: the PIM coefficients drift by 10 %% in amplitude and 0.25 rad "
+        "in phase with a period of %d samples, four times faster than the specification's, and the figures "
+        "cover the last %d of %d samples. Each branch updates once every %d samples, so the drift turns by "
+        "%.4f rad per update in the order-3 amplitude, %.4f in its phase, %.4f and %.4f in the order-5 "
+        "amplitude and phase. The variant is specification throughout."
+        % (period, MEASURE_SAMPLES, samples, updates, *rates), "",
+        "## 1 Model runs", "",
+        "The table below gives the fixed-point and floating-point figures per LMS_MU and branch, each the "
+        "span figure with the worst %d-sample window after it." % WINDOW, "",
+        "| LMS_MU | branch | fixed dB | float dB | fixed - float dB | 25 dB, worst window | settled at |",
+        "|---|---|---|---|---|---|---|"]
+    for mu, data in measured.items():
+        for b in range(4):
+            fx, fl = data["fixed"][b], data["float"][b]
+            settled = data["settled"][b]
+            lines.append("| 0x%04X | %d | %.1f (worst %.1f) | %.1f (worst %.1f) | %+.2f | %s | %s |"
+                         % (mu, b, fx[0], fx[1], fl[0], fl[1], fx[0] - fl[0], _verdict(fx[1], TARGET_DB),
+                            "never" if settled is None else "%d" % settled))
+    lines += [
+        "", "## 2 Modes of the update", "",
+        "The mean of R_k / E_k over the branch's blocks (R_k the block's correlation matrix of the taps, E_k "
+        "its trace, the engine's E) has eigenvalues kappa. An error along a mode shrinks by the factor "
+        "1 - mu kappa per update, with mu = LMS_MU / 2^16. The shares are the PIM power that the fitted order-3 and order-5 "
+        "coefficients put on each mode, relative to the whole PIM. The table below lists the %d largest "
+        "modes per branch." % STEP_MODES, "",
+        "| branch | " + " | ".join("mode %d: kappa, order 3, order 5" % (i + 1) for i in range(STEP_MODES)) + " |",
+        "|---|" + "---|" * STEP_MODES]
+    for b, data in enumerate(analysis):
+        lines.append("| %d | " % b + " | ".join("%.4f, %.1f dB, %.1f dB" % (k, 10 * np.log10(s3 + 1e-30),
+                                                                         10 * np.log10(s5 + 1e-30))
+                                               for k, s3, s5 in data["modes"]) + " |")
+    lines += [
+        "", "## 3 Lag alone", "",
+        "The recursion a += mu (R_k / E_k)(a(n_k) - a) runs on each branch's own blocks, with no noise, "
+        "towards the drifting optimum a(n) = g3(n) a3 + g5(n) a5 fitted to the receive PIM. It gives the "
+        "worst window of the lag alone. Steps above 0xFFFF do not fit the register and are shown for the "
+        "trend. Floor is the worst window of the drifting optimum itself. The table below lists both, with "
+        "the median block energy E and the factor mean(E) mean(1/E) of the gradient noise.", "",
+        "| branch | " + " | ".join("0x%04X" % mu for mu in STEP_PREDICTED) + " | floor dB | median E | "
+        "mean(E) mean(1/E) |",
+        "|---|" + "---|" * (len(STEP_PREDICTED) + 3)]
+    for b, data in enumerate(analysis):
+        lines.append("| %d | " % b + " | ".join("%.1f" % data["predicted"][mu] if np.isfinite(data["predicted"][mu])
+                                               else "unstable" for mu in STEP_PREDICTED)
+                     + " | %.1f | %.3f | %.2f |" % (data["floor"], *data["energy"]))
     return "\n".join(lines) + "\n"
 
 
@@ -738,7 +918,7 @@ def record_path(cause, seeds, long_runs, command, spec_path):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="model figures with run records")
-    parser.add_argument("figure", choices=["suppression", "drift", "level", "review", "path"])
+    parser.add_argument("figure", choices=["suppression", "drift", "level", "step", "review", "path"])
     parser.add_argument("--plan", default="im3", choices=["im3", "im5", "im3im5"])
     parser.add_argument("--variants", default=DEFAULT_VARIANTS)
     parser.add_argument("--samples", type=int, default=SUPPRESSION_SAMPLES)
@@ -781,6 +961,10 @@ def main(argv=None):
                                                 for name, values in correlation.items())))
         path = os.path.join(args.out, "level_%s_%s.md" % (args.plan, ("%+g" % args.step_db).replace("+", "p")
                                                                       .replace("-", "m")))
+    elif args.figure == "step":
+        measured, analysis, period = lms_step(args.plan, args.samples, args.seed)
+        text = record_step(args.plan, measured, analysis, period, command, args.seed, args.samples)
+        path = os.path.join(args.out, "lms_step_%s.md" % args.plan)
     elif args.figure == "path":
         text = record_path(*path_change(), command, os.path.join(ROOT, "doc", "specification.rst"))
         path = os.path.join(args.out, "path_change.md")
