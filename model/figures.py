@@ -136,10 +136,12 @@ def settling(scenario, residual, start, stop):
 
 
 def suppression(plan_name, variants, samples=SUPPRESSION_SAMPLES, seed=10, drift_period=DRIFT_PERIOD,
-                freeze_at=None, mu=LMS_MU, keep=False):
+                freeze_at=None, mu=LMS_MU, keep=False, raise_g1=()):
     plan = sc.PLANS[plan_name]
     sources = sources_for(seed, drift_period)
     scenario = sc.build("suppression_" + plan_name, samples, [[plan]] * 4, sources)
+    for b in raise_g1:
+        scenario.gains[b][0][1] += 1
     plain = [sc.plan_settings(scenario.signals[b].tx, plan, orthogonal=False) for b in range(4)]
     sc.write_plan_tables(scenario)
     sc.lms_commands(scenario, mu=mu)
@@ -350,10 +352,28 @@ def lms_step(plan_name, samples=SUPPRESSION_SAMPLES, seed=10):
     kept = measured[STEP_MEASURED[-1]]
     analysis = [tracking(kept["scenario"], kept["sources"], kept["models"][b], plan, b,
                          LMS_AT + b * fixed.EST_LATENCY, STEP_PREDICTED) for b in range(4)]
+
+    # a branch that misses at the largest step is run again with T1 one bit louder
+    missed = [b for b in range(4) if kept["fixed"][b][1] < TARGET_DB] if plan.enable[1] else []
+    raised = None
+    if missed:
+        raised = suppression(plan_name, ["specification"], samples, seed, drift_period=period,
+                             mu=STEP_MEASURED[-1], raise_g1=missed)["specification"]
+        raised["branches"] = missed
+        raised["t1_peak"] = [t1_peak(kept["scenario"].signals[b].tx, plan, kept["scenario"].orthos[b][0],
+                                     raised["gains"][b]) for b in missed]
     for data in measured.values():
         for key in ("scenario", "sources", "models", "residual"):
             data.pop(key, None)
-    return measured, analysis, period
+    return measured, analysis, period, raised
+
+
+def t1_peak(tx, plan, ortho, gains):
+    """Largest T1 magnitude at the branch's gains, relative to the 18-bit full scale."""
+    x1, x2 = sc._interpolated(tx[:, 0]), sc._interpolated(tx[:, 1])
+    p, q = (x1, x2) if plan.side[0] == sc.UPPER else (x2, x1)
+    t1 = p * p * np.conj(q) * (2 * np.abs(p) ** 2 + 3 * np.abs(q) ** 2 - ortho / (1 << 14))
+    return float(np.max(np.abs(t1)) * 2.0 ** (gains[0] + gains[1]))
 
 
 # ----------------------------------------------------------------------------
@@ -738,7 +758,7 @@ def record_suppression(plan_name, results, command, seed, samples, drift_period)
     return "\n".join(lines) + "\n"
 
 
-def record_step(plan_name, measured, analysis, period, command, seed, samples):
+def record_step(plan_name, measured, analysis, period, raised, command, seed, samples):
     updates = fixed.LMS_SLOT * 4
     rates = [2 * np.pi * updates / (period * f) for f in (1.0, 1.21, 1.37, 1.37 * 1.21)]
     lines = _header("LMS step against tracking lag, plan %s" % plan_name, command,
@@ -789,6 +809,25 @@ def record_step(plan_name, measured, analysis, period, command, seed, samples):
         lines.append("| %d | " % b + " | ".join("%.1f" % data["predicted"][mu] if np.isfinite(data["predicted"][mu])
                                                else "unstable" for mu in STEP_PREDICTED)
                      + " | %.1f | %.3f | %.2f |" % (data["floor"], *data["energy"]))
+    if raised:
+        lines += [
+            "", "## 4 T1 gain", "",
+            "%s %s at 0x%04X. The run is repeated at that step with g1 one higher on %s, which "
+            "quadruples the power of T1 in the block energy. The other branches are as before. The largest "
+            "T1 magnitude at the raised gain is %s of full scale (above 1.0 the datapath saturates). The "
+            "table below gives the figures."
+            % ("Branch" if len(raised["branches"]) == 1 else "Branches",
+               ", ".join(str(b) for b in raised["branches"]) + (" misses" if len(raised["branches"]) == 1 else " miss"),
+               STEP_MEASURED[-1],
+               "it" if len(raised["branches"]) == 1 else "them", ", ".join("%.2f" % p for p in raised["t1_peak"])),
+            "",
+            "| branch | gains (g0, g1, g2) | fixed dB | float dB | fixed - float dB | 25 dB, worst window |",
+            "|---|---|---|---|---|---|"]
+        for b in range(4):
+            fx, fl = raised["fixed"][b], raised["float"][b]
+            lines.append("| %d | %s | %.1f (worst %.1f) | %.1f (worst %.1f) | %+.2f | %s |"
+                         % (b, raised["gains"][b], fx[0], fx[1], fl[0], fl[1], fx[0] - fl[0],
+                            _verdict(fx[1], TARGET_DB)))
     return "\n".join(lines) + "\n"
 
 
@@ -962,8 +1001,8 @@ def main(argv=None):
         path = os.path.join(args.out, "level_%s_%s.md" % (args.plan, ("%+g" % args.step_db).replace("+", "p")
                                                                       .replace("-", "m")))
     elif args.figure == "step":
-        measured, analysis, period = lms_step(args.plan, args.samples, args.seed)
-        text = record_step(args.plan, measured, analysis, period, command, args.seed, args.samples)
+        measured, analysis, period, raised = lms_step(args.plan, args.samples, args.seed)
+        text = record_step(args.plan, measured, analysis, period, raised, command, args.seed, args.samples)
         path = os.path.join(args.out, "lms_step_%s.md" % args.plan)
     elif args.figure == "path":
         text = record_path(*path_change(), command, os.path.join(ROOT, "doc", "specification.rst"))
