@@ -814,7 +814,7 @@ def record_step(plan_name, measured, analysis, period, raised, command, seed, sa
             "", "## 4 T1 gain", "",
             "%s %s at 0x%04X. The run is repeated at that step with g1 one higher on %s, which "
             "quadruples the power of T1 in the block energy. The other branches are as before. The largest "
-            "T1 magnitude at the raised gain is %s of full scale (above 1.0 the datapath saturates). The "
+            "T1 magnitude at the raised gain is %s of full scale (above 1.0 a component can saturate). The "
             "table below gives the figures."
             % ("Branch" if len(raised["branches"]) == 1 else "Branches",
                ", ".join(str(b) for b in raised["branches"]) + (" misses" if len(raised["branches"]) == 1 else " miss"),
