@@ -271,7 +271,7 @@ The findings are listed below.
    * - O1
      - R is fixed per plan, but rho scales with the carrier power. With R kept, a carrier 3 dB below the plan level leaves T1' as correlated with T0 (0.92) as the plain T1, and 6 dB below worse conditioned.
      - serious
-     - Partly fixed. The model's level steps of -6, -3, -1 and +3 dB with R kept still meet 25 dB in every window after convergence (smallest 25.6 dB), and the host can write a new R and select the plan again. R does not follow the level inside the branch (listed weakness).
+     - Partly fixed. The model's level steps of -6, -3, -1 and +3 dB with R kept still meet 25 dB in every window after convergence (smallest 26.4 dB), and the host can write a new R and select the plan again. R does not follow the level inside the branch (listed weakness).
      - make model-figures (level step records in runs/model). branch-test (R written and reloaded).
      - closed, a444c59
 

@@ -286,6 +286,8 @@ read returns the value of the last command of its type applied at or
 before the sample the datapath is on, which trails SAMPLE_INDEX by less
 than one sample, so a read that follows the command's log entry returns
 the new value.
+The step the host writes for a given PIM drift is given in the
+specification, section Step Size.
 
 A BANK read of the active plan returns the coefficients stored when the
 plan was last selected. LMS updates and COMMIT change the active set only,

@@ -441,7 +441,7 @@ and missed both model targets (section `Model Figures`_).
 The basis generator orthogonalizes T1 against T0 (section `Basis
 Generator`_). The plain T1 has a correlation of about 0.92 with T0, so
 the normalized update converges slowly along their difference, and the
-worst 16,384-sample window of the im3 plan falls to 22.9 dB. With R set
+worst 16,384-sample window of the im3 plan falls to 23.5 dB. With R set
 for the carriers the correlation is below 0.001 in the model test, and
 every window of every plan meets 25 dB after convergence (section `Model
 Figures`_).
@@ -479,6 +479,75 @@ reaches the LMS capture at c + 48. The silicon RTL holds this as the
 parameter LOOP_LATENCY, the engine pairs samples with it, and the FPGA
 bodies of the cells add no cycle to it. The pipeline is given in section
 `Latency Pipeline`_.
+
+Step Size
+---------
+
+The host writes LMS_MU = 0xFFFF, the largest value the register holds, at
+every drift rate up to four times the specification's. The table below
+gives the smallest worst window of the four branches in the model, fixed
+point, from the records named in section `Model Figures`_.
+
+==============================  ======  =======  =======  ======================
+PIM drift period                LMS_MU  im3      im3im5   25 dB in every window
+==============================  ======  =======  =======  ======================
+2^20 samples, specification's   0xFFFF  28.7 dB  31.3 dB  met on every branch
+2^18 samples, four times        0xFFFF  24.1 dB  25.5 dB  missed on im3 branch 0
+==============================  ======  =======  =======  ======================
+
+The step follows from the tracking lag of the update. Let kappa be an
+eigenvalue of the mean of R_k / E_k over a branch's blocks, where R_k is
+the correlation matrix of the block's taps and E_k its trace (the engine's
+E), and let mu = LMS_MU / 2^16. An error of the coefficients along the
+eigenvector of kappa shrinks by the factor 1 - mu kappa at each update,
+and a branch updates once every 1,024 samples. A drift of period P turns
+the coefficients by omega = 2 pi 1,024 / P per update. The model's drift
+has periods P, 1.21 P, 1.37 P and 1.66 P for the order-3 amplitude and
+phase and the order-5 amplitude and phase, so at P = 2^18 omega is
+0.0245, 0.0203, 0.0179 and 0.0148 rad. A first-order loop follows such a
+drift with an error of omega / sqrt(omega^2 + (mu kappa)^2) of the
+drifting component. Where mu kappa is well above omega the error is omega
+/ (mu kappa), and its power falls as 1/mu^2 (1.16 dB from 0xE000 to
+0xFFFF). Where mu kappa is below omega the mode does not track.
+
+On the im3 plan the largest eigenvalue is 0.71 to 0.73, and its mode (T0
+across its taps) carries most of the PIM. The order-5 drift lies mostly
+on a mode with kappa of 0.020 to 0.022 on branches 1 to 3 and 0.0052 on
+branch 0. That mode is T1, whose share of the block energy is set by its
+gain g1: 1 on branches 1 to 3 and 0 on branch 0, whose carriers give T1 a
+higher peak. At mu = 1 the loop gain of that mode on branch 0 is 0.0052,
+about a third of the order-5 drift of 0.0148 to 0.0179 rad per update at P =
+2^18, so no value of LMS_MU makes it track.
+
+The gradient noise is far smaller than the lag. A white error of power J
+in the residual adds mu J mean(E) mean(1/E) / 2L to it in steady state.
+With L = 64, the receive noise 40 dB below the PIM and mean(E) mean(1/E)
+at most 6.9 (2.8 to 3.0 on im3), this is at least 52 dB below the PIM at
+mu = 1. The drifting optimum itself leaves at least 71 dB. With a lag
+power a / mu^2 and a noise power b mu, the best step is mu = (2 a /
+b)^(1/3). The weakest branch that tracks (im3im5 branch 3, 25.6 dB of lag
+at mu = 1) gives a = 2.8 x 10^-3, and with b = 5.4 x 10^-6 the best step
+is about 10. That is beyond the register (mu < 1) and beyond the
+stability of the largest mode (mu kappa < 2, so mu < 2.6). The best value
+the register holds is therefore the largest.
+
+The model confirms it. With the drift four times faster, 0x8000 misses 25
+dB on 6 of the 8 branches of im3 and im3im5, and 0xE000 and 0xFFFF each
+on one (im3 branch 0). From 0xE000 to 0xFFFF the worst window of every
+other branch rises by 0.4 to 0.8 dB, and the weakest of them goes from
+25.0 to 25.5 dB. A noise-free recursion of the same update on each
+branch's own blocks, towards the drifting optimum, gives worst windows 0.1
+to 0.9 dB above the model's at 0xE000 and 0xFFFF, with the same trend in
+mu. At the specification's drift every branch meets 25 dB at 0xFFFF, as
+it did at 0xE000 in the records of commit 18a26de (worst window 28.2 dB).
+
+Im3 branch 0 is limited by its T1 gain, not by the step. Its worst window
+is 23.6 dB at 0x8000 and 24.1 dB at both 0xE000 and 0xFFFF, and the
+recursion gives at most 24.4 dB at any step up to 2.5. With g1 raised by
+one on that branch it gives 26.3 dB at 0xFFFF, and T1 then peaks at 0.93
+of full scale, inside the 18-bit range but above the 0.8 that the model's
+host keeps as headroom when it chooses the gains. That rule was not
+changed.
 
 Delay and Phase Estimator
 =========================
@@ -2113,9 +2182,9 @@ DCCs in that order before routing and stops the run otherwise.
 Model Figures
 =============
 
-.. The figures below come from the model runs in runs/model/, commit 65f8488
-   (suppression, drift), f5c4e0d (level steps), 082d9b0 (review cases) and
-   b857922 (path change).
+.. The figures below come from the model runs in runs/model/, commit 0e8274b
+   (suppression, drift of im3), 6235a84 (drift of im3im5, step records,
+   level steps), 082d9b0 (review cases) and b857922 (path change).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -2125,7 +2194,7 @@ coefficients that drift by 10 % in amplitude and 0.25 rad in phase over
 2^20 samples, a passive delay with a fractional part, a phase and receive
 noise at -80 dBFS. The estimates are requested at sample 2,048 and share
 the estimator, so branch b converges from zero coefficients with LMS_MU =
-0xE000 from sample 18,496 + 16,384 b on. Convergence is taken to end at sample 917,504. The
+0xFFFF (section `Step Size`_) from sample 18,496 + 16,384 b on. Convergence is taken to end at sample 917,504. The
 figure is the PIM power over the residual PIM power in the receive
 channel from there to the end of the 1,310,720-sample run, with the worst
 of its 24 windows of 16,384 samples after it. Each run record gives its
@@ -2136,36 +2205,38 @@ The smallest figure of the four branches per plan is listed below.
 ===========  ==============================  ===========  ============  ===================
 Plan         Terms in the receive channel    Fixed point  Worst window  Fixed minus float
 ===========  ==============================  ===========  ============  ===================
-im3          T0, T1                          30.8 dB      28.2 dB       -0.11 dB or better
-im5          T2                              37.1 dB      33.9 dB       -0.07 dB or better
-im3im5       T0, T1, T2 (three NCO words)    32.6 dB      30.8 dB       -0.08 dB or better
+im3          T0, T1                          31.3 dB      28.7 dB       -0.05 dB or better
+im5          T2                              37.7 dB      34.5 dB       -0.07 dB or better
+im3im5       T0, T1, T2 (three NCO words)    33.1 dB      31.3 dB       -0.04 dB or better
 ===========  ==============================  ===========  ============  ===================
 
 Every branch of every plan meets the 25 dB target over the span and in
 every window, and the fixed-point model stays within 0.5 dB of the
-floating-point twin. In these runs every window from sample 688,128 on
-meets 25 dB. With T1 plain (R = 0) the im3 plan gives 27.6 dB over the
-span and 22.9 dB in its worst window (branch 2), and im3im5 26.5 dB in
+floating-point twin. In these runs every window from sample 540,672 on
+meets 25 dB. With T1 plain (R = 0) the im3 plan gives 28.1 dB over the
+span and 23.5 dB in its worst window (branch 2), and im3im5 26.9 dB in
 its worst window.
 
 With both carriers stepped by -6, -3, -1 or +3 dB at sample 458,752 and
 R kept at the first level, every window after convergence meets 25 dB: at
-least 25.6 dB on im3 (+3 dB step) and 30.4 dB on im3im5. R written for
+least 26.4 dB on im3 (+3 dB step) and 30.6 dB on im3im5. R written for
 the new level brings no consistent gain, and the plain T1 misses on im3 at
--1 and -3 dB (22.6 and 23.4 dB). At -6 dB the fixed-point model trails
-the float twin by up to 0.43 dB, probably
+-1 and -3 dB (23.2 and 23.8 dB). At -6 dB the fixed-point model trails
+the float twin by up to 0.44 dB, probably
 because the gains stay set for the first level.
 
-With the PIM drifting four times faster, the im3 plan gives 26.8 to 29.8
-dB over the span and 24.1 to 27.1 dB in its worst windows (22.2 to 24.3
+With the PIM drifting four times faster, the im3 plan gives 27.0 to 30.5
+dB over the span and 24.1 to 27.5 dB in its worst windows (22.4 to 24.3
 dB with T1 plain), so branch 0 misses 25 dB in one window by 0.9 dB.
-im3im5 gives 25.0 to 28.2 dB in its worst windows. With the LMS stopped
-at the start of the measurement both plans fall to 14.5 to 18.0 dB, so
-tracking is what holds the figure.
+im3im5 gives 25.5 to 28.6 dB in its worst windows. With the LMS stopped
+at the start of the measurement both plans fall to 14.5 to 18.2 dB, so
+tracking is what holds the figure. The step records repeat the case at
+LMS_MU 0x8000, 0xE000 and 0xFFFF, and section `Step Size`_ gives the
+cause of the miss.
 
 The first draft of the LMS scaling and an estimator that placed the peak
-at FIR tap 0 missed both targets, with 21.3 dB on im3, 14.1 dB on im5 and
-fixed point up to 15.7 dB below float. Those runs are kept in the records
+at FIR tap 0 missed both targets, with 21.7 dB on im3, 14.5 dB on im5 and
+fixed point up to 15.8 dB below float. Those runs are kept in the records
 as the variant plan.
 
 The review cases of the plan are shown by the runs listed below.
@@ -2208,8 +2279,8 @@ estimator cases wrote their plan tables before. The branch then ran the
 plain T1 on coefficients fitted for the orthogonalized T1 and gave 13.6
 dB before the change, so it missed both rows of the specification.
 
-After the result the LMS takes up the fractional delay. At the LMS_MU of
-the suppression figures (0xE000), every span from R + 8,193 on meets 25 dB in
+After the result the LMS takes up the fractional delay. At LMS_MU
+0xE000 every span from R + 8,193 on meets 25 dB in
 8 of 8 seeds (runs of 151,552 samples). At the CI cases' 0x4000, three of
 the eight still miss 25 dB between R + 32,769 and the end of the run.
 

@@ -248,11 +248,18 @@ yet built are all here.
    the structure with its assumed-figure bound. nextpnr 0.11.1 also applies
    the delay between related clocks with the wrong sign, so its own hold
    verdict holds only inside each clock net.
-5. **Suppression with four-times-faster drift misses on one branch:** im3
-   branch 0 worst window 24.1 dB, im3im5 branch 2 25.0 dB with no margin
-   (runs/model/drift_*.md). The loss is tracking lag (each branch updates
-   once every 1,024 samples). No change of the LMS step was tried. At the
-   specification's drift every window after convergence meets 25 dB.
+5. **Suppression with four-times-faster drift misses on one branch:** at
+   LMS_MU 0xFFFF, the largest step the register holds and the best one by
+   the tracking-lag derivation (specification, section Step Size), im3
+   branch 0 gives 24.1 dB in its worst window and every other branch meets
+   25 dB, the smallest with 25.5 dB (runs/model/drift_*.md and
+   lms_step_*.md). The step is not the limit on that branch. Its T1 gain g1
+   is 0, so the T1 mode that carries the order-5 drift has a loop gain of
+   at most 0.0052 per update against a drift of 0.015 to 0.018 rad per
+   update, and 0xE000 gives the same 24.1 dB. With g1 one higher the branch
+   gives 26.3 dB with T1 peaking at 0.93 of full scale, but the gain rule
+   (0.8 of full scale as headroom) was not changed. At the specification's
+   drift every window after convergence meets 25 dB.
 6. **R does not follow the carrier level.** The orthogonalization constant
    is a plan-table value the host computes. With R kept after a level step
    of -6 to +3 dB every window still meets 25 dB in the model (smallest

@@ -1,12 +1,12 @@
 # Model figures
 
-The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them (about 30 minutes in sequence on an idle machine, and 4 more for the path-change record).
+The figures in this folder come from the bit-exact model (model/fixed.py) and its floating-point twin (model/floatmodel.py), driven by the synthetic scenarios of model/scenario.py. Each record names the command that wrote it, the seeds and the commit whose model made it. `make model-figures` runs all of them in sequence (1,798 s at commit 6235a84 on a loaded machine, of which the two step records took about 4 and 3 minutes).
 
 ## 1 Scenario
 
 Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples. The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
 
-The estimates of the four branches are requested at sample 2,048 and share the estimator, so the result of branch b comes 16,384 (b + 1) samples after the request and its LMS starts 64 samples later (branch 0 at 18,496). Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
+The estimates of the four branches are requested at sample 2,048 and share the estimator, so the result of branch b comes 16,384 (b + 1) samples after the request and its LMS starts 64 samples later (branch 0 at 18,496), with LMS_MU 0xFFFF. Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
 
 The plans are listed below. R is the orthogonalization constant of T1 that the scenario takes from the first 65,536 carrier samples of each branch.
 
@@ -23,22 +23,22 @@ The table below gives the smallest figure over the four branches for each plan a
 
 | plan | variant | fixed, span (dB) | fixed, worst 16k window (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|
-| im3 | specification | 30.8 | 28.2 | 0.11 |
-| im3 | t1_plain | 27.6 | 22.9 | 0.01 |
-| im3 | plan | 21.2 | 16.8 | 3.25 |
-| im5 | specification | 37.1 | 33.9 | 0.07 |
-| im5 | plan | 14.1 | 12.7 | 15.87 |
-| im3im5 | specification | 32.6 | 30.8 | 0.08 |
-| im3im5 | t1_plain | 29.3 | 26.5 | 0.08 |
-| im3im5 | plan | 22.0 | 20.0 | 2.70 |
+| im3 | specification | 31.3 | 28.7 | 0.05 |
+| im3 | t1_plain | 28.1 | 23.5 | 0.04 |
+| im3 | plan | 21.7 | 17.3 | 3.17 |
+| im5 | specification | 37.7 | 34.5 | 0.07 |
+| im5 | plan | 14.5 | 13.1 | 15.84 |
+| im3im5 | specification | 33.1 | 31.3 | 0.04 |
+| im3im5 | t1_plain | 29.9 | 26.9 | 0.04 |
+| im3im5 | plan | 22.3 | 20.5 | 2.62 |
 
-Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.11 dB of floating point. In the specification rows every window from sample 688,128 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
+Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.07 dB of floating point. In the specification rows every window from sample 540,672 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
 
-The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
+The suppression, drift and level records were rerun at commits 0e8274b and 6235a84 with LMS_MU 0xFFFF in place of 0xE000 (section 4) and with the model's sizes of release 2 (DEPTH 1,127, W 282). The review and path-change records are kept from the commits named in sections 6 and 7. The specification rows of the suppression records rise by 0.5 to 0.8 dB in the worst window. The rest of this paragraph and the figures of section 3 that it does not restate describe runs at 0xE000. The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
 
 ## 3 Causes and fixes
 
-The first cause is the estimator rule D_new = D + k*, which puts the correlation peak at tap 0. The FIR then has no tap before the peak for the fractional part of the delay. The LMS can build one only from its slowest eigenmodes, because the terms are narrow-band, so 8 taps are strongly correlated. Placing the peak at tap 3 (D_new = D + k* - 3, offsets computed with k* - 3) raises the smallest im3 figure from 23.3 to 27.6 dB in floating point. A host can get the same result by staging DELAY D - 3 and PHASE O + 6W after each estimate.
+The first cause is the estimator rule D_new = D + k*, which puts the correlation peak at tap 0. The FIR then has no tap before the peak for the fractional part of the delay. The LMS can build one only from its slowest eigenmodes, because the terms are narrow-band, so 8 taps are strongly correlated. Placing the peak at tap 3 (D_new = D + k* - 3, offsets computed with k* - 3) raises the smallest im3 figure from 23.8 to 28.1 dB in floating point. A host can get the same result by staging DELAY D - 3 and PHASE O + 6W after each estimate.
 
 The second cause is the LMS arithmetic. With Es = E >> 24, the reciprocal floor(2^34/den) saturates at 24 bits whenever the block energy E is below 1.0. A T2-only plan has E near 0.01, so Es keeps 3 to 4 bits and the step is clipped in every block. Rounding the gradient by 16 bits also leaves only a few LSBs near convergence. The following rules keep the 24 x 24 multiplier and close the gap to below 0.1 dB on every plan:
 
@@ -49,7 +49,7 @@ The second cause is the LMS arithmetic. With Es = E >> 24, the reciprocal floor(
 
 Rows peak_tap_3 and lms_precision in the suppression records show each change alone.
 
-The third cause is the correlation of the two IM3 terms. T1 is T0 times the envelope factor 2|p|^2 + 3|q|^2, whose mean is about 0.27 at these carrier levels, so the plain T1 has a correlation of about 0.92 with T0. The normalized update moves along the small uncorrelated remainder slowly, and when the drift turns, the worst window falls to 22.9 dB (im3, branch 2). Subtracting R from the envelope factor removes the projection of T1 on T0 (thesis, Section 2.3, Equation 2.11). On im3 the span figures change by -0.2 to +6.5 dB per branch and the smallest worst window rises from 22.9 to 28.2 dB. On im3im5 the smallest worst window rises from 26.5 to 30.9 dB.
+The third cause is the correlation of the two IM3 terms. T1 is T0 times the envelope factor 2|p|^2 + 3|q|^2, whose mean is about 0.27 at these carrier levels, so the plain T1 has a correlation of about 0.92 with T0. The normalized update moves along the small uncorrelated remainder slowly, and when the drift turns, the worst window falls to 23.5 dB (im3, branch 2). Subtracting R from the envelope factor removes the projection of T1 on T0 (thesis, Section 2.3, Equation 2.11). On im3 the span figures change by -0.1 to +6.7 dB per branch and the smallest worst window rises from 23.5 to 28.7 dB. On im3im5 the smallest worst window rises from 26.9 to 31.3 dB.
 
 ## 4 Faster drift
 
@@ -57,27 +57,42 @@ The drift records repeat im3 and im3im5 with the PIM drifting four times faster 
 
 | plan | variant | span (dB) | worst window (dB) | LMS stopped, span (dB) |
 |---|---|---|---|---|
-| im3 | specification | 26.8 to 29.8 | 24.1 to 27.1 | 15.3 to 18.0 |
-| im3 | t1_plain | 26.2 to 27.1 | 22.2 to 24.3 | 15.1 to 18.2 |
-| im3im5 | specification | 28.9 to 30.7 | 25.0 to 28.2 | 14.5 to 17.0 |
-| im3im5 | t1_plain | 28.4 to 29.1 | 21.7 to 25.6 | 14.3 to 16.9 |
+| im3 | specification | 27.0 to 30.5 | 24.1 to 27.5 | 15.4 to 18.2 |
+| im3 | t1_plain | 26.3 to 27.3 | 22.4 to 24.3 | 15.2 to 18.3 |
+| im3im5 | specification | 29.3 to 31.1 | 25.5 to 28.6 | 14.5 to 17.0 |
+| im3im5 | t1_plain | 28.5 to 29.3 | 21.9 to 26.0 | 14.3 to 16.9 |
 
-With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and im3im5 branch 2 meets it with no margin (25.0 dB). The same branch gives 28.2 dB at the specification's drift, so the loss is tracking lag: each branch's LMS updates once every 1,024 samples. No change of the LMS step was tried.
+With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and every other branch meets it (smallest 25.5 dB, im3im5 branches 2 and 3). The loss is tracking lag: each branch's LMS updates once every 1,024 samples.
+
+The step records (lms_step_im3.md and lms_step_im3im5.md, `python3 -m model.figures step --plan <plan>`) repeat the four-times case at LMS_MU 0x8000, 0xE000 and 0xFFFF. The table below gives the worst window per branch, fixed point, with the lag alone of a noise-free recursion of the update at the same step in parentheses.
+
+| plan | branch | 0x8000 (dB) | 0xE000 (dB) | 0xFFFF (dB) |
+|---|---|---|---|---|
+| im3 | 0 | 23.6 (24.1) | 24.1 (24.4) | 24.1 (24.4) |
+| im3 | 1 | 24.9 (25.4) | 27.0 (27.3) | 27.5 (27.9) |
+| im3 | 2 | 24.4 (25.0) | 26.5 (26.9) | 27.0 (27.5) |
+| im3 | 3 | 22.4 (24.1) | 25.3 (26.2) | 26.1 (26.6) |
+| im3im5 | 0 | 27.1 (27.2) | 28.2 (28.4) | 28.6 (28.8) |
+| im3im5 | 1 | 25.9 (26.5) | 27.2 (27.8) | 27.6 (28.3) |
+| im3im5 | 2 | 23.7 (23.8) | 25.0 (25.3) | 25.5 (25.8) |
+| im3im5 | 3 | 23.6 (23.9) | 25.1 (25.2) | 25.5 (25.6) |
+
+Fixed point stays within 0.05 dB of floating point at every step. The lag falls with the step on every branch but im3 branch 0, whose order-5 drift lies on the T1 mode with an eigenvalue of 0.0052 of the normalized block matrix (0.020 to 0.022 on the other branches). Its loop gain stays below the drift's 0.015 to 0.018 rad per update at any step the register holds, because its g1 is 0 where the other branches have 1. The recursion gives that branch at most 24.4 dB at any step up to 2.5, and the largest mode goes unstable above 2.6. The gradient noise of the receive noise is at least 52 dB below the PIM at the largest step, so the best step the register holds is its largest, 0xFFFF, and the models were rerun with it. Run again with g1 one higher, branch 0 gives 26.3 dB at 0xFFFF, with its T1 peak at 0.93 of full scale. The gain rule of the scenario (0.8 of full scale as headroom) was not changed. The specification's section Step Size gives the derivation.
 
 ## 5 Carrier level steps
 
-rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 4a20eba). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
+rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 6235a84). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
 
 | plan | step | specification, span / worst (dB) | r_updated, span / worst (dB) | t1_plain, span / worst (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|---|
-| im3 | -1 dB | 32.3 / 28.3 | 32.6 / 28.5 | 27.3 / 22.6 | 0.07 |
-| im3 | -3 dB | 31.6 / 28.2 | 32.0 / 28.0 | 27.7 / 23.4 | 0.10 |
-| im3 | -6 dB | 31.7 / 29.6 | 31.2 / 28.1 | 30.0 / 26.7 | 0.37 |
-| im3 | +3 dB | 29.8 / 25.6 | 29.4 / 25.2 | 29.5 / 25.2 | 0.20 |
-| im3im5 | -3 dB | 33.3 / 30.4 | 33.2 / 30.9 | 32.9 / 30.8 | 0.27 |
-| im3im5 | -6 dB | 32.9 / 30.5 | 32.6 / 30.4 | 32.5 / 30.5 | 0.43 |
+| im3 | -1 dB | 33.2 / 29.1 | 33.5 / 29.3 | 27.8 / 23.2 | 0.06 |
+| im3 | -3 dB | 32.3 / 28.9 | 32.7 / 28.8 | 28.0 / 23.8 | 0.10 |
+| im3 | -6 dB | 31.9 / 29.7 | 31.6 / 28.5 | 30.1 / 26.8 | 0.37 |
+| im3 | +3 dB | 30.7 / 26.4 | 30.2 / 26.0 | 30.3 / 26.0 | 0.21 |
+| im3im5 | -3 dB | 33.7 / 30.6 | 33.6 / 31.1 | 33.3 / 31.2 | 0.33 |
+| im3im5 | -6 dB | 33.0 / 30.8 | 32.7 / 30.7 | 32.7 / 30.8 | 0.44 |
 
-With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by a few tenths to about 2 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.43 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
+With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (1.4 dB). Updating R moves the worst windows by up to 2.5 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.44 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
 
 ## 6 Review cases
 
@@ -100,4 +115,4 @@ Over 32 seeds of branch 2's PIM source the exact realignment gives 20.2 to 24.1 
 
 ## 8 Not run
 
-R is taken from the branch's own carriers, and the carriers are Gaussian. No run uses carriers after crest-factor reduction, for which rho / (P1 + P2) is below the Gaussian 6. Level steps larger than 6 dB down or 3 dB up, and level changes during fast drift, were not run. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan. The path-change record varies only branch 2's PIM source, with one path step (1 3/8 samples), one plan (im3im5) and the CI case's carriers. The estimator's phase error after a path change was not reduced, and no longer capture or multi-lag phase was tried.
+R is taken from the branch's own carriers, and the carriers are Gaussian. No run uses carriers after crest-factor reduction, for which rho / (P1 + P2) is below the Gaussian 6. Level steps larger than 6 dB down or 3 dB up, and level changes during fast drift, were not run. The drift records cover im3 and im3im5. im5 has no T1 and was not rerun with faster drift. Only one seed set (10 to 13) was run for each plan. The path-change record varies only branch 2's PIM source, with one path step (1 3/8 samples), one plan (im3im5) and the CI case's carriers. The estimator's phase error after a path change was not reduced, and no longer capture or multi-lag phase was tried. The step records run only the four-times drift, and the path-change record was not rerun at 0xFFFF. The rule that sets g1 was not changed for the branch that misses with fast drift.

@@ -4,26 +4,26 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3 --step-db -1` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 18a26de |
+| commit | 6235a84 |
 
-The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it.
+The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
 The table below lists the figures per variant and branch. Settled is the first window start from which every window of the fixed-point run meets 25 dB, on the grid of the measurement windows.
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 35.3 (worst 34.1) | 35.4 (worst 34.1) | -0.06 | met | met | yes | 180224 |
-| specification | 1 | 34.4 (worst 31.6) | 34.4 (worst 31.5) | -0.02 | met | met | yes | 180224 |
-| specification | 2 | 32.3 (worst 28.3) | 32.4 (worst 28.4) | -0.05 | met | met | yes | 147456 |
-| specification | 3 | 33.0 (worst 29.9) | 33.0 (worst 29.9) | +0.00 | met | met | yes | 196608 |
-| r_updated | 0 | 35.8 (worst 34.7) | 35.7 (worst 34.6) | +0.03 | met | met | yes | 180224 |
-| r_updated | 1 | 34.5 (worst 32.2) | 34.5 (worst 32.2) | -0.07 | met | met | yes | 180224 |
-| r_updated | 2 | 32.6 (worst 28.5) | 32.6 (worst 28.5) | -0.03 | met | met | yes | 147456 |
-| r_updated | 3 | 33.1 (worst 29.9) | 33.1 (worst 29.9) | +0.02 | met | met | yes | 196608 |
-| t1_plain | 0 | 31.5 (worst 28.3) | 31.5 (worst 28.2) | +0.03 | met | met | yes | 540672 |
-| t1_plain | 1 | 33.6 (worst 30.3) | 33.6 (worst 30.2) | -0.02 | met | met | yes | 114688 |
-| t1_plain | 2 | 27.3 (worst 22.6) | 27.3 (worst 22.6) | -0.00 | met | missed | yes | 1081344 |
-| t1_plain | 3 | 27.3 (worst 24.7) | 27.3 (worst 24.7) | -0.01 | met | missed | yes | 983040 |
+| specification | 0 | 36.0 (worst 34.9) | 36.1 (worst 34.9) | -0.06 | met | met | yes | 180224 |
+| specification | 1 | 35.0 (worst 32.2) | 35.1 (worst 32.2) | -0.06 | met | met | yes | 131072 |
+| specification | 2 | 33.2 (worst 29.1) | 33.2 (worst 29.1) | -0.01 | met | met | yes | 147456 |
+| specification | 3 | 33.8 (worst 30.8) | 33.9 (worst 30.8) | -0.02 | met | met | yes | 196608 |
+| r_updated | 0 | 36.5 (worst 35.6) | 36.5 (worst 35.6) | +0.01 | met | met | yes | 180224 |
+| r_updated | 1 | 35.2 (worst 32.9) | 35.2 (worst 32.9) | -0.03 | met | met | yes | 131072 |
+| r_updated | 2 | 33.5 (worst 29.3) | 33.4 (worst 29.3) | +0.04 | met | met | yes | 147456 |
+| r_updated | 3 | 33.9 (worst 30.8) | 33.9 (worst 30.8) | +0.01 | met | met | yes | 196608 |
+| t1_plain | 0 | 31.8 (worst 28.5) | 31.8 (worst 28.5) | +0.01 | met | met | yes | 278528 |
+| t1_plain | 1 | 34.2 (worst 31.0) | 34.2 (worst 30.9) | +0.00 | met | met | yes | 114688 |
+| t1_plain | 2 | 27.9 (worst 23.2) | 27.9 (worst 23.2) | +0.02 | met | missed | yes | 1081344 |
+| t1_plain | 3 | 27.8 (worst 25.2) | 27.8 (worst 25.2) | -0.00 | met | met | yes | 344064 |
 
 - specification: gains (g0, g1, g2) [[3, 1, 6], [3, 1, 6], [3, 1, 6], [3, 1, 6]], R [4506, 4219, 4188, 4313], receive samples at full scale [0, 0, 0, 0]
 - r_updated: gains (g0, g1, g2) [[3, 1, 6], [3, 1, 6], [3, 1, 6], [3, 1, 6]], R [3498, 3467, 3541, 3625], receive samples at full scale [0, 0, 0, 0]
