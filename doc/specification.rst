@@ -491,7 +491,7 @@ point, from the records named in section `Model Figures`_.
 ==============================  ======  =======  =======  ======================
 PIM drift period                LMS_MU  im3      im3im5   25 dB in every window
 ==============================  ======  =======  =======  ======================
-2^20 samples, specification's   0xFFFF  28.7 dB  31.3 dB  met on every branch
+2^20 samples, specification's   0xFFFF  28.8 dB  31.2 dB  met on every branch
 2^18 samples, four times        0xFFFF  24.1 dB  25.5 dB  missed on im3 branch 0
 ==============================  ======  =======  =======  ======================
 
@@ -534,7 +534,7 @@ the register holds is therefore the largest.
 The model confirms it. With the drift four times faster, 0x8000 misses 25
 dB on 6 of the 8 branches of im3 and im3im5, and 0xE000 and 0xFFFF each
 on one (im3 branch 0). From 0xE000 to 0xFFFF the worst window of every
-other branch rises by 0.4 to 0.8 dB, and the weakest of them goes from
+other branch rises by 0.3 to 0.8 dB, and the weakest of them goes from
 25.0 to 25.5 dB. A noise-free recursion of the same update on each
 branch's own blocks, towards the drifting optimum, gives worst windows 0.1
 to 0.9 dB above the model's at 0xE000 and 0xFFFF, with the same trend in
@@ -2185,9 +2185,9 @@ DCCs in that order before routing and stops the run otherwise.
 Model Figures
 =============
 
-.. The figures below come from the model runs in runs/model/, commit 0e8274b
-   (suppression, drift of im3), 6235a84 (drift of im3im5, step records,
-   level steps), 082d9b0 (review cases) and b857922 (path change).
+.. The figures below come from the model runs in runs/model/, commit fbd0bb3
+   (suppression, drift, step records, level steps), 082d9b0 (review cases)
+   and b857922 (path change).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -2208,9 +2208,9 @@ The smallest figure of the four branches per plan is listed below.
 ===========  ==============================  ===========  ============  ===================
 Plan         Terms in the receive channel    Fixed point  Worst window  Fixed minus float
 ===========  ==============================  ===========  ============  ===================
-im3          T0, T1                          31.3 dB      28.7 dB       -0.05 dB or better
-im5          T2                              37.7 dB      34.5 dB       -0.07 dB or better
-im3im5       T0, T1, T2 (three NCO words)    33.1 dB      31.3 dB       -0.04 dB or better
+im3          T0, T1                          31.3 dB      28.8 dB       -0.05 dB or better
+im5          T2                              37.7 dB      34.5 dB       -0.06 dB or better
+im3im5       T0, T1, T2 (three NCO words)    33.1 dB      31.2 dB       -0.06 dB or better
 ===========  ==============================  ===========  ============  ===================
 
 Every branch of every plan meets the 25 dB target over the span and in
@@ -2231,7 +2231,7 @@ because the gains stay set for the first level.
 With the PIM drifting four times faster, the im3 plan gives 27.0 to 30.5
 dB over the span and 24.1 to 27.5 dB in its worst windows (22.4 to 24.3
 dB with T1 plain), so branch 0 misses 25 dB in one window by 0.9 dB.
-im3im5 gives 25.5 to 28.6 dB in its worst windows. With the LMS stopped
+im3im5 gives 25.5 to 28.5 dB in its worst windows. With the LMS stopped
 at the start of the measurement both plans fall to 14.5 to 18.2 dB, so
 tracking is what holds the figure. The step records repeat the case at
 LMS_MU 0x8000, 0xE000 and 0xFFFF, and section `Step Size`_ gives the

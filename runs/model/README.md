@@ -23,18 +23,18 @@ The table below gives the smallest figure over the four branches for each plan a
 
 | plan | variant | fixed, span (dB) | fixed, worst 16k window (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|
-| im3 | specification | 31.3 | 28.7 | 0.05 |
-| im3 | t1_plain | 28.1 | 23.5 | 0.04 |
+| im3 | specification | 31.3 | 28.8 | 0.05 |
+| im3 | t1_plain | 28.1 | 23.5 | 0.03 |
 | im3 | plan | 21.7 | 17.3 | 3.17 |
-| im5 | specification | 37.7 | 34.5 | 0.07 |
+| im5 | specification | 37.7 | 34.5 | 0.06 |
 | im5 | plan | 14.5 | 13.1 | 15.84 |
-| im3im5 | specification | 33.1 | 31.3 | 0.04 |
+| im3im5 | specification | 33.1 | 31.2 | 0.06 |
 | im3im5 | t1_plain | 29.9 | 26.9 | 0.04 |
 | im3im5 | plan | 22.3 | 20.5 | 2.62 |
 
-Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.07 dB of floating point. In the specification rows every window from sample 540,672 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
+Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.06 dB of floating point. In the specification rows every window from sample 540,672 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
 
-The suppression, drift and level records were rerun at commits 0e8274b and 6235a84 with LMS_MU 0xFFFF in place of 0xE000 (section 4) and with the model's sizes of release 2 (DEPTH 1,127, W 282). The review and path-change records are kept from the commits named in sections 6 and 7. The specification rows of the suppression records rise by 0.5 to 0.8 dB in the worst window. The rest of this paragraph and the figures of section 3 that it does not restate describe runs at 0xE000. The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
+The suppression, drift and level records were rerun at commit fbd0bb3 with LMS_MU 0xFFFF in place of 0xE000 (section 4), with the model's sizes of release 2 (DEPTH 1,127, W 282) and its estimator window centred on the new delay. The review and path-change records are kept from the commits named in sections 6 and 7. The smallest worst window of the specification rows rises by 0.4 to 0.6 dB per plan. The rest of this paragraph and the figures of section 3 that it does not restate describe runs at 0xE000. The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
 
 ## 3 Causes and fixes
 
@@ -49,7 +49,7 @@ The second cause is the LMS arithmetic. With Es = E >> 24, the reciprocal floor(
 
 Rows peak_tap_3 and lms_precision in the suppression records show each change alone.
 
-The third cause is the correlation of the two IM3 terms. T1 is T0 times the envelope factor 2|p|^2 + 3|q|^2, whose mean is about 0.27 at these carrier levels, so the plain T1 has a correlation of about 0.92 with T0. The normalized update moves along the small uncorrelated remainder slowly, and when the drift turns, the worst window falls to 23.5 dB (im3, branch 2). Subtracting R from the envelope factor removes the projection of T1 on T0 (thesis, Section 2.3, Equation 2.11). On im3 the span figures change by -0.1 to +6.7 dB per branch and the smallest worst window rises from 23.5 to 28.7 dB. On im3im5 the smallest worst window rises from 26.9 to 31.3 dB.
+The third cause is the correlation of the two IM3 terms. T1 is T0 times the envelope factor 2|p|^2 + 3|q|^2, whose mean is about 0.27 at these carrier levels, so the plain T1 has a correlation of about 0.92 with T0. The normalized update moves along the small uncorrelated remainder slowly, and when the drift turns, the worst window falls to 23.5 dB (im3, branch 2). Subtracting R from the envelope factor removes the projection of T1 on T0 (thesis, Section 2.3, Equation 2.11). On im3 the span figures change by -0.1 to +6.7 dB per branch and the smallest worst window rises from 23.5 to 28.8 dB. On im3im5 the smallest worst window rises from 26.9 to 31.2 dB.
 
 ## 4 Faster drift
 
@@ -59,7 +59,7 @@ The drift records repeat im3 and im3im5 with the PIM drifting four times faster 
 |---|---|---|---|---|
 | im3 | specification | 27.0 to 30.5 | 24.1 to 27.5 | 15.4 to 18.2 |
 | im3 | t1_plain | 26.3 to 27.3 | 22.4 to 24.3 | 15.2 to 18.3 |
-| im3im5 | specification | 29.3 to 31.1 | 25.5 to 28.6 | 14.5 to 17.0 |
+| im3im5 | specification | 29.3 to 31.1 | 25.5 to 28.5 | 14.5 to 17.0 |
 | im3im5 | t1_plain | 28.5 to 29.3 | 21.9 to 26.0 | 14.3 to 16.9 |
 
 With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and every other branch meets it (smallest 25.5 dB, im3im5 branches 2 and 3). The loss is tracking lag: each branch's LMS updates once every 1,024 samples.
@@ -72,27 +72,27 @@ The step records (lms_step_im3.md and lms_step_im3im5.md, `python3 -m model.figu
 | im3 | 1 | 24.9 (25.4) | 27.0 (27.3) | 27.5 (27.9) |
 | im3 | 2 | 24.4 (25.0) | 26.5 (26.9) | 27.0 (27.5) |
 | im3 | 3 | 22.4 (24.1) | 25.3 (26.2) | 26.1 (26.6) |
-| im3im5 | 0 | 27.1 (27.2) | 28.2 (28.4) | 28.6 (28.8) |
-| im3im5 | 1 | 25.9 (26.5) | 27.2 (27.8) | 27.6 (28.3) |
+| im3im5 | 0 | 27.1 (27.2) | 28.2 (28.4) | 28.5 (28.8) |
+| im3im5 | 1 | 25.9 (26.5) | 27.3 (27.8) | 27.6 (28.3) |
 | im3im5 | 2 | 23.7 (23.8) | 25.0 (25.3) | 25.5 (25.8) |
 | im3im5 | 3 | 23.6 (23.9) | 25.1 (25.2) | 25.5 (25.6) |
 
-Fixed point stays within 0.05 dB of floating point at every step. The lag falls with the step on every branch but im3 branch 0, whose order-5 drift lies on the T1 mode with an eigenvalue of 0.0052 of the normalized block matrix (0.020 to 0.022 on the other branches). Its loop gain stays below the drift's 0.015 to 0.018 rad per update at any step the register holds, because its g1 is 0 where the other branches have 1. The recursion gives that branch at most 24.4 dB at any step up to 2.5, and the largest mode goes unstable above 2.6. The gradient noise of the receive noise is at least 52 dB below the PIM at the largest step, so the best step the register holds is its largest, 0xFFFF, and the models were rerun with it. Run again with g1 one higher, branch 0 gives 26.3 dB at 0xFFFF, with its T1 peak at 0.93 of full scale. The gain rule of the scenario (0.8 of full scale as headroom) was not changed. The specification's section Step Size gives the derivation.
+Fixed point stays within 0.06 dB of floating point at every step. The lag falls with the step on every branch but im3 branch 0, whose order-5 drift lies on the T1 mode with an eigenvalue of 0.0052 of the normalized block matrix (0.020 to 0.022 on the other branches). Its loop gain stays below the drift's 0.015 to 0.018 rad per update at any step the register holds, because its g1 is 0 where the other branches have 1. The recursion gives that branch at most 24.4 dB at any step up to 2.5, and the largest mode goes unstable above 2.6. The gradient noise of the receive noise is at least 52 dB below the PIM at the largest step, so the best step the register holds is its largest, 0xFFFF, and the models were rerun with it. Run again with g1 one higher, branch 0 gives 26.3 dB at 0xFFFF, with its T1 peak at 0.93 of full scale. The gain rule of the scenario (0.8 of full scale as headroom) was not changed. The specification's section Step Size gives the derivation.
 
 ## 5 Carrier level steps
 
-rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 6235a84). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
+rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit fbd0bb3). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
 
 | plan | step | specification, span / worst (dB) | r_updated, span / worst (dB) | t1_plain, span / worst (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|---|
 | im3 | -1 dB | 33.2 / 29.1 | 33.5 / 29.3 | 27.8 / 23.2 | 0.06 |
 | im3 | -3 dB | 32.3 / 28.9 | 32.7 / 28.8 | 28.0 / 23.8 | 0.10 |
-| im3 | -6 dB | 31.9 / 29.7 | 31.6 / 28.5 | 30.1 / 26.8 | 0.37 |
+| im3 | -6 dB | 31.9 / 29.7 | 31.6 / 28.5 | 30.1 / 26.8 | 0.38 |
 | im3 | +3 dB | 30.7 / 26.4 | 30.2 / 26.0 | 30.3 / 26.0 | 0.21 |
-| im3im5 | -3 dB | 33.7 / 30.6 | 33.6 / 31.1 | 33.3 / 31.2 | 0.33 |
-| im3im5 | -6 dB | 33.0 / 30.8 | 32.7 / 30.7 | 32.7 / 30.8 | 0.44 |
+| im3im5 | -3 dB | 33.7 / 30.6 | 33.6 / 31.1 | 33.3 / 31.3 | 0.33 |
+| im3im5 | -6 dB | 33.0 / 30.7 | 32.7 / 30.7 | 32.7 / 30.8 | 0.44 |
 
-With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (1.4 dB). Updating R moves the worst windows by up to 2.5 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.44 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
+With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (1.4 dB). Updating R moves the worst windows by up to 2.6 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.44 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
 
 ## 6 Review cases
 

@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3 --step-db -1` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 6235a84 |
+| commit | fbd0bb3 |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,11 +12,11 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 36.0 (worst 34.9) | 36.1 (worst 34.9) | -0.06 | met | met | yes | 180224 |
+| specification | 0 | 36.1 (worst 34.9) | 36.1 (worst 34.9) | -0.03 | met | met | yes | 180224 |
 | specification | 1 | 35.0 (worst 32.2) | 35.1 (worst 32.2) | -0.06 | met | met | yes | 131072 |
 | specification | 2 | 33.2 (worst 29.1) | 33.2 (worst 29.1) | -0.01 | met | met | yes | 147456 |
 | specification | 3 | 33.8 (worst 30.8) | 33.9 (worst 30.8) | -0.02 | met | met | yes | 196608 |
-| r_updated | 0 | 36.5 (worst 35.6) | 36.5 (worst 35.6) | +0.01 | met | met | yes | 180224 |
+| r_updated | 0 | 36.5 (worst 35.6) | 36.5 (worst 35.6) | +0.03 | met | met | yes | 180224 |
 | r_updated | 1 | 35.2 (worst 32.9) | 35.2 (worst 32.9) | -0.03 | met | met | yes | 131072 |
 | r_updated | 2 | 33.5 (worst 29.3) | 33.4 (worst 29.3) | +0.04 | met | met | yes | 147456 |
 | r_updated | 3 | 33.9 (worst 30.8) | 33.9 (worst 30.8) | +0.01 | met | met | yes | 196608 |

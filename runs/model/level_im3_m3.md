@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3 --step-db -3` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 6235a84 |
+| commit | fbd0bb3 |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,11 +12,11 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 35.3 (worst 33.8) | 35.4 (worst 33.8) | -0.07 | met | met | yes | 180224 |
+| specification | 0 | 35.3 (worst 33.8) | 35.4 (worst 33.8) | -0.08 | met | met | yes | 180224 |
 | specification | 1 | 34.1 (worst 30.5) | 34.2 (worst 30.6) | -0.06 | met | met | yes | 131072 |
 | specification | 2 | 32.3 (worst 28.9) | 32.3 (worst 28.9) | -0.04 | met | met | yes | 147456 |
 | specification | 3 | 32.8 (worst 30.0) | 32.9 (worst 30.0) | -0.05 | met | met | yes | 196608 |
-| r_updated | 0 | 35.7 (worst 34.1) | 35.8 (worst 34.2) | -0.09 | met | met | yes | 475136 |
+| r_updated | 0 | 35.7 (worst 34.0) | 35.8 (worst 34.2) | -0.10 | met | met | yes | 475136 |
 | r_updated | 1 | 34.2 (worst 32.0) | 34.3 (worst 32.0) | -0.07 | met | met | yes | 131072 |
 | r_updated | 2 | 32.8 (worst 28.8) | 32.8 (worst 28.8) | +0.02 | met | met | yes | 475136 |
 | r_updated | 3 | 32.7 (worst 29.9) | 32.8 (worst 29.9) | -0.02 | met | met | yes | 196608 |

@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3 --step-db -6` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 6235a84 |
+| commit | fbd0bb3 |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,15 +12,15 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 33.6 (worst 32.5) | 33.9 (worst 32.6) | -0.37 | met | met | yes | 180224 |
+| specification | 0 | 33.6 (worst 32.4) | 33.9 (worst 32.6) | -0.38 | met | met | yes | 180224 |
 | specification | 1 | 33.2 (worst 32.0) | 33.6 (worst 32.2) | -0.37 | met | met | yes | 131072 |
 | specification | 2 | 32.4 (worst 29.7) | 32.6 (worst 29.7) | -0.26 | met | met | yes | 147456 |
 | specification | 3 | 31.9 (worst 30.3) | 32.2 (worst 30.6) | -0.26 | met | met | yes | 196608 |
-| r_updated | 0 | 33.7 (worst 32.3) | 34.0 (worst 32.4) | -0.33 | met | met | yes | 475136 |
+| r_updated | 0 | 33.7 (worst 32.2) | 34.0 (worst 32.4) | -0.35 | met | met | yes | 475136 |
 | r_updated | 1 | 33.3 (worst 31.7) | 33.6 (worst 32.0) | -0.35 | met | met | yes | 475136 |
 | r_updated | 2 | 31.8 (worst 28.5) | 32.0 (worst 28.7) | -0.25 | met | met | yes | 475136 |
 | r_updated | 3 | 31.6 (worst 30.0) | 31.8 (worst 30.3) | -0.25 | met | met | yes | 475136 |
-| t1_plain | 0 | 32.9 (worst 31.1) | 33.2 (worst 31.3) | -0.30 | met | met | yes | 278528 |
+| t1_plain | 0 | 32.9 (worst 31.1) | 33.2 (worst 31.3) | -0.31 | met | met | yes | 278528 |
 | t1_plain | 1 | 33.4 (worst 31.7) | 33.7 (worst 32.0) | -0.33 | met | met | yes | 114688 |
 | t1_plain | 2 | 30.5 (worst 26.8) | 30.7 (worst 26.9) | -0.18 | met | met | yes | 278528 |
 | t1_plain | 3 | 30.1 (worst 28.5) | 30.3 (worst 28.6) | -0.16 | met | met | yes | 344064 |

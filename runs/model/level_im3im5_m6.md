@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3im5 --step-db -6` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 6235a84 |
+| commit | fbd0bb3 |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,18 +12,18 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 33.6 (worst 32.5) | 33.9 (worst 32.8) | -0.27 | met | met | yes | 114688 |
+| specification | 0 | 33.6 (worst 32.6) | 33.9 (worst 32.8) | -0.27 | met | met | yes | 114688 |
 | specification | 1 | 34.8 (worst 32.9) | 35.2 (worst 33.2) | -0.43 | met | met | yes | 229376 |
 | specification | 2 | 33.4 (worst 31.6) | 33.8 (worst 31.9) | -0.31 | met | met | yes | 131072 |
-| specification | 3 | 33.0 (worst 30.8) | 33.3 (worst 30.7) | -0.23 | met | met | yes | 196608 |
-| r_updated | 0 | 33.8 (worst 32.4) | 34.0 (worst 32.7) | -0.24 | met | met | yes | 475136 |
+| specification | 3 | 33.0 (worst 30.7) | 33.3 (worst 30.7) | -0.22 | met | met | yes | 196608 |
+| r_updated | 0 | 33.8 (worst 32.6) | 34.0 (worst 32.7) | -0.23 | met | met | yes | 475136 |
 | r_updated | 1 | 34.8 (worst 33.2) | 35.2 (worst 33.4) | -0.43 | met | met | yes | 229376 |
-| r_updated | 2 | 34.2 (worst 32.4) | 34.6 (worst 32.6) | -0.35 | met | met | yes | 475136 |
-| r_updated | 3 | 32.7 (worst 30.7) | 33.0 (worst 30.8) | -0.26 | met | met | yes | 475136 |
-| t1_plain | 0 | 33.6 (worst 32.3) | 33.8 (worst 32.4) | -0.26 | met | met | yes | 81920 |
+| r_updated | 2 | 34.2 (worst 32.4) | 34.6 (worst 32.6) | -0.33 | met | met | yes | 475136 |
+| r_updated | 3 | 32.7 (worst 30.7) | 33.0 (worst 30.8) | -0.25 | met | met | yes | 475136 |
+| t1_plain | 0 | 33.6 (worst 32.2) | 33.8 (worst 32.4) | -0.27 | met | met | yes | 81920 |
 | t1_plain | 1 | 34.9 (worst 33.3) | 35.3 (worst 33.5) | -0.44 | met | met | yes | 180224 |
 | t1_plain | 2 | 33.2 (worst 31.6) | 33.4 (worst 31.8) | -0.27 | met | met | yes | 131072 |
-| t1_plain | 3 | 32.7 (worst 30.8) | 32.9 (worst 30.8) | -0.24 | met | met | yes | 196608 |
+| t1_plain | 3 | 32.7 (worst 30.8) | 32.9 (worst 30.8) | -0.23 | met | met | yes | 196608 |
 
 - specification: gains (g0, g1, g2) [[3, 1, 6], [4, 0, 6], [3, 2, 6], [3, 1, 6]], R [4578, 4212, 4338, 4197], receive samples at full scale [0, 0, 0, 0]
 - r_updated: gains (g0, g1, g2) [[3, 1, 6], [4, 0, 6], [3, 2, 6], [3, 1, 6]], R [1060, 1078, 1192, 1163], receive samples at full scale [0, 0, 0, 0]

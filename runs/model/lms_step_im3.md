@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures step --plan im3` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 6235a84 |
+| commit | fbd0bb3 |
 
 The case is that of the drift record: the PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 262144 samples, four times faster than the specification's, and the figures cover the last 393216 of 1310720 samples. Each branch updates once every 1024 samples, so the drift turns by 0.0245 rad per update in the order-3 amplitude, 0.0203 in its phase, 0.0179 and 0.0148 in the order-5 amplitude and phase. The variant is specification throughout.
 

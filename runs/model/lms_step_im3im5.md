@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures step --plan im3im5` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 6235a84 |
+| commit | fbd0bb3 |
 
 The case is that of the drift record: the PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 262144 samples, four times faster than the specification's, and the figures cover the last 393216 of 1310720 samples. Each branch updates once every 1024 samples, so the drift turns by 0.0245 rad per update in the order-3 amplitude, 0.0203 in its phase, 0.0179 and 0.0148 in the order-5 amplitude and phase. The variant is specification throughout.
 
@@ -14,17 +14,17 @@ The table below gives the fixed-point and floating-point figures per LMS_MU and 
 
 | LMS_MU | branch | fixed dB | float dB | fixed - float dB | 25 dB, worst window | settled at |
 |---|---|---|---|---|---|---|
-| 0x8000 | 0 | 29.0 (worst 27.1) | 29.0 (worst 27.2) | -0.03 | met | 606208 |
-| 0x8000 | 1 | 29.1 (worst 25.9) | 29.1 (worst 25.9) | -0.05 | met | 409600 |
-| 0x8000 | 2 | 28.3 (worst 23.7) | 28.4 (worst 23.7) | -0.03 | missed | 1196032 |
+| 0x8000 | 0 | 29.0 (worst 27.1) | 29.0 (worst 27.2) | -0.04 | met | 606208 |
+| 0x8000 | 1 | 29.1 (worst 25.9) | 29.1 (worst 25.9) | -0.04 | met | 409600 |
+| 0x8000 | 2 | 28.3 (worst 23.7) | 28.4 (worst 23.7) | -0.04 | missed | 1196032 |
 | 0x8000 | 3 | 27.2 (worst 23.6) | 27.2 (worst 23.6) | -0.03 | missed | 1146880 |
-| 0xE000 | 0 | 30.5 (worst 28.2) | 30.5 (worst 28.3) | -0.05 | met | 163840 |
-| 0xE000 | 1 | 30.6 (worst 27.2) | 30.7 (worst 27.3) | -0.04 | met | 131072 |
-| 0xE000 | 2 | 29.8 (worst 25.0) | 29.8 (worst 25.0) | -0.01 | met | 147456 |
+| 0xE000 | 0 | 30.5 (worst 28.2) | 30.5 (worst 28.3) | -0.06 | met | 163840 |
+| 0xE000 | 1 | 30.7 (worst 27.3) | 30.7 (worst 27.3) | -0.03 | met | 131072 |
+| 0xE000 | 2 | 29.8 (worst 25.0) | 29.8 (worst 25.0) | -0.02 | met | 147456 |
 | 0xE000 | 3 | 28.9 (worst 25.1) | 28.9 (worst 25.1) | +0.00 | met | 262144 |
-| 0xFFFF | 0 | 30.9 (worst 28.6) | 30.9 (worst 28.6) | -0.03 | met | 163840 |
-| 0xFFFF | 1 | 31.1 (worst 27.6) | 31.1 (worst 27.7) | -0.03 | met | 131072 |
-| 0xFFFF | 2 | 30.2 (worst 25.5) | 30.2 (worst 25.5) | -0.02 | met | 131072 |
+| 0xFFFF | 0 | 30.9 (worst 28.5) | 30.9 (worst 28.6) | -0.03 | met | 163840 |
+| 0xFFFF | 1 | 31.1 (worst 27.6) | 31.1 (worst 27.7) | -0.04 | met | 131072 |
+| 0xFFFF | 2 | 30.2 (worst 25.5) | 30.2 (worst 25.5) | -0.01 | met | 131072 |
 | 0xFFFF | 3 | 29.3 (worst 25.5) | 29.3 (worst 25.6) | +0.00 | met | 262144 |
 
 ## 2 Modes of the update
@@ -46,5 +46,5 @@ The recursion a += mu (R_k / E_k)(a(n_k) - a) runs on each branch's own blocks, 
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | 0 | 24.5 | 27.2 | 28.0 | 28.4 | 28.8 | 30.4 | 31.7 | 16.6 | 71.6 | 0.458 | 6.94 |
 | 1 | 25.7 | 26.5 | 27.4 | 27.8 | 28.3 | 29.9 | 29.3 | 19.7 | 71.6 | 0.466 | 4.82 |
-| 2 | 22.8 | 23.8 | 24.8 | 25.3 | 25.8 | 27.5 | 27.9 | 22.3 | 71.5 | 0.449 | 4.90 |
+| 2 | 22.8 | 23.8 | 24.8 | 25.3 | 25.8 | 27.5 | 27.9 | 22.3 | 71.6 | 0.449 | 4.90 |
 | 3 | 23.2 | 23.9 | 24.7 | 25.2 | 25.6 | 27.2 | 27.5 | 16.8 | 71.8 | 0.431 | 5.33 |

@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures suppression --plan im3` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 0e8274b |
+| commit | fbd0bb3 |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,11 +12,11 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 31.3 (worst 28.7) | 31.3 (worst 28.8) | -0.02 | met | met | yes | 540672 |
+| specification | 0 | 31.3 (worst 28.8) | 31.3 (worst 28.8) | +0.00 | met | met | yes | 540672 |
 | specification | 1 | 35.7 (worst 33.4) | 35.7 (worst 33.3) | -0.04 | met | met | yes | 131072 |
 | specification | 2 | 33.7 (worst 29.6) | 33.8 (worst 29.6) | -0.05 | met | met | yes | 147456 |
 | specification | 3 | 34.8 (worst 31.7) | 34.7 (worst 31.6) | +0.02 | met | met | yes | 196608 |
-| t1_plain | 0 | 31.4 (worst 28.4) | 31.5 (worst 28.4) | -0.04 | met | met | yes | 540672 |
+| t1_plain | 0 | 31.4 (worst 28.4) | 31.5 (worst 28.4) | -0.02 | met | met | yes | 540672 |
 | t1_plain | 1 | 29.6 (worst 26.5) | 29.7 (worst 26.5) | -0.02 | met | met | yes | 278528 |
 | t1_plain | 2 | 28.2 (worst 23.5) | 28.2 (worst 23.5) | -0.03 | met | missed | yes | 1081344 |
 | t1_plain | 3 | 28.1 (worst 25.3) | 28.1 (worst 25.3) | +0.00 | met | met | yes | 344064 |

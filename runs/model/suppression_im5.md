@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures suppression --plan im5` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 0e8274b |
+| commit | fbd0bb3 |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,11 +12,11 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 40.8 (worst 37.9) | 40.9 (worst 37.9) | -0.07 | met | met | yes | 65536 |
+| specification | 0 | 40.9 (worst 37.9) | 40.9 (worst 37.9) | -0.05 | met | met | yes | 65536 |
 | specification | 1 | 40.1 (worst 38.5) | 40.1 (worst 38.6) | -0.06 | met | met | yes | 65536 |
 | specification | 2 | 38.8 (worst 36.1) | 38.8 (worst 36.1) | -0.04 | met | met | yes | 65536 |
 | specification | 3 | 37.7 (worst 34.5) | 37.7 (worst 34.5) | -0.01 | met | met | yes | 81920 |
-| t1_plain | 0 | 40.8 (worst 37.9) | 40.9 (worst 37.9) | -0.07 | met | met | yes | 65536 |
+| t1_plain | 0 | 40.9 (worst 37.9) | 40.9 (worst 37.9) | -0.05 | met | met | yes | 65536 |
 | t1_plain | 1 | 40.1 (worst 38.5) | 40.1 (worst 38.6) | -0.06 | met | met | yes | 65536 |
 | t1_plain | 2 | 38.8 (worst 36.1) | 38.8 (worst 36.1) | -0.04 | met | met | yes | 65536 |
 | t1_plain | 3 | 37.7 (worst 34.5) | 37.7 (worst 34.5) | -0.01 | met | met | yes | 81920 |
