@@ -60,7 +60,7 @@ $(eval $(call est_test,rel2-window-low,r2_est,$(TB_CASES)/tb_r2_window_low.scrip
 # samples from R + 100 on in this case.
 $(eval $(call est_test,rel2-window-high,r2_est,$(TB_CASES)/tb_r2_window_high.script,\
   $(TB_EST_PLUSARGS) +timeout_us=3600 +samples=18700 +steady=b,\
-  branch 2: estimate host granted 1910 ended 18294 applied delay 1123 lag 26\b))
+  branch 2: estimate host granted 1910 ended 18294 applied delay 1126 lag 29\b))
 
 REL2_TESTS := rel2-est-long rel2-window-high rel2-window-low rel2-relock rel2-delay-ends rel2-delay-clip
 
@@ -78,18 +78,19 @@ tb-rel2: tb-build $(R2_DELAY)/config.script $(R2_EST)/config.script
 # Outside CI. Each plant builds the testbench on a copy of one rtl/core file
 # changed by its sed expression, runs one test's scripts on it, and must
 # fail with its own message:
-#   bound    PEAK_TAP at -3 in pim_est asks for 845 + 281 + 3 = 1,129, which
-#            the bound probe of tb_est_bound.sv reports
+#   bound    the result adds PEAK_TAP instead of subtracting it, so the last
+#            lag of a window at 848 asks for 848 + 281 + 3 = 1,132, which the
+#            bound probe of tb_est_bound.sv reports
 #   ring     the write pointer wraps at 1,125, so D = 1,126 reads one sample
 #            late and the residual differs from the model after index 3,000
 #   lowclip  pim_est without the clip at 0 applies -3 as 2,045
 REL2_PLANT := $(TB_BUILD)/rel2_plant
 
 REL2_FILE_bound   := pim_est.sv
-REL2_SED_bound    := s/parameter int PEAK_TAP = 3,/parameter int PEAK_TAP = -3,/
+REL2_SED_bound    := s/^\( *\)- (DW+2)\(.\)(PEAK_TAP);/\1+ (DW+2)\2(PEAK_TAP);/
 REL2_PARTS_bound  := $(R2_EST)/config.script $(R2_EST)/start.script $(TB_CASES)/tb_r2_window_high.script
 REL2_ARGS_bound   := +samples=18400 +timeout_us=3600
-REL2_CAUGHT_bound := TB ERROR.*unclipped delay 1129 above DEPTH - 1
+REL2_CAUGHT_bound := TB ERROR.*unclipped delay 1132 above DEPTH - 1
 
 REL2_FILE_ring    := pim_br_delay.sv
 REL2_SED_ring     := s/(wptr == DW.(DEPTH - 1))/(wptr == DW\x27(DEPTH - 2))/

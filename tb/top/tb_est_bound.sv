@@ -4,7 +4,7 @@
 `timescale 1ps/1ps
 
 // pim_est has no upper clip on D0 + j - PEAK_TAP, because the clip of D0 to
-// DEPTH - WINDOW keeps it at DEPTH - 1 - PEAK_TAP at most. The probe fails
+// DEPTH - WINDOW + PEAK_TAP keeps it at DEPTH - 1 at most. The probe fails
 // the test if a result ever asks for more than DEPTH - 1.
 module tb_est_bound_probe
   import tb_link_pkg::*;
