@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures drift --plan im3im5 --variants specification,t1_plain` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 18a26de |
+| commit | f0b8bec |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 262144 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it.
 
@@ -12,22 +12,22 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 30.5 (worst 28.2) | 30.5 (worst 28.3) | -0.06 | met | met | yes | 163840 |
-| specification | 1 | 30.7 (worst 27.3) | 30.7 (worst 27.3) | -0.02 | met | met | yes | 131072 |
-| specification | 2 | 29.8 (worst 25.0) | 29.8 (worst 25.0) | -0.00 | met | met | yes | 147456 |
-| specification | 3 | 28.9 (worst 25.1) | 28.9 (worst 25.1) | -0.01 | met | met | yes | 262144 |
-| t1_plain | 0 | 28.4 (worst 24.5) | 28.4 (worst 24.5) | -0.00 | met | missed | yes | 1097728 |
-| t1_plain | 1 | 28.4 (worst 21.7) | 28.4 (worst 21.8) | -0.01 | met | missed | yes | 999424 |
-| t1_plain | 2 | 29.1 (worst 24.8) | 29.1 (worst 24.9) | -0.04 | met | missed | yes | 1196032 |
-| t1_plain | 3 | 28.7 (worst 25.6) | 28.7 (worst 25.6) | +0.02 | met | met | yes | 557056 |
-| specification (LMS off at measurement start) | 0 | 15.7 (worst 13.6) | 15.7 (worst 13.6) | -0.00 | missed | missed | yes | never |
-| specification (LMS off at measurement start) | 1 | 17.0 (worst 11.2) | 17.0 (worst 11.2) | -0.01 | missed | missed | yes | never |
-| specification (LMS off at measurement start) | 2 | 15.4 (worst 10.0) | 15.4 (worst 10.0) | -0.01 | missed | missed | yes | never |
-| specification (LMS off at measurement start) | 3 | 14.5 (worst 10.4) | 14.4 (worst 10.4) | +0.01 | missed | missed | yes | never |
-| t1_plain (LMS off at measurement start) | 0 | 15.9 (worst 13.6) | 15.9 (worst 13.6) | +0.00 | missed | missed | yes | never |
-| t1_plain (LMS off at measurement start) | 1 | 16.9 (worst 11.1) | 16.9 (worst 11.1) | +0.02 | missed | missed | yes | never |
-| t1_plain (LMS off at measurement start) | 2 | 15.3 (worst 9.9) | 15.3 (worst 9.9) | +0.00 | missed | missed | yes | never |
-| t1_plain (LMS off at measurement start) | 3 | 14.3 (worst 10.3) | 14.3 (worst 10.3) | -0.01 | missed | missed | yes | never |
+| specification | 0 | 30.5 (worst 28.6) | 30.5 (worst 28.6) | -0.00 | met | met | yes | 786432 |
+| specification | 1 | 30.9 (worst 27.2) | 30.9 (worst 27.2) | -0.03 | met | met | yes | 180224 |
+| specification | 2 | 30.6 (worst 27.4) | 30.6 (worst 27.5) | -0.02 | met | met | yes | 147456 |
+| specification | 3 | 28.6 (worst 25.0) | 28.6 (worst 25.0) | -0.05 | met | missed | yes | 933888 |
+| t1_plain | 0 | 29.0 (worst 26.9) | 29.0 (worst 27.0) | -0.03 | met | met | yes | 458752 |
+| t1_plain | 1 | 29.2 (worst 25.8) | 29.3 (worst 25.8) | -0.02 | met | met | yes | 131072 |
+| t1_plain | 2 | 29.6 (worst 25.4) | 29.6 (worst 25.4) | -0.01 | met | met | yes | 344064 |
+| t1_plain | 3 | 28.7 (worst 23.9) | 28.7 (worst 23.9) | -0.01 | met | missed | yes | 933888 |
+| specification (LMS off at measurement start) | 0 | 15.6 (worst 13.3) | 15.6 (worst 13.3) | +0.01 | missed | missed | yes | never |
+| specification (LMS off at measurement start) | 1 | 16.7 (worst 11.3) | 16.7 (worst 11.4) | -0.01 | missed | missed | yes | never |
+| specification (LMS off at measurement start) | 2 | 15.6 (worst 9.9) | 15.6 (worst 9.9) | -0.00 | missed | missed | yes | never |
+| specification (LMS off at measurement start) | 3 | 14.7 (worst 10.7) | 14.7 (worst 10.7) | -0.00 | missed | missed | yes | never |
+| t1_plain (LMS off at measurement start) | 0 | 15.9 (worst 13.6) | 15.9 (worst 13.5) | +0.01 | missed | missed | yes | never |
+| t1_plain (LMS off at measurement start) | 1 | 16.5 (worst 11.2) | 16.5 (worst 11.2) | +0.01 | missed | missed | yes | never |
+| t1_plain (LMS off at measurement start) | 2 | 15.2 (worst 9.7) | 15.2 (worst 9.7) | -0.02 | missed | missed | yes | never |
+| t1_plain (LMS off at measurement start) | 3 | 14.3 (worst 10.5) | 14.3 (worst 10.5) | -0.01 | missed | missed | yes | never |
 
 - specification: gains (g0, g1, g2) [[3, 1, 6], [3, 1, 6], [3, 1, 6], [3, 1, 6]], R [4578, 4212, 4338, 4197], receive samples at full scale [0, 0, 0, 0]
 - t1_plain: gains (g0, g1, g2) [[3, 0, 6], [3, 1, 6], [3, 0, 6], [3, 0, 6]], R [0, 0, 0, 0], receive samples at full scale [0, 0, 0, 0]
@@ -36,9 +36,9 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 Estimator results (specification rule, before any tap offset):
 
-- specification: k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- t1_plain: k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- specification (LMS off at measurement start): k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- t1_plain (LMS off at measurement start): k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
+- specification: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- t1_plain: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- specification (LMS off at measurement start): k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- t1_plain (LMS off at measurement start): k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
 
 The rows marked LMS off use the drift period 1048576 and stop the LMS where the measurement starts.

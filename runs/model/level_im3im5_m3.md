@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3im5 --step-db -3` |
 | seeds | 10..13 (branches 0..3) |
-| commit | 18a26de |
+| commit | f0b8bec |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it.
 
@@ -12,18 +12,18 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 34.2 (worst 33.2) | 34.2 (worst 33.3) | -0.01 | met | met | yes | 131072 |
-| specification | 1 | 34.5 (worst 31.6) | 34.7 (worst 31.8) | -0.21 | met | met | yes | 229376 |
-| specification | 2 | 33.5 (worst 30.4) | 33.5 (worst 30.4) | -0.05 | met | met | yes | 147456 |
-| specification | 3 | 33.3 (worst 30.6) | 33.4 (worst 30.7) | -0.05 | met | met | yes | 196608 |
-| r_updated | 0 | 34.7 (worst 33.6) | 34.7 (worst 33.6) | -0.03 | met | met | yes | 131072 |
-| r_updated | 1 | 34.3 (worst 31.2) | 34.6 (worst 31.5) | -0.27 | met | met | yes | 229376 |
-| r_updated | 2 | 35.0 (worst 32.8) | 35.1 (worst 32.8) | -0.09 | met | met | yes | 147456 |
-| r_updated | 3 | 33.2 (worst 30.9) | 33.3 (worst 31.0) | -0.09 | met | met | yes | 196608 |
-| t1_plain | 0 | 33.9 (worst 32.4) | 34.0 (worst 32.4) | -0.05 | met | met | yes | 98304 |
-| t1_plain | 1 | 34.5 (worst 31.3) | 34.7 (worst 31.4) | -0.19 | met | met | yes | 229376 |
-| t1_plain | 2 | 33.5 (worst 31.0) | 33.6 (worst 31.1) | -0.01 | met | met | yes | 131072 |
-| t1_plain | 3 | 32.9 (worst 30.8) | 32.9 (worst 30.9) | -0.03 | met | met | yes | 212992 |
+| specification | 0 | 34.9 (worst 33.2) | 34.9 (worst 33.2) | -0.05 | met | met | yes | 163840 |
+| specification | 1 | 33.9 (worst 31.4) | 34.2 (worst 31.7) | -0.27 | met | met | yes | 327680 |
+| specification | 2 | 34.3 (worst 31.0) | 34.4 (worst 31.1) | -0.09 | met | met | yes | 147456 |
+| specification | 3 | 33.3 (worst 31.1) | 33.3 (worst 31.1) | -0.02 | met | met | yes | 196608 |
+| r_updated | 0 | 35.2 (worst 33.1) | 35.2 (worst 33.1) | -0.05 | met | met | yes | 475136 |
+| r_updated | 1 | 33.8 (worst 31.1) | 34.1 (worst 31.5) | -0.33 | met | met | yes | 327680 |
+| r_updated | 2 | 35.7 (worst 33.9) | 35.8 (worst 33.9) | -0.08 | met | met | yes | 475136 |
+| r_updated | 3 | 33.1 (worst 30.7) | 33.2 (worst 30.8) | -0.10 | met | met | yes | 475136 |
+| t1_plain | 0 | 34.7 (worst 31.8) | 34.7 (worst 31.9) | -0.08 | met | met | yes | 131072 |
+| t1_plain | 1 | 34.2 (worst 31.4) | 34.3 (worst 31.3) | -0.12 | met | met | yes | 327680 |
+| t1_plain | 2 | 33.9 (worst 32.1) | 34.0 (worst 32.1) | -0.06 | met | met | yes | 131072 |
+| t1_plain | 3 | 32.6 (worst 29.7) | 32.6 (worst 29.7) | -0.00 | met | met | yes | 196608 |
 
 - specification: gains (g0, g1, g2) [[3, 1, 6], [4, 0, 6], [3, 2, 6], [3, 1, 6]], R [4578, 4212, 4338, 4197], receive samples at full scale [0, 0, 0, 0]
 - r_updated: gains (g0, g1, g2) [[3, 1, 6], [4, 0, 6], [3, 2, 6], [3, 1, 6]], R [2116, 2151, 2379, 2321], receive samples at full scale [0, 0, 0, 0]
@@ -31,9 +31,9 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 Estimator results (specification rule, before any tap offset):
 
-- specification: k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- r_updated: k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- t1_plain: k=196 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
+- specification: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- r_updated: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- t1_plain: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
 
 Both carriers of every branch change level by -3 dB at sample 458752. Rows specification keep R of the first level [4578, 4212, 4338, 4197]; rows r_updated have the host write the R of the new level at sample 458816 and select the plan again 8 samples later; rows t1_plain have R = 0.
 

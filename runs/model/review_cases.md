@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures review` |
 | seeds | 31, 32, 33 |
-| commit | 18a26de |
+| commit | f0b8bec |
 
 ## 1 Plan with T2 only
 
@@ -13,13 +13,13 @@ The estimate is requested with a nominal delay 20 samples off. The table below l
 | item | value |
 |---|---|
 | reference term | T2 |
-| first estimate | lock True, D 146 (expected 146), O_IM5 78791, O_IM3 0 |
-| suppression with fitted coefficients | 45.3 dB |
+| first estimate | lock True, D 146 (expected 146), O_IM5 78920, O_IM3 0 |
+| suppression with fitted coefficients | 50.2 dB |
 | second estimate, PIM absent in rx | lock False, D kept 143 |
 | bypass during the estimate | yes |
 | samples to leave bypass after the result | 0 |
 | coefficients held | yes |
-| suppression with held values, PIM back | 45.4 dB |
+| suppression with held values, PIM back | 50.3 dB |
 | retry | 4096 samples after the result, lock True, D 146 |
 
 ## 2 Plan A, plan B for 1008 samples, plan A again
@@ -41,5 +41,5 @@ The table below gives the suppression per spur before the change and after the s
 
 | offsets | second estimate k | IM3 before dB | IM3 after dB | IM5 before dB | IM5 after dB | IM3 offset error deg | IM5 offset error deg |
 |---|---|---|---|---|---|---|---|
-| separate | 4 | 49.1 | 26.2 | 37.0 | 24.3 | -2.6 | -3.1 |
-| common | 4 | 49.0 | 26.2 | 37.0 | -4.5 | -2.6 | 114.5 |
+| separate | 4 | 48.2 | 26.4 | 36.9 | 25.0 | -2.5 | -2.9 |
+| common | 4 | 48.1 | 26.4 | 36.8 | -4.5 | -2.5 | 114.5 |
