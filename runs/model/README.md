@@ -4,7 +4,7 @@ The figures in this folder come from the bit-exact model (model/fixed.py) and it
 
 ## 1 Scenario
 
-Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples. The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
+Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 985 3/8, 985 5/8, 985 7/8 and 985 1/8 samples, release 2's nominal passive delay, so each estimate's window is clipped to lags 845 to 1,126 (200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples, with DEPTH 1,024, in the records before commit f0b8bec). The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
 
 The estimates of the four branches are requested at sample 2,048 and share the estimator, so the result of branch b comes 16,384 (b + 1) samples after the request and its LMS starts 64 samples later (branch 0 at 18,496). Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
 
@@ -23,16 +23,18 @@ The table below gives the smallest figure over the four branches for each plan a
 
 | plan | variant | fixed, span (dB) | fixed, worst 16k window (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|
-| im3 | specification | 30.8 | 28.2 | 0.11 |
-| im3 | t1_plain | 27.6 | 22.9 | 0.01 |
-| im3 | plan | 21.2 | 16.8 | 3.25 |
-| im5 | specification | 37.1 | 33.9 | 0.07 |
-| im5 | plan | 14.1 | 12.7 | 15.87 |
-| im3im5 | specification | 32.6 | 30.8 | 0.08 |
-| im3im5 | t1_plain | 29.3 | 26.5 | 0.08 |
-| im3im5 | plan | 22.0 | 20.0 | 2.70 |
+| im3 | specification | 31.2 | 29.2 | 0.06 |
+| im3 | t1_plain | 27.7 | 24.3 | 0.03 |
+| im3 | plan | 21.9 | 19.3 | 2.85 |
+| im5 | specification | 37.0 | 34.5 | 0.07 |
+| im5 | plan | 14.7 | 12.9 | 15.55 |
+| im3im5 | specification | 32.8 | 31.2 | 0.07 |
+| im3im5 | t1_plain | 29.2 | 26.3 | 0.07 |
+| im3im5 | plan | 23.8 | 19.8 | 2.75 |
 
-Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.11 dB of floating point. In the specification rows every window from sample 688,128 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
+Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.07 dB of floating point. In the specification rows every window from sample 786,432 on meets 25 dB (im3, branch 0, is the last to settle).
+
+Every record was written again at commit f0b8bec, at release 2's sizes (DEPTH 1,127, W 282) and with the passive delays moved to 985 samples. Against the records of commit 18a26de, with DEPTH 1,024 and the delays of 200 to 311 samples, the smallest specification figures moved from 30.8 / 28.2 to 31.2 / 29.2 dB on im3, from 37.1 / 33.9 to 37.0 / 34.5 dB on im5 and from 32.6 / 30.8 to 32.8 / 31.2 dB on im3im5 (span / worst window). The estimates lock at lags 980 and 981 of their clipped windows on every branch. Sections 3 to 7 give the figures of the records as they now stand where a table holds them, and the causes as they were found in the earlier runs. The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
 
 The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
 
@@ -57,31 +59,31 @@ The drift records repeat im3 and im3im5 with the PIM drifting four times faster 
 
 | plan | variant | span (dB) | worst window (dB) | LMS stopped, span (dB) |
 |---|---|---|---|---|
-| im3 | specification | 26.8 to 29.8 | 24.1 to 27.1 | 15.3 to 18.0 |
-| im3 | t1_plain | 26.2 to 27.1 | 22.2 to 24.3 | 15.1 to 18.2 |
-| im3im5 | specification | 28.9 to 30.7 | 25.0 to 28.2 | 14.5 to 17.0 |
-| im3im5 | t1_plain | 28.4 to 29.1 | 21.7 to 25.6 | 14.3 to 16.9 |
+| im3 | specification | 27.2 to 30.8 | 24.5 to 28.4 | 15.6 to 17.8 |
+| im3 | t1_plain | 27.1 to 27.4 | 23.2 to 24.9 | 14.9 to 17.9 |
+| im3im5 | specification | 28.6 to 30.9 | 25.0 to 28.6 | 14.7 to 16.7 |
+| im3im5 | t1_plain | 28.7 to 29.6 | 23.9 to 26.9 | 14.3 to 16.5 |
 
-With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and im3im5 branch 2 meets it with no margin (25.0 dB). The same branch gives 28.2 dB at the specification's drift, so the loss is tracking lag: each branch's LMS updates once every 1,024 samples. No change of the LMS step was tried.
+With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.5 dB, and im3im5 branch 3 misses it by less than 0.05 dB (25.0 dB as rounded). Branch 0 of im3 gives 29.2 dB at the specification's drift, so the loss is tracking lag: each branch's LMS updates once every 1,024 samples. No change of the LMS step was tried.
 
 ## 5 Carrier level steps
 
-rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit 4a20eba). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
+rho is proportional to the carrier power, so an R computed for one level leaves part of the correlation of T1 with T0 when the level changes. Each level record gives that correlation per branch over the 65,536 carrier samples after the step: 0.37 to 0.55 at -1 dB, 0.86 to 0.94 at -3 dB, 0.98 to 0.99 at -6 dB and 0.74 to 0.76 at +3 dB, against 0.90 to 0.92 for the plain T1 and 0.001 or less for R computed at the new level. The level records step both carriers of every branch by -6, -3, -1 or +3 dB at sample 458,752 (`python3 -m model.figures level --plan <plan> --step-db <dB>`, commit f0b8bec). Rows specification keep R of the first level, rows r_updated have the host write R for the new level into the plan table and select the plan again, rows t1_plain have R = 0. The gains stay set for the whole record. The table below gives the smallest figure over the four branches.
 
 | plan | step | specification, span / worst (dB) | r_updated, span / worst (dB) | t1_plain, span / worst (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|---|
-| im3 | -1 dB | 32.3 / 28.3 | 32.6 / 28.5 | 27.3 / 22.6 | 0.07 |
-| im3 | -3 dB | 31.6 / 28.2 | 32.0 / 28.0 | 27.7 / 23.4 | 0.10 |
-| im3 | -6 dB | 31.7 / 29.6 | 31.2 / 28.1 | 30.0 / 26.7 | 0.37 |
-| im3 | +3 dB | 29.8 / 25.6 | 29.4 / 25.2 | 29.5 / 25.2 | 0.20 |
-| im3im5 | -3 dB | 33.3 / 30.4 | 33.2 / 30.9 | 32.9 / 30.8 | 0.27 |
-| im3im5 | -6 dB | 32.9 / 30.5 | 32.6 / 30.4 | 32.5 / 30.5 | 0.43 |
+| im3 | -1 dB | 32.5 / 30.4 | 32.7 / 30.4 | 27.7 / 24.5 | 0.07 |
+| im3 | -3 dB | 32.0 / 30.3 | 32.2 / 29.8 | 28.3 / 26.1 | 0.10 |
+| im3 | -6 dB | 31.9 / 29.6 | 31.4 / 29.0 | 30.2 / 27.7 | 0.44 |
+| im3 | +3 dB | 29.9 / 26.3 | 29.6 / 26.4 | 29.4 / 25.7 | 0.21 |
+| im3im5 | -3 dB | 33.3 / 31.0 | 33.1 / 30.7 | 32.6 / 29.7 | 0.33 |
+| im3im5 | -6 dB | 32.9 / 30.6 | 32.4 / 29.7 | 32.3 / 29.5 | 0.50 |
 
-With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (0.6 dB). Updating R moves the worst windows by a few tenths to about 2 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 and -3 dB, as at the nominal level. The fixed-point gap grows to 0.43 dB at -6 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
+With R kept, every window after convergence meets 25 dB in all six cases, although at -3 and -6 dB the correlation is as high as that of the plain T1 or higher. A likely reason, not checked by a separate run, is that the order-5 share of the PIM falls with the carrier level, so the poorly conditioned direction carries less of it after a downward step. The upward step leaves the smallest margin (1.3 dB). Updating R moves the worst windows by a few tenths to about 2 dB per branch either way, with no consistent gain. The plain T1 misses on im3 at -1 dB, as at the nominal level. The fixed-point gap grows to 0.50 dB at -6 dB (im3im5, R updated), at the limit of the 0.5 dB, probably because the gains stay set for the higher level and the terms lose 3 to 5 bits.
 
 ## 6 Review cases
 
-review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (24.3 and 28.5 dB after the second estimate, before the LMS acts), while one common offset leaves IM5 at -4.8 dB. The 2 to 4 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples.
+review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (26.4 and 25.0 dB after the second estimate at commit f0b8bec, before the LMS acts), while one common offset leaves IM5 at -4.5 dB. The 2 to 3 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples. That error depends on the block captured. The second estimate is requested at change + 2,048 - DEPTH, so it captures the same block at either DEPTH. Requested 1,024 samples after the change, as before, it captures 103 samples later at release 2, its IM5 offset is 22.8 degrees off and IM5 comes to 8.1 dB. Over seven request positions from 512 samples earlier to 1,024 later the IM5 error ran from -12.2 to +22.8 degrees (a run outside the records).
 
 ## 7 Path change
 
@@ -97,6 +99,8 @@ tb-est-path had dropped from 23.3 to 20.0 dB of recovery (from -4.8 to 15.2 dB) 
 With R written into word 3 the figure is back to 23.3 dB. The other candidates were checked in the same record and are not the cause. R depends only on the carriers, which the path change leaves as they are, and the correlation of the branch's T1 with its T0 stays at 0.027 between the change and R and 0.001 after R (0.930 and 0.944 with R = 0). The LMS adds 0.1 to 2.3 dB in the 2,048 samples (held rows with the LMS off), and the exact realignment of the held coefficients on whole samples gives 23.2 dB in the CI case, so the span measures the estimate.
 
 Over 32 seeds of branch 2's PIM source the exact realignment gives 20.2 to 24.1 dB, limited by the 3/8 sample left in the coefficients. The specification requires the lowest of these, rounded down to 20 dB, after a host estimate. The estimate meets it in 23 of 32 seeds. In the others its IM3 phase is 4.5 to 17.5 degrees off (one seed also 24.5 degrees on IM5), or its delay is one sample after the best realignment (seeds 210 and 212). After the result the LMS at 0xE000 meets 25 dB in every span from R + 8,193 on in 8 of 8 seeds, and at the CI cases' 0x4000 three of eight still miss 25 dB beyond R + 32,768.
+
+At commit f0b8bec, with DEPTH 1,127 and W 282, the CI case gives 23.2 dB after the result. The estimate misses the 20 dB in 13 of 32 seeds, and seed 225 locks on a false peak (lag 99, delay 195 against 100). Lag 99 lay in release 1's window as well (lags -99 to 156), so the block captured 103 samples later, not the wider window, decides it. The exact realignment of that seed is taken around the false delay and gives -4.3 dB, so the record's exact range now starts there (20.2 dB without seed 225).
 
 ## 8 Not run
 
