@@ -295,14 +295,15 @@ yet built are all here.
     outside CI. The order of that write and the grant is free, so the
     comparison accepts each order that the residual allows and checks the
     register reads against it. tb-est-path meets the specification's
-    20 dB recovery with 23.3 dB since the estimator cases' plan tables
-    carry R again (runs/model/path_change.md). Over 32 model seeds the
-    estimate misses 20 dB in 9, by up to 9.4 dB, from its single-lag
-    phase (up to 17.5 degrees off on IM3) or a delay one sample late.
-15. **Release 2 is not closed.** DEPTH and W are parameters. The branch
-    lints and times out of context at DEPTH = 1,127 and the estimator
-    passes its unit test at 1,127 and 282 lags, but the full design has not
-    been built or simulated at those sizes.
+    20 dB recovery with 23.2 dB at release 2's sizes
+    (runs/model/path_change.md). Over 32 model seeds the estimate misses
+    20 dB in 13, from its single-lag phase (up to 11 degrees off on IM3
+    and 24.8 on IM5), a delay one sample late, or, in seed 225, a lock on
+    a false peak 95 samples away.
+15. **Release 2 is not closed.** DEPTH (1,127) and W (282) are the
+    default. `make test` and `make tb-gaps` pass at those sizes, with
+    the branch and estimator unit tests also run at release 1's, but no
+    release run has been made at these sizes.
 16. **The netlist smoke test has no relock.** Since the smoke-units test
     it runs an estimate, a trace capture read back over USB and an lms
     reset in mid-traffic on the placed netlist (passed in the release run
