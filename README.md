@@ -309,10 +309,10 @@ yet built are all here.
     delay one sample off where the starting frame took the other
     neighbour of a half-sample path, or the PIM phase drifting up to 4.5
     degrees between the capture and the span after R.
-15. **Release 2 is not closed.** DEPTH and W are parameters. The branch
-    lints and times out of context at DEPTH = 1,127 and the estimator
-    passes its unit test at 1,127 and 282 lags, but the full design has not
-    been built or simulated at those sizes.
+15. **Release 2 is not closed.** DEPTH (1,127) and W (282) are the
+    default. `make test` and `make tb-gaps` pass at those sizes, with
+    the branch and estimator unit tests also run at release 1's, but no
+    release run has been made at these sizes.
 16. **The netlist smoke test has no relock.** Since the smoke-units test
     it runs an estimate, a trace capture read back over USB and an lms
     reset in mid-traffic on the placed netlist (passed in the release run

@@ -4,7 +4,7 @@ The figures in this folder come from the bit-exact model (model/fixed.py) and it
 
 ## 1 Scenario
 
-Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples. The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
+Each branch carries two band-limited complex Gaussian carriers at 30.72 MS/s, -16.5 dBFS rms each, clipped at 0.6 of full scale. The PIM is a Parallel Hammerstein source of orders 3 and 5 with three and two memory taps, formed on the composite signal at 245.76 MS/s, as in *Sub-Band Digital Predistortion for Noncontiguous Carriers: Implementation and Testing*, Section 2.2. Its coefficients drift by 10 % in amplitude and 0.25 rad in phase, with periods of 2^20 samples and more (2^18 in the drift records). The receive channel is shifted to baseband, filtered flat to 10 MHz and decimated to 30.72 MS/s. The passive delays are 985 3/8, 985 5/8, 985 7/8 and 985 1/8 samples, release 2's nominal passive delay, so each estimate's window is clipped to lags 845 to 1,126 (200 3/8, 237 5/8, 274 7/8 and 311 1/8 samples, with DEPTH 1,024, in the records before commit f0b8bec). The PIM is set to -40 dBFS and the receive noise to -80 dBFS in the receive channel.
 
 The estimates of the four branches are requested at sample 2,048 and share the estimator, so the result of branch b comes 16,384 (b + 1) samples after the request and its LMS starts 64 samples later (branch 0 at 18,496), with LMS_MU 0xFFFF. Convergence is taken to end at sample 917,504. Suppression is measured in the channel (+-9 MHz) on the residual with the receive noise taken out, from there to the end of the 1,310,720-sample run (393,216 samples), and in each of its 24 windows of 16,384 samples. The settled column of each record gives the first window, on the same grid, from which every later window meets 25 dB.
 
@@ -96,7 +96,7 @@ With R kept, every window after convergence meets 25 dB in all six cases, althou
 
 ## 6 Review cases
 
-review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (24.3 and 28.5 dB after the second estimate, before the LMS acts), while one common offset leaves IM5 at -4.8 dB. The 2 to 4 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples.
+review_cases.md covers three cases, rerun at commit 082d9b0 because the scenario now sets R on the IM3 plans. A plan with only T2 enabled locks on T2. After a no-lock result it leaves bypass at once with its held delay, offsets and coefficients, and it relocks on the retry 4096 samples later. With plan B selected for 1,008 samples and then plan A again, cancellation returns (50.6 dB before, 50.5 dB after). A phase-accumulator NCO would come back at -6.0 dB. With the path one sample longer, separate IM3 and IM5 offsets keep both spurs cancelled with the stored coefficients (26.4 and 25.0 dB after the second estimate at commit f0b8bec, before the LMS acts), while one common offset leaves IM5 at -4.5 dB. The 2 to 3 degree offset error left after the second estimate comes from the estimator's single-lag phase over 512 samples. That error depends on the block captured. The second estimate is requested at change + 2,048 - DEPTH, so it captures the same block at either DEPTH. Requested 1,024 samples after the change, as before, it captures 103 samples later at release 2, its IM5 offset is 22.8 degrees off and IM5 comes to 8.1 dB. Over seven request positions from 512 samples earlier to 1,024 later the IM5 error ran from -12.2 to +22.8 degrees (a run outside the records).
 
 ## 7 Path change
 
@@ -112,6 +112,8 @@ tb-est-path had dropped from 23.3 to 20.0 dB of recovery (from -4.8 to 15.2 dB) 
 With R written into word 3 the figure is back to 23.3 dB. The other candidates were checked in the same record and are not the cause. R depends only on the carriers, which the path change leaves as they are, and the correlation of the branch's T1 with its T0 stays at 0.027 between the change and R and 0.001 after R (0.930 and 0.944 with R = 0). The LMS adds 0.1 to 2.3 dB in the 2,048 samples (held rows with the LMS off), and the exact realignment of the held coefficients on whole samples gives 23.2 dB in the CI case, so the span measures the estimate.
 
 Over 32 seeds of branch 2's PIM source the exact realignment gives 20.2 to 24.1 dB, limited by the 3/8 sample left in the coefficients. The specification requires the lowest of these, rounded down to 20 dB, after a host estimate. The estimate meets it in 23 of 32 seeds. In the others its IM3 phase is 4.5 to 17.5 degrees off (one seed also 24.5 degrees on IM5), or its delay is one sample after the best realignment (seeds 210 and 212). After the result the LMS at 0xE000 meets 25 dB in every span from R + 8,193 on in 8 of 8 seeds, and at the CI cases' 0x4000 three of eight still miss 25 dB beyond R + 32,768.
+
+At commit f0b8bec, with DEPTH 1,127 and W 282, the CI case gives 23.2 dB after the result. The estimate misses the 20 dB in 13 of 32 seeds, and seed 225 locks on a false peak (lag 99, delay 195 against 100). Lag 99 lay in release 1's window as well (lags -99 to 156), so the block captured 103 samples later, not the wider window, decides it. The exact realignment of that seed is taken around the false delay and gives -4.3 dB, so the record's exact range now starts there (20.2 dB without seed 225).
 
 ## 8 Not run
 
