@@ -2073,8 +2073,8 @@ Branch controls, stager, register file,  42 to 83     28 to 65  command compare 
 LMS scheduler, sample counters                                  LMS scheduler in the tick cycle, and the
                                                                 sample index reaches every command compare
 LMS engine and estimator logic           32 to 94     20 to 74  read all four branches
-LMS, estimator and stager multipliers    40 to 86     34 to 46  DSP row 34 and EBR row 46 at the centre
-and RAMs
+LMS, estimator and stager multipliers    40 to 86     22 to 46  DSP row 34 and EBR rows 22 and 46 at the
+and RAMs                                                        centre (39 EBR sites for 22 blocks)
 Branch 0 datapath                        1 to 62      1 to 47   beside TXA, bank 7
 Branch 1 datapath                        1 to 62      48 to 94  beside RX, bank 6
 Branch 2 datapath                        64 to 125    1 to 47   beside TXB, bank 2

@@ -40,9 +40,11 @@ CONTROL_CELLS = (
 # its flops are also found by their source file.
 CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
 
-# shared units around the control box, their DSP and EBR sites in the middle
+# shared units around the control box, their DSP and EBR sites in the middle;
+# the estimator, LMS and stager need 22 EBR, and the centre stretch of EBR
+# row 46 has 20 sites, so the stretch of row 22 is taken as well
 SHARED_BOX  = (32, 20, 94, 74)
-SHARED_HARD = (40, 34, 86, 46)
+SHARED_HARD = (40, 22, 86, 46)
 
 SHARED_CELLS = (
     "core.u_lms.",
