@@ -367,21 +367,21 @@ case that is not listed below held.
      - DELAY or ESTIMATE data of 2,048 or more still wraps: the branch control compares only the low 11 bits of DATA0 with 1,126, and only 18 bits reach it, so 2,048 gives a delay of 0, 3,000 gives 952 and an ESTIMATE of 2,048 places the window at D0 = 0. The model did the same.
      - serious
      - The full 32-bit DATA0 is compared, and any value of DEPTH or more gives DEPTH - 1 at both sizes, in the model and the RTL.
-     - tb-r2-delay-range (DELAY data 1,127, 2,048, 3,000 and 0xFFFFFFFF read back as 1,126)
+     - tb-rel2-delay-clip (DELAY data 1,127, 2,048, 2,149, 4,096, 65,537, 0x80000005 and 0xFFFFFFFF read back as 1,126, 0 and 1,126 unchanged); tb-rel2-window-high (ESTIMATE data 0x80000010 places the window at 848); branch-test (DELAY 0x80000005, DEPTH and DEPTH - 2)
      - open
 
    * - V2
      - The window could not reach the new delays 1,124 to 1,126. It started at min(max(Dnom - 141, 0), 845), so its last lag gives D_new = 845 + 281 - 3 = 1,123. A relock of a branch at D = 1,126 finds its peak outside the window, at k* = 0 with about 0.67 of the peak's correlation, and locks the delay three samples short without the host, or never locks and retries every 20,480 samples.
      - serious
      - The window is centred on the new delay of the nominal, D0 = min(max(Dnom + 3 - W/2, 0), DEPTH - W + 3), and the capture lead grows to DEPTH + 3 so that the lag DEPTH + 2 is still captured after the grant. A relock at D = 1,126 now finds k* = 3 at the window's last lag.
-     - est-test (the shortest-lead case reaches lag DEPTH + 2 at both sizes), tb-r2-relock-max (relock at D = 1,126)
+     - est-test (the shortest-lead case reaches lag DEPTH + 2 at both sizes); tb-rel2-window-high (peak on the last lag of a window at 848, new delay 1,126); tb-rel2-relock (relock of every branch at D = 1,126 within D + 167)
      - open
 
    * - V3
      - doc/interface.rst gave no width for DELAY and EST_LAG and no range or clip for the DATA0 of DELAY and ESTIMATE, so a verification engineer had no expected value for 1,127 or 2,048.
      - serious
      - The register and command tables give DELAY bits 10:0, EST_LAG sign-extended from 12 bits and the clip of DATA0.
-     - make docs-check (document build); tb-r2-delay-range
+     - make docs-check (document build); tb-rel2-delay-clip
      - open
 
    * - V4
@@ -394,7 +394,7 @@ case that is not listed below held.
    * - V5
      - The longest computation time was quoted for a single-group plan (15,188 samples). The longest capture with the im3im5 plan needs 12,540 samples after the capture instead of 12,418, so the margin to the result index was smaller than stated.
      - minor
-     - A longest-capture case with the im3im5 plan was added to the unit test. It takes 15,313 samples with the lead of V2, 1,071 samples of margin.
+     - A longest-capture case with the im3im5 plan was added to the unit test. It took 15,313 samples with the lead of V2, 1,071 samples of margin, and takes 15,465 samples, 919 of margin, with the estimator's joint fit (section Delay and Phase Estimator).
      - est-test (longest_capture_im3im5)
      - closed, d587376
 
