@@ -2559,9 +2559,13 @@ small one. In release 1 the delay kept the low ten bits of DATA0, so
 Resources
 ---------
 
-The delay lines take 24 EBR against 16, so the design needs 112 EBR
-against 104 in release 1, the plan's 112 (section `Resources, Pins and
-Banks`_). The read multiplexer of three blocks and the wider counters and compares
+The delay lines take 24 EBR against 16, and the estimator's joint fit
+and energy comparison take 10 against 5 (section `Delay and Phase
+Estimator`_), so the design needs 104 + 8 + 5 = 117 EBR against the plan's
+112, 56 % of the device's 208 (section `Resources, Pins and Banks`_). The
+shared units' 22 blocks no longer fit the 20 sites of the centre stretch
+of EBR row 46, so their region takes the centre stretch of row 22 as well
+(section `Floorplan`_). The read multiplexer of three blocks and the wider counters and compares
 add about 170 LUTs per branch (``synth_ecp5`` of pim_br_delay.sv at both
 depths: 991 LUT4 and 149 CCU2C at 1,024, 1,147 and 158 at 1,127), about
 700 for the design.
