@@ -146,7 +146,7 @@ netlist-build: netlist-synth
 # its trace capture was compared with, and the netlist run compares its own
 # capture with them.
 NETLIST_REF     = $(NETLIST_BUILD)/reference
-NETLIST_TESTS   = smoke smoke-units
+NETLIST_TESTS   = smoke smoke-units smoke-relock
 NETLIST_RECORD  = $(NETLIST_REF)/streams.txt
 NETLIST_PROBE_OK = netlist probe against the RTL: [1-9][0-9]* presence samples, latency pairs( [1-9][0-9]*){4}, 0 mismatches
 
@@ -162,6 +162,7 @@ netlist-reference:
 	      || { echo "netlist-reference: rebuilt signals differ from the RTL in $$test"; exit 1; }; \
 	done
 	@test -s $(NETLIST_RECORD) || { echo "netlist-reference: no recorded streams written"; exit 1; }
+	$(RELOCK_FACTS) $(NETLIST_REF)/run/smoke-relock/sim.log
 
 # Besides the testbench's own checks, smoke-units must show the estimate
 # applied, the capture read back in full against the recorded streams, and
@@ -169,6 +170,11 @@ netlist-reference:
 NETLIST_UNITS_OK = "stream words of the RTL run loaded" \
                    "first capture write in core cycle 1$$" \
                    "host: trace post0: 10 streams, held 102, 1020 words compared, first difference at -1"
+
+# smoke-relock must show the RX error, all four branches in bypass within
+# the specification's 16 samples of it and out again within its relock
+# bound of D + 167 samples, with D read from each branch of the run.
+RELOCK_FACTS = $(PYTHON) scripts/relock_facts.py --group RX --branches 0123 --window 16 --bound 167
 
 netlist-smoke: netlist-reference netlist-build
 	-$(MAKE) --no-print-directory -k -j 2 TB_BUILD=$(NETLIST_BUILD) TB_SIM=$(NETLIST_SIM) \
@@ -182,6 +188,7 @@ netlist-smoke: netlist-reference netlist-build
 	    grep -E "$$fact" $(NETLIST_BUILD)/run/smoke-units/sim.log \
 	      || { echo "netlist-smoke: smoke-units has no line matching '$$fact'"; exit 1; }; \
 	done
+	$(RELOCK_FACTS) $(NETLIST_BUILD)/run/smoke-relock/sim.log
 	@grep -h "walltime" $(addsuffix /sim.log,$(addprefix $(NETLIST_BUILD)/run/,$(NETLIST_TESTS)))
 
 # The latency assertion must fire on the netlist when told to expect 47
@@ -197,6 +204,16 @@ NETLIST_QUICK    = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) --
                    +timeout_us=600 +samples=2700 +final_present=0
 NETLIST_EST      = $(NETLIST_BUILD)/cases/est_base
 TRACE_PLANTED    = $(NETLIST_PLANTED)/trace
+
+# smoke-relock must fail on a netlist copy whose RX deframer takes every
+# idle frame's CRC-16 as good (the LUT in front of held_crc16_ok set to a
+# constant 1), so that no branch enters bypass after the error. The relock
+# bound must fire on the netlist when cut to D + 116, and the relock facts
+# must fail on the log of the smoke test, which has no relock.
+RELOCK_PLANTED   = $(NETLIST_PLANTED)/relock
+RELOCK_NET       = links.rx_group[2].port.group.deframer.held_crc16_ok
+RELOCK_RUN       = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) $(TB_RELOCK_SCRIPT) -- \
+                   $(TB_RELOCK_ARGS)
 
 netlist-smoke-planted: netlist-build
 	@test -s $(NETLIST_RECORD) || { echo "netlist-smoke-planted: run make netlist-smoke first"; exit 1; }
@@ -223,4 +240,23 @@ netlist-smoke-planted: netlist-build
 	    echo "netlist-smoke-planted: smoke-units passed with an inverted trace LUT"; exit 1; fi
 	@grep -m1 -E "trace post0 .* failed: word [0-9]+ at" $(TRACE_PLANTED)/run/sim.log \
 	  || { echo "netlist-smoke-planted: inverted trace LUT not caught by the readout compare"; exit 1; }
-	@echo "netlist-smoke-planted: all three planted faults caught"
+	@rm -rf $(NETLIST_PLANTED)/relock_bound $(RELOCK_PLANTED)/run
+	@if tb/run_test.sh relock_bound $(NETLIST_SIM) $(NETLIST_SHORT) $(NETLIST_PLANTED)/relock_bound \
+	      $(RELOCK_RUN) +relock_lead=100; then \
+	    echo "netlist-smoke-planted: smoke-relock passed a bound of D + 116"; exit 1; fi
+	@grep -m1 -E "TB ERROR.*branch [0-3]: left bypass [0-9]+ samples after the RX far-end event" \
+	    $(NETLIST_PLANTED)/relock_bound/sim.log \
+	  || { echo "netlist-smoke-planted: relock bound not checked on the netlist"; exit 1; }
+	@test -s $(NETLIST_BUILD)/run/smoke/sim.log || { echo "netlist-smoke-planted: run make netlist-smoke first"; exit 1; }
+	@if $(RELOCK_FACTS) $(NETLIST_BUILD)/run/smoke/sim.log; then \
+	    echo "netlist-smoke-planted: relock facts found in the smoke test"; exit 1; fi
+	@mkdir -p $(RELOCK_PLANTED)
+	$(PYTHON) scripts/netlist_plant.py --net $(RELOCK_NET) --init ffff $(NETLIST) $(RELOCK_PLANTED)/alavus_netlist.v
+	$(call netlist_verilate,$(RELOCK_PLANTED)/obj,$(RELOCK_PLANTED)/alavus_netlist.v)
+	@if tb/run_test.sh relock_crc $(RELOCK_PLANTED)/obj/tb_top $(NETLIST_SHORT) $(RELOCK_PLANTED)/run $(RELOCK_RUN); then \
+	    echo "netlist-smoke-planted: smoke-relock passed with the RX idle CRC check stuck at good"; exit 1; fi
+	@grep -m1 -E "TB ERROR.*RX error at index [0-9]+: branches 1111 not in bypass" $(RELOCK_PLANTED)/run/sim.log \
+	  || { echo "netlist-smoke-planted: stuck CRC check not caught by the bypass check"; exit 1; }
+	@if $(RELOCK_FACTS) $(RELOCK_PLANTED)/run/sim.log; then \
+	    echo "netlist-smoke-planted: relock facts passed with the RX idle CRC check stuck at good"; exit 1; fi
+	@echo "netlist-smoke-planted: all six planted faults caught"

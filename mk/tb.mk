@@ -122,6 +122,14 @@ $(eval $(call tb_test,r6,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r6.
   $(TB_RUN) +samples=4080 +inject=$(TB_CASES)/tb_r6.inject,branch 2: .*discarded [1-9];branch 3: .*discarded [1-9]))
 $(eval $(call tb_test,reset_lms,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_lms.script,\
   $(TB_RUN) +samples=4000,branch 2: .*discarded [1-9]))
+# one RX idle CRC error and the relock of all four branches, for the netlist
+# smoke test (outside the CI list, tb-r3 covers the same kind of error)
+TB_RELOCK_SCRIPT := $(TB_CASES)/tb_smoke_relock.script
+TB_RELOCK_ARGS   := $(TB_RUN) +samples=3050 +inject=$(TB_CASES)/tb_smoke_relock.inject +relock=f \
+                    +relock_checks=4
+
+$(eval $(call tb_test,smoke-relock,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_RELOCK_SCRIPT),$(TB_RELOCK_ARGS),))
+
 # relock times each test must measure (+relock_checks), one per branch
 # that loses its samples
 TB_RELOCKS_txa := 2

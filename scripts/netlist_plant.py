@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# netlist_plant.py : netlist copy with one inverted LUT
+# netlist_plant.py : netlist copy with one LUT changed
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -26,6 +26,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--net", default="core.g_branch[0].u_branch.u_residual.res_word",
                         help="register whose input LUT is inverted")
+    parser.add_argument("--init", help="INIT written instead of the inverse, e.g. ffff for a constant 1")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -52,9 +53,10 @@ def main():
             name = aliases[name]
         return name
 
-    # the first bit of the register whose D input comes straight from a LUT
-    for bit in range(32):
-        output = flop_output(f"\\{args.net} [{bit}]")
+    # the register itself if it has one bit, else its first bit whose D input
+    # comes straight from a LUT
+    for bit in [None] + list(range(32)):
+        output = flop_output(f"\\{args.net}" if bit is None else f"\\{args.net} [{bit}]")
         data = flops.get(output)
         if data and data in luts:
             break
@@ -66,8 +68,10 @@ def main():
     init = re.search(r"\.INIT\(16'h([0-9a-fA-F]{4})\)", head)
     if init is None:
         fail(f"LUT4 {lut.group(3).strip()} has no 16-bit INIT")
-    inverted = f"{int(init.group(1), 16) ^ 0xFFFF:04x}"
-    planted = head.replace(init.group(0), f".INIT(16'h{inverted})")
+    written = f"{int(init.group(1), 16) ^ 0xFFFF:04x}" if args.init is None else f"{int(args.init, 16):04x}"
+    if written == init.group(1).lower():
+        fail(f"LUT4 {lut.group(3).strip()} already has INIT {written}")
+    planted = head.replace(init.group(0), f".INIT(16'h{written})")
 
     # an unchanged copy keeps its date, so the simulator build is not redone
     result = text[:lut.start()] + planted + text[lut.end():]
@@ -78,8 +82,10 @@ def main():
     if result is not None:
         with open(args.out, "w") as handle:
             handle.write(result)
-    print(f"netlist-plant: {args.net} [{bit}] (flop output {output}) is loaded from LUT4 {lut.group(3).strip()}, "
-          f"INIT {init.group(1)} inverted to {inverted}")
+    name = args.net if bit is None else f"{args.net} [{bit}]"
+    change = "inverted" if args.init is None else "set"
+    print(f"netlist-plant: {name} (flop output {output}) is loaded from LUT4 {lut.group(3).strip()}, "
+          f"INIT {init.group(1)} {change} to {written}")
 
 
 if __name__ == "__main__":

@@ -32,8 +32,11 @@ CORE_NETS = [
     ("sdram_dq_out", "trace.phy.dq_out_q", 32, "trace.phy.dq_out_q"),
     ("sdram_dq_oe", "trace.phy.dq_oe_q", 1, "trace.phy.dq_oe_q"),
 ]
+# (port, name, port bits per branch); the delay width follows DEPTH, so any
+# width up to the port's is taken and extended with zeros
 BRANCH_NETS = [
     ("st_bypass", "core.g_branch[{b}].u_branch.st_bypass", 1),
+    ("st_delay", "core.g_branch[{b}].u_branch.st_delay", 16),
 ]
 
 
@@ -156,6 +159,10 @@ def choose_models(cells, cells_sim, simcells, own, primitives):
 # Probe binding
 # ============================================================================
 
+def branch_part(expression, width):
+    return expression if width == 1 else f"{width}'({expression})"
+
+
 def bind_netlist(nets):
     connections = []
     for port, name, width, _ in CORE_NETS:
@@ -168,9 +175,9 @@ def bind_netlist(nets):
         parts = []
         for branch in (3, 2, 1, 0):
             name = pattern.format(b=branch)
-            if nets.get(name) != width:
-                fail(f"netlist net {name} ({width} bits) not found; the probe cannot be bound")
-            parts.append(escaped(name))
+            if nets.get(name) is None or nets[name] > width or (width == 1 and nets[name] != 1):
+                fail(f"netlist net {name} ({width} bits at most) not found; the probe cannot be bound")
+            parts.append(branch_part(escaped(name), width))
         connections.append((port, "{" + ", ".join(parts) + "}"))
     connections += [("ref_present_bits", "3'b000"), ("ref_capture_branch", "2'b00")]
     return "", connections
@@ -179,8 +186,9 @@ def bind_netlist(nets):
 def bind_rtl():
     connections = [(port, rtl) for port, _, _, rtl in CORE_NETS]
     connections.append(("reg_req", "core.reg_req"))
-    for port, pattern, _ in BRANCH_NETS:
-        connections.append((port, "{" + ", ".join(pattern.format(b=b) for b in (3, 2, 1, 0)) + "}"))
+    for port, pattern, width in BRANCH_NETS:
+        parts = [branch_part(pattern.format(b=b), width) for b in (3, 2, 1, 0)]
+        connections.append((port, "{" + ", ".join(parts) + "}"))
     connections += [("ref_present_bits", "core.present_bits"),
                     ("ref_capture_branch", "core.u_lms_sched.branch")]
     return "#(.REFERENCE(1'b1)) ", connections

@@ -10,9 +10,10 @@
 // of u(n) and r(n) leave the schedule through the same register stage, so
 // their distance in core cycles is the latency itself.
 // The SDRAM pads are taken from the DQ output register and its drive
-// enable, which the netlist keeps. With REFERENCE set the module is bound
-// into the RTL instead, compares what it rebuilds with the RTL's own
-// signals, and drives no probe state.
+// enable, which the netlist keeps, and the branch delays that the relock
+// bound adds to from the branches' delay outputs. With REFERENCE set the
+// module is bound into the RTL instead, compares what it rebuilds with the
+// RTL's own signals, and drives no probe state.
 module tb_netlist_probe
   import tb_link_pkg::*;
   import tb_trace_pkg::*;
@@ -31,6 +32,7 @@ module tb_netlist_probe
   input logic [31:0] sdram_dq_out,
   input logic        sdram_dq_oe,
   input logic [3:0]  st_bypass,
+  input logic [3:0][15:0] st_delay,
   input logic        u_we,
   input logic [7:0]  u_waddr,
   input logic        r_we,
@@ -145,7 +147,10 @@ module tb_netlist_probe
       .capture_we(u_we)
     );
 
-    always @(posedge clk) branch_bypass = st_bypass;
+    always @(posedge clk) begin
+      branch_bypass = st_bypass;
+      for (int b = 0; b < 4; b++) branch_delay[b] = st_delay[b];
+    end
 
     always @(sdram_dq_out, sdram_dq_oe) begin
       netlist_dq_out = sdram_dq_out;
