@@ -205,13 +205,13 @@ NETLIST_QUICK    = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) --
 NETLIST_EST      = $(NETLIST_BUILD)/cases/est_base
 TRACE_PLANTED    = $(NETLIST_PLANTED)/trace
 
-# smoke-relock must fail on a netlist copy whose RX deframer takes every
-# idle frame's CRC-16 as good (the LUT in front of held_crc16_ok set to a
-# constant 1), so that no branch enters bypass after the error. The relock
-# bound must fire on the netlist when cut to D + 116, and the relock facts
-# must fail on the log of the smoke test, which has no relock.
+# smoke-relock must fail on a netlist copy whose RX port never sees a CRC
+# error (the LUT in front of ev_crc set to a constant 0), so that no branch
+# enters bypass after the error. The relock bound must fire on the netlist
+# when cut to D + 116, and the relock facts must fail on the log of the
+# smoke test, which has no relock.
 RELOCK_PLANTED   = $(NETLIST_PLANTED)/relock
-RELOCK_NET       = links.rx_group[2].port.group.deframer.held_crc16_ok
+RELOCK_NET       = links.rx_group[2].port.group.ev_crc
 RELOCK_RUN       = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) $(TB_RELOCK_SCRIPT) -- \
                    $(TB_RELOCK_ARGS)
 
@@ -251,12 +251,12 @@ netlist-smoke-planted: netlist-build
 	@if $(RELOCK_FACTS) $(NETLIST_BUILD)/run/smoke/sim.log; then \
 	    echo "netlist-smoke-planted: relock facts found in the smoke test"; exit 1; fi
 	@mkdir -p $(RELOCK_PLANTED)
-	$(PYTHON) scripts/netlist_plant.py --net $(RELOCK_NET) --init ffff $(NETLIST) $(RELOCK_PLANTED)/alavus_netlist.v
+	$(PYTHON) scripts/netlist_plant.py --net '$(RELOCK_NET)' --init 0000 $(NETLIST) $(RELOCK_PLANTED)/alavus_netlist.v
 	$(call netlist_verilate,$(RELOCK_PLANTED)/obj,$(RELOCK_PLANTED)/alavus_netlist.v)
 	@if tb/run_test.sh relock_crc $(RELOCK_PLANTED)/obj/tb_top $(NETLIST_SHORT) $(RELOCK_PLANTED)/run $(RELOCK_RUN); then \
-	    echo "netlist-smoke-planted: smoke-relock passed with the RX idle CRC check stuck at good"; exit 1; fi
+	    echo "netlist-smoke-planted: smoke-relock passed with the RX CRC error flag stuck at 0"; exit 1; fi
 	@grep -m1 -E "TB ERROR.*RX error at index [0-9]+: branches 1111 not in bypass" $(RELOCK_PLANTED)/run/sim.log \
-	  || { echo "netlist-smoke-planted: stuck CRC check not caught by the bypass check"; exit 1; }
+	  || { echo "netlist-smoke-planted: stuck CRC error flag not caught by the bypass check"; exit 1; }
 	@if $(RELOCK_FACTS) $(RELOCK_PLANTED)/run/sim.log; then \
-	    echo "netlist-smoke-planted: relock facts passed with the RX idle CRC check stuck at good"; exit 1; fi
+	    echo "netlist-smoke-planted: relock facts passed with the RX CRC error flag stuck at 0"; exit 1; fi
 	@echo "netlist-smoke-planted: all six planted faults caught"
