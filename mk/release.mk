@@ -205,11 +205,13 @@ NETLIST_QUICK    = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) --
 NETLIST_EST      = $(NETLIST_BUILD)/cases/est_base
 TRACE_PLANTED    = $(NETLIST_PLANTED)/trace
 
-# smoke-relock must fail on a netlist copy whose RX port never sees a CRC
-# error (the LUT in front of ev_crc set to a constant 0), so that no branch
-# enters bypass after the error. The relock bound must fire on the netlist
-# when cut to D + 116, and the relock facts must fail on the log of the
-# smoke test, which has no relock.
+# smoke-relock must fail on a netlist copy whose RX port never flags a CRC
+# error (the LUT in front of ev_crc set to a constant 0). The port still
+# retrains, because synthesis keeps the retrain decision on a copy of the
+# CRC result that has no name, so the run fails on its read of the RX CRC
+# error count. The relock bound must fire on the netlist when cut to
+# D + 116, and the relock facts must fail on the log of the smoke test,
+# which has no relock.
 RELOCK_PLANTED   = $(NETLIST_PLANTED)/relock
 RELOCK_NET       = links.rx_group[2].port.group.ev_crc
 RELOCK_RUN       = $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) $(TB_RELOCK_SCRIPT) -- \
@@ -255,8 +257,8 @@ netlist-smoke-planted: netlist-build
 	$(call netlist_verilate,$(RELOCK_PLANTED)/obj,$(RELOCK_PLANTED)/alavus_netlist.v)
 	@if tb/run_test.sh relock_crc $(RELOCK_PLANTED)/obj/tb_top $(NETLIST_SHORT) $(RELOCK_PLANTED)/run $(RELOCK_RUN); then \
 	    echo "netlist-smoke-planted: smoke-relock passed with the RX CRC error flag stuck at 0"; exit 1; fi
-	@grep -m1 -E "TB ERROR.*RX error at index [0-9]+: branches 1111 not in bypass" $(RELOCK_PLANTED)/run/sim.log \
-	  || { echo "netlist-smoke-planted: stuck CRC error flag not caught by the bypass check"; exit 1; }
+	@grep -m1 -E "TB ERROR.*script line 'R 0014 00010001' failed: read 00010000" $(RELOCK_PLANTED)/run/sim.log \
+	  || { echo "netlist-smoke-planted: stuck CRC error flag not caught by the error count read"; exit 1; }
 	@if $(RELOCK_FACTS) $(RELOCK_PLANTED)/run/sim.log; then \
 	    echo "netlist-smoke-planted: relock facts passed with the RX CRC error flag stuck at 0"; exit 1; fi
 	@echo "netlist-smoke-planted: all six planted faults caught"
