@@ -1059,6 +1059,12 @@ reset on RX lost the echo flag at two offsets (8 and 11 ns after UP), and
 those cases and every reset before UP relocked in D + 154 to D + 155, the
 others in D + 132.
 
+The netlist smoke test (``make netlist-smoke``) measures the same on the
+synthesized netlist with smoke-relock, where a CRC error in an RX idle frame
+at sample 2,400 puts all four branches in bypass. At commit a76f8df, with
+DEPTH 1,127, they entered bypass 3 samples after the error and relocked in
+D + 132 samples, as on the RTL.
+
 Before the status rule, a TXA reset of 20 samples took D + 1,722 samples
 (tb-reset_txa at commit dd602ac). Before the echo flag and the resumption
 after a burst, cex_credit_tail_loss took D + 175 after its last error.

@@ -303,10 +303,18 @@ yet built are all here.
     lints and times out of context at DEPTH = 1,127 and the estimator
     passes its unit test at 1,127 and 282 lags, but the full design has not
     been built or simulated at those sizes.
-16. **The netlist smoke test has no relock.** Since the smoke-units test
-    it runs an estimate, a trace capture read back over USB and an lms
-    reset in mid-traffic on the placed netlist (passed in the release run
-    of 46db904), but no link relock.
+16. **The netlist smoke test relocks one receive group only.** On the
+    placed netlist smoke-units runs an estimate, a trace capture read back
+    over USB and an lms reset in mid-traffic, and smoke-relock a CRC error
+    in an RX idle frame, after which all four branches entered bypass 3
+    samples after the error and relocked in D + 132 samples against
+    D + 167, with 0 mismatching words (commit a76f8df,
+    runs/release/netlist_smoke.md). Errors on TXA and TXB, header and index
+    errors, clock stops, link-domain resets and OUT outages run on the RTL
+    only, and the netlist is simulated with zero delay. The planted
+    netlist fault of the relock (the RX CRC error flag held at 0) is caught
+    by the CRC error count read, not by the bypass check, because the port
+    still retrains on it.
 17. **Trace states and readout reset run outside CI.** Arm and stop in
     POST, ENDING and DRAIN (tb-trace_states) and an sdram reset during a
     block read (tb-trace_lock_read) run only in `make tb-gaps`, and the line

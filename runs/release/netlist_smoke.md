@@ -105,7 +105,7 @@ model.check, run by hand on the netlist run's output because run_test.sh stops a
     branch 0: estimate host granted 2000 ended 18384 applied delay 52 lag 11
     PASS: 18840 residual lines, 0 mismatching words
 
-The estimator of the netlist therefore gives the RTL's result on this case, and bypass entry and exit fall on the same indices. The relock bound cannot be checked on the netlist until the probe can supply D there. The run is not part of `make netlist-smoke`.
+The estimator of the netlist therefore gives the RTL's result on this case, and bypass entry and exit fall on the same indices. The relock bound could not be checked on the netlist until the probe supplied D there, which it does since section 7. The run is not part of `make netlist-smoke`.
 
 ## 6 Run with the clock enable edit
 
@@ -133,8 +133,115 @@ was placed.
 The LMS windows of all four branches ran on the enabled flip-flops, and
 their coefficient updates reach every residual the model compares.
 
-## 7 Not covered
+## 7 Relock on the Netlist
 
-Only the smoke test is part of the target. The reset, error-injection and drifting-clock tests, the Icarus four-state run and any timing are not run on the netlist, since the netlist has zero delay.
+Since commit b6cfcd5 `make netlist-smoke` also runs smoke-relock on the
+netlist (`make tb-smoke-relock` on the RTL, outside the CI list). It starts
+the branches as the smoke test does, and at sample 2,400 the RX far end
+flips bit 3 of P7 in an idle frame (tests/cases/tb_smoke_relock.inject).
+The bit lies in the CRC-16 field, so only the frame's CRC-8 and the idle
+CRC-16 of the deframer can see it. All four branches use RX. The test
+requires them in bypass within 16 samples of the error, each back out of
+bypass without the host within the specification's relock bound of D + 167
+samples, every residual equal to the model, and the error counted once as
+a CRC error and once as a retrain in LINK_ERR of RX (register 0x0014).
 
-Under `TB_NETLIST` the testbench leaves out the SDRAM model with its timing checks, the trace scoreboard and the trace probes bound into pim_core and pim_br_residual, because the flattened netlist has no trace hierarchy to reach into. The SDRAM data bus then floats to its pull-ups, so trace capture is in the netlist but never armed or read, and its SDRAM controller runs only its initialization and refresh against no device. The probes bound into host_bridge, link_rx_group and pim_branch do not reach the netlist either. The netlist run reports 0 core requests for 849 commands, no epoch alignments and D = 0 for every branch, and the checks that rely on them (`+exact_requests`, `+kept_epoch` and the relock bound, which needs D) cannot be used on the netlist. The smoke test uses none of them.
+The relock bound needs each branch's D. The branch probe of tb/top does not
+reach the flattened netlist, which is why section 5 found D = 0, so
+tb/netlist/tb_netlist_probe.sv now also takes the branches' delay outputs
+(`core.g_branch[b].u_branch.st_delay`, 11 bits at DEPTH 1,127) and feeds
+them to the testbench. scripts/netlist_prepare.py fails if any of the four
+nets is missing. The delays come from the case (52, 76, 99 and 121
+samples), and the script reads them back over USB.
+
+The testbench's own checks fail the run on a late bypass or a late relock.
+So that a run which skips the relock cannot pass, `make netlist-smoke` then
+runs scripts/relock_facts.py on the log. It requires the injected RX error,
+the bypass of branches 0 to 3 within 16 samples of it, a relock time for
+each branch measured from that error with D above 0 and the bound equal to
+D + 167, and at least four relock times checked. The same script runs on
+the RTL reference of `make netlist-reference`.
+
+The runs below were made on commit a76f8df, which holds main at release 2
+sizes (DEPTH 1,127, W 282), with `TB_JOBS=2` beside other jobs on the
+machine. The later merge f9d6585 adds only a place-and-route record of
+main. At these sizes smoke-units read an IM3 offset of 0x30362 where its
+script expected 0x3035f. The model's register check gave 0x30362 as well,
+so the script now expects that value (commit d0b4073).
+
+| item | RTL (`make netlist-reference`) | netlist (`make netlist-smoke`) |
+|---|---|---|
+| error | RX idle frame 5941, P7 bit 3, at sample 2,400 | the same |
+| bypass of branches 0 to 3 | at 2,403, 3 samples after the error | at 2,403, 3 samples |
+| relock, branch 0 (D 52) | 184 samples, D + 132, bound 219 | 184 samples, D + 132 |
+| relock, branch 1 (D 76) | 208 samples, D + 132, bound 243 | 208 samples, D + 132 |
+| relock, branch 2 (D 99) | 231 samples, D + 132, bound 266 | 231 samples, D + 132 |
+| relock, branch 3 (D 121) | 253 samples, D + 132, bound 288 | 253 samples, D + 132 |
+| LINK_ERR of RX | 0x00000000 before, 0x00010001 after | the same |
+| model comparison | 2998 residual lines, 0 mismatching words | 3002 residual lines, 0 mismatching words |
+| simulation | 24 s | 508 us in 53.2 s (9.6 us/s) |
+
+The netlist run stops four samples later than the RTL run, because the host
+model sends its last command a few samples later (section 3). Its applied
+command log equals that of the RTL run, and its presence record equals the
+RTL's over the 3,103 samples that both hold.
+
+    relock-facts: RX error at 2400, bypass after 3 samples (limit 16)
+    relock-facts: branch 0 relock 184 = D + 132 (D 52, bound 219)
+    relock-facts: branch 1 relock 208 = D + 132 (D 76, bound 243)
+    relock-facts: branch 2 relock 231 = D + 132 (D 99, bound 266)
+    relock-facts: branch 3 relock 253 = D + 132 (D 121, bound 288)
+    relock-facts: 1 RX errors, 4 relocks within D + 167
+
+`make netlist-smoke` passed in 7 min 43 s (463 s) after synthesis, with
+the netlist model up to date: the RTL reference runs took 29, 138 and 24 s
+(smoke, smoke-units, smoke-relock, two at a time), and the netlist runs 64,
+321 and 54 s. smoke-relock runs in the slot that smoke frees while
+smoke-units is still running, so it adds no wall time at two jobs and 54 s
+of one core. An earlier pass on commit d0b4073 took 28 min 28 s, because it
+rebuilt the netlist model (a changed `TB_JOBS` changes the Verilator
+arguments), and gave the same figures. The synthesis of the merged tree
+took about 9.5 minutes beside other jobs, and the netlist simulated
+holds 105,446 cells (43,816 LUT4, 53,899 TRELLIS_FF).
+
+`make netlist-smoke-planted` has three more bad inputs for the relock.
+
+| planted input | caught by | result |
+|---|---|---|
+| netlist run of smoke-relock with the bound cut to D + 116 (`+relock_lead=100`) | the testbench's relock bound | `branch 0: left bypass 184 samples after the RX far-end event at 2400, bound 168`, and the same on branches 1 to 3, run failed after 53 s |
+| relock facts run on the log of the netlist smoke test | scripts/relock_facts.py | `relock-facts: FAIL: no error injected on RX` |
+| netlist copy with the LUT in front of RX's ev_crc set from 000f to 0000 | the LINK_ERR read of the script, then the relock facts | `host: script line 'R 0014 00010001' failed: read 00010000`, run failed after 53 s; `relock-facts: FAIL: testbench did not pass` |
+
+The target passed on commit a76f8df in 8 min 56 s, with all six planted
+faults caught (the three earlier ones as in section 4). Its three netlist
+copies had been built beforehand with the same Verilator arguments
+(18 to 22 min each, two jobs, beside other runs), so the target found them
+up to date. relock_facts.py was also seen to fail on edited copies of the
+netlist log: a relock line removed (`branch 2: no relock time after the RX
+error at 2400`), a bound of 300 for branch 2 (`bound 300 used, D + 167 is
+266`), the bypass moved to 17 samples (`bypass at 2417, 17 samples, limit
+16`) and D read as 0 (`relock measured with D 0`).
+
+The first netlist copy tried for the relock set the LUT in front of the
+RX deframer's held_crc16_ok to a constant 1, so that every idle frame's
+CRC-16 read as good. smoke-relock passed on it with the figures above and
+LINK_ERR still 0x00010001, because the CRC-8 also covers the payload and
+caught the flipped bit. The copy kept in the target sets the LUT in front
+of ev_crc, the flag that both CRC checks feed, to a constant 0. The port
+still retrains on it and the branches relock in D + 132, because synthesis
+computes the retrain decision from a copy of the CRC result that keeps no
+name in the netlist. The run fails on the read of LINK_ERR, which counts
+the retrain but not the CRC error. A copy whose single changed cell stops
+the bypass itself was not found: the CRC-8 compare and the retrain
+decision carry only names that synthesis generates, and these changed
+between the two netlists of this work.
+
+## 8 Not covered
+
+Only smoke, smoke-units and smoke-relock are part of the target. The reset
+tests, the other error-injection tests (TXA and TXB, header and index
+errors, clock stops, OUT outages), the drifting-clock tests, the Icarus
+four-state run and any timing are not run on the netlist, since the netlist
+has zero delay.
+
+Under `TB_NETLIST` the testbench leaves out the trace scoreboard and the trace probes bound into pim_core and pim_br_residual, because the flattened netlist has no trace hierarchy to reach into, so trace capture is checked by its readout over USB alone (smoke-units). The probes bound into host_bridge, link_rx_group and pim_branch do not reach the netlist either. The netlist run reports 0 core requests for 849 commands and no epoch alignments, and the checks that rely on them (`+exact_requests` and `+kept_epoch`) cannot be used on the netlist. The relock bound takes D from the netlist probe (section 7).
