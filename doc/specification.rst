@@ -1304,8 +1304,8 @@ LSR inverter absorption      ``absorb_lsr_inverters.py``        33,954 LSR pins 
 Clock enable edit            ``clock_enable_edit.py``           lms DCC removed, 4,069 flip-flops (2,617    make signoff-clock-enable
                                                                 with a synchronous reset) and 8 EBR ports
                                                                 moved onto the core clock, 30 LUT4 added
-Per-branch replication       ``replicate_edit.py``              479 copies of broadcast flip-flops, 5,564   make signoff-replicate
-                                                                loads moved, 57 originals deleted
+Per-branch replication       ``replicate_edit.py``              322 copies of broadcast flip-flops, 4,107   make signoff-replicate
+                                                                loads moved, 58 originals deleted
 ===========================  =================================  ==========================================  ===========================
 
 After the edits the netlist holds 43,063 LUT4, 53,840 flip-flops and one
@@ -2097,8 +2097,12 @@ OUT group, the same                      70 to 75     63 to 68  as TXA, from ban
 =======================================  ===========  ========  ============================================
 
 Synthesis names much of a branch control's logic after the branch, so
-the control box takes every flip-flop whose source is pim_br_ctrl.sv as
-well as the cells named after the controls. The multipliers and RAMs of
+the control box takes every flip-flop and carry chain whose source is
+pim_br_ctrl.sv as well as the cells named after the controls, and the
+per-branch copies of broadcast flip-flops (section `Netlist Edits`_) leave
+those loads on the original, which sits in the control box. With the
+chains in the branch quadrant, the command compare read the branch copy of
+the sample index at the quadrant's edge (runs/pnr/2026-12-23-release2-estimator). The multipliers and RAMs of
 branches 1 and 3 stay in their quadrants,
 whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
 site regions the LMS engine and the estimator take whatever DSP and EBR
@@ -2125,10 +2129,14 @@ that release run.
 Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
 drives at least four loads in each of two or more branch datapaths, once
 per branch, and moves the branch's loads to its copy. Loads in the branch
-controls and outside the branches stay on the original, which is deleted
-when none are left. The sample index, the slot phase, the sample strobe,
-the staged command fields, the register bus address and the LMS delta bus
-are copied this way, 479 copies in all (make synth at commit 20e436b). Their single nets had run from
+controls (cells named after a control, and flip-flops and carry chains
+whose source is pim_br_ctrl.sv, as the floorplan takes them) and outside
+the branches stay on the original, which is deleted when none are left.
+The sample index, the slot phase, the sample strobe, the staged command
+fields, the register bus address and the LMS delta bus are copied this
+way, 322 copies with 4,107 loads moved and 58 originals deleted at release
+2 (479, 5,564 and 57 at commit 20e436b, when the controls' flip-flops and
+chains named after their branch took the branch copies). Their single nets had run from
 the control box to all four quadrants and were the most congested nets in
 routing. A copy has its original's inputs, so it holds the same value in
 every cycle, and ``make signoff-replicate`` checks this for every copy

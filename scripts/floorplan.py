@@ -37,8 +37,12 @@ CONTROL_CELLS = (
 )
 
 # Synthesis names much of a branch control's logic after the branch, so
-# its flops are also found by their source file.
+# its flops and carry chains are also found by their source file, as
+# scripts/replicate_edit.py finds them. Left in the branch quadrant, the
+# command compare chains read the branch copy of the sample index at the
+# quadrant's edge and sent the control path across the box.
 CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
+CONTROL_TYPES = ("TRELLIS_FF", "TRELLIS_COMB")
 
 # shared units around the control box, their DSP and EBR sites in the middle;
 # the estimator, LMS and stager need 22 EBR, and the centre stretch of EBR
@@ -146,8 +150,8 @@ for name, cell in ctx.cells:
     if name in reset_cells:
         constrain(name, reset_cells[name])
         continue
-    control_flop = cell.type == "TRELLIS_FF" and source(cell).startswith(CONTROL_SOURCE)
-    if (name.startswith(CONTROL_CELLS) or control_flop) and not hard:
+    control_source = cell.type in CONTROL_TYPES and source(cell).startswith(CONTROL_SOURCE)
+    if (name.startswith(CONTROL_CELLS) or control_source) and not hard:
         constrain(name, "control")
     elif name.startswith(TRACE_CELLS):
         constrain(name, "trace")

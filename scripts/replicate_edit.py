@@ -21,8 +21,12 @@ import sys
 BRANCH = re.compile(r"^core\.g_branch\[(\d)\]\.")
 
 # branch controls sit together in the floorplan's control box, so their
-# loads stay on the original
+# loads stay on the original. Synthesis names much of a control's logic
+# after its branch, so its flip-flops and carry chains are also found by
+# their source file, as the floorplan finds them.
 CONTROL = re.compile(r"^core\.g_branch\[\d\]\.u_branch\.u_ctrl\.")
+CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
+CONTROL_TYPES = ("TRELLIS_FF", "CCU2C")
 
 # a branch takes a copy only if it holds this many loads of the flop
 MIN_LOADS = 4
@@ -55,8 +59,11 @@ def connectivity(top):
     return drivers, loads
 
 
-def branch_of(name):
+def branch_of(name, cell):
     if CONTROL.match(name):
+        return None
+    source = cell.get("attributes", {}).get("src", "")
+    if cell["type"] in CONTROL_TYPES and source.startswith(CONTROL_SOURCE):
         return None
     found = BRANCH.match(name)
     return int(found.group(1)) if found else None
@@ -80,7 +87,7 @@ def edit(top):
         by_branch = collections.defaultdict(list)
         others = []
         for load in loads[bit]:
-            branch = branch_of(load[0])
+            branch = branch_of(load[0], cells[load[0]])
             (by_branch[branch] if branch is not None else others).append(load)
         chosen = sorted(b for b, found in by_branch.items() if len(found) >= MIN_LOADS)
         if len(chosen) < 2:
