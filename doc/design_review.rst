@@ -368,21 +368,21 @@ case that is not listed below held.
      - serious
      - The full 32-bit DATA0 is compared, and any value of DEPTH or more gives DEPTH - 1 at both sizes, in the model and the RTL.
      - tb-rel2-delay-clip (DELAY data 1,127, 2,048, 2,149, 4,096, 65,537, 0x80000005 and 0xFFFFFFFF read back as 1,126, 0 and 1,126 unchanged); tb-rel2-window-high (ESTIMATE data 0x80000010 places the window at 848); branch-test (DELAY 0x80000005, DEPTH and DEPTH - 2)
-     - open
+     - closed, 0cd22ca
 
    * - V2
      - The window could not reach the new delays 1,124 to 1,126. It started at min(max(Dnom - 141, 0), 845), so its last lag gives D_new = 845 + 281 - 3 = 1,123. A relock of a branch at D = 1,126 finds its peak outside the window, at k* = 0 with about 0.67 of the peak's correlation, and locks the delay three samples short without the host, or never locks and retries every 20,480 samples.
      - serious
      - The window is centred on the new delay of the nominal, D0 = min(max(Dnom + 3 - W/2, 0), DEPTH - W + 3), and the capture lead grows to DEPTH + 3 so that the lag DEPTH + 2 is still captured after the grant. A relock at D = 1,126 now finds k* = 3 at the window's last lag.
      - est-test (the shortest-lead case reaches lag DEPTH + 2 at both sizes); tb-rel2-window-high (peak on the last lag of a window at 848, new delay 1,126); tb-rel2-relock (relock of every branch at D = 1,126 within D + 167)
-     - open
+     - closed, 0cd22ca
 
    * - V3
      - doc/interface.rst gave no width for DELAY and EST_LAG and no range or clip for the DATA0 of DELAY and ESTIMATE, so a verification engineer had no expected value for 1,127 or 2,048.
      - serious
      - The register and command tables give DELAY bits 10:0, EST_LAG sign-extended from 12 bits and the clip of DATA0.
      - make docs-check (document build); tb-rel2-delay-clip
-     - open
+     - closed, 0cd22ca
 
    * - V4
      - The plan put the cost of the longer line at a few tens of LUTs. synth_ecp5 of the delay line gives 991 LUT4 and 149 CCU2C at 1,024 and 1,147 and 158 at 1,127, about 170 LUTs per branch for the read multiplexer of three blocks, about 700 for the design.

@@ -368,3 +368,22 @@ yet built are all here.
     at 7c93ce3 and 263 s at 8997ee3. `make test` uses about 88 CPU minutes,
     so it needs more than 4.4 free cores on average to meet the 20-minute
     aim, and other jobs on the machine slow it down accordingly.
+22. **The IM5 offset of an estimate is a single-lag angle.** The joint fit
+    corrects only the IM3 phase. The IM5 offset is the angle of T2's own
+    correlation at the peak lag, which varies with the captured block: in
+    the review case of separate offsets the IM5 error ranged from -12.2 to
+    +22.8 degrees over seven request positions, and at release 2's capture
+    lead the request had to be anchored to the path change to keep the
+    release 1 block (IM5 after the estimate 26.3 dB, 8.1 dB on the block
+    one lead later). Over the path-change seeds the IM5 error reaches 27
+    to 32 degrees on seeds 205 and 222. IM5 lies about 25 dB below IM3 in
+    these cases, so the recovery figure is barely affected.
+23. **Release 2 directed tests leave some cases to the RTL or the model.**
+    tb-rel2-relock runs one RX header error with every branch at D =
+    1,126; TXA and TXB errors, clock stops and the relock estimates' own
+    results at that delay are not in the run. tb-rel2-window-high does not
+    check suppression after its result, because branch 2's IM3 phase moves
+    about 9 degrees from one 512-sample block to the next in that case
+    (18 to 21 dB per 256 samples). The ring read address is checked only
+    through the residual against the model, which a planted ring of 1,126
+    words fails from index 3,004 (`make tb-rel2-plants`, outside CI).
