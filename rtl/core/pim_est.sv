@@ -816,12 +816,17 @@ module pim_est #(
             cut_r <= {pair_hold[1], pair_hold[0], hold[1], hold[0]};
             cut_g <= {pair_hold[3], pair_hold[2], pair_hold[4]};
         end else if (xstate == X_CUT) begin
-            if (wide_r)
-                for (int v = 0; v < 4; v++)
-                    cut_r[v] <= {cut_r[v][ACCW-1], cut_r[v][ACCW-1:1]};
-            if (wide_g)
-                for (int v = 0; v < 3; v++)
-                    cut_g[v] <= {cut_g[v][ACCW-1], cut_g[v][ACCW-1:1]};
+            if (wide_r) begin
+                cut_r[0] <= {cut_r[0][ACCW-1], cut_r[0][ACCW-1:1]};
+                cut_r[1] <= {cut_r[1][ACCW-1], cut_r[1][ACCW-1:1]};
+                cut_r[2] <= {cut_r[2][ACCW-1], cut_r[2][ACCW-1:1]};
+                cut_r[3] <= {cut_r[3][ACCW-1], cut_r[3][ACCW-1:1]};
+            end
+            if (wide_g) begin
+                cut_g[0] <= {cut_g[0][ACCW-1], cut_g[0][ACCW-1:1]};
+                cut_g[1] <= {cut_g[1][ACCW-1], cut_g[1][ACCW-1:1]};
+                cut_g[2] <= {cut_g[2][ACCW-1], cut_g[2][ACCW-1:1]};
+            end
         end
 
     assign cut_r0_re = $signed(cut_r[0][17:0]);
@@ -939,8 +944,12 @@ module pim_est #(
                         xstate   <= X_POW_MUL;
                         lane_sel <= '0;
                         part     <= 1'b0;
-                    end else if (hold_final && state == M_FINISH)
-                        xstate <= pair_q ? X_CUT_LOAD : X_LOCK_MUL;
+                    end else if (hold_final && state == M_FINISH) begin
+                        if (pair_q)
+                            xstate <= X_CUT_LOAD;
+                        else
+                            xstate <= X_LOCK_MUL;
+                    end
 
                 // T0 and T1 fit: the IM3 angle is taken from E1 R0 - G01 R1,
                 // which replaces R0 in holds 0 and 1, unless E1 is cut to zero
