@@ -2530,8 +2530,11 @@ Estimator
 ---------
 
 The estimator captures N = 512 receive samples and N + W - 1 = 793 rows of
-the reference term, against 767 in release 1, in its four-block reference
-memory of 1,024 rows, so its memories do not change. Capture starts at n0
+the reference terms, against 767 in release 1. The rows fit the 1,024 rows
+of its block memories at both sizes, so the window adds no block. The
+joint fit of release 2 widens the capture to three terms and adds the
+prefix memory of reference energies, ten blocks in all against five
+(section `Measurement`_). Capture starts at n0
 = g + DEPTH + 3 = g + 1,130 (the lead derived in section `Requests and
 Grants`_), and the last captured sample is at most g + 2 DEPTH + N + 1 =
 g + 2,767. The correlation over 282 lags takes longer in proportion to the
