@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures level --plan im3 --step-db -6` |
 | seeds | 10..13 (branches 0..3) |
-| commit | fbd0bb3 |
+| commit | 0cd22ca |
 
 The receive PIM is set to -40 dBFS and the receive noise to -80 dBFS. The PIM coefficients drift by 10 % in amplitude and 0.25 rad in phase with a period of 1048576 samples. The LMS of branch b starts at sample 18496 + 16384 b, 64 samples after its own estimate, because the four estimates share the estimator. The run has 1310720 samples and the figures cover the last 393216, in channel (+-9 MHz). Each figure is the PIM power over the residual PIM power in the whole measurement span, with the worst 16384-sample window after it. LMS_MU is 0xFFFF.
 
@@ -12,18 +12,18 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 | variant | branch | fixed dB | float dB | fixed - float dB | 25 dB, span | 25 dB, worst window | within 0.5 dB | settled at |
 |---|---|---|---|---|---|---|---|---|
-| specification | 0 | 33.6 (worst 32.4) | 33.9 (worst 32.6) | -0.38 | met | met | yes | 180224 |
-| specification | 1 | 33.2 (worst 32.0) | 33.6 (worst 32.2) | -0.37 | met | met | yes | 131072 |
-| specification | 2 | 32.4 (worst 29.7) | 32.6 (worst 29.7) | -0.26 | met | met | yes | 147456 |
-| specification | 3 | 31.9 (worst 30.3) | 32.2 (worst 30.6) | -0.26 | met | met | yes | 196608 |
-| r_updated | 0 | 33.7 (worst 32.2) | 34.0 (worst 32.4) | -0.35 | met | met | yes | 475136 |
-| r_updated | 1 | 33.3 (worst 31.7) | 33.6 (worst 32.0) | -0.35 | met | met | yes | 475136 |
-| r_updated | 2 | 31.8 (worst 28.5) | 32.0 (worst 28.7) | -0.25 | met | met | yes | 475136 |
-| r_updated | 3 | 31.6 (worst 30.0) | 31.8 (worst 30.3) | -0.25 | met | met | yes | 475136 |
-| t1_plain | 0 | 32.9 (worst 31.1) | 33.2 (worst 31.3) | -0.31 | met | met | yes | 278528 |
-| t1_plain | 1 | 33.4 (worst 31.7) | 33.7 (worst 32.0) | -0.33 | met | met | yes | 114688 |
-| t1_plain | 2 | 30.5 (worst 26.8) | 30.7 (worst 26.9) | -0.18 | met | met | yes | 278528 |
-| t1_plain | 3 | 30.1 (worst 28.5) | 30.3 (worst 28.6) | -0.16 | met | met | yes | 344064 |
+| specification | 0 | 33.9 (worst 32.2) | 34.3 (worst 32.3) | -0.34 | met | met | yes | 114688 |
+| specification | 1 | 33.8 (worst 32.1) | 34.2 (worst 32.3) | -0.42 | met | met | yes | 114688 |
+| specification | 2 | 32.6 (worst 31.3) | 32.9 (worst 31.5) | -0.27 | met | met | yes | 147456 |
+| specification | 3 | 32.2 (worst 29.9) | 32.4 (worst 30.1) | -0.25 | met | met | yes | 147456 |
+| r_updated | 0 | 34.0 (worst 32.1) | 34.4 (worst 32.5) | -0.44 | met | met | yes | 475136 |
+| r_updated | 1 | 33.8 (worst 31.9) | 34.2 (worst 32.1) | -0.46 | met | met | yes | 475136 |
+| r_updated | 2 | 32.1 (worst 30.6) | 32.4 (worst 30.7) | -0.28 | met | met | yes | 475136 |
+| r_updated | 3 | 31.8 (worst 29.4) | 32.0 (worst 29.5) | -0.25 | met | met | yes | 475136 |
+| t1_plain | 0 | 33.2 (worst 31.0) | 33.5 (worst 31.1) | -0.30 | met | met | yes | 425984 |
+| t1_plain | 1 | 33.7 (worst 31.9) | 34.2 (worst 32.1) | -0.46 | met | met | yes | 98304 |
+| t1_plain | 2 | 31.0 (worst 29.4) | 31.2 (worst 29.5) | -0.23 | met | met | yes | 327680 |
+| t1_plain | 3 | 30.4 (worst 27.8) | 30.5 (worst 28.0) | -0.15 | met | met | yes | 327680 |
 
 - specification: gains (g0, g1, g2) [[3, 1, 6], [3, 1, 6], [3, 1, 6], [3, 1, 6]], R [4506, 4219, 4188, 4313], receive samples at full scale [0, 0, 0, 0]
 - r_updated: gains (g0, g1, g2) [[3, 1, 6], [3, 1, 6], [3, 1, 6], [3, 1, 6]], R [1106, 1096, 1120, 1146], receive samples at full scale [0, 0, 0, 0]
@@ -31,9 +31,9 @@ The table below lists the figures per variant and branch. Settled is the first w
 
 Estimator results (specification rule, before any tap offset):
 
-- specification: k=195 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- r_updated: k=195 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
-- t1_plain: k=195 lock=True, k=232 lock=True, k=270 lock=True, k=306 lock=True
+- specification: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- r_updated: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
+- t1_plain: k=980 lock=True, k=980 lock=True, k=981 lock=True, k=980 lock=True
 
 Both carriers of every branch change level by -6 dB at sample 458752. Rows specification keep R of the first level [4506, 4219, 4188, 4313]; rows r_updated have the host write the R of the new level at sample 458816 and select the plan again 8 samples later; rows t1_plain have R = 0.
 

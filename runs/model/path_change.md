@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures path` |
 | seeds | 202..233 and 234..297 (branch 2 PIM source), others as the CI case |
-| commit | 65c4d26 |
+| commit | 0cd22ca |
 
 The case is est_path (model/est_cases.py) with the commands of tests/cases/tb_est_path.script, run in the model alone. Branch 2 carries plan im3im5, starts in the frame of an estimate on its first path with coefficients fitted up to the change, and its LMS runs at LMS_MU 0x4000. Its passive path becomes 1 3/8 samples longer at sample 2800. The host asks for an estimate at 3,328 (forced bypass up to the result index R), and its result moves the delay and both offsets with A held. Each figure is the PIM power over the residual PIM power in the channel (+-9 MHz) over the span named: before the change 1792 to 2799, changed 2816 to the grant, after the result R + 1 to R + 2048.
 
@@ -151,7 +151,7 @@ Every seed meets 25.0 dB before the change: yes.
 
 ## 3 LMS after the result
 
-The table below runs the case for 151552 samples, each length being its own realization, with the CI cases' LMS_MU 0x4000 and the model figures' 0xE000. Each column is a span counted from R.
+The table below runs the case for 151552 samples, each length being its own realization, with the CI cases' LMS_MU 0x4000 and the model figures' 0xFFFF. Each column is a span counted from R.
 
 | seed | LMS_MU | R + 1 to 2048 dB | R + 2049 to 4096 dB | R + 4097 to 8192 dB | R + 8193 to 16384 dB | R + 16385 to 32768 dB | R + 32769 to 131839 dB | 25 dB in every later span from |
 |---|---|---|---|---|---|---|---|---|
@@ -163,11 +163,11 @@ The table below runs the case for 151552 samples, each length being its own real
 | 207 | 0x4000 | 19.2 | 21.2 | 21.6 | 22.8 | 23.6 | 24.0 | never |
 | 208 | 0x4000 | 18.0 | 21.2 | 24.6 | 26.5 | 27.8 | 28.0 | R + 8193 |
 | 209 | 0x4000 | 20.3 | 22.1 | 23.1 | 26.1 | 25.2 | 29.6 | R + 8193 |
-| 202 | 0xE000 | 24.8 | 25.6 | 27.8 | 32.6 | 27.0 | 32.4 | R + 2049 |
-| 203 | 0xE000 | 23.6 | 24.6 | 26.1 | 26.6 | 26.4 | 27.2 | R + 4097 |
-| 204 | 0xE000 | 18.5 | 19.4 | 21.2 | 24.0 | 27.8 | 29.0 | R + 16385 |
-| 205 | 0xE000 | 20.7 | 25.1 | 29.0 | 29.8 | 27.8 | 30.3 | R + 2049 |
-| 206 | 0xE000 | 22.0 | 25.0 | 28.5 | 31.3 | 29.6 | 27.7 | R + 2049 |
-| 207 | 0xE000 | 20.5 | 23.7 | 24.5 | 27.6 | 27.4 | 28.2 | R + 8193 |
-| 208 | 0xE000 | 20.7 | 26.2 | 27.2 | 31.0 | 32.2 | 32.2 | R + 2049 |
-| 209 | 0xE000 | 22.2 | 25.4 | 28.7 | 30.8 | 29.4 | 32.9 | R + 2049 |
+| 202 | 0xFFFF | 24.9 | 26.0 | 28.7 | 33.4 | 27.2 | 32.8 | R + 2049 |
+| 203 | 0xFFFF | 23.8 | 24.7 | 26.5 | 27.0 | 26.9 | 27.7 | R + 4097 |
+| 204 | 0xFFFF | 18.7 | 19.7 | 21.6 | 24.5 | 28.4 | 29.6 | R + 16385 |
+| 205 | 0xFFFF | 20.8 | 25.0 | 29.5 | 30.2 | 28.2 | 30.6 | R + 4097 |
+| 206 | 0xFFFF | 22.0 | 25.3 | 28.8 | 31.7 | 29.9 | 28.1 | R + 2049 |
+| 207 | 0xFFFF | 20.7 | 23.7 | 24.8 | 28.1 | 27.6 | 28.6 | R + 8193 |
+| 208 | 0xFFFF | 21.1 | 26.8 | 27.8 | 31.5 | 32.5 | 32.5 | R + 2049 |
+| 209 | 0xFFFF | 22.4 | 25.5 | 29.4 | 31.2 | 29.6 | 33.1 | R + 2049 |

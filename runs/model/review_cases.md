@@ -4,7 +4,7 @@
 |---|---|
 | command | `python3 -m model.figures review` |
 | seeds | 31, 32, 33 |
-| commit | f0b8bec |
+| commit | 0cd22ca |
 
 ## 1 Plan with T2 only
 
@@ -41,5 +41,5 @@ The table below gives the suppression per spur before the change and after the s
 
 | offsets | second estimate k | IM3 before dB | IM3 after dB | IM5 before dB | IM5 after dB | IM3 offset error deg | IM5 offset error deg |
 |---|---|---|---|---|---|---|---|
-| separate | 4 | 48.2 | 26.4 | 36.9 | 25.0 | -2.5 | -2.9 |
-| common | 4 | 48.1 | 26.4 | 36.8 | -4.5 | -2.5 | 114.5 |
+| separate | 4 | 48.5 | 48.4 | 37.1 | 26.3 | 0.0 | -2.5 |
+| common | 4 | 48.5 | 48.4 | 37.3 | -4.6 | 0.0 | 117.1 |
