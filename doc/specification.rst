@@ -491,8 +491,8 @@ point, from the records named in section `Model Figures`_.
 ==============================  ======  =======  =======  ======================
 PIM drift period                LMS_MU  im3      im3im5   25 dB in every window
 ==============================  ======  =======  =======  ======================
-2^20 samples, specification's   0xFFFF  28.8 dB  31.2 dB  met on every branch
-2^18 samples, four times        0xFFFF  24.1 dB  25.5 dB  missed on im3 branch 0
+2^20 samples, specification's   0xFFFF  29.8 dB  31.7 dB  met on every branch
+2^18 samples, four times        0xFFFF  24.5 dB  25.5 dB  missed on im3 branch 0
 ==============================  ======  =======  =======  ======================
 
 The step follows from the tracking lag of the update. Let kappa be an
@@ -512,10 +512,10 @@ drifting component. Where mu kappa is well above omega the error is omega
 
 On the im3 plan the largest eigenvalue is 0.71 to 0.73, and its mode (T0
 across its taps) carries most of the PIM. The order-5 drift lies mostly
-on a mode with kappa of 0.020 to 0.022 on branches 1 to 3 and 0.0052 on
+on a mode with kappa of 0.021 to 0.023 on branches 1 to 3 and 0.0059 on
 branch 0. That mode is T1, whose share of the block energy is set by its
 gain g1: 1 on branches 1 to 3 and 0 on branch 0, whose carriers give T1 a
-higher peak. At mu = 1 the loop gain of that mode on branch 0 is 0.0052,
+higher peak. At mu = 1 the loop gain of that mode on branch 0 is 0.0059,
 about a third of the order-5 drift of 0.0148 to 0.0179 rad per update at P =
 2^18, so no value of LMS_MU makes it track.
 
@@ -532,19 +532,23 @@ stability of the largest mode (mu kappa < 2, so mu < 2.6). The best value
 the register holds is therefore the largest.
 
 The model confirms it. With the drift four times faster, 0x8000 misses 25
-dB on 6 of the 8 branches of im3 and im3im5, and 0xE000 and 0xFFFF each
-on one (im3 branch 0). From 0xE000 to 0xFFFF the worst window of every
-other branch rises by 0.3 to 0.8 dB, and the weakest of them goes from
-25.0 to 25.5 dB. A noise-free recursion of the same update on each
-branch's own blocks, towards the drifting optimum, gives worst windows 0.1
-to 0.9 dB above the model's at 0xE000 and 0xFFFF, with the same trend in
-mu. At the specification's drift every branch meets 25 dB at 0xFFFF, as
-it did at 0xE000 in the records of commit 18a26de (worst window 28.2 dB).
+dB on 5 of the 8 branches of im3 and im3im5, 0xE000 on two (im3 branch 0
+and im3im5 branch 3, 25.0 dB) and 0xFFFF on one (im3 branch 0). From
+0xE000 to 0xFFFF the worst window of every other branch rises by 0.4 to
+0.7 dB, and the weakest of them goes from 25.0 to 25.5 dB. A noise-free
+recursion of the same update on each branch's own blocks, towards the
+drifting optimum, gives worst windows up to 0.8 dB above the model's at
+0xE000 and 0xFFFF, with the same trend in mu. At the specification's
+drift every branch meets 25 dB at 0xFFFF (worst window 29.8 dB), as it
+did at 0xE000 in the records of commit 18a26de (28.2 dB). These figures
+are from the release run of commit 0cd22ca, at release 2's sizes and
+passive delays.
 
 Im3 branch 0 is limited by its T1 gain, not by the step. Its worst window
-is 23.6 dB at 0x8000 and 24.1 dB at both 0xE000 and 0xFFFF, and the
-recursion gives at most 24.4 dB at any step up to 2.5. With g1 raised by
-one on that branch it gives 26.3 dB at 0xFFFF, and T1 then peaks at 0.93
+is 24.7 dB at 0x8000 and 24.5 dB at both 0xE000 and 0xFFFF, flat in the
+step as the loop gain predicts, and the recursion gives 25.1 to 25.8 dB at
+every step up to 2.5, 0.8 dB above the model. With g1 raised by one on
+that branch it gives 29.5 dB at 0xFFFF, and T1 then peaks at 0.93
 of full scale, inside the 18-bit range but above the 0.8 that the model's
 host keeps as headroom when it chooses the gains. That rule was not
 changed.
@@ -1442,34 +1446,37 @@ signoff-crossings-planted, whose two-clock design must pass clean and fail
 both with a flop taken straight across and with a Gray bit placed across
 the die from its synchronizer.
 
-The routed figures of the release run of commit 18a26de are given below
-for each row of the crossing table, as the check with the smallest slack
-over the four seeds (make signoff-seeds). Rows of reset assertion give the
-longest listed delay instead. Every row of every seed is met.
+The routed figures of the release 2 run of commit 0cd22ca are given below
+for each row of the crossing table on the committed seed 5, the seed that
+met every clock (make signoff-seeds). Rows of reset assertion give the
+longest listed delay instead. Every row of seed 5 is met. On seeds 1, 3
+and 4, which missed the core clock, the check also found the OUT PHY's
+edge clock stop in no row (Known issues in the README), and the figures of
+release 1.0 (commit 18a26de, all four seeds) are in its release record.
 
-====  ==============================  ======  ==========  ==========  ==========  ====
-Row   From, to                        Check   Worst (ns)  Bound (ns)  Slack (ns)  Seed
-====  ==============================  ======  ==========  ==========  ==========  ====
-1     link sclks, core                Gray    1.439       7.032       5.593       4
-2     link status, core               level   1.418       20.145      18.727      5
-3     clock activity, core            level   1.226       20.145      18.919      4
-4     core fields, out sclk           held    1.926       7.032       5.106       5
-5     core, out sclk                  Gray    1.432       7.032       5.600       1
-6     usb, core                       level   2.049       20.145      18.096      3
-7     core, usb                       level   1.136       16.466      15.330      3
-8     resets, usb                     level   2.154       16.466      14.312      5
-9     core, sdram                     Gray    1.586       7.938       6.352       4
-10    core arm and end, sdram         level   1.597       7.938       6.341       1
-11    sdram echoes, core              level   1.242       20.145      18.903      5
-12    usb block request, sdram        level   1.256       7.938       6.682       3
-13    sdram block answer, usb         level   1.273       16.466      15.193      1
-14    sdram, usb                      Gray    1.561       7.938       6.377       1
-15    trace crossing resets           reset   3.335       none        listed      1
-16    core run and epoch, link sclks  level   1.825       7.032       5.207       5
-17    lms request                     level   1.414       20.145      18.731      3
-17    domain resets                   reset   9.289       none        listed      4
-18    PHY start, link clocks          reset   4.652       none        listed      3
-====  ==============================  ======  ==========  ==========  ==========  ====
+====  ==============================  ======  ==========  ==========  ==========
+Row   From, to                        Check   Worst (ns)  Bound (ns)  Slack (ns)
+====  ==============================  ======  ==========  ==========  ==========
+1     link sclks, core                Gray    1.375       7.032       5.657
+2     link status, core               level   1.345       20.145      18.800
+3     clock activity, core            level   0.978       20.145      19.167
+4     core fields, out sclk           held    1.692       7.032       5.340
+5     core, out sclk                  Gray    1.488       7.032       5.544
+6     usb, core                       level   1.199       20.145      18.946
+7     core, usb                       level   0.769       16.466      15.697
+8     resets, usb                     level   1.714       16.466      14.752
+9     core, sdram                     Gray    1.241       7.938       6.697
+10    core arm and end, sdram         level   0.975       7.938       6.963
+11    sdram echoes, core              level   1.240       20.145      18.905
+12    usb block request, sdram        level   0.783       7.938       7.155
+13    sdram block answer, usb         level   0.982       16.466      15.484
+14    sdram, usb                      Gray    1.275       7.938       6.663
+15    trace crossing resets           reset   2.296       none        listed
+16    core run and epoch, link sclks  level   1.780       7.032       5.252
+17    lms request                     level   1.363       20.145      18.782
+17    domain resets                   reset   9.542       none        listed
+18    PHY start, link clocks          reset   4.387       none        listed
+====  ==============================  ======  ==========  ==========  ==========
 
 Resets
 ------
@@ -1833,17 +1840,18 @@ Resources, Pins and Banks
 
 The resources of the whole design as the flow places it are listed below
 against the plan. The plan gives the LUT, RAM and multiplier totals of the
-requirements' unit estimates, and the packed column is from ``make pack``
-at commit 20e436b (netlist sha1 ccbc8f1c7510, with the netlist edits of
-section `Netlist Edits`_).
+requirements' unit estimates, and the packed column is that of the release
+2 run of commit 0cd22ca (seed 5, netlist sha1 2ebe401f9a68, with the
+netlist edits of section `Netlist Edits`_). Release 1.0 packed to 61,433
+TRELLIS_COMB, 53,756 flip-flops and 104 EBR (commit 20e436b).
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       48,900    61,433      83,640  73 %
+LUT4 and carry       48,900    64,382      83,640  77 %
 (TRELLIS_COMB)
-Flip-flops           n/a       53,756      83,640  64 %
-EBR (DP16KD)         112       104         208     50 %
+Flip-flops           n/a       54,822      83,640  66 %
+EBR (DP16KD)         112       117         208     56 %
 MULT18X18D           98        102         156     65 %
 LUT RAM              n/a       284         10,455  3 %
 (TRELLIS_RAMW)
@@ -1885,7 +1893,11 @@ Total                            48,900, 112, 98    59,893, 104, 102   +10,993
 The multipliers come to 98 + 8 - 4 = 102, because the basis generator
 takes five multipliers per branch against three and the NCO four against
 five (one for the phase product and three for the mixing). The EBR come
-to 112 - 14 - 16 + 44 - 4 + 1 - 21 + 2 = 104. The link ports hold their
+to 112 - 14 - 16 + 44 - 4 + 1 - 21 + 2 = 104. At release 2 they come to 104 + 8 + 5 = 117, for
+the delay lines' three blocks per carrier and the estimator's ten blocks
+(section `Release 2`_). The per-unit table was not made again at release
+2 (``make synth-units`` not run), and the whole design packs 2,949 more
+TRELLIS_COMB than at commit 20e436b. The link ports hold their
 frame FIFOs in LUT RAM, the delay lines take two blocks per carrier, and
 the FIR group holds 15 blocks per branch because the FPGA body of
 cell_sram_1r1w maps every array of 256 bits or more to EBR. Trace capture
@@ -2279,9 +2291,9 @@ DCCs in that order before routing and stops the run otherwise.
 Model Figures
 =============
 
-.. The figures below come from the model runs in runs/model/, commit fbd0bb3
-   (suppression, drift, step records, level steps), 082d9b0 (review cases)
-   and 65c4d26 (path change and its causes).
+.. The figures below come from the model runs in runs/model/, written by
+   make model-figures in the release run of commit 0cd22ca, and
+   65c4d26 (causes of the path change).
 
 The suppression figures come from the model, never from RTL runs. Each
 scenario has two noncontiguous noise-like carriers per branch at 30.72
@@ -2291,7 +2303,9 @@ coefficients that drift by 10 % in amplitude and 0.25 rad in phase over
 2^20 samples, a passive delay with a fractional part, a phase and receive
 noise at -80 dBFS. The estimates are requested at sample 2,048 and share
 the estimator, so branch b converges from zero coefficients with LMS_MU =
-0xFFFF (section `Step Size`_) from sample 18,496 + 16,384 b on. Convergence is taken to end at sample 917,504. The
+0xFFFF (section `Step Size`_) from sample 18,496 + 16,384 b on. The
+passive delays are 985 samples plus a fraction of 1/8 to 7/8, release 2's
+nominal delay (section `Release 2`_). Convergence is taken to end at sample 917,504. The
 figure is the PIM power over the residual PIM power in the receive
 channel from there to the end of the 1,310,720-sample run, with the worst
 of its 24 windows of 16,384 samples after it. Each run record gives its
@@ -2302,32 +2316,31 @@ The smallest figure of the four branches per plan is listed below.
 ===========  ==============================  ===========  ============  ===================
 Plan         Terms in the receive channel    Fixed point  Worst window  Fixed minus float
 ===========  ==============================  ===========  ============  ===================
-im3          T0, T1                          31.3 dB      28.8 dB       -0.05 dB or better
-im5          T2                              37.7 dB      34.5 dB       -0.06 dB or better
-im3im5       T0, T1, T2 (three NCO words)    33.1 dB      31.2 dB       -0.06 dB or better
+im3          T0, T1                          31.8 dB      29.8 dB       -0.06 dB or better
+im5          T2                              37.6 dB      35.1 dB       -0.12 dB or better
+im3im5       T0, T1, T2 (three NCO words)    33.3 dB      31.7 dB       -0.13 dB or better
 ===========  ==============================  ===========  ============  ===================
 
 Every branch of every plan meets the 25 dB target over the span and in
 every window, and the fixed-point model stays within 0.5 dB of the
-floating-point twin. In these runs every window from sample 540,672 on
-meets 25 dB. With T1 plain (R = 0) the im3 plan gives 28.1 dB over the
-span and 23.5 dB in its worst window (branch 2), and im3im5 26.9 dB in
-its worst window.
+floating-point twin. In these runs every window from sample 786,432 on
+meets 25 dB. With T1 plain (R = 0) the im3 plan gives 28.4 dB over the
+span and 24.8 dB in its worst window, and im3im5 26.6 dB in its worst
+window.
 
 With both carriers stepped by -6, -3, -1 or +3 dB at sample 458,752 and
 R kept at the first level, every window after convergence meets 25 dB: at
-least 26.4 dB on im3 (+3 dB step) and 30.6 dB on im3im5. R written for
+least 27.1 dB on im3 (+3 dB step) and 30.8 dB on im3im5. R written for
 the new level brings no consistent gain, and the plain T1 misses on im3 at
--1 and -3 dB (23.2 and 23.8 dB). At -6 dB the fixed-point model trails
-the float twin by up to 0.44 dB, probably
-because the gains stay set for the first level.
+-1 dB (24.9 dB). At -6 dB the fixed-point model trails the float twin by
+up to 0.46 dB, probably because the gains stay set for the first level.
 
-With the PIM drifting four times faster, the im3 plan gives 27.0 to 30.5
-dB over the span and 24.1 to 27.5 dB in its worst windows (22.4 to 24.3
-dB with T1 plain), so branch 0 misses 25 dB in one window by 0.9 dB.
-im3im5 gives 25.5 to 28.5 dB in its worst windows. With the LMS stopped
-at the start of the measurement both plans fall to 14.5 to 18.2 dB, so
-tracking is what holds the figure. The step records repeat the case at
+With the PIM drifting four times faster, the im3 plan gives 27.4 dB or
+more over the span and 24.5 to 29.0 dB in its worst windows (23.5 to 25.2
+dB with T1 plain), so branch 0 misses 25 dB in one window by 0.5 dB.
+im3im5 gives 25.5 to 29.1 dB in its worst windows. With the LMS stopped
+at the start of the measurement both plans fall to 14.7 to 15.6 dB or
+less over the span, so tracking is what holds the figure. The step records repeat the case at
 LMS_MU 0x8000, 0xE000 and 0xFFFF, and section `Step Size`_ gives the
 cause of the miss.
 
@@ -2347,9 +2360,9 @@ Plan with T2 only                            locks on T2 at the right delay; aft
                                              samples later locks again
 Return to a plan after 1,008 samples         50.6 dB before, 50.5 dB after; a phase accumulator
                                              would give -6.0 dB
-IM3 and IM5 in band, path one sample longer  IM3 24.3 dB and IM5 28.5 dB after the estimate with
+IM3 and IM5 in band, path one sample longer  IM3 48.4 dB and IM5 26.3 dB after the estimate with
                                              separate offsets; with one common offset IM5 is
-                                             -4.8 dB, worse than bypass
+                                             -4.6 dB, worse than bypass
 ===========================================  ======================================================
 
 The path change of section `Recovery after a Path Change`_ is recorded
@@ -2376,7 +2389,7 @@ fitted for the orthogonalized T1 and gave 13.7 dB before the change, so it
 missed both rows of the specification.
 
 After the result the LMS takes up the fractional delay. At the LMS_MU of
-the suppression figures (0xE000), every span from R + 16,385 on meets 25
+the suppression figures (0xFFFF), every span from R + 16,385 on meets 25
 dB in 8 of 8 seeds (runs of 151,552 samples). At the CI cases' 0x4000,
 four of the eight still miss 25 dB between R + 32,769 and the end of the
 run. These longer runs are other realizations of the same seeds, and in
