@@ -23,18 +23,18 @@ The table below gives the smallest figure over the four branches for each plan a
 
 | plan | variant | fixed, span (dB) | fixed, worst 16k window (dB) | largest fixed - float gap (dB) |
 |---|---|---|---|---|
-| im3 | specification | 31.3 | 28.8 | 0.05 |
-| im3 | t1_plain | 28.1 | 23.5 | 0.03 |
-| im3 | plan | 21.7 | 17.3 | 3.17 |
-| im5 | specification | 37.7 | 34.5 | 0.06 |
-| im5 | plan | 14.5 | 13.1 | 15.84 |
-| im3im5 | specification | 33.1 | 31.2 | 0.06 |
-| im3im5 | t1_plain | 29.9 | 26.9 | 0.04 |
-| im3im5 | plan | 22.3 | 20.5 | 2.62 |
+| im3 | specification | 31.8 | 29.8 | 0.06 |
+| im3 | t1_plain | 28.4 | 24.8 | 0.01 |
+| im3 | plan | 22.5 | 19.9 | 2.80 |
+| im5 | specification | 37.6 | 35.1 | 0.12 |
+| im5 | plan | 15.1 | 13.2 | 15.53 |
+| im3im5 | specification | 33.3 | 31.7 | 0.13 |
+| im3im5 | t1_plain | 29.7 | 26.6 | 0.06 |
+| im3im5 | plan | 24.3 | 20.5 | 2.81 |
 
-Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.06 dB of floating point. In the specification rows every window from sample 540,672 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
+Every branch of every plan meets 25 dB over the span and in every window, and fixed point stays within 0.13 dB of floating point. In the specification rows every window from sample 786,432 on meets 25 dB (im3, branch 0, is the last to settle). The im5 plan has no T1, so R does not apply and its figures equal those of t1_plain.
 
-The suppression, drift and level records were rerun at commit fbd0bb3 with LMS_MU 0xFFFF in place of 0xE000 (section 4), with the model's sizes of release 2 (DEPTH 1,127, W 282) and its estimator window centred on the new delay. The review and path-change records are kept from the commits named in sections 6 and 7. The smallest worst window of the specification rows rises by 0.4 to 0.6 dB per plan. The rest of this paragraph and the figures of section 3 that it does not restate describe runs at 0xE000. The suppression, drift, review and level records were rerun at commit 4a20eba, after the estimator was connected and the LMS parameters became staged commands. The branches' LMS now start one estimate apart, which moves the figures by at most 1.0 dB (im3im5, plan variant) and the specification rows by at most 0.3 dB. The records before that were rerun for the orthogonalized T1. The suppression and drift records before it came from commits 170213a and aee6791 and had no orthogonalized T1. Their figures reappear unchanged as the t1_plain, plan, peak_tap_3 and lms_precision rows, so the model change leaves every other rule as it was. The two floating-point records of the orthogonalization trial (orthogonal_im3.md and orthogonal_im3im5.md, commit 170213a) were removed, because the specification and t1_plain rows now give the same comparison in both models. The trial scaled T1 - rho T0 by a power of two; the specification reaches the same result with the gain g1, and its worst windows (28.2 dB on im3, 30.9 dB on im3im5) agree with the trial within 0.1 dB.
+Every record in this folder was written by `make model-figures` in the release 2 run of commit 0cd22ca (runs/release/2026-12-23-release-0cd22ca.md), at release 2's sizes (DEPTH 1,127, W 282), with the passive delays at 985 samples, the estimator's window centred on the new delay, its peak on the correlation coefficient and its IM3 phase from the joint T0, T1 fit, and LMS_MU 0xFFFF. path_causes.md alone is from commit 65c4d26. Sections 3 to 7 give the causes as they were found in the earlier runs; where a figure there differs from the records, the records hold. Before release 2 the records were made at DEPTH 1,024 with the passive delays of 200 to 311 samples and LMS_MU 0xE000 (commit 18a26de and earlier); against those, the smallest specification figures moved from 30.8 / 28.2 to 31.8 / 29.8 dB on im3, from 37.1 / 33.9 to 37.6 / 35.1 dB on im5 and from 32.6 / 30.8 to 33.3 / 31.7 dB on im3im5 (span / worst window).
 
 ## 3 Causes and fixes
 
@@ -57,27 +57,27 @@ The drift records repeat im3 and im3im5 with the PIM drifting four times faster 
 
 | plan | variant | span (dB) | worst window (dB) | LMS stopped, span (dB) |
 |---|---|---|---|---|
-| im3 | specification | 27.0 to 30.5 | 24.1 to 27.5 | 15.4 to 18.2 |
-| im3 | t1_plain | 26.3 to 27.3 | 22.4 to 24.3 | 15.2 to 18.3 |
-| im3im5 | specification | 29.3 to 31.1 | 25.5 to 28.5 | 14.5 to 17.0 |
-| im3im5 | t1_plain | 28.5 to 29.3 | 21.9 to 26.0 | 14.3 to 16.9 |
+| im3 | specification | 27.4 to 31.4 | 24.5 to 29.0 | 15.6 to 17.9 |
+| im3 | t1_plain | 27.3 to 27.8 | 23.5 to 25.2 | 15.0 to 17.9 |
+| im3im5 | specification | 29.1 to 31.4 | 25.5 to 29.1 | 14.7 to 16.7 |
+| im3im5 | t1_plain | 28.8 to 29.7 | 24.0 to 26.7 | 14.4 to 16.6 |
 
-With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.1 dB, and every other branch meets it (smallest 25.5 dB, im3im5 branches 2 and 3). The loss is tracking lag: each branch's LMS updates once every 1,024 samples.
+With drift four times faster than the specification's, branch 0 of im3 still misses 25 dB in its worst window, at 24.5 dB, and every other branch meets it (smallest 25.5 dB, im3 and im3im5 branch 3). The loss is tracking lag: each branch's LMS updates once every 1,024 samples.
 
 The step records (lms_step_im3.md and lms_step_im3im5.md, `python3 -m model.figures step --plan <plan>`) repeat the four-times case at LMS_MU 0x8000, 0xE000 and 0xFFFF. The table below gives the worst window per branch, fixed point, with the lag alone of a noise-free recursion of the update at the same step in parentheses.
 
 | plan | branch | 0x8000 (dB) | 0xE000 (dB) | 0xFFFF (dB) |
 |---|---|---|---|---|
-| im3 | 0 | 23.6 (24.1) | 24.1 (24.4) | 24.1 (24.4) |
-| im3 | 1 | 24.9 (25.4) | 27.0 (27.3) | 27.5 (27.9) |
-| im3 | 2 | 24.4 (25.0) | 26.5 (26.9) | 27.0 (27.5) |
-| im3 | 3 | 22.4 (24.1) | 25.3 (26.2) | 26.1 (26.6) |
-| im3im5 | 0 | 27.1 (27.2) | 28.2 (28.4) | 28.5 (28.8) |
-| im3im5 | 1 | 25.9 (26.5) | 27.3 (27.8) | 27.6 (28.3) |
-| im3im5 | 2 | 23.7 (23.8) | 25.0 (25.3) | 25.5 (25.8) |
-| im3im5 | 3 | 23.6 (23.9) | 25.1 (25.2) | 25.5 (25.6) |
+| im3 | 0 | 24.7 (25.4) | 24.5 (25.3) | 24.5 (25.3) |
+| im3 | 1 | 26.2 (26.7) | 28.5 (29.3) | 29.0 (30.0) |
+| im3 | 2 | 24.2 (24.0) | 26.0 (25.8) | 26.4 (26.4) |
+| im3 | 3 | 23.3 (24.3) | 25.1 (25.3) | 25.5 (25.6) |
+| im3im5 | 0 | 26.9 (27.9) | 28.6 (30.1) | 29.1 (30.6) |
+| im3im5 | 1 | 25.1 (25.2) | 27.2 (27.3) | 27.9 (28.0) |
+| im3im5 | 2 | 25.0 (24.9) | 27.5 (27.4) | 28.2 (28.1) |
+| im3im5 | 3 | 23.0 (23.2) | 25.0 (25.2) | 25.5 (25.8) |
 
-Fixed point stays within 0.06 dB of floating point at every step. The lag falls with the step on every branch but im3 branch 0, whose order-5 drift lies on the T1 mode with an eigenvalue of 0.0052 of the normalized block matrix (0.020 to 0.022 on the other branches). Its loop gain stays below the drift's 0.015 to 0.018 rad per update at any step the register holds, because its g1 is 0 where the other branches have 1. The recursion gives that branch at most 24.4 dB at any step up to 2.5, and the largest mode goes unstable above 2.6. The gradient noise of the receive noise is at least 52 dB below the PIM at the largest step, so the best step the register holds is its largest, 0xFFFF, and the models were rerun with it. Run again with g1 one higher, branch 0 gives 26.3 dB at 0xFFFF, with its T1 peak at 0.93 of full scale. The gain rule of the scenario (0.8 of full scale as headroom) was not changed. The specification's section Step Size gives the derivation.
+Fixed point stays within 0.09 dB of floating point at every step. The lag falls with the step on every branch but im3 branch 0, whose order-5 drift lies on the T1 mode with an eigenvalue of 0.0059 of the normalized block matrix (0.021 to 0.023 on the other branches). Its loop gain stays below the drift's 0.015 to 0.018 rad per update at any step the register holds, because its g1 is 0 where the other branches have 1. Its worst window stays at 24.5 to 24.7 dB from 0x8000 to 0xFFFF, and the recursion, 0.8 dB above the model on this branch, stays at 25.1 to 25.8 dB at any step up to 2.5; the largest mode goes unstable above 2.6. The gradient noise of the receive noise is at least 52 dB below the PIM at the largest step, so the best step the register holds is its largest, 0xFFFF, and the models were rerun with it. Run again with g1 one higher, branch 0 gives 29.5 dB at 0xFFFF, with its T1 peak at 0.93 of full scale. The gain rule of the scenario (0.8 of full scale as headroom) was not changed. The specification's section Step Size gives the derivation.
 
 ## 5 Carrier level steps
 
