@@ -2586,6 +2586,19 @@ unsigned value, and any value of DEPTH or more is clipped to DEPTH - 1
 small one. In release 1 the delay kept the low ten bits of DATA0, so
 1,024 became 0. The trace streams carry no delay or lag field.
 
+Closure
+-------
+
+The release run of commit 0cd22ca placed release 2 with two changes of the
+floorplan (section `Floorplan`_): the shared units' EBR region takes the
+centre stretch of EBR row 22 as well as row 46, and the branch controls'
+carry chains are held in the control box with their flip-flops, reading
+the original sample index. The committed seed 5 meets every clock, the
+core clock at 50.02 MHz, and seeds 1, 3 and 4 miss the core clock (48.87,
+45.55 and 47.83 MHz) on the control path from the sample index through a
+branch control into the LMS scheduler. Every other clock has at least 7 %
+of margin on every seed.
+
 Resources
 ---------
 

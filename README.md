@@ -74,6 +74,45 @@ the content of its inputs changes.
 
 ## Status
 
+### Release 2
+
+Release 2 lengthens each carrier's delay line to 1,127 samples and the
+estimator's search window to 282 lags (specification, section Release 2)
+and is the default build. It also brings the estimator's joint T0, T1 fit
+and its peak on the correlation coefficient, the LMS step of 0xFFFF for
+every drift rate, the clip of DELAY and ESTIMATE data to 1,126 and a link
+relock in the netlist smoke test. Release 2 is commit 0cd22ca. `make
+release` ran to its end once from a fresh clone of that commit, with an
+empty build folder and an empty HOME, in 82.6 minutes
+(runs/release/2026-12-23-release-0cd22ca.md). It is not closed: the core
+clock is met on the committed seed only. The release's figures are these.
+
+| item | figure |
+|---|---|
+| `make test` (the CI command) | every check passed in 518 s, 53 of 53 top-level tests, 16 of 16 mutants caught |
+| place and route, four seeds side by side | 3,819 s; seed 5 meets every clock, hold included, no allow-fail option; **seeds 1, 3 and 4 miss the core clock**; routing 2,425 to 3,179 s a seed |
+| core clock (49.15 MHz) | 50.02 (committed seed 5), 48.87, 45.55 and 47.83 MHz |
+| receive groups and OUT (138.27 MHz) | 147.82 to 222.42 MHz on every seed |
+| asynchronous crossings | seed 5: every routed path maps to a row of the specification's crossing table and meets its bound, smallest slack 5.252 ns; **seeds 1, 3 and 4: two paths in no row** (the OUT PHY's edge clock stop) |
+| bitstream | seed 5 packed by `make bit` (2,198,931 bytes); `make bit-seeds` fails because seeds 1, 3 and 4 have no configuration |
+| device fit | 64,382 TRELLIS_COMB (76 %), 54,822 TRELLIS_FF, 117 DP16KD (the plan has 112), 102 MULT18X18D, 9 DCCA |
+| full-length runs | scenario_long, r3_long and trace_long (ten streams at 1.97 Gb/s over 401,008 samples) with 0 mismatching words |
+| netlist smoke test on the placed netlist | smoke, smoke-units (estimate, trace readback, lms reset) and smoke-relock (RX CRC error, bypass 3 samples after it, relock in D + 132 against D + 167), 0 mismatching words |
+| RTL line coverage | 97.2 % (4,120 of 4,239 lines, 53 tests) |
+| four-state run | **failed to compile** on two constructs of pim_est.sv that Icarus rejects; commit 7a50d81 writes them out with the same logic and passes (4,096 core cycles without an unknown control output) |
+| protocol model | no error in 23,163,654 states |
+| model figures | every record written again: specification rows at least 29.8 dB (im3), 35.1 dB (im5) and 31.7 dB (im3im5) in every window, fixed point within 0.13 dB of floating point |
+| tb-gaps | 6 of 6 directed tests |
+| signoff-lms-slice | fails, the known miss of the silicon clock structure (known issue 4) |
+
+Commits after 0cd22ca fix the four-state compile (7a50d81, checked as
+given in the release record) and add the run records, the figures of the
+release in the specification and this README. `.ci/run` passed on a clean
+clone of commit 76a5b2b, which holds 7a50d81, in 9.1 minutes with an empty
+HOME (53 of 53 top-level tests), beside the last minutes of the release
+run; the commits after it change only documents and run records, and
+`make docs-check` passes on the last.
+
 ### Release 1.0
 
 Release 1.0 is commit 18a26de. `make release` ran to its end once from a
@@ -145,8 +184,15 @@ of its floorplan routed within 18,000 s; the larger centre boxes of
 
 ### Met
 
+Each row names the run or commit that made it. The Release 2 table above
+supersedes a row where both give the same item.
+
 | item | figure | source |
 |---|---|---|
+| release 2 sizes at the top level | delays 0 and 1,126 on every branch, a passive delay of 1,103 estimated and cancelled, windows clipped at 0 and at 848 with their peaks on lags 0 and 281, a relock of every branch at D = 1,126 within D + 167 (1,258 samples against 1,293), DELAY data of 1,127 to 0xFFFFFFFF clipped to 1,126; RTL equal to the model | `make test` (tb-rel2-*), release run of 0cd22ca |
+| estimator after a path change | 21.7 and 21.1 dB after the result on seeds 208 and 202 (tb-est-path, tb-est-path-202) against the specification's 20 dB; the model misses it on 6 of 32 and 8 of 64 seeds (known issue 14) | `make test`, runs/model/path_change.md |
+| LMS step for the drift rates | LMS_MU 0xFFFF at every drift rate up to four times the specification's, derived from the tracking lag (specification, Step Size) | runs/model/lms_step_*.md |
+| relock on the placed netlist | RX CRC error: every branch in bypass 3 samples after it, relock in D + 132 against D + 167, 0 mismatching words; planted relock faults caught | `make netlist-smoke`, `make netlist-smoke-planted`, runs/release/netlist_smoke.md |
 | RTL equal to the model, all four branches, every residual by index | 44 of 44 top-level tests, 0 mismatching words | `make tb`, commit fae09ef |
 | basis-to-error latency | 48 core cycles on every sample of every branch | `make tb` |
 | bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
@@ -187,37 +233,46 @@ of its floorplan routed within 18,000 s; the larger centre boxes of
 | core to lms hold without the clock enable edit (`CLOCK_ENABLE=0`) | nextpnr reports no hold violation, but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed, again in the release run of 18a26de (`make signoff-lms-slice` exit 2) | runs/signoff/README.md, runs/release/2026-12-22-release-18a26de.md |
-| core clock margin on seeds 1, 3 and 4 | 1.69, 2.57 and 0.74 MHz above 49.15 MHz; path from the sample index through a branch control | runs/release/2026-12-22-release-18a26de.md |
-| suppression with four-times-faster drift | im3 branch 0 worst window 24.1 dB, 0.9 dB under the target; im3im5 25.0 dB | runs/model/drift_*.md |
+| release 2 core clock on a second seed | 48.87, 45.55 and 47.83 MHz on seeds 1, 3 and 4 against 49.15 MHz (50.02 on the committed seed 5); path from the sample index through a branch control; release 1.0 met it on all four seeds | runs/release/2026-12-23-release-0cd22ca.md |
+| release 2 crossing check on seeds 1, 3 and 4 | two paths in no row (OUT PHY edge clock stop) | same record |
+| suppression with four-times-faster drift | im3 branch 0 worst window 24.5 dB at LMS_MU 0xFFFF, 0.5 dB under the target; every other branch 25.5 dB or more | runs/model/drift_*.md, lms_step_*.md, release run of 0cd22ca |
 
 ## Known issues
 
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **Core clock margin is thin on one seed.** In the release run of
-   18a26de every seed meets every clock, but the core clock has 5.31 MHz
-   of margin on the committed seed 5 and 1.69, 2.57 and 0.74 MHz on seeds
-   1, 3 and 4 (runs/release/2026-12-22-release-18a26de.md). On those three
-   the critical path starts at the sample index and runs through one
-   branch control into the LMS scheduler, with 13.9 to 14.8 ns of its 19.3
-   to 20.0 ns in routing. The per-branch copies move only the branch
-   datapaths' loads, so the branch controls still share the original
-   flop. A copy per branch control was tried on all four seeds and made
-   it worse (seed 3 at 48.69 MHz), because the compare carry chains of
-   the controls are named after their branch and read the branch copy
-   (runs/pnr/2026-12-22-control-copies/record.md); it was not kept.
-   Routing time is no longer a problem: the larger centre boxes cut
-   routing from more than 13,000 s (or no finish within 18,000 s) to
-   1,240 to 1,690 s a seed (runs/pnr/2026-12-22-wide-boxes/record.md).
-   No file under rtl/core changed for timing.
-2. **Size is over the plan.** The design packs to 61,433 TRELLIS_COMB
-   against the 48,900 LUTs of the unit estimates (commit 20e436b). By
-   `make synth-units`, the delay lines and basis take 5,360 more than
-   their estimate, the FIR group 2,188, the estimator 2,183 and the link
-   ports 1,195, and the branch controls (1,790) have no estimate. The
-   specification's resource section gives every unit. The design is
-   neither padded nor cut to meet the estimates.
+1. **Release 2 misses the core clock on every seed but the committed
+   one.** In the release run of 0cd22ca seed 5 meets every clock (core
+   50.02 MHz), but seeds 1, 3 and 4 reach 48.87, 45.55 and 47.83 MHz
+   against 49.15, so the requirement of the committed seed and at least
+   one other is not met, and `make bit-seeds` has only seed 5
+   (runs/release/2026-12-23-release-0cd22ca.md). Three routed attempts at
+   release 2 sizes were made: the sizes alone with the release 1.0
+   floorplan met on seeds 5, 3 and 4 (runs/pnr/2026-12-23-release2-first);
+   with the estimator's joint fit, after the shared units' EBR region took
+   a second row, only seed 3 met (runs/pnr/2026-12-23-release2-estimator);
+   with the controls' carry chains held in the control box and reading the
+   original sample index, only seed 5 met
+   (runs/pnr/2026-12-23-release2-controls). On every failing seed the path
+   is the single-cycle control path of release 1.0: the sample index, one
+   branch control's command compare, delay select, bypass compare and
+   estimate force, the LMS block check and the scheduler's commit, about
+   fifteen LUT and carry levels with 13 to 14 ns of routing over a control
+   box of about 10,000 cells that was widened in release 1.0 to route at
+   all. Release 1.0 met every clock on all four seeds with 0.74 to 5.31 MHz
+   of margin; release 2's 3,000 more estimator cells around the box and
+   the longer routing (2,400 to 3,200 s a seed) took that margin. No file
+   under rtl/core changed for timing.
+2. **Size is over the plan.** Release 2 packs to 64,382 TRELLIS_COMB
+   and 117 EBR against the 48,900 LUTs and 112 RAMs of the unit estimates
+   (release run of 0cd22ca). The delay lines take 24 EBR against 16 and the
+   estimator 10 against its estimate of 4 (joint fit and energy prefix
+   memory). By `make synth-units` at commit 20e436b, the delay lines and
+   basis take 5,360 LUTs more than their estimate, the FIR group 2,188, the
+   estimator 2,183 and the link ports 1,195, and the branch controls
+   (1,790) have no estimate; that table was not made again at release 2.
+   The design is neither padded nor cut to meet the estimates.
 3. **pim_core misses 66 MHz out of context** (60.35 MHz with the
    estimator, runs/ooc/core.md). The path runs from the stager's command
    queue to its pending table, both in block RAM, and the EBR output alone
@@ -251,19 +306,19 @@ yet built are all here.
 5. **Suppression with four-times-faster drift misses on one branch:** at
    LMS_MU 0xFFFF, the largest step the register holds and the best one by
    the tracking-lag derivation (specification, section Step Size), im3
-   branch 0 gives 24.1 dB in its worst window and every other branch meets
+   branch 0 gives 24.5 dB in its worst window and every other branch meets
    25 dB, the smallest with 25.5 dB (runs/model/drift_*.md and
-   lms_step_*.md). The step is not the limit on that branch. Its T1 gain g1
+   lms_step_*.md, release run of 0cd22ca). The step is not the limit on that branch. Its T1 gain g1
    is 0, so the T1 mode that carries the order-5 drift has a loop gain of
-   at most 0.0052 per update against a drift of 0.015 to 0.018 rad per
-   update, and 0xE000 gives the same 24.1 dB. With g1 one higher the branch
-   gives 26.3 dB with T1 peaking at 0.93 of full scale, but the gain rule
+   at most 0.0059 per update against a drift of 0.015 to 0.018 rad per
+   update, and 0xE000 gives the same 24.5 dB. With g1 one higher the branch
+   gives 29.5 dB with T1 peaking at 0.93 of full scale, but the gain rule
    (0.8 of full scale as headroom) was not changed. At the specification's
    drift every window after convergence meets 25 dB.
 6. **R does not follow the carrier level.** The orthogonalization constant
    is a plan-table value the host computes. With R kept after a level step
    of -6 to +3 dB every window still meets 25 dB in the model (smallest
-   25.6 dB), but the correlation of T1' with T0 rises to that of the plain
+   27.1 dB), but the correlation of T1' with T0 rises to that of the plain
    T1 at -3 dB. The host can write a new R and select the plan again.
 7. **A relock estimate keeps the measured phase out.** A relock or retry
    result applies the new delay with the NCO ramp correction only, because
@@ -309,10 +364,12 @@ yet built are all here.
     delay one sample off where the starting frame took the other
     neighbour of a half-sample path, or the PIM phase drifting up to 4.5
     degrees between the capture and the span after R.
-15. **Release 2 is not closed.** DEPTH (1,127) and W (282) are the
-    default. `make test` and `make tb-gaps` pass at those sizes, with
-    the branch and estimator unit tests also run at release 1's, but no
-    release run has been made at these sizes.
+15. **Release 2's signoff on the other seeds.** On seeds 1, 3 and 4 of the
+    release run the crossing check found two paths in no row of the
+    specification's table: the OUT PHY's edge clock stops (ECLKSYNCB STOP)
+    from the PHY start register, the crossing of row 18, which it matched on
+    seed 5 and on every seed of release 1.0. Why its rule misses them on
+    these placements was not found; those seeds also miss the core clock.
 16. **The netlist smoke test relocks one receive group only.** On the
     placed netlist smoke-units runs an estimate, a trace capture read back
     over USB and an lms reset in mid-traffic, and smoke-relock a CRC error
@@ -335,11 +392,13 @@ yet built are all here.
     bridge never runs a RESET_CTRL write during a block read, so the sdram
     reset comes from a 2 us stop of the board reference, which also resets
     the core and OUT domains.
-18. **CI time is measured only through the release run on an idle
-    machine.** `make test` took 438 s (7.3 minutes) as the first target of
-    the release run of 18a26de, from a clean clone with an empty HOME and
-    no other job on the machine, but with the tools already installed, so
-    the package step of `.ci/run` is not in that figure. Beside four
+18. **CI time is measured only through the release runs and beside other
+    jobs.** `make test` took 518 s (8.6 minutes) as the first target of the
+    release run of 0cd22ca (438 s at 18a26de), from a clean clone with an
+    empty HOME and no other job on the machine, but with the tools already
+    installed, so the package step of `.ci/run` is not in that figure.
+    `.ci/run` took 9.1 minutes on a clean clone of 76a5b2b beside the end
+    of that release run. Beside four
     place-and-route runs `.ci/run` took 10.1 minutes at 8997ee3, against
     13.4 for the earlier rules (runs/ci/2026-12-22-ci-time.md).
 19. **Global networks rest on a workaround.** nextpnr 0.11.1 gives the
@@ -351,12 +410,17 @@ yet built are all here.
     run if any DCC would still be skipped, and the routed check fails on
     any unrouted DCC net. A later nextpnr that changes its order is caught
     by these checks, not handled.
-20. **make release fails on signoff-lms-slice.** The release run of
-    18a26de ran every target to its end, and only this one failed: the LMS
-    slice with the silicon RTL's DCC clock misses its hold bound with the
-    assumed DCC figures (known issue 4). The flow places the clock enable
-    edit instead, so the release's routed seeds are not affected, and the
-    target stays in the release to keep the miss in view.
+20. **make release fails on several targets.** The release run of 0cd22ca
+    ran every target to its end. pnr-seeds, bit-seeds and signoff-seeds fail
+    for known issues 1 and 15, and signoff-lms-slice for known issue 4 (the
+    LMS slice with the silicon RTL's DCC clock misses its hold bound with
+    the assumed DCC figures; the flow places the clock enable edit
+    instead). icarus-4state failed to compile two constructs of the
+    estimator's joint fit that Verilator and yosys accept (a loop index in
+    a part-select of a packed array, an enum ternary); `make test` has no
+    Icarus compile of rtl/core, so CI did not see them. Commit 7a50d81
+    writes them out, and icarus-4state, est-test and `.ci/run` pass on it;
+    the release's other targets were not run again on it.
 21. **CI time depends on the load of the machine.** `.ci/run` on a clean
     clone of commit f77a846 passed in 32.3 minutes while another job was
     ending on the machine, and the last official run took 28.5 minutes.
