@@ -2596,8 +2596,8 @@ carry chains are held in the control box with their flip-flops, reading
 the original sample index. The committed seed 5 meets every clock, the
 core clock at 50.02 MHz, and seeds 1, 3 and 4 miss the core clock (48.87,
 45.55 and 47.83 MHz) on the control path from the sample index through a
-branch control into the LMS scheduler. Every other clock has at least 7 %
-of margin on every seed.
+branch control into the LMS scheduler. Every other clock has at least 6.9 %
+of margin on every seed (RX on seed 1, 147.82 MHz).
 
 Resources
 ---------
