@@ -108,10 +108,11 @@ clock is met on the committed seed only. The release's figures are these.
 Commits after 0cd22ca fix the four-state compile (7a50d81, checked as
 given in the release record) and add the run records, the figures of the
 release in the specification and this README. `.ci/run` passed on a clean
-clone of commit 76a5b2b, which holds 7a50d81, in 9.1 minutes with an empty
-HOME (53 of 53 top-level tests), beside the last minutes of the release
-run; the commits after it change only documents and run records, and
-`make docs-check` passes on the last.
+clone of commit 697118e in 8.1 minutes with an empty HOME and no other job
+on the machine (53 of 53 top-level tests, 16 of 16 mutants caught), and
+on a clean clone of 76a5b2b in 9.1 minutes beside the last minutes of the
+release run. The commits after 697118e change only this README, and `make
+docs-check` passes on the last.
 
 ### Release 1.0
 
