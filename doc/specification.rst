@@ -1449,10 +1449,12 @@ the die from its synchronizer.
 The routed figures of the release 2 run of commit 0cd22ca are given below
 for each row of the crossing table on the committed seed 5, the seed that
 met every clock (make signoff-seeds). Rows of reset assertion give the
-longest listed delay instead. Every row of seed 5 is met. On seeds 1, 3
-and 4, which missed the core clock, the check also found the OUT PHY's
-edge clock stop in no row (Known issues in the README), and the figures of
-release 1.0 (commit 18a26de, all four seeds) are in its release record.
+longest listed delay instead. Every row of seed 5 is met. The release run
+put the OUT PHY's two edge clock stops in no row, because synthesis merged
+their flop with the PHY start sequence's busy flag; row 18 now also finds
+it by its always block, and the check passes with it on the release's
+four routed seeds. The figures of release 1.0 (commit 18a26de, all four
+seeds) are in its release record.
 
 ====  ==============================  ======  ==========  ==========  ==========
 Row   From, to                        Check   Worst (ns)  Bound (ns)  Slack (ns)

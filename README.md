@@ -93,7 +93,7 @@ clock is met on the committed seed only. The release's figures are these.
 | place and route, four seeds side by side | 3,819 s; seed 5 meets every clock, hold included, no allow-fail option; **seeds 1, 3 and 4 miss the core clock**; routing 2,425 to 3,179 s a seed |
 | core clock (49.15 MHz) | 50.02 (committed seed 5), 48.87, 45.55 and 47.83 MHz |
 | receive groups and OUT (138.27 MHz) | 147.82 to 222.42 MHz on every seed |
-| asynchronous crossings | seed 5: every routed path maps to a row of the specification's crossing table and meets its bound, smallest slack 5.252 ns; **seeds 1, 3 and 4: two paths in no row** (the OUT PHY's edge clock stop) |
+| asynchronous crossings | **failed on every seed on two paths in no row** (the OUT PHY's edge clock stop, whose flop synthesis merged under another name); every other path maps to a row and meets its bound (seed 5 smallest slack 5.252 ns); with the table rule of commit e0661d3 the check passes on the four routed seeds of the release |
 | bitstream | seed 5 packed by `make bit` (2,198,931 bytes); `make bit-seeds` fails because seeds 1, 3 and 4 have no configuration |
 | device fit | 64,382 TRELLIS_COMB (76 %), 54,822 TRELLIS_FF, 117 DP16KD (the plan has 112), 102 MULT18X18D, 9 DCCA |
 | full-length runs | scenario_long, r3_long and trace_long (ten streams at 1.97 Gb/s over 401,008 samples) with 0 mismatching words |
@@ -235,7 +235,7 @@ supersedes a row where both give the same item.
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed, again in the release run of 18a26de (`make signoff-lms-slice` exit 2) | runs/signoff/README.md, runs/release/2026-12-22-release-18a26de.md |
 | release 2 core clock on a second seed | 48.87, 45.55 and 47.83 MHz on seeds 1, 3 and 4 against 49.15 MHz (50.02 on the committed seed 5); path from the sample index through a branch control; release 1.0 met it on all four seeds | runs/release/2026-12-23-release-0cd22ca.md |
-| release 2 crossing check on seeds 1, 3 and 4 | two paths in no row (OUT PHY edge clock stop) | same record |
+| release 2 crossing check in the release run | two paths in no row on every seed (OUT PHY edge clock stop); passes on the release's routed graphs with the rule of e0661d3, signoff-seeds not run again | same record |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.5 dB at LMS_MU 0xFFFF, 0.5 dB under the target; every other branch 25.5 dB or more | runs/model/drift_*.md, lms_step_*.md, release run of 0cd22ca |
 
 ## Known issues
@@ -365,12 +365,16 @@ yet built are all here.
     delay one sample off where the starting frame took the other
     neighbour of a half-sample path, or the PIM phase drifting up to 4.5
     degrees between the capture and the span after R.
-15. **Release 2's signoff on the other seeds.** On seeds 1, 3 and 4 of the
-    release run the crossing check found two paths in no row of the
-    specification's table: the OUT PHY's edge clock stops (ECLKSYNCB STOP)
-    from the PHY start register, the crossing of row 18, which it matched on
-    seed 5 and on every seed of release 1.0. Why its rule misses them on
-    these placements was not found; those seeds also miss the core clock.
+15. **Release 2's crossing check was fixed after its release run.** In
+    the release run of 0cd22ca the crossing check put two paths in no row
+    on every seed: the OUT PHY's edge clock stops (ECLKSYNCB STOP) from the
+    PHY start sequence, the crossing of row 18. Synthesis had merged the
+    OUT port's stop flop with the sequence's busy flag, so it lost the name
+    the rule looked for. Commit e0661d3 adds a rule that finds the flop by
+    its always block; the check then passes on the routed graphs of the
+    four seeds of the release, but `make signoff-seeds` was not run again.
+    A rule that finds a flop by its name can break this way whenever
+    synthesis merges equal flops.
 16. **The netlist smoke test relocks one receive group only.** On the
     placed netlist smoke-units runs an estimate, a trace capture read back
     over USB and an lms reset in mid-traffic, and smoke-relock a CRC error

@@ -30,7 +30,7 @@ The summary the release wrote (build/release/summary.txt):
 | pnr-seeds | 2 | 3,819 | committed seed 5 met every clock, none of seeds 1, 3 and 4 met the core clock (section 2) |
 | bit | 0 | 7 | seed 5 packed from the routed result of pnr-seeds, 2,198,931 bytes |
 | bit-seeds | 2 | 2 | seed 5 packed; seeds 1, 3 and 4 have no configuration because they missed a clock |
-| signoff-seeds | 2 | 568 | seed 5: no hold violation with the analysis shown to run, clock bounds and the crossing check passed; seeds 1, 3 and 4: crossing check failed on 2 paths in no row (section 3) |
+| signoff-seeds | 2 | 568 | every seed: no hold violation with the analysis shown to run, clock bounds passed; the crossing check failed on every seed on 2 paths in no row (section 3) |
 | signoff-lms-slice | 2 | 39 | the known miss of the silicon DCC structure: 153 of 2,849 endpoints, hold -0.402 ns with the assumed DCC figures |
 | model-figures | 0 | 3,315 | every record written again; the requirements' bars hold (section 4) |
 | netlist-smoke | 0 | 1,661 | smoke, smoke-units and smoke-relock on the placed netlist, 0 mismatching words, 9 register reads checked; the RX relock: every branch in bypass 3 samples after the error and relocked in D + 132 (184, 208, 231 and 253 samples at D = 52, 76, 99 and 121, bounds 219 to 288) |
@@ -82,19 +82,27 @@ may touch, so the limit is its depth against the spread of the box.
 The placement of seed 5 and the before-and-after table of the change are
 in runs/pnr/2026-12-23-release2-controls.
 
-## 3. Crossing check on seeds 1, 3 and 4
+## 3. Crossing check
 
-On seed 5 every routed crossing maps to a row of the specification's
-table and meets its bound (smallest slack 5.252 ns, row 16). On seeds 1, 3
-and 4 the check found two paths in no row:
+On every seed every routed crossing but two maps to a row of the
+specification's table and meets its bound (seed 5: smallest slack 5.252
+ns, row 16). The check found two paths in no row on every seed (seed 3
+shown):
 
     clk_core -> None  links.out_port.phy.clock_sync.STOP from register at link_phy_start.sv:28 (1 paths, worst 2.583)
     clk_core -> None  links.out_port.phy.data_sync.STOP from register at link_phy_start.sv:28 (1 paths, worst 2.768)
 
 These are the OUT PHY's edge clock stops from the PHY start sequence, the
-crossing of row 18, which the check matched on seed 5 and in every seed of
-release 1.0. Why the rule misses them on these three placements was not
-found in the time of the release; the seeds missed the core clock anyway.
+crossing of row 18. Its rule found the source flop by the name
+links.*.phy_stop, and the release 2 synthesis merged the OUT port's stop
+flop with the sequence's busy flag (links.out_port.group.phy_seq.busy), so
+the path kept no name the rule knew; in release 1.0 it did. Commit e0661d3
+adds a rule of row 18 that finds the flop by its always block
+(rtl:rtl/shell/link_phy_start.sv:28) into the OUT PHY's ECLKSYNCB cells.
+With it the check passes on the routed graphs of all four seeds of this
+release (crossing_check.py run again on the release's graph and report
+files; signoff-seeds itself was not run again). The paths take 1.808 to
+2.768 ns and are listed, as every row 18 path is.
 
 ## 4. Model figures
 
@@ -135,7 +143,7 @@ again on 7a50d81.
 ## 6. Not run or not met
 
 - The core clock on a second seed (section 2), and thus bit-seeds.
-- The crossing check on seeds 1, 3 and 4 (section 3).
+- The crossing check of the release itself (section 3; passed on the same routed graphs with the table of e0661d3).
 - signoff-lms-slice, the known miss of the silicon clock structure.
 - `make synth-units` was not part of the release, so the per-unit
   resource table stays at commit 20e436b.
