@@ -105,9 +105,10 @@ clock is met on the committed seed only. The release's figures are these.
 | tb-gaps | 6 of 6 directed tests |
 | signoff-lms-slice | fails, the known miss of the silicon clock structure (known issue 4) |
 
-Commits after 0cd22ca fix the four-state compile (7a50d81, checked as
-given in the release record) and add the run records, the figures of the
-release in the specification and this README. `.ci/run` passed on a clean
+Commits after 0cd22ca fix the four-state compile (7a50d81) and the
+crossing table's rule for the OUT PHY stop (e0661d3), each checked as given
+in the release record, and add the run records, the figures of the release
+in the specification and this README. `.ci/run` passed on a clean
 clone of commit 697118e in 8.1 minutes with an empty HOME and no other job
 on the machine (53 of 53 top-level tests, 16 of 16 mutants caught), and
 on a clean clone of 76a5b2b in 9.1 minutes beside the last minutes of the
