@@ -109,11 +109,12 @@ Commits after 0cd22ca fix the four-state compile (7a50d81) and the
 crossing table's rule for the OUT PHY stop (e0661d3), each checked as given
 in the release record, and add the run records, the figures of the release
 in the specification and this README. `.ci/run` passed on a clean
-clone of commit 697118e in 8.1 minutes with an empty HOME and no other job
-on the machine (53 of 53 top-level tests, 16 of 16 mutants caught), and
-on a clean clone of 76a5b2b in 9.1 minutes beside the last minutes of the
-release run. The commits after 697118e change only this README, and `make
-docs-check` passes on the last.
+clone of commit d46e8fa in 9.7 minutes with an empty HOME beside four
+place-and-route runs (53 of 53 top-level tests, 16 of 16 mutants caught),
+on a clean clone of 697118e in 8.1 minutes with no other job on the
+machine, and on 76a5b2b in 9.1 minutes beside the last minutes of the
+release run. The commits after d46e8fa change only this README and run
+records, and `make docs-check` passes on the last.
 
 ### Release 1.0
 
