@@ -257,7 +257,12 @@ yet built are all here.
    a second row, only seed 3 met (runs/pnr/2026-12-23-release2-estimator);
    with the controls' carry chains held in the control box and reading the
    original sample index, only seed 5 met
-   (runs/pnr/2026-12-23-release2-controls). On every failing seed the path
+   (runs/pnr/2026-12-23-release2-controls). A fourth trial after the
+   release, with the sample index, stager and LMS scheduler held at the
+   box centre, met only on seed 4 and missed on the committed seed
+   (runs/pnr/2026-12-23-release2-hub): the cells of one branch control
+   spread over the whole box, which points to a sub-box per control. On
+   every failing seed the path
    is the single-cycle control path of release 1.0: the sample index, one
    branch control's command compare, delay select, bypass compare and
    estimate force, the LMS block check and the scheduler's commit, about
