@@ -1297,7 +1297,9 @@ Netlist Edits
 Three edits turn the netlist that yosys writes into the one that the flow
 places. Each is a script run by make synth, and each has its own check in
 make signoff-test. Their effect on the netlist of make synth at commit
-20e436b is listed below, in the order in which they run.
+20e436b is listed below, in the order in which they run, except for the
+replication, whose figures are those of the release 2 netlist with a copy
+per branch control.
 
 ===========================  =================================  ==========================================  ===========================
 Edit                         Script                             Effect                                      Check
@@ -1308,8 +1310,8 @@ LSR inverter absorption      ``absorb_lsr_inverters.py``        33,954 LSR pins 
 Clock enable edit            ``clock_enable_edit.py``           lms DCC removed, 4,069 flip-flops (2,617    make signoff-clock-enable
                                                                 with a synchronous reset) and 8 EBR ports
                                                                 moved onto the core clock, 30 LUT4 added
-Per-branch replication       ``replicate_edit.py``              322 copies of broadcast flip-flops, 4,107   make signoff-replicate
-                                                                loads moved, 58 originals deleted
+Per-branch replication       ``replicate_edit.py``              590 copies of broadcast flip-flops, 6,158   make signoff-replicate
+                                                                loads moved, 60 originals deleted
 ===========================  =================================  ==========================================  ===========================
 
 After the edits the netlist holds 43,063 LUT4, 53,840 flip-flops and one
@@ -2092,6 +2094,11 @@ Cells                                    Columns      Rows      Reason
 Branch controls, stager, register file,  42 to 83     28 to 65  command compare and bypass rule feed the
 LMS scheduler, sample counters                                  LMS scheduler in the tick cycle, and the
                                                                 sample index reaches every command compare
+Branch 0 control and its copies          42 to 62     28 to 46  quarter of the control box on the side of
+                                                                its branch quadrant
+Branch 1 control and its copies          42 to 62     47 to 65  as branch 0
+Branch 2 control and its copies          63 to 83     28 to 46  as branch 0
+Branch 3 control and its copies          63 to 83     47 to 65  as branch 0
 LMS engine and estimator logic           32 to 94     20 to 74  read all four branches
 LMS, estimator and stager multipliers    40 to 86     22 to 46  DSP row 34 and EBR rows 22 and 46 at the
 and RAMs                                                        centre (39 EBR sites for 22 blocks)
@@ -2111,12 +2118,23 @@ OUT group, the same                      70 to 75     63 to 68  as TXA, from ban
 =======================================  ===========  ========  ============================================
 
 Synthesis names much of a branch control's logic after the branch, so
-the control box takes every flip-flop and carry chain whose source is
-pim_br_ctrl.sv as well as the cells named after the controls, and the
-per-branch copies of broadcast flip-flops (section `Netlist Edits`_) leave
-those loads on the original, which sits in the control box. With the
-chains in the branch quadrant, the command compare read the branch copy of
-the sample index at the quadrant's edge (runs/pnr/2026-12-23-release2-estimator). The multipliers and RAMs of
+each control's quarter takes every flip-flop and carry chain whose source
+is pim_br_ctrl.sv and whose name carries the branch, as well as the cells
+named after the control, and the control's own copies of broadcast
+flip-flops (section `Netlist Edits`_). With the chains in the branch
+quadrant, the command compare read the branch copy of the sample index at
+the quadrant's edge (runs/pnr/2026-12-23-release2-estimator). With the
+four controls sharing the whole control box, one control's command
+compare, delay select and bypass compare lay at opposite sides of the box,
+and the control path from the sample index into the LMS scheduler missed
+the core clock on three seeds of the release run of commit 0cd22ca
+(runs/pnr/2026-12-23-release2-hub). nextpnr's static placer spreads the
+cells without their regions and its legaliser then searches for sites in
+each cell's region around the spread position, so boxes that disagree with
+the spread placement leave it without a legal placement: boxes of 14 by 14
+tiles found none on seven of eight seeds, and quarters widened by four
+tiles into the branch quadrants none on four of four
+(runs/pnr/2026-12-23-control-boxes). The multipliers and RAMs of
 branches 1 and 3 stay in their quadrants,
 whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
 site regions the LMS engine and the estimator take whatever DSP and EBR
@@ -2141,16 +2159,20 @@ and the four seeds of the release run of commit 18a26de in 1,240 to
 that release run.
 
 Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
-drives at least four loads in each of two or more branch datapaths, once
-per branch, and moves the branch's loads to its copy. Loads in the branch
-controls (cells named after a control, and flip-flops and carry chains
-whose source is pim_br_ctrl.sv, as the floorplan takes them) and outside
-the branches stay on the original, which is deleted when none are left.
-The sample index, the slot phase, the sample strobe, the staged command
-fields, the register bus address and the LMS delta bus are copied this
-way, 322 copies with 4,107 loads moved and 58 originals deleted at release
-2 (479, 5,564 and 57 at commit 20e436b, when the controls' flip-flops and
-chains named after their branch took the branch copies). Their single nets had run from
+drives at least four loads in each of two or more load groups, once per
+group, and moves the group's loads to its copy. A group is one branch
+datapath or one branch control (cells named after the control, and
+flip-flops and carry chains whose source is pim_br_ctrl.sv and whose name
+carries the branch, as the floorplan takes them), so a control's copies
+sit in its quarter of the control box. Loads outside the branches stay on
+the original, which is deleted when none are left. The sample index, the
+slot phase, the sample strobe, the staged command fields, the register bus
+address and the LMS delta bus are copied this way, 590 copies (324 for
+the datapaths, 266 for the controls, of which 128 of the sample index and
+128 of the staged command index) with 6,158 loads moved and 60 originals
+deleted at release 2 (322, 4,107 and 58 while the controls shared the
+original, and 479, 5,564 and 57 at commit 20e436b, when the controls'
+flip-flops and chains named after their branch took the branch copies). Their single nets had run from
 the control box to all four quadrants and were the most congested nets in
 routing. A copy has its original's inputs, so it holds the same value in
 every cycle, and ``make signoff-replicate`` checks this for every copy

@@ -8,10 +8,13 @@ LPF         := constraints/alavus.lpf
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 STAGE       := $(PYTHON) scripts/stage_hash.py
 
-# committed seed (the first that routed with the clock enable edit);
-# pnr-seeds adds three others
-PNR_SEED    := 5
-PNR_SEEDS   := $(PNR_SEED) 1 3 4
+# committed seed and the three others that pnr-seeds routes beside it, the
+# same four seeds as every release. With each branch control in a quarter
+# of the control box, seed 5 found no legal placement in a trial on this
+# netlist and seed 1 met every clock with the most margin, so seed 1 is
+# the committed seed (runs/pnr/2026-12-23-control-boxes).
+PNR_SEED    := 1
+PNR_SEEDS   := $(PNR_SEED) 3 4 5
 PNR_FLAGS   := --85k --package CABGA756 --speed 8 --placer static --router router1 \
                --pre-place scripts/floorplan.py --pre-route scripts/global_order.py
 

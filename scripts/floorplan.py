@@ -6,7 +6,8 @@
 # every branch (u_ctrl) feed the LMS scheduler in the tick cycle, so the four
 # controls, the stager, the register file and the scheduler share one box at
 # the die centre. Each branch datapath is held in its own quadrant around
-# the box, so one branch does not spread through another.
+# the box, so one branch does not spread through another. Inside the
+# control box each branch control has a quarter of its own.
 #
 # The LMS engine and the estimator read all four branches. Their
 # multipliers and RAMs are held on the central stretch of DSP row 34 and
@@ -16,6 +17,7 @@
 # ALAVUS_FLOORPLAN=control leaves the datapaths free.
 
 import os
+import re
 
 # columns x0..x1, rows y0..y1 (126 by 95 tiles)
 # The boxes are held at about 1.6 times the area their cells fill at the
@@ -43,6 +45,24 @@ CONTROL_CELLS = (
 # quadrant's edge and sent the control path across the box.
 CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
 CONTROL_TYPES = ("TRELLIS_FF", "TRELLIS_COMB")
+
+# Each branch control has its own box, the quarter of the control box on
+# the side of its branch quadrant, with its cells found as above and its
+# copies of broadcast flip-flops (scripts/replicate_edit.py, named
+# replica$c<n>$). Left to share the whole box, one control's command
+# compare, delay select and bypass compare spread from one side of the box
+# to the other, and the control path crossed the box inside one control
+# before it reached the LMS scheduler (runs/pnr/2026-12-23-release2-hub).
+# The scheduler, stager, register file and sample index stay free in the
+# whole control box. Boxes of 14 by 14 tiles, with or without a hub box
+# for the scheduler, found no legal placement (runs/pnr/2026-12-23-control-boxes).
+CONTROL_BOXES = (
+    (42, 28, 62, 46),   # branch 0, top left
+    (42, 47, 62, 65),   # branch 1, bottom left
+    (63, 28, 83, 46),   # branch 2, top right
+    (63, 47, 83, 65),   # branch 3, bottom right
+)
+OWN_CONTROL = re.compile(r"^(?:core\.g_branch\[|replica\$c)(\d)")
 
 # shared units around the control box, their DSP and EBR sites in the middle;
 # the estimator, LMS and stager need 22 EBR, and the centre stretch of EBR
@@ -94,6 +114,10 @@ ctx.createRectangularRegion("control", *CONTROL_BOX)
 ctx.createRectangularRegion("trace", *TRACE_BOX)
 ctx.createRectangularRegion("shared", *SHARED_BOX)
 ctx.createRectangularRegion("shared_hard", *SHARED_HARD)
+
+for number, box in enumerate(CONTROL_BOXES):
+    ctx.createRectangularRegion("control%d" % number, *box)
+    counts["control%d" % number] = 0
 
 if mode == "quadrants":
     for number, (box, hard) in enumerate(QUADRANTS.values()):
@@ -151,7 +175,11 @@ for name, cell in ctx.cells:
         constrain(name, reset_cells[name])
         continue
     control_source = cell.type in CONTROL_TYPES and source(cell).startswith(CONTROL_SOURCE)
-    if (name.startswith(CONTROL_CELLS) or control_source) and not hard:
+    own = OWN_CONTROL.match(name)
+    own_control = control_source or name.startswith(CONTROL_CELLS[:4]) or name.startswith("replica$c")
+    if own and own_control and not hard:
+        constrain(name, "control%s" % own.group(1))
+    elif (name.startswith(CONTROL_CELLS) or control_source) and not hard:
         constrain(name, "control")
     elif name.startswith(TRACE_CELLS):
         constrain(name, "trace")

@@ -6,10 +6,12 @@
 # A flip-flop whose loads sit in several branches (sample index, time-slot
 # phase, staged command index, LMS delta bus) is copied once per branch and
 # each branch's loads are moved to its own copy, so the placer can put each
-# copy beside its branch instead of routing one net across the die. A copy
-# has the original's type, parameters and input nets, so it holds the same
-# value on every cycle. The original keeps its other loads and is deleted
-# when none are left.
+# copy beside its branch instead of routing one net across the die. The
+# branch controls count as groups of their own, apart from their branch
+# datapaths: each control takes its own copy, which the floorplan holds in
+# that control's box. A copy has the original's type, parameters and input
+# nets, so it holds the same value on every cycle. The original keeps its
+# other loads and is deleted when none are left.
 
 import argparse
 import collections
@@ -20,17 +22,19 @@ import sys
 
 BRANCH = re.compile(r"^core\.g_branch\[(\d)\]\.")
 
-# branch controls sit together in the floorplan's control box, so their
-# loads stay on the original. Synthesis names much of a control's logic
-# after its branch, so its flip-flops and carry chains are also found by
-# their source file, as the floorplan finds them.
-CONTROL = re.compile(r"^core\.g_branch\[\d\]\.u_branch\.u_ctrl\.")
+# Each branch control has a box of its own in the floorplan's control box,
+# so its loads take a control copy, named apart from the branch copy.
+# Synthesis names much of a control's logic after its branch, so its
+# flip-flops and carry chains are also found by their source file, as the
+# floorplan finds them; a control cell whose name carries no branch keeps
+# the original.
+CONTROL = re.compile(r"^core\.g_branch\[(\d)\]\.u_branch\.u_ctrl\.")
 CONTROL_SOURCE = "rtl/core/pim_br_ctrl.sv"
 CONTROL_TYPES = ("TRELLIS_FF", "CCU2C")
 
 # a branch takes a copy only if it holds this many loads of the flop
 MIN_LOADS = 4
-PREFIX = "replica$b"
+PREFIX = "replica$"
 
 
 class EditError(Exception):
@@ -60,17 +64,20 @@ def connectivity(top):
 
 
 def branch_of(name, cell):
-    if CONTROL.match(name):
-        return None
+    """Load group of a cell: "b<n>" for branch n's datapath, "c<n>" for its
+    control, None for a cell outside the branches."""
+    found = CONTROL.match(name)
+    if found:
+        return "c" + found.group(1)
     source = cell.get("attributes", {}).get("src", "")
-    if cell["type"] in CONTROL_TYPES and source.startswith(CONTROL_SOURCE):
-        return None
     found = BRANCH.match(name)
-    return int(found.group(1)) if found else None
+    if cell["type"] in CONTROL_TYPES and source.startswith(CONTROL_SOURCE):
+        return "c" + found.group(1) if found else None
+    return "b" + found.group(1) if found else None
 
 
-def copy_name(original, branch):
-    return "%s%d$%s" % (PREFIX, branch, original)
+def copy_name(original, group):
+    return "%s%s$%s" % (PREFIX, group, original)
 
 
 def edit(top):
