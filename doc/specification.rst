@@ -2131,10 +2131,11 @@ the core clock on three seeds of the release run of commit 0cd22ca
 (runs/pnr/2026-12-23-release2-hub). nextpnr's static placer spreads the
 cells without their regions and its legaliser then searches for sites in
 each cell's region around the spread position, so boxes that disagree with
-the spread placement leave it without a legal placement: boxes of 14 by 14
-tiles found none on seven of eight seeds, and quarters widened by four
-tiles into the branch quadrants none on four of four
-(runs/pnr/2026-12-23-control-boxes). The multipliers and RAMs of
+the spread placement leave it without a legal placement: boxes of 13 and
+14 tiles square found none on any of eight runs, and quarters widened by
+four tiles into the branch quadrants none on the one seed that ended in
+50 minutes (runs/pnr/2026-12-23-control-boxes). The quarters found none on
+seeds 3 and 5. The multipliers and RAMs of
 branches 1 and 3 stay in their quadrants,
 whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
 site regions the LMS engine and the estimator take whatever DSP and EBR

@@ -54,8 +54,11 @@ CONTROL_TYPES = ("TRELLIS_FF", "TRELLIS_COMB")
 # to the other, and the control path crossed the box inside one control
 # before it reached the LMS scheduler (runs/pnr/2026-12-23-release2-hub).
 # The scheduler, stager, register file and sample index stay free in the
-# whole control box. Boxes of 14 by 14 tiles, with or without a hub box
-# for the scheduler, found no legal placement (runs/pnr/2026-12-23-control-boxes).
+# whole control box. nextpnr's static placer spreads cells without their
+# regions, and its legaliser fails when the boxes disagree with that
+# spread: boxes of 13 and 14 tiles square, with or without a hub box for
+# the scheduler, found no legal placement on any seed, and the quarters
+# none on seeds 3 and 5 (runs/pnr/2026-12-23-control-boxes).
 CONTROL_BOXES = (
     (42, 28, 62, 46),   # branch 0, top left
     (42, 47, 62, 65),   # branch 1, bottom left
