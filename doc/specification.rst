@@ -2614,15 +2614,18 @@ small one. In release 1 the delay kept the low ten bits of DATA0, so
 Closure
 -------
 
-The release run of commit 0cd22ca placed release 2 with two changes of the
-floorplan (section `Floorplan`_): the shared units' EBR region takes the
-centre stretch of EBR row 22 as well as row 46, and the branch controls'
-carry chains are held in the control box with their flip-flops, reading
-the original sample index. The committed seed 5 meets every clock, the
-core clock at 50.02 MHz, and seeds 1, 3 and 4 miss the core clock (48.87,
-45.55 and 47.83 MHz) on the control path from the sample index through a
-branch control into the LMS scheduler. Every other clock has at least 6.9 %
-of margin on every seed (RX on seed 1, 147.82 MHz).
+The release run of commit da759c1 placed release 2 with three changes of
+the floorplan (section `Floorplan`_): the shared units' EBR region takes
+the centre stretch of EBR row 22 as well as row 46, the branch controls'
+carry chains are held with their flip-flops, and each branch control has
+its own quarter of the control box with its own copies of the sample
+index and the staged command index. The committed seed 1 and seed 4 meet
+every clock, hold included, the core clock at 53.44 and 52.20 MHz, and
+every other clock with at least 18 % of margin (TXA on seed 1, 163.29
+MHz). Seeds 3 and 5 find no legal placement
+(runs/release/2026-12-23-release-da759c1.md). The release run of commit
+0cd22ca, with the four controls sharing the control box, met the core
+clock on seed 5 only (50.02 MHz against 48.87, 45.55 and 47.83).
 
 Resources
 ---------

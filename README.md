@@ -80,41 +80,38 @@ Release 2 lengthens each carrier's delay line to 1,127 samples and the
 estimator's search window to 282 lags (specification, section Release 2)
 and is the default build. It also brings the estimator's joint T0, T1 fit
 and its peak on the correlation coefficient, the LMS step of 0xFFFF for
-every drift rate, the clip of DELAY and ESTIMATE data to 1,126 and a link
-relock in the netlist smoke test. Release 2 is commit 0cd22ca. `make
+every drift rate, the clip of DELAY and ESTIMATE data to 1,126, a link
+relock in the netlist smoke test, and a floorplan with each branch control
+in its own quarter of the control box. Release 2 is commit da759c1. `make
 release` ran to its end once from a fresh clone of that commit, with an
-empty build folder and an empty HOME, in 82.6 minutes
-(runs/release/2026-12-23-release-0cd22ca.md). It is not closed: the core
-clock is met on the committed seed only. The release's figures are these.
+empty build folder and an empty HOME, in 74.1 minutes
+(runs/release/2026-12-23-release-da759c1.md). Every clock is met on the
+committed seed 1 and on seed 4; seeds 3 and 5 find no legal placement,
+and the release's crossing check failed on a table rule fixed after it
+(bfa39d2). The release's figures are these.
 
 | item | figure |
 |---|---|
-| `make test` (the CI command) | every check passed in 518 s, 53 of 53 top-level tests, 16 of 16 mutants caught |
-| place and route, four seeds side by side | 3,819 s; seed 5 meets every clock, hold included, no allow-fail option; **seeds 1, 3 and 4 miss the core clock**; routing 2,425 to 3,179 s a seed |
-| core clock (49.15 MHz) | 50.02 (committed seed 5), 48.87, 45.55 and 47.83 MHz |
-| receive groups and OUT (138.27 MHz) | 147.82 to 222.42 MHz on every seed |
-| asynchronous crossings | **failed on every seed on two paths in no row** (the OUT PHY's edge clock stop, whose flop synthesis merged under another name); every other path maps to a row and meets its bound (seed 5 smallest slack 5.252 ns); with the table rule of commit e0661d3 the check passes on the four routed seeds of the release |
-| bitstream | seed 5 packed by `make bit` (2,198,931 bytes); `make bit-seeds` fails because seeds 1, 3 and 4 have no configuration |
-| device fit | 64,382 TRELLIS_COMB (76 %), 54,822 TRELLIS_FF, 117 DP16KD (the plan has 112), 102 MULT18X18D, 9 DCCA |
-| full-length runs | scenario_long, r3_long and trace_long (ten streams at 1.97 Gb/s over 401,008 samples) with 0 mismatching words |
-| netlist smoke test on the placed netlist | smoke, smoke-units (estimate, trace readback, lms reset) and smoke-relock (RX CRC error, bypass 3 samples after it, relock in D + 132 against D + 167), 0 mismatching words |
-| RTL line coverage | 97.2 % (4,120 of 4,239 lines, 53 tests) |
-| four-state run | **failed to compile** on two constructs of pim_est.sv that Icarus rejects; commit 7a50d81 writes them out with the same logic and passes (4,096 core cycles without an unknown control output) |
+| `make test` (the CI command) | every check passed in 467 s, 53 of 53 top-level tests, 16 of 16 mutants caught |
+| place and route, four seeds side by side | 3,587 s; seeds 1 (committed) and 4 meet every clock, hold included, no allow-fail option; **seeds 3 and 5 find no legal placement**; routing 2,976 and 2,286 s |
+| core clock (49.15 MHz) | 53.44 (committed seed 1) and 52.20 MHz (seed 4) |
+| receive groups and OUT (138.27 MHz) | 163.29 to 224.47 MHz on seeds 1 and 4 |
+| asynchronous crossings | **failed on seeds 1 and 4 on two paths matched by two rules** (the OUT PHY's edge clock stop); every path maps to a row and meets its bound (smallest slack 5.167 ns, seed 1); with the table of bfa39d2 `make signoff-seeds` passes on seeds 1 and 4 in the release's clone |
+| bitstream | seed 1 packed by `make bit` (2,198,931 bytes); `make bit-seeds` packs seeds 1 and 4 and fails on seeds 3 and 5, which have no configuration |
+| device fit | 64,345 TRELLIS_COMB (76 %), 55,088 TRELLIS_FF, 117 DP16KD (the plan has 112), 102 MULT18X18D, 9 DCCA |
+| full-length runs | scenario_long, r3_long and trace_long (ten streams at 1.9662 Gb/s over 64.139 ms) with 0 mismatching words |
+| netlist smoke test on the placed netlist | smoke, smoke-units (estimate, trace readback, lms reset) and smoke-relock (RX CRC error, relock in D + 132 against D + 167), 0 mismatching words |
+| RTL line coverage | 97.2 % (4,125 of 4,244 lines, 53 tests) |
+| four-state run | 4,096 core cycles without an unknown control output |
 | protocol model | no error in 23,163,654 states |
-| model figures | every record written again: specification rows at least 29.8 dB (im3), 35.1 dB (im5) and 31.7 dB (im3im5) in every window, fixed point within 0.13 dB of floating point |
+| model figures | every record written again, equal to the committed records but for the commit line: specification rows at least 29.8 dB (im3), 35.1 dB (im5) and 31.7 dB (im3im5) in every window, fixed point within 0.13 dB of floating point |
 | tb-gaps | 6 of 6 directed tests |
 | signoff-lms-slice | fails, the known miss of the silicon clock structure (known issue 4) |
 
-Commits after 0cd22ca fix the four-state compile (7a50d81) and the
-crossing table's rule for the OUT PHY stop (e0661d3), each checked as given
-in the release record, and add the run records, the figures of the release
-in the specification and this README. `.ci/run` passed on a clean
-clone of commit d46e8fa in 9.7 minutes with an empty HOME beside four
-place-and-route runs (53 of 53 top-level tests, 16 of 16 mutants caught),
-on a clean clone of 697118e in 8.1 minutes with no other job on the
-machine, and on 76a5b2b in 9.1 minutes beside the last minutes of the
-release run. The commits after d46e8fa change only this README and run
-records, and `make docs-check` passes on the last.
+The earlier release run of commit 0cd22ca (runs/release/2026-12-23-release-0cd22ca.md)
+met the core clock on its committed seed only. Commits after da759c1 fix
+the crossing table (bfa39d2) and add the run records, the release's
+figures in the specification and this README.
 
 ### Release 1.0
 
@@ -236,8 +233,8 @@ supersedes a row where both give the same item.
 | core to lms hold without the clock enable edit (`CLOCK_ENABLE=0`) | nextpnr reports no hold violation, but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed, again in the release run of 18a26de (`make signoff-lms-slice` exit 2) | runs/signoff/README.md, runs/release/2026-12-22-release-18a26de.md |
-| release 2 core clock on a second seed | 48.87, 45.55 and 47.83 MHz on seeds 1, 3 and 4 against 49.15 MHz (50.02 on the committed seed 5); path from the sample index through a branch control; release 1.0 met it on all four seeds | runs/release/2026-12-23-release-0cd22ca.md |
-| release 2 crossing check in the release run | two paths in no row on every seed (OUT PHY edge clock stop); passes on the release's routed graphs with the rule of e0661d3, signoff-seeds not run again | same record |
+| release 2 seeds 3 and 5 | no legal placement with the control quarters (nextpnr's strict legaliser); seeds 1 and 4 meet every clock | runs/release/2026-12-23-release-da759c1.md, runs/pnr/2026-12-23-control-boxes/record.md |
+| release 2 crossing check in the release run | two paths matched by two rules on seeds 1 and 4 (OUT PHY edge clock stop); passes with the table of bfa39d2 in `make signoff-seeds` run again after the release | same record |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.5 dB at LMS_MU 0xFFFF, 0.5 dB under the target; every other branch 25.5 dB or more | runs/model/drift_*.md, lms_step_*.md, release run of 0cd22ca |
 
 ## Known issues
@@ -245,36 +242,31 @@ supersedes a row where both give the same item.
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **Release 2 misses the core clock on every seed but the committed
-   one.** In the release run of 0cd22ca seed 5 meets every clock (core
-   50.02 MHz), but seeds 1, 3 and 4 reach 48.87, 45.55 and 47.83 MHz
-   against 49.15, so the requirement of the committed seed and at least
-   one other is not met, and `make bit-seeds` has only seed 5
-   (runs/release/2026-12-23-release-0cd22ca.md). Three routed attempts at
-   release 2 sizes were made: the sizes alone with the release 1.0
-   floorplan met on seeds 5, 3 and 4 (runs/pnr/2026-12-23-release2-first);
-   with the estimator's joint fit, after the shared units' EBR region took
-   a second row, only seed 3 met (runs/pnr/2026-12-23-release2-estimator);
-   with the controls' carry chains held in the control box and reading the
-   original sample index, only seed 5 met
-   (runs/pnr/2026-12-23-release2-controls). A fourth trial after the
-   release, with the sample index, stager and LMS scheduler held at the
-   box centre, met only on seed 4 and missed on the committed seed
-   (runs/pnr/2026-12-23-release2-hub): the cells of one branch control
-   spread over the whole box, which points to a sub-box per control. On
-   every failing seed the path
-   is the single-cycle control path of release 1.0: the sample index, one
-   branch control's command compare, delay select, bypass compare and
-   estimate force, the LMS block check and the scheduler's commit, about
-   fifteen LUT and carry levels with 13 to 14 ns of routing over a control
-   box of about 10,000 cells that was widened in release 1.0 to route at
-   all. Release 1.0 met every clock on all four seeds with 0.74 to 5.31 MHz
-   of margin; release 2's 3,000 more estimator cells around the box and
-   the longer routing (2,400 to 3,200 s a seed) took that margin. No file
+1. **Release 2 places on two of its four seeds.** In the release run of
+   da759c1 the committed seed 1 and seed 4 meet every clock (core 53.44
+   and 52.20 MHz), so the requirement of the committed seed and at least
+   one other is met, but seeds 3 and 5 stop in nextpnr's strict legaliser
+   without a placement, so `make bit-seeds` and `make signoff-seeds` fail
+   on them (runs/release/2026-12-23-release-da759c1.md). The floorplan
+   holds each branch control in its own quarter of the control box,
+   because with the four controls sharing the box one control's cells lay
+   on both sides of it and the release run of 0cd22ca met the core clock
+   on its committed seed only (50.02 MHz; 48.87, 45.55 and 47.83 on seeds
+   1, 3 and 4). nextpnr 0.11.1's static placer spreads cells without their
+   regions and its legaliser then searches each cell's region around the
+   spread position, so boxes that disagree with the spread leave it
+   without a legal placement: smaller boxes failed on every seed and
+   quarters widened into the branch quadrants on every seed that ended
+   (runs/pnr/2026-12-23-control-boxes). The seeds were not changed to
+   avoid the failures. The core path on seed 1 (18.71 ns) is still the
+   single-cycle control path, from the control's copy of the sample index
+   through its command compare, delay select, bypass compare and estimate
+   force into the LMS scheduler, with its longest hops inside the
+   control's quarter and from there into the scheduler (1.77 ns). No file
    under rtl/core changed for timing.
-2. **Size is over the plan.** Release 2 packs to 64,382 TRELLIS_COMB
+2. **Size is over the plan.** Release 2 packs to 64,345 TRELLIS_COMB
    and 117 EBR against the 48,900 LUTs and 112 RAMs of the unit estimates
-   (release run of 0cd22ca). The delay lines take 24 EBR against 16 and the
+   (release run of da759c1). The delay lines take 24 EBR against 16 and the
    estimator 10 against its estimate of 4 (joint fit and energy prefix
    memory). By `make synth-units` at commit 20e436b, the delay lines and
    basis take 5,360 LUTs more than their estimate, the FIR group 2,188, the
@@ -372,16 +364,18 @@ yet built are all here.
     delay one sample off where the starting frame took the other
     neighbour of a half-sample path, or the PIM phase drifting up to 4.5
     degrees between the capture and the span after R.
-15. **Release 2's crossing check was fixed after its release run.** In
-    the release run of 0cd22ca the crossing check put two paths in no row
-    on every seed: the OUT PHY's edge clock stops (ECLKSYNCB STOP) from the
-    PHY start sequence, the crossing of row 18. Synthesis had merged the
-    OUT port's stop flop with the sequence's busy flag, so it lost the name
-    the rule looked for. Commit e0661d3 adds a rule that finds the flop by
-    its always block; the check then passes on the routed graphs of the
-    four seeds of the release, but `make signoff-seeds` was not run again.
-    A rule that finds a flop by its name can break this way whenever
-    synthesis merges equal flops.
+15. **Release 2's crossing check was fixed after its release runs.** In
+    the release run of 0cd22ca synthesis merged the OUT port's edge clock
+    stop flop with the PHY start sequence's busy flag, so the row 18 rule
+    by name found no path; e0661d3 added a rule by always block. In the
+    release run of da759c1 synthesis kept the flop apart, so both rules
+    matched the two OUT stop paths and the check failed on seeds 1 and 4.
+    Commit bfa39d2 finds every port's stop by its always block and its
+    ECLKSYNCB sink in one rule; with it `make signoff-seeds` passes on
+    seeds 1 and 4 in the release's clone, and the check passes on the
+    routed graphs of the four seeds of 0cd22ca. The release itself ran the
+    old table. Rules that name a flop can break whenever synthesis merges
+    or splits equal flops.
 16. **The netlist smoke test relocks one receive group only.** On the
     placed netlist smoke-units runs an estimate, a trace capture read back
     over USB and an lms reset in mid-traffic, and smoke-relock a CRC error
@@ -422,17 +416,14 @@ yet built are all here.
     run if any DCC would still be skipped, and the routed check fails on
     any unrouted DCC net. A later nextpnr that changes its order is caught
     by these checks, not handled.
-20. **make release fails on several targets.** The release run of 0cd22ca
-    ran every target to its end. pnr-seeds, bit-seeds and signoff-seeds fail
-    for known issues 1 and 15, and signoff-lms-slice for known issue 4 (the
-    LMS slice with the silicon RTL's DCC clock misses its hold bound with
-    the assumed DCC figures; the flow places the clock enable edit
-    instead). icarus-4state failed to compile two constructs of the
-    estimator's joint fit that Verilator and yosys accept (a loop index in
-    a part-select of a packed array, an enum ternary); `make test` has no
-    Icarus compile of rtl/core, so CI did not see them. Commit 7a50d81
-    writes them out, and icarus-4state, est-test and `.ci/run` pass on it;
-    the release's other targets were not run again on it.
+20. **make release fails on several targets.** The release run of da759c1
+    ran every target to its end. bit-seeds and signoff-seeds fail for
+    known issue 1 (seeds 3 and 5 have no placement), signoff-seeds also on
+    seeds 1 and 4 for known issue 15 (fixed in bfa39d2 and passed when run
+    again), and signoff-lms-slice for known issue 4 (the LMS slice with the
+    silicon RTL's DCC clock misses its hold bound with the assumed DCC
+    figures; the flow places the clock enable edit instead). Every other
+    target passed.
 21. **CI time depends on the load of the machine.** `.ci/run` on a clean
     clone of commit f77a846 passed in 32.3 minutes while another job was
     ending on the machine, and the last official run took 28.5 minutes.
