@@ -111,7 +111,10 @@ and the release's crossing check failed on a table rule fixed after it
 The earlier release run of commit 0cd22ca (runs/release/2026-12-23-release-0cd22ca.md)
 met the core clock on its committed seed only. Commits after da759c1 fix
 the crossing table (bfa39d2) and add the run records, the release's
-figures in the specification and this README.
+figures in the specification and this README. `.ci/run` passed on a
+clean clone of 7b1f268 in 8.1 minutes with an empty HOME and no other job
+on the machine (53 of 53 top-level tests, 16 of 16 mutants caught); the
+later commits change only this README.
 
 ### Release 1.0
 
