@@ -2135,7 +2135,20 @@ the spread placement leave it without a legal placement: boxes of 13 and
 14 tiles square found none on any of eight runs, and quarters widened by
 four tiles into the branch quadrants none on the one seed that ended in
 50 minutes (runs/pnr/2026-12-23-control-boxes). The quarters found none on
-seeds 3 and 5. The multipliers and RAMs of
+seeds 3 and 5 until each control was anchored in its quarter: before
+placement the floorplan binds each control's copies of broadcast
+flip-flops (the flip-flops whose data input is not a LUT's, about 66 per
+control), one to a slice, on the sites nearest the quarter's centre
+(columns 52 and 73, rows 37 and 56). The static placer holds bound cells
+still while it spreads, so the copies draw their loads, and through them
+the control, into the quarter before the legaliser runs, and the annealer
+may still move them, since they are bound weakly. With the anchors every
+seed legalised; anchored 6 tiles from the box centre instead, three of
+four seeds were still in the legaliser after 29 minutes, and nextpnr's
+HeAP placer found no legal placement on any seed without anchors
+(runs/pnr/2026-12-23-control-anchors). A copy whose data input is a
+LUT's may be packed with that LUT, and binding it alone stopped the
+annealer on an assertion, so those copies stay free. The multipliers and RAMs of
 branches 1 and 3 stay in their quadrants,
 whose DSP row 58 and EBR rows 70 and 82 no shared unit uses. Without the
 site regions the LMS engine and the estimator take whatever DSP and EBR

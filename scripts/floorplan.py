@@ -58,7 +58,8 @@ CONTROL_TYPES = ("TRELLIS_FF", "TRELLIS_COMB")
 # regions, and its legaliser fails when the boxes disagree with that
 # spread: boxes of 13 and 14 tiles square, with or without a hub box for
 # the scheduler, found no legal placement on any seed, and the quarters
-# none on seeds 3 and 5 (runs/pnr/2026-12-23-control-boxes).
+# none on seeds 3 and 5 (runs/pnr/2026-12-23-control-boxes) until each
+# control was anchored in its quarter (below).
 CONTROL_BOXES = (
     (42, 28, 62, 46),   # branch 0, top left
     (42, 47, 62, 65),   # branch 1, bottom left
@@ -194,6 +195,75 @@ for name, cell in ctx.cells:
         for number, prefix in enumerate(QUADRANTS):
             if name.startswith(prefix):
                 constrain(name, "branch%d%s" % (number, "_hard" if hard else ""))
+
+# Anchors. Each branch control's copies of the broadcast flops
+# (replica$c<n>$) start on flip-flop sites around the centre of its
+# quarter, bound weakly: the static placer holds bound cells still while
+# it spreads, so their loads, and through them the rest of the control,
+# are drawn into the quarter before legalisation, and the annealer may
+# still move them. One copy per slice, on the FF0 site, so the copies
+# never force a control set on one another. Without anchors the quarters
+# found no legal placement on seeds 3 and 5; anchored at the quarter
+# centres every seed legalised, and anchored 6 tiles from the box centre
+# ("inner") three of four seeds were still in the legaliser after 29
+# minutes (runs/pnr/2026-12-23-control-anchors). ALAVUS_ANCHORS selects a
+# set for trials, "none" leaves the copies free.
+ANCHOR_SETS = {
+    "centre":  ((52, 37), (52, 56), (73, 37), (73, 56)),
+    "inner":   ((56, 41), (56, 52), (69, 41), (69, 52)),
+}
+anchor_set = os.environ.get("ALAVUS_ANCHORS", "centre")
+if anchor_set not in ANCHOR_SETS and anchor_set != "none":
+    raise SystemExit("floorplan: unknown anchor set %s" % anchor_set)
+ANCHOR_SLICE_FF0 = (1, 17)      # SLICEA.FF0 and SLICEC.FF0
+
+
+def lut_fed(cell):
+    # A flop whose DI is driven by a LUT may be packed with that LUT, and
+    # nextpnr's placers move the pair as one: binding the flop alone left
+    # its first site claimed when the pair was placed elsewhere, and the
+    # annealer stopped on an assertion. Such copies stay free.
+    for port, info in cell.ports:
+        if port == "DI" and info.net is not None:
+            return True
+    return False
+
+
+if anchor_set != "none":
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "TRELLIS_FF":
+            continue
+        loc = ctx.getBelLocation(bel)
+        if loc.z in ANCHOR_SLICE_FF0:
+            sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+    for number, (cx, cy) in enumerate(ANCHOR_SETS[anchor_set]):
+        x0, y0, x1, y1 = CONTROL_BOXES[number]
+        tiles = sorted((t for t in sites if x0 <= t[0] <= x1 and y0 <= t[1] <= y1),
+                       key=lambda t: (abs(t[0] - cx) + abs(t[1] - cy), t))
+        free = [bel for t in tiles for _, bel in sorted(sites[t], key=lambda s: s[0])]
+        anchors = []
+        for name, cell in ctx.cells:    # nextpnr's iterators serve plain loops only
+            if name.startswith("replica$c%d$" % number) and cell.type == "TRELLIS_FF" \
+                    and not lut_fed(cell):
+                anchors.append(name)
+        # interleave the copies of different registers over the tiles
+        anchors.sort(key=lambda name: (int(re.search(r"(\d*)$", name).group(1) or 0), name))
+        bound = 0
+        for name in anchors:
+            cell = ctx.cells[name]
+            while free:
+                bel = free.pop(0)
+                if not ctx.checkBelAvail(bel):
+                    continue
+                ctx.bindBel(bel, cell, STRENGTH_WEAK)
+                if ctx.isBelLocationValid(bel, False):
+                    bound += 1
+                    break
+                ctx.unbindBel(bel)
+        if bound != len(anchors):
+            raise SystemExit("floorplan: control %d anchored %d of %d copies" % (number, bound, len(anchors)))
+        print("floorplan: %d anchors in control%d around (%d, %d)" % (bound, number, cx, cy))
 
 for region, count in sorted(counts.items()):
     print("floorplan: %d cells in %s" % (count, region))
