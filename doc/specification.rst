@@ -1873,42 +1873,45 @@ LVDS pairs           36        36
 
 Where the design differs from the unit estimates, the units account for
 it as listed below. The synthesized figures are from ``make synth-units``
-at commit 20e436b, the synthesis of make synth with every unit kept as a
-module. A LUT counts as in TRELLIS_COMB, so a carry cell is two and a
-LUT RAM cell six.
+at commit 32b58ea (release 2; the synthesis inputs are those of the
+release runs of da759c1 and 32b58ea), the synthesis of make synth with
+every unit kept as a module. A LUT counts as in TRELLIS_COMB, so a carry
+cell is two and a LUT RAM cell six.
 
 ===============================  =================  =================  ===========
 Unit                             Estimate           Synthesized        Difference
                                  LUT, EBR, mult     LUT, EBR, mult     in LUT
 ===============================  =================  =================  ===========
-Link ports (4)                   8,000, 14, 0       9,195, 0, 0        +1,195
-Delay lines and basis (4)        8,800, 32, 12      14,160, 16, 20     +5,360
-NCO and half-band (4)            8,000, 8, 20       8,381, 8, 16       +381
-FIR, coefficients, subtract (4)  9,600, 16, 48      11,788, 60, 48     +2,188
-Branch control (4)               none               1,790, 0, 0        +1,790
+Link ports (4)                   8,000, 14, 0       9,193, 0, 0        +1,193
+Delay lines and basis (4)        8,800, 32, 12      14,840, 24, 20     +6,040
+NCO and half-band (4)            8,000, 8, 20       8,380, 8, 16       +380
+FIR, coefficients, subtract (4)  9,600, 16, 48      11,784, 60, 48     +2,184
+Branch control (4)               none               1,980, 0, 0        +1,980
 LMS engine                       4,000, 8, 12       3,076, 4, 12       -924
-Estimator                        2,500, 4, 6        4,683, 5, 6        +2,183
+Estimator                        2,500, 4, 6        6,688, 10, 6       +4,188
 Trace capture and SDRAM          4,500, 24, 0       4,256, 3, 0        -244
 Host bridge, registers, stager   3,500, 6, 0        1,875, 8, 0        -1,625
 Top level, clocks and resets     none               689, 0, 0          +689
-Total                            48,900, 112, 98    59,893, 104, 102   +10,993
+Total                            48,900, 112, 98    62,761, 117, 102   +13,861
 ===============================  =================  =================  ===========
 
 The multipliers come to 98 + 8 - 4 = 102, because the basis generator
 takes five multipliers per branch against three and the NCO four against
 five (one for the phase product and three for the mixing). The EBR come
-to 112 - 14 - 16 + 44 - 4 + 1 - 21 + 2 = 104. At release 2 they come to 104 + 8 + 5 = 117, for
-the delay lines' three blocks per carrier and the estimator's ten blocks
-(section `Release 2`_). The per-unit table was not made again at release
-2 (``make synth-units`` not run), and the whole design packs 2,949 more
-TRELLIS_COMB than at commit 20e436b. The link ports hold their
-frame FIFOs in LUT RAM, the delay lines take two blocks per carrier, and
+to 112 - 14 - 8 + 44 - 4 + 6 - 21 + 2 = 117: the delay lines take three
+blocks per carrier, 24 against the estimate's 32 for lines and basis,
+and the estimator ten against four for its joint fit and energy
+comparison (section `Release 2`_). At commit 20e436b, at release 1.0 sizes, the
+same table gave 59,893 LUTs and 104 EBR: the delay lines and basis
+14,160 LUTs and 16 EBR, the branch controls 1,790 LUTs and the estimator
+4,683 LUTs and 5 EBR. The link ports hold their
+frame FIFOs in LUT RAM, and
 the FIR group holds 15 blocks per branch because the FPGA body of
 cell_sram_1r1w maps every array of 256 bits or more to EBR. Trace capture
-keeps its FIFOs in three blocks. The LUT count runs from 48,900 to 59,893
-with the units kept apart, to 58,822 in the flat synthesis of make synth,
-to 58,847 after the netlist edits (30 LUT4 added, 5 removed), and to
-61,433 after nextpnr's packing, which adds 2,586. The estimates have no
+keeps its FIFOs in three blocks. The LUT count runs from 48,900 to 62,761
+with the units kept apart, to 61,666 in the flat synthesis of make synth,
+to 61,691 after the netlist edits, and to
+64,345 after nextpnr's packing, which adds 2,654. The estimates have no
 branch control or top level, and the basis generator's products and the
 estimator's request and register control take most of the rest
 (``runs/ooc/branch.md``, ``runs/ooc/estimator_connected.md``).

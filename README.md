@@ -269,13 +269,13 @@ yet built are all here.
    under rtl/core changed for timing.
 2. **Size is over the plan.** Release 2 packs to 64,345 TRELLIS_COMB
    and 117 EBR against the 48,900 LUTs and 112 RAMs of the unit estimates
-   (release run of da759c1). The delay lines take 24 EBR against 16 and the
-   estimator 10 against its estimate of 4 (joint fit and energy prefix
-   memory). By `make synth-units` at commit 20e436b, the delay lines and
-   basis take 5,360 LUTs more than their estimate, the FIR group 2,188, the
-   estimator 2,183 and the link ports 1,195, and the branch controls
-   (1,790) have no estimate; that table was not made again at release 2.
-   The design is neither padded nor cut to meet the estimates.
+   (release runs of da759c1 and 32b58ea). The delay lines take 24 EBR
+   against 16 and the estimator 10 against its estimate of 4 (joint fit and
+   energy comparison). By `make synth-units` at commit 32b58ea, the delay
+   lines and basis take 6,040 LUTs more than their estimate, the estimator
+   4,188, the FIR group 2,184 and the link ports 1,193, and the branch
+   controls (1,980) have no estimate (specification, Resources, Pins and
+   Banks). The design is neither padded nor cut to meet the estimates.
 3. **pim_core misses 66 MHz out of context** (60.35 MHz with the
    estimator, runs/ooc/core.md). The path runs from the stager's command
    queue to its pending table, both in block RAM, and the EBR output alone
