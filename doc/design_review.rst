@@ -389,7 +389,7 @@ case that is not listed below held.
      - minor
      - The specification gives about 700 LUTs, and the design is closed again on four seeds with it.
      - make pnr-seeds (release 2 run record)
-     - open; the release run of 0cd22ca met the core clock on the committed seed only, and that of da759c1 met every clock on the committed seed 1 and on seed 4, while seeds 3 and 5 found no legal placement
+     - closed, 32b58ea; its release run met every clock on all four seeds (runs/release/2026-12-23-release-32b58ea.md), after the release run of 0cd22ca met the core clock on the committed seed only and that of da759c1 found no legal placement on seeds 3 and 5
 
    * - V5
      - The longest computation time was quoted for a single-group plan (15,188 samples). The longest capture with the im3im5 plan needs 12,540 samples after the capture instead of 12,418, so the margin to the result index was smaller than stated.

@@ -1845,16 +1845,16 @@ Resources, Pins and Banks
 The resources of the whole design as the flow places it are listed below
 against the plan. The plan gives the LUT, RAM and multiplier totals of the
 requirements' unit estimates, and the packed column is that of the release
-2 run of commit 0cd22ca (seed 5, netlist sha1 2ebe401f9a68, with the
+2 run of commit 32b58ea (seed 1, netlist sha1 9325658f6342, with the
 netlist edits of section `Netlist Edits`_). Release 1.0 packed to 61,433
 TRELLIS_COMB, 53,756 flip-flops and 104 EBR (commit 20e436b).
 
 ===================  ========  ==========  ======  ======
 Resource             Plan      Packed      Device  Use
 ===================  ========  ==========  ======  ======
-LUT4 and carry       48,900    64,382      83,640  77 %
+LUT4 and carry       48,900    64,345      83,640  77 %
 (TRELLIS_COMB)
-Flip-flops           n/a       54,822      83,640  66 %
+Flip-flops           n/a       55,088      83,640  66 %
 EBR (DP16KD)         112       117         208     56 %
 MULT18X18D           98        102         156     65 %
 LUT RAM              n/a       284         10,455  3 %
@@ -2170,10 +2170,12 @@ the traffic between the branches and the shared units, and with boxes
 filled to that density (34 by 30 and 51 by 43 tiles) the control box
 routed at 90 % wire use and the router needed over 13,000 s. With the
 present boxes seed 5 routed in 2,302 s (``runs/pnr/2026-12-22-wide-boxes``),
-and the four seeds of the release run of commit 18a26de in 1,240 to
-1,690 s of routing each. The placement of the committed seed is
-``runs/pnr/2026-12-22-wide-boxes/placement_s5.png``, equal to seed 5 of
-that release run.
+the four seeds of the release run of commit 18a26de in 1,240 to
+1,690 s of routing each, and those of release 2 (commit 32b58ea, with the
+control quarters) in 1,824 to 2,924 s beside the release's simulations.
+The placement of the committed seed 1 is
+``runs/pnr/2026-12-23-control-anchors/placement_s1.png``, equal to seed 1
+of that release run.
 
 Before placement, ``scripts/replicate_edit.py`` copies each flip-flop that
 drives at least four loads in each of two or more load groups, once per
@@ -2630,18 +2632,21 @@ small one. In release 1 the delay kept the low ten bits of DATA0, so
 Closure
 -------
 
-The release run of commit da759c1 placed release 2 with three changes of
+The release run of commit 32b58ea placed release 2 with four changes of
 the floorplan (section `Floorplan`_): the shared units' EBR region takes
 the centre stretch of EBR row 22 as well as row 46, the branch controls'
-carry chains are held with their flip-flops, and each branch control has
-its own quarter of the control box with its own copies of the sample
-index and the staged command index. The committed seed 1 and seed 4 meet
-every clock, hold included, the core clock at 53.44 and 52.20 MHz, and
-every other clock with at least 18 % of margin (TXA on seed 1, 163.29
-MHz). Seeds 3 and 5 find no legal placement
-(runs/release/2026-12-23-release-da759c1.md). The release run of commit
+carry chains are held with their flip-flops, each branch control has its
+own quarter of the control box with its own copies of the sample index
+and the staged command index, and those copies are bound around the
+quarter's centre before placement. Every seed meets every clock, hold
+included: the core clock at 53.39 MHz on the committed seed 1 and at
+55.11, 55.00 and 55.47 MHz on seeds 3, 4 and 5, and every other clock
+with at least 21 % of margin (TXA on seed 3, 167.95 MHz)
+(runs/release/2026-12-23-release-32b58ea.md). The release run of commit
 0cd22ca, with the four controls sharing the control box, met the core
-clock on seed 5 only (50.02 MHz against 48.87, 45.55 and 47.83).
+clock on seed 5 only (50.02 MHz against 48.87, 45.55 and 47.83), and that
+of da759c1, with the quarters but no anchors, found no legal placement on
+seeds 3 and 5.
 
 Resources
 ---------

@@ -82,22 +82,22 @@ and is the default build. It also brings the estimator's joint T0, T1 fit
 and its peak on the correlation coefficient, the LMS step of 0xFFFF for
 every drift rate, the clip of DELAY and ESTIMATE data to 1,126, a link
 relock in the netlist smoke test, and a floorplan with each branch control
-in its own quarter of the control box. Release 2 is commit da759c1. `make
-release` ran to its end once from a fresh clone of that commit, with an
-empty build folder and an empty HOME, in 74.1 minutes
-(runs/release/2026-12-23-release-da759c1.md). Every clock is met on the
-committed seed 1 and on seed 4; seeds 3 and 5 find no legal placement,
-and the release's crossing check failed on a table rule fixed after it
-(bfa39d2). The release's figures are these.
+in its own quarter of the control box, anchored there before placement.
+Release 2 is commit 32b58ea. `make release` ran to its end once from a
+fresh clone of that commit, with an empty build folder and an empty HOME,
+in 75.1 minutes (runs/release/2026-12-23-release-32b58ea.md). Every clock
+is met on all four seeds, hold included, and every target passed except
+signoff-lms-slice, the known miss of the silicon clock structure (known
+issue 4). The release's figures are these.
 
 | item | figure |
 |---|---|
-| `make test` (the CI command) | every check passed in 467 s, 53 of 53 top-level tests, 16 of 16 mutants caught |
-| place and route, four seeds side by side | 3,587 s; seeds 1 (committed) and 4 meet every clock, hold included, no allow-fail option; **seeds 3 and 5 find no legal placement**; routing 2,976 and 2,286 s |
-| core clock (49.15 MHz) | 53.44 (committed seed 1) and 52.20 MHz (seed 4) |
-| receive groups and OUT (138.27 MHz) | 163.29 to 224.47 MHz on seeds 1 and 4 |
-| asynchronous crossings | **failed on seeds 1 and 4 on two paths matched by two rules** (the OUT PHY's edge clock stop); every path maps to a row and meets its bound (smallest slack 5.167 ns, seed 1); with the table of bfa39d2 `make signoff-seeds` passes on seeds 1 and 4 in the release's clone |
-| bitstream | seed 1 packed by `make bit` (2,198,931 bytes); `make bit-seeds` packs seeds 1 and 4 and fails on seeds 3 and 5, which have no configuration |
+| `make test` (the CI command) | every check passed in 477 s, 53 of 53 top-level tests, 16 of 16 mutants caught |
+| place and route, four seeds side by side | 3,523 s; every clock met on the committed seed 1 and on seeds 3, 4 and 5, hold included, no allow-fail option; routing 1,824 to 2,924 s a seed |
+| core clock (49.15 MHz) | 53.39 (committed seed 1), 55.11, 55.00 and 55.47 MHz (seeds 3, 4, 5) |
+| receive groups and OUT (138.27 MHz) | 167.95 to 221.83 MHz on every seed |
+| asynchronous crossings | every routed path maps to one row of the specification's crossing table and meets its bound on every seed; smallest slack 5.332 ns (seed 5) |
+| bitstream | seed 1 packed by `make bit` from the routed result of `make pnr-seeds`, all four by `make bit-seeds` (2,198,931 bytes each) |
 | device fit | 64,345 TRELLIS_COMB (76 %), 55,088 TRELLIS_FF, 117 DP16KD (the plan has 112), 102 MULT18X18D, 9 DCCA |
 | full-length runs | scenario_long, r3_long and trace_long (ten streams at 1.9662 Gb/s over 64.139 ms) with 0 mismatching words |
 | netlist smoke test on the placed netlist | smoke, smoke-units (estimate, trace readback, lms reset) and smoke-relock (RX CRC error, relock in D + 132 against D + 167), 0 mismatching words |
@@ -108,13 +108,13 @@ and the release's crossing check failed on a table rule fixed after it
 | tb-gaps | 6 of 6 directed tests |
 | signoff-lms-slice | fails, the known miss of the silicon clock structure (known issue 4) |
 
-The earlier release run of commit 0cd22ca (runs/release/2026-12-23-release-0cd22ca.md)
-met the core clock on its committed seed only. Commits after da759c1 fix
-the crossing table (bfa39d2) and add the run records, the release's
-figures in the specification and this README. `.ci/run` passed on a
-clean clone of 7b1f268 in 8.1 minutes with an empty HOME and no other job
-on the machine (53 of 53 top-level tests, 16 of 16 mutants caught); the
-later commits change only this README.
+The earlier release runs of release 2 are those of commit 0cd22ca (core
+clock met on its committed seed only) and of commit da759c1 (seeds 1 and
+4 met every clock, seeds 3 and 5 found no legal placement, and its
+crossing check ran a table rule fixed in bfa39d2); both records are in
+runs/release. Commits after 32b58ea add the per-unit resource table of
+`make synth-units` at release 2 (e5c60a7), the run records and the
+release's figures in the specification and this README.
 
 ### Release 1.0
 
@@ -236,8 +236,6 @@ supersedes a row where both give the same item.
 | core to lms hold without the clock enable edit (`CLOCK_ENABLE=0`) | nextpnr reports no hold violation, but the bound with the assumed DCC figures misses on 29 and 33 of 5,306 clk_core to clk_lms paths by up to 0.402 ns (seeds 2 and 3) | runs/pnr/2026-12-21-shared-sites/record.md, runs/pnr/2026-12-21-clean-checkout/record.md |
 | out-of-context timing of pim_core (66 MHz) | 60.35 MHz with the estimator; the stager's queue and pending tables in block RAM (the main path meets 49.152 MHz on the full device with the floorplan) | runs/ooc/core.md, runs/ooc/estimator_connected.md |
 | core to lms hold of the LMS slice (the DCC structure of the silicon RTL) | bounded only against assumed DCC and global-net delays; 153 of 2,849 endpoints of a routed LMS slice miss the bound by up to 0.40 ns with a 0.6 ns DCC delay assumed, again in the release run of 18a26de (`make signoff-lms-slice` exit 2) | runs/signoff/README.md, runs/release/2026-12-22-release-18a26de.md |
-| release 2 seeds 3 and 5 | no legal placement with the control quarters (nextpnr's strict legaliser); seeds 1 and 4 meet every clock | runs/release/2026-12-23-release-da759c1.md, runs/pnr/2026-12-23-control-boxes/record.md |
-| release 2 crossing check in the release run | two paths matched by two rules on seeds 1 and 4 (OUT PHY edge clock stop); passes with the table of bfa39d2 in `make signoff-seeds` run again after the release | same record |
 | suppression with four-times-faster drift | im3 branch 0 worst window 24.5 dB at LMS_MU 0xFFFF, 0.5 dB under the target; every other branch 25.5 dB or more | runs/model/drift_*.md, lms_step_*.md, release run of 0cd22ca |
 
 ## Known issues
@@ -245,28 +243,31 @@ supersedes a row where both give the same item.
 Each item gives its reason. Missed targets, failing tests and parts not
 yet built are all here.
 
-1. **Release 2 places on two of its four seeds.** In the release run of
-   da759c1 the committed seed 1 and seed 4 meet every clock (core 53.44
-   and 52.20 MHz), so the requirement of the committed seed and at least
-   one other is met, but seeds 3 and 5 stop in nextpnr's strict legaliser
-   without a placement, so `make bit-seeds` and `make signoff-seeds` fail
-   on them (runs/release/2026-12-23-release-da759c1.md). The floorplan
-   holds each branch control in its own quarter of the control box,
-   because with the four controls sharing the box one control's cells lay
-   on both sides of it and the release run of 0cd22ca met the core clock
-   on its committed seed only (50.02 MHz; 48.87, 45.55 and 47.83 on seeds
-   1, 3 and 4). nextpnr 0.11.1's static placer spreads cells without their
-   regions and its legaliser then searches each cell's region around the
-   spread position, so boxes that disagree with the spread leave it
-   without a legal placement: smaller boxes failed on every seed and
-   quarters widened into the branch quadrants on every seed that ended
-   (runs/pnr/2026-12-23-control-boxes). The seeds were not changed to
-   avoid the failures. The core path on seed 1 (18.71 ns) is still the
-   single-cycle control path, from the control's copy of the sample index
-   through its command compare, delay select, bypass compare and estimate
-   force into the LMS scheduler, with its longest hops inside the
-   control's quarter and from there into the scheduler (1.77 ns). No file
-   under rtl/core changed for timing.
+1. **Release 2's placement rests on anchors and on nextpnr's static
+   placer.** The floorplan holds each branch control in its own quarter of
+   the control box, because with the four controls sharing the box one
+   control's cells lay on both sides of it and the release run of 0cd22ca
+   met the core clock on its committed seed only. nextpnr 0.11.1's static
+   placer spreads cells without their regions and its legaliser then
+   searches each cell's region around the spread position, so with the
+   quarters alone seeds 3 and 5 found no legal placement (release run of
+   da759c1). The floorplan therefore binds each control's copies of
+   broadcast flip-flops around its quarter's centre before placement, and
+   with those anchors the release run of 32b58ea placed and met every
+   clock on all four seeds (runs/pnr/2026-12-23-control-anchors). The fix
+   is empirical: anchors 6 tiles from the box centre left three of four
+   seeds in the legaliser after 29 minutes, nextpnr's HeAP placer found no
+   legal placement on any seed, and a netlist change can move the spread
+   again; a seed without a placement fails `make pnr-seeds` and is not
+   hidden. nextpnr also leaves some region cells outside their region: on
+   seed 1, 22 of the 4,678 cells the quarters hold lie outside their
+   quarter, up to 18 tiles away (two of them copies of the staged command
+   index), counted from the routed result; the cause in nextpnr was not
+   looked into. The core path on seed 1 (18.73 ns) is still the
+   single-cycle control path through a branch control's delay select and
+   bypass compare into the LMS scheduler, with its longest hop from the
+   quarter into the scheduler (1.78 ns). No file under rtl/core changed
+   for timing.
 2. **Size is over the plan.** Release 2 packs to 64,345 TRELLIS_COMB
    and 117 EBR against the 48,900 LUTs and 112 RAMs of the unit estimates
    (release runs of da759c1 and 32b58ea). The delay lines take 24 EBR
@@ -367,18 +368,16 @@ yet built are all here.
     delay one sample off where the starting frame took the other
     neighbour of a half-sample path, or the PIM phase drifting up to 4.5
     degrees between the capture and the span after R.
-15. **Release 2's crossing check was fixed after its release runs.** In
-    the release run of 0cd22ca synthesis merged the OUT port's edge clock
-    stop flop with the PHY start sequence's busy flag, so the row 18 rule
-    by name found no path; e0661d3 added a rule by always block. In the
-    release run of da759c1 synthesis kept the flop apart, so both rules
-    matched the two OUT stop paths and the check failed on seeds 1 and 4.
-    Commit bfa39d2 finds every port's stop by its always block and its
-    ECLKSYNCB sink in one rule; with it `make signoff-seeds` passes on
-    seeds 1 and 4 in the release's clone, and the check passes on the
-    routed graphs of the four seeds of 0cd22ca. The release itself ran the
-    old table. Rules that name a flop can break whenever synthesis merges
-    or splits equal flops.
+15. **The crossing table finds some flops by name.** In the release run
+    of 0cd22ca synthesis merged the OUT port's edge clock stop flop with
+    the PHY start sequence's busy flag, so the row 18 rule by name found
+    no path, and in that of da759c1 synthesis kept it apart, so the rule
+    by name and the rule by always block both matched and the check
+    failed. Commit bfa39d2 finds every port's stop by its always block and
+    its ECLKSYNCB sink in one rule, and the release run of 32b58ea passed
+    the check on all four seeds. Other rules still name flops, and can
+    break whenever synthesis merges or splits equal flops; the check then
+    fails, it does not pass silently.
 16. **The netlist smoke test relocks one receive group only.** On the
     placed netlist smoke-units runs an estimate, a trace capture read back
     over USB and an lms reset in mid-traffic, and smoke-relock a CRC error
@@ -419,14 +418,11 @@ yet built are all here.
     run if any DCC would still be skipped, and the routed check fails on
     any unrouted DCC net. A later nextpnr that changes its order is caught
     by these checks, not handled.
-20. **make release fails on several targets.** The release run of da759c1
-    ran every target to its end. bit-seeds and signoff-seeds fail for
-    known issue 1 (seeds 3 and 5 have no placement), signoff-seeds also on
-    seeds 1 and 4 for known issue 15 (fixed in bfa39d2 and passed when run
-    again), and signoff-lms-slice for known issue 4 (the LMS slice with the
-    silicon RTL's DCC clock misses its hold bound with the assumed DCC
-    figures; the flow places the clock enable edit instead). Every other
-    target passed.
+20. **make release fails on one target.** The release run of 32b58ea ran
+    every target to its end, and all passed but signoff-lms-slice, known
+    issue 4 (the LMS slice with the silicon RTL's DCC clock misses its
+    hold bound with the assumed DCC figures; the flow places the clock
+    enable edit instead).
 21. **CI time depends on the load of the machine.** `.ci/run` on a clean
     clone of commit f77a846 passed in 32.3 minutes while another job was
     ending on the machine, and the last official run took 28.5 minutes.

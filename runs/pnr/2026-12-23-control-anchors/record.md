@@ -88,17 +88,17 @@ seed 1: placement_s1.png.
 Placement checksums after the annealer: seed 1 0x758c1eb3, seed 3
 0xcbab2d12, seed 4 0xfae80ee4, seed 5 0x6c046f02. The trial's floorplan
 differs from the committed one only in comments, the order of the anchor
-sets and the check of the set's name; the release record compares its
-checksums with these.
+sets and the check of the set's name; the release run of 32b58ea
+placed the same four checksums (runs/release/2026-12-23-release-32b58ea.md).
 
 ## Decision
 
 The centre anchors are committed (`ALAVUS_ANCHORS` defaults to
 `centre`; `inner` and `none` stay for trials), the committed seed stays
 1, and the seeds of pnr-seeds stay 1, 3, 4 and 5. Hold, the DCC checks
-and the crossing check of these placements are those of the release run
-on the commit that holds the change (runs/release); they were not run on
-the trial outputs.
+and the crossing check were not run on the trial outputs; the release run
+of 32b58ea, which placed the same results, passed them on every seed
+(runs/release/2026-12-23-release-32b58ea.md).
 
 The floorplan stops the run when a control's copies cannot all be bound
 or the anchor set is unknown; with `ALAVUS_ANCHORS=bogus` nextpnr
