@@ -114,7 +114,10 @@ clock met on its committed seed only) and of commit da759c1 (seeds 1 and
 crossing check ran a table rule fixed in bfa39d2); both records are in
 runs/release. Commits after 32b58ea add the per-unit resource table of
 `make synth-units` at release 2 (e5c60a7), the run records and the
-release's figures in the specification and this README.
+release's figures in the specification and this README. `.ci/run` passed
+on a clean clone of e1057b0 in 7.6 minutes with an empty HOME and no
+other job on the machine (53 of 53 top-level tests, 16 of 16 mutants
+caught); the later commits change only this README.
 
 ### Release 1.0
 
