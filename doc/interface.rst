@@ -90,6 +90,28 @@ specified in the specification, section Links. The far end must:
   rounded up to even, keeping its epoch and sent count;
 * send consecutive pairs after resuming, so that a gap is an error.
 
+Link Test Patterns
+------------------
+
+The test patterns and the image's side of a link test are specified in
+the specification, section Bring-up Tests. For a test the far end must:
+
+* while an idle OUT frame carries status bit 2 of a receive group (TXA,
+  TXB or RX), send no frame on that group and send on its lane l the
+  pattern of lane l, bit b(n) the XOR of b(n - e) over the lane's taps,
+  from any state but seven zeros, with the forwarded clock running as
+  usual;
+* when the bit clears, go back to frames at a frame boundary. The port
+  hunts and reports its receiver not aligned, and the far end answers with
+  a training burst as usual;
+* on a valid idle OUT frame with P4 bit 0 set, check every OUT lane
+  against its lane's pattern by the rule of the specification (lock,
+  count, lane heard) until its OUT receiver aligns on training frames
+  again, and keep those results for its own host.
+
+The far end does not need to tell a test from an outage in any other way.
+Both idle-frame bits are zero in normal operation.
+
 Host Protocol
 =============
 
@@ -335,6 +357,103 @@ The positions refer to the streams and the size latched at the last arm,
 while the configuration registers read back what was last written to
 them. The sources, the states and the rules that tie the positions
 together are specified in the specification, section Trace Capture.
+
+Link Test Registers
+-------------------
+
+The link test registers are served by the shell on the core clock and get
+status 1 while the core is in reset. A group is numbered g (TXA 0, TXB 1,
+RX 2, OUT 3) and a receive lane l = 8 g + i (0 to 23) for lane i of group
+g. The lane, scan and alignment registers are read through a handshake
+into the group's link domain, which takes about 12 core cycles; a group
+whose forwarded clock is stopped gives no answer, and the read gets status
+1 when the bridge's wait of 4,096 core cycles ends.
+
+=============  ==============  ======  ==============================================================
+Address        Name            Access  Content
+=============  ==============  ======  ==============================================================
+0x0050         LT_CTRL         RW      bit g: group g in test mode. Reset 0
+0x0051         LT_STATUS       R       byte g: bit 0 test mode in effect in the link domain, bit 1
+                                       forwarded clock active (OUT: 1), bit 2 scan running, bit 3
+                                       scan result valid, bit 4 scan aborted
+0x0052         LT_CLEAR        W       bit g: clear the error counts and lock-lost flags of group g's
+                                       lanes. Reads 0
+0x0053         LT_SCAN         RW      lane l [4:0]. A write starts a scan of lane l; status 1 if
+                                       its group is not in test mode or its scan engine runs. Reads
+                                       the last lane written
+0x0054         LT_DWELL        RW      link clocks counted at each tap [19:0], 16 to 1,048,575.
+                                       Reset 4,096. Taken at the start of a scan
+0x0055 + g     LT_RESULT_g     R       last scan of group g (0 to 2): first tap of the longest
+                                       passing run [6:0], its length [15:8] (0 to 128), its centre
+                                       [22:16], passing runs [31:24] (saturating at 255)
+0x0058         LT_TABLE_SEL    RW      group [9:8], tap [6:0]
+0x0059         LT_TABLE        R       error count at the selected tap of the group's last scan
+                                       [15:0], saturating at 0xFFFF. A read advances the tap by one,
+                                       modulo 128
+0x0060 + l     LT_LANE_l       R       error count [15:0] (saturating at 0xFFFF), lane heard [18:16],
+                                       locked [19], lock lost since the last clear [20]
+0x0080 + l     LANE_ALIGN_l    R       delay tap in use [6:0], eye found at the last training [7],
+                                       frame offset [15:8] in bits (0 to 35) chosen at the last
+                                       training
+=============  ==============  ======  ==============================================================
+
+A write of a value outside the range given gets status 1 and changes
+nothing. The error counts, the lock-lost flags and the scan results are
+cleared when the group enters test mode. They are kept when it leaves, and
+LT_STATUS bit 0 falls only after the link domain has left the test, so a
+read after that shows every error counted in the test.
+
+Memory Test Registers
+---------------------
+
+The memory test registers are served by the shell on the core clock and
+get status 1 while the core is in reset. Every access but MT_CTRL reads or
+writes a register of the sdram domain through a handshake that takes
+about 12 core cycles, and gets status 1 while the sdram domain is in
+reset.
+
+=============  ===============  ======  ==============================================================
+Address        Name             Access  Content
+=============  ===============  ======  ==============================================================
+0x00A0         MT_CTRL          W       bit 0 start a test, bit 1 start a phase scan, bit 2 abort,
+                                        bit 3 discard a held trace (with bit 0 or 1). Reads 0
+0x00A1         MT_PATTERNS      RW      bit p enables pattern p: 0 address walk, 1 address in
+                                        address, 2 data bus walk, 3 PRBS data. Reset 0xF
+0x00A2         MT_BASE          RW      first word address [23:0]. Reset 0
+0x00A3         MT_LENGTH        RW      words [24:0], 1 to 2^24. Reset 2^24
+0x00A4         MT_STATUS        R       running [0], done [1], failed [2], aborted [3], scan running
+                                        [4], scan done [5], step in effect [15:8] (signed)
+0x00A5         MT_FAIL_ADDR     R       first failing word address [23:0], its pattern [26:24]
+0x00A6         MT_FAIL_EXPECT   R       expected word of the first failing read
+0x00A7         MT_FAIL_READ     R       read word of the first failing read
+0x00A8         MT_ERR_MASK      R       OR of expected xor read over every failing read
+0x00A9         MT_ERR_COUNT     R       failing reads, saturating at 2^32 - 1
+0x00AA         MT_WORDS         R       words written and read by the last test
+0x00AB         MT_CYCLES        R       sdram cycles of the last test, saturating
+0x00AC         MT_PHASE         RW      capture step [7:0], signed, -5 to +10, of 254.3 ps from the
+                                        built-in 3.05 ns. A write moves CLKOS2 to it and initializes
+                                        the SDRAM again. Reset 0 (kept through an sdram reset)
+0x00AD         MT_SCAN_LENGTH   RW      words tested at each scan step [15:0], 1 to 65,535. Reset
+                                        1,024
+0x00AE         MT_SCAN_RESULT   R       passing steps [15:0] (bit j for step j - 5), length of the
+                                        longest passing run [20:16], its first bit j [24:21], its
+                                        centre bit j [28:25], passing runs [31:29] (saturating at 7)
+0x00B0 + j     MT_STEP_j        R       failing reads at step j - 5 of the last scan (j = 0 to 15),
+                                        saturating at 0xFFFF
+=============  ===============  ======  ==============================================================
+
+A test or scan start gets status 1 and changes nothing when a test or scan
+runs, when a trace capture is armed or running (any state but IDLE and
+STOPPED), when a stopped capture holds samples and bit 3 is clear, when
+MT_BASE + MT_LENGTH exceeds 2^24 or no pattern is enabled. With bit 3 a
+held trace is discarded as an arm would (TRACE_HELD 0, state IDLE) before
+the test starts. A write of a value outside the range given gets status 1
+and changes nothing, and so does a write to MT_PHASE while a test or scan
+runs. The results stay until the next start and return to their reset
+values with the sdram domain.
+
+An abort ends a test or scan after the access in flight. An aborted scan
+returns to the step in effect before it and initializes the SDRAM again.
 
 Staged Commands
 ===============
@@ -629,4 +748,89 @@ are listed below.
 | read                           | sent as zero. The bridge executes commands in order, so a      | trace-sim              |
 |                                | RESET_CTRL write never meets a block read. A loss of lock of   |                        |
 |                                | PLL A resets the sdram and core domains during one.            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Link Tests
+----------
+
+The cases of the link test mode, the eye scan and normal traffic are
+listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Test mode entered with traffic | The group's samples are absent from the next sample tick after |                        |
+| and the LMS running            | the port is held, so its branches enter bypass within 16       |                        |
+|                                | samples, the LMS skips them and their coefficients, delay and  |                        |
+|                                | phase offsets are held. Other groups run on.                   |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Test mode left                 | The port is released as at the end of a link-domain reset and  |                        |
+|                                | retrains. Credits restart at 16 under a new epoch, and the     |                        |
+|                                | branches leave bypass within D + 167 samples (D + 280 after    |                        |
+|                                | OUT), followed by a relock estimate.                           |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  |                        |
+| runs                           | group's bit does not touch the scan.                           |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state   |                        |
+| in test mode                   | and a running scan reports aborted. The group stays in test    |                        |
+|                                | mode after the reset, because LT_CTRL is a core register.      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      |                        |
+|                                | retrains. The link-domain results are kept.                    |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Lane or status read in the     | A read returns the value of one link clock. LT_STATUS bit 0    |                        |
+| clock a test ends              | falls only after the link domain has left the test, so counts  |                        |
+|                                | read after it are final.                                       |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Scan of tap 0 or tap 127       | The delay stops at either end, and every tap from 0 to 127 is  |                        |
+|                                | counted once.                                                  |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Stuck, swapped or slipped lane | A stuck lane never locks. A swapped lane locks to the other    |                        |
+|                                | lane's pattern, which LT_LANE names. A bit slip costs a few    |                        |
+|                                | errors and no lock.                                            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Memory Test and Trace Capture
+-----------------------------
+
+The cases of the memory test, the phase scan, trace capture and the
+block read are listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                |                        |
+| capture is armed or runs       |                                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace |                        |
+| trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Arm while a test or scan runs  | Status 1, nothing changes.                                     |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     |                        |
+| scan runs                      | because the bridge executes commands in order.                 |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Block read after a test        | Served. It returns what the test left in the SDRAM, and        |                        |
+|                                | TRACE_HELD reads 0.                                            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Phase step due during a        | The step waits until the controller is idle with every bank    |                        |
+| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  |                        |
+| +10                            | reaches the PLL's feedback output.                             |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |
+| scan                           | The controller initializes the SDRAM (200 us). The PLL keeps   |                        |
+|                                | its phase, and so does the step count. A scan cut by the reset |                        |
+|                                | does not return to its earlier step.                           |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset during a test       | The test runs on in the sdram domain. Its registers get status |                        |
+|                                | 1 until the core is out of reset.                              |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Status read in the cycle a     | One register is read in one sdram cycle. The results are       |                        |
+| test ends                      | written before done is set, so a read that sees done sees the  |                        |
+|                                | final results.                                                 |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+

@@ -1023,9 +1023,10 @@ and the core sample index, as listed below.
 Word       Content
 =========  ====================================================================
 P0, P1,    TXA, TXB, RX: status[31:24], epoch[23:16], credit[15:0]; status bit 0
-P2         receiver aligned, bit 1 group up
+P2         receiver aligned, bit 1 group up, bit 2 test pattern requested
 P3         core sample index n when the frame was built
-P4 to P6   zero
+P4         bit 0: OUT test pattern follows (section `Test Mode`_), other bits zero
+P5, P6     zero
 P7         CRC-16 in bits 15:0
 =========  ====================================================================
 
@@ -1761,6 +1762,200 @@ tWR, tRFC, tMRD              2, 9 and 2 cycles
 
 Owed refreshes go ahead of every burst, and a write waits until the
 last read word is back, so the SDRAM has released DQ first.
+
+Bring-up Tests
+==============
+
+The image carries the tests that a board bring-up needs to measure the
+margins that the interface budgets assume (section `Interface Timing
+Budgets`_): a test pattern on every LVDS data lane with an eye scan of each
+receive lane, and a memory test of the trace SDRAM with a scan of the read
+capture phase. Both are in the FPGA shell and are driven from registers
+(interface document, sections Link Test Registers and Memory Test
+Registers). Neither touches the silicon RTL.
+
+Link Test Patterns
+------------------
+
+Lane l of every group (l = 0 to 7) carries a pseudo-random binary sequence
+of degree 7 with its own feedback taps, listed below. Bit b(n) on the wire
+is the XOR of the earlier bits b(n - e) for every e of the lane's taps.
+Lane 0 carries the common PRBS-7 of x^7 + x^6 + 1. Every sequence has the
+period 127, and no two lanes share one, so a checker tells which lane it
+hears.
+
+====  ============  ====  ============
+Lane  Taps e        Lane  Taps e
+====  ============  ====  ============
+0     6, 7          4     1, 2, 3, 7
+1     1, 7          5     4, 5, 6, 7
+2     3, 7          6     1, 3, 5, 7
+3     4, 7          7     2, 4, 6, 7
+====  ============  ====  ============
+
+The checker of a receive lane works on the bits as they arrive, whatever
+the bit slip or word alignment, because each bit is checked against the
+seven before it. The check of bit n against taps T is::
+
+    s(n) = b(n) xor (xor of b(n - e) for e in T)
+
+and s(n) = 1 is a check error. The seven bits before n all zero also count
+as an error, so a lane stuck at 0 never passes, and a lane stuck at 1
+fails every check because every tap set has an even count. A single wrong
+bit gives one error in its own check and one in the check of each later
+bit that takes it as a tap, so it counts three errors on lanes 0 to 3 and
+five on lanes 4 to 7.
+
+An unlocked checker tries the eight tap sets in turn, 32 link clocks (128
+bits) each, and locks to the first that gives 16 clocks running without
+an error. It reports the lane whose pattern it locked to. A sequence of
+another lane leaves a nonzero check sequence of period 127, with at most
+six zeros in a row, so a checker never locks to the wrong lane. Once
+locked, it counts every error in a saturating 16-bit count, and it loses
+lock after 16 clocks running that each hold an error. A loss sets a
+sticky flag and the search starts again.
+
+OUT lane l sends lane l's pattern, started from seven ones, for the far
+end to check in the same way.
+
+Test Mode
+---------
+
+A group enters its test mode when its bit of LT_CTRL is set and leaves it
+when the bit is cleared. In test mode the group's port is held as in a
+link-domain reset of the group, except that its PHY keeps running and its
+lanes keep their delays. Entering and leaving therefore use the existing
+outage and relock path. The group's samples are absent, so every branch
+that uses the group is in bypass within 16 samples, the LMS skips it and
+its coefficients, delay and phase offsets are held (section `Presence,
+Bypass and Relock`_). Leaving releases the port as the end of a
+link-domain reset does, so it retrains without the host, and the branches
+leave bypass within D + 167 samples for TXA, TXB or RX and D + 280 after
+OUT, followed by a relock estimate.
+
+For a receive group the idle OUT frame carries status bit 2 of the group
+(section `Speed Bridge and Idle Frames`_) while the group is in test mode.
+The port reports itself aligned in test mode, as it does in reset, so the
+far end sends no training burst into it. When the bit clears, the port
+hunts, its aligned bit falls and the far end sends its burst.
+
+For OUT, the port sends 32 idle frames with P4 bit 0 set before the
+pattern, so the far end knows that a test follows. It then sends the
+pattern until the bit of LT_CTRL clears and restarts as after an OUT
+link-domain reset, with a training burst. The receive groups hear no idle
+OUT frame during the test, which is an OUT outage for the far end.
+
+Eye Scan
+--------
+
+An eye scan steps the delay of one receive lane of a group in test mode
+over its whole range, taps 0 to 127 of 25 ps, and counts the lane's check
+errors at each tap over a programmed dwell. Each group has its own scan
+engine. At each tap the engine waits four link clocks, which refills the
+checker's seven-bit history, and then counts for LT_DWELL link clocks. The
+count uses the tap set the lane last locked to, or the lane's own if it
+has not locked, and needs no lock, so the checker in effect relocks at
+every tap. A tap passes when its count is 0.
+
+The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
+two eyes, and a range from the first to the last passing tap would put
+its centre in the closed region between them. The engine therefore keeps
+a table of the count at every tap and finds every passing run, a maximal
+set of passing taps in a row. It reports the number of runs and the first
+tap, length and centre of the longest (the earlier on a tie). The centre
+is the first tap plus half the length less one, rounded down. After the
+scan the lane is left at that centre, or at its tap before the scan when
+no tap passed, and its checker searches again.
+
+The scan moves one lane while the checkers of the others keep running,
+and a test lane is never deskewed, so the scan of the lane that training
+aligns the other lanes to needs no special case. After the test the port
+trains every lane afresh. The tap and frame offset that training chose
+for each lane are readable in normal operation (LANE_ALIGN).
+
+A scan of 128 taps at the reset dwell of 4,096 link clocks (16,384 bits a
+tap) takes 3.8 ms. The eye boundary is found to a bit error ratio of about
+6e-5 at that dwell. Finding the eye edge to 1e-12 needs some 10^12 bits a
+tap, over two hours a scan, which the board does with LT_DWELL at its
+maximum and several scans.
+
+Memory Test
+-----------
+
+The memory test engine owns the SDRAM controller while it runs. It tests a
+range of MT_LENGTH words from word address MT_BASE with the patterns that
+MT_PATTERNS enables, in the order listed below, writing the whole range
+and then reading it back for each.
+
+=======  ================  ====================================================
+Pattern  Name              Words
+=======  ================  ====================================================
+0        address walk      the range's first word and each word whose offset from
+                           it is a single bit below the length, each written with
+                           its own offset and read back after all are written, so
+                           a short or open address line aliases two of them
+1        address in        every word holds its own address, then its inverse
+         address
+2        data bus walk     a walking one (bit i of word i modulo 32) then a
+                           walking zero
+3        PRBS data         PRBS-31 words (x^31 + x^28 + 1), 32 bits a word,
+                           from the state 0x7FFFFFFF
+=======  ================  ====================================================
+
+Every read is compared with the expected word. The engine keeps the first
+failing address, its pattern, the expected and the read word, the OR of
+every failing difference (a per-bit error mask) and the count of failing
+reads. It counts the words it writes and reads and the SDRAM cycles it
+takes, from which the host has the bandwidth.
+
+One write and read of 64 MB takes 2^25 cycles of 8.14 ns, 273 ms at one
+word a cycle, and the four patterns write and read the range five times
+(address in address and the data bus walk twice each), about 1.4 s. The
+testbench runs the address walk over the whole range and the other
+patterns over bounded ranges, because a full pass would take days of
+top-level simulation.
+
+Read Capture Phase Scan
+-----------------------
+
+Every SDRAM I/O register and the controller run on PLL A's CLKOS2, 3.05 ns
+after CLKOP, whose copy leaves as the SDRAM clock. The scan steps CLKOS2
+with the PLL's dynamic phase adjustment, one eighth of a VCO cycle
+(254.3 ps) a step. The phase select is tied to the code of CLKOS2 in the
+sysCLOCK PLL/DLL design and usage guide of the device (dynamic phase
+adjustment), so no other output, and never CLKOP, which is the PLL's
+feedback and gives the core and SDRAM clocks their phase, can be stepped.
+
+Moving CLKOS2 also moves command, address and write data. From the budget
+(section `Interface Timing Budgets`_), their setup and hold slacks of
+2.79 and 1.45 ns at 3.05 ns hold for a shift from 1.60 to 5.84 ns, so the
+scan is limited to the steps k of -5 to +10, shifts of 1.78 to 5.59 ns,
+and never reaches a shift at which a command could be mis-sampled. The
+read window of the budget, 2.46 to 3.70 ns, lies inside that range, so the
+scan sees both of its edges.
+
+At each step the engine runs the data bus walk and the PRBS pattern over
+MT_SCAN_LENGTH words from MT_BASE and records whether the step passed and
+its count of failing reads. It then reports the passing steps, the number
+of passing runs and the first step, length and centre of the longest. At
+the end it returns to the step that was in effect before the scan, so the
+host chooses the phase for normal operation and writes it to MT_PHASE.
+
+A phase step is taken only with the controller idle and every bank
+closed. The engine lets the running burst finish, lets the controller
+close its row and pay its owed refreshes, pulses PHASESTEP once for each
+step with 16 cycles between pulses, and waits 64 cycles before the
+controller goes on. A refresh that falls due meanwhile is owed and paid
+first. After the scan and after every MT_PHASE write the controller
+initializes the SDRAM again (precharge of every bank, eight refreshes and
+the mode register), without the power-up wait, so a mode register that a
+fault had changed is set again. A step toward an earlier edge shortens one
+cycle of the sdram domain by 254 ps.
+
+Each path between the sdram domain and another clock is an asynchronous
+crossing of the table in section `Crossings`_, with its synchronizer and
+bound, so it holds at every step. The SDRAM clock itself (CLKOP) drives
+only its output cell.
 
 Memories
 ========
