@@ -93,21 +93,40 @@ specified in the specification, section Links. The far end must:
 Link Test Patterns
 ------------------
 
-The test patterns and the image's side of a link test are specified in
-the specification, section Bring-up Tests. For a test the far end must:
+The image's side of a link test is specified in the specification,
+section Bring-up Tests. Lane l of every group carries the pattern of lane
+l, whose bit b(n) on the wire is the XOR of the earlier bits b(n - e) for
+every e of the lane's taps, listed below. Each has the period 127.
 
-* while an idle OUT frame carries status bit 2 of a receive group (TXA,
-  TXB or RX), send no frame on that group and send on its lane l the
-  pattern of lane l, bit b(n) the XOR of b(n - e) over the lane's taps,
+====  ============  ====  ============
+Lane  Taps e        Lane  Taps e
+====  ============  ====  ============
+0     6, 7          4     1, 2, 3, 7
+1     1, 7          5     4, 5, 6, 7
+2     3, 7          6     1, 3, 5, 7
+3     4, 7          7     2, 4, 6, 7
+====  ============  ====  ============
+
+A received bit n is checked against taps T as s(n) = b(n) xor (xor of
+b(n - e) for e in T), and s(n) = 1 or the seven bits before n all zero is
+a check error. The checker holds no state but the seven bits, so it needs
+no word alignment. For a test the far end must:
+
+* hold the test state of each receive group (TXA, TXB or RX) from the
+  latest valid idle OUT frame, status bit 2 of the group;
+* while that bit is set, send no frame and no training burst on the group,
+  whatever its silence rule, and send on its lane l the pattern of lane l
   from any state but seven zeros, with the forwarded clock running as
   usual;
-* when the bit clears, go back to frames at a frame boundary. The port
-  hunts and reports its receiver not aligned, and the far end answers with
-  a training burst as usual;
+* when the bit clears, go back to frames at a frame boundary. The frame
+  that clears it, or a later one, reports the receiver not aligned, and
+  the far end answers that with a training burst as usual, even though
+  the frame before carried the bit;
 * on a valid idle OUT frame with P4 bit 0 set, check every OUT lane
-  against its lane's pattern by the rule of the specification (lock,
-  count, lane heard) until its OUT receiver aligns on training frames
-  again, and keep those results for its own host.
+  against the patterns of the table (lock, count, lane heard) until its
+  OUT receiver aligns on training frames again, and keep those results
+  for its own host. The image's lock rule (specification, section Link
+  Test Patterns) is a suitable one.
 
 The far end does not need to tell a test from an outage in any other way.
 Both idle-frame bits are zero in normal operation.
@@ -385,13 +404,15 @@ Address        Name            Access  Content
                                        Reset 4,096. Taken at the start of a scan
 0x0055 + g     LT_RESULT_g     R       last scan of group g (0 to 2): first tap of the longest
                                        passing run [6:0], its length [15:8] (0 to 128), its centre
-                                       [22:16], passing runs [31:24] (saturating at 255)
+                                       [22:16], the run touches tap 0 or 127 [23], passing runs
+                                       [31:24] (saturating at 255)
 0x0058         LT_TABLE_SEL    RW      group [9:8], tap [6:0]
 0x0059         LT_TABLE        R       error count at the selected tap of the group's last scan
                                        [15:0], saturating at 0xFFFF. A read advances the tap by one,
                                        modulo 128
 0x0060 + l     LT_LANE_l       R       error count [15:0] (saturating at 0xFFFF), lane heard [18:16],
-                                       locked [19], lock lost since the last clear [20]
+                                       locked [19], lock lost since the last clear [20], locked to
+                                       the inverted pattern [21]
 0x0080 + l     LANE_ALIGN_l    R       delay tap in use [6:0], eye found at the last training [7],
                                        frame offset [15:8] in bits (0 to 35) chosen at the last
                                        training
@@ -432,7 +453,7 @@ Address        Name             Access  Content
 0x00AB         MT_CYCLES        R       sdram cycles of the last test, saturating
 0x00AC         MT_PHASE         RW      capture step [7:0], signed, -5 to +10, of 254.3 ps from the
                                         built-in 3.05 ns. A write moves CLKOS2 to it and initializes
-                                        the SDRAM again. Reset 0 (kept through an sdram reset)
+                                        the SDRAM again. 0 at configuration, kept through every reset
 0x00AD         MT_SCAN_LENGTH   RW      words tested at each scan step [15:0], 1 to 65,535. Reset
                                         1,024
 0x00AE         MT_SCAN_RESULT   R       passing steps [15:0] (bit j for step j - 5), length of the
@@ -445,7 +466,10 @@ Address        Name             Access  Content
 A test or scan start gets status 1 and changes nothing when a test or scan
 runs, when a trace capture is armed or running (any state but IDLE and
 STOPPED), when a stopped capture holds samples and bit 3 is clear, when
-MT_BASE + MT_LENGTH exceeds 2^24 or no pattern is enabled. With bit 3 a
+MT_BASE plus the length it tests (MT_LENGTH for a test, MT_SCAN_LENGTH for
+a scan) exceeds 2^24, or when a test has no pattern enabled. The shell
+takes the running state of a test or scan from the sdram domain, not from
+a core flag, so this holds after a core reset too. With bit 3 a
 held trace is discarded as an arm would (TRACE_HELD 0, state IDLE) before
 the test starts. A write of a value outside the range given gets status 1
 and changes nothing, and so does a write to MT_PHASE while a test or scan
@@ -766,15 +790,22 @@ listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Test mode left                 | The port is released as at the end of a link-domain reset and  |                        |
 |                                | retrains. Credits restart at 16 under a new epoch, and the     |                        |
-|                                | branches leave bypass within D + 167 samples (D + 280 after    |                        |
-|                                | OUT), followed by a relock estimate.                           |                        |
+|                                | branches leave bypass within D + 167 samples, followed by a    |                        |
+|                                | relock estimate. After an OUT test of L samples the bound is   |                        |
+|                                | that of an OUT outage, D + 280 or, for L below 1,638 samples,  |                        |
+|                                | D + 134 + (L + 151) / 4 where that is larger, because the      |                        |
+|                                | receive groups stayed up without credit.                       |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  |                        |
 | runs                           | group's bit does not touch the scan.                           |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state   |                        |
-| in test mode                   | and a running scan reports aborted. The group stays in test    |                        |
-|                                | mode after the reset, because LT_CTRL is a core register.      |                        |
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  |                        |
+| in test mode                   | and every lane is at tap 0, because the reset loads the        |                        |
+|                                | delays. A running scan reports aborted, a flag that the core   |                        |
+|                                | side holds. The group stays in test mode after the reset,      |                        |
+|                                | because LT_CTRL is a core register. OUT sends a training burst |                        |
+|                                | and then the 32 announcing frames again before the pattern,    |                        |
+|                                | because its PHY restarted.                                     |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      |                        |
 |                                | retrains. The link-domain results are kept.                    |                        |
@@ -786,9 +817,10 @@ listed below.
 | Scan of tap 0 or tap 127       | The delay stops at either end, and every tap from 0 to 127 is  |                        |
 |                                | counted once.                                                  |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Stuck, swapped or slipped lane | A stuck lane never locks. A swapped lane locks to the other    |                        |
-|                                | lane's pattern, which LT_LANE names. A bit slip costs a few    |                        |
-|                                | errors and no lock.                                            |                        |
+| Stuck, swapped, inverted or    | A stuck lane never locks. A swapped lane locks to the other    |                        |
+| slipped lane                   | lane's pattern, which LT_LANE names. A lane with P and N       |                        |
+|                                | swapped locks to the inverted pattern, shown in LT_LANE. A bit |                        |
+|                                | slip costs one to seven errors and no loss of lock.            |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 
 Memory Test and Trace Capture
@@ -823,12 +855,14 @@ block read are listed below.
 | +10                            | reaches the PLL's feedback output.                             |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |
-| scan                           | The controller initializes the SDRAM (200 us). The PLL keeps   |                        |
-|                                | its phase, and so does the step count. A scan cut by the reset |                        |
-|                                | does not return to its earlier step.                           |                        |
+| scan                           | The PLL keeps its phase and the step count its value. When the |                        |
+|                                | reset ends the engine steps back to MT_PHASE, then the         |                        |
+|                                | controller initializes the SDRAM (200 us).                     |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Core reset during a test       | The test runs on in the sdram domain. Its registers get status |                        |
-|                                | 1 until the core is out of reset.                              |                        |
+|                                | 1 until the core is out of reset. Then arm and test starts get |                        |
+|                                | status 1 until the test ends, because the running state comes  |                        |
+|                                | from the sdram domain.                                         |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Status read in the cycle a     | One register is read in one sdram cycle. The results are       |                        |
 | test ends                      | written before done is set, so a read that sees done sees the  |                        |

@@ -1778,20 +1778,12 @@ Link Test Patterns
 ------------------
 
 Lane l of every group (l = 0 to 7) carries a pseudo-random binary sequence
-of degree 7 with its own feedback taps, listed below. Bit b(n) on the wire
-is the XOR of the earlier bits b(n - e) for every e of the lane's taps.
-Lane 0 carries the common PRBS-7 of x^7 + x^6 + 1. Every sequence has the
-period 127, and no two lanes share one, so a checker tells which lane it
-hears.
-
-====  ============  ====  ============
-Lane  Taps e        Lane  Taps e
-====  ============  ====  ============
-0     6, 7          4     1, 2, 3, 7
-1     1, 7          5     4, 5, 6, 7
-2     3, 7          6     1, 3, 5, 7
-3     4, 7          7     2, 4, 6, 7
-====  ============  ====  ============
+of degree 7 with its own feedback taps. The taps are listed in the
+interface document, section Link Test Patterns, because the far end sends
+and checks the same patterns. Bit b(n) on the wire is the XOR of the
+earlier bits b(n - e) for every e of the lane's taps. Lane 0 carries the
+common PRBS-7 of x^7 + x^6 + 1. Every sequence has the period 127, and no
+two lanes share one, so a checker tells which lane it hears.
 
 The checker of a receive lane works on the bits as they arrive, whatever
 the bit slip or word alignment, because each bit is checked against the
@@ -1804,13 +1796,21 @@ as an error, so a lane stuck at 0 never passes, and a lane stuck at 1
 fails every check because every tap set has an even count. A single wrong
 bit gives one error in its own check and one in the check of each later
 bit that takes it as a tap, so it counts three errors on lanes 0 to 3 and
-five on lanes 4 to 7.
+five on lanes 4 to 7. The exception is a wrong bit that makes or extends a
+run of seven zeros, which adds checks of the zero rule: at one to three
+bit positions of the period a lane counts six or eight errors (five on
+lanes 2 and 3). A bit slip counts one to seven errors and does not lose
+lock.
 
 An unlocked checker tries the eight tap sets in turn, 32 link clocks (128
 bits) each, and locks to the first that gives 16 clocks running without
-an error. It reports the lane whose pattern it locked to. A sequence of
-another lane leaves a nonzero check sequence of period 127, with at most
-six zeros in a row, so a checker never locks to the wrong lane. Once
+an error. Each tap set is also tried on the inverted bits, which is the
+pattern of a lane whose pair is swapped at P and N, so such a lane locks
+and is reported inverted instead of failing every check like a stuck
+lane. The checker reports the lane whose pattern it locked to. A sequence
+of another lane, inverted or not, leaves a check sequence of period 127
+with at most seven zeros in a row, so a checker never locks to the wrong
+lane. Once
 locked, it counts every error in a saturating 16-bit count, and it loses
 lock after 16 clocks running that each hold an error. A loss sets a
 sticky flag and the search starts again.
@@ -1830,14 +1830,19 @@ that uses the group is in bypass within 16 samples, the LMS skips it and
 its coefficients, delay and phase offsets are held (section `Presence,
 Bypass and Relock`_). Leaving releases the port as the end of a
 link-domain reset does, so it retrains without the host, and the branches
-leave bypass within D + 167 samples for TXA, TXB or RX and D + 280 after
-OUT, followed by a relock estimate.
+leave bypass within D + 167 samples for TXA, TXB or RX, followed by a
+relock estimate. An OUT test is an OUT outage, so after one of L samples
+the bound is D + 280, or D + 134 + (L + 151) / 4 where that is larger and
+L is shorter than the far end's silence period (section `Relock Time`_),
+up to D + 581.
 
 For a receive group the idle OUT frame carries status bit 2 of the group
 (section `Speed Bridge and Idle Frames`_) while the group is in test mode.
 The port reports itself aligned in test mode, as it does in reset, so the
-far end sends no training burst into it. When the bit clears, the port
-hunts, its aligned bit falls and the far end sends its burst.
+far end sends no training burst into it. When the group leaves the test,
+the bit clears in the same idle OUT frame as the aligned bit falls or in
+an earlier one, never in a later one, so the far end sees the fall and
+sends its burst.
 
 For OUT, the port sends 32 idle frames with P4 bit 0 set before the
 pattern, so the far end knows that a test follows. It then sends the
@@ -1862,8 +1867,15 @@ two eyes, and a range from the first to the last passing tap would put
 its centre in the closed region between them. The engine therefore keeps
 a table of the count at every tap and finds every passing run, a maximal
 set of passing taps in a row. It reports the number of runs and the first
-tap, length and centre of the longest (the earlier on a tie). The centre
-is the first tap plus half the length less one, rounded down. After the
+tap, length and centre of the longest. On a tie a run that touches neither
+tap 0 nor tap 127 wins, then the earlier. The centre is the first tap plus
+half the length less one, rounded down. A run that touches either end is
+cut by the range, and its centre is not the eye's, so LT_RESULT shows when
+the reported run is cut. A whole eye lies inside the range at any skew
+only if it is 55 taps (1.375 ns) or shorter, 128 taps less one bit time
+of 72.3 taps. An eye of 64 taps that starts at tap -4 shows two cut runs,
+taps 0 to 59 and 68 to 127, and the centre reported, 29, lies 1.5 taps
+from the eye's. After the
 scan the lane is left at that centre, or at its tap before the scan when
 no tap passed, and its checker searches again.
 
@@ -1873,11 +1885,23 @@ aligns the other lanes to needs no special case. After the test the port
 trains every lane afresh. The tap and frame offset that training chose
 for each lane are readable in normal operation (LANE_ALIGN).
 
+The testbench's input cell model (IDDRX2F) returns by default a random
+bit for a sample whose data edge lies within 100 ps before or 100 ps after
+the sampling edge, and its DELAYF model adds exactly 25 ps a tap with no
+insertion delay. A lane of the model with a peak-to-peak jitter J
+therefore passes over (1,808 - 200 - J) / 25 taps, rounded down, against
+about (1,808 - 450 - J) / 25 taps for the setup and hold window assumed by
+the budget (section `Interface Timing Budgets`_).
+
 A scan of 128 taps at the reset dwell of 4,096 link clocks (16,384 bits a
 tap) takes 3.8 ms. The eye boundary is found to a bit error ratio of about
-6e-5 at that dwell. Finding the eye edge to 1e-12 needs some 10^12 bits a
-tap, over two hours a scan, which the board does with LT_DWELL at its
-maximum and several scans.
+6e-5 at that dwell. At the largest LT_DWELL a scan takes 0.97 s and
+checks 4.2 million bits a tap, which bounds the ratio near 2.4e-7. A ratio
+of 1e-12 needs some 10^12 bits, 30 minutes of one lane, so it is measured
+at the chosen tap alone with the lane's error count (LT_LANE) and not by a
+scan, which would take 64 hours. In the top-level testbench a scan at the
+reset dwell takes some 175 s of simulation, so the tests scan at an
+LT_DWELL of 16 (18.5 us a scan, about 1 s of simulation).
 
 Memory Test
 -----------
@@ -1912,8 +1936,8 @@ One write and read of 64 MB takes 2^25 cycles of 8.14 ns, 273 ms at one
 word a cycle, and the four patterns write and read the range five times
 (address in address and the data bus walk twice each), about 1.4 s. The
 testbench runs the address walk over the whole range and the other
-patterns over bounded ranges, because a full pass would take days of
-top-level simulation.
+patterns over bounded ranges, because a full pass would take about 18
+hours of top-level simulation.
 
 Read Capture Phase Scan
 -----------------------
@@ -1925,6 +1949,11 @@ with the PLL's dynamic phase adjustment, one eighth of a VCO cycle
 sysCLOCK PLL/DLL design and usage guide of the device (dynamic phase
 adjustment), so no other output, and never CLKOP, which is the PLL's
 feedback and gives the core and SDRAM clocks their phase, can be stepped.
+As the guide is read, PHASESEL[1:0] codes 00 CLKOS, 01 CLKOS2, 10 CLKOS3
+and 11 CLKOP, so the select is tied to 01. A positive step k moves CLKOS2
+later, and PHASEDIR is driven for it with the sense that the same guide
+gives. The testbench's PLL model follows both codings, so a select or a
+sense taken the other way fails the scan test in simulation.
 
 Moving CLKOS2 also moves command, address and write data. From the budget
 (section `Interface Timing Budgets`_), their setup and hold slacks of
@@ -1937,9 +1966,18 @@ scan sees both of its edges.
 At each step the engine runs the data bus walk and the PRBS pattern over
 MT_SCAN_LENGTH words from MT_BASE and records whether the step passed and
 its count of failing reads. It then reports the passing steps, the number
-of passing runs and the first step, length and centre of the longest. At
-the end it returns to the step that was in effect before the scan, so the
-host chooses the phase for normal operation and writes it to MT_PHASE.
+of passing runs and the first step, length and centre of the longest,
+with the rules of section `Eye Scan`_ for ties and the centre. At the end
+it returns to the step that was in effect before the scan, so the host
+chooses the phase for normal operation and writes it to MT_PHASE.
+
+The step count and MT_PHASE are cleared only at configuration, because
+no reset of the design moves the PLL's phase (its RST is tied low). A scan
+or MT_PHASE move cut by an sdram reset leaves the PLL at another step, so
+when the reset ends the engine steps back to MT_PHASE before the
+controller initializes the SDRAM. Otherwise the capture would go on at
+the step the reset cut, up to +10, outside the read window of steps -2 to
++2, while MT_PHASE showed the host's choice.
 
 A phase step is taken only with the controller idle and every bank
 closed. The engine lets the running burst finish, lets the controller
@@ -1950,7 +1988,8 @@ first. After the scan and after every MT_PHASE write the controller
 initializes the SDRAM again (precharge of every bank, eight refreshes and
 the mode register), without the power-up wait, so a mode register that a
 fault had changed is set again. A step toward an earlier edge shortens one
-cycle of the sdram domain by 254 ps.
+cycle of the sdram domain by 254 ps, so every path inside the domain must
+meet 7.884 ns (126.84 MHz), not only the clock's period.
 
 Each path between the sdram domain and another clock is an asynchronous
 crossing of the table in section `Crossings`_, with its synchronizer and
