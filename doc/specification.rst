@@ -1952,8 +1952,8 @@ feedback and gives the core and SDRAM clocks their phase, can be stepped.
 As the guide is read, PHASESEL[1:0] codes 00 CLKOS, 01 CLKOS2, 10 CLKOS3
 and 11 CLKOP, so the select is tied to 01. A positive step k moves CLKOS2
 later, and PHASEDIR is driven for it with the sense that the same guide
-gives. The testbench's PLL model follows both codings, so a select or a
-sense taken the other way fails the scan test in simulation.
+gives. The testbench's PLL model must follow both codings, so that a
+select or a sense taken the other way fails the scan test in simulation.
 
 Moving CLKOS2 also moves command, address and write data. From the budget
 (section `Interface Timing Budgets`_), their setup and hold slacks of
