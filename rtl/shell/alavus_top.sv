@@ -2,7 +2,9 @@
 // alavus_top.sv : FPGA top level of the PIM canceller prototype
 // ----------------------------------------------------------------------------
 
-module alavus_top (
+module alavus_top #(
+    parameter logic [31:0] BUILD_ID = '0
+) (
     input  logic        ref_clk,
     input  logic        rst_btn_n,
 
@@ -42,6 +44,18 @@ module alavus_top (
     output logic        trig_out,
     output logic [3:0]  led
 );
+
+    // ------------------------------------------------------------------------
+    // Sizes, also read back from the bridge
+    // ------------------------------------------------------------------------
+
+    localparam int DEPTH         = 1127;
+    localparam int WINDOW        = 282;
+    localparam int BRANCHES      = 4;
+    localparam int PLANS         = 64;
+    localparam int TERMS         = 3;
+    localparam int TRACE_SOURCES = 32;
+    localparam int TRACE_STREAMS = 10;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -192,7 +206,10 @@ module alavus_top (
     assign reg_rdata = trace_sel ? trace_rdata : core_rdata;
     assign reg_err   = trace_sel ? trace_err : core_err;
 
-    pim_core core (
+    pim_core #(
+        .DEPTH  (DEPTH),
+        .WINDOW (WINDOW)
+    ) core (
         .clk_core         (clk_core),
         .rst_core_n       (rst_core_n),
         .rst_lms_n_async  (rst_lms_n_async),
@@ -235,7 +252,17 @@ module alavus_top (
     logic [31:0] ro_data;
     logic        ro_ready;
 
-    host_bridge host (
+    host_bridge #(
+        .DEPTH         (DEPTH),
+        .WINDOW        (WINDOW),
+        .BRANCHES      (BRANCHES),
+        .PLANS         (PLANS),
+        .TERMS         (TERMS),
+        .FIR_TAPS      (pim_br_pkg::FIR_TAPS),
+        .TRACE_SOURCES (TRACE_SOURCES),
+        .TRACE_STREAMS (TRACE_STREAMS),
+        .BUILD_ID      (BUILD_ID)
+    ) host (
         .clk_usb       (clk_usb),
         .rst_usb_n     (rst_usb_n),
         .usb_d_in      (usb_d),
@@ -275,7 +302,7 @@ module alavus_top (
     // ------------------------------------------------------------------------
 
     trace_subsystem #(
-        .SOURCES     (32),
+        .SOURCES     (TRACE_SOURCES),
         .BUFFER_BITS (24)
     ) trace (
         .clk_core        (clk_core),

@@ -3,8 +3,19 @@
 // ----------------------------------------------------------------------------
 
 module host_bridge #(
-    parameter int USB_TIMEOUT  = 65536,
-    parameter int CORE_TIMEOUT = 4096
+    parameter int          USB_TIMEOUT   = 65536,
+    parameter int          CORE_TIMEOUT  = 4096,
+
+    // sizes of the design, read back in CONFIG0 and CONFIG1
+    parameter int          DEPTH         = 0,
+    parameter int          WINDOW        = 0,
+    parameter int          BRANCHES      = 0,
+    parameter int          PLANS         = 0,
+    parameter int          TERMS         = 0,
+    parameter int          FIR_TAPS      = 0,
+    parameter int          TRACE_SOURCES = 0,
+    parameter int          TRACE_STREAMS = 0,
+    parameter logic [31:0] BUILD_ID      = '0
 ) (
     input  logic        clk_usb,
     input  logic        rst_usb_n,
@@ -56,12 +67,30 @@ module host_bridge #(
     localparam logic [7:0]  STATUS_UNSUPP  = 8'h02;
 
     localparam logic [31:0] ID_VALUE       = 32'h50494D31;
-    localparam logic [31:0] VERSION_VALUE  = 32'h00010000;
+    localparam logic [31:0] VERSION_VALUE  = 32'h00030000;
 
     localparam logic [3:0]  ADDR_ID        = 4'h0;
     localparam logic [3:0]  ADDR_VERSION   = 4'h1;
     localparam logic [3:0]  ADDR_RESET_CTL = 4'h2;
     localparam logic [3:0]  ADDR_RESET_STA = 4'h3;
+    localparam logic [3:0]  ADDR_CONFIG0   = 4'h4;
+    localparam logic [3:0]  ADDR_CONFIG1   = 4'h5;
+    localparam logic [3:0]  ADDR_BUILD_ID  = 4'h6;
+
+    // ------------------------------------------------------------------------
+    // Identification
+    // ------------------------------------------------------------------------
+
+    localparam logic [31:0] CONFIG0_VALUE = {4'h0, 4'(BRANCHES), 12'(WINDOW), 12'(DEPTH)};
+    localparam logic [31:0] CONFIG1_VALUE = {4'h0, 4'(TRACE_STREAMS), 8'(TRACE_SOURCES),
+                                             4'(FIR_TAPS), 4'(TERMS), 8'(PLANS)};
+
+    // A size that does not fit its field stops elaboration, so CONFIG0 and
+    // CONFIG1 never report a truncated value.
+    if (DEPTH >= 4096 || WINDOW >= 4096 || BRANCHES >= 16 || PLANS >= 256 || TERMS >= 16 ||
+        FIR_TAPS >= 16 || TRACE_SOURCES >= 256 || TRACE_STREAMS >= 16) begin : g_size_check
+        $error("host_bridge: a size does not fit its CONFIG0 or CONFIG1 field");
+    end
 
     // ------------------------------------------------------------------------
     // Pin interface
@@ -250,6 +279,9 @@ module host_bridge #(
                             ADDR_VERSION:   reply <= {VERSION_VALUE, STATUS_OK, opcode};
                             ADDR_RESET_CTL: reply <= {25'h0, reset_request, STATUS_OK, opcode};
                             ADDR_RESET_STA: reply <= {25'h0, status_sync, STATUS_OK, opcode};
+                            ADDR_CONFIG0:   reply <= {CONFIG0_VALUE, STATUS_OK, opcode};
+                            ADDR_CONFIG1:   reply <= {CONFIG1_VALUE, STATUS_OK, opcode};
+                            ADDR_BUILD_ID:  reply <= {BUILD_ID, STATUS_OK, opcode};
                             default:        reply <= {32'h0, STATUS_ERROR, opcode};
                         endcase
                     end

@@ -14,7 +14,12 @@ module tb_host_bridge;
     localparam logic [7:0] CMD_BLOCK = 8'h42;
 
     localparam logic [31:0] ID_VALUE      = 32'h50494D31;
-    localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+    localparam logic [31:0] VERSION_VALUE = 32'h00030000;
+
+    // every field with its own digits, so a moved or cut field shows
+    localparam logic [31:0] BUILD_ID      = 32'hC0FF_EE42;
+    localparam logic [31:0] CONFIG0_VALUE = 32'h0512_3ABC;
+    localparam logic [31:0] CONFIG1_VALUE = 32'h0B3C_E79A;
 
     localparam int USB_TIMEOUT  = 65536;
     localparam int CORE_TIMEOUT = 4096;
@@ -88,8 +93,17 @@ module tb_host_bridge;
     logic [31:0] ro_data = '0;
 
     host_bridge #(
-        .USB_TIMEOUT  (USB_TIMEOUT),
-        .CORE_TIMEOUT (CORE_TIMEOUT)
+        .USB_TIMEOUT   (USB_TIMEOUT),
+        .CORE_TIMEOUT  (CORE_TIMEOUT),
+        .DEPTH         (12'hABC),
+        .WINDOW        (12'h123),
+        .BRANCHES      (5),
+        .PLANS         (8'h9A),
+        .TERMS         (7),
+        .FIR_TAPS      (14),
+        .TRACE_SOURCES (8'h3C),
+        .TRACE_STREAMS (11),
+        .BUILD_ID      (BUILD_ID)
     ) dut (
         .clk_usb       (clk_usb),
         .rst_usb_n     (rst_usb_n),
@@ -517,9 +531,15 @@ module tb_host_bridge;
         put_write(16'h0000, 32'h1234, 8'h01);
         put_write(16'h0001, 32'h1234, 8'h01);
         put_write(16'h0003, 32'h1234, 8'h01);
+        put_write(16'h0004, 32'h1234, 8'h01);
+        put_write(16'h0005, 32'h1234, 8'h01);
+        put_write(16'h0006, 32'h1234, 8'h01);
         put_write(16'h0007, 32'h1234, 8'h01);
-        put_read(16'h0004, 8'h01, 32'h0);
-        put_read(16'h000F, 8'h01, 32'h0);
+        put_read(16'h0004, 8'h00, CONFIG0_VALUE);
+        put_read(16'h0005, 8'h00, CONFIG1_VALUE);
+        put_read(16'h0006, 8'h00, BUILD_ID);
+        for (int a = 7; a < 16; a++)
+            put_read(16'(a), 8'h01, 32'h0);
         put_read(16'h0000, 8'h00, ID_VALUE);
         collect();
         other_reset = 6'h00;
