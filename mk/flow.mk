@@ -111,7 +111,8 @@ pins-check:
 # The branches stay separate modules through synth_ecp5, because flattened
 # yosys merges their identical time-multiplex decode into one copy whose
 # selects reach all four branches and congest the die centre.
-SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f --top $(TOP) --best-effort-hierarchy; \
+SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f -f $(FLOW)/build_id.f --top $(TOP) \
+                 --best-effort-hierarchy; \
                chformal -remove; \
                hierarchy -top $(TOP); \
                setattr -mod -set keep_hierarchy 1 pim_branch\$$*; \
@@ -121,13 +122,24 @@ SYNTH_SCRIPT = read_slang $(ECP5_CELLS) -f scripts/filelist_fpga.f --top $(TOP) 
                opt_clean; \
                tee -q -o $(FLOW)/synth_stat.json stat -json; \
                write_json $(FLOW)/alavus.json
-SYNTH_INPUTS = scripts/filelist_fpga.f $(shell cat scripts/filelist_fpga.f) $(wildcard rtl/core/*.hex) \
-               scripts/absorb_lsr_inverters.py scripts/clock_enable_edit.py scripts/replicate_edit.py
-SYNTH_TAG    = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)" \
-               --tag "replicate $(REPLICATE)"
+SYNTH_SOURCES = scripts/filelist_fpga.f $(shell cat scripts/filelist_fpga.f) $(wildcard rtl/core/*.hex)
+SYNTH_INPUTS  = $(SYNTH_SOURCES) scripts/absorb_lsr_inverters.py scripts/clock_enable_edit.py \
+                scripts/replicate_edit.py
+SYNTH_TAG     = "$$(yosys -V)" --tag "$(SYNTH_SCRIPT)" --tag "clock enable $(CLOCK_ENABLE)" \
+                --tag "replicate $(REPLICATE)"
+
+# The build ID is the first 32 bits of a digest of SYNTH_SOURCES, written
+# to build_id.txt and to the read_slang option file build_id.f in folder
+# $(1). The script names the file only, so the ID stays out of the stage
+# hash, and it changes only with the sources that the hash covers.
+define build_id_files
+	@id=$$($(STAGE) id $(1)/build_id.txt $(SYNTH_SOURCES)) && echo "BUILD_ID $$id" && \
+	printf '%s\n' "-G BUILD_ID=\"32'h$$id\"" > $(1)/build_id.f
+endef
 
 synth:
 	@mkdir -p $(FLOW)
+	$(call build_id_files,$(FLOW))
 	@if $(STAGE) check $(FLOW)/synth.hash --out $(FLOW)/alavus.json --out $(FLOW)/synth_stat.json \
 	        --out $(FLOW)/alavus_synth.json --out $(FLOW)/alavus_lsr.json --out $(FLOW)/alavus_enable.json \
 	        --out $(FLOW)/alavus_unreplicated.json --tag $(SYNTH_TAG) $(SYNTH_INPUTS); then \

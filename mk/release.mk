@@ -103,6 +103,7 @@ NETLIST_TAG     = "$$(yosys -V)" --tag "$(NETLIST_SCRIPT)" --tag "clock enable $
 netlist-synth:
 	@test -d "$(YOSYS_SHARE)/ecp5" || { echo "netlist-synth: yosys share folder not found"; exit 1; }
 	@mkdir -p $(NETLIST_BUILD)
+	$(call build_id_files,$(NETLIST_BUILD))
 	@if $(STAGE) check $(NETLIST_BUILD)/synth.hash --out $(NETLIST) --tag $(NETLIST_TAG) $(SYNTH_INPUTS); then \
 	    echo "netlist-synth: inputs unchanged, keeping $(NETLIST)"; \
 	else \

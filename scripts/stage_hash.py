@@ -24,8 +24,8 @@ def digest(inputs, tags):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=("check", "write"))
-    parser.add_argument("stamp")
+    parser.add_argument("mode", choices=("check", "write", "id"))
+    parser.add_argument("stamp", help="stage stamp, or for id the build ID file, - for none")
     parser.add_argument("--out", action="append", default=[], help="stage output that must exist")
     parser.add_argument("--tag", action="append", default=[], help="tool version or option string")
     parser.add_argument("inputs", nargs="*")
@@ -33,6 +33,15 @@ def main():
 
     value = digest(args.inputs, args.tag)
     stamp = pathlib.Path(args.stamp)
+
+    # build ID: the first 32 bits of the sources' digest; the file is only
+    # rewritten on a change, so its time stamp follows the content
+    if args.mode == "id":
+        build_id = value[:8] + "\n"
+        if args.stamp != "-" and not (stamp.is_file() and stamp.read_text() == build_id):
+            stamp.write_text(build_id)
+        print(build_id, end="")
+        return 0
     if args.mode == "write":
         stamp.write_text(value + "\n")
         return 0
