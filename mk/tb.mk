@@ -64,11 +64,20 @@ TB_RTL = $(shell cat $(TB_FILELIST) 2>/dev/null)
 
 tb-build: $(TB_SIM)
 
-$(TB_SIM): $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL)
+# The testbench carries the build ID that make synth gives the same
+# sources, from the same digest of the FPGA file list.
+TB_BUILD_ID := $(TB_BUILD)/build_id.txt
+
+$(TB_BUILD_ID): $(SYNTH_SOURCES)
+	@mkdir -p $(TB_BUILD)
+	$(STAGE) id $@ $(SYNTH_SOURCES)
+
+$(TB_SIM): $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL) $(TB_BUILD_ID)
 	@test -s $(TB_FILELIST) || { echo "tb: $(TB_FILELIST) missing"; exit 1; }
 	@mkdir -p $(TB_BUILD)/top
 	$(TB_VERILATOR) --binary --timing -O2 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module tb_top \
+	  -GBUILD_ID=$$((0x$$(cat $(TB_BUILD_ID)))) \
 	  -Mdir $(TB_BUILD)/top/obj -o tb_top -j $(TB_JOBS) \
 	  $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) $(TB_RTL) $(TB_TOP) > $(TB_BUILD)/top/build.log 2>&1 \
 	  || { grep -E "%Error" $(TB_BUILD)/top/build.log | head -20; exit 1; }
@@ -150,6 +159,17 @@ $(eval $(call tb_test,reset_out,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)
 $(eval $(call tb_test,reset_sweep,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_sweep.script,\
   +timeout_us=4000 +samples=2000 +final_present=128 +relock_checks=104 +kept_epoch=2 +out_gaps=1 \
   +expect_out_crc=-1,))
+# identification registers before the configuration, BUILD_ID against a
+# digest of the sources made apart from the testbench's own
+TB_IDENT_SCRIPT := $(TB_BUILD)/cases/ident/build_id.script
+
+$(TB_IDENT_SCRIPT): $(SYNTH_SOURCES)
+	@mkdir -p $(dir $@)
+	id=$$($(STAGE) id - $(SYNTH_SOURCES)) && printf 'R 0006 %s\n' $$id > $@
+
+tb-ident: $(TB_IDENT_SCRIPT)
+$(eval $(call tb_test,ident,short,$(TB_CASES)/tb_ident.script $(TB_IDENT_SCRIPT) $(TB_CONFIG_SHORT) \
+  $(TB_START),$(TB_RUN) +samples=2000,))
 $(eval $(call tb_test,reset_core,short,$(TB_CONFIG_SHORT) $(TB_START) \
   $(TB_CASES)/tb_reset_core_a.script $(TB_CASES)/tb_reset_core_b.script $(TB_CONFIG_SHORT) \
   $(TB_START) $(TB_CASES)/tb_reset_core_c.script,+timeout_us=1800 +samples=3300,))
@@ -186,7 +206,7 @@ $(eval $(call tb_test,est_relock,est,$(TB_BUILD)/cases/est/config.script $(TB_ST
   $(TB_CASES)/tb_est_relock.script,+timeout_us=4000 +samples=21000 +expect_late=none \
   +inject=$(TB_CASES)/tb_est_relock.inject,branch 0: estimate relock granted [0-9]+ ended [0-9]+ applied delay 52))
 
-TB_CI_TESTS := smoke r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
+TB_CI_TESTS := smoke ident r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
   reset_usb kept_epoch reset_sweep r8 c2 c4 late bank-refused est est_relock lms-staged
 
 # estimator and staged LMS command tests of mk/tb_est.mk

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 `timescale 1ps/1ps
 
-module tb_top;
+module tb_top #(parameter logic [31:0] BUILD_ID = '0);
   import tb_link_pkg::*;
   import tb_trace_pkg::*;
 
@@ -110,7 +110,11 @@ module tb_top;
   logic        trig_out;
   logic [3:0]  led;
 
+`ifdef TB_NETLIST
   alavus_top dut (
+`else
+  alavus_top #(.BUILD_ID(BUILD_ID)) dut (
+`endif
     .ref_clk(ref_clk), .rst_btn_n(rst_btn_n),
     .txa_clk(txa_clk), .txa_d(txa_d), .txb_clk(txb_clk), .txb_d(txb_d),
     .rx_clk(rx_clk), .rx_d(rx_d), .out_clk(out_clk), .out_d(out_d),
