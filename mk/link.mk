@@ -74,16 +74,18 @@ LINK_PHY_TB := tb/primitives/*.sv $(LINK_CELLS) $(LINK_CORE) \
                tb/models/far_rx.sv tb/unit/link/tb_link_phy.sv
 
 link-phy:
-	@mkdir -p $(LINK_BUILD)/phy
+	@mkdir -p $(LINK_BUILD)/phy/clean $(LINK_BUILD)/phy/errors
 	$(PYTHON) tb/unit/link/gen_frames.py --streams $(LINK_BUILD)/phy --samples 4000
 	$(LINK_VL) --top-module tb_link_phy -Mdir $(LINK_BUILD)/phy/obj $(abspath $(wildcard $(LINK_PHY_TB))) \
 	  > $(LINK_BUILD)/phy/build.log 2>&1 || { tail -30 $(LINK_BUILD)/phy/build.log; exit 1; }
 	timeout 600 $(LINK_BUILD)/phy/obj/Vtb_link_phy +tx_hex=$(LINK_BUILD)/phy/tx.hex \
-	  +rx_hex=$(LINK_BUILD)/phy/rx.hex +samples=1500 > $(LINK_BUILD)/phy/clean.log 2>&1 \
+	  +rx_hex=$(LINK_BUILD)/phy/rx.hex +samples=1500 +out_dir=$(LINK_BUILD)/phy/clean \
+	  > $(LINK_BUILD)/phy/clean.log 2>&1 \
 	  || { tail -30 $(LINK_BUILD)/phy/clean.log; exit 1; }
 	grep -q "tb_link_phy PASSED" $(LINK_BUILD)/phy/clean.log
 	timeout 900 $(LINK_BUILD)/phy/obj/Vtb_link_phy +tx_hex=$(LINK_BUILD)/phy/tx.hex \
 	  +rx_hex=$(LINK_BUILD)/phy/rx.hex +samples=4000 +inject=tests/cases/link_phy_errors.inject \
+	  +out_dir=$(LINK_BUILD)/phy/errors \
 	  +min_retrains=2,1,2 +min_crc=1,1,1 > $(LINK_BUILD)/phy/errors.log 2>&1 \
 	  || { tail -30 $(LINK_BUILD)/phy/errors.log; exit 1; }
 	grep -q "tb_link_phy PASSED" $(LINK_BUILD)/phy/errors.log
