@@ -160,7 +160,7 @@ Requests`_).
 |                            |          | command after the bridge is back                 |                         |
 +----------------------------+----------+--------------------------------------------------+-------------------------+
 
-A failed read still sends its four data bytes as zero. Addresses 0x0004
+A failed read still sends its four data bytes as zero. Addresses 0x0007
 to 0x000F give status 1.
 
 Register Map
@@ -185,12 +185,24 @@ The bridge registers are listed below.
 Address  Name          Access  Content
 =======  ============  ======  ==================================================================
 0x0000   ID            R       0x50494D31
-0x0001   VERSION       R       0x00010000
+0x0001   VERSION       R       0x00030000 (release 3)
 0x0002   RESET_CTRL    RW      1 holds a domain in reset: bit 0 core, 1 lms, 2 TXA, 3 TXB, 4 RX,
                                5 OUT, 6 sdram. Bits 7 and up read 0. Reset value 0, so a usb
                                domain reset releases every domain it held.
 0x0003   RESET_STATUS  R       Same bits, 1 while the domain is in reset (synchronized)
+0x0004   CONFIG0       R       delay line depth [11:0], estimator search window in lags [23:12],
+                               branches [27:24]. 0x0411A467 in the default build
+0x0005   CONFIG1       R       plans per branch [7:0], terms [11:8], FIR taps [15:12], trace
+                               sources [23:16], trace streams at most [27:24]. 0x0A208340 in the
+                               default build
+0x0006   BUILD_ID      R       digest of the source files that synthesis read (specification,
+                               section Identification)
 =======  ============  ======  ==================================================================
+
+A write to any bridge register but RESET_CTRL gets status 1 and changes
+nothing. CONFIG0 and CONFIG1 are taken from the sizes that the top level
+passes to the core, the bridge and the trace unit, so the values above
+change with the build.
 
 Core Registers
 --------------

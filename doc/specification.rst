@@ -76,6 +76,34 @@ Trace capture and SDRAM controller             1      shell               core, 
 Host bridge and register bus                   1      shell, silicon      usb, core
 =============================================  =====  ==================  =====================
 
+Identification
+--------------
+
+The host identifies the image through the bridge registers ID, VERSION,
+CONFIG0, CONFIG1 and BUILD_ID, which answer in the usb domain while the
+other domains are in reset (interface, section Bridge Registers). VERSION
+is 0x00030000 for release 3. CONFIG0 and CONFIG1 hold the sizes that the
+top level passes to the core, the bridge and the trace unit, so a build
+with another delay line depth or search window reports it.
+
+BUILD_ID is formed by the flow. Before synthesis, ``make synth`` takes a
+SHA-256 digest over the name and the SHA-256 of every source file that
+synthesis reads: the FPGA file list, each file it names and the ROM image
+of ``rtl/core``. The first 32 bits of the digest are written to
+``build_id.txt`` in the flow's build folder and reach the top-level
+parameter BUILD_ID (default 0) through a read_slang option file. The
+synthesis stage hash covers the option file's name but not its value, and
+the value changes only when a source's content changes, which changes the
+stage hash as well. Two builds of one commit therefore give one BUILD_ID,
+and a second ``make synth`` on the same sources does not synthesize again.
+
+Images with different BUILD_ID values were built from different sources.
+An equal value means equal sources only up to a chance match of 32 bits,
+and it says nothing of the tools, the netlist edits, the constraints or
+the placement seed. The top-level testbench is built with the BUILD_ID of
+the same digest, although it simulates the cells' silicon bodies, and
+tb-ident reads it back over the host port.
+
 Clocks and Rates
 ================
 
