@@ -31,6 +31,9 @@ tb-prim:
 	  || { tail -30 $(TB_BUILD)/prim/build.log; exit 1; }
 	timeout 120 $(TB_BUILD)/prim/obj/prim_selftest | tee $(TB_BUILD)/prim/run.log
 	grep -q "PRIM SELFTEST PASSED" $(TB_BUILD)/prim/run.log
+	! timeout 120 $(TB_BUILD)/prim/obj/prim_selftest +pll_bad_step > $(TB_BUILD)/prim/bad_step.log 2>&1
+	grep -q "PHASESEL or PHASEDIR changed 1000 ps before the PHASESTEP fall" $(TB_BUILD)/prim/bad_step.log
+	@echo "tb-prim: PLL step with a late select caught"
 
 TB_LINK_SKEW := +txa_skew_bits=0,1,2,3,0,1,2,3 +txa_skew_frac=0,0,0,0,0,0,0,0 +txa_clk_skew=0
 

@@ -135,7 +135,7 @@ module EHXPLLL #(
   longint ref_count     = 0;
   logic   running       = 1'b0;
   logic   lock_q        = 1'b0;
-  integer phase_steps [4] = '{0, 0, 0, 0};
+  logic   relocking     = 1'b0;
 
   localparam real GAIN_PHASE  = 1.0 / 8.0;
   localparam real GAIN_PERIOD = 1.0 / 128.0;
@@ -162,7 +162,7 @@ module EHXPLLL #(
       ref_count = ref_count + 1;
       if (ref_count == LOCK_CYCLES)
         running = 1'b1;
-      if (ref_count == LOCK_CYCLES + LOCK_EXTRA)
+      if (ref_count == LOCK_CYCLES + LOCK_EXTRA && !relocking)
         lock_q = 1'b1;
     end
   end
@@ -177,13 +177,108 @@ module EHXPLLL #(
     end
   end
 
-  // dynamic phase steps, one eighth of a VCO cycle per PHASESTEP fall
+  // ==========================================================================
+  // Dynamic phase adjustment
+  // ==========================================================================
+  // PHASESEL codes 00 CLKOS, 01 CLKOS2, 10 CLKOS3 and 11 CLKOP. A falling
+  // PHASESTEP moves the selected output by one eighth of a VCO cycle, later
+  // with PHASEDIR 0 and earlier with PHASEDIR 1. A falling PHASELOADREG
+  // returns the selected output to its static phase. Select and direction
+  // must be steady 5 ns before the falling edge and PHASESTEP high 5 ns.
+  //
+  // A step on the feedback output is corrected by the loop, so that output
+  // stays on CLKI and every other output moves the opposite way. The move
+  // is spread over the first half of the relock time with LOCK low, and
+  // LOCK returns after the relock time (+pll_relock_cycles=<n>, reference
+  // cycles). The outputs keep running meanwhile, as the VCO does.
+  localparam real STEP_SETUP_PS = 5000.0;
+  localparam real STEP_HIGH_PS  = 5000.0;
+  localparam real LOAD_HIGH_PS  = 10000.0;
+
+  integer relock_cycles = 64;
+  initial void'($value$plusargs("pll_relock_cycles=%d", relock_cycles));
+
+  function automatic integer selected_output(input logic [1:0] code);
+    return (code + 1) % 4;
+  endfunction
+
+  // dynamic offset of each output in eighths of a VCO cycle, and the
+  // loop's correction of every output after a feedback step
+  integer phase_steps [4] = '{0, 0, 0, 0};
+  real    loop_shift      = 0.0;
+  integer relock_count    = 0;
+  integer reset_count     = 0;
+
+  real select_changed = -1.0e9;
+  real step_rise      = -1.0e9;
+  real load_rise      = -1.0e9;
+
+  // edge lists, because Verilator takes a plain list as combinational logic
+  always @(posedge PHASESEL1 or negedge PHASESEL1 or posedge PHASESEL0 or negedge PHASESEL0 or
+           posedge PHASEDIR or negedge PHASEDIR)
+    select_changed = $realtime;
+  always @(posedge PHASESTEP) step_rise = $realtime;
+  always @(posedge PHASELOADREG) load_rise = $realtime;
+
+  task automatic check_controls(input string what, input real high_since, input real high_min);
+    if (DPHASE_SOURCE != "ENABLED")
+      return;
+    if ($realtime - select_changed < STEP_SETUP_PS)
+      $error("EHXPLLL %m: PHASESEL or PHASEDIR changed %0.0f ps before the %s fall",
+             $realtime - select_changed, what);
+    if ($realtime - high_since < high_min)
+      $error("EHXPLLL %m: %s high for %0.0f ps only", what, $realtime - high_since);
+  endtask
+
+  task automatic relock(input integer delta);
+    integer ticket, epoch;
+    relock_count++;
+    ticket    = relock_count;
+    epoch     = reset_count;
+    relocking = 1'b1;
+    lock_q    = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      #((running ? ref_period : 32552.0) * relock_cycles / 16.0);
+      if (epoch != reset_count) return;
+      loop_shift = loop_shift - delta / 64.0;
+    end
+    #((running ? ref_period : 32552.0) * relock_cycles / 2.0);
+    if (ticket == relock_count && epoch == reset_count) begin
+      relocking = 1'b0;
+      if (running && ref_count >= LOCK_CYCLES + LOCK_EXTRA)
+        lock_q = 1'b1;
+    end
+  endtask
+
   always @(negedge PHASESTEP) begin
+    integer k, delta;
+    check_controls("PHASESTEP", step_rise, STEP_HIGH_PS);
     if (DPHASE_SOURCE == "ENABLED") begin
-      if (PHASEDIR)
-        phase_steps[{PHASESEL1, PHASESEL0}] = phase_steps[{PHASESEL1, PHASESEL0}] - 1;
-      else
-        phase_steps[{PHASESEL1, PHASESEL0}] = phase_steps[{PHASESEL1, PHASESEL0}] + 1;
+      k     = selected_output({PHASESEL1, PHASESEL0});
+      delta = PHASEDIR ? -1 : 1;
+      phase_steps[k] = phase_steps[k] + delta;
+      if (k == FB_SEL)
+        fork relock(delta); join_none
+    end
+  end
+
+  // a PLL reset restores the static phases
+  always @(posedge RST) begin
+    phase_steps = '{0, 0, 0, 0};
+    loop_shift  = 0.0;
+    reset_count++;
+    relocking   = 1'b0;
+  end
+
+  always @(negedge PHASELOADREG) begin
+    integer k, delta;
+    check_controls("PHASELOADREG", load_rise, LOAD_HIGH_PS);
+    if (DPHASE_SOURCE == "ENABLED") begin
+      k     = selected_output({PHASESEL1, PHASESEL0});
+      delta = -phase_steps[k];
+      phase_steps[k] = 0;
+      if (k == FB_SEL && delta != 0)
+        fork relock(delta); join_none
     end
   end
 
@@ -193,10 +288,11 @@ module EHXPLLL #(
   // One VCO cycle in reference cycles.
   localparam real VCO_IN_REF = 1.0 * CLKI_DIV / (1.0 * CLKFB_DIV * output_div(FB_SEL));
 
-  // Delay of output k after the feedback output, in VCO cycles.
+  // Delay of output k after CLKI, in VCO cycles. After a step on the
+  // feedback output the loop shift cancels that step on every output.
   function automatic real offset_cycles(input integer k);
     offset_cycles = (output_cphase(k) - output_cphase(FB_SEL)) + (output_fphase(k) - output_fphase(FB_SEL)) / 8.0
-                    + phase_steps[k] / 8.0;
+                    + phase_steps[k] / 8.0 + loop_shift;
   endfunction
 
   // time of a position on the reference time line, in reference cycles

@@ -140,6 +140,121 @@ module prim_selftest;
   always @(posedge eclk_shift) eclk_shift_rise = $realtime;
 
   // ==========================================================================
+  // PLL D: dynamic phase steps, PLL A's VCO and four 122.88 MHz outputs
+  // ==========================================================================
+  // PLL E has the same settings and controls with the steps disabled.
+  localparam real OUT_PS  = 1.0e12 / 122.88e6;
+  localparam real STEP_PS = OUT_PS / 4.0 / 8.0;
+
+  logic [1:0] step_select = 2'b00;
+  logic       step_dir = 1'b0, step_pulse = 1'b0, step_load = 1'b0;
+  logic [3:0] step_clk, fixed_clk;
+  logic       lock_d, lock_e;
+  real        step_rise [4];
+  real        fixed_rise [4];
+  real        ref_rise = 0.0;
+  integer     lock_d_drops = 0;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(4), .CLKOP_DIV(4), .CLKOS_DIV(4), .CLKOS2_DIV(4), .CLKOS3_DIV(4),
+    .CLKOP_CPHASE(1), .CLKOS_CPHASE(1), .CLKOS2_CPHASE(2), .CLKOS2_FPHASE(4), .CLKOS3_CPHASE(3),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"), .CLKOS3_ENABLE("ENABLED"),
+    .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("ENABLED")
+  ) pll_d (
+    .CLKI(ref_clk), .CLKFB(step_clk[0]), .PHASESEL1(step_select[1]), .PHASESEL0(step_select[0]),
+    .PHASEDIR(step_dir), .PHASESTEP(step_pulse), .PHASELOADREG(step_load), .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0), .CLKOP(step_clk[0]), .CLKOS(step_clk[1]), .CLKOS2(step_clk[2]),
+    .CLKOS3(step_clk[3]), .LOCK(lock_d), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(4), .CLKOP_DIV(4), .CLKOS_DIV(4), .CLKOS2_DIV(4), .CLKOS3_DIV(4),
+    .CLKOP_CPHASE(1), .CLKOS_CPHASE(1), .CLKOS2_CPHASE(2), .CLKOS2_FPHASE(4), .CLKOS3_CPHASE(3),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"), .CLKOS3_ENABLE("ENABLED"),
+    .FEEDBK_PATH("CLKOP"), .DPHASE_SOURCE("DISABLED")
+  ) pll_e (
+    .CLKI(ref_clk), .CLKFB(fixed_clk[0]), .PHASESEL1(step_select[1]), .PHASESEL0(step_select[0]),
+    .PHASEDIR(step_dir), .PHASESTEP(step_pulse), .PHASELOADREG(step_load), .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0), .CLKOP(fixed_clk[0]), .CLKOS(fixed_clk[1]), .CLKOS2(fixed_clk[2]),
+    .CLKOS3(fixed_clk[3]), .LOCK(lock_e), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  always @(posedge ref_clk) ref_rise = $realtime;
+  always @(negedge lock_d) lock_d_drops++;
+
+  for (genvar k = 0; k < 4; k++) begin : g_step_probe
+    always @(posedge step_clk[k]) step_rise[k] = $realtime;
+    always @(posedge fixed_clk[k]) fixed_rise[k] = $realtime;
+  end
+
+  // phase of each output after the latest CLKI rise, within one period
+  function automatic real wrap_phase(input real t);
+    real w;
+    w = t - OUT_PS * $floor(t / OUT_PS);
+    if (w > OUT_PS / 2.0) w = w - OUT_PS;
+    return w;
+  endfunction
+
+  task automatic output_phases(output real stepped [4], output real fixed [4]);
+    #200000;
+    @(posedge ref_clk);
+    #(OUT_PS * 1.5);
+    for (int k = 0; k < 4; k++) begin
+      stepped[k] = wrap_phase(step_rise[k] - ref_rise);
+      fixed[k]   = wrap_phase(fixed_rise[k] - ref_rise);
+    end
+  endtask
+
+  // One step or phase reload on PHASESEL code, then the move of every
+  // output checked against the expected eighths of a VCO cycle.
+  task automatic phase_step_case(input logic [1:0] code, input logic direction, input bit load,
+                                 input integer expect_steps [4], input bit expect_relock,
+                                 input string what);
+    real    initial_phase [4], final_phase [4], fixed_initial [4], fixed_final [4];
+    real    moved [4];
+    integer drops;
+    bit     ok, lock_back;
+    string  figures;
+
+    output_phases(initial_phase, fixed_initial);
+    drops = lock_d_drops;
+    step_select = code;
+    step_dir    = direction;
+    #10000;
+    if (load) begin
+      step_load = 1'b1;
+      #15000 step_load = 1'b0;
+    end else begin
+      step_pulse = 1'b1;
+      #10000 step_pulse = 1'b0;
+    end
+    #100000;
+    lock_back = 1'b1;
+    if (expect_relock) begin
+      lock_back = 1'b0;
+      for (int i = 0; i < 400 && !lock_back; i++) #10000 lock_back = lock_d;
+    end
+    output_phases(final_phase, fixed_final);
+
+    ok = lock_back && (lock_d_drops - drops == (expect_relock ? 1 : 0));
+    figures = "";
+    for (int k = 0; k < 4; k++) begin
+      moved[k] = wrap_phase(final_phase[k] - initial_phase[k]);
+      figures = {figures, $sformatf(" %0.1f", moved[k])};
+      if (moved[k] - expect_steps[k] * STEP_PS > 2.0 || moved[k] - expect_steps[k] * STEP_PS < -2.0)
+        ok = 1'b0;
+      if (wrap_phase(fixed_final[k] - fixed_initial[k]) > 2.0 ||
+          wrap_phase(fixed_final[k] - fixed_initial[k]) < -2.0)
+        ok = 1'b0;
+    end
+    check(ok, $sformatf("PLL PHASESEL %b %s: OP OS OS2 OS3 moved%s ps, expected %0d %0d %0d %0d steps of %0.1f ps, LOCK drops %0d, locked %0d, disabled twin steady",
+                        code, what, figures, expect_steps[0], expect_steps[1], expect_steps[2],
+                        expect_steps[3], STEP_PS, lock_d_drops - drops, lock_d));
+  endtask
+
+  // ==========================================================================
   // Link loopback: ODDRX2F -> DELAYF -> IDDRX2F
   // ==========================================================================
   logic eclk_sync, sclk, sclk_rx, serial, serial_delayed;
@@ -341,6 +456,25 @@ module prim_selftest;
       if (stream_phase() < 0) random_seen = 1;
     end
     check(random_seen == 1, "data edge inside the setup/hold window corrupts the received stream");
+
+    // PLL dynamic phase steps
+    wait (lock_d && lock_e);
+    phase_step_case(2'b00, 1'b0, 1'b0, '{0, 1, 0, 0}, 1'b0, "step later");
+    phase_step_case(2'b01, 1'b0, 1'b0, '{0, 0, 1, 0}, 1'b0, "step later");
+    phase_step_case(2'b10, 1'b0, 1'b0, '{0, 0, 0, 1}, 1'b0, "step later");
+    phase_step_case(2'b01, 1'b1, 1'b0, '{0, 0, -1, 0}, 1'b0, "step earlier");
+    phase_step_case(2'b00, 1'b0, 1'b1, '{0, -1, 0, 0}, 1'b0, "PHASELOADREG");
+    phase_step_case(2'b11, 1'b0, 1'b0, '{0, -1, -1, -1}, 1'b1, "feedback step later");
+
+    // +pll_bad_step: select changed 1 ns before the step, which the model
+    // must refuse with an error
+    if ($test$plusargs("pll_bad_step")) begin
+      step_select = 2'b01;
+      step_pulse  = 1'b1;
+      #9000 step_select = 2'b10;
+      #1000 step_pulse  = 1'b0;
+      #1000;
+    end
 
     // DCCA
     gate_enable = 1'b0;
