@@ -20,11 +20,13 @@ module IDDRX2F #(
   // ==========================================================================
   // Capture window
   // ==========================================================================
-  // A data edge closer to the sampling edge than the setup or hold time gives
-  // a random bit, so bit alignment in the link PHY has something to find.
-  // Override with +iddr_setup_ps=<n> and +iddr_hold_ps=<n>.
-  integer setup_ps = 100;
-  integer hold_ps  = 100;
+  // A data edge closer to the sampling edge than the setup or hold time
+  // gives a pseudo-random bit from the simulator's seed: 225 ps each side,
+  // the 450 ps window of the receive budget. A fixed choice of the old or
+  // new value would only move the stream by one bit, so the eye would never
+  // close. Override with +iddr_setup_ps=<n> and +iddr_hold_ps=<n>.
+  integer setup_ps = 225;
+  integer hold_ps  = 225;
 
   initial begin
     void'($value$plusargs("iddr_setup_ps=%d", setup_ps));
@@ -44,7 +46,7 @@ module IDDRX2F #(
       captured = value;
   endfunction
 
-  always @(D) begin
+  always @(posedge D or negedge D) begin
     data_change = $realtime;
     if ($realtime - edge_time < hold_ps) begin
       if (edge_rising)

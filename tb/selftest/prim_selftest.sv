@@ -380,7 +380,6 @@ module prim_selftest;
   initial begin
     real p, delay_ps, d0;
     integer phase0, phase1;
-    integer random_seen;
 
     wait (lock_a && lock_b && lock_c);
     #100000;
@@ -443,19 +442,29 @@ module prim_selftest;
       phase0 = phase1;
     end
 
-    // capture window: 36 taps (900 ps) put the data edges 4 ps before the
-    // sampling edges
-    random_seen = 0;
-    direction = 1'b0;
-    for (int t = 0; t < 36; t++) begin
-      #1000 move = 1'b1;
-      #1000 move = 1'b0;
+    // Capture window: at tap t the data edges lie 904 - 25 t ps before the
+    // sampling edges, so the 225 ps setup and hold corrupt taps 28 to 45.
+    begin
+      integer first_bad, last_bad, bad_taps;
+      string  taps;
+      first_bad = -1;
+      last_bad  = -1;
+      bad_taps  = 0;
+      direction = 1'b0;
+      for (int t = 0; t <= 60; t++) begin
+        repeat (24) @(posedge sclk_rx);
+        if (stream_phase() < 0) begin
+          if (first_bad < 0) first_bad = t;
+          last_bad = t;
+          bad_taps++;
+        end
+        #1000 move = 1'b1;
+        #1000 move = 1'b0;
+      end
+      check(first_bad == 28 && last_bad == 45 && bad_taps == 18,
+            $sformatf("IDDRX2F setup/hold window: taps %0d to %0d corrupt (%0d taps), 28 to 45 expected",
+                      first_bad, last_bad, bad_taps));
     end
-    for (int t = 0; t < 20 && !random_seen; t++) begin
-      repeat (40) @(posedge sclk_rx);
-      if (stream_phase() < 0) random_seen = 1;
-    end
-    check(random_seen == 1, "data edge inside the setup/hold window corrupts the received stream");
 
     // PLL dynamic phase steps
     wait (lock_d && lock_e);
