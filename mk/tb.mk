@@ -18,7 +18,7 @@ TB_CASES     := tests/cases
 # cases are generated again when the model changes
 TB_MODEL_SOURCES := $(wildcard model/*.py)
 
-.PHONY: tb tb-long tb-build tb-prim tb-link tb-cex
+.PHONY: tb tb-long tb-build tb-prim tb-link tb-sdram tb-cex
 
 # ============================================================================
 # Primitive models and far-end models on their own
@@ -34,6 +34,17 @@ tb-prim:
 	! timeout 120 $(TB_BUILD)/prim/obj/prim_selftest +pll_bad_step > $(TB_BUILD)/prim/bad_step.log 2>&1
 	grep -q "PHASESEL or PHASEDIR changed 1000 ps before the PHASESTEP fall" $(TB_BUILD)/prim/bad_step.log
 	@echo "tb-prim: PLL step with a late select caught"
+
+# SDRAM board and model: read window at every PLL step against
+# tb/models/sdram_window.py, and each board fault caught
+tb-sdram:
+	@mkdir -p $(TB_BUILD)/sdram
+	$(TB_VERILATOR) --binary --timing -O2 -Wno-fatal --top-module sdram_selftest \
+	  -Mdir $(TB_BUILD)/sdram/obj -o sdram_selftest \
+	  $(abspath tb/models/sdram_model.sv tb/models/sdram_board.sv tb/selftest/sdram_selftest.sv) \
+	  > $(TB_BUILD)/sdram/build.log 2>&1 || { tail -30 $(TB_BUILD)/sdram/build.log; exit 1; }
+	$(PYTHON) tb/selftest/sdram_window_check.py $(TB_BUILD)/sdram/obj/sdram_selftest | tee $(TB_BUILD)/sdram/run.log
+	grep -q "SDRAM WINDOW CHECK PASSED" $(TB_BUILD)/sdram/run.log
 
 TB_LINK_SKEW := +txa_skew_bits=0,1,2,3,0,1,2,3 +txa_skew_frac=0,0,0,0,0,0,0,0 +txa_clk_skew=0
 

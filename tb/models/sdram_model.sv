@@ -6,6 +6,32 @@
 // Timing figures in ps. Unless the testbench overrides them they are
 // typical of a 166 MHz grade of a 512 Mbit x32 part and are assumed, not
 // taken from a datasheet.
+//
+// Read capture against the CLKOS2 shift. Let T = 8,138 ps, s the delay of
+// clk_sdram_shift (CLKOS2) after clk_sdram (CLKOP), c and m the board's
+// clk_delay and cmd_delay, v and h the model's valid_delay and hold_delay
+// (board trace and the FPGA register's setup and hold), d its read_delay
+// and w its read_narrow. Commands and write data leave their registers on
+// the shifted clock and meet tIS and tIH at the SDRAM while
+//
+//     c - m + tIH  <=  s  <=  c - m + T - tIS
+//
+// and within that range a command leaving at shifted edge n is taken at
+// SDRAM edge n + 1. Its read word is valid at the FPGA from
+// (n + CL) T + c + tAC + v + d + w to (n + CL + 1) T + c + tOH + h + d - w,
+// and the DQ register takes it at shifted edge n + L, at (n + L) T + s.
+// With L = CL + 1 = 4, as the controller captures, a read passes while
+//
+//     c + tAC + v + d + w - T  <=  s  <=  c + tOH + h + d - w
+//
+// Outside it the register sees the inverted word. The static shift is 1.5
+// VCO cycles (3,051.8 ps) and a step of PLL A is VCO / 8 = 254.3 ps, so
+// step k gives s = 3,051.8 + 254.3 k. With the testbench corners (slow c 4.0,
+// m 4.4, v 1.0, h -0.4 ns; fast 1.8, 1.4, 0.8, -0.4 ns) and no board fault,
+// reads pass for s of 2,262 to 6,100 ps slow and -138 to 3,900 ps fast, and
+// commands meet tIS and tIH for s of 400 to 6,238 ps slow and 1,200 to
+// 7,038 ps fast; steps -3 to 11 pass slow and -7 to 3 fast, the fast corner
+// limited below by command hold. tb/models/sdram_window.py computes these.
 module sdram_model #(
     parameter longint T_POWERUP   = 100_000_000,  // assumed 100 us
     parameter longint T_CK_MIN    = 6_000,        // assumed
@@ -61,9 +87,16 @@ module sdram_model #(
     // Read data as the FPGA input register sees it: valid from tAC plus
     // valid_delay, invalid from tOH plus hold_delay after the clock at the
     // SDRAM. The testbench puts board delays and the register's setup and
-    // hold here before the first clock.
+    // hold here before the first clock. The board adds read_delay to both,
+    // and read_narrow to the invalid span at each end.
     longint valid_delay = 0;
     longint hold_delay  = 0;
+    longint read_delay  = 0;
+    longint read_narrow = 0;
+
+    // Benches that break the timing on purpose set planted and count the
+    // checks; everywhere else a violation is an error that ends the run.
+    bit planted = 1'b0;
 
     // every write, for the testbench's scoreboard
     int          write_count;
@@ -98,7 +131,9 @@ module sdram_model #(
     task automatic violation(input check_t c, input string detail);
         errors++;
         check_errors[c]++;
-        if (check_errors[c] <= 5)
+        if (!planted)
+            $error("SDRAM %m %0t ps %s: %s", $time, check_name(c), detail);
+        else if (check_errors[c] <= 5)
             $display("SDRAM %0t ps %s: %s", $time, check_name(c), detail);
     endtask
 
@@ -450,12 +485,12 @@ module sdram_model #(
         // data out: old word invalid after tOH, new word valid after tAC,
         // bus released tHZ after the last word's edge
         if (out_word) begin
-            dq_out_driven <= #(T_LZ) 1'b1;
-            dq_out        <= #(T_OH + hold_delay) ~out_data;
-            dq_out        <= #(T_AC + valid_delay) out_data;
+            dq_out_driven <= #(T_LZ + read_delay) 1'b1;
+            dq_out        <= #(T_OH + hold_delay + read_delay - read_narrow) ~out_data;
+            dq_out        <= #(T_AC + valid_delay + read_delay + read_narrow) out_data;
         end else if (dq_out_driven) begin
-            dq_out        <= #(T_OH + hold_delay) ~dq_out;
-            dq_out_driven <= #(T_HZ) 1'b0;
+            dq_out        <= #(T_OH + hold_delay + read_delay - read_narrow) ~dq_out;
+            dq_out_driven <= #(T_HZ + read_delay + read_narrow) 1'b0;
         end
     end
 

@@ -87,6 +87,17 @@ module tb_sdram_ctrl;
         if (!$value$plusargs("corner=%s", corner))
             corner = "slow";
 
+        // broken benches count their violations, the good one stops at any
+        short_rcd.board.model.planted = 1'b1;
+        short_rp.board.model.planted  = 1'b1;
+        short_ras.board.model.planted = 1'b1;
+        short_rc.board.model.planted  = 1'b1;
+        short_wr.board.model.planted  = 1'b1;
+        short_rfc.board.model.planted = 1'b1;
+        slow_ref.board.model.planted  = 1'b1;
+        early_rd.board.model.planted  = 1'b1;
+        short_pwr.board.model.planted = 1'b1;
+
         // same assumed figures as the trace testbench
         if (corner == "fast") begin
             set_corner(1_800, 1_400, 800, -400);

@@ -130,6 +130,9 @@ module tb_sdram_model;
     initial begin
         logic [31:0] got;
 
+        // the broken sequences below are counted, not stopped at
+        model.planted = 1'b1;
+
         // legal traffic with refresh at its rate, data read back
         initialize();
         issue(ACT, 2'd1, 13'h0123);
