@@ -26,15 +26,41 @@ module far_tx
   // Clock offset in ppm (positive is faster) and a sinusoidal wander on top.
   // Lane skew is a whole number of bits plus a fraction in ps, so lanes with
   // the same fraction switch in the same time slot, which keeps the default
-  // run fast; +<group>_skew_frac gives each lane its own fraction.
+  // run fast; +<group>_skew_frac gives each lane its own fraction and
+  // +<group>_skew_seed=<n> (or +far_skew_seed=<n> for every group) draws
+  // them from a seed. Group defaults keep the forwarded clock's edge at
+  // tap 0 at least 450 ps from every data edge.
+  //
+  // Lane faults and distortions, lists of eight or <lane>,<value> pairs:
+  //
+  //   +<group>_jitter_pp=<8 ps>     random jitter of each data edge, peak to
+  //                                 peak, uniform, from the skew seed
+  //   +<group>_dcd=<lane>,<ps>      rising edges late and falling edges
+  //                                 early by half the figure
+  //   +<group>_stuck=<lane>,<0|1>   lane held at a constant
+  //   +<group>_swap=<lane>,<lane>   two lanes exchanged
+  //   +<group>_bit_error=<lane>,<t> one bit inverted, the first to start on
+  //                                 the lane at or after t ps
+  //   +<group>_prbs                 lane patterns instead of frames from the
+  //                                 start, besides the idle frames' request
   real ppm;
   real wander_ppm;
   real wander_us;
   int  skew_bits    [8];
   int  skew_frac_ps [8];
+  int  jitter_pp_ps [8] = '{8{0}};
   int  clk_skew_ps;
   int  burst_frames   = 256;
   int  partner_period = 4096;
+  int  skew_seed      = -1;
+  int  dcd_lane       = -1;
+  int  dcd_ps         = 0;
+  int  stuck_lane     = -1;
+  int  stuck_value    = 0;
+  int  swap_lane [2]  = '{-1, -1};
+  int  error_lane     = -1;
+  real error_at_ps    = 0.0;
+  bit  prbs_forced    = 1'b0;
 
   function automatic void parse_list(input string text, output int values [8]);
     words_t fields;
@@ -44,16 +70,30 @@ module far_tx
     foreach (values[i]) values[i] = fields[i].atoi();
   endfunction
 
+  function automatic void parse_pair(input string text, output int lane, output int value);
+    if ($sscanf(text, "%d,%d", lane, value) != 2 || lane < 0 || lane > 7)
+      $fatal(1, "far_tx %s: pair '%s' needs <lane 0..7>,<value>", name, text);
+  endfunction
+
+  // per-lane generator, so that one lane's draws never move another's
+  int unsigned lane_random [8];
+
+  function automatic int unsigned next_random(input int l);
+    lane_random[l] = lane_random[l] * 32'd1664525 + 32'd1013904223;
+    return lane_random[l];
+  endfunction
+
   initial begin
     string text;
+    int    value;
     tag = (GROUP == GROUP_TXA) ? "txa" : (GROUP == GROUP_TXB) ? "txb" : "rx";
     case (GROUP)
       GROUP_TXA: begin ppm =  40.0; wander_ppm = 8.0; wander_us = 180.0; clk_skew_ps = 0;
                  skew_bits = '{0, 1, 2, 3, 0, 2, 1, 3}; skew_frac_ps = '{8{300}}; end
       GROUP_TXB: begin ppm = -35.0; wander_ppm = 6.0; wander_us = 260.0; clk_skew_ps = 0;
-                 skew_bits = '{2, 0, 1, 0, 3, 1, 2, 1}; skew_frac_ps = '{8{1100}}; end
+                 skew_bits = '{2, 0, 1, 0, 3, 1, 2, 1}; skew_frac_ps = '{8{1450}}; end
       default:   begin ppm =  15.0; wander_ppm = 10.0; wander_us = 140.0; clk_skew_ps = 0;
-                 skew_bits = '{1, 3, 0, 2, 2, 0, 3, 1}; skew_frac_ps = '{8{700}}; end
+                 skew_bits = '{1, 3, 0, 2, 2, 0, 3, 1}; skew_frac_ps = '{8{250}}; end
     endcase
     void'($value$plusargs({tag, "_ppm=%f"}, ppm));
     void'($value$plusargs({tag, "_wander_ppm=%f"}, wander_ppm));
@@ -61,13 +101,51 @@ module far_tx
     void'($value$plusargs({tag, "_clk_skew=%d"}, clk_skew_ps));
     void'($value$plusargs("lead_limit=%d", lead_limit));
     if ($value$plusargs({tag, "_skew_bits=%s"}, text)) parse_list(text, skew_bits);
+
+    void'($value$plusargs("far_skew_seed=%d", skew_seed));
+    void'($value$plusargs({tag, "_skew_seed=%d"}, skew_seed));
+    foreach (lane_random[l]) lane_random[l] = 32'(skew_seed) * 32'd2654435761 + 32'(GROUP * 8 + l);
+    if (skew_seed >= 0)
+      foreach (skew_frac_ps[l]) skew_frac_ps[l] = int'(next_random(l) % 32'd1808);
     if ($value$plusargs({tag, "_skew_frac=%s"}, text)) parse_list(text, skew_frac_ps);
     foreach (skew_frac_ps[l])
       if (skew_frac_ps[l] < 0 || skew_frac_ps[l] >= 1808)
         $fatal(1, "far_tx %s: skew fraction %0d ps outside one bit", name, skew_frac_ps[l]);
-    $display("far_tx %s: %0.1f ppm, wander %0.1f ppm / %0.0f us, skew %p bits + %p ps, clock %0d ps",
-             name, ppm, wander_ppm, wander_us, skew_bits, skew_frac_ps, clk_skew_ps);
+
+    if ($value$plusargs({tag, "_jitter_pp=%s"}, text)) parse_list(text, jitter_pp_ps);
+    foreach (jitter_pp_ps[l])
+      if (jitter_pp_ps[l] < 0 || jitter_pp_ps[l] > 1000)
+        $fatal(1, "far_tx %s: jitter %0d ps outside 0 to 1000", name, jitter_pp_ps[l]);
+    if ($value$plusargs({tag, "_dcd=%s"}, text)) parse_pair(text, dcd_lane, dcd_ps);
+    if ($value$plusargs({tag, "_stuck=%s"}, text)) parse_pair(text, stuck_lane, stuck_value);
+    if ($value$plusargs({tag, "_swap=%s"}, text)) begin
+      parse_pair(text, swap_lane[0], swap_lane[1]);
+      if (swap_lane[1] < 0 || swap_lane[1] > 7) $fatal(1, "far_tx %s: bad swap '%s'", name, text);
+    end
+    if ($value$plusargs({tag, "_bit_error=%s"}, text)) begin
+      parse_pair(text, error_lane, value);
+      error_at_ps = value;
+    end
+    prbs_forced = $test$plusargs({tag, "_prbs"});
+
+    $display("far_tx %s: %0.1f ppm, wander %0.1f ppm / %0.0f us, clock %0d ps, seed %0d", name, ppm,
+             wander_ppm, wander_us, clk_skew_ps, skew_seed);
+    for (int l = 0; l < 8; l++)
+      $display("far_tx %s lane %0d: skew %0d bits + %0d ps, jitter %0d ps pp%s%s%s", name, l,
+               skew_bits[l], skew_frac_ps[l], jitter_pp_ps[l],
+               (l == dcd_lane) ? $sformatf(", dcd %0d ps", dcd_ps) : "",
+               (l == stuck_lane) ? $sformatf(", stuck at %0d", stuck_value) : "",
+               (l == swap_lane[0] || l == swap_lane[1]) ? ", swapped" : "");
+    if (error_lane >= 0)
+      $display("far_tx %s: bit error on lane %0d at %0.0f ps", name, error_lane, error_at_ps);
   end
+
+  // a bit error at a later time, from a test
+  task automatic inject_bit_error(input int lane, input real at_ps);
+    error_lane  = lane;
+    error_at_ps = at_ps;
+    $display("far_tx %s: bit error on lane %0d at %0.0f ps", name, lane, at_ps);
+  endtask
 
   // ==========================================================================
   // Stimulus
@@ -190,6 +268,7 @@ module far_tx
   longint      stall_until    = -1;
   bit          force_no_credit = 1'b0;
   real         clock_stop_ps  = 0.0;
+  bit          test_requested = 1'b0;
 
   // statistics, read by the testbench
   longint stat_frames        = 0;
@@ -228,10 +307,17 @@ module far_tx
       group_word = partner_frame[1 + GROUP];
       aligned    = group_word[24];
       epoch      = group_word[23:16];
+      if (group_word[26] && !test_requested) begin
+        burst_left = 0;
+        $display("far_tx %s: test pattern requested at %0t", name, $time);
+      end else if (!group_word[26] && test_requested) begin
+        $display("far_tx %s: test pattern released at %0t", name, $time);
+      end
+      test_requested = group_word[26];
 
       // core receiver lost alignment: retrain at once, and again every
       // partner_period frames while it stays unaligned
-      if (!aligned && burst_left == 0 &&
+      if (!aligned && burst_left == 0 && !test_requested &&
           (partner_was_aligned || frame_number - last_burst >= partner_period)) begin
         burst_left = burst_frames;
         last_burst = frame_number;
@@ -339,7 +425,7 @@ module far_tx
 
     if (!rst_n) return '0;
 
-    if (burst_left == 0 && frame_number - last_partner_frame >= partner_period) begin
+    if (burst_left == 0 && !test_requested && frame_number - last_partner_frame >= partner_period) begin
       burst_left         = burst_frames;
       last_partner_frame = frame_number;
       last_burst         = frame_number;
@@ -451,6 +537,48 @@ module far_tx
     return BIT_PS / (1.0 + offset * 1.0e-6);
   endfunction
 
+  // ==========================================================================
+  // Link test patterns
+  // ==========================================================================
+  // Lane l sends b(n) = XOR of b(n - e) over its taps e (interface
+  // document, Link Test Patterns), from seven ones. Tap e is bit e - 1.
+  localparam logic [6:0] PATTERN_TAPS [8] = '{7'h60, 7'h41, 7'h44, 7'h48, 7'h47, 7'h78, 7'h55, 7'h6A};
+
+  logic [6:0] pattern_state [8] = '{8{7'h7F}};
+  bit         pattern_slot = 1'b0;
+
+  // Any other stream: a test queues bits per lane with queue_bits and sets
+  // custom_stream; an empty queue sends zeros.
+  logic custom_bits [8][$];
+  bit   custom_stream = 1'b0;
+
+  task automatic queue_bits(input int l, input logic bits [$]);
+    foreach (bits[i]) custom_bits[l].push_back(bits[i]);
+  endtask
+
+  function automatic logic pattern_bit(input int l);
+    logic b;
+    if (custom_stream)
+      return (custom_bits[l].size() > 0) ? custom_bits[l].pop_front() : 1'b0;
+    b = ^(pattern_state[l] & PATTERN_TAPS[l]);
+    pattern_state[l] = {pattern_state[l][5:0], b};
+    return b;
+  endfunction
+
+  // every tap set must give the period 127
+  initial
+    for (int l = 0; l < 8; l++) begin
+      logic [6:0] state;
+      int         period;
+      state  = 7'h7F;
+      period = 0;
+      do begin
+        state = {state[5:0], ^(state & PATTERN_TAPS[l])};
+        period++;
+      end while (state != 7'h7F && period < 200);
+      if (period != 127) $fatal(1, "far_tx: lane %0d pattern period %0d, 127 expected", l, period);
+    end
+
   initial begin
     frame_t frame;
     bit_start = 20000.0;
@@ -458,14 +586,19 @@ module far_tx
       // one word of lead keeps the credit decision close to the wire
       if (bit_start - BIT_PS * 4.0 - $realtime >= 0.5)
         #(bit_start - BIT_PS * 4.0 - $realtime);
-      frame = next_frame();
+      // A frame slot of the test carries 36 pattern bits per lane in place
+      // of a frame, and the builder is skipped.
+      pattern_slot = rst_n && (test_requested || prbs_forced || custom_stream);
+      if (!pattern_slot)
+        frame = next_frame();
       if (clock_stop_ps > 0.0) begin
         bit_start = bit_start + clock_stop_ps;
         clock_stop_ps = 0.0;
       end
       for (int position = 0; position < FRAME_BITS; position++) begin
         logic [7:0] lanes;
-        for (int l = 0; l < 8; l++) lanes[l] = lane_bit(frame, l, position);
+        for (int l = 0; l < 8; l++)
+          lanes[l] = pattern_slot ? pattern_bit(l) : lane_bit(frame, l, position);
         ring_bits[produced % RING] = lanes;
         ring_time[produced % RING] = bit_start;
         bit_start = bit_start + bit_period(bit_start);
@@ -498,16 +631,39 @@ module far_tx
   logic [7:0] lane_q = 8'h00;
   logic       clk_q  = 1'b0;
 
+  int bit_errors_injected = 0;
+
   for (genvar l = 0; l < 8; l++) begin : g_lane
     initial begin
       longint k;
-      real    at;
-      k = 0;
+      real    at, last_at;
+      int     source;
+      logic   value;
+      k       = 0;
+      last_at = 0.0;
+      source  = (l == swap_lane[0]) ? swap_lane[1] : (l == swap_lane[1]) ? swap_lane[0] : l;
       forever begin
         wait (produced > k);
-        at = ring_time[k % RING] + skew_frac_ps[l];
+        at    = ring_time[k % RING] + skew_frac_ps[l];
+        value = (k >= skew_bits[l]) ? ring_bits[(k - skew_bits[l]) % RING][source] : 1'b0;
+        if (l == stuck_lane)
+          value = 1'(stuck_value);
+        if (l == error_lane && at >= error_at_ps) begin
+          value      = ~value;
+          error_lane = -1;
+          bit_errors_injected++;
+          $display("far_tx %s: lane %0d bit %0d inverted at %0.0f ps", name, l, k, at);
+        end
+        if (value != lane_q[l]) begin
+          if (l == dcd_lane)
+            at = at + (value ? dcd_ps / 2.0 : -dcd_ps / 2.0);
+          if (jitter_pp_ps[l] > 0)
+            at = at + real'(next_random(l) % (jitter_pp_ps[l] + 1)) - jitter_pp_ps[l] / 2.0;
+        end
+        if (at < last_at) at = last_at;
         if (at - $realtime >= 0.5) #(at - $realtime);
-        lane_q[l] = (k >= skew_bits[l]) ? ring_bits[(k - skew_bits[l]) % RING][l] : 1'b0;
+        lane_q[l] = value;
+        last_at   = at;
         k++;
       end
     end
