@@ -18,7 +18,7 @@ TB_CASES     := tests/cases
 # cases are generated again when the model changes
 TB_MODEL_SOURCES := $(wildcard model/*.py)
 
-.PHONY: tb tb-long tb-build tb-prim tb-link tb-sdram tb-cex
+.PHONY: tb tb-long tb-build tb-prim tb-link tb-sdram tb-eye tb-cex
 
 # ============================================================================
 # Primitive models and far-end models on their own
@@ -45,6 +45,19 @@ tb-sdram:
 	  > $(TB_BUILD)/sdram/build.log 2>&1 || { tail -30 $(TB_BUILD)/sdram/build.log; exit 1; }
 	$(PYTHON) tb/selftest/sdram_window_check.py $(TB_BUILD)/sdram/obj/sdram_selftest | tee $(TB_BUILD)/sdram/run.log
 	grep -q "SDRAM WINDOW CHECK PASSED" $(TB_BUILD)/sdram/run.log
+
+# far-end lane patterns scanned over DELAYF taps: every lane's clean taps
+# against tb/models/link_eye.py, stuck and swapped lanes, one bit error
+tb-eye:
+	@mkdir -p $(TB_BUILD)/eye
+	printf '00000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000\n' > $(TB_BUILD)/eye/tx.hex
+	$(TB_VERILATOR) --binary --timing -O2 -Wno-fatal --top-module link_eye_selftest \
+	  -Mdir $(TB_BUILD)/eye/obj -o link_eye_selftest \
+	  $(abspath $(TB_PRIMS) tb/models/tb_link_pkg.sv tb/models/far_tx.sv tb/selftest/link_eye_selftest.sv) \
+	  > $(TB_BUILD)/eye/build.log 2>&1 || { tail -30 $(TB_BUILD)/eye/build.log; exit 1; }
+	$(PYTHON) tb/selftest/link_eye_check.py $(TB_BUILD)/eye/obj/link_eye_selftest $(TB_BUILD)/eye/tx.hex \
+	  | tee $(TB_BUILD)/eye/run.log
+	grep -q "LINK EYE CHECK PASSED" $(TB_BUILD)/eye/run.log
 
 TB_LINK_SKEW := +txa_skew_bits=0,1,2,3,0,1,2,3 +txa_skew_frac=0,0,0,0,0,0,0,0 +txa_clk_skew=0
 
