@@ -7,7 +7,8 @@ TRACE_VL    := verilator --binary --timing -O2 -j 0 -Wno-fatal -Wno-lint -Wno-st
 
 TRACE_CELLS := rtl/cells/sim/cell_sync.sv rtl/cells/sim/cell_rstsync.sv
 TRACE_RTL   := rtl/shell/trace_afifo.sv rtl/shell/trace_capture.sv rtl/shell/trace_writer.sv \
-               rtl/shell/trace_readout.sv rtl/shell/sdram_ctrl.sv rtl/shell/trace_unit.sv
+               rtl/shell/trace_readout.sv rtl/shell/sdram_ctrl.sv rtl/shell/sdram_test.sv \
+               rtl/shell/trace_unit.sv
 TRACE_PINS  := rtl/shell/sdram_phy.sv rtl/shell/trace_subsystem.sv
 TRACE_TB    := tb/primitives/ODDRX1F.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 

@@ -46,6 +46,7 @@ rtl/shell/link_tx_phy.sv
 rtl/shell/link_tx_port.sv
 rtl/shell/sdram_ctrl.sv
 rtl/shell/sdram_phy.sv
+rtl/shell/sdram_test.sv
 rtl/shell/shell_clocks.sv
 rtl/shell/shell_resets.sv
 rtl/shell/trace_afifo.sv

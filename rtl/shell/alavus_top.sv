@@ -56,6 +56,9 @@ module alavus_top (
     logic lock_a;
     logic lock_b;
     logic lock_c;
+    logic phase_dir;
+    logic phase_step;
+    logic phase_load;
 
     shell_clocks clocks (
         .ref_clk         (ref_clk),
@@ -64,6 +67,9 @@ module alavus_top (
         .clk_sdram       (clk_sdram),
         .clk_sdram_shift (clk_sdram_shift),
         .lock_a          (lock_a),
+        .phase_dir       (phase_dir),
+        .phase_step      (phase_step),
+        .phase_load      (phase_load),
         .clk_link        (clk_link),
         .clk_link_shift  (clk_link_shift),
         .lock_b          (lock_b),
@@ -179,6 +185,10 @@ module alavus_top (
     logic [31:0] trace_rdata;
     logic        trace_err;
     logic        trace_sel;
+    logic        mt_ack;
+    logic [31:0] mt_rdata;
+    logic        mt_err;
+    logic        mt_sel;
 
     logic              trace_valid;
     logic [31:0]       trace_index;
@@ -188,9 +198,10 @@ module alavus_top (
     // Trace registers 0x0040 to 0x004F answer from the shell. The address
     // is held from one request to the next, so it also steers the answer.
     assign trace_sel = reg_addr[15:4] == 12'h004;
-    assign reg_ack   = core_ack | trace_ack;
-    assign reg_rdata = trace_sel ? trace_rdata : core_rdata;
-    assign reg_err   = trace_sel ? trace_err : core_err;
+    assign mt_sel    = reg_addr[15:5] == 11'h005;
+    assign reg_ack   = core_ack | trace_ack | mt_ack;
+    assign reg_rdata = trace_sel ? trace_rdata : mt_sel ? mt_rdata : core_rdata;
+    assign reg_err   = trace_sel ? trace_err : mt_sel ? mt_err : core_err;
 
     pim_core core (
         .clk_core         (clk_core),
@@ -208,7 +219,7 @@ module alavus_top (
         .trace_index      (trace_index),
         .trace_words      (trace_words),
         .trace_bypass     (trace_bypass),
-        .reg_req          (reg_req && !trace_sel),
+        .reg_req          (reg_req && !trace_sel && !mt_sel),
         .reg_we           (reg_we),
         .reg_addr         (reg_addr),
         .reg_wdata        (reg_wdata),
@@ -294,9 +305,17 @@ module alavus_top (
         .reg_ack         (trace_ack),
         .reg_rdata       (trace_rdata),
         .reg_err         (trace_err),
+        .mt_req          (reg_req && mt_sel),
+        .mt_addr         (reg_addr[4:0]),
+        .mt_ack          (mt_ack),
+        .mt_rdata        (mt_rdata),
+        .mt_err          (mt_err),
         .clk_sdram       (clk_sdram),
         .clk_sdram_shift (clk_sdram_shift),
         .rst_sdram_n     (rst_sdram_n),
+        .phase_dir       (phase_dir),
+        .phase_step      (phase_step),
+        .phase_load      (phase_load),
         .clk_usb         (clk_usb),
         .rst_usb_n       (rst_usb_n),
         .blk_start       (blk_start),

@@ -37,6 +37,23 @@ module sdram_ctrl #(
     output logic        rd_valid,
     output logic [31:0] rd_data,
 
+    // memory test client, in place of the two above while test_own is
+    // high; it shares wr_pull, rd_valid and rd_data
+    input  logic        test_own,
+    input  logic        test_req,
+    input  logic        test_write,
+    input  logic [23:0] test_addr,
+    input  logic [9:0]  test_len,
+    output logic        test_ack,
+    input  logic [31:0] test_data,
+
+    // hold: no new burst, owed refreshes paid, then parked with every
+    // bank closed and no refresh until hold falls; reinit while parked
+    // runs the initialization again without the power-up wait
+    input  logic        hold,
+    input  logic        reinit,
+    output logic        parked,
+
     // to the I/O registers
     output logic        cke,
     output logic        cs_n,
@@ -164,9 +181,16 @@ module sdram_ctrl #(
 
     // A write also waits until the last read word is back, so the SDRAM
     // has released DQ before the pins drive it.
-    assign wr_ack  = choose && refresh_debt == '0 && !read_busy && wr_req;
-    assign rd_ack  = choose && refresh_debt == '0 && !wr_ack && rd_req;
-    assign wr_pull = writing && wait_done;
+    logic want_write, want_read, take_write, take_read;
+
+    assign want_write = test_own ? test_req && test_write : wr_req;
+    assign want_read  = test_own ? test_req && !test_write : rd_req;
+    assign take_write = choose && !hold && refresh_debt == '0 && !read_busy && want_write;
+    assign take_read  = choose && !hold && refresh_debt == '0 && !take_write && want_read;
+    assign wr_ack     = take_write && !test_own;
+    assign rd_ack     = take_read && !test_own;
+    assign test_ack   = (take_write || take_read) && test_own;
+    assign wr_pull    = writing && wait_done;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -243,11 +267,16 @@ module sdram_ctrl #(
 
                 // every bank is closed here; refresh goes first
                 S_IDLE:
-                    if (choose && (refresh_debt != '0 || wr_ack || rd_ack)) begin
+                    if (parked && reinit) begin
+                        wait_done <= 1'b1;
+                        init_left <= 4'(INIT_REFRESHES - 1);
+                        ready     <= 1'b0;
+                        state     <= S_POWERUP;
+                    end else if (choose && !parked && (refresh_debt != '0 || take_write || take_read)) begin
                         refresh_next <= refresh_debt != '0;
-                        write_next   <= wr_ack;
-                        {burst_row, burst_bank, burst_col} <= wr_ack ? wr_addr : rd_addr;
-                        burst_left   <= wr_ack ? wr_len : rd_len;
+                        write_next   <= take_write;
+                        {burst_row, burst_bank, burst_col} <= test_own ? test_addr : take_write ? wr_addr : rd_addr;
+                        burst_left   <= test_own ? test_len : take_write ? wr_len : rd_len;
                         state        <= S_OPEN;
                     end
 
@@ -324,7 +353,7 @@ module sdram_ctrl #(
 
     always_ff @(posedge clk)
         if (wr_pull)
-            dq_out <= wr_data;
+            dq_out <= test_own ? test_data : wr_data;
 
     always_ff @(posedge clk)
         rd_data <= dq_in;
@@ -341,5 +370,12 @@ module sdram_ctrl #(
 
     assign rd_valid = read_pipe[READ_LATENCY];
     assign idle     = ready && state == S_IDLE && wait_done && !read_busy && read_pipe == '0;
+
+    // parked falls in the cycle after a reinit is taken
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            parked <= 1'b0;
+        else
+            parked <= hold && idle && (parked || refresh_debt == '0) && !(parked && reinit);
 
 endmodule

@@ -10,6 +10,9 @@ module shell_clocks (
     output logic clk_sdram,
     output logic clk_sdram_shift,
     output logic lock_a,
+    input  logic phase_dir,
+    input  logic phase_step,
+    input  logic phase_load,
 
     output logic clk_link,
     output logic clk_link_shift,
@@ -26,6 +29,10 @@ module shell_clocks (
     // VCO 491.52 MHz. Feedback from the SDRAM clock tree so its pin timing
     // is referred to the reference. The shifted copy lags by 1.5 VCO cycles
     // (3.05 ns, 135 degrees) to capture SDRAM read data.
+    //
+    // The phase select is tied to CLKOS2, code 01 in the device's dynamic
+    // phase adjustment (00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP), so the
+    // read capture scan can never step the core clock or the feedback.
     (* BEL = "X1/Y4/EHXPLL_UL" *)
     (* FREQUENCY_PIN_CLKI = "30.72" *)
     (* FREQUENCY_PIN_CLKOP = "122.88" *)
@@ -37,7 +44,7 @@ module shell_clocks (
         .PLLRST_ENA      ("DISABLED"),
         .INTFB_WAKE      ("DISABLED"),
         .STDBY_ENABLE    ("DISABLED"),
-        .DPHASE_SOURCE   ("DISABLED"),
+        .DPHASE_SOURCE   ("ENABLED"),
         .OUTDIVIDER_MUXA ("DIVA"),
         .OUTDIVIDER_MUXB ("DIVB"),
         .OUTDIVIDER_MUXC ("DIVC"),
@@ -70,11 +77,11 @@ module shell_clocks (
         .CLKINTFB     (),
         .RST          (1'b0),
         .STDBY        (1'b0),
-        .PHASESEL0    (1'b0),
+        .PHASESEL0    (1'b1),
         .PHASESEL1    (1'b0),
-        .PHASEDIR     (1'b1),
-        .PHASESTEP    (1'b1),
-        .PHASELOADREG (1'b1),
+        .PHASEDIR     (phase_dir),
+        .PHASESTEP    (phase_step),
+        .PHASELOADREG (phase_load),
         .PLLWAKESYNC  (1'b0),
         .ENCLKOP      (1'b0),
         .ENCLKOS      (1'b0),

@@ -38,7 +38,14 @@ module trace_capture #(
     output logic [15:0]              end_words,
     output logic [4:0]               size_run,
     input  logic                     arm_ack,
-    input  logic                     end_ack
+    input  logic                     end_ack,
+
+    // memory test: arms are refused while it runs, and a discard empties
+    // a stopped trace as an arm would
+    input  logic                     test_busy,
+    input  logic                     discard,
+    output logic                     capture_busy,
+    output logic                     trace_held
 );
 
     localparam int MAX_STREAMS = 10;
@@ -160,7 +167,7 @@ module trace_capture #(
         access_err = 1'b0;
         if (reg_we)
             case (reg_addr)
-                R_CTRL:      access_err = unit_down;
+                R_CTRL:      access_err = unit_down || (test_busy && reg_wdata[0]);
                 R_STREAMS:   access_err = reg_wdata[3:0] == 4'd0 || reg_wdata[3:0] > 4'(MAX_STREAMS);
                 R_SELECT0:   access_err = !select_ok0;
                 R_SELECT1:   access_err = !select_ok1;
@@ -171,9 +178,9 @@ module trace_capture #(
             endcase
     end
 
-    assign do_arm     = reg_req && reg_we && reg_addr == R_CTRL && !unit_down && reg_wdata[0];
-    assign do_trigger = reg_req && reg_we && reg_addr == R_CTRL && !unit_down && reg_wdata[1];
-    assign do_stop    = reg_req && reg_we && reg_addr == R_CTRL && !unit_down && reg_wdata[2];
+    assign do_arm     = reg_req && reg_we && reg_addr == R_CTRL && !access_err && reg_wdata[0];
+    assign do_trigger = reg_req && reg_we && reg_addr == R_CTRL && !access_err && reg_wdata[1];
+    assign do_stop    = reg_req && reg_we && reg_addr == R_CTRL && !access_err && reg_wdata[2];
 
     always_ff @(posedge clk_core or negedge rst_core_n)
         if (!rst_core_n) begin
@@ -373,6 +380,17 @@ module trace_capture #(
                         arm_req  <= !arm_req;
                         size_run <= cfg_size;
                         state    <= C_ARMING;
+                    end else if (discard) begin
+                        state           <= C_IDLE;
+                        triggered       <= 1'b0;
+                        stopped_by_host <= 1'b0;
+                        cause           <= '0;
+                        samples         <= '0;
+                        write_addr      <= '0;
+                        trig_index      <= '0;
+                        trig_addr       <= '0;
+                        first_index     <= '0;
+                        last_index      <= '0;
                     end
 
                 // the sdram side has emptied its previous capture and cleared
@@ -469,7 +487,9 @@ module trace_capture #(
             endcase
         end
 
-    assign trig_out = trig_stretch != '0;
+    assign trig_out     = trig_stretch != '0;
+    assign capture_busy = state != C_IDLE && state != C_STOPPED;
+    assign trace_held   = state == C_STOPPED && samples != '0;
 
     // ========================================================================
     // Sample sequencer and 64-bit packer
@@ -557,7 +577,7 @@ module trace_capture #(
             push_q    <= push_now;
             fifo_data <= push_data;
             last_half <= carry_push;
-            if (state == C_ARMING) begin
+            if (state == C_ARMING || discard) begin
                 word_count <= '0;
                 overflow   <= 1'b0;
                 lost       <= '0;

@@ -35,10 +35,18 @@ module trace_unit #(
     output logic                     reg_ack,
     output logic [31:0]              reg_rdata,
     output logic                     reg_err,
+    input  logic                     mt_req,
+    input  logic [4:0]               mt_addr,
+    output logic                     mt_ack,
+    output logic [31:0]              mt_rdata,
+    output logic                     mt_err,
 
     // sdram domain, all on the shifted clock
     input  logic                     clk_shift,
     input  logic                     rst_sdram_n,
+    output logic                     phase_dir,
+    output logic                     phase_step,
+    output logic                     phase_load,
 
     // usb domain
     input  logic                     clk_usb,
@@ -117,6 +125,7 @@ module trace_unit #(
     logic [15:0]           end_words;
     logic [4:0]            size_run;
     logic                  trace_valid, trace_pop;
+    logic                  test_busy, discard, capture_busy, trace_held;
     logic [63:0]           trace_data;
     logic [TRACE_BITS:0]   trace_level, trace_w_level;
 
@@ -149,7 +158,11 @@ module trace_unit #(
         .end_words   (end_words),
         .size_run    (size_run),
         .arm_ack     (arm_ack),
-        .end_ack     (end_ack)
+        .end_ack     (end_ack),
+        .test_busy   (test_busy),
+        .discard     (discard),
+        .capture_busy (capture_busy),
+        .trace_held  (trace_held)
     );
 
     trace_afifo #(.WIDTH(64), .DEPTH_BITS(TRACE_BITS)) trace_fifo (
@@ -181,6 +194,11 @@ module trace_unit #(
     logic [9:0]  rd_len;
     logic [31:0] rd_data;
     logic        capturing, arm_pending, reader_idle;
+    logic        test_active, test_own, test_req, test_write, test_ack;
+    logic [23:0] test_addr;
+    logic [9:0]  test_len;
+    logic [31:0] test_data;
+    logic        hold, reinit, parked;
 
     trace_writer #(
         .BUFFER_BITS (BUFFER_BITS),
@@ -188,7 +206,7 @@ module trace_unit #(
     ) writer (
         .clk         (clk_shift),
         .rst_n       (capture_sd_n),
-        .ctrl_ready  (ctrl_ready),
+        .ctrl_ready  (ctrl_ready && !test_own),
         .reader_idle (reader_idle),
         .arm_req     (arm_req),
         .end_req     (end_req),
@@ -212,7 +230,7 @@ module trace_unit #(
     trace_readout #(.FIFO_BITS(READOUT_BITS)) readout (
         .clk_sd       (clk_shift),
         .rst_sd_n     (readout_sd_n),
-        .capture_idle (!capturing && !arm_pending),
+        .capture_idle (!capturing && !arm_pending && !test_active),
         .ctrl_idle    (ctrl_idle),
         .reader_idle  (reader_idle),
         .rd_req       (rd_req),
@@ -263,6 +281,16 @@ module trace_unit #(
         .rd_ack   (rd_ack),
         .rd_valid (rd_valid),
         .rd_data  (rd_data),
+        .test_own   (test_own),
+        .test_req   (test_req),
+        .test_write (test_write),
+        .test_addr  (test_addr),
+        .test_len   (test_len),
+        .test_ack   (test_ack),
+        .test_data  (test_data),
+        .hold     (hold),
+        .reinit   (reinit),
+        .parked   (parked),
         .cke      (cke),
         .cs_n     (cs_n),
         .ras_n    (ras_n),
@@ -274,6 +302,51 @@ module trace_unit #(
         .dq_out   (dq_out),
         .dq_oe    (dq_oe),
         .dq_in    (dq_in)
+    );
+
+    // ========================================================================
+    // Memory test
+    // ========================================================================
+
+    // The engine takes the controller only with no capture armed or
+    // running, no block read and nothing in flight.
+    sdram_test test (
+        .clk_core     (clk_core),
+        .rst_core_n   (rst_core_n),
+        .rst_unit_n   (capture_core_n),
+        .reg_req      (mt_req),
+        .reg_we       (reg_we),
+        .reg_addr     (mt_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (mt_ack),
+        .reg_rdata    (mt_rdata),
+        .reg_err      (mt_err),
+        .capture_busy (capture_busy),
+        .trace_held   (trace_held),
+        .test_busy    (test_busy),
+        .discard      (discard),
+        .clk_sd       (clk_shift),
+        .rst_sd_n     (rst_sd_n),
+        .rst_link_n   (capture_sd_n),
+        .grant        (!capturing && !arm_pending && reader_idle && ctrl_idle),
+        .ctrl_idle    (ctrl_idle),
+        .active       (test_active),
+        .own          (test_own),
+        .test_req     (test_req),
+        .test_write   (test_write),
+        .test_addr    (test_addr),
+        .test_len     (test_len),
+        .test_ack     (test_ack),
+        .test_data    (test_data),
+        .wr_pull      (wr_pull),
+        .rd_valid     (rd_valid),
+        .rd_data      (rd_data),
+        .hold         (hold),
+        .reinit       (reinit),
+        .parked       (parked),
+        .phase_dir    (phase_dir),
+        .phase_step   (phase_step),
+        .phase_load   (phase_load)
     );
 
     logic unused;
