@@ -12,11 +12,12 @@ TRACE_RTL   := rtl/shell/trace_afifo.sv rtl/shell/trace_capture.sv rtl/shell/tra
 TRACE_PINS  := rtl/shell/sdram_phy.sv rtl/shell/trace_subsystem.sv
 TRACE_TB    := tb/primitives/ODDRX1F.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 
-.PHONY: trace-test trace-lint trace-model trace-ctrl trace-sim trace-bad trace-timing trace-pins trace-long
+.PHONY: trace-test trace-lint trace-model trace-ctrl trace-sim trace-bad trace-memtest trace-timing trace-pins \
+        trace-long sdram-test-timing
 
 # CI entry
 
-trace-test: trace-lint trace-model trace-ctrl trace-sim trace-bad
+trace-test: trace-lint trace-model trace-ctrl trace-sim trace-bad trace-memtest
 
 # The usb half samples its crossing's reset through a synchronizer on
 # purpose, which Verilator reports as SYNCASYNCNET.
@@ -74,6 +75,32 @@ trace-bad: trace-sim
 	  > $(TRACE_BUILD)/sim/bad_late.log 2>&1
 	grep -q "FAIL .* readout word" $(TRACE_BUILD)/sim/bad_late.log
 	@echo "trace-bad: flipped word and both misplaced capture edges caught"
+
+# Memory test and phase scan on the slow corner with planted faults, then
+# each broken bench must fail on its own check.
+TRACE_MT_RUN = timeout 300 $(TRACE_BUILD)/memtest/obj/Vtb_sdram_test
+
+trace-memtest:
+	@mkdir -p $(TRACE_BUILD)/memtest
+	$(TRACE_VL) --top-module tb_sdram_test -Mdir $(TRACE_BUILD)/memtest/obj \
+	  $(abspath $(TRACE_CELLS) $(TRACE_RTL) $(TRACE_PINS) $(TRACE_TB) tb/unit/trace/tb_sdram_test.sv) \
+	  > $(TRACE_BUILD)/memtest/build.log 2>&1 || { tail -30 $(TRACE_BUILD)/memtest/build.log; exit 1; }
+	$(TRACE_MT_RUN) > $(TRACE_BUILD)/memtest/good.log 2>&1 || { grep FAIL $(TRACE_BUILD)/memtest/good.log | head; exit 1; }
+	grep -q "tb_sdram_test PASSED" $(TRACE_BUILD)/memtest/good.log
+	grep -E "^(walk|address|data|PRBS|good|scan)" $(TRACE_BUILD)/memtest/good.log
+	! $(TRACE_MT_RUN) +no_fault > $(TRACE_BUILD)/memtest/no_fault.log 2>&1
+	grep -q "walk, A11 and A12 shorted: the planted fault is not found" $(TRACE_BUILD)/memtest/no_fault.log
+	grep -q "PRBS, DQ3 stuck high: the planted fault is not found" $(TRACE_BUILD)/memtest/no_fault.log
+	! $(TRACE_MT_RUN) +bad_reference > $(TRACE_BUILD)/memtest/bad_reference.log 2>&1
+	grep -q "PRBS, DQ3 stuck high MT_FAIL_EXPECT" $(TRACE_BUILD)/memtest/bad_reference.log
+	! $(TRACE_MT_RUN) +force_parked > $(TRACE_BUILD)/memtest/force_parked.log 2>&1
+	grep -q "phase step with the controller not parked" $(TRACE_BUILD)/memtest/force_parked.log
+	! $(TRACE_MT_RUN) +no_reinit > $(TRACE_BUILD)/memtest/no_reinit.log 2>&1
+	grep -q "MT_PHASE write: 0 mode" $(TRACE_BUILD)/memtest/no_reinit.log
+	grep -q "mode register writes during the scan, expected 1" $(TRACE_BUILD)/memtest/no_reinit.log
+	! $(TRACE_MT_RUN) +ignore_capture > $(TRACE_BUILD)/memtest/ignore_capture.log 2>&1
+	grep -q "MT write 00 = 00000001: status 0, expected 1" $(TRACE_BUILD)/memtest/ignore_capture.log
+	@echo "trace-memtest: missing faults, a wrong reference, an unparked step, a withheld initialization and an unseen capture caught"
 
 # ============================================================================
 # out-of-context timing (outside CI)
