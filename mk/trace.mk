@@ -123,6 +123,22 @@ trace-timing:
 	    --report $(TRACE_BUILD)/ooc/report.json --log $(TRACE_BUILD)/ooc/pnr.log -q
 	grep -E "Max frequency" $(TRACE_BUILD)/ooc/pnr.log | tail -3
 
+# The memory test engine alone, its sdram side at 164 MHz (a third above
+# 122.88 MHz) and its core side at 66 MHz.
+SDRAM_TEST_OOC := $(TRACE_BUILD)/ooc_test
+
+sdram-test-timing:
+	@mkdir -p $(SDRAM_TEST_OOC)
+	printf 'ctx.addClock("clk_sd", 164)\nctx.addClock("clk_core", 66)\n' > $(SDRAM_TEST_OOC)/clocks.py
+	yosys -q -l $(SDRAM_TEST_OOC)/synth.log \
+	    -p "read_slang $(ECP5_CELLS) rtl/cells/fpga/cell_sync.sv rtl/shell/sdram_test.sv --top sdram_test" \
+	    -p "synth_ecp5 -nowidelut -top sdram_test -json $(SDRAM_TEST_OOC)/sdram_test.json" \
+	    -p "tee -q -o $(SDRAM_TEST_OOC)/sdram_test.stat stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $(TRACE_OOC_SEED) \
+	    --json $(SDRAM_TEST_OOC)/sdram_test.json --pre-pack $(SDRAM_TEST_OOC)/clocks.py \
+	    --report $(SDRAM_TEST_OOC)/report.json --log $(SDRAM_TEST_OOC)/pnr.log -q
+	grep -E "Max frequency" $(SDRAM_TEST_OOC)/pnr.log | tail -2
+
 # The controller alone on the board's SDRAM pins with PLL A: every SDRAM
 # pin must get its register in its I/O logic, and the shifted clock must
 # meet 122.88 MHz through those registers.

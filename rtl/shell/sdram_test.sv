@@ -212,6 +212,7 @@ module sdram_test #(
         E_RESUME,
         E_PASS,
         E_SIZE,
+        E_ROOM,
         E_LIMIT,
         E_REQUEST,
         E_DRAIN,
@@ -224,6 +225,7 @@ module sdram_test #(
     logic               new_req, decode_err, start_ok;
     logic               start_test, start_scan, start_phase, do_abort, cfg_write;
     logic               move_done;
+    logic               cmd_test, cmd_scan, cmd_phase, cmd_abort;
     logic [31:0]        read_word;
 
     // configuration, sdram reset
@@ -265,8 +267,17 @@ module sdram_test #(
     assign length_ok      = f_wdata[24:0] != '0 && f_wdata[24:0] <= 25'(FULL);
     assign phase_ok       = $signed(f_wdata[7:0]) >= STEP_FIRST && $signed(f_wdata[7:0]) <= STEP_LAST;
     assign scan_length_ok = f_wdata[15:0] != '0;
-    assign range_ok       = range_end <= 25'(FULL) && cfg_patterns != '0;
-    assign scan_range_ok  = scan_end <= 25'(FULL);
+
+    // the range checks settle a cycle after a write, long before the next
+    // request can arrive
+    always_ff @(posedge clk_sd or negedge rst_sd_n)
+        if (!rst_sd_n) begin
+            range_ok      <= 1'b1;
+            scan_range_ok <= 1'b1;
+        end else begin
+            range_ok      <= range_end <= 25'(FULL) && cfg_patterns != '0;
+            scan_range_ok <= scan_end <= 25'(FULL);
+        end
 
     // A start needs an idle engine, no capture armed or running, no held
     // trace unless it is discarded, and a range inside the SDRAM.
@@ -360,6 +371,20 @@ module sdram_test #(
                 default: ;
             endcase
 
+    // the engine takes its commands a cycle after the decode
+    always_ff @(posedge clk_sd or negedge rst_sd_n)
+        if (!rst_sd_n) begin
+            cmd_test  <= 1'b0;
+            cmd_scan  <= 1'b0;
+            cmd_phase <= 1'b0;
+            cmd_abort <= 1'b0;
+        end else begin
+            cmd_test  <= start_test;
+            cmd_scan  <= start_scan;
+            cmd_phase <= start_phase;
+            cmd_abort <= do_abort;
+        end
+
     // MT_PHASE follows the PLL, which an sdram reset does not touch
     always_ff @(posedge clk_sd)
         if (start_phase)
@@ -440,7 +465,6 @@ module sdram_test #(
                         !any_pattern(mask_run, 3'(pattern) + 3'd1);
     assign step_over  = estate == E_NEXT && kind == K_SCAN && !abort_seen && last_pass;
     assign next_walk  = offset == '0 ? 25'd1 : offset << 1;
-    assign row_room   = 10'd512 - 10'(burst_addr[8:0]);
     assign test_write = !reading;
     assign test_addr  = burst_addr;
     assign test_data  = gen;
@@ -476,6 +500,7 @@ module sdram_test #(
             burst_addr   <= '0;
             remain       <= '0;
             last_burst   <= 1'b0;
+            row_room     <= '0;
             move_done    <= 1'b0;
             st_running   <= 1'b0;
             st_done      <= 1'b0;
@@ -497,7 +522,7 @@ module sdram_test #(
             reinit    <= 1'b0;
             move_done <= 1'b0;
 
-            if (do_abort && (kind != K_PHASE))
+            if (cmd_abort && kind != K_PHASE)
                 abort_seen <= active;
             if ((st_running || st_scanning) && cycles != '1)
                 cycles <= cycles + 1'b1;
@@ -506,15 +531,15 @@ module sdram_test #(
 
                 // results are cleared at a start
                 E_IDLE:
-                    if (start_test || start_scan || start_phase) begin
-                        kind       <= start_test ? K_TEST : start_scan ? K_SCAN : K_PHASE;
+                    if (cmd_test || cmd_scan || cmd_phase) begin
+                        kind       <= cmd_test ? K_TEST : cmd_scan ? K_SCAN : K_PHASE;
                         abort_seen <= 1'b0;
                         returning  <= 1'b0;
                         active     <= 1'b1;
                         estate     <= E_GRANT;
-                        if (!start_phase) begin
-                            st_running   <= start_test;
-                            st_scanning  <= start_scan;
+                        if (!cmd_phase) begin
+                            st_running   <= cmd_test;
+                            st_scanning  <= cmd_scan;
                             st_done      <= 1'b0;
                             st_failed    <= 1'b0;
                             st_aborted   <= 1'b0;
@@ -528,8 +553,8 @@ module sdram_test #(
                             best_length  <= '0;
                             runs         <= '0;
                         end
-                        mask_run   <= start_scan ? 4'b1100 : cfg_patterns;
-                        length_run <= start_scan ? 25'(cfg_scan_length) : cfg_length;
+                        mask_run   <= cmd_scan ? 4'b1100 : cfg_patterns;
+                        length_run <= cmd_scan ? 25'(cfg_scan_length) : cfg_length;
                     end
 
                 E_GRANT:
@@ -622,7 +647,12 @@ module sdram_test #(
                 E_SIZE: begin
                     burst_addr <= cfg_base + offset[23:0];
                     remain     <= length_run - offset;
-                    estate     <= E_LIMIT;
+                    estate     <= E_ROOM;
+                end
+
+                E_ROOM: begin
+                    row_room <= 10'd512 - 10'(burst_addr[8:0]);
+                    estate   <= E_LIMIT;
                 end
 
                 E_LIMIT:
@@ -795,7 +825,7 @@ module sdram_test #(
             err_count    <= '0;
             words        <= '0;
             step_fails   <= '0;
-        end else if (estate == E_IDLE && (start_test || start_scan)) begin
+        end else if (estate == E_IDLE && (cmd_test || cmd_scan)) begin
             have_first   <= 1'b0;
             fail_addr    <= '0;
             fail_pattern <= '0;
@@ -838,7 +868,7 @@ module sdram_test #(
     always_ff @(posedge clk_sd or negedge rst_sd_n)
         if (!rst_sd_n)
             step_valid <= '0;
-        else if (estate == E_IDLE && (start_test || start_scan))
+        else if (estate == E_IDLE && (cmd_test || cmd_scan))
             step_valid <= '0;
         else if (step_over)
             step_valid[scan_index] <= 1'b1;
