@@ -445,12 +445,20 @@ Address        Name             Access  Content
 A test or scan start gets status 1 and changes nothing when a test or scan
 runs, when a trace capture is armed or running (any state but IDLE and
 STOPPED), when a stopped capture holds samples and bit 3 is clear, when
-MT_BASE + MT_LENGTH exceeds 2^24 or no pattern is enabled. With bit 3 a
-held trace is discarded as an arm would (TRACE_HELD 0, state IDLE) before
-the test starts. A write of a value outside the range given gets status 1
-and changes nothing, and so does a write to MT_PHASE while a test or scan
-runs. The results stay until the next start and return to their reset
-values with the sdram domain.
+bits 0 and 1 are both set, when MT_BASE + MT_LENGTH exceeds 2^24 or no
+pattern is enabled (a test), or when MT_BASE + MT_SCAN_LENGTH exceeds 2^24
+(a scan). With bit 3 a held trace is discarded as an arm would (TRACE_HELD
+0, state IDLE) before the test starts. An abort (bit 2) takes precedence
+over a start in the same write. A write of a value outside the range
+given gets status 1 and changes nothing, and so does a write to
+MT_PATTERNS, MT_BASE, MT_LENGTH, MT_PHASE or MT_SCAN_LENGTH while a test or
+scan runs, and a write to MT_PHASE while a trace capture is armed or
+running. The reply to an MT_PHASE write comes when the step and the
+initialization are done. The results stay until the next start and return
+to their reset values with the sdram domain. A scan keeps MT_FAIL_ADDR to
+MT_CYCLES over all of its steps, and MT_STATUS done [1] belongs to a test
+and scan done [5] to a scan; both are set at the end of an aborted run,
+beside aborted [3].
 
 An abort ends a test or scan after the access in flight. An aborted scan
 returns to the step in effect before it and initializes the SDRAM again.
@@ -800,26 +808,28 @@ block read are listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Case                           | Outcome                                                        | Test                   |
 +================================+================================================================+========================+
-| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                |                        |
+| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                | trace-memtest          |
 | capture is armed or runs       |                                                                |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace |                        |
+| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace | trace-memtest          |
 | trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Arm while a test or scan runs  | Status 1, nothing changes.                                     |                        |
+| Arm while a test or scan runs  | Status 1, nothing changes.                                     | trace-memtest          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     |                        |
+| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     | trace-memtest          |
 | scan runs                      | because the bridge executes commands in order.                 |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read after a test        | Served. It returns what the test left in the SDRAM, and        |                        |
+| Block read after a test        | Served. It returns what the test left in the SDRAM, and        | trace-memtest          |
 |                                | TRACE_HELD reads 0.                                            |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      |                        |
+| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      | trace-memtest (arm     |
+|                                |                                                                | only), tb-memtest_smoke|
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Phase step due during a        | The step waits until the controller is idle with every bank    |                        |
+| Phase step due during a        | The step waits until the controller is idle with every bank    | trace-memtest          |
 | refresh or an access           | closed, and a refresh due meanwhile is paid after it.          |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  |                        |
+| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  | trace-memtest,         |
+|                                |                                                                | tb-memtest_smoke       |
 | +10                            | reaches the PLL's feedback output.                             |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |

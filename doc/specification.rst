@@ -1370,6 +1370,8 @@ core, sdram, usb resets         each other         trace crossing resets, cell_r
 core (run request, epoch)       txa, txb, rx sclk  run and epoch levels via cell_sync, epoch held
 button, PLL locks, RESET_CTRL   every domain       domain resets, cell_rstsync per domain, lms request via cell_sync
 core (PHY start)                link clocks        edge clock stop, divider and gearing resets
+core (memory test request)      sdram              request toggle via cell_sync, fields held
+sdram (memory test answer)      core               answer toggle and busy level via cell_sync, result held
 ==============================  =================  ================================================================
 
 Every routed path from a flip-flop, LUT RAM, EBR or I/O register of one
@@ -1431,6 +1433,10 @@ block request      fill address and count after req_sync             1   2   32.
 block answer       blk_ok and the usb state after ack_sync           1   2   41.27
 frame FIFO word    read at the third edge after the write pointer's  0   3   60.84 core,
                    first stage (two stages and the decoded copy)             21.50 out
+memory test        address, write data and capture state after       1   2   36.43
+request            req_sync
+memory test        result, error and discard, taken the cycle after  1   3   68.98
+answer             ack_sync
 =================  ================================================  ==  ==  ============
 
 ``scripts/crossing_probe.py`` reads the routed JSON back into nextpnr-ecp5
@@ -1899,14 +1905,57 @@ Pattern  Name              Words
 2        data bus walk     a walking one (bit i of word i modulo 32) then a
                            walking zero
 3        PRBS data         PRBS-31 words (x^31 + x^28 + 1), 32 bits a word,
-                           from the state 0x7FFFFFFF
+                           from the state 0x7FFFFFFF, the first bit of a word
+                           in bit 31
 =======  ================  ====================================================
 
 Every read is compared with the expected word. The engine keeps the first
 failing address, its pattern, the expected and the read word, the OR of
 every failing difference (a per-bit error mask) and the count of failing
 reads. It counts the words it writes and reads and the SDRAM cycles it
-takes, from which the host has the bandwidth.
+takes, from which the host has the bandwidth. A scan keeps the same
+fields over all of its steps.
+
+The engine (``rtl/shell/sdram_test.sv``) is a client of the controller
+beside the writer and the readout. It takes the controller only when no
+capture is armed or running, no block read runs and nothing is in flight,
+and holds it until the test ends, so the writer takes no arm and the
+readout refuses every block meanwhile. It writes and reads in bursts that
+stop at row ends, the address walk in single words. In the unit testbench
+a test moves 0.96 to 0.97 words a cycle over ranges of 1,000 words or more.
+
+The engine's registers are served through a request toggle and an answer
+toggle between the core and sdram domains. A write of MT_PHASE is
+answered once the step and the initialization are done, at most about
+400 sdram cycles, well inside the bridge's wait of 4,096 core cycles.
+The engine's busy level crosses with the answer and is seen in the core
+domain before the answer is given, so an arm that follows an accepted
+start is refused. A discard of a held trace is done in the core domain
+when the answer of an accepted start comes back.
+
+The resources of the engine are worked out below by group, from the
+registers of the RTL. The LUT column is the count of ``make
+sdram-test-timing`` (seed 1), in which the engine synthesizes to 869
+flip-flops, 1,928 TRELLIS_COMB and 4 LUT RAM cells (the step table). In
+the flat synthesis of make synth the design grows by 1,886 LUT4, 16 LUT4
+as RAM and 870 flip-flops against commit 9bae566, and by no EBR, which
+includes the controller's test port.
+
+==================================  ==========  =============================================
+Group                               Flip-flops  LUT arithmetic
+==================================  ==========  =============================================
+Core side and request fields        75          fields and answer registers, state
+Decode, configuration, answer       122         20-way read mux of 32 bits (about 220),
+                                                range sums of 25 bits (26)
+Engine control and burst sizing     180         offset, address, remaining and length
+                                                adders (about 60 carry cells)
+Data generator                      56          32-bit step of the PRBS, add of address in
+                                                address, 4-way select (about 130)
+Checker and results                 294         32-bit compare, four 32-bit counters
+                                                (64 carry cells), failure capture
+Status, scan runs, step table       132         16 x 16 LUT RAM, run tracking
+Total                               859         869 flip-flops and 1,928 TRELLIS_COMB measured
+==================================  ==========  =============================================
 
 One write and read of 64 MB takes 2^25 cycles of 8.14 ns, 273 ms at one
 word a cycle, and the four patterns write and read the range five times
@@ -1945,7 +1994,15 @@ A phase step is taken only with the controller idle and every bank
 closed. The engine lets the running burst finish, lets the controller
 close its row and pay its owed refreshes, pulses PHASESTEP once for each
 step with 16 cycles between pulses, and waits 64 cycles before the
-controller goes on. A refresh that falls due meanwhile is owed and paid
+controller goes on. The controller reports itself parked once it is idle
+with no refresh owed, and issues no refresh until the engine releases it.
+PHASESTEP is idle high and the PLL steps CLKOS2 at its fall, later with
+PHASEDIR 0 and earlier with PHASEDIR 1. PHASEDIR is set three cycles
+before the fall, and PHASESTEP stays low and high for eight cycles each
+(65 ns against the 5 ns of the guide). PHASELOADREG is held high, because
+its fall would return CLKOS2 to its static phase behind the step count.
+The step in effect is counted by a register without reset, which starts
+at 0 from configuration and follows the PLL through every sdram reset. A refresh that falls due meanwhile is owed and paid
 first. After the scan and after every MT_PHASE write the controller
 initializes the SDRAM again (precharge of every bank, eight refreshes and
 the mode register), without the power-up wait, so a mode register that a
@@ -1955,7 +2012,16 @@ cycle of the sdram domain by 254 ps.
 Each path between the sdram domain and another clock is an asynchronous
 crossing of the table in section `Crossings`_, with its synchronizer and
 bound, so it holds at every step. The SDRAM clock itself (CLKOP) drives
-only its output cell.
+only its output cell and the sdram reset synchronizer, whose output
+reaches the shifted domain only as an asynchronous reset (rows 15 and
+17). A step toward an earlier edge takes 254 ps from one sdram cycle and
+so from the bound of any crossing that spans it, against a smallest
+routed slack of 6.66 ns on the sdram rows of the release 2 run, and every
+phase step is taken with no capture, block read or register request in
+flight. The same run met the shifted clock at 174.49 MHz at worst (seed
+5), 5.73 ns against 8.14 ns, which leaves 2.15 ns after a shortened
+cycle. PHASEDIR and PHASESTEP reach the PLL from registers of the shifted
+clock, whose dynamic phase inputs are no clocked sink.
 
 Memories
 ========

@@ -354,6 +354,19 @@ $(eval $(call tb_test,trace_button,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES
 
 TB_CI_TESTS += trace trace_events trace_reset_sdram trace_reset_core trace_button
 
+# memory test, MT_PHASE and a short scan through the PLL model (outside CI);
+# with a DQ bit stuck on the board the test must report a failure
+$(eval $(call tb_test,memtest_smoke,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_memtest_smoke.script,\
+  +timeout_us=2400 +samples=3600,))
+
+.PHONY: tb-memtest_smoke-bad
+tb-memtest_smoke-bad: $(TB_SIM) $(TB_CONFIG_LONG)
+	! TB_EXPECT='' tb/run_test.sh memtest_smoke_bad $(TB_SIM) $(TB_BUILD)/cases/long $(TB_BUILD)/run/memtest_smoke_bad \
+	  $(TB_WALL) $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_memtest_smoke.script -- +timeout_us=2400 +samples=3600 \
+	  +sdram_stuck_dq=5,1
+	grep -q "R 00a4 00000002 0000ff3f -> 00000006" $(TB_BUILD)/run/memtest_smoke_bad/host.log
+	@echo "tb-memtest_smoke-bad: stuck DQ bit reported by the memory test"
+
 # Ten streams for more than one 64 ms refresh period (outside CI). A 64 MB
 # buffer would take 0.27 s to wrap, so the run uses the 4 MB setting; the
 # stimulus covers the whole run, and the recorded streams are kept for the
