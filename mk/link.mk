@@ -6,10 +6,12 @@ LINK_BUILD  := $(BUILD)/link
 LINK_VL     := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
 LINK_CORE   := rtl/core/link_pkg.sv rtl/core/link_framer.sv rtl/core/link_deframer.sv
-LINK_CELLS  := rtl/cells/sim/cell_sync.sv rtl/cells/sim/cell_rstsync.sv
-LINK_GROUPS := rtl/shell/link_frame_fifo.sv rtl/shell/link_phy_start.sv \
+LINK_CELLS  := rtl/cells/sim/cell_sync.sv rtl/cells/sim/cell_rstsync.sv rtl/cells/sim/cell_sram_1r1w.sv
+LINK_GROUPS := rtl/shell/link_test_pkg.sv rtl/shell/link_frame_fifo.sv rtl/shell/link_phy_start.sv \
                rtl/shell/link_rx_bitalign.sv rtl/shell/link_rx_align.sv \
                rtl/shell/link_rx_group.sv rtl/shell/link_tx_group.sv
+LINK_TESTS  := rtl/shell/link_lane_check.sv rtl/shell/link_scan.sv rtl/shell/link_rx_test.sv \
+               rtl/shell/link_test_regs.sv
 LINK_PORTS  := rtl/shell/link_rx_phy.sv rtl/shell/link_rx_port.sv \
                rtl/shell/link_tx_phy.sv rtl/shell/link_tx_port.sv rtl/shell/link_subsystem.sv
 
@@ -25,6 +27,10 @@ link-lint:
 	  $(LINK_CELLS) $(LINK_CORE) $(LINK_GROUPS)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module link_tx_group \
 	  $(LINK_CELLS) $(LINK_CORE) $(LINK_GROUPS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module link_rx_test \
+	  $(LINK_CELLS) rtl/shell/link_test_pkg.sv $(LINK_TESTS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module link_test_regs \
+	  $(LINK_CELLS) rtl/shell/link_test_pkg.sv $(LINK_TESTS)
 
 # framer and deframer against independently computed frames; a second run
 # with wrong CRCs in the reference must fail

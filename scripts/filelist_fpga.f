@@ -1,5 +1,6 @@
 rtl/core/link_pkg.sv
 rtl/core/pim_br_pkg.sv
+rtl/shell/link_test_pkg.sv
 rtl/cells/fpga/cell_sram_1r1w.sv
 rtl/cells/fpga/cell_rom_2r.sv
 rtl/cells/fpga/cell_clkgate.sv
@@ -34,13 +35,17 @@ rtl/shell/host_fifo.sv
 rtl/shell/host_ft245.sv
 rtl/shell/host_reg_cdc.sv
 rtl/shell/link_frame_fifo.sv
+rtl/shell/link_lane_check.sv
 rtl/shell/link_phy_start.sv
 rtl/shell/link_rx_align.sv
 rtl/shell/link_rx_bitalign.sv
 rtl/shell/link_rx_group.sv
 rtl/shell/link_rx_phy.sv
 rtl/shell/link_rx_port.sv
+rtl/shell/link_rx_test.sv
+rtl/shell/link_scan.sv
 rtl/shell/link_subsystem.sv
+rtl/shell/link_test_regs.sv
 rtl/shell/link_tx_group.sv
 rtl/shell/link_tx_phy.sv
 rtl/shell/link_tx_port.sv

@@ -129,6 +129,15 @@ module alavus_top (
     logic [3:0][7:0]        link_status_bits;
     logic [3:0][31:0]       link_err_counts;
     logic [2:0][7:0]        link_epoch;
+    logic [3:0]             test_core;
+    logic [2:0]             test_req_toggle;
+    logic [2:0][29:0]       test_req_fields;
+    logic [2:0]             test_clear_toggle;
+    logic [2:0]             test_ans_toggle;
+    logic [2:0]             test_ans_ok;
+    logic [2:0][31:0]       test_ans_data;
+    logic [2:0][3:0]        test_status;
+    logic                   test_out_active;
 
     link_subsystem links (
         .clk_core         (clk_core),
@@ -158,7 +167,16 @@ module alavus_top (
         .out_words        (out_words),
         .link_status_bits (link_status_bits),
         .link_err_counts  (link_err_counts),
-        .link_epoch       (link_epoch)
+        .link_epoch        (link_epoch),
+        .test_core         (test_core),
+        .test_req_toggle   (test_req_toggle),
+        .test_req_fields   (test_req_fields),
+        .test_clear_toggle (test_clear_toggle),
+        .test_ans_toggle   (test_ans_toggle),
+        .test_ans_ok       (test_ans_ok),
+        .test_ans_data     (test_ans_data),
+        .test_status       (test_status),
+        .test_out_active   (test_out_active)
     );
 
     // ------------------------------------------------------------------------
@@ -179,6 +197,10 @@ module alavus_top (
     logic [31:0] trace_rdata;
     logic        trace_err;
     logic        trace_sel;
+    logic        test_ack;
+    logic [31:0] test_rdata;
+    logic        test_err;
+    logic        test_sel;
 
     logic              trace_valid;
     logic [31:0]       trace_index;
@@ -187,10 +209,12 @@ module alavus_top (
 
     // Trace registers 0x0040 to 0x004F answer from the shell. The address
     // is held from one request to the next, so it also steers the answer.
+    // Link test registers 0x0050 to 0x009F likewise.
     assign trace_sel = reg_addr[15:4] == 12'h004;
-    assign reg_ack   = core_ack | trace_ack;
-    assign reg_rdata = trace_sel ? trace_rdata : core_rdata;
-    assign reg_err   = trace_sel ? trace_err : core_err;
+    assign test_sel  = reg_addr[15:8] == 8'h00 && reg_addr[7:0] >= 8'h50 && reg_addr[7:0] <= 8'h9F;
+    assign reg_ack   = core_ack | trace_ack | test_ack;
+    assign reg_rdata = trace_sel ? trace_rdata : test_sel ? test_rdata : core_rdata;
+    assign reg_err   = trace_sel ? trace_err : test_sel ? test_err : core_err;
 
     pim_core core (
         .clk_core         (clk_core),
@@ -208,7 +232,7 @@ module alavus_top (
         .trace_index      (trace_index),
         .trace_words      (trace_words),
         .trace_bypass     (trace_bypass),
-        .reg_req          (reg_req && !trace_sel),
+        .reg_req          (reg_req && !trace_sel && !test_sel),
         .reg_we           (reg_we),
         .reg_addr         (reg_addr),
         .reg_wdata        (reg_wdata),
@@ -218,6 +242,36 @@ module alavus_top (
         .link_status_bits (link_status_bits),
         .link_err_counts  (link_err_counts),
         .link_epoch       (link_epoch)
+    );
+
+    // ------------------------------------------------------------------------
+    // Link test registers
+    // ------------------------------------------------------------------------
+
+    logic [3:0] test_clock_active;
+
+    assign test_clock_active = {1'b1, link_status_bits[2][3], link_status_bits[1][3], link_status_bits[0][3]};
+
+    link_test_regs link_test (
+        .clk_core     (clk_core),
+        .rst_core_n   (rst_core_n),
+        .reg_req      (reg_req && test_sel),
+        .reg_we       (reg_we),
+        .reg_addr     (reg_addr[7:0]),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (test_ack),
+        .reg_rdata    (test_rdata),
+        .reg_err      (test_err),
+        .clock_active (test_clock_active),
+        .test_core    (test_core),
+        .req_toggle   (test_req_toggle),
+        .req_fields   (test_req_fields),
+        .clear_toggle (test_clear_toggle),
+        .ans_toggle   (test_ans_toggle),
+        .ans_ok       (test_ans_ok),
+        .ans_data     (test_ans_data),
+        .test_status  (test_status),
+        .out_active   (test_out_active)
     );
 
     // ------------------------------------------------------------------------

@@ -15,7 +15,8 @@ module link_rx_align #(
     output logic [31:0] word,
     output logic        word_first,
     output logic        locked,
-    output logic        failed
+    output logic        failed,
+    output logic [7:0][5:0] lane_offset
 );
 
     // Each lane looks for the training nibble 1100 at its four bit offsets.
@@ -45,6 +46,12 @@ module link_rx_align #(
     logic [3:0]  verify_position;
     logic        verify_good;
     logic [7:0]  timeout;
+
+    // bits by which alignment holds each lane back: four a clock of deskew
+    // and 3 - slip within the word
+    always_comb
+        for (int l = 0; l < 8; l++)
+            lane_offset[l] = 6'({lane_delay[l], 2'b00}) + 6'(2'd3 - lane_slip[l]);
 
     function automatic logic [3:0] mod9_diff(input logic [3:0] a, input logic [3:0] b);
         return (a >= b) ? a - b : a + 4'd9 - b;

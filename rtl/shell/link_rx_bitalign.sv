@@ -19,7 +19,12 @@ module link_rx_bitalign #(
 
     output logic        done,
     output logic [7:0]  lane_ok,
-    output logic [7:0][6:0] lane_tap
+    output logic [7:0][6:0] lane_tap,
+
+    // a scan's final tap, written while the port is held
+    input  logic        tap_write,
+    input  logic [2:0]  tap_write_lane,
+    input  logic [6:0]  tap_write_value
 );
 
     // The scan waits for training, then sweeps the delay of every lane over
@@ -259,6 +264,8 @@ module link_rx_bitalign #(
             delay_move   <= '0;
             engine_busy  <= 1'b0;
             done         <= 1'b0;
+            if (tap_write)
+                lane_tap[tap_write_lane] <= tap_write_value;
         end else begin
             if (engine_busy) begin
                 lane        <= lane + 3'd1;

@@ -18,11 +18,21 @@ module link_rx_group
     output logic [7:0]          delay_down,
     output logic                link_in_reset,
 
+    // link test: lanes held as trained, scan taps written back
+    input  logic                test_link,
+    output logic [7:0]          lane_ok,
+    output logic [7:0][6:0]     lane_tap,
+    output logic [7:0][5:0]     lane_offset,
+    input  logic                tap_write,
+    input  logic [2:0]          tap_write_lane,
+    input  logic [6:0]          tap_write_value,
+
     // core domain
     input  logic                clk_core,
     input  logic                rst_core_n,
     output logic                phy_stop,
     output logic                phy_reset,
+    input  logic                test_hold,
 
     input  logic [31:0]         want_index,
     input  logic                take,
@@ -102,8 +112,6 @@ module link_rx_group
     // ------------------------------------------------------------------------
 
     logic            bit_run, bit_done;
-    logic [7:0]      bit_lane_ok;
-    logic [7:0][6:0] bit_lane_tap;
     logic            word_run, word_locked, word_failed;
     logic [31:0]     word;
     logic            word_first;
@@ -116,9 +124,12 @@ module link_rx_group
         .delay_load_n (delay_load_n),
         .delay_move   (delay_move),
         .delay_down   (delay_down),
-        .done         (bit_done),
-        .lane_ok      (bit_lane_ok),
-        .lane_tap     (bit_lane_tap)
+        .done            (bit_done),
+        .lane_ok         (lane_ok),
+        .lane_tap        (lane_tap),
+        .tap_write       (tap_write),
+        .tap_write_lane  (tap_write_lane),
+        .tap_write_value (tap_write_value)
     );
 
     link_rx_align #(.TIMEOUT_FRAMES(TIMEOUT_FRAMES)) align (
@@ -128,8 +139,9 @@ module link_rx_group
         .raw_word   (raw_word),
         .word       (word),
         .word_first (word_first),
-        .locked     (word_locked),
-        .failed     (word_failed)
+        .locked      (word_locked),
+        .failed      (word_failed),
+        .lane_offset (lane_offset)
     );
 
     // ------------------------------------------------------------------------
@@ -277,7 +289,9 @@ module link_rx_group
             epoch_now     <= '0;
             bit_run       <= 1'b0;
             word_run      <= 1'b0;
-        end else if (!run_seen && wstate != W_HOLD) begin
+        end else if ((!run_seen || test_link) && wstate != W_HOLD) begin
+            // A test takes the port at once, in the clock the delays pass to
+            // the scan, so training never reloads a delay in the test.
             wstate    <= W_HOLD;
             ack       <= 1'b0;
             bit_run   <= 1'b0;
@@ -285,7 +299,7 @@ module link_rx_group
         end else begin
             case (wstate)
                 W_HOLD:
-                    if (run_seen) begin
+                    if (run_seen && !test_link) begin
                         wstate       <= W_HUNT;
                         ack          <= 1'b1;
                         epoch_known  <= 1'b0;
@@ -297,7 +311,7 @@ module link_rx_group
                     // a failed scan or word search starts the scan again
                     bit_run <= 1'b1;
                     if (bit_done && !word_run) begin
-                        if (bit_lane_ok == 8'hFF)
+                        if (lane_ok == 8'hFF)
                             word_run <= 1'b1;
                         else
                             bit_run <= 1'b0;
@@ -577,9 +591,9 @@ module link_rx_group
             aligned_age <= (running && aligned_seen) ? ((aligned_age == 2'd3) ? aligned_age : aligned_age + 2'd1) : 2'd0;
             if (!running) begin
                 hold_count <= (hold_count == 3'd7) ? hold_count : hold_count + 3'd1;
-                if (hold_count == 3'd7 && !ack_seen && clock_active && phy_done)
+                if (hold_count == 3'd7 && !ack_seen && clock_active && phy_done && !test_hold)
                     running <= 1'b1;
-            end else if (down_event) begin
+            end else if (down_event || test_hold) begin
                 running    <= 1'b0;
                 hold_count <= '0;
             end
@@ -666,7 +680,7 @@ module link_rx_group
     logic hunt_ok;
 
     assign hunt_ok         = ack_ok && hunting_seen;
-    assign idle_status     = {6'b0, up_ok, !hunt_ok};
+    assign idle_status     = {5'b0, test_hold, up_ok, !hunt_ok};
     assign idle_epoch      = epoch_count;
     // no credit before the epoch of this alignment is out, nor while the
     // write side is held or in reset
@@ -677,6 +691,6 @@ module link_rx_group
     assign status_bits = {4'b0, clock_active, running && hunting_seen, up_ok, aligned_ok};
 
     logic unused;
-    assign unused = ^{w_full, bit_lane_tap, ev_status, last_p0, frame_p0, want_index[31:22]};
+    assign unused = ^{w_full, ev_status, last_p0, frame_p0, want_index[31:22]};
 
 endmodule

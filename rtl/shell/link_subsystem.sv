@@ -34,7 +34,18 @@ module link_subsystem (
 
     output logic [3:0][7:0]       link_status_bits,
     output logic [3:0][31:0]      link_err_counts,
-    output logic [2:0][7:0]       link_epoch
+    output logic [2:0][7:0]       link_epoch,
+
+    // link test, core side of each group's handshake
+    input  logic [3:0]            test_core,
+    input  logic [2:0]            test_req_toggle,
+    input  logic [2:0][29:0]      test_req_fields,
+    input  logic [2:0]            test_clear_toggle,
+    output logic [2:0]            test_ans_toggle,
+    output logic [2:0]            test_ans_ok,
+    output logic [2:0][31:0]      test_ans_data,
+    output logic [2:0][3:0]       test_status,
+    output logic                  test_out_active
 );
 
     logic [2:0]       pin_clk;
@@ -71,7 +82,15 @@ module link_subsystem (
             .partner_aligned  (partner_aligned[g]),
             .status_bits      (link_status_bits[g]),
             .err_counts       (link_err_counts[g]),
-            .epoch            (link_epoch[g])
+            .epoch            (link_epoch[g]),
+            .test_core         (test_core[g]),
+            .test_req_toggle   (test_req_toggle[g]),
+            .test_req_fields   (test_req_fields[g]),
+            .test_clear_toggle (test_clear_toggle[g]),
+            .test_ans_toggle   (test_ans_toggle[g]),
+            .test_ans_ok       (test_ans_ok[g]),
+            .test_ans_data     (test_ans_data[g]),
+            .test_status       (test_status[g])
         );
     end
 
@@ -96,7 +115,9 @@ module link_subsystem (
         .partner_heard    (|partner_heard),
         .partner_aligned  (|(partner_heard & partner_aligned)),
         .status_bits      (link_status_bits[3]),
-        .err_counts       (link_err_counts[3])
+        .err_counts       (link_err_counts[3]),
+        .test_core        (test_core[3]),
+        .test_active      (test_out_active)
     );
 
 endmodule

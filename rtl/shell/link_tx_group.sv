@@ -4,6 +4,7 @@
 
 module link_tx_group
     import link_pkg::*;
+    import link_test_pkg::*;
 #(
     parameter int FIFO_BITS      = 2,
     parameter int BURST_FRAMES   = 256,
@@ -15,12 +16,14 @@ module link_tx_group
     input  logic               rst_link_n_async,
     output logic [31:0]        word,
     output logic               link_in_reset,
+    output logic               test_active,
 
     // core domain
     input  logic               clk_core,
     input  logic               rst_core_n,
     output logic               phy_stop,
     output logic               phy_reset,
+    input  logic               test_hold,
 
     input  logic               push,
     input  logic [31:0]        push_index,
@@ -140,8 +143,15 @@ module link_tx_group
 
     // The partner's last reported status is kept while it is unheard, so a
     // partner that comes back not aligned counts as a change.
+    logic frames_hold;
+
     always_ff @(posedge clk_link or negedge rst_link_n)
         if (!rst_link_n) begin
+            burst_left          <= 9'(BURST_FRAMES);
+            training            <= 1'b1;
+            repeat_timer        <= '0;
+            partner_was_aligned <= 1'b0;
+        end else if (frames_hold) begin
             burst_left          <= 9'(BURST_FRAMES);
             training            <= 1'b1;
             repeat_timer        <= '0;
@@ -178,6 +188,7 @@ module link_tx_group
     logic [7:0][31:0] head_words;
     logic [3:0]       slot;
     logic             choose;
+    logic             announce, next_announce;
 
     always_ff @(posedge clk_link or negedge rst_link_n)
         if (!rst_link_n) begin
@@ -186,13 +197,17 @@ module link_tx_group
             head_index <= '0;
             head_words <= '0;
             next_type  <= TYPE_TRAINING;
+            next_announce <= 1'b0;
         end else begin
             slot       <= load ? 4'd1 : slot + 4'd1;
             head_valid <= ack && r_valid && !r_pop;
             head_index <= r_index;
             head_words <= r_words;
-            if (choose)
-                next_type <= training ? TYPE_TRAINING : head_valid ? TYPE_DATA : TYPE_IDLE;
+            if (choose) begin
+                next_type     <= announce ? TYPE_IDLE :
+                                 training ? TYPE_TRAINING : head_valid ? TYPE_DATA : TYPE_IDLE;
+                next_announce <= announce;
+            end
         end
 
     assign choose = (slot == 4'd8);
@@ -206,6 +221,7 @@ module link_tx_group
             next_payload[1] = snap_link[63:32];
             next_payload[2] = snap_link[95:64];
             next_payload[3] = snap_link[127:96];
+            next_payload[4] = {31'd0, next_announce};
         end
     end
 
@@ -226,7 +242,118 @@ module link_tx_group
         .word_first   (framer_first)
     );
 
-    assign word = framer_word;
+    // ------------------------------------------------------------------------
+    // link test: announcement, pattern and restart
+    // ------------------------------------------------------------------------
+
+    // After the 32nd announced frame is chosen, its header is the second
+    // framer_first to come, and the header after it leaves nine clocks
+    // later. The pattern takes that frame's place, and the frames built
+    // meanwhile are training frames, held from a burst's start.
+
+    typedef enum logic [2:0] {T_OFF, T_ANNOUNCE, T_DRAIN, T_PATTERN, T_RESTART, T_RESUME} tstate_t;
+
+    tstate_t         tstate;
+    logic            test_link;
+    logic [5:0]      announce_left;
+    logic [1:0]      headers_left;
+    logic [3:0]      switch_count;
+    logic            switch_armed;
+    logic            pattern_on;
+    logic [7:0][6:0] pattern_state;
+    logic [31:0]     pattern_word;
+
+    cell_sync test_sync (
+        .clk   (clk_link),
+        .rst_n (rst_link_n),
+        .d     (test_hold),
+        .q     (test_link)
+    );
+
+    assign announce    = (tstate == T_ANNOUNCE);
+    assign frames_hold = (tstate == T_DRAIN) || (tstate == T_PATTERN) || (tstate == T_RESTART);
+
+    always_ff @(posedge clk_link or negedge rst_link_n)
+        if (!rst_link_n) begin
+            tstate        <= T_OFF;
+            announce_left <= '0;
+            headers_left  <= '0;
+            switch_count  <= '0;
+            switch_armed  <= 1'b0;
+            pattern_on    <= 1'b0;
+            test_active   <= 1'b0;
+        end else begin
+            test_active <= (tstate != T_OFF);
+            if (switch_armed) begin
+                switch_count <= switch_count - 4'd1;
+                if (switch_count == 4'd0) begin
+                    switch_armed <= 1'b0;
+                    pattern_on   <= !pattern_on;
+                end
+            end
+
+            case (tstate)
+                T_OFF:
+                    if (test_link) begin
+                        announce_left <= 6'd32;
+                        tstate        <= T_ANNOUNCE;
+                    end
+
+                T_ANNOUNCE:
+                    if (!test_link) begin
+                        tstate <= T_RESTART;
+                    end else if (choose) begin
+                        announce_left <= announce_left - 6'd1;
+                        if (announce_left == 6'd1) begin
+                            headers_left <= 2'd2;
+                            tstate       <= T_DRAIN;
+                        end
+                    end
+
+                T_DRAIN:
+                    if (framer_first && headers_left != 2'd0) begin
+                        headers_left <= headers_left - 2'd1;
+                        if (headers_left == 2'd1) begin
+                            switch_count <= 4'd7;
+                            switch_armed <= 1'b1;
+                            tstate       <= T_PATTERN;
+                        end
+                    end
+
+                T_PATTERN:
+                    if (!test_link && !switch_armed && pattern_on)
+                        tstate <= T_RESTART;
+
+                T_RESTART:
+                    tstate <= T_RESUME;
+
+                default:
+                    // back to frames at the next frame's header
+                    if (!pattern_on) begin
+                        tstate <= T_OFF;
+                    end else if (framer_first && !switch_armed) begin
+                        switch_count <= 4'd7;
+                        switch_armed <= 1'b1;
+                    end
+            endcase
+        end
+
+    always_ff @(posedge clk_link or negedge rst_link_n)
+        if (!rst_link_n) begin
+            pattern_state <= '0;
+            pattern_word  <= '0;
+        end else begin
+            for (int l = 0; l < 8; l++) begin
+                logic [6:0] from;
+                logic [3:0] nibble;
+                from   = pattern_on ? pattern_state[l] : 7'h7F;
+                nibble = pattern_nibble(from, LANE_TAPS[l]);
+                pattern_word[4*l +: 4] <= nibble;
+                pattern_state[l]       <= {from[2:0], nibble};
+            end
+        end
+
+    assign word = pattern_on ? pattern_word : framer_word;
 
     // ========================================================================
     // Frame FIFO, core to link
@@ -343,9 +470,9 @@ module link_tx_group
             ack_age <= (running && ack_seen) ? ((ack_age == 2'd3) ? ack_age : ack_age + 2'd1) : 2'd0;
             if (!running) begin
                 hold_count <= (hold_count == 3'd7) ? hold_count : hold_count + 3'd1;
-                if (hold_count == 3'd7 && !ack_seen && phy_done)
+                if (hold_count == 3'd7 && !ack_seen && phy_done && !test_hold)
                     running <= 1'b1;
-            end else if (ack_age != 2'd0 && !ack_seen) begin
+            end else if ((ack_age != 2'd0 && !ack_seen) || test_hold) begin
                 running    <= 1'b0;
                 hold_count <= '0;
             end

@@ -21,7 +21,10 @@ module link_tx_port (
     input  logic             partner_aligned,
 
     output logic [7:0]       status_bits,
-    output logic [31:0]      err_counts
+    output logic [31:0]      err_counts,
+
+    input  logic             test_core,
+    output logic             test_active
 );
 
     logic        clk_sys;
@@ -44,10 +47,12 @@ module link_tx_port (
         .rst_link_n_async (rst_link_n_async),
         .word             (word),
         .link_in_reset    (link_in_reset),
+        .test_active      (test_active),
         .clk_core         (clk_core),
         .rst_core_n       (rst_core_n),
         .phy_stop         (phy_stop),
         .phy_reset        (phy_reset),
+        .test_hold        (test_core),
         .push             (push),
         .push_index       (push_index),
         .push_words       (push_words),
