@@ -15,11 +15,11 @@ LINK_TESTS  := rtl/shell/link_lane_check.sv rtl/shell/link_scan.sv rtl/shell/lin
 LINK_PORTS  := rtl/shell/link_rx_phy.sv rtl/shell/link_rx_port.sv \
                rtl/shell/link_tx_phy.sv rtl/shell/link_tx_port.sv rtl/shell/link_subsystem.sv
 
-.PHONY: link-test link-frames link-fifo link-bridge link-phy link-lint
+.PHONY: link-test link-frames link-fifo link-bridge link-phy link-lint link-checks
 
 # CI entry
 
-link-test: link-lint link-frames link-fifo link-bridge link-phy
+link-test: link-lint link-frames link-fifo link-bridge link-phy link-checks
 
 link-lint:
 	$(PYTHON) scripts/check_silicon_rtl.py --core rtl/core $(LINK_CORE)
@@ -73,6 +73,27 @@ link-bridge:
 	  || { tail -30 $(LINK_BUILD)/bridge/run.log; exit 1; }
 	grep -q "tb_link_bridge PASSED" $(LINK_BUILD)/bridge/run.log
 
+# lane checkers and eye scan of one group against the specification's
+# patterns and a delay line model with two eyes a lane; a wrong tap set in
+# the reference, an input latency beyond the settle time and an eye moved
+# by one tap must each fail
+LINK_CHECKS_TB := $(LINK_CELLS) rtl/shell/link_test_pkg.sv rtl/shell/link_lane_check.sv \
+                  rtl/shell/link_scan.sv rtl/shell/link_rx_test.sv tb/unit/link/tb_link_test.sv
+
+link-checks:
+	@mkdir -p $(LINK_BUILD)/checks
+	$(LINK_VL) --top-module tb_link_test -Mdir $(LINK_BUILD)/checks/obj $(abspath $(LINK_CHECKS_TB)) \
+	  > $(LINK_BUILD)/checks/build.log 2>&1 || { tail -30 $(LINK_BUILD)/checks/build.log; exit 1; }
+	timeout 300 $(LINK_BUILD)/checks/obj/Vtb_link_test > $(LINK_BUILD)/checks/run.log 2>&1 \
+	  || { tail -30 $(LINK_BUILD)/checks/run.log; exit 1; }
+	grep -q "tb_link_test PASSED" $(LINK_BUILD)/checks/run.log
+	for bad in +bad_taps +latency=14 +eye_shift=1; do \
+	    timeout 300 $(LINK_BUILD)/checks/obj/Vtb_link_test $$bad > $(LINK_BUILD)/checks/bad.log 2>&1; \
+	    grep -q "tb_link_test FAILED" $(LINK_BUILD)/checks/bad.log || { echo "link-checks: $$bad passed"; exit 1; }; \
+	    grep "^FAIL" $(LINK_BUILD)/checks/bad.log | head -2; \
+	done
+	@echo "link-checks: checkers and scan pass, wrong taps, late input and a moved eye caught"
+
 # link_subsystem at the pins, primitive models and the far-end models: a
 # clean run, then line errors on every receive group
 LINK_PHY_TB := tb/primitives/*.sv $(LINK_CELLS) $(LINK_CORE) \
@@ -100,7 +121,7 @@ link-phy:
 
 # The PHY cells need pinned I/O, so the ports' logic is timed without them:
 # link clock at 184 MHz (138.24 MHz plus a third), core clock at 66 MHz.
-LINK_OOC_TOPS := link_rx_group link_tx_group
+LINK_OOC_TOPS := link_rx_group link_tx_group link_rx_test link_test_regs
 LINK_OOC_SEED ?= 1
 
 .PHONY: link-timing
@@ -110,7 +131,8 @@ link-timing:
 	printf 'ctx.addClock("clk_link", 184)\nctx.addClock("clk_core", 66)\n' > $(LINK_BUILD)/ooc/clocks.py
 	for top in $(LINK_OOC_TOPS); do \
 	    yosys -q -l $(LINK_BUILD)/ooc/$$top.synth.log -p " \
-	        read_slang $(ECP5_CELLS) $(subst sim,fpga,$(LINK_CELLS)) $(LINK_CORE) $(LINK_GROUPS) --top $$top; \
+	        read_slang $(ECP5_CELLS) $(subst sim,fpga,$(LINK_CELLS)) $(LINK_CORE) $(LINK_GROUPS) $(LINK_TESTS) \
+	            --top $$top; \
 	        synth_ecp5 -nowidelut -top $$top -json $(LINK_BUILD)/ooc/$$top.json; \
 	        tee -q -o $(LINK_BUILD)/ooc/$$top.stat stat" || exit 1; \
 	    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $(LINK_OOC_SEED) \

@@ -15,20 +15,26 @@ module link_lane_check
     input  logic        clear,
     input  logic        hold,
 
+    // group's search schedule: next tap set, and the clocks judged
+    input  logic        try_next,
+    input  logic        try_judged,
+
     output logic [2:0]  errors,
     output logic        locked,
     output logic        lost,
     output logic [2:0]  heard,
-    output logic [15:0] count
+    output logic [15:0] count,
+    output logic        count_full
 );
 
     // ------------------------------------------------------------------------
     // checks of the four new bits
     // ------------------------------------------------------------------------
 
+    // Every tap set holds tap 7, so only taps 1 to 6 are in the mask.
     logic [6:0]  history;
     logic [10:0] bits;
-    logic [6:0]  taps;
+    logic [5:0]  mask;
     logic [3:0]  check_error;
 
     assign bits = {history, nibble};
@@ -40,7 +46,8 @@ module link_lane_check
         end else begin
             history <= bits[6:0];
             for (int i = 0; i < 4; i++)
-                check_error[i] <= (bits[i] ^ ^(taps & bits[i + 1 +: 7])) || bits[i + 1 +: 7] == 7'd0;
+                check_error[i] <= (bits[i] ^ bits[i + 7] ^ ^(mask & bits[i + 1 +: 6])) ||
+                                  bits[i + 1 +: 7] == 7'd0;
         end
 
     logic       any_error;
@@ -65,60 +72,38 @@ module link_lane_check
     // search, lock and loss
     // ------------------------------------------------------------------------
 
-    // A new tap set reaches any_error two clocks after it is set, so the
-    // first two clocks of each try are not judged.
-    logic [2:0] tap_set;
-    logic [4:0] try_clock;
-    logic [4:0] clean_run;
-    logic [4:0] error_run;
-    logic [2:0] next_set;
+    // The run counts clean clocks while searching and clocks with errors
+    // while locked. A new tap set reaches any_error two clocks after it is
+    // set, which the group's schedule leaves unjudged.
+    logic [2:0] tap_set, set_after;
+    logic [4:0] run;
+    logic       lock_now, loss_now;
 
-    assign taps     = LANE_TAPS[tap_set];
-    assign next_set = tap_set + 3'd1;
+    assign set_after = hold ? heard : (restart || locked) ? 3'(LANE) : tap_set + 3'd1;
+    assign lock_now  = !locked && try_judged && !any_error && run == 5'd15;
+    assign loss_now  = locked && any_error && run == 5'd15;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            tap_set   <= 3'(LANE);
-            try_clock <= '0;
-            clean_run <= '0;
-            error_run <= '0;
-            locked    <= 1'b0;
-            heard     <= 3'(LANE);
-        end else if (hold) begin
-            tap_set   <= heard;
-            try_clock <= '0;
-            clean_run <= '0;
-            error_run <= '0;
-            locked    <= 1'b0;
-        end else if (restart) begin
-            tap_set   <= 3'(LANE);
-            try_clock <= '0;
-            clean_run <= '0;
-            error_run <= '0;
-            locked    <= 1'b0;
+            tap_set <= 3'(LANE);
+            mask    <= LANE_TAPS[LANE][5:0];
+            run     <= '0;
+            locked  <= 1'b0;
+            heard   <= 3'(LANE);
+        end else if (hold || restart || (enable && (loss_now || (try_next && !locked && !lock_now)))) begin
+            tap_set <= set_after;
+            mask    <= LANE_TAPS[set_after][5:0];
+            run     <= '0;
+            locked  <= 1'b0;
         end else if (enable) begin
-            if (!locked) begin
-                try_clock <= try_clock + 5'd1;
-                if (try_clock < 5'd2 || any_error)
-                    clean_run <= '0;
-                else
-                    clean_run <= clean_run + 5'd1;
-                if (clean_run == 5'd15 && try_clock >= 5'd2 && !any_error) begin
-                    locked    <= 1'b1;
-                    heard     <= tap_set;
-                    error_run <= '0;
-                end else if (try_clock == 5'd31) begin
-                    tap_set   <= next_set;
-                    clean_run <= '0;
-                end
+            if (lock_now) begin
+                locked <= 1'b1;
+                heard  <= tap_set;
+                run    <= '0;
+            end else if (!locked) begin
+                run <= (!try_judged || any_error) ? 5'd0 : run + 5'd1;
             end else begin
-                error_run <= any_error ? error_run + 5'd1 : 5'd0;
-                if (any_error && error_run == 5'd15) begin
-                    locked    <= 1'b0;
-                    tap_set   <= 3'(LANE);
-                    try_clock <= '0;
-                    clean_run <= '0;
-                end
+                run <= any_error ? run + 5'd1 : 5'd0;
             end
         end
 
@@ -126,20 +111,31 @@ module link_lane_check
     // error count and lock-lost flag
     // ------------------------------------------------------------------------
 
+    // The count wraps past 0xFFFF with count_full set, and is read as
+    // 0xFFFF from then on, which keeps the saturation out of every lane.
+    // Its clear is synchronous, so it takes the flops' set-reset pin
+    // instead of a gate per bit. The group holds clear high in reset.
     logic [16:0] count_sum;
 
     assign count_sum = {1'b0, count} + {14'd0, errors};
 
+    always_ff @(posedge clk)
+        if (clear)
+            count <= '0;
+        else if (enable && !hold && locked)
+            count <= count_sum[15:0];
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            count <= '0;
-            lost  <= 1'b0;
+            count_full <= 1'b0;
+            lost       <= 1'b0;
         end else if (clear) begin
-            count <= '0;
-            lost  <= 1'b0;
+            count_full <= 1'b0;
+            lost       <= 1'b0;
         end else if (enable && !hold && locked) begin
-            count <= count_sum[16] ? 16'hFFFF : count_sum[15:0];
-            if (any_error && error_run == 5'd15)
+            if (count_sum[16])
+                count_full <= 1'b1;
+            if (loss_now)
                 lost <= 1'b1;
         end
 

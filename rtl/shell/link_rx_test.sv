@@ -65,6 +65,7 @@ module link_rx_test #(
         .q     ({test_link, req_seen, clear_seen})
     );
 
+    // clear_lanes is high in reset, for the checkers' synchronous clears
     logic test_was, clear_taken, entry, clear_lanes;
 
     always_ff @(posedge clk_link or negedge rst_n)
@@ -72,7 +73,7 @@ module link_rx_test #(
             test_was    <= 1'b0;
             clear_taken <= 1'b0;
             entry       <= 1'b0;
-            clear_lanes <= 1'b0;
+            clear_lanes <= 1'b1;
         end else begin
             test_was    <= test_link;
             clear_taken <= clear_seen;
@@ -89,21 +90,34 @@ module link_rx_test #(
     logic [7:0]       lane_locked, lane_lost;
     logic [7:0][2:0]  lane_heard;
     logic [7:0][15:0] lane_count;
+    logic [7:0]       lane_full;
+    logic [4:0]       try_clock;
+
+    // Unlocked lanes try the next tap set together every 32 clocks, and the
+    // first two clocks of a try are not judged.
+    always_ff @(posedge clk_link or negedge rst_n)
+        if (!rst_n)
+            try_clock <= '0;
+        else
+            try_clock <= entry ? 5'd0 : try_clock + 5'd1;
 
     for (genvar l = 0; l < 8; l++) begin : lane
         link_lane_check #(.LANE(l)) check (
-            .clk     (clk_link),
-            .rst_n   (rst_n),
-            .nibble  (raw_word[4*l +: 4]),
-            .enable  (test_link),
-            .restart (entry || check_restart[l]),
-            .clear   (clear_lanes),
-            .hold    (check_hold[l]),
-            .errors  (lane_errors[l]),
-            .locked  (lane_locked[l]),
-            .lost    (lane_lost[l]),
-            .heard   (lane_heard[l]),
-            .count   (lane_count[l])
+            .clk        (clk_link),
+            .rst_n      (rst_n),
+            .nibble     (raw_word[4*l +: 4]),
+            .enable     (test_link),
+            .restart    (entry || check_restart[l]),
+            .clear      (clear_lanes),
+            .hold       (check_hold[l]),
+            .try_next   (try_clock == 5'd31),
+            .try_judged (try_clock >= 5'd2),
+            .errors     (lane_errors[l]),
+            .locked     (lane_locked[l]),
+            .lost       (lane_lost[l]),
+            .heard      (lane_heard[l]),
+            .count      (lane_count[l]),
+            .count_full (lane_full[l])
         );
     end
 
@@ -122,6 +136,7 @@ module link_rx_test #(
     logic [31:0] scan_result;
     logic [15:0] table_count;
     logic [20:0] lane_word;
+    logic        lane_word_full;
     logic [15:0] align_word;
 
     // The fields settle a core clock before the toggle moves and are taken
@@ -135,6 +150,7 @@ module link_rx_test #(
             scan_start <= 1'b0;
             start_ok   <= 1'b0;
             lane_word  <= '0;
+            lane_word_full <= 1'b0;
             align_word <= '0;
             ans_toggle <= 1'b0;
             ans_ok     <= 1'b0;
@@ -153,6 +169,7 @@ module link_rx_test #(
                 A_FETCH: begin
                     lane_word  <= {lane_lost[index[2:0]], lane_locked[index[2:0]], lane_heard[index[2:0]],
                                    lane_count[index[2:0]]};
+                    lane_word_full <= lane_full[index[2:0]];
                     align_word <= {2'b0, lane_offset[index[2:0]], lane_ok[index[2:0]], lane_tap[index[2:0]]};
                     scan_start <= (op == OP_START) && test_link && !scan_running;
                     start_ok   <= test_link && !scan_running;
@@ -161,7 +178,7 @@ module link_rx_test #(
 
                 default: begin
                     case (op)
-                        OP_LANE:   ans_data <= {11'd0, lane_word};
+                        OP_LANE:   ans_data <= {11'd0, lane_word[20:16], lane_word[15:0] | {16{lane_word_full}}};
                         OP_ALIGN:  ans_data <= {16'd0, align_word};
                         OP_RESULT: ans_data <= scan_result;
                         OP_TABLE:  ans_data <= {16'd0, table_count};

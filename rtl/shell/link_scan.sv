@@ -50,6 +50,7 @@ module link_scan #(
     logic [3:0]  settle_left;
     logic [2:0]  lane_error;
     logic [15:0] total;
+    logic        total_full;
     logic [16:0] total_sum;
     logic        pass;
 
@@ -69,6 +70,21 @@ module link_scan #(
 
     assign total_sum = {1'b0, total} + {14'd0, lane_error};
 
+    // The total wraps with total_full set, and the table takes 0xFFFF then.
+    always_ff @(posedge clk)
+        if (state == S_SETTLE)
+            total <= '0;
+        else if (state == S_COUNT)
+            total <= total_sum[15:0];
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            total_full <= 1'b0;
+        else if (state == S_SETTLE)
+            total_full <= 1'b0;
+        else if (state == S_COUNT && total_sum[16])
+            total_full <= 1'b1;
+
     // ------------------------------------------------------------------------
     // tap steps, counts and passing runs
     // ------------------------------------------------------------------------
@@ -82,7 +98,6 @@ module link_scan #(
             dwell           <= '0;
             dwell_left      <= '0;
             settle_left     <= '0;
-            total           <= '0;
             pass            <= 1'b0;
             run_start       <= '0;
             run_length      <= '0;
@@ -148,21 +163,19 @@ module link_scan #(
 
                 S_SETTLE: begin
                     settle_left <= settle_left - 4'd1;
-                    total       <= '0;
                     dwell_left  <= dwell - 20'd1;
                     if (settle_left == 4'd0)
                         state <= S_COUNT;
                 end
 
                 S_COUNT: begin
-                    total      <= total_sum[16] ? 16'hFFFF : total_sum[15:0];
                     dwell_left <= dwell_left - 20'd1;
                     if (dwell_left == 20'd0)
                         state <= S_STORE;
                 end
 
                 S_STORE: begin
-                    pass  <= (total == 16'd0);
+                    pass  <= (total == 16'd0) && !total_full;
                     state <= S_RUNS;
                 end
 
@@ -249,7 +262,7 @@ module link_scan #(
         .clk   (clk),
         .we    (state == S_STORE),
         .waddr (tap),
-        .wdata (total),
+        .wdata (total | {16{total_full}}),
         .re    (1'b1),
         .raddr (table_tap),
         .rdata (table_count)
