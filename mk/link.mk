@@ -6,7 +6,7 @@ LINK_BUILD  := $(BUILD)/link
 LINK_VL     := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
 LINK_CORE   := rtl/core/link_pkg.sv rtl/core/link_framer.sv rtl/core/link_deframer.sv
-LINK_CELLS  := rtl/cells/sim/cell_sync.sv rtl/cells/sim/cell_rstsync.sv rtl/cells/sim/cell_sram_1r1w.sv
+LINK_CELLS  := rtl/cells/sim/cell_sync.sv rtl/cells/sim/cell_rstsync.sv
 LINK_GROUPS := rtl/shell/link_test_pkg.sv rtl/shell/link_frame_fifo.sv rtl/shell/link_phy_start.sv \
                rtl/shell/link_rx_bitalign.sv rtl/shell/link_rx_align.sv \
                rtl/shell/link_rx_group.sv rtl/shell/link_tx_group.sv
@@ -97,7 +97,7 @@ link-checks:
 # link_subsystem at the pins, primitive models and the far-end models: a
 # clean run, then line errors on every receive group
 LINK_PHY_TB := tb/primitives/*.sv $(LINK_CELLS) $(LINK_CORE) \
-               $(LINK_GROUPS) $(LINK_PORTS) tb/models/tb_link_pkg.sv tb/models/far_tx.sv \
+               $(LINK_GROUPS) $(LINK_TESTS) $(LINK_PORTS) tb/models/tb_link_pkg.sv tb/models/far_tx.sv \
                tb/models/far_rx.sv tb/unit/link/tb_link_phy.sv
 
 link-phy:
@@ -153,7 +153,7 @@ link-pinned:
 	@mkdir -p $(LINK_BUILD)/pinned
 	grep -E '"($(LINK_PINNED_PORTS))[\["]' $(LPF) > $(LINK_BUILD)/pinned/link.lpf
 	yosys -q -l $(LINK_BUILD)/pinned/synth.log -p " \
-	    read_slang $(ECP5_CELLS) $(subst sim,fpga,$(LINK_CELLS)) $(LINK_CORE) $(LINK_GROUPS) $(LINK_PORTS) \
+	    read_slang $(ECP5_CELLS) $(subst sim,fpga,$(LINK_CELLS)) $(LINK_CORE) $(LINK_GROUPS) $(LINK_TESTS) $(LINK_PORTS) \
 	        tb/unit/link/link_pinned_top.sv --top link_pinned_top; \
 	    synth_ecp5 -nowidelut -top link_pinned_top -json $(LINK_BUILD)/pinned/link.json; \
 	    tee -q -o $(LINK_BUILD)/pinned/stat.txt stat"

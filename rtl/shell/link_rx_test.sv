@@ -125,7 +125,7 @@ module link_rx_test #(
     // requests: capture, table read, answer
     // ------------------------------------------------------------------------
 
-    typedef enum logic [1:0] {A_IDLE, A_FETCH, A_ANSWER} astate_t;
+    typedef enum logic [1:0] {A_IDLE, A_FETCH, A_READ, A_ANSWER} astate_t;
 
     astate_t     astate;
     logic [2:0]  op;
@@ -134,7 +134,7 @@ module link_rx_test #(
     logic        scan_start, start_ok;
     logic        scan_running, scan_valid, scan_aborted;
     logic [31:0] scan_result;
-    logic [15:0] table_count;
+    logic [15:0] table_count, table_word;
     logic [20:0] lane_word;
     logic        lane_word_full;
     logic [15:0] align_word;
@@ -152,6 +152,7 @@ module link_rx_test #(
             lane_word  <= '0;
             lane_word_full <= 1'b0;
             align_word <= '0;
+            table_word <= '0;
             ans_toggle <= 1'b0;
             ans_ok     <= 1'b0;
             ans_data   <= '0;
@@ -173,6 +174,11 @@ module link_rx_test #(
                     align_word <= {2'b0, lane_offset[index[2:0]], lane_ok[index[2:0]], lane_tap[index[2:0]]};
                     scan_start <= (op == OP_START) && test_link && !scan_running;
                     start_ok   <= test_link && !scan_running;
+                    astate     <= A_READ;
+                end
+
+                A_READ: begin
+                    table_word <= table_count;
                     astate     <= A_ANSWER;
                 end
 
@@ -181,10 +187,10 @@ module link_rx_test #(
                         OP_LANE:   ans_data <= {11'd0, lane_word[20:16], lane_word[15:0] | {16{lane_word_full}}};
                         OP_ALIGN:  ans_data <= {16'd0, align_word};
                         OP_RESULT: ans_data <= scan_result;
-                        OP_TABLE:  ans_data <= {16'd0, table_count};
+                        OP_TABLE:  ans_data <= {16'd0, table_word};
                         default:   ans_data <= '0;
                     endcase
-                    ans_ok     <= (op != OP_START) || start_ok;
+                    ans_ok     <= (op == OP_START) ? start_ok : !(op == OP_TABLE && scan_running);
                     ans_toggle <= req_seen;
                     astate     <= A_IDLE;
                 end
@@ -219,6 +225,7 @@ module link_rx_test #(
         .valid           (scan_valid),
         .aborted         (scan_aborted),
         .result          (scan_result),
+        .table_read      (astate == A_FETCH && op == OP_TABLE && !scan_running),
         .table_tap       (index),
         .table_count     (table_count)
     );

@@ -32,6 +32,7 @@ module link_scan #(
     output logic            aborted,
     output logic [31:0]     result,
 
+    input  logic            table_read,
     input  logic [6:0]      table_tap,
     output logic [15:0]     table_count
 );
@@ -258,14 +259,18 @@ module link_scan #(
     // count of every tap
     // ------------------------------------------------------------------------
 
-    cell_sram_1r1w #(.DEPTH(128), .WIDTH(16)) counts (
-        .clk   (clk),
-        .we    (state == S_STORE),
-        .waddr (tap),
-        .wdata (total | {16{total_full}}),
-        .re    (1'b1),
-        .raddr (table_tap),
-        .rdata (table_count)
-    );
+    // The table is read only while no scan runs, so its ports never meet
+    // on an address, and its EBR output goes to a flop with no logic
+    // between, because the EBR's clock to output takes most of a period.
+    (* no_rw_check, ram_style = "block" *)
+    logic [15:0] counts [128];
+
+    always_ff @(posedge clk)
+        if (state == S_STORE)
+            counts[tap] <= total | {16{total_full}};
+
+    always_ff @(posedge clk)
+        if (table_read)
+            table_count <= counts[table_tap];
 
 endmodule

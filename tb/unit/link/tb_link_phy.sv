@@ -115,7 +115,16 @@ module tb_link_phy;
         .out_words        (out_words),
         .link_status_bits (link_status_bits),
         .link_err_counts  (link_err_counts),
-        .link_epoch       (link_epoch)
+        .link_epoch        (link_epoch),
+        .test_core         (4'd0),
+        .test_req_toggle   (3'd0),
+        .test_req_fields   ('0),
+        .test_clear_toggle (3'd0),
+        .test_ans_toggle   (),
+        .test_ans_ok       (),
+        .test_ans_data     (),
+        .test_status       (),
+        .test_out_active   ()
     );
 
     // ------------------------------------------------------------------------
