@@ -365,9 +365,11 @@ The link test registers are served by the shell on the core clock and get
 status 1 while the core is in reset. A group is numbered g (TXA 0, TXB 1,
 RX 2, OUT 3) and a receive lane l = 8 g + i (0 to 23) for lane i of group
 g. The lane, scan and alignment registers are read through a handshake
-into the group's link domain, which takes about 12 core cycles; a group
-whose forwarded clock is stopped gives no answer, and the read gets status
-1 when the bridge's wait of 4,096 core cycles ends.
+into the group's link domain, which takes about 12 core cycles. An access
+to a group whose forwarded clock is not active gets status 1 at once, and
+one that the group does not answer within 1,024 core cycles gets status 1.
+Later accesses to that group get status 1 until the late answer has
+arrived.
 
 =============  ==============  ======  ==============================================================
 Address        Name            Access  Content
@@ -376,11 +378,11 @@ Address        Name            Access  Content
 0x0051         LT_STATUS       R       byte g: bit 0 test mode in effect in the link domain, bit 1
                                        forwarded clock active (OUT: 1), bit 2 scan running, bit 3
                                        scan result valid, bit 4 scan aborted
-0x0052         LT_CLEAR        W       bit g: clear the error counts and lock-lost flags of group g's
-                                       lanes. Reads 0
+0x0052         LT_CLEAR        W       bit g (0 to 2): clear the error counts and lock-lost flags of
+                                       group g's lanes. Reads 0
 0x0053         LT_SCAN         RW      lane l [4:0]. A write starts a scan of lane l; status 1 if
                                        its group is not in test mode or its scan engine runs. Reads
-                                       the last lane written
+                                       the last lane whose scan started
 0x0054         LT_DWELL        RW      link clocks counted at each tap [19:0], 16 to 1,048,575.
                                        Reset 4,096. Taken at the start of a scan
 0x0055 + g     LT_RESULT_g     R       last scan of group g (0 to 2): first tap of the longest
@@ -389,12 +391,15 @@ Address        Name            Access  Content
 0x0058         LT_TABLE_SEL    RW      group [9:8], tap [6:0]
 0x0059         LT_TABLE        R       error count at the selected tap of the group's last scan
                                        [15:0], saturating at 0xFFFF. A read advances the tap by one,
-                                       modulo 128
+                                       modulo 128. Status 1 while the group's scan runs
 0x0060 + l     LT_LANE_l       R       error count [15:0] (saturating at 0xFFFF), lane heard [18:16],
                                        locked [19], lock lost since the last clear [20]
-0x0080 + l     LANE_ALIGN_l    R       delay tap in use [6:0], eye found at the last training [7],
-                                       frame offset [15:8] in bits (0 to 35) chosen at the last
-                                       training
+0x0080 + l     LANE_ALIGN_l    R       delay tap [6:0] chosen by the last training or left by the
+                                       last scan of the lane, eye found at the last training [7],
+                                       frame offset [15:8] chosen at the last training: the bits by
+                                       which word alignment holds the lane back, 4 x deskew clocks +
+                                       3 - bit slip (0 to 35). The offset is settled while the group
+                                       is up
 =============  ==============  ======  ==============================================================
 
 A write of a value outside the range given gets status 1 and changes

@@ -1370,6 +1370,9 @@ core, sdram, usb resets         each other         trace crossing resets, cell_r
 core (run request, epoch)       txa, txb, rx sclk  run and epoch levels via cell_sync, epoch held
 button, PLL locks, RESET_CTRL   every domain       domain resets, cell_rstsync per domain, lms request via cell_sync
 core (PHY start)                link clocks        edge clock stop, divider and gearing resets
+core (link test requests)       txa, txb, rx,      test mode level, request and clear toggles via cell_sync,
+                                out sclk           request fields held
+link sclks (test answers)       core               status levels and answer toggle via cell_sync, answer held
 ==============================  =================  ================================================================
 
 Every routed path from a flip-flop, LUT RAM, EBR or I/O register of one
@@ -1431,6 +1434,8 @@ block request      fill address and count after req_sync             1   2   32.
 block answer       blk_ok and the usb state after ack_sync           1   2   41.27
 frame FIFO word    read at the third edge after the write pointer's  0   3   60.84 core,
                    first stage (two stages and the decoded copy)             21.50 out
+link test request  operation, index and dwell after ctrl_sync        1   2   34.61
+link test answer   answer word and its status after ans_sync         0   2   40.49
 =================  ================================================  ==  ==  ============
 
 ``scripts/crossing_probe.py`` reads the routed JSON back into nextpnr-ecp5
@@ -1804,16 +1809,21 @@ as an error, so a lane stuck at 0 never passes, and a lane stuck at 1
 fails every check because every tap set has an even count. A single wrong
 bit gives one error in its own check and one in the check of each later
 bit that takes it as a tap, so it counts three errors on lanes 0 to 3 and
-five on lanes 4 to 7.
+five on lanes 4 to 7. A wrong bit that completes a run of seven zeros
+adds the errors of that rule.
 
-An unlocked checker tries the eight tap sets in turn, 32 link clocks (128
-bits) each, and locks to the first that gives 16 clocks running without
-an error. It reports the lane whose pattern it locked to. A sequence of
-another lane leaves a nonzero check sequence of period 127, with at most
-six zeros in a row, so a checker never locks to the wrong lane. Once
-locked, it counts every error in a saturating 16-bit count, and it loses
-lock after 16 clocks running that each hold an error. A loss sets a
-sticky flag and the search starts again.
+An unlocked checker tries the eight tap sets in turn, its own lane's
+first, 32 link clocks (128 bits) each, and locks to the first that gives
+16 clocks running without an error. The checkers of a group change tap
+sets together, and the first two clocks of each try are not judged,
+because a new tap set reaches the error flags two clocks later. A checker
+reports the lane whose pattern it locked to. A sequence of another lane
+leaves a nonzero check sequence of period 127, with at most six zeros in
+a row, so a checker never locks to the wrong lane. Once locked, it counts
+every error in a saturating 16-bit count, and it loses lock after 16
+clocks running that each hold an error. A loss sets a sticky flag and the
+search starts again from the lane's own tap set. The checkers run only
+while the link domain is in test mode and hold their state outside it.
 
 OUT lane l sends lane l's pattern, started from seven ones, for the far
 end to check in the same way.
@@ -1851,11 +1861,15 @@ Eye Scan
 An eye scan steps the delay of one receive lane of a group in test mode
 over its whole range, taps 0 to 127 of 25 ps, and counts the lane's check
 errors at each tap over a programmed dwell. Each group has its own scan
-engine. At each tap the engine waits four link clocks, which refills the
-checker's seven-bit history, and then counts for LT_DWELL link clocks. The
-count uses the tap set the lane last locked to, or the lane's own if it
-has not locked, and needs no lock, so the checker in effect relocks at
-every tap. A tap passes when its count is 0.
+engine. At each tap the engine waits ten link clocks after the step and
+then counts for LT_DWELL link clocks. The wait covers up to three clocks
+of the input cell and the port's input register, the checker's seven-bit
+history and its three pipeline registers, so no word sampled at the tap
+before is counted (the unit test passes with four clocks of input latency
+and fails with five). The count uses the tap set the lane last locked to,
+or the lane's own if it has not locked, and needs no lock, so the checker
+in effect relocks at every tap. The lane's own checker neither locks nor
+counts during its scan. A tap passes when its count is 0.
 
 The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
 two eyes, and a range from the first to the last passing tap would put
@@ -1871,13 +1885,52 @@ The scan moves one lane while the checkers of the others keep running,
 and a test lane is never deskewed, so the scan of the lane that training
 aligns the other lanes to needs no special case. After the test the port
 trains every lane afresh. The tap and frame offset that training chose
-for each lane are readable in normal operation (LANE_ALIGN).
+for each lane are readable in normal operation (LANE_ALIGN). The frame
+offset is the number of bits by which word alignment holds the lane back,
+four for each clock of deskew delay plus three less the bit slip, 0 to
+35. Lanes with equal offsets arrived together, and a lane whose offset is
+larger by one arrived a bit earlier.
 
 A scan of 128 taps at the reset dwell of 4,096 link clocks (16,384 bits a
 tap) takes 3.8 ms. The eye boundary is found to a bit error ratio of about
 6e-5 at that dwell. Finding the eye edge to 1e-12 needs some 10^12 bits a
 tap, over two hours a scan, which the board does with LT_DWELL at its
 maximum and several scans.
+
+Link Test Logic
+---------------
+
+Each receive port holds a checker per lane, a scan engine and an answer
+block in its link domain (``link_rx_test``). The OUT pattern generator is
+in the OUT port's link domain, and the registers are served on the core
+clock (``link_test_regs``).
+
+In test mode the group's scan engine owns the delay controls of its
+lanes. While idle it holds LOADN high and MOVE low, so the delays stay
+where training left them while the port is held. The link domain holds
+the port in the clock in which it sees the test bit, the clock in which
+the controls pass to the scan engine, so training never reloads a delay
+during a test. A scan loads its lane to tap 0, steps it up to tap 127 and
+then down to its final tap, a tap every two clocks, and writes that tap
+into the training's tap register, which LANE_ALIGN reads.
+
+An access to a lane, scan, table or alignment register is a request into
+the group's link domain. The core side loads the operation, index and
+dwell, toggles the request a clock later and waits for the answer toggle,
+which comes with the answer word and an ok bit. The core side answers
+status 1 at once when the group's forwarded clock is not active or an
+earlier request of the group is unanswered, and after 1,024 core cycles
+without an answer. The late answer is absorbed. The bridge counts a core
+register access as outstanding until it is acknowledged, so an access
+that was never acknowledged would hold every later register access until
+a core reset.
+
+A link-domain reset of a receive group resets its checkers, counts, scan
+engine and answer block. LT_CTRL is a core register, so the group is in
+test mode again two link clocks after the reset ends. A running scan
+cleared by the reset leaves its running bit falling with neither valid
+nor aborted set, and the core side then reports the scan aborted. A core
+reset clears LT_CTRL, so every group leaves test mode.
 
 Memory Test
 -----------
@@ -2020,6 +2073,42 @@ run ``make tb-trace_long`` sustained 1.9663 Gb/s of ten streams for 64.1
 ms, over one full refresh period and 3.8 wraps of a 4 MB buffer, with the
 trace FIFO at most 261 of 512 entries full and no entry lost
 (``runs/release/trace_long.md``).
+
+Link Test Logic
+---------------
+
+The link test logic is listed below, each unit synthesized on its own
+with synth_ecp5 -nowidelut, a carry cell counted as two LUTs. The unit
+figures are those of the units as committed with this table.
+
+===============================  =====  =====  =====  ===  ============================
+Unit                             Count  LUT    FF     EBR  Total LUT, FF, EBR
+===============================  =====  =====  =====  ===  ============================
+Lane checker                     24     94     51     0    2,256, 1,224, 0
+Scan engine and count table      3      373    223    1    1,119, 669, 3
+Answer block, try schedule and   3      277    141    0    831, 423, 0
+delay control of a group
+Receive group additions (tap     3      28     0      0    84, 0, 0
+write, frame offsets, hold)
+OUT announcement and pattern     1      147    78     0    147, 78, 0
+Link test registers              1      315    240    0    315, 240, 0
+Total                                                      4,752, 2,634, 3
+===============================  =====  =====  =====  ===  ============================
+
+Every tap set holds tap 7, so a checker's mask holds taps 1 to 6 only.
+A checker's count wraps past 0xFFFF with a full flag and is
+read as 0xFFFF from then on, so the saturation is formed once per group
+in the answer block. The table takes one EBR per group, of which 128
+words of 16 bits are used.
+
+Timed on their own with nextpnr-ecp5 out of context (``make
+link-timing``, seed 1, link clock constrained to 184 MHz), the receive
+group's test logic (link_rx_test) reaches 187.1 MHz, the OUT group with
+its pattern 236.2 MHz and the registers 175.1 MHz on the core clock. The
+longest path of the test logic runs from the scan engine's tap compare to
+the enable of its delay controls. The table's EBR output is registered
+with no logic between, because the EBR's clock to output of 4.26 ns took
+the group's logic to 133 MHz when a multiplexer followed it.
 
 Delay Line
 ----------
