@@ -2101,6 +2101,13 @@ read as 0xFFFF from then on, so the saturation is formed once per group
 in the answer block. The table takes one EBR per group, of which 128
 words of 16 bits are used.
 
+The whole design's make synth at commit 1d139b6 counts 64,674 LUTs (a
+carry cell as two), 57,186 flip-flops and 120 EBR against 59,962, 54,642
+and 117 at commit 9bae566, which is 4,712 LUTs, 2,544 flip-flops and 3 EBR
+more, within 40 LUTs of the sum of the table. Release 2 packed to 64,345
+TRELLIS_COMB, so the design with the link test is expected near 69,000
+(83 % of the device). No placement of it has been run.
+
 Timed on their own with nextpnr-ecp5 out of context (``make
 link-timing``, seed 1, link clock constrained to 184 MHz), the receive
 group's test logic (link_rx_test) reaches 187.1 MHz, the OUT group with
