@@ -1929,8 +1929,14 @@ A link-domain reset of a receive group resets its checkers, counts, scan
 engine and answer block. LT_CTRL is a core register, so the group is in
 test mode again two link clocks after the reset ends. A running scan
 cleared by the reset leaves its running bit falling with neither valid
-nor aborted set, and the core side then reports the scan aborted. A core
-reset clears LT_CTRL, so every group leaves test mode.
+nor aborted set, and the core side then reports the scan aborted. The
+answer block refuses a request that it sees within three clocks of the
+reset's end without executing it, because the core side's held fields
+may be a scan start that the reset has just ended. The checkers lock
+again before the PHY restart that follows the reset, which costs a locked
+checker a few errors (13 to 16 in a top-level run), so the host clears
+the counts after a reset. A core reset clears LT_CTRL, so every group
+leaves test mode.
 
 Memory Test
 -----------

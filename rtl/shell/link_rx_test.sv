@@ -128,6 +128,7 @@ module link_rx_test #(
     typedef enum logic [1:0] {A_IDLE, A_FETCH, A_READ, A_ANSWER} astate_t;
 
     astate_t     astate;
+    logic [1:0]  wake;
     logic [2:0]  op;
     logic [6:0]  index;
     logic [19:0] dwell;
@@ -144,6 +145,7 @@ module link_rx_test #(
     always_ff @(posedge clk_link or negedge rst_n)
         if (!rst_n) begin
             astate     <= A_IDLE;
+            wake       <= '0;
             op         <= '0;
             index      <= '0;
             dwell      <= '0;
@@ -158,9 +160,21 @@ module link_rx_test #(
             ans_data   <= '0;
         end else begin
             scan_start <= 1'b0;
+            if (wake != 2'd3)
+                wake <= wake + 2'd1;
+
+            // A request seen after a reset was sent before it and is
+            // answered as refused, never executed: its held fields may be a
+            // scan start that the reset has just ended.
             case (astate)
                 A_IDLE:
-                    if (req_seen != ans_toggle) begin
+                    if (wake != 2'd3) begin
+                        if (wake == 2'd2) begin
+                            ans_toggle <= req_seen;
+                            ans_ok     <= 1'b0;
+                            ans_data   <= '0;
+                        end
+                    end else if (req_seen != ans_toggle) begin
                         op     <= req_fields[29:27];
                         index  <= req_fields[26:20];
                         dwell  <= req_fields[19:0];
