@@ -2116,7 +2116,7 @@ TRELLIS_COMB, so the design with the link test is expected near 69,000
 
 Timed on their own with nextpnr-ecp5 out of context (``make
 link-timing``, seed 1, link clock constrained to 184 MHz), the receive
-group's test logic (link_rx_test) reaches 187.1 MHz, the OUT group with
+group's test logic (link_rx_test) reaches 185.8 MHz, the OUT group with
 its pattern 236.2 MHz and the registers 175.1 MHz on the core clock. The
 longest path of the test logic runs from the scan engine's tap compare to
 the enable of its delay controls. The table's EBR output is registered
