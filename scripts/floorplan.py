@@ -143,33 +143,51 @@ def source(cell):
         return ""
 
 
-def loads(cell, port):
-    net = cell.ports[port].net
-    users = net.users if net else []
-    return [users[index].cell for index in range(len(users))]
+def driver(cell, port):
+    try:
+        net = cell.ports[port].net
+    except KeyError:
+        return None
+    return net.driver.cell if net else None
 
 
-# stage and output flops of the synchronizer, the LSR inverter that the
-# output drives when the group's flops need an active-high reset, and the
-# status flop on that reset
+# Stage and output flops of the group's reset synchronizer, the LSR
+# inverter between the output and the group's flops where they need an
+# active-high reset, and the RESET_STATUS flop on that reset. The chain is
+# traced back from the status flop, because synthesis can merge the
+# synchronizer with an equal one of the group's link test block and name
+# the pair after the test block.
+def reset_chain(prefix):
+    status = []
+    for name, cell in ctx.cells:
+        if name.startswith(prefix + "link_in_reset") and cell.type == "TRELLIS_FF":
+            status.append(cell)
+    if len(status) != 1:
+        raise SystemExit("floorplan: %s has %d status flops" % (prefix, len(status)))
+    chain = [status[0]]
+    output = driver(status[0], "LSR")
+    if output is not None and output.type == "TRELLIS_COMB":
+        chain.append(output)
+        flops = []
+        for port in ("A", "B", "C", "D"):
+            source_cell = driver(output, port)
+            if source_cell is not None and source_cell.type == "TRELLIS_FF":
+                flops.append(source_cell)
+        output = flops[0] if len(flops) == 1 else None
+    if output is None or output.type != "TRELLIS_FF":
+        raise SystemExit("floorplan: %s reset synchronizer output flop not found" % prefix)
+    stage = driver(output, "DI")
+    if stage is None or stage.type != "TRELLIS_FF":
+        raise SystemExit("floorplan: %s reset synchronizer stage flop not found" % prefix)
+    return chain + [output, stage]
+
+
 reset_cells = {}
 for number, (prefix, box) in enumerate(RESET_BOXES.items()):
     region = "link_reset%d" % number
     ctx.createRectangularRegion(region, *box)
     counts[region] = 0
-    chain = [ctx.cells[prefix + "link_reset_sync.stage_TRELLIS_FF_Q"]]
-    outputs = [c for c in loads(chain[0], "Q") if c.type == "TRELLIS_FF"]
-    if len(outputs) != 1:
-        raise SystemExit("floorplan: %s reset synchronizer has %d output flops" % (prefix, len(outputs)))
-    chain += outputs
-    reset_loads = loads(outputs[0], "Q")
-    if len(reset_loads) == 1 and reset_loads[0].type == "TRELLIS_COMB":
-        chain += reset_loads
-        reset_loads = loads(reset_loads[0], "F")
-    status = [c for c in reset_loads if c.name.startswith(prefix + "link_in_reset")]
-    if len(status) != 1:
-        raise SystemExit("floorplan: %s has %d status flops" % (prefix, len(status)))
-    for cell in chain + status:
+    for cell in reset_chain(prefix):
         reset_cells[cell.name] = region
 
 
