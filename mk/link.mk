@@ -77,8 +77,10 @@ link-bridge:
 # patterns and a delay line model with two eyes a lane; a wrong tap set in
 # the reference, an input latency beyond the settle time and an eye moved
 # by one tap must each fail
-LINK_CHECKS_TB := $(LINK_CELLS) rtl/shell/link_test_pkg.sv rtl/shell/link_lane_check.sv \
-                  rtl/shell/link_scan.sv rtl/shell/link_rx_test.sv tb/unit/link/tb_link_test.sv
+LINK_CHECKS_TB := $(LINK_CELLS) $(LINK_CORE) rtl/shell/link_test_pkg.sv rtl/shell/link_lane_check.sv \
+                  rtl/shell/link_scan.sv rtl/shell/link_rx_test.sv rtl/shell/link_test_regs.sv \
+                  rtl/shell/link_frame_fifo.sv rtl/shell/link_phy_start.sv rtl/shell/link_tx_group.sv \
+                  tb/unit/link/tb_link_test.sv
 
 link-checks:
 	@mkdir -p $(LINK_BUILD)/checks

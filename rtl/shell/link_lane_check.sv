@@ -15,7 +15,7 @@ module link_lane_check
     input  logic        clear,
     input  logic        hold,
 
-    // group's search schedule: next tap set, and the clocks judged
+    // group's search schedule: next try, and the clocks judged
     input  logic        try_next,
     input  logic        try_judged,
 
@@ -23,6 +23,7 @@ module link_lane_check
     output logic        locked,
     output logic        lost,
     output logic [2:0]  heard,
+    output logic        heard_inverted,
     output logic [15:0] count,
     output logic        count_full
 );
@@ -31,10 +32,14 @@ module link_lane_check
     // checks of the four new bits
     // ------------------------------------------------------------------------
 
-    // Every tap set holds tap 7, so only taps 1 to 6 are in the mask.
+    // Every tap set holds tap 7, so only taps 1 to 6 are in the mask. Every
+    // tap set has an even count, so the inverted pattern fails each plain
+    // check: its check is the plain one with the sense inverted, and seven
+    // ones in a row take the place of seven zeros.
     logic [6:0]  history;
     logic [10:0] bits;
     logic [5:0]  mask;
+    logic        inverted;
     logic [3:0]  check_error;
 
     assign bits = {history, nibble};
@@ -46,8 +51,8 @@ module link_lane_check
         end else begin
             history <= bits[6:0];
             for (int i = 0; i < 4; i++)
-                check_error[i] <= (bits[i] ^ bits[i + 7] ^ ^(mask & bits[i + 1 +: 6])) ||
-                                  bits[i + 1 +: 7] == 7'd0;
+                check_error[i] <= (bits[i] ^ bits[i + 7] ^ ^(mask & bits[i + 1 +: 6]) ^ inverted) ||
+                                  bits[i + 1 +: 7] == {7{inverted}};
         end
 
     logic       any_error;
@@ -72,34 +77,51 @@ module link_lane_check
     // search, lock and loss
     // ------------------------------------------------------------------------
 
-    // The run counts clean clocks while searching and clocks with errors
-    // while locked. A new tap set reaches any_error two clocks after it is
-    // set, which the group's schedule leaves unjudged.
+    // Each tap set is tried plain, then inverted. The run counts clean
+    // clocks while searching and clocks with errors while locked. A new try
+    // reaches any_error two clocks after it is set, which the group's
+    // schedule leaves unjudged.
     logic [2:0] tap_set, set_after;
+    logic       inverted_after;
     logic [4:0] run;
     logic       lock_now, loss_now;
 
-    assign set_after = hold ? heard : (restart || locked) ? 3'(LANE) : tap_set + 3'd1;
-    assign lock_now  = !locked && try_judged && !any_error && run == 5'd15;
-    assign loss_now  = locked && any_error && run == 5'd15;
+    always_comb
+        if (hold) begin
+            set_after      = heard;
+            inverted_after = heard_inverted;
+        end else if (restart || locked) begin
+            set_after      = 3'(LANE);
+            inverted_after = 1'b0;
+        end else begin
+            set_after      = inverted ? tap_set + 3'd1 : tap_set;
+            inverted_after = !inverted;
+        end
+
+    assign lock_now = !locked && try_judged && !any_error && run == 5'd15;
+    assign loss_now = locked && any_error && run == 5'd15;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            tap_set <= 3'(LANE);
-            mask    <= LANE_TAPS[LANE][5:0];
-            run     <= '0;
-            locked  <= 1'b0;
-            heard   <= 3'(LANE);
+            tap_set        <= 3'(LANE);
+            mask           <= LANE_TAPS[LANE][5:0];
+            inverted       <= 1'b0;
+            run            <= '0;
+            locked         <= 1'b0;
+            heard          <= 3'(LANE);
+            heard_inverted <= 1'b0;
         end else if (hold || restart || (enable && (loss_now || (try_next && !locked && !lock_now)))) begin
-            tap_set <= set_after;
-            mask    <= LANE_TAPS[set_after][5:0];
-            run     <= '0;
-            locked  <= 1'b0;
+            tap_set  <= set_after;
+            mask     <= LANE_TAPS[set_after][5:0];
+            inverted <= inverted_after;
+            run      <= '0;
+            locked   <= 1'b0;
         end else if (enable) begin
             if (lock_now) begin
-                locked <= 1'b1;
-                heard  <= tap_set;
-                run    <= '0;
+                locked         <= 1'b1;
+                heard          <= tap_set;
+                heard_inverted <= inverted;
+                run            <= '0;
             end else if (!locked) begin
                 run <= (!try_judged || any_error) ? 5'd0 : run + 5'd1;
             end else begin

@@ -87,13 +87,13 @@ module link_rx_test #(
 
     logic [7:0]       check_hold, check_restart;
     logic [7:0][2:0]  lane_errors;
-    logic [7:0]       lane_locked, lane_lost;
+    logic [7:0]       lane_locked, lane_lost, lane_inverted;
     logic [7:0][2:0]  lane_heard;
     logic [7:0][15:0] lane_count;
     logic [7:0]       lane_full;
     logic [4:0]       try_clock;
 
-    // Unlocked lanes try the next tap set together every 32 clocks, and the
+    // Unlocked lanes take the next try together every 32 clocks, and the
     // first two clocks of a try are not judged.
     always_ff @(posedge clk_link or negedge rst_n)
         if (!rst_n)
@@ -103,21 +103,22 @@ module link_rx_test #(
 
     for (genvar l = 0; l < 8; l++) begin : lane
         link_lane_check #(.LANE(l)) check (
-            .clk        (clk_link),
-            .rst_n      (rst_n),
-            .nibble     (raw_word[4*l +: 4]),
-            .enable     (test_link),
-            .restart    (entry || check_restart[l]),
-            .clear      (clear_lanes),
-            .hold       (check_hold[l]),
-            .try_next   (try_clock == 5'd31),
-            .try_judged (try_clock >= 5'd2),
-            .errors     (lane_errors[l]),
-            .locked     (lane_locked[l]),
-            .lost       (lane_lost[l]),
-            .heard      (lane_heard[l]),
-            .count      (lane_count[l]),
-            .count_full (lane_full[l])
+            .clk            (clk_link),
+            .rst_n          (rst_n),
+            .nibble         (raw_word[4*l +: 4]),
+            .enable         (test_link),
+            .restart        (entry || check_restart[l]),
+            .clear          (clear_lanes),
+            .hold           (check_hold[l]),
+            .try_next       (try_clock == 5'd31),
+            .try_judged     (try_clock >= 5'd2),
+            .errors         (lane_errors[l]),
+            .locked         (lane_locked[l]),
+            .lost           (lane_lost[l]),
+            .heard          (lane_heard[l]),
+            .heard_inverted (lane_inverted[l]),
+            .count          (lane_count[l]),
+            .count_full     (lane_full[l])
         );
     end
 
@@ -135,10 +136,8 @@ module link_rx_test #(
     logic        scan_start, start_ok;
     logic        scan_running, scan_valid, scan_aborted;
     logic [31:0] scan_result;
-    logic [15:0] table_count, table_word;
-    logic [20:0] lane_word;
-    logic        lane_word_full;
-    logic [15:0] align_word;
+    logic [15:0] table_count;
+    logic [21:0] fetched;
 
     // The fields settle a core clock before the toggle moves and are taken
     // in the clock after it is seen.
@@ -151,10 +150,7 @@ module link_rx_test #(
             dwell      <= '0;
             scan_start <= 1'b0;
             start_ok   <= 1'b0;
-            lane_word  <= '0;
-            lane_word_full <= 1'b0;
-            align_word <= '0;
-            table_word <= '0;
+            fetched    <= '0;
             ans_toggle <= 1'b0;
             ans_ok     <= 1'b0;
             ans_data   <= '0;
@@ -182,27 +178,27 @@ module link_rx_test #(
                     end
 
                 A_FETCH: begin
-                    lane_word  <= {lane_lost[index[2:0]], lane_locked[index[2:0]], lane_heard[index[2:0]],
-                                   lane_count[index[2:0]]};
-                    lane_word_full <= lane_full[index[2:0]];
-                    align_word <= {2'b0, lane_offset[index[2:0]], lane_ok[index[2:0]], lane_tap[index[2:0]]};
+                    if (op == OP_ALIGN)
+                        fetched <= {8'd0, lane_offset[index[2:0]], lane_ok[index[2:0]], lane_tap[index[2:0]]};
+                    else
+                        fetched <= {lane_inverted[index[2:0]], lane_lost[index[2:0]], lane_locked[index[2:0]],
+                                    lane_heard[index[2:0]], lane_count[index[2:0]] | {16{lane_full[index[2:0]]}}};
                     scan_start <= (op == OP_START) && test_link && !scan_running;
                     start_ok   <= test_link && !scan_running;
                     astate     <= A_READ;
                 end
 
                 A_READ: begin
-                    table_word <= table_count;
-                    astate     <= A_ANSWER;
+                    if (op == OP_TABLE)
+                        fetched <= {6'd0, table_count};
+                    astate <= A_ANSWER;
                 end
 
                 default: begin
                     case (op)
-                        OP_LANE:   ans_data <= {11'd0, lane_word[20:16], lane_word[15:0] | {16{lane_word_full}}};
-                        OP_ALIGN:  ans_data <= {16'd0, align_word};
-                        OP_RESULT: ans_data <= scan_result;
-                        OP_TABLE:  ans_data <= {16'd0, table_word};
-                        default:   ans_data <= '0;
+                        OP_LANE, OP_ALIGN, OP_TABLE: ans_data <= {10'd0, fetched};
+                        OP_RESULT:                   ans_data <= scan_result;
+                        default:                     ans_data <= '0;
                     endcase
                     ans_ok     <= (op == OP_START) ? start_ok : !(op == OP_TABLE && scan_running);
                     ans_toggle <= req_seen;

@@ -59,6 +59,10 @@ module link_scan #(
     logic [7:0]  run_length, best_length;
     logic [7:0]  runs;
     logic [6:0]  target;
+    logic        best_cut, run_cut;
+
+    // a run is cut when it touches tap 0 or tap 127
+    assign run_cut = (run_start == 7'd0) || (tap == 7'd127);
 
     // SETTLE covers the input cell's latency, the checker's pipeline and the
     // seven bits of history a check needs, so no word of the tap before is
@@ -104,6 +108,7 @@ module link_scan #(
             run_length      <= '0;
             best_start      <= '0;
             best_length     <= '0;
+            best_cut        <= 1'b0;
             runs            <= '0;
             target          <= '0;
             delay_load_n    <= '1;
@@ -146,6 +151,7 @@ module link_scan #(
                         run_length               <= '0;
                         best_start               <= '0;
                         best_length              <= '0;
+                        best_cut                 <= 1'b0;
                         runs                     <= '0;
                         running                  <= 1'b1;
                         valid                    <= 1'b0;
@@ -193,11 +199,15 @@ module link_scan #(
                     state <= S_BEST;
                 end
 
+                // A run of equal length displaces only a cut one, and only
+                // while it is uncut itself, so the earlier run wins any
+                // other tie.
                 S_BEST: begin
-                    // strictly longer, so the earlier run wins a tie
-                    if (run_length > best_length) begin
+                    if (run_length > best_length ||
+                        (run_length == best_length && run_length != 8'd0 && best_cut && !run_cut)) begin
                         best_start  <= run_start;
                         best_length <= run_length;
+                        best_cut    <= run_cut;
                     end
                     if (tap == 7'd127) begin
                         state <= S_CENTRE;
@@ -217,7 +227,7 @@ module link_scan #(
                 S_CENTRE: begin
                     target <= (best_length != 8'd0) ? best_start + 7'((best_length - 8'd1) >> 1) : tap_before;
                     result <= {runs,
-                               1'b0, (best_length != 8'd0) ? best_start + 7'((best_length - 8'd1) >> 1) : 7'd0,
+                               best_cut, (best_length != 8'd0) ? best_start + 7'((best_length - 8'd1) >> 1) : 7'd0,
                                best_length,
                                1'b0, best_start};
                     delay_down[lane] <= 1'b1;

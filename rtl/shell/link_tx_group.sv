@@ -270,7 +270,11 @@ module link_tx_group
         .q     (test_link)
     );
 
-    assign announce    = (tstate == T_ANNOUNCE);
+    // A burst that is due goes out first, and the 32 announced frames start
+    // again after it, because the far end stops its check when it aligns
+    // on training frames. After a link-domain reset that is the reset's own
+    // burst, which the far end needs after the PHY restart.
+    assign announce    = (tstate == T_ANNOUNCE) && !training;
     assign frames_hold = (tstate == T_DRAIN) || (tstate == T_PATTERN) || (tstate == T_RESTART);
 
     always_ff @(posedge clk_link or negedge rst_link_n)
@@ -302,6 +306,8 @@ module link_tx_group
                 T_ANNOUNCE:
                     if (!test_link) begin
                         tstate <= T_RESTART;
+                    end else if (training) begin
+                        announce_left <= 6'd32;
                     end else if (choose) begin
                         announce_left <= announce_left - 6'd1;
                         if (announce_left == 6'd1) begin

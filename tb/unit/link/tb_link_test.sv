@@ -24,6 +24,10 @@ module tb_link_test;
     logic             req_toggle = 1'b0;
     logic [29:0]      req_fields = '0;
     logic             clear_toggle = 1'b0;
+    logic             via_regs = 1'b0;
+    logic [3:0]       regs_test;
+    logic [2:0]       regs_req, regs_clear;
+    logic [2:0][29:0] regs_fields;
     logic             ans_toggle, ans_ok;
     logic [31:0]      ans_data;
     logic [3:0]       status;
@@ -51,10 +55,10 @@ module tb_link_test;
         .tap_write_lane   (tap_write_lane),
         .tap_write_value  (tap_write_value),
         .test_link        (test_link),
-        .test_core        (test_core),
-        .req_toggle       (req_toggle),
-        .req_fields       (req_fields),
-        .clear_toggle     (clear_toggle),
+        .test_core        (via_regs ? regs_test[0] : test_core),
+        .req_toggle       (via_regs ? regs_req[0] : req_toggle),
+        .req_fields       (via_regs ? regs_fields[0] : req_fields),
+        .clear_toggle     (via_regs ? regs_clear[0] : clear_toggle),
         .ans_toggle       (ans_toggle),
         .ans_ok           (ans_ok),
         .ans_data         (ans_data),
@@ -66,6 +70,103 @@ module tb_link_test;
             lane_tap[tap_write_lane] <= tap_write_value;
 
     // ========================================================================
+    // Register block on the core clock, group 0 is the DUT
+    // ========================================================================
+
+    logic clk_core = 1'b0;
+    always #10.17 clk_core = !clk_core;
+
+    logic        rst_core_n = 1'b0;
+    logic        reg_req = 1'b0, reg_we = 1'b0;
+    logic [7:0]  reg_addr = '0;
+    logic [31:0] reg_wdata = '0;
+    logic        reg_ack, reg_err;
+    logic [31:0] reg_rdata;
+
+    link_test_regs regs (
+        .clk_core     (clk_core),
+        .rst_core_n   (rst_core_n),
+        .reg_req      (reg_req),
+        .reg_we       (reg_we),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (reg_ack),
+        .reg_rdata    (reg_rdata),
+        .reg_err      (reg_err),
+        .clock_active (4'b1111),
+        .test_core    (regs_test),
+        .req_toggle   (regs_req),
+        .req_fields   (regs_fields),
+        .clear_toggle (regs_clear),
+        .ans_toggle   ({regs_req[2:1], ans_toggle}),
+        .ans_ok       ({2'b00, ans_ok}),
+        .ans_data     ({64'd0, ans_data}),
+        .test_status  ({8'd0, status}),
+        .out_active   (1'b1)
+    );
+
+    task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic err);
+        @(posedge clk_core);
+        reg_req   <= 1'b1;
+        reg_we    <= write;
+        reg_addr  <= addr;
+        reg_wdata <= wdata;
+        @(posedge clk_core);
+        reg_req <= 1'b0;
+        while (!reg_ack)
+            @(posedge clk_core);
+        rdata = reg_rdata;
+        err   = reg_err;
+    endtask
+
+    // ========================================================================
+    // OUT group: frames loaded into the framer and the pattern's start
+    // ========================================================================
+
+    logic        out_rst_n = 1'b0;
+    logic        out_test = 1'b0;
+    logic [31:0] out_word;
+    string       out_log = "";
+
+    link_tx_group #(.BURST_FRAMES(16)) out_group (
+        .clk_link         (clk),
+        .rst_link_n_async (out_rst_n),
+        .word             (out_word),
+        .link_in_reset    (),
+        .test_active      (),
+        .clk_core         (clk_core),
+        .rst_core_n       (rst_core_n),
+        .phy_stop         (),
+        .phy_reset        (),
+        .test_hold        (out_test),
+        .push             (1'b0),
+        .push_index       (32'd0),
+        .push_words       ('0),
+        .group_fields     ('0),
+        .core_index       (32'd0),
+        .partner_heard    (1'b0),
+        .partner_aligned  (1'b0),
+        .status_bits      (),
+        .burst_count      (),
+        .drop_count       ()
+    );
+
+    // T training, A announcing idle frame, I other idle frame, P the
+    // pattern's first word on the lanes
+    logic pattern_was = 1'b0;
+
+    always @(posedge clk) begin
+        if (out_group.load)
+            out_log = {out_log, out_group.next_type == link_pkg::TYPE_TRAINING ? "T" :
+                                out_group.next_announce ? "A" :
+                                out_group.next_type == link_pkg::TYPE_IDLE ? "I" : "D"};
+        if (out_group.pattern_on && !pattern_was)
+            out_log = {out_log, "P"};
+        pattern_was = out_group.pattern_on;
+    end
+
+    // ========================================================================
     // Reference patterns, taps as listed in the specification
     // ========================================================================
 
@@ -75,6 +176,7 @@ module tb_link_test;
     // source of each lane: 0 to 7 a pattern, 8 stuck at 0, 9 stuck at 1,
     // 10 random bits
     int   source [8];
+    bit   inverted [8];
     bit   history [8][7];
     int   flip_at [8];
     int   bits_sent [8];
@@ -157,6 +259,8 @@ module tb_link_test;
                     flip_at[l] = -1;
                 end
             end
+            if (inverted[l])
+                nibble = ~nibble;
             seen = tap_seen[l][0] + eye_shift;
             if (seen > 127)
                 seen = 127;
@@ -197,15 +301,18 @@ module tb_link_test;
         end
     endtask
 
+    bit lane_inverted;
+
     task automatic lane_state(input int lane, output int count, output int heard, output bit locked,
                               output bit lost);
         logic [31:0] data;
         logic        ok;
         request(OP_LANE, lane, 0, data, ok);
-        count  = data[15:0];
-        heard  = data[18:16];
-        locked = data[19];
-        lost   = data[20];
+        count         = data[15:0];
+        heard         = data[18:16];
+        locked        = data[19];
+        lost          = data[20];
+        lane_inverted = data[21];
     endtask
 
     task automatic clear_lanes();
@@ -240,6 +347,7 @@ module tb_link_test;
             expect_equal($sformatf("lane %0d heard", l), heard, l);
             expect_equal($sformatf("lane %0d count", l), count, 0);
             expect_equal($sformatf("lane %0d lost", l), lost, 0);
+            expect_equal($sformatf("lane %0d inverted", l), lane_inverted, 0);
         end
         $display("own patterns: every lane locked to its own taps without an error");
     endtask
@@ -281,6 +389,31 @@ module tb_link_test;
         restore(1);
         restore(6);
         $display("stuck lanes: stuck at 0 and stuck at 1 never lock");
+    endtask
+
+    // Lane 3 with its pair swapped at P and N, and lane 6 carrying lane 1's
+    // pattern inverted: each locks to the pattern it hears, reported
+    // inverted, and counts no error.
+    task automatic case_inverted();
+        int count, heard;
+        bit locked, lost;
+        leave_test();
+        inverted[3] = 1'b1;
+        inverted[6] = 1'b1;
+        source[6]   = 1;
+        enter_test();
+        repeat (2500) @(posedge clk);
+        for (int l = 0; l < 8; l++) begin
+            lane_state(l, count, heard, locked, lost);
+            expect_equal($sformatf("inverted, lane %0d locked", l), locked, 1);
+            expect_equal($sformatf("inverted, lane %0d heard", l), heard, source[l]);
+            expect_equal($sformatf("inverted, lane %0d inverted", l), lane_inverted, inverted[l]);
+            expect_equal($sformatf("inverted, lane %0d count", l), count, 0);
+        end
+        inverted[3] = 1'b0;
+        inverted[6] = 1'b0;
+        restore(6);
+        $display("inverted lanes: lane 3 locked to its own pattern and lane 6 to lane 1's, both inverted");
     endtask
 
     // One wrong bit, placed where it completes no run of seven zeros
@@ -350,7 +483,8 @@ module tb_link_test;
     endtask
 
     task automatic scan(input int lane, input int dwell, input int want_runs, input int want_first,
-                        input int want_length, input int want_centre, input int want_final);
+                        input int want_length, input int want_centre, input int want_final,
+                        input bit want_cut);
         logic [31:0] data;
         logic        ok;
         request(OP_START, lane, dwell, data, ok);
@@ -366,6 +500,7 @@ module tb_link_test;
         expect_equal("first tap", data[6:0], want_first);
         expect_equal("length", data[15:8], want_length);
         expect_equal("centre", data[22:16], want_centre);
+        expect_equal("run cut by the range", data[23], want_cut);
         expect_equal("delay after the scan", tap_now[lane], want_final);
         expect_equal("last tap reached", tap_top[lane], 127);
         expect_equal("tap written back", lane_tap[lane], want_final);
@@ -392,24 +527,34 @@ module tb_link_test;
 
         // two eyes of unequal length, the longer second
         set_eye(5, 10, 30, 80, 120);
-        scan(5, 64, 2, 80, 41, 100, 100);
+        scan(5, 64, 2, 80, 41, 100, 100, 0);
         $display("scan: lane 5, eyes 10-30 and 80-120, longest 80 length 41 centre 100");
 
         // eyes at both ends: taps 0 and 127 pass
         set_eye(0, 0, 15, 100, 127);
-        scan(0, 32, 2, 100, 28, 113, 113);
+        scan(0, 32, 2, 100, 28, 113, 113, 1);
         $display("scan: lane 0, eyes 0-15 and 100-127, longest 100 length 28 centre 113");
 
         // two eyes of equal length: the earlier wins
         set_eye(6, 20, 39, 90, 109);
-        scan(6, 32, 2, 20, 20, 29, 29);
+        scan(6, 32, 2, 20, 20, 29, 29, 0);
         $display("scan: lane 6, equal eyes 20-39 and 90-109, earlier taken, centre 29");
 
         // no passing tap: the lane goes back to its tap before the scan
         lane_tap[7] = 7'd50;
         set_eye(7, 200, 200, 200, 200);
-        scan(7, 16, 0, 0, 0, 0, 50);
+        scan(7, 16, 0, 0, 0, 0, 50, 0);
         $display("scan: lane 7 closed, left at its tap 50");
+
+        // equal runs, the earlier cut by tap 0: the uncut one is taken
+        set_eye(4, 0, 19, 50, 69);
+        scan(4, 16, 2, 50, 20, 59, 59, 0);
+        $display("scan: lane 4, equal runs 0-19 and 50-69, uncut 50-69 taken, centre 59");
+
+        // a 64-tap eye from tap -4: two cut runs of 60, the earlier taken
+        set_eye(3, 0, 59, 68, 127);
+        scan(3, 16, 2, 0, 60, 29, 29, 1);
+        $display("scan: lane 3, eye from tap -4, cut runs 0-59 and 68-127, 0-59 taken and shown cut");
 
         // the other lanes kept their lock through the scans
         repeat (300) @(posedge clk);
@@ -430,6 +575,122 @@ module tb_link_test;
     endtask
 
     // ========================================================================
+    // Link-domain resets in test mode
+    // ========================================================================
+
+    localparam logic [7:0] LT_CTRL   = 8'h50;
+    localparam logic [7:0] LT_STATUS = 8'h51;
+    localparam logic [7:0] LT_SCAN   = 8'h53;
+    localparam logic [7:0] LT_DWELL  = 8'h54;
+
+    task automatic scan_through_regs(input int lane, input int dwell);
+        logic [31:0] data;
+        logic        err;
+        reg_access(1'b1, LT_DWELL, 32'(dwell), data, err);
+        reg_access(1'b1, LT_SCAN, 32'(lane), data, err);
+        expect_equal($sformatf("LT_SCAN start of lane %0d", lane), err, 0);
+    endtask
+
+    // A scan of lane 2 is cut by a reset of the group's link domain. The
+    // core side reports it aborted, every lane is back at tap 0, and the
+    // group is in test mode again.
+    task automatic case_reset_rx();
+        logic [31:0] data;
+        logic        err;
+
+        // the register block takes the group over across a reset
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        via_regs = 1'b1;
+        rst_n    = 1'b1;
+        reg_access(1'b1, LT_CTRL, 32'h1, data, err);
+        repeat (40) @(posedge clk);
+
+        scan_through_regs(5, 16);
+        repeat (40) @(posedge clk);
+        do
+            reg_access(1'b0, LT_STATUS, 0, data, err);
+        while (data[2]);
+        expect_equal("scan through the registers valid", data[3], 1);
+        expect_equal("lane 5 at its centre before the reset", tap_now[5], 100);
+
+        scan_through_regs(2, 20);
+        repeat (700) @(posedge clk);
+        reg_access(1'b0, LT_STATUS, 0, data, err);
+        expect_equal("long scan running before the reset", data[2], 1);
+        expect_equal("lane 2 away from tap 0 before the reset", tap_now[2] > 0, 1);
+
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (40) @(posedge clk);
+
+        for (int l = 0; l < 8; l++)
+            expect_equal($sformatf("after the reset, lane %0d tap", l), tap_now[l], 0);
+        reg_access(1'b0, LT_STATUS, 0, data, err);
+        expect_equal("after the reset, test mode in effect", data[0], 1);
+        expect_equal("after the reset, scan running", data[2], 0);
+        expect_equal("after the reset, scan valid", data[3], 0);
+        expect_equal("after the reset, scan aborted", data[4], 1);
+        repeat (200) @(posedge clk);
+        reg_access(1'b0, LT_STATUS, 0, data, err);
+        expect_equal("aborted held", data[4], 1);
+
+        scan_through_regs(5, 16);
+        reg_access(1'b0, LT_STATUS, 0, data, err);
+        expect_equal("next start clears aborted", data[4], 0);
+        repeat (40) @(posedge clk);
+        do
+            reg_access(1'b0, LT_STATUS, 0, data, err);
+        while (data[2]);
+        expect_equal("scan after the reset valid", data[3], 1);
+        $display("RX reset in a scan: aborted held by the core side, every lane at tap 0, test mode kept");
+    endtask
+
+    // Frames of the OUT group in its log from a point: training frames,
+    // then exactly 32 announcing frames, then the pattern.
+    task automatic expect_out_entry(input string what, input int want_training);
+        int i = 0, trained = 0, announced = 0;
+        while (i < out_log.len() && out_log[i] != "A") begin
+            if (out_log[i] == "T")
+                trained++;
+            i++;
+        end
+        while (i < out_log.len() && out_log[i] == "A") begin
+            announced++;
+            i++;
+        end
+        while (i < out_log.len() && out_log[i] == "T")
+            i++;
+        if (trained < want_training) begin
+            $display("FAIL %s: %0d training frames before the announcement, %0d expected", what, trained,
+                     want_training);
+            failures++;
+        end
+        expect_equal({what, ", announcing frames"}, announced, 32);
+        expect_equal({what, ", pattern after them"}, i < out_log.len() && out_log[i] == "P", 1);
+    endtask
+
+    task automatic case_reset_out();
+        out_rst_n = 1'b1;
+        repeat (600) @(posedge clk);
+        out_log  = "";
+        out_test = 1'b1;
+        repeat (600) @(posedge clk);
+        expect_out_entry("OUT test entered", 0);
+        $display("OUT entry: %s", out_log);
+
+        out_log   = "";
+        out_rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        out_rst_n = 1'b1;
+        repeat (900) @(posedge clk);
+        expect_out_entry("OUT reset in test mode", 16);
+        $display("OUT reset in test mode: %s", out_log);
+        out_test = 1'b0;
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
 
@@ -441,6 +702,7 @@ module tb_link_test;
         void'($value$plusargs("eye_shift=%d", eye_shift));
         for (int l = 0; l < 8; l++) begin
             source[l]    = l;
+            inverted[l]  = 1'b0;
             flip_at[l]   = -1;
             bits_sent[l] = 0;
             tap_now[l]   = 0;
@@ -453,16 +715,20 @@ module tb_link_test;
         end
 
         repeat (4) @(posedge clk);
-        rst_n = 1'b1;
+        rst_n      = 1'b1;
+        rst_core_n = 1'b1;
         repeat (4) @(posedge clk);
 
         case_own_patterns();
         case_swapped();
         case_stuck();
+        case_inverted();
         case_single_error();
         case_saturation();
         case_lock_loss();
         case_scans();
+        case_reset_rx();
+        case_reset_out();
 
         if (failures == 0)
             $display("tb_link_test PASSED");
