@@ -542,8 +542,8 @@ written with the RTL and is marked intended.
      - A passing run cut by tap 0 or tap 127 was reported as if it were the whole eye. An eye longer than 55 taps need not lie whole inside the range. In the testbench, whose model eye is about 64 taps, an eye that starts at tap -4 gives two cut runs (0 to 59 and 68 to 127) and a centre of 29 against 27.5, which fails the test against the model's figures within one tap.
      - minor
      - LT_RESULT bit 23 shows that the reported run is cut, and a run touching neither end wins a tie. The test compares a cut run with the model's cut run.
-     - tb-lt-eye-cut (lane skew that puts the eye at tap -4), intended
-     - open
+     - link-checks (cut runs 0-59 and 68-127 shown cut, an uncut run winning a tie with a cut one); tb-lt-eye-cut (lane skew that puts the eye at tap -4), intended
+     - closed, 4ff195d
 
    * - W8
      - The specification gave three errors on lanes 0 to 3 and five on lanes 4 to 7 for one wrong bit. A wrong bit that makes or extends a run of seven zeros adds checks of the zero rule, at one to three positions of each lane's period: eight errors on lanes 0, 1, 4 and 5, six on lanes 6 and 7, and five or six on lanes 2 and 3. A bit slip was said to cost no lock, where no loss of lock was meant.
@@ -556,8 +556,8 @@ written with the RTL and is marked intended.
      - A lane whose pair is swapped at P and N, a common board fault, fails every check exactly as a lane stuck at 0 or 1, so the test could not tell the two apart.
      - minor
      - The search also tries each tap set on the inverted bits and LT_LANE bit 21 shows an inverted lock. No wrong lane or polarity locks (at most seven error-free checks in a row).
-     - tb-lt-faults (a stuck lane, two swapped lanes, an inverted pair and one injected bit error, each named by lane), intended
-     - open
+     - link-checks (an inverted pair and a lane carrying another lane's pattern inverted, each locked and shown inverted, stuck lanes still unlocked); tb-lt-faults (a stuck lane, two swapped lanes, an inverted pair and one injected bit error, each named by lane), intended
+     - closed, 4ff195d
 
    * - W10
      - The time budgets were misstated. 10^12 bits a tap take 30 minutes at 552.96 Mb/s and a scan of 128 taps 64 hours, not two hours, and the largest LT_DWELL gives 4.2 million bits a tap, so several scans bound the ratio near 2.4e-7, not 1e-12. A full memory pass is about 18 hours of simulation, not days. A scan at the reset dwell is some 175 s of top-level simulation, so 24 lanes would take 70 minutes against CI's 20.
@@ -584,8 +584,8 @@ written with the RTL and is marked intended.
      - A link-domain reset of a group in test mode was said to report a scan aborted, but that flag is a link-domain result cleared by the same reset. The reset also loads every lane's delay at tap 0 (DEL_VALUE 0), and OUT's PHY restarts, so the far end cannot decode the announcing frames without training first.
      - minor
      - The core side holds the aborted flag. The table states tap 0 after the reset, and OUT sends a training burst before the 32 announcing frames.
-     - tb-lt-reset (link-domain reset of RX and of OUT in test mode, with a scan running on RX), intended
-     - open
+     - link-checks (a receive group reset in mid-scan through the registers, aborted held and every lane at tap 0, and OUT reset in test mode, training before 32 announcing frames); tb-lt-reset (link-domain reset of RX and of OUT in test mode, with a scan running on RX), intended
+     - closed, 4ff195d
 
    * - W14
      - A step toward an earlier edge shortens one sdram cycle by 254 ps, but the flow times the domain at its 8.138 ns period, so a routed slack below 0.254 ns passes signoff and fails on the board at a phase step.

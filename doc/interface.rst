@@ -823,7 +823,7 @@ listed below.
 | LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  |                        |
 | runs                           | group's bit does not touch the scan.                           |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  |                        |
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  | link-checks            |
 | in test mode                   | and every lane is at tap 0, because the reset loads the        |                        |
 |                                | delays. A running scan reports aborted, a flag that the core   |                        |
 |                                | side holds. The group stays in test mode after the reset,      |                        |

@@ -1842,20 +1842,26 @@ lanes 2 and 3). A bit slip counts one to seven errors and does not lose
 lock.
 
 An unlocked checker tries the eight tap sets in turn, its own lane's
-first, 32 link clocks (128 bits) each, and locks to the first that gives
-16 clocks running without an error. Each tap set is also tried on the
-inverted bits, which is the pattern of a lane whose pair is swapped at P
-and N, so such a lane locks and is reported inverted instead of failing
-every check like a stuck lane. The checkers of a group change tap sets
+first, each on the bits as received and then on the inverted bits, 32
+link clocks (128 bits) a try, and locks to the first try that gives 16
+clocks running without an error. The inverted bits are the pattern of a
+lane whose pair is swapped at P and N, so such a lane locks and is
+reported inverted instead of failing every check like a stuck lane.
+Every check of the rule above fails on the inverted pattern, because
+every tap set has an even count, so the inverted try uses the same check
+with its sense inverted, and seven ones before bit n count as the error
+that seven zeros are on the bits as received. A full search of the 16
+tries takes 512 link clocks. The checkers of a group change tries
 together, and the first two clocks of each try are not judged, because a
-new tap set reaches the error flags two clocks later. A checker reports
-the lane whose pattern it locked to. A sequence of another lane, inverted
-or not, leaves a check sequence of period 127 with at most seven zeros in
-a row, so a checker never locks to the wrong lane. Once locked, it counts
-every error in a saturating 16-bit count, and it loses lock after 16
-clocks running that each hold an error. A loss sets a sticky flag and the
-search starts again from the lane's own tap set. The checkers run only
-while the link domain is in test mode and hold their state outside it.
+new try reaches the error flags two clocks later. A checker reports the
+lane whose pattern it locked to and whether it was inverted. A sequence of
+another lane, inverted or not, leaves a check sequence of period 127 with
+at most seven zeros in a row, so a checker never locks to the wrong lane.
+Once locked, it counts every error in a saturating 16-bit count, and it
+loses lock after 16 clocks running that each hold an error. A loss sets a
+sticky flag and the search starts again from the lane's own tap set. The
+checkers run only while the link domain is in test mode and hold their
+state outside it.
 
 OUT lane l sends lane l's pattern, started from seven ones, for the far
 end to check in the same way.
@@ -1887,7 +1893,9 @@ an earlier one, never in a later one, so the far end sees the fall and
 sends its burst.
 
 For OUT, the port sends 32 idle frames with P4 bit 0 set before the
-pattern, so the far end knows that a test follows. It then sends the
+pattern, so the far end knows that a test follows. A training burst that
+is due goes out first, and the 32 frames start again after it, because
+the far end ends its check when it aligns on training frames. It then sends the
 pattern until the bit of LT_CTRL clears and restarts as after an OUT
 link-domain reset, with a training burst. The receive groups hear no idle
 OUT frame during the test, which is an OUT outage for the far end.
@@ -1903,8 +1911,8 @@ then counts for LT_DWELL link clocks. The wait covers up to three clocks
 of the input cell and the port's input register, the checker's seven-bit
 history and its three pipeline registers, so no word sampled at the tap
 before is counted (the unit test passes with four clocks of input latency
-and fails with five). The count uses the tap set the lane last locked to,
-or the lane's own if it has not locked, and needs no lock, so the checker
+and fails with five). The count uses the tap set and polarity the lane last
+locked to, or the lane's own on the bits as received if it has not locked, and needs no lock, so the checker
 in effect relocks at every tap. The lane's own checker neither locks nor
 counts during its scan. A tap passes when its count is 0.
 
@@ -1985,7 +1993,14 @@ A link-domain reset of a receive group resets its checkers, counts, scan
 engine and answer block. LT_CTRL is a core register, so the group is in
 test mode again two link clocks after the reset ends. A running scan
 cleared by the reset leaves its running bit falling with neither valid
-nor aborted set, and the core side then reports the scan aborted. The
+nor aborted set, and the core side then reports the scan aborted and
+holds the flag until the next scan start or test entry. The reset loads
+every lane's delay at tap 0 (DEL_VALUE 0), because training holds LOADN
+low in reset and the scan engine takes the controls only when the test
+bit is seen again, so LANE_ALIGN reads tap 0 until a scan or training
+writes it. A link-domain reset of OUT in test mode restarts its PHY, so
+the port sends the reset's training burst and then the 32 announcing
+frames again before the pattern. The
 answer block refuses a request that it sees within three clocks of the
 reset's end without executing it, because the core side's held fields
 may be a scan start that the reset has just ended. The checkers lock
@@ -2221,18 +2236,22 @@ figures are those of the units as committed with this table.
 ===============================  =====  =====  =====  ===  ============================
 Unit                             Count  LUT    FF     EBR  Total LUT, FF, EBR
 ===============================  =====  =====  =====  ===  ============================
-Lane checker                     24     94     51     0    2,256, 1,224, 0
-Scan engine and count table      3      373    223    1    1,119, 669, 3
-Answer block, try schedule and   3      277    141    0    831, 423, 0
+Lane checker                     24     98     53     0    2,352, 1,272, 0
+Scan engine and count table      3      387    225    1    1,161, 675, 3
+Answer block, try schedule and   3      397    130    0    1,191, 390, 0
 delay control of a group
 Receive group additions (tap     3      28     0      0    84, 0, 0
 write, frame offsets, hold)
 OUT announcement and pattern     1      147    78     0    147, 78, 0
 Link test registers              1      315    240    0    315, 240, 0
-Total                                                      4,752, 2,634, 3
+Total                                                      5,250, 2,655, 3
 ===============================  =====  =====  =====  ===  ============================
 
-Every tap set holds tap 7, so a checker's mask holds taps 1 to 6 only.
+The answer block's figure is the group's (link_rx_test) less its checkers
+and scan engine, flattened, so it takes whatever synthesis merged across
+them. The tries on the inverted bits cost 4 LUTs a checker and the cut
+run of the scan 14 LUTs. Every tap set holds tap 7, so a checker's mask
+holds taps 1 to 6 only.
 A checker's count wraps past 0xFFFF with a full flag and is
 read as 0xFFFF from then on, so the saturation is formed once per group
 in the answer block. The table takes one EBR per group, of which 128
@@ -2247,12 +2266,14 @@ TRELLIS_COMB, so the design with the link test is expected near 69,000
 
 Timed on their own with nextpnr-ecp5 out of context (``make
 link-timing``, seed 1, link clock constrained to 184 MHz), the receive
-group's test logic (link_rx_test) reaches 185.8 MHz, the OUT group with
+group's test logic (link_rx_test) reaches 184.98 MHz with the inverted
+tries and the cut run, the OUT group with
 its pattern 236.2 MHz and the registers 175.1 MHz on the core clock. The
 longest path of the test logic runs from the scan engine's tap compare to
 the enable of its delay controls. The table's EBR output is registered
 with no logic between, because the EBR's clock to output of 4.26 ns took
-the group's logic to 133 MHz when a multiplexer followed it.
+the group's logic to 133 MHz when a multiplexer followed it, and to
+157.6 MHz when the answer block shared that register with the lane words.
 
 Delay Line
 ----------

@@ -136,7 +136,7 @@ module link_rx_test #(
     logic        scan_start, start_ok;
     logic        scan_running, scan_valid, scan_aborted;
     logic [31:0] scan_result;
-    logic [15:0] table_count;
+    logic [15:0] table_count, table_word;
     logic [21:0] fetched;
 
     // The fields settle a core clock before the toggle moves and are taken
@@ -151,6 +151,7 @@ module link_rx_test #(
             scan_start <= 1'b0;
             start_ok   <= 1'b0;
             fetched    <= '0;
+            table_word <= '0;
             ans_toggle <= 1'b0;
             ans_ok     <= 1'b0;
             ans_data   <= '0;
@@ -189,16 +190,16 @@ module link_rx_test #(
                 end
 
                 A_READ: begin
-                    if (op == OP_TABLE)
-                        fetched <= {6'd0, table_count};
-                    astate <= A_ANSWER;
+                    table_word <= table_count;
+                    astate     <= A_ANSWER;
                 end
 
                 default: begin
                     case (op)
-                        OP_LANE, OP_ALIGN, OP_TABLE: ans_data <= {10'd0, fetched};
-                        OP_RESULT:                   ans_data <= scan_result;
-                        default:                     ans_data <= '0;
+                        OP_LANE, OP_ALIGN: ans_data <= {10'd0, fetched};
+                        OP_RESULT:         ans_data <= scan_result;
+                        OP_TABLE:          ans_data <= {16'd0, table_word};
+                        default:           ans_data <= '0;
                     endcase
                     ans_ok     <= (op == OP_START) ? start_ok : !(op == OP_TABLE && scan_running);
                     ans_toggle <= req_seen;
