@@ -176,7 +176,7 @@ def reset_chain(prefix):
         output = flops[0] if len(flops) == 1 else None
     if output is None or output.type != "TRELLIS_FF":
         raise SystemExit("floorplan: %s reset synchronizer output flop not found" % prefix)
-    stage = driver(output, "DI")
+    stage = driver(output, "DI") or driver(output, "M")
     if stage is None or stage.type != "TRELLIS_FF":
         raise SystemExit("floorplan: %s reset synchronizer stage flop not found" % prefix)
     return chain + [output, stage]
