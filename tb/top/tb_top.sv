@@ -361,7 +361,12 @@ module tb_top;
     host_enable = 1'b1;
   end
 
+  // +define+TB_PIPE takes the host's bytes from a socket instead of a script
+`ifdef TB_PIPE
+  ft245_pipe host (
+`else
   ft245_host host (
+`endif
     .enable(host_enable), .core_index(core_index_now), .segment(segment),
     .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),

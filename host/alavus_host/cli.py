@@ -1,0 +1,398 @@
+# ----------------------------------------------------------------------------
+# cli.py : the alavus-host command line
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import sys
+
+from alavus_host import bench as bench_module, plans, regs, sim
+from alavus_host.bench import Bench
+from alavus_host.protocol import BenchError
+from alavus_host.tables import hex32, pairs, table
+from alavus_host.transport import open_device
+
+
+def number(text):
+    return int(text, 0)
+
+
+def index_arg(text):
+    """'+N' relative to the current index, or an absolute index."""
+    if text.startswith("+"):
+        number(text[1:])
+    else:
+        number(text)
+    return text
+
+
+def branch_list(text):
+    values = [int(v) for v in text.split(",") if v.strip()]
+    for v in values:
+        if not 0 <= v < 4:
+            raise argparse.ArgumentTypeError("branch %d outside 0 to 3" % v)
+    return values
+
+
+def on_off(value):
+    return "on" if value else "off"
+
+
+# ============================================================================
+# identify, status, reset, registers
+# ============================================================================
+def cmd_identify(bench, args):
+    identity = bench.identify(accept_unknown=args.accept_unknown)
+    sizes = identity.sizes
+    print(pairs([("ID", hex32(identity.id)), ("VERSION", "%s (%s)" % (hex32(identity.version),
+                                                                      regs.version_text(identity.version))),
+                 ("BUILD_ID", hex32(identity.build_id)), ("delay line depth", sizes.depth),
+                 ("estimator window", "%d lags" % sizes.window), ("branches", sizes.branches),
+                 ("plans", sizes.plans), ("terms", sizes.terms), ("taps", sizes.taps),
+                 ("trace sources", sizes.trace_sources), ("trace streams", sizes.max_streams)],
+                "image"))
+
+
+def cmd_status(bench, args):
+    state = bench.status()
+    if state.get("core", True) is None:
+        print("core domain in reset; held: %s" % ", ".join(state["reset"]))
+        return
+    print(pairs([("sample index", state["index"]),
+                 ("domains in reset", ", ".join(state["reset"]) or "none")], "image"))
+    print()
+    rows = []
+    for name, link in state["links"].items():
+        rows.append([name, link["clock"], link["training"], link["aligned"], link["up"], link["retrains"],
+                     link["crc_errors"], "" if link["epoch"] is None else link["epoch"]])
+    print(table(["group", "clock", "training", "aligned", "up", "retrains", "CRC errors", "epoch"], rows, "links"))
+    print()
+    rows = []
+    for b, branch in enumerate(state["branches"]):
+        est = branch["est"]
+        rows.append([b, branch["present"], branch["bypass"], branch["force"], on_off(branch["lms"]),
+                     branch["plan"], branch["delay"],
+                     "running" if est["running"] else "pending" if est["pending"] else "idle",
+                     regs.outcome_name(est["outcome"]), est["ended"]])
+    print(table(["branch", "present", "bypass", "forced", "LMS", "plan", "delay", "estimator", "last outcome",
+                 "ended"], rows, "branches"))
+    print()
+    lms, est, queue, trace = state["lms"], state["estimator"], state["queue"], state["trace"]
+    print(pairs([("LMS global enable", on_off(lms["enable"])), ("LMS_MU", "0x%04X" % lms["mu"]),
+                 ("LMS_C", lms["c"]), ("LMS blocks applied", lms["applied"]),
+                 ("LMS blocks discarded", lms["discarded"]),
+                 ("estimator", "busy on branch %d" % est["branch"] if est["busy"] else "free"),
+                 ("estimates pending", "".join(str(b) for b in range(4) if est["pending"] >> b & 1) or "none"),
+                 ("grants", est["grants"]), ("EST_LAMBDA", "0x%04X" % est["lambda"]),
+                 ("command queue", "%d of %d" % (queue["queue"], regs.QUEUE_DEPTH)),
+                 ("log entries", queue["log"]), ("late seen", queue["late"]),
+                 ("log overflow", queue["overflow"]),
+                 ("trace state", trace["state_name"]), ("trace held", trace["held"]),
+                 ("trace lost", trace["lost"])], "engines"))
+
+
+def cmd_reset(bench, args):
+    action = "hold" if args.hold else "release" if args.release else "pulse"
+    held = bench.reset(args.domains, action)
+    print(pairs([("action", "%s %s" % (action, ", ".join(args.domains))),
+                 ("domains in reset", ", ".join(held) or "none")], "reset"))
+
+
+def cmd_reg(bench, args):
+    if args.action == "read":
+        value = bench.read(args.addr)
+        print(pairs([(regs.register_name(args.addr), hex32(value))]))
+    else:
+        bench.write(args.addr, args.data)
+        print(pairs([(regs.register_name(args.addr), "%s written" % hex32(args.data))]))
+
+
+# ============================================================================
+# Plans, coefficients and staged commands
+# ============================================================================
+def carrier_plan(args):
+    if args.preset:
+        return plans.from_preset(args.preset, args.level1, args.level2, not args.plain)
+    missing = [name for name in ("f1", "f2", "frx", "bandwidth") if getattr(args, name) is None]
+    if missing:
+        raise BenchError("plan load needs --preset or all of --f1 --f2 --frx --bandwidth (missing %s)"
+                         % ", ".join("--" + m for m in missing))
+    terms = tuple(int(c) for c in args.terms)
+    sides = tuple(plans.UPPER if s == "upper" else plans.LOWER for s in args.side.split(","))
+    if len(terms) != 3 or len(sides) != 2:
+        raise BenchError("--terms takes three digits (T0 T1 T2) and --side two sides (T0/T1, T2)")
+    return plans.CarrierPlan(args.f1, args.f2, args.frx, args.bandwidth, terms, sides, args.level1,
+                             args.level2, not args.plain)
+
+
+def print_plan_entry(branch, plan, entry):
+    rows = []
+    for t in range(3):
+        fields = plans.decode_plan_word(entry.table[t])
+        rows.append(["T%d" % t, on_off(fields["enable"]), "lower" if fields["side"] else "upper", fields["gain"],
+                     fields["word"], hex32(entry.table[t])])
+    print(table(["term", "enable", "side", "gain", "NCO word", "PLAN_TABLE"], rows,
+                "branch %d plan %d, R = %d (PLAN_ORTHO %s)" % (branch, plan, entry.ortho, hex32(entry.table[3]))))
+
+
+def cmd_plan(bench, args):
+    if args.action == "show":
+        words = bench.read_plan_table(args.branch, args.plan)
+        entry = plans.PlanEntry([w & 0x3FFFF for w in words[:3]], [(w >> 24) & 0xF for w in words[:3]],
+                                words[3], words)
+        print_plan_entry(args.branch, args.plan, entry)
+        return
+    plan = carrier_plan(args)
+    bank = plans.read_bank_file(args.bank) if args.bank else None
+    entry, records = bench.plan_load(args.branch, args.plan, plan, bank, args.index)
+    print_plan_entry(args.branch, args.plan, entry)
+    print()
+    print_records(records)
+
+
+def cmd_bank(bench, args):
+    bank = bench.read_bank(args.branch, args.plan)
+    note = "bank of branch %d plan %d as read back" % (args.branch, args.plan)
+    if args.out:
+        plans.write_bank_file(args.out, bank, note)
+    rows = [[t, k, int(bank[t, k, 0]), int(bank[t, k, 1])] for t in range(bank.shape[0]) for k in range(bank.shape[1])]
+    print(table(["term", "tap", "re", "im"], rows, note))
+
+
+def print_records(records):
+    rows = []
+    for r in records:
+        scope = "global" if r.kind in bench_module.GLOBAL_TYPES else r.branch
+        rows.append([regs.COMMAND_NAMES.get(r.kind, "?"), scope, r.seq, r.requested,
+                     "" if r.index is None else r.index, "yes" if r.late else "no"])
+    print(table(["command", "branch", "seq", "requested", "applied", "late"], rows, "staged commands"))
+
+
+STAGE_TYPES = {
+    "plan-select": bench_module.PLAN_SELECT, "commit": bench_module.COMMIT, "delay": bench_module.DELAY,
+    "phase": bench_module.PHASE, "bypass": bench_module.BYPASS, "lms-en": bench_module.LMS_EN,
+    "lms-mu": bench_module.LMS_MU, "lms-c": bench_module.LMS_C, "lms-ctrl": bench_module.LMS_CTRL,
+}
+
+
+def cmd_stage(bench, args):
+    kind = STAGE_TYPES[args.type]
+    needs_value = kind in (bench_module.DELAY, bench_module.BYPASS, bench_module.LMS_EN, bench_module.LMS_MU,
+                           bench_module.LMS_C, bench_module.LMS_CTRL)
+    if needs_value and args.value is None:
+        raise BenchError("%s needs --value" % args.type)
+    if kind == bench_module.PHASE and (args.im3 is None or args.im5 is None):
+        raise BenchError("phase needs --im3 and --im5")
+    data0 = args.im3 if kind == bench_module.PHASE else (args.value or 0)
+    data1 = args.im5 if kind == bench_module.PHASE else 0
+    record = bench.command(kind, args.branch, args.plan, data0, data1, args.index)
+    print_records([record])
+
+
+def cmd_lms(bench, args):
+    records = bench.lms(args.state == "on", args.mu, args.c, args.branches, args.index)
+    print_records(records)
+
+
+def cmd_estimate(bench, args):
+    result = bench.estimate(args.branch, args.nominal, args.index)
+    print(pairs([("branch", result.branch), ("request applied at", result.command.index),
+                 ("outcome", result.outcome), ("source", result.source), ("grant index", result.grant),
+                 ("end index", result.end), ("peak lag", result.lag), ("delay", result.delay),
+                 ("IM3 offset", result.offsets[0]), ("IM5 offset", result.offsets[1])], "estimate"))
+    if result.outcome != "applied":
+        return 1
+
+
+# ============================================================================
+# Trace
+# ============================================================================
+def trace_header(capture, snapshot=None):
+    positions = capture.positions
+    header = {
+        "streams": len(capture.sources),
+        "sources": list(capture.sources),
+        "names": [regs.source_name(s) for s in capture.sources],
+        "lags": [regs.source_lag(s) for s in capture.sources],
+        "size": capture.size,
+        "post": capture.post,
+        "start_index": positions["start_index"],
+        "end_index": positions["end_index"],
+        "trig_index": positions["trig_index"],
+        "positions": dict(positions),
+        "status": dict(capture.status),
+    }
+    if snapshot is not None:
+        header["config"] = snapshot
+    return header
+
+
+def cmd_trace(bench, args):
+    from alavus_host import tracefile
+
+    if args.action == "decode":
+        header, words = tracefile.read(args.file)
+        streams = tracefile.decode(header, words)
+        rows = []
+        for name, values in streams.items():
+            values = list(values)
+            rows.append([name, len(values), values[0] if values else "", values[-1] if values else ""])
+        print(table(["stream", "samples", "first", "last"], rows, "trace %s, indices %d to %d"
+                    % (args.file, header["start_index"], header["end_index"])))
+        return
+    sources = [regs.parse_source(s) for s in args.sources.split(",")]
+    events = [e for e in args.events.split(",") if e] if args.events else []
+    capture = bench.trace_capture(sources, args.size, args.post, events, args.trigger, args.pre)
+    snapshot = bench.branch_snapshot(args.snapshot) if args.snapshot is not None else None
+    header = trace_header(capture, snapshot)
+    tracefile.write(args.out, header, capture.words)
+    positions = capture.positions
+    print(pairs([("file", args.out), ("streams", ", ".join(header["names"])),
+                 ("state", capture.status["state_name"]), ("triggered", capture.status["triggered"]),
+                 ("held samples", positions["held"]), ("trace indices", "%d to %d" % (positions["start_index"],
+                                                                                   positions["end_index"])),
+                 ("trigger index", positions["trig_index"]), ("lost entries", positions["lost"]),
+                 ("overflow", capture.status["overflow"])], "trace"))
+
+
+# ============================================================================
+# Simulation
+# ============================================================================
+def cmd_sim(args):
+    if args.action == "start":
+        transport = sim.SimTransport.launch(args.dir, args.case, args.binary, args.timeout_us, args.plusarg or ())
+        transport.close()
+        print(pairs([("simulation", args.dir), ("device", "sim:%s" % args.dir)], "simulation started"))
+        return 0
+    result = sim.stop(args.dir)
+    print(pairs([("simulation", args.dir), ("testbench", result)], "simulation stopped"))
+    return 0 if result == "TB PASSED" else 1
+
+
+# ============================================================================
+# Parser
+# ============================================================================
+def build_parser():
+    parser = argparse.ArgumentParser(prog="alavus-host", description="bench tool of the alavus-pim image")
+    parser.add_argument("--device", help="ftdi://ftdi:232h/1 or sim:<folder> (default: $ALAVUS_DEVICE)")
+    sub = parser.add_subparsers(dest="command", required=True)
+
+    p = sub.add_parser("identify", help="ID, VERSION, BUILD_ID and sizes")
+    p.add_argument("--accept-unknown", action="store_true", help="report an unknown image instead of refusing it")
+    p.set_defaults(run=cmd_identify)
+
+    p = sub.add_parser("status", help="links, branches, LMS, estimator, queue and trace")
+    p.set_defaults(run=cmd_status)
+
+    p = sub.add_parser("reset", help="domain resets through RESET_CTRL")
+    p.add_argument("domains", nargs="+", choices=regs.RESET_DOMAINS)
+    group = p.add_mutually_exclusive_group()
+    group.add_argument("--hold", action="store_true")
+    group.add_argument("--release", action="store_true")
+    p.set_defaults(run=cmd_reset)
+
+    p = sub.add_parser("reg", help="raw register access")
+    p.add_argument("action", choices=("read", "write"))
+    p.add_argument("addr", type=number)
+    p.add_argument("data", type=number, nargs="?", default=0)
+    p.set_defaults(run=cmd_reg)
+
+    p = sub.add_parser("plan", help="compute, write and select a plan, or show a table entry")
+    p.add_argument("action", choices=("load", "show"))
+    p.add_argument("--branch", type=int, required=True, choices=range(4))
+    p.add_argument("--plan", type=int, required=True, choices=range(64))
+    p.add_argument("--preset", choices=sorted(n for n, v in plans.PRESETS.items() if not any(v.word_shift)))
+    p.add_argument("--f1", type=float, help="carrier 1 from the composite centre, Hz")
+    p.add_argument("--f2", type=float)
+    p.add_argument("--frx", type=float, help="receive channel centre, Hz")
+    p.add_argument("--bandwidth", type=float, help="occupied bandwidth of each carrier, Hz")
+    p.add_argument("--terms", default="110", help="enables of T0 T1 T2, e.g. 110")
+    p.add_argument("--side", default="upper,upper", help="side of T0/T1 and of T2")
+    p.add_argument("--level1", type=float, default=-16.5, help="carrier 1 rms, dBFS")
+    p.add_argument("--level2", type=float, default=-16.5)
+    p.add_argument("--plain", action="store_true", help="R = 0, T1 not orthogonalized")
+    p.add_argument("--bank", help="coefficient file (term tap re im); zero by default")
+    p.add_argument("--index", type=index_arg, help="applied index, or +N from now")
+    p.set_defaults(run=cmd_plan)
+
+    p = sub.add_parser("bank", help="read a coefficient bank back")
+    p.add_argument("--branch", type=int, required=True, choices=range(4))
+    p.add_argument("--plan", type=int, required=True, choices=range(64))
+    p.add_argument("--out", help="write it as a coefficient file")
+    p.set_defaults(run=cmd_bank)
+
+    p = sub.add_parser("stage", help="one staged command, waited for in the log")
+    p.add_argument("type", choices=sorted(STAGE_TYPES))
+    p.add_argument("--branch", type=int, default=0, choices=range(4))
+    p.add_argument("--plan", type=int, default=0, choices=range(64))
+    p.add_argument("--value", type=number, help="DELAY D, BYPASS force, LMS_EN enable, LMS_MU, LMS_C or LMS_CTRL")
+    p.add_argument("--im3", type=number, help="PHASE: IM3 offset")
+    p.add_argument("--im5", type=number, help="PHASE: IM5 offset")
+    p.add_argument("--index", type=index_arg)
+    p.set_defaults(run=cmd_stage)
+
+    p = sub.add_parser("lms", help="LMS parameters, global enable and branch enables at one index")
+    p.add_argument("state", choices=("on", "off"))
+    p.add_argument("--mu", type=number, help="step size, 2^16 = 1.0")
+    p.add_argument("--c", type=number, help="regularization constant, 2^16 = 1.0")
+    p.add_argument("--branches", type=branch_list, default=[0, 1, 2, 3])
+    p.add_argument("--index", type=index_arg)
+    p.set_defaults(run=cmd_lms)
+
+    p = sub.add_parser("estimate", help="request an estimate and wait for its outcome")
+    p.add_argument("--branch", type=int, required=True, choices=range(4))
+    p.add_argument("--nominal", type=number, required=True, help="nominal delay, samples")
+    p.add_argument("--index", type=index_arg)
+    p.set_defaults(run=cmd_estimate)
+
+    p = sub.add_parser("trace", help="capture a trace into a file, or decode a file")
+    p.add_argument("action", choices=("capture", "decode"))
+    p.add_argument("--sources", default="b0.carrier1,b0.carrier2,b0.receive,b0.residual")
+    p.add_argument("--size", type=int, default=10, help="buffer of 2^size words")
+    p.add_argument("--post", type=int, default=0, help="post-trigger samples")
+    p.add_argument("--trigger", choices=("host", "event"), default="host")
+    p.add_argument("--events", help="event trigger sources: bypass, group-down, pin")
+    p.add_argument("--pre", type=int, help="samples written before the host trigger (default: the buffer)")
+    p.add_argument("--snapshot", type=int, choices=range(4), help="store this branch's configuration")
+    p.add_argument("--out", help="trace file")
+    p.add_argument("file", nargs="?", help="trace file to decode")
+    p.set_defaults(run=cmd_trace)
+
+    p = sub.add_parser("sim", help="start or stop a simulated board")
+    p.add_argument("action", choices=("start", "stop"))
+    p.add_argument("--dir", required=True, help="run folder of the simulation")
+    p.add_argument("--case", help="far-end stimulus folder (tx.hex, rx.hex)")
+    p.add_argument("--binary", help="testbench binary (default: build/bench/obj/tb_bench)")
+    p.add_argument("--timeout-us", type=int, default=60000, help="simulated time limit")
+    p.add_argument("--plusarg", action="append", help="extra testbench plusarg")
+    p.set_defaults(run=None)
+    return parser
+
+
+def main(argv=None):
+    parser = build_parser()
+    args = parser.parse_args(argv)
+    try:
+        if args.command == "sim":
+            if args.action == "start" and not args.case:
+                parser.error("sim start needs --case")
+            return cmd_sim(args)
+        if args.command == "trace":
+            if args.action == "capture" and not args.out:
+                parser.error("trace capture needs --out")
+            if args.action == "decode" and not args.file:
+                parser.error("trace decode needs a file")
+            if args.action == "decode":
+                return cmd_trace(None, args) or 0
+        with open_device(args.device) as transport:
+            return args.run(Bench(transport), args) or 0
+    except BenchError as error:
+        print("alavus-host: error: %s" % error, file=sys.stderr)
+        return 2
+    except ValueError as error:
+        print("alavus-host: error: %s" % error, file=sys.stderr)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

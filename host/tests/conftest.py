@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# conftest.py : test path setup
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.dirname(HERE))
