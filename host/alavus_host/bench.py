@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from alavus_host import plans, regs
+from alavus_host import plans, regs, replay, tracefile
 from alavus_host.protocol import BenchError, Bridge, StatusError
 from model import fixed, host as model_host
 
@@ -43,6 +43,9 @@ class Applied:
     requested: int
     index: int = None
     late: bool = False
+    plan: int = 0
+    data0: int = 0
+    data1: int = 0
 
     def text(self):
         scope = "global" if self.kind in GLOBAL_TYPES else "branch %d" % self.branch
@@ -176,6 +179,12 @@ class Bench:
                       "held": values[regs.TRACE_HELD], "lost": values[regs.TRACE_LOST]},
         }
 
+    def wait_links_up(self, timeout_samples=65536):
+        def up():
+            links = regs.decode_link_status(self.bridge.read(regs.LINK_STATUS))
+            return all(links[name]["up"] for name in regs.GROUPS)
+        return self.wait_until("every link group up", up, timeout_samples)
+
     # ========================================================================
     # Domain resets
     # ========================================================================
@@ -243,7 +252,8 @@ class Bench:
                 self.transport.pause(0.001)
         else:
             raise CommandError("command queue stayed full, %s not issued" % regs.COMMAND_NAMES[kind])
-        record = Applied(seq, kind, branch, index)
+        record = Applied(seq, kind, branch, index, plan=plan, data0=data0 & 0xFFFFFFFF,
+                         data1=data1 & 0xFFFFFFFF)
         self.log[seq] = record
         return record
 
@@ -480,21 +490,91 @@ class Bench:
         words, positions, status = self.trace_read(len(sources), size)
         return TraceCapture(list(sources), size, post, positions, status, words)
 
+    def trace_registers(self):
+        """Every trace register from TRACE_STATUS to TRACE_SIZE, by name."""
+        names = list(tracefile.TRACE_REGISTERS)
+        return dict(zip(names, self.bridge.read_many([tracefile.TRACE_REGISTERS[n] for n in names])))
+
     # ========================================================================
-    # Configuration snapshot of a branch
+    # Capture for a replay
     # ========================================================================
-    def branch_snapshot(self, branch):
-        """Delay, offsets, plan, its table entry and bank, and the LMS settings, as read back."""
-        delay, im3, im5, plan = self.bridge.read_many(
-            [regs.branch_register(branch, o) for o in (regs.BRANCH_DELAY, regs.BRANCH_PHASE_IM3,
-                                                       regs.BRANCH_PHASE_IM5, regs.BRANCH_PLAN)])
-        branch_status = regs.decode_branch_status(self.bridge.read(regs.BRANCH_STATUS))[branch]
-        lms_ctrl, mu, c = self.bridge.read_many([regs.LMS_CTRL, regs.LMS_MU, regs.LMS_C])
-        return {"branch": branch, "delay": delay, "offsets": [im3, im5], "plan": plan,
-                "plan_table": self.read_plan_table(branch, plan),
-                "bank": self.read_bank(branch, plan).tolist(),
-                "bypass": branch_status["bypass"], "lms_enable": branch_status["lms"],
-                "lms_global": lms_ctrl & 1, "lms_mu": mu, "lms_c": c}
+    REPLAY_KINDS = ("carrier1", "carrier2", "receive", "residual")
+    REPLAY_COMPARE = 64
+
+    def snapshot(self, branch):
+        addresses = [address for _, address in replay.snapshot_reads(branch)]
+        return replay.snapshot_from_values(branch, self.bridge.read_many(addresses))
+
+    def replay_size(self, branch, extra=0):
+        """Smallest buffer that holds the lead, the delay line fill and the compared samples."""
+        delay = self.bridge.read(regs.branch_register(branch, regs.BRANCH_DELAY))
+        streams = len(self.REPLAY_KINDS) + extra
+        needed = self.transport.default_lead + delay + 2 * replay.BASIS_SPAN + replay.ESTIMATE_SETTLE \
+            + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE + 256
+        size = 10
+        while (1 << size) // streams < needed:
+            size += 1
+        if size > 24:
+            raise CommandError("a replay of delay %d needs more than the 64 MB buffer" % delay)
+        return size
+
+    def replay_capture(self, branch, size=None, extra_sources=()):
+        """A held trace of one branch that the replay accepts, with its header.
+
+        The trace is triggered at once with P equal to the buffer's capacity,
+        so it holds exactly the C samples from the trigger on. A PLAN_SELECT
+        of the active plan is staged inside it, late enough that the delay
+        line holds traced carriers, and the replay starts there from the set
+        that a BANK read returns after the capture.
+        """
+        sources = [regs.trace_source(branch, kind) for kind in self.REPLAY_KINDS] + list(extra_sources)
+        size = size or self.replay_size(branch, len(extra_sources))
+        capacity = (1 << size) // len(sources)
+        self.trace_configure(sources, size, post=capacity)
+        self.collect_log()
+        before = self.snapshot(branch)
+        registers = before["registers"]
+        delay, plan = registers["DELAY"] & 0x7FF, registers["PLAN"] & 0x3F
+        if registers["BRANCH_STATUS"] >> branch & 1:
+            raise CommandError("branch %d is in bypass, and a replay needs it running" % branch)
+
+        self.trace_arm()
+        self.trace_trigger()
+        self.wait_until("trace trigger", lambda: self.trace_status()["triggered"] or None, 4096)
+        first = self.bridge.read(regs.TRACE_TRIG_INDEX)
+
+        # the select waits for D + 5 traced samples and keeps clear of the
+        # first samples of an LMS block's history
+        select = max(self.resolve_index(), first + delay + 2 * replay.BASIS_SPAN)
+        period = 4 * fixed.LMS_SLOT
+        while True:
+            history = fixed.LMS_SLOT * branch + period * (select // period) - fixed.LMS_HISTORY
+            if not any(select < h < select + replay.BASIS_SETTLE for h in (history, history + period)):
+                break
+            select += replay.BASIS_SETTLE
+        last = first + capacity - 1
+        if select + replay.ESTIMATE_SETTLE + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE > last:
+            raise CommandError("the plan select at %d does not fit the trace ending at %d; use a larger size"
+                               % (select, last))
+        record = self.stage(PLAN_SELECT, branch, plan, index=select)
+        self.trace_wait_stopped(capacity + 8192)
+        self.wait_applied([record])
+        if record.index != select:
+            raise CommandError("the plan select was applied at %d, not at %d" % (record.index, select))
+
+        after = self.snapshot(branch)
+        plan_data = replay.plan_from_values(plan, self.bridge.read_many(
+            [address for _, address in replay.plan_reads(branch, plan)]))
+        self.collect_log()
+        words, positions, status = self.trace_read(len(sources), size)
+        commands = [{"applied": r.index, "kind": r.kind, "branch": r.branch, "plan": r.plan, "data0": r.data0,
+                     "data1": r.data1, "seq": r.seq}
+                    for r in self.log.values() if r.index is not None and r.kind]
+        header = tracefile.make_header(sources, self.trace_registers(),
+                                       configuration={"branch": branch, "before": before, "after": after,
+                                                      "plan": plan_data},
+                                       commands=commands)
+        return header, words.reshape(-1)
 
 
 def default_sources(branch):

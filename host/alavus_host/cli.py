@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import json
+import math
 import sys
 
 from alavus_host import bench as bench_module, plans, regs, sim
@@ -207,52 +207,56 @@ def cmd_estimate(bench, args):
 # ============================================================================
 # Trace
 # ============================================================================
-def trace_header(capture, snapshot=None):
-    positions = capture.positions
-    header = {
-        "streams": len(capture.sources),
-        "sources": list(capture.sources),
-        "names": [regs.source_name(s) for s in capture.sources],
-        "lags": [regs.source_lag(s) for s in capture.sources],
-        "size": capture.size,
-        "post": capture.post,
-        "start_index": positions["start_index"],
-        "end_index": positions["end_index"],
-        "trig_index": positions["trig_index"],
-        "positions": dict(positions),
-        "status": dict(capture.status),
-    }
-    if snapshot is not None:
-        header["config"] = snapshot
-    return header
-
-
 def cmd_trace(bench, args):
     from alavus_host import tracefile
 
     if args.action == "decode":
         header, words = tracefile.read(args.file)
         streams = tracefile.decode(header, words)
+        trace = header["trace"]
         rows = []
-        for name, values in streams.items():
-            values = list(values)
-            rows.append([name, len(values), values[0] if values else "", values[-1] if values else ""])
-        print(table(["stream", "samples", "first", "last"], rows, "trace %s, indices %d to %d"
-                    % (args.file, header["start_index"], header["end_index"])))
+        for source, values in streams.items():
+            iq = tracefile.to_iq(values)
+            power = float((iq.astype(float) ** 2).sum(axis=1).mean()) if len(iq) else 0.0
+            level = "%.1f" % (10 * math.log10(power / 2.0 ** 30)) if power > 0 else "zero"
+            rows.append([tracefile.source_name(source), tracefile.source_lag(source), len(values),
+                         tracefile.first_sample(header, source), level])
+        print(table(["stream", "lag", "samples", "first sample", "level dBFS"], rows,
+                    "trace %s, trace indices %d to %d" % (args.file, trace["TRACE_START_INDEX"],
+                                                          trace["TRACE_END_INDEX"])))
         return
-    sources = [regs.parse_source(s) for s in args.sources.split(",")]
-    events = [e for e in args.events.split(",") if e] if args.events else []
-    capture = bench.trace_capture(sources, args.size, args.post, events, args.trigger, args.pre)
-    snapshot = bench.branch_snapshot(args.snapshot) if args.snapshot is not None else None
-    header = trace_header(capture, snapshot)
-    tracefile.write(args.out, header, capture.words)
-    positions = capture.positions
-    print(pairs([("file", args.out), ("streams", ", ".join(header["names"])),
-                 ("state", capture.status["state_name"]), ("triggered", capture.status["triggered"]),
-                 ("held samples", positions["held"]), ("trace indices", "%d to %d" % (positions["start_index"],
-                                                                                   positions["end_index"])),
-                 ("trigger index", positions["trig_index"]), ("lost entries", positions["lost"]),
-                 ("overflow", capture.status["overflow"])], "trace"))
+    if args.replay is not None:
+        extra = [regs.parse_source(s) for s in args.sources.split(",")] if args.sources else []
+        header, words = bench.replay_capture(args.replay, args.size, extra)
+    else:
+        if not args.sources:
+            raise BenchError("trace capture needs --sources or --replay BRANCH")
+        sources = [regs.parse_source(s) for s in args.sources.split(",")]
+        events = [e for e in args.events.split(",") if e] if args.events else []
+        capture = bench.trace_capture(sources, args.size or 10, args.post, events, args.trigger, args.pre)
+        header = tracefile.make_header(sources, bench.trace_registers())
+        words = capture.words.reshape(-1)
+    tracefile.write(args.out, header, words)
+    trace = header["trace"]
+    status = regs.decode_trace_status(trace["TRACE_STATUS"])
+    print(pairs([("file", args.out), ("streams", ", ".join(s["name"] for s in header["streams"])),
+                 ("state", status["state_name"]), ("triggered", status["triggered"]),
+                 ("held samples", trace["TRACE_HELD"]),
+                 ("trace indices", "%d to %d" % (trace["TRACE_START_INDEX"], trace["TRACE_END_INDEX"])),
+                 ("trigger index", trace["TRACE_TRIG_INDEX"]), ("lost entries", trace["TRACE_LOST"]),
+                 ("overflow", status["overflow"])], "trace"))
+
+
+def cmd_replay(args):
+    from alavus_host import replay, tracefile
+
+    header, words = tracefile.read(args.file)
+    try:
+        result = replay.replay(header, words)
+    except replay.Refused as refusal:
+        raise BenchError("replay refused: " + "; ".join(refusal.reasons)) from None
+    print(replay.report(result))
+    return 0 if result.mismatches == 0 else 1
 
 
 # ============================================================================
@@ -347,16 +351,20 @@ def build_parser():
 
     p = sub.add_parser("trace", help="capture a trace into a file, or decode a file")
     p.add_argument("action", choices=("capture", "decode"))
-    p.add_argument("--sources", default="b0.carrier1,b0.carrier2,b0.receive,b0.residual")
-    p.add_argument("--size", type=int, default=10, help="buffer of 2^size words")
+    p.add_argument("--sources", help="sources, e.g. b0.receive,b0.residual (with --replay: extra ones)")
+    p.add_argument("--replay", type=int, choices=range(4), help="capture that branch for a replay")
+    p.add_argument("--size", type=int, help="buffer of 2^size words (default 10, or the replay's need)")
     p.add_argument("--post", type=int, default=0, help="post-trigger samples")
     p.add_argument("--trigger", choices=("host", "event"), default="host")
     p.add_argument("--events", help="event trigger sources: bypass, group-down, pin")
     p.add_argument("--pre", type=int, help="samples written before the host trigger (default: the buffer)")
-    p.add_argument("--snapshot", type=int, choices=range(4), help="store this branch's configuration")
     p.add_argument("--out", help="trace file")
     p.add_argument("file", nargs="?", help="trace file to decode")
     p.set_defaults(run=cmd_trace)
+
+    p = sub.add_parser("replay", help="replay a held branch trace through the bit-exact model")
+    p.add_argument("file")
+    p.set_defaults(run=None)
 
     p = sub.add_parser("sim", help="start or stop a simulated board")
     p.add_argument("action", choices=("start", "stop"))
@@ -377,6 +385,8 @@ def main(argv=None):
             if args.action == "start" and not args.case:
                 parser.error("sim start needs --case")
             return cmd_sim(args)
+        if args.command == "replay":
+            return cmd_replay(args)
         if args.command == "trace":
             if args.action == "capture" and not args.out:
                 parser.error("trace capture needs --out")

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# bench_session.py : one bench session on the simulated board
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+
+from alavus_host import bench as bench_module, plans, regs, replay, tracefile  # noqa: E402
+from alavus_host.bench import Bench  # noqa: E402
+from alavus_host.sim import SimTransport  # noqa: E402
+from alavus_host.tables import table  # noqa: E402
+from model import scenario  # noqa: E402
+
+# the case's branches: the plan each PIM is made with, and its passive path
+CASE_PLANS = ["im3", "im5", "im3im5", "im3im5"]
+CASE_SOURCES = [scenario.PimSource(seed=200 + b, delay=8 * (60 + 23 * b) + (1 + 3 * b) % 8) for b in range(4)]
+LMS_MU, LMS_C = 0x4000, 1024
+ESTIMATE_BRANCH, REPLAY_BRANCH = 0, 1
+
+
+class Session:
+    def __init__(self, bench, out):
+        self.bench, self.out = bench, out
+        self.steps = []
+        self.failures = []
+        self.start = time.monotonic()
+
+    def step(self, name, run):
+        begun = time.monotonic()
+        try:
+            result = run()
+            outcome = "pass"
+        except Exception as error:       # every failure is listed, the session goes on where it can
+            result = None
+            outcome = "FAIL: %s" % error
+            self.failures.append(name)
+        index = self._index()
+        self.steps.append([name, outcome, "%.1f" % (time.monotonic() - begun), index])
+        print("%-28s %s (%.1f s, index %s)" % (name, outcome, time.monotonic() - begun, index), flush=True)
+        return result
+
+    def check(self, condition, text):
+        if not condition:
+            raise AssertionError(text)
+
+    def _index(self):
+        try:
+            return self.bench.sample_index()
+        except Exception:
+            return "?"
+
+
+def run(args):
+    os.makedirs(args.out, exist_ok=True)
+    wall = time.monotonic()
+    transport = SimTransport.launch(os.path.join(args.out, "sim"), args.case, args.binary,
+                                    timeout_us=args.timeout_us)
+    bench = Bench(transport)
+    session = Session(bench, args.out)
+    facts = {}
+
+    def identify():
+        identity = bench.identify()
+        facts["image"] = "VERSION %s, BUILD_ID 0x%08X, depth %d" % (
+            regs.version_text(identity.version), identity.build_id, identity.sizes.depth)
+
+    def links():
+        bench.wait_links_up()
+        state = bench.status()
+        session.check(not state["reset"], "domains in reset: %s" % state["reset"])
+        session.check(all(link["up"] for link in state["links"].values()), "a link group is down")
+
+    def plan_load():
+        for branch, name in enumerate(CASE_PLANS):
+            entry, records = bench.plan_load(branch, 1, plans.from_preset(name))
+            session.check(bench.active_plan(branch) == 1, "branch %d: plan 1 not active" % branch)
+            read_back = bench.read_plan_table(branch, 1)
+            session.check(read_back == entry.table, "branch %d: plan table reads %s" % (branch, read_back))
+
+    def start_branches():
+        records = []
+        index = bench.resolve_index()
+        for branch in range(4):
+            delay = scenario.nominal_delay(CASE_SOURCES[branch]) - 3
+            records.append(bench.stage(bench_module.DELAY, branch, data0=delay, index=index))
+            records.append(bench.stage(bench_module.BYPASS, branch, data0=0, index=index))
+        bench.wait_applied(records)
+        late = [r.seq for r in records if r.late]
+        session.check(not late, "late commands %s" % late)
+        bench.wait_until("branches out of bypass",
+                         lambda: bench.read(regs.BRANCH_STATUS) & 0xF == 0, 4096)
+
+    def lms_on():
+        bench.lms(True, LMS_MU, LMS_C)
+        state = bench.status()["lms"]
+        session.check(state["enable"] == 1 and state["mu"] == LMS_MU and state["c"] == LMS_C,
+                      "LMS registers read %s" % state)
+
+    def estimate_request():
+        before = bench.branch_est(ESTIMATE_BRANCH)
+        record = bench.estimate(ESTIMATE_BRANCH, scenario.nominal_delay(CASE_SOURCES[ESTIMATE_BRANCH]),
+                                wait=False)
+        facts["estimate_before"] = before["ended"]
+        facts["estimate_record"] = record
+
+    def trace_and_replay():
+        header, words = bench.replay_capture(REPLAY_BRANCH)
+        path = os.path.join(args.out, "branch%d.trace" % REPLAY_BRANCH)
+        tracefile.write(path, header, words)
+        header, words = tracefile.read(path)
+        streams = tracefile.decode(header, words)
+        session.check(len(streams) == 4, "%d streams decoded" % len(streams))
+        result = replay.replay(header, words)
+        print(replay.report(result))
+        facts["replay"] = "%d samples compared, %d mismatches" % (
+            sum(s.compared for s in result.streams), result.mismatches)
+        session.check(result.mismatches == 0, replay.report(result))
+        session.check(all(s.compared > 0 for s in result.streams), "a stream was not compared")
+
+    def estimate_result():
+        result = bench.estimate_result(ESTIMATE_BRANCH, facts["estimate_before"], facts["estimate_record"])
+        facts["estimate"] = "%s, delay %d, lag %d, offsets %d and %d" % (
+            result.outcome, result.delay, result.lag, result.offsets[0], result.offsets[1])
+        session.check(result.outcome == "applied", "estimate outcome %s" % result.outcome)
+
+    def status_end():
+        state = bench.status()
+        facts["lms"] = "%d blocks applied, %d discarded" % (state["lms"]["applied"], state["lms"]["discarded"])
+        session.check(state["lms"]["applied"] > 0, "no LMS block applied")
+        session.check(not state["queue"]["overflow"], "command log overflowed")
+
+    try:
+        session.step("identify", identify)
+        session.step("status, links up", links)
+        session.step("plan load, four branches", plan_load)
+        session.step("delay and bypass release", start_branches)
+        session.step("LMS on", lms_on)
+        session.step("estimate request", estimate_request)
+        session.step("trace capture and replay", trace_and_replay)
+        session.step("estimate outcome", estimate_result)
+        session.step("status at the end", status_end)
+    finally:
+        verdict = transport.stop()
+    session.steps.append(["testbench", verdict, "", ""])
+    if verdict != "TB PASSED":
+        session.failures.append("testbench")
+
+    seconds = time.monotonic() - wall
+    report = [table(["step", "outcome", "wall s", "index after"], session.steps, "bench session")]
+    report.append("")
+    report.append(table(["item", "value"], [[k, v] for k, v in facts.items()
+                                            if k not in ("estimate_before", "estimate_record")]))
+    report.append("")
+    report.append("session wall time %.0f s, %s" % (seconds, "every step passed" if not session.failures
+                                                     else "failed: " + ", ".join(session.failures)))
+    text = "\n".join(report)
+    print(text)
+    with open(os.path.join(args.out, "session.txt"), "w") as handle:
+        handle.write(text + "\n")
+    return 0 if not session.failures else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="bench session through the simulation transport")
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--case", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout-us", type=int, default=20000)
+    return run(parser.parse_args())
+
+
+if __name__ == "__main__":
+    sys.exit(main())
