@@ -90,6 +90,47 @@ specified in the specification, section Links. The far end must:
   rounded up to even, keeping its epoch and sent count;
 * send consecutive pairs after resuming, so that a gap is an error.
 
+Link Test Patterns
+------------------
+
+The image's side of a link test is specified in the specification,
+section Bring-up Tests. Lane l of every group carries the pattern of lane
+l, whose bit b(n) on the wire is the XOR of the earlier bits b(n - e) for
+every e of the lane's taps, listed below. Each has the period 127.
+
+====  ============  ====  ============
+Lane  Taps e        Lane  Taps e
+====  ============  ====  ============
+0     6, 7          4     1, 2, 3, 7
+1     1, 7          5     4, 5, 6, 7
+2     3, 7          6     1, 3, 5, 7
+3     4, 7          7     2, 4, 6, 7
+====  ============  ====  ============
+
+A received bit n is checked against taps T as s(n) = b(n) xor (xor of
+b(n - e) for e in T), and s(n) = 1 or the seven bits before n all zero is
+a check error. The checker holds no state but the seven bits, so it needs
+no word alignment. For a test the far end must:
+
+* hold the test state of each receive group (TXA, TXB or RX) from the
+  latest valid idle OUT frame, status bit 2 of the group;
+* while that bit is set, send no frame and no training burst on the group,
+  whatever its silence rule, and send on its lane l the pattern of lane l
+  from any state but seven zeros, with the forwarded clock running as
+  usual;
+* when the bit clears, go back to frames at a frame boundary. The frame
+  that clears it, or a later one, reports the receiver not aligned, and
+  the far end answers that with a training burst as usual, even though
+  the frame before carried the bit;
+* on a valid idle OUT frame with P4 bit 0 set, check every OUT lane
+  against the patterns of the table (lock, count, lane heard) until its
+  OUT receiver aligns on training frames again, and keep those results
+  for its own host. The image's lock rule (specification, section Link
+  Test Patterns) is a suitable one.
+
+The far end does not need to tell a test from an outage in any other way.
+Both idle-frame bits are zero in normal operation.
+
 Host Protocol
 =============
 
@@ -160,7 +201,7 @@ Requests`_).
 |                            |          | command after the bridge is back                 |                         |
 +----------------------------+----------+--------------------------------------------------+-------------------------+
 
-A failed read still sends its four data bytes as zero. Addresses 0x0004
+A failed read still sends its four data bytes as zero. Addresses 0x0007
 to 0x000F give status 1.
 
 Register Map
@@ -185,12 +226,24 @@ The bridge registers are listed below.
 Address  Name          Access  Content
 =======  ============  ======  ==================================================================
 0x0000   ID            R       0x50494D31
-0x0001   VERSION       R       0x00010000
+0x0001   VERSION       R       0x00030000 (release 3)
 0x0002   RESET_CTRL    RW      1 holds a domain in reset: bit 0 core, 1 lms, 2 TXA, 3 TXB, 4 RX,
                                5 OUT, 6 sdram. Bits 7 and up read 0. Reset value 0, so a usb
                                domain reset releases every domain it held.
 0x0003   RESET_STATUS  R       Same bits, 1 while the domain is in reset (synchronized)
+0x0004   CONFIG0       R       delay line depth [11:0], estimator search window in lags [23:12],
+                               branches [27:24]. 0x0411A467 in the default build
+0x0005   CONFIG1       R       plans per branch [7:0], terms [11:8], FIR taps [15:12], trace
+                               sources [23:16], trace streams at most [27:24]. 0x0A208340 in the
+                               default build
+0x0006   BUILD_ID      R       digest of the source files that synthesis read (specification,
+                               section Identification)
 =======  ============  ======  ==================================================================
+
+A write to any bridge register but RESET_CTRL gets status 1 and changes
+nothing. CONFIG0 and CONFIG1 are taken from the sizes that the top level
+passes to the core, the bridge and the trace unit, so the values above
+change with the build.
 
 Core Registers
 --------------
@@ -335,6 +388,108 @@ The positions refer to the streams and the size latched at the last arm,
 while the configuration registers read back what was last written to
 them. The sources, the states and the rules that tie the positions
 together are specified in the specification, section Trace Capture.
+
+Link Test Registers
+-------------------
+
+The link test registers are served by the shell on the core clock and get
+status 1 while the core is in reset. A group is numbered g (TXA 0, TXB 1,
+RX 2, OUT 3) and a receive lane l = 8 g + i (0 to 23) for lane i of group
+g. The lane, scan and alignment registers are read through a handshake
+into the group's link domain, which takes about 12 core cycles; a group
+whose forwarded clock is stopped gives no answer, and the read gets status
+1 when the bridge's wait of 4,096 core cycles ends.
+
+=============  ==============  ======  ==============================================================
+Address        Name            Access  Content
+=============  ==============  ======  ==============================================================
+0x0050         LT_CTRL         RW      bit g: group g in test mode. Reset 0
+0x0051         LT_STATUS       R       byte g: bit 0 test mode in effect in the link domain, bit 1
+                                       forwarded clock active (OUT: 1), bit 2 scan running, bit 3
+                                       scan result valid, bit 4 scan aborted
+0x0052         LT_CLEAR        W       bit g: clear the error counts and lock-lost flags of group g's
+                                       lanes. Reads 0
+0x0053         LT_SCAN         RW      lane l [4:0]. A write starts a scan of lane l; status 1 if
+                                       its group is not in test mode or its scan engine runs. Reads
+                                       the last lane written
+0x0054         LT_DWELL        RW      link clocks counted at each tap [19:0], 16 to 1,048,575.
+                                       Reset 4,096. Taken at the start of a scan
+0x0055 + g     LT_RESULT_g     R       last scan of group g (0 to 2): first tap of the longest
+                                       passing run [6:0], its length [15:8] (0 to 128), its centre
+                                       [22:16], the run touches tap 0 or 127 [23], passing runs
+                                       [31:24] (saturating at 255)
+0x0058         LT_TABLE_SEL    RW      group [9:8], tap [6:0]
+0x0059         LT_TABLE        R       error count at the selected tap of the group's last scan
+                                       [15:0], saturating at 0xFFFF. A read advances the tap by one,
+                                       modulo 128
+0x0060 + l     LT_LANE_l       R       error count [15:0] (saturating at 0xFFFF), lane heard [18:16],
+                                       locked [19], lock lost since the last clear [20], locked to
+                                       the inverted pattern [21]
+0x0080 + l     LANE_ALIGN_l    R       delay tap in use [6:0], eye found at the last training [7],
+                                       frame offset [15:8] in bits (0 to 35) chosen at the last
+                                       training
+=============  ==============  ======  ==============================================================
+
+A write of a value outside the range given gets status 1 and changes
+nothing. The error counts, the lock-lost flags and the scan results are
+cleared when the group enters test mode. They are kept when it leaves, and
+LT_STATUS bit 0 falls only after the link domain has left the test, so a
+read after that shows every error counted in the test.
+
+Memory Test Registers
+---------------------
+
+The memory test registers are served by the shell on the core clock and
+get status 1 while the core is in reset. Every access but MT_CTRL reads or
+writes a register of the sdram domain through a handshake that takes
+about 12 core cycles, and gets status 1 while the sdram domain is in
+reset.
+
+=============  ===============  ======  ==============================================================
+Address        Name             Access  Content
+=============  ===============  ======  ==============================================================
+0x00A0         MT_CTRL          W       bit 0 start a test, bit 1 start a phase scan, bit 2 abort,
+                                        bit 3 discard a held trace (with bit 0 or 1). Reads 0
+0x00A1         MT_PATTERNS      RW      bit p enables pattern p: 0 address walk, 1 address in
+                                        address, 2 data bus walk, 3 PRBS data. Reset 0xF
+0x00A2         MT_BASE          RW      first word address [23:0]. Reset 0
+0x00A3         MT_LENGTH        RW      words [24:0], 1 to 2^24. Reset 2^24
+0x00A4         MT_STATUS        R       running [0], done [1], failed [2], aborted [3], scan running
+                                        [4], scan done [5], step in effect [15:8] (signed)
+0x00A5         MT_FAIL_ADDR     R       first failing word address [23:0], its pattern [26:24]
+0x00A6         MT_FAIL_EXPECT   R       expected word of the first failing read
+0x00A7         MT_FAIL_READ     R       read word of the first failing read
+0x00A8         MT_ERR_MASK      R       OR of expected xor read over every failing read
+0x00A9         MT_ERR_COUNT     R       failing reads, saturating at 2^32 - 1
+0x00AA         MT_WORDS         R       words written and read by the last test
+0x00AB         MT_CYCLES        R       sdram cycles of the last test, saturating
+0x00AC         MT_PHASE         RW      capture step [7:0], signed, -5 to +10, of 254.3 ps from the
+                                        built-in 3.05 ns. A write moves CLKOS2 to it and initializes
+                                        the SDRAM again. 0 at configuration, kept through every reset
+0x00AD         MT_SCAN_LENGTH   RW      words tested at each scan step [15:0], 1 to 65,535. Reset
+                                        1,024
+0x00AE         MT_SCAN_RESULT   R       passing steps [15:0] (bit j for step j - 5), length of the
+                                        longest passing run [20:16], its first bit j [24:21], its
+                                        centre bit j [28:25], passing runs [31:29] (saturating at 7)
+0x00B0 + j     MT_STEP_j        R       failing reads at step j - 5 of the last scan (j = 0 to 15),
+                                        saturating at 0xFFFF
+=============  ===============  ======  ==============================================================
+
+A test or scan start gets status 1 and changes nothing when a test or scan
+runs, when a trace capture is armed or running (any state but IDLE and
+STOPPED), when a stopped capture holds samples and bit 3 is clear, when
+MT_BASE plus the length it tests (MT_LENGTH for a test, MT_SCAN_LENGTH for
+a scan) exceeds 2^24, or when a test has no pattern enabled. The shell
+takes the running state of a test or scan from the sdram domain, not from
+a core flag, so this holds after a core reset too. With bit 3 a
+held trace is discarded as an arm would (TRACE_HELD 0, state IDLE) before
+the test starts. A write of a value outside the range given gets status 1
+and changes nothing, and so does a write to MT_PHASE while a test or scan
+runs. The results stay until the next start and return to their reset
+values with the sdram domain.
+
+An abort ends a test or scan after the access in flight. An aborted scan
+returns to the step in effect before it and initializes the SDRAM again.
 
 Staged Commands
 ===============
@@ -629,4 +784,99 @@ are listed below.
 | read                           | sent as zero. The bridge executes commands in order, so a      | trace-sim              |
 |                                | RESET_CTRL write never meets a block read. A loss of lock of   |                        |
 |                                | PLL A resets the sdram and core domains during one.            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Link Tests
+----------
+
+The cases of the link test mode, the eye scan and normal traffic are
+listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Test mode entered with traffic | The group's samples are absent from the next sample tick after |                        |
+| and the LMS running            | the port is held, so its branches enter bypass within 16       |                        |
+|                                | samples, the LMS skips them and their coefficients, delay and  |                        |
+|                                | phase offsets are held. Other groups run on.                   |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Test mode left                 | The port is released as at the end of a link-domain reset and  |                        |
+|                                | retrains. Credits restart at 16 under a new epoch, and the     |                        |
+|                                | branches leave bypass within D + 167 samples, followed by a    |                        |
+|                                | relock estimate. After an OUT test of L samples the bound is   |                        |
+|                                | that of an OUT outage, D + 280 or, for L below 1,638 samples,  |                        |
+|                                | D + 134 + (L + 151) / 4 where that is larger, because the      |                        |
+|                                | receive groups stayed up without credit.                       |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  |                        |
+| runs                           | group's bit does not touch the scan.                           |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  |                        |
+| in test mode                   | and every lane is at tap 0, because the reset loads the        |                        |
+|                                | delays. A running scan reports aborted, a flag that the core   |                        |
+|                                | side holds. The group stays in test mode after the reset,      |                        |
+|                                | because LT_CTRL is a core register. OUT sends a training burst |                        |
+|                                | and then the 32 announcing frames again before the pattern,    |                        |
+|                                | because its PHY restarted.                                     |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      |                        |
+|                                | retrains. The link-domain results are kept.                    |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Lane or status read in the     | A read returns the value of one link clock. LT_STATUS bit 0    |                        |
+| clock a test ends              | falls only after the link domain has left the test, so counts  |                        |
+|                                | read after it are final.                                       |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Scan of tap 0 or tap 127       | The delay stops at either end, and every tap from 0 to 127 is  |                        |
+|                                | counted once.                                                  |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Stuck, swapped, inverted or    | A stuck lane never locks. A swapped lane locks to the other    |                        |
+| slipped lane                   | lane's pattern, which LT_LANE names. A lane with P and N       |                        |
+|                                | swapped locks to the inverted pattern, shown in LT_LANE. A bit |                        |
+|                                | slip costs one to seven errors and no loss of lock.            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+
+Memory Test and Trace Capture
+-----------------------------
+
+The cases of the memory test, the phase scan, trace capture and the
+block read are listed below.
+
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Case                           | Outcome                                                        | Test                   |
++================================+================================================================+========================+
+| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                |                        |
+| capture is armed or runs       |                                                                |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace |                        |
+| trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Arm while a test or scan runs  | Status 1, nothing changes.                                     |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     |                        |
+| scan runs                      | because the bridge executes commands in order.                 |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Block read after a test        | Served. It returns what the test left in the SDRAM, and        |                        |
+|                                | TRACE_HELD reads 0.                                            |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Phase step due during a        | The step waits until the controller is idle with every bank    |                        |
+| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  |                        |
+| +10                            | reaches the PLL's feedback output.                             |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |
+| scan                           | The PLL keeps its phase and the step count its value. When the |                        |
+|                                | reset ends the engine steps back to MT_PHASE, then the         |                        |
+|                                | controller initializes the SDRAM (200 us).                     |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Core reset during a test       | The test runs on in the sdram domain. Its registers get status |                        |
+|                                | 1 until the core is out of reset. Then arm and test starts get |                        |
+|                                | status 1 until the test ends, because the running state comes  |                        |
+|                                | from the sdram domain.                                         |                        |
++--------------------------------+----------------------------------------------------------------+------------------------+
+| Status read in the cycle a     | One register is read in one sdram cycle. The results are       |                        |
+| test ends                      | written before done is set, so a read that sees done sees the  |                        |
+|                                | final results.                                                 |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+

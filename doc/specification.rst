@@ -76,6 +76,34 @@ Trace capture and SDRAM controller             1      shell               core, 
 Host bridge and register bus                   1      shell, silicon      usb, core
 =============================================  =====  ==================  =====================
 
+Identification
+--------------
+
+The host identifies the image through the bridge registers ID, VERSION,
+CONFIG0, CONFIG1 and BUILD_ID, which answer in the usb domain while the
+other domains are in reset (interface, section Bridge Registers). VERSION
+is 0x00030000 for release 3. CONFIG0 and CONFIG1 hold the sizes that the
+top level passes to the core, the bridge and the trace unit, so a build
+with another delay line depth or search window reports it.
+
+BUILD_ID is formed by the flow. Before synthesis, ``make synth`` takes a
+SHA-256 digest over the name and the SHA-256 of every source file that
+synthesis reads: the FPGA file list, each file it names and the ROM image
+of ``rtl/core``. The first 32 bits of the digest are written to
+``build_id.txt`` in the flow's build folder and reach the top-level
+parameter BUILD_ID (default 0) through a read_slang option file. The
+synthesis stage hash covers the option file's name but not its value, and
+the value changes only when a source's content changes, which changes the
+stage hash as well. Two builds of one commit therefore give one BUILD_ID,
+and a second ``make synth`` on the same sources does not synthesize again.
+
+Images with different BUILD_ID values were built from different sources.
+An equal value means equal sources only up to a chance match of 32 bits,
+and it says nothing of the tools, the netlist edits, the constraints or
+the placement seed. The top-level testbench is built with the BUILD_ID of
+the same digest, although it simulates the cells' silicon bodies, and
+tb-ident reads it back over the host port.
+
 Clocks and Rates
 ================
 
@@ -1023,9 +1051,10 @@ and the core sample index, as listed below.
 Word       Content
 =========  ====================================================================
 P0, P1,    TXA, TXB, RX: status[31:24], epoch[23:16], credit[15:0]; status bit 0
-P2         receiver aligned, bit 1 group up
+P2         receiver aligned, bit 1 group up, bit 2 test pattern requested
 P3         core sample index n when the frame was built
-P4 to P6   zero
+P4         bit 0: OUT test pattern follows (section `Test Mode`_), other bits zero
+P5, P6     zero
 P7         CRC-16 in bits 15:0
 =========  ====================================================================
 
@@ -1761,6 +1790,239 @@ tWR, tRFC, tMRD              2, 9 and 2 cycles
 
 Owed refreshes go ahead of every burst, and a write waits until the
 last read word is back, so the SDRAM has released DQ first.
+
+Bring-up Tests
+==============
+
+The image carries the tests that a board bring-up needs to measure the
+margins that the interface budgets assume (section `Interface Timing
+Budgets`_): a test pattern on every LVDS data lane with an eye scan of each
+receive lane, and a memory test of the trace SDRAM with a scan of the read
+capture phase. Both are in the FPGA shell and are driven from registers
+(interface document, sections Link Test Registers and Memory Test
+Registers). Neither touches the silicon RTL.
+
+Link Test Patterns
+------------------
+
+Lane l of every group (l = 0 to 7) carries a pseudo-random binary sequence
+of degree 7 with its own feedback taps. The taps are listed in the
+interface document, section Link Test Patterns, because the far end sends
+and checks the same patterns. Bit b(n) on the wire is the XOR of the
+earlier bits b(n - e) for every e of the lane's taps. Lane 0 carries the
+common PRBS-7 of x^7 + x^6 + 1. Every sequence has the period 127, and no
+two lanes share one, so a checker tells which lane it hears.
+
+The checker of a receive lane works on the bits as they arrive, whatever
+the bit slip or word alignment, because each bit is checked against the
+seven before it. The check of bit n against taps T is::
+
+    s(n) = b(n) xor (xor of b(n - e) for e in T)
+
+and s(n) = 1 is a check error. The seven bits before n all zero also count
+as an error, so a lane stuck at 0 never passes, and a lane stuck at 1
+fails every check because every tap set has an even count. A single wrong
+bit gives one error in its own check and one in the check of each later
+bit that takes it as a tap, so it counts three errors on lanes 0 to 3 and
+five on lanes 4 to 7. The exception is a wrong bit that makes or extends a
+run of seven zeros, which adds checks of the zero rule: at one to three
+bit positions of the period a lane counts six or eight errors (five on
+lanes 2 and 3). A bit slip counts one to seven errors and does not lose
+lock.
+
+An unlocked checker tries the eight tap sets in turn, 32 link clocks (128
+bits) each, and locks to the first that gives 16 clocks running without
+an error. Each tap set is also tried on the inverted bits, which is the
+pattern of a lane whose pair is swapped at P and N, so such a lane locks
+and is reported inverted instead of failing every check like a stuck
+lane. The checker reports the lane whose pattern it locked to. A sequence
+of another lane, inverted or not, leaves a check sequence of period 127
+with at most seven zeros in a row, so a checker never locks to the wrong
+lane. Once
+locked, it counts every error in a saturating 16-bit count, and it loses
+lock after 16 clocks running that each hold an error. A loss sets a
+sticky flag and the search starts again.
+
+OUT lane l sends lane l's pattern, started from seven ones, for the far
+end to check in the same way.
+
+Test Mode
+---------
+
+A group enters its test mode when its bit of LT_CTRL is set and leaves it
+when the bit is cleared. In test mode the group's port is held as in a
+link-domain reset of the group, except that its PHY keeps running and its
+lanes keep their delays. Entering and leaving therefore use the existing
+outage and relock path. The group's samples are absent, so every branch
+that uses the group is in bypass within 16 samples, the LMS skips it and
+its coefficients, delay and phase offsets are held (section `Presence,
+Bypass and Relock`_). Leaving releases the port as the end of a
+link-domain reset does, so it retrains without the host, and the branches
+leave bypass within D + 167 samples for TXA, TXB or RX, followed by a
+relock estimate. An OUT test is an OUT outage, so after one of L samples
+the bound is D + 280, or D + 134 + (L + 151) / 4 where that is larger and
+L is shorter than the far end's silence period (section `Relock Time`_),
+up to D + 581.
+
+For a receive group the idle OUT frame carries status bit 2 of the group
+(section `Speed Bridge and Idle Frames`_) while the group is in test mode.
+The port reports itself aligned in test mode, as it does in reset, so the
+far end sends no training burst into it. When the group leaves the test,
+the bit clears in the same idle OUT frame as the aligned bit falls or in
+an earlier one, never in a later one, so the far end sees the fall and
+sends its burst.
+
+For OUT, the port sends 32 idle frames with P4 bit 0 set before the
+pattern, so the far end knows that a test follows. It then sends the
+pattern until the bit of LT_CTRL clears and restarts as after an OUT
+link-domain reset, with a training burst. The receive groups hear no idle
+OUT frame during the test, which is an OUT outage for the far end.
+
+Eye Scan
+--------
+
+An eye scan steps the delay of one receive lane of a group in test mode
+over its whole range, taps 0 to 127 of 25 ps, and counts the lane's check
+errors at each tap over a programmed dwell. Each group has its own scan
+engine. At each tap the engine waits four link clocks, which refills the
+checker's seven-bit history, and then counts for LT_DWELL link clocks. The
+count uses the tap set the lane last locked to, or the lane's own if it
+has not locked, and needs no lock, so the checker in effect relocks at
+every tap. A tap passes when its count is 0.
+
+The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
+two eyes, and a range from the first to the last passing tap would put
+its centre in the closed region between them. The engine therefore keeps
+a table of the count at every tap and finds every passing run, a maximal
+set of passing taps in a row. It reports the number of runs and the first
+tap, length and centre of the longest. On a tie a run that touches neither
+tap 0 nor tap 127 wins, then the earlier. The centre is the first tap plus
+half the length less one, rounded down. A run that touches either end is
+cut by the range, and its centre is not the eye's, so LT_RESULT shows when
+the reported run is cut. A whole eye lies inside the range at any skew
+only if it is 55 taps (1.375 ns) or shorter, 128 taps less one bit time
+of 72.3 taps. An eye of 64 taps that starts at tap -4 shows two cut runs,
+taps 0 to 59 and 68 to 127, and the centre reported, 29, lies 1.5 taps
+from the eye's. After the
+scan the lane is left at that centre, or at its tap before the scan when
+no tap passed, and its checker searches again.
+
+The scan moves one lane while the checkers of the others keep running,
+and a test lane is never deskewed, so the scan of the lane that training
+aligns the other lanes to needs no special case. After the test the port
+trains every lane afresh. The tap and frame offset that training chose
+for each lane are readable in normal operation (LANE_ALIGN).
+
+The testbench's input cell model (IDDRX2F) returns by default a random
+bit for a sample whose data edge lies within 100 ps before or 100 ps after
+the sampling edge, and its DELAYF model adds exactly 25 ps a tap with no
+insertion delay. A lane of the model with a peak-to-peak jitter J
+therefore passes over (1,808 - 200 - J) / 25 taps, rounded down, against
+about (1,808 - 450 - J) / 25 taps for the setup and hold window assumed by
+the budget (section `Interface Timing Budgets`_).
+
+A scan of 128 taps at the reset dwell of 4,096 link clocks (16,384 bits a
+tap) takes 3.8 ms. The eye boundary is found to a bit error ratio of about
+6e-5 at that dwell. At the largest LT_DWELL a scan takes 0.97 s and
+checks 4.2 million bits a tap, which bounds the ratio near 2.4e-7. A ratio
+of 1e-12 needs some 10^12 bits, 30 minutes of one lane, so it is measured
+at the chosen tap alone with the lane's error count (LT_LANE) and not by a
+scan, which would take 64 hours. In the top-level testbench a scan at the
+reset dwell takes some 175 s of simulation, so the tests scan at an
+LT_DWELL of 16 (18.5 us a scan, about 1 s of simulation).
+
+Memory Test
+-----------
+
+The memory test engine owns the SDRAM controller while it runs. It tests a
+range of MT_LENGTH words from word address MT_BASE with the patterns that
+MT_PATTERNS enables, in the order listed below, writing the whole range
+and then reading it back for each.
+
+=======  ================  ====================================================
+Pattern  Name              Words
+=======  ================  ====================================================
+0        address walk      the range's first word and each word whose offset from
+                           it is a single bit below the length, each written with
+                           its own offset and read back after all are written, so
+                           a short or open address line aliases two of them
+1        address in        every word holds its own address, then its inverse
+         address
+2        data bus walk     a walking one (bit i of word i modulo 32) then a
+                           walking zero
+3        PRBS data         PRBS-31 words (x^31 + x^28 + 1), 32 bits a word,
+                           from the state 0x7FFFFFFF
+=======  ================  ====================================================
+
+Every read is compared with the expected word. The engine keeps the first
+failing address, its pattern, the expected and the read word, the OR of
+every failing difference (a per-bit error mask) and the count of failing
+reads. It counts the words it writes and reads and the SDRAM cycles it
+takes, from which the host has the bandwidth.
+
+One write and read of 64 MB takes 2^25 cycles of 8.14 ns, 273 ms at one
+word a cycle, and the four patterns write and read the range five times
+(address in address and the data bus walk twice each), about 1.4 s. The
+testbench runs the address walk over the whole range and the other
+patterns over bounded ranges, because a full pass would take about 18
+hours of top-level simulation.
+
+Read Capture Phase Scan
+-----------------------
+
+Every SDRAM I/O register and the controller run on PLL A's CLKOS2, 3.05 ns
+after CLKOP, whose copy leaves as the SDRAM clock. The scan steps CLKOS2
+with the PLL's dynamic phase adjustment, one eighth of a VCO cycle
+(254.3 ps) a step. The phase select is tied to the code of CLKOS2 in the
+sysCLOCK PLL/DLL design and usage guide of the device (dynamic phase
+adjustment), so no other output, and never CLKOP, which is the PLL's
+feedback and gives the core and SDRAM clocks their phase, can be stepped.
+As the guide is read, PHASESEL[1:0] codes 00 CLKOS, 01 CLKOS2, 10 CLKOS3
+and 11 CLKOP, so the select is tied to 01. A positive step k moves CLKOS2
+later, and PHASEDIR is driven for it with the sense that the same guide
+gives. The testbench's PLL model must follow both codings, so that a
+select or a sense taken the other way fails the scan test in simulation.
+
+Moving CLKOS2 also moves command, address and write data. From the budget
+(section `Interface Timing Budgets`_), their setup and hold slacks of
+2.79 and 1.45 ns at 3.05 ns hold for a shift from 1.60 to 5.84 ns, so the
+scan is limited to the steps k of -5 to +10, shifts of 1.78 to 5.59 ns,
+and never reaches a shift at which a command could be mis-sampled. The
+read window of the budget, 2.46 to 3.70 ns, lies inside that range, so the
+scan sees both of its edges.
+
+At each step the engine runs the data bus walk and the PRBS pattern over
+MT_SCAN_LENGTH words from MT_BASE and records whether the step passed and
+its count of failing reads. It then reports the passing steps, the number
+of passing runs and the first step, length and centre of the longest,
+with the rules of section `Eye Scan`_ for ties and the centre. At the end
+it returns to the step that was in effect before the scan, so the host
+chooses the phase for normal operation and writes it to MT_PHASE.
+
+The step count and MT_PHASE are cleared only at configuration, because
+no reset of the design moves the PLL's phase (its RST is tied low). A scan
+or MT_PHASE move cut by an sdram reset leaves the PLL at another step, so
+when the reset ends the engine steps back to MT_PHASE before the
+controller initializes the SDRAM. Otherwise the capture would go on at
+the step the reset cut, up to +10, outside the read window of steps -2 to
++2, while MT_PHASE showed the host's choice.
+
+A phase step is taken only with the controller idle and every bank
+closed. The engine lets the running burst finish, lets the controller
+close its row and pay its owed refreshes, pulses PHASESTEP once for each
+step with 16 cycles between pulses, and waits 64 cycles before the
+controller goes on. A refresh that falls due meanwhile is owed and paid
+first. After the scan and after every MT_PHASE write the controller
+initializes the SDRAM again (precharge of every bank, eight refreshes and
+the mode register), without the power-up wait, so a mode register that a
+fault had changed is set again. A step toward an earlier edge shortens one
+cycle of the sdram domain by 254 ps, so every path inside the domain must
+meet 7.884 ns (126.84 MHz), not only the clock's period.
+
+Each path between the sdram domain and another clock is an asynchronous
+crossing of the table in section `Crossings`_, with its synchronizer and
+bound, so it holds at every step. The SDRAM clock itself (CLKOP) drives
+only its output cell.
 
 Memories
 ========
