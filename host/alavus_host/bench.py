@@ -576,6 +576,127 @@ class Bench:
                                        commands=commands)
         return header, words.reshape(-1)
 
+    # ========================================================================
+    # Link test and eye scan
+    # ========================================================================
+    def link_test_status(self):
+        return regs.decode_lt_status(self.bridge.read(regs.LT_STATUS))
+
+    def link_test(self, groups, enter=True, timeout_samples=65536):
+        """Puts groups into their test mode or takes them out; waits for the link domains."""
+        mask = sum(1 << regs.group_number(g) for g in groups)
+        held = self.bridge.read(regs.LT_CTRL)
+        self.bridge.write(regs.LT_CTRL, held | mask if enter else held & ~mask)
+
+        def settled():
+            state = self.link_test_status()
+            return all(state[regs.GROUPS[regs.group_number(g)]]["test"] == (1 if enter else 0) for g in groups)
+
+        self.wait_until("test mode %s on %s" % ("entered" if enter else "left", ", ".join(groups)), settled,
+                        timeout_samples)
+        return self.link_test_status()
+
+    def link_test_clear(self, groups):
+        self.bridge.write(regs.LT_CLEAR, sum(1 << regs.group_number(g) for g in groups))
+
+    def link_lanes(self, group):
+        """Checker state of every lane of a receive group."""
+        g = regs.group_number(group)
+        if g >= 3:
+            raise ValueError("OUT lanes are checked at the far end")
+        values = self.bridge.read_many([regs.LT_LANE + 8 * g + i for i in range(regs.LANES)])
+        return [dict(regs.decode_lt_lane(v), lane=8 * g + i) for i, v in enumerate(values)]
+
+    def lane_alignment(self):
+        values = self.bridge.read_many([regs.LANE_ALIGN + lane for lane in range(3 * regs.LANES)])
+        return [dict(regs.decode_lane_align(v), lane=lane) for lane, v in enumerate(values)]
+
+    def eye_scan(self, lane, dwell=4096, table=True, timeout_samples=None):
+        """Scans one lane of a group in test mode; returns the result and the per-tap counts."""
+        if not regs.DWELL_RANGE[0] <= dwell <= regs.DWELL_RANGE[1]:
+            raise ValueError("dwell %d outside %d to %d link clocks" % ((dwell,) + regs.DWELL_RANGE))
+        group = regs.GROUPS[lane // regs.LANES]
+        if not self.link_test_status()[group]["test"]:
+            raise CommandError("%s is not in test mode; a scan of %s would be refused"
+                               % (group, regs.lane_name(lane)))
+        self.bridge.write_many([(regs.LT_DWELL, dwell), (regs.LT_SCAN, lane)])
+
+        # 128 taps of 4 + dwell link clocks at 138.24 MHz, in samples of 30.72 MHz
+        if timeout_samples is None:
+            timeout_samples = int(regs.TAPS_PER_LANE * (dwell + 4) * 30.72 / 138.24) + 65536
+
+        def ended():
+            state = self.link_test_status()[group]
+            return state if not state["scanning"] and (state["valid"] or state["aborted"]) else None
+
+        state = self.wait_until("eye scan of %s" % regs.lane_name(lane), ended, timeout_samples)
+        if state["aborted"]:
+            raise CommandError("eye scan of %s aborted (its group left the test or was reset)"
+                               % regs.lane_name(lane))
+        result = regs.decode_lt_result(self.bridge.read(regs.LT_RESULT + lane // regs.LANES))
+        counts = None
+        if table:
+            self.bridge.write(regs.LT_TABLE_SEL, (lane // regs.LANES) << 8)
+            counts = self.bridge.read_many([regs.LT_TABLE] * regs.TAPS_PER_LANE)
+        return result, counts
+
+    # ========================================================================
+    # Memory test and read capture phase scan
+    # ========================================================================
+    def memory_status(self):
+        return regs.decode_mt_status(self.bridge.read(regs.MT_STATUS))
+
+    def memory_test(self, patterns=0xF, base=0, length=regs.SDRAM_WORDS, discard=False, timeout_samples=None):
+        if not 1 <= length <= regs.SDRAM_WORDS or base + length > regs.SDRAM_WORDS or base < 0:
+            raise ValueError("range of %d words from %d leaves the 2^24 words of the SDRAM" % (length, base))
+        if not 0 < patterns < 16:
+            raise ValueError("pattern mask 0x%X enables no pattern" % patterns)
+        self.bridge.write_many([(regs.MT_PATTERNS, patterns), (regs.MT_BASE, base), (regs.MT_LENGTH, length)])
+        self.bridge.write(regs.MT_CTRL, regs.MT_START | (regs.MT_DISCARD if discard else 0))
+
+        # five passes of the range at one word a cycle, in samples
+        if timeout_samples is None:
+            timeout_samples = int(5 * length * regs.SDRAM_CYCLE_NS * 30.72e-3 * 2) + 65536
+
+        def ended():
+            state = self.memory_status()
+            return state if state["done"] or state["aborted"] else None
+
+        state = self.wait_until("memory test", ended, timeout_samples)
+        fields = [regs.MT_FAIL_ADDR, regs.MT_FAIL_EXPECT, regs.MT_FAIL_READ, regs.MT_ERR_MASK, regs.MT_ERR_COUNT,
+                  regs.MT_WORDS, regs.MT_CYCLES]
+        fail, expect, read, mask, count, words, cycles = self.bridge.read_many(fields)
+        seconds = cycles * regs.SDRAM_CYCLE_NS * 1e-9
+        return {"status": state, "patterns": patterns, "base": base, "length": length,
+                **regs.decode_mt_fail_addr(fail), "expected": expect, "read": read, "mask": mask,
+                "errors": count, "words": words, "cycles": cycles,
+                "bandwidth": 4 * words / seconds if seconds else 0.0}
+
+    def phase_scan(self, length=1024, base=0, discard=False, timeout_samples=None):
+        if not 1 <= length <= 0xFFFF or base + length > regs.SDRAM_WORDS:
+            raise ValueError("scan length %d from %d outside the SDRAM or 1 to 65,535" % (length, base))
+        self.bridge.write_many([(regs.MT_SCAN_LENGTH, length), (regs.MT_BASE, base)])
+        self.bridge.write(regs.MT_CTRL, regs.MT_SCAN | (regs.MT_DISCARD if discard else 0))
+        if timeout_samples is None:
+            timeout_samples = int(16 * 3 * length * regs.SDRAM_CYCLE_NS * 30.72e-3 * 2) + 16 * 65536
+
+        def ended():
+            state = self.memory_status()
+            return state if state["scan_done"] or state["aborted"] else None
+
+        state = self.wait_until("phase scan", ended, timeout_samples)
+        if state["aborted"]:
+            raise CommandError("phase scan aborted")
+        result = regs.decode_scan_result(self.bridge.read(regs.MT_SCAN_RESULT))
+        failing = self.bridge.read_many([regs.MT_STEP + j for j in range(16)])
+        return result, failing, state["step"]
+
+    def set_phase(self, step):
+        if not regs.PHASE_STEPS[0] <= step <= regs.PHASE_STEPS[1]:
+            raise ValueError("phase step %d outside %d to %+d" % ((step,) + regs.PHASE_STEPS))
+        self.bridge.write(regs.MT_PHASE, step & 0xFF)
+        self.wait_until("phase step", lambda: self.memory_status()["step"] == step, 65536)
+
 
 def default_sources(branch):
     return [regs.trace_source(branch, kind) for kind in ("carrier1", "carrier2", "receive", "residual")]

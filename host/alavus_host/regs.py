@@ -306,3 +306,163 @@ def register_name(addr):
         return "%s b%d" % (BRANCH_NAMES[fields], branch)
     return "0x%04X" % addr
 
+
+
+# ============================================================================
+# Link test and eye scan
+# ============================================================================
+LT_CTRL = 0x0050
+LT_STATUS = 0x0051
+LT_CLEAR = 0x0052
+LT_SCAN = 0x0053
+LT_DWELL = 0x0054
+LT_RESULT = 0x0055                 # 0x0055 to 0x0057, TXA, TXB, RX
+LT_TABLE_SEL = 0x0058
+LT_TABLE = 0x0059
+LT_LANE = 0x0060                   # 0x0060 + 8 g + i
+LANE_ALIGN = 0x0080
+
+LANES = 8
+RECEIVE_GROUPS = ("TXA", "TXB", "RX")
+TAPS_PER_LANE = 128
+DWELL_RANGE = (16, (1 << 20) - 1)
+TAP_PS = 25
+
+
+def group_number(name):
+    name = name.upper()
+    if name not in GROUPS:
+        raise ValueError("group %r: use %s" % (name, ", ".join(GROUPS)))
+    return GROUPS.index(name)
+
+
+def lane_number(text):
+    """'TXB3', 'rx7' or 0 to 23."""
+    text = text.strip().upper()
+    if text.isdigit():
+        lane = int(text)
+    else:
+        for g, name in enumerate(RECEIVE_GROUPS):
+            if text.startswith(name) and text[len(name):].isdigit():
+                lane = 8 * g + int(text[len(name):])
+                break
+        else:
+            raise ValueError("lane %r: use TXA0 to RX7 or 0 to 23" % text)
+        if int(text[len(name):]) >= LANES:
+            raise ValueError("lane %r: lanes 0 to 7 of a group" % text)
+    if not 0 <= lane < 3 * LANES:
+        raise ValueError("lane %r outside 0 to 23" % text)
+    return lane
+
+
+def lane_name(lane):
+    return "%s%d" % (RECEIVE_GROUPS[lane // LANES], lane % LANES)
+
+
+def decode_lt_status(value):
+    groups = {}
+    for g, name in enumerate(GROUPS):
+        byte = bits(value, 8 * g, 8)
+        groups[name] = {"test": bits(byte, 0), "clock": bits(byte, 1), "scanning": bits(byte, 2),
+                        "valid": bits(byte, 3), "aborted": bits(byte, 4)}
+    return groups
+
+
+def decode_lt_result(value):
+    return {"first": bits(value, 0, 7), "length": bits(value, 8, 8), "centre": bits(value, 16, 7),
+            "cut": bits(value, 23), "runs": bits(value, 24, 8)}
+
+
+def decode_lt_lane(value):
+    return {"errors": bits(value, 0, 16), "heard": bits(value, 16, 3), "locked": bits(value, 19),
+            "lost": bits(value, 20), "inverted": bits(value, 21)}
+
+
+def decode_lane_align(value):
+    return {"tap": bits(value, 0, 7), "eye": bits(value, 7), "offset": bits(value, 8, 8)}
+
+
+def passing_runs(counts):
+    """(first, length) of every run of taps with no error, in tap order."""
+    runs, first = [], None
+    for tap, count in enumerate(list(counts) + [1]):
+        if count == 0 and first is None:
+            first = tap
+        elif count != 0 and first is not None:
+            runs.append((first, tap - first))
+            first = None
+    return runs
+
+
+# ============================================================================
+# Memory test and read capture phase scan
+# ============================================================================
+MT_CTRL = 0x00A0
+MT_PATTERNS = 0x00A1
+MT_BASE = 0x00A2
+MT_LENGTH = 0x00A3
+MT_STATUS = 0x00A4
+MT_FAIL_ADDR = 0x00A5
+MT_FAIL_EXPECT = 0x00A6
+MT_FAIL_READ = 0x00A7
+MT_ERR_MASK = 0x00A8
+MT_ERR_COUNT = 0x00A9
+MT_WORDS = 0x00AA
+MT_CYCLES = 0x00AB
+MT_PHASE = 0x00AC
+MT_SCAN_LENGTH = 0x00AD
+MT_SCAN_RESULT = 0x00AE
+MT_STEP = 0x00B0                   # 0x00B0 + j, step j - 5
+
+MT_START, MT_SCAN, MT_ABORT, MT_DISCARD = 1, 2, 4, 8
+MT_PATTERN_NAMES = ("address walk", "address in address", "data bus walk", "PRBS data")
+SDRAM_WORDS = 1 << 24
+SDRAM_CYCLE_NS = 1e3 / 122.88
+PHASE_STEPS = (-5, 10)
+PHASE_STEP_PS = 254.3
+PHASE_BUILT_IN_NS = 3.05
+
+
+def decode_mt_status(value):
+    return {"running": bits(value, 0), "done": bits(value, 1), "failed": bits(value, 2),
+            "aborted": bits(value, 3), "scanning": bits(value, 4), "scan_done": bits(value, 5),
+            "step": sign_extend(bits(value, 8, 8), 8)}
+
+
+def decode_mt_fail_addr(value):
+    return {"address": bits(value, 0, 24), "pattern": bits(value, 24, 3)}
+
+
+def decode_scan_result(value):
+    return {"passing": bits(value, 0, 16), "length": bits(value, 16, 5), "first": bits(value, 21, 4) - 5,
+            "centre": bits(value, 25, 4) - 5, "runs": bits(value, 29, 3)}
+
+
+def pattern_mask(names):
+    mask = 0
+    for name in names:
+        key = name.strip().lower().replace("-", " ")
+        aliases = {"walk": 0, "address": 0, "address walk": 0, "aia": 1, "address in address": 1,
+                   "data": 2, "data bus walk": 2, "prbs": 3, "prbs data": 3}
+        if key not in aliases:
+            raise ValueError("pattern %r: use walk, aia, data or prbs" % name)
+        mask |= 1 << aliases[key]
+    return mask
+
+
+for _lane in range(3 * LANES):
+    EXTRA_NAMES[LT_LANE + _lane] = "LT_LANE %s" % lane_name(_lane)
+    EXTRA_NAMES[LANE_ALIGN + _lane] = "LANE_ALIGN %s" % lane_name(_lane)
+for _g in range(3):
+    EXTRA_NAMES[LT_RESULT + _g] = "LT_RESULT_%s" % RECEIVE_GROUPS[_g]
+for _j in range(16):
+    EXTRA_NAMES[MT_STEP + _j] = "MT_STEP %+d" % (_j - 5)
+EXTRA_NAMES.update({
+    LT_CTRL: "LT_CTRL", LT_STATUS: "LT_STATUS", LT_CLEAR: "LT_CLEAR", LT_SCAN: "LT_SCAN",
+    LT_DWELL: "LT_DWELL", LT_TABLE_SEL: "LT_TABLE_SEL", LT_TABLE: "LT_TABLE", MT_CTRL: "MT_CTRL",
+    MT_PATTERNS: "MT_PATTERNS", MT_BASE: "MT_BASE", MT_LENGTH: "MT_LENGTH", MT_STATUS: "MT_STATUS",
+    MT_FAIL_ADDR: "MT_FAIL_ADDR", MT_FAIL_EXPECT: "MT_FAIL_EXPECT", MT_FAIL_READ: "MT_FAIL_READ",
+    MT_ERR_MASK: "MT_ERR_MASK", MT_ERR_COUNT: "MT_ERR_COUNT", MT_WORDS: "MT_WORDS",
+    MT_CYCLES: "MT_CYCLES", MT_PHASE: "MT_PHASE", MT_SCAN_LENGTH: "MT_SCAN_LENGTH",
+    MT_SCAN_RESULT: "MT_SCAN_RESULT",
+})

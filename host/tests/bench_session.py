@@ -69,6 +69,9 @@ def run(args):
         identity = bench.identify()
         facts["image"] = "VERSION %s, BUILD_ID 0x%08X, depth %d" % (
             regs.version_text(identity.version), identity.build_id, identity.sizes.depth)
+        if args.build_id:
+            session.check(identity.build_id == int(args.build_id, 16),
+                          "BUILD_ID 0x%08X, the flow's digest gives 0x%s" % (identity.build_id, args.build_id))
 
     def links():
         bench.wait_links_up()
@@ -171,6 +174,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--case", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--build-id", help="BUILD_ID the image must report, hex")
     parser.add_argument("--timeout-us", type=int, default=20000)
     return run(parser.parse_args())
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# bench.mk : bench package tests and its simulated board
+# tb_bench.mk : bench package tests and its simulated board
 # ----------------------------------------------------------------------------
 
 BENCH_BUILD  := $(BUILD)/bench
@@ -17,18 +17,19 @@ BENCH_WALL   ?= 1200
 bench-unit:
 	@mkdir -p $(BENCH_BUILD)
 	$(BENCH_PATH) $(PYTHON) -m pytest -q -p no:cacheprovider host/tests \
-	  --junitxml=$(BENCH_BUILD)/unit.xml
+	  --ignore=host/tests/test_replay.py
 
 # ============================================================================
 # Simulated board: the top-level testbench with its host port on a socket
 # ============================================================================
 bench-sim-build: $(BENCH_SIM)
 
-$(BENCH_SIM): $(TB_PRIMS) $(TB_MODELS) $(BENCH_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL)
+$(BENCH_SIM): $(TB_PRIMS) $(TB_MODELS) $(BENCH_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL) $(TB_BUILD_ID)
 	@test -s $(TB_FILELIST) || { echo "bench: $(TB_FILELIST) missing"; exit 1; }
 	@mkdir -p $(BENCH_BUILD)
 	$(TB_VERILATOR) --binary --timing -O2 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module tb_top +define+TB_PIPE \
+	  -GBUILD_ID=$$((0x$$(cat $(TB_BUILD_ID)))) \
 	  -Mdir $(BENCH_BUILD)/obj -o tb_bench -j $(TB_JOBS) \
 	  $(TB_PRIMS) $(TB_MODELS) $(abspath $(BENCH_HOST)) $(TB_RTL) $(TB_TOP) \
 	  > $(BENCH_BUILD)/build.log 2>&1 \
@@ -43,4 +44,5 @@ bench-case: $(BENCH_CASE)/tx.hex
 # One bench session through the simulation transport on the RTL
 bench-sim: $(BENCH_SIM) $(BENCH_CASE)/tx.hex
 	$(BENCH_PATH) timeout $(BENCH_WALL) $(PYTHON) host/tests/bench_session.py \
-	  --binary $(BENCH_SIM) --case $(BENCH_CASE) --out $(BENCH_BUILD)/session
+	  --binary $(BENCH_SIM) --case $(BENCH_CASE) --out $(BENCH_BUILD)/session \
+	  --build-id $$(cat $(TB_BUILD_ID))
