@@ -260,6 +260,115 @@ def cmd_replay(args):
 
 
 # ============================================================================
+# Link test, eye scan, memory test and phase scan
+# ============================================================================
+def group_list(text):
+    return [g.strip().upper() for g in text.split(",") if g.strip()]
+
+
+def print_link_status(state):
+    rows = [[name, g["test"], g["clock"], g["scanning"], g["valid"], g["aborted"]] for name, g in state.items()]
+    print(table(["group", "test mode", "clock", "scanning", "result valid", "aborted"], rows, "link test"))
+
+
+def cmd_linktest(bench, args):
+    groups = group_list(args.groups)
+    for group in groups:
+        regs.group_number(group)
+    if args.action in ("enter", "leave"):
+        print_link_status(bench.link_test(groups, args.action == "enter"))
+        if args.action == "leave":
+            bench.wait_links_up()
+            print("\nevery link group up again")
+        return
+    if args.action == "clear":
+        bench.link_test_clear(groups)
+    rows = []
+    for group in groups:
+        if group == "OUT":
+            continue
+        for lane in bench.link_lanes(group):
+            rows.append([regs.lane_name(lane["lane"]), "yes" if lane["locked"] else "no",
+                         regs.lane_name(8 * (lane["lane"] // 8) + lane["heard"]) if lane["locked"] else "",
+                         "yes" if lane["inverted"] else "no", lane["errors"], "yes" if lane["lost"] else "no"])
+    print(table(["lane", "locked", "pattern heard", "inverted", "errors", "lock lost"], rows, "link test lanes"))
+    bad = [r[0] for r in rows if r[1] != "yes" or r[2] != r[0] or r[3] == "yes" or r[4] or r[5] == "yes"]
+    if bad:
+        print("\nlanes with a fault: %s" % ", ".join(bad))
+        return 1
+
+
+def eye_map(counts):
+    return "".join("." if c == 0 else "x" for c in counts)
+
+
+def cmd_eyescan(bench, args):
+    lanes = [regs.lane_number(l) for l in args.lanes.split(",")]
+    rows, maps = [], []
+    for lane in lanes:
+        result, counts = bench.eye_scan(lane, args.dwell, table=True)
+        runs = regs.passing_runs(counts)
+        rows.append([regs.lane_name(lane), result["runs"], result["first"], result["length"], result["centre"],
+                     "yes" if result["cut"] else "no", "%d" % (result["length"] * regs.TAP_PS),
+                     " ".join("%d+%d" % run for run in runs)])
+        maps.append([regs.lane_name(lane), eye_map(counts)])
+    print(table(["lane", "runs", "first tap", "length", "centre", "cut", "eye ps", "passing runs (first+length)"],
+                rows, "eye scan, dwell %d link clocks a tap" % args.dwell))
+    print()
+    print(table(["lane", "taps 0 to 127 ('.' no error, 'x' errors)"], maps))
+
+
+def cmd_align(bench, args):
+    rows = [[regs.lane_name(a["lane"]), a["tap"], a["tap"] * regs.TAP_PS, "yes" if a["eye"] else "no", a["offset"]]
+            for a in bench.lane_alignment()]
+    print(table(["lane", "delay tap", "delay ps", "eye found", "frame offset bits"], rows, "lane alignment"))
+
+
+def cmd_memtest(bench, args):
+    patterns = regs.pattern_mask(args.patterns.split(","))
+    result = bench.memory_test(patterns, args.base, args.length, args.discard_trace)
+    status = result["status"]
+    outcome = "aborted" if status["aborted"] else "FAILED" if status["failed"] else "passed"
+    items = [("patterns", ", ".join(n for p, n in enumerate(regs.MT_PATTERN_NAMES) if patterns >> p & 1)),
+             ("range", "%d words from 0x%06X" % (args.length, args.base)), ("outcome", outcome),
+             ("failing reads", result["errors"]), ("words written and read", result["words"]),
+             ("bandwidth", "%.1f MB/s" % (result["bandwidth"] / 1e6))]
+    if status["failed"]:
+        items += [("first failing address", "0x%06X (%s)" % (result["address"],
+                                                           regs.MT_PATTERN_NAMES[result["pattern"] & 3])),
+                  ("expected", hex32(result["expected"])), ("read", hex32(result["read"])),
+                  ("error mask", hex32(result["mask"]))]
+    print(pairs(items, "memory test"))
+    print()
+    rows = [["DQ%d" % bit, "fail" if result["mask"] >> bit & 1 else "pass"] for bit in range(32)]
+    print(table(["bit", "outcome"], rows, "data bits"))
+    return 1 if status["failed"] or status["aborted"] else 0
+
+
+def cmd_phasescan(bench, args):
+    result, failing, step = bench.phase_scan(args.length, args.base, args.discard_trace)
+    rows = []
+    for j, count in enumerate(failing):
+        k = j - 5
+        rows.append(["%+d" % k, "%.2f" % (regs.PHASE_BUILT_IN_NS + k * regs.PHASE_STEP_PS / 1e3),
+                     "pass" if result["passing"] >> j & 1 else "fail", count])
+    print(table(["step", "capture shift ns", "outcome", "failing reads"], rows,
+                "read capture phase scan, %d words a step" % args.length))
+    print()
+    print(pairs([("passing runs", result["runs"]), ("longest run", "%d steps from %+d" % (result["length"],
+                                                                                          result["first"])),
+                 ("centre", "%+d" % result["centre"]), ("step in effect", "%+d" % step)], "window"))
+    return 0 if result["length"] else 1
+
+
+def cmd_phase(bench, args):
+    bench.set_phase(args.step)
+    print(pairs([("capture step", "%+d" % args.step),
+                 ("capture shift", "%.2f ns" % (regs.PHASE_BUILT_IN_NS + args.step * regs.PHASE_STEP_PS / 1e3))],
+                "read capture phase"))
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 def cmd_sim(args):
@@ -361,6 +470,36 @@ def build_parser():
     p.add_argument("--out", help="trace file")
     p.add_argument("file", nargs="?", help="trace file to decode")
     p.set_defaults(run=cmd_trace)
+
+    p = sub.add_parser("linktest", help="link test mode of groups and their lanes")
+    p.add_argument("action", choices=("enter", "leave", "lanes", "clear"))
+    p.add_argument("--groups", default="TXA,TXB,RX", help="groups, e.g. TXA,RX,OUT")
+    p.set_defaults(run=cmd_linktest)
+
+    p = sub.add_parser("eyescan", help="eye scan of receive lanes of groups in test mode")
+    p.add_argument("--lanes", required=True, help="lanes, e.g. TXA0,TXA1 or 0 to 23")
+    p.add_argument("--dwell", type=number, default=4096, help="link clocks counted at each tap")
+    p.set_defaults(run=cmd_eyescan)
+
+    p = sub.add_parser("align", help="delay tap and frame offset that training chose for each lane")
+    p.set_defaults(run=cmd_align)
+
+    p = sub.add_parser("memtest", help="SDRAM memory test")
+    p.add_argument("--patterns", default="walk,aia,data,prbs")
+    p.add_argument("--base", type=number, default=0, help="first word address")
+    p.add_argument("--length", type=number, default=1 << 24, help="words")
+    p.add_argument("--discard-trace", action="store_true", help="discard a held trace (the test overwrites it)")
+    p.set_defaults(run=cmd_memtest)
+
+    p = sub.add_parser("phasescan", help="SDRAM read capture phase scan")
+    p.add_argument("--base", type=number, default=0)
+    p.add_argument("--length", type=number, default=1024, help="words tested at each step")
+    p.add_argument("--discard-trace", action="store_true")
+    p.set_defaults(run=cmd_phasescan)
+
+    p = sub.add_parser("phase", help="set the SDRAM read capture step")
+    p.add_argument("--step", type=int, required=True, help="-5 to +10 steps of 254.3 ps")
+    p.set_defaults(run=cmd_phase)
 
     p = sub.add_parser("replay", help="replay a held branch trace through the bit-exact model")
     p.add_argument("file")

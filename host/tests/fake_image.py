@@ -33,6 +33,9 @@ class FakeImage:
         self.memory = {}
         self.writes = []
         self.silent = False
+        self.eye = [0] * regs.TAPS_PER_LANE
+        self.table_tap = 0
+        self.memory_result = {}
         self.pending = bytearray()
         self.replies = bytearray()
 
@@ -70,6 +73,13 @@ class FakeImage:
             return 0, self.log_index
         if addr == regs.CMD_STATUS:
             return 0, len(self.queue) | (len(self.log) << 8)
+        if addr == regs.LT_TABLE:
+            value = self.eye[self.table_tap]
+            self.table_tap = (self.table_tap + 1) % regs.TAPS_PER_LANE
+            return 0, value
+        if addr == regs.MT_STATUS:
+            status = self.registers.get(regs.MT_STATUS, 0)
+            return 0, (status & ~0xFF00) | ((self.registers.get(regs.MT_PHASE, 0) & 0xFF) << 8)
         return 0, self.registers.get(addr, 0)
 
     def write(self, addr, data):
@@ -82,6 +92,24 @@ class FakeImage:
                 return 1
             self.queue.append((self.registers.get(regs.CMD_INDEX, 0), data,
                                self.registers.get(regs.CMD_DATA0, 0), self.registers.get(regs.CMD_DATA1, 0)))
+            return 0
+        if addr == regs.LT_CTRL:
+            status = 0
+            for g in range(4):
+                if data >> g & 1:
+                    status |= 0x03 << (8 * g)
+            self.registers[regs.LT_STATUS] = status
+        if addr == regs.LT_SCAN:
+            group = data // regs.LANES
+            if not self.registers.get(regs.LT_STATUS, 0) >> (8 * group) & 1:
+                return 1
+            self.registers[regs.LT_STATUS] |= 0x08 << (8 * group)
+        if addr == regs.LT_TABLE_SEL:
+            self.table_tap = data & 0x7F
+        if addr == regs.MT_CTRL:
+            flags = self.memory_result.get("flags", 0)
+            self.registers.update({k: v for k, v in self.memory_result.items() if k != "flags"})
+            self.registers[regs.MT_STATUS] = (0x02 if data & regs.MT_START else 0x20) | flags
             return 0
         if addr == regs.TRACE_CTRL:
             if data & regs.TRACE_ARM:
