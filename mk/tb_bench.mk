@@ -9,7 +9,7 @@ BENCH_PATH   := PYTHONPATH=$(CURDIR)/host:$(CURDIR)
 BENCH_CASE   := $(BENCH_BUILD)/case
 BENCH_WALL   ?= 1200
 
-.PHONY: bench-unit bench-sim bench-sim-build bench-case bench-guide-check
+.PHONY: bench-unit bench-unit-planted bench-sim bench-sim-build bench-case bench-guide-check
 
 # ============================================================================
 # Unit tests of the package
@@ -18,6 +18,11 @@ bench-unit:
 	@mkdir -p $(BENCH_BUILD)
 	$(BENCH_PATH) $(PYTHON) -m pytest -q -p no:cacheprovider host/tests \
 	  --ignore=host/tests/test_replay.py
+
+# Each planted fault of the package (byte order, status, time-out, field
+# positions, plan rules, readout split) must fail the unit tests.
+bench-unit-planted:
+	$(PYTHON) host/tests/plant_faults.py
 
 # ============================================================================
 # Simulated board: the top-level testbench with its host port on a socket

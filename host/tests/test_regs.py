@@ -13,6 +13,10 @@ def test_sizes_round_trip():
     config0, config1 = sizes.words()
     assert config0 == 1127 | (282 << 12) | (4 << 24)
     assert config1 == 64 | (3 << 8) | (8 << 12) | (32 << 16) | (10 << 24)
+    # the default build's words as the interface document gives them
+    assert (config0, config1) == (0x0411A467, 0x0A208340)
+    wide = regs.decode_config(0x0FFFFFFF, 0x0FFFFFFF)
+    assert (wide.depth, wide.window, wide.branches, wide.plans, wide.max_streams) == (4095, 4095, 15, 255, 15)
 
 
 def test_select_words_pack_five_bits_per_stream():
