@@ -2,7 +2,7 @@
 # docs.mk : document parse check
 # ----------------------------------------------------------------------------
 
-DOCS := doc/specification.rst doc/interface.rst doc/design_review.rst
+DOCS := doc/specification.rst doc/interface.rst doc/design_review.rst doc/bench_guide.rst
 
 .PHONY: docs-check
 

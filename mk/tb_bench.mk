@@ -51,3 +51,13 @@ bench-sim: $(BENCH_SIM) $(BENCH_CASE)/tx.hex
 	$(BENCH_PATH) timeout $(BENCH_WALL) $(PYTHON) host/tests/bench_session.py \
 	  --binary $(BENCH_SIM) --case $(BENCH_CASE) --out $(BENCH_BUILD)/session \
 	  --build-id $$(cat $(TB_BUILD_ID))
+
+# ============================================================================
+# Bench guide tried as a new user
+# ============================================================================
+# Every '$ ' command of the guide runs in order from a clean clone of the
+# committed HEAD, with no make state or package path, outside CI (about ten
+# minutes with the model's build).
+bench-guide-check:
+	@mkdir -p $(BENCH_BUILD)/guide
+	$(PYTHON) scripts/bench_guide_check.py --guide doc/bench_guide.rst --source . --work $(BENCH_BUILD)/guide
