@@ -38,8 +38,9 @@ with its FT245 chip model on a Unix socket instead of a script. It runs
 the RTL of the image with the far-end link models and the SDRAM model, and
 its far end sends the carriers and the receive signal of the model's
 ``ci_short`` scenario, with PIM on every branch. It runs on while the
-host waits, as a board does, but about 10,000 times slower: one
-simulated millisecond (30,720 samples) takes some five minutes.
+host waits, as a board does, but some 400,000 times slower: one
+simulated millisecond (30,720 samples) took about six and a half minutes
+in the bench session of ``make bench-sim``.
 
 Every command in this guide was run in that order on the simulated board,
 from a clean clone, by ``make bench-guide-check``. The outputs shown are
@@ -206,13 +207,24 @@ branch leaves bypass by a staged BYPASS with a force of 0.
 ::
 
     $ alavus-host stage bypass --branch 0 --value 0
-    $ alavus-host lms on --mu 0x4000 --c 1024 --branches 0
+    $ alavus-host lms on --mu 0xFFFF --c 1024 --branches 0
+
+The step size 0xFFFF is the one the specification gives for every drift
+rate (section Step Size). The cancellation is measured on a trace of the
+receive stream and the residual, here of the last 512 samples before a
+host trigger 4,096 samples after the arm, when the LMS has run about four
+blocks of the branch from zero coefficients.
+
+::
+
+    $ alavus-host trace capture --sources b0.receive,b0.residual --pre 4096 --out cancel.trace
+    $ alavus-host trace decode cancel.trace
     $ alavus-host status
 
-The status then shows the branch out of bypass with its LMS on, and the
-count of applied LMS blocks growing. The cancellation itself is measured
-on a trace of the receive stream and the residual (section `Trace Capture
-and Replay`_).
+The decode prints each stream's level, and the receive level less the
+residual level is the cancellation over the held samples. The status
+shows the branch out of bypass with its LMS on and the count of applied
+LMS blocks.
 
 Trace Capture and Replay
 ========================
@@ -252,9 +264,6 @@ chosen from the delay and the staging lead.
     b0.carrier1   0    1024     ...           -16.5
     b0.receive    0    1024     ...           -38.9
     b0.residual   10   1024     ...           -40.3
-
-The decode prints each stream's level. The receive level less the
-residual level is the cancellation over the held samples.
 
 Replay
 ------

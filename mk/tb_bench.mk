@@ -40,9 +40,9 @@ $(BENCH_SIM): $(TB_PRIMS) $(TB_MODELS) $(BENCH_HOST) $(TB_TOP) $(TB_FILELIST) $(
 	  > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -E "%Error" $(BENCH_BUILD)/build.log | head -20; exit 1; }
 
-# far-end stimulus of the ci_short scenario, long enough for one estimate
+# far-end stimulus of the ci_short scenario, long enough for the bench guide
 $(BENCH_CASE)/tx.hex: $(TB_MODEL_SOURCES)
-	$(PYTHON) -m model.gen_case --scenario ci_short --samples 24576 --out $(BENCH_CASE)
+	$(PYTHON) -m model.gen_case --scenario ci_short --samples 65536 --out $(BENCH_CASE)
 
 bench-case: $(BENCH_CASE)/tx.hex
 

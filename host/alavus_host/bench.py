@@ -510,7 +510,7 @@ class Bench:
         delay = self.bridge.read(regs.branch_register(branch, regs.BRANCH_DELAY))
         streams = len(self.REPLAY_KINDS) + extra
         needed = self.transport.default_lead + delay + 2 * replay.BASIS_SPAN + replay.ESTIMATE_SETTLE \
-            + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE + 256
+            + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE + 64
         size = 10
         while (1 << size) // streams < needed:
             size += 1

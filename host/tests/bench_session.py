@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import sys
 import time
@@ -20,7 +21,7 @@ from model import scenario  # noqa: E402
 # the case's branches: the plan each PIM is made with, and its passive path
 CASE_PLANS = ["im3", "im5", "im3im5", "im3im5"]
 CASE_SOURCES = [scenario.PimSource(seed=200 + b, delay=8 * (60 + 23 * b) + (1 + 3 * b) % 8) for b in range(4)]
-LMS_MU, LMS_C = 0x4000, 1024
+LMS_MU, LMS_C = 0xFFFF, 1024
 ESTIMATE_BRANCH, REPLAY_BRANCH = 0, 1
 
 
@@ -119,6 +120,10 @@ def run(args):
         header, words = tracefile.read(path)
         streams = tracefile.decode(header, words)
         session.check(len(streams) == 4, "%d streams decoded" % len(streams))
+        power = {kind: float((tracefile.to_iq(streams[regs.trace_source(REPLAY_BRANCH, kind)]).astype(float) ** 2)
+                             .sum(axis=1).mean()) for kind in ("receive", "residual")}
+        facts["cancellation"] = "%.1f dB on branch %d over the held trace" % (
+            10 * math.log10(power["receive"] / power["residual"]), REPLAY_BRANCH)
         result = replay.replay(header, words)
         print(replay.report(result))
         facts["replay"] = "%d samples compared, %d mismatches" % (
