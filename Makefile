@@ -16,11 +16,11 @@ include $(sort $(wildcard mk/*.mk))
 # CI entry point. Both chains run as one make with -k, so every check runs
 # and every failure is listed, and -O keeps each check's output in one
 # piece. The longest paths are started first: the top-level model and its
-# cases, then the synthesis with the planted faults and the clock enable
-# proofs behind it. The top-level tests take make's job slots as the other
+# cases, the bench session on its own build of the model, then the
+# synthesis with the planted faults and the clock enable proofs behind it. The top-level tests take make's job slots as the other
 # checks free them (TB_PARALLEL empty).
 TEST_JOBS    ?= $(shell nproc 2>/dev/null || echo 4)
-TEST_FIRST   = tb-build tb-cases synth mutants signoff-clock-enable-planted
+TEST_FIRST   = tb-build tb-cases bench-sim synth mutants signoff-clock-enable-planted
 TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb \
                bench-unit bench-unit-planted bench-sim
 TEST_NETLIST = synth signoff-test pack pack-planted mutants

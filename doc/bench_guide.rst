@@ -42,11 +42,10 @@ host waits, as a board does, but some 400,000 times slower: one
 simulated millisecond (30,720 samples) took about six and a half minutes
 in the bench session of ``make bench-sim``.
 
-Every command in this guide was run in that order on the simulated board,
-from a clean clone, by ``make bench-guide-check``. The outputs shown are
-excerpts of that run. On a board the same commands apply, with the device
-address of the bridge chip and the board's own frequencies, levels and
-delays.
+``make bench-guide-check`` runs every command of this guide in order on
+the simulated board from a clean clone, and the outputs shown are excerpts
+of such a run. On a board the same commands apply, with the device address
+of the bridge chip and the board's own frequencies, levels and delays.
 
 Set-up
 ======
@@ -187,10 +186,14 @@ branches hold the estimator.
 ::
 
     item                value
-    ------------------  ------
+    ------------------  -------
+    request applied at  892
     outcome             applied
-    peak lag            3
+    grant index         892
+    end index           17276
+    peak lag            55
     delay               52
+    IM3 offset          192192
 
 An outcome other than ``applied`` makes the command exit with status 1.
 ``no lock`` means that the correlation stayed below EST_LAMBDA, commonly
@@ -219,10 +222,22 @@ blocks of the branch from zero coefficients.
 
     $ alavus-host trace capture --sources b0.receive,b0.residual --pre 4096 --out cancel.trace
     $ alavus-host trace decode cancel.trace
+
+::
+
+    trace cancel.trace, trace indices 21584 to 22095
+    stream       lag  samples  first sample  level dBFS
+    -----------  ---  -------  ------------  ----------
+    b0.receive   0    512      21584         -39.2
+    b0.residual  10   512      21574         -51.5
+
+::
+
     $ alavus-host status
 
 The decode prints each stream's level, and the receive level less the
-residual level is the cancellation over the held samples. The status
+residual level is the cancellation over the held samples, 12.3 dB here.
+The status
 shows the branch out of bypass with its LMS on and the count of applied
 LMS blocks.
 
@@ -247,10 +262,11 @@ stream and residual in a form that the replay accepts. It takes register
 snapshots before and after the capture, triggers at once with a
 post-trigger count equal to the buffer's capacity, and stages a
 PLAN_SELECT of the active plan inside the trace, late enough that the delay
-line holds traced carriers and clear of the first samples of an LMS
-block's history. The BANK read after the capture returns the set that the
-select loaded, which is the replay's starting set. The buffer size is
-chosen from the delay and the staging lead.
+line holds traced carriers, and 8 samples before the history of the
+branch's next LMS block, so that the block's update falls inside the
+trace. The BANK read after the capture returns the set that the select
+loaded, which is the replay's starting set. The buffer size is chosen
+from the delay, the staging lead and one LMS period of 1,024 samples.
 
 ::
 

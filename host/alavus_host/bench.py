@@ -509,8 +509,8 @@ class Bench:
         """Smallest buffer that holds the lead, the delay line fill and the compared samples."""
         delay = self.bridge.read(regs.branch_register(branch, regs.BRANCH_DELAY))
         streams = len(self.REPLAY_KINDS) + extra
-        needed = self.transport.default_lead + delay + 2 * replay.BASIS_SPAN + replay.ESTIMATE_SETTLE \
-            + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE + 64
+        needed = self.transport.default_lead + delay + 2 * replay.BASIS_SPAN + 4 * fixed.LMS_SLOT \
+            + fixed.LMS_APPLY + fixed.LMS_HISTORY + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE + 16
         size = 10
         while (1 << size) // streams < needed:
             size += 1
@@ -543,16 +543,24 @@ class Bench:
         self.wait_until("trace trigger", lambda: self.trace_status()["triggered"] or None, 4096)
         first = self.bridge.read(regs.TRACE_TRIG_INDEX)
 
-        # the select waits for D + 5 traced samples and keeps clear of the
-        # first samples of an LMS block's history
-        select = max(self.resolve_index(), first + delay + 2 * replay.BASIS_SPAN)
+        # The select waits for D + 5 traced samples. It is placed 8 samples
+        # before the history of the branch's next LMS block, so that the
+        # block's update falls inside the trace and the select discards none;
+        # a select 1 to 4 samples before a history would let the block take
+        # basis samples of the plan before it.
+        earliest = max(self.resolve_index(), first + delay + 2 * replay.BASIS_SPAN)
         period = 4 * fixed.LMS_SLOT
-        while True:
-            history = fixed.LMS_SLOT * branch + period * (select // period) - fixed.LMS_HISTORY
-            if not any(select < h < select + replay.BASIS_SETTLE for h in (history, history + period)):
-                break
-            select += replay.BASIS_SETTLE
+        offset = fixed.LMS_SLOT * branch - fixed.LMS_HISTORY - 8
+        select = earliest + (offset - earliest) % period
         last = first + capacity - 1
+        apply = select + 8 + fixed.LMS_HISTORY + fixed.LMS_APPLY
+        if apply + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE > last:
+            select = earliest
+            while True:
+                history = fixed.LMS_SLOT * branch + period * (select // period) - fixed.LMS_HISTORY
+                if not any(select < h < select + replay.BASIS_SETTLE for h in (history, history + period)):
+                    break
+                select += replay.BASIS_SETTLE
         if select + replay.ESTIMATE_SETTLE + regs.SOURCE_LAGS[7] + self.REPLAY_COMPARE > last:
             raise CommandError("the plan select at %d does not fit the trace ending at %d; use a larger size"
                                % (select, last))

@@ -122,14 +122,16 @@ def run(args):
         session.check(len(streams) == 4, "%d streams decoded" % len(streams))
         power = {kind: float((tracefile.to_iq(streams[regs.trace_source(REPLAY_BRANCH, kind)]).astype(float) ** 2)
                              .sum(axis=1).mean()) for kind in ("receive", "residual")}
-        facts["cancellation"] = "%.1f dB on branch %d over the held trace" % (
+        facts["receive over residual"] = "%.1f dB on branch %d over the held trace" % (
             10 * math.log10(power["receive"] / power["residual"]), REPLAY_BRANCH)
         result = replay.replay(header, words)
         print(replay.report(result))
-        facts["replay"] = "%d samples compared, %d mismatches" % (
-            sum(s.compared for s in result.streams), result.mismatches)
+        facts["replay"] = "%d samples compared, %d mismatches, LMS updates at %s" % (
+            sum(s.compared for s in result.streams), result.mismatches,
+            ", ".join(str(i) for i in result.lms_updates) or "none")
         session.check(result.mismatches == 0, replay.report(result))
         session.check(all(s.compared > 0 for s in result.streams), "a stream was not compared")
+        session.check(result.lms_updates, "no LMS update inside the replayed samples")
 
     def estimate_result():
         result = bench.estimate_result(ESTIMATE_BRANCH, facts["estimate_before"], facts["estimate_record"])
