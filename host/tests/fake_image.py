@@ -36,18 +36,42 @@ class FakeImage:
         self.eye = [0] * regs.TAPS_PER_LANE
         self.table_tap = 0
         self.memory_result = {}
+        self.armed_at = 0
+        self.stop_at = None
         self.pending = bytearray()
         self.replies = bytearray()
 
     # ---- registers ---------------------------------------------------------
     def tick(self):
         self.index += self.step
+        if self.stop_at is not None and self.index >= self.stop_at:
+            self.registers[regs.TRACE_STATUS] = regs.TRACE_STOPPED | 0x10 | 0x20 | 0x100
+            self.stop_at = None
         ready = [c for c in self.queue if c[0] <= self.index]
         for command in ready:
             self.queue.remove(command)
             index, issue, data0, data1 = command
             self.log.append((issue >> 24 & 0xFF, index))
             self.apply(issue & 0xF, issue >> 4 & 3, issue >> 6 & 0x3F, data0, index)
+
+    def trigger_capture(self):
+        """Trigger with P = C: the trace holds the C samples from the trigger on."""
+        post = self.registers.get(regs.TRACE_POST, 0)
+        streams = self.registers.get(regs.TRACE_STREAMS, 1)
+        size = self.registers.get(regs.TRACE_SIZE, 24)
+        capacity = (1 << size) // streams
+        if post != capacity:
+            self.registers[regs.TRACE_STATUS] = regs.TRACE_STOPPED | 0x10 | 0x100
+            return
+        trigger = self.index
+        start_addr = (streams * (trigger - self.armed_at)) % (1 << size)
+        self.registers.update({
+            regs.TRACE_STATUS: 3 | 0x10 | 0x100, regs.TRACE_TRIG_INDEX: trigger,
+            regs.TRACE_START_INDEX: trigger, regs.TRACE_END_INDEX: trigger + capacity - 1,
+            regs.TRACE_HELD: capacity, regs.TRACE_START_ADDR: start_addr,
+            regs.TRACE_END_ADDR: (start_addr + streams * capacity) % (1 << size),
+            regs.TRACE_TRIG_ADDR: start_addr})
+        self.stop_at = trigger + capacity
 
     def apply(self, kind, branch, plan, data0, index):
         if kind == 1:
@@ -114,8 +138,9 @@ class FakeImage:
         if addr == regs.TRACE_CTRL:
             if data & regs.TRACE_ARM:
                 self.registers[regs.TRACE_STATUS] = 2
+                self.armed_at = self.index
             elif data & regs.TRACE_TRIGGER:
-                self.registers[regs.TRACE_STATUS] = regs.TRACE_STOPPED | 0x10
+                self.trigger_capture()
             return 0
         self.registers[addr] = data
         return 0

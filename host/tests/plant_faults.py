@@ -32,6 +32,8 @@ FAULTS = [
     ("bench.py", "span = min(left + skip, buffer_words - base, regs.BLOCK_CHUNK)",
      "span = min(left + skip, regs.BLOCK_CHUNK)", "trace readout not split at the buffer end"),
     ("bench.py", "index = (index + 2) & 0xFFFFFFFF", "index = index", "PLAN_SELECT at the COMMIT's index"),
+    ("bench.py", "offset = fixed.LMS_SLOT * branch - fixed.LMS_HISTORY - 8",
+     "offset = fixed.LMS_SLOT * branch - fixed.LMS_HISTORY - 3", "replay select 3 samples before a block history"),
     ("plans.py", "6.0 * power * (1 << 14)", "3.0 * power * (1 << 14)", "R from half the carrier power"),
     ("plans.py", "(level_rms(level) / scenario.CARRIER_RMS)", "(level_rms(level) / 0.15 / 2)",
      "carriers 6 dB below the level asked"),

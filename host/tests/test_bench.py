@@ -153,3 +153,36 @@ def test_reset_pulse_holds_then_releases():
     held = bench.reset(["lms", "txa"])
     writes = [d for a, d in bench.transport.image.writes if a == regs.RESET_CTRL]
     assert writes == [0x06, 0x00] and held == []
+
+
+def test_replay_capture_places_its_select_before_an_lms_block():
+    from alavus_host import tracefile
+    bench = make_bench()
+    image = bench.transport.image
+    branch = 2
+    image.registers[regs.branch_register(branch, regs.BRANCH_DELAY)] = 75
+    image.registers[regs.branch_register(branch, regs.BRANCH_PLAN)] = 1
+    image.registers[regs.BRANCH_STATUS] = 0xF0
+    header, words = bench.replay_capture(branch)
+    size = header["trace"]["TRACE_SIZE"]
+    capacity = (1 << size) // 4
+    assert capacity >= 64 + 75 + 20 + 1024 + 248
+    selects = [c for c in header["commands"] if c["kind"] == bench_module.PLAN_SELECT]
+    assert len(selects) == 1 and selects[0]["plan"] == 1
+    select = selects[0]["applied"]
+    start = header["trace"]["TRACE_START_INDEX"]
+    # D + 20 traced samples ahead of it, 8 samples before the branch's block history
+    assert select - start >= 75 + 20
+    assert (select + 8 + 7 - 256 * branch) % 1024 == 0
+    assert select + 8 + 7 + 248 + 10 < start + capacity
+    config = header["configuration"]
+    assert config["branch"] == branch and config["plan"]["plan"] == 1 and len(config["plan"]["bank"]) == 48
+    assert config["before"]["last_index"] <= start and config["after"]["first_index"] > start + capacity - 1
+    assert tracefile.check_header(header)["TRACE_HELD"] == capacity and len(words) == 4 * capacity
+
+
+def test_replay_capture_refuses_a_branch_in_bypass():
+    bench = make_bench()
+    bench.transport.image.registers[regs.BRANCH_STATUS] = 0xF1
+    with pytest.raises(CommandError, match="in bypass"):
+        bench.replay_capture(0)
