@@ -44,7 +44,9 @@ in the bench session of ``make bench-sim``.
 
 ``make bench-guide-check`` runs every command of this guide in order on
 the simulated board from a clean clone, and the outputs shown are excerpts
-of such a run. On a board the same commands apply, with the device address
+of such a run. Indices and measured values differ a little from run to
+run, because the simulated board runs on while the host computes. On a
+board the same commands apply, with the device address
 of the bridge chip and the board's own frequencies, levels and delays.
 
 Set-up
@@ -187,13 +189,13 @@ branches hold the estimator.
 
     item                value
     ------------------  -------
-    request applied at  892
+    request applied at  883
     outcome             applied
-    grant index         892
-    end index           17276
+    grant index         883
+    end index           17267
     peak lag            55
     delay               52
-    IM3 offset          192192
+    IM3 offset          192176
 
 An outcome other than ``applied`` makes the command exit with status 1.
 ``no lock`` means that the correlation stayed below EST_LAMBDA, commonly
@@ -225,11 +227,11 @@ blocks of the branch from zero coefficients.
 
 ::
 
-    trace cancel.trace, trace indices 21584 to 22095
+    trace cancel.trace, trace indices 21566 to 22077
     stream       lag  samples  first sample  level dBFS
     -----------  ---  -------  ------------  ----------
-    b0.receive   0    512      21584         -39.2
-    b0.residual  10   512      21574         -51.5
+    b0.receive   0    512      21566         -39.0
+    b0.residual  10   512      21556         -51.3
 
 ::
 
@@ -275,11 +277,13 @@ from the delay, the staging lead and one LMS period of 1,024 samples.
 
 ::
 
-    stream        lag  samples  first sample  level dBFS
-    ------------  ---  -------  ------------  ----------
-    b0.carrier1   0    1024     ...           -16.5
-    b0.receive    0    1024     ...           -38.9
-    b0.residual   10   1024     ...           -40.3
+    trace branch0.trace, trace indices 23276 to 25323
+    stream       lag  samples  first sample  level dBFS
+    -----------  ---  -------  ------------  ----------
+    b0.carrier1  0    2048     23276         -16.6
+    b0.carrier2  0    2048     23276         -16.5
+    b0.receive   0    2048     23276         -40.4
+    b0.residual  10   2048     23266         -53.7
 
 Replay
 ------
@@ -296,8 +300,10 @@ meet them is refused with every reason found.
 
 ::
 
+    branch 0, held 23276 to 25323, replay from the PLAN_SELECT at 24561
+    LMS updates replayed at 24824
     stream          first        last  compared  mismatches
-    residual         ...         ...        733           0
+    residual        24573       25313       741           0
     0 mismatches
 
 A mismatch is reported with its sample, its trace index and the traced
