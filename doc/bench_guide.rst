@@ -140,8 +140,9 @@ branch, and selected at a staged index. The rules are these.
   Gaussian carriers clipped 12 dB above their rms, at the given levels and
   bandwidth.
 
-The frequencies are given relative to the centre of the composite
-(``--f1 --f2 --frx --bandwidth``) with the term enables and sides, or as
+The frequencies are given in MHz relative to the centre of the composite
+(``--f1 --f2 --frx --bandwidth``) with the term enables (``--terms``, for
+example 110) and sides, or as
 one of the model's presets (``im3``, ``im5``, ``im3im5``, ``im3_shifted``).
 The levels are the rms of each carrier in dBFS (``--level1 --level2``,
 -16.5 by default). The coefficients are zero unless a file of 24 lines

@@ -46,11 +46,15 @@ $(BENCH_CASE)/tx.hex: $(TB_MODEL_SOURCES)
 
 bench-case: $(BENCH_CASE)/tx.hex
 
-# One bench session through the simulation transport on the RTL
+# One bench session through the simulation transport on the RTL.
+# BENCH_BRINGUP=--bringup adds a link test with an eye scan and a short
+# memory test, which need the image's link test and memory test engines.
+BENCH_BRINGUP ?=
+
 bench-sim: $(BENCH_SIM) $(BENCH_CASE)/tx.hex
 	$(BENCH_PATH) timeout $(BENCH_WALL) $(PYTHON) host/tests/bench_session.py \
 	  --binary $(BENCH_SIM) --case $(BENCH_CASE) --out $(BENCH_BUILD)/session \
-	  --build-id $$(cat $(TB_BUILD_ID))
+	  --build-id $$(cat $(TB_BUILD_ID)) $(BENCH_BRINGUP)
 
 # ============================================================================
 # Bench guide tried as a new user

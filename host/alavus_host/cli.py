@@ -121,8 +121,8 @@ def carrier_plan(args):
     sides = tuple(plans.UPPER if s == "upper" else plans.LOWER for s in args.side.split(","))
     if len(terms) != 3 or len(sides) != 2:
         raise BenchError("--terms takes three digits (T0 T1 T2) and --side two sides (T0/T1, T2)")
-    return plans.CarrierPlan(args.f1, args.f2, args.frx, args.bandwidth, terms, sides, args.level1,
-                             args.level2, not args.plain)
+    return plans.CarrierPlan(args.f1 * 1e6, args.f2 * 1e6, args.frx * 1e6, args.bandwidth * 1e6, terms, sides,
+                             args.level1, args.level2, not args.plain)
 
 
 def print_plan_entry(branch, plan, entry):
@@ -415,10 +415,10 @@ def build_parser():
     p.add_argument("--branch", type=int, required=True, choices=range(4))
     p.add_argument("--plan", type=int, required=True, choices=range(64))
     p.add_argument("--preset", choices=sorted(n for n, v in plans.PRESETS.items() if not any(v.word_shift)))
-    p.add_argument("--f1", type=float, help="carrier 1 from the composite centre, Hz")
-    p.add_argument("--f2", type=float)
-    p.add_argument("--frx", type=float, help="receive channel centre, Hz")
-    p.add_argument("--bandwidth", type=float, help="occupied bandwidth of each carrier, Hz")
+    p.add_argument("--f1", type=float, help="carrier 1 from the composite centre, MHz")
+    p.add_argument("--f2", type=float, help="carrier 2 from the composite centre, MHz")
+    p.add_argument("--frx", type=float, help="receive channel centre from the composite centre, MHz")
+    p.add_argument("--bandwidth", type=float, help="occupied bandwidth of each carrier, MHz")
     p.add_argument("--terms", default="110", help="enables of T0 T1 T2, e.g. 110")
     p.add_argument("--side", default="upper,upper", help="side of T0/T1 and of T2")
     p.add_argument("--level1", type=float, default=-16.5, help="carrier 1 rms, dBFS")
@@ -429,6 +429,7 @@ def build_parser():
     p.set_defaults(run=cmd_plan)
 
     p = sub.add_parser("bank", help="read a coefficient bank back")
+    p.add_argument("action", choices=("read",))
     p.add_argument("--branch", type=int, required=True, choices=range(4))
     p.add_argument("--plan", type=int, required=True, choices=range(64))
     p.add_argument("--out", help="write it as a coefficient file")

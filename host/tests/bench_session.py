@@ -139,6 +139,27 @@ def run(args):
             result.outcome, result.delay, result.lag, result.offsets[0], result.offsets[1])
         session.check(result.outcome == "applied", "estimate outcome %s" % result.outcome)
 
+    def link_test():
+        bench.link_test(["TXA"])
+        lanes = bench.link_lanes("TXA")
+        faults = [regs.lane_name(l["lane"]) for l in lanes
+                  if not l["locked"] or l["heard"] != l["lane"] % 8 or l["inverted"] or l["errors"]]
+        session.check(not faults, "lanes with a fault: %s" % ", ".join(faults))
+        result, counts = bench.eye_scan(regs.lane_number("TXA0"), dwell=16)
+        runs = regs.passing_runs(counts)
+        facts["eye scan TXA0"] = "%d runs, longest %d taps from %d, centre %d" % (
+            len(runs), result["length"], result["first"], result["centre"])
+        session.check(result["length"] > 0 and result["runs"] == len(runs), "eye scan %s, table runs %s"
+                      % (result, runs))
+        bench.link_test(["TXA"], enter=False)
+        bench.wait_links_up()
+
+    def memory_test():
+        result = bench.memory_test(regs.pattern_mask(["walk", "data"]), 0, 4096, discard=True)
+        facts["memory test"] = "%d words, %d failing reads, %.0f MB/s" % (
+            result["words"], result["errors"], result["bandwidth"] / 1e6)
+        session.check(result["status"]["done"] and not result["status"]["failed"], "memory test %s" % result)
+
     def status_end():
         state = bench.status()
         facts["lms"] = "%d blocks applied, %d discarded" % (state["lms"]["applied"], state["lms"]["discarded"])
@@ -154,6 +175,11 @@ def run(args):
         session.step("estimate request", estimate_request)
         session.step("trace capture and replay", trace_and_replay)
         session.step("estimate outcome", estimate_result)
+        if args.bringup:
+            session.step("link test with a scan", link_test)
+            session.step("short memory test", memory_test)
+        else:
+            facts["left out"] = "link test, eye scan and memory test (no --bringup)"
         session.step("status at the end", status_end)
     finally:
         verdict = transport.stop()
@@ -182,6 +208,8 @@ def main():
     parser.add_argument("--case", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--build-id", help="BUILD_ID the image must report, hex")
+    parser.add_argument("--bringup", action="store_true",
+                        help="also a link test with an eye scan and a short memory test")
     parser.add_argument("--timeout-us", type=int, default=20000)
     return run(parser.parse_args())
 

@@ -46,6 +46,12 @@ def test_stage_and_plan_load(image, capsys):
     assert cli.main(["plan", "load", "--branch", "2", "--plan", "4", "--preset", "im3im5"]) == 0
     out = capsys.readouterr().out
     assert "PLAN_SELECT" in out and "R = 4402" in out
+    assert cli.main(["plan", "load", "--branch", "1", "--plan", "2", "--f1", "4.995", "--f2", "-4.995",
+                     "--frx", "19.98", "--bandwidth", "1.8", "--terms", "111"]) == 0
+    assert image.registers[regs.plan_table_address(1, 2, 2)] & 0x3FFFF == 21312
+    assert cli.main(["plan", "load", "--branch", "1", "--plan", "2", "--f1", "4.995", "--f2", "-4.995",
+                     "--frx", "19.981", "--bandwidth", "1.8"]) == 2
+    assert "NCO grid" in capsys.readouterr().err
 
 
 def test_lane_faults_fail_the_command(image, capsys):
