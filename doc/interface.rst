@@ -396,9 +396,11 @@ The link test registers are served by the shell on the core clock and get
 status 1 while the core is in reset. A group is numbered g (TXA 0, TXB 1,
 RX 2, OUT 3) and a receive lane l = 8 g + i (0 to 23) for lane i of group
 g. The lane, scan and alignment registers are read through a handshake
-into the group's link domain, which takes about 12 core cycles; a group
-whose forwarded clock is stopped gives no answer, and the read gets status
-1 when the bridge's wait of 4,096 core cycles ends.
+into the group's link domain, which takes about 12 core cycles. An access
+to a group whose forwarded clock is not active gets status 1 at once, and
+one that the group does not answer within 1,024 core cycles gets status 1.
+Later accesses to that group get status 1 until the late answer has
+arrived.
 
 =============  ==============  ======  ==============================================================
 Address        Name            Access  Content
@@ -407,11 +409,11 @@ Address        Name            Access  Content
 0x0051         LT_STATUS       R       byte g: bit 0 test mode in effect in the link domain, bit 1
                                        forwarded clock active (OUT: 1), bit 2 scan running, bit 3
                                        scan result valid, bit 4 scan aborted
-0x0052         LT_CLEAR        W       bit g: clear the error counts and lock-lost flags of group g's
-                                       lanes. Reads 0
+0x0052         LT_CLEAR        W       bit g (0 to 2): clear the error counts and lock-lost flags of
+                                       group g's lanes. Reads 0
 0x0053         LT_SCAN         RW      lane l [4:0]. A write starts a scan of lane l; status 1 if
                                        its group is not in test mode or its scan engine runs. Reads
-                                       the last lane written
+                                       the last lane whose scan started
 0x0054         LT_DWELL        RW      link clocks counted at each tap [19:0], 16 to 1,048,575.
                                        Reset 4,096. Taken at the start of a scan
 0x0055 + g     LT_RESULT_g     R       last scan of group g (0 to 2): first tap of the longest
@@ -421,13 +423,16 @@ Address        Name            Access  Content
 0x0058         LT_TABLE_SEL    RW      group [9:8], tap [6:0]
 0x0059         LT_TABLE        R       error count at the selected tap of the group's last scan
                                        [15:0], saturating at 0xFFFF. A read advances the tap by one,
-                                       modulo 128
+                                       modulo 128. Status 1 while the group's scan runs
 0x0060 + l     LT_LANE_l       R       error count [15:0] (saturating at 0xFFFF), lane heard [18:16],
                                        locked [19], lock lost since the last clear [20], locked to
                                        the inverted pattern [21]
-0x0080 + l     LANE_ALIGN_l    R       delay tap in use [6:0], eye found at the last training [7],
-                                       frame offset [15:8] in bits (0 to 35) chosen at the last
-                                       training
+0x0080 + l     LANE_ALIGN_l    R       delay tap [6:0] chosen by the last training or left by the
+                                       last scan of the lane, eye found at the last training [7],
+                                       frame offset [15:8] chosen at the last training: the bits by
+                                       which word alignment holds the lane back, 4 x deskew clocks +
+                                       3 - bit slip (0 to 35). The offset is settled while the group
+                                       is up
 =============  ==============  ======  ==============================================================
 
 A write of a value outside the range given gets status 1 and changes
@@ -478,15 +483,22 @@ Address        Name             Access  Content
 A test or scan start gets status 1 and changes nothing when a test or scan
 runs, when a trace capture is armed or running (any state but IDLE and
 STOPPED), when a stopped capture holds samples and bit 3 is clear, when
-MT_BASE plus the length it tests (MT_LENGTH for a test, MT_SCAN_LENGTH for
-a scan) exceeds 2^24, or when a test has no pattern enabled. The shell
-takes the running state of a test or scan from the sdram domain, not from
-a core flag, so this holds after a core reset too. With bit 3 a
-held trace is discarded as an arm would (TRACE_HELD 0, state IDLE) before
-the test starts. A write of a value outside the range given gets status 1
-and changes nothing, and so does a write to MT_PHASE while a test or scan
-runs. The results stay until the next start and return to their reset
-values with the sdram domain.
+bits 0 and 1 are both set, when MT_BASE + MT_LENGTH exceeds 2^24 or no
+pattern is enabled (a test), or when MT_BASE + MT_SCAN_LENGTH exceeds 2^24
+(a scan). The shell takes the running state of a test or scan from the
+sdram domain, not from a core flag, so this holds after a core reset too.
+With bit 3 a held trace is discarded as an arm would (TRACE_HELD
+0, state IDLE) before the test starts. An abort (bit 2) takes precedence
+over a start in the same write. A write of a value outside the range
+given gets status 1 and changes nothing, and so does a write to
+MT_PATTERNS, MT_BASE, MT_LENGTH, MT_PHASE or MT_SCAN_LENGTH while a test or
+scan runs, and a write to MT_PHASE while a trace capture is armed or
+running. The reply to an MT_PHASE write comes when the step and the
+initialization are done. The results stay until the next start and return
+to their reset values with the sdram domain. A scan keeps MT_FAIL_ADDR to
+MT_CYCLES over all of its steps, and MT_STATUS done [1] belongs to a test
+and scan done [5] to a scan; both are set at the end of an aborted run,
+beside aborted [3].
 
 An abort ends a test or scan after the access in flight. An aborted scan
 returns to the step in effect before it and initializes the SDRAM again.
@@ -844,26 +856,28 @@ block read are listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Case                           | Outcome                                                        | Test                   |
 +================================+================================================================+========================+
-| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                |                        |
+| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                | trace-memtest          |
 | capture is armed or runs       |                                                                |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace |                        |
+| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace | trace-memtest          |
 | trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Arm while a test or scan runs  | Status 1, nothing changes.                                     |                        |
+| Arm while a test or scan runs  | Status 1, nothing changes.                                     | trace-memtest          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     |                        |
+| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     | trace-memtest          |
 | scan runs                      | because the bridge executes commands in order.                 |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read after a test        | Served. It returns what the test left in the SDRAM, and        |                        |
+| Block read after a test        | Served. It returns what the test left in the SDRAM, and        | trace-memtest          |
 |                                | TRACE_HELD reads 0.                                            |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      |                        |
+| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      | trace-memtest (arm     |
+|                                |                                                                | only), tb-memtest_smoke|
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Phase step due during a        | The step waits until the controller is idle with every bank    |                        |
+| Phase step due during a        | The step waits until the controller is idle with every bank    | trace-memtest          |
 | refresh or an access           | closed, and a refresh due meanwhile is paid after it.          |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  |                        |
+| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  | trace-memtest,         |
+|                                |                                                                | tb-memtest_smoke       |
 | +10                            | reaches the PLL's feedback output.                             |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |

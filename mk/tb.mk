@@ -18,7 +18,7 @@ TB_CASES     := tests/cases
 # cases are generated again when the model changes
 TB_MODEL_SOURCES := $(wildcard model/*.py)
 
-.PHONY: tb tb-long tb-build tb-prim tb-link tb-cex
+.PHONY: tb tb-long tb-build tb-prim tb-link tb-sdram tb-eye tb-cex
 
 # ============================================================================
 # Primitive models and far-end models on their own
@@ -31,6 +31,33 @@ tb-prim:
 	  || { tail -30 $(TB_BUILD)/prim/build.log; exit 1; }
 	timeout 120 $(TB_BUILD)/prim/obj/prim_selftest | tee $(TB_BUILD)/prim/run.log
 	grep -q "PRIM SELFTEST PASSED" $(TB_BUILD)/prim/run.log
+	! timeout 120 $(TB_BUILD)/prim/obj/prim_selftest +pll_bad_step > $(TB_BUILD)/prim/bad_step.log 2>&1
+	grep -q "PHASESEL or PHASEDIR changed 1000 ps before the PHASESTEP fall" $(TB_BUILD)/prim/bad_step.log
+	@echo "tb-prim: PLL step with a late select caught"
+
+# SDRAM board and model: read window at every PLL step against
+# tb/models/sdram_window.py, and each board fault caught
+tb-sdram:
+	@mkdir -p $(TB_BUILD)/sdram
+	$(TB_VERILATOR) --binary --timing -O2 -Wno-fatal --top-module sdram_selftest \
+	  -Mdir $(TB_BUILD)/sdram/obj -o sdram_selftest \
+	  $(abspath tb/models/sdram_model.sv tb/models/sdram_board.sv tb/selftest/sdram_selftest.sv) \
+	  > $(TB_BUILD)/sdram/build.log 2>&1 || { tail -30 $(TB_BUILD)/sdram/build.log; exit 1; }
+	$(PYTHON) tb/selftest/sdram_window_check.py $(TB_BUILD)/sdram/obj/sdram_selftest | tee $(TB_BUILD)/sdram/run.log
+	grep -q "SDRAM WINDOW CHECK PASSED" $(TB_BUILD)/sdram/run.log
+
+# far-end lane patterns scanned over DELAYF taps: every lane's clean taps
+# against tb/models/link_eye.py, stuck and swapped lanes, one bit error
+tb-eye:
+	@mkdir -p $(TB_BUILD)/eye
+	printf '00000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000\n' > $(TB_BUILD)/eye/tx.hex
+	$(TB_VERILATOR) --binary --timing -O2 -Wno-fatal --top-module link_eye_selftest \
+	  -Mdir $(TB_BUILD)/eye/obj -o link_eye_selftest \
+	  $(abspath $(TB_PRIMS) tb/models/tb_link_pkg.sv tb/models/far_tx.sv tb/selftest/link_eye_selftest.sv) \
+	  > $(TB_BUILD)/eye/build.log 2>&1 || { tail -30 $(TB_BUILD)/eye/build.log; exit 1; }
+	$(PYTHON) tb/selftest/link_eye_check.py $(TB_BUILD)/eye/obj/link_eye_selftest $(TB_BUILD)/eye/tx.hex \
+	  | tee $(TB_BUILD)/eye/run.log
+	grep -q "LINK EYE CHECK PASSED" $(TB_BUILD)/eye/run.log
 
 TB_LINK_SKEW := +txa_skew_bits=0,1,2,3,0,1,2,3 +txa_skew_frac=0,0,0,0,0,0,0,0 +txa_clk_skew=0
 
@@ -346,6 +373,19 @@ $(eval $(call tb_test,trace_button,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES
   $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_trace_button_b.script,+timeout_us=3200 +samples=3500 +out_gaps=1 +expect_out_crc=-1,))
 
 TB_CI_TESTS += trace trace_events trace_reset_sdram trace_reset_core trace_button
+
+# memory test, MT_PHASE and a short scan through the PLL model (outside CI);
+# with a DQ bit stuck on the board the test must report a failure
+$(eval $(call tb_test,memtest_smoke,long,$(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_memtest_smoke.script,\
+  +timeout_us=2400 +samples=3600,))
+
+.PHONY: tb-memtest_smoke-bad
+tb-memtest_smoke-bad: $(TB_SIM) $(TB_CONFIG_LONG)
+	! TB_EXPECT='' tb/run_test.sh memtest_smoke_bad $(TB_SIM) $(TB_BUILD)/cases/long $(TB_BUILD)/run/memtest_smoke_bad \
+	  $(TB_WALL) $(TB_CONFIG_LONG) $(TB_START) $(TB_CASES)/tb_memtest_smoke.script -- +timeout_us=2400 +samples=3600 \
+	  +sdram_stuck_dq=5,1
+	grep -q "R 00a4 00000002 0000ff3f -> 00000006" $(TB_BUILD)/run/memtest_smoke_bad/host.log
+	@echo "tb-memtest_smoke-bad: stuck DQ bit reported by the memory test"
 
 # Ten streams for more than one 64 ms refresh period (outside CI). A 64 MB
 # buffer would take 0.27 s to wrap, so the run uses the 4 MB setting; the
