@@ -79,8 +79,8 @@ reports the testbench's verdict, which covers the bus protocol of the
 bridge chip, the SDRAM timing checks and the link checks of the whole
 session (section `Ending a Session`_).
 
-Power-on to a Cancelled Stream
-==============================
+Power-on and Identification
+===========================
 
 Identification
 --------------
@@ -121,7 +121,112 @@ batch and prints them as tables.
 After power-on every link group must show its clock and ``up``, and every
 branch must be present and in bypass with its force bit set, because a
 core reset forces bypass and clears every LMS enable. A group that stays
-in training points to the link bring-up of section `Link Bring-up`_.
+in training points to the link bring-up of the next section.
+
+Link Bring-up
+=============
+
+The bring-up tests of the links and the SDRAM are run before the branches
+start: a group in test mode puts its branches in bypass, and a memory
+test overwrites a held trace.
+
+Training chooses each receive lane's delay tap and frame offset, which
+the ``align`` command reads for all 24 lanes.
+
+::
+
+    $ alavus-host align
+
+A group in test mode carries the test pattern of each lane instead of
+frames (interface document, section Link Test Patterns). Its branches
+bypass within 16 samples and hold their coefficients, and leaving the
+test retrains the group and relocks the branches without the host.
+
+::
+
+    $ alavus-host linktest enter --groups TXA
+    $ alavus-host linktest lanes --groups TXA
+
+The lanes table gives for each lane whether its checker locked, the lane
+whose pattern it heard, whether it heard it inverted, and its error count
+and lock-lost flag. A healthy lane is locked to its own pattern, not
+inverted, with no error. The faults read as listed below.
+
+=============================  =============================================
+Lanes table                    Fault
+=============================  =============================================
+never locked                   lane stuck at 0 or 1, or open
+locked to another lane         two lanes swapped on the board
+inverted                       P and N of the pair swapped
+a few errors, still locked     bit slip or a marginal sampling point
+lock lost                      bursts of errors, at the edge of the eye
+=============================  =============================================
+
+An eye scan steps one lane's delay over its 128 taps of 25 ps and counts
+errors at each tap for the dwell given in link clocks.
+
+::
+
+    $ alavus-host eyescan --lanes TXA0,TXA1 --dwell 16
+
+The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
+two eyes. The table gives the number of passing runs, the first tap,
+length and centre of the longest, and whether that run is cut by tap 0 or
+tap 127, with every run as first+length. Below it each lane's taps are
+drawn as one character each ('.' no error, 'x' errors). The eye width is
+the longest run times 25 ps. A cut run's centre is not the eye's, and an
+eye longer than 55 taps can only be seen whole at some skews. The dwell of
+16 link clocks suits the simulation. On a board the reset dwell of 4,096
+checks 16,384 bits a tap, and a lane's bit error ratio near 1e-12 is
+measured at its chosen tap with the lane's error count over some 30
+minutes.
+
+::
+
+    $ alavus-host linktest leave --groups TXA
+
+Leaving waits until the test mode has ended and every group is up again.
+
+SDRAM Bring-up
+==============
+
+The memory test writes and reads a range of the trace SDRAM with the
+patterns given: ``walk`` (address walk), ``aia`` (address in address),
+``data`` (data bus walk) and ``prbs`` (PRBS-31 data). It overwrites a held
+trace, so it needs ``--discard-trace`` when one is held.
+
+::
+
+    $ alavus-host memtest --base 0 --length 4096 --patterns walk,aia,data,prbs --discard-trace
+
+The summary gives the outcome, the first failing address with its pattern,
+the expected and read words, the count of failing reads and the measured
+bandwidth, and a table gives each data bit's outcome from the error mask.
+A single failing bit points to a DQ line. An address walk failure with
+aliased words points to a shorted or open address line, and the failing
+address names it. A full test of the 64 MB takes about 1.4 s on the board.
+
+The read capture phase scan runs the data bus walk and PRBS data at each
+of the 16 capture steps (-5 to +10 of 254.3 ps from the built-in 3.05 ns)
+and reports the passing steps, the longest passing run and its centre.
+
+::
+
+    $ alavus-host phasescan --length 64 --discard-trace
+    $ alavus-host phase --step 0
+
+The scan returns to the step in effect before it. The step for normal
+operation is the centre of the longest run, set with ``phase``. A run
+that reaches step -5 or +10 is cut by the scan's range, which the summary
+flags, and its centre then lies nearer that end than the window's, so the
+step is chosen from the passing edge that the scan did see. A window
+narrower than three steps leaves less margin than the budget assumes.
+
+Cancelled Stream
+================
+
+With the links and the SDRAM brought up, each branch gets its plan, its
+delay and phase offsets, and its LMS, and then leaves bypass.
 
 Plan Load
 ---------
@@ -309,99 +414,6 @@ meet them is refused with every reason found.
 
 A mismatch is reported with its sample, its trace index and the traced
 and modelled words. The command exits with status 1 on any mismatch.
-
-Link Bring-up
-=============
-
-Training chooses each receive lane's delay tap and frame offset, which
-the ``align`` command reads for all 24 lanes.
-
-::
-
-    $ alavus-host align
-
-A group in test mode carries the test pattern of each lane instead of
-frames (interface document, section Link Test Patterns). Its branches
-bypass within 16 samples and hold their coefficients, and leaving the
-test retrains the group and relocks the branches without the host.
-
-::
-
-    $ alavus-host linktest enter --groups TXA
-    $ alavus-host linktest lanes --groups TXA
-
-The lanes table gives for each lane whether its checker locked, the lane
-whose pattern it heard, whether it heard it inverted, and its error count
-and lock-lost flag. A healthy lane is locked to its own pattern, not
-inverted, with no error. The faults read as listed below.
-
-=============================  =============================================
-Lanes table                    Fault
-=============================  =============================================
-never locked                   lane stuck at 0 or 1, or open
-locked to another lane         two lanes swapped on the board
-inverted                       P and N of the pair swapped
-a few errors, still locked     bit slip or a marginal sampling point
-lock lost                      bursts of errors, at the edge of the eye
-=============================  =============================================
-
-An eye scan steps one lane's delay over its 128 taps of 25 ps and counts
-errors at each tap for the dwell given in link clocks.
-
-::
-
-    $ alavus-host eyescan --lanes TXA0,TXA1 --dwell 16
-
-The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
-two eyes. The table gives the number of passing runs, the first tap,
-length and centre of the longest, and whether that run is cut by tap 0 or
-tap 127, with every run as first+length. Below it each lane's taps are
-drawn as one character each ('.' no error, 'x' errors). The eye width is
-the longest run times 25 ps. A cut run's centre is not the eye's, and an
-eye longer than 55 taps can only be seen whole at some skews. The dwell of
-16 link clocks suits the simulation. On a board the reset dwell of 4,096
-checks 16,384 bits a tap, and a lane's bit error ratio near 1e-12 is
-measured at its chosen tap with the lane's error count over some 30
-minutes.
-
-::
-
-    $ alavus-host linktest leave --groups TXA
-
-Leaving waits until the test mode has ended and every group is up again.
-
-SDRAM Bring-up
-==============
-
-The memory test writes and reads a range of the trace SDRAM with the
-patterns given: ``walk`` (address walk), ``aia`` (address in address),
-``data`` (data bus walk) and ``prbs`` (PRBS-31 data). It overwrites a held
-trace, so it needs ``--discard-trace`` when one is held.
-
-::
-
-    $ alavus-host memtest --base 0 --length 4096 --patterns walk,aia,data,prbs --discard-trace
-
-The summary gives the outcome, the first failing address with its pattern,
-the expected and read words, the count of failing reads and the measured
-bandwidth, and a table gives each data bit's outcome from the error mask.
-A single failing bit points to a DQ line. An address walk failure with
-aliased words points to a shorted or open address line, and the failing
-address names it. A full test of the 64 MB takes about 1.4 s on the board.
-
-The read capture phase scan runs the data bus walk and PRBS data at each
-of the 16 capture steps (-5 to +10 of 254.3 ps from the built-in 3.05 ns)
-and reports the passing steps, the longest passing run and its centre.
-
-::
-
-    $ alavus-host phasescan --length 64 --discard-trace
-    $ alavus-host phase --step 0
-
-The scan returns to the step in effect before it. The step for normal
-operation is the centre of the longest run, set with ``phase``, and a
-window narrower than three steps leaves less margin than the budget
-assumes.
 
 Ending a Session
 ================

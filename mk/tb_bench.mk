@@ -46,10 +46,10 @@ $(BENCH_CASE)/tx.hex: $(TB_MODEL_SOURCES)
 
 bench-case: $(BENCH_CASE)/tx.hex
 
-# One bench session through the simulation transport on the RTL.
-# BENCH_BRINGUP=--bringup adds a link test with an eye scan and a short
-# memory test, which need the image's link test and memory test engines.
-BENCH_BRINGUP ?=
+# One bench session through the simulation transport on the RTL, with a
+# link test, an eye scan and a short memory test at its end (BENCH_BRINGUP
+# empty leaves them out).
+BENCH_BRINGUP ?= --bringup
 
 bench-sim: $(BENCH_SIM) $(BENCH_CASE)/tx.hex
 	$(BENCH_PATH) timeout $(BENCH_WALL) $(PYTHON) host/tests/bench_session.py \

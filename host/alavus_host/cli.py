@@ -355,9 +355,12 @@ def cmd_phasescan(bench, args):
     print(table(["step", "capture shift ns", "outcome", "failing reads"], rows,
                 "read capture phase scan, %d words a step" % args.length))
     print()
+    cut = result["length"] and (result["first"] == regs.PHASE_STEPS[0]
+                                or result["first"] + result["length"] - 1 == regs.PHASE_STEPS[1])
     print(pairs([("passing runs", result["runs"]), ("longest run", "%d steps from %+d" % (result["length"],
                                                                                           result["first"])),
-                 ("centre", "%+d" % result["centre"]), ("step in effect", "%+d" % step)], "window"))
+                 ("centre", "%+d" % result["centre"]), ("cut by the scan range", "yes" if cut else "no"),
+                 ("step in effect", "%+d" % step)], "window"))
     return 0 if result["length"] else 1
 
 

@@ -169,17 +169,21 @@ def run(args):
     try:
         session.step("identify", identify)
         session.step("status, links up", links)
+        # The bring-up tests run before the branches start and before any
+        # capture: the testbench counts a test-mode bypass as a relock with no
+        # link event, and scores a memory test's writes after a capture as
+        # trace words.
+        if args.bringup:
+            session.step("link test with a scan", link_test)
+            session.step("short memory test", memory_test)
+        else:
+            facts["left out"] = "link test, eye scan and memory test (no --bringup)"
         session.step("plan load, four branches", plan_load)
         session.step("delay and bypass release", start_branches)
         session.step("LMS on", lms_on)
         session.step("estimate request", estimate_request)
         session.step("trace capture and replay", trace_and_replay)
         session.step("estimate outcome", estimate_result)
-        if args.bringup:
-            session.step("link test with a scan", link_test)
-            session.step("short memory test", memory_test)
-        else:
-            facts["left out"] = "link test, eye scan and memory test (no --bringup)"
         session.step("status at the end", status_end)
     finally:
         verdict = transport.stop()

@@ -92,12 +92,19 @@ testbench's host port on a Unix socket (tb_top built with `TB_PIPE`,
 `tb/models/ft245_pipe.sv`). The bench guide gives its use.
 
 The bench session of `make bench-sim` runs on the RTL in the testbench:
-identify (BUILD_ID against the flow's digest), links up, a plan load on
-each of the four branches, delay and bypass release, LMS on, an estimate of
-branch 0 (applied, delay 52) while branch 1 is traced and replayed through
-the bit-exact model (734 samples compared, 0 mismatches), and the
-testbench's own checks (TB PASSED). It took 247 s of wall time alone on
-the machine.
+identify (BUILD_ID against the flow's digest), links up, a link test of
+TXA with every lane locked to its own pattern and an eye scan of TXA0
+(three passing runs, the longest 54 taps from tap 34), a memory test of
+4,096 words (address walk and data bus walk, no failing read), a plan load
+on each of the four branches, delay and bypass release, LMS on, an
+estimate of branch 0 (applied, delay 52) while branch 1 is traced and
+replayed through the bit-exact model (1,580 samples with two LMS updates,
+0 mismatches), and the testbench's own checks (TB PASSED). It took 180 s
+of wall time on a loaded machine. The bring-up tests run before the
+branches start and before any capture, because the testbench's relock
+check counts a test-mode bypass as a relock with no link event, and its
+SDRAM write scoreboard scores a memory test that follows a capture as
+trace words.
 
 What has not run on a board:
 
@@ -105,7 +112,7 @@ What has not run on a board:
 |---|---|
 | bridge chip transport (pyftdi, synchronous FIFO mode) | tested only through a fake of its pyftdi calls; never opened a chip. Its latency timer of 1 ms, hardware flow control and staging lead of 131,072 samples are not measured |
 | every command of the package | run on the simulated board only |
-| link test, eye scan, memory test and phase scan commands | written to the registers of the interface document and tested against the fake image; not run on the RTL, which does not have those engines yet, so `bench-sim` leaves them out and `bench-guide-check` fails on them |
+| link test, eye scan, memory test and phase scan commands | run on the RTL in the testbench with its far-end, input cell, PLL and SDRAM models only |
 
 ## Status
 
