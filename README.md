@@ -74,7 +74,7 @@ last line names the failed targets. The full-size runs are outside CI:
 The bench package is tested in `make test` by three targets:
 `bench-unit` (unit tests of the protocol, encoders and decoders, plan
 rules, transports and command line against a fake image),
-`bench-unit-planted` (16 planted faults of the package, each failing the
+`bench-unit-planted` (18 planted faults of the package, each failing the
 unit tests) and `bench-sim` (one bench session through the simulation
 transport on the RTL, section Bench Tool below). `make bench-guide-check`
 runs every command of the bench guide from a clean clone, outside CI.
