@@ -137,6 +137,15 @@ the ``align`` command reads for all 24 lanes.
 
     $ alavus-host align
 
+::
+
+    lane  delay tap  delay ps  eye found  frame offset bits
+    ----  ---------  --------  ---------  -----------------
+    TXA0  61         1525      yes        4
+    TXA1  60         1500      yes        3
+    TXB0  86         2150      yes        1
+    RX0   62         1550      yes        3
+
 A group in test mode carries the test pattern of each lane instead of
 frames (interface document, section Link Test Patterns). Its branches
 bypass within 16 samples and hold their coefficients, and leaving the
@@ -146,6 +155,13 @@ test retrains the group and relocks the branches without the host.
 
     $ alavus-host linktest enter --groups TXA
     $ alavus-host linktest lanes --groups TXA
+
+::
+
+    lane  locked  pattern heard  inverted  errors  lock lost
+    ----  ------  -------------  --------  ------  ---------
+    TXA0  yes     TXA0           no        0       no
+    TXA1  yes     TXA1           no        0       no
 
 The lanes table gives for each lane whether its checker locked, the lane
 whose pattern it heard, whether it heard it inverted, and its error count
@@ -168,6 +184,16 @@ errors at each tap for the dwell given in link clocks.
 ::
 
     $ alavus-host eyescan --lanes TXA0,TXA1 --dwell 16
+
+::
+
+    lane  runs  first tap  length  centre  cut  eye ps  passing runs (first+length)
+    ----  ----  ---------  ------  ------  ---  ------  ---------------------------
+    TXA0  3     34         54      60      no   1350    0+16 34+54 106+22
+
+    lane  taps 0 to 127 ('.' no error, 'x' errors)
+    ----  ----------------------------------------------------------------------------
+    TXA0  ................xxxxxxxxxxxxxxxxxx......................................................xxxxxxxxxxxxxxxxxx......................
 
 The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
 two eyes. The table gives the number of passing runs, the first tap,
@@ -199,6 +225,15 @@ trace, so it needs ``--discard-trace`` when one is held.
 
     $ alavus-host memtest --base 0 --length 4096 --patterns walk,aia,data,prbs --discard-trace
 
+::
+
+    item                    value
+    ----------------------  ----------------------------------------------------------
+    outcome                 passed
+    failing reads           0
+    words written and read  40986
+    bandwidth               475.6 MB/s
+
 The summary gives the outcome, the first failing address with its pattern,
 the expected and read words, the count of failing reads and the measured
 bandwidth, and a table gives each data bit's outcome from the error mask.
@@ -213,6 +248,24 @@ and reports the passing steps, the longest passing run and its centre.
 ::
 
     $ alavus-host phasescan --length 64 --discard-trace
+
+::
+
+    step  capture shift ns  outcome  failing reads
+    ----  ----------------  -------  -------------
+    -5    1.78              fail     192
+    -4    2.03              fail     192
+    -3    2.29              pass     0
+    ...
+    +10   5.59              pass     0
+
+    passing runs           1
+    longest run            14 steps from -3
+    centre                 +3
+    cut by the scan range  yes
+
+::
+
     $ alavus-host phase --step 0
 
 The scan returns to the step in effect before it. The step for normal
@@ -295,13 +348,13 @@ branches hold the estimator.
 
     item                value
     ------------------  -------
-    request applied at  883
+    request applied at  5135
     outcome             applied
-    grant index         883
-    end index           17267
+    grant index         5135
+    end index           21519
     peak lag            55
     delay               52
-    IM3 offset          192176
+    IM3 offset          191968
 
 An outcome other than ``applied`` makes the command exit with status 1.
 ``no lock`` means that the correlation stayed below EST_LAMBDA, commonly
@@ -333,18 +386,18 @@ blocks of the branch from zero coefficients.
 
 ::
 
-    trace cancel.trace, trace indices 21566 to 22077
+    trace cancel.trace, trace indices 25805 to 26316
     stream       lag  samples  first sample  level dBFS
     -----------  ---  -------  ------------  ----------
-    b0.receive   0    512      21566         -39.0
-    b0.residual  10   512      21556         -51.3
+    b0.receive   0    512      25805         -39.4
+    b0.residual  10   512      25795         -52.6
 
 ::
 
     $ alavus-host status
 
 The decode prints each stream's level, and the receive level less the
-residual level is the cancellation over the held samples, 12.3 dB here.
+residual level is the cancellation over the held samples, 13.2 dB here.
 The status
 shows the branch out of bypass with its LMS on and the count of applied
 LMS blocks.
@@ -383,13 +436,13 @@ from the delay, the staging lead and one LMS period of 1,024 samples.
 
 ::
 
-    trace branch0.trace, trace indices 23276 to 25323
+    trace branch0.trace, trace indices 27505 to 29552
     stream       lag  samples  first sample  level dBFS
     -----------  ---  -------  ------------  ----------
-    b0.carrier1  0    2048     23276         -16.6
-    b0.carrier2  0    2048     23276         -16.5
-    b0.receive   0    2048     23276         -40.4
-    b0.residual  10   2048     23266         -53.7
+    b0.carrier1  0    2048     27505         -16.7
+    b0.carrier2  0    2048     27505         -16.3
+    b0.receive   0    2048     27505         -39.4
+    b0.residual  10   2048     27495         -49.2
 
 Replay
 ------
@@ -406,10 +459,10 @@ meet them is refused with every reason found.
 
 ::
 
-    branch 0, held 23276 to 25323, replay from the PLAN_SELECT at 24561
-    LMS updates replayed at 24824
+    branch 0, held 27505 to 29552, replay from the PLAN_SELECT at 28657
+    LMS updates replayed at 28920
     stream          first        last  compared  mismatches
-    residual        24573       25313       741           0
+    residual        28669       29542       874           0
     0 mismatches
 
 A mismatch is reported with its sample, its trace index and the traced
