@@ -192,11 +192,14 @@ errors at each tap for the dwell given in link clocks.
     TXA0  3     34         54      60      no   1350    0+16 34+54 106+22
 
     lane  taps 0 to 127 ('.' no error, 'x' errors)
-    ----  ----------------------------------------------------------------------------
+    ----  --------------------------------------------------------------------------------------------------------------------------------
     TXA0  ................xxxxxxxxxxxxxxxxxx......................................................xxxxxxxxxxxxxxxxxx......................
 
 The 128 taps span 3.2 ns, about 1.8 bit times, so a lane normally shows
-two eyes. The table gives the number of passing runs, the first tap,
+two eyes. In the example, TXA0 passes at taps 0 to 15, 34 to 87 and 106
+to 127. The first and the last run are parts of the neighbouring eyes,
+cut by the range, and the whole eye is the run of 54 taps (1.35 ns)
+centred on tap 60. The table gives the number of passing runs, the first tap,
 length and centre of the longest, and whether that run is cut by tap 0 or
 tap 127, with every run as first+length. Below it each lane's taps are
 drawn as one character each ('.' no error, 'x' errors). The eye width is
