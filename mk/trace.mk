@@ -87,7 +87,7 @@ trace-memtest:
 	  > $(TRACE_BUILD)/memtest/build.log 2>&1 || { tail -30 $(TRACE_BUILD)/memtest/build.log; exit 1; }
 	$(TRACE_MT_RUN) > $(TRACE_BUILD)/memtest/good.log 2>&1 || { grep FAIL $(TRACE_BUILD)/memtest/good.log | head; exit 1; }
 	grep -q "tb_sdram_test PASSED" $(TRACE_BUILD)/memtest/good.log
-	grep -E "^(walk|address|data|PRBS|good|scan)" $(TRACE_BUILD)/memtest/good.log
+	grep -E "^(walk|address|data|PRBS|good|scan|sdram reset)" $(TRACE_BUILD)/memtest/good.log
 	! $(TRACE_MT_RUN) +no_fault > $(TRACE_BUILD)/memtest/no_fault.log 2>&1
 	grep -q "walk, A11 and A12 shorted: the planted fault is not found" $(TRACE_BUILD)/memtest/no_fault.log
 	grep -q "PRBS, DQ3 stuck high: the planted fault is not found" $(TRACE_BUILD)/memtest/no_fault.log
@@ -100,7 +100,9 @@ trace-memtest:
 	grep -q "mode register writes during the scan, expected 1" $(TRACE_BUILD)/memtest/no_reinit.log
 	! $(TRACE_MT_RUN) +ignore_capture > $(TRACE_BUILD)/memtest/ignore_capture.log 2>&1
 	grep -q "MT write 00 = 00000001: status 0, expected 1" $(TRACE_BUILD)/memtest/ignore_capture.log
-	@echo "trace-memtest: missing faults, a wrong reference, an unparked step, a withheld initialization and an unseen capture caught"
+	! $(TRACE_MT_RUN) +early_power_up > $(TRACE_BUILD)/memtest/early_power_up.log 2>&1
+	grep -q "sdram reset: last step .* CKE up" $(TRACE_BUILD)/memtest/early_power_up.log
+	@echo "trace-memtest: missing faults, a wrong reference, an unparked step, a withheld initialization, an unseen capture and an early power-up caught"
 
 # ============================================================================
 # out-of-context timing (outside CI)

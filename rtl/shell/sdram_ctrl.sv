@@ -49,7 +49,8 @@ module sdram_ctrl #(
 
     // hold: no new burst, owed refreshes paid, then parked with every
     // bank closed and no refresh until hold falls; reinit while parked
-    // runs the initialization again without the power-up wait
+    // runs the initialization again without the power-up wait. Out of
+    // reset, hold keeps CKE low and the power-up wait from starting.
     input  logic        hold,
     input  logic        reinit,
     output logic        parked,
@@ -213,7 +214,7 @@ module sdram_ctrl #(
             a            <= '0;
             dqm          <= '1;
             dq_oe        <= 1'b0;
-        end else begin
+        end else if (cke || !hold) begin
             if (!wait_done) begin
                 wait_count <= wait_count - 1'b1;
                 wait_done  <= wait_count == WAIT_BITS'(1);
@@ -371,11 +372,13 @@ module sdram_ctrl #(
     assign rd_valid = read_pipe[READ_LATENCY];
     assign idle     = ready && state == S_IDLE && wait_done && !read_busy && read_pipe == '0;
 
-    // parked falls in the cycle after a reinit is taken
+    // Parked falls in the cycle after a reinit is taken. Before the
+    // power-up wait, CKE low and no command count as parked, so the test
+    // engine can step the phase back after an sdram reset.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             parked <= 1'b0;
         else
-            parked <= hold && idle && (parked || refresh_debt == '0) && !(parked && reinit);
+            parked <= hold && (!cke || (idle && (parked || refresh_debt == '0) && !(parked && reinit)));
 
 endmodule

@@ -99,7 +99,7 @@ module sdram_test #(
     } cstate_t;
 
     cstate_t     cstate;
-    logic        req_toggle, ack_toggle, ack_seen, busy_seen;
+    logic        req_toggle, ack_toggle, ack_seen, busy_seen, busy_valid, busy_level;
     logic        f_we, f_capture_busy, f_trace_held;
     logic [4:0]  f_addr;
     logic [24:0] f_wdata;
@@ -126,11 +126,11 @@ module sdram_test #(
     cell_sync busy_sync (
         .clk   (clk_core),
         .rst_n (rst_unit_n),
-        .d     (active),
+        .d     (busy_level),
         .q     (busy_seen)
     );
 
-    assign test_busy = busy_seen;
+    assign test_busy = busy_seen || !busy_valid;
 
     always_ff @(posedge clk_core or negedge rst_unit_n)
         if (!rst_unit_n)
@@ -397,7 +397,8 @@ module sdram_test #(
     typedef enum logic [1:0] {
         K_TEST,
         K_SCAN,
-        K_PHASE
+        K_PHASE,
+        K_RESTORE
     } kind_t;
 
     kind_t              kind;
@@ -470,11 +471,17 @@ module sdram_test #(
     assign test_data  = gen;
     assign phase_load = 1'b1;
 
+    // Every sdram reset ends in a restore: the controller is held before
+    // its power-up wait while the PLL steps back to MT_PHASE, because the
+    // reset can cut a scan or a phase move at another step. Requests to the
+    // engine are refused meanwhile, but the core is not told busy, because
+    // an arm waits for the initialization anyway.
     always_ff @(posedge clk_sd or negedge rst_sd_n)
         if (!rst_sd_n) begin
-            estate       <= E_IDLE;
-            active       <= 1'b0;
-            kind         <= K_TEST;
+            estate       <= E_HOLD;
+            active       <= 1'b1;
+            busy_level   <= 1'b0;
+            kind         <= K_RESTORE;
             abort_seen   <= 1'b0;
             returning    <= 1'b0;
             want_reinit  <= 1'b0;
@@ -487,7 +494,7 @@ module sdram_test #(
             step_rise    <= 1'b0;
             phase_dir    <= 1'b0;
             own          <= 1'b0;
-            hold         <= 1'b0;
+            hold         <= 1'b1;
             reinit       <= 1'b0;
             test_req     <= 1'b0;
             test_len     <= '0;
@@ -522,7 +529,7 @@ module sdram_test #(
             reinit    <= 1'b0;
             move_done <= 1'b0;
 
-            if (cmd_abort && kind != K_PHASE)
+            if (cmd_abort && (kind == K_TEST || kind == K_SCAN))
                 abort_seen <= active;
             if ((st_running || st_scanning) && cycles != '1)
                 cycles <= cycles + 1'b1;
@@ -536,6 +543,7 @@ module sdram_test #(
                         abort_seen <= 1'b0;
                         returning  <= 1'b0;
                         active     <= 1'b1;
+                        busy_level <= 1'b1;
                         estate     <= E_GRANT;
                         if (!cmd_phase) begin
                             st_running   <= cmd_test;
@@ -588,11 +596,13 @@ module sdram_test #(
                 E_HOLD: begin
                     hold <= 1'b1;
                     gap  <= '0;
+                    if (kind == K_RESTORE)
+                        target <= cfg_phase;
                     if (hold && parked)
                         estate <= E_STEP;
                 end
 
-                // PHASEDIR settles two cycles before PHASESTEP falls, and
+                // PHASEDIR settles three cycles before PHASESTEP falls, and
                 // PHASESTEP stays low and high for eight cycles each
                 E_STEP: begin
                     gap <= gap + 1'b1;
@@ -629,7 +639,7 @@ module sdram_test #(
 
                 E_RESUME: begin
                     hold <= 1'b0;
-                    if (kind == K_PHASE || returning)
+                    if (kind == K_PHASE || kind == K_RESTORE || returning)
                         estate <= E_END;
                     else
                         estate <= E_PASS;
@@ -734,7 +744,7 @@ module sdram_test #(
                     move_done   <= kind == K_PHASE;
                     st_running  <= 1'b0;
                     st_scanning <= 1'b0;
-                    if (kind != K_PHASE) begin
+                    if (kind == K_TEST || kind == K_SCAN) begin
                         st_failed  <= err_count != '0;
                         st_aborted <= abort_seen;
                     end
@@ -745,8 +755,9 @@ module sdram_test #(
                         scan_result  <= {runs, best_length == '0 ? 4'd0 : best_start + 4'((best_length - 1'b1) >> 1),
                                          best_start, best_length, pass_map};
                     end
-                    active <= 1'b0;
-                    estate <= E_IDLE;
+                    active     <= 1'b0;
+                    busy_level <= 1'b0;
+                    estate     <= E_IDLE;
                 end
 
             endcase
@@ -872,6 +883,23 @@ module sdram_test #(
             step_valid <= '0;
         else if (step_over)
             step_valid[scan_index] <= 1'b1;
+
+    // ========================================================================
+    // Core side: busy level after a reset
+    // ========================================================================
+
+    // The busy level is taken as set until its synchronizer has sampled
+    // the sdram side twice, so an arm in the first cycles after a core
+    // reset cannot slip past a test that runs on.
+    logic [1:0] busy_age;
+
+    always_ff @(posedge clk_core or negedge rst_unit_n)
+        if (!rst_unit_n)
+            busy_age <= '0;
+        else
+            busy_age <= {busy_age[0], 1'b1};
+
+    assign busy_valid = busy_age[1];
 
     logic unused;
     assign unused = ^reg_wdata[31:25];

@@ -8,7 +8,8 @@
 // one bit), +force_parked (the engine steps with the controller not
 // parked), +no_reinit (the initialization after a step withheld),
 // +ignore_capture (the engine told that no capture is armed and no trace
-// is held).
+// is held), +early_power_up (the controller starts its power-up wait while
+// the engine steps the phase back after an sdram reset).
 module tb_sdram_test;
 
     localparam int     SOURCES    = 32;
@@ -168,7 +169,7 @@ module tb_sdram_test;
     // ========================================================================
 
     int errors = 0;
-    bit bad_reference, force_parked, no_reinit, no_fault, ignore_capture;
+    bit bad_reference, force_parked, no_reinit, no_fault, ignore_capture, early_power_up;
 
     task automatic fail(input string what);
         errors++;
@@ -185,14 +186,17 @@ module tb_sdram_test;
     // PLL: CLKOS2 follows PHASESTEP falls, one eighth of a VCO cycle each
     // ------------------------------------------------------------------------
 
-    real last_fall = -1.0e12;
+    real last_fall = -1.0e12, last_precharge_all = -1.0e12, cke_rise = -1.0e12;
     int  mode_count = 0, refresh_count = 0, precharge_all_count = 0;
-    int  quiet_errors = 0;
+    int  quiet_errors = 0, step_falls = 0;
 
+    // A bank left open by an sdram reset stays open in the SDRAM until the
+    // next initialization, and a step is legal then with CKE low.
     always @(negedge phase_step) begin
         pll_step   = phase_dir ? pll_step - 1 : pll_step + 1;
         pending_ps = pending_ps + (phase_dir ? -STEP_PS : STEP_PS);
         last_fall  = $realtime;
+        step_falls++;
         if (!phase_load)
             fail("PHASELOADREG low");
         if (!dut.unit.ctrl.parked) begin
@@ -200,7 +204,7 @@ module tb_sdram_test;
             fail("phase step with the controller not parked");
         end
         for (int b = 0; b < 4; b++)
-            if (board.model.bank_open[b]) begin
+            if (board.model.bank_open[b] && (sdram_cke || dut.unit.ctrl.cke)) begin
                 quiet_errors++;
                 fail($sformatf("phase step with bank %0d open", b));
             end
@@ -218,10 +222,16 @@ module tb_sdram_test;
             case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
                 3'b000: mode_count++;
                 3'b001: refresh_count++;
-                3'b010: if (sdram_a[10]) precharge_all_count++;
+                3'b010: if (sdram_a[10]) begin
+                    precharge_all_count++;
+                    last_precharge_all = $realtime;
+                end
                 default: ;
             endcase
         end
+
+    always @(posedge sdram_cke)
+        cke_rise = $realtime;
 
     // ------------------------------------------------------------------------
     // register access
@@ -549,6 +559,7 @@ module tb_sdram_test;
         no_reinit     = $test$plusargs("no_reinit");
         no_fault      = $test$plusargs("no_fault");
         ignore_capture = $test$plusargs("ignore_capture");
+        early_power_up = $test$plusargs("early_power_up");
         if (ignore_capture) begin
             force dut.unit.test.capture_busy = 1'b0;
             force dut.unit.test.trace_held   = 1'b0;
@@ -609,6 +620,23 @@ module tb_sdram_test;
         mt_write(MT_BASE, 32'hFF_FF00, 1'b0);
         mt_write(MT_LENGTH, 32'h101, 1'b0);
         mt_write(MT_CTRL, 32'h1, 1'b1);
+
+        // the scan range takes MT_SCAN_LENGTH (1,024 here), not MT_LENGTH
+        mt_write(MT_LENGTH, 32'h100, 1'b0);
+        mt_read(MT_SCAN_LENGTH, value);
+        expect_equal("MT_SCAN_LENGTH before the range checks", value, 32'd1024);
+        mt_write(MT_CTRL, 32'h2, 1'b1);
+        mt_write(MT_SCAN_LENGTH, 32'h100, 1'b0);
+        mt_write(MT_BASE, 32'hFF_FF01, 1'b0);
+        mt_write(MT_CTRL, 32'h2, 1'b1);
+        mt_write(MT_BASE, 32'hFF_FF00, 1'b0);
+        mt_write(MT_CTRL, 32'h2, 1'b0);
+        mt_write(MT_CTRL, 32'h4, 1'b0);
+        wait_done(5, 2000);
+        mt_read(MT_STATUS, status);
+        expect_equal("MT_STATUS after a scan to the last word, aborted", status & 32'h3B, 32'h28);
+        mt_write(MT_SCAN_LENGTH, 32'd1024, 1'b0);
+        run_test("address walk to the last word", 4'h1, 24'hFF_FF00, 256, 1'b0);
         mt_write(MT_PATTERNS, 32'h0, 1'b0);
         mt_write(MT_LENGTH, 32'h10, 1'b0);
         mt_write(MT_CTRL, 32'h1, 1'b1);
@@ -734,6 +762,125 @@ module tb_sdram_test;
         run_test("good, all patterns after the scans", 4'hF, 24'h00_5000, 2000, 1'b0);
 
         // --------------------------------------------------------------------
+        // sdram reset in a scan at step +10 on the narrow window of steps 3
+        // to 6: back to MT_PHASE, then the power-up initialization
+        // --------------------------------------------------------------------
+
+        begin
+            int  cut_step, falls, modes;
+            real released;
+            board.model.valid_delay = 1_000 + 1_200;
+            board.model.hold_delay  = -400 - 1_550;
+            mt_write(MT_PHASE, 32'd4, 1'b0);
+            mt_write(MT_BASE, 32'h3000, 1'b0);
+            mt_write(MT_CTRL, 32'h2, 1'b0);
+            while (!(pll_step == 10 && dut.unit.test.reading))
+                @(posedge clk_shift);
+            repeat (40) @(posedge clk_shift);
+            cut_step = pll_step;
+            if (early_power_up) begin
+                force dut.unit.ctrl.hold   = 1'b0;
+                force dut.unit.test.parked = 1'b1;
+            end
+            #1;
+            rst_sdram_n = 1'b0;
+            repeat (4) @(posedge clk_core);
+            #1;
+            rst_sdram_n = 1'b1;
+            released = $realtime;
+            falls = step_falls;
+            modes = mode_count;
+
+            // a write in the restore is refused like one in a test
+            while (!dut.unit.capture_core_n)
+                @(posedge clk_core);
+            mt_write(MT_BASE, 32'h3000, 1'b1);
+            if (!dut.unit.test.active)
+                fail("sdram reset: restore over before the MT_BASE write was answered");
+
+            while (!dut.unit.ctrl.ready)
+                @(posedge clk_core);
+            if (early_power_up) begin
+                release dut.unit.ctrl.hold;
+                release dut.unit.test.parked;
+            end
+
+            $display("sdram reset at step %0d: %0d steps back, last %0.0f ns after the reset, CKE %0.0f ns after it, PRECHARGE ALL %0.3f us after CKE",
+                     cut_step, step_falls - falls, (last_fall - released) / 1.0e3, (cke_rise - released) / 1.0e3,
+                     (last_precharge_all - cke_rise) / 1.0e6);
+            if (pll_step != 4)
+                fail($sformatf("sdram reset: PLL at step %0d, expected MT_PHASE 4", pll_step));
+            if (step_falls - falls != cut_step - 4)
+                fail($sformatf("sdram reset: %0d steps back from step %0d, expected %0d", step_falls - falls,
+                               cut_step, cut_step - 4));
+            if (last_fall < released || last_fall > cke_rise)
+                fail($sformatf("sdram reset: last step %0.0f ps after the reset, CKE up %0.0f ps after it",
+                               last_fall - released, cke_rise - released));
+            if (cke_rise < released || last_precharge_all - cke_rise < real'(board.model.T_POWERUP))
+                fail($sformatf("sdram reset: PRECHARGE ALL %0.0f ps after CKE rose, expected the power-up wait",
+                               last_precharge_all - cke_rise));
+            if (mode_count != modes + 1)
+                fail($sformatf("sdram reset: %0d mode register writes, expected 1", mode_count - modes));
+            mt_read(MT_STATUS, status);
+            expect_equal("MT_STATUS after the sdram reset", status, 32'h0000_0400);
+            mt_read(MT_PHASE, value);
+            expect_equal("MT_PHASE after the sdram reset", value, 32'd4);
+            run_test("good, all patterns after the sdram reset", 4'hF, 24'h00_6000, 2000, 1'b0);
+            board.model.valid_delay = 1_000;
+            board.model.hold_delay  = -400;
+            mt_write(MT_PHASE, 32'd0, 1'b0);
+        end
+
+        // --------------------------------------------------------------------
+        // core reset in a test: arm and start refused until it ends
+        // --------------------------------------------------------------------
+
+        mt_write(MT_PATTERNS, 32'h2, 1'b0);
+        mt_write(MT_BASE, 32'h0, 1'b0);
+        mt_write(MT_LENGTH, 32'd8192, 1'b0);
+        mt_write(MT_CTRL, 32'h1, 1'b0);
+        repeat (20) @(posedge clk_core);
+        #1;
+        rst_core_n = 1'b0;
+        repeat (4) @(posedge clk_core);
+        #1;
+        rst_core_n = 1'b1;
+
+        // an arm in the first cycle the unit answers again
+        do begin
+            @(posedge clk_core);
+            #1;
+        end while (!dut.unit.capture_core_n);
+        reg_req   = 1'b1;
+        reg_we    = 1'b1;
+        reg_addr  = 16'(TRACE_CTRL);
+        reg_wdata = 32'h1;
+        @(posedge clk_core);
+        #1;
+        reg_req = 1'b0;
+        while (!trace_ack) begin
+            @(posedge clk_core);
+            #1;
+        end
+        if (!trace_err)
+            fail("arm in the first cycle after a core reset: status 0, expected 1");
+
+        trace_write(TRACE_CTRL, 32'h1, 1'b1);
+        mt_write(MT_CTRL, 32'h1, 1'b1);
+        mt_read(MT_STATUS, status);
+        if (!status[0])
+            fail("test not running after the core reset");
+        wait_done(1, 2000);
+        mt_read(MT_STATUS, status);
+        expect_equal("MT_STATUS after the test the core reset left", status & 32'hF, 32'h2);
+        trace_write(TRACE_CTRL, 32'h1, 1'b0);
+        repeat (100) @(posedge clk_core);
+        trace_read(TRACE_STATUS, status);
+        expect_equal("capture state after an arm following the test", 32'(status[2:0]), 2);
+        trace_write(TRACE_CTRL, 32'h4, 1'b0);
+        repeat (200) @(posedge clk_core);
+
+        // --------------------------------------------------------------------
         // end
         // --------------------------------------------------------------------
 
@@ -753,7 +900,7 @@ module tb_sdram_test;
     end
 
     initial begin
-        #2_000_000_000;
+        #4_000_000_000;
         $fatal(1, "tb_sdram_test: time-out");
     end
 
