@@ -448,7 +448,8 @@ The memory test registers are served by the shell on the core clock and
 get status 1 while the core is in reset. Every access but MT_CTRL reads or
 writes a register of the sdram domain through a handshake that takes
 about 12 core cycles, and gets status 1 while the sdram domain is in
-reset.
+reset. A write also gets status 1 while the engine steps the phase back
+to MT_PHASE after an sdram reset, for at most 2.6 us.
 
 =============  ===============  ======  ==============================================================
 Address        Name             Access  Content
@@ -880,12 +881,12 @@ block read are listed below.
 |                                |                                                                | tb-memtest_smoke       |
 | +10                            | reaches the PLL's feedback output.                             |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |
+| sdram reset during a test or   | The test ends and its results return to their reset values.    | trace-memtest          |
 | scan                           | The PLL keeps its phase and the step count its value. When the |                        |
 |                                | reset ends the engine steps back to MT_PHASE, then the         |                        |
 |                                | controller initializes the SDRAM (200 us).                     |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Core reset during a test       | The test runs on in the sdram domain. Its registers get status |                        |
+| Core reset during a test       | The test runs on in the sdram domain. Its registers get status | trace-memtest          |
 |                                | 1 until the core is out of reset. Then arm and test starts get |                        |
 |                                | status 1 until the test ends, because the running state comes  |                        |
 |                                | from the sdram domain.                                         |                        |

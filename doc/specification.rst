@@ -1604,9 +1604,10 @@ rx         unit, the group is down (its branches bypass) and retrains under a ne
 out        OUT framer and PHY reset, the far end loses OUT alignment and the
            training rules restore it. The residual frames of that time are lost.
 sdram      Trace capture ends (state IDLE, positions cleared) and the trace FIFO is
-           reset as a unit. The controller holds CKE low while in reset, then
-           raises it with NOP and initializes the SDRAM again, which takes 200 us
-           without refresh, so the contents are kept.
+           reset as a unit. The controller holds CKE low while in reset and while
+           the memory test engine steps the capture phase back to MT_PHASE (at
+           most 2.6 us), then raises it with NOP and initializes the SDRAM again,
+           which takes 200 us without refresh, so the contents are kept.
            The trace configuration registers keep their values. Arm and block reads
            get status 1. A block read in flight is completed with zero words.
 usb        The bridge, its byte FIFOs, RESET_CTRL and both halves of the register
@@ -1789,9 +1790,9 @@ Item                         Setting
 ===========================  ============================================
 Clock                        122.88 MHz, shifted copy (section `SDRAM`_)
 Mode                         burst length 1, CAS latency 3
-Initialization               CKE high from the first cycle after reset, 200 us
-                             of NOP, PRECHARGE ALL, eight AUTO REFRESH, MODE
-                             REGISTER SET
+Initialization               CKE high once the capture phase is back at
+                             MT_PHASE after reset, 200 us of NOP, PRECHARGE
+                             ALL, eight AUTO REFRESH, MODE REGISTER SET
 Refresh                      one AUTO REFRESH every 936 cycles (7.617 us),
                              8,192 rows in 62.4 ms, up to 15 owed
 Bursts                       one READ or WRITE a cycle within one row
@@ -2044,26 +2045,28 @@ when the answer of an accepted start comes back.
 
 The resources of the engine are worked out below by group, from the
 registers of the RTL. The LUT column is the count of ``make
-sdram-test-timing`` (seed 1), in which the engine synthesizes to 869
-flip-flops, 1,928 TRELLIS_COMB and 4 LUT RAM cells (the step table). In
+sdram-test-timing`` (seed 1), in which the engine synthesizes to 873
+flip-flops, 1,932 TRELLIS_COMB and 4 LUT RAM cells (the step table). In
 the flat synthesis of make synth the design grows by 1,886 LUT4, 16 LUT4
 as RAM and 870 flip-flops against commit 9bae566, and by no EBR, which
-includes the controller's test port.
+includes the controller's test port. That flat figure was taken at commit
+cf93d4e, before the phase restore after an sdram reset added four
+flip-flops to the engine alone.
 
 ==================================  ==========  =============================================
 Group                               Flip-flops  LUT arithmetic
 ==================================  ==========  =============================================
-Core side and request fields        75          fields and answer registers, state
+Core side and request fields        77          fields and answer registers, state
 Decode, configuration, answer       122         20-way read mux of 32 bits (about 220),
                                                 range sums of 25 bits (26)
-Engine control and burst sizing     180         offset, address, remaining and length
+Engine control and burst sizing     181         offset, address, remaining and length
                                                 adders (about 60 carry cells)
 Data generator                      56          32-bit step of the PRBS, add of address in
                                                 address, 4-way select (about 130)
 Checker and results                 294         32-bit compare, four 32-bit counters
                                                 (64 carry cells), failure capture
 Status, scan runs, step table       132         16 x 16 LUT RAM, run tracking
-Total                               859         869 flip-flops and 1,928 TRELLIS_COMB measured
+Total                               862         873 flip-flops and 1,932 TRELLIS_COMB measured
 ==================================  ==========  =============================================
 
 One write and read of 64 MB takes 2^25 cycles of 8.14 ns, 273 ms at one
@@ -2111,7 +2114,11 @@ or MT_PHASE move cut by an sdram reset leaves the PLL at another step, so
 when the reset ends the engine steps back to MT_PHASE before the
 controller initializes the SDRAM. Otherwise the capture would go on at
 the step the reset cut, up to +10, outside the read window of steps -2 to
-+2, while MT_PHASE showed the host's choice.
++2, while MT_PHASE showed the host's choice. The controller comes out of
+reset parked with CKE low and no command, and its power-up wait starts
+64 cycles after the last step. Writes to the engine get status 1 until
+then, while arms are taken and wait for the initialization as after any
+sdram reset.
 
 A phase step is taken only with the controller idle and every bank
 closed. The engine lets the running burst finish, lets the controller
