@@ -200,10 +200,12 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     end
 
   // The host can hold off every write burst, as an SDRAM too slow for the
-  // capture would, to overflow the trace FIFO.
+  // capture would, to overflow the trace FIFO. The stall is forced on the
+  // controller's own grant, because wr_ack is only the writer's copy of it
+  // and a forced wr_ack let the controller run bursts of stale words.
   always @(write_stall)
-    if (write_stall) force dut.trace.unit.ctrl.wr_ack = 1'b0;
-    else release dut.trace.unit.ctrl.wr_ack;
+    if (write_stall) force dut.trace.unit.ctrl.take_write = 1'b0;
+    else release dut.trace.unit.ctrl.take_write;
 
   // ==========================================================================
   // Trace: capture state for the host script
@@ -264,6 +266,17 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
   always @(posedge dut.clk_core)
     if (scoring && int'(dut.trace.unit.trace_w_level) > trace_fifo_peak)
       trace_fifo_peak = int'(dut.trace.unit.trace_w_level);
+
+  // every word the controller pulls for the trace belongs to a writer burst
+  int stray_pulls = 0;
+
+  always @(posedge dut.trace.unit.ctrl.clk)
+    if (scoring && dut.trace.unit.ctrl.wr_pull && !dut.trace.unit.ctrl.test_own &&
+        !dut.trace.unit.writer.burst_active) begin
+      stray_pulls++;
+      if (stray_pulls <= 3)
+        tb_error($sformatf("SDRAM write word %0d pulled outside every writer burst", score_count));
+    end
 
   always @(posedge dut.trace.unit.capture.overflow)
     overflow_words = int'(dut.trace.unit.capture.word_count);
