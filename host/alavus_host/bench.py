@@ -615,6 +615,20 @@ class Bench:
         values = self.bridge.read_many([regs.LT_LANE + 8 * g + i for i in range(regs.LANES)])
         return [dict(regs.decode_lt_lane(v), lane=8 * g + i) for i, v in enumerate(values)]
 
+    def wait_lanes_locked(self, group, timeout_samples=4096):
+        """Waits until every lane of a receive group in test mode has locked, then clears its counts.
+
+        The far end switches to its patterns on the next idle OUT frame, and
+        an unlocked checker tries sixteen patterns of 32 link clocks each.
+        """
+        def locked():
+            lanes = self.link_lanes(group)
+            return lanes if all(lane["locked"] for lane in lanes) else None
+
+        self.wait_until("every lane of %s locked" % group, locked, timeout_samples)
+        self.link_test_clear([group])
+        return self.link_lanes(group)
+
     def lane_alignment(self):
         values = self.bridge.read_many([regs.LANE_ALIGN + lane for lane in range(3 * regs.LANES)])
         return [dict(regs.decode_lane_align(v), lane=lane) for lane, v in enumerate(values)]

@@ -7,7 +7,7 @@ import math
 import sys
 
 from alavus_host import bench as bench_module, plans, regs, sim
-from alavus_host.bench import Bench
+from alavus_host.bench import Bench, WaitTimeout
 from alavus_host.protocol import BenchError
 from alavus_host.tables import hex32, pairs, table
 from alavus_host.transport import open_device
@@ -277,6 +277,15 @@ def cmd_linktest(bench, args):
         regs.group_number(group)
     if args.action in ("enter", "leave"):
         print_link_status(bench.link_test(groups, args.action == "enter"))
+        if args.action == "enter":
+            for group in groups:
+                if group == "OUT":
+                    continue
+                try:
+                    bench.wait_lanes_locked(group)
+                    print("\nevery lane of %s locked, counts cleared" % group)
+                except WaitTimeout:
+                    print("\nnot every lane of %s locked within 4,096 samples" % group)
         if args.action == "leave":
             bench.wait_links_up()
             print("\nevery link group up again")

@@ -141,6 +141,7 @@ def run(args):
 
     def link_test():
         bench.link_test(["TXA"])
+        bench.wait_lanes_locked("TXA")
         lanes = bench.link_lanes("TXA")
         faults = [regs.lane_name(l["lane"]) for l in lanes
                   if not l["locked"] or l["heard"] != l["lane"] % 8 or l["inverted"] or l["errors"]]
