@@ -7,7 +7,7 @@ TB_VERILATOR ?= verilator
 TB_JOBS      ?= 12
 TB_WALL      ?= 900
 TB_PRIMS     := $(sort $(wildcard tb/primitives/*.sv))
-TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/tb_trace_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv \
+TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/tb_trace_pkg.sv tb/models/tb_bringup_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv \
                 tb/models/sdram_model.sv tb/models/sdram_board.sv
 TB_HOST      := tb/models/ft245_host.sv
 TB_TOP       := tb/top/tb_probes.sv tb/top/tb_est_bound.sv tb/top/tb_top.sv

@@ -6,6 +6,7 @@
 module ft245_host
   import tb_link_pkg::*;
   import tb_trace_pkg::*;
+  import tb_bringup_pkg::*;
 (
   input  logic        enable,          // start the script
   input  logic [31:0] core_index,      // testbench view of the core index
@@ -563,7 +564,30 @@ module ft245_host
         end
       reset_ctrl = item.data;
     end
+    if (status == 0 && item.addr == REG_LT_CTRL) note_test_mode(item.data[3:0]);
   endtask
+
+  // Entering a receive group's test mode holds its port, so its branches
+  // must bypass as after a link-domain reset; leaving is the release from
+  // which the relock is counted.
+  function automatic void note_test_mode(input logic [3:0] bits);
+    for (int g = 0; g < 4; g++) begin
+      if (bits[g] && !lt_ctrl_now[g]) begin
+        lt_start_index[g] = core_index;
+        lt_entries[g]++;
+        if (g < 3) begin
+          link_reset_pending[g] = 1'b1;
+          link_reset_index[g]   = core_index;
+        end
+      end
+      if (!bits[g] && lt_ctrl_now[g]) begin
+        lt_end_seen[g]  = 1'b1;
+        lt_end_index[g] = core_index;
+        lt_length[g]    = int'(core_index - lt_start_index[g]);
+      end
+    end
+    lt_ctrl_now = bits;
+  endfunction
 
   logic [31:0] reset_ctrl = 32'h0;
 
@@ -793,6 +817,22 @@ module ft245_host
         wait (!sweep_busy);
         return;
       end
+      "wait": begin
+        wait_register(line, f);
+        return;
+      end
+      "range": begin
+        range_check(line, f);
+        return;
+      end
+      "dump": begin
+        dump_registers(line, f);
+        return;
+      end
+      "block_sdram": begin
+        block_against_sdram(line, f);
+        return;
+      end
       "count": begin
         // difference from the previous count read of the same register
         addr = hex_field(f[1]);
@@ -813,6 +853,122 @@ module ft245_host
       default: script_fail(line, "unknown operation");
     endcase
     if (op != "X") executed(normalized(f));
+  endtask
+
+  // ==========================================================================
+  // Bring-up tests
+  // ==========================================================================
+  // "#! wait <addr> <value> <mask> <us>" reads until the masked value is
+  // found, within that many microseconds of simulated time.
+  task automatic wait_register(input string line, input words_t f);
+    logic [31:0] addr, want, mask, value;
+    int          status, reads;
+    real         start, limit;
+    if (f.size() != 5) begin
+      script_fail(line, "wait takes address, value, mask and microseconds");
+      return;
+    end
+    addr  = hex_field(f[1]);
+    want  = hex_field(f[2]);
+    mask  = hex_field(f[3]);
+    limit = f[4].atoi() * 1.0e6;
+    start = $realtime;
+    reads = 0;
+    forever begin
+      reg_read(addr[15:0], value, status);
+      reads++;
+      if (status == 0 && (value & mask) == (want & mask)) break;
+      if ($realtime - start > limit) begin
+        note(line, $sformatf(" -> %08x status %0d after %0d reads", value, status, reads));
+        script_fail(line, $sformatf("read %08x status %0d after %0.1f us", value, status,
+                                    ($realtime - start) / 1.0e6));
+        return;
+      end
+      repeat (60) @(posedge clk_q);
+    end
+    note(line, $sformatf(" -> %08x after %0d reads, %0.1f us", value, reads,
+                         ($realtime - start) / 1.0e6));
+  endtask
+
+  // "#! range <addr> <lsb> <width> <low> <high>" reads one field, which
+  // must lie from low to high (decimal, unsigned)
+  task automatic range_check(input string line, input words_t f);
+    logic [31:0] addr, value, field;
+    int          status, lsb, width;
+    longint      low, high;
+    if (f.size() != 6) begin
+      script_fail(line, "range takes address, lsb, width, low and high");
+      return;
+    end
+    addr  = hex_field(f[1]);
+    lsb   = f[2].atoi();
+    width = f[3].atoi();
+    low   = f[4].atoi();
+    high  = f[5].atoi();
+    reg_read(addr[15:0], value, status);
+    field = (value >> lsb) & ((width >= 32) ? 32'hFFFF_FFFF : ((32'h1 << width) - 1));
+    note(line, $sformatf(" -> %08x status %0d, field %0d", value, status, field));
+    if (status != 0 || longint'(field) < low || longint'(field) > high)
+      script_fail(line, $sformatf("read %08x status %0d, field %0d outside %0d..%0d", value, status,
+                                  field, low, high));
+  endtask
+
+  // "#! dump <tag> <addr> <count> [same]" reads count registers from addr
+  // up, or the one register count times, into bringup.txt for the checks
+  // that run after the simulation
+  int fd_bringup = 0;
+
+  task automatic dump_registers(input string line, input words_t f);
+    logic [31:0] addr, value;
+    int          count, status, failed;
+    bit          same;
+    if (f.size() < 4 || f.size() > 5) begin
+      script_fail(line, "dump takes a tag, address, count and optionally same");
+      return;
+    end
+    if (fd_bringup == 0) fd_bringup = $fopen({out_dir, "/bringup.txt"}, "w");
+    if (fd_bringup == 0) $fatal(1, "host: cannot write %s/bringup.txt", out_dir);
+    addr   = hex_field(f[2]);
+    count  = f[3].atoi();
+    same   = f.size() == 5 && f[4] == "same";
+    failed = 0;
+    for (int i = 0; i < count; i++) begin
+      logic [15:0] at;
+      at = same ? addr[15:0] : addr[15:0] + 16'(i);
+      reg_read(at, value, status);
+      if (status != 0) failed++;
+      $fdisplay(fd_bringup, "%s %0d %04x %08x %0d", f[1], i, at, value, status);
+    end
+    $fflush(fd_bringup);
+    note(line, $sformatf(" -> %0d reads, %0d refused", count, failed));
+    if (failed != 0) script_fail(line, $sformatf("%0d of %0d reads refused", failed, count));
+  endtask
+
+  // "#! block_sdram <addr> <count>" block read from word address addr * 256
+  // that must equal what the SDRAM model holds
+  task automatic block_against_sdram(input string line, input words_t f);
+    logic [31:0] words [$];
+    int          status, count;
+    if (f.size() != 3) begin
+      script_fail(line, "block_sdram takes address and count");
+      return;
+    end
+    count = int'(hex_field(f[2]));
+    send_block(hex_field(f[1]), 16'(count));
+    receive_block(count, status, words);
+    if (status != 0 || words.size() != count) begin
+      script_fail(line, $sformatf("status %0d, %0d words", status, words.size()));
+      return;
+    end
+    block_start = hex_field(f[1]) << 8;
+    block_words = words;
+    block_busy  = 1'b1;
+    wait (!block_busy);
+    note(line, $sformatf(" -> %0d words, %0d differ from the SDRAM model", block_checked,
+                         block_mismatches));
+    if (block_mismatches != 0 || block_checked != count)
+      script_fail(line, $sformatf("%0d of %0d words differ from the SDRAM model", block_mismatches,
+                                  count));
   endtask
 
   // ==========================================================================
@@ -1348,6 +1504,10 @@ module ft245_host
   //   #! log <seq> <late> <index|->   declared command log entry, in order
   //   #! usbcut <addr> <us>           read, then stop the clock with it in flight
   //   #! lms_release [tries] [cycles] lms reset released onto a capture write
+  //   #! wait <addr> <value> <mask> <us>        read until the value comes
+  //   #! range <addr> <lsb> <width> <lo> <hi>   field within bounds
+  //   #! dump <tag> <addr> <count> [same]       reads into bringup.txt
+  //   #! block_sdram <addr> <count>             block read against the SDRAM model
   initial begin
     string path, line, trimmed;
     int    fd;

@@ -6,6 +6,7 @@
 module tb_top;
   import tb_link_pkg::*;
   import tb_trace_pkg::*;
+  import tb_bringup_pkg::*;
 
   // ==========================================================================
   // Settings
@@ -160,6 +161,27 @@ module tb_top;
       sdram.model.valid_delay = 1_000;
       sdram.model.hold_delay  = -400;
     end
+  end
+
+  // ==========================================================================
+  // Block reads against the SDRAM model
+  // ==========================================================================
+  initial forever begin
+    wait (block_busy);
+    block_mismatches = 0;
+    block_checked    = 0;
+    foreach (block_words[i]) begin
+      logic [31:0] held;
+      held = sdram.model.peek(24'(block_start + i));
+      if (block_words[i] !== held) begin
+        block_mismatches++;
+        if (block_mismatches <= 5)
+          tb_error($sformatf("block read word %0d at %h: %h, the SDRAM holds %h", i,
+                             24'(block_start + i), block_words[i], held));
+      end
+      block_checked++;
+    end
+    block_busy = 1'b0;
   end
 
   // ==========================================================================
@@ -548,6 +570,7 @@ module tb_top;
     for (int g = 0; g < 4; g++) begin
       logic [31:0] events [$];
       int          lengths [$];
+      string       kinds [$];
       if (g < 2 && g != ((b < 2) ? 0 : 1)) continue;
       case (g)
         0: events = txa.settle_list;
@@ -556,9 +579,16 @@ module tb_top;
         default: begin events = out.settle_list; lengths = out.settle_outage; end
       endcase
       while (lengths.size() < events.size()) lengths.push_back(0);
+      while (kinds.size() < events.size()) kinds.push_back("far-end event");
       if (reset_end_seen[g]) begin
         events.push_back(reset_end_index[g]);
         lengths.push_back(reset_length[g]);
+        kinds.push_back("link reset end");
+      end
+      if (lt_end_seen[g]) begin
+        events.push_back(lt_end_index[g]);
+        lengths.push_back(lt_length[g]);
+        kinds.push_back("test mode end");
       end
       foreach (events[i]) begin
         if (events[i] > leave) continue;
@@ -567,7 +597,7 @@ module tb_top;
           latest = events[i];
           group  = g;
           outage = lengths[i];
-          what   = (reset_end_seen[g] && i == events.size() - 1) ? "link reset end" : "far-end event";
+          what   = kinds[i];
         end
       end
     end
