@@ -5,6 +5,7 @@
 
 module far_rx
   import tb_link_pkg::*;
+  import tb_bringup_pkg::*;
 (
   input  logic         rst_n,
   input  logic         out_clk,
@@ -86,6 +87,64 @@ module far_rx
   end
 
   // ==========================================================================
+  // Link test of the OUT lanes
+  // ==========================================================================
+  // An idle frame with P4 bit 0 starts a check of every lane, which runs
+  // until the receiver aligns on training frames again. The result of a
+  // lane is its checker's state at the last bit that passed its check, so
+  // the bits of the restart after the test count no error. +out_lt_swap=a,b
+  // swaps two lanes in front of the checkers, a cable fault the check must
+  // name.
+  bit        lt_armed  = 1'b0;
+  int        lt_tests  = 0;
+  lt_check_t lt_lane   [8];
+  lt_check_t lt_result [8];
+  int        lt_swap_a = -1;
+  int        lt_swap_b = -1;
+
+  initial begin
+    string text;
+    if ($value$plusargs("out_lt_swap=%s", text)) begin
+      void'($sscanf(text, "%d,%d", lt_swap_a, lt_swap_b));
+      $display("far_rx: bad input, OUT lanes %0d and %0d swapped in front of the checkers",
+               lt_swap_a, lt_swap_b);
+    end
+    foreach (lt_lane[l]) begin
+      lt_check_reset(lt_lane[l]);
+      lt_check_reset(lt_result[l]);
+    end
+  end
+
+  function automatic void lt_check_lanes(input logic [7:0] lanes);
+    for (int l = 0; l < 8; l++) begin
+      int from;
+      int count_before;
+      from = (l == lt_swap_a) ? lt_swap_b : (l == lt_swap_b) ? lt_swap_a : l;
+      count_before = lt_lane[l].count;
+      lt_check_bit(lt_lane[l], lanes[from]);
+      if (lt_lane[l].locked && lt_lane[l].count == count_before) lt_result[l] = lt_lane[l];
+    end
+  endfunction
+
+  function automatic void lt_start();
+    lt_armed = 1'b1;
+    lt_tests++;
+    foreach (lt_lane[l]) begin
+      lt_check_reset(lt_lane[l]);
+      lt_check_reset(lt_result[l]);
+    end
+    $display("far_rx: OUT test pattern announced at core index %0d", core_index_latest);
+  endfunction
+
+  function automatic void lt_stop();
+    lt_armed = 1'b0;
+    for (int l = 0; l < 8; l++)
+      $display("far_rx: OUT lane %0d test: locked %0d, lane heard %0d, %0d errors, lock lost %0d, locks %0d",
+               l, lt_result[l].locked, lt_result[l].heard, lt_result[l].count, lt_result[l].lost,
+               lt_lane[l].locks);
+  endfunction
+
+  // ==========================================================================
   // Sampling, both clock edges
   // ==========================================================================
   localparam int RING = 256;
@@ -164,6 +223,7 @@ module far_rx
     bit all_matched;
     bit_count++;
     ring[bit_count % RING] = lanes;
+    if (lt_armed) lt_check_lanes(lanes);
     for (int l = 0; l < 8; l++) begin
       shift[l] = {shift[l][34:0], lanes[l]};
       if (shift[l] == PATTERN) begin
@@ -193,6 +253,7 @@ module far_rx
       if (boundary[0] - boundary[l] >= FRAME_BITS / 2) boundary[l] += FRAME_BITS;
       if (l == 0 || boundary[l] > latest) latest = boundary[l];
     end
+    if (lt_armed) lt_stop();
     frame_k        = 1;
     next_frame_end = latest + FRAME_BITS;
     bad_run        = 0;
@@ -307,6 +368,7 @@ module far_rx
           return;
         end
         idle_frames++;
+        if (frame[5][0] && !lt_armed) lt_start();
         core_index_latest = frame[4];
         index_known       = 1'b1;
         idle_frame_q      = frame;

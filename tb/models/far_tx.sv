@@ -5,6 +5,7 @@
 
 module far_tx
   import tb_link_pkg::*;
+  import tb_bringup_pkg::*;
 #(
   parameter int GROUP = GROUP_TXA
 ) (
@@ -211,6 +212,13 @@ module far_tx
   logic [31:0] stop_index   = 32'h0;
   int     stop_samples      = 0;
 
+  // link test: status bit 2 of the group in the latest OUT idle frame
+  bit         test_requested   = 1'b0;
+  bit         test_now         = 1'b0;
+  longint     stat_test_frames = 0;
+  int         stat_tests       = 0;
+  logic [6:0] pattern_state [8] = '{8{7'h7F}};
+
   function automatic bit window_open();
     logic [15:0] window;
     window = credit - sent;
@@ -228,6 +236,13 @@ module far_tx
       group_word = partner_frame[1 + GROUP];
       aligned    = group_word[24];
       epoch      = group_word[23:16];
+      if (group_word[26] && !test_requested) begin
+        stat_tests++;
+        $display("far_tx %s: test pattern requested at core index %0d", name, core_index);
+      end else if (!group_word[26] && test_requested) begin
+        $display("far_tx %s: test pattern ended at core index %0d", name, core_index);
+      end
+      test_requested = group_word[26];
 
       // core receiver lost alignment: retrain at once, and again every
       // partner_period frames while it stays unaligned
@@ -338,6 +353,13 @@ module far_tx
     end
 
     if (!rst_n) return '0;
+
+    // each lane's pattern instead of a frame while the image asks for it
+    test_now = test_requested;
+    if (test_now) begin
+      stat_test_frames++;
+      return '0;
+    end
 
     if (burst_left == 0 && frame_number - last_partner_frame >= partner_period) begin
       burst_left         = burst_frames;
@@ -465,7 +487,8 @@ module far_tx
       end
       for (int position = 0; position < FRAME_BITS; position++) begin
         logic [7:0] lanes;
-        for (int l = 0; l < 8; l++) lanes[l] = lane_bit(frame, l, position);
+        for (int l = 0; l < 8; l++)
+          lanes[l] = test_now ? lt_next_bit(pattern_state[l], l) : lane_bit(frame, l, position);
         ring_bits[produced % RING] = lanes;
         ring_time[produced % RING] = bit_start;
         bit_start = bit_start + bit_period(bit_start);
@@ -487,6 +510,7 @@ module far_tx
       partner_was_aligned = 1'b1;
       last_partner_frame  = 0;
       last_burst          = 0;
+      test_requested      = 1'b0;
       stat_bursts++;
       $display("far_tx %s: out of reset at %0t, training burst", name, $time);
     end

@@ -829,6 +829,14 @@ module ft245_host
         dump_registers(line, f);
         return;
       end
+      "scan_start": begin
+        scan_start(line, f);
+        return;
+      end
+      "scan_dump": begin
+        scan_dump(line, f);
+        return;
+      end
       "block_sdram": begin
         block_against_sdram(line, f);
         return;
@@ -942,6 +950,68 @@ module ft245_host
     $fflush(fd_bringup);
     note(line, $sformatf(" -> %0d reads, %0d refused", count, failed));
     if (failed != 0) script_fail(line, $sformatf("%0d of %0d reads refused", failed, count));
+  endtask
+
+  // "#! scan_start <lane>" starts an eye scan, "#! scan_dump <lane> <us>"
+  // waits for it and writes its result and per-tap table to bringup.txt.
+  // The engine cannot end before 128 taps of four clocks and the dwell,
+  // so the status is read only after that, and a stale result bit from the
+  // group's previous scan is never taken for this one.
+  localparam real LINK_CLOCK_PS = 4.0 * BIT_PS;
+
+  real scan_earliest [24];
+
+  task automatic scan_start(input string line, input words_t f);
+    logic [31:0] dwell;
+    int          lane, status;
+    lane = f[1].atoi();
+    reg_read(16'h0054, dwell, status);
+    if (status != 0) script_fail(line, $sformatf("LT_DWELL read status %0d", status));
+    reg_write(16'h0053, 32'(lane), status);
+    scan_earliest[lane] = $realtime + 128.0 * (dwell[19:0] + 4) * LINK_CLOCK_PS;
+    note(line, $sformatf(" -> status %0d, dwell %0d", status, dwell[19:0]));
+    executed($sformatf("W 0053 %08x", lane));
+    if (status != 0) script_fail(line, $sformatf("LT_SCAN write status %0d", status));
+  endtask
+
+  function automatic words_t dump_args(input string tag, input logic [15:0] addr, input int count,
+                                       input bit same);
+    words_t args;
+    args.push_back("dump");
+    args.push_back(tag);
+    args.push_back($sformatf("%04x", addr));
+    args.push_back($sformatf("%0d", count));
+    if (same) args.push_back("same");
+    return args;
+  endfunction
+
+  task automatic scan_dump(input string line, input words_t f);
+    logic [31:0] value;
+    int          lane, group, status, reads;
+    real         start;
+    lane  = f[1].atoi();
+    group = lane / 8;
+    if (scan_earliest[lane] > $realtime) #(scan_earliest[lane] - $realtime);
+    start = $realtime;
+    reads = 0;
+    forever begin
+      reg_read(REG_LT_STATUS, value, status);
+      reads++;
+      if (status == 0 && value[8 * group + 2] == 1'b0 && value[8 * group + 3] == 1'b1) break;
+      if ($realtime - start > f[2].atoi() * 1.0e6) begin
+        script_fail(line, $sformatf("LT_STATUS %08x status %0d, no result of group %0d", value,
+                                    status, group));
+        return;
+      end
+      repeat (60) @(posedge clk_q);
+    end
+    if (value[8 * group + 4]) script_fail(line, $sformatf("scan aborted, LT_STATUS %08x", value));
+    dump_registers(line, dump_args($sformatf("result%0d", lane), 16'h0055 + 16'(group), 1, 1'b0));
+    reg_write(16'h0058, 32'(group) << 8, status);
+    executed($sformatf("W 0058 %08x", 32'(group) << 8));
+    if (status != 0) script_fail(line, "LT_TABLE_SEL write refused");
+    dump_registers(line, dump_args($sformatf("table%0d", lane), 16'h0059, 128, 1'b1));
+    note(line, $sformatf(" -> LT_STATUS %08x after %0d reads", value, reads));
   endtask
 
   // "#! block_sdram <addr> <count>" block read from word address addr * 256
@@ -1508,6 +1578,8 @@ module ft245_host
   //   #! range <addr> <lsb> <width> <lo> <hi>   field within bounds
   //   #! dump <tag> <addr> <count> [same]       reads into bringup.txt
   //   #! block_sdram <addr> <count>             block read against the SDRAM model
+  //   #! scan_start <lane>                      eye scan of one lane
+  //   #! scan_dump <lane> <us>                  its result and table into bringup.txt
   initial begin
     string path, line, trimmed;
     int    fd;

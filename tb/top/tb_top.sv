@@ -888,6 +888,40 @@ module tb_top;
     finish_run();
   end
 
+  // ==========================================================================
+  // OUT link test as the far end checked it
+  // ==========================================================================
+  // +out_test=<n> needs n announced tests, and after the last every OUT lane
+  // locked to its own pattern with the errors of +out_test_errors (eight
+  // counts, 0 unless given) and no lock lost.
+  int out_test_needed = 0;
+  int out_test_errors [8] = '{8{0}};
+
+  initial begin
+    string  text;
+    words_t fields;
+    void'($value$plusargs("out_test=%d", out_test_needed));
+    if ($value$plusargs("out_test_errors=%s", text)) begin
+      foreach (text[i]) if (text[i] == ",") text[i] = " ";
+      fields = split_line(text);
+      if (fields.size() != 8) $fatal(1, "tb: +out_test_errors needs 8 counts");
+      foreach (fields[i]) out_test_errors[i] = fields[i].atoi();
+    end
+  end
+
+  function automatic void check_out_test();
+    if (out_test_needed == 0) return;
+    $display("tb: OUT tests announced %0d, %0d required", out.lt_tests, out_test_needed);
+    if (out.lt_tests < out_test_needed)
+      tb_error($sformatf("far end saw %0d OUT tests, %0d required", out.lt_tests, out_test_needed));
+    for (int l = 0; l < 8; l++)
+      if (!out.lt_result[l].locked || out.lt_result[l].heard != l ||
+          out.lt_result[l].count != out_test_errors[l] || out.lt_result[l].lost)
+        tb_error($sformatf("OUT lane %0d at the far end: locked %0d, lane heard %0d, %0d errors, lock lost %0d; expected lane %0d, %0d errors",
+                           l, out.lt_result[l].locked, out.lt_result[l].heard, out.lt_result[l].count,
+                           out.lt_result[l].lost, l, out_test_errors[l]));
+  endfunction
+
   task automatic finish_run();
     out.report();
     sdram.model.final_check();
@@ -942,6 +976,7 @@ module tb_top;
       tb_error($sformatf("%0d relock times measured, the test needs %0d", relocks_checked,
                          relock_checks));
     if (out.alignments == 0) tb_error("OUT never aligned at the far end");
+    check_out_test();
     // every corrupted OUT frame costs one CRC error; a clock cut costs any
     if (expect_out_crc >= 0 && !out.cut_seen &&
         out.crc_errors != expect_out_crc + out.injected_crc)
