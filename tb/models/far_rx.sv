@@ -91,8 +91,9 @@ module far_rx
   // ==========================================================================
   // An idle frame with P4 bit 0 starts a check of every lane, which runs
   // until the receiver aligns on training frames again. The result of a
-  // lane is its checker's state at the last bit that passed its check, so
-  // the bits of the restart after the test count no error. +out_lt_swap=a,b
+  // lane is its checker's state at the end of its last run of 64 bits that
+  // passed their check, so the bits of the restart after the test, which
+  // pass or fail at random until the lock is lost, count no error. +out_lt_swap=a,b
   // swaps two lanes in front of the checkers, a cable fault the check must
   // name.
   bit        lt_armed  = 1'b0;
@@ -101,6 +102,7 @@ module far_rx
   lt_check_t lt_result [8];
   int        lt_swap_a = -1;
   int        lt_swap_b = -1;
+  int        lt_clean  [8];
 
   initial begin
     string text;
@@ -122,7 +124,8 @@ module far_rx
       from = (l == lt_swap_a) ? lt_swap_b : (l == lt_swap_b) ? lt_swap_a : l;
       count_before = lt_lane[l].count;
       lt_check_bit(lt_lane[l], lanes[from]);
-      if (lt_lane[l].locked && lt_lane[l].count == count_before) lt_result[l] = lt_lane[l];
+      lt_clean[l] = (lt_lane[l].locked && lt_lane[l].count == count_before) ? lt_clean[l] + 1 : 0;
+      if (lt_clean[l] >= 64) lt_result[l] = lt_lane[l];
     end
   endfunction
 
@@ -132,6 +135,7 @@ module far_rx
     foreach (lt_lane[l]) begin
       lt_check_reset(lt_lane[l]);
       lt_check_reset(lt_result[l]);
+      lt_clean[l] = 0;
     end
     $display("far_rx: OUT test pattern announced at core index %0d", core_index_latest);
   endfunction

@@ -17,15 +17,8 @@ package tb_bringup_pkg;
   // Lane patterns
   // ==========================================================================
   // Tap set of lane l as a mask over the seven earlier bits, bit e - 1 for
-  // b(n - e), and the newest bit in bit 0 of the history.
+  // b(n - e), with the newest bit in bit 0 of a checker's history.
   localparam logic [6:0] LT_TAPS [8] = '{7'h60, 7'h41, 7'h44, 7'h48, 7'h47, 7'h78, 7'h55, 7'h6A};
-
-  function automatic logic lt_next_bit(inout logic [6:0] state, input int lane);
-    logic b;
-    b     = ^(state & LT_TAPS[lane]);
-    state = {state[5:0], b};
-    return b;
-  endfunction
 
   // ==========================================================================
   // Lane checker of the far end
