@@ -641,9 +641,10 @@ module far_tx
       logic   value;
       k       = 0;
       last_at = 0.0;
-      source  = (l == swap_lane[0]) ? swap_lane[1] : (l == swap_lane[1]) ? swap_lane[0] : l;
       forever begin
         wait (produced > k);
+        // taken at every bit, so that a test can swap lanes in mid-run
+        source = (l == swap_lane[0]) ? swap_lane[1] : (l == swap_lane[1]) ? swap_lane[0] : l;
         at    = ring_time[k % RING] + skew_frac_ps[l];
         value = (k >= skew_bits[l]) ? ring_bits[(k - skew_bits[l]) % RING][source] : 1'b0;
         if (l == stuck_lane)

@@ -889,6 +889,71 @@ module tb_top;
   end
 
   // ==========================================================================
+  // Far-end lane faults from a core index on
+  // ==========================================================================
+  // A stuck or swapped lane from the start would keep its group from ever
+  // training, so a test can plant them once traffic runs:
+  //   +lt_fault_at=<index>             when the faults below start
+  //   +lt_stuck=<group>,<lane>,<0|1>   lane held at a constant
+  //   +lt_swap=<group>,<lane>,<lane>   two lanes exchanged
+  //   +lt_bit_error=<group>,<lane>,<index>, one or two, comma separated
+  //                                    one bit inverted at that index
+  int lt_fault_at = -1;
+
+  task automatic plant_far_fault(input string kind, input int g, input int a, input int b);
+    $display("tb: far-end %s on %s lane %0d (%0d) at core index %0d", kind, group_name(g), a, b,
+             core_index_now);
+    case (kind)
+      "stuck":
+        case (g)
+          GROUP_TXA: begin txa.stuck_lane = a; txa.stuck_value = b; end
+          GROUP_TXB: begin txb.stuck_lane = a; txb.stuck_value = b; end
+          default:   begin rx.stuck_lane  = a; rx.stuck_value  = b; end
+        endcase
+      "swap":
+        case (g)
+          GROUP_TXA: txa.swap_lane = '{a, b};
+          GROUP_TXB: txb.swap_lane = '{a, b};
+          default:   rx.swap_lane  = '{a, b};
+        endcase
+      default:
+        case (g)
+          GROUP_TXA: txa.inject_bit_error(a, $realtime);
+          GROUP_TXB: txb.inject_bit_error(a, $realtime);
+          default:   rx.inject_bit_error(a, $realtime);
+        endcase
+    endcase
+  endtask
+
+  initial begin
+    string  text;
+    int     stuck [3], swap [3], errors [6], fields;
+    bit     has_stuck, has_swap;
+    int     error_count;
+    void'($value$plusargs("lt_fault_at=%d", lt_fault_at));
+    has_stuck   = $value$plusargs("lt_stuck=%s", text) && $sscanf(text, "%d,%d,%d", stuck[0], stuck[1],
+                                                               stuck[2]) == 3;
+    has_swap    = $value$plusargs("lt_swap=%s", text) && $sscanf(text, "%d,%d,%d", swap[0], swap[1],
+                                                             swap[2]) == 3;
+    error_count = 0;
+    if ($value$plusargs("lt_bit_error=%s", text)) begin
+      fields = $sscanf(text, "%d,%d,%d,%d,%d,%d", errors[0], errors[1], errors[2], errors[3], errors[4],
+                       errors[5]);
+      if (fields != 3 && fields != 6) $fatal(1, "tb: +lt_bit_error needs one or two group,lane,index");
+      error_count = fields / 3;
+    end
+    if (lt_fault_at >= 0) begin
+      wait (core_index_now >= 32'(lt_fault_at));
+      if (has_stuck) plant_far_fault("stuck", stuck[0], stuck[1], stuck[2]);
+      if (has_swap) plant_far_fault("swap", swap[0], swap[1], swap[2]);
+    end
+    for (int e = 0; e < error_count; e++) begin
+      wait (core_index_now >= 32'(errors[3 * e + 2]));
+      plant_far_fault("bit error", errors[3 * e], errors[3 * e + 1], errors[3 * e + 2]);
+    end
+  end
+
+  // ==========================================================================
   // OUT link test as the far end checked it
   // ==========================================================================
   // +out_test=<n> needs n announced tests, and after the last every OUT lane
