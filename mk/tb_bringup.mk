@@ -17,10 +17,9 @@ $(eval $(call tb_test,lt-traffic,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
 TB_CI_TESTS += lt-traffic
 
 # A stuck lane, two swapped lanes and a bit error on each group with its
-# checkers named in LT_LANE. The faults start at index 1850, when traffic
-# has run and every branch has had an LMS window; the groups stay in test
-# mode to the end.
-TB_LT_FAULTS := +lt_fault_at=1850 +lt_stuck=0,5,0 +lt_swap=1,2,6 +lt_bit_error=0,6,1980,2,3,1985
+# checkers named in LT_LANE. The faults start at index 1930, once the
+# groups are in test mode, and the groups stay in it to the end.
+TB_LT_FAULTS := +lt_fault_at=1930 +lt_stuck=0,5,0 +lt_swap=1,2,6 +lt_bit_error=0,6,1980,2,3,1985
 
 $(eval $(call tb_test,lt-faults,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_faults.script,\
   +timeout_us=1200 +samples=2300 +final_present=0 $(TB_LT_FAULTS),))
