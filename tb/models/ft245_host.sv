@@ -952,8 +952,9 @@ module ft245_host
     if (failed != 0) script_fail(line, $sformatf("%0d of %0d reads refused", failed, count));
   endtask
 
-  // "#! scan_start <lane>" starts an eye scan, "#! scan_dump <lane> <us>"
-  // waits for it and writes its result and per-tap table to bringup.txt.
+  // "#! scan_start <lane>" starts an eye scan, "#! scan_dump <lane> <us>
+  // [table]" waits for it and writes its result, and with table its per-tap
+  // table, to bringup.txt.
   // The engine cannot end before 128 taps of four clocks and the dwell,
   // so the status is read only after that, and a stale result bit from the
   // group's previous scan is never taken for this one.
@@ -1007,10 +1008,12 @@ module ft245_host
     end
     if (value[8 * group + 4]) script_fail(line, $sformatf("scan aborted, LT_STATUS %08x", value));
     dump_registers(line, dump_args($sformatf("result%0d", lane), 16'h0055 + 16'(group), 1, 1'b0));
-    reg_write(16'h0058, 32'(group) << 8, status);
-    executed($sformatf("W 0058 %08x", 32'(group) << 8));
-    if (status != 0) script_fail(line, "LT_TABLE_SEL write refused");
-    dump_registers(line, dump_args($sformatf("table%0d", lane), 16'h0059, 128, 1'b1));
+    if (f.size() > 3 && f[3] == "table") begin
+      reg_write(16'h0058, 32'(group) << 8, status);
+      executed($sformatf("W 0058 %08x", 32'(group) << 8));
+      if (status != 0) script_fail(line, "LT_TABLE_SEL write refused");
+      dump_registers(line, dump_args($sformatf("table%0d", lane), 16'h0059, 128, 1'b1));
+    end
     note(line, $sformatf(" -> LT_STATUS %08x after %0d reads", value, reads));
   endtask
 
@@ -1579,7 +1582,7 @@ module ft245_host
   //   #! dump <tag> <addr> <count> [same]       reads into bringup.txt
   //   #! block_sdram <addr> <count>             block read against the SDRAM model
   //   #! scan_start <lane>                      eye scan of one lane
-  //   #! scan_dump <lane> <us>                  its result and table into bringup.txt
+  //   #! scan_dump <lane> <us> [table]          its result (and table) into bringup.txt
   initial begin
     string path, line, trimmed;
     int    fd;

@@ -277,6 +277,13 @@ module tb_top;
       $display("tb: trace capture reset, scoreboard stopped after %0d words", score_count);
     end
 
+  // The memory test writes its own patterns once it owns the controller.
+  always @(posedge dut.trace.unit.test_own)
+    if (scoring) begin
+      scoring = 1'b0;
+      $display("tb: memory test owns the SDRAM, scoreboard stopped after %0d words", score_count);
+    end
+
   int trace_fifo_peak = 0;
 
   always @(posedge dut.clk_core)
