@@ -59,15 +59,18 @@ tb-$(1): $(TB_SIM) $(TB_CONFIG_SHORT) tb/bringup/gen_scan_script.py tb/bringup/c
 	@tail -1 $(TB_BUILD)/run/$(1)/check_eye.log
 endef
 
-# CI: every RX lane and two of TXA and TXB at a dwell of 32 link clocks,
-# the table of four of them (each table is 128 host reads, the larger
-# share of the run). Outside CI every lane with its table at 256.
+# CI: every RX lane and two of TXA and TXB at a dwell of 64 link clocks,
+# the table of RX lane 1 alone, because each table is 128 host reads and
+# four tables took the larger share of the run. At a dwell of 32, RX lane
+# 1 (200 ps jitter and 150 ps DCD) passed a tap two beyond the model's
+# eye, too few edges to reach the jitter's extremes. Outside CI every lane
+# with its table at 256.
 TB_EYE_ARGS := +samples=2000 +relock_checks=4 +out_gaps=1 +expect_out_crc=-1 $(TB_EYE_FAR)
 
 TB_EYE_CI     := 0,5,9,14,16,17,18,19,20,21,22,23
 TB_EYE_TABLES := 17
 
-$(eval $(call tb_eye_test,lt-eye,$(TB_EYE_CI),$(TB_EYE_TABLES),32,+timeout_us=1800 $(TB_EYE_ARGS),$(TB_WALL)))
+$(eval $(call tb_eye_test,lt-eye,$(TB_EYE_CI),$(TB_EYE_TABLES),64,+timeout_us=1800 $(TB_EYE_ARGS),$(TB_WALL)))
 $(eval $(call tb_eye_test,lt-eye-full,$(TB_EYE_ALL),$(TB_EYE_ALL),256,+timeout_us=6000 $(TB_EYE_ARGS),3600))
 
 TB_CI_TESTS += lt-eye
@@ -96,6 +99,24 @@ TB_CHECK_MT := $(PYTHON) tb/bringup/check_mt.py
 # +10 pass), captures after the scan and at steps 3 and 0, and the
 # refusals where a test meets a capture or a block read.
 $(eval $(call tb_checked_test,mt,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt.script,\
-  +timeout_us=2400 +samples=2000,$(TB_CHECK_MT) --window -3..10))
+  +timeout_us=2400 +samples=2000,$(TB_CHECK_MT) --window=-3..10))
 
 TB_CI_TESTS += mt
+
+# Board faults, each found by the walk or the scan and named in the
+# registers: DQ bit 13 stuck at 1, A11 and A12 shorted, BA1 shorted to
+# BA0, and a read delay of 300 ps with 900 ps of narrowing that moves the
+# window from steps -3..10 to 2..9.
+TB_MT_ARGS  := +timeout_us=1600 +samples=2100
+TB_MT_STUCK := +sdram_stuck_dq=13,1
+
+$(eval $(call tb_test,mt-stuck,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_stuck.script,\
+  $(TB_MT_ARGS) $(TB_MT_STUCK),))
+$(eval $(call tb_test,mt-a11,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_a11.script,\
+  $(TB_MT_ARGS) +sdram_short_a11_a12=and,))
+$(eval $(call tb_test,mt-ba1,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_ba1.script,\
+  $(TB_MT_ARGS) +sdram_ba1=ba0,))
+$(eval $(call tb_checked_test,mt-delay,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_delay.script,\
+  $(TB_MT_ARGS) +sdram_read_delay_ps=300 +sdram_read_narrow_ps=900,$(TB_CHECK_MT) --window=2..9))
+
+TB_CI_TESTS += mt-stuck mt-a11 mt-ba1 mt-delay
