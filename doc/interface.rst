@@ -759,36 +759,45 @@ listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Case                           | Outcome                                                        | Test                   |
 +================================+================================================================+========================+
-| Test mode entered with traffic | The group's samples are absent from the next sample tick after |                        |
-| and the LMS running            | the port is held, so its branches enter bypass within 16       |                        |
-|                                | samples, the LMS skips them and their coefficients, delay and  |                        |
-|                                | phase offsets are held. Other groups run on.                   |                        |
+| Test mode entered with traffic | The group's samples are absent from the next sample tick after | tb-lt-traffic (each    |
+| and the LMS running            | the port is held, so its branches enter bypass within 16       | group in turn: bypass  |
+|                                | samples, the LMS skips them and their coefficients, delay and  | within 16 samples of   |
+|                                | phase offsets are held. Other groups run on.                   | the LT_CTRL write,     |
+|                                |                                                                | residuals equal to the |
+|                                |                                                                | model)                 |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Test mode left                 | The port is released as at the end of a link-domain reset and  |                        |
-|                                | retrains. Credits restart at 16 under a new epoch, and the     |                        |
-|                                | branches leave bypass within D + 167 samples (D + 280 after    |                        |
-|                                | OUT), followed by a relock estimate.                           |                        |
+| Test mode left                 | The port is released as at the end of a link-domain reset and  | tb-lt-traffic,         |
+|                                | retrains. Credits restart at 16 under a new epoch, and the     | tb-lt-eye (12 and 4    |
+|                                | branches leave bypass within D + 167 samples (D + 280 after    | relocks within the     |
+|                                | OUT), followed by a relock estimate.                           | bound)                 |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  |                        |
-| runs                           | group's bit does not touch the scan.                           |                        |
+| LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  | No top-level test: no  |
+| runs                           | group's bit does not touch the scan.                           | test leaves test mode  |
+|                                |                                                                | during a scan          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state   |                        |
-| in test mode                   | and a running scan reports aborted. The group stays in test    |                        |
-|                                | mode after the reset, because LT_CTRL is a core register.      |                        |
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state   | No top-level test: no  |
+| in test mode                   | and a running scan reports aborted. The group stays in test    | test resets a link     |
+|                                | mode after the reset, because LT_CTRL is a core register.      | domain in test mode    |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      |                        |
-|                                | retrains. The link-domain results are kept.                    |                        |
+| Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      | No top-level test: no  |
+|                                | retrains. The link-domain results are kept.                    | test resets the core   |
+|                                |                                                                | in test mode           |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Lane or status read in the     | A read returns the value of one link clock. LT_STATUS bit 0    |                        |
-| clock a test ends              | falls only after the link domain has left the test, so counts  |                        |
-|                                | read after it are final.                                       |                        |
+| Lane or status read in the     | A read returns the value of one link clock. LT_STATUS bit 0    | tb-lt-traffic (counts  |
+| clock a test ends              | falls only after the link domain has left the test, so counts  | read after bit 0       |
+|                                | read after it are final.                                       | falls). A read in the  |
+|                                |                                                                | very clock is not      |
+|                                |                                                                | forced                 |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Scan of tap 0 or tap 127       | The delay stops at either end, and every tap from 0 to 127 is  |                        |
-|                                | counted once.                                                  |                        |
+| Scan of tap 0 or tap 127       | The delay stops at either end, and every tap from 0 to 127 is  | tb-lt-eye (eyes that   |
+|                                | counted once.                                                  | reach tap 0 or 127,    |
+|                                |                                                                | and a table of 128     |
+|                                |                                                                | taps)                  |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Stuck, swapped or slipped lane | A stuck lane never locks. A swapped lane locks to the other    |                        |
-|                                | lane's pattern, which LT_LANE names. A bit slip costs a few    |                        |
-|                                | errors and no lock.                                            |                        |
+| Stuck, swapped or slipped lane | A stuck lane never locks. A swapped lane locks to the other    | tb-lt-faults (stuck,   |
+|                                | lane's pattern, which LT_LANE names. A bit slip costs a few    | swapped). No bit slip  |
+|                                | errors and no lock.                                            | test: the far end has  |
+|                                |                                                                | no slip fault          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 
 Memory Test and Trace Capture
@@ -800,37 +809,44 @@ block read are listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Case                           | Outcome                                                        | Test                   |
 +================================+================================================================+========================+
-| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                |                        |
+| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                | tb-mt                  |
 | capture is armed or runs       |                                                                |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace |                        |
+| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace | tb-mt                  |
 | trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Arm while a test or scan runs  | Status 1, nothing changes.                                     |                        |
+| Arm while a test or scan runs  | Status 1, nothing changes.                                     | tb-mt (during a test,  |
+|                                |                                                                | not during a scan)     |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     |                        |
-| scan runs                      | because the bridge executes commands in order.                 |                        |
+| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     | tb-mt (during a test,  |
+| scan runs                      | because the bridge executes commands in order.                 | not during a scan)     |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read after a test        | Served. It returns what the test left in the SDRAM, and        |                        |
+| Block read after a test        | Served. It returns what the test left in the SDRAM, and        | tb-mt                  |
 |                                | TRACE_HELD reads 0.                                            |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      |                        |
+| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      | tb-mt (at steps 0 and  |
+|                                |                                                                | 3 after a scan)        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Phase step due during a        | The step waits until the controller is idle with every bank    |                        |
-| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          |                        |
+| Phase step due during a        | The step waits until the controller is idle with every bank    | No test forces a step  |
+| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          | onto a refresh or an   |
+|                                |                                                                | access. The scans of   |
+|                                |                                                                | tb-mt and tb-mt-delay  |
+|                                |                                                                | run with refresh and   |
+|                                |                                                                | the model's checks on  |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  |                        |
+| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  | tb-mt (11 and -6)      |
 | +10                            | reaches the PLL's feedback output.                             |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| sdram reset during a test or   | The test ends and its results return to their reset values.    |                        |
-| scan                           | The controller initializes the SDRAM (200 us). The PLL keeps   |                        |
-|                                | its phase, and so does the step count. A scan cut by the reset |                        |
+| sdram reset during a test or   | The test ends and its results return to their reset values.    | No top-level test: no  |
+| scan                           | The controller initializes the SDRAM (200 us). The PLL keeps   | test resets the sdram  |
+|                                | its phase, and so does the step count. A scan cut by the reset | domain during a test   |
 |                                | does not return to its earlier step.                           |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Core reset during a test       | The test runs on in the sdram domain. Its registers get status |                        |
-|                                | 1 until the core is out of reset.                              |                        |
+| Core reset during a test       | The test runs on in the sdram domain. Its registers get status | No top-level test: no  |
+|                                | 1 until the core is out of reset.                              | test resets the core   |
+|                                |                                                                | during a test          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Status read in the cycle a     | One register is read in one sdram cycle. The results are       |                        |
-| test ends                      | written before done is set, so a read that sees done sees the  |                        |
-|                                | final results.                                                 |                        |
+| Status read in the cycle a     | One register is read in one sdram cycle. The results are       | No test: a read in the |
+| test ends                      | written before done is set, so a read that sees done sees the  | very cycle is not      |
+|                                | final results.                                                 | forced                 |
 +--------------------------------+----------------------------------------------------------------+------------------------+

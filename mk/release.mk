@@ -146,7 +146,7 @@ netlist-build: netlist-synth
 # its trace capture was compared with, and the netlist run compares its own
 # capture with them.
 NETLIST_REF     = $(NETLIST_BUILD)/reference
-NETLIST_TESTS   = smoke smoke-units smoke-relock
+NETLIST_TESTS   = smoke smoke-units smoke-relock bringup-smoke
 NETLIST_RECORD  = $(NETLIST_REF)/streams.txt
 NETLIST_PROBE_OK = netlist probe against the RTL: [1-9][0-9]* presence samples, latency pairs( [1-9][0-9]*){4}, 0 mismatches
 
@@ -261,4 +261,13 @@ netlist-smoke-planted: netlist-build
 	  || { echo "netlist-smoke-planted: stuck CRC error flag not caught by the error count read"; exit 1; }
 	@if $(RELOCK_FACTS) $(RELOCK_PLANTED)/run/sim.log; then \
 	    echo "netlist-smoke-planted: relock facts passed with the RX CRC error flag stuck at 0"; exit 1; fi
-	@echo "netlist-smoke-planted: all six planted faults caught"
+	@rm -rf $(NETLIST_PLANTED)/bringup_clean
+	@if tb/run_test.sh bringup_clean $(NETLIST_SIM) $(NETLIST_SHORT) $(NETLIST_PLANTED)/bringup_clean \
+	      $(NETLIST_WALL) $(NETLIST_SHORT)/config.script $(TB_START) $(TB_CASES)/tb_bringup_smoke.script -- \
+	      $(TB_BRINGUP_SMOKE_ARGS); then \
+	    echo "netlist-smoke-planted: bringup-smoke passed without its board and far-end faults"; exit 1; fi
+	@grep -m1 "script line '#! wait 00A4 00000006 0000001f 300' failed" $(NETLIST_PLANTED)/bringup_clean/sim.log \
+	  || { echo "netlist-smoke-planted: memory test passed on a clean board"; exit 1; }
+	@grep -m1 "script line 'R 0065 00000000 00080000' failed" $(NETLIST_PLANTED)/bringup_clean/sim.log \
+	  || { echo "netlist-smoke-planted: lane 5 not seen locked without its fault"; exit 1; }
+	@echo "netlist-smoke-planted: all seven planted faults caught"

@@ -120,3 +120,94 @@ $(eval $(call tb_checked_test,mt-delay,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
   $(TB_MT_ARGS) +sdram_read_delay_ps=300 +sdram_read_narrow_ps=900,$(TB_CHECK_MT) --window=2..9))
 
 TB_CI_TESTS += mt-stuck mt-a11 mt-ba1 mt-delay
+
+TB_BRINGUP_CI := lt-traffic lt-faults lt-eye mt mt-stuck mt-a11 mt-ba1 mt-delay
+
+# ============================================================================
+# Outside CI
+# ============================================================================
+# Every lane scanned with its table, the A11-A12 short as a wired-OR, and
+# a test mode entered while a far-end fault makes TXB retrain, after which
+# every checker of the group must still lock (a listed miss: none does).
+TB_MT_OR     := +sdram_short_a11_a12=or
+TB_LT_RETRAIN := +lt_fault_at=1850 +lt_swap=1,2,6
+
+$(eval $(call tb_test,mt-a11-or,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_a11_or.script,\
+  $(TB_MT_ARGS) $(TB_MT_OR),))
+$(eval $(call tb_test,lt-retrain,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_retrain.script,\
+  +timeout_us=1200 +samples=2300 +final_present=0 $(TB_LT_RETRAIN),))
+
+TB_BRINGUP_LONG := lt-eye-full mt-a11-or lt-retrain
+
+.PHONY: tb-bringup tb-bringup-long
+tb-bringup: tb-build $(TB_CONFIG_SHORT)
+	-$(MAKE) --no-print-directory -k $(TB_PARALLEL) $(addprefix tb-,$(TB_BRINGUP_CI))
+	@tb/summary.sh $(TB_BUILD)/run $(TB_BRINGUP_CI)
+
+tb-bringup-long: tb-build $(TB_CONFIG_SHORT)
+	-$(MAKE) --no-print-directory -k $(TB_PARALLEL) $(addprefix tb-,$(TB_BRINGUP_LONG))
+	@tb/summary.sh $(TB_BUILD)/run $(TB_BRINGUP_LONG)
+
+# ============================================================================
+# Bad inputs, outside CI
+# ============================================================================
+# Each check of the bring-up tests must fail on a bad input with its own
+# message: the fault script on a clean far end, the OUT check with two
+# lanes swapped on the cable, the A11-A12 script against a wired-OR short,
+# the eye check against a window of 100 ps a side, the phase scan check
+# against the fast corner, and the phase scan with PLL A's select tied to
+# CLKOS (the core clock) or CLKOP (the feedback) in a copy of shell_clocks.sv.
+TB_BAD_RUN = TB_EXPECT='' tb/run_test.sh bad_$(1) $(2) $(TB_BUILD)/cases/short $(TB_BUILD)/run/bad_$(1) \
+  $(TB_WALL) $(TB_CONFIG_SHORT) $(TB_START) $(3) -- $(4)
+TB_PLANT_BUILD := $(TB_BUILD)/planted
+TB_OUT_SWAP    := +out_lt_swap=2,5
+
+# $(1) name, $(2) PHASESEL1, $(3) PHASESEL0
+define tb_phasesel_sim
+$(TB_PLANT_BUILD)/$(1)/obj/tb_top: $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) $(TB_TOP) $(TB_FILELIST) $(TB_RTL)
+	@mkdir -p $(TB_PLANT_BUILD)/$(1)
+	sed '/ pll_a (/,/);/{s/\.PHASESEL0    (1.b1)/.PHASESEL0    (1'"'"'b$(3))/;s/\.PHASESEL1    (1.b0)/.PHASESEL1    (1'"'"'b$(2))/}' \
+	  rtl/shell/shell_clocks.sv > $(TB_PLANT_BUILD)/$(1)/shell_clocks.sv
+	@! cmp -s rtl/shell/shell_clocks.sv $(TB_PLANT_BUILD)/$(1)/shell_clocks.sv \
+	  || { echo "tb-bringup-bad: PLL A's PHASESEL pins not found"; exit 1; }
+	$(TB_VERILATOR) --binary --timing -O2 --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module tb_top \
+	  -Mdir $(TB_PLANT_BUILD)/$(1)/obj -o tb_top -j $(TB_JOBS) $(TB_PRIMS) $(TB_MODELS) $(TB_HOST) \
+	  $(patsubst rtl/shell/shell_clocks.sv,$(TB_PLANT_BUILD)/$(1)/shell_clocks.sv,$(TB_RTL)) $(TB_TOP) \
+	  > $(TB_PLANT_BUILD)/$(1)/build.log 2>&1 || { grep -E "%Error" $(TB_PLANT_BUILD)/$(1)/build.log | head; exit 1; }
+endef
+
+$(eval $(call tb_phasesel_sim,sel_clkos,0,0))
+$(eval $(call tb_phasesel_sim,sel_clkop,1,1))
+
+TB_MT_DELAY_ARGS := $(TB_MT_ARGS) +sdram_read_delay_ps=300 +sdram_read_narrow_ps=900
+
+.PHONY: tb-bringup-bad
+tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_top $(TB_PLANT_BUILD)/sel_clkop/obj/tb_top
+	! $(call TB_BAD_RUN,clean_far,$(TB_SIM),$(TB_CASES)/tb_lt_faults.script,+timeout_us=1200 +samples=2300 +final_present=0)
+	grep -q "script line 'R 0065 00000000 00080000' failed: read 000d0000" $(TB_BUILD)/run/bad_clean_far/sim.log
+	! $(call TB_BAD_RUN,out_swap,$(TB_SIM),$(TB_CASES)/tb_lt_traffic.script,+timeout_us=1800 +samples=4300 \
+	  +relock_checks=12 +out_test=1 +out_gaps=1 +expect_out_crc=-1 $(TB_OUT_SWAP))
+	grep -q "OUT lane 2 at the far end: locked 1, lane heard 5" $(TB_BUILD)/run/bad_out_swap/sim.log
+	! $(call TB_BAD_RUN,a11_or,$(TB_SIM),$(TB_CASES)/tb_mt_a11.script,$(TB_MT_ARGS) $(TB_MT_OR))
+	grep -q "script line 'R 00A5 00000000' failed: read 00400000" $(TB_BUILD)/run/bad_a11_or/sim.log
+	! $(TB_CHECK_EYE) $(TB_BUILD)/run/lt-eye --lanes $(TB_EYE_CI) --tables $(TB_EYE_TABLES) --two-eyes 17 \
+	  --setup 100 --hold 100 > $(TB_BUILD)/run/bad_eye_window.txt
+	grep -q "^check_eye: FAIL" $(TB_BUILD)/run/bad_eye_window.txt
+	! $(TB_CHECK_MT) $(TB_BUILD)/run/mt --window=-3..10 --corner fast > $(TB_BUILD)/run/bad_mt_corner.txt
+	grep -q "^check_mt: step .* the model" $(TB_BUILD)/run/bad_mt_corner.txt
+	! $(call TB_BAD_RUN,sel_clkos,$(TB_PLANT_BUILD)/sel_clkos/obj/tb_top,$(TB_CASES)/tb_mt_delay.script,$(TB_MT_DELAY_ARGS))
+	! $(TB_CHECK_MT) $(TB_BUILD)/run/bad_sel_clkos --window=2..9 > $(TB_BUILD)/run/bad_sel_clkos/check.txt
+	! $(call TB_BAD_RUN,sel_clkop,$(TB_PLANT_BUILD)/sel_clkop/obj/tb_top,$(TB_CASES)/tb_mt_delay.script,$(TB_MT_DELAY_ARGS))
+	@for bad in clean_far out_swap a11_or sel_clkos sel_clkop; do \
+	    echo "tb-bringup-bad: $$bad: $$(head -c 300 $(TB_BUILD)/run/bad_$$bad/result.txt)"; done
+	@echo "tb-bringup-bad: 7 of 7 bad inputs caught"
+
+# ============================================================================
+# Bring-up smoke test, also run on the netlist (mk/release.mk)
+# ============================================================================
+TB_BRINGUP_SMOKE_FAULTS := +lt_fault_at=1930 +lt_stuck=0,5,0 $(TB_MT_STUCK)
+TB_BRINGUP_SMOKE_ARGS   := +timeout_us=1200 +samples=2300 +final_present=0
+
+$(eval $(call tb_test,bringup-smoke,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_bringup_smoke.script,\
+  $(TB_BRINGUP_SMOKE_ARGS) $(TB_BRINGUP_SMOKE_FAULTS),))
