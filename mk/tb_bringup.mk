@@ -123,6 +123,9 @@ TB_CI_TESTS += mt-stuck mt-a11 mt-ba1 mt-delay
 
 TB_BRINGUP_CI := lt-traffic lt-faults lt-eye mt mt-stuck mt-a11 mt-ba1 mt-delay
 
+# the two longest start with the slow tests of the CI list
+TB_CI_SLOW += lt-eye mt
+
 # ============================================================================
 # Outside CI
 # ============================================================================
