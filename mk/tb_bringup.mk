@@ -156,7 +156,8 @@ tb-bringup-long: tb-build $(TB_CONFIG_SHORT)
 # ============================================================================
 # Each check of the bring-up tests must fail on a bad input with its own
 # message: the fault script on a clean far end, the OUT check with two
-# lanes swapped on the cable, the A11-A12 script against a wired-OR short,
+# lanes swapped on the cable, the relock bound cut to D + 116 after a test,
+# the A11-A12 script against a wired-OR short,
 # the eye check against a window of 100 ps a side, the phase scan check
 # against the fast corner, and the phase scan with PLL A's select tied to
 # CLKOS (the core clock) or CLKOP (the feedback) in a copy of shell_clocks.sv.
@@ -192,6 +193,10 @@ tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_
 	! $(call TB_BAD_RUN,out_swap,$(TB_SIM),$(TB_CASES)/tb_lt_traffic.script,+timeout_us=1800 +samples=4300 \
 	  +relock_checks=12 +out_test=1 +out_gaps=1 +expect_out_crc=-1 $(TB_OUT_SWAP))
 	grep -q "OUT lane 2 at the far end: locked 1, lane heard 5" $(TB_BUILD)/run/bad_out_swap/sim.log
+	! $(call TB_BAD_RUN,relock_bound,$(TB_SIM),$(TB_CASES)/tb_lt_traffic.script,+timeout_us=1800 +samples=4300 \
+	  +relock_checks=12 +out_test=1 +out_gaps=1 +expect_out_crc=-1 +relock_lead=100)
+	grep -q "TB ERROR.*branch [0-3]: left bypass [0-9]* samples after the [A-Z]* test mode end" \
+	  $(TB_BUILD)/run/bad_relock_bound/sim.log
 	! $(call TB_BAD_RUN,a11_or,$(TB_SIM),$(TB_CASES)/tb_mt_a11.script,$(TB_MT_ARGS) $(TB_MT_OR))
 	grep -q "script line 'R 00A5 00000000' failed: read 00400000" $(TB_BUILD)/run/bad_a11_or/sim.log
 	! $(TB_CHECK_EYE) $(TB_BUILD)/run/lt-eye --lanes $(TB_EYE_CI) --tables $(TB_EYE_TABLES) --two-eyes 17 \
@@ -202,9 +207,9 @@ tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_
 	! $(call TB_BAD_RUN,sel_clkos,$(TB_PLANT_BUILD)/sel_clkos/obj/tb_top,$(TB_CASES)/tb_mt_delay.script,$(TB_MT_DELAY_ARGS))
 	! $(TB_CHECK_MT) $(TB_BUILD)/run/bad_sel_clkos --window=2..9 > $(TB_BUILD)/run/bad_sel_clkos/check.txt
 	! $(call TB_BAD_RUN,sel_clkop,$(TB_PLANT_BUILD)/sel_clkop/obj/tb_top,$(TB_CASES)/tb_mt_delay.script,$(TB_MT_DELAY_ARGS))
-	@for bad in clean_far out_swap a11_or sel_clkos sel_clkop; do \
+	@for bad in clean_far out_swap relock_bound a11_or sel_clkos sel_clkop; do \
 	    echo "tb-bringup-bad: $$bad: $$(head -c 300 $(TB_BUILD)/run/bad_$$bad/result.txt)"; done
-	@echo "tb-bringup-bad: 7 of 7 bad inputs caught"
+	@echo "tb-bringup-bad: 8 of 8 bad inputs caught"
 
 # ============================================================================
 # Bring-up smoke test, also run on the netlist (mk/release.mk)
