@@ -29,11 +29,11 @@ of single runs on the shared machine, two at a time.
 
 | test | where | shows | wall time |
 |---|---|---|---|
-| tb-lt-traffic | make test | each receive group and OUT in turn in test mode with traffic, every lane locked to its own pattern without an error, counts kept after the test, the far end's check of the OUT lanes, 12 relocks within the bound | 64 s |
-| tb-lt-faults | make test | TXA lane 5 stuck at 0 and one bit error on lane 6, TXB lanes 2 and 6 swapped, one bit error on RX lane 3, each named in LT_LANE | 38 s |
-| tb-lt-eye | make test | all eight RX lanes and TXA 0 and 5, TXB 9 and 14 scanned at a dwell of 64, each lane with its own skew (seed 7) and jitter (0 to 250 ps), RX lane 1 with two eyes of unequal length | 171 s |
-| tb-mt | make test | the walk over 2^24 words, three patterns over 256 words, a block read of what the test left, the phase scan (steps -3 to +10 pass, as the model), captures after the scan and at steps 3 and 0, MT_PHASE 11 and -6 refused, start refused with a capture armed or a held trace, start with bit 3, arm and block read refused during a test, an abort | 112 s |
-| tb-mt-stuck, tb-mt-a11, tb-mt-ba1 | make test | DQ bit 13 stuck at 1, A11-A12 wired-AND short, BA1 shorted to BA0, each named by the walk | 22 to 25 s |
+| tb-lt-traffic | make test | each receive group and OUT in turn in test mode with traffic, every lane locked to its own pattern without an error, counts kept after the test, the far end's check of the OUT lanes, 12 relocks within the bound | 80 s |
+| tb-lt-faults | make test | TXA lane 5 stuck at 0 and one bit error on lane 6, TXB lanes 2 and 6 swapped, one bit error on RX lane 3, each named in LT_LANE | 49 s |
+| tb-lt-eye | make test | all eight RX lanes and TXA 0 and 5, TXB 9 and 14 scanned at a dwell of 64, each lane with its own skew (seed 7) and jitter (0 to 250 ps), RX lane 1 with two eyes of unequal length | 188 s |
+| tb-mt | make test | the walk over 2^24 words, three patterns over 256 words, a block read of what the test left, the phase scan (steps -3 to +10 pass, as the model), captures after the scan and at steps 3 and 0, MT_PHASE 11 and -6 refused, start refused with a capture armed or a held trace, start with bit 3, arm and block read refused during a test, an abort | 98 s |
+| tb-mt-stuck, tb-mt-a11, tb-mt-ba1 | make test | DQ bit 13 stuck at 1, A11-A12 wired-AND short, BA1 shorted to BA0, each named by the walk | 21 to 23 s |
 | tb-mt-delay | make test | board read delay of 300 ps and 900 ps of narrowing: the scan's window moves from -3..10 to 2..9 as the model gives, and a test at its centre passes | 26 s |
 | tb-lt-eye-full | make tb-bringup-long | all 24 lanes with their tables at a dwell of 256 | 707 s |
 | tb-mt-a11-or | make tb-bringup-long | A11-A12 wired-OR short | 21 s |
@@ -109,7 +109,11 @@ the interface document: a link-domain, core or sdram reset during a test,
 LT_CTRL cleared during a scan, a read in the clock a test ends, a phase
 step onto a refresh, and a bit slip.
 
-smoke-units, which netlist-reference runs on the RTL before the netlist,
-fails on main as on this tree (`#! lms_release 8` finds no release in
-the cycle of a capture write in eight tries), so `make netlist-smoke`
-stops before its netlist runs.
+Two earlier tests fail on main (9bae566, exported and built alone) as on
+this tree, with the same first error. smoke-units, which
+netlist-reference runs on the RTL before the netlist, finds no lms
+release in the cycle of a capture write in eight tries (`#! lms_release
+8`), so `make netlist-smoke` stops before its netlist runs. trace_events,
+of the CI list, reads `SDRAM write 1: 00010000, expected ffff0000` in its
+overflow capture, where the testbench holds off the controller's write
+acknowledge. The full `make test` was not run on this tree.
