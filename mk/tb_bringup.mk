@@ -215,7 +215,7 @@ tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_
 # Bring-up smoke test, also run on the netlist (mk/release.mk)
 # ============================================================================
 TB_BRINGUP_SMOKE_FAULTS := +lt_fault_at=1930 +lt_stuck=0,5,0 $(TB_MT_STUCK)
-TB_BRINGUP_SMOKE_ARGS   := +timeout_us=1200 +samples=2300 +final_present=0
+TB_BRINGUP_SMOKE_ARGS   := +timeout_us=1200 +samples=2800 +final_present=0
 
 $(eval $(call tb_test,bringup-smoke,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_bringup_smoke.script,\
   $(TB_BRINGUP_SMOKE_ARGS) $(TB_BRINGUP_SMOKE_FAULTS),))

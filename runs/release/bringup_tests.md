@@ -38,7 +38,7 @@ of single runs on the shared machine, two at a time.
 | tb-lt-eye-full | make tb-bringup-long | all 24 lanes with their tables at a dwell of 256 | 707 s |
 | tb-mt-a11-or | make tb-bringup-long | A11-A12 wired-OR short | 21 s |
 | tb-lt-retrain | make tb-bringup-long | test mode entered while TXB retrains after a lane swap (a listed miss, section 3) | 21 s |
-| tb-bringup-smoke | make netlist-smoke | a memory test with DQ bit 13 stuck, a TXA link test with lane 5 stuck and an eye scan of lane 0 | 26 s (RTL) |
+| tb-bringup-smoke | make netlist-smoke | a memory test with DQ bit 13 stuck, a TXA link test with lane 5 stuck and an eye scan of lane 0, on the RTL and the netlist (runs/release/netlist_smoke.md, section 9) | 25 s (RTL), 73 s (netlist) |
 
 ## 2 Results
 

@@ -245,3 +245,33 @@ four-state run and any timing are not run on the netlist, since the netlist
 has zero delay.
 
 Under `TB_NETLIST` the testbench leaves out the trace scoreboard and the trace probes bound into pim_core and pim_br_residual, because the flattened netlist has no trace hierarchy to reach into, so trace capture is checked by its readout over USB alone (smoke-units). The probes bound into host_bridge, link_rx_group and pim_branch do not reach the netlist either. The netlist run reports 0 core requests for 849 commands and no epoch alignments, and the checks that rely on them (`+exact_requests` and `+kept_epoch`) cannot be used on the netlist. The relock bound takes D from the netlist probe (section 7).
+
+## 9 Bring-up Smoke Test on the Netlist
+
+`make netlist-smoke` also runs bringup-smoke (tests/cases/tb_bringup_smoke.script).
+It runs a memory test walk with DQ bit 13 stuck at 1 on the board, a
+link test of TXA with lane 5 stuck at 0 from the far end, and an eye scan
+of TXA lane 0 at a dwell of 16. The test passes only if the walk names the
+bit (MT_FAIL_READ and MT_ERR_MASK 0x00002000, 24 failing reads), lane 5
+reads unlocked and every other TXA lane locked to its own pattern, and
+the scan's result lies within one tap of tb/models/link_eye.py (eye 34..87,
+centre 60, three runs). `make netlist-smoke-planted` runs the same script
+on the netlist without the two faults, and the run must fail on the walk
+and on lane 5.
+
+The netlist of a merge of main with the link, sdram and testbench model
+branches was synthesized with `make netlist-synth` (58,585 TRELLIS_FF)
+and built in 1,047 s with four threads. The two runs were made by hand
+with the commands of the targets, because netlist-reference stops on
+smoke-units, which fails on main (runs/release/bringup_tests.md).
+
+| run | result |
+|---|---|
+| bringup-smoke, RTL | PASS in 25 s, 2,734 residual lines, 0 mismatching words |
+| bringup-smoke, netlist | PASS, 464 us in 72.4 s (6.4 us/s), 2,734 residual lines, 0 mismatching words, LT_RESULT 0x033c3622 (first tap 34, length 54, centre 60, 3 runs) |
+| netlist without the faults | FAIL as required: `'#! wait 00A4 00000006 0000001f 300' failed: read 00000002`, `'R 0065 00000000 00080000' failed: read 000d0000` |
+
+A first netlist run with 2,300 samples failed on `branch 2: latency
+never checked`, because the netlist probe measures the latency in LMS
+windows only and branch 2 had none by then. The test now runs to sample
+2,800.
