@@ -125,16 +125,17 @@ module link_rx_test #(
     // requests: capture, table read, answer
     // ------------------------------------------------------------------------
 
-    typedef enum logic [1:0] {A_IDLE, A_FETCH, A_ANSWER} astate_t;
+    typedef enum logic [1:0] {A_IDLE, A_FETCH, A_READ, A_ANSWER} astate_t;
 
     astate_t     astate;
+    logic [1:0]  wake;
     logic [2:0]  op;
     logic [6:0]  index;
     logic [19:0] dwell;
     logic        scan_start, start_ok;
     logic        scan_running, scan_valid, scan_aborted;
     logic [31:0] scan_result;
-    logic [15:0] table_count;
+    logic [15:0] table_count, table_word;
     logic [20:0] lane_word;
     logic        lane_word_full;
     logic [15:0] align_word;
@@ -144,6 +145,7 @@ module link_rx_test #(
     always_ff @(posedge clk_link or negedge rst_n)
         if (!rst_n) begin
             astate     <= A_IDLE;
+            wake       <= '0;
             op         <= '0;
             index      <= '0;
             dwell      <= '0;
@@ -152,14 +154,27 @@ module link_rx_test #(
             lane_word  <= '0;
             lane_word_full <= 1'b0;
             align_word <= '0;
+            table_word <= '0;
             ans_toggle <= 1'b0;
             ans_ok     <= 1'b0;
             ans_data   <= '0;
         end else begin
             scan_start <= 1'b0;
+            if (wake != 2'd3)
+                wake <= wake + 2'd1;
+
+            // A request seen after a reset was sent before it and is
+            // answered as refused, never executed: its held fields may be a
+            // scan start that the reset has just ended.
             case (astate)
                 A_IDLE:
-                    if (req_seen != ans_toggle) begin
+                    if (wake != 2'd3) begin
+                        if (wake == 2'd2) begin
+                            ans_toggle <= req_seen;
+                            ans_ok     <= 1'b0;
+                            ans_data   <= '0;
+                        end
+                    end else if (req_seen != ans_toggle) begin
                         op     <= req_fields[29:27];
                         index  <= req_fields[26:20];
                         dwell  <= req_fields[19:0];
@@ -173,6 +188,11 @@ module link_rx_test #(
                     align_word <= {2'b0, lane_offset[index[2:0]], lane_ok[index[2:0]], lane_tap[index[2:0]]};
                     scan_start <= (op == OP_START) && test_link && !scan_running;
                     start_ok   <= test_link && !scan_running;
+                    astate     <= A_READ;
+                end
+
+                A_READ: begin
+                    table_word <= table_count;
                     astate     <= A_ANSWER;
                 end
 
@@ -181,10 +201,10 @@ module link_rx_test #(
                         OP_LANE:   ans_data <= {11'd0, lane_word[20:16], lane_word[15:0] | {16{lane_word_full}}};
                         OP_ALIGN:  ans_data <= {16'd0, align_word};
                         OP_RESULT: ans_data <= scan_result;
-                        OP_TABLE:  ans_data <= {16'd0, table_count};
+                        OP_TABLE:  ans_data <= {16'd0, table_word};
                         default:   ans_data <= '0;
                     endcase
-                    ans_ok     <= (op != OP_START) || start_ok;
+                    ans_ok     <= (op == OP_START) ? start_ok : !(op == OP_TABLE && scan_running);
                     ans_toggle <= req_seen;
                     astate     <= A_IDLE;
                 end
@@ -219,6 +239,7 @@ module link_rx_test #(
         .valid           (scan_valid),
         .aborted         (scan_aborted),
         .result          (scan_result),
+        .table_read      (astate == A_FETCH && op == OP_TABLE && !scan_running),
         .table_tap       (index),
         .table_count     (table_count)
     );
