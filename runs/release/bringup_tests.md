@@ -43,7 +43,12 @@ of single runs on the shared machine, two at a time.
 ## 2 Results
 
 Every CI test above passed on the merge of the link, sdram and testbench
-model branches. The relock after each test, in samples after the
+model branches, and again after the later link commits up to 78eabb7
+were merged (lt-traffic 38 s, lt-faults 22 s, lt-eye 155 s, mt 79 s).
+The memory tests and bringup-smoke also passed on a scratch merge with
+the sdram branch at d483e4b, which is not merged here because its
+crossing rows and specification sections conflict with those of the link
+branch. The relock after each test, in samples after the
 acknowledge of the LT_CTRL write that left it, is listed below (tb-lt-traffic).
 
 | group left | branch 0 (D 52) | branch 1 (D 76) | branch 2 (D 99) | branch 3 (D 121) | bound |
