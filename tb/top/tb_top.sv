@@ -6,6 +6,7 @@
 module tb_top #(parameter logic [31:0] BUILD_ID = '0);
   import tb_link_pkg::*;
   import tb_trace_pkg::*;
+  import tb_bringup_pkg::*;
 
   // ==========================================================================
   // Settings
@@ -167,6 +168,27 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
   end
 
   // ==========================================================================
+  // Block reads against the SDRAM model
+  // ==========================================================================
+  initial forever begin
+    wait (block_busy);
+    block_mismatches = 0;
+    block_checked    = 0;
+    foreach (block_words[i]) begin
+      logic [31:0] held;
+      held = sdram.model.peek(24'(block_start + i));
+      if (block_words[i] !== held) begin
+        block_mismatches++;
+        if (block_mismatches <= 5)
+          tb_error($sformatf("block read word %0d at %h: %h, the SDRAM holds %h", i,
+                             24'(block_start + i), block_words[i], held));
+      end
+      block_checked++;
+    end
+    block_busy = 1'b0;
+  end
+
+  // ==========================================================================
   // Recorded streams kept for a netlist run
   // ==========================================================================
   string record_path = "";
@@ -259,6 +281,13 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     if (scoring) begin
       scoring = 1'b0;
       $display("tb: trace capture reset, scoreboard stopped after %0d words", score_count);
+    end
+
+  // The memory test writes its own patterns once it owns the controller.
+  always @(posedge dut.trace.unit.test_own)
+    if (scoring) begin
+      scoring = 1'b0;
+      $display("tb: memory test owns the SDRAM, scoreboard stopped after %0d words", score_count);
     end
 
   int trace_fifo_peak = 0;
@@ -570,6 +599,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     for (int g = 0; g < 4; g++) begin
       logic [31:0] events [$];
       int          lengths [$];
+      string       kinds [$];
       if (g < 2 && g != ((b < 2) ? 0 : 1)) continue;
       case (g)
         0: events = txa.settle_list;
@@ -578,9 +608,16 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
         default: begin events = out.settle_list; lengths = out.settle_outage; end
       endcase
       while (lengths.size() < events.size()) lengths.push_back(0);
+      while (kinds.size() < events.size()) kinds.push_back("far-end event");
       if (reset_end_seen[g]) begin
         events.push_back(reset_end_index[g]);
         lengths.push_back(reset_length[g]);
+        kinds.push_back("link reset end");
+      end
+      if (lt_end_seen[g]) begin
+        events.push_back(lt_end_index[g]);
+        lengths.push_back(lt_length[g]);
+        kinds.push_back("test mode end");
       end
       foreach (events[i]) begin
         if (events[i] > leave) continue;
@@ -589,7 +626,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
           latest = events[i];
           group  = g;
           outage = lengths[i];
-          what   = (reset_end_seen[g] && i == events.size() - 1) ? "link reset end" : "far-end event";
+          what   = kinds[i];
         end
       end
     end
@@ -880,6 +917,105 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     finish_run();
   end
 
+  // ==========================================================================
+  // Far-end lane faults from a core index on
+  // ==========================================================================
+  // A stuck or swapped lane from the start would keep its group from ever
+  // training, so a test can plant them once traffic runs:
+  //   +lt_fault_at=<index>             when the faults below start
+  //   +lt_stuck=<group>,<lane>,<0|1>   lane held at a constant
+  //   +lt_swap=<group>,<lane>,<lane>   two lanes exchanged
+  //   +lt_bit_error=<group>,<lane>,<index>, one or two, comma separated
+  //                                    one bit inverted at that index
+  int lt_fault_at = -1;
+
+  task automatic plant_far_fault(input string kind, input int g, input int a, input int b);
+    $display("tb: far-end %s on %s lane %0d (%0d) at core index %0d", kind, group_name(g), a, b,
+             core_index_now);
+    case (kind)
+      "stuck":
+        case (g)
+          GROUP_TXA: begin txa.stuck_lane = a; txa.stuck_value = b; end
+          GROUP_TXB: begin txb.stuck_lane = a; txb.stuck_value = b; end
+          default:   begin rx.stuck_lane  = a; rx.stuck_value  = b; end
+        endcase
+      "swap":
+        case (g)
+          GROUP_TXA: txa.swap_lane = '{a, b};
+          GROUP_TXB: txb.swap_lane = '{a, b};
+          default:   rx.swap_lane  = '{a, b};
+        endcase
+      default:
+        case (g)
+          GROUP_TXA: txa.inject_bit_error(a, $realtime);
+          GROUP_TXB: txb.inject_bit_error(a, $realtime);
+          default:   rx.inject_bit_error(a, $realtime);
+        endcase
+    endcase
+  endtask
+
+  initial begin
+    string  text;
+    int     stuck [3], swap [3], errors [6], fields;
+    bit     has_stuck, has_swap;
+    int     error_count;
+    void'($value$plusargs("lt_fault_at=%d", lt_fault_at));
+    has_stuck   = $value$plusargs("lt_stuck=%s", text) && $sscanf(text, "%d,%d,%d", stuck[0], stuck[1],
+                                                               stuck[2]) == 3;
+    has_swap    = $value$plusargs("lt_swap=%s", text) && $sscanf(text, "%d,%d,%d", swap[0], swap[1],
+                                                             swap[2]) == 3;
+    error_count = 0;
+    if ($value$plusargs("lt_bit_error=%s", text)) begin
+      fields = $sscanf(text, "%d,%d,%d,%d,%d,%d", errors[0], errors[1], errors[2], errors[3], errors[4],
+                       errors[5]);
+      if (fields != 3 && fields != 6) $fatal(1, "tb: +lt_bit_error needs one or two group,lane,index");
+      error_count = fields / 3;
+    end
+    if (lt_fault_at >= 0) begin
+      wait (core_index_now >= 32'(lt_fault_at));
+      if (has_stuck) plant_far_fault("stuck", stuck[0], stuck[1], stuck[2]);
+      if (has_swap) plant_far_fault("swap", swap[0], swap[1], swap[2]);
+    end
+    for (int e = 0; e < error_count; e++) begin
+      wait (core_index_now >= 32'(errors[3 * e + 2]));
+      plant_far_fault("bit error", errors[3 * e], errors[3 * e + 1], errors[3 * e + 2]);
+    end
+  end
+
+  // ==========================================================================
+  // OUT link test as the far end checked it
+  // ==========================================================================
+  // +out_test=<n> needs n announced tests, and after the last every OUT lane
+  // locked to its own pattern with the errors of +out_test_errors (eight
+  // counts, 0 unless given) and no lock lost.
+  int out_test_needed = 0;
+  int out_test_errors [8] = '{8{0}};
+
+  initial begin
+    string  text;
+    words_t fields;
+    void'($value$plusargs("out_test=%d", out_test_needed));
+    if ($value$plusargs("out_test_errors=%s", text)) begin
+      foreach (text[i]) if (text[i] == ",") text[i] = " ";
+      fields = split_line(text);
+      if (fields.size() != 8) $fatal(1, "tb: +out_test_errors needs 8 counts");
+      foreach (fields[i]) out_test_errors[i] = fields[i].atoi();
+    end
+  end
+
+  function automatic void check_out_test();
+    if (out_test_needed == 0) return;
+    $display("tb: OUT tests announced %0d, %0d required", out.lt_tests, out_test_needed);
+    if (out.lt_tests < out_test_needed)
+      tb_error($sformatf("far end saw %0d OUT tests, %0d required", out.lt_tests, out_test_needed));
+    for (int l = 0; l < 8; l++)
+      if (!out.lt_result[l].locked || out.lt_result[l].heard != l ||
+          out.lt_result[l].count != out_test_errors[l] || out.lt_result[l].lost)
+        tb_error($sformatf("OUT lane %0d at the far end: locked %0d, lane heard %0d, %0d errors, lock lost %0d; expected lane %0d, %0d errors",
+                           l, out.lt_result[l].locked, out.lt_result[l].heard, out.lt_result[l].count,
+                           out.lt_result[l].lost, l, out_test_errors[l]));
+  endfunction
+
   task automatic finish_run();
     out.report();
     sdram.model.final_check();
@@ -934,6 +1070,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
       tb_error($sformatf("%0d relock times measured, the test needs %0d", relocks_checked,
                          relock_checks));
     if (out.alignments == 0) tb_error("OUT never aligned at the far end");
+    check_out_test();
     // every corrupted OUT frame costs one CRC error; a clock cut costs any
     if (expect_out_crc >= 0 && !out.cut_seen &&
         out.crc_errors != expect_out_crc + out.injected_crc)
