@@ -808,46 +808,6 @@ listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Case                           | Outcome                                                        | Test                   |
 +================================+================================================================+========================+
-<<<<<<< ours
-| Test mode entered with traffic | The group's samples are absent from the next sample tick after |                        |
-| and the LMS running            | the port is held, so its branches enter bypass within 16       |                        |
-|                                | samples, the LMS skips them and their coefficients, delay and  |                        |
-|                                | phase offsets are held. Other groups run on.                   |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Test mode left                 | The port is released as at the end of a link-domain reset and  |                        |
-|                                | retrains. Credits restart at 16 under a new epoch, and the     |                        |
-|                                | branches leave bypass within D + 167 samples, followed by a    |                        |
-|                                | relock estimate. After an OUT test of L samples the bound is   |                        |
-|                                | that of an OUT outage, D + 280 or, for L below 1,638 samples,  |                        |
-|                                | D + 134 + (L + 151) / 4 where that is larger, because the      |                        |
-|                                | receive groups stayed up without credit.                       |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  |                        |
-| runs                           | group's bit does not touch the scan.                           |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  | link-checks            |
-| in test mode                   | and every lane is at tap 0, because the reset loads the        |                        |
-|                                | delays. A running scan reports aborted, a flag that the core   |                        |
-|                                | side holds. The group stays in test mode after the reset,      |                        |
-|                                | because LT_CTRL is a core register. OUT sends a training burst |                        |
-|                                | and then the 32 announcing frames again before the pattern,    |                        |
-|                                | because its PHY restarted.                                     |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      |                        |
-|                                | retrains. The link-domain results are kept.                    |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Lane or status read in the     | A read returns the value of one link clock. LT_STATUS bit 0    |                        |
-| clock a test ends              | falls only after the link domain has left the test, so counts  |                        |
-|                                | read after it are final.                                       |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Scan of tap 0 or tap 127       | The delay stops at either end, and every tap from 0 to 127 is  |                        |
-|                                | counted once.                                                  |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Stuck, swapped, inverted or    | A stuck lane never locks. A swapped lane locks to the other    |                        |
-| slipped lane                   | lane's pattern, which LT_LANE names. A lane with P and N       |                        |
-|                                | swapped locks to the inverted pattern, shown in LT_LANE. A bit |                        |
-|                                | slip costs one to seven errors and no loss of lock.            |                        |
-=======
 | Test mode entered with traffic | The group's samples are absent from the next sample tick after | tb-lt-traffic (each    |
 | and the LMS running            | the port is held, so its branches enter bypass within 16       | group in turn: bypass  |
 |                                | samples, the LMS skips them and their coefficients, delay and  | within 16 samples of   |
@@ -857,16 +817,23 @@ listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Test mode left                 | The port is released as at the end of a link-domain reset and  | tb-lt-traffic,         |
 |                                | retrains. Credits restart at 16 under a new epoch, and the     | tb-lt-eye (12 and 4    |
-|                                | branches leave bypass within D + 167 samples (D + 280 after    | relocks within the     |
-|                                | OUT), followed by a relock estimate.                           | bound)                 |
+|                                | branches leave bypass within D + 167 samples, followed by a    | relocks within the     |
+|                                | relock estimate. After an OUT test of L samples the bound is   | bound)                 |
+|                                | that of an OUT outage, D + 280 or, for L below 1,638 samples,  |                        |
+|                                | D + 134 + (L + 151) / 4 where that is larger, because the      |                        |
+|                                | receive groups stayed up without credit.                       |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  | No top-level test: no  |
 | runs                           | group's bit does not touch the scan.                           | test leaves test mode  |
 |                                |                                                                | during a scan          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state   | No top-level test: no  |
-| in test mode                   | and a running scan reports aborted. The group stays in test    | test resets a link     |
-|                                | mode after the reset, because LT_CTRL is a core register.      | domain in test mode    |
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  | link-checks; no        |
+| in test mode                   | and every lane is at tap 0, because the reset loads the        | top-level test: no     |
+|                                | delays. A running scan reports aborted, a flag that the core   | test resets a link     |
+|                                | side holds. The group stays in test mode after the reset,      | domain in test mode    |
+|                                | because LT_CTRL is a core register. OUT sends a training burst |                        |
+|                                | and then the 32 announcing frames again before the pattern,    |                        |
+|                                | because its PHY restarted.                                     |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      | No top-level test: no  |
 |                                | retrains. The link-domain results are kept.                    | test resets the core   |
@@ -883,11 +850,10 @@ listed below.
 |                                |                                                                | and a table of 128     |
 |                                |                                                                | taps)                  |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Stuck, swapped or slipped lane | A stuck lane never locks. A swapped lane locks to the other    | tb-lt-faults (stuck,   |
-|                                | lane's pattern, which LT_LANE names. A bit slip costs a few    | swapped). No bit slip  |
-|                                | errors and no lock.                                            | test: the far end has  |
-|                                |                                                                | no slip fault          |
->>>>>>> theirs
+| Stuck, swapped, inverted or    | A stuck lane never locks. A swapped lane locks to the other    | tb-lt-faults (stuck,   |
+| slipped lane                   | lane's pattern, which LT_LANE names. A lane with P and N       | swapped). No bit slip  |
+|                                | swapped locks to the inverted pattern, shown in LT_LANE. A bit | test: the far end has  |
+|                                | slip costs one to seven errors and no loss of lock.            | no slip fault          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 
 Memory Test and Trace Capture
@@ -899,78 +865,50 @@ block read are listed below.
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Case                           | Outcome                                                        | Test                   |
 +================================+================================================================+========================+
-<<<<<<< ours
-| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                | trace-memtest          |
+| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                | trace-memtest; tb-mt   |
 | capture is armed or runs       |                                                                |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace | trace-memtest          |
+| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace | trace-memtest; tb-mt   |
 | trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Arm while a test or scan runs  | Status 1, nothing changes.                                     | trace-memtest          |
+| Arm while a test or scan runs  | Status 1, nothing changes.                                     | trace-memtest; tb-mt   |
+|                                |                                                                | (during a test, not    |
+|                                |                                                                | during a scan)         |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     | trace-memtest          |
-| scan runs                      | because the bridge executes commands in order.                 |                        |
+| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     | trace-memtest; tb-mt   |
+| scan runs                      | because the bridge executes commands in order.                 | (during a test, not    |
+|                                |                                                                | during a scan)         |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read after a test        | Served. It returns what the test left in the SDRAM, and        | trace-memtest          |
+| Block read after a test        | Served. It returns what the test left in the SDRAM, and        | trace-memtest; tb-mt   |
 |                                | TRACE_HELD reads 0.                                            |                        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      | trace-memtest (arm     |
-|                                |                                                                | only), tb-memtest_smoke|
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Phase step due during a        | The step waits until the controller is idle with every bank    | trace-memtest          |
-| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  | trace-memtest,         |
-|                                |                                                                | tb-memtest_smoke       |
-| +10                            | reaches the PLL's feedback output.                             |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| sdram reset during a test or   | The test ends and its results return to their reset values.    | trace-memtest          |
-| scan                           | The PLL keeps its phase and the step count its value. When the |                        |
-|                                | reset ends the engine steps back to MT_PHASE, then the         |                        |
-|                                | controller initializes the SDRAM (200 us).                     |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Core reset during a test       | The test runs on in the sdram domain. Its registers get status | trace-memtest          |
-|                                | 1 until the core is out of reset. Then arm and test starts get |                        |
-|                                | status 1 until the test ends, because the running state comes  |                        |
-|                                | from the sdram domain.                                         |                        |
-=======
-| Test or scan start while a     | Status 1, nothing changes. The capture goes on.                | tb-mt                  |
-| capture is armed or runs       |                                                                |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Test or scan start with a held | Status 1 unless MT_CTRL bit 3 is set, which discards the trace | tb-mt                  |
-| trace                          | (TRACE_HELD 0, state IDLE) before the test overwrites it.      |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Arm while a test or scan runs  | Status 1, nothing changes.                                     | tb-mt (during a test,  |
-|                                |                                                                | not during a scan)     |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read while a test or     | Status 1. A block read and an MT_CTRL write never overlap,     | tb-mt (during a test,  |
-| scan runs                      | because the bridge executes commands in order.                 | not during a scan)     |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Block read after a test        | Served. It returns what the test left in the SDRAM, and        | tb-mt                  |
-|                                | TRACE_HELD reads 0.                                            |                        |
-+--------------------------------+----------------------------------------------------------------+------------------------+
-| Capture after a test or scan   | Served as after an sdram reset, with the phase in effect.      | tb-mt (at steps 0 and  |
+|                                |                                                                | only),                 |
+|                                |                                                                | tb-memtest_smoke;      |
+|                                |                                                                | tb-mt (at steps 0 and  |
 |                                |                                                                | 3 after a scan)        |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Phase step due during a        | The step waits until the controller is idle with every bank    | No test forces a step  |
-| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          | onto a refresh or an   |
-|                                |                                                                | access. The scans of   |
-|                                |                                                                | tb-mt and tb-mt-delay  |
-|                                |                                                                | run with refresh and   |
-|                                |                                                                | the model's checks on  |
+| Phase step due during a        | The step waits until the controller is idle with every bank    | trace-memtest; no test |
+| refresh or an access           | closed, and a refresh due meanwhile is paid after it.          | forces a step onto a   |
+|                                |                                                                | refresh or an access.  |
+|                                |                                                                | The scans of tb-mt and |
+|                                |                                                                | tb-mt-delay run with   |
+|                                |                                                                | refresh and the        |
+|                                |                                                                | model's checks on      |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  | tb-mt (11 and -6)      |
-| +10                            | reaches the PLL's feedback output.                             |                        |
+| MT_PHASE write outside -5 to   | Status 1, nothing changes. The range never wraps, and no step  | trace-memtest,         |
+| +10                            | reaches the PLL's feedback output.                             | tb-memtest_smoke;      |
+|                                |                                                                | tb-mt (11 and -6)      |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| sdram reset during a test or   | The test ends and its results return to their reset values.    | No top-level test: no  |
-| scan                           | The controller initializes the SDRAM (200 us). The PLL keeps   | test resets the sdram  |
-|                                | its phase, and so does the step count. A scan cut by the reset | domain during a test   |
-|                                | does not return to its earlier step.                           |                        |
+| sdram reset during a test or   | The test ends and its results return to their reset values.    | trace-memtest; no      |
+| scan                           | The PLL keeps its phase and the step count its value. When the | top-level test: no     |
+|                                | reset ends the engine steps back to MT_PHASE, then the         | test resets the sdram  |
+|                                | controller initializes the SDRAM (200 us).                     | domain during a test   |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Core reset during a test       | The test runs on in the sdram domain. Its registers get status | No top-level test: no  |
-|                                | 1 until the core is out of reset.                              | test resets the core   |
-|                                |                                                                | during a test          |
->>>>>>> theirs
+| Core reset during a test       | The test runs on in the sdram domain. Its registers get status | trace-memtest; no      |
+|                                | 1 until the core is out of reset. Then arm and test starts get | top-level test: no     |
+|                                | status 1 until the test ends, because the running state comes  | test resets the core   |
+|                                | from the sdram domain.                                         | during a test          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Status read in the cycle a     | One register is read in one sdram cycle. The results are       | No test: a read in the |
 | test ends                      | written before done is set, so a read that sees done sees the  | very cycle is not      |
