@@ -22,6 +22,7 @@ module link_rx_group
     input  logic                test_link,
     output logic [7:0]          lane_ok,
     output logic [7:0][6:0]     lane_tap,
+    output logic                lanes_trained,
     output logic [7:0][5:0]     lane_offset,
     input  logic                tap_write,
     input  logic [2:0]          tap_write_lane,
@@ -131,6 +132,9 @@ module link_rx_group
         .tap_write_lane  (tap_write_lane),
         .tap_write_value (tap_write_value)
     );
+
+    // every lane at its tap in lane_tap
+    assign lanes_trained = bit_done;
 
     link_rx_align #(.TIMEOUT_FRAMES(TIMEOUT_FRAMES)) align (
         .clk        (clk_link),

@@ -43,6 +43,7 @@ module link_rx_port #(
     logic [7:0]  bit_load_n, bit_move, bit_down;
     logic [7:0]      lane_ok;
     logic [7:0][6:0] lane_tap;
+    logic            lanes_trained;
     logic [7:0][5:0] lane_offset;
     logic            tap_write, test_link;
     logic [2:0]      tap_write_lane;
@@ -75,6 +76,7 @@ module link_rx_port #(
         .test_link        (test_link),
         .lane_ok          (lane_ok),
         .lane_tap         (lane_tap),
+        .lanes_trained    (lanes_trained),
         .lane_offset      (lane_offset),
         .tap_write        (tap_write),
         .tap_write_lane   (tap_write_lane),
@@ -110,6 +112,7 @@ module link_rx_port #(
         .delay_move       (delay_move),
         .delay_down       (delay_down),
         .lane_tap         (lane_tap),
+        .lanes_trained    (lanes_trained),
         .lane_ok          (lane_ok),
         .lane_offset      (lane_offset),
         .tap_write        (tap_write),

@@ -18,6 +18,7 @@ module link_rx_test #(
     output logic [7:0]      delay_down,
 
     input  logic [7:0][6:0] lane_tap,
+    input  logic            lanes_trained,
     input  logic [7:0]      lane_ok,
     input  logic [7:0][5:0] lane_offset,
     output logic            tap_write,
@@ -92,6 +93,12 @@ module link_rx_test #(
     logic [7:0][15:0] lane_count;
     logic [7:0]       lane_full;
     logic [4:0]       try_clock;
+    logic             restoring, restored, test_ready;
+
+    // A test entered before training finished its sweep finds the lanes at
+    // the sweep's tap, so the scan engine first returns them to the taps
+    // in lane_tap. Requests see the test only once that is done.
+    assign test_ready = test_link && test_was && !restoring;
 
     // Unlocked lanes take the next try together every 32 clocks, and the
     // first two clocks of a try are not judged.
@@ -99,7 +106,7 @@ module link_rx_test #(
         if (!rst_n)
             try_clock <= '0;
         else
-            try_clock <= entry ? 5'd0 : try_clock + 5'd1;
+            try_clock <= (entry || restored) ? 5'd0 : try_clock + 5'd1;
 
     for (genvar l = 0; l < 8; l++) begin : lane
         link_lane_check #(.LANE(l)) check (
@@ -107,7 +114,7 @@ module link_rx_test #(
             .rst_n          (rst_n),
             .nibble         (raw_word[4*l +: 4]),
             .enable         (test_link),
-            .restart        (entry || check_restart[l]),
+            .restart        (entry || restored || check_restart[l]),
             .clear          (clear_lanes),
             .hold           (check_hold[l]),
             .try_next       (try_clock == 5'd31),
@@ -184,8 +191,8 @@ module link_rx_test #(
                     else
                         fetched <= {lane_inverted[index[2:0]], lane_lost[index[2:0]], lane_locked[index[2:0]],
                                     lane_heard[index[2:0]], lane_count[index[2:0]] | {16{lane_full[index[2:0]]}}};
-                    scan_start <= (op == OP_START) && test_link && !scan_running;
-                    start_ok   <= test_link && !scan_running;
+                    scan_start <= (op == OP_START) && test_ready && !scan_running;
+                    start_ok   <= test_ready && !scan_running;
                     astate     <= A_READ;
                 end
 
@@ -223,6 +230,10 @@ module link_rx_test #(
         .start_lane      (index[2:0]),
         .start_dwell     (dwell),
         .start_tap       (lane_tap[index[2:0]]),
+        .restore         (test_link && !test_was && !lanes_trained),
+        .restore_tap     (lane_tap),
+        .restoring       (restoring),
+        .restored        (restored),
         .lane_errors     (lane_errors),
         .delay_load_n    (scan_load_n),
         .delay_move      (scan_move),
@@ -243,7 +254,7 @@ module link_rx_test #(
 
     // In test mode the scan owns the delays, and an idle scan leaves them
     // alone, so a port held for the test keeps its lanes where training put
-    // them.
+    // them or the restore returned them.
     assign delay_load_n = test_link ? scan_load_n : bit_load_n;
     assign delay_move   = test_link ? scan_move : bit_move;
     assign delay_down   = test_link ? scan_down : bit_down;
@@ -252,6 +263,6 @@ module link_rx_test #(
         if (!rst_n)
             status <= '0;
         else
-            status <= {scan_aborted, scan_valid, scan_running, test_link};
+            status <= {scan_aborted, scan_valid, scan_running, test_ready};
 
 endmodule

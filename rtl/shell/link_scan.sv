@@ -15,6 +15,12 @@ module link_scan #(
     input  logic [19:0]     start_dwell,
     input  logic [6:0]      start_tap,
 
+    // lanes back to their taps after an interrupted training
+    input  logic            restore,
+    input  logic [7:0][6:0] restore_tap,
+    output logic            restoring,
+    output logic            restored,
+
     input  logic [7:0][2:0] lane_errors,
 
     output logic [7:0]      delay_load_n,
@@ -39,7 +45,8 @@ module link_scan #(
 
     typedef enum logic [3:0] {
         S_IDLE, S_LOAD, S_SETTLE, S_COUNT, S_STORE, S_RUNS, S_BEST, S_MOVE,
-        S_CENTRE, S_RETURN, S_RETURN_MOVE, S_DONE
+        S_CENTRE, S_RETURN, S_RETURN_MOVE, S_DONE,
+        S_RESTORE_LOAD, S_RESTORE_STEP, S_RESTORE_MOVE, S_RESTORE_SETTLE
     } state_t;
 
     state_t      state;
@@ -123,7 +130,9 @@ module link_scan #(
             valid           <= 1'b0;
             aborted         <= 1'b0;
             result          <= '0;
-        end else if (running && !test) begin
+            restoring       <= 1'b0;
+            restored        <= 1'b0;
+        end else if ((running || restoring) && !test) begin
             // leaving test mode ends the scan; training reloads every lane
             state         <= S_IDLE;
             delay_load_n  <= '1;
@@ -131,10 +140,12 @@ module link_scan #(
             check_hold    <= '0;
             check_restart <= '0;
             running       <= 1'b0;
-            aborted       <= 1'b1;
+            restoring     <= 1'b0;
+            aborted       <= aborted || running;
         end else begin
             check_restart <= '0;
             tap_write     <= 1'b0;
+            restored      <= 1'b0;
             if (clear) begin
                 valid   <= 1'b0;
                 aborted <= 1'b0;
@@ -143,7 +154,14 @@ module link_scan #(
 
             case (state)
                 S_IDLE:
-                    if (start) begin
+                    if (restore) begin
+                        tap          <= '0;
+                        restoring    <= 1'b1;
+                        check_hold   <= '1;
+                        delay_load_n <= '0;
+                        delay_down   <= '0;
+                        state        <= S_RESTORE_LOAD;
+                    end else if (start) begin
                         lane                     <= start_lane;
                         dwell                    <= start_dwell;
                         tap_before               <= start_tap;
@@ -259,6 +277,35 @@ module link_scan #(
                     running             <= 1'b0;
                     valid               <= 1'b1;
                     state               <= S_IDLE;
+                end
+
+                // every lane from tap 0 up to its tap, a tap per two clocks
+                S_RESTORE_LOAD: begin
+                    delay_load_n <= '1;
+                    state        <= S_RESTORE_STEP;
+                end
+
+                S_RESTORE_STEP: begin
+                    for (int l = 0; l < 8; l++)
+                        delay_move[l] <= (tap < restore_tap[l]);
+                    settle_left <= 4'(SETTLE - 1);
+                    state       <= S_RESTORE_MOVE;
+                end
+
+                S_RESTORE_MOVE: begin
+                    delay_move <= '0;
+                    tap        <= tap + 7'd1;
+                    state      <= (delay_move == 8'd0) ? S_RESTORE_SETTLE : S_RESTORE_STEP;
+                end
+
+                S_RESTORE_SETTLE: begin
+                    settle_left <= settle_left - 4'd1;
+                    if (settle_left == 4'd0) begin
+                        check_hold <= '0;
+                        restoring  <= 1'b0;
+                        restored   <= 1'b1;
+                        state      <= S_IDLE;
+                    end
                 end
 
                 default: state <= S_IDLE;
