@@ -31,24 +31,28 @@ module tb_link_test;
     logic             ans_toggle, ans_ok;
     logic [31:0]      ans_data;
     logic [3:0]       status;
+    logic [7:0]       train_load_n = '0, train_move = '0, train_down = '0;
+    logic             trained = 1'b1;
 
     for (genvar l = 0; l < 8; l++) begin : offset
         assign lane_offset[l] = 6'(l);
     end
 
     // Training's idle controls hold every delay loaded, so a delay that
-    // survives the test shows that the scan owns the lanes.
+    // survives the test shows that the scan owns the lanes. A case drives
+    // them as an unfinished sweep.
     link_rx_test dut (
         .clk_link         (clk),
         .rst_link_n_async (rst_n),
         .raw_word         (raw_word),
-        .bit_load_n       (8'h00),
-        .bit_move         (8'h00),
-        .bit_down         (8'h00),
+        .bit_load_n       (train_load_n),
+        .bit_move         (train_move),
+        .bit_down         (train_down),
         .delay_load_n     (delay_load_n),
         .delay_move       (delay_move),
         .delay_down       (delay_down),
         .lane_tap         (lane_tap),
+        .lanes_trained    (trained),
         .lane_ok          (8'hA5),
         .lane_offset      (lane_offset),
         .tap_write        (tap_write),
@@ -575,6 +579,81 @@ module tb_link_test;
     endtask
 
     // ========================================================================
+    // Test entered in a training sweep
+    // ========================================================================
+
+    // Training has swept every lane to tap 125 and holds MOVE high when the
+    // test starts, with lanes 2 and 6 swapped. Tap 125 and tap 0 are closed,
+    // and each lane's eye lies around its tap in lane_tap, so the checkers
+    // lock only if the lanes are returned to those taps.
+    task automatic sweep_to(input int last);
+        train_load_n = '0;
+        repeat (2) @(posedge clk);
+        train_load_n = '1;
+        for (int t = 0; t < last; t++) begin
+            train_move = '1;
+            @(posedge clk);
+            train_move = '0;
+            @(posedge clk);
+        end
+        train_move = '1;
+    endtask
+
+    task automatic case_entry_in_sweep();
+        int          count, heard;
+        bit          locked, lost;
+        logic [31:0] data;
+        logic        ok;
+        bit          eye_kept [8][128];
+        logic [6:0]  tap_kept [8];
+
+        eye_kept = eye;
+        for (int l = 0; l < 8; l++) begin
+            tap_kept[l] = lane_tap[l];
+            lane_tap[l] = 7'(30 + 9 * l);
+            set_eye(l, 10 + 9 * l, 50 + 9 * l, 200, 200);
+        end
+        source[2] = 6;
+        source[6] = 2;
+        trained   = 1'b0;
+
+        // left in the restore: the controls return to training at once
+        sweep_to(125);
+        enter_test();
+        repeat (40) @(posedge clk);
+        expect_equal("in the restore, test mode in effect", status[0], 0);
+        request(OP_START, 1, 16, data, ok);
+        expect_equal("scan start in the restore", ok, 0);
+        leave_test();
+        expect_equal("restore left, delay move from training", delay_move, train_move);
+        expect_equal("restore left, scan aborted", status[3], 0);
+
+        sweep_to(125);
+        enter_test();
+        repeat (1500) @(posedge clk);
+        expect_equal("after the restore, test mode in effect", status[0], 1);
+        for (int l = 0; l < 8; l++) begin
+            expect_equal($sformatf("entry in a sweep, lane %0d tap", l), tap_now[l], lane_tap[l]);
+            lane_state(l, count, heard, locked, lost);
+            expect_equal($sformatf("entry in a sweep, lane %0d locked", l), locked, 1);
+            expect_equal($sformatf("entry in a sweep, lane %0d heard", l), heard, source[l]);
+            expect_equal($sformatf("entry in a sweep, lane %0d count", l), count, 0);
+            expect_equal($sformatf("entry in a sweep, lane %0d lost", l), lost, 0);
+        end
+        leave_test();
+
+        train_move = '0;
+        train_load_n = '0;
+        trained    = 1'b1;
+        restore(2);
+        restore(6);
+        eye = eye_kept;
+        for (int l = 0; l < 8; l++)
+            lane_tap[l] = tap_kept[l];
+        $display("entry in a sweep: lanes back from tap 125 to their taps, lanes 2 and 6 heard 6 and 2");
+    endtask
+
+    // ========================================================================
     // Link-domain resets in test mode
     // ========================================================================
 
@@ -727,6 +806,7 @@ module tb_link_test;
         case_saturation();
         case_lock_loss();
         case_scans();
+        case_entry_in_sweep();
         case_reset_rx();
         case_reset_out();
 
