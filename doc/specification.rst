@@ -1873,7 +1873,8 @@ Test Mode
 A group enters its test mode when its bit of LT_CTRL is set and leaves it
 when the bit is cleared. In test mode the group's port is held as in a
 link-domain reset of the group, except that its PHY keeps running and its
-lanes keep their delays. Entering and leaving therefore use the existing
+lanes keep their delays, or return to their trained taps if training had
+not finished. Entering and leaving therefore use the existing
 outage and relock path. The group's samples are absent, so every branch
 that uses the group is in bypass within 16 samples, the LMS skips it and
 its coefficients, delay and phase offsets are held (section `Presence,
@@ -1975,7 +1976,20 @@ lanes. While idle it holds LOADN high and MOVE low, so the delays stay
 where training left them while the port is held. The link domain holds
 the port in the clock in which it sees the test bit, the clock in which
 the controls pass to the scan engine, so training never reloads a delay
-during a test. A scan loads its lane to tap 0, steps it up to tap 127 and
+during a test.
+
+A test that starts before training has finished its sweep, or while the
+port waits to train, finds the lanes at the sweep's tap or at tap 0, and
+MOVE may be high when the controls pass. The scan engine then loads every
+lane to tap 0 and steps it up to the tap that LANE_ALIGN reads, which is
+the tap of the last training that completed its sweep or of the lane's
+last scan. It holds the checkers meanwhile and restarts them, with their
+try schedule, ten clocks after the last step. LT_STATUS shows test mode in
+effect, and a scan can start, only after that, at most 270 link clocks
+(2 us) after the test bit is seen. Leaving test mode ends the restore
+without a scan result.
+
+A scan loads its lane to tap 0, steps it up to tap 127 and
 then down to its final tap, a tap every two clocks, and writes that tap
 into the training's tap register, which LANE_ALIGN reads.
 
@@ -2244,20 +2258,22 @@ figures are those of the units as committed with this table.
 Unit                             Count  LUT    FF     EBR  Total LUT, FF, EBR
 ===============================  =====  =====  =====  ===  ============================
 Lane checker                     24     98     53     0    2,352, 1,272, 0
-Scan engine and count table      3      387    225    1    1,161, 675, 3
-Answer block, try schedule and   3      397    130    0    1,191, 390, 0
+Scan engine and count table      3      474    231    1    1,422, 693, 3
+Answer block, try schedule and   3      417    131    0    1,251, 393, 0
 delay control of a group
 Receive group additions (tap     3      28     0      0    84, 0, 0
 write, frame offsets, hold)
 OUT announcement and pattern     1      147    78     0    147, 78, 0
 Link test registers              1      315    240    0    315, 240, 0
-Total                                                      5,250, 2,655, 3
+Total                                                      5,571, 2,676, 3
 ===============================  =====  =====  =====  ===  ============================
 
 The answer block's figure is the group's (link_rx_test) less its checkers
 and scan engine, flattened, so it takes whatever synthesis merged across
 them. The tries on the inverted bits cost 4 LUTs a checker and the cut
-run of the scan 14 LUTs. Every tap set holds tap 7, so a checker's mask
+run of the scan 14 LUTs. The restore of the lanes after an unfinished
+training costs 87 LUTs and 6 flip-flops in each scan engine and 20 LUTs
+in each answer block, and is not in the whole-design count below. Every tap set holds tap 7, so a checker's mask
 holds taps 1 to 6 only.
 A checker's count wraps past 0xFFFF with a full flag and is
 read as 0xFFFF from then on, so the saturation is formed once per group
