@@ -99,7 +99,7 @@ link-checks:
 # link_subsystem at the pins, primitive models and the far-end models: a
 # clean run, then line errors on every receive group
 LINK_PHY_TB := tb/primitives/*.sv $(LINK_CELLS) $(LINK_CORE) \
-               $(LINK_GROUPS) $(LINK_TESTS) $(LINK_PORTS) tb/models/tb_link_pkg.sv tb/models/far_tx.sv \
+               $(LINK_GROUPS) $(LINK_TESTS) $(LINK_PORTS) tb/models/tb_link_pkg.sv tb/models/tb_bringup_pkg.sv tb/models/far_tx.sv \
                tb/models/far_rx.sv tb/unit/link/tb_link_phy.sv
 
 link-phy:

@@ -121,7 +121,16 @@ $(eval $(call tb_checked_test,mt-delay,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
 
 TB_CI_TESTS += mt-stuck mt-a11 mt-ba1 mt-delay
 
-TB_BRINGUP_CI := lt-traffic lt-faults lt-eye mt mt-stuck mt-a11 mt-ba1 mt-delay
+# a test mode entered while a far-end fault makes TXB retrain, after which
+# every checker of the group must still lock
+TB_LT_RETRAIN := +lt_fault_at=1850 +lt_swap=1,2,6
+
+$(eval $(call tb_test,lt-retrain,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_retrain.script,\
+  +timeout_us=1200 +samples=2300 +final_present=0 $(TB_LT_RETRAIN),))
+
+TB_CI_TESTS += lt-retrain
+
+TB_BRINGUP_CI := lt-traffic lt-faults lt-eye lt-retrain mt mt-stuck mt-a11 mt-ba1 mt-delay
 
 # the two longest start with the slow tests of the CI list
 TB_CI_SLOW += lt-eye mt
@@ -129,18 +138,12 @@ TB_CI_SLOW += lt-eye mt
 # ============================================================================
 # Outside CI
 # ============================================================================
-# Every lane scanned with its table, the A11-A12 short as a wired-OR, and
-# a test mode entered while a far-end fault makes TXB retrain, after which
-# every checker of the group must still lock (a listed miss: none does).
+# Every lane scanned with its table, and the A11-A12 short as a wired-OR
 TB_MT_OR     := +sdram_short_a11_a12=or
-TB_LT_RETRAIN := +lt_fault_at=1850 +lt_swap=1,2,6
 
 $(eval $(call tb_test,mt-a11-or,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_a11_or.script,\
   $(TB_MT_ARGS) $(TB_MT_OR),))
-$(eval $(call tb_test,lt-retrain,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_retrain.script,\
-  +timeout_us=1200 +samples=2300 +final_present=0 $(TB_LT_RETRAIN),))
-
-TB_BRINGUP_LONG := lt-eye-full mt-a11-or lt-retrain
+TB_BRINGUP_LONG := lt-eye-full mt-a11-or
 
 .PHONY: tb-bringup tb-bringup-long
 tb-bringup: tb-build $(TB_CONFIG_SHORT)

@@ -37,7 +37,7 @@ of single runs on the shared machine, two at a time.
 | tb-mt-delay | make test | board read delay of 300 ps and 900 ps of narrowing: the scan's window moves from -3..10 to 2..9 as the model gives, and a test at its centre passes | 26 s |
 | tb-lt-eye-full | make tb-bringup-long | all 24 lanes with their tables at a dwell of 256 | 707 s |
 | tb-mt-a11-or | make tb-bringup-long | A11-A12 wired-OR short | 21 s |
-| tb-lt-retrain | make tb-bringup-long | test mode entered while TXB retrains after a lane swap (a listed miss, section 3) | 21 s |
+| tb-lt-retrain | CI (since the restore of commit 524fa45) | test mode entered while TXB retrains after a lane swap (section 4) | 21 s |
 | tb-bringup-smoke | make netlist-smoke | a memory test with DQ bit 13 stuck, a TXA link test with lane 5 stuck and an eye scan of lane 0, on the RTL and the netlist (runs/release/netlist_smoke.md, section 9) | 25 s (RTL), 73 s (netlist) |
 
 ## 2 Results
@@ -100,10 +100,11 @@ its own reason.
 A test mode entered while the group retrains leaves every checker of the
 group unlocked. In tb-lt-retrain TXB's lanes 2 and 6 are swapped at index
 1850, the port retrains, and TXB enters test mode at 1900. 100 samples
-later no TXB lane has locked, although the far end sends each lane's
-pattern. A scan of lane 2 then restarted that lane's checker, which locked
-to lane 6's pattern as it should. The test stays in tb-bringup-long as a
-failing test. tb-lt-faults therefore plants its faults after the entry.
+later no TXB lane had locked, although the far end sent each lane's
+pattern, because the lanes stayed at the taps where the interrupted sweep
+had left them. Commit 524fa45 returns every lane to its last trained tap
+on such an entry, and tb-lt-retrain then passed (22 s) and moved into the
+CI list. tb-lt-faults still plants its faults after the entry.
 
 At a dwell of 32 the scan of RX lane 1 passed a tap two beyond the model's
 eye, because 128 bits a tap do not reach the jitter's extremes, so CI
