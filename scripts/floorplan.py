@@ -14,7 +14,10 @@
 # EBR row 46, and the branches' own on the outer stretches of those rows,
 # because otherwise the shared units take whatever sites the branches leave
 # and spread across the whole die.
-# ALAVUS_FLOORPLAN=control leaves the datapaths free.
+# The branch datapaths are free by default. With the bring-up logic the
+# design fills 85 % of the LUT sites, and with every datapath held in its
+# quadrant the static placer's strict legaliser hung on seven of nine
+# seeds; ALAVUS_FLOORPLAN=quadrants holds them as in release 2.
 
 import os
 import re
@@ -109,7 +112,7 @@ RESET_BOXES = {
 }
 
 
-mode = os.environ.get("ALAVUS_FLOORPLAN", "quadrants")
+mode = os.environ.get("ALAVUS_FLOORPLAN", "control")
 if mode not in ("control", "quadrants"):
     raise SystemExit("floorplan: unknown mode %s" % mode)
 
