@@ -22,7 +22,7 @@ include $(sort $(wildcard mk/*.mk))
 TEST_JOBS    ?= $(shell nproc 2>/dev/null || echo 4)
 TEST_FIRST   = tb-build tb-cases bench-sim synth mutants signoff-clock-enable-planted
 TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb \
-               bench-unit bench-unit-planted bench-sim
+               bench-unit bench-unit-planted bench-sim replay-test tb-prim
 TEST_NETLIST = synth signoff-test pack pack-planted mutants
 
 test:

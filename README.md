@@ -10,7 +10,11 @@ CABGA756). The silicon RTL of the canceller runs at one fifth of its clock
 (core 49.152 MHz, eight cycles per branch sample), the LVDS links run at
 their full lane rate of 552.96 Mb/s with the silicon framing, and a USB 2.0
 synchronous FIFO bridge gives the host the register bus. A bit-exact Python
-model is the reference that the RTL matches sample for sample.
+model is the reference that the RTL matches sample for sample. For the
+board bring-up the image identifies itself and its sizes, sends and checks
+test patterns on every LVDS lane with an eye scan of each receive lane,
+and tests the trace SDRAM with a scan of its read capture phase. The
+Python package `alavus_host` drives all of it from the bench.
 
 The design is described in three documents:
 
@@ -68,16 +72,22 @@ last line names the failed targets. The full-size runs are outside CI:
 | `make tb-gaps` | six directed top-level tests outside CI: estimator windows that need no clipping, an estimate result on an LMS apply index, EST_LAMBDA written at an RX relock grant, trace arm and stop in POST, ENDING and DRAIN, a PLL A lock loss during a block read |
 | `make coverage` | RTL line coverage of the CI test list |
 | `make icarus-4state` | four-state Icarus run, no unknown control output after reset |
-| `make netlist-smoke` | top-level smoke test on the netlist that make pnr places |
+| `make netlist-smoke` | top-level smoke test on the netlist that make pnr places, a link test with a scan step and a short memory test among them, each with a planted fault |
+| `make tb-bringup-long` | every receive lane scanned with its table (24 lanes), the A11-A12 short as a wired-OR |
+| `make tb-bringup-bad` | the bring-up tests' bad inputs, PLL A's phase select tied to CLKOS and CLKOP among them, each failing its test |
+| `make tb-eye`, `make tb-sdram` | far-end, input cell, PLL and SDRAM board models on their own against their Python arithmetic |
+| `make bench-guide-check` | every command of the bench guide from a clean clone, through the simulation transport |
 | `make release` | every full-size run from a clean checkout: the tool install of `.ci/install release`, `make test`, then the routing lane beside three simulation lanes, each target's exit status and wall time in build/release/summary.txt |
 
-The bench package is tested in `make test` by three targets:
+The bench package is tested in `make test` by four targets:
 `bench-unit` (unit tests of the protocol, encoders and decoders, plan
 rules, transports and command line against a fake image),
 `bench-unit-planted` (18 planted faults of the package, each failing the
 unit tests) and `bench-sim` (one bench session through the simulation
-transport on the RTL, section Bench Tool below). `make bench-guide-check`
-runs every command of the bench guide from a clean clone, outside CI.
+transport on the RTL, section Bench Tool below) and `replay-test` (traces
+captured from the RTL replayed through the bit-exact model, with planted
+faults and a refused trace). `make bench-guide-check` runs every command
+of the bench guide from a clean clone, outside CI.
 
 `build/` holds every product and is not committed. Each stage reruns when
 the content of its inputs changes.
@@ -115,6 +125,28 @@ What has not run on a board:
 | link test, eye scan, memory test and phase scan commands | run on the RTL in the testbench with its far-end, input cell, PLL and SDRAM models only |
 
 ## Status
+
+### Release 3 (open)
+
+Release 3 adds what a board bring-up needs (specification, sections
+Identification and Bring-up Tests, interface document, sections Bridge
+Registers, Link Test Patterns, Link Test Registers and Memory Test
+Registers) and the bench package. It is built and tested in CI but not
+closed: it has no placed and routed result that meets every clock, and
+`make release` has not passed for it. The figures below are from `make
+test` on commit 6eb9be1 and from the runs each row names.
+
+| item | figure |
+|---|---|
+| identification | VERSION 0x00030000, CONFIG0 0x0411A467 (depth 1,127, window 282, 4 branches), CONFIG1 0x0A208340, BUILD_ID from the digest of the sources synthesis reads; a second `make synth` on the same sources keeps the netlist (tb-ident) |
+| link test | every lane of every group locked to its own pattern with 0 errors, OUT checked by the far end, 12 relocks within the bound (worst D + 127, D + 148 after OUT); a stuck lane, two swapped lanes and a bit error on TXA, TXB and RX found and named (tb-lt-traffic, tb-lt-faults); a test mode entered during training locks every lane (tb-lt-retrain) |
+| eye scan | 12 lanes in CI and all 24 in `make tb-bringup-long` agree with the far-end model's eyes within one tap; one lane with two eyes of unequal length, centre inside the longer (tb-lt-eye, tb-lt-eye-full) |
+| memory test | the address walk names a stuck data bit, A11 shorted to A12 (wired-AND and wired-OR) and BA1 shorted to BA0; a board delay of 300 ps and a narrowing of 900 ps move the scanned window from steps -3..10 to 2..9 as the model's arithmetic gives; refusals against trace capture and block reads; trace captures read back word for word after a scan (tb-mt, tb-mt-stuck, -a11, -ba1, -delay, tb-mt-a11-or) |
+| PLL phase select | the PLL model's self-test per select code (tb-prim); the scan test fails with the select tied to CLKOS or CLKOP (`make tb-bringup-bad`) |
+| bench session on the RTL | identify, link test and eye scan, memory test, plan load, LMS, estimate, trace capture replayed through the bit-exact model with 0 mismatches (bench-sim, 169 s) |
+| replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
+| top-level tests in CI | 62 of 62 passed on 6eb9be1 (tb-lt-retrain added since) |
+| placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised (runs/pnr/2026-12-23-release3-trial) |
 
 ### Release 2
 
@@ -229,6 +261,10 @@ of its floorplan routed within 18,000 s; the larger centre boxes of
 | link PHYs (IDDRX2F, ODDRX2F, DELAYF, ECLKSYNCB, CLKDIVF), deskew, speed bridges with credits, epochs and relock | shell | built |
 | USB host bridge, register crossing and trace block read | shell | built |
 | trace capture of 32 internal streams and the SDRAM controller | shell | built, connected |
+| identification registers and BUILD_ID | shell, flow | built |
+| link test patterns, lane checkers, eye scan engines, link test registers | shell | built, tested at the top level; not placed and routed to closure |
+| memory test engine and read capture phase scan (PLL A dynamic phase) | shell | built, tested at the top level; not placed and routed to closure |
+| bench package alavus_host, command line, simulation and pyftdi transports, trace replay | host | built; run on the RTL only |
 
 ### Met
 
@@ -498,3 +534,66 @@ yet built are all here.
     (18 to 21 dB per 256 samples). The ring read address is checked only
     through the residual against the model, which a planted ring of 1,126
     words fails from index 3,004 (`make tb-rel2-plants`, outside CI).
+24. **Release 3 is not closed.** The bring-up logic takes the packed
+    design from 64,345 to 71,746 TRELLIS_COMB (85 % of the device), 58,539
+    TRELLIS_FF and 120 DP16KD (netlist of commit 30b7da0). With the release
+    2 floorplan nextpnr's static placer hung in its strict legaliser on
+    seven of nine seeds, and the one seed routed in that configuration
+    (seed 4) estimated the receive groups at 122 to 136 MHz, OUT at 124 MHz
+    and the shifted SDRAM clock at 117 MHz before routing, against 138.27
+    and 122.88 MHz; it was stopped before routing ended. Without the branch
+    quadrants, now the default, seeds 1, 2 and 5 legalised, and seed 5
+    estimated the core clock at 45.40 MHz against 49.15 MHz before routing
+    (runs/pnr/2026-12-23-release3-trial). The link test logic is 5,571
+    LUTs against a review estimate of 1,500 to 3,000, and the memory test
+    engine 1,932 (specification, Resources). No routed crossing check,
+    hold check or bitstream exists for release 3.
+25. **The PLL phase select coding rests on a secondary source.** The
+    sysCLOCK PLL/DLL design and usage guide itself was not found in the
+    tool library. The coding 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP,
+    the sense of PHASEDIR (0 later) and the step on the falling edge of
+    PHASESTEP are read from Project Trellis's PLL configuration tool,
+    which agrees with the coding the plan gives. What PHASELOADREG does is
+    assumed (the testbench reloads the static phase), and whether the PLL
+    keeps a dynamic phase through a loss of lock is not known, so the step
+    count may be wrong after one.
+26. **Bit alignment needs the training pattern at tap 0.** The training
+    scan of a receive group starts only when it sees the pattern with
+    every lane at tap 0. With the input window of the budget (450 ps) a
+    far end whose skew puts a data edge within that window of the
+    sampling edge never starts the scan (TXB at 1,100 ps and RX at 700 ps
+    of the earlier testbench defaults). The far-end model's defaults were
+    moved into the receive budget (TXB 1,450 ps, RX 250 ps), which also
+    moved the RX relock grant of tb-rel2-relock two samples earlier. The
+    specification's claim that bit alignment works whatever the clock's
+    insertion delay does not hold for the start of the scan.
+27. **Bring-up cases without a top-level test.** A link-domain, core or
+    sdram reset during a test, LT_CTRL cleared during a scan, a read in
+    the clock a test ends, a phase step onto a refresh and a bit slip are
+    shown by unit tests or not at all, as the Test column of the interface
+    document says. The phase scans of a clean board in the model see only
+    the lower edge of the read window, which reaches past step +10; the
+    scan range limit was not widened for it. The protocol model does not
+    hold the far end's test-state rule (no burst while a group's test bit
+    is set); entering and leaving use the link-domain reset path, which it
+    does cover. An eye scan restarts its lane's checker out of step with
+    the group's try schedule, so the lane may lock one search (512 link
+    clocks) later.
+28. **The bench package has not run on a board.** The pyftdi transport is
+    tested through a fake of its calls only. `plan load` computes the plan
+    table from the frequencies and levels, but no model rule gives
+    coefficients for an unknown PIM channel, so the banks are written as
+    zero or from a file and the LMS trains them. The replay compares from
+    the plan select plus 12 samples (plus 5 for T0 to T2), and a write to
+    the selected plan's table or an lms reset between the register
+    snapshots shows as mismatches, not as a refused trace.
+29. **netlist-smoke fails on smoke-units.** Since the far-end model's
+    skews changed (commit c692ac6), the RTL run of smoke-units finds no
+    lms domain release on a capture write, so `make netlist-smoke` stops
+    before the netlist runs. The bring-up smoke test passed on the
+    synthesized netlist (`make netlist-synth`, not a placed one) when run
+    by hand with the target's commands, and failed as required without
+    its planted faults (runs/release/netlist_smoke.md, section 9).
+30. **Generated tables without a header.** rtl/core/nco_table.hex is
+    written by model/gen_tables.py and compared with it in CI, but the
+    file carries no line saying so, because its readers take plain hex.
