@@ -440,8 +440,8 @@ read, a status read in the cycle a test ends, the 64 MB pass of 273 ms,
 the address walk against shorts of A11 with A12 and of BA1, and the field
 widths of every new register. The plan review's five faults of this
 release (T1 to T5), the replay fault of the host side (T6) and the faults
-of this review (W1 to W14) are listed below. Every test named is being
-written with the RTL and is marked intended.
+of this review (W1 to W14) are listed below, each with the tests that
+cover it or the reason it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -458,138 +458,138 @@ written with the RTL and is marked intended.
      - The testbench's PLL model numbers the PHASESEL codes 0 CLKOP, 1 CLKOS, 2 CLKOS2, 3 CLKOS3, while the device's sysCLOCK guide is read as 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP. A scan that passes in simulation with the select at 2 steps CLKOS3 on the board, and one at 0 or 3 steps the core clock or the feedback, which moves every output and can drop lock and reset the core and sdram domains.
      - serious
      - The specification gives the coding as read and ties the select to the constant 01. The model follows that coding, and a step of its feedback output moves every output and drops lock.
-     - tb-prim (the PLL model's self-test, one case per code), intended; tb-mt-scan with the select changed to another code fails, intended
-     - open
+     - tb-prim (the PLL model's self-test steps each code and checks which output moved, failing on the old coding); tb-bringup-bad (the scan test with the select tied to CLKOS or CLKOP fails)
+     - closed in simulation, 078d020 and 54a1b05; the coding is read from a secondary source (README known issue 25)
 
    * - T2
      - Every SDRAM I/O register runs on the shifted clock, and the command budget holds only for shifts of 1.60 to 5.84 ns. A scan over a whole period breaks command setup or hold on the rest, and a mis-sampled command can decode as MODE REGISTER SET and change the CAS latency for every later step.
      - serious
      - The scan is limited to steps -5 to +10 (1.78 to 5.59 ns), and the controller initializes the SDRAM again after a scan and after every MT_PHASE write. The SDRAM model's command setup and hold checks stay on and fail the run.
-     - tb-mt-scan (window against the model's arithmetic), intended; the same test with the range widened to +11 (5.85 ns) fails on the model's setup check, intended
-     - open
+     - tb-mt (the scan passes steps -3 to 10 as the model's arithmetic gives, the model's command checks on and ending the run on any violation), trace-memtest (re-initialization after a scan and after MT_PHASE)
+     - fixed, 54a1b05; no test widens the range to +11 to show the model's check failing
 
    * - T3
      - DELAYF spans 128 taps of 25 ps, about 1.8 bit times, so a checker that relocks passes in two neighbouring eyes, and the first and last passing taps put the centre in the closed region between them.
      - serious
      - The scan keeps a per-tap table, finds every passing run and reports the first tap, length and centre of the longest (section Eye Scan).
-     - tb-lt-two-eyes (two eyes of unequal length on one lane, centre inside the longer), intended
-     - open
+     - tb-lt-eye (RX lane 1 with two eyes of unequal length, centre inside the longer, the first-to-last midpoint in the closed region), link-checks
+     - closed, 210f851
 
    * - T4
      - A 64 MB pattern pass is about 273 ms on the board and some 12,600 s of top-level simulation, and a short range toggles only the low row lines, so a fault on A11, A12 or BA1 goes unseen in CI.
      - serious
      - MT_BASE and MT_LENGTH set the range, and the address walk writes the first word and each single-bit offset below the length.
-     - tb-mt-walk with a planted short of A11 with A12 and one on BA1, each found with its failing address, intended
-     - open
+     - tb-mt-a11, tb-mt-ba1 (walk over 2^24 words, failing address and mask name the lines), tb-mt-a11-or in tb-bringup-long, trace-memtest
+     - closed, 54a1b05
 
    * - T5
      - After a capture has stopped, a memory test overwrites the buffer, and a later block read returns test patterns as trace data with TRACE_HELD still set.
      - serious
      - A start with a held trace gets status 1 unless MT_CTRL bit 3 discards the trace first (TRACE_HELD 0, state IDLE).
-     - tb-mt-trace (start refused with a held trace, accepted with bit 3, block read after the test), intended
-     - open
+     - tb-mt (start refused with a held trace, accepted with bit 3, block read after the test with TRACE_HELD 0), trace-memtest
+     - closed, 54a1b05
 
    * - T6
      - A replay of a branch trace with the LMS on starts from the BANK set, which is the set stored at the last plan select and not the active set that the LMS has changed since, so it mismatches from the first LMS update. A staged PLAN_SELECT that writes the active set back discards the LMS block it falls in and cancels a running estimate.
      - serious
      - The replay starts at a PLAN_SELECT of the branch inside the held trace, whose set a BANK read returns, and runs the model's own LMS from there. A trace without one, or one that spans a bypass without presence captured, is refused with its reason.
-     - host replay tests (a clean capture with 0 mismatches, a planted wrong word and a planted wrong coefficient found at their samples, a trace across a bypass refused), intended
-     - open
+     - replay-test (a clean capture with 0 mismatches, a planted word and a planted coefficient found at their samples, a trace across a bypass refused), bench-sim
+     - closed, 3703277
 
    * - W1
      - The far end could not implement its part from the interface document alone: the tap table of the eight patterns and the check rule were only in the specification, and the OUT check referred to "the rule of the specification".
      - serious
      - The tap table and the check rule are in the interface document, section Link Test Patterns, and the specification refers to them.
-     - make docs-check; the far-end models of tb-lt-rx and tb-lt-out are written from the interface document, intended
-     - open
+     - make docs-check; the far-end model's pattern side was written from the interface document (c25a26f) and every lane locks in tb-lt-traffic
+     - closed, c25a26f
 
    * - W2
      - The far end's rules met bit 2 without an order. With all three receive groups in test, the image hears no idle frame and sends a 256-frame OUT burst every 4,096 frames, during which no idle OUT frame carries bit 2. With OUT and RX in test at once, the far end hears no idle OUT frame and its silence rule sends a training burst into RX every 4,096 frames, which counts as errors in RX's test and scan. On leaving, a frame that reports the receiver not aligned while still carrying bit 2 leaves the far end without the status edge, so the next burst comes 4,096 frames later, about D + 1,800 samples against D + 167.
      - serious
      - The far end holds the test state of the latest valid idle OUT frame and sends neither frames nor bursts on a group under test. The image clears bit 2 no later than the aligned bit falls, and the far end answers the first frame without bit 2 that reports not aligned with a burst.
-     - tb-lt-all-rx (three receive groups in test for more than 4,096 frames with a scan), tb-lt-out-rx (OUT and RX at once), each with the relock measured against its bound, intended
+     - the far-end model follows the rule; no test holds three receive groups, or OUT and RX, in test for 4,096 frames
      - open
 
    * - W3
      - The relock after an OUT test was given as D + 280. An OUT test is an OUT outage, and the receive groups stay up through one shorter than the far end's silence period, so their bound is D + 134 + (L + 151) / 4: an OUT test of 1,000 samples relocks within D + 422, and one of 1,600 within D + 572, both over the stated bound.
      - serious
      - The specification and the Link Tests table give the bound of an OUT outage for an OUT test of L samples.
-     - tb-lt-out with L = 1,000 samples, relock measured against D + 134 + (L + 151) / 4, intended
+     - make docs-check; tb-lt-traffic relocked in D + 148 after a short OUT test; the case of L = 1,000 samples is not run
      - open
 
    * - W4
      - A scan or MT_PHASE move cut by an sdram reset left the PLL at the step it reached while MT_PHASE kept the host's value. A scan cut at +10 leaves every later capture at 5.59 ns, outside the read window of steps -2 to +2, so every trace reads back wrong while MT_PHASE reads 0.
      - serious
      - The step count and MT_PHASE are cleared only at configuration, and when an sdram reset ends the engine steps back to MT_PHASE before the SDRAM is initialized.
-     - tb-mt-reset-scan (sdram reset at step +10, then a capture read back equal to the streams and MT_STATUS step equal to MT_PHASE), intended
-     - open
+     - trace-memtest (a scan cut at step +10 by an sdram reset, the PLL model back at MT_PHASE before CKE rises, failing on the old RTL)
+     - closed, d05ea02
 
    * - W5
      - A core reset during a memory test clears every core flag, so an arm written after the reset is accepted while the test still owns the controller, and a second test start would be too.
      - serious
      - The shell takes the running state of a test or scan from the sdram domain through a synchronizer, so arms and starts get status 1 until the test ends.
-     - tb-mt-reset-core (core reset in mid-test, arm refused until the test ends, then a capture correct), intended
-     - open
+     - trace-memtest (a core reset in mid-test, an arm in the first cycle after it and a second start refused)
+     - closed, d05ea02
 
    * - W6
      - The sense of PHASEDIR was not given. Taken the other way, step +10 moves CLKOS2 to 0.51 ns, 1.09 ns past the command hold limit, and the scan still finds a read window on the mirrored side, so a model with the same sense passes in simulation and the host sets a mirrored phase on the board.
      - serious
      - A positive step moves CLKOS2 later, with the PHASEDIR sense of the device's guide, which the PLL model follows.
-     - tb-prim (the model's self-test checks the sign of a step), intended; tb-mt-scan fails with the sense inverted, intended
-     - open
+     - tb-prim (a step with PHASEDIR 1 moves CLKOS2 earlier, one with 0 later)
+     - closed in simulation, 078d020; the sense is read from a secondary source (README known issue 25)
 
    * - W7
      - A passing run cut by tap 0 or tap 127 was reported as if it were the whole eye. An eye longer than 55 taps need not lie whole inside the range. In the testbench, whose model eye is about 64 taps, an eye that starts at tap -4 gives two cut runs (0 to 59 and 68 to 127) and a centre of 29 against 27.5, which fails the test against the model's figures within one tap.
      - minor
      - LT_RESULT bit 23 shows that the reported run is cut, and a run touching neither end wins a tie. The test compares a cut run with the model's cut run.
-     - link-checks (cut runs 0-59 and 68-127 shown cut, an uncut run winning a tie with a cut one); tb-lt-eye-cut (lane skew that puts the eye at tap -4), intended
+     - link-checks (cut runs 0-59 and 68-127 shown cut, an uncut run winning a tie with a cut one); no top-level test puts an eye at tap -4
      - closed, 4ff195d
 
    * - W8
      - The specification gave three errors on lanes 0 to 3 and five on lanes 4 to 7 for one wrong bit. A wrong bit that makes or extends a run of seven zeros adds checks of the zero rule, at one to three positions of each lane's period: eight errors on lanes 0, 1, 4 and 5, six on lanes 6 and 7, and five or six on lanes 2 and 3. A bit slip was said to cost no lock, where no loss of lock was meant.
      - minor
      - Both stated as found. A test injecting one error expects the count of its position.
-     - link-test (one wrong bit at each of the 127 positions of every lane, and a slip at each), intended
+     - no test injects an error at every position of a lane's period or a slip
      - open
 
    * - W9
      - A lane whose pair is swapped at P and N, a common board fault, fails every check exactly as a lane stuck at 0 or 1, so the test could not tell the two apart.
      - minor
      - The search also tries each tap set on the inverted bits and LT_LANE bit 21 shows an inverted lock. No wrong lane or polarity locks (at most seven error-free checks in a row).
-     - link-checks (an inverted pair and a lane carrying another lane's pattern inverted, each locked and shown inverted, stuck lanes still unlocked); tb-lt-faults (a stuck lane, two swapped lanes, an inverted pair and one injected bit error, each named by lane), intended
+     - link-checks (an inverted pair and a lane carrying another lane's pattern inverted, each locked and shown inverted, stuck lanes still unlocked); tb-lt-faults (a stuck lane, two swapped lanes and injected bit errors, each named by lane; no inverted pair at the top level)
      - closed, 4ff195d
 
    * - W10
      - The time budgets were misstated. 10^12 bits a tap take 30 minutes at 552.96 Mb/s and a scan of 128 taps 64 hours, not two hours, and the largest LT_DWELL gives 4.2 million bits a tap, so several scans bound the ratio near 2.4e-7, not 1e-12. A full memory pass is about 18 hours of simulation, not days. A scan at the reset dwell is some 175 s of top-level simulation, so 24 lanes would take 70 minutes against CI's 20.
      - minor
      - The ratio of 1e-12 is measured at the chosen tap by the lane's count. The testbench scans at an LT_DWELL of 16 (18.5 us a scan).
-     - make docs-check; CI time of the link tests in the CI record, intended
-     - open
+     - make docs-check; the CI bring-up tests scan at LT_DWELL 64
+     - closed, 92732de
 
    * - W11
      - The specification did not say what the input cell model assumes, so the eye width that the scan tests compare with was undefined. The IDDRX2F model gives a random bit within 100 ps before and after the sampling edge, 200 ps against the budget's 450 ps.
      - minor
      - Stated, with the width of a model eye, (1,808 - 200 - J) / 25 taps.
-     - tb-lt-eye (scanned window and centre of each lane, with its own skew and jitter, within one tap of that figure), intended
-     - open
+     - tb-lt-eye (12 lanes within one tap of tb/models/link_eye.py with the 225 ps window each side that the specification now states)
+     - closed
 
    * - W12
      - The start check compared MT_BASE + MT_LENGTH with 2^24 for a scan too, which tests MT_SCAN_LENGTH words: MT_BASE 0xFFFF00 with MT_LENGTH 256 passes, and a scan of 1,024 words runs 768 words past the end. The centre and tie rules of the phase scan were not given.
      - minor
      - The check takes the length the start uses, and the phase scan takes the rules of the eye scan.
-     - tb-mt-range (scan start refused at MT_BASE 0xFFFF00), intended
-     - open
+     - trace-memtest (scan start refused at MT_BASE 0xFFFF00 with MT_SCAN_LENGTH 1,024, failing with the old check)
+     - closed, d05ea02
 
    * - W13
      - A link-domain reset of a group in test mode was said to report a scan aborted, but that flag is a link-domain result cleared by the same reset. The reset also loads every lane's delay at tap 0 (DEL_VALUE 0), and OUT's PHY restarts, so the far end cannot decode the announcing frames without training first.
      - minor
      - The core side holds the aborted flag. The table states tap 0 after the reset, and OUT sends a training burst before the 32 announcing frames.
-     - link-checks (a receive group reset in mid-scan through the registers, aborted held and every lane at tap 0, and OUT reset in test mode, training before 32 announcing frames); tb-lt-reset (link-domain reset of RX and of OUT in test mode, with a scan running on RX), intended
+     - link-checks (a receive group reset in mid-scan through the registers, aborted held and every lane at tap 0, and OUT reset in test mode, training before 32 announcing frames); no top-level test resets a link domain in test mode
      - closed, 4ff195d
 
    * - W14
      - A step toward an earlier edge shortens one sdram cycle by 254 ps, but the flow times the domain at its 8.138 ns period, so a routed slack below 0.254 ns passes signoff and fails on the board at a phase step.
      - minor
      - The specification requires every path inside the sdram domain to meet 7.884 ns (126.84 MHz). The routed figure is 174.49 MHz at release 2.
-     - signoff-seeds (the sdram shifted clock's routed figure against 126.84 MHz), intended
+     - signoff-seeds on a routed release 3 result, not yet run
      - open

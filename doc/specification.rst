@@ -1945,13 +1945,13 @@ four for each clock of deskew delay plus three less the bit slip, 0 to
 35. Lanes with equal offsets arrived together, and a lane whose offset is
 larger by one arrived a bit earlier.
 
-The testbench's input cell model (IDDRX2F) returns by default a random
-bit for a sample whose data edge lies within 100 ps before or 100 ps after
-the sampling edge, and its DELAYF model adds exactly 25 ps a tap with no
-insertion delay. A lane of the model with a peak-to-peak jitter J
-therefore passes over (1,808 - 200 - J) / 25 taps, rounded down, against
-about (1,808 - 450 - J) / 25 taps for the setup and hold window assumed by
-the budget (section `Interface Timing Budgets`_).
+The testbench's input cell model (IDDRX2F) returns by default a
+pseudo-random bit for a sample whose data edge lies within 225 ps before
+or 225 ps after the sampling edge, the setup and hold window of the budget
+(section `Interface Timing Budgets`_), and its DELAYF model adds exactly
+25 ps a tap with no insertion delay. A lane of the model with a
+peak-to-peak jitter J therefore passes over about (1,808 - 450 - J) / 25
+taps (54 taps for J = 0), as tb/models/link_eye.py computes per lane.
 
 A scan of 128 taps at the reset dwell of 4,096 link clocks (16,384 bits a
 tap) takes 3.8 ms. The eye boundary is found to a bit error ratio of about
