@@ -114,6 +114,7 @@ module ft245_host
   logic         txe_q     = 1'b1;
   int           contention = 0;
   int           protocol_errors = 0;
+  bit           rx_steady  = 1'b0;
 
   assign usb_d     = bus_drive ? bus_value : 8'bz;
   assign usb_rxf_n = rxf_q;
@@ -152,7 +153,7 @@ module ft245_host
     rx_gap = $urandom_range(99) < rx_gap_pct;
     tx_gap = $urandom_range(99) < tx_gap_pct;
     #(tco_ps);
-    rxf_q = (to_device.size() == 0) || rx_gap;
+    rxf_q = (to_device.size() == 0) || (rx_gap && !rx_steady);
     txe_q = tx_gap;
     if (to_device.size() > 0) bus_value = to_device[0];
     end
@@ -1385,6 +1386,11 @@ module ft245_host
   // aim moves by one core cycle after a miss, from an offset in core cycles
   // that a script may give. Every RESET_CTRL write is recorded for the
   // model like a script line.
+  // The chip's RXF# gaps are held off while the last byte is sent, because
+  // each gap delays it by a whole USB cycle at random and a run of them
+  // moved the release by up to five core cycles between attempts, more than
+  // the aim can follow. The draws go on, so the rest of the run keeps its
+  // random sequence.
   localparam real LMS_RELEASE_GUESS = 150.0e3;
 
   task automatic lms_release_capture(input string line, input words_t f);
@@ -1412,8 +1418,10 @@ module ft245_host
       releases_before = lms_releases;
       captures_before = lms_captures;
       sent_at = $realtime;
+      rx_steady = 1'b1;
       to_device.push_back(8'h00);
       receive_write(status);
+      rx_steady = 1'b0;
       executed("W 0002 00000000");
       if (status != 0) begin
         script_fail(line, $sformatf("RESET_CTRL write status %0d", status));
