@@ -587,13 +587,17 @@ yet built are all here.
     the plan select plus 12 samples (plus 5 for T0 to T2), and a write to
     the selected plan's table or an lms reset between the register
     snapshots shows as mismatches, not as a refused trace.
-29. **netlist-smoke fails on smoke-units.** Since the far-end model's
-    skews changed (commit c692ac6), the RTL run of smoke-units finds no
-    lms domain release on a capture write, so `make netlist-smoke` stops
-    before the netlist runs. The bring-up smoke test passed on the
+29. **The release attempt of 9c0ae36 ran netlist-smoke before its fix.**
+    smoke-units, the RTL reference of `make netlist-smoke`, failed from
+    commit c692ac6 on because the host model's random RXF# gaps fell on
+    the byte that `#! lms_release` aims; be2f5c2 holds the gaps off for
+    that byte only and netlist-reference passes (smoke, smoke-units,
+    smoke-relock and bringup-smoke, relock in D + 130). The other aimed
+    sends of the host model (EST_LAMBDA at a grant, the trace ENDING aim)
+    still take random gaps. The bring-up smoke test passed on the
     synthesized netlist (`make netlist-synth`, not a placed one) when run
-    by hand with the target's commands, and failed as required without
-    its planted faults (runs/release/netlist_smoke.md, section 9).
+    by hand, and failed as required without its planted faults
+    (runs/release/netlist_smoke.md, section 9).
 30. **Generated tables without a header.** rtl/core/nco_table.hex is
     written by model/gen_tables.py and compared with it in CI, but the
     file carries no line saying so, because its readers take plain hex.

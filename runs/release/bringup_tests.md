@@ -115,11 +115,14 @@ the interface document: a link-domain, core or sdram reset during a test,
 LT_CTRL cleared during a scan, a read in the clock a test ends, a phase
 step onto a refresh, and a bit slip.
 
-Two earlier tests fail on main (9bae566, exported and built alone) as on
-this tree, with the same first error. smoke-units, which
-netlist-reference runs on the RTL before the netlist, finds no lms
-release in the cycle of a capture write in eight tries (`#! lms_release
-8`), so `make netlist-smoke` stops before its netlist runs. trace_events,
-of the CI list, reads `SDRAM write 1: 00010000, expected ffff0000` in its
-overflow capture, where the testbench holds off the controller's write
-acknowledge. The full `make test` was not run on this tree.
+Two earlier tests failed on the merged tree with the same first error.
+smoke-units, which netlist-reference runs on the RTL before the netlist,
+found no lms release in the cycle of a capture write in eight tries
+(`#! lms_release 8`), because the host model's random RXF# gaps fell on
+the aimed byte after the testbench's random sequence shifted; since
+be2f5c2 the gaps are held off for that byte only, and netlist-reference
+passes. trace_events read `SDRAM write 1: 00010000, expected ffff0000` in
+its overflow capture, because the testbench forced the writer's copy of
+the write grant while the controller's own went on; since 1d753ed it
+forces the controller's grant and passes. The full `make test` was not
+run on this tree.
