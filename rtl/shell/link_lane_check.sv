@@ -104,7 +104,7 @@ module link_lane_check
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             tap_set        <= 3'(LANE);
-            mask           <= LANE_TAPS[LANE][5:0];
+            mask           <= LANE_TAPS[7 * LANE +: 6];
             inverted       <= 1'b0;
             run            <= '0;
             locked         <= 1'b0;
@@ -112,7 +112,7 @@ module link_lane_check
             heard_inverted <= 1'b0;
         end else if (hold || restart || (enable && (loss_now || (try_next && !locked && !lock_now)))) begin
             tap_set  <= set_after;
-            mask     <= LANE_TAPS[set_after][5:0];
+            mask     <= LANE_TAPS[7 * set_after +: 6];
             inverted <= inverted_after;
             run      <= '0;
             locked   <= 1'b0;

@@ -295,7 +295,10 @@ module link_scan #(
                 S_RESTORE_MOVE: begin
                     delay_move <= '0;
                     tap        <= tap + 7'd1;
-                    state      <= (delay_move == 8'd0) ? S_RESTORE_SETTLE : S_RESTORE_STEP;
+                    if (delay_move == 8'd0)
+                        state <= S_RESTORE_SETTLE;
+                    else
+                        state <= S_RESTORE_STEP;
                 end
 
                 S_RESTORE_SETTLE: begin

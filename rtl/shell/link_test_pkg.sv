@@ -4,8 +4,10 @@
 
 package link_test_pkg;
 
-    // Bit e - 1 of a lane's mask is set for tap e: b(n) is the XOR of b(n - e).
-    localparam logic [7:0][6:0] LANE_TAPS = '{
+    // Bits 7 l to 7 l + 6 are lane l's mask, bit e - 1 set for tap e: b(n)
+    // is the XOR of b(n - e). A flat vector, because Icarus takes no packed
+    // array parameter.
+    localparam logic [55:0] LANE_TAPS = {
         7'b110_1010,    // lane 7: 2, 4, 6, 7
         7'b101_0101,    // lane 6: 1, 3, 5, 7
         7'b111_1000,    // lane 5: 4, 5, 6, 7

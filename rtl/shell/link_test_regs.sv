@@ -54,6 +54,14 @@ module link_test_regs #(
 
     logic [2:0]      ans_seen;
     logic [2:0][3:0] status_seen;
+
+    // one vector per status bit, because Icarus takes no loop index into
+    // the outer dimension of a packed array
+    logic [2:0] seen_active, seen_running, seen_valid, seen_aborted;
+
+    for (genvar g = 0; g < 3; g++) begin : g_seen
+        assign {seen_aborted[g], seen_valid[g], seen_running[g], seen_active[g]} = status_seen[g];
+    end
     logic            out_seen;
 
     cell_sync #(.WIDTH(3)) ans_sync (
@@ -84,14 +92,14 @@ module link_test_regs #(
             gone_wait   <= '0;
         end else
             for (int g = 0; g < 3; g++) begin
-                running_was[g] <= status_seen[g][1];
+                running_was[g] <= seen_running[g];
                 if (start_done[g] || entry_done[g])
                     scan_gone[g] <= 1'b0;
-                if (running_was[g] && !status_seen[g][1]) begin
+                if (running_was[g] && !seen_running[g]) begin
                     gone_wait[g] <= 2'd2;
                 end else if (gone_wait[g] != 2'd0) begin
                     gone_wait[g] <= gone_wait[g] - 2'd1;
-                    if (gone_wait[g] == 2'd1 && !status_seen[g][2] && !status_seen[g][3])
+                    if (gone_wait[g] == 2'd1 && !seen_valid[g] && !seen_aborted[g])
                         scan_gone[g] <= 1'b1;
                 end
             end
@@ -134,8 +142,8 @@ module link_test_regs #(
                 local_hit = 1'b1;
                 local_err = reg_we;
                 for (int g = 0; g < 3; g++)
-                    local_data[8*g +: 8] = {3'd0, status_seen[g][3] || scan_gone[g], status_seen[g][2],
-                                            status_seen[g][1], clock_active[g], status_seen[g][0]};
+                    local_data[8*g +: 8] = {3'd0, seen_aborted[g] || scan_gone[g], seen_valid[g],
+                                            seen_running[g], clock_active[g], seen_active[g]};
                 local_data[31:24] = {6'd0, 1'b1, out_seen};
             end
             A_CLEAR: local_hit = 1'b1;

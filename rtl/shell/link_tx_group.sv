@@ -353,7 +353,7 @@ module link_tx_group
                 logic [6:0] from;
                 logic [3:0] nibble;
                 from   = pattern_on ? pattern_state[l] : 7'h7F;
-                nibble = pattern_nibble(from, LANE_TAPS[l]);
+                nibble = pattern_nibble(from, LANE_TAPS[7 * l +: 7]);
                 pattern_word[4*l +: 4] <= nibble;
                 pattern_state[l]       <= {from[2:0], nibble};
             end

@@ -539,7 +539,12 @@ module sdram_test #(
                 // results are cleared at a start
                 E_IDLE:
                     if (cmd_test || cmd_scan || cmd_phase) begin
-                        kind       <= cmd_test ? K_TEST : cmd_scan ? K_SCAN : K_PHASE;
+                        if (cmd_test)
+                            kind <= K_TEST;
+                        else if (cmd_scan)
+                            kind <= K_SCAN;
+                        else
+                            kind <= K_PHASE;
                         abort_seen <= 1'b0;
                         returning  <= 1'b0;
                         active     <= 1'b1;
@@ -624,7 +629,10 @@ module sdram_test #(
                 E_SETTLE: begin
                     settle <= settle + 1'b1;
                     if (32'(settle) == SETTLE - 1)
-                        estate <= want_reinit ? E_REINIT : E_RESUME;
+                        if (want_reinit)
+                            estate <= E_REINIT;
+                        else
+                            estate <= E_RESUME;
                 end
 
                 E_REINIT: begin
@@ -679,7 +687,10 @@ module sdram_test #(
                     if (test_ack) begin
                         test_req <= 1'b0;
                         offset   <= walk ? next_walk : offset + 25'(test_len);
-                        estate   <= last_burst ? E_DRAIN : E_SIZE;
+                        if (last_burst)
+                            estate <= E_DRAIN;
+                        else
+                            estate <= E_SIZE;
                     end
 
                 E_DRAIN:
