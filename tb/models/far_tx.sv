@@ -147,6 +147,22 @@ module far_tx
     $display("far_tx %s: bit error on lane %0d at %0.0f ps", name, lane, at_ps);
   endtask
 
+  // a bit error at one place of the lane's period: the first bit from
+  // at_ps on whose seven earlier bits on the wire, the newest in bit 0,
+  // equal history
+  bit         place_armed   [8] = '{8{1'b0}};
+  logic [6:0] place_history [8];
+  real        place_at_ps   [8];
+  int         place_injected    = 0;
+
+  task automatic inject_bit_error_at(input int lane, input logic [6:0] history, input real at_ps);
+    place_history[lane] = history;
+    place_at_ps[lane]   = at_ps;
+    place_armed[lane]   = 1'b1;
+    $display("far_tx %s: bit error on lane %0d after history %02x at %0.0f ps", name, lane, history,
+             at_ps);
+  endtask
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
@@ -638,9 +654,11 @@ module far_tx
       longint k;
       real    at, last_at;
       int     source;
-      logic   value;
+      logic   value, sent;
+      logic [6:0] history;
       k       = 0;
       last_at = 0.0;
+      history = 7'h00;
       forever begin
         wait (produced > k);
         // taken at every bit, so that a test can swap lanes in mid-run
@@ -655,6 +673,16 @@ module far_tx
           bit_errors_injected++;
           $display("far_tx %s: lane %0d bit %0d inverted at %0.0f ps", name, l, k, at);
         end
+        sent = value;
+        if (place_armed[l] && at >= place_at_ps[l] && history == place_history[l]) begin
+          value          = ~value;
+          place_armed[l] = 1'b0;
+          bit_errors_injected++;
+          place_injected++;
+          $display("far_tx %s: lane %0d bit %0d after history %02x inverted at %0.0f ps", name, l, k,
+                   history, at);
+        end
+        history = {history[5:0], sent};
         if (value != lane_q[l]) begin
           if (l == dcd_lane)
             at = at + (value ? dcd_ps / 2.0 : -dcd_ps / 2.0);

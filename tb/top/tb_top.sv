@@ -982,6 +982,44 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     end
   end
 
+  // +lt_place_errors=<file> plants one wrong bit at a chosen place of a
+  // lane's period, from lines "<group> <lane> <history hex> <index>" in
+  // index order (tb/bringup/gen_bit_errors.py)
+  int places_armed = 0;
+
+  initial begin
+    string path, line;
+    int    fd, group, lane, history, index;
+    if ($value$plusargs("lt_place_errors=%s", path)) begin
+      fd = $fopen(path, "r");
+      if (fd == 0) $fatal(1, "tb: cannot open %s", path);
+      while ($fgets(line, fd)) begin
+        if (line.len() < 2 || line[0] == "#") continue;
+        if ($sscanf(line, "%d %d %h %d", group, lane, history, index) != 4)
+          $fatal(1, "tb: unparsed line in %s: %s", path, line);
+        wait (core_index_now >= 32'(index));
+        case (group)
+          GROUP_TXA: txa.inject_bit_error_at(lane, 7'(history), $realtime);
+          GROUP_TXB: txb.inject_bit_error_at(lane, 7'(history), $realtime);
+          default:   rx.inject_bit_error_at(lane, 7'(history), $realtime);
+        endcase
+        places_armed++;
+      end
+      $fclose(fd);
+      $display("tb: %0d placed bit errors armed from %s", places_armed, path);
+      if (places_armed == 0) tb_error($sformatf("no placed bit error in %s", path));
+    end
+  end
+
+  function automatic void check_places();
+    int injected;
+    if (places_armed == 0) return;
+    injected = txa.place_injected + txb.place_injected + rx.place_injected;
+    $display("tb: placed bit errors %0d injected of %0d armed", injected, places_armed);
+    if (injected != places_armed)
+      tb_error($sformatf("%0d placed bit errors injected, %0d armed", injected, places_armed));
+  endfunction
+
   // ==========================================================================
   // OUT link test as the far end checked it
   // ==========================================================================
@@ -1071,6 +1109,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
                          relock_checks));
     if (out.alignments == 0) tb_error("OUT never aligned at the far end");
     check_out_test();
+    check_places();
     // every corrupted OUT frame costs one CRC error; a clock cut costs any
     if (expect_out_crc >= 0 && !out.cut_seen &&
         out.crc_errors != expect_out_crc + out.injected_crc)
