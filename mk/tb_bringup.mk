@@ -130,7 +130,55 @@ $(eval $(call tb_test,lt-retrain,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES
 
 TB_CI_TESTS += lt-retrain
 
-TB_BRINGUP_CI := lt-traffic lt-faults lt-eye lt-retrain mt mt-stuck mt-a11 mt-ba1 mt-delay
+# ============================================================================
+# Long tests and resets in test mode
+# ============================================================================
+# An OUT test of about 1,000 samples between stretches of traffic. The far
+# end checks the pattern, and check_relock.py takes L from the LT_CTRL
+# writes and holds each branch's relock to D + 134 + (L + 151) / 4.
+TB_CHECK_RELOCK := $(PYTHON) tb/bringup/check_relock.py
+TB_OUT_LONG     := +timeout_us=1800 +samples=3600 +relock_checks=4 +out_test=1 +out_gaps=1 +expect_out_crc=-1
+
+$(eval $(call tb_checked_test,lt-out-long,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_out_long.script,\
+  $(TB_OUT_LONG),$(TB_CHECK_RELOCK)))
+
+# RX reset through RESET_CTRL during a scan of lane 17 in test mode
+$(eval $(call tb_test,lt-rx-reset,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_rx_reset.script,\
+  +timeout_us=1800 +samples=3000 +relock_checks=4,))
+
+# sdram reset at step +10 of a phase scan from step 3, on the board of
+# tb-mt-delay, whose read window of steps 2 to 9 leaves step 10 outside
+$(eval $(call tb_test,mt-scan-reset,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_mt_scan_reset.script,\
+  +timeout_us=2400 +samples=3000 +sdram_read_delay_ps=300 +sdram_read_narrow_ps=900,))
+
+# RX and OUT in test mode together for 1,800 samples, beyond the far end's
+# silence period of 1,638
+TB_RX_OUT := +timeout_us=2400 +samples=4300 +relock_checks=4 +out_test=1 +out_gaps=1 +expect_out_crc=-1
+
+$(eval $(call tb_test,lt-rx-out,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_rx_out.script,$(TB_RX_OUT),))
+
+# One wrong bit at a time on every RX lane at each place of the period
+# where the zero rule changes the count and at two where it does not
+TB_GEN_ERRORS := $(PYTHON) tb/bringup/gen_bit_errors.py
+TB_ERRORS_RUN := +timeout_us=1800 +samples=3400
+
+# $(1) name, $(2) generator options
+define tb_bit_error_test
+.PHONY: tb-$(1)
+tb-$(1): $(TB_SIM) $(TB_CONFIG_SHORT) tb/bringup/gen_bit_errors.py
+	@mkdir -p $(TB_BUILD)/cases/bringup
+	$(TB_GEN_ERRORS) $(2) --script $(TB_BUILD)/cases/bringup/$(1).script --places $(TB_BUILD)/cases/bringup/$(1).places
+	TB_EXPECT='' tb/run_test.sh $(1) $(TB_SIM) $(TB_BUILD)/cases/short $(TB_BUILD)/run/$(1) $(TB_WALL) \
+	  $(TB_CONFIG_SHORT) $(TB_START) $(TB_BUILD)/cases/bringup/$(1).script -- $(TB_ERRORS_RUN) \
+	  +lt_place_errors=$(TB_BUILD)/cases/bringup/$(1).places
+endef
+
+$(eval $(call tb_bit_error_test,lt-bit-errors,))
+
+TB_CI_TESTS += lt-out-long lt-rx-reset mt-scan-reset lt-rx-out lt-bit-errors
+
+TB_BRINGUP_CI := lt-traffic lt-faults lt-eye lt-retrain mt mt-stuck mt-a11 mt-ba1 mt-delay \
+                 lt-out-long lt-rx-reset mt-scan-reset lt-rx-out lt-bit-errors
 
 # the two longest start with the slow tests of the CI list
 TB_CI_SLOW += lt-eye mt
@@ -162,8 +210,13 @@ tb-bringup-long: tb-build $(TB_CONFIG_SHORT)
 # lanes swapped on the cable, the relock bound cut to D + 116 after a test,
 # the A11-A12 script against a wired-OR short,
 # the eye check against a window of 100 ps a side, the phase scan check
-# against the fast corner, and the phase scan with PLL A's select tied to
-# CLKOS (the core clock) or CLKOP (the feedback) in a copy of shell_clocks.sv.
+# against the fast corner, the phase scan with PLL A's select tied to
+# CLKOS (the core clock) or CLKOP (the feedback) in a copy of shell_clocks.sv,
+# the relock of tb-lt-out-long against its bound less 40 samples, the RX
+# reset expecting no aborted flag, a capture at step 10 after the sdram
+# reset, RX entered once OUT's announcing frames have passed, and the
+# placed bit errors expecting three or five everywhere. tb-lt-eye, tb-mt
+# and tb-lt-out-long must have run.
 TB_BAD_RUN = TB_EXPECT='' tb/run_test.sh bad_$(1) $(2) $(TB_BUILD)/cases/short $(TB_BUILD)/run/bad_$(1) \
   $(TB_WALL) $(TB_CONFIG_SHORT) $(TB_START) $(3) -- $(4)
 TB_PLANT_BUILD := $(TB_BUILD)/planted
@@ -210,9 +263,35 @@ tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_
 	! $(call TB_BAD_RUN,sel_clkos,$(TB_PLANT_BUILD)/sel_clkos/obj/tb_top,$(TB_CASES)/tb_mt_delay.script,$(TB_MT_DELAY_ARGS))
 	! $(TB_CHECK_MT) $(TB_BUILD)/run/bad_sel_clkos --window=2..9 > $(TB_BUILD)/run/bad_sel_clkos/check.txt
 	! $(call TB_BAD_RUN,sel_clkop,$(TB_PLANT_BUILD)/sel_clkop/obj/tb_top,$(TB_CASES)/tb_mt_delay.script,$(TB_MT_DELAY_ARGS))
-	@for bad in clean_far out_swap relock_bound a11_or sel_clkos sel_clkop; do \
+	! $(TB_CHECK_RELOCK) $(TB_BUILD)/run/lt-out-long --cut 40 > $(TB_BUILD)/run/bad_out_long_cut.txt
+	grep -q "^check_relock: branch [0-3] relock D + [0-9]* .*, over" $(TB_BUILD)/run/bad_out_long_cut.txt
+	@mkdir -p $(TB_BUILD)/cases/bad
+	sed 's/^#! wait 0051 00130000 001f0000 50$$/#! wait 0051 00030000 001f0000 50/' \
+	  $(TB_CASES)/tb_lt_rx_reset.script > $(TB_BUILD)/cases/bad/rx_reset_kept.script
+	! $(call TB_BAD_RUN,rx_reset_kept,$(TB_SIM),$(TB_BUILD)/cases/bad/rx_reset_kept.script,\
+	  +timeout_us=1800 +samples=3000 +relock_checks=4)
+	grep -q "script line '#! wait 0051 00030000 001f0000 50' failed: read ..13...." \
+	  $(TB_BUILD)/run/bad_rx_reset_kept/sim.log
+	sed 's/^#! trace after_reset .*/&\nW 00AC 0000000a\nW 0040 00000001\n#! wait 0041 00000002 00000007 400\nT +300\nW 0040 00000002\n#! trace at_step_10 wrapped=1 cause=1 host=0/' \
+	  $(TB_CASES)/tb_mt_scan_reset.script > $(TB_BUILD)/cases/bad/scan_reset_step10.script
+	! $(call TB_BAD_RUN,scan_reset_step10,$(TB_SIM),$(TB_BUILD)/cases/bad/scan_reset_step10.script,\
+	  +timeout_us=2400 +samples=3000 +sdram_read_delay_ps=300 +sdram_read_narrow_ps=900)
+	grep -q "script line '#! trace at_step_10 .*' failed: word 0 at" $(TB_BUILD)/run/bad_scan_reset_step10/sim.log
+	sed 's/^W 0050 0000000c$$/W 0050 00000008\n#! wait 0051 01000000 01000000 50\nT +20\nW 0050 0000000c/' \
+	  $(TB_CASES)/tb_lt_rx_out.script > $(TB_BUILD)/cases/bad/rx_after_out.script
+	! $(call TB_BAD_RUN,rx_after_out,$(TB_SIM),$(TB_BUILD)/cases/bad/rx_after_out.script,$(TB_RX_OUT))
+	grep -q "script line 'R 0070 00080000 001fffff' failed" $(TB_BUILD)/run/bad_rx_after_out/sim.log
+	$(TB_GEN_ERRORS) --plain --script $(TB_BUILD)/cases/bad/bit_errors_plain.script \
+	  --places $(TB_BUILD)/cases/bad/bit_errors_plain.places > /dev/null
+	! $(call TB_BAD_RUN,bit_errors_plain,$(TB_SIM),$(TB_BUILD)/cases/bad/bit_errors_plain.script,\
+	  $(TB_ERRORS_RUN) +lt_place_errors=$(TB_BUILD)/cases/bad/bit_errors_plain.places)
+	grep -q "script line '#! count 0070 3' failed: 00080008, 00000008 since the last count" \
+	  $(TB_BUILD)/run/bad_bit_errors_plain/sim.log
+	@for bad in clean_far out_swap relock_bound a11_or sel_clkos sel_clkop rx_reset_kept scan_reset_step10 \
+	    rx_after_out bit_errors_plain; do \
 	    echo "tb-bringup-bad: $$bad: $$(head -c 300 $(TB_BUILD)/run/bad_$$bad/result.txt)"; done
-	@echo "tb-bringup-bad: 8 of 8 bad inputs caught"
+	@echo "tb-bringup-bad: out_long_cut: $$(tail -1 $(TB_BUILD)/run/bad_out_long_cut.txt)"
+	@echo "tb-bringup-bad: 13 of 13 bad inputs caught"
 
 # ============================================================================
 # Bring-up smoke test, also run on the netlist (mk/release.mk)
