@@ -507,21 +507,21 @@ cover it or the reason it is still open.
      - The far end's rules met bit 2 without an order. With all three receive groups in test, the image hears no idle frame and sends a 256-frame OUT burst every 4,096 frames, during which no idle OUT frame carries bit 2. With OUT and RX in test at once, the far end hears no idle OUT frame and its silence rule sends a training burst into RX every 4,096 frames, which counts as errors in RX's test and scan. On leaving, a frame that reports the receiver not aligned while still carrying bit 2 leaves the far end without the status edge, so the next burst comes 4,096 frames later, about D + 1,800 samples against D + 167.
      - serious
      - The far end holds the test state of the latest valid idle OUT frame and sends neither frames nor bursts on a group under test. The image clears bit 2 no later than the aligned bit falls, and the far end answers the first frame without bit 2 that reports not aligned with a burst.
-     - the far-end model follows the rule; no test holds three receive groups, or OUT and RX, in test for 4,096 frames
-     - open
+     - tb-lt-rx-out (RX and OUT entered in one write and held for 1,895 samples: the far end sent its silence bursts into TXA and TXB only, every RX lane locked with no error, and after leaving the far end answered RX's fall of the aligned bit with a burst and every branch relocked within D + 280); tb-lt-receive-all (the three receive groups held for 1,981 samples: the image's OUT silence burst of 256 frames came and went, every one of the 24 lanes locked with no error, and every branch relocked within D + 167); tb-bringup-bad (RX entered once OUT's 32 announcing frames have passed is never announced, and the test fails)
+     - closed
 
    * - W3
      - The relock after an OUT test was given as D + 280. An OUT test is an OUT outage, and the receive groups stay up through one shorter than the far end's silence period, so their bound is D + 134 + (L + 151) / 4: an OUT test of 1,000 samples relocks within D + 422, and one of 1,600 within D + 572, both over the stated bound.
      - serious
      - The specification and the Link Tests table give the bound of an OUT outage for an OUT test of L samples.
-     - make docs-check; tb-lt-traffic relocked in D + 148 after a short OUT test; the case of L = 1,000 samples is not run
-     - open
+     - make docs-check; tb-lt-traffic relocked in D + 148 after a short OUT test; tb-lt-out-long (an OUT test of L = 1,019 samples with traffic before and after: every branch relocked in D + 392 against D + 134 + (L + 151) / 4 = D + 427, over the old D + 280, with the bound taken by check_relock.py from the LT_CTRL writes)
+     - closed
 
    * - W4
      - A scan or MT_PHASE move cut by an sdram reset left the PLL at the step it reached while MT_PHASE kept the host's value. A scan cut at +10 leaves every later capture at 5.59 ns, outside the read window of steps -2 to +2, so every trace reads back wrong while MT_PHASE reads 0.
      - serious
      - The step count and MT_PHASE are cleared only at configuration, and when an sdram reset ends the engine steps back to MT_PHASE before the SDRAM is initialized.
-     - trace-memtest (a scan cut at step +10 by an sdram reset, the PLL model back at MT_PHASE before CKE rises, failing on the old RTL)
+     - trace-memtest (a scan cut at step +10 by an sdram reset, the PLL model back at MT_PHASE before CKE rises, failing on the old RTL); tb-mt-scan-reset (a scan from MT_PHASE 3 cut at step +10 on a board whose read window is steps 2 to 9: MT_STATUS shows step 3 after the reset and a capture reads back word for word, while one at step 10 fails)
      - closed, d05ea02
 
    * - W5
@@ -549,8 +549,8 @@ cover it or the reason it is still open.
      - The specification gave three errors on lanes 0 to 3 and five on lanes 4 to 7 for one wrong bit. A wrong bit that makes or extends a run of seven zeros adds checks of the zero rule, at one to three positions of each lane's period: eight errors on lanes 0, 1, 4 and 5, six on lanes 6 and 7, and five or six on lanes 2 and 3. A bit slip was said to cost no lock, where no loss of lock was meant.
      - minor
      - Both stated as found. A test injecting one error expects the count of its position.
-     - no test injects an error at every position of a lane's period or a slip
-     - open
+     - tb-lt-bit-errors (one wrong bit at a time on each RX lane at every place where the zero rule changes the count and at two where it does not, 30 in all, each count equal to the rule's: 8 on lanes 0, 1, 4 and 5, 6 at three places of lanes 6 and 7, 6 and 5 at one place each of lanes 2 and 3); no slip test, because the far end has no slip fault
+     - closed for one wrong bit; bit slip open
 
    * - W9
      - A lane whose pair is swapped at P and N, a common board fault, fails every check exactly as a lane stuck at 0 or 1, so the test could not tell the two apart.
@@ -584,7 +584,7 @@ cover it or the reason it is still open.
      - A link-domain reset of a group in test mode was said to report a scan aborted, but that flag is a link-domain result cleared by the same reset. The reset also loads every lane's delay at tap 0 (DEL_VALUE 0), and OUT's PHY restarts, so the far end cannot decode the announcing frames without training first.
      - minor
      - The core side holds the aborted flag. The table states tap 0 after the reset, and OUT sends a training burst before the 32 announcing frames.
-     - link-checks (a receive group reset in mid-scan through the registers, aborted held and every lane at tap 0, and OUT reset in test mode, training before 32 announcing frames); no top-level test resets a link domain in test mode
+     - link-checks (a receive group reset in mid-scan through the registers, aborted held and every lane at tap 0, and OUT reset in test mode, training before 32 announcing frames); tb-lt-rx-reset (RX reset through RESET_CTRL during a scan of lane 17 at the top level: aborted held, test mode kept, every lane at tap 0 and locked again, relock within D + 167 after the test); no top-level test resets OUT in test mode
      - closed, 4ff195d
 
    * - W14

@@ -818,22 +818,29 @@ listed below.
 | Test mode left                 | The port is released as at the end of a link-domain reset and  | tb-lt-traffic,         |
 |                                | retrains. Credits restart at 16 under a new epoch, and the     | tb-lt-eye (12 and 4    |
 |                                | branches leave bypass within D + 167 samples, followed by a    | relocks within the     |
-|                                | relock estimate. After an OUT test of L samples the bound is   | bound)                 |
-|                                | that of an OUT outage, D + 280 or, for L below 1,638 samples,  |                        |
-|                                | D + 134 + (L + 151) / 4 where that is larger, because the      |                        |
-|                                | receive groups stayed up without credit.                       |                        |
+|                                | relock estimate. After an OUT test of L samples the bound is   | bound), tb-lt-out-long |
+|                                | that of an OUT outage, D + 280 or, for L below 1,638 samples,  | (an OUT test of 1,019  |
+|                                | D + 134 + (L + 151) / 4 where that is larger, because the      | samples, relock D +    |
+|                                | receive groups stayed up without credit.                       | 392 against D + 427),  |
+|                                |                                                                | tb-lt-rx-out (RX and   |
+|                                |                                                                | OUT left together      |
+|                                |                                                                | after 1,895 samples)   |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | LT_CTRL changed while a scan   | Leaving ends the scan, which reports aborted. Setting another  | No top-level test: no  |
 | runs                           | group's bit does not touch the scan.                           | test leaves test mode  |
 |                                |                                                                | during a scan          |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  | link-checks; no        |
-| in test mode                   | and every lane is at tap 0, because the reset loads the        | top-level test: no     |
-|                                | delays. A running scan reports aborted, a flag that the core   | test resets a link     |
-|                                | side holds. The group stays in test mode after the reset,      | domain in test mode    |
-|                                | because LT_CTRL is a core register. OUT sends a training burst |                        |
-|                                | and then the 32 announcing frames again before the pattern,    |                        |
-|                                | because its PHY restarted.                                     |                        |
+| Link-domain reset of a group   | Its checkers, counts and scan restart from their reset state,  | link-checks;           |
+| in test mode                   | and every lane is at tap 0, because the reset loads the        | tb-lt-rx-reset (RX     |
+|                                | delays. A running scan reports aborted, a flag that the core   | reset during a scan of |
+|                                | side holds. The group stays in test mode after the reset,      | lane 17: aborted held, |
+|                                | because LT_CTRL is a core register. OUT sends a training burst | test mode kept, every  |
+|                                | and then the 32 announcing frames again before the pattern,    | lane at tap 0 and      |
+|                                | because its PHY restarted.                                     | locked again, relock   |
+|                                |                                                                | after the test within  |
+|                                |                                                                | the bound). OUT reset  |
+|                                |                                                                | in test mode: no       |
+|                                |                                                                | top-level test         |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Core reset during a test       | LT_CTRL returns to 0, so every group leaves test mode and      | No top-level test: no  |
 |                                | retrains. The link-domain results are kept.                    | test resets the core   |
@@ -900,10 +907,15 @@ block read are listed below.
 | +10                            | reaches the PLL's feedback output.                             | tb-memtest_smoke;      |
 |                                |                                                                | tb-mt (11 and -6)      |
 +--------------------------------+----------------------------------------------------------------+------------------------+
-| sdram reset during a test or   | The test ends and its results return to their reset values.    | trace-memtest; no      |
-| scan                           | The PLL keeps its phase and the step count its value. When the | top-level test: no     |
-|                                | reset ends the engine steps back to MT_PHASE, then the         | test resets the sdram  |
-|                                | controller initializes the SDRAM (200 us).                     | domain during a test   |
+| sdram reset during a test or   | The test ends and its results return to their reset values.    | trace-memtest;         |
+| scan                           | The PLL keeps its phase and the step count its value. When the | tb-mt-scan-reset (a    |
+|                                | reset ends the engine steps back to MT_PHASE, then the         | scan cut at step +10   |
+|                                | controller initializes the SDRAM (200 us).                     | returns to MT_PHASE 3, |
+|                                |                                                                | and a capture after it |
+|                                |                                                                | reads back word for    |
+|                                |                                                                | word). No top-level    |
+|                                |                                                                | test resets the sdram  |
+|                                |                                                                | domain during a test   |
 +--------------------------------+----------------------------------------------------------------+------------------------+
 | Core reset during a test       | The test runs on in the sdram domain. Its registers get status | trace-memtest; no      |
 |                                | 1 until the core is out of reset. Then arm and test starts get | top-level test: no     |

@@ -157,6 +157,15 @@ TB_RX_OUT := +timeout_us=2400 +samples=4300 +relock_checks=4 +out_test=1 +out_ga
 
 $(eval $(call tb_test,lt-rx-out,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_rx_out.script,$(TB_RX_OUT),))
 
+# The three receive groups in test mode together for 1,800 samples. The
+# image hears no idle frame, so OUT sends a silence burst after 4,096
+# frames, which displaces about 104 samples of OUT data, and the far end's
+# index check must allow that gap.
+TB_RECEIVE_ALL := +timeout_us=2400 +samples=4300 +relock_checks=4 +out_gaps=1
+
+$(eval $(call tb_test,lt-receive-all,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_lt_receive_all.script,\
+  $(TB_RECEIVE_ALL),))
+
 # One wrong bit at a time on every RX lane at each place of the period
 # where the zero rule changes the count and at two where it does not
 TB_GEN_ERRORS := $(PYTHON) tb/bringup/gen_bit_errors.py
@@ -175,10 +184,10 @@ endef
 
 $(eval $(call tb_bit_error_test,lt-bit-errors,))
 
-TB_CI_TESTS += lt-out-long lt-rx-reset mt-scan-reset lt-rx-out lt-bit-errors
+TB_CI_TESTS += lt-out-long lt-rx-reset mt-scan-reset lt-rx-out lt-receive-all lt-bit-errors
 
 TB_BRINGUP_CI := lt-traffic lt-faults lt-eye lt-retrain mt mt-stuck mt-a11 mt-ba1 mt-delay \
-                 lt-out-long lt-rx-reset mt-scan-reset lt-rx-out lt-bit-errors
+                 lt-out-long lt-rx-reset mt-scan-reset lt-rx-out lt-receive-all lt-bit-errors
 
 # the two longest start with the slow tests of the CI list
 TB_CI_SLOW += lt-eye mt
@@ -214,7 +223,8 @@ tb-bringup-long: tb-build $(TB_CONFIG_SHORT)
 # CLKOS (the core clock) or CLKOP (the feedback) in a copy of shell_clocks.sv,
 # the relock of tb-lt-out-long against its bound less 40 samples, the RX
 # reset expecting no aborted flag, a capture at step 10 after the sdram
-# reset, RX entered once OUT's announcing frames have passed, and the
+# reset, RX entered once OUT's announcing frames have passed, one error
+# expected on RX lane 7 after the three receive groups' test, and the
 # placed bit errors expecting three or five everywhere. tb-lt-eye, tb-mt
 # and tb-lt-out-long must have run.
 TB_BAD_RUN = TB_EXPECT='' tb/run_test.sh bad_$(1) $(2) $(TB_BUILD)/cases/short $(TB_BUILD)/run/bad_$(1) \
@@ -281,6 +291,10 @@ tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_
 	  $(TB_CASES)/tb_lt_rx_out.script > $(TB_BUILD)/cases/bad/rx_after_out.script
 	! $(call TB_BAD_RUN,rx_after_out,$(TB_SIM),$(TB_BUILD)/cases/bad/rx_after_out.script,$(TB_RX_OUT))
 	grep -q "script line 'R 0070 00080000 001fffff' failed" $(TB_BUILD)/run/bad_rx_after_out/sim.log
+	sed 's/^R 0077 000f0000 001fffff$$/R 0077 000f0001 001fffff/' \
+	  $(TB_CASES)/tb_lt_receive_all.script > $(TB_BUILD)/cases/bad/receive_all_count.script
+	! $(call TB_BAD_RUN,receive_all_count,$(TB_SIM),$(TB_BUILD)/cases/bad/receive_all_count.script,$(TB_RECEIVE_ALL))
+	grep -q "script line 'R 0077 000f0001 001fffff' failed: read 000f0000" $(TB_BUILD)/run/bad_receive_all_count/sim.log
 	$(TB_GEN_ERRORS) --plain --script $(TB_BUILD)/cases/bad/bit_errors_plain.script \
 	  --places $(TB_BUILD)/cases/bad/bit_errors_plain.places > /dev/null
 	! $(call TB_BAD_RUN,bit_errors_plain,$(TB_SIM),$(TB_BUILD)/cases/bad/bit_errors_plain.script,\
@@ -288,10 +302,10 @@ tb-bringup-bad: $(TB_SIM) $(TB_CONFIG_SHORT) $(TB_PLANT_BUILD)/sel_clkos/obj/tb_
 	grep -q "script line '#! count 0070 3' failed: 00080008, 00000008 since the last count" \
 	  $(TB_BUILD)/run/bad_bit_errors_plain/sim.log
 	@for bad in clean_far out_swap relock_bound a11_or sel_clkos sel_clkop rx_reset_kept scan_reset_step10 \
-	    rx_after_out bit_errors_plain; do \
+	    rx_after_out receive_all_count bit_errors_plain; do \
 	    echo "tb-bringup-bad: $$bad: $$(head -c 300 $(TB_BUILD)/run/bad_$$bad/result.txt)"; done
 	@echo "tb-bringup-bad: out_long_cut: $$(tail -1 $(TB_BUILD)/run/bad_out_long_cut.txt)"
-	@echo "tb-bringup-bad: 13 of 13 bad inputs caught"
+	@echo "tb-bringup-bad: 14 of 14 bad inputs caught"
 
 # ============================================================================
 # Bring-up smoke test, also run on the netlist (mk/release.mk)
