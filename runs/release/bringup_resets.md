@@ -22,14 +22,17 @@ shared machine at a load of about 17 to 25, two or three at a time.
 
 | test | shows | wall time |
 |---|---|---|
-| tb-lt-out-long | an OUT test of 1,019 samples between stretches of traffic, the far end's check of the OUT lanes, four relocks against the OUT outage bound | 37 to 40 s |
-| tb-lt-rx-reset | RX reset through RESET_CTRL during a scan of lane 17: LT_STATUS shows aborted (0x13) and keeps it after the test, LT_CTRL stays 4, LANE_ALIGN reads tap 0, every lane locks to its own pattern with no error after a clear, four relocks within D + 167 | 28 to 31 s |
-| tb-mt-scan-reset | a phase scan from MT_PHASE 3 reset at step +10 on the board of tb-mt-delay (read window steps 2 to 9): MT_STATUS reads step 3 within 1 us of the reset's end and a capture of 1,020 words reads back word for word | 49 s |
-| tb-lt-rx-out | RX and OUT in test for 1,895 samples: no far-end burst into RX, every RX lane locked with no error, OUT lanes checked by the far end, four relocks within D + 280 | 41 to 42 s |
-| tb-lt-receive-all | TXA, TXB and RX in test for 1,981 samples, over one OUT silence burst (456 OUT training frames against 200 in a run without one): all 24 lanes locked with no error, four relocks within D + 167 | 39 s |
+| tb-lt-out-long | an OUT test of 1,019 samples between stretches of traffic, the far end's check of the OUT lanes, four relocks against the OUT outage bound | 34 to 40 s |
+| tb-lt-rx-reset | RX reset through RESET_CTRL during a scan of lane 17: LT_STATUS shows aborted (0x13) and keeps it after the test, LT_CTRL stays 4, LANE_ALIGN reads tap 0, every lane locks to its own pattern with no error after a clear, four relocks within D + 167 | 28 to 37 s |
+| tb-mt-scan-reset | a phase scan from MT_PHASE 3 reset at step +10 on the board of tb-mt-delay (read window steps 2 to 9): MT_STATUS reads step 3 within 1 us of the reset's end and a capture of 1,020 words reads back word for word | 49 to 54 s |
+| tb-lt-rx-out | RX and OUT in test for 1,895 samples: no far-end burst into RX, every RX lane locked with no error, OUT lanes checked by the far end, four relocks within D + 280 | 41 to 44 s |
+| tb-lt-receive-all | TXA, TXB and RX in test for 1,981 samples, over one OUT silence burst (456 OUT training frames against 200 in a run without one): all 24 lanes locked with no error, four relocks within D + 167 | 39 to 44 s |
 | tb-lt-bit-errors | 30 single wrong bits on the RX lanes, each count equal to the rule's | 30 to 35 s |
 
-All six are in the CI list (`make test`, `make tb-bringup`).
+All six are in the CI list (`make test`, `make tb-bringup`). `make
+tb-bringup` with three jobs passed all 15 bring-up tests in 3 min 53 s,
+the nine earlier ones with the changed far-end model and testbench
+included. `make test` as a whole was not run.
 
 ## 2 Results
 
@@ -72,7 +75,8 @@ counts.
 
 ## 3 Checks of the checks
 
-`make tb-bringup-bad` runs each new check on a bad input.
+`make tb-bringup-bad` runs each new check on a bad input. It reported
+14 of 14 bad inputs caught, the eight earlier ones included (10 min 52 s).
 
 | bad input | caught by |
 |---|---|
