@@ -32,7 +32,9 @@ shared machine at a load of about 17 to 25, two or three at a time.
 All six are in the CI list (`make test`, `make tb-bringup`). `make
 tb-bringup` with three jobs passed all 15 bring-up tests in 3 min 53 s,
 the nine earlier ones with the changed far-end model and testbench
-included. `make test` as a whole was not run.
+included. The six also passed, with the same relock figures, on a scratch
+export of this branch merged with main at 8ea9a5b, whose link test and
+memory test RTL had changed since. `make test` as a whole was not run.
 
 ## 2 Results
 
