@@ -1838,8 +1838,9 @@ bit gives one error in its own check and one in the check of each later
 bit that takes it as a tap, so it counts three errors on lanes 0 to 3 and
 five on lanes 4 to 7. The exception is a wrong bit that makes or extends a
 run of seven zeros, which adds checks of the zero rule: at one to three
-bit positions of the period a lane counts six or eight errors (five on
-lanes 2 and 3). A bit slip counts one to seven errors and does not lose
+bit positions of the period a lane counts eight errors (lanes 0, 1, 4 and
+5) or six (lanes 6 and 7), and lanes 2 and 3 count five at one position
+and six at another. A bit slip counts one to seven errors and does not lose
 lock.
 
 An unlocked checker tries the eight tap sets in turn, its own lane's
@@ -1901,6 +1902,15 @@ the far end ends its check when it aligns on training frames. It then sends the
 pattern until the bit of LT_CTRL clears and restarts as after an OUT
 link-domain reset, with a training burst. The receive groups hear no idle
 OUT frame during the test, which is an OUT outage for the far end.
+
+A receive group's request travels in the idle OUT frames, so the host
+puts receive groups in test mode before OUT or in the same LT_CTRL write.
+A receive group set while OUT already sends its pattern is never
+announced, its lanes never lock, and the far end's silence rule later
+sends a training burst into it. With all three receive groups in test the
+image hears no idle frame, and its OUT silence burst every 4,096 frames
+displaces about 104 samples of OUT data, which the far end sees as an
+index gap.
 
 Eye Scan
 --------

@@ -34,6 +34,7 @@ seeds beside the routing run:
 |---|---|---|
 | centre (default) | 4 | 1, 2, 3, 5, 6, 7 |
 | none | 3 | 1, 5 |
+| centre, no quadrants (`ALAVUS_FLOORPLAN=control`) | 1, 2, 5 | none |
 
 The overlap at the end of spreading does not separate the two groups
 (centre seed 6: 11.5 %, stuck; none seed 3: 12.5 %, legalised). With two
@@ -43,6 +44,24 @@ not yet tested, are the fill of 85 % against 77 % at release 2 and the
 new logic that is free of every region but lies inside the branch
 quadrants and the control box (the link test blocks beside their banks,
 the link test and memory test register blocks at the register bus).
+
+The legaliser of nextpnr 0.11's static placer (common/place/placer_static.cc,
+legalise_placement_strict, read in the nextpnr source) places the largest
+macros first, each by random probes around its spread position within its
+region, and once the search radius passes a rip-up radius it unbinds
+whatever unconstrained cell holds a probed site and queues it again. It
+gives up with "Unable to find legal placement" only after 8 iterations per
+cell, some 700,000 here, so a region whose sites are taken by cells of
+other control sets turns into a rip-up loop that runs for hours rather
+than an error. Which region fills is not yet known; the next step is a
+density dump of the spread (`--static-dump-density`) on a hanging and a
+legalising seed.
+
+Without the quadrants (`ALAVUS_FLOORPLAN=control`, now the default)
+seeds 1, 2 and 5 legalised on the netlist of 30b7da0, seed 5 in 406 s of
+annealing. On the netlist of the release attempt of 9c0ae36, seeds 1 and
+3 legalised and seeds 4 and 5 hung again, so removing the quadrants is
+not the fix either.
 
 Seed 4 before routing estimated clk_core 50.17 MHz (49.15), the receive
 groups 122.28 to 135.78 MHz and OUT 124.16 MHz (138.27), and the shifted
