@@ -145,7 +145,8 @@ test` on commit 6eb9be1 and from the runs each row names.
 | PLL phase select | the PLL model's self-test per select code (tb-prim); the scan test fails with the select tied to CLKOS or CLKOP (`make tb-bringup-bad`) |
 | bench session on the RTL | identify, link test and eye scan, memory test, plan load, LMS, estimate, trace capture replayed through the bit-exact model with 0 mismatches (bench-sim, 169 s) |
 | replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
-| top-level tests in CI | 62 of 62 passed on 6eb9be1 (tb-lt-retrain added since) |
+| resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
+| top-level tests in CI | 62 of 62 passed on 6eb9be1; tb-lt-retrain and the six tests of the row above were added since |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised (runs/pnr/2026-12-23-release3-trial) |
 
 ### Release 2
@@ -567,18 +568,23 @@ yet built are all here.
     moved the RX relock grant of tb-rel2-relock two samples earlier. The
     specification's claim that bit alignment works whatever the clock's
     insertion delay does not hold for the start of the scan.
-27. **Bring-up cases without a top-level test.** A link-domain, core or
-    sdram reset during a test, LT_CTRL cleared during a scan, a read in
-    the clock a test ends, a phase step onto a refresh and a bit slip are
-    shown by unit tests or not at all, as the Test column of the interface
-    document says. The phase scans of a clean board in the model see only
-    the lower edge of the read window, which reaches past step +10; the
-    scan range limit was not widened for it. The protocol model does not
-    hold the far end's test-state rule (no burst while a group's test bit
-    is set); entering and leaving use the link-domain reset path, which it
-    does cover. An eye scan restarts its lane's checker out of step with
-    the group's try schedule, so the lane may lock one search (512 link
-    clocks) later.
+27. **Bring-up cases without a top-level test.** An OUT or core reset
+    in test mode, LT_CTRL cleared during a scan, an sdram reset during a
+    memory test (a scan is tested), a read in the clock a test ends, a
+    phase step onto a refresh and a bit slip are shown by unit tests or not
+    at all, as the Test column of the interface document says.
+    tb-mt-scan-reset reads the restored step from MT_STATUS, not from the
+    PLL model. The phase scans of a clean board in the model see only the
+    lower edge of the read window, which reaches past step +10. The
+    protocol model does not hold the far end's test-state rule (no burst
+    while a group's test bit is set); entering and leaving use the
+    link-domain reset path, which it does cover. An eye scan restarts its
+    lane's checker out of step with the group's try schedule, so the lane
+    may lock one search (512 link clocks) later. A receive group put in
+    test mode after OUT is never announced, and with all three receive
+    groups in test the OUT silence burst leaves a gap in OUT data
+    (specification, Test Mode); tb-lt-receive-all runs with the far end's
+    OUT gap check relaxed for that reason.
 28. **The bench package has not run on a board.** The pyftdi transport is
     tested through a fake of its calls only. `plan load` computes the plan
     table from the frequencies and levels, but no model rule gives
