@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# replay.mk : trace replay through the model on a testbench capture
+# tb_replay.mk : trace replay through the model on a testbench capture
 # ----------------------------------------------------------------------------
 
 REPLAY_BUILD := $(BUILD)/replay
