@@ -147,7 +147,8 @@ test` on commit 6eb9be1 and from the runs each row names.
 | replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
 | resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
 | top-level tests in CI | 62 of 62 passed on 6eb9be1; tb-lt-retrain and the six tests of the row above were added since |
-| placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised (runs/pnr/2026-12-23-release3-trial) |
+| placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
+| release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures and tb-long passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
 ### Release 2
 
@@ -548,7 +549,10 @@ yet built are all here.
     (runs/pnr/2026-12-23-release3-trial). The link test logic is 5,571
     LUTs against a review estimate of 1,500 to 3,000, and the memory test
     engine 1,932 (specification, Resources). No routed crossing check,
-    hold check or bitstream exists for release 3.
+    hold check or bitstream exists for release 3. The release attempt of
+    9c0ae36 placed no seed within 4,800 s, two seeds in the strict
+    legaliser and two with the annealer silent after its tenth iteration
+    (runs/release/2026-12-24-release-9c0ae36.md).
 25. **The PLL phase select coding rests on a secondary source.** The
     sysCLOCK PLL/DLL design and usage guide itself was not found in the
     tool library. The coding 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP,
