@@ -2572,6 +2572,12 @@ Place and route keep the timing-critical control together, each branch
 datapath apart from the others and the shared units beside the control,
 with the regions below. They are set by ``scripts/floorplan.py`` before
 placement, in tile columns and rows of the 126 by 95 tile grid.
+With the bring-up logic of release 3 the design fills 85 % of the LUT
+sites, and with the four branch datapath rows of the table nextpnr's
+strict legaliser hung on seven of nine seeds, so those rows apply only
+with ``ALAVUS_FLOORPLAN=quadrants`` and the datapaths are free by default
+(runs/pnr/2026-12-23-release3-trial). Release 3 has no placement that
+meets every clock yet.
 
 =======================================  ===========  ========  ============================================
 Cells                                    Columns      Rows      Reason
