@@ -21,11 +21,11 @@ lane.
 | model | 0 | 115 | |
 | model-figures | 0 | 4,181 | |
 | tb-long | 0 | 4,491 | scenario_long, r3_long and trace_long |
+| coverage | 0 | 939 | RTL line coverage 97.0 % (5,140 of 5,297 lines, 63 tests), target 90 % |
 | icarus-4state | 2 | 0 | iverilog rejected the link test package's packed array parameter, the enum choices by `?:` and a loop index into a packed array; fixed in 8ea9a5b, where the run passes (4,096 core cycles without an unknown output) |
 | netlist-smoke | 2 | 308 | smoke-units failed on the RTL reference (the host model's random RXF# gap on the aimed byte), fixed in be2f5c2, where netlist-reference passes |
 
-The coverage and tb-gaps targets had not ended when this record was
-written.
+The tb-gaps target had not ended when this record was written.
 
 ## Place and route
 
