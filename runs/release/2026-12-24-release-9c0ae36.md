@@ -19,13 +19,15 @@ lane.
 | signoff-seeds | 2 | 81 | nothing routed |
 | signoff-lms-slice | 2 | 84 | the known miss (README known issue 4) |
 | model | 0 | 115 | |
-| model-figures | 0 | 4,181 | |
+| model-figures | 0 | 4,181 | 15 records written again, each equal to the committed one but for its commit line |
 | tb-long | 0 | 4,491 | scenario_long, r3_long and trace_long |
 | coverage | 0 | 939 | RTL line coverage 97.0 % (5,140 of 5,297 lines, 63 tests), target 90 % |
+| tb-gaps | 0 | 325 | 6 of 6 directed tests |
 | icarus-4state | 2 | 0 | iverilog rejected the link test package's packed array parameter, the enum choices by `?:` and a loop index into a packed array; fixed in 8ea9a5b, where the run passes (4,096 core cycles without an unknown output) |
 | netlist-smoke | 2 | 308 | smoke-units failed on the RTL reference (the host model's random RXF# gap on the aimed byte), fixed in be2f5c2, where netlist-reference passes |
 
-The tb-gaps target had not ended when this record was written.
+The whole run took 6,548 s and ended with `release: FAILED` on the
+targets above.
 
 ## Place and route
 
