@@ -150,7 +150,7 @@ test` on commit 6eb9be1 and from the runs each row names.
 | `.ci/run` | passed on a clean clone of 084d806 in 16.2 minutes with an empty HOME, beside the release attempt's simulation lane |
 | top-level tests in CI | 62 of 62 passed on 6eb9be1; tb-lt-retrain and the six tests of the row above were added since |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
-| release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures and tb-long passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
+| release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
 ### Release 2
 
