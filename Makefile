@@ -21,7 +21,7 @@ include $(sort $(wildcard mk/*.mk))
 # checks free them (TB_PARALLEL empty).
 TEST_JOBS    ?= $(shell nproc 2>/dev/null || echo 4)
 TEST_FIRST   = tb-build tb-cases synth mutants signoff-clock-enable-planted
-TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb
+TEST_RTL     = lint docs-check model-test host-test branch-test core-test link-test est-test trace-test tb replay-test
 TEST_NETLIST = synth signoff-test pack pack-planted mutants
 
 test:

@@ -411,3 +411,28 @@ case that is not listed below held.
      - 1,127 x 32.
      - make docs-check
      - closed, d587376
+
+Review of the Trace Replay
+==========================
+
+The replay of a held trace through the bit-exact model (specification,
+section Replay Conditions) was reviewed against the register map and the
+staged commands. The finding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 25 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+
+   * - T1
+     - No register reads the active coefficient set the LMS updates. A BANK read returns the set stored at the last plan select, and a staged plan select that writes it back discards the LMS block it falls in and cancels a running estimate. A replay that starts anywhere else starts from a set it cannot know.
+     - serious
+     - No RTL change. The replay starts at a PLAN_SELECT of the branch inside the trace, takes the BANK read after the capture as the set loaded at that select and runs the model's own LMS from there. Register snapshots before the arm and after the stop, and the command log, show that the trace meets the conditions, and a trace that breaks one is refused with every reason found. A staged read-back of the active set would remove the need for the select (listed weakness).
+     - make replay-test: a testbench capture of every stream of branch 0 with the LMS on replays with 0 mismatches over 2,195 residual samples, 2,208 basis samples of each term and two LMS updates; a planted residual, receive and basis word and a planted coefficient are found at their samples; a capture across a TXA link reset is refused; each other condition is refused on an edited header.
+     - open

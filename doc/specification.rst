@@ -1737,6 +1737,88 @@ of the buffer. An sdram reset during a block read ends the SDRAM reads,
 and the rest of the block is sent as zero words, so every accepted block
 is answered in full. At the bridge's 30 MB/s the whole 64 MB takes 2.2 s.
 
+Replay Conditions
+-----------------
+
+The host replays a held trace of one branch through the bit-exact model
+and compares the traced residual with the model's, sample for sample. No
+register reads the active set A that the LMS updates. The replay therefore
+starts at a PLAN_SELECT of the branch inside the trace: a BANK read of the
+selected plan after the capture returns A as the select loaded it, and the
+model runs its own LMS from the select on. The carriers are traced ahead
+of the delay line and an absent sample is traced as zero with no flag, so
+the trace must start early enough to fill the delay line and must hold no
+absence of the branch.
+
+The streams of branch b that the replay uses are listed below.
+
+==================  =========  ================================================
+Source              Stream     Use
+==================  =========  ================================================
+8 b                 carrier 1  model input, required
+8 b + 1             carrier 2  model input, required
+8 b + 2             receive    model input, required
+8 b + 7             residual   compared from a + 12 to END_INDEX - 10, required
+8 b + 3 to 8 b + 5  T0 to T2   compared from a + 5 to END_INDEX - 4 when traced
+8 b + 6             estimate   compared from a + 12 to END_INDEX - 6 when traced
+==================  =========  ================================================
+
+Here a is the applied index of the select. The basis sample u(n) holds no
+sub-sample of the previous plan from a + 5 on, and the estimate holds no
+basis sample of it from a + 12 on.
+
+The host reads a snapshot of registers before the arm and another after
+the stop. Each holds SAMPLE_INDEX at its start and its end, RESET_STATUS,
+LINK_STATUS, LINK_ERR_0 to LINK_ERR_3, LINK_EPOCH, BRANCH_STATUS, LMS_CTRL,
+LMS_MU, LMS_C, LMS_STATUS, EST_STATUS, CMD_STATUS and the branch registers
+DELAY to EST_LAG, with BRANCH_STATUS read ahead of EST_BRANCH. After the
+stop the host also reads the plan table entry and the bank of the active
+plan. It drains CMD_LOG and joins each entry with the command it issued
+under that sequence number. The trace file holds all of this in its header.
+
+The replay is exact when every condition below holds. The replay command
+refuses a trace that breaks any of them and names each one it breaks.
+
+===  ======================================================  ==================================================
+No.  Condition                                               Reason
+===  ======================================================  ==================================================
+1    The snapshot before the arm ends at or before           The snapshots bound the commands and the presence
+     START_INDEX, and the one after the stop starts after    of the held samples.
+     END_INDEX.
+2    Both snapshots show the branch present and out of       An outage of the branch raises a relock request
+     bypass, the core and lms domains out of reset and       when run(n) reaches 16 again. An unchanged
+     EST_BRANCH bits 2:0 clear. The ended and dropped        EST_BRANCH therefore shows that no outage ended
+     counts of EST_BRANCH, LINK_ERR and the epoch of the     between the snapshots, and a branch out of bypass
+     branch's transmit group and RX are the same in both.    at the second shows that none still runs.
+3    The trigger cause holds neither a bypass entry nor a    The cause bits name no branch, so this condition
+     group going down.                                       is conservative.
+4    CMD_LOG did not overflow, no command of the branch or   A change outside the log, such as an estimate
+     global command is applied during a snapshot, and the    result or a reset, would make the model's state
+     first snapshot with the logged commands gives the       differ from the branch's.
+     second one's DELAY, PHASE_IM3, PHASE_IM5, PLAN, force
+     and LMS enable of the branch, LMS_CTRL, LMS_MU and
+     LMS_C.
+5    No ESTIMATE of the branch is applied between the        A result changes the delay and the offsets at an
+     snapshots.                                              index that the log does not give.
+6    The last PLAN_SELECT of the branch before the second    A BANK read returns the set stored at the last
+     snapshot lies in the held trace, its plan is active at  select of the plan. A COMMIT loads a shadow set
+     the second snapshot, and no COMMIT of the branch        that the replay does not know.
+     follows it in the trace.
+7    START_INDEX <= a - 5 - D, for every delay D in force    u(n) is formed from the carrier samples n - 10 - D
+     from a - 5 on.                                          to n - D.
+8    The history n0 - 7 of an LMS block of the branch does   Such a block would capture basis samples of the
+     not lie 1 to 4 samples after a.                         previous plan. The block whose window holds a is
+                                                             discarded.
+===  ======================================================  ==================================================
+
+BYPASS, DELAY, PHASE, LMS_EN, LMS_MU, LMS_C and LMS_CTRL commands applied
+in the trace are replayed from their logged indices, so a forced bypass is
+replayed exactly. Two faults escape the conditions: a write to the plan
+table entry of the selected plan between the select and its read, and a
+pulse of the lms domain reset between the snapshots. Each shows as
+mismatches, not as a refusal. The conditions were checked on testbench
+captures only, never on a board.
+
 SDRAM Controller
 ----------------
 

@@ -418,7 +418,10 @@ def _truncated_word(values):
 
 def run(plan):
     origin = ((plan.start - ORIGIN_MARGIN) // ORIGIN_STEP) * ORIGIN_STEP
-    local = lambda n: n - origin                                       # noqa: E731
+
+    def local(n):
+        return n - origin
+
     length = local(plan.end) + 1
     begin = local(plan.start)
     branch = plan.branch

@@ -19,7 +19,8 @@ from alavus_host import replay, tracefile  # noqa: E402
 
 BRANCH = 0
 PLAN = 0
-SOURCES = [tracefile.source_number(BRANCH, kind) for kind in ("carrier1", "carrier2", "receive", "residual")]
+EVERY_SOURCE = [tracefile.source_number(BRANCH, kind) for kind in tracefile.KINDS]
+NEEDED = [tracefile.source_number(BRANCH, kind) for kind in ("carrier1", "carrier2", "receive", "residual")]
 MARKER = "R 0000 50494d31 ffffffff"
 CAPTURES = ("replay_clean", "replay_bypass")
 
@@ -32,22 +33,24 @@ def script():
     snapshot = [MARKER] + _reads(replay.snapshot_reads(BRANCH))
     plan = _reads(replay.plan_reads(BRANCH, PLAN))
     trace = [MARKER] + _reads(sorted(tracefile.TRACE_REGISTERS.items(), key=lambda item: item[1]))
-    select0, select1 = tracefile.select_words(SOURCES)
+    every = tracefile.select_words(EVERY_SOURCE)
+    needed = tracefile.select_words(NEEDED)
     lines = ["# written by host/tests/tb_capture.py",
-             "# 1: carriers, receive and residual of branch 0 over three LMS updates, bypass",
-             "# entry enabled as a trigger, host trigger with POST 0",
+             "# 1: every stream of branch 0 over two LMS updates, bypass entry enabled",
+             "# as a trigger, host trigger with POST 0",
              "T 1800"]
     lines += snapshot
-    lines += ["W 004f 0000000e", "W 0042 %08x" % len(SOURCES), "W 0043 %08x" % select0, "W 0044 %08x" % select1,
-              "W 0045 00000001", "W 0046 00000000", "W 0040 00000001",
-              "C 2250 1 %d %d 0 0 40" % (BRANCH, PLAN), "A 40", "T 5500", "W 0040 00000002"]
+    lines += ["W 004f 0000000f", "W 0042 %08x" % len(EVERY_SOURCE), "W 0043 %08x" % every[0],
+              "W 0044 %08x" % every[1], "W 0045 00000001", "W 0046 00000000", "W 0040 00000001",
+              "C 2250 1 %d %d 0 0 40" % (BRANCH, PLAN), "A 40", "T 4450", "W 0040 00000002"]
     lines += snapshot + plan
     lines += ["#! trace %s cause=1 host=0" % CAPTURES[0]]
     lines += trace
-    lines += ["# 2: the same streams across a TXA link reset, which ends the capture by",
-              "# the bypass entry of branch 0 or 1, POST 100"]
+    lines += ["# 2: carriers, receive and residual across a TXA link reset, which ends",
+              "# the capture by the bypass entry of branch 0 or 1, POST 100"]
     lines += snapshot
-    lines += ["W 004f 0000000b", "W 0046 00000064", "W 0040 00000001",
+    lines += ["W 004f 0000000b", "W 0042 %08x" % len(NEEDED), "W 0043 %08x" % needed[0],
+              "W 0044 %08x" % needed[1], "W 0046 00000064", "W 0040 00000001",
               "C +100 1 %d %d 0 0 41" % (BRANCH, PLAN), "A 41", "T +150",
               "W 0002 00000004", "T +20", "W 0002 00000000", "T +400"]
     lines += snapshot + plan

@@ -75,11 +75,13 @@ def test_clean_capture_replays_exactly(capture):
     result = replay.replay(header, words)
     print(replay.report(result))
     select = select_index(header)
-    residual = [s for s in result.streams if s.name == "residual"][0]
+    streams = {s.name: s for s in result.streams}
     assert result.select == select
-    assert residual.first == select + replay.ESTIMATE_SETTLE
-    assert residual.compared > 3000
-    assert result.lms_updates == [3320, 4344, 5368]
+    assert sorted(streams) == ["estimate", "residual", "t0", "t1", "t2"]
+    assert streams["residual"].first == select + replay.ESTIMATE_SETTLE
+    assert streams["t0"].first == select + replay.BASIS_SETTLE
+    assert streams["residual"].compared > 2000
+    assert result.lms_updates == [3320, 4344]
     assert result.mismatches == 0 and result.first_mismatch() is None
 
 
@@ -106,14 +108,29 @@ def test_planted_receive_word(capture):
     assert result.mismatches == 1
 
 
+def test_planted_basis_word(capture):
+    header, words = capture
+    sample = select_index(header) + 900
+    index = plant(header, words, 3, sample, lambda w: w ^ 0x00000004)
+    result = replay.replay(header, words)
+    (got_sample, got_index, traced, modelled), name = result.first_mismatch()
+    assert (name, got_sample, got_index) == ("t0", sample, index)
+    assert traced ^ modelled == 0x00000004
+    assert result.mismatches == 1
+
+
 def test_planted_coefficient(capture):
     header, words = capture
     bank = header["configuration"]["plan"]["bank"]
     bank[2 * 3] += 3000                       # T0, tap 3, real part
     result = replay.replay(header, words)
-    (got_sample, _, _, _), name = result.first_mismatch()
-    assert (name, got_sample) == ("residual", select_index(header) + replay.ESTIMATE_SETTLE)
-    assert result.mismatches > 1000
+    first = select_index(header) + replay.ESTIMATE_SETTLE
+    streams = {s.name: s for s in result.streams}
+    assert result.first_mismatch()[0][0] == first
+    assert streams["estimate"].first_mismatch[0] == first
+    assert streams["residual"].first_mismatch[0] == first
+    assert streams["t0"].mismatches == 0
+    assert streams["residual"].mismatches > 1000
 
 
 # ----------------------------------------------------------------------------
