@@ -4,7 +4,6 @@
 
 REPLAY_BUILD := $(BUILD)/replay
 REPLAY_RUN   := $(REPLAY_BUILD)/run
-REPLAY_HOST  := host/alavus_host/tracefile.py host/alavus_host/replay.py host/tests/tb_capture.py
 
 .PHONY: replay-test replay-capture
 
@@ -15,7 +14,8 @@ $(REPLAY_BUILD)/tb_replay.script: host/tests/tb_capture.py host/alavus_host/trac
 # Two captures of branch 0 in one run, each read back and compared with the
 # recorded streams by the trace check, and the whole run compared with the
 # model; the TXA reset of the second one needs the relock of branches 0 and 1.
-replay-capture: $(TB_SIM) $(TB_CONFIG_LONG) $(REPLAY_BUILD)/tb_replay.script
+# mk/tb.mk is read after this file, so its paths are spelled out here.
+replay-capture: $(BUILD)/tb/top/obj/tb_top $(BUILD)/tb/cases/long/config.script $(REPLAY_BUILD)/tb_replay.script
 	TB_EXPECT='' tb/run_test.sh replay $(TB_SIM) $(TB_BUILD)/cases/long $(REPLAY_RUN) $(TB_WALL) \
 	  $(TB_CONFIG_LONG) $(TB_START) $(REPLAY_BUILD)/tb_replay.script -- +timeout_us=6000 +samples=8000 \
 	  +relock_checks=2 +trace_record_out=$(abspath $(REPLAY_RUN))/recorded.txt
