@@ -4,7 +4,6 @@
 
 REPLAY_BUILD := $(BUILD)/replay
 REPLAY_RUN   := $(REPLAY_BUILD)/run
-REPLAY_HOST  := host/alavus_host/tracefile.py host/alavus_host/replay.py host/tests/tb_capture.py
 
 .PHONY: replay-test replay-capture
 
