@@ -147,7 +147,7 @@ test` on commit 6eb9be1 and from the runs each row names.
 | replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
 | resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
 | RTL line coverage | 97.0 % (5,140 of 5,297 lines, 63 tests), release attempt of 9c0ae36 |
-| `.ci/run` | passed on a clean clone of 084d806 in 16.2 minutes with an empty HOME, beside the release attempt's simulation lane |
+| `.ci/run` | passed on a clean clone of 3763cee in 10.7 minutes with an empty HOME and no other job on the machine (16.2 minutes at 084d806 beside the release attempt's simulation lane); the later commits change only this README |
 | top-level tests in CI | 62 of 62 passed on 6eb9be1; tb-lt-retrain and the six tests of the row above were added since |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
