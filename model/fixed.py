@@ -426,16 +426,18 @@ class Options:
 class Branch:
     """One branch of the canceller, run over a whole stimulus."""
 
-    def __init__(self, branch, tx, rx, present, events, options=None):
+    def __init__(self, branch, tx, rx, present, events, options=None, rx_present=None):
         self.branch = branch
         self.options = options or Options()
         self.samples = len(rx)
         length = self.samples
 
-        # inputs, absent samples written as 0
+        # carriers zero while the branch is absent, receive while its own
+        # sample is absent
         self.present = np.asarray(present, dtype=bool)
-        self.tx = [self._input(tx[:, c]) for c in range(2)]
-        self.rx = self._input(rx)
+        self.rx_present = self.present if rx_present is None else np.asarray(rx_present, dtype=bool)
+        self.tx = [self._input(tx[:, c], self.present) for c in range(2)]
+        self.rx = self._input(rx, self.rx_present)
         self.run = _run_length(self.present)
 
         # datapath arrays
@@ -498,9 +500,9 @@ class Branch:
 
     # arithmetic hooks, overridden by the floating-point twin
 
-    def _input(self, samples):
+    def _input(self, samples, present):
         samples = np.array(samples, dtype=np.int64)
-        samples[~self.present] = 0
+        samples[~present] = 0
         return samples
 
     def _signal(self, length):
@@ -1021,7 +1023,7 @@ def run(stimulus, setup, options=None, branches=range(4), model=Branch):
     present = stimulus.presence()
     residual = np.zeros(stimulus.rx.shape, dtype=np.int64)
     results = {b: model(b, stimulus.tx[:, b], stimulus.rx[:, b], branch_presence(present, b),
-                        branch_events(setup, b), options) for b in branches}
+                        branch_events(setup, b), options, rx_present=present[:, 2]) for b in branches}
     run_branches(list(results.values()), options)
     for b, branch in results.items():
         residual[:, b] = branch.r

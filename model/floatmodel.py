@@ -131,9 +131,9 @@ def estimate(rx, u_ref_at, u_im5_at, n0, delay, nominal, words, offsets, lam=fix
 class FloatBranch(fixed.Branch):
     """Same structure, schedule and control as the bit-exact branch."""
 
-    def _input(self, samples):
+    def _input(self, samples, present):
         samples = np.array(samples, dtype=np.int64)
-        samples[~self.present] = 0
+        samples[~present] = 0
         return samples[:, 0] + 1j * samples[:, 1]
 
     def _signal(self, length):
@@ -195,7 +195,7 @@ def run(stimulus, setup, options=None, branches=range(4)):
     results = {}
     for b in branches:
         branch = FloatBranch(b, stimulus.tx[:, b], stimulus.rx[:, b], fixed.branch_presence(present, b),
-                             fixed.branch_events(setup, b), options)
+                             fixed.branch_events(setup, b), options, rx_present=present[:, 2])
         results[b] = branch
     fixed.run_branches(list(results.values()), options)
     for b, branch in results.items():

@@ -34,11 +34,12 @@ def sext(v, w):
 
 
 class ScalarBranch:
-    def __init__(self, branch, tx, rx, present):
+    def __init__(self, branch, tx, rx, present, rx_present):
         self.b = branch
-        self.tx = tx            # list of ((re, im), (re, im)) per n
-        self.rx = rx            # list of (re, im)
-        self.present = present  # list of bool
+        self.tx = tx                    # list of ((re, im), (re, im)) per n
+        self.rx = rx                    # list of (re, im)
+        self.present = present          # list of bool, the branch's
+        self.rx_present = rx_present    # list of bool, the receive sample's
         self.e = [[], []]
         self.v = [[], [], []]
         self.u = [[], [], []]
@@ -200,7 +201,7 @@ class ScalarBranch:
                 are += cr * ur - ci * ui
                 aim += cr * ui + ci * ur
         est = (sat(rnd(are, 17), 18), sat(rnd(aim, 17), 18))
-        rx = self.rx[n] if pres else (0, 0)
+        rx = self.rx[n] if self.rx_present[n] else (0, 0)
         byp = self.force == 1 or self.run < self.D + 16
         self.byp.append(byp)
         self.ok.append((not byp) and self.glob == 1 and self.lms_en == 1)
@@ -245,9 +246,9 @@ class ScalarBranch:
         return True
 
 
-def simulate(branch, tx, rx, present, writes, commands, samples):
+def simulate(branch, tx, rx, present, rx_present, writes, commands, samples):
     """writes: (index, addr, data); commands: (index, kind, plan, data0, data1), this branch's and the global ones."""
-    model = ScalarBranch(branch, tx, rx, present)
+    model = ScalarBranch(branch, tx, rx, present, rx_present)
     for n in range(samples):
         for index, addr, data in writes:
             if index == n:

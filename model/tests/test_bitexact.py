@@ -93,9 +93,10 @@ def scalar_run(stim, setup, branch):
     tx = [((int(s[0, 0]), int(s[0, 1])), (int(s[1, 0]), int(s[1, 1]))) for s in stim.tx[:, branch]]
     rx = [(int(s[0]), int(s[1])) for s in stim.rx[:, branch]]
     present = list(fixed.branch_presence(stim.presence(), branch))
+    rx_present = list(stim.presence()[:, 2])
     commands = [(c.index, c.kind, c.plan, c.data0, c.data1) for c in setup.commands
                 if c.branch == branch or host.is_global(c.kind)]
-    return scalar_reference.simulate(branch, tx, rx, present, setup.writes, commands, len(rx))
+    return scalar_reference.simulate(branch, tx, rx, present, rx_present, setup.writes, commands, len(rx))
 
 
 @pytest.mark.parametrize("branch", [0, 3])

@@ -354,7 +354,7 @@ module pim_branch
         .phase      (phase),
         .index      (index),
         .rx         (rx),
-        .rx_keep    (present_now),
+        .rx_keep    (rx_present),
         .bypass     (bypass),
         .est        (est),
         .err_strobe (err_strobe),

@@ -311,8 +311,8 @@ def build_scenario_case(name, samples, branch):
 # Model
 # ----------------------------------------------------------------------------
 
-def run_model(signals, plan, present):
-    branch = fixed.Branch(plan.branch, signals.tx, signals.rx, present, list(plan.model))
+def run_model(signals, plan, present, rx_present):
+    branch = fixed.Branch(plan.branch, signals.tx, signals.rx, present, list(plan.model), rx_present=rx_present)
     branch.simulate()
     return branch
 
@@ -543,7 +543,7 @@ def main():
         written = (1, 2, 3)
     present = tx_present & rx_present
 
-    branch = run_model(signals, plan, present)
+    branch = run_model(signals, plan, present, rx_present)
     expected_deltas, deltas = schedule_lms(plan, branch, plan.rng, args.samples, not args.scenario)
     final_reads(plan, branch, args.samples, written)
 
