@@ -256,7 +256,9 @@ Address        Name            Access  Content
 0x0010         SAMPLE_INDEX    R       current sample index n
 0x0011         LINK_STATUS     R       byte g for TXA (0), TXB (1), RX (2), OUT (3): bit 0 aligned,
                                        bit 1 up, bit 2 training, bit 3 clock active
-0x0012-0x0015  LINK_ERR_g      R       retrain count [31:16], CRC error count [15:0], TXA to OUT
+0x0012-0x0015  LINK_ERR_g      R       retrain count [31:16], CRC error count [15:0], TXA to OUT.
+                                       For OUT, training bursts sent [31:16] and residual frames
+                                       dropped [15:0]
 0x0016         LINK_EPOCH      R       epoch of TXA [7:0], TXB [15:8], RX [23:16]
 0x0018         BRANCH_STATUS   R       bypass [3:0], present [7:4], force [11:8], LMS enable [15:12]
 0x0020         LMS_CTRL        R       bit 0 global LMS enable in effect. Reset 0
@@ -295,8 +297,9 @@ Address                             Name           Access  Content
 0x0102 + 0x40 b                     PHASE_IM5      R       IM5 phase offset, 18 bits
 0x0103 + 0x40 b                     PLAN           R       active plan
 0x0104 + 0x40 b                     EST_BRANCH     R       estimate state of the branch (table below)
-0x0105 + 0x40 b                     EST_GRANT      R       grant index g of the running or last estimate
-0x0106 + 0x40 b                     EST_END        R       end index of the last ended estimate
+0x0105 + 0x40 b                     EST_GRANT      R       grant index g of the running or last estimate.
+                                                           Reset 0
+0x0106 + 0x40 b                     EST_END        R       end index of the last ended estimate. Reset 0
 0x0107 + 0x40 b                     EST_LAG        R       peak lag k* of the last ended estimate,
                                                            sign-extended from 12 bits, 0 unless
                                                            applied or no lock
@@ -356,7 +359,8 @@ The trace registers are listed below. The configuration registers return
 to their reset values with the core domain. The status and the positions
 are cleared by a reset of the core or the sdram domain and by an arm. A
 write of a value outside the range given gets status 1 and changes
-nothing, as does a write to a read-only register.
+nothing, as does a write to a read-only register. Reserved bits are
+ignored, and the range applies to the fields.
 
 =======  =================  ======  ============================================================
 Address  Name               Access  Content

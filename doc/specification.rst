@@ -246,7 +246,7 @@ side p = X2 and q = X1. With p = a + jb and q = c + jd, per sub-sample::
 For T2, p and q follow T2's own side bit. The plan gains g0 and g2 (0 to
 15) and the relative gain g1 (0 to 7) scale each term to the 18-bit range
 for the carrier level in use. A term that its plan disables is zero from
-here on.
+here on. T1 is formed from T0 before T0's own enable is applied.
 
 T1 is orthogonalized against T0 as in the thesis, Section 2.3 (Equation
 2.11), by subtracting its projection on T0. The plain T1 of Equation 2.6
@@ -878,11 +878,12 @@ samples ending at n, the branch is in bypass when::
     bypass(n) = force(n) or efor(n) or run(n) < D(n) + 16
 
 so that after an outage the branch leaves bypass only when its delay line
-and every filter history hold valid samples again. efor(n) is the bypass
-forced by a host estimate request (section `Delay and Phase Estimator`_).
-In bypass the residual equals the receive sample, the LMS engine skips the
-branch, the coefficients, the delay and the phase offsets are held, and
-the datapath keeps running on what it receives.
+and interpolator hold valid samples again, and every FIR history two
+samples later. efor(n) is the bypass forced by a host estimate request
+(section `Delay and Phase Estimator`_). In bypass the residual equals the
+receive sample, the LMS engine skips the branch, the coefficients, the
+delay and the phase offsets are held, and the datapath keeps running on
+what it receives.
 
 A link error (section `Errors and Retraining`_) makes the group's samples
 absent from the first sample tick after the core sees the error, so every
@@ -1712,12 +1713,14 @@ register written during a capture takes effect at the next arm.
 A trigger is the host's trigger bit, or an enabled event: a branch
 entering bypass, a receive group going down, or a rising edge on the
 trig_in pin (two-flop synchronizer). The trigger sample is the first
-sample taken at or after the event. With P >= 1 it is written as the first
-of P post-trigger samples, and with P = 0 it is not written and the
+sample taken at or after the event. A branch in bypass from sample n
+triggers at sample n + 1. With P >= 1 the trigger sample is written as the
+first of P post-trigger samples, and with P = 0 it is not written and the
 sample before it is the last. trig_out is high for seven core cycles from
 the trigger. A host stop ends the capture without a trigger, and an arm
-during a capture ends it and starts a new one. A trigger, stop or event
-that arrives while the unit is ARMING is ignored.
+during a capture ends it through ENDING and starts a new one, whose first
+sample is the first after ARMING. A trigger, stop or event that arrives
+while the unit is ARMING is ignored.
 
 The states of the capture are listed below.
 
@@ -2122,7 +2125,8 @@ Memory Test
 The memory test engine owns the SDRAM controller while it runs. It tests a
 range of MT_LENGTH words from word address MT_BASE with the patterns that
 MT_PATTERNS enables, in the order listed below, writing the whole range
-and then reading it back for each.
+and then reading it back for each. Each pattern reads in ascending address
+order.
 
 =======  ================  ====================================================
 Pattern  Name              Words
@@ -2137,7 +2141,9 @@ Pattern  Name              Words
                            walking zero
 3        PRBS data         PRBS-31 words (x^31 + x^28 + 1), 32 bits a word,
                            from the state 0x7FFFFFFF, the first bit of a word
-                           in bit 31
+                           in bit 31. The first bit sent is the first new bit,
+                           b(n) = b(n - 31) xor b(n - 28) after the 31 ones of
+                           the seed
 =======  ================  ====================================================
 
 Every read is compared with the expected word. The engine keeps the first

@@ -149,7 +149,7 @@ def im5_term(p, q, g2):
 
 
 def basis(x1, x2, params):
-    """T0, T1, T2 for a run of sub-samples; a disabled term is 0."""
+    """T0, T1, T2 for a run of sub-samples; a disabled term is 0, and T1 takes T0 before T0's enable."""
     length = len(x1)
     zero = np.zeros((length, 2), dtype=np.int64)
     terms = [zero, zero, zero]
