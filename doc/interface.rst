@@ -255,8 +255,10 @@ Address        Name            Access  Content
 =============  ==============  ======  ==============================================================
 0x0010         SAMPLE_INDEX    R       current sample index n
 0x0011         LINK_STATUS     R       byte g for TXA (0), TXB (1), RX (2), OUT (3): bit 0 aligned,
-                                       bit 1 up, bit 2 training, bit 3 clock active
-0x0012-0x0015  LINK_ERR_g      R       retrain count [31:16], CRC error count [15:0], TXA to OUT.
+                                       in ALIGNED and UP only (OUT: at the far end), bit 1 up, bit 2
+                                       training, bit 3 clock active
+0x0012-0x0015  LINK_ERR_g      R       retrain count, every retrain including a link-domain reset
+                                       but not a test [31:16], CRC error count [15:0], TXA to OUT.
                                        For OUT, training bursts sent [31:16] and residual frames
                                        dropped [15:0]
 0x0016         LINK_EPOCH      R       epoch of TXA [7:0], TXB [15:8], RX [23:16]

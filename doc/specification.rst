@@ -1022,20 +1022,21 @@ down and neither side can hear the other's request. The core's OUT
 transmitter counts valid idle frames from any receive group, so one failed
 group does not retrain OUT and disturb the other two.
 
-A receive port reports its receiver as not aligned only while it hunts.
-While it is held in reset, waits to restart after an error or has lost its
-forwarded clock, it reports aligned, so the status falls when the port
-starts to hunt and the burst that answers the fall is not spent while the
-port cannot receive it. Without this rule the burst after a link-domain
-reset fell into the reset, and the port waited 4,096 frames for the next
-one (about 1,640 samples).
+In the idle OUT frames (status bit 0 of its group), a receive port reports
+its receiver as not aligned only while it hunts. While the port is held in
+reset, waits to restart after an error or has lost its forwarded clock,
+that bit reports aligned, so the status falls when the port starts to
+hunt and the burst that answers the fall is not spent while the port
+cannot receive it. Without this rule the burst after a link-domain reset
+fell into the reset, and the port waited 4,096 frames for the next one
+(about 1,640 samples).
 
 A receive port has three states. In HUNT only training frames are
 decoded. In ALIGNED the lanes are aligned, training frames are tolerated
 and data frames are discarded while the port waits for the far end's echo
 of its epoch. In UP data frames are accepted, and a training frame or a
-bad frame retrains the port. The aligned bit of the status is set in
-ALIGNED and UP.
+bad frame retrains the port. The aligned bit of LINK_STATUS is set in
+ALIGNED and UP only.
 
 Speed Bridge and Idle Frames
 ----------------------------
