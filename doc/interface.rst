@@ -270,8 +270,10 @@ Address        Name            Access  Content
 0x0023         LMS_STATUS      R       discarded blocks [31:16], applied blocks [15:0]
 0x0024         EST_LAMBDA      RW      lock threshold, 16 bits, 2^16 = 1.0, taken at each grant.
                                        Reset 0x0800
-0x0025         EST_STATUS      R       estimator busy [0], running branch [2:1], pending requests
-                                       of branches 0 to 3 [7:4], grants since the reset [31:16]
+0x0025         EST_STATUS      R       estimator busy [0], running branch [2:1] (while idle the
+                                       branch of the last estimate that ran, 0 after reset; a
+                                       refused grant leaves it), pending requests of branches 0
+                                       to 3 [7:4], grants since the reset [31:16]
 0x0030         CMD_INDEX       RW      requested sample index of the next command
 0x0031         CMD_DATA0       RW      first argument
 0x0032         CMD_DATA1       RW      second argument
