@@ -10,13 +10,13 @@ comma         := ,
 space         := $(subst ,, )
 
 .PHONY: signoff-test signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
-        signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable \
-        signoff-clock-enable-planted signoff-replicate signoff-replicate-planted signoff-crossings-planted \
-        signoff-routed signoff-seeds
+        signoff-constraints-planted signoff-lms-slice signoff-netlist-edit signoff-netlist-edit-planted \
+        signoff-clock-enable signoff-clock-enable-planted signoff-replicate signoff-replicate-planted \
+        signoff-crossings-planted signoff-routed signoff-seeds
 
 signoff-test: signoff-hold-planted signoff-clocks-planted signoff-global-order signoff-constraints \
-              signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable signoff-clock-enable-planted \
-              signoff-replicate signoff-replicate-planted signoff-crossings-planted
+              signoff-constraints-planted signoff-netlist-edit signoff-netlist-edit-planted signoff-clock-enable \
+              signoff-clock-enable-planted signoff-replicate signoff-replicate-planted signoff-crossings-planted
 
 # ============================================================================
 # hold
@@ -233,6 +233,23 @@ signoff-constraints: $(if $(SIGNOFF_NETLIST),,synth)
 	IO_PROBE_OUT=$(CONSTRAINTS_BUILD)/io.json nextpnr-ecp5 $(PNR_FLAGS) --json $(CONSTRAINTS_NETLIST) \
 	  --lpf $(LPF) --run scripts/io_probe.py --log $(CONSTRAINTS_BUILD)/pack.log -q
 	$(PYTHON) scripts/constraints_check.py $(CONSTRAINTS_BUILD)/io.json $(CONSTRAINTS_BUILD)/pack.log
+
+# A copy of the netlist in which one SDRAM and one USB data pin have lost
+# their output driver, as synthesis leaves an output enable tied to 0, must
+# fail on the direction of both pins. About 40 s on the whole design.
+CONSTRAINTS_PLANTED := $(SIGNOFF)/constraints_planted
+
+signoff-constraints-planted: synth
+	@rm -rf $(CONSTRAINTS_PLANTED) && mkdir -p $(CONSTRAINTS_PLANTED)
+	$(PYTHON) scripts/tristate_plant.py $(FLOW)/alavus.json $(CONSTRAINTS_PLANTED)/alavus.json \
+	  --pin "sdram_dq[7]" --pin "usb_d[2]"
+	@if $(MAKE) --no-print-directory SIGNOFF_NETLIST=$(CONSTRAINTS_PLANTED)/alavus.json \
+	      CONSTRAINTS_BUILD=$(CONSTRAINTS_PLANTED)/check signoff-constraints > $(CONSTRAINTS_PLANTED)/check.log 2>&1; then \
+	    cat $(CONSTRAINTS_PLANTED)/check.log; echo "signoff-constraints-planted: the undriven pins passed"; exit 1; fi
+	@grep "sdram_dq\[7\]: direction INPUT, interface gives inout" $(CONSTRAINTS_PLANTED)/check.log \
+	  && grep "usb_d\[2\]: direction INPUT, interface gives inout" $(CONSTRAINTS_PLANTED)/check.log \
+	  || { cat $(CONSTRAINTS_PLANTED)/check.log; echo "signoff-constraints-planted: undriven pins not reported"; exit 1; }
+	@rm -f $(CONSTRAINTS_PLANTED)/alavus.json
 
 # ============================================================================
 # netlist edit

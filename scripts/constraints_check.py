@@ -9,7 +9,6 @@
 # the port table of the interface document and the Trellis database.
 
 import argparse
-import collections
 import json
 import os
 import pathlib
@@ -183,7 +182,7 @@ def find_iodb(given):
 # checks
 # ---------------------------------------------------------------------------
 
-def check_pins(cells, device, interface, specification, problems, notes):
+def check_pins(cells, device, interface, specification, problems):
     ports = table_with(interface, ["Port", "Dir", "Width", "Standard"], "interface port table")
     expected = {}
     for port, direction, width, standard, *_ in ports:
@@ -226,9 +225,7 @@ def check_pins(cells, device, interface, specification, problems, notes):
             problems.append("%s: no IO_TYPE" % port)
         elif io_type != IO_TYPES.get(standard):
             problems.append("%s: IO_TYPE %s, interface gives %s" % (port, io_type, standard))
-        if direction == "inout" and parameters.get("DIR") == "INPUT":
-            notes["inout ports packed as inputs, their output enable is constant"] += 1
-        elif parameters.get("DIR") != DIRECTIONS.get(direction):
+        if parameters.get("DIR") != DIRECTIONS.get(direction):
             problems.append("%s: direction %s, interface gives %s" % (port, parameters.get("DIR"), direction))
         if attributes.get("LOC") not in (None, site["pin"]):
             problems.append("%s: LOC %s but placed on %s" % (port, attributes.get("LOC"), site["pin"]))
@@ -305,7 +302,7 @@ def check_pins(cells, device, interface, specification, problems, notes):
             volts = float(re.match(r"[\d.]+", row[0][2]).group(0))
             if VCCIO[io_type] != volts:
                 problems.append("%s: %s in a %s V bank" % (port, io_type, volts))
-    return len(sites)
+    return len(sites), sum(1 for port in sites if expected[port][0] == "inout")
 
 
 def check_clocks(log, specification, problems):
@@ -353,7 +350,6 @@ def main():
     args = parser.parse_args()
 
     problems = []
-    notes = collections.Counter()
     try:
         device = Device(find_iodb(args.iodb))
         cells = json.load(open(args.io))
@@ -366,20 +362,18 @@ def main():
             raise CheckError("%s: nextpnr did not finish" % args.log)
         specification = open(args.specification).read()
         interface = open(args.interface).read()
-        ports = check_pins(cells, device, interface, specification, problems, notes)
+        ports, bidirectional = check_pins(cells, device, interface, specification, problems)
         clocks = check_clocks(log, specification, problems)
     except (OSError, ValueError, KeyError, CheckError) as error:
         print("constraints_check: FAIL: %s" % error)
         return 1
 
-    for note, count in sorted(notes.items()):
-        print("constraints_check: note: %d %s" % (count, note))
     for problem in problems:
         print("constraints_check: %s" % problem)
     if problems:
         print("constraints_check: FAIL: %d problems" % len(problems))
         return 1
-    print("constraints_check: PASS: %d ports, %d clock constraints" % (ports, clocks))
+    print("constraints_check: PASS: %d ports (%d inout), %d clock constraints" % (ports, bidirectional, clocks))
     return 0
 
 
