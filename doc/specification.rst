@@ -2520,11 +2520,12 @@ Pin List
 
 The pin of every top-level port is listed below. The table is written by
 ``scripts/gen_pins.py --doc`` from the Trellis database and pasted here
-whenever the plan changes. ``make signoff-constraints`` compares the site
-and I/O type of every port, as nextpnr reads them from the constraints,
-with this table, the bank plan above and the port list of the interface
-document. For LVDS25 ports the complement pin is given as the N pin. The
-settings are the IOBUF attributes besides the I/O type.
+whenever the plan changes. ``make signoff-constraints`` compares the
+site, I/O type and direction of every port, as nextpnr packs them with the
+constraints, with this table, the bank plan above and the port list of the
+interface document. An inout port must pack bidirectional. For LVDS25
+ports the complement pin is given as the N pin. The settings are the IOBUF
+attributes besides the I/O type.
 
 ============  =====  ====  =====  ====  ========  ===================================  =========================================
 Port          Dir    Pin   N pin  Bank  Standard  Settings                             Note

@@ -116,12 +116,19 @@ shrinks to the skew. This has not been tried.
 ## 3. Constraints
 
 `make signoff-constraints` packs the netlist with `constraints/alavus.lpf`
-(13 s) and checks 116 ports and 27 clock constraints:
+(13 s) and checks 116 ports and 27 clock constraints. Every inout port
+must pack bidirectional. At commit c07cd34, on the netlist of make synth
+with the clock enable edit, all 40 did (38 s):
 
-    constraints_check: note: 32 inout ports packed as inputs, their output enable is constant
-    constraints_check: PASS: 116 ports, 27 clock constraints
+    constraints_check: PASS: 116 ports (40 inout), 26 clock constraints
 
-The SDRAM data pins pack as inputs while trace capture is not connected.
+`make signoff-constraints-planted` removes the output driver of
+`sdram_dq[7]` and `usb_d[2]` in a copy of that netlist, as synthesis
+leaves an output enable tied to 0, and runs the check on it (40 s):
+
+    constraints_check: sdram_dq[7]: direction INPUT, interface gives inout
+    constraints_check: usb_d[2]: direction INPUT, interface gives inout
+
 nextpnr derives the link system clocks from whole picoseconds, 138.3 MHz
 for 138.24 MHz, so a target counts as met within 0.05 % and the printed
 precision. Hand-planted copies of the constraints, each caught:
