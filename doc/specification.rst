@@ -2523,7 +2523,8 @@ The pin of every top-level port is listed below. The table is written by
 whenever the plan changes. ``make signoff-constraints`` compares the
 site, I/O type and direction of every port, as nextpnr packs them with the
 constraints, with this table, the bank plan above and the port list of the
-interface document. An inout port must pack bidirectional. For LVDS25
+interface document. An inout port must pack bidirectional, its output
+enable driven by logic and not by a constant. For LVDS25
 ports the complement pin is given as the N pin. The settings are the IOBUF
 attributes besides the I/O type.
 

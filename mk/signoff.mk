@@ -236,18 +236,22 @@ signoff-constraints: $(if $(SIGNOFF_NETLIST),,synth)
 
 # A copy of the netlist in which one SDRAM and one USB data pin have lost
 # their output driver, as synthesis leaves an output enable tied to 0, must
-# fail on the direction of both pins. About 40 s on the whole design.
+# fail on the direction of both pins, and one more of each, whose buffer is
+# kept with its enable tied to 0, on the constant enable. About 60 s on the
+# whole design.
 CONSTRAINTS_PLANTED := $(SIGNOFF)/constraints_planted
 
 signoff-constraints-planted: synth
 	@rm -rf $(CONSTRAINTS_PLANTED) && mkdir -p $(CONSTRAINTS_PLANTED)
 	$(PYTHON) scripts/tristate_plant.py $(FLOW)/alavus.json $(CONSTRAINTS_PLANTED)/alavus.json \
-	  --pin "sdram_dq[7]" --pin "usb_d[2]"
+	  --pin "sdram_dq[7]" --pin "usb_d[2]" --tie "sdram_dq[20]" --tie "usb_d[5]"
 	@if $(MAKE) --no-print-directory SIGNOFF_NETLIST=$(CONSTRAINTS_PLANTED)/alavus.json \
 	      CONSTRAINTS_BUILD=$(CONSTRAINTS_PLANTED)/check signoff-constraints > $(CONSTRAINTS_PLANTED)/check.log 2>&1; then \
 	    cat $(CONSTRAINTS_PLANTED)/check.log; echo "signoff-constraints-planted: the undriven pins passed"; exit 1; fi
 	@grep "sdram_dq\[7\]: direction INPUT, interface gives inout" $(CONSTRAINTS_PLANTED)/check.log \
 	  && grep "usb_d\[2\]: direction INPUT, interface gives inout" $(CONSTRAINTS_PLANTED)/check.log \
+	  && grep "sdram_dq\[20\]: output enable constant" $(CONSTRAINTS_PLANTED)/check.log \
+	  && grep "usb_d\[5\]: output enable constant" $(CONSTRAINTS_PLANTED)/check.log \
 	  || { cat $(CONSTRAINTS_PLANTED)/check.log; echo "signoff-constraints-planted: undriven pins not reported"; exit 1; }
 	@rm -f $(CONSTRAINTS_PLANTED)/alavus.json
 

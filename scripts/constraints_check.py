@@ -227,6 +227,12 @@ def check_pins(cells, device, interface, specification, problems):
             problems.append("%s: IO_TYPE %s, interface gives %s" % (port, io_type, standard))
         if parameters.get("DIR") != DIRECTIONS.get(direction):
             problems.append("%s: direction %s, interface gives %s" % (port, parameters.get("DIR"), direction))
+        elif direction == "inout":
+            enable = cell.get("enable")
+            if enable is None:
+                problems.append("%s: bidirectional without an output enable" % port)
+            elif enable["type"] in ("VCC", "GND") or (enable["type"] == "TRELLIS_COMB" and enable["inputs"] == 0):
+                problems.append("%s: output enable constant (%s %s)" % (port, enable["driver"], enable["init"]))
         if attributes.get("LOC") not in (None, site["pin"]):
             problems.append("%s: LOC %s but placed on %s" % (port, attributes.get("LOC"), site["pin"]))
 

@@ -22,7 +22,24 @@ for name, cell in ctx.cells:
     parameters = {}
     for key, value in cell.params:
         parameters[key] = str(value)
-    cells[name] = {"attributes": attributes, "parameters": parameters}
+    # The output enable's driver: a LUT with no input connected is a
+    # constant, which leaves a bidirectional pin that never drives or
+    # always does.
+    enable = None
+    for port, info in cell.ports:
+        if port != "T" or info.net is None or info.net.driver.cell is None:
+            continue
+        driver = info.net.driver.cell
+        inputs = 0
+        for driver_port, driver_info in driver.ports:
+            if driver_port in ("A", "B", "C", "D") and driver_info.net is not None:
+                inputs += 1
+        init = None
+        for key, value in driver.params:
+            if key == "INITVAL":
+                init = str(value)
+        enable = {"driver": driver.name, "type": driver.type, "inputs": inputs, "init": init}
+    cells[name] = {"attributes": attributes, "parameters": parameters, "enable": enable}
 
 out = os.environ.get("IO_PROBE_OUT", "io_probe.json")
 with open(out, "w") as handle:

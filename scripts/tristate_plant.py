@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Synthesis leaves nothing of a tristate buffer whose output enable is tied
-# to 0, so each named pin loses the buffer that drives it and keeps its
-# input path. nextpnr then packs the pin as an input. The logic left
+# to 0, so each pin named by --pin loses the buffer that drives it and keeps
+# its input path. A pin named by --tie keeps its buffer with the enable
+# tied to 0, as a netlist edit could leave it. nextpnr then packs the pin as an input. The logic left
 # without loads goes too, because nextpnr refuses an output register
 # marked for the I/O cell that no longer reaches a pin.
 
@@ -83,19 +84,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("--pin", action="append", required=True, help="inout port bit, e.g. sdram_dq[7]")
+    parser.add_argument("--pin", action="append", default=[], help="inout port bit, e.g. sdram_dq[7]")
+    parser.add_argument("--tie", action="append", default=[],
+                        help="inout port bit whose buffer stays with its output enable tied to 0")
     args = parser.parse_args()
+    if not args.pin and not args.tie:
+        parser.error("no --pin or --tie given")
 
     try:
         design = json.load(open(args.netlist))
         top = top_module(design)
         cells = top["cells"]
-        for pin in args.pin:
+        for pin in args.pin + args.tie:
             bit = pin_bit(top, pin)
             drivers = [name for name, cell in cells.items()
                        if cell["type"] == "$_TBUF_" and cell["connections"]["Y"] == [bit]]
             if len(drivers) != 1:
                 raise PlantError("%s: %d tristate buffers drive it, 1 expected" % (pin, len(drivers)))
+            if pin in args.tie:
+                cells[drivers[0]]["connections"]["E"] = ["0"]
+                print("tristate_plant: %s output enable tied to 0" % pin)
+                continue
             removed = remove_cone(top, drivers[0])
             print("tristate_plant: %s no longer driven, %d cells removed (%s)"
                   % (pin, len(removed), " ".join(removed[:3]) + (" ..." if len(removed) > 3 else "")))

@@ -297,7 +297,7 @@ supersedes a row where both give the same item.
 | planted faults caught by CI | 16 of 16 live rows caught and 2 shown equivalent, 5 of the rows in the constraints (caught by the constraint check that reads what nextpnr packed) | runs/mutants/README.md |
 | netlist edit of the flow | 33,954 flip-flops in 5 changed cones proved equivalent; three planted wrong edits fail | `make signoff-netlist-edit`, commit a444c59 |
 | clock enable edit (LMS clock made a core clock enable, placed by the flow since c8b86e0) | 4,069 flip-flops in 8 configurations each proved equal to the gated-clock flop with sby, 8 EBR ports compared on clock and enables; five planted wrong edits fail | `make signoff-clock-enable`, `make signoff-clock-enable-planted`, commit 6b83ad1; runs/pnr/2026-12-21-clock-enable/record.md |
-| constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database (26 with the clock enable edit), each of the 40 inout ports packed bidirectional; a netlist copy with one SDRAM and one USB data pin undriven fails | `make signoff-constraints`, `make signoff-constraints-planted`, runs/signoff/README.md |
+| constraints as the tools read them | 116 ports and 27 clock constraints against the specification and the Trellis database (26 with the clock enable edit), each of the 40 inout ports packed bidirectional with a driven output enable; a netlist copy with one SDRAM and one USB data pin undriven and one of each with its enable tied to 0 fails | `make signoff-constraints`, `make signoff-constraints-planted`, runs/signoff/README.md |
 | RTL line coverage | 97.1 % (3,984 of 4,105 lines, 44 tests) | runs/release/coverage.md, commit 9a57527 |
 | four-state run, no unknown control output | 4,096 core cycles after reset | `make icarus-4state`, runs/release/icarus_4state.md, commit 9a57527 |
 | smoke test on the netlist without the clock enable edit (reset edit applied) | 0 mismatching words, 48-cycle latency on every capture pair; planted latency and residual faults caught | runs/release/netlist_smoke.md, commit 9a57527 |

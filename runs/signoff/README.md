@@ -117,17 +117,22 @@ shrinks to the skew. This has not been tried.
 
 `make signoff-constraints` packs the netlist with `constraints/alavus.lpf`
 (13 s) and checks 116 ports and 27 clock constraints. Every inout port
-must pack bidirectional. At commit c07cd34, on the netlist of make synth
-with the clock enable edit, all 40 did (38 s):
+must pack bidirectional with an output enable that is not a constant. On
+the netlist of make synth with the clock enable edit (the sources of
+b8dde20), all 40 did:
 
     constraints_check: PASS: 116 ports (40 inout), 26 clock constraints
 
 `make signoff-constraints-planted` removes the output driver of
 `sdram_dq[7]` and `usb_d[2]` in a copy of that netlist, as synthesis
-leaves an output enable tied to 0, and runs the check on it (40 s):
+leaves an output enable tied to 0, and ties the enable of `sdram_dq[20]`
+and `usb_d[5]` to 0 with their buffers kept, and runs the check on it
+(60 s):
 
     constraints_check: sdram_dq[7]: direction INPUT, interface gives inout
     constraints_check: usb_d[2]: direction INPUT, interface gives inout
+    constraints_check: sdram_dq[20]: output enable constant (sdram_dq[20]$tr_io$invert_T 1111111111111111)
+    constraints_check: usb_d[5]: output enable constant (usb_d[5]$tr_io$invert_T 1111111111111111)
 
 nextpnr derives the link system clocks from whole picoseconds, 138.3 MHz
 for 138.24 MHz, so a target counts as met within 0.05 % and the printed
