@@ -156,6 +156,13 @@ $(eval $(call tb_test,r5,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r5.
   +usb_jitter_ps=600,))
 $(eval $(call tb_test,r6,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_r6.script,\
   $(TB_RUN) +samples=4080 +inject=$(TB_CASES)/tb_r6.inject,branch 2: .*discarded [1-9];branch 3: .*discarded [1-9]))
+# a clock stop and a header CRC-8 error on TXA and on TXB with RX up; the
+# residual of the group's branches must be the receive sample throughout
+TB_OUTAGE_ARGS := $(TB_RUN) +samples=3150 +inject=$(TB_CASES)/tb_tx_outage.inject +tx_outages=2,2 \
+                  +relock=f +relock_checks=8
+
+$(eval $(call tb_test,tx_outage,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_tx_outage.script,\
+  $(TB_OUTAGE_ARGS),))
 $(eval $(call tb_test,reset_lms,short,$(TB_CONFIG_SHORT) $(TB_START) $(TB_CASES)/tb_reset_lms.script,\
   $(TB_RUN) +samples=4000,branch 2: .*discarded [1-9]))
 # one RX idle CRC error and the relock of all four branches, for the netlist
@@ -233,7 +240,7 @@ $(eval $(call tb_test,est_relock,est,$(TB_BUILD)/cases/est/config.script $(TB_ST
   $(TB_CASES)/tb_est_relock.script,+timeout_us=4000 +samples=21000 +expect_late=none \
   +inject=$(TB_CASES)/tb_est_relock.inject,branch 0: estimate relock granted [0-9]+ ended [0-9]+ applied delay 52))
 
-TB_CI_TESTS := smoke ident r1 r2 r3 r5 r6 reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
+TB_CI_TESTS := smoke ident r1 r2 r3 r5 r6 tx_outage reset_core reset_lms reset_txa reset_txb reset_rx reset_out \
   reset_usb kept_epoch reset_sweep r8 c2 c4 late bank-refused est est_relock lms-staged
 
 # estimator and staged LMS command tests of mk/tb_est.mk

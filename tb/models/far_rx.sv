@@ -290,6 +290,11 @@ module far_rx
   bit          have_last     = 1'b0;
   logic [31:0] last_index;
 
+  // latest data frame, for the testbench's own checks
+  frame_t      data_frame_q;
+  logic [31:0] data_index_q;
+  int          data_seen     = 0;
+
   string out_dir = ".";
 
   initial void'($value$plusargs("out_dir=%s", out_dir));
@@ -391,8 +396,11 @@ module far_rx
         end
         if (index[0])
           tb_error($sformatf("far_rx: OUT data frame with odd index %0d", index));
-        have_last  = 1'b1;
-        last_index = index;
+        have_last    = 1'b1;
+        last_index   = index;
+        data_frame_q = frame;
+        data_index_q = index;
+        data_seen++;
         if (residual_fd != 0) begin
           $fdisplay(residual_fd, "%0d %08x %08x %08x %08x", index, frame[1], frame[2], frame[3],
                     frame[4]);

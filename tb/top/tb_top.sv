@@ -459,6 +459,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     track_link_resets();
     check_bypass_entry();
     track_bypass();
+    track_outages();
   end
 
   // ==========================================================================
@@ -502,6 +503,127 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
       1: txb.error_pending = 1'b0;
       default: rx.error_pending = 1'b0;
     endcase
+  endfunction
+
+  // ==========================================================================
+  // Residual during a transmit outage
+  // ==========================================================================
+  // +tx_outages=<a>,<b> needs a TXA and b TXB outages after the group was
+  // first up. Each outage is a run of indices with the group absent and RX
+  // present. At every such index the OUT residual of the group's two
+  // branches must be the receive sample from the stimulus file, which the
+  // far end sent, and every index of the outage must be checked.
+  typedef struct {
+    logic [31:0] from;
+    logic [31:0] upto;       // first index with the group present again
+    bit          ended;
+    int          checked;
+    int          nonzero;    // checked words whose receive sample is not 0
+  } outage_t;
+
+  int          outages_needed [2] = '{-1, -1};
+  bit          tx_was_up      [2] = '{0, 0};
+  outage_t     outages        [2][$];
+  logic [2:0]  presence_at    [logic [31:0]];
+  int          outage_mismatches = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("tx_outages=%s", text) &&
+        $sscanf(text, "%d,%d", outages_needed[0], outages_needed[1]) != 2)
+      $fatal(1, "tb: +tx_outages needs two counts, TXA and TXB");
+  end
+
+  function automatic void track_outages();
+    if (outages_needed[0] < 0 || core_releases > 1) return;
+    presence_at[core_index_now] = presence_now;
+    for (int g = 0; g < 2; g++) begin
+      int last;
+      last = outages[g].size() - 1;
+      if (presence_now[g]) begin
+        if (last >= 0 && !outages[g][last].ended) begin
+          outages[g][last].upto  = core_index_now;
+          outages[g][last].ended = 1'b1;
+          $display("tb: %s outage from index %0d to %0d", group_name(g), outages[g][last].from,
+                   core_index_now - 1);
+        end
+        tx_was_up[g] = 1'b1;
+      end else if (tx_was_up[g] && (last < 0 || outages[g][last].ended)) begin
+        outages[g].push_back('{from: core_index_now, upto: 32'h0, ended: 1'b0, checked: 0,
+                               nonzero: 0});
+      end
+      if (!presence_now[g] && tx_was_up[g] && !presence_now[GROUP_RX])
+        tb_error($sformatf("RX absent at index %0d in the %s outage, the test needs RX up",
+                           core_index_now, group_name(g)));
+    end
+  endfunction
+
+  function automatic int outage_of(input int g, input logic [31:0] index);
+    foreach (outages[g][i])
+      if (index >= outages[g][i].from && (!outages[g][i].ended || index < outages[g][i].upto))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void check_outage_words(input logic [31:0] index, input frame_t frame);
+    if (outages_needed[0] < 0 || core_releases > 1) return;
+    for (int k = 0; k < 2; k++) begin
+      logic [31:0] n;
+      n = index + 32'(k);
+      if (!presence_at.exists(n)) continue;
+      for (int g = 0; g < 2; g++) begin
+        int o;
+        if (presence_at[n][g]) continue;
+        o = outage_of(g, n);
+        if (o < 0) continue;
+        for (int b = 2 * g; b < 2 * g + 2; b++) begin
+          logic [31:0] got, want;
+          got  = frame[1 + 4 * k + b];
+          want = presence_at[n][GROUP_RX] ? rx.stream_word(n, b) : 32'h0;
+          outages[g][o].checked++;
+          if (want != 32'h0) outages[g][o].nonzero++;
+          if (got !== want) begin
+            outage_mismatches++;
+            if (outage_mismatches <= 10)
+              tb_error($sformatf("branch %0d index %0d in the %s outage: residual %08x, expected the receive sample %08x",
+                                 b, n, group_name(g), got, want));
+          end
+        end
+      end
+    end
+  endfunction
+
+  always @(out.data_seen) check_outage_words(out.data_index_q, out.data_frame_q);
+
+  function automatic void check_outages();
+    int total;
+    if (outages_needed[0] < 0) return;
+    total = 0;
+    for (int g = 0; g < 2; g++) begin
+      foreach (outages[g][i]) begin
+        int length;
+        length = outages[g][i].ended ? int'(outages[g][i].upto - outages[g][i].from)
+                                     : int'(core_index_now - outages[g][i].from) + 1;
+        total += outages[g][i].checked;
+        $display("tb: %s outage at index %0d, %0d samples: %0d residual words of branches %0d and %0d checked against the receive sample, %0d of them non-zero",
+                 group_name(g), outages[g][i].from, length, outages[g][i].checked, 2 * g, 2 * g + 1,
+                 outages[g][i].nonzero);
+        if (!outages[g][i].ended)
+          tb_error($sformatf("%s outage at index %0d: group still absent at the end", group_name(g),
+                             outages[g][i].from));
+        if (outages[g][i].checked != 2 * length)
+          tb_error($sformatf("%s outage at index %0d: %0d residual words checked, %0d expected",
+                             group_name(g), outages[g][i].from, outages[g][i].checked, 2 * length));
+        if (outages[g][i].nonzero == 0)
+          tb_error($sformatf("%s outage at index %0d: no non-zero receive sample checked",
+                             group_name(g), outages[g][i].from));
+      end
+      if (outages[g].size() != outages_needed[g])
+        tb_error($sformatf("%0d %s outages, the test needs %0d", outages[g].size(), group_name(g),
+                           outages_needed[g]));
+    end
+    $display("tb: outage residual words checked %0d, mismatching %0d", total, outage_mismatches);
+    if (total == 0) tb_error("no outage residual word checked");
   endfunction
 
   // ==========================================================================
@@ -1110,6 +1232,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     if (out.alignments == 0) tb_error("OUT never aligned at the far end");
     check_out_test();
     check_places();
+    check_outages();
     // every corrupted OUT frame costs one CRC error; a clock cut costs any
     if (expect_out_crc >= 0 && !out.cut_seen &&
         out.crc_errors != expect_out_crc + out.injected_crc)
