@@ -519,13 +519,13 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
     bit          ended;
     int          checked;
     int          nonzero;    // checked words whose receive sample is not 0
+    int          mismatches;
   } outage_t;
 
   int          outages_needed [2] = '{-1, -1};
   bit          tx_was_up      [2] = '{0, 0};
   outage_t     outages        [2][$];
   logic [2:0]  presence_at    [logic [31:0]];
-  int          outage_mismatches = 0;
 
   initial begin
     string text;
@@ -550,7 +550,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
         tx_was_up[g] = 1'b1;
       end else if (tx_was_up[g] && (last < 0 || outages[g][last].ended)) begin
         outages[g].push_back('{from: core_index_now, upto: 32'h0, ended: 1'b0, checked: 0,
-                               nonzero: 0});
+                               nonzero: 0, mismatches: 0});
       end
       if (!presence_now[g] && tx_was_up[g] && !presence_now[GROUP_RX])
         tb_error($sformatf("RX absent at index %0d in the %s outage, the test needs RX up",
@@ -583,8 +583,8 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
           outages[g][o].checked++;
           if (want != 32'h0) outages[g][o].nonzero++;
           if (got !== want) begin
-            outage_mismatches++;
-            if (outage_mismatches <= 10)
+            outages[g][o].mismatches++;
+            if (outages[g][o].mismatches <= 4)
               tb_error($sformatf("branch %0d index %0d in the %s outage: residual %08x, expected the receive sample %08x",
                                  b, n, group_name(g), got, want));
           end
@@ -596,18 +596,23 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
   always @(out.data_seen) check_outage_words(out.data_index_q, out.data_frame_q);
 
   function automatic void check_outages();
-    int total;
+    int total, mismatches;
     if (outages_needed[0] < 0) return;
-    total = 0;
+    total      = 0;
+    mismatches = 0;
     for (int g = 0; g < 2; g++) begin
       foreach (outages[g][i]) begin
         int length;
         length = outages[g][i].ended ? int'(outages[g][i].upto - outages[g][i].from)
                                      : int'(core_index_now - outages[g][i].from) + 1;
-        total += outages[g][i].checked;
-        $display("tb: %s outage at index %0d, %0d samples: %0d residual words of branches %0d and %0d checked against the receive sample, %0d of them non-zero",
+        total      += outages[g][i].checked;
+        mismatches += outages[g][i].mismatches;
+        $display("tb: %s outage at index %0d, %0d samples: %0d residual words of branches %0d and %0d checked against the receive sample, %0d of them non-zero, %0d mismatching",
                  group_name(g), outages[g][i].from, length, outages[g][i].checked, 2 * g, 2 * g + 1,
-                 outages[g][i].nonzero);
+                 outages[g][i].nonzero, outages[g][i].mismatches);
+        if (outages[g][i].mismatches > 0)
+          tb_error($sformatf("%s outage at index %0d: %0d residual words differ from the receive sample",
+                             group_name(g), outages[g][i].from, outages[g][i].mismatches));
         if (!outages[g][i].ended)
           tb_error($sformatf("%s outage at index %0d: group still absent at the end", group_name(g),
                              outages[g][i].from));
@@ -622,7 +627,7 @@ module tb_top #(parameter logic [31:0] BUILD_ID = '0);
         tb_error($sformatf("%0d %s outages, the test needs %0d", outages[g].size(), group_name(g),
                            outages_needed[g]));
     end
-    $display("tb: outage residual words checked %0d, mismatching %0d", total, outage_mismatches);
+    $display("tb: outage residual words checked %0d, mismatching %0d", total, mismatches);
     if (total == 0) tb_error("no outage residual word checked");
   endfunction
 
