@@ -148,7 +148,7 @@ test` on commit 6eb9be1 and from the runs each row names.
 | resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
 | RTL line coverage | 97.0 % (5,140 of 5,297 lines, 63 tests), release attempt of 9c0ae36 |
 | `.ci/run` | passed on a clean clone of 3763cee in 10.7 minutes with an empty HOME and no other job on the machine (16.2 minutes at 084d806 beside the release attempt's simulation lane); the later commits change only this README |
-| top-level tests in CI | 62 of 62 passed on 6eb9be1; tb-lt-retrain and the six tests of the row above were added since |
+| top-level tests in CI | 70 of 70 passed (`make tb` at 3b2e245, tb-tx_outage included) |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
@@ -284,6 +284,7 @@ supersedes a row where both give the same item.
 | RTL equal to the model, all four branches, every residual by index | 44 of 44 top-level tests, 0 mismatching words | `make tb`, commit fae09ef |
 | basis-to-error latency | 48 core cycles on every sample of every branch | `make tb` |
 | bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
+| residual through a transmit outage with RX up | every OUT residual word of the group's two branches at an absent index equal to the receive sample, over a TXA and a TXB clock stop and header CRC-8 error (996 words, 0 mismatching); 995 of them were zero before the receive sample was taken by its own presence | `make tb` (tb-tx_outage), commit 3b2e245 |
 | relock time | D + 167 samples after a receive-group error, link-domain reset or clock return, D + 280 after an OUT outage; worst measured D + 156 against D + 280 and D + 136 against D + 167 | every relock test asserts the bound; runs/relock/record.md |
 | estimator at the top level | a plan with only T2, relock estimate, leaves bypass (tb-est-c1); window clipped at each end (tb-est-r9-low, -high); no lock, retry after 4,096 samples (tb-est-nopeak); concurrent requests (tb-est-collide); path change, branch 2 from -4.8 dB back to 15.2 dB in the 2,048 samples after the result (tb-est-path) | `make tb` |
 | estimator and trace cases outside CI | 6 of 6 top-level tests, 0 mismatching words, every register read equal to the model (794 s with `TB_JOBS=3` beside five place-and-route runs) | `make tb-gaps`, commit 7f5ea67 |
