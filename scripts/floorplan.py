@@ -111,6 +111,46 @@ RESET_BOXES = {
     "links.out_port.group.":         (70, 63, 75, 68),
 }
 
+# Trials of release 3, selected by ALAVUS_LINKS. At 86 % fill the receive
+# groups spread to the top of the die, up to 78 tiles from their pins, and
+# each group's reset reaches its flops across that spread
+# (runs/pnr/2026-12-24-release3-seeds). "boxes" holds every logic cell of a
+# group in a box at its bank, with 96 of its flops anchored and its reset
+# chain at the box centre. "anchors" anchors the same flops and the reset
+# chain beside the bank, without boxes. Both left the strict legaliser
+# ripping up on seeds 1 and 5, which legalise without them, so neither is
+# the default.
+LINK_BOXES = {
+    "links.rx_group[0].port.": (1, 8, 26, 45),       # TXA, left
+    "links.rx_group[2].port.": (1, 46, 26, 88),      # RX, left
+    "links.rx_group[1].port.": (100, 8, 125, 45),    # TXB, right
+    "links.out_port.":         (100, 46, 125, 88),   # OUT, right
+}
+LINK_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+LINK_ANCHORS = 96
+
+# anchor point and reset box of each group, per trial
+LINK_TRIALS = {
+    "boxes": {
+        "links.rx_group[0].port.": ((13, 26), (11, 24, 16, 29)),
+        "links.rx_group[2].port.": ((13, 67), (11, 64, 16, 69)),
+        "links.rx_group[1].port.": ((112, 26), (110, 24, 115, 29)),
+        "links.out_port.":         ((112, 67), (110, 64, 115, 69)),
+    },
+    "anchors": {
+        "links.rx_group[0].port.": ((13, 38), (11, 36, 16, 41)),
+        "links.rx_group[2].port.": ((13, 53), (11, 51, 16, 56)),
+        "links.rx_group[1].port.": ((113, 38), (111, 36, 116, 41)),
+        "links.out_port.":         ((113, 60), (111, 58, 116, 63)),
+    },
+}
+
+link_mode = os.environ.get("ALAVUS_LINKS", "none")
+if link_mode not in LINK_TRIALS and link_mode != "none":
+    raise SystemExit("floorplan: unknown link trial %s" % link_mode)
+if link_mode != "none":
+    RESET_BOXES = {prefix + "group.": trial[1] for prefix, trial in LINK_TRIALS[link_mode].items()}
+
 
 mode = os.environ.get("ALAVUS_FLOORPLAN", "control")
 if mode not in ("control", "quadrants"):
@@ -194,10 +234,21 @@ for number, (prefix, box) in enumerate(RESET_BOXES.items()):
         reset_cells[cell.name] = region
 
 
+link_regions = {}
+for number, (prefix, box) in enumerate(LINK_BOXES.items() if link_mode != "none" else ()):
+    link_regions[prefix] = "link%d" % number
+    ctx.createRectangularRegion("link%d" % number, *box)
+    if link_mode == "boxes":
+        counts["link%d" % number] = 0
+
 for name, cell in ctx.cells:
     hard = cell.type in HARD_TYPES
     if name in reset_cells:
         constrain(name, reset_cells[name])
+        continue
+    link = [prefix for prefix in LINK_BOXES if name.startswith(prefix)]
+    if link and cell.type in LINK_TYPES and link_mode == "boxes":
+        constrain(name, link_regions[link[0]])
         continue
     control_source = cell.type in CONTROL_TYPES and source(cell).startswith(CONTROL_SOURCE)
     own = OWN_CONTROL.match(name)
@@ -250,19 +301,40 @@ def lut_fed(cell):
     return False
 
 
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "TRELLIS_FF":
+        continue
+    loc = ctx.getBelLocation(bel)
+    if loc.z in ANCHOR_SLICE_FF0:
+        sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+
+
+def anchor(names, box, centre, label):
+    x0, y0, x1, y1 = box
+    cx, cy = centre
+    tiles = sorted((t for t in sites if x0 <= t[0] <= x1 and y0 <= t[1] <= y1),
+                   key=lambda t: (abs(t[0] - cx) + abs(t[1] - cy), t))
+    free = [bel for t in tiles for _, bel in sorted(sites[t], key=lambda s: s[0])]
+    bound = 0
+    for name in names:
+        cell = ctx.cells[name]
+        while free:
+            bel = free.pop(0)
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_WEAK)
+            if ctx.isBelLocationValid(bel, False):
+                bound += 1
+                break
+            ctx.unbindBel(bel)
+    if bound != len(names):
+        raise SystemExit("floorplan: %s anchored %d of %d flops" % (label, bound, len(names)))
+    print("floorplan: %d anchors in %s around (%d, %d)" % (bound, label, cx, cy))
+
+
 if anchor_set != "none":
-    sites = {}
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) != "TRELLIS_FF":
-            continue
-        loc = ctx.getBelLocation(bel)
-        if loc.z in ANCHOR_SLICE_FF0:
-            sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
-    for number, (cx, cy) in enumerate(ANCHOR_SETS[anchor_set]):
-        x0, y0, x1, y1 = CONTROL_BOXES[number]
-        tiles = sorted((t for t in sites if x0 <= t[0] <= x1 and y0 <= t[1] <= y1),
-                       key=lambda t: (abs(t[0] - cx) + abs(t[1] - cy), t))
-        free = [bel for t in tiles for _, bel in sorted(sites[t], key=lambda s: s[0])]
+    for number, centre in enumerate(ANCHOR_SETS[anchor_set]):
         anchors = []
         for name, cell in ctx.cells:    # nextpnr's iterators serve plain loops only
             if name.startswith("replica$c%d$" % number) and cell.type == "TRELLIS_FF" \
@@ -270,21 +342,18 @@ if anchor_set != "none":
                 anchors.append(name)
         # interleave the copies of different registers over the tiles
         anchors.sort(key=lambda name: (int(re.search(r"(\d*)$", name).group(1) or 0), name))
-        bound = 0
-        for name in anchors:
-            cell = ctx.cells[name]
-            while free:
-                bel = free.pop(0)
-                if not ctx.checkBelAvail(bel):
-                    continue
-                ctx.bindBel(bel, cell, STRENGTH_WEAK)
-                if ctx.isBelLocationValid(bel, False):
-                    bound += 1
-                    break
-                ctx.unbindBel(bel)
-        if bound != len(anchors):
-            raise SystemExit("floorplan: control %d anchored %d of %d copies" % (number, bound, len(anchors)))
-        print("floorplan: %d anchors in control%d around (%d, %d)" % (bound, number, cx, cy))
+        anchor(anchors, CONTROL_BOXES[number], centre, "control%d" % number)
+
+# link anchors of a trial, spread evenly over the group's flops by name
+for prefix, box in (LINK_BOXES.items() if link_mode != "none" else ()):
+    flops = []
+    for name, cell in ctx.cells:
+        if name.startswith(prefix) and cell.type == "TRELLIS_FF" and name not in reset_cells \
+                and not lut_fed(cell):
+            flops.append(name)
+    flops.sort()
+    step = max(1, len(flops) // LINK_ANCHORS)
+    anchor(flops[::step][:LINK_ANCHORS], box, LINK_TRIALS[link_mode][prefix][0], link_regions[prefix])
 
 for region, count in sorted(counts.items()):
     print("floorplan: %d cells in %s" % (count, region))
