@@ -2668,7 +2668,9 @@ sites, and with the four branch datapath rows of the table nextpnr's
 strict legaliser hung on seven of nine seeds, so those rows apply only
 with ``ALAVUS_FLOORPLAN=quadrants`` and the datapaths are free by default
 (runs/pnr/2026-12-23-release3-trial). Release 3 has no placement that
-meets every clock yet.
+meets every clock yet. The receive groups are then placed away from their
+pins, and ``ALAVUS_LINKS=boxes`` or ``anchors`` holds them there for
+trials, neither of which legalised (runs/pnr/2026-12-24-release3-seeds).
 
 =======================================  ===========  ========  ============================================
 Cells                                    Columns      Rows      Reason

@@ -150,6 +150,7 @@ test` on commit 6eb9be1 and from the runs each row names.
 | `.ci/run` | passed on a clean clone of 3763cee in 10.7 minutes with an empty HOME and no other job on the machine (16.2 minutes at 084d806 beside the release attempt's simulation lane); the later commits change only this README |
 | top-level tests in CI | 70 of 70 passed (`make tb` at 3b2e245, tb-tx_outage included) |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
+| place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,400 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
 ### Release 2
@@ -540,22 +541,28 @@ yet built are all here.
     through the residual against the model, which a planted ring of 1,126
     words fails from index 3,004 (`make tb-rel2-plants`, outside CI).
 24. **Release 3 is not closed.** The bring-up logic takes the packed
-    design from 64,345 to 71,746 TRELLIS_COMB (85 % of the device), 58,539
-    TRELLIS_FF and 120 DP16KD (netlist of commit 30b7da0). With the release
-    2 floorplan nextpnr's static placer hung in its strict legaliser on
-    seven of nine seeds, and the one seed routed in that configuration
-    (seed 4) estimated the receive groups at 122 to 136 MHz, OUT at 124 MHz
-    and the shifted SDRAM clock at 117 MHz before routing, against 138.27
-    and 122.88 MHz; it was stopped before routing ended. Without the branch
-    quadrants, now the default, seeds 1, 2 and 5 legalised, and seed 5
-    estimated the core clock at 45.40 MHz against 49.15 MHz before routing
-    (runs/pnr/2026-12-23-release3-trial). The link test logic is 5,571
-    LUTs against a review estimate of 1,500 to 3,000, and the memory test
-    engine 1,932 (specification, Resources). No routed crossing check,
-    hold check or bitstream exists for release 3. The release attempt of
-    9c0ae36 placed no seed within 4,800 s, two seeds in the strict
-    legaliser and two with the annealer silent after its tenth iteration
-    (runs/release/2026-12-24-release-9c0ae36.md).
+    design from 64,345 to 72,148 TRELLIS_COMB (86 % of the device), 58,550
+    TRELLIS_FF and 120 DP16KD (netlist of b8dde20, which later commits
+    keep). nextpnr 0.11.1's static placer hangs on about half of the
+    seeds: with the release 2 floorplan seven of nine stayed in its strict
+    legaliser (runs/pnr/2026-12-23-release3-trial), and with the control
+    floorplan, now the default, seed 3 stayed in the legaliser for 74
+    minutes and seed 4's annealer looped after its tenth iteration on the
+    netlist of b8dde20. Seeds 1 and 5 placed, with OUT estimated at 73.35
+    and 81.50 MHz, the receive groups at 98 to 131 MHz and the core at
+    43.34 and 44.92 MHz before routing, and router1 still had 126,816 and
+    215,167 of 323,158 arcs queued after 8,400 s, congested; both were
+    stopped (runs/pnr/2026-12-24-release3-seeds). The receive groups are
+    placed along the top of the die, away from their pins, and each
+    group's reset reaches its flops across up to 78 tiles (OUT's 110).
+    Holding the groups at their pins, in boxes or by anchors
+    (`ALAVUS_LINKS`), left the legaliser in its rip-up loop on both seeds.
+    No routed crossing check, hold check or bitstream exists for release
+    3. The release attempt of 9c0ae36 placed no seed within 4,800 s
+    (runs/release/2026-12-24-release-9c0ae36.md). The fill has to come
+    down: the link test logic is 5,571 LUTs against a review estimate of
+    1,500 to 3,000, and the estimator's control 6,673 against 2,500
+    (specification, Resources).
 25. **The PLL phase select coding rests on a secondary source.** The
     sysCLOCK PLL/DLL design and usage guide itself was not found in the
     tool library. The coding 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP,
@@ -614,3 +621,12 @@ yet built are all here.
 30. **Generated tables without a header.** rtl/core/nco_table.hex is
     written by model/gen_tables.py and compared with it in CI, but the
     file carries no line saying so, because its readers take plain hex.
+31. **The transmit outage test checks the absent indices only.**
+    tb-tx_outage compares every OUT residual word at an index where TXA
+    or TXB is absent with the receive sample of the stimulus. The
+    samples after the group returns, while the branch refills in bypass,
+    are checked against the model only, RX stays up, so the zero for an
+    absent receive sample is not exercised there, and the residual trace
+    source is compared with the model in the trace tests, not with the
+    stimulus. The other tests with transmit errors (tb-r3, tb-r6, the
+    counterexample cases) do not switch the check on.
