@@ -150,7 +150,7 @@ test` on commit 6eb9be1 and from the runs each row names.
 | `.ci/run` | passed on a clean clone of 3763cee in 10.7 minutes with an empty HOME and no other job on the machine (16.2 minutes at 084d806 beside the release attempt's simulation lane); the later commits change only this README |
 | top-level tests in CI | 70 of 70 passed (`make tb` at 3b2e245, tb-tx_outage included) |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
-| place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,400 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
+| place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,700 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
 ### Release 2
@@ -550,8 +550,8 @@ yet built are all here.
     minutes and seed 4's annealer looped after its tenth iteration on the
     netlist of b8dde20. Seeds 1 and 5 placed, with OUT estimated at 73.35
     and 81.50 MHz, the receive groups at 98 to 131 MHz and the core at
-    43.34 and 44.92 MHz before routing, and router1 still had 126,816 and
-    215,167 of 323,158 arcs queued after 8,400 s, congested; both were
+    43.34 and 44.92 MHz before routing, and router1 still had 125,377 and
+    214,269 of 323,158 arcs queued after 8,700 s, congested; both were
     stopped (runs/pnr/2026-12-24-release3-seeds). The receive groups are
     placed along the top of the die, away from their pins, and each
     group's reset reaches its flops across up to 78 tiles (OUT's 110).

@@ -17,10 +17,10 @@ The table below gives each seed's outcome. No seed routed.
 
 | seed | strict legaliser | annealer | router1 (323,158 arcs) | outcome |
 |---|---|---|---|---|
-| 1 | about 1 minute | 53 iterations, 1,892 s | 126,816 arcs still queued after 8,375 s and 479,000 iterations, 30 s per 1,000 iterations and slowing | stopped by hand, not routed |
+| 1 | about 1 minute | 53 iterations, 1,892 s | 125,377 arcs still queued after 8,690 s and 485,000 iterations, 30 s per 1,000 iterations and slowing | stopped by hand, not routed |
 | 3 | entered at 15:16, no line after it | | | stopped by hand after 74 minutes |
 | 4 | about 1 minute | no line after iteration 10 (15:22); program counter sampled 7 times within 0x140 bytes of code | | stopped by hand after 68 minutes |
-| 5 | about 1 minute | 1,741 s | 215,167 arcs still queued after 8,387 s | stopped by hand, not routed |
+| 5 | about 1 minute | 1,741 s | 214,269 arcs still queued after 8,777 s | stopped by hand, not routed |
 
 Seed 4 is the second seed whose annealer stopped printing after its
 tenth iteration (seeds 1 and 3 did so in the release attempt of
@@ -76,7 +76,8 @@ pins, but 43 flops of its core-to-link field synchronizer lie at the
 core side (columns 24 to 99) and take the group's reset 110 tiles away.
 The branch datapaths, free since release 3, fill the die below the band.
 The router spent its time in congestion: rip-ups grew from 826 to 335,240
-while the queue fell from 322,357 to 126,816.
+while the queue fell from 322,357 to 125,377 (seed 1).
+`make pnr-seeds` ended with `committed seed MISSED, 0 of 3 others met`.
 
 ## 3. Link floorplans tried
 
