@@ -5,7 +5,11 @@
 TB_BUILD     := $(BUILD)/tb
 TB_VERILATOR ?= verilator
 TB_JOBS      ?= 12
-TB_WALL      ?= 900
+
+# Wall-clock guard of each top-level test. In make test beside fifteen
+# other jobs the estimator tests took up to 842 s and the replay capture,
+# 699 s on its own, passed 900 s, so the guard is twice that.
+TB_WALL      ?= 1800
 TB_PRIMS     := $(sort $(wildcard tb/primitives/*.sv))
 TB_MODELS    := tb/models/tb_link_pkg.sv tb/models/tb_trace_pkg.sv tb/models/tb_bringup_pkg.sv tb/models/far_tx.sv tb/models/far_rx.sv \
                 tb/models/sdram_model.sv tb/models/sdram_board.sv

@@ -518,7 +518,10 @@ yet built are all here.
     cex_old_epoch_data took 409 to 411 s, so the guard was raised to
     900 s. In the runs of runs/ci/2026-12-22-ci-time.md (four
     place-and-route runs beside them) the longest top-level test took 191 s
-    at 7c93ce3 and 263 s at 8997ee3. `make test` uses about 88 CPU minutes,
+    at 7c93ce3 and 263 s at 8997ee3. At 19469dc, on a machine with only one
+    nextpnr run beside it, `.ci/run` took 35.0 minutes, est-nopeak 842 s and
+    the replay capture passed the 900 s guard (699 s on its own), so the
+    guard is now 1,800 s. `make test` uses about 88 CPU minutes,
     so it needs more than 4.4 free cores on average to meet the 20-minute
     aim, and other jobs on the machine slow it down accordingly.
 22. **The IM5 offset of an estimate is a single-lag angle.** The joint fit
