@@ -95,6 +95,11 @@ FF 6.5 to 10.8 %). The likely cause, not checked, is that the spread
 fills the edges with branch cells, so holding a group at its pins means
 ripping them up, and the legaliser's rip-up loop then does not end.
 
+The floorplan script with the trial code and `ALAVUS_LINKS` unset (the
+committed default) placed seed 1 exactly as the run above (iteration 53
+at wirelength 728,811, OUT 73.35 MHz), so the trial code leaves the
+default unchanged.
+
 ## 4. Not done
 
 No routed result, hold check, crossing check, clock bound or bitstream
