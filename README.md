@@ -147,7 +147,7 @@ test` on commit 6eb9be1 and from the runs each row names.
 | replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
 | resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
 | RTL line coverage | 97.0 % (5,140 of 5,297 lines, 63 tests), release attempt of 9c0ae36 |
-| `.ci/run` | passed on a clean clone of 3763cee in 10.7 minutes with an empty HOME and no other job on the machine (16.2 minutes at 084d806 beside the release attempt's simulation lane); the later commits change only this README |
+| `.ci/run` | passed on a clean clone of 0b11894 in 35.6 minutes with an empty HOME and no other job on the machine (replay capture 1,020 s, est-nopeak 844 s; known issue 21); the later commits change only this README |
 | top-level tests in CI | 70 of 70 passed (`make tb` at 3b2e245, tb-tx_outage included) |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
 | place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,700 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
@@ -521,7 +521,9 @@ yet built are all here.
     at 7c93ce3 and 263 s at 8997ee3. At 19469dc, on a machine with only one
     nextpnr run beside it, `.ci/run` took 35.0 minutes, est-nopeak 842 s and
     the replay capture passed the 900 s guard (699 s on its own), so the
-    guard is now 1,800 s. `make test` uses about 88 CPU minutes,
+    guard is now 1,800 s. With it `.ci/run` passed on a clean clone of
+    0b11894 in 35.6 minutes on an otherwise idle machine, over the
+    20-minute aim, the replay capture taking 1,020 s. `make test` uses about 88 CPU minutes,
     so it needs more than 4.4 free cores on average to meet the 20-minute
     aim, and other jobs on the machine slow it down accordingly.
 22. **The IM5 offset of an estimate is a single-lag angle.** The joint fit
