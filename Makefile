@@ -32,7 +32,10 @@ test:
 	status=$$?; \
 	failed=$$(sed -n 's/^make\[[0-9]*\]: \*\*\* \[[^]]*: \([^]]*\)\] Error [0-9]*$$/\1/p' $(BUILD)/test.log | sort -u | tr '\n' ' '); \
 	if [ $$status -eq 0 ]; then echo "test: every check passed"; \
-	else echo "test: FAILED (make exit $$status): $${failed:-see $(BUILD)/test.log}"; fi; \
+	else echo "test: the last lines of each failed target's output:"; \
+	     awk '{ tail[NR % 12] = $$0 } /^make\[[0-9]+\]: \*\*\* \[/ { \
+	          for (i = NR - 11; i <= NR; i++) if (i > 0) print "  | " tail[i % 12]; print "" }' $(BUILD)/test.log; \
+	     echo "test: FAILED (make exit $$status): $${failed:-see $(BUILD)/test.log}"; fi; \
 	exit $$status
 
 test-all: $(TEST_FIRST) $(TEST_RTL) $(TEST_NETLIST)

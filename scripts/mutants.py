@@ -28,16 +28,22 @@ DRAW_COLUMNS = COLUMNS[:-1]
 # ---------------------------------------------------------------------------
 
 # File pattern, the make target that must catch a fault in it, its time-out
-# in seconds, and the kind of text (which operators apply).
+# in seconds, and the kind of text (which operators apply). In .ci/run on a
+# clean clone of 282d8c1 the unmodified checks took 12 s (host-test), 62 s
+# (branch-test), 66 s (est-test), 250 s (core-test) and 360 s (trace-test)
+# beside the other checks of make test. A check that runs out of time on
+# the unmodified copy fails the run, and on a planted copy counts as caught,
+# so the time-outs leave four to five times those figures for a loaded
+# machine.
 CHECKS = [
     ("rtl/shell/host_*.sv",    "host-test",            60, "rtl"),
-    ("rtl/core/pim_br_*.sv",   "branch-test",         600, "rtl"),
-    ("rtl/core/pim_branch.sv", "branch-test",         600, "rtl"),
-    ("rtl/core/pim_stager.sv", "core-test",           600, "rtl"),
-    ("rtl/core/pim_lms*.sv",   "core-test",           600, "rtl"),
-    ("rtl/core/pim_est*.sv",   "est-test",            600, "rtl"),
-    ("rtl/shell/trace_*.sv",   "trace-test",          600, "rtl"),
-    ("rtl/shell/sdram_*.sv",   "trace-test",          600, "rtl"),
+    ("rtl/core/pim_br_*.sv",   "branch-test",        1200, "rtl"),
+    ("rtl/core/pim_branch.sv", "branch-test",        1200, "rtl"),
+    ("rtl/core/pim_stager.sv", "core-test",          1500, "rtl"),
+    ("rtl/core/pim_lms*.sv",   "core-test",          1500, "rtl"),
+    ("rtl/core/pim_est*.sv",   "est-test",           1200, "rtl"),
+    ("rtl/shell/trace_*.sv",   "trace-test",         1800, "rtl"),
+    ("rtl/shell/sdram_*.sv",   "trace-test",         1800, "rtl"),
     ("constraints/*.lpf",      "signoff-constraints", 300, "lpf"),
 ]
 
