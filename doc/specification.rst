@@ -2487,6 +2487,16 @@ branch control or top level, and the basis generator's products and the
 estimator's request and register control take most of the rest
 (``runs/ooc/branch.md``, ``runs/ooc/estimator_connected.md``).
 
+Release 3 adds the bring-up logic to the shell. ``make synth-units`` at
+commit bd40dd8 (the synthesis inputs of b8dde20) gives 70,052 LUTs with
+the units kept apart and 68,919 in the flat synthesis, 58,102
+flip-flops, 120 EBR and 102 multipliers. The link ports take 14,170 LUTs
+and 3 EBR (4,977 LUTs and 3 EBR more than in the table, the link test
+logic listed above under Link Test Logic), trace capture with the memory test
+6,178 (1,922 more), the host bridge and registers 1,881 and the top level
+1,085; every core unit is within 15 LUTs of the table. Packed, the
+design takes 72,148 TRELLIS_COMB (86 % of the device).
+
 The bank plan is listed below. Each receive group sits in its own bank
 with its forwarded clock on a PCLK pair of that bank, and the OUT group
 uses true LVDS outputs on A/B pairs. Each side's two CLKDIVF take one ECLK
@@ -2671,6 +2681,12 @@ with ``ALAVUS_FLOORPLAN=quadrants`` and the datapaths are free by default
 meets every clock yet. The receive groups are then placed away from their
 pins, and ``ALAVUS_LINKS=boxes`` or ``anchors`` holds them there for
 trials, neither of which legalised (runs/pnr/2026-12-24-release3-seeds).
+The RX and OUT reset boxes of release 2 (rows 79 to 84, and columns 70
+to 75 at rows 63 to 68) lay 55 and 70 tiles from those groups in release
+3, and moving them to the rows below took OUT's placed estimate from
+73.35 and 81.50 MHz to 137.97 and 183.49 MHz on seeds 1 and 5; the
+release 2 boxes stay selectable with ``ALAVUS_RESETS=release2``
+(runs/pnr/2026-12-25-release3-resets).
 
 =======================================  ===========  ========  ============================================
 Cells                                    Columns      Rows      Reason
@@ -2697,8 +2713,10 @@ Trace writer and SDRAM controller        30 to 95     1 to 12   between SDRAM ba
 TXA group reset synchronizer and         9 to 14      22 to 27  middle of the group's logic, which spreads
 RESET_STATUS flop                                               from bank 7 to its FIFO near the centre
 TXB group, the same                      111 to 116   29 to 34  as TXA, from bank 2
-RX group, the same                       18 to 23     79 to 84  as TXA, from bank 6
-OUT group, the same                      70 to 75     63 to 68  as TXA, from bank 3
+RX group, the same                       10 to 15     22 to 27  middle of the group's release 3 placement,
+                                                                above bank 6
+OUT group, the same                      116 to 121   40 to 45  middle of the group's release 3 placement,
+                                                                along bank 3
 =======================================  ===========  ========  ============================================
 
 Synthesis names much of a branch control's logic after the branch, so

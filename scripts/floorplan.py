@@ -100,16 +100,45 @@ QUADRANTS = {
 
 HARD_TYPES = ("MULT18X18D", "DP16KD")
 
-# Each link group spreads from its bank to the core side of its FIFO. Its
-# reset synchronizer and RESET_STATUS flop are held at the middle of the
-# group's logic, because left free they follow the host's reset request to
-# the top of the die and the reset route to the bank sets the group's Fmax.
-RESET_BOXES = {
-    "links.rx_group[0].port.group.": (9, 22, 14, 27),
-    "links.rx_group[1].port.group.": (111, 29, 116, 34),
-    "links.rx_group[2].port.group.": (18, 79, 23, 84),
-    "links.out_port.group.":         (70, 63, 75, 68),
+# Each link group's reset synchronizer and RESET_STATUS flop are held at
+# the middle of the group's logic, because left free they follow the host's
+# reset request to the top of the die and the reset route to the bank sets
+# the group's Fmax. ALAVUS_RESETS selects the set of boxes. "groups", the
+# default, holds TXA's and TXB's chains where release 2 held them and
+# RX's and OUT's at the middle of their release 3 placement (RX around
+# column 12, row 25, OUT around column 120, row 42). "release2" is the
+# set of release 2, whose RX and OUT boxes (rows 79 to 84, and the die
+# centre) lay 55 and 70 tiles from those groups at 86 % fill, and
+# "pins" holds every chain beside its bank, between its pins and the core.
+# Placed on seeds 1 and 5, "groups" took OUT's estimate from 73.35 and
+# 81.50 MHz to 137.97 and 183.49 MHz, RX's on seed 1 from 100.87 to
+# 126.21 MHz and on seed 5 from 98.41 to 88.14 MHz; "pins" gave OUT
+# 123.21 MHz on seed 1 (runs/pnr/2026-12-25-release3-resets).
+RESET_SETS = {
+    "groups": {
+        "links.rx_group[0].port.group.": (9, 22, 14, 27),
+        "links.rx_group[1].port.group.": (111, 29, 116, 34),
+        "links.rx_group[2].port.group.": (10, 22, 15, 27),
+        "links.out_port.group.":         (116, 40, 121, 45),
+    },
+    "release2": {
+        "links.rx_group[0].port.group.": (9, 22, 14, 27),
+        "links.rx_group[1].port.group.": (111, 29, 116, 34),
+        "links.rx_group[2].port.group.": (18, 79, 23, 84),
+        "links.out_port.group.":         (70, 63, 75, 68),
+    },
+    "pins": {
+        "links.rx_group[0].port.group.": (6, 36, 11, 41),
+        "links.rx_group[1].port.group.": (114, 36, 119, 41),
+        "links.rx_group[2].port.group.": (6, 50, 11, 55),
+        "links.out_port.group.":         (114, 57, 119, 62),
+    },
 }
+
+reset_mode = os.environ.get("ALAVUS_RESETS", "groups")
+if reset_mode not in RESET_SETS:
+    raise SystemExit("floorplan: unknown reset set %s" % reset_mode)
+RESET_BOXES = dict(RESET_SETS[reset_mode])
 
 # Trials of release 3, selected by ALAVUS_LINKS. At 86 % fill the receive
 # groups spread to the top of the die, up to 78 tiles from their pins, and

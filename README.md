@@ -146,11 +146,13 @@ test` on commit 6eb9be1 and from the runs each row names.
 | bench session on the RTL | identify, link test and eye scan, memory test, plan load, LMS, estimate, trace capture replayed through the bit-exact model with 0 mismatches (bench-sim, 169 s) |
 | replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
 | resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
-| RTL line coverage | 97.0 % (5,140 of 5,297 lines, 63 tests), release attempt of 9c0ae36 |
+| RTL line coverage | 97.1 % (5,152 of 5,307 lines, 70 tests; the three planted report inputs fail), `make coverage` on a clean clone of bd40dd8 (runs/release/coverage.md, section 6) |
 | `.ci/run` | passed on a clean clone of 0b11894 in 35.6 minutes with an empty HOME and no other job on the machine (replay capture 1,020 s, est-nopeak 844 s; known issue 21); the later commits change only this README |
 | top-level tests in CI | 70 of 70 passed (`make tb` at 3b2e245, tb-tx_outage included) |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
 | place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,700 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
+| placement trials of the same netlist | router2 stopped improving at about 50,000 overused wires; with the RX and OUT reset boxes moved to their groups (now the default) OUT placed at 137.97 and 183.49 MHz on seeds 1 and 5, the core at 43.95 and 46.51 MHz, and router1 still had 246,461 and 154,668 arcs to route after 3,250 s, stopped (runs/pnr/2026-12-25-release3-resets) |
+| four-state run | 4,096 core cycles without an unknown control output, planted undriven trig_out caught, clean clone of bd40dd8 (runs/release/icarus_4state.md, section 6) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
 ### Release 2
@@ -525,7 +527,17 @@ yet built are all here.
     0b11894 in 35.6 minutes on an otherwise idle machine, over the
     20-minute aim, the replay capture taking 1,020 s. `make test` uses about 88 CPU minutes,
     so it needs more than 4.4 free cores on average to meet the 20-minute
-    aim, and other jobs on the machine slow it down accordingly.
+    aim, and other jobs on the machine slow it down accordingly. The CI
+    run of 282d8c1 failed after 1,746 s on the planted-fault check
+    (`mutants`) with every other check and 70 of 70 top-level tests
+    passing; the part of its output on record does not give the reason.
+    `.ci/run` on a clean clone of the same commit passed in 33.6 minutes,
+    its planted-fault check with baselines of 12 to 360 s against
+    time-outs of 60 to 600 s and 16 of 16 rows caught. A baseline past its
+    time-out fails the check, which is the likely cause under load but was
+    not shown, so the time-outs are now 1,200 to 1,800 s, and `make test`
+    prints the last lines of each failed target's output before its last
+    line.
 22. **The IM5 offset of an estimate is a single-lag angle.** The joint fit
     corrects only the IM3 phase. The IM5 offset is the angle of T2's own
     correlation at the peak lag, which varies with the captured block: in
@@ -564,10 +576,27 @@ yet built are all here.
     (`ALAVUS_LINKS`), left the legaliser in its rip-up loop on both seeds.
     No routed crossing check, hold check or bitstream exists for release
     3. The release attempt of 9c0ae36 placed no seed within 4,800 s
-    (runs/release/2026-12-24-release-9c0ae36.md). The fill has to come
-    down: the link test logic is 5,571 LUTs against a review estimate of
-    1,500 to 3,000, and the estimator's control 6,673 against 2,500
-    (specification, Resources).
+    (runs/release/2026-12-24-release-9c0ae36.md). router2 on the
+    placements of seeds 1 and 5 stopped improving at about 50,000
+    overused wires (seed 1 rose again at its seventh iteration), and
+    `--parallel-refine` is ignored by the static placer and left the
+    HeAP placer without a line for 60 minutes. The RX and OUT reset boxes
+    of release 2 lay 55 and 70 tiles from those groups; moved to the
+    middle of the groups (`ALAVUS_RESETS=groups`, now the default) they
+    took OUT's placed estimate from 73.35 and 81.50 MHz to 137.97 and
+    183.49 MHz on seeds 1 and 5, RX's on seed 1 from 100.87 to 126.21 MHz
+    and on seed 5 from 98.41 to 88.14 MHz, but seed 1 then routed more
+    slowly (246,461 arcs left after 3,250 s against 161,685) and seed 5
+    about as before (154,668); no run was routed to its end
+    (runs/pnr/2026-12-25-release3-resets). Each receive group's large
+    reset net is still driven from the merged synchronizer of its link
+    test block, which no box holds, and reaches 64 to 79 tiles for RX.
+    The fill has to come down: `make synth-units` at bd40dd8 gives the
+    link ports 14,170 LUTs (4,977 of them the link test logic, against a
+    review estimate of 1,500 to 3,000) and trace capture with the memory
+    test 6,178, and in the silicon RTL, which closure fixes may not
+    change, the delay lines and basis 14,840 against 8,800 and the
+    estimator 6,673 against 2,500 (specification, Resources).
 25. **The PLL phase select coding rests on a secondary source.** The
     sysCLOCK PLL/DLL design and usage guide itself was not found in the
     tool library. The coding 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP,

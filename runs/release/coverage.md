@@ -112,3 +112,20 @@ Eleven files of the list have no coverage point and are not in the figure. The p
 | target raised to 99.9 % | `coverage: FAIL: RTL line coverage 97.1% (3984 of 4105 lines, 44 tests), target 99.9%` |
 
 verilator_coverage itself accepts the truncated file and a file of garbage lines with exit status 0 and an empty or partial result, which is why the report reads every data line itself.
+
+## 6 Release 3 run after the residual fix
+
+`make coverage TB_JOBS=6` on a clean clone of bd40dd8 (the RTL of b8dde20,
+whose branch takes the residual's receive sample by its own presence), with
+the netlist-smoke runs, a unit synthesis and three place-and-route runs
+beside it (load 10 to 12 of 15 cores), took about 45 minutes.
+
+    tb: 70 of 70 tests passed
+    coverage: PASS: RTL line coverage 97.1% (5152 of 5307 lines, 70 tests), target 90%
+
+The files under 95 % are rtl/shell/host_reg_cdc.sv (83.7 %),
+trace_capture.sv (91.2 %), host_bridge.sv (92.0 %), link_test_regs.sv
+(93.3 %), trace_readout.sv (93.8 %) and link_scan.sv (94.7 %); every
+file of rtl/core is at 95.1 % or more. `make coverage-planted` on this
+data failed the report on each of its three planted inputs (a data file
+absent, the smoke data cut at 20,000 bytes, the target raised to 99.9 %).

@@ -105,3 +105,15 @@ The 4,096 checked core cycles end at 85 us, inside the 200 us power-up wait of t
 A watch module compiled beside the testbench for this run only, and not kept in the repository, counted the SDRAM commands on the pins. It saw CKE go high at 2,037 ns, the MODE REGISTER SET at 202.6 us and 14 AUTO REFRESH commands (the eight of the initialization and six periodic ones), so the longer run checks the pins through the end of the initialization and into normal refresh. Neither run arms trace capture or starts an estimate, so the trace write and read paths and the estimator are checked only for unknown values on the pins they drive, at rest.
 
 The watch showed a difference between the RTL and the documents. The specification (SDRAM Controller settings) and the interface document (Top-level Ports) state that CKE is low during the 200 us power-up wait and until initialization ends, with CS# high. sdram_ctrl.sv drives CKE high from the first sdram cycle after the reset and issues NOP (CS# low) for the whole wait, and the testbench's SDRAM model takes the wait from the rise of CKE, so every test passes with this behaviour. The RTL follows the usual SDR SDRAM power-up rule (NOP or COMMAND INHIBIT with CKE high at least through the end of the wait). The documents or the RTL must be brought into line, and rtl/ was not changed here.
+
+## 6 Release 3 after the residual fix
+
+`make icarus-4state icarus-4state-planted` on a clean clone of bd40dd8 (the
+RTL of b8dde20, whose branch takes the residual's receive sample by its
+own presence) passed in 2 min 26 s of wall time, both targets together:
+
+    icarus-4state: compiled, 323 whole-vector sensitivity notices
+    tb: 4096 core cycles checked, 22903 OUT clock edges, 3 USB bytes sent, 6 received
+    icarus-4state: PASS, 4096 core cycles without an unknown output
+    ICARUS ERROR at 2024919 ps: trig_out has an unknown bit (x)
+    icarus-4state-planted: undriven trig_out caught
