@@ -275,3 +275,25 @@ A first netlist run with 2,300 samples failed on `branch 2: latency
 never checked`, because the netlist probe measures the latency in LMS
 windows only and branch 2 had none by then. The test now runs to sample
 2,800.
+
+## 10 Release 3 after the residual fix
+
+`make netlist-smoke` and then `make netlist-smoke-planted` on a clean clone
+of bd40dd8 (the RTL of b8dde20; the netlist of make synth, BUILD_ID
+c13fc777, 58,634 TRELLIS_FF in the simulation netlist), beside a coverage
+run, place-and-route runs and later a CI run:
+
+| test | RTL reference | netlist |
+|---|---|---|
+| smoke | PASS, 113 s | PASS, 292 s, 3,634 residual lines, 0 mismatching words |
+| smoke-units | PASS, 542 s | PASS, 1,264 s, 18,650 residual lines, 0 mismatching words, 9 register reads checked |
+| smoke-relock | PASS, 93 s | PASS, 216 s, 2,998 residual lines, 0 mismatching words; relock of every branch in D + 130 against D + 167 |
+| bringup-smoke | PASS, 82 s | PASS, 207 s, 2,734 residual lines, 0 mismatching words |
+
+    tb: latency checked 128 128 128 128, commands applied 27 (late 0), present run 3604
+    relock-facts: 1 RX errors, 4 relocks within D + 167
+
+`make netlist-smoke-planted` ended with exit status 0 and
+`netlist-smoke-planted: all seven planted faults caught`: latency_47,
+residual_lut, trace_lut, relock_bound, relock_crc (with relock-facts
+reporting no injected RX error) and bringup_clean each failed as required.
