@@ -260,7 +260,9 @@ Address        Name            Access  Content
 0x0012-0x0015  LINK_ERR_g      R       retrain count, every retrain including a link-domain reset
                                        but not a test [31:16], CRC error count [15:0], TXA to OUT.
                                        For OUT, training bursts sent [31:16] and residual frames
-                                       dropped [15:0]
+                                       refused by its FIFO, while full or while OUT is in reset or
+                                       restarting [15:0]. Frames that a training burst displaces
+                                       are not counted
 0x0016         LINK_EPOCH      R       epoch of TXA [7:0], TXB [15:8], RX [23:16]
 0x0018         BRANCH_STATUS   R       bypass [3:0], present [7:4], force [11:8], LMS enable [15:12]
 0x0020         LMS_CTRL        R       bit 0 global LMS enable in effect. Reset 0

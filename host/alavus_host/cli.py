@@ -66,7 +66,7 @@ def cmd_status(bench, args):
         rows.append([name, link["clock"], link["training"], link["aligned"], link["up"], link["retrains"],
                      link["crc_errors"], "" if link["epoch"] is None else link["epoch"]])
     print(table(["group", "clock", "training", "aligned", "up", "retrains", "CRC errors", "epoch"], rows, "links"))
-    print("OUT counts its training bursts sent as retrains and its dropped residual frames as CRC errors")
+    print("OUT counts its training bursts sent as retrains and the residual frames its FIFO refused as CRC errors")
     print()
     rows = []
     for b, branch in enumerate(state["branches"]):

@@ -288,7 +288,7 @@ supersedes a row where both give the same item.
 | RTL equal to the model, all four branches, every residual by index | 44 of 44 top-level tests, 0 mismatching words | `make tb`, commit fae09ef |
 | basis-to-error latency | 48 core cycles on every sample of every branch | `make tb` |
 | bypass after a link error | within 16 samples on every injected error; branches relock without the host | `make tb` (tb-r8 and the relock tests) |
-| residual through a transmit outage with RX up | every OUT residual word of the group's two branches at an absent index equal to the receive sample, over a TXA and a TXB clock stop and header CRC-8 error (996 words, 0 mismatching); 995 of them were zero before the receive sample was taken by its own presence | `make tb` (tb-tx_outage), commit 3b2e245 |
+| residual through a transmit outage with RX up | every OUT residual word of the group's two branches at an absent index equal to the receive sample, over a TXA and a TXB clock stop and header CRC-8 error (996 words, 0 mismatching) | `make tb` (tb-tx_outage), commit 3b2e245 |
 | relock time | D + 167 samples after a receive-group error, link-domain reset or clock return, D + 280 after an OUT outage; worst measured D + 156 against D + 280 and D + 136 against D + 167 | every relock test asserts the bound; runs/relock/record.md |
 | estimator at the top level | a plan with only T2, relock estimate, leaves bypass (tb-est-c1); window clipped at each end (tb-est-r9-low, -high); no lock, retry after 4,096 samples (tb-est-nopeak); concurrent requests (tb-est-collide); path change, branch 2 from -4.8 dB back to 15.2 dB in the 2,048 samples after the result (tb-est-path) | `make tb` |
 | estimator and trace cases outside CI | 6 of 6 top-level tests, 0 mismatching words, every register read equal to the model (794 s with `TB_JOBS=3` beside five place-and-route runs) | `make tb-gaps`, commit 7f5ea67 |
