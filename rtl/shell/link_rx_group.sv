@@ -680,11 +680,13 @@ module link_rx_group
     // Bit 0 drops only while the port hunts with its run acknowledged. A
     // port held in reset, waiting to restart or without its clock reports
     // aligned, so the far end's burst, which answers the fall, is never
-    // spent while the port cannot receive it.
+    // spent while the port cannot receive it. running falls a clock after
+    // test_hold rises, so bits 0 and 1 take test_hold directly: a frame
+    // built in that clock must not show a test with the port hunting or up.
     logic hunt_ok;
 
     assign hunt_ok         = ack_ok && hunting_seen;
-    assign idle_status     = {5'b0, test_hold, up_ok, !hunt_ok};
+    assign idle_status     = {5'b0, test_hold, up_ok && !test_hold, !hunt_ok || test_hold};
     assign idle_epoch      = epoch_count;
     // no credit before the epoch of this alignment is out, nor while the
     // write side is held or in reset
