@@ -15,11 +15,11 @@ LINK_TESTS  := rtl/shell/link_lane_check.sv rtl/shell/link_scan.sv rtl/shell/lin
 LINK_PORTS  := rtl/shell/link_rx_phy.sv rtl/shell/link_rx_port.sv \
                rtl/shell/link_tx_phy.sv rtl/shell/link_tx_port.sv rtl/shell/link_subsystem.sv
 
-.PHONY: link-test link-frames link-fifo link-bridge link-phy link-lint link-checks
+.PHONY: link-test link-frames link-fifo link-bridge link-idle link-phy link-lint link-checks
 
 # CI entry
 
-link-test: link-lint link-frames link-fifo link-bridge link-phy link-checks
+link-test: link-lint link-frames link-fifo link-bridge link-idle link-phy link-checks
 
 link-lint:
 	$(PYTHON) scripts/check_silicon_rtl.py --core rtl/core $(LINK_CORE)
@@ -72,6 +72,20 @@ link-bridge:
 	timeout 600 $(LINK_BUILD)/bridge/obj/Vtb_link_bridge > $(LINK_BUILD)/bridge/run.log 2>&1 \
 	  || { tail -30 $(LINK_BUILD)/bridge/run.log; exit 1; }
 	grep -q "tb_link_bridge PASSED" $(LINK_BUILD)/bridge/run.log
+
+# idle status bits of a receive group entering test mode while up, aligned,
+# restarting and at every clock of the start of a hunt, and leaving it
+LINK_IDLE_TB := tb/primitives/ECLKSYNCB.sv $(LINK_CELLS) $(LINK_CORE) $(LINK_GROUPS) \
+                tb/unit/link/link_lane_emu.sv tb/unit/link/link_far_end.sv tb/unit/link/tb_link_idle_test.sv
+
+link-idle:
+	@mkdir -p $(LINK_BUILD)/idle
+	$(LINK_VL) --top-module tb_link_idle_test -Mdir $(LINK_BUILD)/idle/obj $(abspath $(LINK_IDLE_TB)) \
+	  > $(LINK_BUILD)/idle/build.log 2>&1 || { tail -30 $(LINK_BUILD)/idle/build.log; exit 1; }
+	timeout 300 $(LINK_BUILD)/idle/obj/Vtb_link_idle_test > $(LINK_BUILD)/idle/run.log 2>&1 \
+	  || { grep "^FAIL" $(LINK_BUILD)/idle/run.log | head -10; tail -8 $(LINK_BUILD)/idle/run.log; exit 1; }
+	grep -q "tb_link_idle_test PASSED" $(LINK_BUILD)/idle/run.log
+	@grep "^tb_link_idle_test:" $(LINK_BUILD)/idle/run.log
 
 # lane checkers and eye scan of one group against the specification's
 # patterns and a delay line model with two eyes a lane; a wrong tap set in
