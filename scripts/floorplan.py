@@ -181,6 +181,16 @@ if link_mode != "none":
     RESET_BOXES = {prefix + "group.": trial[1] for prefix, trial in LINK_TRIALS[link_mode].items()}
 
 
+# Trial of release 3, selected by ALAVUS_KEEPOUT=control. router2's
+# overuse on a release 3 placement stayed in the shared and control boxes,
+# where branch datapath, link and trace cells fill the space that the
+# boxes leave for routing (runs/pnr/2026-12-25-release3-keepout). The trial
+# holds every logic cell that no box claims outside the control box.
+keepout = os.environ.get("ALAVUS_KEEPOUT", "none")
+if keepout not in ("none", "control"):
+    raise SystemExit("floorplan: unknown keep-out %s" % keepout)
+KEEPOUT_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
 mode = os.environ.get("ALAVUS_FLOORPLAN", "control")
 if mode not in ("control", "quadrants"):
     raise SystemExit("floorplan: unknown mode %s" % mode)
@@ -201,6 +211,16 @@ if mode == "quadrants":
         ctx.createRectangularRegion("branch%d_hard" % number, *hard)
         counts["branch%d" % number] = 0
         counts["branch%d_hard" % number] = 0
+
+
+if keepout == "control":
+    ctx.createRectangularRegion("keepout", 0, 0, 0, 0)
+    counts["keepout"] = 0
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        inside = CONTROL_BOX[0] <= loc.x <= CONTROL_BOX[2] and CONTROL_BOX[1] <= loc.y <= CONTROL_BOX[3]
+        if not inside and ctx.getBelType(bel) in KEEPOUT_TYPES:
+            ctx.addBelToRegion("keepout", bel)
 
 
 def constrain(name, region):
@@ -296,6 +316,8 @@ for name, cell in ctx.cells:
         for number, prefix in enumerate(QUADRANTS):
             if name.startswith(prefix):
                 constrain(name, "branch%d%s" % (number, "_hard" if hard else ""))
+    elif keepout == "control" and cell.type in KEEPOUT_TYPES:
+        constrain(name, "keepout")
 
 # Anchors. Each branch control's copies of the broadcast flops
 # (replica$c<n>$) start on flip-flop sites around the centre of its
