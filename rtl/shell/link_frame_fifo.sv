@@ -46,30 +46,42 @@ module link_frame_fifo #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // storage: eight payload banks and an index bank, read without a clock
+    // storage: eight payload banks and an index bank in EBR
     // ------------------------------------------------------------------------
 
-    logic [INDEX_WIDTH-1:0] index_mem [DEPTH];
-
-    logic [PW-1:0] w_ptr, w_gray, r_ptr, r_gray;
+    logic [PW-1:0] w_ptr, w_gray, r_ptr, r_gray, r_ptr_next;
     logic [PW-1:0] w_gray_seen, r_gray_seen;
     logic [PW-1:0] w_ptr_seen, r_ptr_seen;
 
+    // Read at every clock from the read pointer's next value, so the output
+    // holds the entry at r_ptr. An entry is written by its commit at the
+    // latest, and r_valid shows it only after w_gray has passed both
+    // synchronizer flops and w_ptr_seen, so a read that meets a write of the
+    // entry is never shown.
     for (genvar b = 0; b < 8; b++) begin : g_bank
+        (* ram_style = "block" *)
         logic [31:0] mem [DEPTH];
+        logic [31:0] word_q;
 
         always_ff @(posedge clk_w)
             if (w_word_we[b])
                 mem[w_ptr[DEPTH_BITS-1:0]] <= w_words[b];
 
-        assign r_words[b] = mem[r_ptr[DEPTH_BITS-1:0]];
+        always_ff @(posedge clk_r)
+            word_q <= mem[r_ptr_next[DEPTH_BITS-1:0]];
+
+        assign r_words[b] = word_q;
     end
+
+    (* ram_style = "block" *)
+    logic [INDEX_WIDTH-1:0] index_mem [DEPTH];
 
     always_ff @(posedge clk_w)
         if (w_index_we)
             index_mem[w_ptr[DEPTH_BITS-1:0]] <= w_index;
 
-    assign r_index = index_mem[r_ptr[DEPTH_BITS-1:0]];
+    always_ff @(posedge clk_r)
+        r_index <= index_mem[r_ptr_next[DEPTH_BITS-1:0]];
 
     // ------------------------------------------------------------------------
     // write pointer
@@ -109,16 +121,21 @@ module link_frame_fifo #(
     // read pointer
     // ------------------------------------------------------------------------
 
+    always_comb
+        if (r_clear)
+            r_ptr_next = '0;
+        else if (r_pop && r_valid)
+            r_ptr_next = r_ptr + 1'b1;
+        else
+            r_ptr_next = r_ptr;
+
     always_ff @(posedge clk_r or negedge rst_r_n)
         if (!rst_r_n) begin
             r_ptr  <= '0;
             r_gray <= '0;
-        end else if (r_clear) begin
-            r_ptr  <= '0;
-            r_gray <= '0;
-        end else if (r_pop && r_valid) begin
-            r_ptr  <= r_ptr + 1'b1;
-            r_gray <= to_gray(r_ptr + 1'b1);
+        end else begin
+            r_ptr  <= r_ptr_next;
+            r_gray <= to_gray(r_ptr_next);
         end
 
     cell_sync #(.WIDTH(PW)) sync_w_gray (

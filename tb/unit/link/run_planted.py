@@ -19,6 +19,8 @@ PLANTS = [
      "(end_idle && (!echo_ok || !sent_ok))", "(end_idle && !echo_ok)", "bridge"),
     ("write_clear_lost", "rtl/shell/link_frame_fifo.sv",
      "end else if (w_clear) begin", "end else if (1'b0) begin", "fifo"),
+    ("read_address_late", "rtl/shell/link_frame_fifo.sv",
+     "word_q <= mem[r_ptr_next[DEPTH_BITS-1:0]];", "word_q <= mem[r_ptr[DEPTH_BITS-1:0]];", "fifo"),
     ("lane_order_reversed", "rtl/shell/link_rx_phy.sv",
      "{lane_q[l][0], lane_q[l][1], lane_q[l][2], lane_q[l][3]}",
      "{lane_q[l][3], lane_q[l][2], lane_q[l][1], lane_q[l][0]}", "phy"),
