@@ -1464,6 +1464,8 @@ trace arm and end  size mask and end count after req_sync; the end   0   2   16.
                    count's lead of one core clock is not credited
 block request      fill address and count after req_sync             1   2   32.74
 block answer       blk_ok and the usb state after ack_sync           1   2   41.27
+OUT FIFO word      read at the third edge after the write pointer's  0   3   21.50
+                   first stage (two stages and the decoded copy)
 link test request  operation, index and dwell after ctrl_sync        1   2   34.61
 link test answer   answer word and its status after ans_sync         0   2   40.49
 memory test        address, write data and capture state after       1   2   36.43
@@ -1472,23 +1474,22 @@ memory test        result, error and discard, taken the cycle after  1   3   68.
 answer             ack_sync
 =================  ================================================  ==  ==  ============
 
-The frame FIFO words cross inside their EBR, so no routed path joins the
-two clocks. Every word and the index of an entry are written no later
-than the write clock edge that moves the Gray write pointer. The read
-port reads at every clock, addressed by the next value of the read
-pointer, and r_valid first shows an entry with the read taken at the
-edge that loads the decoded write pointer. That read comes two read
-clocks or more after the first synchronizer edge, so at least 14.46 ns
-after the last write at the link clocks and 40.69 ns at the core clock.
-A read that meets a write of its entry is taken only while r_valid is
-low.
+The frame FIFO words of the receive groups cross inside their EBR, so no
+routed path joins the two clocks. Every word and the index of an entry
+are written no later than the write clock edge that moves the Gray write
+pointer. The read port reads at every core clock, addressed by the next
+value of the read pointer, and r_valid first shows an entry with the read
+taken at the edge that loads the decoded write pointer. That read comes
+two core clocks or more after the first synchronizer edge, so at least
+40.69 ns after the last write. A read that meets a write of its entry is
+taken only while r_valid is low.
 
 ``scripts/crossing_probe.py`` reads the routed JSON back into nextpnr-ecp5
 and writes every cell and routed arc. ``scripts/crossing_check.py`` finds
 the paths, maps each to a row through ``scripts/crossings.txt`` and writes
 the rows with their paths, worst delay, bound and slack, then the reset
 assertion paths. A rule names the capturing synchronizer instance
-(cell_sync or cell_rstsync) or, for held fields whose
+(cell_sync or cell_rstsync), the FIFO memory of OUT, or, for held fields whose
 capture registers lose their names in synthesis, the always block of the
 launching register. A path in no row or in two fails the check, as does a
 rule that matches no path or a row that differs from the table above. The
@@ -2406,15 +2407,15 @@ with no logic between, because the EBR's clock to output of 4.26 ns took
 the group's logic to 133 MHz when a multiplexer followed it, and to
 157.6 MHz when the answer block shared that register with the lane words.
 
-With the frame FIFOs in EBR (commit e8952ef) the OUT group reaches
-171.41 MHz on the link clock, against 236.2 MHz with the FIFO in LUT
-RAM, so it no longer meets the 184 MHz of this check. Its longest path
-runs from the FIFO's EBR output (4.10 ns clock to output) with no logic
-to the head copy, and meets the 138.24 MHz link clock by 1.40 ns out of
-context. The
-receive group reaches 200.12 MHz on the link clock and 84.01 MHz on the
+The receive groups hold their frame FIFOs in EBR and OUT keeps its FIFO
+in LUT RAM. In EBR the OUT group reached 171.41 MHz on the link clock,
+its longest path running from the EBR output (4.10 ns clock to output)
+to the head copy, against 242.01 MHz in LUT RAM. The receive group
+(link_rx_group) reaches 191.13 MHz on the link clock and 82.88 MHz on the
 core clock, whose longest path runs from the EBR's index output through
-the head's index compare to the read address.
+the head's index compare to the read address. In the same run the test
+logic (link_rx_test) reached 182.18 MHz, short of the 184 MHz of this
+check, and the registers 175.13 MHz.
 
 Delay Line
 ----------
@@ -2516,24 +2517,12 @@ logic listed above under Link Test Logic), trace capture with the memory test
 1,085; every core unit is within 15 LUTs of the table. Packed, the
 design takes 72,148 TRELLIS_COMB (86 % of the device).
 
-Commit e8952ef moves the four link frame FIFOs from LUT RAM to EBR, nine
-blocks each (eight payload banks and the index), which frees the LUTs and
-RAMW slices of 280 DPR16X4. The figures of make synth, and of the
-packing command of make pack on its netlist, before it (commit e6b9691)
-and at it are listed below. The LUT counts move by 15 to 20 with the
-build ID alone.
-
-========================  ==============  ==============
-Resource                  LUT RAM         EBR
-========================  ==============  ==============
-LUT4 and carry (synth)    67,170          67,186
-LUT4 as RAM (synth)       1,152           32
-Flip-flops (synth)        58,102          58,102
-EBR (synth)               120             156
-TRELLIS_COMB (packed)     72,123 (86 %)   70,463 (84 %)
-TRELLIS_RAMW (packed)     288             8
-DP16KD (packed)           120             156
-========================  ==============  ==============
+The receive groups' frame FIFOs take nine EBR each (eight payload banks
+and the index) in place of 70 DPR16X4, and OUT keeps its 70 DPR16X4.
+With them make synth counts 67,190 LUTs, 312 of them as RAM, 58,102
+flip-flops and 147 EBR, and the packing of make pack gives 70,883
+TRELLIS_COMB (84 %), 78 TRELLIS_RAMW and 147 DP16KD, against 72,123,
+288 and 120 with every FIFO in LUT RAM.
 
 The bank plan is listed below. Each receive group sits in its own bank
 with its forwarded clock on a PCLK pair of that bank, and the OUT group

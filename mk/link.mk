@@ -54,14 +54,17 @@ link-frames:
 	grep -q "header 11 clocks after its load, 12 specified" $(LINK_BUILD)/frames/latency.log
 	@echo "link-frames: reference frames pass, broken reference and wrong latency caught"
 
+# the receive groups' FIFO in EBR, then OUT's in LUT RAM
 link-fifo:
 	@mkdir -p $(LINK_BUILD)/fifo
-	$(LINK_VL) --top-module tb_link_fifo -Mdir $(LINK_BUILD)/fifo/obj \
-	  $(abspath $(LINK_CELLS) rtl/shell/link_frame_fifo.sv tb/unit/link/tb_link_fifo.sv) \
-	  > $(LINK_BUILD)/fifo/build.log 2>&1 || { tail -30 $(LINK_BUILD)/fifo/build.log; exit 1; }
-	timeout 300 $(LINK_BUILD)/fifo/obj/Vtb_link_fifo > $(LINK_BUILD)/fifo/run.log 2>&1 \
-	  || { tail -20 $(LINK_BUILD)/fifo/run.log; exit 1; }
-	grep -q "tb_link_fifo PASSED" $(LINK_BUILD)/fifo/run.log
+	for ram in 1 0; do \
+	    $(LINK_VL) --top-module tb_link_fifo -GBLOCK_RAM=$$ram -Mdir $(LINK_BUILD)/fifo/obj$$ram \
+	      $(abspath $(LINK_CELLS) rtl/shell/link_frame_fifo.sv tb/unit/link/tb_link_fifo.sv) \
+	      > $(LINK_BUILD)/fifo/build$$ram.log 2>&1 || { tail -30 $(LINK_BUILD)/fifo/build$$ram.log; exit 1; }; \
+	    timeout 300 $(LINK_BUILD)/fifo/obj$$ram/Vtb_link_fifo > $(LINK_BUILD)/fifo/run$$ram.log 2>&1 \
+	      || { tail -20 $(LINK_BUILD)/fifo/run$$ram.log; exit 1; }; \
+	    grep -q "tb_link_fifo PASSED" $(LINK_BUILD)/fifo/run$$ram.log || exit 1; \
+	done
 
 link-bridge:
 	@mkdir -p $(LINK_BUILD)/bridge

@@ -4,7 +4,8 @@
 
 module link_frame_fifo #(
     parameter int DEPTH_BITS  = 4,
-    parameter int INDEX_WIDTH = 22
+    parameter int INDEX_WIDTH = 22,
+    parameter bit BLOCK_RAM   = 1
 ) (
     input  logic                   clk_w,
     input  logic                   rst_w_n,
@@ -46,42 +47,67 @@ module link_frame_fifo #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // storage: eight payload banks and an index bank in EBR
+    // storage: eight payload banks and an index bank
     // ------------------------------------------------------------------------
 
     logic [PW-1:0] w_ptr, w_gray, r_ptr, r_gray, r_ptr_next;
     logic [PW-1:0] w_gray_seen, r_gray_seen;
     logic [PW-1:0] w_ptr_seen, r_ptr_seen;
 
-    // Read at every clock from the read pointer's next value, so the output
-    // holds the entry at r_ptr. An entry is written by its commit at the
-    // latest, and r_valid shows it only after w_gray has passed both
-    // synchronizer flops and w_ptr_seen, so a read that meets a write of the
-    // entry is never shown.
-    for (genvar b = 0; b < 8; b++) begin : g_bank
+    // In EBR the banks are read at every clock from the read pointer's next
+    // value, so the output holds the entry at r_ptr. An entry is written by
+    // its commit at the latest, and r_valid shows it only after w_gray has
+    // passed both synchronizer flops and w_ptr_seen, so a read that meets a
+    // write of the entry is never shown. OUT keeps LUT RAM read without a
+    // clock, because the EBR's clock-to-output delay on its link clock path
+    // left too little of the out-of-context margin.
+    if (BLOCK_RAM) begin : g_block
+        for (genvar b = 0; b < 8; b++) begin : g_bank
+            (* ram_style = "block" *)
+            logic [31:0] mem [DEPTH];
+            logic [31:0] word_q;
+
+            always_ff @(posedge clk_w)
+                if (w_word_we[b])
+                    mem[w_ptr[DEPTH_BITS-1:0]] <= w_words[b];
+
+            always_ff @(posedge clk_r)
+                word_q <= mem[r_ptr_next[DEPTH_BITS-1:0]];
+
+            assign r_words[b] = word_q;
+        end
+
         (* ram_style = "block" *)
-        logic [31:0] mem [DEPTH];
-        logic [31:0] word_q;
+        logic [INDEX_WIDTH-1:0] index_mem [DEPTH];
+        logic [INDEX_WIDTH-1:0] index_q;
 
         always_ff @(posedge clk_w)
-            if (w_word_we[b])
-                mem[w_ptr[DEPTH_BITS-1:0]] <= w_words[b];
+            if (w_index_we)
+                index_mem[w_ptr[DEPTH_BITS-1:0]] <= w_index;
 
         always_ff @(posedge clk_r)
-            word_q <= mem[r_ptr_next[DEPTH_BITS-1:0]];
+            index_q <= index_mem[r_ptr_next[DEPTH_BITS-1:0]];
 
-        assign r_words[b] = word_q;
+        assign r_index = index_q;
+    end else begin : g_lut
+        for (genvar b = 0; b < 8; b++) begin : g_bank
+            logic [31:0] mem [DEPTH];
+
+            always_ff @(posedge clk_w)
+                if (w_word_we[b])
+                    mem[w_ptr[DEPTH_BITS-1:0]] <= w_words[b];
+
+            assign r_words[b] = mem[r_ptr[DEPTH_BITS-1:0]];
+        end
+
+        logic [INDEX_WIDTH-1:0] index_mem [DEPTH];
+
+        always_ff @(posedge clk_w)
+            if (w_index_we)
+                index_mem[w_ptr[DEPTH_BITS-1:0]] <= w_index;
+
+        assign r_index = index_mem[r_ptr[DEPTH_BITS-1:0]];
     end
-
-    (* ram_style = "block" *)
-    logic [INDEX_WIDTH-1:0] index_mem [DEPTH];
-
-    always_ff @(posedge clk_w)
-        if (w_index_we)
-            index_mem[w_ptr[DEPTH_BITS-1:0]] <= w_index;
-
-    always_ff @(posedge clk_r)
-        r_index <= index_mem[r_ptr_next[DEPTH_BITS-1:0]];
 
     // ------------------------------------------------------------------------
     // write pointer

@@ -369,7 +369,7 @@ module link_tx_group
     logic [FIFO_BITS:0]   w_level;
     logic                 running;
 
-    link_frame_fifo #(.DEPTH_BITS(FIFO_BITS), .INDEX_WIDTH(22)) fifo (
+    link_frame_fifo #(.DEPTH_BITS(FIFO_BITS), .INDEX_WIDTH(22), .BLOCK_RAM(0)) fifo (
         .clk_w      (clk_core),
         .rst_w_n    (rst_core_n),
         .w_clear    (!running),

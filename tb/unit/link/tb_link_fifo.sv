@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module tb_link_fifo;
+module tb_link_fifo #(
+    parameter bit BLOCK_RAM = 1
+);
 
     localparam int DEPTH_BITS = 4;
     localparam int DEPTH      = 1 << DEPTH_BITS;
@@ -42,7 +44,7 @@ module tb_link_fifo;
     logic [7:0][31:0]    r_words;
     logic                r_pop = 1'b0;
 
-    link_frame_fifo #(.DEPTH_BITS(DEPTH_BITS), .INDEX_WIDTH(22)) dut (
+    link_frame_fifo #(.DEPTH_BITS(DEPTH_BITS), .INDEX_WIDTH(22), .BLOCK_RAM(BLOCK_RAM)) dut (
         .clk_w      (clk_w),
         .rst_w_n    (rst_w_n),
         .w_clear    (w_clear),
