@@ -134,12 +134,15 @@ Registers, Link Test Patterns, Link Test Registers and Memory Test
 Registers) and the bench package. It is built and tested in CI but not
 closed: it has no placed and routed result that meets every clock, and
 `make release` has not passed for it. The figures below are from `make
-test` on commit 6eb9be1 and from the runs each row names.
+test` on commit 6eb9be1 and from the runs each row names. Since 4622d0d
+the receive groups keep their frame FIFOs in EBR, and the design packs
+to 70,883 TRELLIS_COMB (84 %), 147 DP16KD and 78 TRELLIS_RAMW (`make
+pack`, specification, Resources).
 
 | item | figure |
 |---|---|
 | identification | VERSION 0x00030000, CONFIG0 0x0411A467 (depth 1,127, window 282, 4 branches), CONFIG1 0x0A208340, BUILD_ID from the digest of the sources synthesis reads; a second `make synth` on the same sources keeps the netlist (tb-ident) |
-| link test | every lane of every group locked to its own pattern with 0 errors, OUT checked by the far end, 12 relocks within the bound (worst D + 127, D + 148 after OUT); a stuck lane, two swapped lanes and a bit error on TXA, TXB and RX found and named (tb-lt-traffic, tb-lt-faults); a test mode entered during training locks every lane (tb-lt-retrain) |
+| link test | every lane of every group locked to its own pattern with 0 errors, OUT checked by the far end, 12 relocks within the bound (worst D + 127, D + 148 after OUT); a stuck lane, two swapped lanes and a bit error on TXA, TXB and RX found and named (tb-lt-traffic, tb-lt-faults); a test mode entered during training locks every lane (tb-lt-retrain); a receive group's idle status checked on every core clock through 199 test entries and exits (while up, aligned, restarting and at each of the first 96 clocks of a hunt) shows the test bit only with the aligned bit set and the up bit clear, and every exit hunts and comes up again (link-idle) |
 | eye scan | 12 lanes in CI and all 24 in `make tb-bringup-long` agree with the far-end model's eyes within one tap; one lane with two eyes of unequal length, centre inside the longer (tb-lt-eye, tb-lt-eye-full) |
 | memory test | the address walk names a stuck data bit, A11 shorted to A12 (wired-AND and wired-OR) and BA1 shorted to BA0; a board delay of 300 ps and a narrowing of 900 ps move the scanned window from steps -3..10 to 2..9 as the model's arithmetic gives; refusals against trace capture and block reads; trace captures read back word for word after a scan (tb-mt, tb-mt-stuck, -a11, -ba1, -delay, tb-mt-a11-or) |
 | PLL phase select | the PLL model's self-test per select code (tb-prim); the scan test fails with the select tied to CLKOS or CLKOP (`make tb-bringup-bad`) |
@@ -559,46 +562,37 @@ yet built are all here.
     (18 to 21 dB per 256 samples). The ring read address is checked only
     through the residual against the model, which a planted ring of 1,126
     words fails from index 3,004 (`make tb-rel2-plants`, outside CI).
-24. **Release 3 is not closed.** The bring-up logic takes the packed
-    design from 64,345 to 72,148 TRELLIS_COMB (86 % of the device), 58,550
-    TRELLIS_FF and 120 DP16KD (netlist of b8dde20, which later commits
-    keep). nextpnr 0.11.1's static placer hangs on about half of the
-    seeds: with the release 2 floorplan seven of nine stayed in its strict
-    legaliser (runs/pnr/2026-12-23-release3-trial), and with the control
-    floorplan, now the default, seed 3 stayed in the legaliser for 74
-    minutes and seed 4's annealer looped after its tenth iteration on the
-    netlist of b8dde20. Seeds 1 and 5 placed, with OUT estimated at 73.35
-    and 81.50 MHz, the receive groups at 98 to 131 MHz and the core at
-    43.34 and 44.92 MHz before routing, and router1 still had 125,377 and
-    214,269 of 323,158 arcs queued after 8,700 s, congested; both were
-    stopped (runs/pnr/2026-12-24-release3-seeds). The receive groups are
-    placed along the top of the die, away from their pins, and each
-    group's reset reaches its flops across up to 78 tiles (OUT's 110).
-    Holding the groups at their pins, in boxes or by anchors
-    (`ALAVUS_LINKS`), left the legaliser in its rip-up loop on both seeds.
-    No routed crossing check, hold check or bitstream exists for release
-    3. The release attempt of 9c0ae36 placed no seed within 4,800 s
-    (runs/release/2026-12-24-release-9c0ae36.md). router2 on the
-    placements of seeds 1 and 5 stopped improving at about 50,000
-    overused wires (seed 1 rose again at its seventh iteration), and
-    `--parallel-refine` is ignored by the static placer and left the
-    HeAP placer without a line for 60 minutes. The RX and OUT reset boxes
-    of release 2 lay 55 and 70 tiles from those groups; moved to the
-    middle of the groups (`ALAVUS_RESETS=groups`, now the default) they
-    took OUT's placed estimate from 73.35 and 81.50 MHz to 137.97 and
-    183.49 MHz on seeds 1 and 5, RX's on seed 1 from 100.87 to 126.21 MHz
-    and on seed 5 from 98.41 to 88.14 MHz, but seed 1 then routed more
-    slowly (246,461 arcs left after 3,250 s against 161,685) and seed 5
-    about as before (154,668); no run was routed to its end
-    (runs/pnr/2026-12-25-release3-resets). Each receive group's large
-    reset net is still driven from the merged synchronizer of its link
-    test block, which no box holds, and reaches 64 to 79 tiles for RX.
-    The fill has to come down: `make synth-units` at bd40dd8 gives the
-    link ports 14,170 LUTs (4,977 of them the link test logic, against a
-    review estimate of 1,500 to 3,000) and trace capture with the memory
-    test 6,178, and in the silicon RTL, which closure fixes may not
-    change, the delay lines and basis 14,840 against 8,800 and the
-    estimator 6,673 against 2,500 (specification, Resources).
+24. **Release 3 is not closed.** The bring-up logic took the packed
+    design from 64,345 to 72,148 TRELLIS_COMB (86 % of the device) on the
+    netlist of b8dde20. nextpnr 0.11.1's static placer hangs on about half
+    of the seeds, in its strict legaliser or in its refinement annealer
+    after the tenth iteration (seed 5 of the netlist of e6b9691 did so for
+    31 minutes, the fourth seed so far), and the seeds that place route
+    too slowly: on the netlist of b8dde20 router1 still had 125,377 and
+    214,269 of 323,158 arcs queued after 8,700 s on seeds 1 and 5
+    (runs/pnr/2026-12-24-release3-seeds), and with the reset boxes at the
+    groups 246,461 and 154,668 after 3,250 s
+    (runs/pnr/2026-12-25-release3-resets). router2 stopped improving at
+    about 48,000 overused wires, 63 % of them in the shared box and 38 %
+    in the control box, where branch datapath, trace and link cells that
+    no box holds fill the space (runs/pnr/2026-12-25-release3-keepout).
+    Holding those cells out of the control box (`ALAVUS_KEEPOUT=control`),
+    like holding the link groups at their pins (`ALAVUS_LINKS`), left the
+    strict legaliser without a result on seeds 1 and 5. The netlist of
+    the idle status mend (e6b9691) placed on seeds 1, 3 and 4 with the core
+    estimated at 49.74, 44.73 and 49.40 MHz and the RX group at 100 to 109
+    MHz; its routing is in the same record. Since 4622d0d the receive
+    groups' frame FIFOs are in EBR, which brings the packed design to
+    70,883 TRELLIS_COMB (84 %) and 147 DP16KD; that netlist has not been
+    placed to the end. No routed crossing check, hold check or bitstream
+    exists for release 3, and the release attempt of 9c0ae36 placed no
+    seed within 4,800 s (runs/release/2026-12-24-release-9c0ae36.md). The
+    fill has to come down further: `make synth-units` at bd40dd8 gives the
+    link ports 14,170 LUTs (4,977 of them the link test logic) and trace
+    capture with the memory test 6,178 (the memory test alone 1,807), and
+    in the silicon RTL, which closure fixes may not change, the delay
+    lines and basis 14,840 against 8,800 and the estimator 6,673 against
+    2,500 (specification, Resources).
 25. **The PLL phase select coding rests on a secondary source.** The
     sysCLOCK PLL/DLL design and usage guide itself was not found in the
     tool library. The coding 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP,
@@ -666,3 +660,11 @@ yet built are all here.
     source is compared with the model in the trace tests, not with the
     stimulus. The other tests with transmit errors (tb-r3, tb-r6, the
     counterexample cases) do not switch the check on.
+32. **The receive group's link test logic misses its out-of-context
+    margin.** `make link-timing` at 4622d0d gives link_rx_test 182.18 MHz
+    on the link clock against the 184 MHz of the check (a third above
+    138.24 MHz); the specification's earlier figure was 184.98 MHz. The
+    module did not change with the FIFO move. Its longest path (5.49 ns)
+    is the scan engine's count table: 4.26 ns EBR clock to output and
+    1.23 ns of routing to the register that takes it, with no logic
+    between.
