@@ -149,14 +149,14 @@ pack`, specification, Resources).
 | bench session on the RTL | identify, link test and eye scan, memory test, plan load, LMS, estimate, trace capture replayed through the bit-exact model with 0 mismatches (bench-sim, 169 s) |
 | replay | clean RTL capture with the LMS on replayed with 0 mismatches; a planted word and a planted coefficient found at their samples; a trace across a bypass refused with its reasons (replay-test) |
 | resets and long tests | an OUT test of 1,019 samples relocked in D + 392 against the outage bound D + 427 (tb-lt-out-long); an RX reset in mid-scan shows the scan aborted and relocks in D + 126 (tb-lt-rx-reset); an sdram reset at scan step +10 restores MT_PHASE before the SDRAM starts (tb-mt-scan-reset, trace-memtest); RX and OUT, and all three receive groups, in test across silence bursts with 0 lane errors (tb-lt-rx-out, tb-lt-receive-all); single wrong bits at every position where the zero rule changes the count (tb-lt-bit-errors); runs/release/bringup_resets.md |
-| RTL line coverage | 97.1 % (5,152 of 5,307 lines, 70 tests; the three planted report inputs fail), `make coverage` on a clean clone of bd40dd8 (runs/release/coverage.md, section 6) |
-| `.ci/run` | passed on a clean clone of 41f724d in 37.2 minutes with an empty HOME, a netlist smoke run beside it (planted-fault baselines up to 461 s, 16 of 16 caught; known issue 21); the later commits change only this README and run records |
-| top-level tests in CI | 70 of 70 passed (`make tb` at 3b2e245, tb-tx_outage included) |
+| RTL line coverage | 97.1 % (5,152 of 5,307 lines, 70 tests), `make coverage` on a clean clone of e6b9691, the same at bd40dd8 where the three planted report inputs failed (runs/release/coverage.md, sections 6 and 7) |
+| `.ci/run` | passed on a clean clone of 29c1621 in 39.0 minutes with an empty HOME, with three to five place-and-route runs, a synthesis and a netlist smoke run beside it (70 of 70 top-level tests, planted-fault baselines up to 332 s, 16 of 16 caught; known issue 21); the later commits change only this README and run records |
+| top-level tests in CI | 70 of 70 passed (`.ci/run` on a clean clone of 29c1621) |
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
 | place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,700 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
 | placement trials of the same netlist | router2 stopped improving at about 50,000 overused wires; with the RX and OUT reset boxes moved to their groups (now the default) OUT placed at 137.97 and 183.49 MHz on seeds 1 and 5, the core at 43.95 and 46.51 MHz, and router1 still had 246,461 and 154,668 arcs to route after 3,250 s, stopped (runs/pnr/2026-12-25-release3-resets) |
-| four-state run | 4,096 core cycles without an unknown control output, planted undriven trig_out caught, clean clone of bd40dd8 (runs/release/icarus_4state.md, section 6) |
-| netlist smoke test | smoke, smoke-units, smoke-relock (relock in D + 130) and bringup-smoke on the synthesized netlist with 0 mismatching words, all seven planted faults caught, clean clone of bd40dd8 (runs/release/netlist_smoke.md, section 10) |
+| four-state run | 4,096 core cycles without an unknown control output on a clean clone of e6b9691, and at bd40dd8 with the planted undriven trig_out caught (runs/release/icarus_4state.md, sections 6 and 7) |
+| netlist smoke test | smoke, smoke-units, smoke-relock (relock in D + 130) and bringup-smoke on the synthesized netlist with 0 mismatching words on clean clones of e6b9691 and bd40dd8, all seven planted faults caught at bd40dd8 (runs/release/netlist_smoke.md, sections 10 and 11) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
 
 ### Release 2

@@ -129,3 +129,18 @@ trace_capture.sv (91.2 %), host_bridge.sv (92.0 %), link_test_regs.sv
 file of rtl/core is at 95.1 % or more. `make coverage-planted` on this
 data failed the report on each of its three planted inputs (a data file
 absent, the smoke data cut at 20,000 bytes, the target raised to 99.9 %).
+
+## 7 Release 3 after the idle status mend
+
+`make coverage TB_JOBS=4` on a clean clone of e6b9691 (the receive
+group's idle status mend), with four to five place-and-route runs and a
+synthesis beside it, took 4,086 s.
+
+    tb: 70 of 70 tests passed
+    coverage: PASS: RTL line coverage 97.1% (5152 of 5307 lines, 70 tests), target 90%
+
+The same files as in section 6 lie under 95 %, with the same lines
+missed. The mend changes a continuous assignment, which the figure does
+not count (README, known issue 13). `make coverage-planted` was not run
+on this data. The later move of the receive FIFOs to EBR (4622d0d) has
+not had a coverage run.

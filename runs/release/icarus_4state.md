@@ -117,3 +117,13 @@ own presence) passed in 2 min 26 s of wall time, both targets together:
     icarus-4state: PASS, 4096 core cycles without an unknown output
     ICARUS ERROR at 2024919 ps: trig_out has an unknown bit (x)
     icarus-4state-planted: undriven trig_out caught
+
+## 7 Release 3 after the idle status mend
+
+`make icarus-4state` on a clean clone of e6b9691 passed in 103 s:
+
+    tb: 4096 core cycles checked, 22903 OUT clock edges, 3 USB bytes sent, 6 received
+    icarus-4state: PASS, 4096 core cycles without an unknown output
+
+The planted run was not repeated. 4622d0d, which moves the receive FIFOs
+to EBR, has not had a four-state run.

@@ -297,3 +297,19 @@ run, place-and-route runs and later a CI run:
 `netlist-smoke-planted: all seven planted faults caught`: latency_47,
 residual_lut, trace_lut, relock_bound, relock_crc (with relock-facts
 reporting no injected RX error) and bringup_clean each failed as required.
+
+## 11 Release 3 after the idle status mend
+
+`make netlist-smoke` on a clean clone of e6b9691 (netlist of make synth,
+BUILD_ID 470e520d), beside place-and-route runs, a CI run and a
+synthesis, took 6,291 s:
+
+| test | RTL reference | netlist |
+|---|---|---|
+| smoke | PASS, 80 s | PASS, 495 s, 3,634 residual lines, 0 mismatching words |
+| smoke-units | PASS, 402 s | PASS, 1,735 s, 18,650 residual lines, 0 mismatching words, 9 register reads checked |
+| smoke-relock | PASS, 70 s | PASS, 364 s, 2,998 residual lines, 0 mismatching words; relock of every branch in D + 130 against D + 167 |
+| bringup-smoke | PASS, 70 s | PASS, 326 s, 2,734 residual lines, 0 mismatching words |
+
+`make netlist-smoke-planted` was not run on this netlist. The netlist of
+4622d0d, with the receive FIFOs in EBR, has not had a netlist smoke run.
