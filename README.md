@@ -155,6 +155,7 @@ pack`, specification, Resources).
 | placement | the release 2 floorplan hung in nextpnr's strict legaliser on seven of nine seeds at 85 % LUT fill; without the branch quadrants three of three seeds legalised on 30b7da0 (runs/pnr/2026-12-23-release3-trial) |
 | place and route of b8dde20 | seeds 3 and 4 hung in the placer; seeds 1 and 5 placed with OUT estimated at 73.35 and 81.50 MHz, routing congested and stopped after 8,700 s; two link floorplan trials did not legalise (runs/pnr/2026-12-24-release3-seeds) |
 | placement trials of the same netlist | router2 stopped improving at about 50,000 overused wires; with the RX and OUT reset boxes moved to their groups (now the default) OUT placed at 137.97 and 183.49 MHz on seeds 1 and 5, the core at 43.95 and 46.51 MHz, and router1 still had 246,461 and 154,668 arcs to route after 3,250 s, stopped (runs/pnr/2026-12-25-release3-resets) |
+| placement of the idle status mend and the fill trial | netlist of e6b9691: seeds 1, 3 and 4 placed (core 49.74, 44.73 and 49.40 MHz), seed 5's annealer silent; router1 still had 124,942 arcs or more to route after up to 13,500 s; a keep-out of the control box did not legalise; without the bring-up test bodies (75.7 %, a trial copy only) the release 2 quadrants placed with 21 % less wire and had routed three times as many arcs after 900 s as the control floorplan (none routed to the end) (runs/pnr/2026-12-25-release3-keepout) |
 | four-state run | 4,096 core cycles without an unknown control output on a clean clone of e6b9691, and at bd40dd8 with the planted undriven trig_out caught (runs/release/icarus_4state.md, sections 6 and 7) |
 | netlist smoke test | smoke, smoke-units, smoke-relock (relock in D + 130) and bringup-smoke on the synthesized netlist with 0 mismatching words on clean clones of e6b9691 and bd40dd8, all seven planted faults caught at bd40dd8 (runs/release/netlist_smoke.md, sections 10 and 11) |
 | release attempt of 9c0ae36 | `make release PNR_TIMEOUT=4800` from a clean clone: test passed (793 s), model, model-figures, tb-long, coverage and tb-gaps (6 of 6) passed; no seed placed within 4,800 s (two in the legaliser, two with the annealer silent after its tenth iteration); icarus-4state and netlist-smoke failed on faults fixed since (8ea9a5b, be2f5c2) (runs/release/2026-12-24-release-9c0ae36.md) |
@@ -583,8 +584,18 @@ yet built are all here.
     estimated at 49.74, 44.73 and 49.40 MHz and the RX group at 100 to 109
     MHz; its routing is in the same record. Since 4622d0d the receive
     groups' frame FIFOs are in EBR, which brings the packed design to
-    70,883 TRELLIS_COMB (84 %) and 147 DP16KD; that netlist has not been
-    placed to the end. No routed crossing check, hold check or bitstream
+    70,883 TRELLIS_COMB (84 %) and 147 DP16KD; its seeds 1 and 3 routed no
+    faster. The cause was found with a throwaway copy without the link
+    and memory test bodies (75.7 %): with the branch datapaths free, as
+    the control floorplan leaves them, router1 was as slow as on the full
+    design, and with the branch quadrants of release 2
+    (`ALAVUS_FLOORPLAN=quadrants`) the placement had 21 % less wire and
+    had routed three times as many arcs after 900 s (it was stopped with
+    52,925 of 287,544 left). The quadrants were dropped only
+    because they did not legalise at 86 % fill, so closure needs them
+    back at a fill at which they legalise (same record, section 6). The
+    netlist of 4622d0d (84.7 %) with the quadrants stayed in the strict
+    legaliser for 29 minutes on seed 1. No routed crossing check, hold check or bitstream
     exists for release 3, and the release attempt of 9c0ae36 placed no
     seed within 4,800 s (runs/release/2026-12-24-release-9c0ae36.md). The
     fill has to come down further: `make synth-units` at bd40dd8 gives the

@@ -82,11 +82,17 @@ on netlist 470e520d. Placed estimates (MHz) and routing:
 
 Arcs still to route (323,104 to 323,280 in all):
 
-| time | seed 1 | seed 3 | seed 4 |
+| routing time | seed 1 | seed 3 | seed 4 |
 |---|---|---|---|
-| about 1,130 s | 269,630 | | |
-| about 1,710 s | 258,744 | | |
-| about 2,690 s | 244,248 | | |
+| about 900 s | 273,186 | 254,295 | 269,299 |
+| about 1,800 s | 256,823 | 220,501 | 232,686 |
+| about 3,600 s | 234,067 | 192,848 | 195,929 |
+| about 5,400 s | 215,886 | 179,820 | |
+| about 7,200 s | | 165,337 | |
+| about 9,000 s | | 149,488 | |
+| last | 207,870 at 6,599 s, stopped | 124,942 at 13,500 s, stopped | 190,961 at 4,240 s, stopped |
+
+Seeds 1 and 4 were stopped to make room for the trials below.
 
 Seed 5 is the fourth seed whose annealer went silent after its tenth
 iteration (seeds 1 and 3 in the release attempt of 9c0ae36, seed 4 in
@@ -111,7 +117,61 @@ CCU2C):
 The four link FIFOs hold their 280 DPR16X4 in 1,120 LUTs and 280 RAMW
 slices while 88 EBR are free.
 
-## 5. Not done
+## 5. Receive FIFOs in EBR
+
+The netlist of 4622d0d (BUILD_ID 367d6a7c, 70,883 TRELLIS_COMB, 147
+DP16KD) with the flow's flags, seeds 1 and 3 (trial runs L1 and L3):
+
+| | seed 1 | seed 3 |
+|---|---|---|
+| annealer | 37 iterations, 1,857 s, wirelength 770,005 | 29 iterations, 1,764 s, 771,707 |
+| clk_core placed | 45.80 MHz | 45.57 MHz |
+| receive groups placed | 102.57 to 112.60 MHz | 121.37 to 127.76 MHz |
+| arcs left of 316,272 and 316,742, about 900 s | 259,939 | 256,507 |
+| about 1,800 s | 229,387 | 238,876 |
+| about 3,600 s | 195,806 | 218,000 |
+| last | 170,230 at 7,278 s, stopped | 203,172 at 5,229 s, stopped |
+
+Taking 1,240 TRELLIS_COMB and 210 RAMW slices out does not change the
+routing rate: both seeds keep pace with the netlist of section 3.
+
+## 6. Fill trial without the bring-up tests
+
+To see whether the fill alone sets the routing rate, a throwaway copy of
+4622d0d had the bodies of link_rx_test, link_test_regs and sdram_test
+replaced by idle outputs (fill_trial.patch, applied to that commit; the
+delay controls pass straight from training to the PHY). make synth and
+make pack gave 60,176 LUT4 and 54,711 flip-flops, packed to 63,303
+TRELLIS_COMB (75.7 %) and 144 DP16KD, below release 2's 64,345. The
+image cannot run a link or memory test, so this is not a design, only a
+measurement.
+
+| run | floorplan | seed | legaliser | annealer | arcs left of 287,544 (routing time) |
+|---|---|---|---|---|---|
+| S1 | control (default) | 1 | no result after 23 minutes, stopped | | |
+| S3 | control | 3 | no result after 23 minutes, stopped | | |
+| S5 | control | 5 | no result after 30 minutes, stopped | | |
+| S4 | control | 4 | about 1 minute | 728 s, wirelength 733,987 | 230,418 (924 s), 208,780 (1,804 s), 189,859 (2,944 s), stopped |
+| Q1 | quadrants (release 2) | 1 | about 1 minute | 974 s, wirelength 583,141 | 171,915 (300 s), 120,706 (602 s), 96,777 (903 s), 83,529 (1,200 s), 69,168 (1,801 s), 54,856 (2,704 s), 52,925 (2,748 s), stopped |
+| Q4 | quadrants | 4 | about 1 minute | wirelength 586,120 at iteration 10, then no line for 20 minutes, stopped | |
+
+Q1 placed the core at 50.27 MHz and OUT at 98.41 MHz, the receive groups
+at 101.93 to 105.94 MHz.
+
+At release 2's fill but with the branch datapaths free (S4), router1 is
+as slow as on the full design. With the branch quadrants of release 2
+(Q1) the placement has 21 % less wire and router1 had routed three
+times as many arcs after 900 s, though it too slowed, and 52,925 arcs
+were left when it was stopped. This points to the free branch datapaths
+of the control floorplan as the main cause of the congestion of release
+3. The floorplan freed them only because the quadrants did not legalise
+at 86 % fill (9c0ae36). The netlist of 4622d0d (84.7 %) with the
+quadrants, seed 1 (run R1), stayed in the strict legaliser for 29
+minutes, as the quadrants did at 86 %, and was stopped. Q4 is the fifth
+seed whose refinement annealer went silent after its tenth iteration.
+
+## 7. Not done
 
 No placement was routed to the end, so release 3 still has no routed
-timing, hold, crossing or bitstream result.
+timing, hold, crossing or bitstream result. The next attempt needs the
+quadrants back, and with them a fill at which the quadrants legalise.
