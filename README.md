@@ -585,7 +585,7 @@ yet built are all here.
     MHz; its routing is in the same record. Since 4622d0d the receive
     groups' frame FIFOs are in EBR, which brings the packed design to
     70,883 TRELLIS_COMB (84 %) and 147 DP16KD; its seeds 1 and 3 routed no
-    faster. The cause was found with a throwaway copy without the link
+    faster. The likely cause was found with a throwaway copy without the link
     and memory test bodies (75.7 %): with the branch datapaths free, as
     the control floorplan leaves them, router1 was as slow as on the full
     design, and with the branch quadrants of release 2
